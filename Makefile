@@ -1,0 +1,16 @@
+# Wolfville-TM build
+
+.DEFAULT_GOAL := help
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+
+include tools/tools.mk
+-include flow/flow.mk
+-include tb/tb.mk
+-include model/model.mk
+
+.PHONY: help
+help:
+	@echo "make test      CI checks (see README)"
+	@echo "make model     protocol models (outside CI)"
+	@echo "make signoff   both levels to GDS and sign-off"
