@@ -4,7 +4,7 @@
 ROOT := $(CURDIR)
 BUILD := $(ROOT)/build
 
-include tools/tools.mk
+-include tools/tools.mk
 -include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
