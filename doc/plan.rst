@@ -1,0 +1,472 @@
+Wolfville-TM plan
+=================
+
+Wolfville-TM finds x-u-v hit triplets in one small-angle silicon-strip
+station. The station has an x plane and two stereo planes (u and v, at plus and
+minus a small angle), each of 2,048 strips. Three link deframers deliver hits
+at up to two 32-bit words per plane per ``clk_hit`` cycle. We correct each
+hit's time, file it by bunch and position into bucket SRAMs in one of four
+sector partitions, and, once a bunch can no longer receive late hits, test
+every x hit against the u and v hits near it. Accepted triplets leave in bunch
+order toward the track-fit block, and a per-bunch triplet count goes to the
+trigger link.
+
+The block is built in IHP SG13G2 at 136 MHz as two hard levels: the top
+``matcher`` and four instances of the partition ``sector``. Ports, packet and
+register formats are in ``doc/interface.rst``; this document gives the
+behaviour, the clocking, the memories and the floorplan.
+
+Data flow
+---------
+
+#. Hit input registers the three planes' words at ``clk_hit``.
+#. The lane serializer turns each plane's two words per ``clk_hit`` cycle into
+   one word per core cycle.
+#. Time correction, one lane per plane, subtracts the strip's offset (256x48
+   SRAM, eight 6-bit offsets a word) and the walk correction (64 entries in
+   flops) from the hit's time.
+#. Bunch numbering files the hit into an internal bunch bin, or drops it.
+#. Dispatch sends x hits to the sector that owns the strip and u and v hits to
+   every sector whose window they reach, two hits per plane per ``clk_hit``
+   cycle on three broadcast buses.
+#. In each sector the bucket writers store the hits; the search tests pairs
+   once a bin is closed; the triplet builder forms triplets; the sector counts
+   them per bunch.
+#. The merge takes the four sectors' streams in bunch order into the
+   derandomizer (256x64 SRAM); the track-fit output sends them on
+   ``trk_data``.
+#. Trigger count sums the four sectors' per-bunch counts into ``bx_frame``.
+
+Clocking
+--------
+
+``clk_core`` enters at the west edge and reaches the clock root beside its
+pin. There it passes through three identical scan-enabled clock gates
+(``sg13g2_slgcp_1``): one always enabled, whose output is the core clock of
+every register, and two whose enables come from a 2-bit divider counter and
+give ``clk_hit`` (every second edge) and ``clk_bx`` (every fourth edge). All
+three branches start with one gate delay at the same point, and the divided
+clocks are declared as generated clocks on the gate outputs with ``-edges``,
+so that each divided edge is a ``clk_core`` edge and every path among the
+three clocks is timed as a single-cycle path of the faster clock. A clock mux
+selects ``clk_core`` in place of ``clk_ring`` in scan mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - setup / hold uncertainty (ns)
+     - registers
+   * - ``clk_core``
+     - 7.35
+     - 0.221 / 0.05
+     - most of the block
+   * - ``clk_hit``
+     - 14.70
+     - 0.441 / 0.05
+     - hit input, lane serializer input, dispatch buses, sector hit capture
+   * - ``clk_bx``
+     - 29.40
+     - 0.882 / 0.05
+     - bunch counters, sector counts, trigger count
+   * - ``clk_ring``
+     - 100
+     - 3.0 / 0.05
+     - ring node
+   * - ``clk_scan``
+     - 40
+     - 1.2 / 0.05
+     - every register in scan shift
+
+Divider alignment
+~~~~~~~~~~~~~~~~~
+
+The trigger link changes ``bx_bcr`` exactly 40% into a bunch (11.76 ns after
+its bunch edge, earliest and latest). Numbering core edges from that bunch
+edge as 0, the change lies between edges 1 (7.35 ns) and 2 (14.70 ns), so a
+``clk_core`` register samples the rise on edge 2 whatever our own phase is.
+The path is timed from ``clk_bx`` as a two-cycle setup multicycle (2.94 ns of
+slack before uncertainty at the port's 40% budget). From edge 2 the divider
+knows the trigger link's phase: its next bunch edge is edge 4.
+
+Pulses at edges 2 and 3 are already committed when the rise is seen, because a
+clock gate's enable is registered one edge ahead. The divider then places each
+divided clock's next pulse on the first edge of the new phase (``4k`` for
+``clk_bx``, ``2k`` for ``clk_hit``) that lies at least one full divided period
+after that clock's previous pulse. A reload therefore only lengthens a divided
+period. For example, with the previous ``clk_bx`` pulse at edge 2, edge 4 is
+skipped and the next pulse is at edge 8; that one bunch period is 6 core cycles
+long.
+
+Before the first rise after ``rst_n``, the divider phase is whatever the reset
+release left, and the hit input ports would be sampled at an unknown phase
+relative to the deframers. The hit and bunch domains are therefore held in
+reset until the divider has been aligned by the first rise. The first pulse
+of ``clk_bx`` after alignment starts internal bunch 0 and external bunch 0.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in each of ``clk_core``, ``clk_hit`` and ``clk_bx`` at the clock
+root. The hit and bunch releases also wait for alignment. The synchronized
+resets reach the sectors as ``rst_core_n``, ``rst_hit_n`` and ``rst_bx_n``.
+``ring_rst_n`` has its own synchronizer in ``clk_ring``.
+
+The minimum assertion of both resets is 300 ns, three ``clk_ring`` periods.
+The ring handshake is the slowest thing that a reset must clear: its request
+and acknowledge each pass a two-flop synchronizer in the other clock, and
+after a reset of one side the other side must see the reset side's idle level
+before the next request, which takes at most two edges of the slower clock
+plus one for the edge that starts it.
+
+Top-level units
+---------------
+
+Hit input and lane serializer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west pins are registered at ``clk_hit``. For each plane, the valid words of
+one ``clk_hit`` cycle enter a four-entry FIFO in the core domain, word 0 first,
+and one word a core cycle leaves toward time correction. Two words per
+``clk_hit`` cycle is exactly one per core cycle, so the FIFO never overflows.
+
+Time correction
+~~~~~~~~~~~~~~~
+
+Each lane reads the offset table word ``strip[10:3]`` and selects offset
+``strip[2:0]``. The SRAM output goes straight into a register. The walk
+correction is ``WALK[tot]``. The corrected time, in fine-time units, is
+
+``t = {stamp, fine} - offset - walk`` (15 bits, modulo 2^15)
+
+and its bits 14:5 and 4:0 are the corrected stamp and fine time. Offset 63
+masks the strip: the hit is dropped and counted in MASKED.
+
+A ring access to an offset table takes the lane's next table cycle. The hit
+that would have used it is dropped and counted in TABLE_DROP, so a table write
+never waits for a free cycle, even at the full link rate where the table is
+read in every core cycle. CONTROL's clear takes 256 consecutive table cycles
+in all three lanes at once.
+
+Bunch numbering
+~~~~~~~~~~~~~~~
+
+The block keeps an internal bunch index ``I`` that counts ``clk_bx`` pulses
+from the first aligned bunch and that ``bx_bcr`` never moves. Its low four bits
+name the bunch bin of the current bunch. It also keeps the external bunch
+number ``E`` (10 bits), which counts bunches of the trigger link's numbering
+and is set by each ``bx_bcr`` rise so that the new numbering's bunch 0 is the
+bunch after the rise. For a window after each rise it keeps ``E_old``, the
+number that the old numbering would give now.
+
+Let ``W`` be LATE_WINDOW and ``s`` the corrected stamp. The hit's age in the
+new numbering is ``a = (E - s) mod 1024`` and in the old one
+``a_old = (E_old - s) mod 1024``.
+
+* If ``a <= W`` and ``a <= E``, the hit belongs to the new numbering and is
+  filed in bin ``(I - a) mod 16``.
+* Otherwise, if the old numbering is still kept, ``a_old <= W`` and
+  ``a_old > E``, the hit belongs to the old numbering and is filed in bin
+  ``(I - a_old) mod 16``.
+* Otherwise the hit is dropped and counted in OUT_OF_WINDOW.
+
+The old numbering is kept for ``W + 1`` bunches after a rise and is not kept
+after the first rise following ``rst_n``. Each bunch bin records the external
+number of the bunch that it holds, written when the bin's bunch begins; the
+merge and the trigger count take the bunch number from that record, so a
+frame or triplet of a bunch filed under the old numbering carries the old
+number.
+
+Dispatch
+~~~~~~~~
+
+An x hit goes to sector ``strip[10:9]``. A u hit goes to every sector ``k``
+with ``U_LOW k <= strip <= U_HIGH k``, and v alike. Each plane's bus carries
+two corrected hits per ``clk_hit`` cycle, with a pair of valid bits for each
+sector, and runs at ``clk_hit`` because it crosses the whole block.
+
+The top drives ``bx_number = (I - 1) mod 16`` from a ``clk_bx`` register, and
+the sector registers it again, so the value ``n`` that the sector's rules use
+is ``(I - 2) mod 16``. Two bunches (eight core cycles) cover the time from
+filing to a sector's write FIFO, so every hit filed while ``I <= n`` is in the
+sector's FIFO when the sector sees ``n``.
+
+Merge and derandomizer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The merge keeps a current bin ``c``, starting at 0 after reset. In each core
+cycle it takes one triplet from a sector whose stream head is a triplet of
+``c`` (round robin among them) and writes it into the derandomizer, and it
+takes the end marker of ``c`` from every sector whose head is that marker.
+When all four sectors have given their marker, it closes bunch ``c``: the
+bunch marker (external bunch number from the bin record, triplet count) is
+complete, and ``c`` advances. A sector that has already given its marker for
+``c`` is not read until ``c`` advances. The merge never waits for the output.
+
+The derandomizer stores 32-bit payloads, two to a 64-bit word of a 256x64
+single-port SRAM, so a write every two triplets in and a read every two
+triplets out sustain one triplet per core cycle through the one port. A pair
+register on each side holds the odd payload, and a triplet that finds the
+derandomizer empty bypasses the SRAM. Bunch markers (10-bit number, 6-bit
+count) live in a 32-entry flop FIFO. When the derandomizer has no room the
+triplet is dropped and counted.
+
+Track-fit output
+~~~~~~~~~~~~~~~~
+
+The output stage rebuilds the 48-bit triplet from a payload and its bunch
+marker. ``trk_valid`` and ``trk_data`` come straight from flops. ``trk_ready``
+is used directly as the load enable of those flops and of the two-entry skid
+buffer behind them, through a short buffer tree and one mux level, because the
+65% input budget leaves about 2.3 ns inside the block. A registered copy of
+``trk_ready`` would act one cycle late: the flops would either offer an
+accepted triplet twice or lose one that was not accepted.
+
+Trigger count
+~~~~~~~~~~~~~
+
+Each sector reports the final count of bin ``c`` on ``count_value`` and
+``count_bin`` from the ``clk_bx`` edge after its search deadline. The top
+registers the four counts' sum (saturated at 255) at the next ``clk_bx`` edge,
+so ``bx_frame`` for internal bunch ``c`` is driven during internal bunch
+``c + LATENCY + 4``, with the low 8 bits of the bin record's external number.
+Because the sectors count at acceptance, the frame does not depend on the
+output path.
+
+Register ring node
+~~~~~~~~~~~~~~~~~~
+
+The node receives a five-byte packet, and for a packet addressed to it passes
+the access into the core domain by a request/acknowledge handshake with held
+address and data: the request is a level in ``clk_ring``, synchronized into
+``clk_core`` by two flops, and the acknowledge returns the same way. The core
+side performs the access in at most 8 core cycles (an offset-table access
+waits for the lane's next table cycle). The whole exchange takes at most three
+``clk_ring`` edges, which fits the fixed four-edge gap between the last input
+byte and the first output byte. A packet that arrives while the previous one is
+still being sent is held in a second buffer. A reset of either side drops an
+exchange in flight whole: the core applies a write only on a request that it
+has seen rise after its own reset, and the ring side sends nothing for an
+exchange that its reset cut.
+
+Sector partition
+----------------
+
+Buckets
+~~~~~~~
+
+Each sector has three single-port 256x64 arrays (x, u, v). The address is
+``{bunch bin[3:0], position bin[3:0]}``; a word is one bucket of four 16-bit
+hits ``{strip[10:0], fine[4:0]}``, slot ``i`` in bits ``16i+15:16i``. Fill
+counts (0 to 4) for all 768 buckets are flops, and so are two flags per x
+bucket: "holds an early hit" (fine 0 to 15) and "holds a late hit" (fine 16 to
+31).
+
+* An x hit goes to position bin ``strip[8:5]``.
+* A u or v hit at local position ``q = strip - 512 * cfg_sector`` goes to every
+  position bin ``p`` (0 to 15) with ``32p - D <= q <= 32p + 31 + D``, where
+  ``D`` is EDGE_WINDOW. With ``D <= 31`` that is at most two bins. A hit that
+  matches no bin is not written.
+* A write puts the hit into slot ``fill`` with the bit mask and increments the
+  fill count, so the SRAM is never read to be modified. A full bucket drops the
+  hit and raises ``stat_bucket_full``.
+* When ``n`` steps to ``m``, the top starts filing hits of internal bunch
+  ``m + 2``, and the sector clears the fill counts and flags of bin
+  ``(m + 2) mod 16`` in the next core cycle, before any of those hits can reach
+  a writer. The top drops hits older than the late-hit window, so no late
+  write of the old bunch can reach the reused bin.
+
+Each plane has an eight-entry write FIFO of hits in the core domain. A u or v
+hit that needs two buckets stays at the head for two writes. A hit that finds
+the FIFO full is dropped and raises ``stat_write_drop``.
+
+Which pairs are tested
+~~~~~~~~~~~~~~~~~~~~~~
+
+An x hit of bin ``b`` at position ``p`` has a second bunch bin chosen by its
+fine time: ``b - 1`` for an early hit and ``b + 1`` for a late hit. Its
+candidates are the u and v buckets at ``p`` in bins ``b`` and the second bin:
+two u and two v buckets, 64 pairs. We group them in four quadrants of 16 pairs
+(one u bucket by one v bucket). A quadrant's majority bunch is the bunch of the
+two buckets if they are in the same bin, and ``b`` otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - x hit
+     - quadrants tested in the search of ``b``
+     - quadrant tested in the search of the second bin
+   * - early, bin ``b``
+     - (b-1, b), (b, b-1), (b, b)
+     - (b-1, b-1) in the search of ``b-1``
+   * - late, bin ``b``
+     - (b, b), (b, b+1), (b+1, b)
+     - (b+1, b+1) in the search of ``b+1``
+
+So every pair is tested exactly once, in the search of its majority bunch, and
+each search emits triplets of one bunch. A true triplet is found when its u and
+v hits lie in the same or the neighbouring bunch on the x hit's side, its u and
+v strips lie within EDGE_WINDOW of the x hit's position bin, and it passes the
+tolerance. Triplets whose u or v hit lies in the bunch on the other side of the
+x hit (more than half a bunch from an x hit near the middle of its bunch) are
+not searched.
+
+In the search of bin ``c``, an active position ``p`` therefore needs these
+x hits and buckets:
+
+* x hits of ``c`` (read ``x[c][p]`` when its fill is non-zero), with the centre
+  buckets ``u[c][p]`` and ``v[c][p]``, the lower buckets ``u[c-1][p]`` and
+  ``v[c-1][p]`` if the x bucket holds an early hit, and the upper buckets
+  ``u[c+1][p]`` and ``v[c+1][p]`` if it holds a late hit;
+* late x hits of ``c-1`` (read ``x[c-1][p]`` if its late flag is set), against
+  the centre buckets;
+* early x hits of ``c+1`` (read ``x[c+1][p]`` if its early flag is set),
+  against the centre buckets.
+
+A quadrant with an empty u or v bucket (known from the fill counts) is
+skipped.
+
+Search
+~~~~~~
+
+The sector searches its bins in order, independently of the other sectors and
+back to back. Let ``n`` be the sector's ``bx_number`` and ``W`` the late
+window. Bin ``b`` is closed when ``(n - b) mod 16 >= W + 1``. The search of
+bin ``c`` may start when the search of ``c - 1`` has ended, bin ``c + 1`` is
+closed and no hit of bins ``c - 1`` to ``c + 1`` is waiting in a write FIFO.
+It walks the active positions in increasing order and ends with an end marker
+in the output stream.
+
+A bucket read is kept in a four-entry cache of u and v bucket pairs, tagged
+with bin and position. A needed bucket pair that is in the cache is not read
+again. At the start of the search of ``c``, entries of bins other than
+``c - 1`` and ``c`` are invalidated, since those are the only bins whose
+buckets the previous search read and that cannot change before the next search
+ends. The cache is what keeps the reads at two u and two v per x hit: the
+centre pair that the search of ``b - 1`` read for an early x hit of ``b`` is
+the lower pair of the search of ``b``, and the upper pair that the search of
+``b`` read for a late x hit is the centre pair of the search of ``b + 1``.
+
+Deadline
+~~~~~~~~
+
+The search of bin ``c`` must end when ``(n - c) mod 16`` reaches LATENCY. If it
+has not ended by then, it is cut: the remaining x hits of ``c`` count in
+``stat_search_drop``, the end marker is sent, and the count of ``c`` is final.
+The deadline comes before both limits that an unfinished search would break:
+
+* bin ``c - 1``, read by the search of ``c``, is reused for internal bunch
+  ``c + 15``, whose hits can reach the sector when ``n = c + 13``; LATENCY is
+  at most 12;
+* the trigger frame of ``c`` is driven ``LATENCY + 4`` bunches after ``c``,
+  and the bin record of ``c`` is rewritten 16 bunches after ``c``.
+
+LATENCY is at least ``W + 3``, so every search has at least one bunch.
+
+Access frame
+~~~~~~~~~~~~
+
+Each array is single-port. A core-cycle counter modulo 4 divides time into
+four-cycle frames: slots 0 and 1 are the search's reads and slots 2 and 3 are
+the writers'. Read data goes from the SRAM straight into a flop at its pins and
+is used one cycle after the read.
+
+At ``SEARCH_WIDTH`` 16 the pair-test array tests one quadrant per core cycle,
+so an x hit with every quadrant occupied costs four cycles. Its reads, with
+the cache, are at most two x, two u and two v reads. A frame gives two reads
+per array every four cycles, so reads and tests both allow one x hit per four
+cycles, the rate that the busiest sector needs at one x hit per bunch.
+
+The writers have two slots per four cycles, one hit every two core cycles.
+The links can bring one hit per core cycle per plane into one sector, and a u
+or v hit near a position edge needs two writes. A burst of one bunch's peak
+(four hits per plane, up to eight u writes) is held by the eight-entry FIFO
+and written within 16 core cycles. Beyond that a sector receiving the full
+link rate for several bunches drops hits at its write FIFO and counts them;
+so does a beam spot that puts more than one x hit per bunch into one sector on
+average, which exceeds the rate that the requirements set.
+
+At ``SEARCH_WIDTH`` 8 a quadrant takes two cycles and an x hit eight. Width 32
+would need four reads per array per frame and leave no write slot, so it is not
+offered.
+
+Triplet builder and output
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The builder takes accepted pairs one per cycle, lowest u slot first and then
+lowest v slot, and the search waits while more than one accepted pair is
+pending. It computes ``y`` and the residual, whose formats are in the
+interface, and writes the payload into a 16-entry output FIFO. The sector
+counts the triplet at acceptance. A triplet that finds the FIFO with fewer
+than two free entries is dropped and raises ``stat_trip_drop``, so that the
+end marker always has room.
+
+Latency
+-------
+
+A triplet must leave the east pins within 12 core cycles of the pair test that
+accepts it when nothing else competes. Our budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - pair test
+   * - 1
+     - pick
+   * - 2
+     - y and residual
+   * - 3
+     - sector output register
+   * - 4
+     - top capture at the sector's east edge
+   * - 5
+     - merge
+   * - 6
+     - derandomizer bypass
+   * - 7
+     - skid buffer and output flops
+   * - 8 to 12
+     - spare, for stages that timing closure asks for
+
+Sectors search independently, so a triplet waits for other sectors only when
+they have triplets or unfinished searches of earlier bunches, which is
+contention. A lone triplet's search starts at the bunch edge that closes bin
+``c + 1`` and the merge sees the other sectors' end markers of ``c`` within a
+few cycles of the same edge.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - count
+   * - x, u, v bucket arrays in each sector
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 12
+   * - strip-offset tables x, u, v
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 3
+   * - derandomizer
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 1
+
+Every SRAM sits behind a wrapper module with BIST pins tied inactive and
+``A_DLY`` tied to 1. At the slow corner the read access takes 5.15 to 5.26 ns
+of the 7.35 ns period, so read data goes straight into a flop placed at the
+macro's pins. The inputs need about 1 ns of hold at the slow corner, so hold
+repair on address, data and mask pins is planned.
+
+Floorplan and sizes
+-------------------
+
+To be completed from the first synthesis of each level: die and core outlines
+from the synthesized areas at 52% (sector) and 54% (top) utilization, macro
+placement, pin sides, power grid and scan chains.
