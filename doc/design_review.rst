@@ -1,0 +1,159 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements, by working concrete
+cases through it. Every case below held against the plan as it then stood and
+was fixed in the specification (``doc/plan.rst``, ``doc/interface.rst``)
+before the RTL of the unit concerned was written. The last column names the
+testbench run or flow step that shows the fix; the runs are listed in
+``design.json`` and described in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A derandomizer of one triplet per word needs a write and a read for every
+       triplet. After one cycle of ``trk_ready`` low at the peak, output falls
+       to half a triplet per cycle, the FIFO fills in about 510 cycles and
+       every search stops.
+     - high
+     - Two 32-bit payloads per word, with bunch number and count in a flop FIFO
+       of bunch markers, so one access per triplet sustains one per cycle. The
+       search never waits for the output; a full derandomizer drops whole
+       triplets and counts them.
+     - bench run ``backpressure``
+   * - R2
+     - An x hit of bin b paired with u and v of bin b+1 is stamped b+1 but
+       leaves in bin b's stream and is counted in frame b.
+     - high
+     - Each pair is tested in the search of its majority bunch, so a search
+       emits triplets of one bunch only.
+     - bench run ``edges``
+   * - R3
+     - The merge waited for the slowest sector's end marker after the pair
+       test, so a lone triplet left about 18 cycles after its pair test.
+     - high
+     - First fixed by lock-step search; replaced by independent searches with
+       a bunch-ordered merge (S3), where waiting for another sector only
+       happens under contention.
+     - bench run ``latency``
+   * - R4
+     - A mid-run ``bx_bcr`` put new bunches into bins holding unsearched old
+       ones, misfiled late hits of the old numbering, and labelled frames from
+       the counter instead of the bunch.
+     - high
+     - A free-running internal bunch index that ``bx_bcr`` never moves,
+       filing by the newest numbering that puts the hit's age within the
+       window, and a bunch-number record per bin.
+     - bench run ``bcr``
+   * - R5
+     - ``bx_bcr`` captured in ``clk_bx`` cannot set the divider phase; a reload
+       referenced to our own ``clk_bx`` stays one core cycle off.
+     - high
+     - ``bx_bcr`` is sampled in ``clk_core`` on the second edge after the
+       trigger link's bunch edge, timed as a two-cycle multicycle from
+       ``clk_bx``, and the divider is reloaded from there.
+     - bench run ``align``
+   * - R6
+     - At the full link rate the offset table is read every cycle, so a table
+       write that waits for a free cycle never happens.
+     - medium
+     - A table access takes the lane's next table cycle and that cycle's hit
+       is dropped and counted.
+     - bench run ``ring``
+   * - R7
+     - At ``SEARCH_WIDTH`` 32 the u and v reads fill every slot of the frame.
+     - medium
+     - Width 32 is not offered; 8 and 16 are.
+     - elaboration check in ``sector``
+   * - R8
+     - The x read sat in a write slot, and a bin could be searched while hits
+       of it still waited in a write FIFO.
+     - medium
+     - Reads in slots 0 and 1, writes in 2 and 3; a bin is searched only when
+       closed and with none of its hits queued.
+     - bench run ``busy``
+   * - R9
+     - The first outline left the top at 22% utilization instead of 54%.
+     - high
+     - Strip widths and die follow from the synthesized area; the outline is
+       set at RTL freeze.
+     - floorplan check in CI
+   * - R10
+     - Four chains of at most 600 flops cannot hold a sector's flops.
+     - medium
+     - Eight chains per sector, 32 sector chains and 8 top chains at the top.
+     - chain-length check in CI
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - After ``rst_n`` alone our ``clk_bx`` may pulse at edge 2 of the trigger
+       link's bunch, and a reload placing the next pulse on edge 4 gives a
+       14.7 ns bunch period where 29.4 ns is timed. Before the first
+       ``bx_bcr`` the hit ports may also be sampled one core cycle off.
+     - high
+     - The hit and bunch domains stay in reset until the first ``bx_bcr`` has
+       aligned the divider. After that, a divided clock's next pulse falls on
+       the first aligned edge at least one full period after its last pulse,
+       so a reload only lengthens a period.
+     - bench run ``align``; divider assertions
+   * - S2
+     - With ``trk_ready`` registered before use, the output flops act one
+       cycle late and either offer an accepted triplet twice or lose one.
+     - high
+     - ``trk_ready`` is the load enable of the output flops and the skid
+       buffer through one mux level; ``trk_valid`` and ``trk_data`` still come
+       from flops.
+     - bench run ``backpressure`` (ready toggling every cycle)
+   * - S3
+     - Lock-step search cannot keep up with four x hits per bunch: the busiest
+       sector needs 12 cycles in a 4-cycle bunch while the others wait, and
+       the start handshake adds idle cycles.
+     - high
+     - Each sector searches closed bins on its own, back to back; the merge
+       keeps bunch order with the end markers.
+     - bench run ``workload`` (``FIGURE triplets_per_bunch``)
+   * - S4
+     - u and v at bunch 20, fine 31, and x at bunch 21, fine 0: search 20
+       never sees the x hit and search 21 never sees the u and v hits.
+     - high
+     - An x hit's second bunch bin is chosen by its fine time: the bin before
+       for an early hit, the bin after for a late one. Each pair is still
+       tested in its majority bunch's search.
+     - bench run ``edges``
+   * - S5
+     - A beam spot with two x hits per bunch into one sector lets its search
+       fall behind until new hits reuse a bin not yet searched, and frames
+       fall due with incomplete counts.
+     - high
+     - A search deadline at LATENCY bunches, before the reuse of any bin that
+       the search reads and before its frame; a cut search counts its
+       untested x hits and still ends with its marker and final count.
+     - bench run ``overload``
+   * - S6
+     - With x hits alternating between two position bins, the deferred tests
+       need a third u and v read per x hit, and the frame gives two.
+     - medium
+     - A four-entry cache of u and v bucket pairs keeps the buckets that the
+       next search needs again, so each x hit costs two u and two v reads.
+     - bench run ``busy``
