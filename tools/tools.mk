@@ -1,0 +1,19 @@
+# Tool commands for the flow. Runs repeat exactly only at a fixed thread count, so it is pinned.
+THREADS := 8
+
+SYNTH := gatesyn
+PNR := laypnr -exit -no_splash -threads $(THREADS)
+SIM := poppy
+EQUIV := eqcheck
+
+# $(call synthesize,TOP,FILE_LIST,SDC,NETLIST,STAGES_DIR,REPORT,BLACKBOXES,MACRO_LIBS)
+# BLACKBOXES and MACRO_LIBS are comma-separated and may be empty.
+synthesize = $(SYNTH) tools/synth.tcl top=$(1) files=$(2) sdc=$(3) netlist=$(4) stages=$(5) \
+	report=$(6) threads=$(THREADS) blackboxes=$(7) macro_libs=$(8)
+
+# $(call place_and_route,SCRIPT,LOG)
+place_and_route = $(PNR) -log $(2) $(1)
+
+# $(call prove_equal,TOP,FILE_LIST,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,BLACKBOXES,MACRO_LIBS)
+# CLOCKS are space-separated, BLACKBOXES and MACRO_LIBS comma-separated.
+prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) '$(6)' '$(7)' '$(8)' $(THREADS)
