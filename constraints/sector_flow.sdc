@@ -1,0 +1,51 @@
+# CLOCKS
+create_clock -name clk_core -period 7.35 [get_ports clk_core]
+
+# clk_hit and clk_bx are clk_core pulses passed by the top's clock gates, so each stays high for
+# half a core period whatever its own period.
+create_clock -name clk_hit -period 14.70 -waveform {0 3.675} [get_ports clk_hit]
+create_clock -name clk_bx -period 29.40 -waveform {0 3.675} [get_ports clk_bx]
+
+set_clock_uncertainty -setup 0.221 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.441 [get_clocks clk_hit]
+set_clock_uncertainty -setup 0.882 [get_clocks clk_bx]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+set hit [at_mean_arrival clk_hit]
+set hit_inputs [get_ports {in_x_* in_u_* in_v_* rst_hit_n}]
+set_input_delay {*}$hit -max 7.35 $hit_inputs
+set_input_delay {*}$hit -min 0.0 $hit_inputs
+
+set bx [at_mean_arrival clk_bx]
+set bx_inputs [get_ports {bx_number[*] rst_bx_n}]
+set_input_delay {*}$bx -max 14.70 $bx_inputs
+set_input_delay {*}$bx -min 0.0 $bx_inputs
+set_output_delay {*}$bx -max 14.70 [get_ports {count_value[*] count_bin[*]}]
+set_output_delay {*}$bx -min 0.0 [get_ports {count_value[*] count_bin[*]}]
+
+set core [at_mean_arrival clk_core]
+set core_inputs [get_ports {search_start cfg_* trip_ready rst_core_n}]
+set core_outputs [get_ports {trip_data[*] trip_valid trip_done stat_*}]
+set_input_delay {*}$core -max 3.675 $core_inputs
+set_input_delay {*}$core -min 0.0 $core_inputs
+set_output_delay {*}$core -max 3.675 $core_outputs
+set_output_delay {*}$core -min 0.0 $core_outputs
+
+# Scan data and enable are timed on the core clock here, so the chains and the enable tree
+# are repaired for setup and hold like any other core path.
+set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
+set_input_delay {*}$core -max 3.675 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max 3.675 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]

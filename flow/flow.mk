@@ -1,0 +1,129 @@
+# LAYOUT FLOW
+# Stages run in order, each from the database of the one before. A stage is redone when the
+# content of its inputs or its command changes: its stamp under build/LEVEL/stamps holds their
+# hashes and is rewritten only when they differ.
+
+FLOW_STAGES := synth floorplan scan grid global stitch place timing
+FLOW_COMMON := flow/common.tcl flow/flow.mk tools/tools.mk
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+SECTOR_RTL ?= $(call design_files,designs/sector.json)
+MATCHER_RTL ?= $(call design_files,designs/matcher.json)
+
+.PHONY: FORCE
+FORCE:
+.DELETE_ON_ERROR:
+
+# $(call stamp,COMMAND,FILES)
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "$(strip $(1))"; sha256sum $(2); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+# $(call level_rules,LEVEL,RTL_FILES,BLACKBOXES,MACRO_LIBS,BLOCK_LEFS,CLOCKS)
+define level_rules
+$(1)_dir := build/$(1)
+$(1)_sdc := constraints/$(1)_flow.sdc
+$(1)_env := LEVEL=$(1) RESULTS=build/$(1) FLOW_SDC=constraints/$(1)_flow.sdc BLOCK_LEFS="$(5)" BLOCK_LIBS="$(subst $(comma), ,$(4))"
+$(1)_settings = $$(wildcard flow/$(1)/*.tcl)
+
+build/$(1)/rtl.f: FORCE
+	@mkdir -p $$(@D)
+	@printf '%s\n' $(2) > $$@.new
+	@test -s $$@.new || { echo "no RTL files for $(1): designs/$(1).json is missing or empty"; rm $$@.new; exit 1; }
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+# SYNTHESIS
+build/$(1)/stamps/synth: build/$(1)/rtl.f $(2) $$($(1)_sdc) tools/synth.tcl $(4) FORCE
+	$$(call stamp,$$(call synthesize,$(1),rtl.f,sdc,netlist,stages,report,$(3),$(4)),build/$(1)/rtl.f $(2) $$($(1)_sdc) tools/synth.tcl $(subst $(comma), ,$(4)))
+build/$(1)/1_synth.v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)/reports build/$(1)/logs
+	rm -rf build/$(1)/synth_stages
+	$$(call synthesize,$(1),build/$(1)/rtl.f,$$($(1)_sdc),$$@,build/$(1)/synth_stages,build/$(1)/reports/synth.rpt,$(3),$(4)) \
+		2> build/$(1)/logs/1_synth.log || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
+	@grep -h "FLOW-040" build/$(1)/logs/1_synth.log || true
+
+# LAYOUT STAGES
+$$(eval $$(call stage_rules,$(1),floorplan,2_floorplan,1_synth.v,floorplan.tcl,$$($(1)_settings)))
+$$(eval $$(call stage_rules,$(1),scan,3_scan,2_floorplan.odb,scan_replace.tcl,))
+$$(eval $$(call stage_rules,$(1),grid,4_grid,3_scan.odb,pdn.tcl,flow/$(1)/grid.tcl))
+$$(eval $$(call stage_rules,$(1),global,5_global,4_grid.odb,global_place.tcl,flow/$(1)/place.tcl flow/$(1)/layers.tcl))
+$$(eval $$(call stage_rules,$(1),stitch,6_stitched,5_global.odb,scan_stitch.tcl,flow/$(1)/scan.tcl))
+$$(eval $$(call stage_rules,$(1),place,7_placed,6_stitched.odb,place.tcl,flow/$(1)/place.tcl flow/$(1)/layers.tcl))
+
+build/$(1)/stamps/timing: build/$(1)/7_placed.odb flow/report_timing.tcl $$($(1)_sdc) $(FLOW_COMMON) FORCE
+	$$(call stamp,$$($(1)_env) report_timing,build/$(1)/7_placed.odb flow/report_timing.tcl $$($(1)_sdc) $(FLOW_COMMON))
+build/$(1)/reports/timing_summary.txt: build/$(1)/stamps/timing
+	$$($(1)_env) $$(call place_and_route,flow/report_timing.tcl,build/$(1)/logs/8_timing.log) > /dev/null
+
+# EQUIVALENCE OF THE PLACED NETLIST
+build/$(1)/stamps/equiv: build/$(1)/7_placed.odb build/$(1)/1_synth.v tools/equivalence.sh FORCE
+	$$(call stamp,equivalence $(6),build/$(1)/7_placed.v build/$(1)/rtl.f $(2) tools/equivalence.sh)
+build/$(1)/equiv/passed: build/$(1)/stamps/equiv
+	rm -f $$@
+	$$(call prove_equal,$(1),build/$(1)/rtl.f,build/$(1)/7_placed.v,build/$(1)/synth_stages,build/$(1)/equiv,$(6),$(3),$(4)) \
+		> build/$(1)/logs/9_equiv.log 2>&1 || { tail -5 build/$(1)/logs/9_equiv.log; echo "$(1): the placed netlist is not proved equal to the RTL"; exit 1; }
+	@tail -1 build/$(1)/logs/9_equiv.log
+	touch $$@
+
+# FLOORPLAN AND SCAN CHECK
+build/$(1)/reports/floorplan_check.txt: build/$(1)/7_placed.odb flow/check_floorplan.tcl $$($(1)_settings)
+	@mkdir -p build/$(1)/reports
+	@$$($(1)_env) CHECK_DB=build/$(1)/7_placed.odb $$(call place_and_route,flow/check_floorplan.tcl,build/$(1)/logs/10_check.log) > /dev/null; \
+		status=$$$$?; grep -E '^(ok|FAIL|Floorplan)' build/$(1)/logs/10_check.log > $$@.new; cat $$@.new; \
+		if [ $$$$status -ne 0 ]; then rm -f $$@.new; exit 1; fi
+	@mv $$@.new $$@
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-grid $(1)-global $(1)-stitch $(1)-place $(1)-timing $(1)-equiv $(1)-check
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-scan: build/$(1)/3_scan.odb
+$(1)-grid: build/$(1)/4_grid.odb
+$(1)-global: build/$(1)/5_global.odb
+$(1)-stitch: build/$(1)/6_stitched.odb
+$(1)-place $(1)-timing: build/$(1)/reports/timing_summary.txt
+	@echo "$(1) at placement, slow corner:"
+	@cat $$<
+$(1)-equiv: build/$(1)/equiv/passed
+$(1)-check: build/$(1)/reports/floorplan_check.txt
+endef
+
+# $(call stage_rules,LEVEL,STAGE,OUTPUT,INPUT,SCRIPT,SETTINGS)
+define stage_rules
+build/$(1)/stamps/$(2): build/$(1)/$(4) flow/$(5) $(6) $$($(1)_sdc) $(FLOW_COMMON) FORCE
+	$$(call stamp,$$($(1)_env) $(5),build/$(1)/$(4) flow/$(5) $(6) $$($(1)_sdc) $(FLOW_COMMON))
+build/$(1)/$(3).odb: build/$(1)/stamps/$(2)
+	@mkdir -p build/$(1)/logs
+	$$($(1)_env) $$(call place_and_route,flow/$(5),build/$(1)/logs/$(3).log) > /dev/null \
+		|| { grep -h "ERROR\|Error" build/$(1)/logs/$(3).log | tail -5; exit 1; }
+endef
+
+comma := ,
+SECTOR_CLOCKS := clk_core clk_hit clk_bx
+MATCHER_CLOCKS := clk_core clk_ring
+
+$(eval $(call level_rules,sector,$(SECTOR_RTL),,,,$(SECTOR_CLOCKS)))
+
+# CHECK OF THE CHECK
+# The floorplan check must fail on a sector with a turned array and a port on the wrong edge.
+.PHONY: check-floorplan-selftest
+check-floorplan-selftest: build/sector/7_placed.odb
+	@mkdir -p build/sector/reports
+	@if $(sector_env) CHECK_DB=build/sector/7_placed.odb CHECK_EDIT=tests/cases/floorplan_turned_array.tcl \
+		$(call place_and_route,flow/check_floorplan.tcl,build/sector/logs/check_selftest.log) > /dev/null; \
+		then echo "the floorplan check passed tests/cases/floorplan_turned_array.tcl"; exit 1; fi
+	@grep -E '^(ok|FAIL|Floorplan)' build/sector/logs/check_selftest.log > build/sector/reports/floorplan_selftest.txt
+	@grep "^FAIL" build/sector/reports/floorplan_selftest.txt
+	@grep -q "u_u_array.*pins face top" build/sector/reports/floorplan_selftest.txt
+	@grep -q "port trip_valid is on the left edge" build/sector/reports/floorplan_selftest.txt
+	@echo "The floorplan check fails on tests/cases/floorplan_turned_array.tcl, as it must."
+
+# CI
+# Sector synthesis to placement, its equivalence with the RTL and the floorplan check.
+.PHONY: ci-flow
+ci-flow:
+	$(MAKE) --no-print-directory sector-place
+	$(MAKE) --no-print-directory sector-equiv
+	$(MAKE) --no-print-directory sector-check
+	$(MAKE) --no-print-directory check-floorplan-selftest

@@ -1,0 +1,47 @@
+include = "signoff/sector.limits.toml"
+design = "designs/sector.json"
+related_clocks = [["clk_core", "clk_hit", "clk_bx"]]
+
+[files]
+synth = "build/sector/1_synth.v"
+def = "build/sector/7_placed.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/sector_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/sector_shift.sdc"]
+
+# PORTS, functional mode
+# The sector's budgets are the project's own and start at half of each port's clock.
+[[timing.port]]
+name = ["in_*", "bx_number*", "search_start", "cfg_*", "rst_*", "trip_*", "count_*", "stat_*", "scan_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# PORTS, scan shift
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# PORTS, every mode
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
