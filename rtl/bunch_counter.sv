@@ -1,0 +1,64 @@
+// Internal and external bunch numbers, the old numbering after a bx_bcr rise, and the bin records.
+
+module bunch_counter (
+    input  logic         clk_bx,
+    input  logic         rst_bx_n,
+    input  logic         bcr_pending,
+    input  logic [3:0]   late_window,
+    output logic [3:0]   internal_bin,       // low bits of the internal bunch index
+    output logic [9:0]   external_number,
+    output logic [9:0]   old_number,
+    output logic         old_kept,
+    output logic [3:0]   bx_number,          // (internal - 1) mod 16
+    output logic [159:0] bin_records         // external number of bin b in bits 10b+9:10b
+);
+
+    logic [3:0] internal_next;
+    logic [9:0] external_next;
+    logic [3:0] old_left;
+
+    assign internal_next = internal_bin + 4'd1;
+
+    assign external_next = bcr_pending ? 10'd0 : external_number + 10'd1;
+
+    // BUNCH NUMBERS
+    always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+        if (!rst_bx_n) begin
+            internal_bin <= 4'd0;
+            external_number <= 10'd0;
+            bx_number <= 4'd15;
+        end else begin
+            internal_bin <= internal_next;
+            external_number <= external_next;
+            bx_number <= internal_bin;
+        end
+    end
+
+    // OLD NUMBERING
+    // Kept for LATE_WINDOW + 1 bunches after a rise. The rise that aligns the clocks comes while
+    // this domain is still in reset, so nothing is kept after it.
+    always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+        if (!rst_bx_n) begin
+            old_number <= 10'd0;
+            old_left <= 4'd0;
+        end else if (bcr_pending) begin
+            old_number <= external_number + 10'd1;
+            old_left <= late_window + 4'd1;
+        end else begin
+            old_number <= old_number + 10'd1;
+            old_left <= old_kept ? old_left - 4'd1 : 4'd0;
+        end
+    end
+
+    assign old_kept = old_left != 4'd0;
+
+    // BIN RECORDS
+    always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+        if (!rst_bx_n) begin
+            bin_records <= 160'd0;
+        end else begin
+            bin_records[10 * internal_next +: 10] <= external_next;
+        end
+    end
+
+endmodule

@@ -1,0 +1,167 @@
+// Clock root: core gate, divided clocks aligned to bx_bcr, ring clock select and reset synchronizers.
+
+module clock_root (
+    input  logic clk_core,
+    input  logic rst_n,
+    input  logic clk_ring,
+    input  logic ring_rst_n,
+    input  logic bx_bcr,
+    input  logic scan_mode,
+    output logic clk_main,
+    output logic clk_hit,
+    output logic clk_bx,
+    output logic clk_ring_node,
+    output logic rst_core_n,
+    output logic rst_hit_n,
+    output logic rst_bx_n,
+    output logic rst_ring_n,
+    output logic hit_edge_next,     // the next core edge is a clk_hit edge
+    output logic bcr_pending        // a bx_bcr rise waits for its first clk_bx edge
+);
+
+    logic       bcr_sample;
+    logic       bcr_previous;
+    logic       bcr_rise;
+    logic [1:0] phase;
+    logic [1:0] phase_now;
+    logic [1:0] bx_since;
+    logic [1:0] bx_since_now;
+    logic       aligned;
+    logic       hit_sync_n;
+    logic       bx_edge_next;
+    logic       bx_sync_n;
+
+    // CLOCK GATES
+    clock_gate u_core_gate (
+        .clk       (clk_core),
+        .enable    (1'b1),
+        .scan_mode (scan_mode),
+        .gated_clk (clk_main)
+    );
+
+    clock_gate u_hit_gate (
+        .clk       (clk_core),
+        .enable    (hit_edge_next),
+        .scan_mode (scan_mode),
+        .gated_clk (clk_hit)
+    );
+
+    clock_gate u_bx_gate (
+        .clk       (clk_core),
+        .enable    (bx_edge_next),
+        .scan_mode (scan_mode),
+        .gated_clk (clk_bx)
+    );
+
+    clock_mux u_ring_mux (
+        .clk0    (clk_ring),
+        .clk1    (clk_core),
+        .select  (scan_mode),
+        .clk_out (clk_ring_node)
+    );
+
+    // CORE RESET
+    reset_sync u_core_reset (
+        .clk        (clk_main),
+        .rst_n      (rst_n),
+        .rst_sync_n (rst_core_n)
+    );
+
+    // BX_BCR SAMPLE
+    // The sample flops reset to 1, so a level that is already high when the reset ends is not taken
+    // for a rise. This path is timed as a two-cycle multicycle from clk_bx.
+    always_ff @(posedge clk_main or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            bcr_sample <= 1'b1;
+            bcr_previous <= 1'b1;
+        end else begin
+            bcr_sample <= bx_bcr;
+            bcr_previous <= bcr_sample;
+        end
+    end
+
+    assign bcr_rise = bcr_sample & ~bcr_previous;
+
+    // DIVIDER
+    // The rise is sampled on edge 2 of the trigger link's bunch, so the edge now being taken is
+    // edge 3 of the new phase. A pulse is placed on the next edge of its phase that lies at least
+    // one full divided period after the previous pulse.
+    assign phase_now = bcr_rise ? 2'd3 : phase + 2'd1;
+
+    assign bx_since_now = bx_edge_next ? 2'd0 : (bx_since == 2'd3 ? 2'd3 : bx_since + 2'd1);
+
+    always_ff @(posedge clk_main or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            phase <= 2'd0;
+            bx_since <= 2'd3;
+            bx_edge_next <= 1'b0;
+            hit_edge_next <= 1'b0;
+        end else begin
+            phase <= phase_now;
+            bx_since <= bx_since_now;
+            bx_edge_next <= (phase_now == 2'd3) && (bx_since_now == 2'd3);
+            hit_edge_next <= phase_now[0] & ~hit_edge_next;
+        end
+    end
+
+    // ALIGNMENT
+    always_ff @(posedge clk_main or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            aligned <= 1'b0;
+            bcr_pending <= 1'b0;
+        end else begin
+            aligned <= aligned | bcr_rise;
+            bcr_pending <= bcr_rise | (bcr_pending & ~bx_edge_next);
+        end
+    end
+
+    // HIT AND BX RESETS
+    // Both domains leave reset on their first edge after the alignment.
+    reset_sync u_hit_reset (
+        .clk        (clk_hit),
+        .rst_n      (rst_n),
+        .rst_sync_n (hit_sync_n)
+    );
+
+    always_ff @(posedge clk_hit or negedge hit_sync_n) begin
+        if (!hit_sync_n) begin
+            rst_hit_n <= 1'b0;
+        end else begin
+            rst_hit_n <= aligned;
+        end
+    end
+
+    reset_sync u_bx_reset (
+        .clk        (clk_bx),
+        .rst_n      (rst_n),
+        .rst_sync_n (bx_sync_n)
+    );
+
+    always_ff @(posedge clk_bx or negedge bx_sync_n) begin
+        if (!bx_sync_n) begin
+            rst_bx_n <= 1'b0;
+        end else begin
+            rst_bx_n <= aligned;
+        end
+    end
+
+    // RING RESET
+    reset_sync u_ring_reset (
+        .clk        (clk_ring_node),
+        .rst_n      (ring_rst_n),
+        .rst_sync_n (rst_ring_n)
+    );
+
+    // DIVIDED PERIODS
+    // A divided pulse never follows the previous pulse of its clock by less than its period, and
+    // every clk_bx edge is also a clk_hit edge.
+    bx_period : assert property (@(posedge clk_main)
+        !(bx_edge_next && ($past(bx_edge_next, 1) || $past(bx_edge_next, 2) || $past(bx_edge_next, 3))));
+
+    hit_period : assert property (@(posedge clk_main)
+        !(hit_edge_next && $past(hit_edge_next, 1)));
+
+    bx_on_hit : assert property (@(posedge clk_main)
+        !(bx_edge_next && !hit_edge_next));
+
+endmodule

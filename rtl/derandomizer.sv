@@ -1,0 +1,228 @@
+// Triplet payload FIFO in one single-port 256x64 memory, two payloads a word, with the bunch markers.
+
+module derandomizer (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic        in_valid,
+    input  logic [31:0] in_payload,
+    input  logic        in_close,
+    input  logic [9:0]  in_bunch,
+    output logic        head_valid,
+    output logic [31:0] head_payload,
+    input  logic        head_pop,
+    output logic        marker_valid,
+    output logic [9:0]  marker_bunch,
+    output logic [9:0]  marker_count,       // payloads of the bunch, not saturated
+    input  logic        marker_pop,
+    output logic        drop_event,
+    output logic        sram_enable,
+    output logic        sram_write,
+    output logic [7:0]  sram_address,
+    output logic [63:0] sram_write_data,
+    output logic [63:0] sram_write_mask,
+    input  logic [63:0] sram_read_data
+);
+
+    localparam int CAPACITY = 512;
+    localparam int QUEUE_DEPTH = 6;
+    localparam int MARKER_DEPTH = 32;
+
+    logic [9:0]  held;
+    logic        accept;
+
+    logic        open_valid;
+    logic [9:0]  open_count;
+    logic        dropping;
+    logic        marker_room;
+
+    logic        pair_valid;
+    logic [31:0] pair_data;
+    logic        word_valid;
+    logic [63:0] word_data;
+    logic [8:0]  words;
+    logic [7:0]  write_pointer;
+    logic [7:0]  read_pointer;
+    logic        read_issue;
+    logic        read_taken;
+    logic        read_arrived;
+
+    logic [31:0] queue [QUEUE_DEPTH];
+    logic [2:0]  queue_count;
+    logic [2:0]  queue_room;
+    logic [2:0]  queue_base;
+    logic        bypass;
+    logic        push_first;
+    logic        push_second;
+    logic [31:0] first_data;
+    logic [31:0] second_data;
+    logic        pair_to_queue;
+    logic        input_to_queue;
+
+    logic [19:0] markers [MARKER_DEPTH];
+    logic [4:0]  marker_write;
+    logic [4:0]  marker_read;
+    logic [5:0]  marker_total;
+    logic        marker_push;
+    logic [9:0]  close_count;
+
+    // ACCEPTANCE
+    // A bunch takes a marker at its first accepted triplet. When no marker is free, the bunch is
+    // dropped whole, up to its close.
+    assign marker_room = open_valid | (marker_total != 6'(MARKER_DEPTH));
+
+    assign accept = in_valid & ~dropping & marker_room & (held != 10'(CAPACITY));
+
+    assign drop_event = in_valid & ~accept;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            held <= 10'd0;
+        end else begin
+            held <= held + {9'd0, accept} - {9'd0, head_pop};
+        end
+    end
+
+    // OPEN BUNCH
+    assign close_count = open_count + {9'd0, accept};
+
+    assign marker_push = in_close & (open_valid | accept);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            open_valid <= 1'b0;
+            open_count <= 10'd0;
+            dropping <= 1'b0;
+        end else if (in_close) begin
+            open_valid <= 1'b0;
+            open_count <= 10'd0;
+            dropping <= 1'b0;
+        end else begin
+            open_valid <= open_valid | accept;
+            open_count <= close_count;
+            dropping <= dropping | (in_valid & ~open_valid & ~marker_room);
+        end
+    end
+
+    // MARKER FIFO
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < MARKER_DEPTH; i++) begin
+                markers[i] <= 20'd0;
+            end
+        end else if (marker_push) begin
+            markers[marker_write] <= {in_bunch, close_count};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            marker_write <= 5'd0;
+            marker_read <= 5'd0;
+            marker_total <= 6'd0;
+        end else begin
+            marker_write <= marker_write + {4'd0, marker_push};
+            marker_read <= marker_read + {4'd0, marker_pop};
+            marker_total <= marker_total + {5'd0, marker_push} - {5'd0, marker_pop};
+        end
+    end
+
+    assign marker_valid = marker_total != 6'd0;
+    assign marker_bunch = markers[marker_read][19:10];
+    assign marker_count = markers[marker_read][9:0];
+
+    // BYPASS
+    // While nothing is in the memory or on its way out of it, payloads skip the memory and go
+    // straight into the read queue, the odd payload first.
+    assign bypass = (words == 9'd0) & ~word_valid & ~read_taken & ~read_arrived;
+
+    assign queue_room = 3'(QUEUE_DEPTH) - queue_count;
+
+    assign pair_to_queue = bypass & pair_valid & (queue_room != 3'd0);
+
+    assign input_to_queue = bypass & accept & (queue_room > {2'd0, pair_valid});
+
+    // WRITE SIDE
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pair_valid <= 1'b0;
+            pair_data <= 32'd0;
+            word_valid <= 1'b0;
+            word_data <= 64'd0;
+        end else begin
+            word_valid <= accept & ~input_to_queue & pair_valid & ~pair_to_queue;
+            if (accept & ~input_to_queue & pair_valid & ~pair_to_queue) begin
+                word_data <= {in_payload, pair_data};
+            end
+            if (accept & ~input_to_queue) begin
+                pair_valid <= ~pair_valid | pair_to_queue;
+                pair_data <= in_payload;
+            end else if (pair_to_queue) begin
+                pair_valid <= 1'b0;
+            end
+        end
+    end
+
+    // MEMORY PORT
+    // A complete word is written in the cycle after it forms, so writes take at most every other
+    // cycle and reads get the rest. A read is issued only when the queue has room for its word
+    // and for every word still on its way.
+    assign read_issue = ~word_valid & (words != 9'd0) & ({1'b0, queue_count} + {2'd0, read_taken, 1'b0} + {2'd0, read_arrived, 1'b0} <= 4'(QUEUE_DEPTH - 2));
+
+    assign sram_enable = word_valid | read_issue;
+    assign sram_write = word_valid;
+    assign sram_address = word_valid ? write_pointer : read_pointer;
+    assign sram_write_data = word_data;
+    assign sram_write_mask = {64{1'b1}};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            words <= 9'd0;
+            write_pointer <= 8'd0;
+            read_pointer <= 8'd0;
+            read_taken <= 1'b0;
+            read_arrived <= 1'b0;
+        end else begin
+            words <= words + {8'd0, word_valid} - {8'd0, read_issue};
+            write_pointer <= write_pointer + {7'd0, word_valid};
+            read_pointer <= read_pointer + {7'd0, read_issue};
+            read_taken <= read_issue;
+            read_arrived <= read_taken;
+        end
+    end
+
+    // READ QUEUE
+    assign push_first = read_arrived | pair_to_queue | input_to_queue;
+    assign push_second = read_arrived | (pair_to_queue & input_to_queue);
+    assign first_data = read_arrived ? sram_read_data[31:0] : (pair_to_queue ? pair_data : in_payload);
+    assign second_data = read_arrived ? sram_read_data[63:32] : in_payload;
+
+    assign queue_base = queue_count - {2'd0, head_pop};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                queue[i] <= 32'd0;
+            end
+            queue_count <= 3'd0;
+        end else begin
+            for (int i = 0; i < QUEUE_DEPTH; i++) begin
+                if (push_first && 3'(i) == queue_base) begin
+                    queue[i] <= first_data;
+                end else if (push_second && 3'(i) == queue_base + 3'd1) begin
+                    queue[i] <= second_data;
+                end else if (head_pop && i < QUEUE_DEPTH - 1) begin
+                    queue[i] <= queue[i + 1];
+                end
+            end
+            queue_count <= queue_base + {2'd0, push_first} + {2'd0, push_second};
+        end
+    end
+
+    assign head_valid = queue_count != 3'd0;
+    assign head_payload = queue[0];
+
+    queue_limit : assert property (@(posedge clk) queue_count <= 3'(QUEUE_DEPTH));
+
+    memory_limit : assert property (@(posedge clk) words <= 9'd256);
+
+endmodule

@@ -1,0 +1,593 @@
+// Wolfville-TM top level: hit path into the four sectors, triplet path to track fit, trigger frame and register ring.
+
+module matcher (
+    input  logic        clk_core,
+    input  logic        rst_n,
+    input  logic        clk_ring,
+    input  logic        ring_rst_n,
+    input  logic [63:0] hit_x_data,
+    input  logic [63:0] hit_u_data,
+    input  logic [63:0] hit_v_data,
+    input  logic [1:0]  hit_x_valid,
+    input  logic [1:0]  hit_u_valid,
+    input  logic [1:0]  hit_v_valid,
+    output logic [47:0] trk_data,
+    output logic        trk_valid,
+    input  logic        trk_ready,
+    input  logic        bx_bcr,
+    output logic [15:0] bx_frame,
+    input  logic [7:0]  ring_in_data,
+    input  logic        ring_in_valid,
+    output logic [7:0]  ring_out_data,
+    output logic        ring_out_valid,
+    input  logic        scan_mode,
+    input  logic        scan_en,
+    input  logic [39:0] scan_in,
+    output logic [39:0] scan_out
+);
+
+    // CLOCKS AND RESETS
+    logic clk_main;
+    logic clk_hit;
+    logic clk_bx;
+    logic clk_ring_node;
+    logic rst_core_n;
+    logic rst_hit_n;
+    logic rst_bx_n;
+    logic rst_ring_n;
+    logic hit_edge_next;
+    logic bcr_pending;
+
+    // PLANES, INDEXED X, U, V
+    logic [63:0]  pin_data [3];
+    logic [1:0]   pin_valid [3];
+    logic [2:0]   lane_valid;
+    logic [31:0]  lane_word [3];
+    logic [2:0]   corrected_valid;
+    logic [10:0]  corrected_strip [3];
+    logic [9:0]   corrected_stamp [3];
+    logic [4:0]   corrected_fine [3];
+    logic [3:0]   targets [3];
+    logic [2:0]   filed_valid;
+    logic [10:0]  filed_strip [3];
+    logic [3:0]   filed_bin [3];
+    logic [4:0]   filed_fine [3];
+    logic [3:0]   filed_targets [3];
+    logic [39:0]  bus_data [3];
+    logic [7:0]   bus_valid [3];
+    logic [2:0]   masked_events;
+    logic [2:0]   window_events;
+    logic [2:0]   table_drop_events;
+
+    // OFFSET TABLE PORTS
+    logic [2:0]   table_enable;
+    logic [2:0]   table_write;
+    logic [7:0]   table_address [3];
+    logic [47:0]  table_write_data [3];
+    logic [47:0]  table_write_mask [3];
+    logic [47:0]  table_read_data [3];
+    logic [2:0]   access_done;
+    logic [17:0]  access_read_data;
+
+    // BUNCH NUMBERS
+    logic [3:0]   internal_bin;
+    logic [9:0]   external_number;
+    logic [9:0]   old_number;
+    logic         old_kept;
+    logic [3:0]   bx_number;
+    logic [159:0] bin_records;
+
+    // CONFIGURATION
+    logic [5:0]   cfg_tolerance;
+    logic [9:0]   cfg_scale_x;
+    logic [7:0]   cfg_scale_y;
+    logic [4:0]   cfg_edge_window;
+    logic [3:0]   cfg_late_window;
+    logic [3:0]   cfg_latency;
+    logic [43:0]  u_low;
+    logic [43:0]  u_high;
+    logic [43:0]  v_low;
+    logic [43:0]  v_high;
+    logic [383:0] walk_table;
+    logic [2:0]   ring_table_valid;
+    logic         ring_table_write;
+    logic [10:0]  ring_table_strip;
+    logic [5:0]   ring_table_data;
+    logic         clear_active;
+    logic [7:0]   clear_address;
+
+    // RING
+    logic [1:0]   ring_request;
+    logic [1:0]   ring_acknowledge;
+    logic [31:0]  held_address;
+    logic [1:0]   held_write;
+    logic [21:0]  held_data;
+    logic [15:0]  ring_read_data;
+
+    // SECTOR OUTPUTS, SECTOR K IN SLICE K
+    logic [127:0] trip_data;
+    logic [3:0]   trip_valid;
+    logic [3:0]   trip_done;
+    logic [3:0]   trip_ready;
+    logic [31:0]  count_value;
+    logic [15:0]  count_bin;
+    logic [11:0]  stat_write_drop;
+    logic [11:0]  stat_bucket_full;
+    logic [11:0]  stat_search_drop;
+    logic [3:0]   stat_trip_drop;
+
+    // TRIPLET PATH
+    logic         merged_valid;
+    logic [31:0]  merged_payload;
+    logic         merged_close;
+    logic [9:0]   merged_bunch;
+    logic         head_valid;
+    logic [31:0]  head_payload;
+    logic         head_pop;
+    logic         marker_valid;
+    logic [9:0]   marker_bunch;
+    logic [9:0]   marker_count;
+    logic         marker_pop;
+    logic         derand_drop;
+    logic         derand_enable;
+    logic         derand_write;
+    logic [7:0]   derand_address;
+    logic [63:0]  derand_write_data;
+    logic [63:0]  derand_write_mask;
+    logic [63:0]  derand_read_data;
+
+    // CLOCK ROOT
+    clock_root u_clock_root (
+        .clk_core      (clk_core),
+        .rst_n         (rst_n),
+        .clk_ring      (clk_ring),
+        .ring_rst_n    (ring_rst_n),
+        .bx_bcr        (bx_bcr),
+        .scan_mode     (scan_mode),
+        .clk_main      (clk_main),
+        .clk_hit       (clk_hit),
+        .clk_bx        (clk_bx),
+        .clk_ring_node (clk_ring_node),
+        .rst_core_n    (rst_core_n),
+        .rst_hit_n     (rst_hit_n),
+        .rst_bx_n      (rst_bx_n),
+        .rst_ring_n    (rst_ring_n),
+        .hit_edge_next (hit_edge_next),
+        .bcr_pending   (bcr_pending)
+    );
+
+    // HIT INPUT
+    assign pin_data[0] = hit_x_data;
+    assign pin_data[1] = hit_u_data;
+    assign pin_data[2] = hit_v_data;
+    assign pin_valid[0] = hit_x_valid;
+    assign pin_valid[1] = hit_u_valid;
+    assign pin_valid[2] = hit_v_valid;
+
+    for (genvar p = 0; p < 3; p++) begin : g_plane
+        hit_input u_hit_input (
+            .clk_main      (clk_main),
+            .clk_hit       (clk_hit),
+            .rst_core_n    (rst_core_n),
+            .rst_hit_n     (rst_hit_n),
+            .hit_edge_next (hit_edge_next),
+            .hit_data      (pin_data[p]),
+            .hit_valid     (pin_valid[p]),
+            .lane_valid    (lane_valid[p]),
+            .lane_word     (lane_word[p])
+        );
+
+        time_correction u_time_correction (
+            .clk              (clk_main),
+            .rst_n            (rst_core_n),
+            .hit_valid        (lane_valid[p]),
+            .hit_word         (lane_word[p]),
+            .walk_table       (walk_table),
+            .access_valid     (ring_table_valid[p]),
+            .access_write     (ring_table_write),
+            .access_strip     (ring_table_strip),
+            .access_data      (ring_table_data),
+            .clear_active     (clear_active),
+            .clear_address    (clear_address),
+            .access_done      (access_done[p]),
+            .access_read_data (access_read_data[6 * p +: 6]),
+            .table_enable     (table_enable[p]),
+            .table_write      (table_write[p]),
+            .table_address    (table_address[p]),
+            .table_write_data (table_write_data[p]),
+            .table_write_mask (table_write_mask[p]),
+            .table_read_data  (table_read_data[p]),
+            .out_valid        (corrected_valid[p]),
+            .out_strip        (corrected_strip[p]),
+            .out_stamp        (corrected_stamp[p]),
+            .out_fine         (corrected_fine[p]),
+            .masked_event     (masked_events[p]),
+            .table_drop_event (table_drop_events[p])
+        );
+
+        hit_filing u_hit_filing (
+            .clk                 (clk_main),
+            .rst_n               (rst_core_n),
+            .in_valid            (corrected_valid[p]),
+            .in_strip            (corrected_strip[p]),
+            .in_stamp            (corrected_stamp[p]),
+            .in_fine             (corrected_fine[p]),
+            .in_targets          (targets[p]),
+            .internal_bin        (internal_bin),
+            .external_number     (external_number),
+            .old_number          (old_number),
+            .old_kept            (old_kept),
+            .late_window         (cfg_late_window),
+            .out_valid           (filed_valid[p]),
+            .out_strip           (filed_strip[p]),
+            .out_bin             (filed_bin[p]),
+            .out_fine            (filed_fine[p]),
+            .out_targets         (filed_targets[p]),
+            .out_of_window_event (window_events[p])
+        );
+
+        dispatch_bus u_dispatch_bus (
+            .clk_main      (clk_main),
+            .clk_hit       (clk_hit),
+            .rst_core_n    (rst_core_n),
+            .rst_hit_n     (rst_hit_n),
+            .hit_edge_next (hit_edge_next),
+            .in_valid      (filed_valid[p]),
+            .in_strip      (filed_strip[p]),
+            .in_bin        (filed_bin[p]),
+            .in_fine       (filed_fine[p]),
+            .in_targets    (filed_targets[p]),
+            .bus_data      (bus_data[p]),
+            .bus_valid     (bus_valid[p])
+        );
+    end
+
+    // OFFSET TABLES
+    sram_256x48 u_offset_x (
+        .clk        (clk_main),
+        .rst_n      (rst_core_n),
+        .enable     (table_enable[0]),
+        .write      (table_write[0]),
+        .address    (table_address[0]),
+        .write_data (table_write_data[0]),
+        .write_mask (table_write_mask[0]),
+        .read_data  (table_read_data[0])
+    );
+
+    sram_256x48 u_offset_u (
+        .clk        (clk_main),
+        .rst_n      (rst_core_n),
+        .enable     (table_enable[1]),
+        .write      (table_write[1]),
+        .address    (table_address[1]),
+        .write_data (table_write_data[1]),
+        .write_mask (table_write_mask[1]),
+        .read_data  (table_read_data[1])
+    );
+
+    sram_256x48 u_offset_v (
+        .clk        (clk_main),
+        .rst_n      (rst_core_n),
+        .enable     (table_enable[2]),
+        .write      (table_write[2]),
+        .address    (table_address[2]),
+        .write_data (table_write_data[2]),
+        .write_mask (table_write_mask[2]),
+        .read_data  (table_read_data[2])
+    );
+
+    // DESTINATION SECTORS
+    assign targets[0] = 4'b0001 << corrected_strip[0][10:9];
+
+    window_match u_window_u (
+        .strip       (corrected_strip[1]),
+        .window_low  (u_low),
+        .window_high (u_high),
+        .targets     (targets[1])
+    );
+
+    window_match u_window_v (
+        .strip       (corrected_strip[2]),
+        .window_low  (v_low),
+        .window_high (v_high),
+        .targets     (targets[2])
+    );
+
+    // BUNCH NUMBERING
+    bunch_counter u_bunch_counter (
+        .clk_bx          (clk_bx),
+        .rst_bx_n        (rst_bx_n),
+        .bcr_pending     (bcr_pending),
+        .late_window     (cfg_late_window),
+        .internal_bin    (internal_bin),
+        .external_number (external_number),
+        .old_number      (old_number),
+        .old_kept        (old_kept),
+        .bx_number       (bx_number),
+        .bin_records     (bin_records)
+    );
+
+    // SECTORS
+    sector u_sector0 (
+        .clk_core         (clk_main),
+        .clk_hit          (clk_hit),
+        .clk_bx           (clk_bx),
+        .rst_core_n       (rst_core_n),
+        .rst_hit_n        (rst_hit_n),
+        .rst_bx_n         (rst_bx_n),
+        .in_x_data        (bus_data[0]),
+        .in_u_data        (bus_data[1]),
+        .in_v_data        (bus_data[2]),
+        .in_x_valid       (bus_valid[0][1:0]),
+        .in_u_valid       (bus_valid[1][1:0]),
+        .in_v_valid       (bus_valid[2][1:0]),
+        .bx_number        (bx_number),
+        .cfg_tolerance    (cfg_tolerance),
+        .cfg_scale_x      (cfg_scale_x),
+        .cfg_scale_y      (cfg_scale_y),
+        .cfg_edge_window  (cfg_edge_window),
+        .cfg_late_window  (cfg_late_window),
+        .cfg_latency      (cfg_latency),
+        .cfg_sector       (2'd0),
+        .trip_data        (trip_data[31:0]),
+        .trip_valid       (trip_valid[0]),
+        .trip_done        (trip_done[0]),
+        .trip_ready       (trip_ready[0]),
+        .count_value      (count_value[7:0]),
+        .count_bin        (count_bin[3:0]),
+        .stat_write_drop  (stat_write_drop[2:0]),
+        .stat_bucket_full (stat_bucket_full[2:0]),
+        .stat_search_drop (stat_search_drop[2:0]),
+        .stat_trip_drop   (stat_trip_drop[0]),
+        .scan_mode        (scan_mode),
+        .scan_en          (scan_en),
+        .scan_in          (scan_in[7:0]),
+        .scan_out         (scan_out[7:0])
+    );
+
+    sector u_sector1 (
+        .clk_core         (clk_main),
+        .clk_hit          (clk_hit),
+        .clk_bx           (clk_bx),
+        .rst_core_n       (rst_core_n),
+        .rst_hit_n        (rst_hit_n),
+        .rst_bx_n         (rst_bx_n),
+        .in_x_data        (bus_data[0]),
+        .in_u_data        (bus_data[1]),
+        .in_v_data        (bus_data[2]),
+        .in_x_valid       (bus_valid[0][3:2]),
+        .in_u_valid       (bus_valid[1][3:2]),
+        .in_v_valid       (bus_valid[2][3:2]),
+        .bx_number        (bx_number),
+        .cfg_tolerance    (cfg_tolerance),
+        .cfg_scale_x      (cfg_scale_x),
+        .cfg_scale_y      (cfg_scale_y),
+        .cfg_edge_window  (cfg_edge_window),
+        .cfg_late_window  (cfg_late_window),
+        .cfg_latency      (cfg_latency),
+        .cfg_sector       (2'd1),
+        .trip_data        (trip_data[63:32]),
+        .trip_valid       (trip_valid[1]),
+        .trip_done        (trip_done[1]),
+        .trip_ready       (trip_ready[1]),
+        .count_value      (count_value[15:8]),
+        .count_bin        (count_bin[7:4]),
+        .stat_write_drop  (stat_write_drop[5:3]),
+        .stat_bucket_full (stat_bucket_full[5:3]),
+        .stat_search_drop (stat_search_drop[5:3]),
+        .stat_trip_drop   (stat_trip_drop[1]),
+        .scan_mode        (scan_mode),
+        .scan_en          (scan_en),
+        .scan_in          (scan_in[15:8]),
+        .scan_out         (scan_out[15:8])
+    );
+
+    sector u_sector2 (
+        .clk_core         (clk_main),
+        .clk_hit          (clk_hit),
+        .clk_bx           (clk_bx),
+        .rst_core_n       (rst_core_n),
+        .rst_hit_n        (rst_hit_n),
+        .rst_bx_n         (rst_bx_n),
+        .in_x_data        (bus_data[0]),
+        .in_u_data        (bus_data[1]),
+        .in_v_data        (bus_data[2]),
+        .in_x_valid       (bus_valid[0][5:4]),
+        .in_u_valid       (bus_valid[1][5:4]),
+        .in_v_valid       (bus_valid[2][5:4]),
+        .bx_number        (bx_number),
+        .cfg_tolerance    (cfg_tolerance),
+        .cfg_scale_x      (cfg_scale_x),
+        .cfg_scale_y      (cfg_scale_y),
+        .cfg_edge_window  (cfg_edge_window),
+        .cfg_late_window  (cfg_late_window),
+        .cfg_latency      (cfg_latency),
+        .cfg_sector       (2'd2),
+        .trip_data        (trip_data[95:64]),
+        .trip_valid       (trip_valid[2]),
+        .trip_done        (trip_done[2]),
+        .trip_ready       (trip_ready[2]),
+        .count_value      (count_value[23:16]),
+        .count_bin        (count_bin[11:8]),
+        .stat_write_drop  (stat_write_drop[8:6]),
+        .stat_bucket_full (stat_bucket_full[8:6]),
+        .stat_search_drop (stat_search_drop[8:6]),
+        .stat_trip_drop   (stat_trip_drop[2]),
+        .scan_mode        (scan_mode),
+        .scan_en          (scan_en),
+        .scan_in          (scan_in[23:16]),
+        .scan_out         (scan_out[23:16])
+    );
+
+    sector u_sector3 (
+        .clk_core         (clk_main),
+        .clk_hit          (clk_hit),
+        .clk_bx           (clk_bx),
+        .rst_core_n       (rst_core_n),
+        .rst_hit_n        (rst_hit_n),
+        .rst_bx_n         (rst_bx_n),
+        .in_x_data        (bus_data[0]),
+        .in_u_data        (bus_data[1]),
+        .in_v_data        (bus_data[2]),
+        .in_x_valid       (bus_valid[0][7:6]),
+        .in_u_valid       (bus_valid[1][7:6]),
+        .in_v_valid       (bus_valid[2][7:6]),
+        .bx_number        (bx_number),
+        .cfg_tolerance    (cfg_tolerance),
+        .cfg_scale_x      (cfg_scale_x),
+        .cfg_scale_y      (cfg_scale_y),
+        .cfg_edge_window  (cfg_edge_window),
+        .cfg_late_window  (cfg_late_window),
+        .cfg_latency      (cfg_latency),
+        .cfg_sector       (2'd3),
+        .trip_data        (trip_data[127:96]),
+        .trip_valid       (trip_valid[3]),
+        .trip_done        (trip_done[3]),
+        .trip_ready       (trip_ready[3]),
+        .count_value      (count_value[31:24]),
+        .count_bin        (count_bin[15:12]),
+        .stat_write_drop  (stat_write_drop[11:9]),
+        .stat_bucket_full (stat_bucket_full[11:9]),
+        .stat_search_drop (stat_search_drop[11:9]),
+        .stat_trip_drop   (stat_trip_drop[3]),
+        .scan_mode        (scan_mode),
+        .scan_en          (scan_en),
+        .scan_in          (scan_in[31:24]),
+        .scan_out         (scan_out[31:24])
+    );
+
+    // Chains 32 to 39 are stitched in the layout.
+    assign scan_out[39:32] = 8'd0;
+
+    // MERGE AND DERANDOMIZER
+    triplet_merge u_triplet_merge (
+        .clk         (clk_main),
+        .rst_n       (rst_core_n),
+        .trip_data   (trip_data),
+        .trip_valid  (trip_valid),
+        .trip_done   (trip_done),
+        .trip_ready  (trip_ready),
+        .bin_records (bin_records),
+        .out_valid   (merged_valid),
+        .out_payload (merged_payload),
+        .out_close   (merged_close),
+        .out_bunch   (merged_bunch)
+    );
+
+    derandomizer u_derandomizer (
+        .clk             (clk_main),
+        .rst_n           (rst_core_n),
+        .in_valid        (merged_valid),
+        .in_payload      (merged_payload),
+        .in_close        (merged_close),
+        .in_bunch        (merged_bunch),
+        .head_valid      (head_valid),
+        .head_payload    (head_payload),
+        .head_pop        (head_pop),
+        .marker_valid    (marker_valid),
+        .marker_bunch    (marker_bunch),
+        .marker_count    (marker_count),
+        .marker_pop      (marker_pop),
+        .drop_event      (derand_drop),
+        .sram_enable     (derand_enable),
+        .sram_write      (derand_write),
+        .sram_address    (derand_address),
+        .sram_write_data (derand_write_data),
+        .sram_write_mask (derand_write_mask),
+        .sram_read_data  (derand_read_data)
+    );
+
+    sram_256x64 u_derand (
+        .clk        (clk_main),
+        .rst_n      (rst_core_n),
+        .enable     (derand_enable),
+        .write      (derand_write),
+        .address    (derand_address),
+        .write_data (derand_write_data),
+        .write_mask (derand_write_mask),
+        .read_data  (derand_read_data)
+    );
+
+    // TRACK-FIT OUTPUT
+    track_output u_track_output (
+        .clk          (clk_main),
+        .rst_n        (rst_core_n),
+        .head_valid   (head_valid),
+        .head_payload (head_payload),
+        .head_pop     (head_pop),
+        .marker_valid (marker_valid),
+        .marker_bunch (marker_bunch),
+        .marker_count (marker_count),
+        .marker_pop   (marker_pop),
+        .trk_valid    (trk_valid),
+        .trk_data     (trk_data),
+        .trk_ready    (trk_ready)
+    );
+
+    // TRIGGER COUNT
+    trigger_count u_trigger_count (
+        .clk_bx       (clk_bx),
+        .rst_bx_n     (rst_bx_n),
+        .count_value  (count_value),
+        .count_bin    (count_bin),
+        .internal_bin (internal_bin),
+        .latency      (cfg_latency),
+        .bin_records  (bin_records),
+        .bx_frame     (bx_frame)
+    );
+
+    // REGISTER RING
+    ring_node u_ring_node (
+        .clk            (clk_ring_node),
+        .rst_n          (rst_ring_n),
+        .ring_in_data   (ring_in_data),
+        .ring_in_valid  (ring_in_valid),
+        .ring_out_data  (ring_out_data),
+        .ring_out_valid (ring_out_valid),
+        .request        (ring_request),
+        .acknowledge    (ring_acknowledge),
+        .held_address   (held_address),
+        .held_write     (held_write),
+        .held_data      (held_data),
+        .read_data      (ring_read_data)
+    );
+
+    register_access u_register_access (
+        .clk                (clk_main),
+        .rst_n              (rst_core_n),
+        .request            (ring_request),
+        .acknowledge        (ring_acknowledge),
+        .held_address       (held_address),
+        .held_write         (held_write),
+        .held_data          (held_data),
+        .read_data          (ring_read_data),
+        .cfg_tolerance      (cfg_tolerance),
+        .cfg_scale_x        (cfg_scale_x),
+        .cfg_scale_y        (cfg_scale_y),
+        .cfg_edge_window    (cfg_edge_window),
+        .cfg_late_window    (cfg_late_window),
+        .cfg_latency        (cfg_latency),
+        .u_low              (u_low),
+        .u_high             (u_high),
+        .v_low              (v_low),
+        .v_high             (v_high),
+        .walk_table         (walk_table),
+        .table_valid        (ring_table_valid),
+        .table_write        (ring_table_write),
+        .table_strip        (ring_table_strip),
+        .table_data         (ring_table_data),
+        .table_done         (access_done),
+        .table_read_data    (access_read_data),
+        .clear_active       (clear_active),
+        .clear_address      (clear_address),
+        .masked_events      (masked_events),
+        .window_events      (window_events),
+        .table_drop_events  (table_drop_events),
+        .write_drop_events  (stat_write_drop),
+        .bucket_full_events (stat_bucket_full),
+        .search_drop_counts (stat_search_drop),
+        .trip_drop_events   (stat_trip_drop),
+        .derand_drop_event  (derand_drop)
+    );
+
+endmodule

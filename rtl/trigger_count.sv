@@ -1,0 +1,47 @@
+// Per-bunch triplet count frame to the trigger link.
+
+module trigger_count (
+    input  logic         clk_bx,
+    input  logic         rst_bx_n,
+    input  logic [31:0]  count_value,       // sector k in bits 8k+7:8k
+    input  logic [15:0]  count_bin,         // sector k in bits 4k+3:4k
+    input  logic [3:0]   internal_bin,
+    input  logic [3:0]   latency,
+    input  logic [159:0] bin_records,
+    output logic [15:0]  bx_frame
+);
+
+    logic [9:0] sum;
+    logic [7:0] saturated;
+    logic [3:0] counted_bin;
+    logic       due;
+    logic       due_now;
+
+    assign counted_bin = count_bin[3:0];
+
+    assign sum = {2'd0, count_value[7:0]} + {2'd0, count_value[15:8]} + {2'd0, count_value[23:16]} + {2'd0, count_value[31:24]};
+
+    assign saturated = (sum > 10'd255) ? 8'd255 : sum[7:0];
+
+    // FIRST FRAME
+    // The frame loaded at the edge that starts internal bunch LATENCY + 4 is the first one that
+    // counts a bunch after the alignment.
+    assign due_now = due | (internal_bin + 4'd1 == latency + 4'd4);
+
+    always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+        if (!rst_bx_n) begin
+            due <= 1'b0;
+            bx_frame <= 16'd0;
+        end else begin
+            due <= due_now;
+            bx_frame <= due_now ? {bin_records[10 * counted_bin +: 8], saturated} : 16'd0;
+        end
+    end
+
+    sector_bins_agree : assert property (@(posedge clk_bx)
+        !(due && (count_bin[7:4] != counted_bin || count_bin[11:8] != counted_bin || count_bin[15:12] != counted_bin)));
+
+    counted_bin_due : assert property (@(posedge clk_bx)
+        !(due && counted_bin != internal_bin + 4'd1 - latency - 4'd4));
+
+endmodule
