@@ -8,6 +8,8 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 # TARGETS
 # utilization: percent, with the allowed distance
 # facing: side of a macro that holds its signal pins, by instance name
+# orientation: for blocks with pins on several sides, the orientation itself
+# channel: space between the sectors of the column
 # sides: die edge of each port, by name
 set targets {
     sector {
@@ -24,6 +26,7 @@ set targets {
         utilization 54 tolerance 3 least_halo 5.0 top_layer TopMetal1
         chains {32 33 34 35 36 37 38 39} chain_limit 600
         facing {*u_offset_* right *u_derand* left}
+        orientation {*u_sector* R0} channel 30.0
         sides {
             hit_* left clk_core left rst_n left
             trk_* right
@@ -119,6 +122,21 @@ foreach macro [macro_instances] {
     }
     if {$intruders} { fail "$name: $intruders rows within its keep-out" } else { pass "$name: keep-out of $halo um clear" }
 
+    set fixed ""
+    if {[dict exists $target orientation]} {
+        dict for {pattern orient} [dict get $target orientation] {
+            if {[string match $pattern $name]} { set fixed $orient }
+        }
+    }
+    if {$fixed ne ""} {
+        if {[$macro getOrient] ne $fixed} {
+            fail "$name: turned [$macro getOrient], not $fixed"
+        } else {
+            pass "$name: $fixed"
+        }
+        continue
+    }
+
     set pins {}
     foreach mterm [[$macro getMaster] getMTerms] {
         if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -144,6 +162,35 @@ foreach macro [macro_instances] {
         fail "$name: pins face $side ([$macro getOrient]), not $wanted"
     } else {
         pass "$name: pins face $side ([$macro getOrient])"
+    }
+}
+
+# SECTOR COLUMN
+# One column, sector 0 at the north, plain channels of the target width between them.
+if {[dict exists $target channel]} {
+    set column {}
+    foreach inst [instances_of sector] {
+        regexp {u_sector([0-9])$} [$inst getName] -> index
+        lappend column [list $index [$inst getBBox]]
+    }
+    set column [lsort -integer -index 0 $column]
+    for {set i 1} {$i < [llength $column]} {incr i} {
+        set above [lindex $column $i-1 1]
+        set below [lindex $column $i 1]
+        set gap [microns [expr {[$above yMin] - [$below yMax]}]]
+        if {[$above xMin] != [$below xMin]} {
+            fail "sectors [expr {$i - 1}] and $i are not in one column"
+        } elseif {abs($gap - [dict get $target channel]) > 0.5} {
+            fail "channel between sectors [expr {$i - 1}] and $i is $gap um, not [dict get $target channel] um"
+        } else {
+            pass "channel between sectors [expr {$i - 1}] and $i: $gap um"
+        }
+        set cells 0
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {[$box yMin] < [$above yMin] && [$box yMax] > [$below yMax] && [$box xMax] > [$below xMin] && [$box xMin] < [$below xMax]} { incr cells }
+        }
+        if {$cells} { fail "$cells rows in the channel between sectors [expr {$i - 1}] and $i" }
     }
 }
 

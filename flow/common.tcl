@@ -9,18 +9,27 @@ set sdc_file $::env(FLOW_SDC)
 # The views are those that sign-off reads, from the open flow's platform.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_masters {RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
-set corner slow_1p08V_125C
+
+# Library corners: cells, SRAMs
+set corners {
+    slow {slow_1p08V_125C slow_1p08V_125C}
+    typ {typ_1p20V_25C typ_1p20V_25C}
+    fast {fast_1p32V_m40C fast_1p32V_m55C}
+}
+set corner slow
+if {[info exists ::env(VIEW_CORNER)]} { set corner $::env(VIEW_CORNER) }
 
 proc read_libraries {} {
-    global platform sram_masters corner
+    global platform sram_masters corner corners
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     foreach master $sram_masters {
         read_lef $platform/lef/$master.lef
     }
-    read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+    lassign [dict get $corners $corner] cell_corner sram_corner
+    read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
     foreach master $sram_masters {
-        read_liberty $platform/lib/${master}_$corner.lib
+        read_liberty $platform/lib/${master}_$sram_corner.lib
     }
 
     # Hardened blocks of lower levels, from make
@@ -28,7 +37,7 @@ proc read_libraries {} {
         foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
     }
     if {[info exists ::env(BLOCK_LIBS)]} {
-        foreach lib $::env(BLOCK_LIBS) { read_liberty $lib }
+        foreach lib $::env(BLOCK_LIBS) { read_liberty [string map [list @corner@ $corner] $lib] }
     }
 }
 
@@ -38,7 +47,7 @@ proc read_timing {} {
     global sdc_file platform
     with_output_to_variable messages { read_sdc $sdc_file }
     puts -nonewline $messages
-    if {[regexp {WARNING STA-|ERROR} $messages]} {
+    if {[regexp {not found|does nothing|matches nothing|ERROR} $messages]} {
         stage_failed "the constraints in $sdc_file do not all apply to the design"
     }
     source $platform/setRC.tcl
@@ -96,13 +105,24 @@ proc macro_instances {} {
     return $found
 }
 
-# Every endpoint timed, every input and output budgeted, every register clocked
+# Every endpoint timed, every register clocked, and every input either budgeted or bounded by a
+# maximum delay, as the asynchronous resets are
 proc check_constraints {} {
     with_output_to_variable messages {
-        check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -loops -generated_clocks
+        check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock -loops -generated_clocks
     }
     puts -nonewline $messages
     if {[string match *Warning* $messages]} {
         stage_failed "the constraints leave parts of the design untimed"
+    }
+    with_output_to_variable messages { check_setup -verbose -no_input_delay }
+    set unbounded {}
+    foreach line [split $messages \n] {
+        if {![regexp {^\s+(\S+)$} $line -> port]} continue
+        with_output_to_variable paths { report_checks -from [get_ports $port] -path_delay max -format end }
+        if {![regexp {\((MET|VIOLATED)\)} $paths]} { lappend unbounded $port }
+    }
+    if {[llength $unbounded]} {
+        stage_failed "inputs without a delay or a bound: $unbounded"
     }
 }

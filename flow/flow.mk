@@ -21,26 +21,35 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 
-# $(call level_rules,LEVEL,RTL_FILES,BLACKBOXES,MACRO_LIBS,BLOCK_LEFS,CLOCKS)
+# Views of a hardened block: its abstract and one Liberty file per corner
+block_lef = build/$(1)/views/$(1).lef
+block_lib = build/$(1)/views/$(1)_$(2).lib
+block_views = $(foreach block,$(1),$(call block_lef,$(block)) $(foreach corner,slow typ fast,$(call block_lib,$(block),$(corner))))
+
+# $(call level_rules,LEVEL,RTL_FILES,BLOCKS,CLOCKS)
+# BLOCKS are the hardened blocks inside LEVEL, black boxes to synthesis and macros to layout.
 define level_rules
-$(1)_dir := build/$(1)
 $(1)_sdc := constraints/$(1)_flow.sdc
-$(1)_env := LEVEL=$(1) RESULTS=build/$(1) FLOW_SDC=constraints/$(1)_flow.sdc BLOCK_LEFS="$(5)" BLOCK_LIBS="$(subst $(comma), ,$(4))"
+$(1)_blackboxes := $(subst $(space),$(comma),$(strip $(3)))
+$(1)_macro_libs := $(subst $(space),$(comma),$(strip $(foreach block,$(3),$(call block_lib,$(block),slow))))
+$(1)_env := LEVEL=$(1) RESULTS=build/$(1) FLOW_SDC=constraints/$(1)_flow.sdc \
+	BLOCK_LEFS="$(foreach block,$(3),$(call block_lef,$(block)))" BLOCK_LIBS="$(foreach block,$(3),$(call block_lib,$(block),@corner@))"
 $(1)_settings = $$(wildcard flow/$(1)/*.tcl)
+$(1)_views := $(call block_views,$(3))
 
 build/$(1)/rtl.f: FORCE
+	@test -n "$(strip $(2))" || { echo "no RTL files for $(1): designs/$(1).json is missing or empty"; exit 1; }
 	@mkdir -p $$(@D)
 	@printf '%s\n' $(2) > $$@.new
-	@test -s $$@.new || { echo "no RTL files for $(1): designs/$(1).json is missing or empty"; rm $$@.new; exit 1; }
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 
 # SYNTHESIS
-build/$(1)/stamps/synth: build/$(1)/rtl.f $(2) $$($(1)_sdc) tools/synth.tcl $(4) FORCE
-	$$(call stamp,$$(call synthesize,$(1),rtl.f,sdc,netlist,stages,report,$(3),$(4)),build/$(1)/rtl.f $(2) $$($(1)_sdc) tools/synth.tcl $(subst $(comma), ,$(4)))
+build/$(1)/stamps/synth: build/$(1)/rtl.f $(2) $$($(1)_sdc) tools/synth.tcl $$(call block_views,$(3)) FORCE
+	$$(call stamp,$$(call synthesize,$(1),rtl.f,sdc,netlist,stages,report,$$($(1)_blackboxes),$$($(1)_macro_libs)),build/$(1)/rtl.f $(2) $$($(1)_sdc) tools/synth.tcl $$(call block_views,$(3)))
 build/$(1)/1_synth.v: build/$(1)/stamps/synth
 	@mkdir -p build/$(1)/reports build/$(1)/logs
 	rm -rf build/$(1)/synth_stages
-	$$(call synthesize,$(1),build/$(1)/rtl.f,$$($(1)_sdc),$$@,build/$(1)/synth_stages,build/$(1)/reports/synth.rpt,$(3),$(4)) \
+	$$(call synthesize,$(1),build/$(1)/rtl.f,$$($(1)_sdc),$$@,build/$(1)/synth_stages,build/$(1)/reports/synth.rpt,$$($(1)_blackboxes),$$($(1)_macro_libs)) \
 		2> build/$(1)/logs/1_synth.log || { tail -20 build/$(1)/logs/1_synth.log; exit 1; }
 	@grep -h "FLOW-040" build/$(1)/logs/1_synth.log || true
 
@@ -52,6 +61,15 @@ $$(eval $$(call stage_rules,$(1),global,5_global,4_grid.odb,global_place.tcl,flo
 $$(eval $$(call stage_rules,$(1),stitch,6_stitched,5_global.odb,scan_stitch.tcl,flow/$(1)/scan.tcl))
 $$(eval $$(call stage_rules,$(1),place,7_placed,6_stitched.odb,place.tcl,flow/$(1)/place.tcl flow/$(1)/layers.tcl))
 
+# VIEWS FOR THE LEVEL ABOVE
+# Each corner's timing view is written in a session of its own.
+build/$(1)/stamps/views: build/$(1)/7_placed.odb flow/views.tcl $$($(1)_sdc) $(FLOW_COMMON) FORCE
+	$$(call stamp,$$($(1)_env) views,build/$(1)/7_placed.odb flow/views.tcl $$($(1)_sdc) $(FLOW_COMMON))
+$$(call block_views,$(1)) &: build/$(1)/stamps/views
+	@mkdir -p build/$(1)/views
+	$$(foreach corner,slow typ fast,$$($(1)_env) VIEW_CORNER=$$(corner) \
+		$$(call place_and_route,flow/views.tcl,build/$(1)/logs/views_$$(corner).log) > /dev/null &&) true
+
 build/$(1)/stamps/timing: build/$(1)/7_placed.odb flow/report_timing.tcl $$($(1)_sdc) $(FLOW_COMMON) FORCE
 	$$(call stamp,$$($(1)_env) report_timing,build/$(1)/7_placed.odb flow/report_timing.tcl $$($(1)_sdc) $(FLOW_COMMON))
 build/$(1)/reports/timing_summary.txt: build/$(1)/stamps/timing
@@ -59,10 +77,10 @@ build/$(1)/reports/timing_summary.txt: build/$(1)/stamps/timing
 
 # EQUIVALENCE OF THE PLACED NETLIST
 build/$(1)/stamps/equiv: build/$(1)/7_placed.odb build/$(1)/1_synth.v tools/equivalence.sh FORCE
-	$$(call stamp,equivalence $(6),build/$(1)/7_placed.v build/$(1)/rtl.f $(2) tools/equivalence.sh)
+	$$(call stamp,equivalence $(4),build/$(1)/7_placed.v build/$(1)/rtl.f $(2) tools/equivalence.sh)
 build/$(1)/equiv/passed: build/$(1)/stamps/equiv
 	rm -f $$@
-	$$(call prove_equal,$(1),build/$(1)/rtl.f,build/$(1)/7_placed.v,build/$(1)/synth_stages,build/$(1)/equiv,$(6),$(3),$(4)) \
+	$$(call prove_equal,$(1),build/$(1)/rtl.f,build/$(1)/7_placed.v,build/$(1)/synth_stages,build/$(1)/equiv,$(4),$$($(1)_blackboxes),$$($(1)_macro_libs)) \
 		> build/$(1)/logs/9_equiv.log 2>&1 || { tail -5 build/$(1)/logs/9_equiv.log; echo "$(1): the placed netlist is not proved equal to the RTL"; exit 1; }
 	@tail -1 build/$(1)/logs/9_equiv.log
 	touch $$@
@@ -75,7 +93,7 @@ build/$(1)/reports/floorplan_check.txt: build/$(1)/7_placed.odb flow/check_floor
 		if [ $$$$status -ne 0 ]; then rm -f $$@.new; exit 1; fi
 	@mv $$@.new $$@
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-grid $(1)-global $(1)-stitch $(1)-place $(1)-timing $(1)-equiv $(1)-check
+.PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-grid $(1)-global $(1)-stitch $(1)-place $(1)-timing $(1)-views $(1)-equiv $(1)-check
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-scan: build/$(1)/3_scan.odb
@@ -85,14 +103,15 @@ $(1)-stitch: build/$(1)/6_stitched.odb
 $(1)-place $(1)-timing: build/$(1)/reports/timing_summary.txt
 	@echo "$(1) at placement, slow corner:"
 	@cat $$<
+$(1)-views: $$(call block_views,$(1))
 $(1)-equiv: build/$(1)/equiv/passed
 $(1)-check: build/$(1)/reports/floorplan_check.txt
 endef
 
 # $(call stage_rules,LEVEL,STAGE,OUTPUT,INPUT,SCRIPT,SETTINGS)
 define stage_rules
-build/$(1)/stamps/$(2): build/$(1)/$(4) flow/$(5) $(6) $$($(1)_sdc) $(FLOW_COMMON) FORCE
-	$$(call stamp,$$($(1)_env) $(5),build/$(1)/$(4) flow/$(5) $(6) $$($(1)_sdc) $(FLOW_COMMON))
+build/$(1)/stamps/$(2): build/$(1)/$(4) flow/$(5) $(6) $$($(1)_sdc) $$($(1)_views) $(FLOW_COMMON) FORCE
+	$$(call stamp,$$($(1)_env) $(5),build/$(1)/$(4) flow/$(5) $(6) $$($(1)_sdc) $$($(1)_views) $(FLOW_COMMON))
 build/$(1)/$(3).odb: build/$(1)/stamps/$(2)
 	@mkdir -p build/$(1)/logs
 	$$($(1)_env) $$(call place_and_route,flow/$(5),build/$(1)/logs/$(3).log) > /dev/null \
@@ -100,10 +119,10 @@ build/$(1)/$(3).odb: build/$(1)/stamps/$(2)
 endef
 
 comma := ,
-SECTOR_CLOCKS := clk_core clk_hit clk_bx
-MATCHER_CLOCKS := clk_core clk_ring
+space := $(subst ,, )
 
-$(eval $(call level_rules,sector,$(SECTOR_RTL),,,,$(SECTOR_CLOCKS)))
+$(eval $(call level_rules,sector,$(SECTOR_RTL),,clk_core clk_hit clk_bx))
+$(eval $(call level_rules,matcher,$(MATCHER_RTL),sector,clk_core clk_ring))
 
 # CHECK OF THE CHECK
 # The floorplan check must fail on a sector with a turned array and a port on the wrong edge.

@@ -1,0 +1,31 @@
+# MODE
+# Shift mode holds the scan controls high: every clock gate is open and the ring mux takes the
+# core clock port, so every flop shifts on clk_scan.
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+# CLOCKS
+create_clock -name clk_scan -period 40.0 [get_ports clk_core]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_scan]
+set_clock_uncertainty -hold 0.05 [get_clocks clk_scan]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+set_load 0.030 [get_ports {trk_data[*] trk_valid}]
+
+# PORT BUDGETS
+source /opt/signoff/sdc.tcl
+
+set scan [at_mean_arrival clk_scan]
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set_input_delay {*}$scan -max 20.0 $inputs
+set_input_delay {*}$scan -min 0.0 $inputs
+set_output_delay {*}$scan -max 20.0 $outputs
+set_output_delay {*}$scan -min 0.0 $outputs
+

@@ -1,0 +1,50 @@
+# SECTORS
+# Sector 0 is at the north. Each sector's west edge meets the dispatch buses and its east edge the
+# merge, so none is turned.
+set core_left $margin_x
+set core_bottom $margin_y
+set core_top [expr {$margin_y + $core_height}]
+set core_right [expr {$margin_x + $core_width}]
+set column_left [expr {$core_left + $west_width}]
+set column_right [expr {$column_left + $sector_width}]
+
+proc snap {value step origin} {
+    expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}
+}
+
+foreach inst [instances_of sector] {
+    if {![regexp {u_sector([0-3])$} [$inst getName] -> index]} {
+        stage_failed "sector instance [$inst getName] has no number"
+    }
+    set y [expr {$core_top - ($index + 1) * $sector_height - $index * $channel}]
+    place_macro -macro_name [$inst getName] -location [list $column_left $y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+}
+
+# OFFSET TABLES
+# Flush with the west edge, turned so that their pins face east into the correction lanes:
+# x at the north, then u, then a gap at mid-height for the clock root, then v.
+set table_gap 40.0
+set clock_gap 110.0
+set table_top(x) [expr {$core_top - $table_gap}]
+set table_top(u) [expr {$table_top(x) - $table_height - $table_gap}]
+set table_top(v) [expr {$table_top(u) - $table_height - $clock_gap}]
+foreach inst [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist] {
+    if {![regexp {u_offset_([xuv])} [$inst getName] -> plane]} {
+        stage_failed "offset table [$inst getName] belongs to no plane"
+    }
+    set y [snap [expr {$table_top($plane) - $table_height}] $row_height $core_bottom]
+    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation R90 -exact
+    $inst setPlacementStatus FIRM
+}
+
+# DERANDOMIZER
+# Flush with the east edge at mid-height beside the trk_ pins, turned so that its pins face west
+# toward the merge.
+foreach inst [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] {
+    if {![string match *u_derand* [$inst getName]]} continue
+    set x [snap [expr {$core_right - $derandomizer_width}] $site_width $core_left]
+    set y [snap [expr {$core_bottom + ($core_height - $derandomizer_height) / 2}] $row_height $core_bottom]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R270 -exact
+    $inst setPlacementStatus FIRM
+}

@@ -1,0 +1,2 @@
+# A little above the 54% utilization, so that cells spread evenly and leave room for repair.
+set place_density 0.62

@@ -1,0 +1,48 @@
+include = "signoff/matcher.limits.toml"
+design = "designs/matcher.json"
+
+[files]
+synth = "build/matcher/1_synth.v"
+def = "build/matcher/7_placed.def"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "sector"
+lef = "build/sector/views/sector.lef"
+lib = { slow = "build/sector/views/sector_slow.lib", typical = "build/sector/views/sector_typ.lib", fast = "build/sector/views/sector_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/matcher_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/matcher_shift.sdc"]
+
+# PORTS, functional mode
+# Scan ports are timed on the core clock in functional mode too.
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "outside resets, asserted at any time and released through the clock root's synchronizers"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched into chains 32 to 39 after the first global placement"
