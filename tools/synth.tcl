@@ -44,6 +44,8 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
+# Flattened names keep the RTL's hierarchy with the separator that constraints use.
+set_flatten_separator /
 set files {}
 set list [open $arg(files)]
 foreach line [split [read $list] \n] {
