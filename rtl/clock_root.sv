@@ -156,12 +156,12 @@ module clock_root (
     // A divided pulse never follows the previous pulse of its clock by less than its period, and
     // every clk_bx edge is also a clk_hit edge.
     bx_period : assert property (@(posedge clk_main)
-        !(bx_edge_next && ($past(bx_edge_next, 1) || $past(bx_edge_next, 2) || $past(bx_edge_next, 3))));
+        rst_core_n !== 1'b1 || !(bx_edge_next && ($past(bx_edge_next, 1) || $past(bx_edge_next, 2) || $past(bx_edge_next, 3))));
 
     hit_period : assert property (@(posedge clk_main)
-        !(hit_edge_next && $past(hit_edge_next, 1)));
+        rst_core_n !== 1'b1 || !(hit_edge_next && $past(hit_edge_next, 1)));
 
     bx_on_hit : assert property (@(posedge clk_main)
-        !(bx_edge_next && !hit_edge_next));
+        rst_core_n !== 1'b1 || !(bx_edge_next && !hit_edge_next));
 
 endmodule

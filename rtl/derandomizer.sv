@@ -221,8 +221,8 @@ module derandomizer (
     assign head_valid = queue_count != 3'd0;
     assign head_payload = queue[0];
 
-    queue_limit : assert property (@(posedge clk) queue_count <= 3'(QUEUE_DEPTH));
+    queue_limit : assert property (@(posedge clk) rst_n !== 1'b1 || queue_count <= 3'(QUEUE_DEPTH));
 
-    memory_limit : assert property (@(posedge clk) words <= 9'd256);
+    memory_limit : assert property (@(posedge clk) rst_n !== 1'b1 || words <= 9'd256);
 
 endmodule

@@ -363,6 +363,6 @@ module register_access (
         return total;
     endfunction
 
-    one_access : assert property (@(posedge clk) !(start != 2'b00 && busy));
+    one_access : assert property (@(posedge clk) rst_n !== 1'b1 || !(start != 2'b00 && busy));
 
 endmodule

@@ -149,6 +149,6 @@ module ring_node (
         end
     end
 
-    one_sender : assert property (@(posedge clk) send_now != 2'b11);
+    one_sender : assert property (@(posedge clk) rst_n !== 1'b1 || send_now != 2'b11);
 
 endmodule

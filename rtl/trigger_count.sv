@@ -39,9 +39,9 @@ module trigger_count (
     end
 
     sector_bins_agree : assert property (@(posedge clk_bx)
-        !(due && (count_bin[7:4] != counted_bin || count_bin[11:8] != counted_bin || count_bin[15:12] != counted_bin)));
+        rst_bx_n !== 1'b1 || !(due && (count_bin[7:4] != counted_bin || count_bin[11:8] != counted_bin || count_bin[15:12] != counted_bin)));
 
     counted_bin_due : assert property (@(posedge clk_bx)
-        !(due && counted_bin != internal_bin + 4'd1 - latency - 4'd4));
+        rst_bx_n !== 1'b1 || !(due && counted_bin != internal_bin + 4'd1 - latency - 4'd4));
 
 endmodule

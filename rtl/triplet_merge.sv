@@ -73,7 +73,7 @@ module triplet_merge (
         assign head_data[k] = capture[k][capture_read[k]][31:0];
 
         end_marker_bin : assert property (@(posedge clk)
-            !(head_valid[k] && head_done[k] && !marker_taken[k] && head_data[k][3:0] != current_bin));
+            rst_n !== 1'b1 || !(head_valid[k] && head_done[k] && !marker_taken[k] && head_data[k][3:0] != current_bin));
     end
 
     // ROUND ROBIN

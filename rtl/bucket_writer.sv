@@ -1,0 +1,220 @@
+// Bucket writes, fill counts and the access frame of one plane's bucket array.
+module bucket_writer #(
+  parameter bit STEREO = 1'b0,
+  localparam int ENTRY_WIDTH = STEREO ? 28 : 20
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [1:0]             frame,
+  input  logic [ENTRY_WIDTH-1:0] head,
+  input  logic                   empty,
+  output logic                   pop,
+  input  logic                   queued,
+  input  logic [3:0]             queued_bin,
+  input  logic                   clear,
+  input  logic [3:0]             clear_bin,
+  input  logic                   read_enable,
+  input  logic [7:0]             read_address,
+  output logic [2:0]             lookup_fill,
+  output logic [255:0]           nonzero,
+  output logic [255:0]           early,
+  output logic [255:0]           late,
+  output logic [15:0]            bin_pending,
+  output logic                   written,
+  output logic [3:0]             written_bin,
+  output logic                   bucket_full,
+  output logic [63:0]            read_data
+);
+
+  logic [2:0]  fill [256];
+  logic [3:0]  pending [16];
+  logic        stage_valid;
+  logic [10:0] stage_strip;
+  logic [3:0]  stage_bin;
+  logic [4:0]  stage_fine;
+  logic [3:0]  stage_position;
+  logic        stage_last;
+  logic [7:0]  stage_address;
+  logic [3:0]  head_position;
+  logic [3:0]  head_last;
+  logic        write_phase;
+  logic        take;
+  logic [7:0]  lookup_address;
+  logic        write_go;
+  logic [2:0]  fill_next;
+  logic        retire;
+  logic        request_enable;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [63:0] request_data;
+  logic [63:0] request_mask;
+
+  // HEAD POSITION
+  // A stereo hit stays at the head for one write per position bin that it reaches.
+  if (STEREO) begin : g_stereo
+    logic [3:0] cursor;
+    logic       cursor_active;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cursor <= '0;
+        cursor_active <= 1'b0;
+      end else if (take) begin
+        cursor <= head_position + 1'b1;
+        cursor_active <= !pop;
+      end
+    end
+
+    assign head_position = cursor_active ? cursor : head[7:4];
+    assign head_last = head[3:0];
+    assign early = '0;
+    assign late = '0;
+  end else begin : g_plain
+    logic [255:0] early_flag;
+    logic [255:0] late_flag;
+
+    assign head_position = head[17:14];
+    assign head_last = head[17:14];
+
+    // x half flags: fine 0 to 15 is early, 16 to 31 is late
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        early_flag <= '0;
+        late_flag <= '0;
+      end else begin
+        for (int i = 0; i < 256; i++) begin
+          if (clear && (i[7:4] == clear_bin)) begin
+            early_flag[i] <= 1'b0;
+            late_flag[i] <= 1'b0;
+          end else if (write_go && (i[7:0] == stage_address)) begin
+            early_flag[i] <= early_flag[i] || !stage_fine[4];
+            late_flag[i] <= late_flag[i] || stage_fine[4];
+          end
+        end
+      end
+    end
+
+    assign early = early_flag;
+    assign late = late_flag;
+  end
+
+  // WRITE STAGE
+  // The stage is loaded in frame slots 0 and 1 and looked up in slots 1 and 2, so the
+  // second write of a frame sees the fill count that the first one left.
+  assign write_phase = (frame == 2'd1) || (frame == 2'd2);
+  assign take = ((frame == 2'd0) || (frame == 2'd1)) && !empty;
+  assign pop = take && (head_position == head_last);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      stage_strip <= '0;
+      stage_bin <= '0;
+      stage_fine <= '0;
+      stage_position <= '0;
+      stage_last <= 1'b0;
+    end else if ((frame == 2'd0) || (frame == 2'd1)) begin
+      stage_valid <= !empty;
+      stage_strip <= head[ENTRY_WIDTH-1:ENTRY_WIDTH-11];
+      stage_bin <= head[ENTRY_WIDTH-12:ENTRY_WIDTH-15];
+      stage_fine <= head[ENTRY_WIDTH-16:ENTRY_WIDTH-20];
+      stage_position <= head_position;
+      stage_last <= (head_position == head_last);
+    end
+  end
+
+  assign stage_address = {stage_bin, stage_position};
+
+  // FILL LOOKUP
+  // One 256-way lookup serves the writer in slots 1 and 2 and the search reads in 3 and 0.
+  assign lookup_address = write_phase ? stage_address : read_address;
+  assign lookup_fill = fill[lookup_address];
+  assign write_go = write_phase && stage_valid && (lookup_fill != 3'd4);
+  assign bucket_full = write_phase && stage_valid && (lookup_fill == 3'd4);
+  assign fill_next = lookup_fill + 1'b1;
+  assign retire = write_phase && stage_valid && stage_last;
+  assign written = write_go;
+  assign written_bin = stage_bin;
+
+  // FILL COUNTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 256; i++) begin
+        fill[i] <= '0;
+      end
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        if (clear && (i[7:4] == clear_bin)) begin
+          fill[i] <= '0;
+        end else if (write_go && (i[7:0] == stage_address)) begin
+          fill[i] <= fill_next;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 256; i++) begin
+      nonzero[i] = (fill[i] != 3'd0);
+    end
+  end
+
+  // QUEUED HITS PER BIN
+  // A hit counts from its FIFO push until its last bucket write, so the search can
+  // tell when a bin has nothing left on the way.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 16; b++) begin
+        pending[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 16; b++) begin
+        if (queued && (queued_bin == b[3:0]) && !(retire && (stage_bin == b[3:0]))) begin
+          pending[b] <= pending[b] + 1'b1;
+        end else if (retire && (stage_bin == b[3:0]) && !(queued && (queued_bin == b[3:0]))) begin
+          pending[b] <= pending[b] - 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      bin_pending[b] = (pending[b] != 4'd0);
+    end
+  end
+
+  // ARRAY REQUEST
+  // Reads of the search go out in slots 0 and 1, the writes in slots 2 and 3.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_enable <= 1'b0;
+      request_write <= 1'b0;
+      request_address <= '0;
+      request_data <= '0;
+      request_mask <= '0;
+    end else if (write_phase) begin
+      request_enable <= write_go;
+      request_write <= 1'b1;
+      request_address <= stage_address;
+      request_data <= {4{stage_strip, stage_fine}};
+      request_mask <= {48'd0, 16'hffff} << {lookup_fill[1:0], 4'd0};
+    end else begin
+      request_enable <= read_enable;
+      request_write <= 1'b0;
+      request_address <= read_address;
+    end
+  end
+
+  sram_256x64 u_array (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .enable     (request_enable),
+    .write      (request_write),
+    .address    (request_address),
+    .write_data (request_data),
+    .write_mask (request_mask),
+    .read_data  (read_data)
+  );
+
+endmodule

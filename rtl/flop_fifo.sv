@@ -1,0 +1,71 @@
+// First-word-fall-through FIFO held in flops.
+module flop_fifo #(
+  parameter int WIDTH = 8,
+  parameter int DEPTH = 4
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         push,
+  input  logic [WIDTH-1:0]             push_data,
+  input  logic                         pop,
+  output logic [WIDTH-1:0]             head,
+  output logic                         empty,
+  output logic                         full,
+  output logic [$clog2(DEPTH+1)-1:0]   count
+);
+
+  localparam int POINTER_WIDTH = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+  localparam int COUNT_WIDTH = $clog2(DEPTH + 1);
+  localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(DEPTH - 1);
+  localparam logic [COUNT_WIDTH-1:0] CAPACITY = COUNT_WIDTH'(DEPTH);
+
+  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [POINTER_WIDTH-1:0] read_pointer;
+  logic [POINTER_WIDTH-1:0] write_pointer;
+  logic                     do_push;
+  logic                     do_pop;
+
+  // STATUS
+  assign empty = (count == '0);
+  assign full = (count == CAPACITY);
+  assign head = storage[read_pointer];
+
+  // A push into a full FIFO is taken only when the head leaves in the same cycle.
+  assign do_pop = pop && !empty;
+  assign do_push = push && (!full || do_pop);
+
+  // STORAGE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        storage[i] <= '0;
+      end
+    end else if (do_push) begin
+      storage[write_pointer] <= push_data;
+    end
+  end
+
+  // POINTERS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+      write_pointer <= '0;
+      count <= '0;
+    end else begin
+      if (do_push) begin
+        write_pointer <= (write_pointer == LAST_INDEX) ? '0 : write_pointer + 1'b1;
+      end
+
+      if (do_pop) begin
+        read_pointer <= (read_pointer == LAST_INDEX) ? '0 : read_pointer + 1'b1;
+      end
+
+      if (do_push && !do_pop) begin
+        count <= count + 1'b1;
+      end else if (do_pop && !do_push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,509 @@
+// Sector partition: bucket writes, triplet search and per-bunch count of 512 strips.
+module sector #(
+  parameter int SEARCH_WIDTH = 16
+) (
+  input  logic        clk_core,
+  input  logic        clk_hit,
+  input  logic        clk_bx,
+  input  logic        rst_core_n,
+  input  logic        rst_hit_n,
+  input  logic        rst_bx_n,
+  input  logic [39:0] in_x_data,
+  input  logic [39:0] in_u_data,
+  input  logic [39:0] in_v_data,
+  input  logic [1:0]  in_x_valid,
+  input  logic [1:0]  in_u_valid,
+  input  logic [1:0]  in_v_valid,
+  input  logic [3:0]  bx_number,
+  input  logic [5:0]  cfg_tolerance,
+  input  logic [9:0]  cfg_scale_x,
+  input  logic [7:0]  cfg_scale_y,
+  input  logic [4:0]  cfg_edge_window,
+  input  logic [3:0]  cfg_late_window,
+  input  logic [3:0]  cfg_latency,
+  input  logic [1:0]  cfg_sector,
+  output logic [31:0] trip_data,
+  output logic        trip_valid,
+  output logic        trip_done,
+  input  logic        trip_ready,
+  output logic [7:0]  count_value,
+  output logic [3:0]  count_bin,
+  output logic [2:0]  stat_write_drop,
+  output logic [2:0]  stat_bucket_full,
+  output logic [2:0]  stat_search_drop,
+  output logic        stat_trip_drop,
+  input  logic        scan_mode,
+  input  logic        scan_en,
+  input  logic [7:0]  scan_in,
+  output logic [7:0]  scan_out
+);
+
+  localparam int U_SLOTS = SEARCH_WIDTH / 4;
+  localparam int JOB_DEPTH = 4;
+
+  // Only widths 8 and 16 are built; any other value stops elaboration here.
+  if ((SEARCH_WIDTH != 8) && (SEARCH_WIDTH != 16)) begin : g_search_width_check
+    sector_search_width_must_be_8_or_16 u_check ();
+  end
+
+  // Chains are stitched in the layout.
+  assign scan_out = '0;
+
+  // PORT REGISTERS
+  logic [3:0] bunch;
+  logic [5:0] tolerance;
+  logic [9:0] scale_x;
+  logic [7:0] scale_y;
+  logic [4:0] edge_window;
+  logic [3:0] late_window;
+  logic [3:0] latency;
+  logic [1:0] sector_number;
+
+  // bunch reads (I - 2) mod 16 in internal bunch I; 14 is its value in bunch 0.
+  always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+    if (!rst_bx_n) begin
+      bunch <= 4'd14;
+    end else begin
+      bunch <= bx_number;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      tolerance <= 6'd8;
+      scale_x <= 10'd512;
+      scale_y <= 8'd16;
+      edge_window <= 5'd8;
+      late_window <= 4'd2;
+      latency <= 4'd8;
+      sector_number <= 2'd0;
+    end else begin
+      tolerance <= cfg_tolerance;
+      scale_x <= cfg_scale_x;
+      scale_y <= cfg_scale_y;
+      edge_window <= cfg_edge_window;
+      late_window <= cfg_late_window;
+      latency <= cfg_latency;
+      sector_number <= cfg_sector;
+    end
+  end
+
+  // ACCESS FRAME
+  // Slots 0 and 1 of each array are the search's reads, 2 and 3 the writers'.
+  logic [1:0] frame;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      frame <= '0;
+    end else begin
+      frame <= frame + 2'd1;
+    end
+  end
+
+  // HIT CAPTURE
+  logic [19:0]  x_head;
+  logic [27:0]  u_head;
+  logic [27:0]  v_head;
+  logic [2:0]   fifo_empty;
+  logic [2:0]   fifo_pop;
+  logic [2:0]   queued;
+  logic [3:0]   x_queued_bin;
+  logic [3:0]   u_queued_bin;
+  logic [3:0]   v_queued_bin;
+  logic [2:0]   write_drop;
+
+  sector_hit_capture #(.STEREO(1'b0)) u_capture_x (
+    .clk_core        (clk_core),
+    .clk_hit         (clk_hit),
+    .rst_core_n      (rst_core_n),
+    .rst_hit_n       (rst_hit_n),
+    .in_data         (in_x_data),
+    .in_valid        (in_x_valid),
+    .cfg_sector      (sector_number),
+    .cfg_edge_window (edge_window),
+    .pop             (fifo_pop[0]),
+    .head            (x_head),
+    .empty           (fifo_empty[0]),
+    .queued          (queued[0]),
+    .queued_bin      (x_queued_bin),
+    .dropped         (write_drop[0])
+  );
+
+  sector_hit_capture #(.STEREO(1'b1)) u_capture_u (
+    .clk_core        (clk_core),
+    .clk_hit         (clk_hit),
+    .rst_core_n      (rst_core_n),
+    .rst_hit_n       (rst_hit_n),
+    .in_data         (in_u_data),
+    .in_valid        (in_u_valid),
+    .cfg_sector      (sector_number),
+    .cfg_edge_window (edge_window),
+    .pop             (fifo_pop[1]),
+    .head            (u_head),
+    .empty           (fifo_empty[1]),
+    .queued          (queued[1]),
+    .queued_bin      (u_queued_bin),
+    .dropped         (write_drop[1])
+  );
+
+  sector_hit_capture #(.STEREO(1'b1)) u_capture_v (
+    .clk_core        (clk_core),
+    .clk_hit         (clk_hit),
+    .rst_core_n      (rst_core_n),
+    .rst_hit_n       (rst_hit_n),
+    .in_data         (in_v_data),
+    .in_valid        (in_v_valid),
+    .cfg_sector      (sector_number),
+    .cfg_edge_window (edge_window),
+    .pop             (fifo_pop[2]),
+    .head            (v_head),
+    .empty           (fifo_empty[2]),
+    .queued          (queued[2]),
+    .queued_bin      (v_queued_bin),
+    .dropped         (write_drop[2])
+  );
+
+  // BUCKET WRITERS
+  logic         bin_clear;
+  logic [3:0]   bin_clear_bin;
+  logic         x_read;
+  logic [7:0]   x_address;
+  logic         pair_read;
+  logic [7:0]   pair_address;
+  logic [2:0]   x_lookup_fill;
+  logic [2:0]   u_lookup_fill;
+  logic [2:0]   v_lookup_fill;
+  logic [255:0] x_nonzero;
+  logic [255:0] x_early;
+  logic [255:0] x_late;
+  logic [255:0] u_nonzero;
+  logic [255:0] v_nonzero;
+  logic [15:0]  x_pending;
+  logic [15:0]  u_pending;
+  logic [15:0]  v_pending;
+  logic         x_written;
+  logic [3:0]   x_written_bin;
+  logic [2:0]   bucket_full;
+  logic [63:0]  x_bucket;
+  logic [63:0]  u_bucket;
+  logic [63:0]  v_bucket;
+
+  bucket_writer #(.STEREO(1'b0)) u_writer_x (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .frame        (frame),
+    .head         (x_head),
+    .empty        (fifo_empty[0]),
+    .pop          (fifo_pop[0]),
+    .queued       (queued[0]),
+    .queued_bin   (x_queued_bin),
+    .clear        (bin_clear),
+    .clear_bin    (bin_clear_bin),
+    .read_enable  (x_read),
+    .read_address (x_address),
+    .lookup_fill  (x_lookup_fill),
+    .nonzero      (x_nonzero),
+    .early        (x_early),
+    .late         (x_late),
+    .bin_pending  (x_pending),
+    .written      (x_written),
+    .written_bin  (x_written_bin),
+    .bucket_full  (bucket_full[0]),
+    .read_data    (x_bucket)
+  );
+
+  bucket_writer #(.STEREO(1'b1)) u_writer_u (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .frame        (frame),
+    .head         (u_head),
+    .empty        (fifo_empty[1]),
+    .pop          (fifo_pop[1]),
+    .queued       (queued[1]),
+    .queued_bin   (u_queued_bin),
+    .clear        (bin_clear),
+    .clear_bin    (bin_clear_bin),
+    .read_enable  (pair_read),
+    .read_address (pair_address),
+    .lookup_fill  (u_lookup_fill),
+    .nonzero      (u_nonzero),
+    .early        (),
+    .late         (),
+    .bin_pending  (u_pending),
+    .written      (),
+    .written_bin  (),
+    .bucket_full  (bucket_full[1]),
+    .read_data    (u_bucket)
+  );
+
+  bucket_writer #(.STEREO(1'b1)) u_writer_v (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .frame        (frame),
+    .head         (v_head),
+    .empty        (fifo_empty[2]),
+    .pop          (fifo_pop[2]),
+    .queued       (queued[2]),
+    .queued_bin   (v_queued_bin),
+    .clear        (bin_clear),
+    .clear_bin    (bin_clear_bin),
+    .read_enable  (pair_read),
+    .read_address (pair_address),
+    .lookup_fill  (v_lookup_fill),
+    .nonzero      (v_nonzero),
+    .early        (),
+    .late         (),
+    .bin_pending  (v_pending),
+    .written      (),
+    .written_bin  (),
+    .bucket_full  (bucket_full[2]),
+    .read_data    (v_bucket)
+  );
+
+  // SEARCH SEQUENCER
+  logic                         hold;
+  logic                         test_valid;
+  logic                         test_marker;
+  logic [3:0]                   test_bin;
+  logic [2:0]                   test_count;
+  logic [U_SLOTS-1:0][10:0]     test_u_strip;
+  logic [U_SLOTS-1:0]           test_u_valid;
+  logic [3:0][10:0]             test_v_strip;
+  logic [3:0]                   test_v_valid;
+  logic signed [14:0]           test_low;
+  logic signed [14:0]           test_high;
+  logic [12:0]                  test_scaled;
+  logic [10:0]                  test_x_strip;
+  logic [4:0]                   test_x_fine;
+  logic [SEARCH_WIDTH-1:0]      accept;
+  logic                         stepper_oldest_valid;
+  logic [3:0]                   stepper_oldest_sequence;
+  logic [$clog2(JOB_DEPTH+1)-1:0] job_count;
+  logic                         test_taken;
+  logic                         job_push;
+  logic                         job_marker;
+  logic [3:0]                   job_bin;
+  logic [3:0]                   job_sequence;
+  logic [1:0]                   job_kind;
+  logic [2:0]                   job_fill;
+  logic [1:0]                   job_centre;
+  logic [1:0]                   job_low;
+  logic [1:0]                   job_up;
+  logic                         job_has_centre;
+  logic                         job_has_low;
+  logic                         job_has_up;
+  logic                         cache_write;
+  logic [1:0]                   cache_entry;
+  logic [2:0]                   cache_u_fill;
+  logic [2:0]                   cache_v_fill;
+  logic                         dead_valid;
+  logic [3:0]                   dead_bin;
+  logic                         inject;
+  logic [3:0]                   inject_bin;
+  logic                         inject_taken;
+  logic                         count_clear;
+  logic [3:0]                   count_clear_bin;
+  logic [2:0]                   search_drop;
+
+  search_sequencer #(.JOB_DEPTH(JOB_DEPTH)) u_sequencer (
+    .clk                     (clk_core),
+    .rst_n                   (rst_core_n),
+    .frame                   (frame),
+    .bunch                   (bunch),
+    .cfg_late_window         (late_window),
+    .cfg_latency             (latency),
+    .x_nonzero               (x_nonzero),
+    .x_early                 (x_early),
+    .x_late                  (x_late),
+    .u_nonzero               (u_nonzero),
+    .v_nonzero               (v_nonzero),
+    .bin_pending             (x_pending | u_pending | v_pending),
+    .x_written               (x_written),
+    .x_written_bin           (x_written_bin),
+    .x_lookup_fill           (x_lookup_fill),
+    .u_lookup_fill           (u_lookup_fill),
+    .v_lookup_fill           (v_lookup_fill),
+    .stepper_oldest_valid    (stepper_oldest_valid),
+    .stepper_oldest_sequence (stepper_oldest_sequence),
+    .job_count               (job_count),
+    .test_taken              (test_taken),
+    .test_marker             (test_marker),
+    .test_count              (test_count),
+    .inject_taken            (inject_taken),
+    .bin_clear               (bin_clear),
+    .bin_clear_bin           (bin_clear_bin),
+    .x_read                  (x_read),
+    .x_address               (x_address),
+    .pair_read               (pair_read),
+    .pair_address            (pair_address),
+    .job_push                (job_push),
+    .job_marker              (job_marker),
+    .job_bin                 (job_bin),
+    .job_sequence            (job_sequence),
+    .job_kind                (job_kind),
+    .job_fill                (job_fill),
+    .job_centre              (job_centre),
+    .job_low                 (job_low),
+    .job_up                  (job_up),
+    .job_has_centre          (job_has_centre),
+    .job_has_low             (job_has_low),
+    .job_has_up              (job_has_up),
+    .cache_write             (cache_write),
+    .cache_entry             (cache_entry),
+    .cache_u_fill            (cache_u_fill),
+    .cache_v_fill            (cache_v_fill),
+    .dead_valid              (dead_valid),
+    .dead_bin                (dead_bin),
+    .inject                  (inject),
+    .inject_bin              (inject_bin),
+    .count_clear             (count_clear),
+    .count_clear_bin         (count_clear_bin),
+    .search_drop             (search_drop)
+  );
+
+  // BUCKET CACHE
+  logic [3:0][63:0] cache_u_bucket;
+  logic [3:0][63:0] cache_v_bucket;
+  logic [3:0][2:0]  cache_u_fills;
+  logic [3:0][2:0]  cache_v_fills;
+
+  bucket_cache u_cache (
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .write          (cache_write),
+    .write_entry    (cache_entry),
+    .write_u_bucket (u_bucket),
+    .write_v_bucket (v_bucket),
+    .write_u_fill   (cache_u_fill),
+    .write_v_fill   (cache_v_fill),
+    .u_bucket       (cache_u_bucket),
+    .v_bucket       (cache_v_bucket),
+    .u_fill         (cache_u_fills),
+    .v_fill         (cache_v_fills)
+  );
+
+  // PAIR SCHEDULER AND TEST ARRAY
+  pair_scheduler #(
+    .SEARCH_WIDTH (SEARCH_WIDTH),
+    .JOB_DEPTH    (JOB_DEPTH)
+  ) u_scheduler (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .cfg_scale_x     (scale_x),
+    .cfg_tolerance   (tolerance),
+    .job_push        (job_push),
+    .job_marker      (job_marker),
+    .job_bin         (job_bin),
+    .job_sequence    (job_sequence),
+    .job_kind        (job_kind),
+    .job_fill        (job_fill),
+    .job_centre      (job_centre),
+    .job_low         (job_low),
+    .job_up          (job_up),
+    .job_has_centre  (job_has_centre),
+    .job_has_low     (job_has_low),
+    .job_has_up      (job_has_up),
+    .x_bucket        (x_bucket),
+    .job_count       (job_count),
+    .u_bucket        (cache_u_bucket),
+    .v_bucket        (cache_v_bucket),
+    .u_fill          (cache_u_fills),
+    .v_fill          (cache_v_fills),
+    .dead_valid      (dead_valid),
+    .dead_bin        (dead_bin),
+    .inject          (inject),
+    .inject_bin      (inject_bin),
+    .inject_taken    (inject_taken),
+    .hold            (hold),
+    .oldest_valid    (stepper_oldest_valid),
+    .oldest_sequence (stepper_oldest_sequence),
+    .test_valid      (test_valid),
+    .test_marker     (test_marker),
+    .test_bin        (test_bin),
+    .test_count      (test_count),
+    .test_u_strip    (test_u_strip),
+    .test_u_valid    (test_u_valid),
+    .test_v_strip    (test_v_strip),
+    .test_v_valid    (test_v_valid),
+    .test_low        (test_low),
+    .test_high       (test_high),
+    .test_scaled     (test_scaled),
+    .test_x_strip    (test_x_strip),
+    .test_x_fine     (test_x_fine)
+  );
+
+  pair_test #(.SEARCH_WIDTH(SEARCH_WIDTH)) u_pair_test (
+    .u_strip (test_u_strip),
+    .u_valid (test_u_valid),
+    .v_strip (test_v_strip),
+    .v_valid (test_v_valid),
+    .low     (test_low),
+    .high    (test_high),
+    .accept  (accept)
+  );
+
+  assign test_taken = test_valid && !hold;
+
+  // TRIPLET BUILDER
+  logic       count_add;
+  logic [3:0] count_add_bin;
+  logic [4:0] count_amount;
+  logic       trip_drop;
+
+  triplet_builder #(.SEARCH_WIDTH(SEARCH_WIDTH)) u_builder (
+    .clk          (clk_core),
+    .rst_n        (rst_core_n),
+    .cfg_scale_y  (scale_y),
+    .test_valid   (test_valid),
+    .test_marker  (test_marker),
+    .test_bin     (test_bin),
+    .test_u_strip (test_u_strip),
+    .test_v_strip (test_v_strip),
+    .test_scaled  (test_scaled),
+    .test_x_strip (test_x_strip),
+    .test_x_fine  (test_x_fine),
+    .accept       (accept),
+    .hold         (hold),
+    .count_add    (count_add),
+    .count_bin    (count_add_bin),
+    .count_amount (count_amount),
+    .trip_ready   (trip_ready),
+    .trip_valid   (trip_valid),
+    .trip_data    (trip_data),
+    .trip_done    (trip_done),
+    .trip_drop    (trip_drop)
+  );
+
+  // COUNT
+  sector_count u_count (
+    .clk_core    (clk_core),
+    .clk_bx      (clk_bx),
+    .rst_core_n  (rst_core_n),
+    .rst_bx_n    (rst_bx_n),
+    .bunch       (bunch),
+    .cfg_latency (latency),
+    .clear       (count_clear),
+    .clear_bin   (count_clear_bin),
+    .add         (count_add),
+    .add_bin     (count_add_bin),
+    .add_amount  (count_amount),
+    .count_value (count_value),
+    .count_bin   (count_bin)
+  );
+
+  // STATUS REGISTERS
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      stat_write_drop <= '0;
+      stat_bucket_full <= '0;
+      stat_search_drop <= '0;
+      stat_trip_drop <= 1'b0;
+    end else begin
+      stat_write_drop <= write_drop;
+      stat_bucket_full <= bucket_full;
+      stat_search_drop <= search_drop;
+      stat_trip_drop <= trip_drop;
+    end
+  end
+
+endmodule
