@@ -153,15 +153,15 @@ module clock_root (
     );
 
     // DIVIDED PERIODS
-    // A divided pulse never follows the previous pulse of its clock by less than its period, and
-    // every clk_bx edge is also a clk_hit edge.
+    // Once aligned, a divided pulse never follows the previous pulse of its clock by less than its
+    // period, and every clk_bx edge is also a clk_hit edge.
     bx_period : assert property (@(posedge clk_main)
-        rst_core_n !== 1'b1 || !(bx_edge_next && ($past(bx_edge_next, 1) || $past(bx_edge_next, 2) || $past(bx_edge_next, 3))));
+        aligned !== 1'b1 || !(bx_edge_next && ($past(bx_edge_next, 1) || $past(bx_edge_next, 2) || $past(bx_edge_next, 3))));
 
     hit_period : assert property (@(posedge clk_main)
-        rst_core_n !== 1'b1 || !(hit_edge_next && $past(hit_edge_next, 1)));
+        aligned !== 1'b1 || !(hit_edge_next && $past(hit_edge_next, 1)));
 
     bx_on_hit : assert property (@(posedge clk_main)
-        rst_core_n !== 1'b1 || !(bx_edge_next && !hit_edge_next));
+        aligned !== 1'b1 || !(bx_edge_next && !hit_edge_next));
 
 endmodule

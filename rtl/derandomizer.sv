@@ -187,6 +187,7 @@ module derandomizer (
             read_pointer <= read_pointer + {7'd0, read_issue};
             read_taken <= read_issue;
             read_arrived <= read_taken;
+            memory_limit : assert (words <= 9'd256);
         end
     end
 
@@ -215,14 +216,11 @@ module derandomizer (
                 end
             end
             queue_count <= queue_base + {2'd0, push_first} + {2'd0, push_second};
+            queue_limit : assert (queue_count <= 3'(QUEUE_DEPTH));
         end
     end
 
     assign head_valid = queue_count != 3'd0;
     assign head_payload = queue[0];
-
-    queue_limit : assert property (@(posedge clk) rst_n !== 1'b1 || queue_count <= 3'(QUEUE_DEPTH));
-
-    memory_limit : assert property (@(posedge clk) rst_n !== 1'b1 || words <= 9'd256);
 
 endmodule

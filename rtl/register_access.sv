@@ -110,6 +110,7 @@ module register_access (
             write <= 1'b0;
             data <= 11'd0;
         end else if (start != 2'b00) begin
+            one_access : assert (!busy);
             busy <= 1'b1;
             executing <= 1'b1;
             channel <= start[1];
@@ -362,7 +363,5 @@ module register_access (
         end
         return total;
     endfunction
-
-    one_access : assert property (@(posedge clk) rst_n !== 1'b1 || !(start != 2'b00 && busy));
 
 endmodule

@@ -145,10 +145,9 @@ module ring_node (
             ring_out_data <= 8'd0;
         end else begin
             ring_out_valid <= send_now != 2'b00;
+            one_sender : assert (send_now != 2'b11);
             ring_out_data <= send_now[1] ? byte_out[1] : (send_now[0] ? byte_out[0] : 8'd0);
         end
     end
-
-    one_sender : assert property (@(posedge clk) rst_n !== 1'b1 || send_now != 2'b11);
 
 endmodule

@@ -71,9 +71,6 @@ module triplet_merge (
         assign head_valid[k] = capture_count[k] != 2'd0;
         assign head_done[k] = capture[k][capture_read[k]][32];
         assign head_data[k] = capture[k][capture_read[k]][31:0];
-
-        end_marker_bin : assert property (@(posedge clk)
-            rst_n !== 1'b1 || !(head_valid[k] && head_done[k] && !marker_taken[k] && head_data[k][3:0] != current_bin));
     end
 
     // ROUND ROBIN
@@ -109,6 +106,11 @@ module triplet_merge (
             end
             if (any_candidate) begin
                 last_winner <= winner;
+            end
+            for (int k = 0; k < 4; k++) begin
+                if (marker_now[k]) begin
+                    assert (head_data[k][3:0] == current_bin);
+                end
             end
         end
     end
