@@ -59,13 +59,15 @@ set_input_delay {*}$ring -min 0.0 [get_ports {ring_in_data[*] ring_in_valid}]
 set_output_delay {*}$ring -max 50.0 [get_ports {ring_out_data[*] ring_out_valid}]
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
-# South edge: scan, timed on the core clock here so that chains and the enable tree are
-# repaired like any core path
-set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$core -max 3.675 $scan_inputs
-set_input_delay {*}$core -min 0.0 $scan_inputs
+# South edge: scan, timed on the core clock so that the chains and the enable tree are repaired
+# for setup and hold like core paths. The enable is constant in functional mode, and shift mode
+# gives it half a 40 ns period; here it gets a whole core period.
+set_input_delay {*}$core -max 3.675 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 3.675 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 0.0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]
 
 # TRIGGER LINK
 # bx_bcr is launched 40% into the bunch, so the core flop first samples it on the second core

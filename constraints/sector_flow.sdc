@@ -35,17 +35,20 @@ set_output_delay {*}$bx -max 14.70 [get_ports {count_value[*] count_bin[*]}]
 set_output_delay {*}$bx -min 0.0 [get_ports {count_value[*] count_bin[*]}]
 
 set core [at_mean_arrival clk_core]
-set core_inputs [get_ports {search_start cfg_* trip_ready rst_core_n}]
+set core_inputs [get_ports {cfg_* trip_ready rst_core_n}]
 set core_outputs [get_ports {trip_data[*] trip_valid trip_done stat_*}]
 set_input_delay {*}$core -max 3.675 $core_inputs
 set_input_delay {*}$core -min 0.0 $core_inputs
 set_output_delay {*}$core -max 3.675 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
-# Scan data and enable are timed on the core clock here, so the chains and the enable tree
-# are repaired for setup and hold like any other core path.
-set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
-set_input_delay {*}$core -max 3.675 $scan_inputs
-set_input_delay {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max 3.675 [get_ports {scan_out[*]}]
+# Scan ports are timed on the core clock so that the chains and the enable tree are repaired for
+# setup and hold like core paths. The chain ports leave a quarter of the period inside, since the
+# top's wires to its south-edge scan ports take the rest. The enable is constant in functional
+# mode, and shift mode gives it half a 40 ns period; here it gets a whole core period.
+set_input_delay {*}$core -max 5.5125 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core -max 5.5125 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_input_delay {*}$core -max 0.0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]

@@ -17,7 +17,7 @@ set targets {
         chains {0 1 2 3 4 5 6 7} chain_limit 600
         facing {*u_u_array* bottom *u_v_array* top *u_x_array* bottom}
         sides {
-            clk_* left rst_* left in_* left bx_number* left search_start left cfg_* left
+            clk_* left rst_* left in_* left bx_number* left cfg_* left
             trip_* right count_* right stat_* right
             scan_* bottom
         }

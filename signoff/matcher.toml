@@ -26,12 +26,17 @@ name = "shift"
 sdc = ["constraints/matcher_shift.sdc"]
 
 # PORTS, functional mode
-# Scan ports are timed on the core clock in functional mode too.
 [[timing.port]]
-name = ["scan_*"]
+name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# The enable is constant in functional mode.
+[[timing.port]]
+name = ["scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
 
 # CROSSINGS
 [[crossing]]

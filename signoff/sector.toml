@@ -21,10 +21,23 @@ sdc = ["constraints/sector_shift.sdc"]
 # PORTS, functional mode
 # The sector's budgets are the project's own and start at half of each port's clock.
 [[timing.port]]
-name = ["in_*", "bx_number*", "search_start", "cfg_*", "rst_*", "trip_*", "count_*", "stat_*", "scan_*"]
+name = ["in_*", "bx_number*", "cfg_*", "rst_*", "trip_*", "count_*", "stat_*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# The chain ports keep a quarter of the core period inside, as the top's wires to its scan
+# ports take the rest. The enable is constant in functional mode.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_pct = [0.0, 75.0]
+output_pct = [0.0, 75.0]
+
+[[timing.port]]
+name = ["scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.0, 0.0]
 
 # PORTS, scan shift
 [[timing.port]]

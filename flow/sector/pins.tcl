@@ -8,7 +8,7 @@ proc port_names {patterns} {
     lmap port [get_ports $patterns] { get_name $port }
 }
 
-set_io_pin_constraint -region left:* -pin_names [port_names {rst_core_n rst_hit_n rst_bx_n in_* bx_number* search_start cfg_*}]
+set_io_pin_constraint -region left:* -pin_names [port_names {rst_core_n rst_hit_n rst_bx_n in_* bx_number* cfg_*}]
 
 # EAST: triplet stream, counts, status
 set_io_pin_constraint -region right:* -pin_names [port_names {trip_* count_* stat_*}]
