@@ -17,7 +17,7 @@ libs=("$views/sg13g2_stdcell_slow_1p08V_125C.lib"
       "$views/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib"
       "$views/RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C.lib")
 IFS=, read -r -a extra_libs <<< "$macro_libs"
-libs+=("${extra_libs[@]}")
+for lib in "${extra_libs[@]}"; do libs+=("$(realpath "$lib")"); done
 
 # The checker refuses paths through links and inputs in its own folder.
 mkdir -p "$work"
