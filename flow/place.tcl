@@ -8,10 +8,13 @@ set_level_layers
 global_placement -timing_driven -density $place_density -skip_io -incremental
 
 # REPAIR
+# Setup is repaired here on placement wires, so that the report shows what the RTL and the
+# floorplan leave; hold waits for the clock tree.
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
+repair_timing -setup
 
 # DETAILED PLACEMENT
 detailed_placement
