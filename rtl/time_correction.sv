@@ -41,8 +41,7 @@ module time_correction (
 
     logic        stage2_valid;
     logic [10:0] stage2_strip;
-    logic [14:0] stage2_time;
-    logic [5:0]  stage2_walk;
+    logic [14:0] stage2_time;               // time less walk
     logic        stage2_read;
     logic [2:0]  stage2_select;
 
@@ -88,20 +87,19 @@ module time_correction (
     end
 
     // STAGE 2
-    // Aligned with the table's read data register.
+    // Aligned with the table's read data register. The walk is taken off here, so that only the
+    // offset select and one subtraction follow the table's read data.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage2_valid <= 1'b0;
             stage2_strip <= 11'd0;
             stage2_time <= 15'd0;
-            stage2_walk <= 6'd0;
             stage2_read <= 1'b0;
             stage2_select <= 3'd0;
         end else begin
             stage2_valid <= stage1_valid;
             stage2_strip <= stage1_strip;
-            stage2_time <= stage1_time;
-            stage2_walk <= stage1_walk;
+            stage2_time <= stage1_time - {9'd0, stage1_walk};
             stage2_read <= stage1_read;
             stage2_select <= stage1_select;
         end
@@ -110,7 +108,7 @@ module time_correction (
     // CORRECTION
     assign offset = table_read_data[6 * stage2_strip[2:0] +: 6];
 
-    assign corrected = stage2_time - {9'd0, offset} - {9'd0, stage2_walk};
+    assign corrected = stage2_time - {9'd0, offset};
 
     assign access_offset = table_read_data[6 * stage2_select +: 6];
 

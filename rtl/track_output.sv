@@ -15,22 +15,27 @@ module track_output (
     input  logic        trk_ready
 );
 
-    logic [47:0] slot_data [3];             // slot 0 drives the pins, slots 1 and 2 are the skid buffer
-    logic [2:0]  slot_valid;
-    logic [1:0]  filled;
+    logic [47:0] skid [2];                  // two-entry skid buffer behind the pin flops
+    logic        skid_read;
+    logic        skid_write;
+    logic [1:0]  skid_count;
+    logic        skid_any;
+    logic        straight;
+    logic        head_push;
     logic [9:0]  sent;
     logic [5:0]  count_field;
     logic [47:0] word;
-    logic [47:0] hold_data [3];
-    logic [47:0] shift_data [3];
-    logic [2:0]  hold_valid;
-    logic [2:0]  shift_valid;
+    logic [47:0] next_data;
+    logic        next_valid;
 
     // NEXT TRIPLET
-    // Taken from the registered occupancy alone, so that trk_ready reaches only the slot muxes.
-    assign head_pop = head_valid & marker_valid & (filled != 2'd3);
+    // Taken from the registered occupancy alone, so that trk_ready reaches only the pin flops and
+    // the skid pointers.
+    assign head_push = head_valid & marker_valid & ({1'b0, trk_valid} + skid_count != 2'd3);
 
-    assign marker_pop = head_pop & (sent + 10'd1 == marker_count);
+    assign head_pop = head_push;
+
+    assign marker_pop = head_push & (sent + 10'd1 == marker_count);
 
     assign count_field = (marker_count > 10'd63) ? 6'd63 : marker_count[5:0];
 
@@ -41,45 +46,55 @@ module track_output (
             sent <= 10'd0;
         end else if (marker_pop) begin
             sent <= 10'd0;
-        end else if (head_pop) begin
+        end else if (head_push) begin
             sent <= sent + 10'd1;
         end
     end
 
-    // SLOT VALUES
-    // Two candidate values per slot, one for a cycle in which slot 0 is taken and one for a cycle
-    // in which it is held. An empty slot 0 cannot be taken, so both candidates agree then.
-    for (genvar i = 0; i < 3; i++) begin : g_slot
-        assign hold_valid[i] = slot_valid[i] | (head_pop & (2'(i) == filled));
-        assign hold_data[i] = (head_pop & (2'(i) == filled)) ? word : slot_data[i];
-        if (i < 2) begin : g_next
-            assign shift_valid[i] = (filled == 2'd0) ? hold_valid[i] : (slot_valid[i + 1] | (head_pop & (2'(i + 1) == filled)));
-            assign shift_data[i] = (filled == 2'd0) ? hold_data[i] : ((head_pop & (2'(i + 1) == filled)) ? word : slot_data[i + 1]);
-        end else begin : g_last
-            assign shift_valid[i] = (filled == 2'd0) & hold_valid[i];
-            assign shift_data[i] = hold_data[i];
-        end
-    end
+    // PIN FLOPS
+    // The value that the pin flops take when they are free is prepared from registers. trk_ready
+    // then selects it or the held value, one mux level ahead of the flops.
+    assign skid_any = skid_count != 2'd0;
 
-    // SLOTS
-    // trk_ready selects between the two candidates, one mux level ahead of every slot flop.
+    assign next_valid = skid_any | head_push;
+
+    assign next_data = skid_any ? skid[skid_read] : word;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int i = 0; i < 3; i++) begin
-                slot_data[i] <= 48'd0;
-            end
-            slot_valid <= 3'd0;
-        end else begin
-            for (int i = 0; i < 3; i++) begin
-                slot_data[i] <= trk_ready ? shift_data[i] : hold_data[i];
-            end
-            slot_valid <= trk_ready ? shift_valid : hold_valid;
+            trk_valid <= 1'b0;
+            trk_data <= 48'd0;
+        end else if (trk_ready || !trk_valid) begin
+            trk_valid <= next_valid;
+            trk_data <= next_data;
         end
     end
 
-    assign filled = 2'(slot_valid[0]) + 2'(slot_valid[1]) + 2'(slot_valid[2]);
+    // SKID BUFFER
+    // A new triplet is always written at the write pointer. The pointer only moves when the
+    // triplet did not go straight to the pin flops.
+    assign straight = (trk_ready | ~trk_valid) & ~skid_any;
 
-    assign trk_valid = slot_valid[0];
-    assign trk_data = slot_data[0];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid[0] <= 48'd0;
+            skid[1] <= 48'd0;
+        end else if (head_push) begin
+            skid[skid_write] <= word;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            skid_read <= 1'b0;
+            skid_write <= 1'b0;
+            skid_count <= 2'd0;
+        end else begin
+            skid_write <= skid_write ^ (head_push & ~straight);
+            skid_read <= skid_read ^ ((trk_ready | ~trk_valid) & skid_any);
+            skid_count <= skid_count + {1'b0, head_push & ~straight} - {1'b0, (trk_ready | ~trk_valid) & skid_any};
+            skid_limit : assert (skid_count != 2'd3);
+        end
+    end
 
 endmodule
