@@ -43,12 +43,12 @@ set_output_delay {*}$core -max 3.675 $core_outputs
 set_output_delay {*}$core -min 0.0 $core_outputs
 
 # Scan ports are timed on the core clock so that the chains and the enable tree are repaired for
-# setup and hold like core paths. The chain ports leave a quarter of the period inside, since the
+# setup and hold like core paths. The chain ports leave a fifth of the period inside, since the
 # top's wires to its south-edge scan ports take the rest. The enable is constant in functional
 # mode, and shift mode gives it half a 40 ns period; here it gets a whole core period.
-set_input_delay {*}$core -max 5.5125 [get_ports {scan_in[*]}]
+set_input_delay {*}$core -max 5.88 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 5.5125 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 5.88 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max 0.0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]

@@ -15,7 +15,7 @@ set targets {
     sector {
         utilization 52 tolerance 3 least_halo 5.0 top_layer Metal5
         chains {0 1 2 3 4 5 6 7} chain_limit 600
-        facing {*u_u_array* bottom *u_v_array* top *u_x_array* bottom}
+        facing {*u_writer_u* bottom *u_writer_v* top *u_writer_x* bottom *u_u_array* bottom *u_v_array* top *u_x_array* bottom}
         sides {
             clk_* left rst_* left in_* left bx_number* left cfg_* left
             trip_* right count_* right stat_* right
@@ -237,35 +237,53 @@ if {!$wrong} { pass "$count ports on their edges" }
 
 # SCAN CHAINS
 set scan_masters [dict values $scan_equivalent]
-proc scan_loads {net} {
+
+# Output pin of a buffer or inverter that repair may have put on a chain, with its inversion
+proc repeater_output {inst} {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        return [list [$inst findITerm X] 0]
+    }
+    if {[string match sg13g2_inv_* $master]} {
+        return [list [$inst findITerm Y] 1]
+    }
+    return {}
+}
+
+# Scan data pins that a net reaches through repeaters, each with the number of inversions
+proc scan_loads {net {inversions 0}} {
     global scan_masters
     set found {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        set pin [[$iterm getMTerm] getName]
-        set master [[$inst getMaster] getName]
-        if {$pin eq "SCD" && $master in $scan_masters} {
-            lappend found $inst
-        } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
-            set out [$inst findITerm X]
-            if {$out eq "NULL"} { set out [$inst findITerm Z] }
-            if {[$out getNet] ne "NULL"} { lappend found {*}[scan_loads [$out getNet]] }
+        if {[[$iterm getMTerm] getName] eq "SCD" && [[$inst getMaster] getName] in $scan_masters} {
+            lappend found [list $inst $inversions]
+            continue
+        }
+        set repeater [repeater_output $inst]
+        if {![llength $repeater]} continue
+        lassign $repeater out inverts
+        if {[$out getNet] ne "NULL"} {
+            lappend found {*}[scan_loads [$out getNet] [expr {$inversions + $inverts}]]
         }
     }
     return $found
 }
-proc reaches_port {net port} {
-    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return 1 }
+
+# Inversions on the way from a net to a port through repeaters, or -1 if it is not reached
+proc port_inversions {net port {inversions 0}} {
+    if {[lsearch -exact [lmap bterm [$net getBTerms] { $bterm getName }] $port] >= 0} { return $inversions }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set inst [$iterm getInst]
-        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-            set out [$inst findITerm X]
-            if {[$out getNet] ne "NULL" && [reaches_port [$out getNet] $port]} { return 1 }
-        }
+        set repeater [repeater_output [$iterm getInst]]
+        if {![llength $repeater]} continue
+        lassign $repeater out inverts
+        if {[$out getNet] eq "NULL"} continue
+        set found [port_inversions [$out getNet] $port [expr {$inversions + $inverts}]]
+        if {$found >= 0} { return $found }
     }
-    return 0
+    return -1
 }
 
 set on_chain {}
@@ -276,10 +294,12 @@ foreach number [dict get $target chains] {
         continue
     }
     set length 0
+    set inverted 0
     set loads [scan_loads [$input getNet]]
     set last ""
     while {[llength $loads] == 1} {
-        set last [lindex $loads 0]
+        lassign [lindex $loads 0] last inversions
+        incr inverted $inversions
         if {[dict exists $on_chain $last]} {
             fail "chain $number: [$last getName] is on two chains"
             break
@@ -294,8 +314,14 @@ foreach number [dict get $target chains] {
         fail "chain $number forks after $length flops"
         continue
     }
-    if {$last eq "" || ![reaches_port [[$last findITerm Q] getNet] "scan_out\[$number\]"]} {
+    set tail -1
+    if {$last ne ""} { set tail [port_inversions [[$last findITerm Q] getNet] "scan_out\[$number\]"] }
+    if {$tail < 0} {
         fail "chain $number does not reach scan_out\[$number\]"
+        continue
+    }
+    if {($inverted + $tail) % 2} {
+        fail "chain $number inverts its data"
         continue
     }
     set functional {}

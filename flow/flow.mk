@@ -6,9 +6,11 @@
 FLOW_STAGES := synth floorplan scan grid global stitch place timing
 FLOW_COMMON := flow/common.tcl flow/flow.mk tools/tools.mk
 
+# RTL files from designs/LEVEL.json, else from the RTL's own list rtl/LEVEL.f
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
-SECTOR_RTL ?= $(call design_files,designs/sector.json)
-MATCHER_RTL ?= $(call design_files,designs/matcher.json)
+list_files = $(shell grep -v '^\s*\(#\|$$\)' $(1) 2>/dev/null)
+SECTOR_RTL ?= $(or $(call design_files,designs/sector.json),$(call list_files,rtl/sector.f))
+MATCHER_RTL ?= $(or $(call design_files,designs/matcher.json),$(call list_files,rtl/matcher.f))
 
 .PHONY: FORCE
 FORCE:
@@ -134,7 +136,7 @@ check-floorplan-selftest: build/sector/7_placed.odb
 		then echo "the floorplan check passed tests/cases/floorplan_turned_array.tcl"; exit 1; fi
 	@grep -E '^(ok|FAIL|Floorplan)' build/sector/logs/check_selftest.log > build/sector/reports/floorplan_selftest.txt
 	@grep "^FAIL" build/sector/reports/floorplan_selftest.txt
-	@grep -q "u_u_array.*pins face top" build/sector/reports/floorplan_selftest.txt
+	@grep -q "u_\(writer_\)\?u.*pins face top" build/sector/reports/floorplan_selftest.txt
 	@grep -q "port trip_valid is on the left edge" build/sector/reports/floorplan_selftest.txt
 	@echo "The floorplan check fails on tests/cases/floorplan_turned_array.tcl, as it must."
 

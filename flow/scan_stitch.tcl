@@ -142,7 +142,7 @@ dict for {number order} $chains {
             odb::dbInst_destroy $driver
         }
     }
-    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_2] "scan_out_buffer_$number"]
+    set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] "scan_out_buffer_$number"]
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $port_net
     $buffer setLocation {*}[centre [lindex $order end]]

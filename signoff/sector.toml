@@ -26,13 +26,13 @@ modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
 
-# The chain ports keep a quarter of the core period inside, as the top's wires to its scan
+# The chain ports keep a fifth of the core period inside, as the top's wires to its scan
 # ports take the rest. The enable is constant in functional mode.
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_pct = [0.0, 75.0]
-output_pct = [0.0, 75.0]
+input_pct = [0.0, 80.0]
+output_pct = [0.0, 80.0]
 
 [[timing.port]]
 name = ["scan_en", "scan_mode"]

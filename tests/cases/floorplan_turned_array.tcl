@@ -2,7 +2,7 @@
 # and the trip_valid port moved to the west edge. The floorplan check must fail on both.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
-    if {[string match *u_u_array* [$inst getName]] && [[$inst getMaster] isBlock]} {
+    if {[regexp {u_(writer_)?u(_array)?\\?/} [$inst getName]] && [[$inst getMaster] isBlock]} {
         set box [$inst getBBox]
         $inst setPlacementStatus PLACED
         $inst setOrient MX
