@@ -153,12 +153,14 @@ module search_sequencer #(
   logic        cut_now;
   logic        cut_planning;
   logic        go;
+  logic        go_empty;
 
   // CACHE TAGS
   logic [3:0]      tag_valid;
   logic [3:0][3:0] tag_bin;
   logic [3:0][3:0] tag_position;
   logic [3:0][3:0] last_use;
+  logic [3:0]      in_use;
   logic [3:0]      locked;
   logic [3:0]      usable;
   logic            window_valid;
@@ -358,6 +360,8 @@ module search_sequencer #(
 
   // ENTRY LOCKS
   // An entry is locked while a job that uses it has not yet passed the quadrant stepper.
+  // Its in-use bit drops once it is seen unlocked, before the four-bit job number can wrap
+  // back into the window.
   always_comb begin
     window_valid = 1'b1;
     window_start = issue_sequence;
@@ -376,7 +380,7 @@ module search_sequencer #(
     end
 
     for (int e = 0; e < 4; e++) begin
-      locked[e] = window_valid && ((last_use[e] - window_start) < (issue_sequence - window_start));
+      locked[e] = in_use[e] && window_valid && ((last_use[e] - window_start) < (issue_sequence - window_start));
     end
   end
 
@@ -628,6 +632,12 @@ module search_sequencer #(
               && ({1'b0, job_count} + 4'(issue_return.slot.valid) + 4'(issue_delay.slot.valid) + 4'(frame_jobs)
                   + 4'(frame_end || !frame_slot0.valid) <= 4'(JOB_DEPTH));
 
+  // A bin with nothing to search is closed in slot 1 or 2 without waiting for the frame
+  // plan, so the sequencer can catch up after a late search.
+  assign go_empty = ((frame == 2'd1) || (frame == 2'd2)) && (plan_age != 2'd0) && !started && may_start
+                    && !cut_planning && !marker_pending && (view_active == 16'd0)
+                    && ({1'b0, job_count} + 4'(issue_return.slot.valid) + 4'(issue_delay.slot.valid) + 4'd1 <= 4'(JOB_DEPTH));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_bin <= '0;
@@ -642,11 +652,13 @@ module search_sequencer #(
       tag_bin <= '0;
       tag_position <= '0;
       last_use <= '0;
+      in_use <= '0;
       marker_pending <= 1'b0;
       marker_bin <= '0;
       marker_sequence <= '0;
     end else begin
       plan_age <= (plan_age == 2'd3) ? 2'd3 : plan_age + 2'd1;
+      in_use <= locked;
 
       if (go) begin
         plan_age <= '0;
@@ -670,8 +682,10 @@ module search_sequencer #(
           end
           if (frame_use_second[e] && frame_slot0.valid) begin
             last_use[e] <= frame_slot1.sequence_number;
+            in_use[e] <= 1'b1;
           end else if (frame_use_first[e] && frame_slot0.valid) begin
             last_use[e] <= frame_slot0.sequence_number;
+            in_use[e] <= 1'b1;
           end
         end
 
@@ -688,6 +702,10 @@ module search_sequencer #(
           partial_valid <= frame_partial_valid;
           partial_jobs <= frame_partial_jobs;
         end
+      end else if (go_empty) begin
+        plan_age <= '0;
+        armed <= 1'b1;
+        search_bin <= search_bin + 4'd1;
       end else if (cut_planning) begin
         plan_age <= '0;
         search_bin <= search_bin + 4'd1;
@@ -756,6 +774,11 @@ module search_sequencer #(
         issue_stage.slot.marker <= 1'b1;
         issue_stage.slot.sequence_number <= marker_sequence;
         issue_stage.bin <= marker_bin;
+      end else if (go_empty) begin
+        issue_stage.slot.valid <= 1'b1;
+        issue_stage.slot.marker <= 1'b1;
+        issue_stage.slot.sequence_number <= issue_sequence;
+        issue_stage.bin <= search_bin;
       end
     end
   end
@@ -800,7 +823,7 @@ module search_sequencer #(
         dead_valid <= 1'b1;
         dead_bin <= oldest_bin;
         drop_bin <= oldest_bin;
-      end else if (go && !started && (search_bin == dead_bin)) begin
+      end else if ((go || go_empty) && !started && (search_bin == dead_bin)) begin
         dead_valid <= 1'b0;
       end
 
@@ -823,7 +846,7 @@ module search_sequencer #(
   assign inject_bin = dead_bin;
 
   // COUNT CLEAR
-  assign count_clear = (go && !started) || (cut_planning && !started);
+  assign count_clear = (go && !started) || go_empty || (cut_planning && !started);
   assign count_clear_bin = search_bin;
 
   // X HITS PER BIN

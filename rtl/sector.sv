@@ -39,7 +39,7 @@ module sector #(
 );
 
   localparam int U_SLOTS = SEARCH_WIDTH / 4;
-  localparam int JOB_DEPTH = 4;
+  localparam int JOB_DEPTH = 6;
 
   // Only widths 8 and 16 are built; any other value stops elaboration here.
   if ((SEARCH_WIDTH != 8) && (SEARCH_WIDTH != 16)) begin : g_search_width_check
