@@ -517,7 +517,9 @@ Every port has a register next to it. Budgets are the project's own.
    * - ``trip_ready``
      - in
      - ``clk_core``
-     - the top takes the stream's head at an edge where valid and ready are 1
+     - the top takes the stream's head at an edge where valid and ready are 1.
+       Both sides register the pair, so ``trip_valid`` is never high in two
+       consecutive cycles and the top lowers ``trip_ready`` after a transfer.
    * - ``count_value[7:0]``, ``count_bin[3:0]``
      - out
      - ``clk_bx``

@@ -326,7 +326,11 @@ x hits and buckets:
   against the centre buckets.
 
 A quadrant with an empty u or v bucket (known from the fill counts) is
-skipped.
+skipped, and a position none of whose quadrants can hold a pair is not
+active. At the rated load most quadrants are empty, so a search usually
+costs one or two test cycles. Searches follow one another without gaps: the
+reads of the next search may be issued while the current one is still
+testing, and a search with no active position ends in a cycle.
 
 Search
 ~~~~~~
@@ -369,9 +373,11 @@ Access frame
 ~~~~~~~~~~~~
 
 Each array is single-port. A core-cycle counter modulo 4 divides time into
-four-cycle frames: slots 0 and 1 are the search's reads and slots 2 and 3 are
-the writers'. Read data goes from the SRAM straight into a flop at its pins and
-is used one cycle after the read.
+four-cycle frames: slots 0 and 1 belong to the search's reads and slots 2 and 3
+to the writers. A write slot that finds its write FIFO empty may serve a search
+read, so the writers keep two slots in every frame and the search gets up to
+four when the writers are idle. Read data goes from the SRAM straight into a
+flop at its pins and is used one cycle after the read.
 
 At ``SEARCH_WIDTH`` 16 the pair-test array tests one quadrant per core cycle,
 so an x hit with every quadrant occupied costs four cycles. Its reads, with
@@ -402,6 +408,14 @@ interface, and writes the payload into a 16-entry output FIFO. The sector
 counts the triplet at acceptance. A triplet that finds the FIFO with fewer
 than two free entries is dropped and raises ``stat_trip_drop``, so that the
 end marker always has room.
+
+The output port is registered on both sides: the top drives ``trip_ready``
+from a flop and the sector takes it into a flop at its port. The sector
+therefore offers each entry for one cycle and then waits for the registered
+answer, so ``trip_valid`` is never high in two consecutive cycles and a sector
+delivers at most one entry every two core cycles. The top lowers
+``trip_ready`` in the cycle after each transfer. Four sectors together can
+still give the merge two entries a cycle, twice what the output takes.
 
 Latency
 -------
