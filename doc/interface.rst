@@ -145,11 +145,11 @@ Ports of ``matcher``
      - 0 in functional mode. ``scan_mode`` opens every clock gate and clocks
        the ring domain from ``clk_core``; ``scan_en`` selects the scan path.
    * - south
-     - ``scan_in[39:0]``, ``scan_out[39:0]``
+     - ``scan_in[71:0]``, ``scan_out[71:0]``
      - in, out
      - ``clk_core``
-     - scan chains: 0 to 31 are the sectors' (sector ``k`` has chains
-       ``8k`` to ``8k+7``), 32 to 39 the top's own. In the RTL the outputs
+     - scan chains: 0 to 63 are the sectors' (sector ``k`` has chains
+       ``16k`` to ``16k+15``), 64 to 71 the top's own. In the RTL the outputs
        are 0; chains are stitched in the layout.
 
 Hit word
@@ -536,7 +536,7 @@ Every port has a register next to it. Budgets are the project's own.
      - out
      - ``clk_core``
      - one triplet dropped at the output FIFO
-   * - ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   * - ``scan_mode``, ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
      - in, out
      -
      - scan; outputs are 0 in the RTL

@@ -14,7 +14,7 @@ if {[info exists ::env(CHECK_EDIT)] && $::env(CHECK_EDIT) ne ""} {
 set targets {
     sector {
         utilization 52 tolerance 3 least_halo 5.0 top_layer Metal5
-        chains {0 1 2 3 4 5 6 7} chain_limit 600
+        chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15} chain_limit 600
         facing {*u_writer_u* bottom *u_writer_v* top *u_writer_x* bottom *u_u_array* bottom *u_v_array* top *u_x_array* bottom}
         sides {
             clk_* left rst_* left in_* left bx_number* left cfg_* left
@@ -24,7 +24,7 @@ set targets {
     }
     matcher {
         utilization 54 tolerance 3 least_halo 5.0 top_layer TopMetal1
-        chains {32 33 34 35 36 37 38 39} chain_limit 600
+        chains {64 65 66 67 68 69 70 71} chain_limit 600
         facing {*u_offset_* right *u_derand* left}
         orientation {*u_sector* R0} channel 30.0
         sides {

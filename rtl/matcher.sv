@@ -22,8 +22,8 @@ module matcher (
     output logic        ring_out_valid,
     input  logic        scan_mode,
     input  logic        scan_en,
-    input  logic [39:0] scan_in,
-    output logic [39:0] scan_out
+    input  logic [71:0] scan_in,
+    output logic [71:0] scan_out
 );
 
     // CLOCKS AND RESETS
@@ -341,8 +341,8 @@ module matcher (
         .stat_trip_drop   (stat_trip_drop[0]),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[7:0]),
-        .scan_out         (scan_out[7:0])
+        .scan_in          (scan_in[15:0]),
+        .scan_out         (scan_out[15:0])
     );
 
     sector u_sector1 (
@@ -378,8 +378,8 @@ module matcher (
         .stat_trip_drop   (stat_trip_drop[1]),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[15:8]),
-        .scan_out         (scan_out[15:8])
+        .scan_in          (scan_in[31:16]),
+        .scan_out         (scan_out[31:16])
     );
 
     sector u_sector2 (
@@ -415,8 +415,8 @@ module matcher (
         .stat_trip_drop   (stat_trip_drop[2]),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[23:16]),
-        .scan_out         (scan_out[23:16])
+        .scan_in          (scan_in[47:32]),
+        .scan_out         (scan_out[47:32])
     );
 
     sector u_sector3 (
@@ -452,12 +452,12 @@ module matcher (
         .stat_trip_drop   (stat_trip_drop[3]),
         .scan_mode        (scan_mode),
         .scan_en          (scan_en),
-        .scan_in          (scan_in[31:24]),
-        .scan_out         (scan_out[31:24])
+        .scan_in          (scan_in[63:48]),
+        .scan_out         (scan_out[63:48])
     );
 
     // Chains 32 to 39 are stitched in the layout.
-    assign scan_out[39:32] = 8'd0;
+    assign scan_out[71:64] = 8'd0;
 
     // MERGE AND DERANDOMIZER
     triplet_merge u_triplet_merge (

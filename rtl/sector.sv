@@ -34,8 +34,8 @@ module sector #(
   output logic        stat_trip_drop,
   input  logic        scan_mode,
   input  logic        scan_en,
-  input  logic [7:0]  scan_in,
-  output logic [7:0]  scan_out
+  input  logic [15:0] scan_in,
+  output logic [15:0] scan_out
 );
 
   localparam int U_SLOTS = SEARCH_WIDTH / 4;
