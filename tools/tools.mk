@@ -17,3 +17,9 @@ place_and_route = $(PNR) -log $(2) $(1)
 # $(call prove_equal,TOP,FILE_LIST,NETLIST,STAGES_DIR,WORK_DIR,CLOCKS,BLACKBOXES,MACRO_LIBS)
 # CLOCKS are space-separated, BLACKBOXES and MACRO_LIBS comma-separated.
 prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) '$(6)' '$(7)' '$(8)' $(THREADS)
+
+# The four tools come with the machine; a check that cannot find one fails.
+.PHONY: tools-present
+tools-present:
+	@status=0; for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; status=1; }; done; exit $$status
