@@ -9,6 +9,10 @@ BUILD := $(ROOT)/build
 -include tb/tb.mk
 -include model/model.mk
 
+.PHONY: test
+test:
+	scripts/run_checks.sh
+
 .PHONY: help
 help:
 	@echo "make test      CI checks (see README)"
