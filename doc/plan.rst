@@ -481,6 +481,101 @@ repair on address, data and mask pins is planned.
 Floorplan and sizes
 -------------------
 
-To be completed from the first synthesis of each level: die and core outlines
-from the synthesized areas at 52% (sector) and 54% (top) utilization, macro
-placement, pin sides, power grid and scan chains.
+Utilization is standard-cell area over the area where standard cells may be
+placed: the core less the macro and partition footprints with their halos, and
+less the channels. It is measured on the netlist entering placement, with scan
+flops. The targets are 52% in the sector and 54% at the top.
+
+Sector
+~~~~~~
+
+The three arrays lie along the long edges: u on the north edge and v on the
+south edge of the west half, facing each other across the pair-test logic, and
+x on the north edge of the east half. An unturned array has its pins on its
+lower long edge, so u and x are placed as drawn and v is mirrored. Hit capture
+and the writers sit at the west edge beside the input pins, the triplet
+builder and the count at the east edge beside the output pins. Scan pins are on
+the south edge.
+
+The sector's height is chosen for the top rather than for the sector. The
+column of four sectors and three 30 um channels sets the top's core height, and
+the top's strips must hold a turned SRAM (118.78 um with 10 um halos) plus a
+logic band, while the top's own cells keep 54%. With about 0.38 mm2 of top
+cells and 0.37 mm2 of turned SRAMs with halos, strips of about 300 um in all
+need a column of at most about 3.5 mm, which gives a sector core height of
+839.16 um (222 rows). The width then follows from the sector's cell area at
+52%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - source
+   * - sector cells after synthesis
+     - 38,143 (7,289 flops)
+     - synthesis of the sector RTL before its search rework
+   * - standard-cell area with scan flops
+     - 740,371 um2
+     - floorplan stage, same netlist
+   * - core
+     - 2,062.56 x 839.16 um
+     - floorplan stage, same netlist
+
+These figures change with the sector's search rework and are fixed at RTL
+freeze.
+
+Top
+~~~
+
+The four sectors stand in one column, sector 0 at the north, with plain 30 um
+channels between them. The top's logic fills a west strip and an east strip
+beside the column, so every sector meets the dispatch buses at its west edge
+and the merge at its east edge.
+
+* West strip: the three offset tables turned by 90 degrees with their pins
+  facing east into the correction lanes, one beside each plane's hit pins; the
+  clock root at mid-height beside the ``clk_core`` pin; the ring node and the
+  configuration registers at the south end. The dispatch buses run north and
+  south in the logic band beside the tables, since Metal2 and Metal3 are
+  blocked over a turned table.
+* East strip: the derandomizer turned so that its pins face the merge, at
+  mid-height beside the ``trk_`` pins; each sector's triplet stream is
+  captured at that sector's east edge; the trigger count at the north end
+  under the ``bx_`` pins.
+
+The strips' total width follows from the top's cell area at 54%; the west
+strip takes the larger share.
+
+Power
+~~~~~
+
+The sector's grid is on Metal5 and TopMetal1, with Metal5 straps crossing the
+SRAMs' Metal4 supply pins and the supply pins on TopMetal1. The top's grid is
+on TopMetal2 over the whole die, joining the sectors' TopMetal1 pins, with
+TopMetal1 and Metal5 in the strips. TopMetal2 straps are at most 5 um wide, or
+5 um apart where wider, to keep out of the kit's TM2.bR rule. Static IR drop is
+shared as 1.5% in the sector and 1.5% at the top.
+
+Clock tree
+~~~~~~~~~~
+
+Insertion delay is at most 5.9 ns, and skew at most 0.7 ns in each domain and
+between ``clk_core`` and a divided clock at every crossing register pair. We
+budget about 3 ns from the clock pin to each sector's clock pins and 2.5 ns
+inside the sector. The top's tree drives the sectors' clock pins from a
+balanced trunk along the west strip and reaches the east strip through the
+middle channel, allowing for the sector's internal latency from its timing
+views. Inside the sector the three clock trees are balanced to each other.
+
+Scan
+~~~~
+
+Muxed-D scan flops replace every flop after the floorplan, and chains of at
+most 600 flops are stitched by placement after a first global placement. No
+chain ends on a synchronizer's first stage. Clock gates take ``scan_mode`` on
+their test enable.
+
+The sector has about 7,300 flops, so it has sixteen chains (at most 9,600
+flops), which reach the top's scan ports directly: chains 0 to 63 of the top
+are the sectors', 64 to 71 the top's own 4,013 flops (at most 4,800).
