@@ -91,7 +91,9 @@ First review
    * - R10
      - Four chains of at most 600 flops cannot hold a sector's flops.
      - medium
-     - Eight chains per sector, 32 sector chains and 8 top chains at the top.
+     - Chains sized from the flop count. The first synthesis gave 7,289 sector
+       flops, so a sector has sixteen chains, and the top 64 sector chains and
+       8 of its own.
      - chain-length check in CI
 
 Second review
