@@ -13,9 +13,11 @@ module bucket_writer #(
   input  logic [3:0]             queued_bin,
   input  logic                   clear,
   input  logic [3:0]             clear_bin,
-  input  logic                   read_enable,
+  input  logic                   read_wanted,
+  input  logic                   read_request,
   input  logic [7:0]             read_address,
-  output logic [2:0]             lookup_fill,
+  output logic                   read_slot,
+  output logic [2:0]             read_fill,
   output logic [255:0]           nonzero,
   output logic [255:0]           early,
   output logic [255:0]           late,
@@ -40,6 +42,8 @@ module bucket_writer #(
   logic        write_phase;
   logic        take;
   logic [7:0]  lookup_address;
+  logic [2:0]  lookup_fill;
+  logic        write_owned;
   logic        write_go;
   logic [2:0]  fill_next;
   logic        retire;
@@ -99,10 +103,12 @@ module bucket_writer #(
   end
 
   // WRITE STAGE
-  // The stage is loaded in frame slots 0 and 1 and looked up in slots 1 and 2, so the
-  // second write of a frame sees the fill count that the first one left.
+  // The stage takes the next write from the FIFO head whenever it is empty or being
+  // written. Slots 2 and 3 are the writers'; slots 0 and 1 belong to the search and go
+  // to a write only when the search has no read waiting for this array.
   assign write_phase = (frame == 2'd1) || (frame == 2'd2);
-  assign take = ((frame == 2'd0) || (frame == 2'd1)) && !empty;
+  assign write_owned = stage_valid && (write_phase || !read_wanted);
+  assign take = (!stage_valid || write_owned) && !empty;
   assign pop = take && (head_position == head_last);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -113,26 +119,30 @@ module bucket_writer #(
       stage_fine <= '0;
       stage_position <= '0;
       stage_last <= 1'b0;
-    end else if ((frame == 2'd0) || (frame == 2'd1)) begin
-      stage_valid <= !empty;
+    end else if (take) begin
+      stage_valid <= 1'b1;
       stage_strip <= head[ENTRY_WIDTH-1:ENTRY_WIDTH-11];
       stage_bin <= head[ENTRY_WIDTH-12:ENTRY_WIDTH-15];
       stage_fine <= head[ENTRY_WIDTH-16:ENTRY_WIDTH-20];
       stage_position <= head_position;
       stage_last <= (head_position == head_last);
+    end else if (write_owned) begin
+      stage_valid <= 1'b0;
     end
   end
 
   assign stage_address = {stage_bin, stage_position};
 
   // FILL LOOKUP
-  // One 256-way lookup serves the writer in slots 1 and 2 and the search reads in 3 and 0.
-  assign lookup_address = write_phase ? stage_address : read_address;
+  // The one 256-way lookup serves whichever request the array takes next.
+  assign read_slot = !write_owned;
+  assign lookup_address = write_owned ? stage_address : read_address;
   assign lookup_fill = fill[lookup_address];
-  assign write_go = write_phase && stage_valid && (lookup_fill != 3'd4);
-  assign bucket_full = write_phase && stage_valid && (lookup_fill == 3'd4);
+  assign read_fill = lookup_fill;
+  assign write_go = write_owned && (lookup_fill != 3'd4);
+  assign bucket_full = write_owned && (lookup_fill == 3'd4);
   assign fill_next = lookup_fill + 1'b1;
-  assign retire = write_phase && stage_valid && stage_last;
+  assign retire = write_owned && stage_last;
   assign written = write_go;
   assign written_bin = stage_bin;
 
@@ -185,7 +195,7 @@ module bucket_writer #(
   end
 
   // ARRAY REQUEST
-  // Reads of the search go out in slots 0 and 1, the writes in slots 2 and 3.
+  // Writes keep slots 2 and 3; every other slot carries the search's read, if any.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_enable <= 1'b0;
@@ -193,14 +203,14 @@ module bucket_writer #(
       request_address <= '0;
       request_data <= '0;
       request_mask <= '0;
-    end else if (write_phase) begin
+    end else if (write_owned) begin
       request_enable <= write_go;
       request_write <= 1'b1;
       request_address <= stage_address;
       request_data <= {4{stage_strip, stage_fine}};
       request_mask <= {48'd0, 16'hffff} << {lookup_fill[1:0], 4'd0};
     end else begin
-      request_enable <= read_enable;
+      request_enable <= read_request;
       request_write <= 1'b0;
       request_address <= read_address;
     end

@@ -1,339 +1,564 @@
-// Job queue, x hit expansion and quadrant stepping in front of the pair-test array.
+// Job buffers, bucket reads, search deadline and quadrant stepping in front of the pair-test array.
 module pair_scheduler #(
   parameter int SEARCH_WIDTH = 16,
-  parameter int JOB_DEPTH = 4,
-  localparam int U_SLOTS = SEARCH_WIDTH / 4
+  parameter int ENTRIES = 6,
+  parameter int JOBS = 4,
+  localparam int U_SLOTS = SEARCH_WIDTH / 4,
+  localparam int STEPS = 4 / U_SLOTS,
+  localparam int TASKS = 12 * STEPS,
+  localparam int RING_WIDTH = $clog2(JOBS),
+  localparam int INDEX_WIDTH = $clog2(ENTRIES)
 ) (
-  input  logic                         clk,
-  input  logic                         rst_n,
-  input  logic [9:0]                   cfg_scale_x,
-  input  logic [5:0]                   cfg_tolerance,
-  input  logic                         job_push,
-  input  logic                         job_marker,
-  input  logic [3:0]                   job_bin,
-  input  logic [3:0]                   job_sequence,
-  input  logic [1:0]                   job_kind,
-  input  logic [2:0]                   job_fill,
-  input  logic [1:0]                   job_centre,
-  input  logic [1:0]                   job_low,
-  input  logic [1:0]                   job_up,
-  input  logic                         job_has_centre,
-  input  logic                         job_has_low,
-  input  logic                         job_has_up,
-  input  logic [63:0]                  x_bucket,
-  output logic [$clog2(JOB_DEPTH+1)-1:0] job_count,
-  input  logic [3:0][63:0]             u_bucket,
-  input  logic [3:0][63:0]             v_bucket,
-  input  logic [3:0][2:0]              u_fill,
-  input  logic [3:0][2:0]              v_fill,
-  input  logic                         dead_valid,
-  input  logic [3:0]                   dead_bin,
-  input  logic                         inject,
-  input  logic [3:0]                   inject_bin,
-  output logic                         inject_taken,
-  input  logic                         hold,
-  output logic                         oldest_valid,
-  output logic [3:0]                   oldest_sequence,
-  output logic                         test_valid,
-  output logic                         test_marker,
-  output logic [3:0]                   test_bin,
-  output logic [2:0]                   test_count,
-  output logic [U_SLOTS-1:0][10:0]     test_u_strip,
-  output logic [U_SLOTS-1:0]           test_u_valid,
-  output logic [3:0][10:0]             test_v_strip,
-  output logic [3:0]                   test_v_valid,
-  output logic signed [14:0]           test_low,
-  output logic signed [14:0]           test_high,
-  output logic [12:0]                  test_scaled,
-  output logic [10:0]                  test_x_strip,
-  output logic [4:0]                   test_x_fine
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic [3:0]                     bunch,
+  input  logic [3:0]                     cfg_latency,
+  input  logic [9:0]                     cfg_scale_x,
+  input  logic [5:0]                     cfg_tolerance,
+  input  logic                           job_valid,
+  input  logic [3:0]                     job_bin,
+  input  logic [3:0]                     job_position,
+  input  logic [1:0]                     job_kind,
+  input  logic                           job_side,
+  input  logic                           job_last,
+  input  logic                           job_empty,
+  output logic                           job_room,
+  output logic                           x_wanted_any,
+  output logic                           x_read,
+  output logic [7:0]                     x_address,
+  input  logic                           x_slot,
+  input  logic [2:0]                     x_fill,
+  input  logic [63:0]                    x_bucket,
+  output logic                           pair_wanted_any,
+  output logic                           pair_read,
+  output logic [7:0]                     pair_address,
+  input  logic                           u_slot,
+  input  logic                           v_slot,
+  input  logic [2:0]                     u_fill,
+  input  logic [2:0]                     v_fill,
+  output logic                           cache_write,
+  output logic [INDEX_WIDTH-1:0]         cache_entry,
+  output logic [2:0]                     cache_u_fill,
+  output logic [2:0]                     cache_v_fill,
+  input  logic [ENTRIES-1:0][63:0]       cache_u_bucket,
+  input  logic [ENTRIES-1:0][63:0]       cache_v_bucket,
+  input  logic [ENTRIES-1:0][3:0]        cache_u_mask,
+  input  logic [ENTRIES-1:0][3:0]        cache_v_mask,
+  input  logic                           bin_clear,
+  input  logic [3:0]                     bin_clear_bin,
+  input  logic                           x_written,
+  input  logic [3:0]                     x_written_bin,
+  output logic                           cut,
+  output logic [3:0]                     cut_bin,
+  output logic [2:0]                     search_drop,
+  input  logic                           hold,
+  output logic                           test_valid,
+  output logic                           test_marker,
+  output logic [3:0]                     test_bin,
+  output logic [U_SLOTS-1:0][10:0]       test_u_strip,
+  output logic [U_SLOTS-1:0]             test_u_valid,
+  output logic [3:0][10:0]               test_v_strip,
+  output logic [3:0]                     test_v_valid,
+  output logic signed [14:0]             test_low,
+  output logic signed [14:0]             test_high,
+  output logic [12:0]                    test_scaled,
+  output logic [10:0]                    test_x_strip,
+  output logic [4:0]                     test_x_fine
 );
 
-  localparam logic [1:0] KIND_LOW = 2'd0;
-  localparam logic [1:0] KIND_HIGH = 2'd1;
-  localparam logic [1:0] KIND_CENTRE = 2'd2;
+  localparam logic [1:0] KIND_EARLY = 2'd0;
+  localparam logic [1:0] KIND_BELOW = 2'd2;
 
-  // Quadrants in test order: (low, centre), (centre, low), (centre, centre), (centre, up),
-  // (up, centre), each naming the bins of its u and v bucket.
-  typedef struct packed {
-    logic       marker;
-    logic [3:0] bin;
-    logic [3:0] sequence_number;
-    logic [1:0] kind;
-    logic [3:0] hits;
-    logic [2:0] fill;
-    logic [1:0] centre;
-    logic [1:0] low;
-    logic [1:0] up;
-    logic       has_centre;
-    logic       has_low;
-    logic       has_up;
-    logic [63:0] bucket;
-  } job_t;
-
-  typedef struct packed {
-    logic        valid;
-    logic        marker;
-    logic [3:0]  bin;
-    logic [3:0]  sequence_number;
-    logic [10:0] strip;
-    logic [4:0]  fine;
-    logic [4:0]  quadrants;
-    logic [1:0]  centre;
-    logic [1:0]  low;
-    logic [1:0]  up;
-    logic [2:0]  count;
-  } token_t;
-
-  job_t        push_entry;
-  job_t        head;
-  logic        empty;
-  logic        full;
-  logic        pop;
-  logic [3:0]  expanded;
-  logic [3:0]  eligible;
-  logic [3:0][4:0] hit_quadrants;
-  token_t      expand_token;
-  logic        head_dead;
-  token_t      hit_stage;
-  token_t      scale_stage;
-  logic [12:0] scale_product;
-  logic        hit_ready;
-  logic        scale_ready;
-  logic        scale_dead;
-  logic        hit_dead;
-  logic [4:0]  steps_done;
-  logic        half_done;
-  logic        step_last;
-  logic        scale_advance;
-
-  // JOB QUEUE
-  // Hits of a job are chosen when the x bucket arrives: slots below the fill count, and
-  // for the neighbour bins only the half of the bunch that faces this bin.
-  always_comb begin
-    push_entry.marker = job_marker;
-    push_entry.bin = job_bin;
-    push_entry.sequence_number = job_sequence;
-    push_entry.kind = job_kind;
-    push_entry.fill = job_fill;
-    push_entry.centre = job_centre;
-    push_entry.low = job_low;
-    push_entry.up = job_up;
-    push_entry.has_centre = job_has_centre;
-    push_entry.has_low = job_has_low;
-    push_entry.has_up = job_has_up;
-    push_entry.bucket = x_bucket;
-    for (int i = 0; i < 4; i++) begin
-      case (job_kind)
-        KIND_LOW: push_entry.hits[i] = (3'(i) < job_fill) && x_bucket[16 * i + 4];
-        KIND_HIGH: push_entry.hits[i] = (3'(i) < job_fill) && !x_bucket[16 * i + 4];
-        default: push_entry.hits[i] = (3'(i) < job_fill);
-      endcase
-    end
-  end
-
-  flop_fifo #(
-    .WIDTH ($bits(job_t)),
-    .DEPTH (JOB_DEPTH)
-  ) u_jobs (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (job_push),
-    .push_data (push_entry),
-    .pop       (pop),
-    .head      (head),
-    .empty     (empty),
-    .full      (full),
-    .count     (job_count)
-  );
-
-  // EXPANSION
-  // One x hit a cycle leaves the head job, with the quadrants whose buckets both hold hits.
-  always_comb begin
-    logic centre_u;
-    logic centre_v;
-    logic low_u;
-    logic low_v;
-    logic up_u;
-    logic up_v;
-    logic late;
-
-    centre_u = head.has_centre && (u_fill[head.centre] != 3'd0);
-    centre_v = head.has_centre && (v_fill[head.centre] != 3'd0);
-    low_u = head.has_low && (u_fill[head.low] != 3'd0);
-    low_v = head.has_low && (v_fill[head.low] != 3'd0);
-    up_u = head.has_up && (u_fill[head.up] != 3'd0);
-    up_v = head.has_up && (v_fill[head.up] != 3'd0);
-    for (int i = 0; i < 4; i++) begin
-      late = head.bucket[16 * i + 4];
-      hit_quadrants[i] = 5'd0;
-      hit_quadrants[i][2] = centre_u && centre_v;
-      if (head.kind == KIND_CENTRE) begin
-        hit_quadrants[i][0] = !late && low_u && centre_v;
-        hit_quadrants[i][1] = !late && centre_u && low_v;
-        hit_quadrants[i][3] = late && centre_u && up_v;
-        hit_quadrants[i][4] = late && up_u && centre_v;
-      end
-      eligible[i] = head.hits[i] && !expanded[i] && (hit_quadrants[i] != 5'd0);
-    end
-  end
-
-  assign head_dead = dead_valid && (head.bin == dead_bin);
-
-  always_comb begin
-    logic [1:0] index;
-    logic       more;
-
-    index = 2'd0;
-    for (int i = 3; i >= 0; i--) begin
-      if (eligible[i]) begin
-        index = 2'(i);
-      end
-    end
-    more = 1'b0;
-    for (int i = 0; i < 4; i++) begin
-      if (eligible[i] && (2'(i) != index)) begin
-        more = 1'b1;
-      end
-    end
-
-    expand_token.valid = !empty && !head_dead;
-    expand_token.marker = head.marker;
-    expand_token.bin = head.bin;
-    expand_token.sequence_number = head.sequence_number;
-    expand_token.strip = head.bucket[16 * index + 5 +: 11];
-    expand_token.fine = head.bucket[16 * index +: 5];
-    expand_token.quadrants = (eligible != 4'd0) ? hit_quadrants[index] : 5'd0;
-    expand_token.centre = head.centre;
-    expand_token.low = head.low;
-    expand_token.up = head.up;
-    expand_token.count = 3'd0;
-    if (!more && (head.kind == KIND_CENTRE)) begin
-      expand_token.count = head.fill;
-    end
-
-    pop = !empty && (head_dead || (hit_ready && (head.marker || !more)));
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      expanded <= '0;
-    end else if (pop) begin
-      expanded <= '0;
-    end else if (hit_ready && !empty && (eligible != 4'd0)) begin
-      expanded <= expanded | (eligible & ~(eligible - 4'd1));
-    end
-  end
-
-  // HIT STAGE
-  assign hit_dead = dead_valid && (hit_stage.bin == dead_bin);
-  assign hit_ready = !hit_stage.valid || hit_dead || scale_ready;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hit_stage <= '0;
-    end else if (hit_ready) begin
-      hit_stage <= expand_token;
-    end
-  end
-
-  // SCALE STAGE
-  // scale_x * x is formed once per x hit, one stage ahead of its quadrants.
-  assign scale_dead = dead_valid && (scale_stage.bin == dead_bin);
-  assign scale_ready = !scale_stage.valid || scale_dead || scale_advance;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scale_stage <= '0;
-      scale_product <= '0;
-    end else if (scale_ready) begin
-      scale_stage <= hit_dead ? '0 : hit_stage;
-      scale_product <= 13'(({11'd0, cfg_scale_x} * {10'd0, hit_stage.strip}) >> 8);
-    end
-  end
-
-  // QUADRANT STEPPER
-  // The test register takes one quadrant a cycle, or half of one at width 8. A cut search's
-  // end marker goes in ahead of everything queued.
-  logic [4:0] steps_left;
-  logic [2:0] quadrant;
-  logic [1:0] u_entry;
-  logic [1:0] v_entry;
-  logic       stepping;
-
-  assign steps_left = scale_stage.quadrants & ~steps_done;
-  assign stepping = scale_stage.valid && !scale_dead && !scale_stage.marker;
-
-  always_comb begin
-    quadrant = 3'd0;
-    for (int k = 4; k >= 0; k--) begin
-      if (steps_left[k]) begin
-        quadrant = 3'(k);
-      end
-    end
-
-    case (quadrant)
-      3'd0: begin
-        u_entry = scale_stage.low;
-        v_entry = scale_stage.centre;
-      end
-      3'd1: begin
-        u_entry = scale_stage.centre;
-        v_entry = scale_stage.low;
-      end
-      3'd3: begin
-        u_entry = scale_stage.centre;
-        v_entry = scale_stage.up;
-      end
-      3'd4: begin
-        u_entry = scale_stage.up;
-        v_entry = scale_stage.centre;
-      end
-      default: begin
-        u_entry = scale_stage.centre;
-        v_entry = scale_stage.centre;
-      end
+  // BIN HELPERS
+  function automatic logic [3:0] x_bin(input logic [3:0] bin, input logic [1:0] kind);
+    case (kind)
+      KIND_BELOW: return bin - 4'd1;
+      2'd3: return bin + 4'd1;
+      default: return bin;
     endcase
-  end
+  endfunction
 
-  if (U_SLOTS == 4) begin : g_full_quadrant
-    assign step_last = ((steps_left & ~(5'd1 << quadrant)) == 5'd0);
-  end else begin : g_half_quadrant
-    assign step_last = half_done && ((steps_left & ~(5'd1 << quadrant)) == 5'd0);
-  end
+  function automatic logic [3:0] side_bin(input logic [3:0] bin, input logic [1:0] kind);
+    return (kind == KIND_EARLY) ? bin - 4'd1 : bin + 4'd1;
+  endfunction
 
-  assign scale_advance = !hold && !inject && scale_stage.valid && (scale_stage.marker || step_last || (steps_left == 5'd0));
-  assign inject_taken = !hold && inject;
+  // Oldest set bit of a job mask, counted from the head of the ring.
+  function automatic logic [RING_WIDTH:0] oldest(input logic [JOBS-1:0] mask, input logic [RING_WIDTH-1:0] start);
+    logic [RING_WIDTH:0]   result;
+    logic [RING_WIDTH-1:0] index;
+
+    result = '0;
+    for (int k = JOBS - 1; k >= 0; k--) begin
+      index = start + RING_WIDTH'(k);
+      if (mask[index]) begin
+        result = {1'b1, index};
+      end
+    end
+    return result;
+  endfunction
+
+  // JOB BUFFERS
+  logic [JOBS-1:0]                  busy;
+  logic [JOBS-1:0][1:0]             epoch;
+  logic [JOBS-1:0][3:0]             bin;
+  logic [JOBS-1:0][3:0]             position;
+  logic [JOBS-1:0][1:0]             kind;
+  logic [JOBS-1:0]                  side;
+  logic [JOBS-1:0]                  last;
+  logic [JOBS-1:0]                  empty;
+  logic [JOBS-1:0]                  x_issued;
+  logic [JOBS-1:0]                  x_done;
+  logic [JOBS-1:0][3:0]             hits;
+  logic [JOBS-1:0][3:0][15:0]       x_hit;      // strip and fine time
+  logic [JOBS-1:0][3:0][12:0]       product;    // (scale_x * strip) >> 8
+  logic [JOBS-1:0]                  centre_linked;
+  logic [JOBS-1:0]                  side_linked;
+  logic [JOBS-1:0][INDEX_WIDTH-1:0] centre_entry;
+  logic [JOBS-1:0][INDEX_WIDTH-1:0] side_entry;
+  logic [RING_WIDTH-1:0]            head;
+  logic [RING_WIDTH-1:0]            tail;
+  logic [RING_WIDTH:0]              job_count;
+
+  // CACHE TAGS
+  logic [ENTRIES-1:0]               tag_valid;
+  logic [ENTRIES-1:0][3:0]          tag_bin;
+  logic [ENTRIES-1:0][3:0]          tag_position;
+  logic [ENTRIES-1:0]               arrived;
+  logic [ENTRIES-1:0]               in_flight;
+  logic [ENTRIES-1:0]               locked;
+  logic [INDEX_WIDTH-1:0]           replace;
+
+  // TESTER
+  logic [3:0]                       tester_bin;
+  logic [JOBS-1:0]                  cut_jobs;
+  logic [TASKS-1:0]                 task_done;
+
+  assign job_room = (job_count != (RING_WIDTH+1)'(JOBS));
+
+  // X READS
+  // One x bucket per job, oldest job first, in any slot that the x array offers. The choice
+  // is made a cycle ahead, so the address and the request come from flops.
+  logic [JOBS-1:0]            x_wanted;
+  logic [JOBS-1:0]            x_wanted_next;
+  logic [RING_WIDTH:0]        x_choice;
+  logic                       x_next_valid;
+  logic [RING_WIDTH-1:0]      x_job;
+  logic                       x_live;
+  logic [2:0]                 x_pipe_valid;
+  logic [2:0][RING_WIDTH-1:0] x_pipe_job;
+  logic [2:0][1:0]            x_pipe_epoch;
+  logic [2:0][2:0]            x_pipe_fill;
+  logic                       x_back;
+  logic [RING_WIDTH-1:0]      x_back_job;
+
+  assign x_live = x_next_valid && busy[x_job] && !x_issued[x_job];
+  assign x_wanted_any = x_next_valid;
+  assign x_read = x_live && x_slot;
+  assign x_address = {x_bin(bin[x_job], kind[x_job]), position[x_job]};
+
+  assign x_wanted = busy & ~empty & ~x_issued & ~cut_jobs & ~((JOBS'(x_read)) << x_job);
+  assign x_wanted_next = x_wanted | ((JOBS'(job_valid && !job_empty)) << tail);
+  assign x_choice = oldest(x_wanted_next, head);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      steps_done <= '0;
-      half_done <= 1'b0;
-    end else if (scale_advance || scale_dead) begin
-      steps_done <= '0;
-      half_done <= 1'b0;
-    end else if (!hold && !inject && stepping) begin
-      if ((U_SLOTS == 4) || half_done) begin
-        steps_done <= steps_done | (5'd1 << quadrant);
+      x_next_valid <= 1'b0;
+      x_job <= '0;
+    end else begin
+      x_next_valid <= x_choice[RING_WIDTH];
+      x_job <= x_choice[RING_WIDTH-1:0];
+    end
+  end
+
+  // The record follows the read to its data, two cycles after the array takes it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_pipe_valid <= '0;
+      x_pipe_job <= '0;
+      x_pipe_epoch <= '0;
+      x_pipe_fill <= '0;
+    end else begin
+      x_pipe_valid <= {x_pipe_valid[1:0], x_read};
+      x_pipe_job <= {x_pipe_job[1:0], x_job};
+      x_pipe_epoch <= {x_pipe_epoch[1:0], epoch[x_job]};
+      x_pipe_fill <= {x_pipe_fill[1:0], x_fill};
+    end
+  end
+
+  assign x_back_job = x_pipe_job[2];
+  assign x_back = x_pipe_valid[2] && busy[x_back_job] && (epoch[x_back_job] == x_pipe_epoch[2]);
+
+  // Hits of the job's half of the bunch, and scale_x * x once per hit as the bucket lands.
+  logic [3:0]       back_hits;
+  logic [3:0][12:0] back_product;
+  logic             back_early;
+
+  assign back_early = (kind[x_back_job][0] == kind[x_back_job][1]);
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      back_hits[i] = (3'(i) < x_pipe_fill[2]) && (x_bucket[16 * i + 4] != back_early);
+      back_product[i] = 13'(({11'd0, cfg_scale_x} * {10'd0, x_bucket[16 * i + 5 +: 11]}) >> 8);
+    end
+  end
+
+  // PAIR READS
+  // The oldest job with a pair to find looks it up; a miss reads u and v together into a
+  // free entry. Entries in use by a job or still being read are never replaced. The job
+  // and pair to look up are chosen a cycle ahead.
+  logic [JOBS-1:0]             centre_wanted;
+  logic [JOBS-1:0]             side_wanted;
+  logic [RING_WIDTH:0]         pair_choice;
+  logic                        pair_next_valid;
+  logic [RING_WIDTH-1:0]       pair_job;
+  logic                        pair_is_side;
+  logic                        pair_live;
+  logic [3:0]                  key_bin;
+  logic [3:0]                  key_position;
+  logic [ENTRIES-1:0]          match;
+  logic                        hit;
+  logic [INDEX_WIDTH-1:0]      hit_entry;
+  logic                        victim_found;
+  logic [INDEX_WIDTH-1:0]      victim;
+  logic                        link;
+  logic [INDEX_WIDTH-1:0]      link_entry;
+  logic [2:0]                  pair_pipe_valid;
+  logic [2:0][INDEX_WIDTH-1:0] pair_pipe_entry;
+  logic [2:0][2:0]             pair_pipe_u_fill;
+  logic [2:0][2:0]             pair_pipe_v_fill;
+
+  assign pair_live = pair_next_valid && busy[pair_job]
+                     && (pair_is_side ? !side_linked[pair_job] : !centre_linked[pair_job]);
+  assign key_bin = pair_is_side ? side_bin(bin[pair_job], kind[pair_job]) : bin[pair_job];
+  assign key_position = position[pair_job];
+
+  always_comb begin
+    centre_wanted = busy & ~empty & ~centre_linked & ~cut_jobs;
+    side_wanted = busy & ~empty & side & ~side_linked & ~cut_jobs;
+    if (link && pair_is_side) begin
+      side_wanted[pair_job] = 1'b0;
+    end else if (link) begin
+      centre_wanted[pair_job] = 1'b0;
+    end
+    if (job_valid && !job_empty) begin
+      centre_wanted[tail] = 1'b1;
+      side_wanted[tail] = job_side;
+    end
+  end
+
+  assign pair_choice = oldest(centre_wanted | side_wanted, head);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_next_valid <= 1'b0;
+      pair_job <= '0;
+      pair_is_side <= 1'b0;
+    end else begin
+      pair_next_valid <= pair_choice[RING_WIDTH];
+      pair_job <= pair_choice[RING_WIDTH-1:0];
+      pair_is_side <= !centre_wanted[pair_choice[RING_WIDTH-1:0]];
+    end
+  end
+
+  always_comb begin
+    hit = 1'b0;
+    hit_entry = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      match[e] = tag_valid[e] && (tag_bin[e] == key_bin) && (tag_position[e] == key_position);
+      if (match[e]) begin
+        hit = 1'b1;
+        hit_entry = INDEX_WIDTH'(e);
       end
-      half_done <= (U_SLOTS != 4) && !half_done;
+    end
+  end
+
+  always_comb begin
+    logic [INDEX_WIDTH-1:0] index;
+
+    locked = '0;
+    for (int j = 0; j < JOBS; j++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (busy[j] && ((centre_linked[j] && (centre_entry[j] == INDEX_WIDTH'(e)))
+                        || (side_linked[j] && (side_entry[j] == INDEX_WIDTH'(e))))) begin
+          locked[e] = 1'b1;
+        end
+      end
+    end
+
+    victim_found = 1'b0;
+    victim = '0;
+    for (int k = ENTRIES - 1; k >= 0; k--) begin
+      index = (32'(replace) + 32'(k) >= 32'(ENTRIES)) ? INDEX_WIDTH'(32'(replace) + 32'(k) - 32'(ENTRIES))
+                                                     : INDEX_WIDTH'(32'(replace) + 32'(k));
+      if (!locked[index] && !in_flight[index]) begin
+        victim_found = 1'b1;
+        victim = index;
+      end
+    end
+  end
+
+  assign pair_wanted_any = pair_next_valid;
+  assign pair_read = pair_live && !hit && victim_found && u_slot && v_slot;
+  assign pair_address = {key_bin, key_position};
+  assign link = pair_live && (hit || pair_read);
+  assign link_entry = hit ? hit_entry : victim;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_pipe_valid <= '0;
+      pair_pipe_entry <= '0;
+      pair_pipe_u_fill <= '0;
+      pair_pipe_v_fill <= '0;
+    end else begin
+      pair_pipe_valid <= {pair_pipe_valid[1:0], pair_read};
+      pair_pipe_entry <= {pair_pipe_entry[1:0], victim};
+      pair_pipe_u_fill <= {pair_pipe_u_fill[1:0], u_fill};
+      pair_pipe_v_fill <= {pair_pipe_v_fill[1:0], v_fill};
+    end
+  end
+
+  assign cache_write = pair_pipe_valid[2];
+  assign cache_entry = pair_pipe_entry[2];
+  assign cache_u_fill = pair_pipe_u_fill[2];
+  assign cache_v_fill = pair_pipe_v_fill[2];
+
+  // A closed bin keeps its buckets until the bin is cleared for reuse, so an entry stays
+  // good until then, whichever search read it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_valid <= '0;
+      tag_bin <= '0;
+      tag_position <= '0;
+      arrived <= '0;
+      in_flight <= '0;
+      replace <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (bin_clear && (tag_bin[e] == bin_clear_bin)) begin
+          tag_valid[e] <= 1'b0;
+        end
+      end
+
+      if (cache_write) begin
+        arrived[cache_entry] <= 1'b1;
+        in_flight[cache_entry] <= 1'b0;
+      end
+
+      if (pair_read) begin
+        tag_valid[victim] <= 1'b1;
+        tag_bin[victim] <= key_bin;
+        tag_position[victim] <= key_position;
+        arrived[victim] <= 1'b0;
+        in_flight[victim] <= 1'b1;
+        replace <= (32'(victim) == ENTRIES - 1) ? '0 : victim + 1'b1;
+      end
+    end
+  end
+
+  // HEAD JOB
+  // Its tasks are hit by quadrant (centre pair, u of the side pair, v of the side pair),
+  // and at width 8 each quadrant in two halves of the u bucket.
+  logic [RING_WIDTH-1:0]  head_job;
+  logic                   head_ready;
+  logic [3:0]             centre_u_mask;
+  logic                   centre_v_filled;
+  logic [3:0]             side_u_mask;
+  logic                   side_v_filled;
+  logic [2:0]             quadrant_ok;
+  logic [TASKS-1:0]       tasks;
+  logic [TASKS-1:0]       todo;
+  logic [$clog2(TASKS)-1:0] pick;
+  logic                   any_task;
+  logic                   last_task;
+  logic [1:0]             pick_hit;
+  logic [1:0]             pick_quadrant;
+  logic                   pick_half;
+  logic [INDEX_WIDTH-1:0] u_source;
+  logic [INDEX_WIDTH-1:0] v_source;
+
+  assign head_job = head;
+  assign centre_u_mask = cache_u_mask[centre_entry[head_job]];
+  assign centre_v_filled = cache_v_mask[centre_entry[head_job]][0];
+  assign side_u_mask = cache_u_mask[side_entry[head_job]];
+  assign side_v_filled = cache_v_mask[side_entry[head_job]][0];
+
+  assign head_ready = busy[head_job]
+                      && (empty[head_job]
+                          || (x_done[head_job] && centre_linked[head_job] && arrived[centre_entry[head_job]]
+                              && (!side[head_job] || (side_linked[head_job] && arrived[side_entry[head_job]]))));
+
+  assign quadrant_ok[0] = centre_u_mask[0] && centre_v_filled;
+  assign quadrant_ok[1] = side[head_job] && side_u_mask[0] && centre_v_filled;
+  assign quadrant_ok[2] = side[head_job] && centre_u_mask[0] && side_v_filled;
+
+  // At width 8 the second half of a quadrant is skipped when the u bucket holds two hits
+  // or fewer.
+  always_comb begin
+    logic upper_half;
+
+    for (int i = 0; i < 4; i++) begin
+      for (int q = 0; q < 3; q++) begin
+        upper_half = (q == 1) ? side_u_mask[2] : centre_u_mask[2];
+        for (int s = 0; s < STEPS; s++) begin
+          tasks[(3 * i + q) * STEPS + s] = !empty[head_job] && hits[head_job][i] && quadrant_ok[q]
+                                           && ((s == 0) || upper_half);
+        end
+      end
+    end
+  end
+
+  assign todo = tasks & ~task_done;
+  assign any_task = (todo != '0);
+
+  always_comb begin
+    logic [$clog2(TASKS)-1:0] quadrant_index;
+
+    pick = '0;
+    for (int k = TASKS - 1; k >= 0; k--) begin
+      if (todo[k]) begin
+        pick = ($clog2(TASKS))'(k);
+      end
+    end
+    quadrant_index = pick / ($clog2(TASKS))'(STEPS);
+    pick_half = (STEPS == 2) && pick[0];
+    pick_hit = 2'(quadrant_index / 3);
+    pick_quadrant = 2'(quadrant_index % 3);
+  end
+
+  assign last_task = ((todo & ~(TASKS'(1) << pick)) == '0);
+  assign u_source = (pick_quadrant == 2'd1) ? side_entry[head_job] : centre_entry[head_job];
+  assign v_source = (pick_quadrant == 2'd2) ? side_entry[head_job] : centre_entry[head_job];
+
+  // DEADLINE
+  // The search of the oldest open bin is cut when its distance reaches LATENCY: its jobs are
+  // dropped and its end marker goes into the test register in their place.
+  logic [3:0] tester_distance;
+  logic       deadline;
+  logic       step;
+  logic       retire;
+  logic       close_search;
+  logic [RING_WIDTH:0] freed;
+
+  assign tester_distance = bunch - tester_bin;
+  assign deadline = (tester_distance >= cfg_latency) && (tester_distance <= 4'd12);
+
+  // A cut does not wait for the builder: a held test of the bin is replaced by its marker,
+  // so nothing of the bin is accepted after its deadline and its count stays final. Only
+  // a held marker of the bin before must go first.
+  assign cut = deadline && !(hold && test_valid && test_marker);
+  assign cut_bin = tester_bin;
+  assign step = !hold && !deadline && head_ready;
+  assign retire = step && (!any_task || last_task);
+  assign close_search = cut || (retire && last[head_job]);
+
+  always_comb begin
+    freed = '0;
+    for (int j = 0; j < JOBS; j++) begin
+      cut_jobs[j] = busy[j] && (bin[j] == tester_bin);
+      freed = freed + (RING_WIDTH+1)'(cut_jobs[j]);
+    end
+    if (!cut) begin
+      cut_jobs = '0;
+      freed = (RING_WIDTH+1)'(retire);
+    end
+  end
+
+  // BUFFER STATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= '0;
+      epoch <= '0;
+      bin <= '0;
+      position <= '0;
+      kind <= '0;
+      side <= '0;
+      last <= '0;
+      empty <= '0;
+      x_issued <= '0;
+      x_done <= '0;
+      hits <= '0;
+      x_hit <= '0;
+      product <= '0;
+      centre_linked <= '0;
+      side_linked <= '0;
+      centre_entry <= '0;
+      side_entry <= '0;
+      head <= '0;
+      tail <= '0;
+      job_count <= '0;
+      task_done <= '0;
+      tester_bin <= '0;
+    end else begin
+      if (x_read) begin
+        x_issued[x_job] <= 1'b1;
+      end
+
+      if (x_back) begin
+        x_done[x_back_job] <= 1'b1;
+        hits[x_back_job] <= back_hits;
+        x_hit[x_back_job] <= x_bucket;
+        product[x_back_job] <= back_product;
+      end
+
+      if (link && pair_is_side) begin
+        side_linked[pair_job] <= 1'b1;
+        side_entry[pair_job] <= link_entry;
+      end else if (link) begin
+        centre_linked[pair_job] <= 1'b1;
+        centre_entry[pair_job] <= link_entry;
+      end
+
+      if (job_valid) begin
+        epoch[tail] <= epoch[tail] + 2'd1;
+        bin[tail] <= job_bin;
+        position[tail] <= job_position;
+        kind[tail] <= job_kind;
+        side[tail] <= job_side;
+        last[tail] <= job_last;
+        empty[tail] <= job_empty;
+        x_issued[tail] <= 1'b0;
+        x_done[tail] <= 1'b0;
+        centre_linked[tail] <= 1'b0;
+        side_linked[tail] <= 1'b0;
+        tail <= tail + 1'b1;
+      end
+
+      busy <= (busy & ~cut_jobs & ~((JOBS'(retire)) << head_job)) | (JOBS'(job_valid) << tail);
+      head <= head + freed[RING_WIDTH-1:0];
+      job_count <= job_count + (RING_WIDTH+1)'(job_valid) - freed;
+
+      if (cut || retire) begin
+        task_done <= '0;
+      end else if (step) begin
+        task_done <= task_done | (TASKS'(1) << pick);
+      end
+
+      if (close_search) begin
+        tester_bin <= tester_bin + 4'd1;
+      end
     end
   end
 
   // TEST REGISTER
-  logic       test_held;
-  logic       test_injected;
-  logic [3:0] half_base;
+  logic [63:0] u_bucket;
+  logic [63:0] v_bucket;
+  logic [3:0]  u_mask;
+  logic [3:0]  v_mask;
+  logic [15:0] pick_x;
+  logic [12:0] pick_product;
 
-  assign half_base = (U_SLOTS == 4) ? 4'd0 : (half_done ? 4'd2 : 4'd0);
+  assign u_bucket = cache_u_bucket[u_source];
+  assign v_bucket = cache_v_bucket[v_source];
+  assign u_mask = cache_u_mask[u_source];
+  assign v_mask = cache_v_mask[v_source];
+  assign pick_x = x_hit[head_job][pick_hit];
+  assign pick_product = product[head_job][pick_hit];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      test_held <= 1'b0;
+      test_valid <= 1'b0;
       test_marker <= 1'b0;
-      test_injected <= 1'b0;
       test_bin <= '0;
-      test_count <= '0;
       test_u_strip <= '0;
       test_u_valid <= '0;
       test_v_strip <= '0;
@@ -343,47 +568,84 @@ module pair_scheduler #(
       test_scaled <= '0;
       test_x_strip <= '0;
       test_x_fine <= '0;
-    end else if (!hold) begin
-      test_held <= inject || (scale_stage.valid && !scale_dead);
-      test_marker <= inject || scale_stage.marker;
-      test_injected <= inject;
-      test_bin <= inject ? inject_bin : scale_stage.bin;
-      test_count <= (inject || !scale_advance) ? 3'd0 : scale_stage.count;
+    end else if (!hold || cut) begin
+      test_valid <= cut || step;
+      test_marker <= close_search;
+      test_bin <= tester_bin;
       for (int i = 0; i < U_SLOTS; i++) begin
-        test_u_strip[i] <= u_bucket[u_entry][16 * (i + int'(half_base)) + 5 +: 11];
-        test_u_valid[i] <= stepping && (steps_left != 5'd0) && (3'(i + int'(half_base)) < u_fill[u_entry]);
+        test_u_strip[i] <= u_bucket[16 * (i + U_SLOTS * int'(pick_half)) + 5 +: 11];
+        test_u_valid[i] <= step && any_task && u_mask[i + U_SLOTS * int'(pick_half)];
       end
       for (int j = 0; j < 4; j++) begin
-        test_v_strip[j] <= v_bucket[v_entry][16 * j + 5 +: 11];
-        test_v_valid[j] <= stepping && (steps_left != 5'd0) && (3'(j) < v_fill[v_entry]);
+        test_v_strip[j] <= v_bucket[16 * j + 5 +: 11];
+        test_v_valid[j] <= step && any_task && v_mask[j];
       end
-      test_low <= $signed({2'b00, scale_product}) - $signed({9'd0, cfg_tolerance});
-      test_high <= $signed({2'b00, scale_product}) + $signed({9'd0, cfg_tolerance});
-      test_scaled <= scale_product;
-      test_x_strip <= scale_stage.strip;
-      test_x_fine <= scale_stage.fine;
+      test_low <= $signed({2'b00, pick_product}) - $signed({9'd0, cfg_tolerance});
+      test_high <= $signed({2'b00, pick_product}) + $signed({9'd0, cfg_tolerance});
+      test_scaled <= pick_product;
+      test_x_strip <= pick_x[15:5];
+      test_x_fine <= pick_x[4:0];
     end
   end
 
-  // A token of a cut search stops here; the injected marker of that search passes.
-  assign test_valid = test_held && !(dead_valid && (test_bin == dead_bin) && !test_injected);
+  // SEARCH DROP COUNT
+  // At a cut, the x hits of the bin whose own jobs were not finished are reported, at up
+  // to seven a cycle.
+  logic [6:0] x_count [16];
+  logic [6:0] handled;
+  logic [7:0] backlog;
+  logic [8:0] backlog_next;
+  logic [2:0] retired_hits;
 
-  // The sequencer only commits a frame when the queue has room for all of it.
-  assert property (@(posedge clk) !(job_push && full && !pop));
-
-  // OLDEST JOB
   always_comb begin
-    oldest_valid = 1'b1;
-    if (scale_stage.valid) begin
-      oldest_sequence = scale_stage.sequence_number;
-    end else if (hit_stage.valid) begin
-      oldest_sequence = hit_stage.sequence_number;
-    end else if (!empty) begin
-      oldest_sequence = head.sequence_number;
-    end else begin
-      oldest_valid = 1'b0;
-      oldest_sequence = head.sequence_number;
+    retired_hits = '0;
+    for (int i = 0; i < 4; i++) begin
+      retired_hits = retired_hits + 3'(hits[head_job][i]);
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 16; b++) begin
+        x_count[b] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 16; b++) begin
+        if (bin_clear && (bin_clear_bin == b[3:0])) begin
+          x_count[b] <= '0;
+        end else if (x_written && (x_written_bin == b[3:0])) begin
+          x_count[b] <= x_count[b] + 7'd1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    backlog_next = {1'b0, backlog} - {6'd0, search_drop};
+    if (cut) begin
+      backlog_next = backlog_next + {2'b00, x_count[tester_bin] - handled};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      handled <= '0;
+      backlog <= '0;
+    end else begin
+      backlog <= backlog_next[8] ? 8'hff : backlog_next[7:0];
+
+      if (close_search) begin
+        handled <= '0;
+      end else if (retire && !empty[head_job] && !kind[head_job][1]) begin
+        handled <= handled + {4'd0, retired_hits};
+      end
+    end
+  end
+
+  assign search_drop = (backlog > 8'd7) ? 3'd7 : backlog[2:0];
+
+  // A job is only planned into a free buffer, and the head job belongs to the oldest open bin.
+  assert property (@(posedge clk) !(job_valid && busy[tail]));
+  assert property (@(posedge clk) !(step && (bin[head_job] != tester_bin)));
 
 endmodule

@@ -39,7 +39,9 @@ module sector #(
 );
 
   localparam int U_SLOTS = SEARCH_WIDTH / 4;
-  localparam int JOB_DEPTH = 6;
+  localparam int ENTRIES = 6;
+  localparam int JOBS = 4;
+  localparam int INDEX_WIDTH = $clog2(ENTRIES);
 
   // Only widths 8 and 16 are built; any other value stops elaboration here.
   if ((SEARCH_WIDTH != 8) && (SEARCH_WIDTH != 16)) begin : g_search_width_check
@@ -166,14 +168,18 @@ module sector #(
   // BUCKET WRITERS
   logic         bin_clear;
   logic [3:0]   bin_clear_bin;
+  logic         x_wanted;
   logic         x_read;
   logic [7:0]   x_address;
+  logic         x_slot;
+  logic         pair_wanted;
   logic         pair_read;
   logic [7:0]   pair_address;
-  logic [2:0]   x_lookup_fill;
-  logic [2:0]   u_lookup_fill;
-  logic [2:0]   v_lookup_fill;
-  logic [255:0] x_nonzero;
+  logic         u_slot;
+  logic         v_slot;
+  logic [2:0]   x_read_fill;
+  logic [2:0]   u_read_fill;
+  logic [2:0]   v_read_fill;
   logic [255:0] x_early;
   logic [255:0] x_late;
   logic [255:0] u_nonzero;
@@ -199,10 +205,12 @@ module sector #(
     .queued_bin   (x_queued_bin),
     .clear        (bin_clear),
     .clear_bin    (bin_clear_bin),
-    .read_enable  (x_read),
+    .read_wanted  (x_wanted),
+    .read_request (x_read),
     .read_address (x_address),
-    .lookup_fill  (x_lookup_fill),
-    .nonzero      (x_nonzero),
+    .read_slot    (x_slot),
+    .read_fill    (x_read_fill),
+    .nonzero      (),
     .early        (x_early),
     .late         (x_late),
     .bin_pending  (x_pending),
@@ -223,9 +231,11 @@ module sector #(
     .queued_bin   (u_queued_bin),
     .clear        (bin_clear),
     .clear_bin    (bin_clear_bin),
-    .read_enable  (pair_read),
+    .read_wanted  (pair_wanted),
+    .read_request (pair_read),
     .read_address (pair_address),
-    .lookup_fill  (u_lookup_fill),
+    .read_slot    (u_slot),
+    .read_fill    (u_read_fill),
     .nonzero      (u_nonzero),
     .early        (),
     .late         (),
@@ -247,9 +257,11 @@ module sector #(
     .queued_bin   (v_queued_bin),
     .clear        (bin_clear),
     .clear_bin    (bin_clear_bin),
-    .read_enable  (pair_read),
+    .read_wanted  (pair_wanted),
+    .read_request (pair_read),
     .read_address (pair_address),
-    .lookup_fill  (v_lookup_fill),
+    .read_slot    (v_slot),
+    .read_fill    (v_read_fill),
     .nonzero      (v_nonzero),
     .early        (),
     .late         (),
@@ -261,113 +273,57 @@ module sector #(
   );
 
   // SEARCH SEQUENCER
-  logic                         hold;
-  logic                         test_valid;
-  logic                         test_marker;
-  logic [3:0]                   test_bin;
-  logic [2:0]                   test_count;
-  logic [U_SLOTS-1:0][10:0]     test_u_strip;
-  logic [U_SLOTS-1:0]           test_u_valid;
-  logic [3:0][10:0]             test_v_strip;
-  logic [3:0]                   test_v_valid;
-  logic signed [14:0]           test_low;
-  logic signed [14:0]           test_high;
-  logic [12:0]                  test_scaled;
-  logic [10:0]                  test_x_strip;
-  logic [4:0]                   test_x_fine;
-  logic [SEARCH_WIDTH-1:0]      accept;
-  logic                         stepper_oldest_valid;
-  logic [3:0]                   stepper_oldest_sequence;
-  logic [$clog2(JOB_DEPTH+1)-1:0] job_count;
-  logic                         test_taken;
-  logic                         job_push;
-  logic                         job_marker;
-  logic [3:0]                   job_bin;
-  logic [3:0]                   job_sequence;
-  logic [1:0]                   job_kind;
-  logic [2:0]                   job_fill;
-  logic [1:0]                   job_centre;
-  logic [1:0]                   job_low;
-  logic [1:0]                   job_up;
-  logic                         job_has_centre;
-  logic                         job_has_low;
-  logic                         job_has_up;
-  logic                         cache_write;
-  logic [1:0]                   cache_entry;
-  logic [2:0]                   cache_u_fill;
-  logic [2:0]                   cache_v_fill;
-  logic                         dead_valid;
-  logic [3:0]                   dead_bin;
-  logic                         inject;
-  logic [3:0]                   inject_bin;
-  logic                         inject_taken;
-  logic                         count_clear;
-  logic [3:0]                   count_clear_bin;
-  logic [2:0]                   search_drop;
+  logic       job_room;
+  logic       job_valid;
+  logic [3:0] job_bin;
+  logic [3:0] job_position;
+  logic [1:0] job_kind;
+  logic       job_side;
+  logic       job_last;
+  logic       job_empty;
+  logic       cut;
+  logic [3:0] cut_bin;
+  logic       count_clear;
+  logic [3:0] count_clear_bin;
 
-  search_sequencer #(.JOB_DEPTH(JOB_DEPTH)) u_sequencer (
-    .clk                     (clk_core),
-    .rst_n                   (rst_core_n),
-    .frame                   (frame),
-    .bunch                   (bunch),
-    .cfg_late_window         (late_window),
-    .cfg_latency             (latency),
-    .x_nonzero               (x_nonzero),
-    .x_early                 (x_early),
-    .x_late                  (x_late),
-    .u_nonzero               (u_nonzero),
-    .v_nonzero               (v_nonzero),
-    .bin_pending             (x_pending | u_pending | v_pending),
-    .x_written               (x_written),
-    .x_written_bin           (x_written_bin),
-    .x_lookup_fill           (x_lookup_fill),
-    .u_lookup_fill           (u_lookup_fill),
-    .v_lookup_fill           (v_lookup_fill),
-    .stepper_oldest_valid    (stepper_oldest_valid),
-    .stepper_oldest_sequence (stepper_oldest_sequence),
-    .job_count               (job_count),
-    .test_taken              (test_taken),
-    .test_marker             (test_marker),
-    .test_count              (test_count),
-    .inject_taken            (inject_taken),
-    .bin_clear               (bin_clear),
-    .bin_clear_bin           (bin_clear_bin),
-    .x_read                  (x_read),
-    .x_address               (x_address),
-    .pair_read               (pair_read),
-    .pair_address            (pair_address),
-    .job_push                (job_push),
-    .job_marker              (job_marker),
-    .job_bin                 (job_bin),
-    .job_sequence            (job_sequence),
-    .job_kind                (job_kind),
-    .job_fill                (job_fill),
-    .job_centre              (job_centre),
-    .job_low                 (job_low),
-    .job_up                  (job_up),
-    .job_has_centre          (job_has_centre),
-    .job_has_low             (job_has_low),
-    .job_has_up              (job_has_up),
-    .cache_write             (cache_write),
-    .cache_entry             (cache_entry),
-    .cache_u_fill            (cache_u_fill),
-    .cache_v_fill            (cache_v_fill),
-    .dead_valid              (dead_valid),
-    .dead_bin                (dead_bin),
-    .inject                  (inject),
-    .inject_bin              (inject_bin),
-    .count_clear             (count_clear),
-    .count_clear_bin         (count_clear_bin),
-    .search_drop             (search_drop)
+  search_sequencer u_sequencer (
+    .clk             (clk_core),
+    .rst_n           (rst_core_n),
+    .bunch           (bunch),
+    .cfg_late_window (late_window),
+    .cfg_latency     (latency),
+    .x_early         (x_early),
+    .x_late          (x_late),
+    .u_nonzero       (u_nonzero),
+    .v_nonzero       (v_nonzero),
+    .bin_pending     (x_pending | u_pending | v_pending),
+    .job_room        (job_room),
+    .cut             (cut),
+    .cut_bin         (cut_bin),
+    .job_valid       (job_valid),
+    .job_bin         (job_bin),
+    .job_position    (job_position),
+    .job_kind        (job_kind),
+    .job_side        (job_side),
+    .job_last        (job_last),
+    .job_empty       (job_empty),
+    .bin_clear       (bin_clear),
+    .bin_clear_bin   (bin_clear_bin),
+    .count_clear     (count_clear),
+    .count_clear_bin (count_clear_bin)
   );
 
   // BUCKET CACHE
-  logic [3:0][63:0] cache_u_bucket;
-  logic [3:0][63:0] cache_v_bucket;
-  logic [3:0][2:0]  cache_u_fills;
-  logic [3:0][2:0]  cache_v_fills;
+  logic                         cache_write;
+  logic [INDEX_WIDTH-1:0]       cache_entry;
+  logic [2:0]                   cache_u_fill;
+  logic [2:0]                   cache_v_fill;
+  logic [ENTRIES-1:0][63:0]     cache_u_bucket;
+  logic [ENTRIES-1:0][63:0]     cache_v_bucket;
+  logic [ENTRIES-1:0][3:0]      cache_u_mask;
+  logic [ENTRIES-1:0][3:0]      cache_v_mask;
 
-  bucket_cache u_cache (
+  bucket_cache #(.ENTRIES(ENTRIES)) u_cache (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
     .write          (cache_write),
@@ -378,58 +334,87 @@ module sector #(
     .write_v_fill   (cache_v_fill),
     .u_bucket       (cache_u_bucket),
     .v_bucket       (cache_v_bucket),
-    .u_fill         (cache_u_fills),
-    .v_fill         (cache_v_fills)
+    .u_mask         (cache_u_mask),
+    .v_mask         (cache_v_mask)
   );
 
   // PAIR SCHEDULER AND TEST ARRAY
+  logic                         hold;
+  logic                         test_valid;
+  logic                         test_marker;
+  logic [3:0]                   test_bin;
+  logic [U_SLOTS-1:0][10:0]     test_u_strip;
+  logic [U_SLOTS-1:0]           test_u_valid;
+  logic [3:0][10:0]             test_v_strip;
+  logic [3:0]                   test_v_valid;
+  logic signed [14:0]           test_low;
+  logic signed [14:0]           test_high;
+  logic [12:0]                  test_scaled;
+  logic [10:0]                  test_x_strip;
+  logic [4:0]                   test_x_fine;
+  logic [SEARCH_WIDTH-1:0]      accept;
+  logic [2:0]                   search_drop;
+
   pair_scheduler #(
     .SEARCH_WIDTH (SEARCH_WIDTH),
-    .JOB_DEPTH    (JOB_DEPTH)
+    .ENTRIES      (ENTRIES),
+    .JOBS         (JOBS)
   ) u_scheduler (
-    .clk             (clk_core),
-    .rst_n           (rst_core_n),
-    .cfg_scale_x     (scale_x),
-    .cfg_tolerance   (tolerance),
-    .job_push        (job_push),
-    .job_marker      (job_marker),
-    .job_bin         (job_bin),
-    .job_sequence    (job_sequence),
-    .job_kind        (job_kind),
-    .job_fill        (job_fill),
-    .job_centre      (job_centre),
-    .job_low         (job_low),
-    .job_up          (job_up),
-    .job_has_centre  (job_has_centre),
-    .job_has_low     (job_has_low),
-    .job_has_up      (job_has_up),
-    .x_bucket        (x_bucket),
-    .job_count       (job_count),
-    .u_bucket        (cache_u_bucket),
-    .v_bucket        (cache_v_bucket),
-    .u_fill          (cache_u_fills),
-    .v_fill          (cache_v_fills),
-    .dead_valid      (dead_valid),
-    .dead_bin        (dead_bin),
-    .inject          (inject),
-    .inject_bin      (inject_bin),
-    .inject_taken    (inject_taken),
-    .hold            (hold),
-    .oldest_valid    (stepper_oldest_valid),
-    .oldest_sequence (stepper_oldest_sequence),
-    .test_valid      (test_valid),
-    .test_marker     (test_marker),
-    .test_bin        (test_bin),
-    .test_count      (test_count),
-    .test_u_strip    (test_u_strip),
-    .test_u_valid    (test_u_valid),
-    .test_v_strip    (test_v_strip),
-    .test_v_valid    (test_v_valid),
-    .test_low        (test_low),
-    .test_high       (test_high),
-    .test_scaled     (test_scaled),
-    .test_x_strip    (test_x_strip),
-    .test_x_fine     (test_x_fine)
+    .clk            (clk_core),
+    .rst_n          (rst_core_n),
+    .bunch          (bunch),
+    .cfg_latency    (latency),
+    .cfg_scale_x    (scale_x),
+    .cfg_tolerance  (tolerance),
+    .job_valid      (job_valid),
+    .job_bin        (job_bin),
+    .job_position   (job_position),
+    .job_kind       (job_kind),
+    .job_side       (job_side),
+    .job_last       (job_last),
+    .job_empty      (job_empty),
+    .job_room       (job_room),
+    .x_wanted_any   (x_wanted),
+    .x_read         (x_read),
+    .x_address      (x_address),
+    .x_slot         (x_slot),
+    .x_fill         (x_read_fill),
+    .x_bucket       (x_bucket),
+    .pair_wanted_any (pair_wanted),
+    .pair_read      (pair_read),
+    .pair_address   (pair_address),
+    .u_slot         (u_slot),
+    .v_slot         (v_slot),
+    .u_fill         (u_read_fill),
+    .v_fill         (v_read_fill),
+    .cache_write    (cache_write),
+    .cache_entry    (cache_entry),
+    .cache_u_fill   (cache_u_fill),
+    .cache_v_fill   (cache_v_fill),
+    .cache_u_bucket (cache_u_bucket),
+    .cache_v_bucket (cache_v_bucket),
+    .cache_u_mask   (cache_u_mask),
+    .cache_v_mask   (cache_v_mask),
+    .bin_clear      (bin_clear),
+    .bin_clear_bin  (bin_clear_bin),
+    .x_written      (x_written),
+    .x_written_bin  (x_written_bin),
+    .cut            (cut),
+    .cut_bin        (cut_bin),
+    .search_drop    (search_drop),
+    .hold           (hold),
+    .test_valid     (test_valid),
+    .test_marker    (test_marker),
+    .test_bin       (test_bin),
+    .test_u_strip   (test_u_strip),
+    .test_u_valid   (test_u_valid),
+    .test_v_strip   (test_v_strip),
+    .test_v_valid   (test_v_valid),
+    .test_low       (test_low),
+    .test_high      (test_high),
+    .test_scaled    (test_scaled),
+    .test_x_strip   (test_x_strip),
+    .test_x_fine    (test_x_fine)
   );
 
   pair_test #(.SEARCH_WIDTH(SEARCH_WIDTH)) u_pair_test (
@@ -441,8 +426,6 @@ module sector #(
     .high    (test_high),
     .accept  (accept)
   );
-
-  assign test_taken = test_valid && !hold;
 
   // TRIPLET BUILDER
   logic       count_add;

@@ -37,31 +37,38 @@ module triplet_builder #(
   logic [10:0]              pending_x;
   logic [4:0]               pending_fine;
   logic                     several;
-  logic                     marker_room;
   logic                     pick_pair;
   logic                     pick_marker;
   logic [$clog2(SEARCH_WIDTH)-1:0] pick_index;
 
   // PIPELINE TO THE FIFO
   logic                     pick_valid;
-  logic                     pick_is_marker;
-  logic [3:0]               pick_bin;
+  logic                     pick_has_pair;
+  logic                     pick_marker_after;
   logic [10:0]              pick_x;
   logic [4:0]               pick_fine;
   logic signed [11:0]       pick_difference;
   logic signed [14:0]       pick_residual;
   logic                     product_valid;
-  logic                     product_is_marker;
-  logic [3:0]               product_bin;
+  logic                     product_has_pair;
+  logic                     product_marker_after;
   logic [10:0]              product_x;
   logic [4:0]               product_fine;
   logic signed [19:0]       product_y;
   logic signed [5:0]        product_residual;
   logic signed [9:0]        saturated_y;
-  logic [32:0]              token;
+  logic [33:0]              token;
+  logic [33:0]              marker_token;
 
   // OUTPUT FIFO AND PORT
-  logic [32:0]              fifo_head;
+  logic [33:0]              fifo_head;
+  logic [33:0]              port_entry;
+  logic                     owed;
+  logic [3:0]               marker_bin;
+  logic                     drop;
+  logic [4:0]               markers_waiting;
+  logic                     marker_in;
+  logic                     marker_out;
   logic                     fifo_empty;
   logic                     fifo_full;
   logic [4:0]               fifo_count;
@@ -74,11 +81,9 @@ module triplet_builder #(
   logic                     bypass;
 
   // HOLD
-  // The search waits while more than one accepted pair is left, and an end marker waits
-  // until the FIFO is sure to have room for it.
+  // The search waits only while more than one accepted pair is left.
   assign several = (pending_pairs & (pending_pairs - 1'b1)) != '0;
-  assign marker_room = ({1'b0, fifo_count} + 6'(pick_valid) + 6'(product_valid)) < 6'd16;
-  assign hold = several || (pending_marker && !marker_room);
+  assign hold = several;
 
   always_comb begin
     pick_index = '0;
@@ -89,8 +94,9 @@ module triplet_builder #(
     end
   end
 
+  // The end marker leaves with the last accepted pair of its search, or alone.
   assign pick_pair = (pending_pairs != '0);
-  assign pick_marker = pending_marker && marker_room;
+  assign pick_marker = pending_marker && !several;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,8 +112,8 @@ module triplet_builder #(
     end else if (!hold) begin
       pending_marker <= test_valid && test_marker;
       pending_bin <= test_bin;
-      pending_pairs <= (test_valid && !test_marker) ? accept : '0;
-      pending_fresh <= test_valid && !test_marker;
+      pending_pairs <= test_valid ? accept : '0;
+      pending_fresh <= test_valid;
       pending_u <= test_u_strip;
       pending_v <= test_v_strip;
       pending_scaled <= test_scaled;
@@ -142,16 +148,16 @@ module triplet_builder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pick_valid <= 1'b0;
-      pick_is_marker <= 1'b0;
-      pick_bin <= '0;
+      pick_has_pair <= 1'b0;
+      pick_marker_after <= 1'b0;
       pick_x <= '0;
       pick_fine <= '0;
       pick_difference <= '0;
       pick_residual <= '0;
     end else begin
       pick_valid <= pick_pair || pick_marker;
-      pick_is_marker <= !pick_pair;
-      pick_bin <= pending_bin;
+      pick_has_pair <= pick_pair;
+      pick_marker_after <= pick_marker;
       pick_x <= pending_x;
       pick_fine <= pending_fine;
       pick_difference <= $signed({1'b0, pick_u}) - $signed({1'b0, pick_v});
@@ -163,16 +169,16 @@ module triplet_builder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
-      product_is_marker <= 1'b0;
-      product_bin <= '0;
+      product_has_pair <= 1'b0;
+      product_marker_after <= 1'b0;
       product_x <= '0;
       product_fine <= '0;
       product_y <= '0;
       product_residual <= '0;
     end else begin
       product_valid <= pick_valid;
-      product_is_marker <= pick_is_marker;
-      product_bin <= pick_bin;
+      product_has_pair <= pick_has_pair;
+      product_marker_after <= pick_marker_after;
       product_x <= pick_x;
       product_fine <= pick_fine;
       product_y <= $signed(cfg_scale_y) * pick_difference;
@@ -197,23 +203,42 @@ module triplet_builder #(
     end
   end
 
-  assign token = product_is_marker ? {1'b1, 28'd0, product_bin} : {1'b0, product_x, saturated_y, product_fine, product_residual};
+  // FIFO entry: a marker follows (bit 33), a triplet is present (bit 32), payload.
+  assign token = {product_marker_after, product_has_pair, product_x, saturated_y, product_fine, product_residual};
+  assign marker_token = {2'b10, 32'd0};
 
   // OUTPUT FIFO
-  // A triplet needs two free entries, so the end marker behind it always has one.
-  assign bypass = fifo_empty && port_free;
-  assign fifo_push = product_valid && !bypass && (product_is_marker || (fifo_count <= 5'd14));
-  assign fifo_pop = port_free && !fifo_empty;
-  assign trip_drop = product_valid && !bypass && !product_is_marker && (fifo_count > 5'd14);
+  // A triplet needs two free entries. An end marker that finds the FIFO full waits in a
+  // count behind the last entry, so the search never waits for the output; anything that
+  // comes while markers wait is dropped if it is a triplet and counted if it is a marker.
+  assign bypass = fifo_empty && port_free && !owed && (markers_waiting == '0);
+  assign marker_out = (markers_waiting != '0) && !fifo_full;
+  assign drop = product_valid && !bypass && product_has_pair
+                && ((fifo_count > 5'd14) || (markers_waiting != '0));
+  assign fifo_push = marker_out
+                     || (product_valid && !bypass && (markers_waiting == '0) && !fifo_full
+                         && !(drop && !product_marker_after));
+  assign marker_in = product_valid && !bypass && product_marker_after
+                     && ((markers_waiting != '0) || fifo_full);
+  assign fifo_pop = port_free && !owed && !fifo_empty;
+  assign trip_drop = drop;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      markers_waiting <= '0;
+    end else begin
+      markers_waiting <= markers_waiting + 5'(marker_in) - 5'(marker_out);
+    end
+  end
 
   flop_fifo #(
-    .WIDTH (33),
+    .WIDTH (34),
     .DEPTH (16)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
     .push      (fifo_push),
-    .push_data (token),
+    .push_data ((drop || marker_out) ? marker_token : token),
     .pop       (fifo_pop),
     .head      (fifo_head),
     .empty     (fifo_empty),
@@ -226,14 +251,18 @@ module triplet_builder #(
   // PORT REGISTERS
   // trip_ready is registered at the port, so an offer is answered one cycle late. Each entry
   // is offered for one cycle and then waits for that answer; it is offered again if it
-  // was not taken. No entry is lost or sent twice, and at most every second cycle carries one.
+  // was not taken. A triplet with a marker behind it leaves the marker owed to the port.
+  // Markers leave in search order, so their bin is counted here.
   assign port_free = !trip_valid && (!answer_wait || ready_seen);
-  assign port_load = port_free && (!fifo_empty || product_valid);
+  assign port_entry = owed ? marker_token : (fifo_empty ? token : fifo_head);
+  assign port_load = port_free && (owed || !fifo_empty || product_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
       answer_wait <= 1'b0;
+      owed <= 1'b0;
+      marker_bin <= '0;
       trip_valid <= 1'b0;
       trip_data <= '0;
       trip_done <= 1'b0;
@@ -243,8 +272,12 @@ module triplet_builder #(
       trip_valid <= port_load || (answer_wait && !ready_seen);
 
       if (port_load) begin
-        trip_done <= fifo_empty ? token[32] : fifo_head[32];
-        trip_data <= fifo_empty ? token[31:0] : fifo_head[31:0];
+        owed <= port_entry[33] && port_entry[32];
+        trip_done <= !port_entry[32];
+        trip_data <= port_entry[32] ? port_entry[31:0] : {28'd0, marker_bin};
+        if (!port_entry[32]) begin
+          marker_bin <= marker_bin + 4'd1;
+        end
       end
     end
   end
