@@ -50,7 +50,8 @@ module bucket_writer #(
   logic        request_enable;
   logic        request_write;
   logic [7:0]  request_address;
-  logic [63:0] request_data;
+  logic [15:0] request_hit;
+  logic [3:0]  request_slot;
   logic [63:0] request_mask;
 
   // HEAD POSITION
@@ -195,24 +196,31 @@ module bucket_writer #(
   end
 
   // ARRAY REQUEST
-  // Writes keep slots 2 and 3; every other slot carries the search's read, if any.
+  // A staged write goes out in slots 2 and 3 and in any slot the search leaves idle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_enable <= 1'b0;
       request_write <= 1'b0;
       request_address <= '0;
-      request_data <= '0;
-      request_mask <= '0;
+      request_hit <= '0;
+      request_slot <= '0;
     end else if (write_owned) begin
       request_enable <= write_go;
       request_write <= 1'b1;
       request_address <= stage_address;
-      request_data <= {4{stage_strip, stage_fine}};
-      request_mask <= {48'd0, 16'hffff} << {lookup_fill[1:0], 4'd0};
+      request_hit <= {stage_strip, stage_fine};
+      request_slot <= 4'd1 << lookup_fill[1:0];
     end else begin
       request_enable <= read_request;
       request_write <= 1'b0;
       request_address <= read_address;
+    end
+  end
+
+  // The hit goes to all four slots and the mask picks one, so only a slot register is kept.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      request_mask[16 * i +: 16] = {16{request_slot[i]}};
     end
   end
 
@@ -222,7 +230,7 @@ module bucket_writer #(
     .enable     (request_enable),
     .write      (request_write),
     .address    (request_address),
-    .write_data (request_data),
+    .write_data ({4{request_hit}}),
     .write_mask (request_mask),
     .read_data  (read_data)
   );

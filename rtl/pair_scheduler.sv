@@ -14,7 +14,6 @@ module pair_scheduler #(
   input  logic [3:0]                     bunch,
   input  logic [3:0]                     cfg_latency,
   input  logic [9:0]                     cfg_scale_x,
-  input  logic [5:0]                     cfg_tolerance,
   input  logic                           job_valid,
   input  logic [3:0]                     job_bin,
   input  logic [3:0]                     job_position,
@@ -59,8 +58,6 @@ module pair_scheduler #(
   output logic [U_SLOTS-1:0]             test_u_valid,
   output logic [3:0][10:0]               test_v_strip,
   output logic [3:0]                     test_v_valid,
-  output logic signed [14:0]             test_low,
-  output logic signed [14:0]             test_high,
   output logic [12:0]                    test_scaled,
   output logic [10:0]                    test_x_strip,
   output logic [4:0]                     test_x_fine
@@ -139,7 +136,6 @@ module pair_scheduler #(
   // One x bucket per job, oldest job first, in any slot that the x array offers. The choice
   // is made a cycle ahead, so the address and the request come from flops.
   logic [JOBS-1:0]            x_wanted;
-  logic [JOBS-1:0]            x_wanted_next;
   logic [RING_WIDTH:0]        x_choice;
   logic                       x_next_valid;
   logic [RING_WIDTH-1:0]      x_job;
@@ -154,19 +150,25 @@ module pair_scheduler #(
   assign x_live = x_next_valid && busy[x_job] && !x_issued[x_job];
   assign x_wanted_any = x_next_valid;
   assign x_read = x_live && x_slot;
-  assign x_address = {x_bin(bin[x_job], kind[x_job]), position[x_job]};
 
-  assign x_wanted = busy & ~empty & ~x_issued & ~cut_jobs & ~((JOBS'(x_read)) << x_job);
-  assign x_wanted_next = x_wanted | ((JOBS'(job_valid && !job_empty)) << tail);
-  assign x_choice = oldest(x_wanted_next, head);
+  assign x_wanted = busy & ~empty & ~x_issued & ~((JOBS'(x_read)) << x_job);
+  assign x_choice = oldest(x_wanted, head);
+
+  // A job planned in this cycle is chosen from the next one on, which keeps the planner's
+  // path out of the read address.
+  logic [RING_WIDTH-1:0] x_chosen;
+
+  assign x_chosen = x_choice[RING_WIDTH-1:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       x_next_valid <= 1'b0;
       x_job <= '0;
+      x_address <= '0;
     end else begin
       x_next_valid <= x_choice[RING_WIDTH];
-      x_job <= x_choice[RING_WIDTH-1:0];
+      x_job <= x_chosen;
+      x_address <= {x_bin(bin[x_chosen], kind[x_chosen]), position[x_chosen]};
     end
   end
 
@@ -188,19 +190,52 @@ module pair_scheduler #(
   assign x_back_job = x_pipe_job[2];
   assign x_back = x_pipe_valid[2] && busy[x_back_job] && (epoch[x_back_job] == x_pipe_epoch[2]);
 
-  // Hits of the job's half of the bunch, and scale_x * x once per hit as the bucket lands.
+  // Hits of the job's half of the bunch are kept as the bucket lands. scale_x * x is formed
+  // once per hit over two cycles, from partial products of the strip's upper five and lower
+  // six bits, and the job counts as read when the sums are in.
   logic [3:0]       back_hits;
-  logic [3:0][12:0] back_product;
   logic             back_early;
+  logic [3:0][14:0] upper_partial;
+  logic [3:0][15:0] lower_partial;
+  logic             sum_valid;
+  logic [RING_WIDTH-1:0] sum_job;
+  logic [1:0]       sum_epoch;
+  logic [3:0][12:0] sum_product;
+  logic             sum_back;
 
   assign back_early = (kind[x_back_job][0] == kind[x_back_job][1]);
 
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       back_hits[i] = (3'(i) < x_pipe_fill[2]) && (x_bucket[16 * i + 4] != back_early);
-      back_product[i] = 13'(({11'd0, cfg_scale_x} * {10'd0, x_bucket[16 * i + 5 +: 11]}) >> 8);
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      upper_partial <= '0;
+      lower_partial <= '0;
+      sum_valid <= 1'b0;
+      sum_job <= '0;
+      sum_epoch <= '0;
+    end else begin
+      for (int i = 0; i < 4; i++) begin
+        upper_partial[i] <= cfg_scale_x * x_bucket[16 * i + 11 +: 5];
+        lower_partial[i] <= cfg_scale_x * x_bucket[16 * i + 5 +: 6];
+      end
+      sum_valid <= x_back;
+      sum_job <= x_back_job;
+      sum_epoch <= x_pipe_epoch[2];
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      sum_product[i] = 13'(({upper_partial[i], 6'd0} + {5'd0, lower_partial[i]}) >> 8);
+    end
+  end
+
+  assign sum_back = sum_valid && busy[sum_job] && (epoch[sum_job] == sum_epoch);
 
   // PAIR READS
   // The oldest job with a pair to find looks it up; a miss reads u and v together into a
@@ -229,34 +264,38 @@ module pair_scheduler #(
 
   assign pair_live = pair_next_valid && busy[pair_job]
                      && (pair_is_side ? !side_linked[pair_job] : !centre_linked[pair_job]);
-  assign key_bin = pair_is_side ? side_bin(bin[pair_job], kind[pair_job]) : bin[pair_job];
-  assign key_position = position[pair_job];
 
   always_comb begin
-    centre_wanted = busy & ~empty & ~centre_linked & ~cut_jobs;
-    side_wanted = busy & ~empty & side & ~side_linked & ~cut_jobs;
+    centre_wanted = busy & ~empty & ~centre_linked;
+    side_wanted = busy & ~empty & side & ~side_linked;
     if (link && pair_is_side) begin
       side_wanted[pair_job] = 1'b0;
     end else if (link) begin
       centre_wanted[pair_job] = 1'b0;
     end
-    if (job_valid && !job_empty) begin
-      centre_wanted[tail] = 1'b1;
-      side_wanted[tail] = job_side;
-    end
   end
 
   assign pair_choice = oldest(centre_wanted | side_wanted, head);
+
+  logic [RING_WIDTH-1:0] pair_chosen;
+  logic                  pair_chosen_side;
+
+  assign pair_chosen = pair_choice[RING_WIDTH-1:0];
+  assign pair_chosen_side = !centre_wanted[pair_chosen];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_next_valid <= 1'b0;
       pair_job <= '0;
       pair_is_side <= 1'b0;
+      key_bin <= '0;
+      key_position <= '0;
     end else begin
       pair_next_valid <= pair_choice[RING_WIDTH];
-      pair_job <= pair_choice[RING_WIDTH-1:0];
-      pair_is_side <= !centre_wanted[pair_choice[RING_WIDTH-1:0]];
+      pair_job <= pair_chosen;
+      pair_is_side <= pair_chosen_side;
+      key_bin <= pair_chosen_side ? side_bin(bin[pair_chosen], kind[pair_chosen]) : bin[pair_chosen];
+      key_position <= position[pair_chosen];
     end
   end
 
@@ -272,9 +311,14 @@ module pair_scheduler #(
     end
   end
 
-  always_comb begin
-    logic [INDEX_WIDTH-1:0] index;
+  // The entry to replace is chosen a cycle ahead from the oldest one on. An entry linked or
+  // read in this cycle is left out, and one freed in this cycle waits for the next choice.
+  logic [ENTRIES-1:0]     free_next;
+  logic [INDEX_WIDTH-1:0] replace_next;
+  logic                   victim_next_found;
+  logic [INDEX_WIDTH-1:0] victim_next;
 
+  always_comb begin
     locked = '0;
     for (int j = 0; j < JOBS; j++) begin
       for (int e = 0; e < ENTRIES; e++) begin
@@ -284,16 +328,39 @@ module pair_scheduler #(
         end
       end
     end
+  end
 
-    victim_found = 1'b0;
-    victim = '0;
+  always_comb begin
+    logic [INDEX_WIDTH-1:0] index;
+
+    free_next = ~locked & ~in_flight;
+    if (link) begin
+      free_next[link_entry] = 1'b0;
+    end
+    replace_next = replace;
+    if (pair_read) begin
+      replace_next = (32'(victim) == ENTRIES - 1) ? '0 : victim + 1'b1;
+    end
+
+    victim_next_found = 1'b0;
+    victim_next = '0;
     for (int k = ENTRIES - 1; k >= 0; k--) begin
-      index = (32'(replace) + 32'(k) >= 32'(ENTRIES)) ? INDEX_WIDTH'(32'(replace) + 32'(k) - 32'(ENTRIES))
-                                                     : INDEX_WIDTH'(32'(replace) + 32'(k));
-      if (!locked[index] && !in_flight[index]) begin
-        victim_found = 1'b1;
-        victim = index;
+      index = (32'(replace_next) + 32'(k) >= 32'(ENTRIES)) ? INDEX_WIDTH'(32'(replace_next) + 32'(k) - 32'(ENTRIES))
+                                                          : INDEX_WIDTH'(32'(replace_next) + 32'(k));
+      if (free_next[index]) begin
+        victim_next_found = 1'b1;
+        victim_next = index;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      victim_found <= 1'b0;
+      victim <= '0;
+    end else begin
+      victim_found <= victim_next_found;
+      victim <= victim_next;
     end
   end
 
@@ -333,6 +400,8 @@ module pair_scheduler #(
       in_flight <= '0;
       replace <= '0;
     end else begin
+      replace <= replace_next;
+
       for (int e = 0; e < ENTRIES; e++) begin
         if (bin_clear && (tag_bin[e] == bin_clear_bin)) begin
           tag_valid[e] <= 1'b0;
@@ -350,7 +419,6 @@ module pair_scheduler #(
         tag_position[victim] <= key_position;
         arrived[victim] <= 1'b0;
         in_flight[victim] <= 1'b1;
-        replace <= (32'(victim) == ENTRIES - 1) ? '0 : victim + 1'b1;
       end
     end
   end
@@ -382,9 +450,14 @@ module pair_scheduler #(
   assign side_u_mask = cache_u_mask[side_entry[head_job]];
   assign side_v_filled = cache_v_mask[side_entry[head_job]][0];
 
+  // The head job may start in the cycle its products are summed, taking them from the adder.
+  logic head_summing;
+
+  assign head_summing = sum_back && (sum_job == head_job);
   assign head_ready = busy[head_job]
                       && (empty[head_job]
-                          || (x_done[head_job] && centre_linked[head_job] && arrived[centre_entry[head_job]]
+                          || ((x_done[head_job] || head_summing)
+                              && centre_linked[head_job] && arrived[centre_entry[head_job]]
                               && (!side[head_job] || (side_linked[head_job] && arrived[side_entry[head_job]]))));
 
   assign quadrant_ok[0] = centre_u_mask[0] && centre_v_filled;
@@ -494,10 +567,13 @@ module pair_scheduler #(
       end
 
       if (x_back) begin
-        x_done[x_back_job] <= 1'b1;
         hits[x_back_job] <= back_hits;
         x_hit[x_back_job] <= x_bucket;
-        product[x_back_job] <= back_product;
+      end
+
+      if (sum_back) begin
+        x_done[sum_job] <= 1'b1;
+        product[sum_job] <= sum_product;
       end
 
       if (link && pair_is_side) begin
@@ -552,7 +628,7 @@ module pair_scheduler #(
   assign u_mask = cache_u_mask[u_source];
   assign v_mask = cache_v_mask[v_source];
   assign pick_x = x_hit[head_job][pick_hit];
-  assign pick_product = product[head_job][pick_hit];
+  assign pick_product = head_summing ? sum_product[pick_hit] : product[head_job][pick_hit];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -563,8 +639,6 @@ module pair_scheduler #(
       test_u_valid <= '0;
       test_v_strip <= '0;
       test_v_valid <= '0;
-      test_low <= '0;
-      test_high <= '0;
       test_scaled <= '0;
       test_x_strip <= '0;
       test_x_fine <= '0;
@@ -580,8 +654,6 @@ module pair_scheduler #(
         test_v_strip[j] <= v_bucket[16 * j + 5 +: 11];
         test_v_valid[j] <= step && any_task && v_mask[j];
       end
-      test_low <= $signed({2'b00, pick_product}) - $signed({9'd0, cfg_tolerance});
-      test_high <= $signed({2'b00, pick_product}) + $signed({9'd0, cfg_tolerance});
       test_scaled <= pick_product;
       test_x_strip <= pick_x[15:5];
       test_x_fine <= pick_x[4:0];
@@ -593,8 +665,8 @@ module pair_scheduler #(
   // to seven a cycle.
   logic [6:0] x_count [16];
   logic [6:0] handled;
-  logic [7:0] backlog;
-  logic [8:0] backlog_next;
+  logic [10:0] backlog;   // sixteen bins of 64 x hits at most
+  logic [10:0] backlog_next;
   logic [2:0] retired_hits;
 
   always_comb begin
@@ -620,10 +692,14 @@ module pair_scheduler #(
     end
   end
 
+  // The amount is taken at the cut and added to the backlog a cycle later.
+  logic       drop_pending;
+  logic [6:0] drop_amount;
+
   always_comb begin
-    backlog_next = {1'b0, backlog} - {6'd0, search_drop};
-    if (cut) begin
-      backlog_next = backlog_next + {2'b00, x_count[tester_bin] - handled};
+    backlog_next = backlog - {8'd0, search_drop};
+    if (drop_pending) begin
+      backlog_next = backlog_next + {4'd0, drop_amount};
     end
   end
 
@@ -631,8 +707,12 @@ module pair_scheduler #(
     if (!rst_n) begin
       handled <= '0;
       backlog <= '0;
+      drop_pending <= 1'b0;
+      drop_amount <= '0;
     end else begin
-      backlog <= backlog_next[8] ? 8'hff : backlog_next[7:0];
+      backlog <= backlog_next;
+      drop_pending <= cut;
+      drop_amount <= x_count[tester_bin] - handled;
 
       if (close_search) begin
         handled <= '0;
@@ -642,7 +722,7 @@ module pair_scheduler #(
     end
   end
 
-  assign search_drop = (backlog > 8'd7) ? 3'd7 : backlog[2:0];
+  assign search_drop = (backlog > 11'd7) ? 3'd7 : backlog[2:0];
 
   // A job is only planned into a free buffer, and the head job belongs to the oldest open bin.
   assert property (@(posedge clk) !(job_valid && busy[tail]));

@@ -347,8 +347,6 @@ module sector #(
   logic [U_SLOTS-1:0]           test_u_valid;
   logic [3:0][10:0]             test_v_strip;
   logic [3:0]                   test_v_valid;
-  logic signed [14:0]           test_low;
-  logic signed [14:0]           test_high;
   logic [12:0]                  test_scaled;
   logic [10:0]                  test_x_strip;
   logic [4:0]                   test_x_fine;
@@ -365,7 +363,6 @@ module sector #(
     .bunch          (bunch),
     .cfg_latency    (latency),
     .cfg_scale_x    (scale_x),
-    .cfg_tolerance  (tolerance),
     .job_valid      (job_valid),
     .job_bin        (job_bin),
     .job_position   (job_position),
@@ -410,21 +407,19 @@ module sector #(
     .test_u_valid   (test_u_valid),
     .test_v_strip   (test_v_strip),
     .test_v_valid   (test_v_valid),
-    .test_low       (test_low),
-    .test_high      (test_high),
     .test_scaled    (test_scaled),
     .test_x_strip   (test_x_strip),
     .test_x_fine    (test_x_fine)
   );
 
   pair_test #(.SEARCH_WIDTH(SEARCH_WIDTH)) u_pair_test (
-    .u_strip (test_u_strip),
-    .u_valid (test_u_valid),
-    .v_strip (test_v_strip),
-    .v_valid (test_v_valid),
-    .low     (test_low),
-    .high    (test_high),
-    .accept  (accept)
+    .u_strip   (test_u_strip),
+    .u_valid   (test_u_valid),
+    .v_strip   (test_v_strip),
+    .v_valid   (test_v_valid),
+    .scaled    (test_scaled),
+    .tolerance (tolerance),
+    .accept    (accept)
   );
 
   // TRIPLET BUILDER

@@ -48,7 +48,9 @@ module triplet_builder #(
   logic [10:0]              pick_x;
   logic [4:0]               pick_fine;
   logic signed [11:0]       pick_difference;
-  logic signed [14:0]       pick_residual;
+  logic [10:0]              pick_u_strip;
+  logic [10:0]              pick_v_strip;
+  logic [12:0]              pick_scaled;
   logic                     product_valid;
   logic                     product_has_pair;
   logic                     product_marker_after;
@@ -153,7 +155,9 @@ module triplet_builder #(
       pick_x <= '0;
       pick_fine <= '0;
       pick_difference <= '0;
-      pick_residual <= '0;
+      pick_u_strip <= '0;
+      pick_v_strip <= '0;
+      pick_scaled <= '0;
     end else begin
       pick_valid <= pick_pair || pick_marker;
       pick_has_pair <= pick_pair;
@@ -161,11 +165,17 @@ module triplet_builder #(
       pick_x <= pending_x;
       pick_fine <= pending_fine;
       pick_difference <= $signed({1'b0, pick_u}) - $signed({1'b0, pick_v});
-      pick_residual <= $signed({3'b000, {1'b0, pick_u} + {1'b0, pick_v}}) - $signed({2'b00, pending_scaled});
+      pick_u_strip <= pick_u;
+      pick_v_strip <= pick_v;
+      pick_scaled <= pending_scaled;
     end
   end
 
   // Y AND RESIDUAL
+  logic signed [14:0] pick_residual;
+
+  assign pick_residual = $signed({4'd0, pick_u_strip}) + $signed({4'd0, pick_v_strip}) - $signed({2'b00, pick_scaled});
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
