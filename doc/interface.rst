@@ -190,9 +190,9 @@ Triplet word
      - bunch
      - external bunch number of the triplet's bunch, as recorded for its bin
    * - 37:32
-     - count
-     - number of triplets of that bunch delivered on ``trk_data``, saturated
-       at 63; the same value in every triplet of the bunch
+     - index
+     - position of the triplet among its bunch's triplets on ``trk_data``,
+       from 0, saturated at 63
    * - 31:21
      - x
      - strip of the x hit
@@ -352,7 +352,7 @@ on hits in flight is not defined.
      - LATENCY
      - 3:0
      - 8
-     - search deadline in bunches; from ``LATE_WINDOW + 3`` to 12. The trigger
+     - search deadline in bunches; from ``LATE_WINDOW + 5`` to 12. The trigger
        frame latency is ``LATENCY + 4`` bunches.
    * - 0x0010 + 2k
      - U_LOW k
@@ -517,9 +517,11 @@ Every port has a register next to it. Budgets are the project's own.
    * - ``trip_ready``
      - in
      - ``clk_core``
-     - the top takes the stream's head at an edge where valid and ready are 1.
-       Both sides register the pair, so ``trip_valid`` is never high in two
-       consecutive cycles and the top lowers ``trip_ready`` after a transfer.
+     - permission to send. The sector registers it at its port and sends one
+       entry in each cycle in which that register is 1; every entry sent with
+       ``trip_valid`` is taken. The top holds ``trip_ready`` at 1 only while
+       its capture buffer can take every entry that may already be on its
+       way.
    * - ``count_value[7:0]``, ``count_bin[3:0]``
      - out
      - ``clk_bx``

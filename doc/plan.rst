@@ -209,9 +209,12 @@ The derandomizer stores 32-bit payloads, two to a 64-bit word of a 256x64
 single-port SRAM, so a write every two triplets in and a read every two
 triplets out sustain one triplet per core cycle through the one port. A pair
 register on each side holds the odd payload, and a triplet that finds the
-derandomizer empty bypasses the SRAM. Bunch markers (10-bit number, 6-bit
+derandomizer empty bypasses the SRAM. Bunch markers (10-bit number and a
 count) live in a 32-entry flop FIFO. When the derandomizer has no room the
-triplet is dropped and counted.
+triplet is dropped and counted. The output does not wait for a bunch to close:
+the marker of the bunch that the merge is still filling gives its number, and
+the output sends that bunch's triplets as they come. The triplet word carries
+each triplet's index within its bunch, which is known when it leaves.
 
 Track-fit output
 ~~~~~~~~~~~~~~~~
@@ -367,7 +370,10 @@ The deadline comes before both limits that an unfinished search would break:
 * the trigger frame of ``c`` is driven ``LATENCY + 4`` bunches after ``c``,
   and the bin record of ``c`` is rewritten 16 bunches after ``c``.
 
-LATENCY is at least ``W + 3``, so every search has at least one bunch.
+LATENCY is at least ``W + 5``. A search may start when ``n - c = W + 2``, and
+its first pair test comes up to 8 core cycles after that bunch edge, so the
+least LATENCY leaves every search three bunches (12 core cycles) and lets a
+search that fell behind catch up.
 
 Access frame
 ~~~~~~~~~~~~
@@ -384,6 +390,14 @@ so an x hit with every quadrant occupied costs four cycles. Its reads, with
 the cache, are at most two x, two u and two v reads. A frame gives two reads
 per array every four cycles, so reads and tests both allow one x hit per four
 cycles, the rate that the busiest sector needs at one x hit per bunch.
+
+The figures above are exact only with every quadrant occupied, so the
+arrays and the test array are then fully used and any lost cycle is lost for
+good. A sector whose every x hit has all four quadrants occupied, at one x hit
+per bunch, is therefore beyond the rate: its searches fall behind, are cut at
+their deadline and count their untested x hits. At the rated load most
+quadrants are empty and the search has margin. The workload run measures that
+case.
 
 The writers have two slots per four cycles, one hit every two core cycles.
 The links can bring one hit per core cycle per plane into one sector, and a u
@@ -410,12 +424,13 @@ than two free entries is dropped and raises ``stat_trip_drop``, so that the
 end marker always has room.
 
 The output port is registered on both sides: the top drives ``trip_ready``
-from a flop and the sector takes it into a flop at its port. The sector
-therefore offers each entry for one cycle and then waits for the registered
-answer, so ``trip_valid`` is never high in two consecutive cycles and a sector
-delivers at most one entry every two core cycles. The top lowers
-``trip_ready`` in the cycle after each transfer. Four sectors together can
-still give the merge two entries a cycle, twice what the output takes.
+from a flop and the sector takes it into a flop at its port. ``trip_ready`` is
+therefore a permission rather than a handshake. The sector sends one entry in
+each cycle in which its registered copy is 1, and the top takes every entry
+that arrives. Between the top's decision and the sector's last entry sent on
+it lie two edges, so the top lowers ``trip_ready`` when its capture buffer has
+fewer than three free entries. With room, a sector can send an entry in every
+cycle, so the end marker costs no triplet slot.
 
 Latency
 -------
