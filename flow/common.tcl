@@ -19,36 +19,50 @@ set corners {
 set corner slow
 if {[info exists ::env(VIEW_CORNER)]} { set corner $::env(VIEW_CORNER) }
 
+# Stages from the clock tree on repair at the slow and the fast corner together; a stage sets
+# repair_corners before it loads its database.
+set repair_corners {}
+
 proc read_libraries {} {
-    global platform sram_masters corner corners
+    global platform sram_masters corner corners repair_corners
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     foreach master $sram_masters {
         read_lef $platform/lef/$master.lef
     }
-    lassign [dict get $corners $corner] cell_corner sram_corner
-    read_liberty $platform/lib/sg13g2_stdcell_$cell_corner.lib
-    foreach master $sram_masters {
-        read_liberty $platform/lib/${master}_$sram_corner.lib
-    }
-
-    # Hardened blocks of lower levels, from make
     if {[info exists ::env(BLOCK_LEFS)]} {
         foreach lef $::env(BLOCK_LEFS) { read_lef $lef }
     }
-    if {[info exists ::env(BLOCK_LIBS)]} {
-        foreach lib $::env(BLOCK_LIBS) { read_liberty [string map [list @corner@ $corner] $lib] }
+
+    set loaded [expr {[llength $repair_corners] ? $repair_corners : [list $corner]}]
+    set flags {}
+    if {[llength $loaded] > 1} { define_corners {*}$loaded }
+    foreach name $loaded {
+        if {[llength $loaded] > 1} { set flags [list -corner $name] }
+        lassign [dict get $corners $name] cell_corner sram_corner
+        read_liberty {*}$flags $platform/lib/sg13g2_stdcell_$cell_corner.lib
+        foreach master $sram_masters {
+            read_liberty {*}$flags $platform/lib/${master}_$sram_corner.lib
+        }
+        # Hardened blocks of lower levels, from make
+        if {[info exists ::env(BLOCK_LIBS)]} {
+            foreach lib $::env(BLOCK_LIBS) { read_liberty {*}$flags [string map [list @corner@ $name] $lib] }
+        }
     }
 }
 
-# Timing at the slow corner; the constraints add 5% on-chip variation on cells and wires.
-# A constraint that names nothing or does nothing stops the stage.
+# The constraints add 5% on-chip variation on cells and wires. A constraint that names nothing or
+# does nothing stops the stage. Behind the clock tree the port budgets count from the registers'
+# mean clock arrival, which the constraints look up when ::clock_tree_built is set.
 proc read_timing {} {
     global sdc_file platform
     with_output_to_variable messages { read_sdc $sdc_file }
     puts -nonewline $messages
     if {[regexp {not found|does nothing|matches nothing|ERROR} $messages]} {
         stage_failed "the constraints in $sdc_file do not all apply to the design"
+    }
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_propagated_clock [all_clocks]
     }
     source $platform/setRC.tcl
 }
@@ -125,4 +139,71 @@ proc check_constraints {} {
     if {[llength $unbounded]} {
         stage_failed "inputs without a delay or a bound: $unbounded"
     }
+}
+
+# Clock arrival at the registers of one clock in one scene: count, mean, least and greatest
+proc clock_latency {clock scene} {
+    set times {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {[get_property [$pin instance] is_macro]} continue
+        with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+        if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+            lappend times [expr {($early + $late) / 2}]
+        }
+    }
+    if {![llength $times]} { return {} }
+    list [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+proc report_clock_latencies {} {
+    foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+        foreach scene [sta::scenes] {
+            set figures [clock_latency $clock [$scene name]]
+            if {![llength $figures]} continue
+            puts [format "Clock %-9s %-5s registers %5d  latency mean %.3f  least %.3f  greatest %.3f" \
+                $clock [$scene name] {*}$figures]
+        }
+    }
+}
+
+# Worst and total negative slack of one path group in one scene, from its endpoints' slacks
+proc group_slacks {group delay {scene ""}} {
+    set flags [expr {$scene eq "" ? {} : [list -scene $scene]}]
+    with_output_to_variable text {
+        report_checks -path_group $group -path_delay $delay -group_path_count 1000000 -format end -digits 3 {*}$flags
+    }
+    set worst ""
+    set total 0.0
+    set failing 0
+    foreach line [split $text \n] {
+        if {![regexp {(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> slack]} continue
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr failing
+        }
+    }
+    list $worst $total $failing
+}
+
+# Setup and hold by clock and scene, printed and written to a file
+proc write_timing_summary {file_name} {
+    set summary [open $file_name w]
+    set header [format "%-10s %-5s %9s %10s %8s %9s %10s %8s" clock scene WNS TNS failing hold_WNS hold_TNS failing]
+    puts $header
+    puts $summary $header
+    foreach scene [lmap scene [sta::scenes] { $scene name }] {
+        foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
+            lassign [group_slacks $clock max $scene] setup_worst setup_total setup_failing
+            lassign [group_slacks $clock min $scene] hold_worst hold_total hold_failing
+            if {$setup_worst eq ""} { set setup_worst - }
+            if {$hold_worst eq ""} { set hold_worst - }
+            set line [format "%-10s %-5s %9s %10.3f %8d %9s %10.3f %8d" $clock $scene \
+                $setup_worst $setup_total $setup_failing $hold_worst $hold_total $hold_failing]
+            puts $line
+            puts $summary $line
+        }
+    }
+    close $summary
 }

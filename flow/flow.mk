@@ -3,7 +3,7 @@
 # content of its inputs or its command changes: its stamp under build/LEVEL/stamps holds their
 # hashes and is rewritten only when they differ.
 
-FLOW_STAGES := synth floorplan scan grid global stitch place timing
+FLOW_STAGES := synth floorplan scan grid global stitch place cts global_route route final gds
 FLOW_COMMON := flow/common.tcl flow/flow.mk tools/tools.mk
 
 # RTL files from designs/LEVEL.json, else from the RTL's own list rtl/LEVEL.f
@@ -62,11 +62,27 @@ $$(eval $$(call stage_rules,$(1),grid,4_grid,3_scan.odb,pdn.tcl,flow/$(1)/grid.t
 $$(eval $$(call stage_rules,$(1),global,5_global,4_grid.odb,global_place.tcl,flow/$(1)/place.tcl flow/$(1)/layers.tcl))
 $$(eval $$(call stage_rules,$(1),stitch,6_stitched,5_global.odb,scan_stitch.tcl,flow/$(1)/scan.tcl))
 $$(eval $$(call stage_rules,$(1),place,7_placed,6_stitched.odb,place.tcl,flow/$(1)/place.tcl flow/$(1)/layers.tcl))
+$$(eval $$(call stage_rules,$(1),cts,8_cts,7_placed.odb,cts.tcl,flow/$(1)/cts.tcl flow/$(1)/repair.tcl flow/$(1)/layers.tcl))
+$$(eval $$(call stage_rules,$(1),global_route,9_global_route,8_cts.odb,global_route.tcl,flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/layers.tcl))
+$$(eval $$(call stage_rules,$(1),route,10_routed,9_global_route.odb,detail_route.tcl,flow/$(1)/layers.tcl))
+$$(eval $$(call stage_rules,$(1),final,11_final,10_routed.odb,finish.tcl,flow/$(1)/layers.tcl))
+
+# GDS
+# The DEF's cells take their layout from the kit's GDS files and those of the hardened blocks.
+$(1)_gds_inputs := build/$(1)/11_final.def flow/gds.py $(foreach block,$(3),build/$(block)/11_final.gds $(call block_lef,$(block)))
+build/$(1)/stamps/gds: build/$(1)/11_final.odb $$($(1)_gds_inputs) FORCE
+	$$(call stamp,gds,$$($(1)_gds_inputs))
+build/$(1)/11_final.gds: build/$(1)/stamps/gds
+	klayout -zz -r flow/gds.py -rd def=build/$(1)/11_final.def -rd top=$(1) -rd out=$$@ \
+		-rd lefs="$(kit_lefs) $(foreach block,$(3),$(call block_lef,$(block)))" \
+		-rd cells="$(kit_gds) $(foreach block,$(3),build/$(block)/11_final.gds)" \
+		-rd layer_map=$(kit)/sg13g2.map > build/$(1)/logs/12_gds.log 2>&1 || { tail -5 build/$(1)/logs/12_gds.log; exit 1; }
+	@tail -1 build/$(1)/logs/12_gds.log
 
 # VIEWS FOR THE LEVEL ABOVE
-# Each corner's timing view is written in a session of its own.
-build/$(1)/stamps/views: build/$(1)/7_placed.odb flow/views.tcl $$($(1)_sdc) $(FLOW_COMMON) FORCE
-	$$(call stamp,$$($(1)_env) views,build/$(1)/7_placed.odb flow/views.tcl $$($(1)_sdc) $(FLOW_COMMON))
+# Each corner's timing view is written in a session of its own, from the final layout.
+build/$(1)/stamps/views: build/$(1)/11_final.odb flow/views.tcl $$($(1)_sdc) $(FLOW_COMMON) FORCE
+	$$(call stamp,$$($(1)_env) views,build/$(1)/11_final.odb build/$(1)/11_final.spef flow/views.tcl $$($(1)_sdc) $(FLOW_COMMON))
 $$(call block_views,$(1)) &: build/$(1)/stamps/views
 	@mkdir -p build/$(1)/views
 	$$(foreach corner,slow typ fast,$$($(1)_env) VIEW_CORNER=$$(corner) \
@@ -96,6 +112,7 @@ build/$(1)/reports/floorplan_check.txt: build/$(1)/7_placed.odb flow/check_floor
 	@mv $$@.new $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-scan $(1)-grid $(1)-global $(1)-stitch $(1)-place $(1)-timing $(1)-views $(1)-equiv $(1)-check
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-scan: build/$(1)/3_scan.odb
@@ -105,6 +122,12 @@ $(1)-stitch: build/$(1)/6_stitched.odb
 $(1)-place $(1)-timing: build/$(1)/reports/timing_summary.txt
 	@echo "$(1) at placement, slow corner:"
 	@cat $$<
+$(1)-cts: build/$(1)/8_cts.odb
+$(1)-global-route: build/$(1)/9_global_route.odb
+$(1)-route: build/$(1)/10_routed.odb
+$(1)-final: build/$(1)/11_final.odb
+	@cat build/$(1)/reports/final_timing.txt
+$(1)-gds: build/$(1)/11_final.gds
 $(1)-views: $$(call block_views,$(1))
 $(1)-equiv: build/$(1)/equiv/passed
 $(1)-check: build/$(1)/reports/floorplan_check.txt
@@ -122,6 +145,11 @@ endef
 
 comma := ,
 space := $(subst ,, )
+
+kit := $(FLOW_HOME)/platforms/ihp-sg13g2
+kit_srams := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+kit_lefs := $(kit)/lef/sg13g2_tech.lef $(kit)/lef/sg13g2_stdcell.lef $(foreach sram,$(kit_srams),$(kit)/lef/$(sram).lef)
+kit_gds := $(kit)/gds/sg13g2_stdcell.gds $(foreach sram,$(kit_srams),$(kit)/gds/$(sram).gds)
 
 $(eval $(call level_rules,sector,$(SECTOR_RTL),,clk_core clk_hit clk_bx))
 $(eval $(call level_rules,matcher,$(MATCHER_RTL),sector,clk_core clk_ring))

@@ -7,10 +7,53 @@ set_level_layers
 # Again from the first places, now with the chains' wires and timing weights.
 global_placement -timing_driven -density $place_density -skip_io -incremental
 
+# SRAM READ REGISTERS
+# Read data leaves an SRAM about 5.2 ns into the 7.35 ns cycle, so the register that takes it, and
+# the enable gates in front of it, are drawn to the data pin just outside the macro's halo.
+set block [ord::get_db_block]
+proc read_cone {net depth} {
+    set cells {}
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal]} continue
+        set inst [$load getInst]
+        if {[$inst isBlock]} continue
+        lappend cells $inst
+        if {[[$inst getMaster] isSequential] || $depth <= 1} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend cells {*}[read_cone [$output getNet] [expr {$depth - 1}]]
+            }
+        }
+    }
+    return $cells
+}
+set gap [dbu 12.0]
+set drawn 0
+foreach sram [macro_instances] {
+    if {[[$sram getMaster] getName] ni $sram_masters} continue
+    set box [$sram getBBox]
+    foreach pin [$sram getITerms] {
+        if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+        lassign [$pin getAvgXY] found x y
+        if {!$found} continue
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $gap : [$box yMax] + $gap}]
+        if {$x - [$box xMin] < [dbu 1]} { set x [expr {[$box xMin] - $gap}] }
+        if {[$box xMax] - $x < [dbu 1]} { set x [expr {[$box xMax] + $gap}] }
+        foreach inst [read_cone [$pin getNet] 3] {
+            $inst setLocation $x $y
+            incr drawn
+        }
+    }
+}
+puts "Cells drawn to SRAM read pins: $drawn"
+detailed_placement
+
 # REPAIR
-# Setup is repaired here on placement wires, so that the report shows what the RTL and the
+# Every port gets a buffer of its own, so that its load and drive stay those of one cell. Setup is
+# repaired here on placement wires, so that the report shows what the RTL and the
 # floorplan leave; hold waits for the clock tree.
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI

@@ -150,6 +150,45 @@ dict for {number order} $chains {
     puts "Chain $number: [llength $order] flops, from [[lindex $order 0] getName] to [[lindex $order end] getName]"
 }
 
+# SCAN PORTS
+# The pins were placed before the chains existed. Each scan port now moves along the south edge to
+# below the pins that it joins, so that no chain end has a long way to its port. Pins keep two
+# tracks between them.
+set_level_layers
+set die [$block getDieArea]
+set pitch [dbu 0.48]
+set moving {}
+set taken {}
+foreach port [$block getBTerms] {
+    set name [$port getName]
+    set scan [expr {[string match scan_in* $name] || [string match scan_out* $name]}]
+    if {$scan && [$port getNet] ne "NULL"} { lappend moving $port; continue }
+    foreach pin [$port getBPins] {
+        set box [$pin getBBox]
+        if {[$box yMin] == [$die yMin]} { lappend taken [expr {([$box xMin] + [$box xMax]) / 2}] }
+    }
+}
+foreach port $moving {
+    set xs {}
+    foreach iterm [[$port getNet] getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend xs $x }
+    }
+    if {![llength $xs]} continue
+    set wanted [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $pitch)}]
+    for {set step 0} {$step < 1000} {incr step} {
+        set track [expr {$wanted + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
+        set x [expr {$track * $pitch}]
+        if {$x < [$die xMin] + [dbu 20] || $x > [$die xMax] - [dbu 20]} continue
+        if {[llength [lmap other $taken { expr {abs($other - $x) < 2 * $pitch ? 1 : [continue]} }]] == 0} break
+    }
+    lappend taken $x
+    set box [[lindex [$port getBPins] 0] getBBox]
+    place_pin -pin_name [$port getName] -layer $pin_layer_vertical \
+        -location [list [microns $x] [microns [expr {[$die yMin] + [$box dy] / 2}]]] \
+        -pin_size [list [microns [$box dx]] [microns [$box dy]]]
+}
+
 global_connect
 check_constraints
 save_stage 6_stitched

@@ -1,12 +1,26 @@
 source [file join [file dirname [info script]] common.tcl]
-
-# One corner per session: with several loaded, every timing view takes the slow corner's delays.
-load_stage 7_placed
-set_level_layers
-estimate_parasitics -placement
-
 set view_dir $results/views
 file mkdir $view_dir
+
+# CONSTRAINTS
+# The model would count the ports' driving cell into every arc, which hides hold at the level
+# above, so the views are timed from a copy of the constraints without it.
+set view_sdc $view_dir/${level}_$corner.sdc
+set source [open $sdc_file]
+set copy [open $view_sdc w]
+foreach line [split [read $source] \n] {
+    if {![string match "set_driving_cell *" [string trim $line]]} { puts $copy $line }
+}
+close $source
+close $copy
+set sdc_file $view_sdc
+
+# One corner per session: with several loaded, every timing view takes the slow corner's delays.
+set ::clock_tree_built 1
+load_stage 11_final
+set_level_layers
+read_spef $results/11_final.spef
+
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 if {$corner eq "slow"} {
     write_abstract_lef $view_dir/$level.lef

@@ -1,0 +1,66 @@
+source [file join [file dirname [info script]] common.tcl]
+set repair_corners {slow fast}
+load_stage 7_placed
+source $level_dir/cts.tcl
+source $level_dir/repair.tcl
+set_level_layers
+estimate_parasitics -placement
+
+# CLOCK TREE
+# The kit's fanout limit of 8 binds the clock cells too, so no cluster is larger. The skew bound
+# keeps the builder from spending skew on data paths.
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $tree_skew -apply_ndr none
+detailed_placement
+set ::clock_tree_built 1
+read_timing
+estimate_parasitics -placement
+report_clock_latencies
+
+# BALANCE
+# The tree builder balances each clock on its own. Clocks that must arrive together get buffers
+# at their roots until their mean arrival at the slow corner is within half a buffer of the
+# latest one's. balanced_roots names each clock's root: a port or the pin that drives its tree.
+proc root_net {name} {
+    set port [get_ports -quiet $name]
+    if {[llength $port]} { return [get_full_name [get_nets -of_objects $port]] }
+    get_full_name [get_nets -of_objects [get_pins $name]]
+}
+
+set latest 0.0
+foreach {clock root} $balanced_roots {
+    set latency($clock) [lindex [clock_latency $clock slow] 1]
+    set latest [expr {max($latest, $latency($clock))}]
+}
+set added 0
+foreach {clock root} $balanced_roots {
+    set step 0.0
+    while {$latest - $latency($clock) > $step / 2 + 0.01} {
+        set before $latency($clock)
+        set buffer [insert_buffer -buffer_cell $balance_buffer -net [root_net $root] \
+            -buffer_name ${clock}_balance -net_name ${clock}_balance]
+        set_dont_touch $buffer
+        incr added
+        estimate_parasitics -placement
+        set latency($clock) [lindex [clock_latency $clock slow] 1]
+        set step [expr {$latency($clock) - $before}]
+        if {$step <= 0.0} { stage_failed "a buffer at the root of $clock added no delay" }
+    }
+}
+puts "Balance buffers added: $added"
+detailed_placement
+estimate_parasitics -placement
+report_clock_latencies
+
+# REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+report_clock_latencies
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+check_constraints
+save_stage 8_cts

@@ -1,0 +1,24 @@
+source [file join [file dirname [info script]] common.tcl]
+set ::clock_tree_built 1
+set repair_corners {slow fast}
+load_stage 9_global_route
+set_level_layers
+set report_dir $results/reports
+file mkdir $report_dir
+
+# DETAILED ROUTE
+file delete $report_dir/route_drc.rpt
+detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+set markers 0
+if {[file exists $report_dir/route_drc.rpt]} {
+    set report [open $report_dir/route_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+}
+puts "Router violations left: $markers"
+
+# ANTENNAS
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+puts "Antenna violations left: $antennas"
+
+save_stage 10_routed
