@@ -4,7 +4,8 @@ related_clocks = [["clk_core", "clk_hit", "clk_bx"]]
 
 [files]
 synth = "build/sector/1_synth.v"
-def = "build/sector/7_placed.def"
+def = "build/sector/11_final.def"
+gds = "build/sector/11_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
