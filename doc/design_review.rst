@@ -159,3 +159,50 @@ Second review
      - A four-entry cache of u and v bucket pairs keeps the buckets that the
        next search needs again, so each x hit costs two u and two v reads.
      - bench run ``busy``
+
+Found while building the first RTL
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - With ``trip_ready`` registered on both sides of the sector's east port,
+       a sector could send one entry every two cycles. At one triplet per
+       bunch plus its end marker the port was full, and a bunch with a second
+       triplet overflowed the sector's output FIFO.
+     - high
+     - ``trip_ready`` became a permission: the sector sends in every cycle in
+       which its registered copy is 1, and the top lowers it while its capture
+       buffer has fewer than three free entries.
+     - bench run ``workload``
+   * - F2
+     - The triplet word carried its bunch's total count, so the output waited
+       for all four end markers of a bunch before sending its first triplet.
+       A lone triplet left 14 cycles after its pair test.
+     - high
+     - The word carries the triplet's index within its bunch, and the output
+       sends a bunch's triplets while the merge still fills it.
+     - bench run ``latency``
+   * - F3
+     - The least LATENCY of ``W + 3`` gave a search about 8 core cycles before
+       its deadline, and its first pair test comes up to 8 cycles after its
+       start, so every non-empty search was cut.
+     - high
+     - The least LATENCY is ``W + 5``, three bunches a search.
+     - bench runs ``overload`` and ``random``
+   * - F4
+     - With all four quadrants of every x hit occupied, one x hit per bunch
+       uses every read and write slot of the u and v arrays and every test
+       cycle, so a single lost cycle is never recovered and the searches fall
+       behind until they are cut.
+     - medium
+     - None: the pattern is beyond the rate, its searches are cut and counted.
+       At the rated load most quadrants are empty and the search keeps up.
+     - listed as a weakness; bench run ``busy`` measures the rated case
