@@ -1,0 +1,581 @@
+-- SIZES
+
+const
+  BINS: 8;                     -- reduced from 16, same clear and deadline rules
+  LATE_WINDOW: 1;
+  LATENCY: 4;                  -- LATE_WINDOW + 3 .. BINS - 4
+  QUEUE: 2;                    -- write FIFO entries per plane
+  CACHE: 4;
+  LIVE_HITS: 2;                -- hits in transit, queued or stored at once
+
+-- RULE SELECTION
+
+  -- Search start and deadline compare (n - c) mod BINS against a window.
+  -- False gives the plan's "closed when (n - b) mod 16 >= W + 1".
+  WINDOW_COMPARE: true;
+
+  -- A cut also counts the late x hit of c - 1 and the early x hit of c + 1
+  -- whose test in this search was not done. False counts x hits of c only.
+  COUNT_SIDE_TESTS: true;
+
+  -- The "a <= E" test applies only in the LATE_WINDOW + 1 bunches after a
+  -- bx_bcr rise. False applies it always, as first planned.
+  YOUNG_NUMBERING_ONLY: true;
+
+  -- Wrong rule for the self-test: the cache is never invalidated.
+  INVALIDATE_CACHE: true;
+
+-- TYPES
+
+type
+  bin_t: 0..BINS-1;
+  bunch_t: 0..2*BINS-1;        -- internal bunch index modulo 2 * BINS
+  phase_t: 0..3;               -- core cycle in the bunch, and access frame slot
+  age_t: 0..LATE_WINDOW+1;     -- LATE_WINDOW + 1 stands for any older age
+  offset_t: 0..2;              -- pair bins c - 1, c, c + 1
+
+  x_hit_t: record
+    bin: bin_t;
+    bunch: bunch_t;
+    late: boolean;
+  end;
+  u_hit_t: record
+    bin: bin_t;
+    bunch: bunch_t;
+    two: boolean;              -- also written to the neighbouring position
+    first_done: boolean;
+  end;
+  x_transit_t: record
+    hit: x_hit_t;
+    edges: 0..1;
+  end;
+  u_transit_t: record
+    hit: u_hit_t;
+    edges: 0..1;
+  end;
+
+  test_t: enum {PENDING, DONE, COUNTED};
+  x_bucket_t: record
+    full: boolean;
+    late: boolean;
+    main: test_t;              -- tests in the search of its own bin
+    side: test_t;              -- quadrant tested in the search of b - 1 or b + 1
+  end;
+
+  cache_entry_t: record
+    bin: bin_t;
+    bunch: bunch_t;            -- bunch the data belongs to
+    full: boolean;             -- fill seen by the read
+  end;
+
+  run_t: enum {IDLE, READING, TESTING};
+  item_t: enum {LATE_PREVIOUS, OWN, EARLY_NEXT, NO_ITEM};
+
+-- STATE
+
+var
+  bunch: bunch_t;              -- internal bunch I
+  phase: phase_t;
+  first_lap: boolean;          -- bunch has not wrapped since reset
+
+  e_small: age_t;              -- external number E, LATE_WINDOW + 1 meaning larger
+  since_rise: age_t;           -- bunches since the last rise, saturating
+  first_rise: boolean;         -- only the aligning rise so far
+
+  x_transit: x_transit_t;
+  u_transit: u_transit_t;
+  x_queue: array [0..QUEUE-1] of x_hit_t;
+  x_used: 0..QUEUE;
+  u_queue: array [0..QUEUE-1] of u_hit_t;
+  u_used: 0..QUEUE;
+
+  x_bucket: array [bin_t] of x_bucket_t;
+  u_full: array [bin_t] of boolean;
+  read_started: array [bin_t] of boolean;
+
+  cache: array [0..CACHE-1] of cache_entry_t;
+
+  search_bin: bin_t;           -- c
+  run: run_t;
+  item: item_t;
+  x_read: boolean;
+  need: array [offset_t] of boolean;
+
+-- HELPERS
+
+function n(): bin_t;
+begin
+  return (bunch + 2 * BINS - 2) % BINS;
+end;
+
+function distance(older: bin_t; newer: bin_t): bin_t;
+begin
+  return (newer + BINS - older) % BINS;
+end;
+
+function at(c: bin_t; offset: offset_t): bin_t;
+begin
+  return (c + BINS - 1 + offset) % BINS;
+end;
+
+-- bunch whose hits bin b holds; bin I is cleared in the first cycle of I
+function holds(b: bin_t): bunch_t;
+var back: 0..BINS;
+begin
+  back := distance(b, bunch % BINS);
+  if back = 0 & phase = 0 then back := BINS; end;
+  return (bunch + 2 * BINS - back) % (2 * BINS);
+end;
+
+function live_hits(): 0..LIVE_HITS + 2*QUEUE + 2*BINS + 2;
+var count: 0..LIVE_HITS + 2*QUEUE + 2*BINS + 2;
+begin
+  count := x_used + u_used;
+  if !isundefined(x_transit.edges) then count := count + 1; end;
+  if !isundefined(u_transit.edges) then count := count + 1; end;
+  for b: bin_t do
+    if x_bucket[b].full then count := count + 1; end;
+    if u_full[b] then count := count + 1; end;
+  end;
+  return count;
+end;
+
+function queued(b: bin_t): boolean;
+begin
+  return (exists i: 0..QUEUE-1 do i < x_used & x_queue[i].bin = b end)
+       | (exists i: 0..QUEUE-1 do i < u_used & u_queue[i].bin = b end);
+end;
+
+function may_start(): boolean;
+var age: bin_t;
+begin
+  age := distance(search_bin, n());
+  if WINDOW_COMPARE then
+    if !(age >= LATE_WINDOW + 2 & age < LATENCY) then return false; end;
+  else
+    if !(distance(at(search_bin, 2), n()) >= LATE_WINDOW + 1) then return false; end;
+  end;
+  for k: offset_t do
+    if queued(at(search_bin, k)) then return false; end;
+  end;
+  return true;
+end;
+
+function applies(i: item_t): boolean;
+var b: bin_t;
+begin
+  switch i
+  case LATE_PREVIOUS:
+    b := at(search_bin, 0);
+    return x_bucket[b].full & x_bucket[b].late;
+  case OWN:
+    return x_bucket[search_bin].full;
+  case EARLY_NEXT:
+    b := at(search_bin, 2);
+    return x_bucket[b].full & !x_bucket[b].late;
+  else
+    return false;
+  end;
+end;
+
+function next_item(i: item_t): item_t;
+var k: item_t;
+begin
+  k := i;
+  while k != NO_ITEM & !applies(k) do
+    switch k
+    case LATE_PREVIOUS: k := OWN;
+    case OWN: k := EARLY_NEXT;
+    else k := NO_ITEM;
+    end;
+  end;
+  return k;
+end;
+
+function after(i: item_t): item_t;
+begin
+  switch i
+  case LATE_PREVIOUS: return next_item(OWN);
+  case OWN: return next_item(EARLY_NEXT);
+  else return NO_ITEM;
+  end;
+end;
+
+procedure load_item(i: item_t);
+var b: bin_t;
+begin
+  item := i;
+  if i = NO_ITEM then
+    undefine item;
+    undefine x_read;
+    undefine need;
+    search_bin := (search_bin + 1) % BINS;
+    run := IDLE;
+  else
+    run := READING;
+    x_read := false;
+    for k: offset_t do need[k] := false; end;
+    need[1] := u_full[search_bin];
+    if i = OWN then
+      b := search_bin;
+      if x_bucket[b].late then
+        need[2] := u_full[at(search_bin, 2)];
+      else
+        need[0] := u_full[at(search_bin, 0)];
+      end;
+    end;
+  end;
+end;
+
+function cached(b: bin_t): 0..CACHE;
+begin
+  for e: 0..CACHE-1 do
+    if !isundefined(cache[e].bin) then
+      if cache[e].bin = b then return e; end;
+    end;
+  end;
+  return CACHE;
+end;
+
+function first_free_entry(): 0..CACHE;
+begin
+  for e: 0..CACHE-1 do
+    if isundefined(cache[e].bin) then return e; end;
+  end;
+  return CACHE;
+end;
+
+function wants_read(): boolean;
+begin
+  return run = READING & (phase = 0 | phase = 1)
+       & exists k: offset_t do need[k] & cached(at(search_bin, k)) = CACHE end;
+end;
+
+procedure mark_test(i: item_t; result: test_t);
+var b: bin_t;
+begin
+  switch i
+  case LATE_PREVIOUS:
+    b := at(search_bin, 0);
+    if x_bucket[b].side = PENDING then x_bucket[b].side := result; end;
+  case OWN:
+    if x_bucket[search_bin].main = PENDING then x_bucket[search_bin].main := result; end;
+  case EARLY_NEXT:
+    b := at(search_bin, 2);
+    if x_bucket[b].side = PENDING then x_bucket[b].side := result; end;
+  else
+  end;
+end;
+
+procedure write_check(b: bin_t; hit_bunch: bunch_t);
+begin
+  assert !read_started[b] "bucket written after a search that reads it started";
+  assert hit_bunch = holds(b) "late write of an old bunch into a reused bin";
+end;
+
+-- RESET
+
+startstate "reset"
+begin
+  bunch := 0;
+  phase := 0;
+  first_lap := true;
+  e_small := 0;
+  since_rise := 0;
+  first_rise := true;
+  undefine x_transit;
+  undefine u_transit;
+  undefine x_queue;
+  x_used := 0;
+  undefine u_queue;
+  u_used := 0;
+  for b: bin_t do
+    x_bucket[b].full := false;
+    undefine x_bucket[b].late;
+    undefine x_bucket[b].main;
+    undefine x_bucket[b].side;
+    u_full[b] := false;
+    read_started[b] := false;
+  end;
+  undefine cache;
+  search_bin := 0;
+  run := IDLE;
+  undefine item;
+  undefine x_read;
+  undefine need;
+end;
+
+-- BUNCH NUMBERING AT THE TOP
+
+-- The hit is filed in the cycle that it is offered and then spends up to
+-- two bunch edges in transit to the sector.
+ruleset age: age_t; late: boolean do
+  rule "x hit offered"
+    isundefined(x_transit.edges) & live_hits() < LIVE_HITS
+    & (age <= since_rise | !first_rise)
+  ==>
+  var
+    new_numbering: boolean;
+    filed: boolean;
+  begin
+    new_numbering := age <= since_rise;
+
+    -- filing rule, a hit of the old numbering is older than E
+    if new_numbering then
+      filed := age <= LATE_WINDOW
+             & (age <= e_small | (YOUNG_NUMBERING_ONLY & since_rise > LATE_WINDOW));
+    else
+      filed := !first_rise & since_rise <= LATE_WINDOW
+             & age <= LATE_WINDOW & age > e_small;
+    end;
+
+    if age <= LATE_WINDOW then
+      assert filed "hit inside the late-hit window dropped";
+      x_transit.hit.bin := (bunch + 2 * BINS - age) % BINS;
+      x_transit.hit.bunch := (bunch + 2 * BINS - age) % (2 * BINS);
+      x_transit.hit.late := late;
+      x_transit.edges := 0;
+    else
+      assert !filed "hit older than the late-hit window filed";
+    end;
+  end;
+end;
+
+ruleset age: age_t; two: boolean do
+  rule "u hit offered"
+    isundefined(u_transit.edges) & live_hits() < LIVE_HITS
+    & (age <= since_rise | !first_rise)
+  ==>
+  var
+    new_numbering: boolean;
+    filed: boolean;
+  begin
+    new_numbering := age <= since_rise;
+    if new_numbering then
+      filed := age <= LATE_WINDOW
+             & (age <= e_small | (YOUNG_NUMBERING_ONLY & since_rise > LATE_WINDOW));
+    else
+      filed := !first_rise & since_rise <= LATE_WINDOW
+             & age <= LATE_WINDOW & age > e_small;
+    end;
+
+    if age <= LATE_WINDOW then
+      assert filed "hit inside the late-hit window dropped";
+      u_transit.hit.bin := (bunch + 2 * BINS - age) % BINS;
+      u_transit.hit.bunch := (bunch + 2 * BINS - age) % (2 * BINS);
+      u_transit.hit.two := two;
+      u_transit.hit.first_done := false;
+      u_transit.edges := 0;
+    else
+      assert !filed "hit older than the late-hit window filed";
+    end;
+  end;
+end;
+
+-- WRITE FIFOS
+
+rule "x hit reaches the sector"
+  !isundefined(x_transit.edges)
+==>
+begin
+  if x_used < QUEUE then
+    x_queue[x_used] := x_transit.hit;
+    x_used := x_used + 1;
+  end;
+  undefine x_transit;
+end;
+
+rule "u hit reaches the sector"
+  !isundefined(u_transit.edges)
+==>
+begin
+  if u_used < QUEUE then
+    u_queue[u_used] := u_transit.hit;
+    u_used := u_used + 1;
+  end;
+  undefine u_transit;
+end;
+
+-- CORE CYCLE
+
+ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
+  rule "core cycle"
+    (phase = 3 -> isundefined(x_transit.edges) | x_transit.edges = 0)
+    & (phase = 3 -> isundefined(u_transit.edges) | u_transit.edges = 0)
+    & (stall -> run = TESTING)
+    & (wants_read() & first_free_entry() < CACHE -> victim = first_free_entry())
+    & (!wants_read() -> victim = 0)
+    & (event != 0 -> phase = 3 & since_rise > LATE_WINDOW)
+    & (event = 2 -> e_small > LATE_WINDOW)
+  ==>
+  var
+    b: bin_t;
+    read_done: boolean;
+    late: boolean;
+    age: bin_t;
+  begin
+
+    -- SEARCH
+    if run = IDLE then
+      if may_start() then
+        if INVALIDATE_CACHE then
+          for e: 0..CACHE-1 do
+            if !isundefined(cache[e].bin) then
+              if cache[e].bin != at(search_bin, 0) & cache[e].bin != search_bin then
+                undefine cache[e];
+              end;
+            end;
+          end;
+        end;
+        for k: offset_t do
+          read_started[at(search_bin, k)] := true;
+        end;
+        load_item(next_item(LATE_PREVIOUS));
+      end;
+
+    elsif run = READING then
+      read_done := false;
+      for k: offset_t do
+        if need[k] then
+          b := at(search_bin, k);
+          if cached(b) < CACHE then
+            assert cache[cached(b)].bunch = holds(b) "cache hit returns data of another bunch";
+            assert cache[cached(b)].full = u_full[b] "cache hit misses a later write";
+            need[k] := false;
+          elsif (phase = 0 | phase = 1) & !read_done then
+            cache[victim].bin := b;
+            cache[victim].bunch := holds(b);
+            cache[victim].full := u_full[b];
+            need[k] := false;
+            read_done := true;
+          end;
+        end;
+      end;
+      if phase = 0 | phase = 1 then
+        x_read := true;
+      end;
+      if x_read & forall k: offset_t do !need[k] end then
+        run := TESTING;
+      end;
+
+    else
+      if !stall then
+        mark_test(item, DONE);
+        load_item(after(item));
+      end;
+    end;
+
+    -- WRITERS
+    if (phase = 2 | phase = 3) & x_used > 0 then
+      b := x_queue[0].bin;
+      write_check(b, x_queue[0].bunch);
+      if !x_bucket[b].full then
+        x_bucket[b].full := true;
+        x_bucket[b].late := x_queue[0].late;
+        x_bucket[b].main := PENDING;
+        x_bucket[b].side := PENDING;
+
+        -- internal bunch 0 has no bunch before it to pair with
+        if first_lap & x_queue[0].bunch = 0 & !x_queue[0].late then
+          x_bucket[b].side := DONE;
+        end;
+      end;
+      for i: 0..QUEUE-2 do x_queue[i] := x_queue[i+1]; end;
+      undefine x_queue[QUEUE-1];
+      x_used := x_used - 1;
+    end;
+
+    if (phase = 2 | phase = 3) & u_used > 0 then
+      b := u_queue[0].bin;
+      write_check(b, u_queue[0].bunch);
+      if u_queue[0].two & !u_queue[0].first_done then
+        u_full[b] := true;
+        u_queue[0].first_done := true;
+      else
+        if !u_queue[0].two then u_full[b] := true; end;
+        for i: 0..QUEUE-2 do u_queue[i] := u_queue[i+1]; end;
+        undefine u_queue[QUEUE-1];
+        u_used := u_used - 1;
+      end;
+    end;
+
+    -- BIN CLEAR
+    if phase = 0 then
+      b := bunch % BINS;
+      if distance(search_bin, n()) <= LATENCY then
+        assert b != at(search_bin, 0) & b != search_bin & b != at(search_bin, 2)
+          "bin reused before the searches that read it";
+      end;
+      if x_bucket[b].full then
+        assert x_bucket[b].main != PENDING & x_bucket[b].side != PENDING
+          "x hit neither searched nor counted as dropped";
+      end;
+      x_bucket[b].full := false;
+      undefine x_bucket[b].late;
+      undefine x_bucket[b].main;
+      undefine x_bucket[b].side;
+      u_full[b] := false;
+      read_started[b] := false;
+    end;
+
+    -- TIME
+    if phase < 3 then
+      phase := phase + 1;
+    else
+      phase := 0;
+      bunch := (bunch + 1) % (2 * BINS);
+      if bunch = 0 then first_lap := false; end;
+      if !isundefined(x_transit.edges) then x_transit.edges := 1; end;
+      if !isundefined(u_transit.edges) then u_transit.edges := 1; end;
+
+      if event = 1 then
+        e_small := 0;
+        since_rise := 0;
+        first_rise := false;
+      elsif event = 2 then
+        e_small := 0;
+      else
+        if e_small <= LATE_WINDOW then e_small := e_small + 1; end;
+        if since_rise <= LATE_WINDOW then since_rise := since_rise + 1; end;
+      end;
+
+      -- deadline cut
+      if distance(search_bin, n()) = LATENCY then
+        if x_bucket[search_bin].full & x_bucket[search_bin].main = PENDING then
+          x_bucket[search_bin].main := COUNTED;
+        end;
+        if COUNT_SIDE_TESTS then
+          b := at(search_bin, 0);
+          if x_bucket[b].full then
+            if x_bucket[b].late & x_bucket[b].side = PENDING then
+              x_bucket[b].side := COUNTED;
+            end;
+          end;
+          b := at(search_bin, 2);
+          if x_bucket[b].full then
+            if !x_bucket[b].late & x_bucket[b].side = PENDING then
+              x_bucket[b].side := COUNTED;
+            end;
+          end;
+        end;
+        undefine item;
+        undefine x_read;
+        undefine need;
+        run := IDLE;
+        search_bin := (search_bin + 1) % BINS;
+      end;
+    end;
+  end;
+end;
+
+-- PROPERTIES
+
+invariant "running search is before its deadline"
+  run != IDLE -> distance(search_bin, n()) < LATENCY;
+
+invariant "free entries hold nothing"
+  (forall i: 0..QUEUE-1 do i >= x_used -> isundefined(x_queue[i].bin) end)
+  & (forall i: 0..QUEUE-1 do i >= u_used -> isundefined(u_queue[i].bin) end);
+
+liveness "search catches up with the closed bins"
+  run = IDLE & distance(search_bin, n()) = LATE_WINDOW + 1;

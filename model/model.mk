@@ -1,0 +1,53 @@
+# PROTOCOL MODELS
+
+MODEL_BUILD := $(BUILD)/model
+MODEL_NAMES := merge bins
+RUMUR := rumur
+MODEL_THREADS := 2
+MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
+RUMUR_FLAGS := --quiet --threads $(MODEL_THREADS) --deadlock-detection off
+
+# model, constant, wrong value, error that must be reported
+MODEL_WRONG_RULES := \
+  merge:MARKER_ROOM:false:end_marker_finds_its_output_FIFO_full \
+  merge:CLOSE_ON_FIRST_MARKER:true:merge_sees_only_expected_stream_heads \
+  bins:WINDOW_COMPARE:false:bucket_written_after_a_search_that_reads_it_started \
+  bins:COUNT_SIDE_TESTS:false:x_hit_neither_searched_nor_counted_as_dropped \
+  bins:YOUNG_NUMBERING_ONLY:false:hit_inside_the_late-hit_window_dropped \
+  bins:INVALIDATE_CACHE:false:cache_hit_returns_data_of_another_bunch
+
+.PHONY: model model-selftest model-tool
+.PRECIOUS: $(MODEL_BUILD)/%.c
+
+model-tool:
+	@command -v $(RUMUR) > /dev/null || { echo "model: rumur is not installed (apt-get install -y rumur)"; exit 1; }
+
+$(MODEL_BUILD)/%.c: model/%.m | model-tool
+	@mkdir -p $(@D)
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
+$(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
+	gcc $(MODEL_CFLAGS) -o $@ $< -lpthread
+
+model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
+	@status=0; \
+	for name in $(MODEL_NAMES); do \
+	  model/check.sh $(MODEL_BUILD)/$$name $(MODEL_BUILD)/$$name.log || status=1; \
+	done; \
+	exit $$status
+
+# Each wrong rule is set in a copy of the model, which must then fail.
+model-selftest: | model-tool
+	@mkdir -p $(MODEL_BUILD)/selftest
+	@status=0; \
+	for case in $(MODEL_WRONG_RULES); do \
+	  set -- $$(echo $$case | tr ':' ' '); \
+	  name=$$1; constant=$$2; value=$$3; expected=$$(echo $$4 | tr '_' ' '); \
+	  copy=$(MODEL_BUILD)/selftest/$$name-$$constant; \
+	  sed "s/^  $$constant: [a-z]*;/  $$constant: $$value;/" model/$$name.m > $$copy.m; \
+	  grep -q "^  $$constant: $$value;" $$copy.m || { echo "$$name: no constant $$constant"; status=1; continue; }; \
+	  $(RUMUR) $(RUMUR_FLAGS) --output $$copy.c $$copy.m && \
+	  gcc $(MODEL_CFLAGS) -o $$copy $$copy.c -lpthread && \
+	  model/check.sh $$copy $$copy.log "$$expected" || status=1; \
+	done; \
+	exit $$status
