@@ -3,7 +3,7 @@
 const
   SECTORS: 2;
   BINS: 3;
-  LATENCY: 3;                  -- bunches from a bin's opening to its deadline, plus one
+  LATENCY: 3;                  -- deadline in bunches after the bin's own; it opens after one
   DEPTH: 3;                    -- sector output FIFO
   TRIPLETS: 1;                 -- triplets one sector can accept in one bin
   PAYLOADS: 2;                 -- derandomizer triplet entries
