@@ -266,6 +266,10 @@ the first bunch edge after the rise is external bunch 0 of the new numbering.
 * A rise seen with the phase already aligned changes no clock edge.
 * The internal bunch index is never moved by ``bx_bcr``. Hits are filed by the
   rule in the plan (Bunch numbering).
+* Two rises are at least ``LATE_WINDOW + 2`` bunches apart, and the old
+  numbering's number of the bunch after a rise lies more than LATE_WINDOW from
+  a multiple of 1024. Otherwise an old stamp can equal a new one within the
+  window, and such a hit is filed as new.
 
 Register ring
 -------------
@@ -347,7 +351,7 @@ on hits in flight is not defined.
      - LATE_WINDOW
      - 3:0
      - 2
-     - late-hit window in bunches, 0 to 8
+     - late-hit window in bunches, 0 to 5
    * - 0x0006
      - LATENCY
      - 3:0
@@ -403,7 +407,8 @@ on hits in flight is not defined.
      - SEARCH_DROP
      - 15:0
      - 0
-     - x hits whose tests were cut short by a search deadline
+     - x hits of a bin whose own tests had not finished when its search was
+       cut at the deadline
    * - 0x0026
      - TRIPLET_DROP
      - 15:0

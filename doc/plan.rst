@@ -165,8 +165,12 @@ Let ``W`` be LATE_WINDOW and ``s`` the corrected stamp. The hit's age in the
 new numbering is ``a = (E - s) mod 1024`` and in the old one
 ``a_old = (E_old - s) mod 1024``.
 
-* If ``a <= W`` and ``a <= E``, the hit belongs to the new numbering and is
-  filed in bin ``(I - a) mod 16``.
+* If ``a <= W``, and either ``a <= E`` or the new numbering has wrapped from
+  1023 to 0 since it began, the hit belongs to the new numbering and is filed
+  in bin ``(I - a) mod 16``. The test ``a <= E`` only separates the two
+  numberings in the first bunches after a rise; after a wrap without a rise,
+  a late hit from before the wrap has ``a > E`` and still belongs to the new
+  numbering.
 * Otherwise, if the old numbering is still kept, ``a_old <= W`` and
   ``a_old > E``, the hit belongs to the old numbering and is filed in bin
   ``(I - a_old) mod 16``.
@@ -359,14 +363,29 @@ the lower pair of the search of ``b``, and the upper pair that the search of
 Deadline
 ~~~~~~~~
 
-The search of bin ``c`` must end when ``(n - c) mod 16`` reaches LATENCY. If it
-has not ended by then, it is cut: the remaining x hits of ``c`` count in
-``stat_search_drop``, the end marker is sent, and the count of ``c`` is final.
+The search of bin ``c`` may start only while ``(n - c) mod 16`` lies between
+``W + 2`` and ``LATENCY - 1``, and must end when it reaches LATENCY. The upper
+bound also keeps a sector from taking the bins left over from before reset
+for closed ones. If the search has not ended by its deadline, it is cut: the x
+hits of ``c`` whose own tests had not finished count in ``stat_search_drop``,
+the end marker is sent, and the count of ``c`` is final. A neighbour bin's x
+hit whose single quadrant in the cut search was not tested is not counted; it
+is a known gap in the drop count. A bin whose deadline passes before its
+search starts is cut in the same way.
+
+An end marker is never dropped. One that finds the output FIFO full waits in a
+counter and follows as soon as an entry frees; triplets that arrive while
+markers wait are dropped and counted, so the stream keeps its order.
 The deadline comes before both limits that an unfinished search would break:
 
 * bin ``c - 1``, read by the search of ``c``, is reused for internal bunch
   ``c + 15``, whose hits can reach the sector when ``n = c + 13``; LATENCY is
   at most 12;
+* a hit waits at most eight bunches in a full write FIFO (eight entries, two
+  writes each, two write slots a frame), so a hit filed at age ``W`` is
+  written at most ``W + 10`` bunches after its own bunch; that stays short of
+  its bin's reuse 16 bunches after it for ``W <= 5``, which is why
+  LATE_WINDOW is at most 5;
 * the trigger frame of ``c`` is driven ``LATENCY + 4`` bunches after ``c``,
   and the bin record of ``c`` is rewritten 16 bunches after ``c``.
 
