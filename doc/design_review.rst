@@ -206,3 +206,48 @@ Found while building the first RTL
      - None: the pattern is beyond the rate, its searches are cut and counted.
        At the rated load most quadrants are empty and the search keeps up.
      - listed as a weakness; bench run ``busy`` measures the rated case
+   * - F5
+     - (protocol model) A sector whose stream waits behind a later bin fills
+       its output FIFO, and the next end marker finds no room. A lost marker
+       stops the merge for good.
+     - high
+     - An end marker is never dropped: it waits in a counter and follows when
+       an entry frees; triplets arriving meanwhile are dropped and counted.
+     - merge model; bench run ``overload``
+   * - F6
+     - (protocol model) After reset the sector sees ``n = 14`` with its search
+       at bin 0, so bins 1 to 11 look closed and are searched empty before any
+       hit arrives.
+     - high
+     - A search starts only while ``(n - c) mod 16`` lies between ``W + 2``
+       and ``LATENCY - 1``.
+     - bin model; bench run ``latency`` (first bunches)
+   * - F7
+     - (protocol model) A cut search counted only x hits of its own bin, so a
+       neighbour's x hit whose one quadrant was not tested is neither tested
+       nor counted.
+     - low
+     - None in the RTL; the specification states the gap in SEARCH_DROP.
+     - listed as a weakness
+   * - F8
+     - (protocol model) When the external number wraps from 1023 to 0 without
+       a ``bx_bcr``, the test ``a <= E`` drops in-window late hits as
+       OUT_OF_WINDOW.
+     - medium
+     - The test applies only until the numbering has wrapped since its rise.
+     - bin model; bench run ``random`` (see the README for its status)
+   * - F9
+     - (by hand) With a late-hit window of 7 or 8, a u or v hit waiting in a
+       full write FIFO can be written after its bin was cleared for reuse, and
+       lands 16 bunches late.
+     - medium
+     - LATE_WINDOW is at most 5.
+     - none; the range is stated in the interface
+   * - F10
+     - (by hand) The merge can close a bin later than 16 bunches after it,
+       when the bin's record has already been rewritten, and label its
+       triplets with the wrong bunch number.
+     - low
+     - Not fixed; a 32-entry record indexed by five bits of the internal index
+       would remove it.
+     - listed as a weakness
