@@ -1,0 +1,1023 @@
+  // TRAFFIC
+  int no_config[$];
+  bit traffic_stop = 0;
+  bit traffic_done = 0;
+
+  // Tracks in `count` different sectors of the next bunch, each sent up to
+  // `max_delay` bunches late.
+  task automatic plan_next_bunch(int count, int max_delay = 0, int noise = 2);
+    planned_hit_t plan[$];
+    int sector[4];
+    matcher_stimulus::shuffle(sector);
+    for (int i = 0; i < count && i < 4; i++)
+      void'(stim.simple_track(plan, sector[i], $urandom_range(15, 0), int'(trig_abs + 1), noise,
+                              $urandom_range(max_delay, 0)));
+    put_plan(plan);
+  endtask
+
+  task automatic traffic(int bunches, int count, int max_delay = 0);
+    traffic_done = 0;
+    for (int b = 0; b < bunches && !traffic_stop; b++) begin
+      plan_next_bunch(count, max_delay);
+      wait_bunch();
+    end
+    traffic_done = 1;
+  endtask
+
+  task automatic background_traffic(int bunches, int count);
+    traffic_stop = 0;
+    traffic_done = 0;
+    fork
+      traffic(bunches, count);
+    join_none
+  endtask
+
+  task automatic wait_traffic();
+    while (!traffic_done) @(posedge clk_core);
+    traffic_stop = 0;
+  endtask
+
+  // Four words per plane in every bunch, none able to reach the strips that
+  // the ring is changing.
+  task automatic full_rate(int bunches);
+    planned_hit_t plan[$];
+    for (int b = 0; b < bunches && !traffic_stop; b++) begin
+      for (int plane = 0; plane < 3; plane++)
+        for (int i = 0; i < 4; i++) begin
+          planned_hit_t hit;
+          hit = stim.noise_hit(plane, int'(trig_abs + 1), i);
+          hit.slot = i;
+          plan.push_back(hit);
+        end
+      put_plan(plan);
+      wait_bunch();
+    end
+    traffic_done = 1;
+  endtask
+
+  // INTENT OF DIRECTED CASES
+  // A case names the x strip of its track and the trigger bunch whose search
+  // must find it (-1 when it must not be found). This checks the model too.
+  typedef struct {
+    string name;
+    int x;
+    longint bunch;
+    longint near;
+  } intent_t;
+
+  intent_t intent[$];
+  int drops_expected[STATUS_COUNT];
+
+  // `bunch` is -1 for a case that must find nothing near bunch `near`.
+  function automatic void expect_case(string name, int x, longint bunch, longint near = -1);
+    if (x < 0) fail($sformatf("bench: case %s has no track", name));
+    else intent.push_back('{name: name, x: x, bunch: bunch, near: (bunch >= 0) ? bunch : near});
+  endfunction
+
+  // A drop that the case must cause; the model counts it on its own.
+  function automatic void expect_drop(int index);
+    drops_expected[index]++;
+  endfunction
+
+  function automatic void check_intent();
+    foreach (intent[i]) begin
+      int where;
+      bit received;
+      int centre;
+      where = -1;
+      received = 0;
+      centre = internal_of(intent[i].near);
+      for (int b = centre - 2; b <= centre + 2; b++)
+        if (model.group_of.exists(b))
+          foreach (model.group_of[b].triplet[j])
+            if (model.group_of[b].triplet[j].payload[31:21] == 11'(intent[i].x)) begin
+              where = b;
+              received = model.group_of[b].triplet[j].matched;
+            end
+      if (intent[i].bunch < 0 && where >= 0)
+        fail($sformatf("case %s: model finds its triplet in internal bunch %0d, none expected", intent[i].name, where));
+      if (intent[i].bunch >= 0 && where != centre)
+        fail($sformatf("case %s: model puts its triplet in internal bunch %0d, expected %0d", intent[i].name, where, centre));
+      if (intent[i].bunch >= 0 && !received) fail($sformatf("case %s: triplet not received", intent[i].name));
+    end
+    for (int i = 0; i < STATUS_COUNT; i++)
+      if (drops_expected[i] > model.status_min[i])
+        fail($sformatf("cases expect %0d %s drops, the model only %0d", drops_expected[i], status_name(i), model.status_min[i]));
+    $display("  %0d directed cases checked", intent.size());
+    intent.delete();
+    foreach (drops_expected[i]) drops_expected[i] = 0;
+  endfunction
+
+  // Ring write whose last byte the node takes exactly 5 ring periods after
+  // the returned time.
+  task automatic ring_write_now(int address, int data, output realtime start);
+    while (ring_tx.size() > 0) @(posedge clk_ring);
+    @(posedge clk_ring);
+    start = $realtime;
+    ring_write(address, data);
+  endtask
+
+  // Releases ring_rst_n between two ring edges and returns when the next byte
+  // queued is the first that the node takes.
+  task automatic release_ring_reset();
+    @(posedge clk_ring);
+    #(ring_period_ns / 2.0);
+    ring_rst_n = 1'b1;
+    repeat (2) @(posedge clk_ring);
+  endtask
+
+  // WORKLOAD
+  task automatic test_workload();
+    planned_hit_t plan[$];
+    int last_position[4];
+    int status[STATUS_COUNT];
+    longint first;
+    int bunches;
+    longint window_edge;
+    longint window_transfers;
+    real rate;
+    bunches = 300;
+    start_scenario("workload at the peak input");
+    first = trig_abs + 1;
+    for (int b = 0; b < bunches; b++) begin
+      stim.workload_bunch(plan, int'(trig_abs + 1), 3, last_position);
+      put_plan(plan);
+      wait_bunch();
+      if (b == 40) begin
+        window_edge = core_edge;
+        window_transfers = transfers;
+      end
+    end
+
+    // triplets delivered per bunch while the input runs at the peak
+    rate = real'(transfers - window_transfers) * 4.0 / real'(core_edge - window_edge);
+    $display("  %0d triplets delivered in %0d core cycles", transfers - window_transfers, core_edge - window_edge);
+    end_scenario(status);
+    $display("  triplets of bunches %0d to %0d matched: %0.3f a bunch", internal_of(first + 40),
+             internal_of(first + bunches - 21), received_per_bunch(internal_of(first + 40), internal_of(first + bunches - 21)));
+    $display("FIGURE triplets_per_bunch %0.3f", rate);
+  endtask
+
+  // BX_BCR IN MID-RUN
+  task automatic test_bcr();
+    planned_hit_t plan[$];
+    int status[STATUS_COUNT];
+    longint rise;
+    planned_hit_t hit;
+    start_scenario("bx_bcr in mid-run with late hits", {REG_LATE_WINDOW, REG_LATENCY}, {4, 10});
+    traffic(28, 2, 1);
+
+    // rise in bunch `rise`; bunch rise + 1 is new bunch 0
+    rise = trig_abs + 1;
+    bcr_request = 1;
+    for (int k = 0; k <= 9; k++) begin
+      case (k)
+        0: begin
+          expect_case("old track sent late", stim.simple_track(plan, 0, 2, int'(rise), 2, 1), rise);
+          expect_case("late x of the old bunch with new u and v",
+                      stim.track(plan, 1, 5, 2, int'(rise), 24, int'(rise + 1), 10, int'(rise + 1), 12), rise + 1);
+          expect_case("early x of new bunch 0 with old u and v",
+                      stim.track(plan, 2, 7, 2, int'(rise + 1), 4, int'(rise), 20, int'(rise), 22), rise);
+          expect_case("late old x, new u, old v",
+                      stim.track(plan, 3, 9, 2, int'(rise), 20, int'(rise + 1), 3, int'(rise), 30), rise);
+        end
+        1: begin
+          expect_case("old track two bunches late", stim.simple_track(plan, 0, 11, int'(rise - 1), 2, 2), rise - 1);
+          expect_case("new track", stim.simple_track(plan, 3, 4, int'(rise + 1)), rise + 1);
+          hit = stim.make_hit(PLANE_U, stim.centre_strip(PLANE_U, 1, 12), int'(rise - 6), 9, int'(rise + 1));
+          plan.push_back(hit);
+          expect_drop(STAT_OUT_OF_WINDOW);
+        end
+        2: begin
+          expect_case("old track sent after new bunch 0", stim.simple_track(plan, 2, 13, int'(rise), 2, 2), rise);
+          expect_case("new track sent late", stim.simple_track(plan, 1, 3, int'(rise + 2), 2, 1), rise + 2);
+        end
+        7: begin
+          // old numbering no longer kept
+          hit = stim.make_hit(PLANE_V, stim.centre_strip(PLANE_V, 2, 6), int'(rise + 7), 5, int'(rise + 7));
+          hit.stamp = wrap1024(ext_of(rise) + 7);
+          plan.push_back(hit);
+          expect_drop(STAT_OUT_OF_WINDOW);
+          void'(stim.simple_track(plan, 0, 6, int'(rise + 7)));
+        end
+        default: plan_next_bunch(2, 1);
+      endcase
+      put_plan(plan);
+      wait_bunch();
+    end
+    traffic(20, 2, 1);
+    end_scenario(status);
+    check_intent();
+  endtask
+
+  // DIVIDER ALIGNMENT
+  task automatic test_align();
+    int status[STATUS_COUNT];
+    for (int phase = 0; phase < 4; phase++) begin
+      start_scenario($sformatf("alignment after a reset released %0d core cycles into a trigger bunch", phase),
+                     no_config, no_config, phase == 0, phase);
+      traffic(12, 3, 0);
+      end_scenario(status);
+    end
+
+    start_scenario("trigger link moved by one, two and three core cycles");
+    traffic(10, 3, 0);
+    for (int shift = 1; shift <= 3; shift++) begin
+      int pulses_before;
+      wait_bunches(2);
+      repeat (3) @(posedge clk_core);
+      #(period_ns / 8.0);
+      trig_phase = (trig_phase + shift) % 4;
+      $display("  trigger link moved by %0d core cycles at edge %0d", shift, core_edge);
+      wait_bunches(3);
+      bcr_request = 1;
+      pulses_before = internal;
+      wait_bunches(3);
+      if (realign || dut_phase != trig_phase) fail("bench: realignment did not complete");
+      traffic(10, 3, 0);
+    end
+    end_scenario(status);
+  endtask
+
+  // RESETS
+  // The first certain hit edge after the hit domain leaves reset is the first
+  // of internal bunch 1; words of bunch 0 may meet a skipped clk_hit edge.
+  task automatic align_with_first_hits();
+    planned_hit_t plan[$];
+    longint rise;
+    garbage_until = core_edge + 8;
+    wait_bunches(3);
+    bcr_request = 1;
+    rise = trig_abs + 1;
+    void'(stim.track(plan, 0, 3, 2, int'(rise + 1), 9, int'(rise + 1), 9, int'(rise + 1), 9));
+    foreach (plan[i]) plan[i].slot = 0;
+    put_plan(plan);
+    expect_case("first hit word of internal bunch 1",
+                stim.track(plan, 1, 4, 2, int'(rise + 2), 9, int'(rise + 2), 9, int'(rise + 2), 9), rise + 2);
+    foreach (plan[i]) plan[i].slot = 0;
+    put_plan(plan);
+    for (int i = 0; i < 100 && !(dut_aligned && internal >= 1); i++) @(posedge clk_core);
+    if (!dut_aligned) fail("bench: no alignment after bx_bcr");
+    #(period_ns / 8.0);
+  endtask
+
+  task automatic test_reset();
+    int status[STATUS_COUNT];
+    int value;
+    int kept_strip;
+    int kept_tot;
+    realtime start;
+
+    // rst_n alone
+    start_scenario("rst_n alone in mid-traffic", {REG_TOLERANCE}, {11});
+    kept_strip = $urandom_range(2047, 0);
+    kept_tot = stim.walk_tot[0];
+    ring_write(REG_OFFSET_V + kept_strip, 21);
+    ring_idle();
+    background_traffic(40, 2);
+    wait_bunches(14);
+    void'(ring_read_start(REG_TOLERANCE));
+    repeat (6) @(posedge clk_ring);
+    #($urandom_range(100, 0) * 1.0);
+    traffic_stop = 1;
+    pulse_resets(1, 0);
+    garbage_until = core_edge + 60;
+    wait_traffic();
+    ring_read(REG_TOLERANCE, value);
+    ring_read(REG_WALK + kept_tot, value);
+    ring_read(REG_OFFSET_V + kept_strip, value);
+    check_status(status);
+    align_with_first_hits();
+    traffic(12, 2, 0);
+    end_scenario(status);
+    check_intent();
+
+    // ring_rst_n alone
+    start_scenario("ring_rst_n alone in mid-traffic");
+    background_traffic(60, 2);
+    wait_bunches(10);
+    ring_write_now(REG_WALK + stim.reserved_tot, 17, start);
+    #(5 * ring_period_ns + 150.0 - ($realtime - start));
+    assert_ring_reset();
+    #(300.0);
+    release_ring_reset();
+    ring_write(REG_WALK + stim.reserved_tot - 1, 9);
+    ring_read(REG_WALK + stim.reserved_tot - 1, value);
+    ring_read(REG_WALK + stim.reserved_tot, value);
+    $display("  write cut by ring_rst_n: WALK %0d reads %0d", stim.reserved_tot, value);
+
+    // a packet whose first byte comes one ring edge early is not taken
+    assert_ring_reset();
+    #(300.0);
+    @(posedge clk_ring);
+    #(ring_period_ns / 2.0);
+    ring_rst_n = 1'b1;
+    @(posedge clk_ring);
+    ring_write(REG_WALK + stim.reserved_tot - 2, 13);
+    ring_tx.push_back('{data: 8'h00, valid: 1'b0, tag: 0});
+    ring_read(REG_WALK + stim.reserved_tot - 2, value);
+    wait_traffic();
+    end_scenario(status);
+
+    // both resets at their minimum length
+    start_scenario("both resets together in mid-traffic");
+    background_traffic(40, 2);
+    wait_bunches(12);
+    void'(ring_read_start(REG_TOLERANCE));
+    #($urandom_range(400, 0) * 1.0);
+    traffic_stop = 1;
+    assert_core_reset();
+    assert_ring_reset();
+    #(300.0);
+    release_core_reset();
+    release_ring_reset();
+    ring_write(REG_TOLERANCE, 12);
+    ring_read(REG_TOLERANCE, value);
+    wait_traffic();
+    align_with_first_hits();
+    traffic(12, 2, 0);
+    end_scenario(status);
+    check_intent();
+  endtask
+
+  // Resets released, or asserted, in every core cycle of a ring write's
+  // crossing into the core. The write is applied whole or not at all.
+  task automatic test_reset_sweep();
+    int status[STATUS_COUNT];
+    int value;
+    int applied;
+    int dropped;
+    realtime start;
+    realtime release_at;
+
+    start_scenario("rst_n released across a ring write", no_config, no_config, 0);
+    applied = 0;
+    dropped = 0;
+    for (int k = -4; k <= 34; k++) begin
+      int data;
+      data = {5'b0, 3'($urandom_range(7, 2)), 8'($urandom_range(200, 1))};
+      if (data == regs.u_low[1]) data = data ^ 1;
+      ring_write_now(REG_U_LOW + 2, data, start);
+      release_at = start + 5 * ring_period_ns + (k + 0.3) * period_ns;
+      #(release_at - 300.0 - $realtime);
+      assert_core_reset();
+      #(300.0);
+      release_core_reset();
+      ring_idle();
+      ring_read(REG_U_LOW + 2, value);
+      if (value == data) applied++;
+      else dropped++;
+    end
+    $display("  rst_n sweep: %0d writes applied, %0d dropped", applied, dropped);
+
+    applied = 0;
+    dropped = 0;
+    for (int k = -4; k <= 44; k++) begin
+      int data;
+      int old_value;
+      old_value = regs.walk[stim.reserved_tot];
+      data = $urandom_range(63, 0);
+      if (data == old_value) data = data ^ 1;
+      ring_write_now(REG_WALK + stim.reserved_tot, data, start);
+      #(start + 5 * ring_period_ns + (k + 0.3) * period_ns - $realtime);
+      assert_ring_reset();
+      #(300.0);
+      release_ring_reset();
+      ring_write(REG_WALK + stim.reserved_tot - 1, k & 63);
+      ring_read(REG_WALK + stim.reserved_tot - 1, value);
+      ring_read(REG_WALK + stim.reserved_tot, value);
+      if (value == data) applied++;
+      else dropped++;
+    end
+    $display("  ring_rst_n sweep: %0d writes applied, %0d dropped", applied, dropped);
+    end_scenario(status);
+  endtask
+
+  // RING
+  task automatic test_ring();
+    int status[STATUS_COUNT];
+    int value;
+    int address[$];
+    int tag[$];
+    int strip_x;
+    int strip_u;
+    int strip_v;
+    int strip_masked;
+    planned_hit_t plan[$];
+
+    start_scenario("register ring");
+
+    // every kind of register
+    address = {REG_TOLERANCE, REG_SCALE_X, REG_SCALE_Y, REG_EDGE_WINDOW, REG_LATE_WINDOW, REG_LATENCY};
+    for (int a = REG_U_LOW; a < REG_U_LOW + 16; a++) address.push_back(a);
+    for (int i = 0; i < 3; i++) address.push_back(REG_WALK + $urandom_range(62, 0));
+    for (int i = 0; i < 2; i++) begin
+      address.push_back(REG_OFFSET_X + $urandom_range(2047, 0));
+      address.push_back(REG_OFFSET_U + $urandom_range(2047, 0));
+      address.push_back(REG_OFFSET_V + $urandom_range(2047, 0));
+    end
+    foreach (address[i]) begin
+      int data;
+      data = $urandom_range(65535, 0);
+      if (address[i] == REG_LATE_WINDOW) data = (data & 'hFFF0) | $urandom_range(8, 0);
+      if (address[i] == REG_LATENCY) data = (data & 'hFFF0) | $urandom_range(12, 11);
+      ring_write(address[i], data);
+    end
+    foreach (address[i]) tag.push_back(ring_read_start(address[i]));
+    foreach (tag[i]) ring_read_wait(tag[i], value);
+    tag.delete();
+
+    // unused addresses and read-only counters
+    address = {'h0007, 'h000F, 'h0028, 'h0030, 'h00FF, 'h0140, 'h0FFF, 'h2800, 'h8000, 'hFFFF};
+    foreach (address[i]) ring_write(address[i], 'hFFFF);
+    for (int i = 0; i < STATUS_COUNT; i++) ring_write(REG_STATUS + i, 'hFFFF);
+    foreach (address[i]) tag.push_back(ring_read_start(address[i]));
+    foreach (tag[i]) ring_read_wait(tag[i], value);
+    tag.delete();
+    read_status(status);
+    for (int i = 0; i < STATUS_COUNT; i++)
+      if (status[i] != 0) fail($sformatf("%s reads %0d after a write to it", status_name(i), status[i]));
+    ring_read(REG_CONTROL, value);
+    if (value != 0) fail($sformatf("CONTROL reads %0d while idle", value));
+
+    // hop counts
+    ring_write(REG_TOLERANCE, 9);
+    ring_write(REG_TOLERANCE, 5, 3);
+    ring_write(REG_TOLERANCE, 6, 63);
+    ring_send({2'b10, 6'd1}, REG_TOLERANCE, 'h1234);
+    ring_send({2'b10, 6'd2}, REG_SCALE_X, 'h0000);
+    ring_send({2'b00, 6'd17}, 'hA5C3, 'h5A3C);
+    ring_send({2'b00, 6'd0}, REG_TOLERANCE, 'h0001);
+    ring_send({2'b11, 6'd5}, REG_TOLERANCE, 'h1234);
+    ring_send({2'b11, 6'd0}, REG_SCALE_Y, 'h00FF);
+    ring_read(REG_TOLERANCE, value);
+
+    // gaps found_case packets
+    for (int gap = 1; gap <= 4; gap++) begin
+      ring_send({2'b01, 6'd0}, REG_TOLERANCE, 20 + gap, 0, gap);
+      ring_tx.push_back('{data: 8'h00, valid: 1'b0, tag: 0});
+    end
+    ring_read(REG_TOLERANCE, value);
+    if (value != 9) fail($sformatf("TOLERANCE reads %0d after packets with gaps, expected 9", value));
+
+    // restore a configuration that the traffic below uses
+    foreach (stim.avoid_strip[plane]) stim.avoid_strip[plane].delete();
+    ring_write(REG_TOLERANCE, 8);
+    ring_write(REG_SCALE_X, 512);
+    ring_write(REG_SCALE_Y, 16);
+    ring_write(REG_EDGE_WINDOW, 8);
+    ring_write(REG_LATE_WINDOW, 2);
+    ring_write(REG_LATENCY, 8);
+    for (int k = 0; k < 4; k++) begin
+      ring_write(REG_U_LOW + 2 * k, matcher_registers::default_low(k));
+      ring_write(REG_U_HIGH + 2 * k, matcher_registers::default_high(k));
+      ring_write(REG_V_LOW + 2 * k, matcher_registers::default_low(k));
+      ring_write(REG_V_HIGH + 2 * k, matcher_registers::default_high(k));
+    end
+    ring_idle();
+    model.capture_config();
+    wait_bunches(4);
+
+    // offset accesses while every lane reads its table in every core cycle
+    strip_x = 512 * 1 + 32 * 6 + 10;
+    strip_u = 512 * 2 + 32 * 9 + 12;
+    strip_v = 512 * 3 + 32 * 4 + 20;
+    strip_masked = 512 * 0 + 32 * 3 + 7;
+    stim.avoid_strip[PLANE_X][strip_x] = 1;
+    stim.avoid_strip[PLANE_U][strip_u] = 1;
+    stim.avoid_strip[PLANE_V][strip_v] = 1;
+    stim.avoid_strip[PLANE_X][strip_masked] = 1;
+    traffic_stop = 0;
+    traffic_done = 0;
+    fork
+      full_rate(140);
+    join_none
+    wait_bunches(4);
+    address = {REG_OFFSET_X + strip_x, REG_OFFSET_U + strip_u, REG_OFFSET_V + strip_v, REG_OFFSET_X + strip_masked};
+    ring_write(address[0], 35);
+    ring_write(address[1], 50);
+    ring_write(address[2], 12);
+    ring_write(address[3], 63);
+    tag.push_back(ring_read_start(REG_OFFSET_U + strip_u + 1));
+    tag.push_back(ring_read_start(address[0]));
+    ring_read_wait(tag[0], value);
+    ring_read_wait(tag[1], value);
+    tag.delete();
+    ring_idle();
+    model.status_min[STAT_TABLE_DROP] += 6;
+    traffic_stop = 1;
+    wait_traffic();
+    wait_bunches(3);
+
+    // the written offsets act and the masked strip is dropped
+    void'(put_strip_track(strip_x, -1, -1));
+    wait_bunches(2);
+    void'(put_strip_track(-1, strip_u, -1));
+    wait_bunches(2);
+    void'(put_strip_track(-1, -1, strip_v));
+    wait_bunches(2);
+    void'(put_strip_track(strip_masked, -1, -1));
+    expect_drop(STAT_MASKED);
+    end_scenario(status);
+    check_intent();
+
+    // table clear while hits flow
+    start_scenario("table clear during full-rate input");
+    stim.zero_offset_only = 1;
+    traffic_stop = 0;
+    traffic_done = 0;
+    fork
+      full_rate(140);
+    join_none
+    wait_bunches(4);
+    ring_write(REG_CONTROL, 1);
+    ring_read(REG_CONTROL, value);
+    if (value != 1) fail($sformatf("CONTROL reads %0d during a clear, expected 1", value));
+    traffic_stop = 1;
+    wait_traffic();
+    stim.zero_offset_only = 0;
+    ring_read(REG_CONTROL, value);
+    if (value != 0) fail($sformatf("CONTROL reads %0d after a clear, expected 0", value));
+    traffic(10, 2, 0);
+    end_scenario(status);
+  endtask
+
+  // A track through given strips, where -1 lets the generator choose.
+  function automatic int put_strip_track(int x, int u, int v);
+    planned_hit_t plan[$];
+    int sector;
+    int position;
+    int bunch;
+    int fine;
+    int x_strip;
+    bunch = int'(trig_abs + 1);
+    fine = $urandom_range(31, 0);
+    if (x >= 0) begin
+      sector = x >> 9;
+      position = (x >> 5) & 15;
+    end else begin
+      sector = ((u >= 0) ? u : v) >> 9;
+      position = ((((u >= 0) ? u : v) >> 5) & 15);
+    end
+    for (int attempt = 0; attempt < 500; attempt++) begin
+      int try_x;
+      int try_u;
+      int try_v;
+      if (!stim.make_strips(sector, position, 2, try_x, try_u, try_v)) continue;
+      if (x >= 0) try_x = x;
+      if (u >= 0) try_u = u;
+      if (v >= 0) try_v = v;
+      if (u >= 0 && v < 0) try_v = stim.target_sum(try_x) - try_u + $urandom_range(4, 0) - 2;
+      if (v >= 0 && u < 0) try_u = stim.target_sum(try_x) - try_v + $urandom_range(4, 0) - 2;
+      if (x >= 0 && u < 0 && v < 0) try_v = stim.target_sum(try_x) - try_u;
+      if (try_u + try_v - stim.target_sum(try_x) > 2 || try_u + try_v - stim.target_sum(try_x) < -2) continue;
+      if (!in_bucket(PLANE_U, try_u, sector, position) || !in_bucket(PLANE_V, try_v, sector, position)) continue;
+      plan.push_back(stim.make_hit(PLANE_X, try_x, bunch, fine));
+      plan.push_back(stim.make_hit(PLANE_U, try_u, bunch, stim.fine_near(fine)));
+      plan.push_back(stim.make_hit(PLANE_V, try_v, bunch, stim.fine_near(fine)));
+      put_plan(plan);
+      x_strip = try_x;
+      if (regs.offset[PLANE_X][try_x] == 63) expect_case($sformatf("masked x strip %0d", try_x), try_x, -1, bunch);
+      else expect_case($sformatf("track on strips %0d %0d %0d", try_x, try_u, try_v), try_x, bunch);
+      return x_strip;
+    end
+    fail("bench: no track through the given strips");
+    return -1;
+  endfunction
+
+  function automatic bit in_bucket(int plane, int strip, int sector, int position);
+    int low;
+    int high;
+    stim.bucket_window(plane, sector, position, low, high);
+    return strip >= low && strip <= high;
+  endfunction
+
+  // SPLITS OVER TWO BUNCHES
+  // Each case: x bunch and fine, u and v bunches (0 is b, 1 is b + 1), and the
+  // bunch whose search finds it (-1 for none).
+  task automatic split_cases();
+    int x_rel[$];
+    int x_fine[$];
+    int u_rel[$];
+    int u_fine[$];
+    int v_rel[$];
+    int v_fine[$];
+    int found[$];
+    string name[$];
+    planned_hit_t plan[$];
+    x_rel  = {0,  0,  0,  0,  1, 1,  1,  1, 0, 1,  0,  0,  1,  0};
+    x_fine = {20, 20, 25, 30, 3, 8,  12, 0, 10, 20, 15, 16, 0, 15};
+    u_rel  = {0,  1,  0,  1,  0, 0,  1,  1, 1, 0,  1,  1,  0,  0};
+    u_fine = {18, 2,  26, 5,  28, 20, 4, 9, 3,  30, 2,  1,  31, 12};
+    v_rel  = {0,  0,  1,  1,  0, 1,  0,  1, 1, 0,  0,  0,  0,  0};
+    v_fine = {21, 27, 3,  7,  25, 2,  29, 6, 4,  27, 20, 19, 31, 14};
+    found  = {0,  0,  0,  1,  0, 1,  1,  1, -1, -1, -1, 0,  0,  0};
+    name   = {"x u v in b", "late x, u in b+1", "late x, v in b+1", "late x, u v in b+1",
+              "early x in b+1, u v in b", "early x in b+1, v in b+1", "early x in b+1, u in b+1",
+              "x u v in b+1", "early x, u v in b+1", "late x in b+1, u v in b", "early x, u in b+1",
+              "x fine 16 is late", "x at b+1 fine 0, u v at b fine 31", "x fine 15, u v in b"};
+    for (int first = 0; first < x_rel.size(); first += 4) begin
+      longint bunch;
+      bunch = trig_abs + 2;
+      for (int i = first; i < first + 4 && i < x_rel.size(); i++) begin
+        int x;
+        int sector;
+        sector = i - first;
+        x = stim.track(plan, sector, $urandom_range(14, 1), 2, int'(bunch + x_rel[i]), x_fine[i],
+                       int'(bunch + u_rel[i]), u_fine[i], int'(bunch + v_rel[i]), v_fine[i]);
+        expect_case(name[i], x, (found[i] < 0) ? -1 : bunch + found[i], bunch);
+      end
+      put_plan(plan);
+      wait_bunches(6);
+    end
+  endtask
+
+  // Position-edge cases at the configured EDGE_WINDOW, and tolerance edges.
+  task automatic edge_cases();
+    planned_hit_t plan[$];
+    int at_edge;
+    int tolerance;
+    at_edge = regs.edge_window;
+    tolerance = regs.tolerance;
+    for (int i = 0; i < 12; i++) begin
+      int sector;
+      int position;
+      int base;
+      int x;
+      int u;
+      int v;
+      int plane;
+      int bunch;
+      bit found_case;
+      bunch = int'(trig_abs + 2);
+      sector = i % 4;
+      position = $urandom_range(14, 1);
+      base = 512 * sector + 32 * position;
+      plane = (i % 2 == 0) ? PLANE_U : PLANE_V;
+      found_case = (i % 3 != 2);
+      x = base + ((i % 6 < 3) ? 6 : 25);
+      if (i % 6 < 3) u = base - at_edge - (found_case ? 0 : 1);
+      else u = base + 31 + at_edge + (found_case ? 0 : 1);
+      v = stim.target_sum(x) - u + ((i % 4 == 1) ? tolerance : (i % 4 == 3) ? -tolerance : 0);
+      if (plane == PLANE_V) begin
+        int keep;
+        keep = u;
+        u = v;
+        v = keep;
+      end
+      if (!in_bucket(plane == PLANE_U ? PLANE_V : PLANE_U, plane == PLANE_U ? v : u, sector, position)) found_case = 0;
+      plan.push_back(stim.make_hit(PLANE_X, x, bunch, 12));
+      plan.push_back(stim.make_hit(PLANE_U, u, bunch, 12));
+      plan.push_back(stim.make_hit(PLANE_V, v, bunch, 12));
+      put_plan(plan);
+      expect_case($sformatf("%s strip %0d at the edge of position %0d%s", plane_name(plane), plane == PLANE_U ? u : v,
+                            position, found_case ? "" : ", outside"), x, found_case ? bunch : -1, bunch);
+      wait_bunches(3);
+    end
+
+    // just outside the tolerance
+    for (int i = 0; i < 4; i++) begin
+      int x;
+      int u;
+      int v;
+      int bunch;
+      int position;
+      bunch = int'(trig_abs + 2);
+      position = $urandom_range(13, 2);
+      x = 512 * i + 32 * position + 16;
+      u = 512 * i + 32 * position + 10;
+      v = stim.target_sum(x) - u + ((i % 2 == 0) ? tolerance + 1 : -tolerance - 1);
+      plan.push_back(stim.make_hit(PLANE_X, x, bunch, 7));
+      plan.push_back(stim.make_hit(PLANE_U, u, bunch, 7));
+      plan.push_back(stim.make_hit(PLANE_V, v, bunch, 7));
+      put_plan(plan);
+      expect_case("residual one past the tolerance", x, -1, bunch);
+      wait_bunches(3);
+    end
+  endtask
+
+  task automatic test_split();
+    int status[STATUS_COUNT];
+    planned_hit_t plan[$];
+    int strip;
+
+    start_scenario("splits over two bunches and position edges");
+    split_cases();
+    edge_cases();
+
+    // a full bucket and a masked strip
+    strip = 512 * 2 + 32 * 7 + 16;
+    for (int i = 0; i < 5; i++) plan.push_back(stim.make_hit(PLANE_U, strip + i - 2, int'(trig_abs + 2), 3 + i));
+    plan.push_back(stim.make_hit(PLANE_X, stim.centre_strip(PLANE_U, 1, 2), int'(trig_abs + 3), 3));
+    foreach (stim.avoid_strip[PLANE_V][masked]) begin
+      plan.push_back(stim.make_hit(PLANE_V, masked, int'(trig_abs + 3), 9));
+      expect_drop(STAT_MASKED);
+      break;
+    end
+    put_plan(plan);
+    expect_drop(STAT_BUCKET_FULL);
+    wait_bunches(4);
+    end_scenario(status);
+    check_intent();
+
+    start_scenario("wide edge window, loose tolerance, saturated fields",
+                   {REG_EDGE_WINDOW, REG_TOLERANCE, REG_SCALE_Y, REG_SCALE_X}, {31, 40, 127, 520});
+    edge_cases();
+    traffic(20, 2, 0);
+    end_scenario(status);
+    check_intent();
+
+    start_scenario("no edge window, exact tolerance, negative y scale",
+                   {REG_EDGE_WINDOW, REG_TOLERANCE, REG_SCALE_Y, REG_LATENCY}, {0, 0, 'h80, 7});
+    split_cases();
+    edge_cases();
+    end_scenario(status);
+    check_intent();
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int status[STATUS_COUNT];
+    planned_hit_t plan[$];
+    longint lone_bunch[$];
+    int lone_x[$];
+
+    start_scenario("latency of a lone triplet");
+    for (int round = 0; round < 5; round++) begin
+      longint lone;
+      int busy;
+      int lone_sector;
+      lone = trig_abs + 10;
+      lone_sector = round % 4;
+      busy = (lone_sector + 2) % 4;
+      for (int k = 9; k >= 0; k--) begin
+        longint bunch;
+        bunch = trig_abs + 1;
+        // a full bin in another sector, early x hits with every quadrant
+        if (round < 4 && bunch == lone - 8)
+          for (int i = 0; i < 4; i++) begin
+            plan.push_back(stim.make_hit(PLANE_U, stim.centre_strip(PLANE_U, busy, 3 * i + 2), int'(bunch), 20));
+            plan.push_back(stim.make_hit(PLANE_V, stim.centre_strip(PLANE_V, busy, 3 * i + 2), int'(bunch), 20));
+          end
+        if (round < 4 && bunch == lone - 7)
+          for (int i = 0; i < 4; i++)
+            void'(stim.track(plan, busy, 3 * i + 2, 2, int'(bunch), 2 + i, int'(bunch), 5, int'(bunch), 6));
+        if (bunch == lone) begin
+          lone_x.push_back(stim.track(plan, lone_sector, $urandom_range(15, 0), 2, int'(bunch), 14,
+                                      int'(bunch), 12, int'(bunch), 15));
+          lone_bunch.push_back(lone);
+          expect_case("lone triplet", lone_x[$], lone);
+        end
+        put_plan(plan);
+        wait_bunch();
+      end
+      wait_bunches(8);
+    end
+    end_scenario(status);
+
+    foreach (lone_bunch[i]) begin
+      int bunch;
+      longint start_edge;
+      bunch = internal_of(lone_bunch[i]);
+      start_edge = pulse_edge[bunch + model.late_window + 4];
+      foreach (model.matched[j])
+        if (model.matched[j].matched_bunch == bunch && model.matched[j].data[31:21] == 11'(lone_x[i])) begin
+          longint delay;
+          delay = model.matched[j].offer_edge - start_edge;
+          $display("  lone triplet %0d: on trk_data %0d core cycles after its search may start", i, delay);
+          if (delay > 20) fail($sformatf("lone triplet of internal bunch %0d took %0d core cycles, limit 20", bunch, delay));
+        end
+    end
+    check_intent();
+  endtask
+
+  // BACK-PRESSURE
+  // Triplets that must be waiting in the derandomizer: those of bunches whose
+  // searches ended, less those delivered.
+  function automatic int backlog();
+    int waiting;
+    waiting = -int'(model.triplets_received);
+    foreach (model.group_of[b])
+      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge)
+        waiting += model.group_of[b].sure_total;
+    return waiting;
+  endfunction
+
+  task automatic test_backpressure();
+    int status[STATUS_COUNT];
+    planned_hit_t plan[$];
+    int last_position[4];
+    int waiting;
+    start_scenario("back-pressure at the peak input");
+    for (int b = 0; b < 120; b++) begin
+      if (b < 80) stim.workload_bunch(plan, int'(trig_abs + 1), 2, last_position);
+      else plan_next_bunch(2);
+      put_plan(plan);
+      if (b == 40) begin
+        stall_from = core_edge + 2;
+        stall_to = stall_from + 100;
+        fork
+          begin
+            while (core_edge < stall_to - 1) @(posedge clk_core);
+            #(period_ns / 2.0);
+            waiting = backlog();
+            drain_until = stall_to + waiting - 2;
+            $display("  trk_ready low for 100 cycles from edge %0d; %0d triplets must leave back to back",
+                     stall_from, waiting);
+          end
+        join_none
+      end
+      wait_bunch();
+    end
+
+    // trk_ready toggling every cycle, then random
+    ready_mode = READY_TOGGLE;
+    traffic(40, 2, 0);
+    ready_mode = READY_RANDOM;
+    ready_percent = 50;
+    traffic(30, 1, 0);
+    end_scenario(status);
+  endtask
+
+  // BUSIEST SECTOR
+  task automatic test_busy();
+    int status[STATUS_COUNT];
+    planned_hit_t plan[$];
+    int position[$];
+    bit early[$];
+    int sector;
+    int count;
+    longint first;
+
+    start_scenario("busiest sector");
+
+    // four x hits of one bunch in one sector, then the bin closes
+    for (int round = 0; round < 3; round++) begin
+      longint bunch;
+      bunch = trig_abs + 2;
+      for (int i = 0; i < 4; i++) begin
+        int spot;
+        spot = (round == 1) ? 6 : 3 * i + 1;
+        expect_case($sformatf("burst round %0d hit %0d", round, i),
+                    stim.track(plan, round, spot, 2, int'(bunch), (round == 2) ? 3 + i : 9 + 5 * i,
+                               int'(bunch), 12, int'(bunch), 13), bunch);
+      end
+      if (round == 2)
+        for (int i = 0; i < 4; i++) begin
+          plan.push_back(stim.make_hit(PLANE_U, stim.centre_strip(PLANE_U, round, 3 * i + 1), int'(bunch - 1), 25));
+          plan.push_back(stim.make_hit(PLANE_V, stim.centre_strip(PLANE_V, round, 3 * i + 1), int'(bunch - 1), 25));
+          plan[$ - 1].send = int'(bunch - 1);
+          plan[$].send = int'(bunch - 1);
+        end
+      foreach (plan[i]) if (plan[i].send < trig_abs + 1) plan[i].send = int'(trig_abs + 1);
+      put_plan(plan);
+      wait_bunches(8);
+    end
+
+    // one x hit a bunch, alternating between position bins 3 and 9, with u
+    // and v in both bunches of every x hit
+    sector = 2;
+    count = 60;
+    for (int b = 0; b < count + 2; b++) begin
+      position.push_back((b % 2 == 0) ? 3 : 9);
+      early.push_back($urandom_range(1, 0));
+    end
+    first = trig_abs + 2;
+    wait_bunch();
+    for (int b = 0; b < count; b++) begin
+      int bunch;
+      bunch = int'(first + b);
+      expect_case($sformatf("alternating x %0d", b),
+                  stim.track(plan, sector, position[b], 2, bunch, early[b] ? $urandom_range(15, 0) : $urandom_range(31, 16),
+                             bunch, $urandom_range(31, 0), bunch, $urandom_range(31, 0)), bunch);
+      if (b + 1 < count && early[b + 1]) begin
+        plan.push_back(stim.make_hit(PLANE_U, stim.centre_strip(PLANE_U, sector, position[b + 1]), bunch, $urandom_range(31, 0)));
+        plan.push_back(stim.make_hit(PLANE_V, stim.centre_strip(PLANE_V, sector, position[b + 1]), bunch, $urandom_range(31, 0)));
+      end
+      if (b > 0 && !early[b - 1]) begin
+        plan.push_back(stim.make_hit(PLANE_U, stim.centre_strip(PLANE_U, sector, position[b - 1]), bunch, $urandom_range(31, 0)));
+        plan.push_back(stim.make_hit(PLANE_V, stim.centre_strip(PLANE_V, sector, position[b - 1]), bunch, $urandom_range(31, 0)));
+      end
+      put_plan(plan);
+      wait_bunch();
+    end
+    end_scenario(status);
+    if (status[STAT_SEARCH_DROP] != 0) fail($sformatf("SEARCH_DROP is %0d in the busiest sector at its rate", status[STAT_SEARCH_DROP]));
+    if (status[STAT_WRITE_DROP] != 0) fail($sformatf("WRITE_DROP is %0d in the busiest sector at its rate", status[STAT_WRITE_DROP]));
+    check_intent();
+  endtask
+
+  // OVERLOAD
+  // The model cannot tell which searches are cut, so it expects the triplets
+  // of those searches as uncertain. The counters must then account for every
+  // x hit whose triplets did not arrive, and the frames must count exactly
+  // what arrived when nothing was dropped after acceptance.
+  task automatic test_overload();
+    int status[STATUS_COUNT];
+    planned_hit_t plan[$];
+    int missing;
+    int accounted;
+    int frames_compared;
+
+    start_scenario("beam spot of two x hits a bunch in one sector");
+    model.overload_sector = 1;
+    model.overload_until = internal + 40 + model.latency + 4;
+    for (int b = 0; b < 40; b++) begin
+      int bunch;
+      bunch = int'(trig_abs + 1);
+      void'(stim.track(plan, 1, 5, 2, bunch, $urandom_range(31, 0), bunch, $urandom_range(31, 0), bunch, $urandom_range(31, 0)));
+      void'(stim.track(plan, 1, 6, 2, bunch, $urandom_range(31, 0), bunch, $urandom_range(31, 0), bunch, $urandom_range(31, 0)));
+      void'(stim.simple_track(plan, (b % 3 == 0) ? 0 : (b % 3 == 1) ? 2 : 3, $urandom_range(15, 0), bunch));
+      put_plan(plan);
+      wait_bunch();
+    end
+    traffic(30, 2, 0);
+    end_scenario(status);
+
+    missing = model.missing_x_hits();
+    accounted = status[STAT_SEARCH_DROP] + status[STAT_WRITE_DROP] + status[STAT_BUCKET_FULL]
+              + status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP];
+    $display("  x hits with missing triplets %0d, drops counted %0d", missing, accounted);
+    if (status[STAT_SEARCH_DROP] == 0) fail("no search was cut under the beam spot");
+    if (missing > accounted) fail($sformatf("%0d x hits lost triplets, only %0d drops counted", missing, accounted));
+    frames_compared = 0;
+    if (status[STAT_TRIPLET_DROP] == 0 && status[STAT_DERAND_DROP] == 0)
+      foreach (model.frame_seen[b]) begin
+        int arrived;
+        arrived = model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0;
+        if (arrived > 255) arrived = 255;
+        frames_compared++;
+        if (model.frame_seen[b] != arrived)
+          fail($sformatf("frame of internal bunch %0d counts %0d, %0d triplets arrived", b, model.frame_seen[b], arrived));
+      end
+    $display("  %0d frames compared with the triplets that arrived", frames_compared);
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    int status[STATUS_COUNT];
+    int late_window;
+    int latency;
+    planned_hit_t plan[$];
+    late_window = $urandom_range(4, 1);
+    latency = $urandom_range(12, late_window + 3);
+    start_scenario("random configuration",
+                   {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE, REG_SCALE_X, REG_SCALE_Y, REG_EDGE_WINDOW},
+                   {late_window, latency, $urandom_range(20, 3), $urandom_range(516, 508), $urandom_range(255, 0),
+                    $urandom_range(16, 0)});
+    ready_mode = READY_RANDOM;
+    ready_percent = $urandom_range(95, 60);
+    $display("  late window %0d, latency %0d, trk_ready %0d%%", late_window, latency, ready_percent);
+    for (int b = 0; b < 150; b++) begin
+      int bunch;
+      int sector[4];
+      int tracks;
+      bunch = int'(trig_abs + 1);
+      tracks = $urandom_range(2, 0);
+      matcher_stimulus::shuffle(sector);
+      for (int i = 0; i < tracks; i++) begin
+        int x_rel;
+        int u_rel;
+        int v_rel;
+        int delay;
+        x_rel = $urandom_range(1, 0);
+        u_rel = $urandom_range(1, 0);
+        v_rel = $urandom_range(1, 0);
+        delay = (late_window >= 3) ? $urandom_range(late_window - 2, 0) : 0;
+        void'(stim.track(plan, sector[i], $urandom_range(15, 0), $urandom_range(3, 0), bunch + x_rel, $urandom_range(31, 0),
+                         bunch + u_rel, $urandom_range(31, 0), bunch + v_rel, $urandom_range(31, 0), delay));
+      end
+      if ($urandom_range(3, 0) == 0) plan.push_back(stim.noise_hit($urandom_range(2, 0), bunch, $urandom_range(3, 0)));
+      foreach (plan[i]) if (plan[i].send < bunch) plan[i].send = bunch;
+      put_plan(plan);
+      wait_bunch();
+    end
+    end_scenario(status);
+  endtask
+
+  // SMOKE
+  task automatic test_smoke();
+    int status[STATUS_COUNT];
+    start_scenario("smoke");
+    traffic(24, 2, 0);
+    end_scenario(status);
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload":     test_workload();
+      "bcr":          test_bcr();
+      "align":        test_align();
+      "reset":        test_reset();
+      "reset_sweep":  test_reset_sweep();
+      "ring":         test_ring();
+      "split":        test_split();
+      "latency":      test_latency();
+      "backpressure": test_backpressure();
+      "busy":         test_busy();
+      "overload":     test_overload();
+      "random":       test_random();
+      "smoke":        test_smoke();
+      default:        fail($sformatf("unknown test %s", name));
+    endcase
+  endtask

@@ -1,0 +1,55 @@
+# TESTBENCH
+TB_BUILD := $(BUILD)/tb
+TB_TOP := matcher_tb
+TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
+TB_PLUSARGS_random := +test=random +seed=1
+PERIOD_NS ?= 7.35
+TB_TIMEOUT ?= 120
+
+PDK_ROOT ?= /opt/pdk
+KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+TB_RTL_LIST ?= rtl/matcher.f
+TB_SOURCES = $(shell cat $(TB_RTL_LIST)) $(shell grep -v '^+' tb/matcher_tb.f) tb/matcher_scenarios.svh
+
+.PHONY: bench bench-build bench-sim
+
+bench-build: $(TB_BUILD)/obj/V$(TB_TOP)
+
+$(TB_BUILD)/obj/V$(TB_TOP): $(TB_SOURCES) $(TB_RTL_LIST) tb/matcher_tb.f tb/tb.mk
+	@mkdir -p $(TB_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
+		-f $(TB_RTL_LIST) $(KIT_MODELS) -f tb/matcher_tb.f --top-module $(TB_TOP) \
+		-Mdir $(TB_BUILD)/obj -o V$(TB_TOP) > $(TB_BUILD)/build.log 2>&1 || (tail -30 $(TB_BUILD)/build.log; exit 1)
+
+# Every run from the project's root, as sign-off runs them; the last line of
+# each log must be BENCH PASS.
+$(TB_BUILD)/run-%.log: $(TB_BUILD)/obj/V$(TB_TOP)
+	@/usr/bin/time -f "%e" -o $(TB_BUILD)/run-$*.time timeout $(TB_TIMEOUT) $(TB_BUILD)/obj/V$(TB_TOP) \
+		$(or $(TB_PLUSARGS_$*),+test=$*) +period_ns=$(PERIOD_NS) > $@.part 2>&1; mv $@.part $@
+
+bench: $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS)))
+	@status=0; for run in $(TB_RUNS); do \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/run-$$run.log | tail -1); \
+		last=$$(tail -1 $(TB_BUILD)/run-$$run.log); \
+		case "$$last" in "BENCH PASS") ;; *) status=1;; esac; \
+		printf "%-14s %6ss  %s\n" $$run "$$(cat $(TB_BUILD)/run-$$run.time)" "$${result:-no verdict}"; \
+		done; rm -f $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS))); exit $$status
+
+# Four-state run: no control output may be unknown after reset. SIM and
+# TB_SIM_OPTS come from the tools include; TB_SIM_OPTS may use TB_SIM_FILES
+# and TB_TOP.
+TB_SIM_FILES := $(TB_BUILD)/sim.f
+
+$(TB_SIM_FILES): $(TB_RTL_LIST) tb/matcher_tb.f tb/tb.mk
+	@mkdir -p $(TB_BUILD)
+	@{ echo "+define+FUNCTIONAL"; cat $(TB_RTL_LIST); for model in $(KIT_MODELS); do echo $$model; done; \
+		cat tb/matcher_tb.f; } > $@
+
+bench-sim: $(TB_SIM_FILES)
+	$(SIM) $(TB_SIM_OPTS) +test=smoke +period_ns=$(PERIOD_NS) | tee $(TB_BUILD)/sim.log
+	@test "$$(tail -1 $(TB_BUILD)/sim.log)" = "BENCH PASS"
