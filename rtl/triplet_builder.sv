@@ -77,8 +77,6 @@ module triplet_builder #(
   logic                     fifo_push;
   logic                     fifo_pop;
   logic                     ready_seen;
-  logic                     answer_wait;
-  logic                     port_free;
   logic                     port_load;
   logic                     bypass;
 
@@ -221,7 +219,7 @@ module triplet_builder #(
   // A triplet needs two free entries. An end marker that finds the FIFO full waits in a
   // count behind the last entry, so the search never waits for the output; anything that
   // comes while markers wait is dropped if it is a triplet and counted if it is a marker.
-  assign bypass = fifo_empty && port_free && !owed && (markers_waiting == '0);
+  assign bypass = fifo_empty && ready_seen && !owed && (markers_waiting == '0);
   assign marker_out = (markers_waiting != '0) && !fifo_full;
   assign drop = product_valid && !bypass && product_has_pair
                 && ((fifo_count > 5'd14) || (markers_waiting != '0));
@@ -230,7 +228,7 @@ module triplet_builder #(
                          && !(drop && !product_marker_after));
   assign marker_in = product_valid && !bypass && product_marker_after
                      && ((markers_waiting != '0) || fifo_full);
-  assign fifo_pop = port_free && !owed && !fifo_empty;
+  assign fifo_pop = ready_seen && !owed && !fifo_empty;
   assign trip_drop = drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,18 +257,16 @@ module triplet_builder #(
   assert property (@(posedge clk) !(fifo_push && fifo_full && !fifo_pop));
 
   // PORT REGISTERS
-  // trip_ready is registered at the port, so an offer is answered one cycle late. Each entry
-  // is offered for one cycle and then waits for that answer; it is offered again if it
-  // was not taken. A triplet with a marker behind it leaves the marker owed to the port.
-  // Markers leave in search order, so their bin is counted here.
-  assign port_free = !trip_valid && (!answer_wait || ready_seen);
+  // The registered trip_ready is a permission: in each cycle in which it is 1, one entry is
+  // loaded into the port flops, and the top takes every entry sent. A triplet with a marker
+  // behind it leaves the marker owed to the port. Markers leave in search order, so their
+  // bin is counted here.
   assign port_entry = owed ? marker_token : (fifo_empty ? token : fifo_head);
-  assign port_load = port_free && (owed || !fifo_empty || product_valid);
+  assign port_load = ready_seen && (owed || !fifo_empty || product_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
-      answer_wait <= 1'b0;
       owed <= 1'b0;
       marker_bin <= '0;
       trip_valid <= 1'b0;
@@ -278,8 +274,7 @@ module triplet_builder #(
       trip_done <= 1'b0;
     end else begin
       ready_seen <= trip_ready;
-      answer_wait <= trip_valid;
-      trip_valid <= port_load || (answer_wait && !ready_seen);
+      trip_valid <= port_load;
 
       if (port_load) begin
         owed <= port_entry[33] && port_entry[32];

@@ -14,15 +14,17 @@ module triplet_merge (
     output logic [9:0]   out_bunch
 );
 
-    logic [3:0]  take;
-    logic [32:0] capture [4][2];            // {done, data}
-    logic [3:0]  capture_write;
-    logic [3:0]  capture_read;
-    logic [1:0]  capture_count [4];
+    localparam int DEPTH = 4;
+
+    logic [32:0] capture [4][DEPTH];        // {done, data}
+    logic [1:0]  capture_write [4];
+    logic [1:0]  capture_read [4];
+    logic [2:0]  capture_count [4];
     logic [3:0]  head_valid;
     logic [3:0]  head_done;
     logic [31:0] head_data [4];
     logic [3:0]  pop;
+    logic [3:0]  ready_previous;
 
     logic [3:0]  current_bin;
     logic [3:0]  marker_taken;
@@ -36,39 +38,44 @@ module triplet_merge (
     logic        any_candidate;
 
     // EAST EDGE CAPTURE
-    // trip_ready is a flop. A sector registers it at its own port, so after each transfer ready
-    // is dropped for one cycle to avoid taking the same head twice.
-    assign take = trip_valid & trip_ready;
-
+    // Every entry that arrives is taken. A trip_ready loaded at edge t reaches the sector's port
+    // flop at t + 1 and lets one entry arrive at t + 3, so the permissions loaded at t - 2 and
+    // t - 1 may still bring entries after this edge. trip_ready is loaded with 1 only while the
+    // buffer, after this edge's arrival and pop, has room for those two and one more. Four
+    // entries then let a sector send in every cycle, also when it resumes after a stall.
     for (genvar k = 0; k < 4; k++) begin : g_capture
-        logic [1:0] count_next;
+        logic [2:0] count_next;
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                capture[k][0] <= 33'd0;
-                capture[k][1] <= 33'd0;
-            end else if (take[k]) begin
+                for (int i = 0; i < DEPTH; i++) begin
+                    capture[k][i] <= 33'd0;
+                end
+            end else if (trip_valid[k]) begin
                 capture[k][capture_write[k]] <= {trip_done[k], trip_data[32 * k +: 32]};
             end
         end
 
-        assign count_next = capture_count[k] + {1'b0, take[k]} - {1'b0, pop[k]};
+        assign count_next = capture_count[k] + {2'd0, trip_valid[k]} - {2'd0, pop[k]};
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                capture_write[k] <= 1'b0;
-                capture_read[k] <= 1'b0;
-                capture_count[k] <= 2'd0;
+                capture_write[k] <= 2'd0;
+                capture_read[k] <= 2'd0;
+                capture_count[k] <= 3'd0;
                 trip_ready[k] <= 1'b0;
+                ready_previous[k] <= 1'b0;
             end else begin
-                capture_write[k] <= capture_write[k] ^ take[k];
-                capture_read[k] <= capture_read[k] ^ pop[k];
+                capture_write[k] <= capture_write[k] + {1'b0, trip_valid[k]};
+                capture_read[k] <= capture_read[k] + {1'b0, pop[k]};
                 capture_count[k] <= count_next;
-                trip_ready[k] <= (count_next <= 2'd1) & ~take[k];
+                trip_ready[k] <= count_next + {2'd0, trip_ready[k]} + {2'd0, ready_previous[k]} <= 3'(DEPTH - 1);
+                ready_previous[k] <= trip_ready[k];
+                capture_limit : assert (capture_count[k] != 3'(DEPTH) || !trip_valid[k] || pop[k]);
             end
         end
 
-        assign head_valid[k] = capture_count[k] != 2'd0;
+        assign head_valid[k] = capture_count[k] != 3'd0;
         assign head_done[k] = capture[k][capture_read[k]][32];
         assign head_data[k] = capture[k][capture_read[k]][31:0];
     end
