@@ -12,7 +12,8 @@ module derandomizer (
     input  logic        head_pop,
     output logic        marker_valid,
     output logic [9:0]  marker_bunch,
-    output logic [9:0]  marker_count,       // payloads of the bunch, not saturated
+    output logic [9:0]  marker_count,       // payloads of the bunch, not saturated, once closed
+    output logic        marker_open,        // the head marker's bunch is still being filled
     input  logic        marker_pop,
     output logic        drop_event,
     output logic        sram_enable,
@@ -58,11 +59,14 @@ module derandomizer (
     logic        pair_to_queue;
     logic        input_to_queue;
 
-    logic [19:0] markers [MARKER_DEPTH];
+    logic [9:0]  marker_bunches [MARKER_DEPTH];
+    logic [9:0]  marker_counts [MARKER_DEPTH];
     logic [4:0]  marker_write;
     logic [4:0]  marker_read;
+    logic [4:0]  marker_last;
     logic [5:0]  marker_total;
     logic        marker_push;
+    logic        count_write;
     logic [9:0]  close_count;
 
     // ACCEPTANCE
@@ -83,9 +87,13 @@ module derandomizer (
     end
 
     // OPEN BUNCH
+    // The marker enters the FIFO with the bunch's first accepted triplet, so the output can send
+    // the bunch while the merge still fills it. Its count is written at the close.
     assign close_count = open_count + {9'd0, accept};
 
-    assign marker_push = in_close & (open_valid | accept);
+    assign marker_push = accept & ~open_valid;
+
+    assign count_write = in_close & (open_valid | accept);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -104,13 +112,25 @@ module derandomizer (
     end
 
     // MARKER FIFO
+    assign marker_last = marker_push ? marker_write : marker_write - 5'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             for (int i = 0; i < MARKER_DEPTH; i++) begin
-                markers[i] <= 20'd0;
+                marker_bunches[i] <= 10'd0;
             end
         end else if (marker_push) begin
-            markers[marker_write] <= {in_bunch, close_count};
+            marker_bunches[marker_write] <= in_bunch;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int i = 0; i < MARKER_DEPTH; i++) begin
+                marker_counts[i] <= 10'd0;
+            end
+        end else if (count_write) begin
+            marker_counts[marker_last] <= close_count;
         end
     end
 
@@ -123,12 +143,14 @@ module derandomizer (
             marker_write <= marker_write + {4'd0, marker_push};
             marker_read <= marker_read + {4'd0, marker_pop};
             marker_total <= marker_total + {5'd0, marker_push} - {5'd0, marker_pop};
+            marker_limit : assert (marker_total <= 6'(MARKER_DEPTH));
         end
     end
 
     assign marker_valid = marker_total != 6'd0;
-    assign marker_bunch = markers[marker_read][19:10];
-    assign marker_count = markers[marker_read][9:0];
+    assign marker_open = open_valid & (marker_total == 6'd1);
+    assign marker_bunch = marker_bunches[marker_read];
+    assign marker_count = marker_counts[marker_read];
 
     // BYPASS
     // While nothing is in the memory or on its way out of it, payloads skip the memory and go

@@ -127,6 +127,7 @@ module matcher (
     logic         marker_valid;
     logic [9:0]   marker_bunch;
     logic [9:0]   marker_count;
+    logic         marker_open;
     logic         marker_pop;
     logic         derand_drop;
     logic         derand_enable;
@@ -487,6 +488,7 @@ module matcher (
         .marker_valid    (marker_valid),
         .marker_bunch    (marker_bunch),
         .marker_count    (marker_count),
+        .marker_open     (marker_open),
         .marker_pop      (marker_pop),
         .drop_event      (derand_drop),
         .sram_enable     (derand_enable),
@@ -518,6 +520,7 @@ module matcher (
         .marker_valid (marker_valid),
         .marker_bunch (marker_bunch),
         .marker_count (marker_count),
+        .marker_open  (marker_open),
         .marker_pop   (marker_pop),
         .trk_valid    (trk_valid),
         .trk_data     (trk_data),

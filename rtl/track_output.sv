@@ -9,6 +9,7 @@ module track_output (
     input  logic        marker_valid,
     input  logic [9:0]  marker_bunch,
     input  logic [9:0]  marker_count,
+    input  logic        marker_open,
     output logic        marker_pop,
     output logic        trk_valid,
     output logic [47:0] trk_data,
@@ -23,31 +24,43 @@ module track_output (
     logic        straight;
     logic        head_push;
     logic [9:0]  sent;
-    logic [5:0]  count_field;
+    logic        bunch_done;
+    logic        bunch_last;
+    logic [5:0]  index;
     logic [47:0] word;
     logic [47:0] next_data;
     logic        next_valid;
 
     // NEXT TRIPLET
     // Taken from the registered occupancy alone, so that trk_ready reaches only the pin flops and
-    // the skid pointers.
-    assign head_push = head_valid & marker_valid & ({1'b0, trk_valid} + skid_count != 2'd3);
+    // the skid pointers. While the head marker is open, every payload in the derandomizer is of
+    // its bunch. A closed marker is left with its last payload, or alone when the close came
+    // after that payload had already gone.
+    assign bunch_done = ~marker_open & (sent == marker_count);
+
+    assign bunch_last = ~marker_open & (sent + 10'd1 == marker_count);
+
+    assign head_push = head_valid & marker_valid & ~bunch_done & ({1'b0, trk_valid} + skid_count != 2'd3);
 
     assign head_pop = head_push;
 
-    assign marker_pop = head_push & (sent + 10'd1 == marker_count);
+    assign marker_pop = marker_valid & (bunch_done | (head_push & bunch_last));
 
-    assign count_field = (marker_count > 10'd63) ? 6'd63 : marker_count[5:0];
+    assign index = (sent > 10'd63) ? 6'd63 : sent[5:0];
 
-    assign word = {marker_bunch, count_field, head_payload};
+    assign word = {marker_bunch, index, head_payload};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sent <= 10'd0;
-        end else if (marker_pop) begin
-            sent <= 10'd0;
-        end else if (head_push) begin
-            sent <= sent + 10'd1;
+        end else begin
+            if (marker_pop) begin
+                sent <= 10'd0;
+            end else if (head_push) begin
+                sent <= sent + 10'd1;
+            end
+            payload_has_marker : assert (!head_valid || marker_valid);
+            payload_within_bunch : assert (!marker_valid || marker_open || sent <= marker_count);
         end
     end
 
