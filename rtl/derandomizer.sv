@@ -64,6 +64,7 @@ module derandomizer (
     logic [4:0]  marker_write;
     logic [4:0]  marker_read;
     logic [4:0]  marker_last;
+    logic [4:0]  marker_next;
     logic [5:0]  marker_total;
     logic        marker_push;
     logic        count_write;
@@ -149,8 +150,30 @@ module derandomizer (
 
     assign marker_valid = marker_total != 6'd0;
     assign marker_open = open_valid & (marker_total == 6'd1);
-    assign marker_bunch = marker_bunches[marker_read];
-    assign marker_count = marker_counts[marker_read];
+
+    // HEAD MARKER
+    // The head marker is held in registers, so that the output's choice of the next triplet starts
+    // from flops. They take the entry that is the head after this edge, or the push or the count
+    // that writes that entry at this edge.
+    assign marker_next = marker_read + {4'd0, marker_pop};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            marker_bunch <= 10'd0;
+            marker_count <= 10'd0;
+        end else begin
+            if (marker_push && marker_write == marker_next) begin
+                marker_bunch <= in_bunch;
+            end else begin
+                marker_bunch <= marker_bunches[marker_next];
+            end
+            if (count_write && marker_last == marker_next) begin
+                marker_count <= close_count;
+            end else begin
+                marker_count <= marker_counts[marker_next];
+            end
+        end
+    end
 
     // BYPASS
     // While nothing is in the memory or on its way out of it, payloads skip the memory and go

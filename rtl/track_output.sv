@@ -21,15 +21,22 @@ module track_output (
     logic        skid_write;
     logic [1:0]  skid_count;
     logic        skid_any;
-    logic        straight;
+    logic        enter_ready;
+    logic        enter_held;
+    logic        leave_held;
+    logic [1:0]  count_ready;
+    logic [1:0]  count_held;
     logic        head_push;
     logic [9:0]  sent;
+    logic [9:0]  sent_after;                // sent + 1, kept in flops for the compare
     logic        bunch_done;
     logic        bunch_last;
     logic [5:0]  index;
     logic [47:0] word;
     logic [47:0] next_data;
     logic        next_valid;
+    logic [47:0] held_data;
+    logic        held_valid;
 
     // NEXT TRIPLET
     // Taken from the registered occupancy alone, so that trk_ready reaches only the pin flops and
@@ -38,7 +45,7 @@ module track_output (
     // after that payload had already gone.
     assign bunch_done = ~marker_open & (sent == marker_count);
 
-    assign bunch_last = ~marker_open & (sent + 10'd1 == marker_count);
+    assign bunch_last = ~marker_open & (sent_after == marker_count);
 
     assign head_push = head_valid & marker_valid & ~bunch_done & ({1'b0, trk_valid} + skid_count != 2'd3);
 
@@ -53,11 +60,14 @@ module track_output (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sent <= 10'd0;
+            sent_after <= 10'd1;
         end else begin
             if (marker_pop) begin
                 sent <= 10'd0;
+                sent_after <= 10'd1;
             end else if (head_push) begin
-                sent <= sent + 10'd1;
+                sent <= sent_after;
+                sent_after <= sent_after + 10'd1;
             end
             payload_has_marker : assert (!head_valid || marker_valid);
             payload_within_bunch : assert (!marker_valid || marker_open || sent <= marker_count);
@@ -65,28 +75,40 @@ module track_output (
     end
 
     // PIN FLOPS
-    // The value that the pin flops take when they are free is prepared from registers. trk_ready
-    // then selects it or the held value, one mux level ahead of the flops.
+    // Each next value is prepared from registers for both values of trk_ready, which then only
+    // selects between the two, one mux level ahead of the flops.
     assign skid_any = skid_count != 2'd0;
 
     assign next_valid = skid_any | head_push;
 
     assign next_data = skid_any ? skid[skid_read] : word;
 
+    assign held_valid = trk_valid | next_valid;
+
+    assign held_data = trk_valid ? trk_data : next_data;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             trk_valid <= 1'b0;
             trk_data <= 48'd0;
-        end else if (trk_ready || !trk_valid) begin
-            trk_valid <= next_valid;
-            trk_data <= next_data;
+        end else begin
+            trk_valid <= trk_ready ? next_valid : held_valid;
+            trk_data <= trk_ready ? next_data : held_data;
         end
     end
 
     // SKID BUFFER
     // A new triplet is always written at the write pointer. The pointer only moves when the
     // triplet did not go straight to the pin flops.
-    assign straight = (trk_ready | ~trk_valid) & ~skid_any;
+    assign enter_ready = head_push & skid_any;
+
+    assign enter_held = head_push & (trk_valid | skid_any);
+
+    assign leave_held = ~trk_valid & skid_any;
+
+    assign count_ready = skid_count + {1'b0, enter_ready} - {1'b0, skid_any};
+
+    assign count_held = skid_count + {1'b0, enter_held} - {1'b0, leave_held};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -103,9 +125,9 @@ module track_output (
             skid_write <= 1'b0;
             skid_count <= 2'd0;
         end else begin
-            skid_write <= skid_write ^ (head_push & ~straight);
-            skid_read <= skid_read ^ ((trk_ready | ~trk_valid) & skid_any);
-            skid_count <= skid_count + {1'b0, head_push & ~straight} - {1'b0, (trk_ready | ~trk_valid) & skid_any};
+            skid_write <= trk_ready ? skid_write ^ enter_ready : skid_write ^ enter_held;
+            skid_read <= trk_ready ? skid_read ^ skid_any : skid_read ^ leave_held;
+            skid_count <= trk_ready ? count_ready : count_held;
             skid_limit : assert (skid_count != 2'd3);
         end
     end
