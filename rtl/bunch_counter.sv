@@ -1,6 +1,8 @@
 // Internal and external bunch numbers, the old numbering after a bx_bcr rise, and the bin records.
 
 module bunch_counter (
+    input  logic         clk_main,
+    input  logic         rst_core_n,
     input  logic         clk_bx,
     input  logic         rst_bx_n,
     input  logic         bcr_pending,
@@ -16,10 +18,24 @@ module bunch_counter (
     logic [3:0] internal_next;
     logic [9:0] external_next;
     logic [3:0] old_left;
+    logic       bcr_waited;
 
     assign internal_next = internal_bin + 4'd1;
 
-    assign external_next = bcr_pending ? 10'd0 : external_number + 10'd1;
+    // LATE FIRST EDGE
+    // bcr_pending rises on edge 3 of the trigger link's bunch and falls at our first clk_bx edge
+    // after it. When the divider had to skip the trigger link's edge 4, that edge is edge 8, so
+    // the bunch it starts is bunch 1 of the new numbering. Only then was bcr_pending already
+    // high two core edges earlier.
+    always_ff @(posedge clk_main or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            bcr_waited <= 1'b0;
+        end else begin
+            bcr_waited <= bcr_pending;
+        end
+    end
+
+    assign external_next = bcr_pending ? {9'd0, bcr_waited} : external_number + 10'd1;
 
     // BUNCH NUMBERS
     always_ff @(posedge clk_bx or negedge rst_bx_n) begin

@@ -296,6 +296,8 @@ module matcher (
 
     // BUNCH NUMBERING
     bunch_counter u_bunch_counter (
+        .clk_main        (clk_main),
+        .rst_core_n      (rst_core_n),
         .clk_bx          (clk_bx),
         .rst_bx_n        (rst_bx_n),
         .bcr_pending     (bcr_pending),
