@@ -102,8 +102,15 @@ long.
 Before the first rise after ``rst_n``, the divider phase is whatever the reset
 release left, and the hit input ports would be sampled at an unknown phase
 relative to the deframers. The hit and bunch domains are therefore held in
-reset until the divider has been aligned by the first rise. The first pulse
-of ``clk_bx`` after alignment starts internal bunch 0 and external bunch 0.
+reset until the divider has been aligned by the first rise. That first
+alignment is the one exception to the rule above: it puts the next pulses on
+edge 4 even when that shortens one divided period, because every register of
+those domains is still in reset. The first pulse of ``clk_bx`` after it, on the
+trigger link's bunch edge, starts internal bunch 0 and external bunch 0.
+
+A later rise whose realignment skips the trigger link's edge 4 puts our next
+``clk_bx`` pulse on edge 8, which starts the trigger link's bunch 1, so the
+external number restarts at 1 in that case.
 
 Resets
 ~~~~~~

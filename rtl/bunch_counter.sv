@@ -11,6 +11,7 @@ module bunch_counter (
     output logic [9:0]   external_number,
     output logic [9:0]   old_number,
     output logic         old_kept,
+    output logic         numbering_wrapped,  // the external number passed 1023 since the last rise
     output logic [3:0]   bx_number,          // (internal - 1) mod 16
     output logic [159:0] bin_records         // external number of bin b in bits 10b+9:10b
 );
@@ -67,6 +68,17 @@ module bunch_counter (
     end
 
     assign old_kept = old_left != 4'd0;
+
+    // WRAP OF THE EXTERNAL NUMBER
+    always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+        if (!rst_bx_n) begin
+            numbering_wrapped <= 1'b0;
+        end else if (bcr_pending) begin
+            numbering_wrapped <= 1'b0;
+        end else if (external_number == 10'd1023) begin
+            numbering_wrapped <= 1'b1;
+        end
+    end
 
     // BIN RECORDS
     always_ff @(posedge clk_bx or negedge rst_bx_n) begin

@@ -99,8 +99,11 @@ module clock_root (
         end else begin
             phase <= phase_now;
             bx_since <= bx_since_now;
-            bx_edge_next <= (phase_now == 2'd3) && (bx_since_now == 2'd3);
-            hit_edge_next <= phase_now[0] & ~hit_edge_next;
+            // The first alignment after reset may shorten one divided period, so that the first
+            // clk_bx pulse falls on the trigger link's bunch edge; the hit and bunch domains are
+            // still in reset then. Later realignments only ever lengthen a period.
+            bx_edge_next <= (phase_now == 2'd3) && ((bx_since_now == 2'd3) || (bcr_rise && !aligned));
+            hit_edge_next <= phase_now[0] & (~hit_edge_next | (bcr_rise & ~aligned));
         end
     end
 
@@ -156,10 +159,10 @@ module clock_root (
     // Once aligned, a divided pulse never follows the previous pulse of its clock by less than its
     // period, and every clk_bx edge is also a clk_hit edge.
     bx_period : assert property (@(posedge clk_main)
-        aligned !== 1'b1 || !(bx_edge_next && ($past(bx_edge_next, 1) || $past(bx_edge_next, 2) || $past(bx_edge_next, 3))));
+        aligned !== 1'b1 || $past(aligned, 1) !== 1'b1 || !(bx_edge_next && ($past(bx_edge_next, 1) || $past(bx_edge_next, 2) || $past(bx_edge_next, 3))));
 
     hit_period : assert property (@(posedge clk_main)
-        aligned !== 1'b1 || !(hit_edge_next && $past(hit_edge_next, 1)));
+        aligned !== 1'b1 || $past(aligned, 1) !== 1'b1 || !(hit_edge_next && $past(hit_edge_next, 1)));
 
     bx_on_hit : assert property (@(posedge clk_main)
         aligned !== 1'b1 || !(bx_edge_next && !hit_edge_next));

@@ -12,6 +12,7 @@ module hit_filing (
     input  logic [9:0]  external_number,
     input  logic [9:0]  old_number,
     input  logic        old_kept,
+    input  logic        numbering_wrapped,
     input  logic [3:0]  late_window,
     output logic        out_valid,
     output logic [10:0] out_strip,
@@ -30,6 +31,7 @@ module hit_filing (
     logic [3:0]  age_bin;
     logic [9:0]  age_external;
     logic        age_old_kept;
+    logic        age_wrapped;
     logic [3:0]  age_window;
 
     logic        new_numbering;
@@ -49,6 +51,7 @@ module hit_filing (
             age_bin <= 4'd0;
             age_external <= 10'd0;
             age_old_kept <= 1'b0;
+            age_wrapped <= 1'b0;
             age_window <= 4'd0;
         end else begin
             age_valid <= in_valid;
@@ -60,12 +63,15 @@ module hit_filing (
             age_bin <= internal_bin;
             age_external <= external_number;
             age_old_kept <= old_kept;
+            age_wrapped <= numbering_wrapped;
             age_window <= late_window;
         end
     end
 
     // NUMBERING
-    assign new_numbering = (age <= {6'd0, age_window}) && (age <= age_external);
+    // An age above the external number means a bunch before the last rise, unless the number has
+    // since wrapped from 1023 to 0, when it is a late hit of the same numbering.
+    assign new_numbering = (age <= {6'd0, age_window}) && ((age <= age_external) || age_wrapped);
 
     assign old_numbering = age_old_kept && (old_age <= {6'd0, age_window}) && (old_age > age_external);
 

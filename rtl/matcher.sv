@@ -74,6 +74,7 @@ module matcher (
     logic [9:0]   external_number;
     logic [9:0]   old_number;
     logic         old_kept;
+    logic         numbering_wrapped;
     logic [3:0]   bx_number;
     logic [159:0] bin_records;
 
@@ -218,6 +219,7 @@ module matcher (
             .external_number     (external_number),
             .old_number          (old_number),
             .old_kept            (old_kept),
+            .numbering_wrapped   (numbering_wrapped),
             .late_window         (cfg_late_window),
             .out_valid           (filed_valid[p]),
             .out_strip           (filed_strip[p]),
@@ -306,6 +308,7 @@ module matcher (
         .external_number (external_number),
         .old_number      (old_number),
         .old_kept        (old_kept),
+        .numbering_wrapped (numbering_wrapped),
         .bx_number       (bx_number),
         .bin_records     (bin_records)
     );
