@@ -9,6 +9,19 @@ file mkdir $report_dir
 # DETAILED ROUTE
 file delete $report_dir/route_drc.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+
+# ANTENNAS
+# Long nets to small gates are cured by diodes and routed again, for at most three rounds.
+set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    puts "Antenna repair round $round: $antennas violations"
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_placement
+    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+    set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+}
+puts "Antenna violations left: $antennas"
+
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {
     set report [open $report_dir/route_drc.rpt]
@@ -16,9 +29,5 @@ if {[file exists $report_dir/route_drc.rpt]} {
     close $report
 }
 puts "Router violations left: $markers"
-
-# ANTENNAS
-set antennas [check_antennas -report_file $report_dir/antenna.rpt]
-puts "Antenna violations left: $antennas"
 
 save_stage 10_routed

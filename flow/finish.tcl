@@ -18,7 +18,8 @@ save_stage 11_final
 write_verilog -remove_cells {sg13g2_fill_*} $results/11_final.v
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+# Faults such as shorts are reported and kept, so that the stage ends and sign-off shows them.
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -allow_connection_faults
 write_spef $results/11_final.spef
 read_spef $results/11_final.spef
 

@@ -9,12 +9,26 @@ set report_dir $results/reports
 file mkdir $report_dir
 
 # DIODES AT PARTITION EDGES
-# A partition's abstract may not tell the antenna area behind its pins, so a net that crosses its
-# edge can break the rule in the GDS while the check here passes. Each partition input and each
-# gate that a partition output drives gets a diode beside it.
+# Where a partition's abstract does not tell the antenna area behind a pin, a net that crosses its
+# edge can break the rule in the GDS while the check here passes. Such an input gets a diode in
+# the row nearest its pin, and each gate that such an output drives gets one beside it. Pins
+# whose gate or diffusion area the abstract gives are left to the antenna repair.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set row_boxes [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
 set diodes 0
+set modelled 0
+proc nearest_row_point {x y} {
+    global row_boxes
+    set best ""
+    foreach box $row_boxes {
+        lassign $box left bottom right top
+        set near_x [expr {min(max($x, $left), $right - [dbu 2])}]
+        set distance [expr {abs($near_x - $x) + abs($bottom - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $near_x $bottom] }
+    }
+    lrange $best 1 2
+}
 proc add_diode {net x y} {
     global block diode_master diodes
     set diode [odb::dbInst_create $block $diode_master "edge_diode_[incr diodes]"]
@@ -27,10 +41,13 @@ foreach partition [macro_instances] {
     foreach pin [$partition getITerms] {
         set net [$pin getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set terminal [$pin getMTerm]
         if {[$pin isInputSignal]} {
+            if {[$terminal hasDefaultAntennaModel]} { incr modelled; continue }
             lassign [$pin getAvgXY] found x y
-            if {$found} { add_diode $net $x $y }
+            if {$found} { add_diode $net {*}[nearest_row_point $x $y] }
         } elseif {[$pin isOutputSignal]} {
+            if {[llength [$terminal getDiffArea]]} { incr modelled; continue }
             foreach load [$net getITerms] {
                 if {$load eq $pin || ![$load isInputSignal] || [[$load getInst] isBlock]} continue
                 set box [[$load getInst] getBBox]
@@ -39,8 +56,8 @@ foreach partition [macro_instances] {
         }
     }
 }
+puts "Partition pins with antenna areas in their abstract: $modelled, diodes added: $diodes"
 if {$diodes} {
-    puts "Diodes at partition edges: $diodes"
     global_connect
     detailed_placement
 }
@@ -57,15 +74,19 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
 # REPAIR ON GLOBAL ROUTES
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+# The routes that repair and diodes change are accepted with what overflow they leave, which the
+# log reports; the placement was judged by the first route.
+if {$route_repair} {
+    global_route -start_incremental -allow_congestion
+    repair_design
+    repair_timing -setup -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+}
 
 # ANTENNAS
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 repair_antennas sg13g2_antennanp -ratio_margin $antenna_margin
 detailed_placement
 global_route -end_incremental

@@ -53,7 +53,8 @@ detailed_placement
 # repaired here on placement wires, so that the report shows what the RTL and the
 # floorplan leave; hold waits for the clock tree.
 estimate_parasitics -placement
-buffer_ports -inputs -outputs
+buffer_ports -inputs
+buffer_ports -outputs -buffer_cell $output_buffer
 repair_design
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI

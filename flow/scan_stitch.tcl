@@ -152,10 +152,24 @@ dict for {number order} $chains {
 
 # SCAN PORTS
 # The pins were placed before the chains existed. Each scan port now moves along the south edge to
-# below the pins that it joins, so that no chain end has a long way to its port. Pins keep two
-# tracks between them.
+# below the pins that it joins, so that no chain end has a long way to its port. A port never
+# stands below a partition, where its wire would have no room between the partition and the edge.
+# Pins keep two tracks between them.
 set_level_layers
 set die [$block getDieArea]
+set shadows {}
+foreach partition [macro_instances] {
+    if {[[$partition getMaster] getName] in $sram_masters} continue
+    set box [$partition getBBox]
+    lappend shadows [list [expr {[$box xMin] - [dbu 20]}] [expr {[$box xMax] + [dbu 20]}]]
+}
+proc in_shadow {x} {
+    global shadows
+    foreach span $shadows {
+        if {$x > [lindex $span 0] && $x < [lindex $span 1]} { return 1 }
+    }
+    return 0
+}
 set pitch [dbu 0.48]
 set moving {}
 set taken {}
@@ -176,10 +190,10 @@ foreach port $moving {
     }
     if {![llength $xs]} continue
     set wanted [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs] / $pitch)}]
-    for {set step 0} {$step < 1000} {incr step} {
+    for {set step 0} {$step < 20000} {incr step} {
         set track [expr {$wanted + ($step % 2 ? -($step + 1) / 2 : $step / 2)}]
         set x [expr {$track * $pitch}]
-        if {$x < [$die xMin] + [dbu 20] || $x > [$die xMax] - [dbu 20]} continue
+        if {$x < [$die xMin] + [dbu 20] || $x > [$die xMax] - [dbu 20] || [in_shadow $x]} continue
         if {[llength [lmap other $taken { expr {abs($other - $x) < 2 * $pitch ? 1 : [continue]} }]] == 0} break
     }
     lappend taken $x

@@ -22,6 +22,8 @@ set_level_layers
 read_spef $results/11_final.spef
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
+# The abstract keeps the gaps between the supply straps on the top layer open, where the level
+# above routes its signals; a larger bloat would close them.
 if {$corner eq "slow"} {
-    write_abstract_lef $view_dir/$level.lef
+    write_abstract_lef -bloat_factor 2 $view_dir/$level.lef
 }

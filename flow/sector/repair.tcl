@@ -5,3 +5,4 @@ set route_setup_margin 0.45
 
 # The SRAMs' address, data and mask pins need about 1 ns of hold at the slow corner.
 set hold_margin 0.1
+set route_repair 1
