@@ -5,7 +5,7 @@ set core_left $margin_x
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
 set core_right [expr {$margin_x + $core_width}]
-set column_left [expr {$core_left + $west_width}]
+set column_left [expr {$core_left + $west_width + $corridor}]
 set column_right [expr {$column_left + $sector_width}]
 
 proc snap {value step origin} {
@@ -19,6 +19,19 @@ foreach inst [instances_of sector] {
     set y [expr {$core_top - ($index + 1) * $sector_height - $index * $channel}]
     place_macro -macro_name [$inst getName] -location [list $column_left $y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
+}
+
+# Over a sector the top routes on TopMetal1 alone. The sector's abstract shows its lower layers in
+# detail, so their gaps are closed here, a little inside its edge where its pins are reached.
+set tech [[ord::get_db] getTech]
+foreach inst [instances_of sector] {
+    set box [$inst getBBox]
+    set inset [dbu 2.0]
+    foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+        odb::dbObstruction_create [ord::get_db_block] [$tech findLayer $layer] \
+            [expr {[$box xMin] + $inset}] [expr {[$box yMin] + $inset}] \
+            [expr {[$box xMax] - $inset}] [expr {[$box yMax] - $inset}]
+    }
 }
 
 # OFFSET TABLES
@@ -48,3 +61,31 @@ foreach inst [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R270 -exact
     $inst setPlacementStatus FIRM
 }
+
+# CORRIDORS
+# Rows are taken out of the corridors beside the column and out of the channel under it, so that
+# no cell stands there. The strips keep the keep-out that they would have had beside the sectors.
+proc clear_rows {left right {bottom -1} {top -1}} {
+    set block [ord::get_db_block]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+        if {$top >= 0 && ([$box yMin] >= $top || [$box yMax] <= $bottom)} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        set name [$row getName]
+        set orient [$row getOrient]
+        set y [$box yMin]
+        set low [$box xMin]
+        set high [$box xMax]
+        odb::dbRow_destroy $row
+        set count [expr {($left - $low) / $step}]
+        if {$count > 0} { odb::dbRow_create $block ${name}_west $site $low $y $orient HORIZONTAL $count $step }
+        set start [expr {$low + (($right - $low + $step - 1) / $step) * $step}]
+        set count [expr {($high - $start) / $step}]
+        if {$count > 0} { odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $count $step }
+    }
+}
+clear_rows [dbu [expr {$column_left - $corridor - $macro_halo}]] [dbu $column_left]
+clear_rows [dbu $column_right] [dbu [expr {$column_right + $corridor + $macro_halo}]]
+clear_rows [dbu $column_left] [dbu $column_right] [dbu $core_bottom] [dbu [expr {$core_bottom + $channel}]]

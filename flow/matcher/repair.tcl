@@ -1,0 +1,11 @@
+# Repair at the top aims lower than in the sector: its strips are crowded, and buffers that repair
+# adds there crowd the routes beside the SRAMs.
+set setup_margin 0.1
+set route_setup_margin 0.15
+
+# The SRAMs' address, data and mask pins need about 1 ns of hold at the slow corner.
+set hold_margin 0.1
+
+# Timing is not repaired on global routes at the top: the buffers that repair adds beside the
+# turned SRAMs overflow the routes there.
+set route_repair 0
