@@ -176,3 +176,96 @@ ci-flow:
 	$(MAKE) --no-print-directory sector-equiv
 	$(MAKE) --no-print-directory sector-check
 	$(MAKE) --no-print-directory check-floorplan-selftest
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command on each, then the project's own
+# checks on the final layouts. Every step runs, and the target fails at the end if one did.
+FLAT_SPEF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
+PROJECT_CHECKS := crossing-skew flat-timing utilization tm2-spacing clock-slew
+
+.PHONY: signoff signoff-sector signoff-matcher project-checks $(PROJECT_CHECKS)
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-sector || status=1; \
+	$(MAKE) --no-print-directory signoff-matcher || status=1; \
+	$(MAKE) --no-print-directory project-checks || status=1; \
+	exit $$status
+
+signoff-sector:
+	$(MAKE) --no-print-directory sector-gds sector-views
+	signoff run signoff/sector.toml -j $(THREADS)
+
+signoff-matcher:
+	$(MAKE) --no-print-directory matcher-gds
+	signoff run signoff/matcher.toml -j $(THREADS)
+
+project-checks:
+	@status=0; for check in $(PROJECT_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || status=1; done; exit $$status
+
+# Flat sessions read the netlists and parasitics that sign-off extracted from each level.
+flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=build/signoff/matcher/layout/final.v \
+	FLAT_BLOCK_NETLIST=build/signoff/sector/layout/final.v \
+	FLAT_TOP_SPEF=build/signoff/matcher/parasitics/$(3).spef FLAT_BLOCK_SPEF=build/signoff/sector/parasitics/$(3).spef
+
+# $(call flat_check,SCRIPT,MODES,REPORT,EXTRA_ENV)
+define flat_check
+	@mkdir -p build/checks
+	@rm -f build/checks/$(3).txt; status=0; \
+	for mode in $(2); do for pair in $(FLAT_SPEF_CORNERS); do \
+		corner=$${pair%%:*}; spef=$${pair#*:}; \
+		$(call flat_env,$$corner,$$mode,$$spef) $(4) $(call place_and_route,scripts/$(1),build/checks/$(3)_$${mode}_$${corner}.log) \
+			> build/checks/$(3).out 2>&1 || status=1; \
+		grep -E '^(ok|FAIL|skipped|func|shift|clock|clk_|crossing|worst)' build/checks/$(3).out | tee -a build/checks/$(3).txt; \
+	done; done; exit $$status
+endef
+
+crossing-skew:
+	$(call flat_check,crossing_skew.tcl,func,crossing_skew,)
+
+flat-timing:
+	$(call flat_check,flat_timing.tcl,func shift,flat_timing,)
+
+clock-slew:
+	$(call flat_check,clock_slew.tcl,func shift,clock_slew,)
+
+utilization:
+	@$(MAKE) --no-print-directory sector-check matcher-check | grep -E '^(ok|FAIL) +utilization'
+
+tm2-spacing:
+	@mkdir -p build/checks
+	python3 scripts/tm2_spacing.py build/matcher/11_final.gds matcher > build/checks/tm2_spacing.txt; \
+		status=$$?; cat build/checks/tm2_spacing.txt; exit $$status
+
+# CHECKS OF THE CHECKS
+# Each project check must fail on an input that breaks its rule.
+.PHONY: project-checks-selftest
+project-checks-selftest:
+	@status=0; \
+	if $(MAKE) --no-print-directory crossing-skew-bad > /dev/null 2>&1; then echo "crossing-skew passed a late clk_hit"; status=1; \
+		else echo "crossing-skew fails on tests/cases/crossing_late_hit.sdc, as it must"; fi; \
+	if $(MAKE) --no-print-directory flat-timing-bad > /dev/null 2>&1; then echo "flat-timing passed 3 ns of uncertainty"; status=1; \
+		else echo "flat-timing fails on tests/cases/flat_tight_uncertainty.sdc, as it must"; fi; \
+	if $(MAKE) --no-print-directory clock-slew-bad > /dev/null 2>&1; then echo "clock-slew passed a 50 ps limit"; status=1; \
+		else echo "clock-slew fails on tests/cases/clock_slew_limit.sdc, as it must"; fi; \
+	if $(MAKE) --no-print-directory tm2-spacing-bad > /dev/null 2>&1; then echo "tm2-spacing passed straps 3 um apart"; status=1; \
+		else echo "tm2-spacing fails on tests/cases/tm2_wide_straps.py, as it must"; fi; \
+	if $(MAKE) --no-print-directory utilization-bad > /dev/null 2>&1; then echo "utilization passed half the rows"; status=1; \
+		else echo "utilization fails on tests/cases/floorplan_half_rows.tcl, as it must"; fi; \
+	exit $$status
+
+.PHONY: crossing-skew-bad flat-timing-bad clock-slew-bad tm2-spacing-bad utilization-bad
+crossing-skew-bad:
+	$(call flat_check,crossing_skew.tcl,func,crossing_skew_bad,FLAT_SDC=tests/cases/crossing_late_hit.sdc)
+flat-timing-bad:
+	$(call flat_check,flat_timing.tcl,func,flat_timing_bad,FLAT_SDC=tests/cases/flat_tight_uncertainty.sdc)
+clock-slew-bad:
+	$(call flat_check,clock_slew.tcl,func,clock_slew_bad,FLAT_SDC=tests/cases/clock_slew_limit.sdc)
+tm2-spacing-bad:
+	@mkdir -p build/checks
+	python3 tests/cases/tm2_wide_straps.py build/checks/tm2_case.gds
+	python3 scripts/tm2_spacing.py build/checks/tm2_case.gds tm2_case
+utilization-bad: build/sector/7_placed.odb
+	@$(sector_env) CHECK_DB=build/sector/7_placed.odb CHECK_EDIT=tests/cases/floorplan_half_rows.tcl \
+		$(call place_and_route,flow/check_floorplan.tcl,build/sector/logs/check_half_rows.log) > /dev/null; \
+		status=$$?; grep -E '^(ok|FAIL) +utilization' build/sector/logs/check_half_rows.log; exit $$status

@@ -1,9 +1,13 @@
 include = "signoff/matcher.limits.toml"
 design = "designs/matcher.json"
 
+# The top's run takes longer than a block's at every tool.
+patience = 3
+
 [files]
 synth = "build/matcher/1_synth.v"
-def = "build/matcher/7_placed.def"
+def = "build/matcher/11_final.def"
+gds = "build/matcher/11_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -14,6 +18,7 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "sector"
 lef = "build/sector/views/sector.lef"
+gds = "build/sector/11_final.gds"
 lib = { slow = "build/sector/views/sector_slow.lib", typical = "build/sector/views/sector_typ.lib", fast = "build/sector/views/sector_fast.lib" }
 
 # MODES
