@@ -3,3 +3,7 @@ real_rtl_placement,sector,placement (chain limit lifted by hand),0.015,0,-0.679,
 real_rtl_placement,matcher,placement (west strip widened by hand),-0.016,-0.016,-0.458,,,366531,73ffca8,real_rtl_placement.rst
 placement_repair,matcher,placement with design repair only (sector placeholder),-2.320,-80.7,-0.477,,,,6e4cab4,placement_repair.rst
 placement_repair,matcher,placement with setup repair (sector placeholder),0.431,0,-0.521,,,,662be88,placement_repair.rst
+sector_to_gds,sector,final (before read registers at the SRAM pins),0.087,0,0.052,0,0,830053,efa4b42,sector_to_gds.rst
+sector_to_gds,sector,final (read registers at the SRAM pins),0.168,0,0.065,0,0,839134,a4cfe47,sector_to_gds.rst
+top_routing,matcher,global route (first floorplan),,,,42511,,,efa4b42,top_routing.rst
+top_routing,matcher,final (corridors beside the column),-1.134,-3.408,0.000,0,14,,18b1a8f,top_routing.rst
