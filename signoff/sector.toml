@@ -10,6 +10,10 @@ gds = "build/sector/11_final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# The bench runs the whole block, whose offset tables are the smaller SRAM.
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
 # MODES
 [[mode]]
 name = "func"
