@@ -298,7 +298,7 @@ package matcher_model_pkg;
     hit_record_t pending[$];
     matcher_bucket bucket[longint];
     int x_ids[longint][$];
-    longint fifo_done[int][$];
+    longint fifo_done[12][$];
     longint search_end[4];
     int next_hit_id;
 
@@ -306,6 +306,7 @@ package matcher_model_pkg;
     longint doubt_from[$];
     longint doubt_to[$];
     int doubt_plane[$];
+    bit doubt_counts[$];
     longint drop_from[$];
     longint drop_to[$];
 
@@ -321,6 +322,7 @@ package matcher_model_pkg;
     arrival_t arrival[$];
     arrival_t matched[$];
     bit derand_doubt;
+    int frames_from;             // frames before this internal bunch are not checked
     int overload_sector;         // searches the model leaves uncertain
     int overload_until;
 
@@ -357,11 +359,12 @@ package matcher_model_pkg;
       pending.delete();
       bucket.delete();
       x_ids.delete();
-      fifo_done.delete();
+      foreach (fifo_done[key]) fifo_done[key].delete();
       foreach (search_end[s]) search_end[s] = 0;
       doubt_from.delete();
       doubt_to.delete();
       doubt_plane.delete();
+      doubt_counts.delete();
       drop_from.delete();
       drop_to.delete();
       foreach (status_min[i]) begin
@@ -377,6 +380,7 @@ package matcher_model_pkg;
       arrival.delete();
       matched.delete();
       derand_doubt = 0;
+      frames_from = 0;
       overload_sector = -1;
       overload_until = -1;
       triplets_expected = 0;
@@ -401,7 +405,9 @@ package matcher_model_pkg;
     endfunction
 
     // TABLE WINDOWS
-    function void add_doubt_window(int plane, longint from_edge, longint to_edge);
+    // A window that `counts` may drop every hit in it, not just one.
+    function void add_doubt_window(int plane, longint from_edge, longint to_edge, bit counts = 0);
+      doubt_counts.push_back(counts);
       doubt_plane.push_back(plane);
       doubt_from.push_back(from_edge);
       doubt_to.push_back(to_edge);
@@ -412,11 +418,14 @@ package matcher_model_pkg;
       drop_to.push_back(to_edge);
     endfunction
 
-    function bit in_doubt_window(int plane, longint at_edge);
+    // 0 outside every window, 1 level, 2 level one that counts
+    function int in_doubt_window(int plane, longint at_edge);
+      int level;
+      level = 0;
       foreach (doubt_from[i])
         if ((doubt_plane[i] == plane || doubt_plane[i] < 0) && at_edge >= doubt_from[i] && at_edge <= doubt_to[i])
-          return 1;
-      return 0;
+          level = doubt_counts[i] ? 2 : (level > 1 ? level : 1);
+      return level;
     endfunction
 
     function bit in_drop_window(longint at_edge);
@@ -518,7 +527,8 @@ package matcher_model_pkg;
         count(STAT_TABLE_DROP, 1);
         return;
       end
-      doubt = hit.doubt || in_doubt_window(hit.plane, hit.pin_edge);
+      doubt = hit.doubt || in_doubt_window(hit.plane, hit.pin_edge) > 0;
+      if (in_doubt_window(hit.plane, hit.pin_edge) == 2) count(STAT_TABLE_DROP, 0);
 
       time_value = (((hit.stamp << 5) | hit.fine) - hit.offset - hit.walk) & 'h7FFF;
       stamp = time_value >> 5;
@@ -747,6 +757,7 @@ package matcher_model_pkg;
     function void check_frame(int bunch, logic [15:0] frame);
       int counted;
       counted = bunch - (latency + 4);
+      if (bunch < frames_from) return;
       if (counted < 0) begin
         if (frame !== 16'h0000) fail($sformatf("bx_frame %h during internal bunch %0d, expected 0", frame, bunch), 1);
         return;

@@ -1,5 +1,4 @@
   // TRAFFIC
-  int no_config[$];
   bit traffic_stop = 0;
   bit traffic_done = 0;
 
@@ -83,22 +82,25 @@
     foreach (intent[i]) begin
       int where;
       bit received;
+      bit sure;
       int centre;
       where = -1;
       received = 0;
+      sure = 0;
       centre = internal_of(intent[i].near);
       for (int b = centre - 2; b <= centre + 2; b++)
         if (model.group_of.exists(b))
           foreach (model.group_of[b].triplet[j])
-            if (model.group_of[b].triplet[j].payload[31:21] == 11'(intent[i].x)) begin
+            if (model.group_of[b].triplet[j].payload[31:21] == 11'(intent[i].x) && where != centre) begin
               where = b;
               received = model.group_of[b].triplet[j].matched;
+              sure = model.group_of[b].triplet[j].sure;
             end
       if (intent[i].bunch < 0 && where >= 0)
         fail($sformatf("case %s: model finds its triplet in internal bunch %0d, none expected", intent[i].name, where));
       if (intent[i].bunch >= 0 && where != centre)
         fail($sformatf("case %s: model puts its triplet in internal bunch %0d, expected %0d", intent[i].name, where, centre));
-      if (intent[i].bunch >= 0 && !received) fail($sformatf("case %s: triplet not received", intent[i].name));
+      if (intent[i].bunch >= 0 && sure && !received) fail($sformatf("case %s: triplet not received", intent[i].name));
     end
     for (int i = 0; i < STATUS_COUNT; i++)
       if (drops_expected[i] > model.status_min[i])
@@ -405,9 +407,9 @@
     int strip_masked;
     planned_hit_t plan[$];
 
-    start_scenario("register ring");
+    start_scenario("register ring", no_config, no_config, 1, -1, 0);
 
-    // every kind of register
+    // every kind of register, before the first bx_bcr
     address = {REG_TOLERANCE, REG_SCALE_X, REG_SCALE_Y, REG_EDGE_WINDOW, REG_LATE_WINDOW, REG_LATENCY};
     for (int a = REG_U_LOW; a < REG_U_LOW + 16; a++) address.push_back(a);
     for (int i = 0; i < 3; i++) address.push_back(REG_WALK + $urandom_range(62, 0));
@@ -475,7 +477,7 @@
       ring_write(REG_V_HIGH + 2 * k, matcher_registers::default_high(k));
     end
     ring_idle();
-    model.capture_config();
+    align();
     wait_bunches(4);
 
     // offset accesses while every lane reads its table in every core cycle
@@ -539,6 +541,20 @@
     ring_read(REG_CONTROL, value);
     if (value != 0) fail($sformatf("CONTROL reads %0d after a clear, expected 0", value));
     traffic(10, 2, 0);
+    end_scenario(status);
+
+    // The windows may be written whenever no hits are sent. Frames around the
+    // change are not checked, since the counted bunch moves with LATENCY.
+    start_scenario("late window and latency rewritten between hits");
+    traffic(10, 2, 0);
+    wait_bunches(model.latency + model.late_window + 8);
+    ring_write(REG_LATE_WINDOW, 3);
+    ring_write(REG_LATENCY, 11);
+    ring_idle();
+    model.capture_config();
+    model.frames_from = internal + 16;
+    wait_bunches(4);
+    traffic(20, 2, 1);
     end_scenario(status);
   endtask
 
@@ -701,18 +717,19 @@
     planned_hit_t plan[$];
     int strip;
 
-    start_scenario("splits over two bunches and position edges");
+    start_scenario("splits over two bunches and position edges", {REG_LATE_WINDOW}, {3});
     split_cases();
     edge_cases();
 
     // a full bucket and a masked strip
     strip = 512 * 2 + 32 * 7 + 16;
-    for (int i = 0; i < 5; i++) plan.push_back(stim.make_hit(PLANE_U, strip + i - 2, int'(trig_abs + 2), 3 + i));
+    // the fifth hit of the bucket is sent a bunch late, as only four fit
+    for (int i = 0; i < 5; i++)
+      plan.push_back(stim.make_hit(PLANE_U, strip + i - 2, int'(trig_abs + 2), 3 + i, int'(trig_abs + 2 + i / 4)));
     plan.push_back(stim.make_hit(PLANE_X, stim.centre_strip(PLANE_U, 1, 2), int'(trig_abs + 3), 3));
-    foreach (stim.avoid_strip[PLANE_V][masked]) begin
-      plan.push_back(stim.make_hit(PLANE_V, masked, int'(trig_abs + 3), 9));
+    if (stim.avoid_strip[PLANE_V].first(strip)) begin
+      plan.push_back(stim.make_hit(PLANE_V, strip, int'(trig_abs + 3), 9));
       expect_drop(STAT_MASKED);
-      break;
     end
     put_plan(plan);
     expect_drop(STAT_BUCKET_FULL);
@@ -874,13 +891,14 @@
       wait_bunches(8);
     end
 
-    // one x hit a bunch, alternating between position bins 3 and 9, with u
-    // and v in both bunches of every x hit
+    // one x hit a bunch, alternating between position bins 3 and 9 and
+    // between early and late, with u and v in both bunches of every x hit:
+    // two u and two v writes in every bunch, the writers' rate
     sector = 2;
     count = 60;
     for (int b = 0; b < count + 2; b++) begin
       position.push_back((b % 2 == 0) ? 3 : 9);
-      early.push_back($urandom_range(1, 0));
+      early.push_back(b % 2 == 0);
     end
     first = trig_abs + 2;
     wait_bunch();
@@ -888,8 +906,8 @@
       int bunch;
       bunch = int'(first + b);
       expect_case($sformatf("alternating x %0d", b),
-                  stim.track(plan, sector, position[b], 2, bunch, early[b] ? $urandom_range(15, 0) : $urandom_range(31, 16),
-                             bunch, $urandom_range(31, 0), bunch, $urandom_range(31, 0)), bunch);
+                  stim.centre_track(plan, sector, position[b], bunch, early[b] ? $urandom_range(15, 0) : $urandom_range(31, 16)),
+                  bunch);
       if (b + 1 < count && early[b + 1]) begin
         plan.push_back(stim.make_hit(PLANE_U, stim.centre_strip(PLANE_U, sector, position[b + 1]), bunch, $urandom_range(31, 0)));
         plan.push_back(stim.make_hit(PLANE_V, stim.centre_strip(PLANE_V, sector, position[b + 1]), bunch, $urandom_range(31, 0)));

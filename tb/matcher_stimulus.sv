@@ -90,6 +90,27 @@ package matcher_stimulus_pkg;
       return 0;
     endfunction
 
+    // A track whose u and v strips lie in the middle of the position bin, so
+    // each is written once.
+    function int centre_track(ref planned_hit_t plan[$], input int sector, int position, int bunch, int fine);
+      int x;
+      int u;
+      int v;
+      repeat (200) begin
+        u = centre_strip(PLANE_U, sector, position);
+        v = centre_strip(PLANE_V, sector, position);
+        x = ((u + v) << 8) / regs.scale_x;
+        if ((x >> 5) == 16 * sector + position && u + v - target_sum(x) <= regs.tolerance
+            && target_sum(x) - u - v <= regs.tolerance && usable(PLANE_X, x)) begin
+          plan.push_back(make_hit(PLANE_X, x, bunch, fine));
+          plan.push_back(make_hit(PLANE_U, u, bunch, fine_near(fine)));
+          plan.push_back(make_hit(PLANE_V, v, bunch, fine_near(fine)));
+          return x;
+        end
+      end
+      return -1;
+    endfunction
+
     // A u or v strip in the middle of a position bin, so it is written once.
     function int centre_strip(int plane, int sector, int position);
       int strip;
@@ -174,10 +195,13 @@ package matcher_stimulus_pkg;
     // Noise in one plane, spread over the sectors in turn.
     function planned_hit_t noise_hit(int plane, int bunch, int sector);
       int strip;
-      do begin
+      // The loop returns rather than breaks, since a break here loses the
+      // strip in Verilator 5.046.
+      for (int attempt = 0; attempt < 100; attempt++) begin
         if (plane == PLANE_X) strip = 512 * sector + $urandom_range(511, 0);
         else strip = centre_strip(plane, sector, $urandom_range(15, 0));
-      end while (!usable(plane, strip));
+        if (usable(plane, strip)) return make_hit(plane, strip, bunch, $urandom_range(31, 0));
+      end
       return make_hit(plane, strip, bunch, $urandom_range(31, 0));
     endfunction
   endclass

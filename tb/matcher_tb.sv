@@ -75,6 +75,7 @@ module matcher_tb;
   matcher_model model = new(regs);
   matcher_stimulus stim = new(regs);
   string test_name = "workload";
+  int no_config[$];
   int bench_errors = 0;
   int scenario_errors = 0;
   int frames_checked = 0;
@@ -457,6 +458,7 @@ module matcher_tb;
   logic [7:0]   ring_rx[$];
   int           ring_rx_tag = -1;
   int           next_tag = 1;
+  int           current_tx_tag = 0;
   realtime      rst_release_time = -1000.0;
   bit           x_check_ring = 0;
   int           table_access_count = 0;
@@ -490,8 +492,6 @@ module matcher_tb;
   endtask
 
   always @(posedge clk_ring) ring_edge_step();
-
-  int current_tx_tag = 0;
 
   always @(posedge clk_ring) begin
     #(ring_period_ns / 4.0);
@@ -567,15 +567,12 @@ module matcher_tb;
     if (regs.write(address, data)) begin
       // The clear starts within 24 core cycles and takes 256 table cycles.
       model.add_drop_window(core_edge + 36, core_edge + 244);
-      model.add_doubt_window(-1, core_edge - 10, core_edge + 300);
+      model.add_doubt_window(-1, core_edge - 10, core_edge + 300, 1);
       regs.clear_tables();
-      clear_until_edge = core_edge + 300;
     end
     if (doubt && address != REG_CONTROL) reg_alternative[address].push_back(old_value);
     else if (reg_alternative.exists(address)) reg_alternative.delete(address);
   endfunction
-
-  longint clear_until_edge = -1;
 
   // Ring output, read half a period before the edge that takes it.
   always @(negedge clk_ring) begin
@@ -780,7 +777,7 @@ module matcher_tb;
   // A release phase of 0 to 3 releases the resets that many core cycles and a
   // half after a trigger bunch edge.
   task automatic start_scenario(string name, int config_address[$] = no_config, int config_data[$] = no_config,
-                                bit tables = 1, int release_phase = -1);
+                                bit tables = 1, int release_phase = -1, bit aligned = 1);
     int value;
     $display("scenario %s", name);
     scenario_errors = bench_errors + model.errors;
@@ -819,7 +816,7 @@ module matcher_tb;
     foreach (config_address[i]) ring_write(config_address[i], config_data[i]);
     if (tables) program_tables();
     ring_idle();
-    align();
+    if (aligned) align();
   endtask
 
   // Raises bx_bcr once and waits for internal bunch 1.
