@@ -597,7 +597,7 @@ package matcher_model_pkg;
       longint start;
       key = sector * 3 + hit.plane;
       while (fifo_done[key].size() > 0 && fifo_done[key][0] <= hit.pin_edge) void'(fifo_done[key].pop_front());
-      if (fifo_done[key].size() >= 6) begin
+      if (fifo_done[key].size() >= 6 || (sector == overload_sector && hit.pin_bunch <= overload_until)) begin
         doubt = 1;
         count(STAT_WRITE_DROP, 0);
       end
