@@ -37,7 +37,7 @@ bench: $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS)))
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/run-$$run.log | tail -1); \
 		last=$$(tail -1 $(TB_BUILD)/run-$$run.log); \
 		case "$$last" in "BENCH PASS") ;; *) status=1;; esac; \
-		printf "%-14s %6ss  %s\n" $$run "$$(cat $(TB_BUILD)/run-$$run.time)" "$${result:-no verdict}"; \
+		printf "%-14s %6ss  %s\n" $$run "$$(tail -1 $(TB_BUILD)/run-$$run.time)" "$${result:-no verdict}"; \
 		done; rm -f $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS))); exit $$status
 
 # Four-state run: no control output may be unknown after reset. SIM and
