@@ -23,3 +23,6 @@ prove_equal = tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) '$(6)' '$(7)' '$(8)'
 tools-present:
 	@status=0; for tool in $(firstword $(SYNTH)) $(firstword $(PNR)) $(firstword $(SIM)) $(firstword $(EQUIV)); do \
 		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; status=1; }; done; exit $$status
+
+# Four-state bench run (tb/tb.mk): options of the simulator
+TB_SIM_OPTS = sim -f $(TB_SIM_FILES) --top $(TB_TOP) --seed 1
