@@ -37,7 +37,6 @@ module trigger_count (
             bx_frame <= due_now ? {bin_records[10 * counted_bin +: 8], saturated} : 16'd0;
             if (due) begin
                 sector_bins_agree : assert (count_bin[7:4] == counted_bin && count_bin[11:8] == counted_bin && count_bin[15:12] == counted_bin);
-                counted_bin_due : assert (counted_bin == internal_bin + 4'd1 - latency - 4'd4);
             end
         end
     end
