@@ -6,6 +6,10 @@ PNR := laypnr -exit -no_splash -threads $(THREADS)
 SIM := poppy
 EQUIV := eqcheck
 
+# laypnr's own repair on extracted wires, which routes and extracts again after each round. The
+# routing stage sources it.
+export ROUTED_REPAIR := tools/routed_repair.tcl
+
 # $(call synthesize,TOP,FILE_LIST,SDC,NETLIST,STAGES_DIR,REPORT,BLACKBOXES,MACRO_LIBS)
 # BLACKBOXES and MACRO_LIBS are comma-separated and may be empty.
 synthesize = $(SYNTH) tools/synth.tcl top=$(1) files=$(2) sdc=$(3) netlist=$(4) stages=$(5) \
