@@ -2,6 +2,7 @@ source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set repair_corners {slow fast}
 load_stage 9_global_route
+source $level_dir/repair.tcl
 set_level_layers
 set report_dir $results/reports
 file mkdir $report_dir
@@ -21,6 +22,16 @@ for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
     set antennas [check_antennas -report_file $report_dir/antenna.rpt]
 }
 puts "Antenna violations left: $antennas"
+
+# REPAIR ON ROUTED WIRES
+# Where the place-and-route tool has a repair that extracts, routes and extracts again, make names
+# it in ROUTED_REPAIR.
+if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+    source $::env(ROUTED_REPAIR)
+    set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+    puts "Antenna violations after the repair: $antennas"
+    detailed_route -check_only -output_drc $report_dir/route_drc.rpt
+}
 
 set markers 0
 if {[file exists $report_dir/route_drc.rpt]} {

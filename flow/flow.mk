@@ -64,7 +64,7 @@ $$(eval $$(call stage_rules,$(1),stitch,6_stitched,5_global.odb,scan_stitch.tcl,
 $$(eval $$(call stage_rules,$(1),place,7_placed,6_stitched.odb,place.tcl,flow/$(1)/place.tcl flow/$(1)/layers.tcl))
 $$(eval $$(call stage_rules,$(1),cts,8_cts,7_placed.odb,cts.tcl,flow/$(1)/cts.tcl flow/$(1)/repair.tcl flow/$(1)/layers.tcl))
 $$(eval $$(call stage_rules,$(1),global_route,9_global_route,8_cts.odb,global_route.tcl,flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/layers.tcl))
-$$(eval $$(call stage_rules,$(1),route,10_routed,9_global_route.odb,detail_route.tcl,flow/$(1)/layers.tcl))
+$$(eval $$(call stage_rules,$(1),route,10_routed,9_global_route.odb,detail_route.tcl,flow/$(1)/layers.tcl flow/$(1)/repair.tcl $(ROUTED_REPAIR)))
 $$(eval $$(call stage_rules,$(1),final,11_final,10_routed.odb,finish.tcl,flow/$(1)/layers.tcl))
 
 # GDS
@@ -269,3 +269,13 @@ utilization-bad: build/sector/7_placed.odb
 	@$(sector_env) CHECK_DB=build/sector/7_placed.odb CHECK_EDIT=tests/cases/floorplan_half_rows.tcl \
 		$(call place_and_route,flow/check_floorplan.tcl,build/sector/logs/check_half_rows.log) > /dev/null; \
 		status=$$?; grep -E '^(ok|FAIL) +utilization' build/sector/logs/check_half_rows.log; exit $$status
+
+# PICTURES
+# The final layouts, drawn by OpenROAD from their DEF, since the router's databases are its own.
+.PHONY: pictures
+pictures: build/sector/11_final.odb build/matcher/11_final.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/sector/11_final.def PICTURE_LEFS="$(kit_lefs)" \
+		PICTURE_PNG=doc/sector.png openroad -no_splash -exit flow/picture.tcl > build/sector/logs/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/matcher/11_final.def \
+		PICTURE_LEFS="$(kit_lefs) $(call block_lef,sector)" \
+		PICTURE_PNG=doc/matcher.png openroad -no_splash -exit flow/picture.tcl > build/matcher/logs/picture.log 2>&1

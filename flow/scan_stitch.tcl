@@ -70,11 +70,15 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS BY LOCATION
-# Each group is cut into upright strips of equal flop count, one per chain. A chain climbs the
+# Each group is cut into upright strips of equal flop count, one per chain. A group that names a
+# chain of an earlier group is appended to that chain's end. A chain climbs the
 # west half of its strip and comes down the east half, so it starts and ends at the south edge
 # beside the scan ports.
 set chains {}
-dict for {numbers flops} $members {
+foreach group $scan_groups {
+    set numbers [dict get $group chains]
+    if {![dict exists $members $numbers]} continue
+    set flops [dict get $members $numbers]
     set segments {}
     foreach inst $flops {
         if {[dict exists $has_previous $inst]} continue
@@ -106,7 +110,7 @@ dict for {numbers flops} $members {
             foreach part [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]] {
                 lappend order {*}[lindex $part 2]
             }
-            lappend chains [lindex $numbers $index] $order
+            dict lappend chains [lindex $numbers $index] {*}$order
             set strip {}
             incr index
         }

@@ -58,6 +58,12 @@ driver = "sg13g2_buf_4"
 load_ff = 10.0
 
 # SCAN
+# The sector has no clock gate of its own; the port is kept so that its pins match the top's.
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the sector has no clock gate, and the port stays so that its pins match the top's wiring"
+
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
