@@ -271,7 +271,8 @@ utilization-bad: build/sector/7_placed.odb
 		status=$$?; grep -E '^(ok|FAIL) +utilization' build/sector/logs/check_half_rows.log; exit $$status
 
 # PICTURES
-# The final layouts, drawn by OpenROAD from their DEF, since the router's databases are its own.
+# The final layouts, drawn by OpenROAD from their DEF, since the router's databases are its own,
+# and cut to 64 colours where ImageMagick is installed.
 .PHONY: pictures
 pictures: build/sector/11_final.odb build/matcher/11_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/sector/11_final.def PICTURE_LEFS="$(kit_lefs)" \
@@ -279,3 +280,5 @@ pictures: build/sector/11_final.odb build/matcher/11_final.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/matcher/11_final.def \
 		PICTURE_LEFS="$(kit_lefs) $(call block_lef,sector)" \
 		PICTURE_PNG=doc/matcher.png openroad -no_splash -exit flow/picture.tcl > build/matcher/logs/picture.log 2>&1
+	if command -v convert > /dev/null; then for picture in doc/sector.png doc/matcher.png; do \
+		convert $$picture -colors 64 $$picture; done; fi
