@@ -23,7 +23,9 @@ module triplet_merge (
     logic [3:0]  head_valid;
     logic [3:0]  head_done;
     logic [31:0] head_data [4];
+    logic [3:0]  second_done;               // the entry behind the head is an end marker
     logic [3:0]  pop;
+    logic [3:0]  pop_second;
     logic [3:0]  ready_previous;
 
     logic [3:0]  current_bin;
@@ -56,7 +58,7 @@ module triplet_merge (
             end
         end
 
-        assign count_next = capture_count[k] + {2'd0, trip_valid[k]} - {2'd0, pop[k]};
+        assign count_next = capture_count[k] + {2'd0, trip_valid[k]} - {2'd0, pop[k]} - {2'd0, pop_second[k]};
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -67,7 +69,7 @@ module triplet_merge (
                 ready_previous[k] <= 1'b0;
             end else begin
                 capture_write[k] <= capture_write[k] + {1'b0, trip_valid[k]};
-                capture_read[k] <= capture_read[k] + {1'b0, pop[k]};
+                capture_read[k] <= capture_read[k] + {1'b0, pop[k]} + {1'b0, pop_second[k]};
                 capture_count[k] <= count_next;
                 trip_ready[k] <= count_next + {2'd0, trip_ready[k]} + {2'd0, ready_previous[k]} <= 3'(DEPTH - 1);
                 ready_previous[k] <= trip_ready[k];
@@ -78,13 +80,20 @@ module triplet_merge (
         assign head_valid[k] = capture_count[k] != 3'd0;
         assign head_done[k] = capture[k][capture_read[k]][32];
         assign head_data[k] = capture[k][capture_read[k]][31:0];
+        assign second_done[k] = (capture_count[k] > 3'd1) && capture[k][capture_read[k] + 2'd1][32];
     end
 
     // ROUND ROBIN
     // A sector whose end marker of the current bin is taken is not read until the bin closes.
+    // An end marker right behind the winning triplet leaves with it. Otherwise the close would
+    // cost a cycle with no triplet in every bunch, because the sectors that gave their marker
+    // first may not be read in it.
+    logic [3:0] winner_select;
+    logic [3:0] marker_alone;
+
     assign candidates = head_valid & ~head_done & ~marker_taken;
 
-    assign marker_now = head_valid & head_done & ~marker_taken;
+    assign marker_alone = head_valid & head_done & ~marker_taken;
 
     assign rotated = 3'({candidates, candidates} >> (last_winner + 2'd1));
 
@@ -94,7 +103,13 @@ module triplet_merge (
 
     assign any_candidate = candidates != 4'd0;
 
-    assign pop = marker_now | (any_candidate ? 4'b0001 << winner : 4'd0);
+    assign winner_select = any_candidate ? 4'b0001 << winner : 4'd0;
+
+    assign pop_second = winner_select & second_done;
+
+    assign marker_now = marker_alone | pop_second;
+
+    assign pop = marker_alone | winner_select;
 
     assign marker_all = marker_taken | marker_now;
 
@@ -115,8 +130,11 @@ module triplet_merge (
                 last_winner <= winner;
             end
             for (int k = 0; k < 4; k++) begin
-                if (marker_now[k]) begin
+                if (marker_alone[k]) begin
                     assert (head_data[k][3:0] == current_bin);
+                end
+                if (pop_second[k]) begin
+                    assert (capture[k][capture_read[k] + 2'd1][3:0] == current_bin);
                 end
             end
         end
