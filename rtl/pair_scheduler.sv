@@ -211,6 +211,18 @@ module pair_scheduler #(
     end
   end
 
+  // One copy of scale_x per hit lane keeps the fan-out of the configuration register off the
+  // multipliers, which already start from the late SRAM read register.
+  logic [3:0][9:0] scale_local;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale_local <= {4{10'd512}};
+    end else begin
+      scale_local <= {4{cfg_scale_x}};
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       upper_partial <= '0;
@@ -220,8 +232,8 @@ module pair_scheduler #(
       sum_epoch <= '0;
     end else begin
       for (int i = 0; i < 4; i++) begin
-        upper_partial[i] <= cfg_scale_x * x_bucket[16 * i + 11 +: 5];
-        lower_partial[i] <= cfg_scale_x * x_bucket[16 * i + 5 +: 6];
+        upper_partial[i] <= scale_local[i] * x_bucket[16 * i + 11 +: 5];
+        lower_partial[i] <= scale_local[i] * x_bucket[16 * i + 5 +: 6];
       end
       sum_valid <= x_back;
       sum_job <= x_back_job;
@@ -265,23 +277,32 @@ module pair_scheduler #(
   assign pair_live = pair_next_valid && busy[pair_job]
                      && (pair_is_side ? !side_linked[pair_job] : !centre_linked[pair_job]);
 
-  always_comb begin
-    centre_wanted = busy & ~empty & ~centre_linked;
-    side_wanted = busy & ~empty & side & ~side_linked;
-    if (link && pair_is_side) begin
-      side_wanted[pair_job] = 1'b0;
-    end else if (link) begin
-      centre_wanted[pair_job] = 1'b0;
-    end
-  end
+  // The next choice is made twice, as if the pair looked up now were linked and as if it were
+  // not, so that the tag compare only selects between the two results.
+  logic [JOBS-1:0]       centre_linked_now;
+  logic [JOBS-1:0]       side_linked_now;
+  logic [RING_WIDTH:0]   keep_choice;
+  logic [RING_WIDTH:0]   link_choice;
+  logic                  keep_side;
+  logic                  link_side;
+  logic [3:0]            keep_bin;
+  logic [3:0]            link_bin;
 
-  assign pair_choice = oldest(centre_wanted | side_wanted, head);
+  assign centre_wanted = busy & ~empty & ~centre_linked;
+  assign side_wanted = busy & ~empty & side & ~side_linked;
+  assign centre_linked_now = (pair_next_valid && !pair_is_side) ? JOBS'(1) << pair_job : '0;
+  assign side_linked_now = (pair_next_valid && pair_is_side) ? JOBS'(1) << pair_job : '0;
 
-  logic [RING_WIDTH-1:0] pair_chosen;
-  logic                  pair_chosen_side;
+  assign keep_choice = oldest(centre_wanted | side_wanted, head);
+  assign link_choice = oldest((centre_wanted & ~centre_linked_now) | (side_wanted & ~side_linked_now), head);
+  assign keep_side = !centre_wanted[keep_choice[RING_WIDTH-1:0]];
+  assign link_side = !(centre_wanted[link_choice[RING_WIDTH-1:0]] && !centre_linked_now[link_choice[RING_WIDTH-1:0]]);
+  assign keep_bin = keep_side ? side_bin(bin[keep_choice[RING_WIDTH-1:0]], kind[keep_choice[RING_WIDTH-1:0]])
+                              : bin[keep_choice[RING_WIDTH-1:0]];
+  assign link_bin = link_side ? side_bin(bin[link_choice[RING_WIDTH-1:0]], kind[link_choice[RING_WIDTH-1:0]])
+                              : bin[link_choice[RING_WIDTH-1:0]];
 
-  assign pair_chosen = pair_choice[RING_WIDTH-1:0];
-  assign pair_chosen_side = !centre_wanted[pair_chosen];
+  assign pair_choice = link ? link_choice : keep_choice;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -292,10 +313,10 @@ module pair_scheduler #(
       key_position <= '0;
     end else begin
       pair_next_valid <= pair_choice[RING_WIDTH];
-      pair_job <= pair_chosen;
-      pair_is_side <= pair_chosen_side;
-      key_bin <= pair_chosen_side ? side_bin(bin[pair_chosen], kind[pair_chosen]) : bin[pair_chosen];
-      key_position <= position[pair_chosen];
+      pair_job <= pair_choice[RING_WIDTH-1:0];
+      pair_is_side <= link ? link_side : keep_side;
+      key_bin <= link ? link_bin : keep_bin;
+      key_position <= position[pair_choice[RING_WIDTH-1:0]];
     end
   end
 

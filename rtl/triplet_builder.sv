@@ -51,14 +51,23 @@ module triplet_builder #(
   logic [10:0]              pick_u_strip;
   logic [10:0]              pick_v_strip;
   logic [12:0]              pick_scaled;
+  logic                     partial_valid;
+  logic                     partial_has_pair;
+  logic                     partial_marker_after;
+  logic [10:0]              partial_x;
+  logic [4:0]               partial_fine;
+  logic signed [14:0]       partial_low;        // scale_y * difference[5:0]
+  logic signed [13:0]       partial_high;       // scale_y * difference[11:6]
+  logic signed [5:0]        partial_residual;
+  logic signed [19:0]       partial_sum;
+  logic signed [9:0]        saturated_y;
   logic                     product_valid;
   logic                     product_has_pair;
   logic                     product_marker_after;
   logic [10:0]              product_x;
   logic [4:0]               product_fine;
-  logic signed [19:0]       product_y;
+  logic signed [9:0]        product_y;
   logic signed [5:0]        product_residual;
-  logic signed [9:0]        saturated_y;
   logic [33:0]              token;
   logic [33:0]              marker_token;
 
@@ -169,10 +178,56 @@ module triplet_builder #(
     end
   end
 
-  // Y AND RESIDUAL
+  // PARTIAL PRODUCTS AND RESIDUAL
+  // scale_y * (u - v) is split at bit 6 of the difference, and the two halves are summed in
+  // the next stage, so that neither stage holds a whole 8 x 12 multiply.
   logic signed [14:0] pick_residual;
+  logic signed [6:0]  difference_low;
 
   assign pick_residual = $signed({4'd0, pick_u_strip}) + $signed({4'd0, pick_v_strip}) - $signed({2'b00, pick_scaled});
+  assign difference_low = $signed({1'b0, pick_difference[5:0]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_has_pair <= 1'b0;
+      partial_marker_after <= 1'b0;
+      partial_x <= '0;
+      partial_fine <= '0;
+      partial_low <= '0;
+      partial_high <= '0;
+      partial_residual <= '0;
+    end else begin
+      partial_valid <= pick_valid;
+      partial_has_pair <= pick_has_pair;
+      partial_marker_after <= pick_marker_after;
+      partial_x <= pick_x;
+      partial_fine <= pick_fine;
+      partial_low <= $signed(cfg_scale_y) * difference_low;
+      partial_high <= $signed(cfg_scale_y) * $signed(pick_difference[11:6]);
+      if (pick_residual > 15'sd31) begin
+        partial_residual <= 6'sd31;
+      end else if (pick_residual < -15'sd32) begin
+        partial_residual <= -6'sd32;
+      end else begin
+        partial_residual <= pick_residual[5:0];
+      end
+    end
+  end
+
+  // Y
+  // y is (scale_y * (u - v)) >>> 4, saturated to ten bits.
+  assign partial_sum = $signed({partial_high, 6'd0}) + 20'(partial_low);
+
+  always_comb begin
+    if (partial_sum > 20'sd8191) begin
+      saturated_y = 10'sd511;
+    end else if (partial_sum < -20'sd8192) begin
+      saturated_y = -10'sd512;
+    end else begin
+      saturated_y = partial_sum[13:4];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -184,35 +239,18 @@ module triplet_builder #(
       product_y <= '0;
       product_residual <= '0;
     end else begin
-      product_valid <= pick_valid;
-      product_has_pair <= pick_has_pair;
-      product_marker_after <= pick_marker_after;
-      product_x <= pick_x;
-      product_fine <= pick_fine;
-      product_y <= $signed(cfg_scale_y) * pick_difference;
-      if (pick_residual > 15'sd31) begin
-        product_residual <= 6'sd31;
-      end else if (pick_residual < -15'sd32) begin
-        product_residual <= -6'sd32;
-      end else begin
-        product_residual <= pick_residual[5:0];
-      end
-    end
-  end
-
-  // y is (scale_y * (u - v)) >>> 4, saturated to ten bits.
-  always_comb begin
-    if (product_y > 20'sd8191) begin
-      saturated_y = 10'sd511;
-    end else if (product_y < -20'sd8192) begin
-      saturated_y = -10'sd512;
-    end else begin
-      saturated_y = product_y[13:4];
+      product_valid <= partial_valid;
+      product_has_pair <= partial_has_pair;
+      product_marker_after <= partial_marker_after;
+      product_x <= partial_x;
+      product_fine <= partial_fine;
+      product_y <= saturated_y;
+      product_residual <= partial_residual;
     end
   end
 
   // FIFO entry: a marker follows (bit 33), a triplet is present (bit 32), payload.
-  assign token = {product_marker_after, product_has_pair, product_x, saturated_y, product_fine, product_residual};
+  assign token = {product_marker_after, product_has_pair, product_x, product_y, product_fine, product_residual};
   assign marker_token = {2'b10, 32'd0};
 
   // OUTPUT FIFO
