@@ -227,6 +227,14 @@ the marker of the bunch that the merge is still filling gives its number, and
 the output sends that bunch's triplets as they come. The triplet word carries
 each triplet's index within its bunch, which is known when it leaves.
 
+The east port carries at most one triplet a core cycle, four a bunch, which is
+exactly the rated input of four tracks a bunch. Chance pairs found on top of
+the true triplets, and bursts, wait in the derandomizer; a sustained excess
+above one triplet a cycle fills it and is dropped and counted there or, once
+the sectors' output FIFOs are full, in TRIPLET_DROP. The merge closes a bunch
+in the same cycle as it takes that bunch's last triplet, so closing costs no
+cycle.
+
 Track-fit output
 ~~~~~~~~~~~~~~~~
 
