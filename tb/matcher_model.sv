@@ -53,6 +53,10 @@ package matcher_model_pkg;
     return int'(value);
   endfunction
 
+  function automatic int max_int(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
   function automatic int wrap1024(int value);
     return ((value % 1024) + 1024) % 1024;
   endfunction
@@ -245,10 +249,14 @@ package matcher_model_pkg;
     int sure_count;
   endclass
 
+  // `counted` is certain acceptance, which the frame counts; `sure` is also
+  // certain delivery.
   typedef struct {
     logic [31:0] payload;
+    bit counted;
     bit sure;
     bit matched;
+    bit own;                     // x hit of the searched bin, not a neighbour
     int sector;
     int x_id;
   } expected_triplet_t;
@@ -259,7 +267,6 @@ package matcher_model_pkg;
     int external;        // -1 when the model cannot know it
     expected_triplet_t triplet[$];
     int received;
-    int count_field;
     int sure_left;
     int sure_total;
   endclass
@@ -291,6 +298,7 @@ package matcher_model_pkg;
     int bunch_external[int];
     int bunch_external_old[int];
     bit bunch_keep_old[int];
+    bit bunch_wrapped[int];
     int current_bunch;
     int last_finalized;
 
@@ -354,6 +362,7 @@ package matcher_model_pkg;
       bunch_external.delete();
       bunch_external_old.delete();
       bunch_keep_old.delete();
+      bunch_wrapped.delete();
       current_bunch = -1;
       last_finalized = -1;
       pending.delete();
@@ -435,12 +444,14 @@ package matcher_model_pkg;
     endfunction
 
     // BUNCH TIMELINE
-    function void start_bunch(int bunch, longint at_edge, int external, int external_old, bit keep_old);
+    // `wrapped` is set once the numbering in force has passed 1023 since it began.
+    function void start_bunch(int bunch, longint at_edge, int external, int external_old, bit keep_old, bit wrapped);
       current_bunch = bunch;
       bunch_edge[bunch] = at_edge;
       bunch_external[bunch] = external;
       bunch_external_old[bunch] = external_old;
       bunch_keep_old[bunch] = keep_old;
+      bunch_wrapped[bunch] = wrapped;
       file_pending(bunch - 3);
       while (last_finalized < bunch - (late_window + 5)) begin
         last_finalized++;
@@ -486,7 +497,7 @@ package matcher_model_pkg;
       external = bunch_external[bunch];
       if (external < 0) return -2;
       age = wrap1024(external - stamp);
-      if (age <= late_window && age <= external) return bunch - age;
+      if (age <= late_window && (age <= external || bunch_wrapped[bunch])) return bunch - age;
       if (bunch_keep_old[bunch]) begin
         if (bunch_external_old[bunch] < 0) return -2;
         age_old = wrap1024(bunch_external_old[bunch] - stamp);
@@ -644,7 +655,8 @@ package matcher_model_pkg;
       return {11'(x), 10'(y), 5'(fine), 6'(residual)};
     endfunction
 
-    function int test_quadrant(matcher_group group, int sector, bucket_entry_t x, matcher_bucket u_bucket, matcher_bucket v_bucket);
+    function int test_quadrant(matcher_group group, int sector, bucket_entry_t x, bit own, matcher_bucket u_bucket,
+                               matcher_bucket v_bucket);
       int passed;
       passed = 0;
       foreach (u_bucket.entry[i])
@@ -659,7 +671,9 @@ package matcher_model_pkg;
             expected_triplet_t triplet;
             triplet.payload = payload(x.strip, u.strip, v.strip, x.fine, scale_x, scale_y);
             triplet.sure = x.sure && u.sure && v.sure;
+            triplet.counted = triplet.sure;
             triplet.matched = 0;
+            triplet.own = own;
             triplet.sector = sector;
             triplet.x_id = x.id;
             group.triplet.push_back(triplet);
@@ -672,12 +686,12 @@ package matcher_model_pkg;
     function void finalize(int bunch);
       matcher_group group;
       int sure_count;
+      int counted;
       int total;
       group = new;
       group.bunch = bunch;
       group.external = bunch_external.exists(bunch) ? bunch_external[bunch] : -1;
       group.received = 0;
-      group.count_field = -1;
 
       for (int s = 0; s < 4; s++) begin
         int first;
@@ -705,17 +719,19 @@ package matcher_model_pkg;
             x = x_here.entry[i];
             x_count++;
             side = (x.fine < 16) ? bunch - 1 : bunch + 1;
-            tests += search_pair(group, s, x, u_centre, v_centre);
-            tests += search_pair(group, s, x, get_bucket(side, s, PLANE_U, p), v_centre);
-            tests += search_pair(group, s, x, u_centre, get_bucket(side, s, PLANE_V, p));
+            tests += search_pair(group, s, x, 1, u_centre, v_centre);
+            tests += search_pair(group, s, x, 1, get_bucket(side, s, PLANE_U, p), v_centre);
+            tests += search_pair(group, s, x, 1, u_centre, get_bucket(side, s, PLANE_V, p));
           end
           if (x_before != null) foreach (x_before.entry[i])
-            if (x_before.entry[i].fine >= 16) tests += search_pair(group, s, x_before.entry[i], u_centre, v_centre);
+            if (x_before.entry[i].fine >= 16) tests += search_pair(group, s, x_before.entry[i], 0, u_centre, v_centre);
           if (x_after != null) foreach (x_after.entry[i])
-            if (x_after.entry[i].fine < 16) tests += search_pair(group, s, x_after.entry[i], u_centre, v_centre);
+            if (x_after.entry[i].fine < 16) tests += search_pair(group, s, x_after.entry[i], 0, u_centre, v_centre);
         end
 
-        // deadline: one quadrant a core cycle, searches back to back
+        // Deadline: one quadrant a core cycle, searches back to back. The
+        // builder takes one accepted pair a cycle and holds the search behind
+        // it, so a quadrant costs a cycle for each pair that it accepts.
         start = edge_estimate(bunch + late_window + 4);
         if (search_end[s] > start) start = search_end[s];
         deadline = edge_estimate(bunch + latency + 2);
@@ -725,6 +741,7 @@ package matcher_model_pkg;
           for (int i = first; i < group.triplet.size(); i++) begin
             if (group.triplet[i].sure) triplets_doubtful++;
             group.triplet[i].sure = 0;
+            if (search_end[s] + SEARCH_MARGIN > deadline) group.triplet[i].counted = 0;
           end
           if (search_end[s] + SEARCH_MARGIN > deadline) status_max[STAT_SEARCH_DROP] += x_count;
           if (group.triplet.size() - first > 8) status_max[STAT_TRIPLET_DROP] += group.triplet.size() - first;
@@ -734,22 +751,26 @@ package matcher_model_pkg;
       end
 
       sure_count = 0;
+      counted = 0;
       total = group.triplet.size();
-      foreach (group.triplet[i]) if (group.triplet[i].sure) sure_count++;
+      foreach (group.triplet[i]) begin
+        if (group.triplet[i].sure) sure_count++;
+        if (group.triplet[i].counted) counted++;
+      end
       group.sure_left = sure_count;
       group.sure_total = sure_count;
-      frame_min[bunch] = (sure_count > 255) ? 255 : sure_count;
+      frame_min[bunch] = (counted > 255) ? 255 : counted;
       frame_max[bunch] = (total > 255) ? 255 : total;
       triplets_expected += sure_count;
       group_of[bunch] = group;
       if (total > 0) open_group.push_back(group);
     endfunction
 
-    function int search_pair(matcher_group group, int sector, bucket_entry_t x, matcher_bucket u_bucket, matcher_bucket v_bucket);
+    function int search_pair(matcher_group group, int sector, bucket_entry_t x, bit own, matcher_bucket u_bucket,
+                             matcher_bucket v_bucket);
       if (u_bucket == null || v_bucket == null) return 0;
       if (u_bucket.entry.size() == 0 || v_bucket.entry.size() == 0) return 0;
-      void'(test_quadrant(group, sector, x, u_bucket, v_bucket));
-      return 1;
+      return max_int(1, test_quadrant(group, sector, x, own, u_bucket, v_bucket));
     endfunction
 
     // FRAMES
@@ -794,12 +815,12 @@ package matcher_model_pkg;
       end
     endfunction
 
-    function void close_group(matcher_group group);
-      int expected_count;
-      expected_count = (group.received > 63) ? 63 : group.received;
-      if (group.received > 0 && group.count_field != expected_count)
-        fail($sformatf("triplets of internal bunch %0d carry count %0d, %0d were delivered",
-                       group.bunch, group.count_field, group.received));
+    function void report_missing(matcher_group group);
+      if (group.sure_left > 0)
+        foreach (group.triplet[i])
+          if (group.triplet[i].sure && !group.triplet[i].matched)
+            fail($sformatf("missing triplet %h of internal bunch %0d (bunch %0d), sector %0d",
+                           group.triplet[i].payload, group.bunch, group.external, group.triplet[i].sector));
     endfunction
 
     function bit find_in_group(matcher_group group, logic [47:0] data);
@@ -813,6 +834,31 @@ package matcher_model_pkg;
       return 0;
     endfunction
 
+    // Bits 37:32 give the triplet's place among those of its bunch on trk_data.
+    function void take_arrival(matcher_group group, arrival_t entry);
+      int index;
+      index = (group.received > 63) ? 63 : group.received;
+      if (entry.data[37:32] != 6'(index))
+        fail($sformatf("triplet %h is number %0d of internal bunch %0d on trk_data but has index %0d",
+                       entry.data, group.received, group.bunch, entry.data[37:32]));
+      group.received++;
+      received_in_bunch[group.bunch] = group.received;
+      entry.matched_bunch = group.bunch;
+      matched.push_back(entry);
+    endfunction
+
+    function string expected_where(logic [47:0] data);
+      foreach (group_of[b])
+        foreach (group_of[b].triplet[i])
+          if (group_of[b].triplet[i].payload == data[31:0]) begin
+            string place;
+            place = $sformatf("expected in internal bunch %0d (bunch %0d)", b, group_of[b].external);
+            if (group_of[b].triplet[i].matched) place = {place, ", already received"};
+            return place;
+          end
+      return "not expected in any bunch";
+    endfunction
+
     function void match_arrival(arrival_t entry);
       forever begin
         matcher_group head;
@@ -823,33 +869,29 @@ package matcher_model_pkg;
         end
         head = open_group[0];
         if (find_in_group(head, entry.data)) begin
-          head.received++;
-          received_in_bunch[head.bunch] = head.received;
-          if (head.count_field < 0) head.count_field = entry.data[37:32];
-          else if (head.count_field != entry.data[37:32])
-            fail($sformatf("triplet %h of internal bunch %0d has count %0d, earlier ones %0d",
-                           entry.data, head.bunch, entry.data[37:32], head.count_field));
-          entry.matched_bunch = head.bunch;
-          matched.push_back(entry);
+          take_arrival(head, entry);
           return;
         end
         if (head.sure_left > 0) begin
-          string where;
-          where = "not expected in any open bunch";
-          foreach (open_group[i]) begin
-            logic [31:0] payload_only;
-            payload_only = entry.data[31:0];
-            foreach (open_group[i].triplet[j])
-              if (!open_group[i].triplet[j].matched && open_group[i].triplet[j].payload == payload_only) begin
-                where = $sformatf("expected in internal bunch %0d (bunch %0d)", open_group[i].bunch, open_group[i].external);
-                break;
+          // A triplet of a later bunch closes the bunches before it, so one
+          // lost triplet is reported once and not for every later arrival.
+          for (int later = 1; later < open_group.size(); later++)
+            if (find_in_group(open_group[later], entry.data)) begin
+              fail($sformatf("triplet %h (bunch %0d) of internal bunch %0d at edge %0d while internal bunch %0d still owes %0d",
+                             entry.data, entry.data[47:38], open_group[later].bunch, entry.transfer_edge, head.bunch,
+                             head.sure_left));
+              repeat (later) begin
+                report_missing(open_group[0]);
+                void'(open_group.pop_front());
               end
-          end
-          fail($sformatf("triplet %h (bunch %0d) at edge %0d while internal bunch %0d still owes %0d; it is %s",
-                         entry.data, entry.data[47:38], entry.transfer_edge, head.bunch, head.sure_left, where));
+              take_arrival(open_group[0], entry);
+              return;
+            end
+          fail($sformatf("triplet %h (bunch %0d) at edge %0d is %s; internal bunch %0d still owes %0d",
+                         entry.data, entry.data[47:38], entry.transfer_edge, expected_where(entry.data), head.bunch,
+                         head.sure_left));
           return;
         end
-        close_group(head);
         void'(open_group.pop_front());
       end
     endfunction
@@ -859,23 +901,27 @@ package matcher_model_pkg;
       flush();
       process_arrivals(1 << 30);
       while (open_group.size() > 0) begin
-        matcher_group head;
-        head = open_group[0];
-        if (head.sure_left > 0)
-          foreach (head.triplet[i])
-            if (head.triplet[i].sure && !head.triplet[i].matched)
-              fail($sformatf("missing triplet %h of internal bunch %0d (bunch %0d), sector %0d",
-                             head.triplet[i].payload, head.bunch, head.external, head.triplet[i].sector));
-        close_group(head);
+        report_missing(open_group[0]);
         void'(open_group.pop_front());
       end
     endfunction
 
+    // A frame counts at acceptance, so it covers every triplet of its bunch
+    // that reached trk_data.
+    function void check_frames_cover_arrivals();
+      foreach (frame_seen[b])
+        if (received_in_bunch.exists(b) && frame_seen[b] < 255 && received_in_bunch[b] > frame_seen[b])
+          fail($sformatf("frame of internal bunch %0d counts %0d, but %0d of its triplets reached trk_data", b,
+                         frame_seen[b], received_in_bunch[b]), 1);
+    endfunction
+
+    // x hits that lost a triplet of their own bin's search. A neighbour's
+    // quadrant that a cut search left untested is not counted as a drop.
     function int missing_x_hits();
       int missing[int];
       foreach (group_of[b])
         foreach (group_of[b].triplet[i])
-          if (!group_of[b].triplet[i].matched) missing[group_of[b].triplet[i].x_id] = 1;
+          if (!group_of[b].triplet[i].matched && group_of[b].triplet[i].own) missing[group_of[b].triplet[i].x_id] = 1;
       return missing.size();
     endfunction
   endclass

@@ -41,8 +41,8 @@ module matcher_tb;
   wire         ring_out_valid;
   logic        scan_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [39:0] scan_in = '0;
-  wire  [39:0] scan_out;
+  logic [71:0] scan_in = '0;
+  wire  [71:0] scan_out;
 
   matcher dut (
     .clk_core       (clk_core),
@@ -144,6 +144,7 @@ module matcher_tb;
   int     dut_ext = -1;
   int     dut_ext_old = -1;
   int     keep_left = 0;
+  bit     dut_wrapped = 0;            // our numbering has passed 1023 since it began
   longint internal0_abs = 0;
   longint pulse_edge[int];
 
@@ -215,22 +216,31 @@ module matcher_tb;
       if (internal == 0) begin
         ext = 0;
         numbering_pending = 0;
+        keep_left = 0;
+        dut_wrapped = 0;
       end else if (on_edge) begin
         ext = trig_ext;
         if (numbering_pending) begin
           numbering_pending = 0;
           dut_ext_old = (dut_ext < 0) ? -1 : wrap1024(dut_ext + 1);
           keep_left = model.late_window + 1;
-        end else if (keep_left > 0 && dut_ext_old >= 0) dut_ext_old = wrap1024(dut_ext_old + 1);
+          dut_wrapped = 0;
+        end else begin
+          if (keep_left > 0 && dut_ext_old >= 0) dut_ext_old = wrap1024(dut_ext_old + 1);
+          if (ext == 0 && dut_ext == 1023) dut_wrapped = 1;
+        end
       end else if (bcr_rise_bunch == trig_abs && core_edge > trig_bunch_start) ext = -1;
-      else ext = (dut_ext < 0) ? -1 : wrap1024(dut_ext + 1);
+      else begin
+        ext = (dut_ext < 0) ? -1 : wrap1024(dut_ext + 1);
+        if (ext == 0) dut_wrapped = 1;
+      end
       if (keep_left > 0) begin
         keep = 1;
         ext_old = dut_ext_old;
         keep_left--;
       end
       dut_ext = ext;
-      model.start_bunch(internal, core_edge, ext, ext_old, keep);
+      model.start_bunch(internal, core_edge, ext, ext_old, keep, dut_wrapped);
     end
 
     // hit words that our clk_hit takes at this edge
@@ -360,6 +370,7 @@ module matcher_tb;
   bit     x_check_core = 0;
   bit     x_check_frame = 0;
   bit     core_reset_seen = 0;
+  realtime rst_assert_time = -1000.0;
   bit     ring_reset_seen = 0;
 
   // Values read half a period after edge `core_edge` are those launched there.
@@ -367,7 +378,9 @@ module matcher_tb;
     if (!core_reset_seen) begin
     end else if (!rst_n || core_edge <= rst_release_edge + 2) begin
       if (trk_valid !== 1'b0) fail($sformatf("trk_valid %b while the core domain is in reset", trk_valid));
-      if (bx_frame !== 16'h0000 && !rst_n) fail($sformatf("bx_frame %h during rst_n", bx_frame));
+      // a reset asserted at this very instant has not yet reached the flops
+      if (bx_frame !== 16'h0000 && !rst_n && $realtime > rst_assert_time)
+        fail($sformatf("bx_frame %h during rst_n, %0.2f ns after its assertion", bx_frame, $realtime - rst_assert_time));
       trk_valid_seen = 1'b0;
       trk_taken_seen = 1'b0;
       frame_seen = '0;
@@ -683,6 +696,7 @@ module matcher_tb;
   // RESETS
   task automatic assert_core_reset();
     rst_n = 1'b0;
+    rst_assert_time = $realtime;
     core_reset_seen = 1;
     foreach (ring_recent[i])
       if ($realtime - ring_recent[i].at < 400.0) begin
@@ -852,6 +866,7 @@ module matcher_tb;
     wait_bunches(2);
     check_status(status);
     model.finish_scoreboard();
+    model.check_frames_cover_arrivals();
     $display("  triplets expected %0d (%0d uncertain), received %0d; frames checked %0d; ring packets %0d; errors %0d",
              model.triplets_expected, model.triplets_doubtful, model.triplets_received, frames_checked, ring_packets,
              bench_errors + model.errors - errors_before);
