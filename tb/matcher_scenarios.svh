@@ -210,6 +210,53 @@
     traffic(20, 2, 1);
     end_scenario(status);
     check_intent();
+
+    start_scenario("external number wraps from 1023 to 0 without bx_bcr", {REG_LATE_WINDOW, REG_LATENCY}, {3, 8});
+    external_wrap();
+    traffic(20, 2, 1);
+    end_scenario(status);
+    check_intent();
+  endtask
+
+  // Late hits from before the wrap are filed under the same numbering.
+  task automatic external_wrap();
+    planned_hit_t plan[$];
+    longint zero;
+    int x;
+    while (ext_of(trig_abs + 1) != 1020) begin
+      plan_next_bunch(1);
+      wait_bunch();
+    end
+    zero = trig_abs + 5;
+    $display("  external bunch 0 after the wrap is trigger bunch %0d", zero);
+    wait_bunches(2);
+
+    // bunches 1022 and 1023
+    expect_case("track of bunch 1022", stim.simple_track(plan, 2, 3, int'(zero - 2)), zero - 2);
+    put_plan(plan);
+    wait_bunch();
+    x = stim.track(plan, 3, 11, 2, int'(zero), 4, int'(zero - 1), 20, int'(zero - 1), 22);
+    plan[$ - 1].send = int'(zero);
+    plan[$].send = int'(zero);
+    expect_case("early x of bunch 0 with u and v of bunch 1023 sent in bunch 0", x, zero - 1);
+    put_plan(plan);
+    wait_bunch();
+
+    // bunch 0
+    expect_case("track of bunch 1023 sent in bunch 0", stim.simple_track(plan, 0, 4, int'(zero - 1), 2, 1), zero - 1);
+    expect_case("track of bunch 1022 sent in bunch 0", stim.simple_track(plan, 1, 6, int'(zero - 2), 2, 2), zero - 2);
+    x = stim.track(plan, 2, 9, 2, int'(zero - 1), 24, int'(zero), 10, int'(zero), 12);
+    plan[$ - 2].send = int'(zero);
+    expect_case("late x of bunch 1023 with u and v of bunch 0", x, zero);
+    put_plan(plan);
+    wait_bunch();
+
+    // bunch 1
+    expect_case("track of bunch 1023 sent in bunch 1", stim.simple_track(plan, 1, 13, int'(zero - 1), 2, 2), zero - 1);
+    plan.push_back(stim.make_hit(PLANE_V, stim.centre_strip(PLANE_V, 0, 8), int'(zero - 4), 11, int'(zero + 1)));
+    expect_drop(STAT_OUT_OF_WINDOW);
+    put_plan(plan);
+    wait_bunches(2);
   endtask
 
   // DIVIDER ALIGNMENT
@@ -421,7 +468,7 @@
     foreach (address[i]) begin
       int data;
       data = $urandom_range(65535, 0);
-      if (address[i] == REG_LATE_WINDOW) data = (data & 'hFFF0) | $urandom_range(8, 0);
+      if (address[i] == REG_LATE_WINDOW) data = (data & 'hFFF0) | $urandom_range(5, 0);
       if (address[i] == REG_LATENCY) data = (data & 'hFFF0) | $urandom_range(12, 11);
       ring_write(address[i], data);
     end
@@ -548,11 +595,13 @@
     start_scenario("late window and latency rewritten between hits");
     traffic(10, 2, 0);
     wait_bunches(model.latency + model.late_window + 8);
+    model.frames_from = 1 << 30;
     ring_write(REG_LATE_WINDOW, 3);
     ring_write(REG_LATENCY, 11);
     ring_idle();
     model.capture_config();
     model.frames_from = internal + 16;
+    $display("  LATE_WINDOW %0d and LATENCY %0d written by internal bunch %0d", model.late_window, model.latency, internal);
     wait_bunches(4);
     traffic(20, 2, 1);
     end_scenario(status);
@@ -753,13 +802,35 @@
   endtask
 
   // LATENCY
+  // A lone triplet in internal bunch 1, found by the first search after
+  // alignment. Searches of bins that look closed after reset would pass it.
+  task automatic first_bunch_track(ref longint lone_bunch[$], ref int lone_x[$]);
+    planned_hit_t plan[$];
+    longint rise;
+    garbage_until = core_edge + 8;
+    wait_bunches(3);
+    bcr_request = 1;
+    rise = trig_abs + 1;
+    lone_x.push_back(stim.track(plan, 2, $urandom_range(15, 0), 2, int'(rise + 2), 14, int'(rise + 2), 12,
+                                int'(rise + 2), 15));
+    lone_bunch.push_back(rise + 2);
+    expect_case("lone triplet of internal bunch 1", lone_x[$], rise + 2);
+    foreach (plan[i]) plan[i].slot = 0;
+    put_plan(plan);
+    for (int i = 0; i < 100 && !(dut_aligned && internal >= 1); i++) @(posedge clk_core);
+    if (!dut_aligned) fail("bench: no alignment after bx_bcr");
+    #(period_ns / 8.0);
+  endtask
+
   task automatic test_latency();
     int status[STATUS_COUNT];
     planned_hit_t plan[$];
     longint lone_bunch[$];
     int lone_x[$];
 
-    start_scenario("latency of a lone triplet");
+    start_scenario("latency of a lone triplet", no_config, no_config, 1, -1, 0);
+    first_bunch_track(lone_bunch, lone_x);
+    wait_bunches(6);
     for (int round = 0; round < 5; round++) begin
       longint lone;
       int busy;
@@ -820,6 +891,16 @@
     return waiting;
   endfunction
 
+  function automatic int backlog_bunches();
+    int bunches;
+    bunches = 0;
+    foreach (model.group_of[b])
+      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge
+          && model.group_of[b].sure_total > (model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0))
+        bunches++;
+    return bunches;
+  endfunction
+
   task automatic test_backpressure();
     int status[STATUS_COUNT];
     planned_hit_t plan[$];
@@ -839,8 +920,8 @@
             #(period_ns / 2.0);
             waiting = backlog();
             drain_until = stall_to + waiting - 2;
-            $display("  trk_ready low for 100 cycles from edge %0d; %0d triplets must leave back to back",
-                     stall_from, waiting);
+            $display("  trk_ready low for 100 cycles from edge %0d; %0d triplets of %0d bunches must leave back to back",
+                     stall_from, waiting, backlog_bunches());
           end
         join_none
       end
@@ -936,6 +1017,7 @@
     int missing;
     int accounted;
     int frames_compared;
+    int accepted;
 
     start_scenario("beam spot of two x hits a bunch in one sector");
     model.overload_sector = 1;
@@ -969,6 +1051,69 @@
           fail($sformatf("frame of internal bunch %0d counts %0d, %0d triplets arrived", b, model.frame_seen[b], arrived));
       end
     $display("  %0d frames compared with the triplets that arrived", frames_compared);
+
+    start_scenario("end marker behind a full sector output FIFO", {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                   {2, 12, 63}, 0);
+    marker_without_room();
+    traffic(20, 2, 0);
+    end_scenario(status);
+    check_intent();
+    if (status[STAT_SEARCH_DROP] == 0 || status[STAT_SEARCH_DROP] > 8)
+      fail($sformatf("SEARCH_DROP is %0d, expected 1 to 8 for the eight x hits of the cut bin", status[STAT_SEARCH_DROP]));
+
+    // every accepted triplet is delivered or counted at one drop point
+    accepted = 0;
+    foreach (model.frame_seen[b]) accepted += model.frame_seen[b];
+    $display("  accepted %0d, delivered %0d, TRIPLET_DROP %0d, DERAND_DROP %0d", accepted, model.triplets_received,
+             status[STAT_TRIPLET_DROP], status[STAT_DERAND_DROP]);
+    if (accepted != model.triplets_received + status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP])
+      fail($sformatf("%0d triplets accepted, %0d delivered and %0d counted as dropped", accepted, model.triplets_received,
+                     status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
+  endtask
+
+  // Sector 1 holds the merge at bin c with eight early x hits, every quadrant
+  // filled and every pair accepted. Sector 0 meanwhile fills its output FIFO
+  // with triplets of c + 1 and then owes the end marker of an empty c + 2.
+  // Two x hits of 16 pairs each are used because the top's capture buffer
+  // takes a few entries beyond the sector's 16.
+  task automatic marker_without_room();
+    planned_hit_t plan[$];
+    longint c;
+    int base;
+    int frame_full;
+    int frame_empty;
+    wait_bunches(6);
+    c = trig_abs + 3;
+    for (int rel = -1; rel <= 0; rel++)
+      for (int position = 4; position <= 10; position += 6) begin
+        base = 512 + 32 * position;
+        for (int i = 0; i < 2; i++) begin
+          plan.push_back(stim.make_hit(PLANE_U, base + 10 + 4 * i, int'(c + rel), 20));
+          plan.push_back(stim.make_hit(PLANE_V, base + 12 + 4 * i, int'(c + rel), 20));
+        end
+        if (rel == 0)
+          for (int i = 0; i < 4; i++) plan.push_back(stim.make_hit(PLANE_X, base + 9 + 2 * i, int'(c), 3 + i));
+      end
+    for (int position = 7; position <= 12; position += 5) begin
+      base = 32 * position;
+      for (int i = 0; i < 4; i++) begin
+        plan.push_back(stim.make_hit(PLANE_U, base + 8 + 3 * i, int'(c + 1), 6));
+        plan.push_back(stim.make_hit(PLANE_V, base + 9 + 3 * i, int'(c + 1), 6));
+      end
+      plan.push_back(stim.make_hit(PLANE_X, base + 16, int'(c + 1), 8));
+      expect_case($sformatf("sixteen pairs at position %0d of sector 0", position), base + 16, c + 1);
+    end
+    put_plan(plan);
+    wait_bunches(34);
+
+    frame_full = model.frame_seen.exists(internal_of(c + 1)) ? model.frame_seen[internal_of(c + 1)] : -1;
+    frame_empty = model.frame_seen.exists(internal_of(c + 2)) ? model.frame_seen[internal_of(c + 2)] : -1;
+    for (longint bunch = c - 2; bunch <= c + 3; bunch++)
+      $display("  bunch c %s %0d: frame %0d, received %0d", (bunch < c) ? "-" : "+", (bunch < c) ? c - bunch : bunch - c,
+               model.frame_seen.exists(internal_of(bunch)) ? model.frame_seen[internal_of(bunch)] : -1,
+               model.received_in_bunch.exists(internal_of(bunch)) ? model.received_in_bunch[internal_of(bunch)] : 0);
+    if (frame_full != 32 || frame_empty != 0)
+      fail($sformatf("frames of bunches c + 1 and c + 2 count %0d and %0d, expected 32 and 0", frame_full, frame_empty));
   endtask
 
   // RANDOM
@@ -977,8 +1122,8 @@
     int late_window;
     int latency;
     planned_hit_t plan[$];
-    late_window = $urandom_range(4, 1);
-    latency = $urandom_range(12, late_window + 3);
+    late_window = $urandom_range(5, 0);
+    latency = $urandom_range(12, late_window + 5);
     start_scenario("random configuration",
                    {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE, REG_SCALE_X, REG_SCALE_Y, REG_EDGE_WINDOW},
                    {late_window, latency, $urandom_range(20, 3), $urandom_range(516, 508), $urandom_range(255, 0),
