@@ -12,24 +12,28 @@ file delete $report_dir/route_drc.rpt
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 
 # ANTENNAS
-# Long nets to small gates are cured by diodes and routed again, for at most three rounds.
-set antennas [check_antennas -report_file $report_dir/antenna.rpt]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-    puts "Antenna repair round $round: $antennas violations"
-    repair_antennas sg13g2_antennanp -ratio_margin 10
-    detailed_placement
-    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+# Long nets to small gates are cured by diodes and routed again, for at most three rounds, after
+# the route and again after the routed repair, which can leave new ones.
+proc antenna_rounds {} {
+    global report_dir
     set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+    for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+        puts "Antenna repair round $round: $antennas violations"
+        repair_antennas sg13g2_antennanp -ratio_margin 10
+        detailed_placement
+        detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+        set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+    }
+    puts "Antenna violations left: $antennas"
 }
-puts "Antenna violations left: $antennas"
+antenna_rounds
 
 # REPAIR ON ROUTED WIRES
 # Where the place-and-route tool has a repair that extracts, routes and extracts again, make names
 # it in ROUTED_REPAIR.
 if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
     source $::env(ROUTED_REPAIR)
-    set antennas [check_antennas -report_file $report_dir/antenna.rpt]
-    puts "Antenna violations after the repair: $antennas"
+    antenna_rounds
     detailed_route -check_only -output_drc $report_dir/route_drc.rpt
 }
 

@@ -50,6 +50,31 @@ from = ["rst_n", "ring_rst_n"]
 modes = ["func"]
 reason = "outside resets, asserted at any time and released through the clock root's synchronizers"
 
+# Register ring handshake between clk_ring and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_access.acknowledge", "u_ring_node.request"]
+reason = "request and acknowledge of the ring's handshake, each taken through a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_access.read_data"]
+to = ["u_ring_node.buffer"]
+reason = "read data are held from the acknowledge on; the ring side loads them only once its synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.buffer"]
+to = ["u_register_access.address", "u_register_access.data", "u_register_access.write"]
+reason = "a packet buffer is held while its request is high; the core side takes address, data and command on its synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_ring_node.buffer", "u_ring_node.ring_out_valid"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "chains 70 and 71 end on ring flops; in functional mode the scan outputs carry nothing that the chip reads"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -3,6 +3,10 @@
 set setup_margin 0.1
 set route_setup_margin 0.15
 
+# On routed wires the repair aims past the 12% of capacitance that sign-off adds at the slow
+# corner, about 0.4 ns on the top's long paths.
+set routed_setup_margin 0.35
+
 # The SRAMs' address, data and mask pins need about 1 ns of hold at the slow corner.
 set hold_margin 0.1
 

@@ -2,6 +2,7 @@
 # about 0.1 ns worse than global routes, so the repair on global routes aims furthest.
 set setup_margin 0.2
 set route_setup_margin 0.45
+set routed_setup_margin 0.2
 
 # The SRAMs' address, data and mask pins need about 1 ns of hold at the slow corner.
 set hold_margin 0.1
