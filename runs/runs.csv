@@ -7,3 +7,6 @@ sector_to_gds,sector,final (before read registers at the SRAM pins),0.087,0,0.05
 sector_to_gds,sector,final (read registers at the SRAM pins),0.168,0,0.065,0,0,839134,a4cfe47,sector_to_gds.rst
 top_routing,matcher,global route (first floorplan),,,,42511,,,efa4b42,top_routing.rst
 top_routing,matcher,final (corridors beside the column),-1.134,-3.408,0.000,0,14,,18b1a8f,top_routing.rst
+signoff_first,sector,sign-off (full run),0.213,0,0.113,0,0,833298,e1aa018,signoff_first.rst
+signoff_first,matcher,sign-off (full run),-0.417,-1.209,-0.005,0,0,472920,e1aa018,signoff_first.rst
+top_routing,matcher,final (routed repair; flow extraction),-0.017,-0.017,0.108,0,4,,e1aa018,top_routing.rst

@@ -62,5 +62,28 @@ clk_core   fast    +1.544    0         +0.016
 The router left 14 Metal2 spacing violations and the antenna rounds 5 nets. The clk_core misses
 are long paths across the die that global routes made longer than placement showed (the register
 read multiplexer, an offset table's read register and the time correction), and the top's tree
-reaches its registers between 2.29 and 2.92 ns at the slow corner. These stay open in
-``signoff/pending`` until the top's floorplan is reworked.
+reaches its registers between 2.29 and 2.92 ns at the slow corner. These stay open until the
+top's floorplan is reworked.
+
+Repair on routed wires
+----------------------
+
+The misses that were left came from paths that global routes made longer than placement had
+shown, and the top takes no repair on global routes. The routing stage now ends with the router's
+own repair on extracted wires, which routes and extracts again after each round, followed by
+another round of antenna diodes. On the top RTL of commit e1aa018:
+
+=========================== ================ ================
+Top, slow corner, flow       after routing    after the repair
+=========================== ================ ================
+setup WNS (ns)              -0.078           -0.017
+setup TNS (ns)              -0.078           -0.017
+hold WNS, both corners (ns) -0.187           +0.108
+router violations           4                4
+antenna nets                11               9
+=========================== ================ ================
+
+Sign-off reads the same layout 0.4 ns worse at the slow corner (``runs/signoff_first.rst``), so
+the top's repair on routed wires now aims at a margin of 0.35 ns. A trial with that margin ended
+at +0.022 ns in the flow, where the repair stopped for too little gain, and has not been signed
+off.
