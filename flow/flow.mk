@@ -238,14 +238,19 @@ tm2-spacing:
 		status=$$?; cat build/checks/tm2_spacing.txt; exit $$status
 
 # CHECKS OF THE CHECKS
-# Each project check must fail on an input that breaks its rule.
+# Each project check must fail on an input that breaks its rule. Where the design itself still
+# misses, the case must fail in the line that it breaks.
 .PHONY: project-checks-selftest
 project-checks-selftest:
 	@status=0; \
-	if $(MAKE) --no-print-directory crossing-skew-bad > /dev/null 2>&1; then echo "crossing-skew passed a late clk_hit"; status=1; \
-		else echo "crossing-skew fails on tests/cases/crossing_late_hit.sdc, as it must"; fi; \
-	if $(MAKE) --no-print-directory flat-timing-bad > /dev/null 2>&1; then echo "flat-timing passed 3 ns of uncertainty"; status=1; \
-		else echo "flat-timing fails on tests/cases/flat_tight_uncertainty.sdc, as it must"; fi; \
+	$(MAKE) --no-print-directory crossing-skew-bad > /dev/null 2>&1; \
+	if grep -q '^crossing pairs .* FAIL' build/checks/crossing_skew_bad.txt; \
+		then echo "crossing-skew fails on tests/cases/crossing_late_hit.sdc, as it must"; \
+		else echo "crossing-skew passed the pairs of a late clk_hit"; status=1; fi; \
+	$(MAKE) --no-print-directory flat-timing-bad > /dev/null 2>&1; \
+	if grep -q '^func  slow  setup WNS *-[1-9][0-9]*\.[0-9]* ns.*FAIL' build/checks/flat_timing_bad.txt; \
+		then echo "flat-timing fails on tests/cases/flat_tight_uncertainty.sdc, as it must"; \
+		else echo "flat-timing passed 3 ns of uncertainty"; status=1; fi; \
 	if $(MAKE) --no-print-directory clock-slew-bad > /dev/null 2>&1; then echo "clock-slew passed a 50 ps limit"; status=1; \
 		else echo "clock-slew fails on tests/cases/clock_slew_limit.sdc, as it must"; fi; \
 	if $(MAKE) --no-print-directory tm2-spacing-bad > /dev/null 2>&1; then echo "tm2-spacing passed straps 3 um apart"; status=1; \
