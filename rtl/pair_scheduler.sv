@@ -536,9 +536,9 @@ module pair_scheduler #(
   assign tester_distance = bunch - tester_bin;
   assign deadline = (tester_distance >= cfg_latency) && (tester_distance <= 4'd12);
 
-  // A cut does not wait for the builder: a held test of the bin is replaced by its marker,
-  // so nothing of the bin is accepted after its deadline and its count stays final. Only
-  // a held marker of the bin before must go first.
+  // A cut does not wait for the builder. A test of the bin held in the test register was
+  // counted when it arrived, so it stays and carries the end marker. Only a held marker of
+  // the bin before must go first.
   assign cut = deadline && !(hold && test_valid && test_marker);
   assign cut_bin = tester_bin;
   assign step = !hold && !deadline && head_ready;
@@ -663,6 +663,8 @@ module pair_scheduler #(
       test_scaled <= '0;
       test_x_strip <= '0;
       test_x_fine <= '0;
+    end else if (hold && cut && test_valid) begin
+      test_marker <= 1'b1;
     end else if (!hold || cut) begin
       test_valid <= cut || step;
       test_marker <= close_search;

@@ -28,9 +28,7 @@ module triplet_builder #(
 
   // ACCEPTED PAIRS
   logic                     pending_marker;
-  logic [3:0]               pending_bin;
   logic [SEARCH_WIDTH-1:0]  pending_pairs;
-  logic                     pending_fresh;
   logic [U_SLOTS-1:0][10:0] pending_u;
   logic [3:0][10:0]         pending_v;
   logic [12:0]              pending_scaled;
@@ -110,9 +108,7 @@ module triplet_builder #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_marker <= 1'b0;
-      pending_bin <= '0;
       pending_pairs <= '0;
-      pending_fresh <= 1'b0;
       pending_u <= '0;
       pending_v <= '0;
       pending_scaled <= '0;
@@ -120,16 +116,13 @@ module triplet_builder #(
       pending_fine <= '0;
     end else if (!hold) begin
       pending_marker <= test_valid && test_marker;
-      pending_bin <= test_bin;
       pending_pairs <= test_valid ? accept : '0;
-      pending_fresh <= test_valid;
       pending_u <= test_u_strip;
       pending_v <= test_v_strip;
       pending_scaled <= test_scaled;
       pending_x <= test_x_strip;
       pending_fine <= test_x_fine;
     end else begin
-      pending_fresh <= 1'b0;
       if (pick_pair) begin
         pending_pairs[pick_index] <= 1'b0;
       end
@@ -137,12 +130,30 @@ module triplet_builder #(
   end
 
   // COUNT AT ACCEPTANCE
-  assign count_add = pending_fresh;
-  assign count_bin = pending_bin;
+  // A test is counted in its first cycle in the test register, also while the builder holds
+  // it. The last test of a search may wait there past the deadline of its bin, and its count
+  // must still reach the report at the next bunch edge.
+  logic                    test_counted;
+  logic [SEARCH_WIDTH-1:0] count_pairs;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_counted <= 1'b0;
+      count_add <= 1'b0;
+      count_bin <= '0;
+      count_pairs <= '0;
+    end else begin
+      test_counted <= hold && test_valid;
+      count_add <= test_valid && !test_counted;
+      count_bin <= test_bin;
+      count_pairs <= (test_valid && !test_counted) ? accept : '0;
+    end
+  end
+
   always_comb begin
     count_amount = '0;
     for (int k = 0; k < SEARCH_WIDTH; k++) begin
-      count_amount = count_amount + {4'd0, pending_pairs[k]};
+      count_amount = count_amount + {4'd0, count_pairs[k]};
     end
   end
 
