@@ -7,21 +7,21 @@ module bunch_counter (
     input  logic         rst_bx_n,
     input  logic         bcr_pending,
     input  logic [3:0]   late_window,
-    output logic [3:0]   internal_bin,       // low bits of the internal bunch index
+    output logic [4:0]   internal_index,     // low bits of the internal bunch index
     output logic [9:0]   external_number,
     output logic [9:0]   old_number,
     output logic         old_kept,
     output logic         numbering_wrapped,  // the external number passed 1023 since the last rise
     output logic [3:0]   bx_number,          // (internal - 1) mod 16
-    output logic [159:0] bin_records         // external number of bin b in bits 10b+9:10b
+    output logic [319:0] bin_records         // external number of record r in bits 10r+9:10r
 );
 
-    logic [3:0] internal_next;
+    logic [4:0] internal_next;
     logic [9:0] external_next;
     logic [3:0] old_left;
     logic       bcr_waited;
 
-    assign internal_next = internal_bin + 4'd1;
+    assign internal_next = internal_index + 5'd1;
 
     // LATE FIRST EDGE
     // bcr_pending rises on edge 3 of the trigger link's bunch and falls at our first clk_bx edge
@@ -41,13 +41,13 @@ module bunch_counter (
     // BUNCH NUMBERS
     always_ff @(posedge clk_bx or negedge rst_bx_n) begin
         if (!rst_bx_n) begin
-            internal_bin <= 4'd0;
+            internal_index <= 5'd0;
             external_number <= 10'd0;
             bx_number <= 4'd15;
         end else begin
-            internal_bin <= internal_next;
+            internal_index <= internal_next;
             external_number <= external_next;
-            bx_number <= internal_bin;
+            bx_number <= internal_index[3:0];
         end
     end
 
@@ -81,9 +81,11 @@ module bunch_counter (
     end
 
     // BIN RECORDS
+    // Thirty-two records, one per value of the low five bits of the internal index, so that
+    // the merge can still read the number of a bunch up to 31 bunches old.
     always_ff @(posedge clk_bx or negedge rst_bx_n) begin
         if (!rst_bx_n) begin
-            bin_records <= 160'd0;
+            bin_records <= 320'd0;
         end else begin
             bin_records[10 * internal_next +: 10] <= external_next;
         end

@@ -7,6 +7,7 @@ module derandomizer (
     input  logic [31:0] in_payload,
     input  logic        in_close,
     input  logic [9:0]  in_bunch,
+    input  logic [1:0]  merge_drops,        // triplets that a lagging merge dropped
     output logic        head_valid,
     output logic [31:0] head_payload,
     input  logic        head_pop,
@@ -15,7 +16,7 @@ module derandomizer (
     output logic [9:0]  marker_count,       // payloads of the bunch, not saturated, once closed
     output logic        marker_open,        // the head marker's bunch is still being filled
     input  logic        marker_pop,
-    output logic        drop_event,
+    output logic        drop_event,         // one drop reported a cycle
     output logic        sram_enable,
     output logic        sram_write,
     output logic [7:0]  sram_address,
@@ -77,13 +78,30 @@ module derandomizer (
 
     assign accept = in_valid & ~dropping & marker_room & (held != 10'(CAPACITY));
 
-    assign drop_event = in_valid & ~accept;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held <= 10'd0;
         end else begin
             held <= held + {9'd0, accept} - {9'd0, head_pop};
+        end
+    end
+
+    // DROP REPORT
+    // The DERAND_DROP counter takes one event a cycle, but a lagging merge drops up to three
+    // triplets a cycle. Drops therefore wait in a count and are reported one a cycle. Only a
+    // sustained excess of more than one drop a cycle could saturate it.
+    logic [9:0]  drops_waiting;
+    logic [11:0] drops_next;
+
+    assign drop_event = drops_waiting != 10'd0;
+
+    assign drops_next = {2'd0, drops_waiting} + {10'd0, merge_drops} + {11'd0, in_valid & ~accept} - {11'd0, drop_event};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drops_waiting <= 10'd0;
+        end else begin
+            drops_waiting <= (drops_next > 12'd1023) ? 10'd1023 : drops_next[9:0];
         end
     end
 

@@ -70,13 +70,14 @@ module matcher (
     logic [17:0]  access_read_data;
 
     // BUNCH NUMBERS
+    logic [4:0]   internal_index;
     logic [3:0]   internal_bin;
     logic [9:0]   external_number;
     logic [9:0]   old_number;
     logic         old_kept;
     logic         numbering_wrapped;
     logic [3:0]   bx_number;
-    logic [159:0] bin_records;
+    logic [319:0] bin_records;
 
     // CONFIGURATION
     logic [5:0]   cfg_tolerance;
@@ -122,6 +123,7 @@ module matcher (
     logic [31:0]  merged_payload;
     logic         merged_close;
     logic [9:0]   merged_bunch;
+    logic [1:0]   merge_drops;
     logic         head_valid;
     logic [31:0]  head_payload;
     logic         head_pop;
@@ -304,7 +306,7 @@ module matcher (
         .rst_bx_n        (rst_bx_n),
         .bcr_pending     (bcr_pending),
         .late_window     (cfg_late_window),
-        .internal_bin    (internal_bin),
+        .internal_index  (internal_index),
         .external_number (external_number),
         .old_number      (old_number),
         .old_kept        (old_kept),
@@ -312,6 +314,8 @@ module matcher (
         .bx_number       (bx_number),
         .bin_records     (bin_records)
     );
+
+    assign internal_bin = internal_index[3:0];
 
     // SECTORS
     sector u_sector0 (
@@ -467,17 +471,19 @@ module matcher (
 
     // MERGE AND DERANDOMIZER
     triplet_merge u_triplet_merge (
-        .clk         (clk_main),
-        .rst_n       (rst_core_n),
-        .trip_data   (trip_data),
-        .trip_valid  (trip_valid),
-        .trip_done   (trip_done),
-        .trip_ready  (trip_ready),
-        .bin_records (bin_records),
-        .out_valid   (merged_valid),
-        .out_payload (merged_payload),
-        .out_close   (merged_close),
-        .out_bunch   (merged_bunch)
+        .clk            (clk_main),
+        .rst_n          (rst_core_n),
+        .trip_data      (trip_data),
+        .trip_valid     (trip_valid),
+        .trip_done      (trip_done),
+        .trip_ready     (trip_ready),
+        .internal_index (internal_index),
+        .bin_records    (bin_records),
+        .out_valid      (merged_valid),
+        .out_payload    (merged_payload),
+        .out_close      (merged_close),
+        .out_bunch      (merged_bunch),
+        .drop_count     (merge_drops)
     );
 
     derandomizer u_derandomizer (
@@ -487,6 +493,7 @@ module matcher (
         .in_payload      (merged_payload),
         .in_close        (merged_close),
         .in_bunch        (merged_bunch),
+        .merge_drops     (merge_drops),
         .head_valid      (head_valid),
         .head_payload    (head_payload),
         .head_pop        (head_pop),
@@ -534,14 +541,14 @@ module matcher (
 
     // TRIGGER COUNT
     trigger_count u_trigger_count (
-        .clk_bx       (clk_bx),
-        .rst_bx_n     (rst_bx_n),
-        .count_value  (count_value),
-        .count_bin    (count_bin),
-        .internal_bin (internal_bin),
-        .latency      (cfg_latency),
-        .bin_records  (bin_records),
-        .bx_frame     (bx_frame)
+        .clk_bx         (clk_bx),
+        .rst_bx_n       (rst_bx_n),
+        .count_value    (count_value),
+        .count_bin      (count_bin),
+        .internal_index (internal_index),
+        .latency        (cfg_latency),
+        .bin_records    (bin_records),
+        .bx_frame       (bx_frame)
     );
 
     // REGISTER RING

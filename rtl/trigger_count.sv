@@ -5,19 +5,26 @@ module trigger_count (
     input  logic         rst_bx_n,
     input  logic [31:0]  count_value,       // sector k in bits 8k+7:8k
     input  logic [15:0]  count_bin,         // sector k in bits 4k+3:4k
-    input  logic [3:0]   internal_bin,
+    input  logic [4:0]   internal_index,
     input  logic [3:0]   latency,
-    input  logic [159:0] bin_records,
+    input  logic [319:0] bin_records,
     output logic [15:0]  bx_frame
 );
 
     logic [9:0] sum;
     logic [7:0] saturated;
     logic [3:0] counted_bin;
+    logic [3:0] counted_age;
+    logic [4:0] counted_record;
     logic       due;
     logic       due_now;
 
+    // The counted bunch is the newest one with the sectors' bin, less than 16 bunches old.
     assign counted_bin = count_bin[3:0];
+
+    assign counted_age = internal_index[3:0] - counted_bin;
+
+    assign counted_record = internal_index - {1'b0, counted_age};
 
     assign sum = {2'd0, count_value[7:0]} + {2'd0, count_value[15:8]} + {2'd0, count_value[23:16]} + {2'd0, count_value[31:24]};
 
@@ -26,7 +33,7 @@ module trigger_count (
     // FIRST FRAME
     // The frame loaded at the edge that starts internal bunch LATENCY + 4 is the first one that
     // counts a bunch after the alignment.
-    assign due_now = due | (internal_bin + 4'd1 == latency + 4'd4);
+    assign due_now = due | (internal_index[3:0] + 4'd1 == latency + 4'd4);
 
     always_ff @(posedge clk_bx or negedge rst_bx_n) begin
         if (!rst_bx_n) begin
@@ -34,7 +41,7 @@ module trigger_count (
             bx_frame <= 16'd0;
         end else begin
             due <= due_now;
-            bx_frame <= due_now ? {bin_records[10 * counted_bin +: 8], saturated} : 16'd0;
+            bx_frame <= due_now ? {bin_records[10 * counted_record +: 8], saturated} : 16'd0;
             if (due) begin
                 sector_bins_agree : assert (count_bin[7:4] == counted_bin && count_bin[11:8] == counted_bin && count_bin[15:12] == counted_bin);
             end

@@ -7,11 +7,13 @@ module triplet_merge (
     input  logic [3:0]   trip_valid,
     input  logic [3:0]   trip_done,
     output logic [3:0]   trip_ready,
-    input  logic [159:0] bin_records,
+    input  logic [4:0]   internal_index,
+    input  logic [319:0] bin_records,
     output logic         out_valid,
     output logic [31:0]  out_payload,
     output logic         out_close,         // bunch out_bunch is complete
-    output logic [9:0]   out_bunch
+    output logic [9:0]   out_bunch,
+    output logic [1:0]   drop_count         // triplets dropped by a lagging merge in this cycle
 );
 
     localparam int DEPTH = 4;
@@ -28,7 +30,10 @@ module triplet_merge (
     logic [3:0]  pop_second;
     logic [3:0]  ready_previous;
 
-    logic [3:0]  current_bin;
+    logic [4:0]  current_bin;
+    logic [4:0]  lag;
+    logic        lagging;
+    logic [3:0]  dropped;
     logic [3:0]  marker_taken;
     logic [3:0]  marker_now;
     logic [3:0]  marker_all;
@@ -93,6 +98,8 @@ module triplet_merge (
 
     assign candidates = head_valid & ~head_done & ~marker_taken;
 
+    assign lag = internal_index - current_bin;
+
     assign marker_alone = head_valid & head_done & ~marker_taken;
 
     assign rotated = 3'({candidates, candidates} >> (last_winner + 2'd1));
@@ -105,23 +112,34 @@ module triplet_merge (
 
     assign winner_select = any_candidate ? 4'b0001 << winner : 4'd0;
 
-    assign pop_second = winner_select & second_done;
+    assign pop_second = (winner_select | dropped) & second_done;
 
     assign marker_now = marker_alone | pop_second;
 
-    assign pop = marker_alone | winner_select;
+    assign pop = marker_alone | winner_select | dropped;
 
     assign marker_all = marker_taken | marker_now;
+
+    // LAGGING MERGE
+    // A bin's end markers normally arrive within LATENCY + 4 bunches. A merge 16 or more
+    // bunches behind the internal index is carrying an excess above one triplet a cycle, so
+    // it takes the head triplet of every sector at once, forwards the winner and drops the
+    // rest. The lag then stays well inside the 32 bunches for which a bin record holds.
+    assign lagging = lag >= 5'd16;
+
+    assign dropped = lagging ? candidates & ~winner_select : 4'd0;
+
+    assign drop_count = 2'({1'b0, dropped[0]} + {1'b0, dropped[1]} + {1'b0, dropped[2]} + {1'b0, dropped[3]});
 
     // CURRENT BIN
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            current_bin <= 4'd0;
+            current_bin <= 5'd0;
             marker_taken <= 4'd0;
             last_winner <= 2'd3;
         end else begin
             if (marker_all == 4'hf) begin
-                current_bin <= current_bin + 4'd1;
+                current_bin <= current_bin + 5'd1;
                 marker_taken <= 4'd0;
             end else begin
                 marker_taken <= marker_all;
@@ -131,10 +149,10 @@ module triplet_merge (
             end
             for (int k = 0; k < 4; k++) begin
                 if (marker_alone[k]) begin
-                    assert (head_data[k][3:0] == current_bin);
+                    assert (head_data[k][3:0] == current_bin[3:0]);
                 end
                 if (pop_second[k]) begin
-                    assert (capture[k][capture_read[k] + 2'd1][3:0] == current_bin);
+                    assert (capture[k][capture_read[k] + 2'd1][3:0] == current_bin[3:0]);
                 end
             end
         end
