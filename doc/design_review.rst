@@ -248,6 +248,7 @@ Found while building the first RTL
        when the bin's record has already been rewritten, and label its
        triplets with the wrong bunch number.
      - low
-     - Not fixed; a 32-entry record indexed by five bits of the internal index
-       would remove it.
-     - listed as a weakness
+     - 32 bin records indexed by five bits of the internal index, a five-bit
+       merge bin, and a merge 16 or more bunches behind drops the excess of
+       its bunch until it has caught up.
+     - bench run ``workload``

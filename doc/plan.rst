@@ -214,7 +214,13 @@ takes the end marker of ``c`` from every sector whose head is that marker.
 When all four sectors have given their marker, it closes bunch ``c``: the
 bunch marker (external bunch number from the bin record, triplet count) is
 complete, and ``c`` advances. A sector that has already given its marker for
-``c`` is not read until ``c`` advances. The merge never waits for the output.
+``c`` is not read until ``c`` advances. The merge never waits for the output. Its bin counts five bits of the internal
+index, and the top keeps 32 bin records, so a merge up to 16 bunches behind
+still reads the right bunch number. A merge that falls 16 or more bunches
+behind forwards one head triplet of its bunch a cycle and drops the other
+sectors' head triplets of that bunch, counted in DERAND_DROP, until it has
+caught up; that is where a sustained excess above the east port's rate is
+dropped.
 
 The derandomizer stores 32-bit payloads, two to a 64-bit word of a 256x64
 single-port SRAM, so a write every two triplets in and a read every two
@@ -453,7 +459,9 @@ The builder takes accepted pairs one per cycle, lowest u slot first and then
 lowest v slot, and the search waits while more than one accepted pair is
 pending. It computes ``y`` and the residual, whose formats are in the
 interface, and writes the payload into a 16-entry output FIFO. The sector
-counts the triplet at acceptance. A triplet that finds the FIFO with fewer
+counts an accepted pair when its test enters the test register, so a test
+that waits there behind the builder past its bin's deadline is still counted;
+a cut that finds such a test keeps it and marks it as the search's last. A triplet that finds the FIFO with fewer
 than two free entries is dropped and raises ``stat_trip_drop``, so that the
 end marker always has room.
 
