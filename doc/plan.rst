@@ -567,20 +567,24 @@ need a column of at most about 3.5 mm, which gives a sector core height of
    :header-rows: 1
 
    * - figure
-     - value
+     - sector
+     - top
      - source
-   * - sector cells after synthesis
-     - 38,143 (7,289 flops)
-     - synthesis of the sector RTL before its search rework
-   * - standard-cell area with scan flops
-     - 740,371 um2
-     - floorplan stage, same netlist
+   * - cells after synthesis
+     - 40,340
+     - 18,884
+     - first whole sign-off run, commit e1aa018 (``runs/signoff_first.rst``)
+   * - utilization, netlist entering placement
+     - 51.4%
+     - 52.7%
+     - same run, project check
    * - core
-     - 2,062.56 x 839.16 um
-     - floorplan stage, same netlist
+     - 839.16 um high, width from the cell area
+     - 2,511 x 3,508 um
+     - same run (``runs/top_routing.rst``)
 
-These figures change with the sector's search rework and are fixed at RTL
-freeze.
+These figures are not yet frozen: the RTL has changed since that run, and the
+outlines are fixed at RTL freeze.
 
 Top
 ~~~
@@ -602,7 +606,11 @@ and the merge at its east edge.
   under the ``bx_`` pins.
 
 The strips' total width follows from the top's cell area at 54%; the west
-strip takes the larger share.
+strip takes the larger share. A 60 um corridor without rows lies between each
+strip and the column, for the buses to the sectors' pins and the SRAMs' pins,
+and the column stands a 30 um channel above the core's south edge so that
+scan wires can pass under it; neither counts as placeable area
+(``runs/top_routing.rst``).
 
 Power
 ~~~~~
