@@ -42,6 +42,16 @@ package matcher_model_pkg;
   // search's triplets certain.
   localparam int SEARCH_MARGIN = 6;
 
+  // Derandomizer room
+  localparam int DERAND_TRIPLETS = 512;
+  localparam int DERAND_MARKERS = 32;
+
+  // Room kept free before the model calls a bunch's triplets certain. The
+  // model counts what is held when it files a bunch, a few cycles before the
+  // bunch's first triplet can reach the derandomizer.
+  localparam int MARKER_MARGIN = 2;
+  localparam int TRIPLET_MARGIN = 32;
+
   // FIELD HELPERS
   function automatic int saturate(longint value, int bits);
     longint high;
@@ -329,7 +339,8 @@ package matcher_model_pkg;
     int received_in_bunch[int];
     arrival_t arrival[$];
     arrival_t matched[$];
-    bit derand_doubt;
+    bit derand_doubt;            // every triplet may meet a full derandomizer
+    int room_doubts;
     int frames_from;             // frames before this internal bunch are not checked
     int overload_sector;         // searches the model leaves uncertain
     int overload_until;
@@ -389,6 +400,7 @@ package matcher_model_pkg;
       arrival.delete();
       matched.delete();
       derand_doubt = 0;
+      room_doubts = 0;
       frames_from = 0;
       overload_sector = -1;
       overload_until = -1;
@@ -683,15 +695,48 @@ package matcher_model_pkg;
       return passed;
     endfunction
 
+    // DERANDOMIZER ROOM
+    // A bunch holds a marker from its first stored triplet until its last has
+    // left on trk_data. Arrivals not yet matched are counted by their bunch
+    // field, and a bunch dropped whole is counted until the output passes it,
+    // so both figures can only be high.
+    function void derand_held(output int markers, output int triplets);
+      markers = 0;
+      triplets = 0;
+      foreach (open_group[g]) begin
+        int waiting;
+        waiting = open_group[g].triplet.size() - open_group[g].received;
+        foreach (arrival[i])
+          if (open_group[g].external >= 0 && arrival[i].data[47:38] == 10'(open_group[g].external)) waiting--;
+        if (waiting > 0) begin
+          markers++;
+          triplets += waiting;
+        end
+      end
+    endfunction
+
     function void finalize(int bunch);
       matcher_group group;
       int sure_count;
       int counted;
       int total;
+      int markers;
+      int stored;
+      bit room_doubt;
       group = new;
       group.bunch = bunch;
       group.external = bunch_external.exists(bunch) ? bunch_external[bunch] : -1;
       group.received = 0;
+
+      derand_held(markers, stored);
+      room_doubt = derand_doubt || markers + MARKER_MARGIN >= DERAND_MARKERS
+                   || stored + TRIPLET_MARGIN >= DERAND_TRIPLETS;
+      if (room_doubt && !derand_doubt) begin
+        if (room_doubts == 0)
+          $display("  derandomizer may be full from internal bunch %0d: %0d markers, %0d triplets held", bunch, markers,
+                   stored);
+        room_doubts++;
+      end
 
       for (int s = 0; s < 4; s++) begin
         int first;
@@ -737,7 +782,7 @@ package matcher_model_pkg;
         deadline = edge_estimate(bunch + latency + 2);
         search_end[s] = start + tests;
         if (s == overload_sector && bunch <= overload_until) search_end[s] = deadline + SEARCH_MARGIN;
-        if (search_end[s] + SEARCH_MARGIN > deadline || group.triplet.size() - first > 8 || derand_doubt) begin
+        if (search_end[s] + SEARCH_MARGIN > deadline || group.triplet.size() - first > 8 || room_doubt) begin
           for (int i = first; i < group.triplet.size(); i++) begin
             if (group.triplet[i].sure) triplets_doubtful++;
             group.triplet[i].sure = 0;
@@ -745,7 +790,7 @@ package matcher_model_pkg;
           end
           if (search_end[s] + SEARCH_MARGIN > deadline) status_max[STAT_SEARCH_DROP] += x_count;
           if (group.triplet.size() - first > 8) status_max[STAT_TRIPLET_DROP] += group.triplet.size() - first;
-          if (derand_doubt) status_max[STAT_DERAND_DROP] += group.triplet.size() - first;
+          if (room_doubt) status_max[STAT_DERAND_DROP] += group.triplet.size() - first;
           if (search_end[s] > deadline) search_end[s] = deadline;
         end
       end
@@ -913,6 +958,41 @@ package matcher_model_pkg;
         if (received_in_bunch.exists(b) && frame_seen[b] < 255 && received_in_bunch[b] > frame_seen[b])
           fail($sformatf("frame of internal bunch %0d counts %0d, but %0d of its triplets reached trk_data", b,
                          frame_seen[b], received_in_bunch[b]), 1);
+    endfunction
+
+    // DROP ACCOUNTING
+    // Triplets that a frame counted but trk_data never carried must be those
+    // the model still holds unmatched in that bunch, and together they must
+    // equal the triplets that the counters report as dropped after acceptance.
+    function void check_drop_accounting(int dropped);
+      int accepted;
+      int delivered;
+      accepted = 0;
+      delivered = 0;
+      foreach (frame_seen[b]) begin
+        int arrived;
+        int missing_min;
+        int missing_max;
+        arrived = received_in_bunch.exists(b) ? received_in_bunch[b] : 0;
+        accepted += frame_seen[b];
+        delivered += arrived;
+        if (frame_seen[b] >= 255 || !group_of.exists(b)) continue;
+        missing_min = 0;
+        missing_max = 0;
+        foreach (group_of[b].triplet[i])
+          if (!group_of[b].triplet[i].matched) begin
+            missing_max++;
+            if (group_of[b].triplet[i].counted) missing_min++;
+          end
+        if (frame_seen[b] - arrived < missing_min || frame_seen[b] - arrived > missing_max)
+          fail($sformatf("frame of internal bunch %0d counts %0d with %0d delivered, but %0d to %0d of its triplets are missing",
+                         b, frame_seen[b], arrived, missing_min, missing_max), 1);
+      end
+      $display("  accepted %0d, delivered %0d, dropped after acceptance %0d", accepted, delivered, dropped);
+      if (delivered != triplets_received)
+        fail($sformatf("%0d triplets delivered, %0d of them in bunches with a frame", triplets_received, delivered));
+      if (accepted != delivered + dropped)
+        fail($sformatf("%0d triplets accepted, %0d delivered and %0d counted as dropped", accepted, delivered, dropped));
     endfunction
 
     // x hits that lost a triplet of their own bin's search. A neighbour's

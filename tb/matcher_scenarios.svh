@@ -129,6 +129,9 @@
   endtask
 
   // WORKLOAD
+  // The peak offers more triplets than the east port carries, so the model
+  // leaves every triplet uncertain and the drop counters must account for
+  // those that never arrive.
   task automatic test_workload();
     planned_hit_t plan[$];
     int last_position[4];
@@ -140,6 +143,7 @@
     real rate;
     bunches = 300;
     start_scenario("workload at the peak input");
+    model.derand_doubt = 1;
     first = trig_abs + 1;
     for (int b = 0; b < bunches; b++) begin
       stim.workload_bunch(plan, int'(trig_abs + 1), 3, last_position);
@@ -155,6 +159,7 @@
     rate = real'(transfers - window_transfers) * 4.0 / real'(core_edge - window_edge);
     $display("  %0d triplets delivered in %0d core cycles", transfers - window_transfers, core_edge - window_edge);
     end_scenario(status);
+    model.check_drop_accounting(status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]);
     $display("  triplets of bunches %0d to %0d matched: %0.3f a bunch", internal_of(first + 40),
              internal_of(first + bunches - 21), received_per_bunch(internal_of(first + 40), internal_of(first + bunches - 21)));
     $display("FIGURE triplets_per_bunch %0.3f", rate);
@@ -935,6 +940,7 @@
     ready_percent = 50;
     traffic(30, 1, 0);
     end_scenario(status);
+    model.check_drop_accounting(status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]);
   endtask
 
   // BUSIEST SECTOR
