@@ -70,10 +70,10 @@ reason = "a packet buffer is held while its request is high; the core side takes
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.buffer", "u_ring_node.ring_out_valid"]
+from = ["u_ring_node.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "chains 70 and 71 end on ring flops; in functional mode the scan outputs carry nothing that the chip reads"
+reason = "chains 70 and 71 end on ring flops, whichever the stitching puts last; in functional mode the scan outputs carry nothing that the chip reads"
 
 # SCAN
 [[inserted]]
