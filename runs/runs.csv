@@ -10,3 +10,5 @@ top_routing,matcher,final (corridors beside the column),-1.134,-3.408,0.000,0,14
 signoff_first,sector,sign-off (full run),0.213,0,0.113,0,0,833298,e1aa018,signoff_first.rst
 signoff_first,matcher,sign-off (full run),-0.417,-1.209,-0.005,0,0,472920,e1aa018,signoff_first.rst
 top_routing,matcher,final (routed repair; flow extraction),-0.017,-0.017,0.108,0,4,,e1aa018,top_routing.rst
+signoff_first,sector,sign-off (second full run),0.351,0,0.088,0,0,826590,c359506,signoff_first.rst
+signoff_first,matcher,sign-off (second full run),-0.039,-0.047,-0.116,0,0,470950,c359506,signoff_first.rst
