@@ -22,26 +22,25 @@ in `doc/model.rst`, and the run records in `runs/` (table in `runs/runs.csv`).
 sign-off run of both levels has been made; neither level passes yet. The RTL is
 not frozen.
 
-Figures of the layout come from the first whole sign-off run of both levels
-(`runs/signoff_first.rst`, RTL and flow of commit e1aa018); bench figures from
+Figures of the layout come from the second whole sign-off run of both levels
+(`runs/signoff_first.rst`, RTL and flow of commit c359506); bench figures from
 the bench of commit ed7451e on the RTL of that commit.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.213 ns | -0.417 ns (11 endpoints) |
-| hold slack, every mode, fast corner | >= 0 ns | +0.113 ns | -0.005 ns (shift, `bx_bcr`) |
-| insertion delay (project check, flat) | <= 5.9 ns | | 3.36 ns |
-| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.542 ns slow, 0.173 ns fast |
-| clk_core arrival spread over all registers (project check, flat) | <= 0.7 ns | | 0.944 ns slow (fails), 0.220 ns fast |
-| utilization (project check) | 52% sector, 54% top | 51.4% | 52.7% |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.351 ns | -0.039 ns (3 endpoints, offset-table read) |
+| hold, removal, every mode, fast and slow | >= 0 ns | +0.088 ns | -0.116 ns (shift removal at the reset synchronizers) |
+| insertion delay (project check, flat) | <= 5.9 ns | | 3.2 ns |
+| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.194 ns slow, 0.235 ns fast |
+| flat timing across the hierarchy (project check) | >= 0 ns | | func hold -0.074 ns fast, shift hold -0.160 ns slow |
+| utilization (project check) | 52% sector, 54% top | 51.4% | 53.0% |
 | DRC, LVS (sign-off decks) | clean | clean | clean |
-| antenna | clean | clean | 10 nets, ratio up to 330 |
+| antenna | clean | clean | 5 nets at the west pins |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
 | static IR drop | 1.5% per level | not measured | not measured |
-| cells after synthesis (lock: planned size) | 32,000 and 24,000 planned | 40,340 | 18,884 |
-| triplets per bunch, workload run | >= 4.0 | | 3.961 under sign-off, 3.988 in `make bench` (fails) |
-| lone-triplet latency, pair test to east pins | <= 12 core cycles | | 16 core cycles from the bunch edge that may start the search; bench limit 20 (8 to the test, 12 after) |
-
+| cells after synthesis (planned 16,000 and 12,000; lock 32,000 and 24,000) | | 40,555 | 19,855 |
+| triplets per bunch, workload run | >= 4.0 | | 3.961 under sign-off, 3.988 in `make bench` |
+| lone-triplet latency | <= 12 core cycles after the pair test | | 16 core cycles from the bunch edge that may start the search; bench limit 20 (8 to the test, 12 after) |
 
 Closed:
 
@@ -57,7 +56,7 @@ Closed:
   across the hierarchy, utilization, TopMetal2 spacing, floorplan and scan
   targets, each with a case on which it must fail.
 
-Open (each miss is a row in `tb/pending` or `signoff/pending` with its figure):
+Open (each miss is a row in `tb/pending` with its figure):
 
 - the bench's `busy` run: one x hit a bunch into one sector with every
   quadrant filled cuts searches (SEARCH_DROP 59); the plan calls that pattern
@@ -68,13 +67,14 @@ Open (each miss is a row in `tb/pending` or `signoff/pending` with its figure):
   neither is in CI yet; the unmutated workload run on the RTL as Yosys reads
   it also fails (a same-edge race between the gated core clock and the divided
   clocks once delays are dropped), and gate-level simulation fails likewise;
-- top-level timing at sign-off: setup -0.417 ns on an offset-table read,
-  recovery -0.223 ns on the core reset across the west strip, shift hold
-  -0.005 ns on `bx_bcr`; clk_core spread over all flat registers 0.944 ns;
-- ten antenna nets at the top's west pins; power and IR drop not measured;
+- top-level timing at sign-off: setup -0.039 ns on an offset-table read,
+  shift removal -0.116 ns at the reset synchronizers; flat timing shows hold
+  misses inside the sectors, where the top's tree arrives later than the
+  sector views assume; the top has no reset tree of its own yet;
+- five antenna nets at the top's west pins; power and IR drop not measured;
 - RTL freeze is not declared, and the figures above come from an RTL older
   than the current one (the RTL changed after commit e1aa018 in the merge,
-  derandomizer, output and sector builder).
+  derandomizer, output and sector builder); open items stand in `tb/pending`.
 
 ## Tools
 
@@ -97,5 +97,8 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 | `make model`, `make model-selftest` | the protocol models (outside CI), and the wrong rules they must catch |
 | `make sector-place`, `make matcher-gds`, ... | one flow stage of one level; a stage is redone when its inputs' content changes |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks |
+| `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
+| `make pictures` | the layout pictures in `doc/` |
+| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of both modes of the top, in `build/handoff` |
 
 `build/` holds every output; it may be a link to a cache folder.
