@@ -73,7 +73,7 @@ Open (each miss is a row in `tb/pending` with its figure):
   sector views assume; the top has no reset tree of its own yet;
 - five antenna nets at the top's west pins; power and IR drop not measured;
 - RTL freeze is not declared, and the figures above come from an RTL older
-  than the current one (the RTL changed after commit e1aa018 in the merge,
+  than the current one (the RTL changed after commit c359506 in the merge,
   derandomizer, output and sector builder); open items stand in `tb/pending`.
 
 ## Tools
