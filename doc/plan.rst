@@ -643,4 +643,6 @@ their test enable.
 
 The sector has about 7,300 flops, so it has sixteen chains (at most 9,600
 flops), which reach the top's scan ports directly: chains 0 to 63 of the top
-are the sectors', 64 to 71 the top's own 4,013 flops (at most 4,800).
+are the sectors', 64 to 71 the top's own flops (about 4,500, at most 4,800).
+The ring domain's flops shift on the ring clock's tree, through the clock
+mux, so they end chains 70 and 71.
