@@ -271,8 +271,9 @@ stamps come from before alignment.
 Found by analysis
 -----------------
 
-Two more faults need sizes that the models cannot reach. We give the figures
-for the lead, with no fix modelled.
+Two more faults need sizes that the models cannot reach. We give their
+figures here, with no fix modelled; the specification took both up (review
+F9 and F10).
 
 * Late write into a reused bin. A u or v hit needs up to two writes, and the
   writers get one write every two cycles, so a hit at the tail of a full
