@@ -12,7 +12,6 @@ module sram_256x48 (
 );
 
     logic [47:0] macro_data;
-    logic        read_pending;
 
     // MACRO
     // BIST inputs are held inactive and A_DLY is tied high as the kit asks.
@@ -37,18 +36,12 @@ module sram_256x48 (
     );
 
     // READ DATA REGISTER
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_pending <= 1'b0;
-        end else begin
-            read_pending <= enable & ~write;
-        end
-    end
-
+    // The read access leaves little of the cycle, so the macro output reaches this register with
+    // no load enable in front. The macro holds its output between reads, writes included.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_data <= 48'd0;
-        end else if (read_pending) begin
+        end else begin
             read_data <= macro_data;
         end
     end

@@ -11,7 +11,6 @@ module sram_256x64 (
 );
 
   logic [63:0] macro_data;
-  logic        read_pending;
 
   // MACRO
   // BIST pins are tied off and A_DLY is held at 1.
@@ -36,17 +35,14 @@ module sram_256x64 (
   );
 
   // READ DATA REGISTER
-  // The macro output settles late in the cycle, so it goes straight into this register.
+  // The macro output settles late in the cycle, so it goes straight into this register, with no
+  // load enable in front. The macro holds its output from one read to the next, writes included,
+  // so the register changes only two edges after a read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_pending <= 1'b0;
       read_data <= '0;
     end else begin
-      read_pending <= enable && !write;
-
-      if (read_pending) begin
-        read_data <= macro_data;
-      end
+      read_data <= macro_data;
     end
   end
 
