@@ -273,6 +273,11 @@ module pair_scheduler #(
   logic [2:0][INDEX_WIDTH-1:0] pair_pipe_entry;
   logic [2:0][2:0]             pair_pipe_u_fill;
   logic [2:0][2:0]             pair_pipe_v_fill;
+  logic                        queued;
+  logic [INDEX_WIDTH-1:0]      queued_entry;
+  logic [7:0]                  queued_address;
+  logic                        slot_free;
+  logic                        allocate;
 
   assign pair_live = pair_next_valid && busy[pair_job]
                      && (pair_is_side ? !side_linked[pair_job] : !centre_linked[pair_job]);
@@ -359,7 +364,7 @@ module pair_scheduler #(
       free_next[link_entry] = 1'b0;
     end
     replace_next = replace;
-    if (pair_read) begin
+    if (allocate) begin
       replace_next = (32'(victim) == ENTRIES - 1) ? '0 : victim + 1'b1;
     end
 
@@ -385,11 +390,30 @@ module pair_scheduler #(
     end
   end
 
-  assign pair_wanted_any = pair_next_valid;
-  assign pair_read = pair_live && !hit && victim_found && u_slot && v_slot;
-  assign pair_address = {key_bin, key_position};
-  assign link = pair_live && (hit || pair_read);
+  // A miss takes its entry at the lookup, so later lookups of the same pair hit it while it
+  // is read. The read goes out at once when both arrays offer the slot, and otherwise waits
+  // in one queued read that asks the writers for the next slot. Lookups go on meanwhile.
+  assign slot_free = u_slot && v_slot;
+  assign allocate = pair_live && !hit && victim_found && (!queued || slot_free);
+  assign pair_wanted_any = queued;
+  assign pair_read = slot_free && (queued || allocate);
+  assign pair_address = queued ? queued_address : {key_bin, key_position};
+  assign link = pair_live && (hit || allocate);
   assign link_entry = hit ? hit_entry : victim;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued <= 1'b0;
+      queued_entry <= '0;
+      queued_address <= '0;
+    end else if (allocate && (queued || !slot_free)) begin
+      queued <= 1'b1;
+      queued_entry <= victim;
+      queued_address <= {key_bin, key_position};
+    end else if (pair_read) begin
+      queued <= 1'b0;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -399,7 +423,7 @@ module pair_scheduler #(
       pair_pipe_v_fill <= '0;
     end else begin
       pair_pipe_valid <= {pair_pipe_valid[1:0], pair_read};
-      pair_pipe_entry <= {pair_pipe_entry[1:0], victim};
+      pair_pipe_entry <= {pair_pipe_entry[1:0], queued ? queued_entry : victim};
       pair_pipe_u_fill <= {pair_pipe_u_fill[1:0], u_fill};
       pair_pipe_v_fill <= {pair_pipe_v_fill[1:0], v_fill};
     end
@@ -434,7 +458,7 @@ module pair_scheduler #(
         in_flight[cache_entry] <= 1'b0;
       end
 
-      if (pair_read) begin
+      if (allocate) begin
         tag_valid[victim] <= 1'b1;
         tag_bin[victim] <= key_bin;
         tag_position[victim] <= key_position;
@@ -450,10 +474,13 @@ module pair_scheduler #(
   logic [RING_WIDTH-1:0]  head_job;
   logic                   head_ready;
   logic [3:0]             centre_u_mask;
+  logic [3:0]             centre_v_mask;
   logic                   centre_v_filled;
   logic [3:0]             side_u_mask;
+  logic [3:0]             side_v_mask;
   logic                   side_v_filled;
   logic [2:0]             quadrant_ok;
+  logic                   packed_v;
   logic [TASKS-1:0]       tasks;
   logic [TASKS-1:0]       todo;
   logic [$clog2(TASKS)-1:0] pick;
@@ -463,13 +490,14 @@ module pair_scheduler #(
   logic [1:0]             pick_quadrant;
   logic                   pick_half;
   logic [INDEX_WIDTH-1:0] u_source;
-  logic [INDEX_WIDTH-1:0] v_source;
 
   assign head_job = head;
   assign centre_u_mask = cache_u_mask[centre_entry[head_job]];
-  assign centre_v_filled = cache_v_mask[centre_entry[head_job]][0];
+  assign centre_v_mask = cache_v_mask[centre_entry[head_job]];
+  assign centre_v_filled = centre_v_mask[0];
   assign side_u_mask = cache_u_mask[side_entry[head_job]];
-  assign side_v_filled = cache_v_mask[side_entry[head_job]][0];
+  assign side_v_mask = cache_v_mask[side_entry[head_job]];
+  assign side_v_filled = side_v_mask[0];
 
   // The head job may start in the cycle its products are summed, taking them from the adder.
   logic head_summing;
@@ -485,6 +513,13 @@ module pair_scheduler #(
   assign quadrant_ok[1] = side[head_job] && side_u_mask[0] && centre_v_filled;
   assign quadrant_ok[2] = side[head_job] && centre_u_mask[0] && side_v_filled;
 
+  // The centre u bucket meets both v buckets in one test when their hits fit in the four v
+  // slots together: centre v hits first, then the side v hits. The side-v quadrant then has
+  // no task of its own.
+  assign packed_v = quadrant_ok[0] && quadrant_ok[2]
+                    && !((centre_v_mask[0] && side_v_mask[3]) || (centre_v_mask[1] && side_v_mask[2])
+                         || (centre_v_mask[2] && side_v_mask[1]) || (centre_v_mask[3] && side_v_mask[0]));
+
   // At width 8 the second half of a quadrant is skipped when the u bucket holds two hits
   // or fewer.
   always_comb begin
@@ -495,7 +530,7 @@ module pair_scheduler #(
         upper_half = (q == 1) ? side_u_mask[2] : centre_u_mask[2];
         for (int s = 0; s < STEPS; s++) begin
           tasks[(3 * i + q) * STEPS + s] = !empty[head_job] && hits[head_job][i] && quadrant_ok[q]
-                                           && ((s == 0) || upper_half);
+                                           && ((s == 0) || upper_half) && !((q == 2) && packed_v);
         end
       end
     end
@@ -521,7 +556,6 @@ module pair_scheduler #(
 
   assign last_task = ((todo & ~(TASKS'(1) << pick)) == '0);
   assign u_source = (pick_quadrant == 2'd1) ? side_entry[head_job] : centre_entry[head_job];
-  assign v_source = (pick_quadrant == 2'd2) ? side_entry[head_job] : centre_entry[head_job];
 
   // DEADLINE
   // The search of the oldest open bin is cut when its distance reaches LATENCY: its jobs are
@@ -638,16 +672,41 @@ module pair_scheduler #(
 
   // TEST REGISTER
   logic [63:0] u_bucket;
-  logic [63:0] v_bucket;
+  logic [63:0] centre_v_bucket;
+  logic [63:0] side_v_bucket;
+  logic [3:0][10:0] v_strip;
+  logic [3:0]  v_valid;
   logic [3:0]  u_mask;
-  logic [3:0]  v_mask;
   logic [15:0] pick_x;
   logic [12:0] pick_product;
 
   assign u_bucket = cache_u_bucket[u_source];
-  assign v_bucket = cache_v_bucket[v_source];
+  assign centre_v_bucket = cache_v_bucket[centre_entry[head_job]];
+  assign side_v_bucket = cache_v_bucket[side_entry[head_job]];
   assign u_mask = cache_u_mask[u_source];
-  assign v_mask = cache_v_mask[v_source];
+
+  // V SLOTS
+  // A packed test fills the slots above the centre hits with the side hits from slot 0 on.
+  always_comb begin
+    logic [1:0] centre_count;
+    logic [1:0] side_slot;
+
+    centre_count = 2'(centre_v_mask[1]) + 2'(centre_v_mask[2]) + 2'(centre_v_mask[3]) + 2'd1;
+    for (int j = 0; j < 4; j++) begin
+      side_slot = 2'(j) - centre_count;
+      if (pick_quadrant == 2'd2) begin
+        v_strip[j] = side_v_bucket[16 * j + 5 +: 11];
+        v_valid[j] = side_v_mask[j];
+      end else if (packed_v && (pick_quadrant == 2'd0) && !centre_v_mask[j]) begin
+        v_strip[j] = side_v_bucket[16 * side_slot + 5 +: 11];
+        v_valid[j] = side_v_mask[side_slot];
+      end else begin
+        v_strip[j] = centre_v_bucket[16 * j + 5 +: 11];
+        v_valid[j] = centre_v_mask[j];
+      end
+    end
+  end
+
   assign pick_x = x_hit[head_job][pick_hit];
   assign pick_product = head_summing ? sum_product[pick_hit] : product[head_job][pick_hit];
 
@@ -674,8 +733,8 @@ module pair_scheduler #(
         test_u_valid[i] <= step && any_task && u_mask[i + U_SLOTS * int'(pick_half)];
       end
       for (int j = 0; j < 4; j++) begin
-        test_v_strip[j] <= v_bucket[16 * j + 5 +: 11];
-        test_v_valid[j] <= step && any_task && v_mask[j];
+        test_v_strip[j] <= v_strip[j];
+        test_v_valid[j] <= step && any_task && v_valid[j];
       end
       test_scaled <= pick_product;
       test_x_strip <= pick_x[15:5];

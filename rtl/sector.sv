@@ -39,8 +39,8 @@ module sector #(
 );
 
   localparam int U_SLOTS = SEARCH_WIDTH / 4;
-  localparam int ENTRIES = 6;
-  localparam int JOBS = 4;
+  localparam int ENTRIES = 8;
+  localparam int JOBS = 8;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
 
   // Only widths 8 and 16 are built; any other value stops elaboration here.

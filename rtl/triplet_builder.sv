@@ -87,10 +87,60 @@ module triplet_builder #(
   logic                     port_load;
   logic                     bypass;
 
-  // HOLD
-  // The search waits only while more than one accepted pair is left.
+  // WAITING TESTS
+  // A test that brings accepted pairs or an end marker while the pick is busy waits in a
+  // short queue, so a test with several accepted pairs does not stop the search. The search
+  // waits only while the queue is full. Tests with neither were counted and are let go.
+  localparam int RESULT_WIDTH = 1 + SEARCH_WIDTH + 11 * U_SLOTS + 44 + 13 + 11 + 5;
+  localparam int WAITING = 2;
+
+  logic [RESULT_WIDTH-1:0] result;
+  logic [RESULT_WIDTH-1:0] waiting_head;
+  logic                    waiting_empty;
+  logic                    waiting_full;
+  logic                    waiting_push;
+  logic                    waiting_pop;
+  logic                    next_marker;
+  logic [SEARCH_WIDTH-1:0] next_pairs;
+  logic [U_SLOTS-1:0][10:0] next_u;
+  logic [3:0][10:0]        next_v;
+  logic [12:0]             next_scaled;
+  logic [10:0]             next_x;
+  logic [4:0]              next_fine;
+
   assign several = (pending_pairs & (pending_pairs - 1'b1)) != '0;
-  assign hold = several;
+  assign hold = waiting_full;
+
+  assign result = {test_marker, accept, test_u_strip, test_v_strip, test_scaled, test_x_strip, test_x_fine};
+  assign waiting_pop = !several && !waiting_empty;
+  assign waiting_push = test_valid && !hold && (several || !waiting_empty)
+                        && (test_marker || (accept != '0));
+
+  flop_fifo #(
+    .WIDTH (RESULT_WIDTH),
+    .DEPTH (WAITING)
+  ) u_waiting (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (waiting_push),
+    .push_data (result),
+    .pop       (waiting_pop),
+    .head      (waiting_head),
+    .empty     (waiting_empty),
+    .full      (waiting_full),
+    .count     ()
+  );
+
+  // The pick takes the oldest waiting test, else the one in the test register.
+  always_comb begin
+    if (!waiting_empty) begin
+      {next_marker, next_pairs, next_u, next_v, next_scaled, next_x, next_fine} = waiting_head;
+    end else begin
+      {next_marker, next_pairs, next_u, next_v, next_scaled, next_x, next_fine} = result;
+      next_marker = test_valid && test_marker;
+      next_pairs = test_valid ? accept : '0;
+    end
+  end
 
   always_comb begin
     pick_index = '0;
@@ -114,14 +164,14 @@ module triplet_builder #(
       pending_scaled <= '0;
       pending_x <= '0;
       pending_fine <= '0;
-    end else if (!hold) begin
-      pending_marker <= test_valid && test_marker;
-      pending_pairs <= test_valid ? accept : '0;
-      pending_u <= test_u_strip;
-      pending_v <= test_v_strip;
-      pending_scaled <= test_scaled;
-      pending_x <= test_x_strip;
-      pending_fine <= test_x_fine;
+    end else if (!several) begin
+      pending_marker <= next_marker;
+      pending_pairs <= next_pairs;
+      pending_u <= next_u;
+      pending_v <= next_v;
+      pending_scaled <= next_scaled;
+      pending_x <= next_x;
+      pending_fine <= next_fine;
     end else begin
       if (pick_pair) begin
         pending_pairs[pick_index] <= 1'b0;
