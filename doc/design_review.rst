@@ -156,8 +156,8 @@ Second review
      - With x hits alternating between two position bins, the deferred tests
        need a third u and v read per x hit, and the frame gives two.
      - medium
-     - A four-entry cache of u and v bucket pairs keeps the buckets that the
-       next search needs again, so each x hit costs two u and two v reads.
+     - A cache of u and v bucket pairs (eight entries) keeps the buckets that
+       the next search needs again, so each x hit costs two u and two v reads.
      - bench run ``busy``
 
 Found while building the first RTL
@@ -203,9 +203,14 @@ Found while building the first RTL
        cycle, so a single lost cycle is never recovered and the searches fall
        behind until they are cut.
      - medium
-     - None: the pattern is beyond the rate, its searches are cut and counted.
-       At the rated load most quadrants are empty and the search keeps up.
-     - listed as a weakness; bench run ``busy`` measures the rated case
+     - Eight job buffers let the next searches' reads go out while the current
+       one tests. A cache miss takes its entry at the lookup and its read takes
+       any slot that both arrays offer, so a read slot with no read waiting
+       goes to a write. The two quadrants of the centre u bucket are tested
+       together when their v hits fit in four slots, and a test with several
+       accepted pairs waits in a queue in the builder instead of stopping the
+       search.
+     - bench run ``busy``
    * - F5
      - (protocol model) A sector whose stream waits behind a later bin fills
        its output FIFO, and the next end marker finds no room. A lost marker

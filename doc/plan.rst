@@ -371,12 +371,20 @@ closed and no hit of bins ``c - 1`` to ``c + 1`` is waiting in a write FIFO.
 It walks the active positions in increasing order and ends with an end marker
 in the output stream.
 
-A bucket read is kept in a four-entry cache of u and v bucket pairs, tagged
-with bin and position. A needed bucket pair that is in the cache is not read
-again. At the start of the search of ``c``, entries of bins other than
-``c - 1`` and ``c`` are invalidated, since those are the only bins whose
-buckets the previous search read and that cannot change before the next search
-ends. The cache is what keeps the reads at two u and two v per x hit: the
+The search plans one job a cycle, an active position with one kind of x hit
+(early or late hits of ``c``, late hits of ``c - 1``, early hits of ``c + 1``).
+Eight job buffers hold the planned jobs, so the x and bucket reads of the next
+jobs and searches go out while the current job is tested. The pair-test array
+then goes from one job to the next, and from one search to the next, without an
+idle cycle, and the end marker travels with the last test of its search.
+
+A bucket read is kept in an eight-entry cache of u and v bucket pairs, tagged
+with bin and position. A needed pair that is in the cache, or on its way into
+it, is not read again. A miss takes its entry at the lookup. If the two arrays
+do not both offer the slot in that cycle, the read waits in a single queued
+read and the lookups of later jobs go on. An entry stays valid until its bin is
+cleared for reuse, and an entry that a buffered job uses is never replaced.
+The cache is what keeps the reads at two u and two v per x hit: the
 centre pair that the search of ``b - 1`` read for an early x hit of ``b`` is
 the lower pair of the search of ``b``, and the upper pair that the search of
 ``b`` read for a late x hit is the centre pair of the search of ``b + 1``.
@@ -413,7 +421,9 @@ The deadline comes before both limits that an unfinished search would break:
 LATENCY is at least ``W + 5``. A search may start when ``n - c = W + 2``, and
 its first pair test comes up to 8 core cycles after that bunch edge, so the
 least LATENCY leaves every search three bunches (12 core cycles) and lets a
-search that fell behind catch up.
+search that fell behind catch up. At the busiest sector's rate the searches
+run back to back about nine core cycles behind their start, and each ends
+about 12 core cycles after it may start.
 
 Access frame
 ~~~~~~~~~~~~
@@ -425,19 +435,23 @@ read, so the writers keep two slots in every frame and the search gets up to
 four when the writers are idle. Read data goes from the SRAM straight into a
 flop at its pins and is used one cycle after the read.
 
-At ``SEARCH_WIDTH`` 16 the pair-test array tests one quadrant per core cycle,
-so an x hit with every quadrant occupied costs four cycles. Its reads, with
-the cache, are at most two x, two u and two v reads. A frame gives two reads
-per array every four cycles, so reads and tests both allow one x hit per four
-cycles, the rate that the busiest sector needs at one x hit per bunch.
+At ``SEARCH_WIDTH`` 16 the pair-test array tests one quadrant per core cycle.
+The two quadrants of the centre u bucket are tested together when their v
+hits fit in the four v slots (centre v hits first, then the side ones), so an
+x hit with every quadrant occupied costs three cycles when its buckets hold
+few hits and four at most. Its reads, with the cache, are at most two x, two u
+and two v reads. A frame gives two reads per array every four cycles, so reads
+and tests both allow one x hit per four cycles, the rate that the busiest
+sector needs at one x hit per bunch.
 
-The figures above are exact only with every quadrant occupied, so the
-arrays and the test array are then fully used and any lost cycle is lost for
-good. A sector whose every x hit has all four quadrants occupied, at one x hit
-per bunch, is therefore beyond the rate: its searches fall behind, are cut at
-their deadline and count their untested x hits. At the rated load most
-quadrants are empty and the search has margin. The workload run measures that
-case.
+With every quadrant of every x hit occupied at that rate, the u and v arrays
+carry two reads and two writes in every frame, so a slot that goes unused is
+lost for good. A read slot therefore goes to a write whenever no read is
+waiting, and a write slot whose write FIFO is empty serves a waiting read. The
+busy run holds this case (one x hit a bunch, alternating between two
+positions, with u and v in both bunches of each x hit) with no search cut. At
+the rated load most quadrants are empty and the search has margin. The
+workload run measures that case.
 
 The writers have two slots per four cycles, one hit every two core cycles.
 The links can bring one hit per core cycle per plane into one sector, and a u
@@ -448,7 +462,7 @@ link rate for several bunches drops hits at its write FIFO and counts them;
 so does a beam spot that puts more than one x hit per bunch into one sector on
 average, which exceeds the rate that the requirements set.
 
-At ``SEARCH_WIDTH`` 8 a quadrant takes two cycles and an x hit eight. Width 32
+At ``SEARCH_WIDTH`` 8 a quadrant takes two cycles and an x hit up to eight. Width 32
 would need four reads per array per frame and leave no write slot, so it is not
 offered.
 
