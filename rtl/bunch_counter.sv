@@ -82,12 +82,16 @@ module bunch_counter (
 
     // BIN RECORDS
     // Thirty-two records, one per value of the low five bits of the internal index, so that
-    // the merge can still read the number of a bunch up to 31 bunches old.
-    always_ff @(posedge clk_bx or negedge rst_bx_n) begin
-        if (!rst_bx_n) begin
-            bin_records <= 320'd0;
-        end else begin
-            bin_records[10 * internal_next +: 10] <= external_next;
+    // the merge can still read the number of a bunch up to 31 bunches old. Each record has its
+    // own decoded load, because a write at a variable bit offset reaches the simulator as a
+    // part-select with a negative base, which Verilator evaluates wrongly.
+    for (genvar record = 0; record < 32; record++) begin : g_record
+        always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+            if (!rst_bx_n) begin
+                bin_records[10 * record +: 10] <= 10'd0;
+            end else if (internal_next == 5'(record)) begin
+                bin_records[10 * record +: 10] <= external_next;
+            end
         end
     end
 
