@@ -27,7 +27,7 @@ $(TB_BUILD)/obj/V$(TB_TOP): $(TB_SOURCES) $(TB_RTL_LIST) tb/matcher_tb.f tb/tb.m
 		-Mdir $(TB_BUILD)/obj -o V$(TB_TOP) > $(TB_BUILD)/build.log 2>&1 || (tail -30 $(TB_BUILD)/build.log; exit 1)
 
 # Every run from the project's root, as sign-off runs them; the last line of
-# each log must be BENCH PASS.
+# each log, ahead of the simulator's closing report, must be BENCH PASS.
 $(TB_BUILD)/run-%.log: $(TB_BUILD)/obj/V$(TB_TOP)
 	@/usr/bin/time -f "%e" -o $(TB_BUILD)/run-$*.time timeout $(TB_TIMEOUT) $(TB_BUILD)/obj/V$(TB_TOP) \
 		$(or $(TB_PLUSARGS_$*),+test=$*) +period_ns=$(PERIOD_NS) > $@.part 2>&1; mv $@.part $@
@@ -35,7 +35,7 @@ $(TB_BUILD)/run-%.log: $(TB_BUILD)/obj/V$(TB_TOP)
 bench: $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS)))
 	@status=0; for run in $(TB_RUNS); do \
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/run-$$run.log | tail -1); \
-		last=$$(tail -1 $(TB_BUILD)/run-$$run.log); \
+		last=$$(grep -v '^- ' $(TB_BUILD)/run-$$run.log | tail -1); \
 		case "$$last" in "BENCH PASS") ;; *) status=1;; esac; \
 		printf "%-14s %6ss  %s\n" $$run "$$(tail -1 $(TB_BUILD)/run-$$run.time)" "$${result:-no verdict}"; \
 		done; rm -f $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS))); exit $$status
