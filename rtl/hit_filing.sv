@@ -34,8 +34,35 @@ module hit_filing (
     logic        age_wrapped;
     logic [3:0]  age_window;
 
+    logic [3:0]  local_bin;
+    logic [9:0]  local_external;
+    logic [9:0]  local_old;
+    logic        local_old_kept;
+    logic        local_wrapped;
+
     logic        new_numbering;
     logic        old_numbering;
+
+    // NUMBERING COPIES
+    // The bunch counter's numbers reach every lane and the bin records at the far edge, so each
+    // lane takes its own copy before the subtractions. The copies lag one core cycle behind a
+    // clk_bx edge. Within one numbering the bin that a hit is filed in does not change by that,
+    // since I - E is constant; only the late window closes one core cycle later.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            local_bin <= 4'd0;
+            local_external <= 10'd0;
+            local_old <= 10'd0;
+            local_old_kept <= 1'b0;
+            local_wrapped <= 1'b0;
+        end else begin
+            local_bin <= internal_bin;
+            local_external <= external_number;
+            local_old <= old_number;
+            local_old_kept <= old_kept;
+            local_wrapped <= numbering_wrapped;
+        end
+    end
 
     // AGES
     // The bunch numbers are taken once with the ages, so both numberings and the bin refer to
@@ -58,12 +85,12 @@ module hit_filing (
             age_strip <= in_strip;
             age_fine <= in_fine;
             age_targets <= in_targets;
-            age <= external_number - in_stamp;
-            old_age <= old_number - in_stamp;
-            age_bin <= internal_bin;
-            age_external <= external_number;
-            age_old_kept <= old_kept;
-            age_wrapped <= numbering_wrapped;
+            age <= local_external - in_stamp;
+            old_age <= local_old - in_stamp;
+            age_bin <= local_bin;
+            age_external <= local_external;
+            age_old_kept <= local_old_kept;
+            age_wrapped <= local_wrapped;
             age_window <= late_window;
         end
     end
