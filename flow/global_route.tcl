@@ -11,13 +11,15 @@ file mkdir $report_dir
 # DIODES AT PARTITION EDGES
 # Where a partition's abstract does not tell the antenna area behind a pin, a net that crosses its
 # edge can break the rule in the GDS while the check here passes. Such an input gets a diode in
-# the row nearest its pin, and each gate that such an output drives gets one beside it. Pins
-# whose gate or diffusion area the abstract gives are left to the antenna repair.
+# the row nearest its pin, and each gate that such an output drives gets one beside it. Every gate
+# of this level on a net into a partition also gets one: those nets run through the corridors,
+# where the antenna repair finds no row for a diode.
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set row_boxes [lmap row [$block getRows] { set box [$row getBBox]; list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
 set diodes 0
 set modelled 0
+set guarded {}
 proc nearest_row_point {x y} {
     global row_boxes
     set best ""
@@ -43,9 +45,19 @@ foreach partition [macro_instances] {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set terminal [$pin getMTerm]
         if {[$pin isInputSignal]} {
-            if {[$terminal hasDefaultAntennaModel]} { incr modelled; continue }
-            lassign [$pin getAvgXY] found x y
-            if {$found} { add_diode $net {*}[nearest_row_point $x $y] }
+            if {[$terminal hasDefaultAntennaModel]} {
+                incr modelled
+            } else {
+                lassign [$pin getAvgXY] found x y
+                if {$found} { add_diode $net {*}[nearest_row_point $x $y] }
+            }
+            if {[dict exists $guarded [$net getName]]} continue
+            dict set guarded [$net getName] 1
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal] || [[$load getInst] isBlock]} continue
+                set box [[$load getInst] getBBox]
+                add_diode $net [$box xMin] [$box yMin]
+            }
         } elseif {[$pin isOutputSignal]} {
             if {[llength [$terminal getDiffArea]]} { incr modelled; continue }
             foreach load [$net getITerms] {

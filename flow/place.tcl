@@ -60,6 +60,28 @@ repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_timing -setup
 
+# PORT DIODES
+# A partition's abstract shows the level above only the gates behind each input pin, and the
+# above level's wires to the pins run long through the corridors, where no diode can stand. A diode
+# on each input just inside the edge puts diffusion on the pin in the abstract.
+if {[info exists port_diodes] && $port_diodes} {
+    set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+    set diodes 0
+    foreach port [$block getBTerms] {
+        if {[$port getIoType] ne "INPUT" || [string match clk_* [$port getName]]} continue
+        set net [$port getNet]
+        lassign [$port getFirstPinLocation] found x y
+        if {$net eq "NULL" || !$found} continue
+        set diode [odb::dbInst_create $block $diode_master port_diode_$diodes]
+        [$diode findITerm A] connect $net
+        $diode setLocation $x $y
+        $diode setPlacementStatus PLACED
+        incr diodes
+    }
+    global_connect
+    puts "Port diodes: $diodes"
+}
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

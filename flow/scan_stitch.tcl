@@ -70,14 +70,28 @@ foreach inst [$block getInsts] {
 }
 
 # CHAINS BY LOCATION
-# Each group is cut into upright strips of equal flop count, one per chain. A group that names a
-# chain of an earlier group is appended to that chain's end. A chain climbs the
-# west half of its strip and comes down the east half, so it starts and ends at the south edge
-# beside the scan ports.
+# Each group is cut into upright strips, one per chain. A group that names a chain of an earlier
+# group is appended to that chain's end, so the earlier group leaves those chains shorter and all
+# chains end up about equal. A chain climbs the west half of its strip and comes down the east
+# half, so it starts and ends at the south edge beside the scan ports.
 set chains {}
+set later_groups [lrange $scan_groups 1 end]
 foreach group $scan_groups {
     set numbers [dict get $group chains]
+    set later [lrange $later_groups 0 end]
+    set later_groups [lrange $later_groups 1 end]
     if {![dict exists $members $numbers]} continue
+
+    set reserved {}
+    foreach other $later {
+        set other_numbers [dict get $other chains]
+        if {![dict exists $members $other_numbers]} continue
+        set other_share [expr {double([llength [dict get $members $other_numbers]]) / [llength $other_numbers]}]
+        foreach number $other_numbers {
+            set before [expr {[dict exists $reserved $number] ? [dict get $reserved $number] : 0.0}]
+            dict set reserved $number [expr {$before + $other_share}]
+        }
+    }
     set flops [dict get $members $numbers]
     set segments {}
     foreach inst $flops {
@@ -92,14 +106,23 @@ foreach group $scan_groups {
     if {$placed != [llength $flops]} { stage_failed "[expr {[llength $flops] - $placed}] flops lie on closed loops of flops" }
 
     set count [llength $numbers]
-    set share [expr {double([llength $flops]) / $count}]
+    set total [expr {double([llength $flops])}]
+    foreach number $numbers {
+        if {[dict exists $reserved $number]} { set total [expr {$total + [dict get $reserved $number]}] }
+    }
+    set bounds {}
+    set bound 0.0
+    foreach number $numbers {
+        set bound [expr {$bound + $total / $count - ([dict exists $reserved $number] ? [dict get $reserved $number] : 0.0)}]
+        lappend bounds $bound
+    }
     set strip {}
     set taken 0
     set index 0
     foreach segment [lsort -integer -index 0 $segments] {
         lappend strip $segment
         incr taken [llength [lindex $segment 2]]
-        if {$taken >= ($index + 1) * $share - 0.5 || $segment eq [lindex [lsort -integer -index 0 $segments] end]} {
+        if {$taken >= [lindex $bounds $index] - 0.5 || $segment eq [lindex [lsort -integer -index 0 $segments] end]} {
             set middle [lindex [lsort -integer -index 0 $strip] [expr {[llength $strip] / 2}] 0]
             set west {}
             set east {}

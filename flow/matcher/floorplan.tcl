@@ -28,7 +28,9 @@ set derandomizer_height [microns [$derandomizer_master getWidth]]
 # A fourth channel under the lowest sector keeps its south pins off the die's edge.
 set rows [expr {int(ceil((4 * $sector_height + 4 * $channel) / $row_height))}]
 set core_height [expr {$rows * $row_height}]
-set blocked [expr {3 * ($table_width + $macro_halo) * ($table_height + 2 * $macro_halo) \
+# The hit ports' input buffers stand in a band between the west edge and the offset tables.
+set edge_band 12.0
+set blocked [expr {3 * ($table_width + 2 * $macro_halo) * ($table_height + 2 * $macro_halo) \
     + ($derandomizer_width + $macro_halo) * ($derandomizer_height + 2 * $macro_halo) \
     + 2 * $macro_halo * $core_height}]
 # Each strip keeps a band of at least 20 um beside its SRAMs; the strips' total stays as the
@@ -37,7 +39,7 @@ set band 20.0
 set strips [expr {($cell_area / $utilization + $blocked) / $core_height}]
 set east_least [expr {$derandomizer_width + 2 * $macro_halo + $band}]
 set east_sites [expr {int(ceil(max((1 - $west_share) * $strips, $east_least) / $site_width))}]
-set west_least [expr {$table_width + 2 * $macro_halo + $band}]
+set west_least [expr {$edge_band + $table_width + 2 * $macro_halo + $band}]
 set west_sites [expr {max(int(ceil($strips / $site_width)) - $east_sites, int(ceil($west_least / $site_width)))}]
 set sector_sites [expr {int(ceil($sector_width / $site_width))}]
 set west_width [expr {$west_sites * $site_width}]
@@ -49,7 +51,7 @@ set corridor 60.0
 set corridor_sites [expr {int(ceil($corridor / $site_width))}]
 set corridor [expr {$corridor_sites * $site_width}]
 set core_width [expr {($west_sites + $sector_sites + $east_sites + 2 * $corridor_sites) * $site_width}]
-if {$west_width < $table_width + 2 * $macro_halo + $band} {
+if {$west_width < $west_least} {
     stage_failed "strips of $west_width and $east_width um leave no logic band beside their SRAMs"
 }
 puts [format "Matcher core %.2f x %.2f um: west strip %.2f um, east strip %.2f um, corridors %.2f um" \

@@ -35,8 +35,11 @@ foreach inst [instances_of sector] {
 }
 
 # OFFSET TABLES
-# Flush with the west edge, turned so that their pins face east into the correction lanes:
-# x at the north, then u, then a gap at mid-height for the clock root, then v.
+# Turned so that their pins face east into the correction lanes: x at the north, then u, then a
+# gap at mid-height for the clock root, then v. A band of rows stays between the west edge and
+# the tables, where the hit ports' input buffers stand next to their pins. Without it the wire from
+# each pin crossed the table on the upper layers to a gate on the far side and broke the antenna
+# rule.
 set table_gap 40.0
 set clock_gap 110.0
 set table_top(x) [expr {$core_top - $table_gap}]
@@ -47,7 +50,8 @@ foreach inst [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist] {
         stage_failed "offset table [$inst getName] belongs to no plane"
     }
     set y [snap [expr {$table_top($plane) - $table_height}] $row_height $core_bottom]
-    place_macro -macro_name [$inst getName] -location [list $core_left $y] -orientation R90 -exact
+    set x [snap [expr {$core_left + $edge_band + $macro_halo}] $site_width $core_left]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R90 -exact
     $inst setPlacementStatus FIRM
 }
 
