@@ -28,10 +28,21 @@ module clock_root (
     logic [1:0] bx_since_now;
     logic       aligned;
     logic       hit_sync_n;
+    logic       hit_released;
     logic       bx_edge_next;
     logic       bx_sync_n;
+    logic       bx_released;
+    logic       hit_gate_enable;
+    logic       bx_gate_enable;
 
     // CLOCK GATES
+    // The divided clocks run at the core rate while the core domain is in reset, so that every
+    // register of the hit and bunch domains sees edges while its reset is low. A simulation that
+    // starts from a random state needs those edges to clear registers whose reset net never falls.
+    assign hit_gate_enable = hit_edge_next | ~rst_core_n;
+
+    assign bx_gate_enable = bx_edge_next | ~rst_core_n;
+
     clock_gate u_core_gate (
         .clk       (clk_core),
         .enable    (1'b1),
@@ -41,14 +52,14 @@ module clock_root (
 
     clock_gate u_hit_gate (
         .clk       (clk_core),
-        .enable    (hit_edge_next),
+        .enable    (hit_gate_enable),
         .scan_mode (scan_mode),
         .gated_clk (clk_hit)
     );
 
     clock_gate u_bx_gate (
         .clk       (clk_core),
-        .enable    (bx_edge_next),
+        .enable    (bx_gate_enable),
         .scan_mode (scan_mode),
         .gated_clk (clk_bx)
     );
@@ -119,7 +130,10 @@ module clock_root (
     end
 
     // HIT AND BX RESETS
-    // Both domains leave reset on their first edge after the alignment.
+    // Both domains leave reset on their first edge after the alignment. Each reset is also held
+    // low by rst_core_n, whose synchronizer rst_n clears directly, so that it is low from the
+    // moment rst_n is. A simulation that starts from a random state otherwise keeps a released
+    // level until the first divided edge, and the domain's registers take that edge out of reset.
     reset_sync u_hit_reset (
         .clk        (clk_hit),
         .rst_n      (rst_n),
@@ -128,11 +142,13 @@ module clock_root (
 
     always_ff @(posedge clk_hit or negedge hit_sync_n) begin
         if (!hit_sync_n) begin
-            rst_hit_n <= 1'b0;
+            hit_released <= 1'b0;
         end else begin
-            rst_hit_n <= aligned;
+            hit_released <= aligned;
         end
     end
+
+    assign rst_hit_n = hit_released & rst_core_n;
 
     reset_sync u_bx_reset (
         .clk        (clk_bx),
@@ -142,11 +158,13 @@ module clock_root (
 
     always_ff @(posedge clk_bx or negedge bx_sync_n) begin
         if (!bx_sync_n) begin
-            rst_bx_n <= 1'b0;
+            bx_released <= 1'b0;
         end else begin
-            rst_bx_n <= aligned;
+            bx_released <= aligned;
         end
     end
+
+    assign rst_bx_n = bx_released & rst_core_n;
 
     // RING RESET
     reset_sync u_ring_reset (
@@ -158,13 +176,13 @@ module clock_root (
     // DIVIDED PERIODS
     // Once aligned, a divided pulse never follows the previous pulse of its clock by less than its
     // period, and every clk_bx edge is also a clk_hit edge.
-    bx_period : assert property (@(posedge clk_main)
+    bx_period : assert property (@(posedge clk_main) disable iff (!rst_core_n)
         aligned !== 1'b1 || $past(aligned, 1) !== 1'b1 || !(bx_edge_next && ($past(bx_edge_next, 1) || $past(bx_edge_next, 2) || $past(bx_edge_next, 3))));
 
-    hit_period : assert property (@(posedge clk_main)
+    hit_period : assert property (@(posedge clk_main) disable iff (!rst_core_n)
         aligned !== 1'b1 || $past(aligned, 1) !== 1'b1 || !(hit_edge_next && $past(hit_edge_next, 1)));
 
-    bx_on_hit : assert property (@(posedge clk_main)
+    bx_on_hit : assert property (@(posedge clk_main) disable iff (!rst_core_n)
         aligned !== 1'b1 || !(bx_edge_next && !hit_edge_next));
 
 endmodule

@@ -81,15 +81,3 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own flops are swapped for scan flops after the floorplan and stitched into chains 32 to 39 after the first global placement"
-
-# MUTANTS
-# Read by Yosys without delays, the divider and the bunch counters race the registers of the
-# gated core clock at the same edge, and the unmutated workload run then numbers its first
-# frame one bunch late, which the RTL as written does not.
-[[mutants.keep]]
-module = "clock_root"
-reason = "the divider's clock-gate enables and the alignment registers race the divided clocks' registers at the same edge once delays are dropped"
-
-[[mutants.keep]]
-module = "bunch_counter"
-reason = "its counters on the divided clock read core-clock registers at the same edge, which races once delays are dropped"
