@@ -44,7 +44,8 @@ Clocking
 pin. There it passes through three identical scan-enabled clock gates
 (``sg13g2_slgcp_1``): one always enabled, whose output is the core clock of
 every register, and two whose enables come from a 2-bit divider counter and
-give ``clk_hit`` (every second edge) and ``clk_bx`` (every fourth edge). All
+give ``clk_hit`` (every second edge) and ``clk_bx`` (every fourth edge, and
+every edge while the core domain is in reset). All
 three branches start with one gate delay at the same point, and the divided
 clocks are declared as generated clocks on the gate outputs with ``-edges``,
 so that each divided edge is a ``clk_core`` edge and every path among the
@@ -120,6 +121,18 @@ synchronizer in each of ``clk_core``, ``clk_hit`` and ``clk_bx`` at the clock
 root. The hit and bunch releases also wait for alignment. The synchronized
 resets reach the sectors as ``rst_core_n``, ``rst_hit_n`` and ``rst_bx_n``.
 ``ring_rst_n`` has its own synchronizer in ``clk_ring``.
+
+While ``rst_core_n`` is low, the enables of the ``clk_hit`` and ``clk_bx``
+gates are forced on, so both divided clocks run at the core rate, and
+``rst_hit_n`` and ``rst_bx_n`` are held low with it: each is the AND of its
+own release flop and ``rst_core_n``. Every register of the hit and bunch
+domains therefore has its reset low from the moment ``rst_n`` asserts, and sees
+clock edges while it is low. Silicon needs neither, but a simulation without
+delays that starts from a random state does. There a register whose reset net
+starts low never sees that net fall, so only a clock edge clears it, and a
+release flop that starts high would let its domain take its first edge out of
+reset. No data path changes, because the hit and bunch domains stay in reset
+until after the first alignment.
 
 The minimum assertion of both resets is 300 ns, three ``clk_ring`` periods.
 The ring handshake is the slowest thing that a reset must clear: its request
