@@ -6,6 +6,7 @@ module derandomizer (
     input  logic        in_valid,
     input  logic [31:0] in_payload,
     input  logic        in_close,
+    input  logic        in_ahead,           // in_payload opens the next bunch, after the close
     input  logic [9:0]  in_bunch,
     input  logic [1:0]  merge_drops,        // triplets that a lagging merge dropped
     output logic        head_valid,
@@ -15,6 +16,7 @@ module derandomizer (
     output logic [9:0]  marker_bunch,
     output logic [9:0]  marker_count,       // payloads of the bunch, not saturated, once closed
     output logic        marker_open,        // the head marker's bunch is still being filled
+    output logic [9:0]  next_bunch,         // bunch of the marker behind the head
     input  logic        marker_pop,
     output logic        drop_event,         // one drop reported a cycle
     output logic        sram_enable,
@@ -33,6 +35,7 @@ module derandomizer (
     logic        accept;
 
     logic        open_valid;
+    logic        opening;
     logic [9:0]  open_count;
     logic        dropping;
     logic        marker_room;
@@ -65,7 +68,11 @@ module derandomizer (
     logic [4:0]  marker_write;
     logic [4:0]  marker_read;
     logic [4:0]  marker_last;
-    logic [4:0]  marker_next;
+    logic [4:0]  marker_second;
+    logic [4:0]  marker_third;
+    logic        push_to_head;
+    logic        push_to_second;
+    logic        count_to_head;
     logic [5:0]  marker_total;
     logic        marker_push;
     logic        count_write;
@@ -73,10 +80,14 @@ module derandomizer (
 
     // ACCEPTANCE
     // A bunch takes a marker at its first accepted triplet. When no marker is free, the bunch is
-    // dropped whole, up to its close.
-    assign marker_room = open_valid | (marker_total != 6'(MARKER_DEPTH));
+    // dropped whole, up to its close. A payload that comes with in_ahead follows the close of
+    // the same cycle and opens the next bunch, so the state of the closing bunch does not
+    // apply to it.
+    assign opening = ~open_valid | in_ahead;
 
-    assign accept = in_valid & ~dropping & marker_room & (held != 10'(CAPACITY));
+    assign marker_room = ~opening | (marker_total != 6'(MARKER_DEPTH));
+
+    assign accept = in_valid & ~(dropping & ~in_ahead) & marker_room & (held != 10'(CAPACITY));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -108,30 +119,30 @@ module derandomizer (
     // OPEN BUNCH
     // The marker enters the FIFO with the bunch's first accepted triplet, so the output can send
     // the bunch while the merge still fills it. Its count is written at the close.
-    assign close_count = open_count + {9'd0, accept};
+    assign close_count = open_count + {9'd0, accept & ~in_ahead};
 
-    assign marker_push = accept & ~open_valid;
+    assign marker_push = accept & opening;
 
-    assign count_write = in_close & (open_valid | accept);
+    assign count_write = in_close & (open_valid | (accept & ~in_ahead));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             open_valid <= 1'b0;
             open_count <= 10'd0;
             dropping <= 1'b0;
-        end else if (in_close) begin
+        end else if (in_close && !in_ahead) begin
             open_valid <= 1'b0;
             open_count <= 10'd0;
             dropping <= 1'b0;
         end else begin
-            open_valid <= open_valid | accept;
-            open_count <= close_count;
-            dropping <= dropping | (in_valid & ~open_valid & ~marker_room);
+            open_valid <= (open_valid & ~in_ahead) | accept;
+            open_count <= in_ahead ? {9'd0, accept} : close_count;
+            dropping <= (dropping & ~in_ahead) | (in_valid & opening & ~marker_room);
         end
     end
 
     // MARKER FIFO
-    assign marker_last = marker_push ? marker_write : marker_write - 5'd1;
+    assign marker_last = (marker_push & ~in_ahead) ? marker_write : marker_write - 5'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -163,6 +174,7 @@ module derandomizer (
             marker_read <= marker_read + {4'd0, marker_pop};
             marker_total <= marker_total + {5'd0, marker_push} - {5'd0, marker_pop};
             marker_limit : assert (marker_total <= 6'(MARKER_DEPTH));
+            ahead_after_close : assert (!in_ahead || (in_close && in_valid));
         end
     end
 
@@ -170,25 +182,41 @@ module derandomizer (
     assign marker_open = open_valid & (marker_total == 6'd1);
 
     // HEAD MARKER
-    // The head marker is held in registers, so that the output's choice of the next triplet starts
-    // from flops. They take the entry that is the head after this edge, or the push or the count
-    // that writes that entry at this edge.
-    assign marker_next = marker_read + {4'd0, marker_pop};
+    // The head marker and the bunch of the one behind it are held in registers, so that the
+    // output's choice of the next triplet starts from flops. A pop moves the second bunch to
+    // the head and reads the third from the FIFO. The pop comes late from the output, so it
+    // only selects among values prepared from the pointers. A push or count that writes one
+    // of the held entries at this edge goes straight into its register.
+    assign marker_second = marker_read + 5'd1;
+
+    assign marker_third = marker_read + 5'd2;
+
+    assign push_to_head = marker_push & (marker_pop ? marker_write == marker_second : marker_write == marker_read);
+
+    assign push_to_second = marker_push & (marker_pop ? marker_write == marker_third : marker_write == marker_second);
+
+    assign count_to_head = count_write & (marker_pop ? marker_last == marker_second : marker_last == marker_read);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             marker_bunch <= 10'd0;
             marker_count <= 10'd0;
+            next_bunch <= 10'd0;
         end else begin
-            if (marker_push && marker_write == marker_next) begin
+            if (push_to_head) begin
                 marker_bunch <= in_bunch;
-            end else begin
-                marker_bunch <= marker_bunches[marker_next];
+            end else if (marker_pop) begin
+                marker_bunch <= next_bunch;
             end
-            if (count_write && marker_last == marker_next) begin
+            if (count_to_head) begin
                 marker_count <= close_count;
-            end else begin
-                marker_count <= marker_counts[marker_next];
+            end else if (marker_pop) begin
+                marker_count <= marker_counts[marker_second];
+            end
+            if (push_to_second) begin
+                next_bunch <= in_bunch;
+            end else if (marker_pop) begin
+                next_bunch <= marker_bunches[marker_third];
             end
         end
     end

@@ -122,6 +122,7 @@ module matcher (
     logic         merged_valid;
     logic [31:0]  merged_payload;
     logic         merged_close;
+    logic         merged_ahead;
     logic [9:0]   merged_bunch;
     logic [1:0]   merge_drops;
     logic         head_valid;
@@ -131,6 +132,7 @@ module matcher (
     logic [9:0]   marker_bunch;
     logic [9:0]   marker_count;
     logic         marker_open;
+    logic [9:0]   next_bunch;
     logic         marker_pop;
     logic         derand_drop;
     logic         derand_enable;
@@ -482,6 +484,7 @@ module matcher (
         .out_valid      (merged_valid),
         .out_payload    (merged_payload),
         .out_close      (merged_close),
+        .out_ahead      (merged_ahead),
         .out_bunch      (merged_bunch),
         .drop_count     (merge_drops)
     );
@@ -492,6 +495,7 @@ module matcher (
         .in_valid        (merged_valid),
         .in_payload      (merged_payload),
         .in_close        (merged_close),
+        .in_ahead        (merged_ahead),
         .in_bunch        (merged_bunch),
         .merge_drops     (merge_drops),
         .head_valid      (head_valid),
@@ -501,6 +505,7 @@ module matcher (
         .marker_bunch    (marker_bunch),
         .marker_count    (marker_count),
         .marker_open     (marker_open),
+        .next_bunch      (next_bunch),
         .marker_pop      (marker_pop),
         .drop_event      (derand_drop),
         .sram_enable     (derand_enable),
@@ -533,6 +538,7 @@ module matcher (
         .marker_bunch (marker_bunch),
         .marker_count (marker_count),
         .marker_open  (marker_open),
+        .next_bunch   (next_bunch),
         .marker_pop   (marker_pop),
         .trk_valid    (trk_valid),
         .trk_data     (trk_data),

@@ -10,6 +10,7 @@ module track_output (
     input  logic [9:0]  marker_bunch,
     input  logic [9:0]  marker_count,
     input  logic        marker_open,
+    input  logic [9:0]  next_bunch,
     output logic        marker_pop,
     output logic        trk_valid,
     output logic [47:0] trk_data,
@@ -31,6 +32,7 @@ module track_output (
     logic [9:0]  sent_after;                // sent + 1, kept in flops for the compare
     logic        bunch_done;
     logic        bunch_last;
+    logic        push_next;                 // the head payload opens the marker behind the head
     logic [5:0]  index;
     logic [47:0] word;
     logic [47:0] next_data;
@@ -41,21 +43,23 @@ module track_output (
     // NEXT TRIPLET
     // Taken from the registered occupancy alone, so that trk_ready reaches only the pin flops and
     // the skid pointers. While the head marker is open, every payload in the derandomizer is of
-    // its bunch. A closed marker is left with its last payload, or alone when the close came
-    // after that payload had already gone.
+    // its bunch. A closed marker is left with its last payload, or, when the close came after
+    // that payload had already gone, together with the first payload of the next marker.
     assign bunch_done = ~marker_open & (sent == marker_count);
 
     assign bunch_last = ~marker_open & (sent_after == marker_count);
 
-    assign head_push = head_valid & marker_valid & ~bunch_done & ({1'b0, trk_valid} + skid_count != 2'd3);
+    assign head_push = head_valid & ({1'b0, trk_valid} + skid_count != 2'd3);
 
     assign head_pop = head_push;
+
+    assign push_next = head_push & bunch_done;
 
     assign marker_pop = marker_valid & (bunch_done | (head_push & bunch_last));
 
     assign index = (sent > 10'd63) ? 6'd63 : sent[5:0];
 
-    assign word = {marker_bunch, index, head_payload};
+    assign word = bunch_done ? {next_bunch, 6'd0, head_payload} : {marker_bunch, index, head_payload};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -63,8 +67,8 @@ module track_output (
             sent_after <= 10'd1;
         end else begin
             if (marker_pop) begin
-                sent <= 10'd0;
-                sent_after <= 10'd1;
+                sent <= {9'd0, push_next};
+                sent_after <= push_next ? 10'd2 : 10'd1;
             end else if (head_push) begin
                 sent <= sent_after;
                 sent_after <= sent_after + 10'd1;

@@ -11,16 +11,18 @@ module triplet_merge (
     input  logic [319:0] bin_records,
     output logic         out_valid,
     output logic [31:0]  out_payload,
-    output logic         out_close,         // bunch out_bunch is complete
-    output logic [9:0]   out_bunch,
-    output logic [1:0]   drop_count         // triplets dropped by a lagging merge in this cycle
+    output logic         out_close,         // the open bunch is complete
+    output logic         out_ahead,         // out_payload opens the next bunch, after the close
+    output logic [9:0]   out_bunch,         // bunch of out_payload
+    output logic [1:0]   drop_count         // triplets dropped by a lagging merge in the previous cycle
 );
 
-    localparam int DEPTH = 4;
+    localparam int DEPTH = 5;
 
     logic [32:0] capture [4][DEPTH];        // {done, data}
-    logic [1:0]  capture_write [4];
-    logic [1:0]  capture_read [4];
+    logic [2:0]  capture_write [4];
+    logic [2:0]  capture_read [4];
+    logic [2:0]  capture_second [4];        // slot behind the head
     logic [2:0]  capture_count [4];
     logic [3:0]  head_valid;
     logic [3:0]  head_done;
@@ -31,27 +33,39 @@ module triplet_merge (
     logic [3:0]  ready_previous;
 
     logic [4:0]  current_bin;
+    logic [4:0]  following_bin;
     logic [4:0]  lag;
     logic        lagging;
     logic [3:0]  dropped;
     logic [3:0]  marker_taken;
     logic [3:0]  marker_now;
     logic [3:0]  marker_all;
+    logic [3:0]  covered;                   // end marker of the current bin taken or at the head
     logic [3:0]  candidates;
-    logic [2:0]  rotated;
-    logic [1:0]  offset;
-    logic [1:0]  winner;
-    logic [1:0]  last_winner;
+    logic [3:0]  ahead_candidates;
     logic        any_candidate;
+    logic        ahead;
+    logic        close;
+    logic [3:0]  grant;
+    logic [2:0]  last_grant;                // one-hot among sectors 0 to 2, zero for sector 3
+    logic [31:0] granted_data;
 
     // EAST EDGE CAPTURE
     // Every entry that arrives is taken. A trip_ready loaded at edge t reaches the sector's port
     // flop at t + 1 and lets one entry arrive at t + 3, so the permissions loaded at t - 2 and
     // t - 1 may still bring entries after this edge. trip_ready is loaded with 1 only while the
-    // buffer, after this edge's arrival and pop, has room for those two and one more. Four
-    // entries then let a sector send in every cycle, also when it resumes after a stall.
+    // buffer, after this edge's arrival and pop, has room for those two and one more. Five
+    // entries keep two in hand while the merge reads a sector in every cycle, so that a
+    // triplet leaving with its end marker, or a lagging merge's drops, do not empty the buffer
+    // before a bin closes. The pops are decided late in the cycle, so they only select among
+    // limits compared before.
+    function automatic logic [2:0] following(logic [2:0] slot);
+        return (slot == 3'(DEPTH - 1)) ? 3'd0 : slot + 3'd1;
+    endfunction
+
     for (genvar k = 0; k < 4; k++) begin : g_capture
         logic [2:0] count_next;
+        logic [3:0] promised;               // held, arriving and permitted entries before the pops
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -65,35 +79,57 @@ module triplet_merge (
 
         assign count_next = capture_count[k] + {2'd0, trip_valid[k]} - {2'd0, pop[k]} - {2'd0, pop_second[k]};
 
+        assign promised = {1'b0, capture_count[k]} + {3'd0, trip_valid[k]} + {3'd0, trip_ready[k]} + {3'd0, ready_previous[k]};
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                capture_write[k] <= 2'd0;
-                capture_read[k] <= 2'd0;
+                capture_write[k] <= 3'd0;
+                capture_read[k] <= 3'd0;
                 capture_count[k] <= 3'd0;
                 trip_ready[k] <= 1'b0;
                 ready_previous[k] <= 1'b0;
             end else begin
-                capture_write[k] <= capture_write[k] + {1'b0, trip_valid[k]};
-                capture_read[k] <= capture_read[k] + {1'b0, pop[k]} + {1'b0, pop_second[k]};
+                if (trip_valid[k]) begin
+                    capture_write[k] <= following(capture_write[k]);
+                end
+                if (pop_second[k]) begin
+                    capture_read[k] <= following(capture_second[k]);
+                end else if (pop[k]) begin
+                    capture_read[k] <= capture_second[k];
+                end
                 capture_count[k] <= count_next;
-                trip_ready[k] <= count_next + {2'd0, trip_ready[k]} + {2'd0, ready_previous[k]} <= 3'(DEPTH - 1);
+                trip_ready[k] <= (promised <= 4'(DEPTH - 1)) | (pop[k] && promised <= 4'(DEPTH)) | (pop_second[k] && promised <= 4'(DEPTH + 1));
                 ready_previous[k] <= trip_ready[k];
                 capture_limit : assert (capture_count[k] != 3'(DEPTH) || !trip_valid[k] || pop[k]);
             end
         end
 
+        assign capture_second[k] = following(capture_read[k]);
+
         assign head_valid[k] = capture_count[k] != 3'd0;
         assign head_done[k] = capture[k][capture_read[k]][32];
         assign head_data[k] = capture[k][capture_read[k]][31:0];
-        assign second_done[k] = (capture_count[k] > 3'd1) && capture[k][capture_read[k] + 2'd1][32];
+        assign second_done[k] = (capture_count[k] > 3'd1) && capture[k][capture_second[k]][32];
     end
 
     // ROUND ROBIN
     // A sector whose end marker of the current bin is taken is not read until the bin closes.
-    // An end marker right behind the winning triplet leaves with it. Otherwise the close would
-    // cost a cycle with no triplet in every bunch, because the sectors that gave their marker
-    // first may not be read in it.
+    // An end marker right behind the winning triplet leaves with it. When end markers alone
+    // close the bin, the winner is a head triplet of the next bin from a sector that gave its
+    // marker earlier. Either way the close costs no triplet cycle.
+    function automatic logic [3:0] round_robin(logic [3:0] requests, logic [2:0] last);
+        logic [3:0] above;
+        logic [3:0] upper;
+        above = {|last[2:0], |last[1:0], last[0], 1'b0};
+        upper = requests & above;
+        if (upper != 4'd0) begin
+            return upper & (~upper + 4'd1);
+        end
+        return requests & (~requests + 4'd1);
+    endfunction
+
     logic [3:0] winner_select;
+    logic [3:0] ahead_select;
     logic [3:0] marker_alone;
 
     assign candidates = head_valid & ~head_done & ~marker_taken;
@@ -102,23 +138,38 @@ module triplet_merge (
 
     assign marker_alone = head_valid & head_done & ~marker_taken;
 
-    assign rotated = 3'({candidates, candidates} >> (last_winner + 2'd1));
-
-    assign offset = rotated[0] ? 2'd0 : (rotated[1] ? 2'd1 : (rotated[2] ? 2'd2 : 2'd3));
-
-    assign winner = last_winner + 2'd1 + offset;
+    assign covered = marker_taken | marker_alone;
 
     assign any_candidate = candidates != 4'd0;
 
-    assign winner_select = any_candidate ? 4'b0001 << winner : 4'd0;
+    assign ahead_candidates = head_valid & ~head_done & marker_taken;
+
+    assign ahead = ~any_candidate & (covered == 4'hf) & (ahead_candidates != 4'd0);
+
+    assign winner_select = round_robin(candidates, last_grant);
+
+    assign ahead_select = ahead ? round_robin(ahead_candidates, last_grant) : 4'd0;
+
+    assign grant = winner_select | ahead_select;
 
     assign pop_second = (winner_select | dropped) & second_done;
 
     assign marker_now = marker_alone | pop_second;
 
-    assign pop = marker_alone | winner_select | dropped;
+    assign pop = marker_alone | grant | dropped;
 
     assign marker_all = marker_taken | marker_now;
+
+    // The close is found without the winner, to keep the round robin off this path. Only a
+    // lone candidate can be the winner, unless a lagging merge takes every candidate.
+    assign close = ((covered | (candidates & second_done)) == 4'hf) & (lagging | ((candidates & (candidates - 4'd1)) == 4'd0));
+
+    always_comb begin
+        granted_data = 32'd0;
+        for (int k = 0; k < 4; k++) begin
+            granted_data = granted_data | (grant[k] ? head_data[k] : 32'd0);
+        end
+    end
 
     // LAGGING MERGE
     // A bin's end markers normally arrive within LATENCY + 4 bunches. A merge 16 or more
@@ -129,30 +180,31 @@ module triplet_merge (
 
     assign dropped = lagging ? candidates & ~winner_select : 4'd0;
 
-    assign drop_count = 2'({1'b0, dropped[0]} + {1'b0, dropped[1]} + {1'b0, dropped[2]} + {1'b0, dropped[3]});
-
     // CURRENT BIN
+    assign following_bin = current_bin + 5'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             current_bin <= 5'd0;
             marker_taken <= 4'd0;
-            last_winner <= 2'd3;
+            last_grant <= 3'd0;
         end else begin
-            if (marker_all == 4'hf) begin
-                current_bin <= current_bin + 5'd1;
+            if (close) begin
+                current_bin <= following_bin;
                 marker_taken <= 4'd0;
             end else begin
                 marker_taken <= marker_all;
             end
-            if (any_candidate) begin
-                last_winner <= winner;
+            if (grant != 4'd0) begin
+                last_grant <= grant[2:0];
             end
+            close_complete : assert (close == (marker_all == 4'hf));
             for (int k = 0; k < 4; k++) begin
                 if (marker_alone[k]) begin
                     assert (head_data[k][3:0] == current_bin[3:0]);
                 end
                 if (pop_second[k]) begin
-                    assert (capture[k][capture_read[k] + 2'd1][3:0] == current_bin[3:0]);
+                    assert (capture[k][capture_second[k]][3:0] == current_bin[3:0]);
                 end
             end
         end
@@ -164,12 +216,16 @@ module triplet_merge (
             out_valid <= 1'b0;
             out_payload <= 32'd0;
             out_close <= 1'b0;
+            out_ahead <= 1'b0;
             out_bunch <= 10'd0;
+            drop_count <= 2'd0;
         end else begin
-            out_valid <= any_candidate;
-            out_payload <= head_data[winner];
-            out_close <= marker_all == 4'hf;
-            out_bunch <= bin_records[10 * current_bin +: 10];
+            out_valid <= any_candidate | ahead;
+            out_payload <= granted_data;
+            out_close <= close;
+            out_ahead <= ahead;
+            out_bunch <= ahead ? bin_records[10 * following_bin +: 10] : bin_records[10 * current_bin +: 10];
+            drop_count <= 2'({1'b0, dropped[0]} + {1'b0, dropped[1]} + {1'b0, dropped[2]} + {1'b0, dropped[3]});
         end
     end
 
