@@ -223,17 +223,20 @@ Merge and derandomizer
 The merge keeps a current bin ``c``, starting at 0 after reset. In each core
 cycle it takes one triplet from a sector whose stream head is a triplet of
 ``c`` (round robin among them) and writes it into the derandomizer, and it
-takes the end marker of ``c`` from every sector whose head is that marker.
-When all four sectors have given their marker, it closes bunch ``c``: the
-bunch marker (external bunch number from the bin record, triplet count) is
-complete, and ``c`` advances. A sector that has already given its marker for
-``c`` is not read until ``c`` advances. The merge never waits for the output. Its bin counts five bits of the internal
-index, and the top keeps 32 bin records, so a merge up to 16 bunches behind
-still reads the right bunch number. A merge that falls 16 or more bunches
-behind forwards one head triplet of its bunch a cycle and drops the other
-sectors' head triplets of that bunch, counted in DERAND_DROP, until it has
-caught up; that is where a sustained excess above the east port's rate is
-dropped.
+takes the end marker of ``c`` from every sector whose head is that marker. When
+all four sectors have given their marker, it closes bunch ``c``: the bunch
+marker (external bunch number from the bin record, triplet count) is complete,
+and ``c`` advances. A sector that has already given its marker for ``c`` is not
+read until ``c`` advances, except in a cycle in which end markers alone
+complete bunch ``c`` because no head is a triplet of ``c``. In that cycle the
+merge takes the first triplet of ``c + 1`` from one of those sectors (round
+robin as above) and writes it after the close. The merge never waits for the
+output. Its bin counts five bits of the internal index, and the top keeps 32
+bin records, so a merge up to 16 bunches behind still reads the right bunch
+number. A merge that falls 16 or more bunches behind forwards one head triplet
+of its bunch a cycle and drops the other sectors' head triplets of that bunch,
+counted in DERAND_DROP, until it has caught up; that is where a sustained
+excess above the east port's rate is dropped.
 
 The derandomizer stores 32-bit payloads, two to a 64-bit word of a 256x64
 single-port SRAM, so a write every two triplets in and a read every two
@@ -247,12 +250,21 @@ the output sends that bunch's triplets as they come. The triplet word carries
 each triplet's index within its bunch, which is known when it leaves.
 
 The east port carries at most one triplet a core cycle, four a bunch, which is
-exactly the rated input of four tracks a bunch. Chance pairs found on top of
-the true triplets, and bursts, wait in the derandomizer; a sustained excess
-above one triplet a cycle fills it and is dropped and counted there or, once
-the sectors' output FIFOs are full, in TRIPLET_DROP. The merge closes a bunch
-in the same cycle as it takes that bunch's last triplet, so closing costs no
-cycle.
+exactly the rated input of four tracks a bunch. The merge also writes at most
+one triplet a cycle, so chance pairs found on top of the true triplets, and
+bursts, wait in the sectors' output FIFOs, and the derandomizer fills only
+while ``trk_ready`` is 0. A sustained excess above one triplet a cycle is
+dropped by the lagging merge or, once the sectors' output FIFOs are full, in
+TRIPLET_DROP. The merge closes a bunch in the same cycle as it takes that
+bunch's last triplet or the next bunch's first, so closing costs no cycle.
+While triplets wait in the sectors, the merge writes one into the derandomizer
+in every core cycle, and the east port sends one in every cycle in which
+``trk_ready`` is 1. A cycle is lost only when end markers alone close a bunch
+and no sector that gave its marker earlier has a triplet at its head. Each
+sector's stream enters a five-entry capture buffer at the sector's east edge,
+which keeps two entries in hand while the merge reads that sector in every
+cycle, so the next bunch's triplets are normally there when a bunch closes,
+also while a lagging merge drops.
 
 Track-fit output
 ~~~~~~~~~~~~~~~~
@@ -264,6 +276,12 @@ buffer behind them, through a short buffer tree and one mux level, because the
 65% input budget leaves about 2.3 ns inside the block. A registered copy of
 ``trk_ready`` would act one cycle late: the flops would either offer an
 accepted triplet twice or lose one that was not accepted.
+
+A bunch marker leaves the derandomizer with the last payload of its bunch. When
+the bunch closed after that payload had already gone, the marker leaves with the
+first payload of the next bunch instead, which takes its bunch number from the
+marker behind the head and index 0. A close therefore costs no cycle at the
+pins either.
 
 Trigger count
 ~~~~~~~~~~~~~
