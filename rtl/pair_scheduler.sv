@@ -807,7 +807,7 @@ module pair_scheduler #(
   assign search_drop = (backlog > 11'd7) ? 3'd7 : backlog[2:0];
 
   // A job is only planned into a free buffer, and the head job belongs to the oldest open bin.
-  assert property (@(posedge clk) !(job_valid && busy[tail]));
-  assert property (@(posedge clk) !(step && (bin[head_job] != tester_bin)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(job_valid && busy[tail]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(step && (bin[head_job] != tester_bin)));
 
 endmodule

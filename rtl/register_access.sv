@@ -63,6 +63,7 @@ module register_access (
     logic [2:0]  is_table;
     logic [1:0]  window_sector;
     logic [43:0] window_mask;
+    logic [383:0] walk_mask;
     logic        do_write;
     logic        finish;
     logic [15:0] register_value;
@@ -137,6 +138,8 @@ module register_access (
     assign window_sector = address[2:1];
     assign window_mask = {33'd0, 11'h7ff} << (11 * window_sector);
 
+    assign walk_mask = {378'd0, 6'h3f} << (6 * address[5:0]);
+
     assign do_write = executing & allowed & write;
 
     assign finish = (executing & ~(allowed & ~write & is_table != 3'd0)) | (waiting & (table_done != 3'd0));
@@ -206,7 +209,10 @@ module register_access (
         if (!rst_n) begin
             walk_table <= 384'd0;
         end else if (do_write && is_walk) begin
-            walk_table[6 * address[5:0] +: 6] <= data[5:0];
+            // A mask rather than an indexed part-select: the indexed form reaches simulation with
+            // a negative base once the design is flattened, and one simulator then writes the
+            // wrong bits.
+            walk_table <= (walk_table & ~walk_mask) | (walk_mask & {64{data[5:0]}});
         end
     end
 

@@ -353,7 +353,7 @@ module triplet_builder #(
     .count     (fifo_count)
   );
 
-  assert property (@(posedge clk) !(fifo_push && fifo_full && !fifo_pop));
+  assert property (@(posedge clk) disable iff (!rst_n) !(fifo_push && fifo_full && !fifo_pop));
 
   // PORT REGISTERS
   // The registered trip_ready is a permission: in each cycle in which it is 1, one entry is
