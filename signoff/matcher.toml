@@ -70,14 +70,14 @@ reason = "a packet buffer is held while its request is high; the core side takes
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.*"]
+from = ["u_ring_node.*", "u_clock_root.u_ring_reset.*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "chains 70 and 71 end on ring flops, whichever the stitching puts last; in functional mode the scan outputs carry nothing that the chip reads"
+reason = "chains 70 and 71 end on flops of the ring domain, whichever the stitching puts last; in functional mode the scan outputs carry nothing that the chip reads"
 
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped for scan flops after the floorplan and stitched into chains 32 to 39 after the first global placement"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched into chains 64 to 71 after the first global placement"
