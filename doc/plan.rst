@@ -501,8 +501,9 @@ Triplet builder and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The builder takes accepted pairs one per cycle, lowest u slot first and then
-lowest v slot, and the search waits while more than one accepted pair is
-pending. It computes ``y`` and the residual, whose formats are in the
+lowest v slot. A test that brings accepted pairs or an end marker while the
+builder is busy waits in a two-entry queue, and the search waits only while
+that queue is full. The builder computes ``y`` and the residual, whose formats are in the
 interface, and writes the payload into a 16-entry output FIFO. The sector
 counts an accepted pair when its test enters the test register, so a test
 that waits there behind the builder past its bin's deadline is still counted;
