@@ -64,6 +64,7 @@ module triplet_merge (
     endfunction
 
     for (genvar k = 0; k < 4; k++) begin : g_capture
+        logic [2:0] count_kept;             // held and arriving entries before the pops
         logic [2:0] count_next;
         logic [3:0] promised;               // held, arriving and permitted entries before the pops
 
@@ -77,7 +78,9 @@ module triplet_merge (
             end
         end
 
-        assign count_next = capture_count[k] + {2'd0, trip_valid[k]} - {2'd0, pop[k]} - {2'd0, pop_second[k]};
+        assign count_kept = capture_count[k] + {2'd0, trip_valid[k]};
+
+        assign count_next = pop_second[k] ? count_kept - 3'd2 : (pop[k] ? count_kept - 3'd1 : count_kept);
 
         assign promised = {1'b0, capture_count[k]} + {3'd0, trip_valid[k]} + {3'd0, trip_ready[k]} + {3'd0, ready_previous[k]};
 
