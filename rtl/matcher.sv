@@ -32,6 +32,7 @@ module matcher (
     logic clk_bx;
     logic clk_ring_node;
     logic rst_core_n;
+    logic [8:0] rst_region_n;               // release registers of the core reset, by region
     logic rst_hit_n;
     logic rst_bx_n;
     logic rst_ring_n;
@@ -162,6 +163,20 @@ module matcher (
         .bcr_pending   (bcr_pending)
     );
 
+    // CORE RESET BY REGION
+    // The core reset reaches about 4,500 flops of this level and the four sectors over the whole
+    // die. Each region takes it through a release register of its own, placed among its loads, so
+    // that no single net runs from the clock root to every reset pin. A region enters reset with
+    // rst_core_n and leaves it one core cycle later: 0 to 2 are the planes' lanes and offset
+    // tables, 3 to 6 the sectors, 7 the merge, derandomizer and output, 8 the register access.
+    always_ff @(posedge clk_main or negedge rst_core_n) begin
+        if (!rst_core_n) begin
+            rst_region_n <= '0;
+        end else begin
+            rst_region_n <= '1;
+        end
+    end
+
     // HIT INPUT
     assign pin_data[0] = hit_x_data;
     assign pin_data[1] = hit_u_data;
@@ -174,7 +189,7 @@ module matcher (
         hit_input u_hit_input (
             .clk_main      (clk_main),
             .clk_hit       (clk_hit),
-            .rst_core_n    (rst_core_n),
+            .rst_core_n    (rst_region_n[p]),
             .rst_hit_n     (rst_hit_n),
             .hit_edge_next (hit_edge_next),
             .hit_data      (pin_data[p]),
@@ -185,7 +200,7 @@ module matcher (
 
         time_correction u_time_correction (
             .clk              (clk_main),
-            .rst_n            (rst_core_n),
+            .rst_n            (rst_region_n[p]),
             .hit_valid        (lane_valid[p]),
             .hit_word         (lane_word[p]),
             .walk_table       (walk_table),
@@ -213,7 +228,7 @@ module matcher (
 
         hit_filing u_hit_filing (
             .clk                 (clk_main),
-            .rst_n               (rst_core_n),
+            .rst_n               (rst_region_n[p]),
             .in_valid            (corrected_valid[p]),
             .in_strip            (corrected_strip[p]),
             .in_stamp            (corrected_stamp[p]),
@@ -236,7 +251,7 @@ module matcher (
         dispatch_bus u_dispatch_bus (
             .clk_main      (clk_main),
             .clk_hit       (clk_hit),
-            .rst_core_n    (rst_core_n),
+            .rst_core_n    (rst_region_n[p]),
             .rst_hit_n     (rst_hit_n),
             .hit_edge_next (hit_edge_next),
             .in_valid      (filed_valid[p]),
@@ -252,7 +267,7 @@ module matcher (
     // OFFSET TABLES
     sram_256x48 u_offset_x (
         .clk        (clk_main),
-        .rst_n      (rst_core_n),
+        .rst_n      (rst_region_n[0]),
         .enable     (table_enable[0]),
         .write      (table_write[0]),
         .address    (table_address[0]),
@@ -263,7 +278,7 @@ module matcher (
 
     sram_256x48 u_offset_u (
         .clk        (clk_main),
-        .rst_n      (rst_core_n),
+        .rst_n      (rst_region_n[1]),
         .enable     (table_enable[1]),
         .write      (table_write[1]),
         .address    (table_address[1]),
@@ -274,7 +289,7 @@ module matcher (
 
     sram_256x48 u_offset_v (
         .clk        (clk_main),
-        .rst_n      (rst_core_n),
+        .rst_n      (rst_region_n[2]),
         .enable     (table_enable[2]),
         .write      (table_write[2]),
         .address    (table_address[2]),
@@ -324,7 +339,7 @@ module matcher (
         .clk_core         (clk_main),
         .clk_hit          (clk_hit),
         .clk_bx           (clk_bx),
-        .rst_core_n       (rst_core_n),
+        .rst_core_n       (rst_region_n[3]),
         .rst_hit_n        (rst_hit_n),
         .rst_bx_n         (rst_bx_n),
         .in_x_data        (bus_data[0]),
@@ -361,7 +376,7 @@ module matcher (
         .clk_core         (clk_main),
         .clk_hit          (clk_hit),
         .clk_bx           (clk_bx),
-        .rst_core_n       (rst_core_n),
+        .rst_core_n       (rst_region_n[4]),
         .rst_hit_n        (rst_hit_n),
         .rst_bx_n         (rst_bx_n),
         .in_x_data        (bus_data[0]),
@@ -398,7 +413,7 @@ module matcher (
         .clk_core         (clk_main),
         .clk_hit          (clk_hit),
         .clk_bx           (clk_bx),
-        .rst_core_n       (rst_core_n),
+        .rst_core_n       (rst_region_n[5]),
         .rst_hit_n        (rst_hit_n),
         .rst_bx_n         (rst_bx_n),
         .in_x_data        (bus_data[0]),
@@ -435,7 +450,7 @@ module matcher (
         .clk_core         (clk_main),
         .clk_hit          (clk_hit),
         .clk_bx           (clk_bx),
-        .rst_core_n       (rst_core_n),
+        .rst_core_n       (rst_region_n[6]),
         .rst_hit_n        (rst_hit_n),
         .rst_bx_n         (rst_bx_n),
         .in_x_data        (bus_data[0]),
@@ -474,7 +489,7 @@ module matcher (
     // MERGE AND DERANDOMIZER
     triplet_merge u_triplet_merge (
         .clk            (clk_main),
-        .rst_n          (rst_core_n),
+        .rst_n          (rst_region_n[7]),
         .trip_data      (trip_data),
         .trip_valid     (trip_valid),
         .trip_done      (trip_done),
@@ -491,7 +506,7 @@ module matcher (
 
     derandomizer u_derandomizer (
         .clk             (clk_main),
-        .rst_n           (rst_core_n),
+        .rst_n           (rst_region_n[7]),
         .in_valid        (merged_valid),
         .in_payload      (merged_payload),
         .in_close        (merged_close),
@@ -518,7 +533,7 @@ module matcher (
 
     sram_256x64 u_derand (
         .clk        (clk_main),
-        .rst_n      (rst_core_n),
+        .rst_n      (rst_region_n[7]),
         .enable     (derand_enable),
         .write      (derand_write),
         .address    (derand_address),
@@ -530,7 +545,7 @@ module matcher (
     // TRACK-FIT OUTPUT
     track_output u_track_output (
         .clk          (clk_main),
-        .rst_n        (rst_core_n),
+        .rst_n        (rst_region_n[7]),
         .head_valid   (head_valid),
         .head_payload (head_payload),
         .head_pop     (head_pop),
@@ -575,7 +590,7 @@ module matcher (
 
     register_access u_register_access (
         .clk                (clk_main),
-        .rst_n              (rst_core_n),
+        .rst_n              (rst_region_n[8]),
         .request            (ring_request),
         .acknowledge        (ring_acknowledge),
         .held_address       (held_address),
