@@ -207,3 +207,19 @@ proc write_timing_summary {file_name} {
     }
     close $summary
 }
+
+# ANTENNA ROUNDS
+# Long nets to small gates are cured by diodes and routed again, for at most three rounds, after
+# the route and after each routed repair, which can leave new ones.
+proc antenna_rounds {} {
+    global report_dir
+    set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+    for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+        puts "Antenna repair round $round: $antennas violations"
+        repair_antennas sg13g2_antennanp -ratio_margin 10
+        detailed_placement
+        detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+        set antennas [check_antennas -report_file $report_dir/antenna.rpt]
+    }
+    puts "Antenna violations left: $antennas"
+}

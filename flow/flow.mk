@@ -65,7 +65,8 @@ $$(eval $$(call stage_rules,$(1),place,7_placed,6_stitched.odb,place.tcl,flow/$(
 $$(eval $$(call stage_rules,$(1),cts,8_cts,7_placed.odb,cts.tcl,flow/$(1)/cts.tcl flow/$(1)/repair.tcl flow/$(1)/layers.tcl))
 $$(eval $$(call stage_rules,$(1),global_route,9_global_route,8_cts.odb,global_route.tcl,flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/layers.tcl))
 $$(eval $$(call stage_rules,$(1),route,10_routed,9_global_route.odb,detail_route.tcl,flow/$(1)/layers.tcl flow/$(1)/repair.tcl $(ROUTED_REPAIR)))
-$$(eval $$(call stage_rules,$(1),final,11_final,10_routed.odb,finish.tcl,flow/$(1)/layers.tcl))
+$$(eval $$(call stage_rules,$(1),shift,10_shift,10_routed.odb,shift_repair.tcl,constraints/$(1)_shift.sdc flow/$(1)/repair.tcl flow/$(1)/layers.tcl $(ROUTED_REPAIR)))
+$$(eval $$(call stage_rules,$(1),final,11_final,10_shift.odb,finish.tcl,flow/$(1)/layers.tcl))
 
 # GDS
 # The DEF's cells take their layout from the kit's GDS files and those of the hardened blocks.
