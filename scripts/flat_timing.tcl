@@ -1,10 +1,14 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
 # SLACK
-# Setup and hold at every endpoint of the flat design, partitions' inner paths included.
+# Setup and hold between every pair of registers and SRAMs of the flat design, partitions' inner
+# paths included. Port paths are left to each level's sign-off: their budgets count from the mean
+# clock arrival at the level's own registers, and read flat they would count from a mean that
+# takes in the partitions' registers too.
 set failed 0
+set registers [all_registers]
 foreach {check delay} {setup max hold min} {
-    with_output_to_variable text { report_checks -path_delay $delay -group_path_count 100000 -format end -digits 3 }
+    with_output_to_variable text { report_checks -path_delay $delay -from $registers -to $registers -group_path_count 100000 -format end -digits 3 }
     set worst ""
     set total 0.0
     set missing 0
@@ -21,7 +25,7 @@ foreach {check delay} {setup max hold min} {
     if {$missing} { set failed 1 }
     puts [format "%-5s %-5s %-5s WNS %8.3f ns  TNS %9.3f ns  failing %6d  %s" $mode $corner $check $worst $total $missing $verdict]
     if {$missing} {
-        report_checks -path_delay $delay -digits 3 -fields {fanout cap}
+        report_checks -path_delay $delay -from $registers -to $registers -digits 3 -fields {fanout cap}
     }
 }
 exit $failed
