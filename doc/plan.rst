@@ -122,6 +122,16 @@ root. The hit and bunch releases also wait for alignment. The synchronized
 resets reach the sectors as ``rst_core_n``, ``rst_hit_n`` and ``rst_bx_n``.
 ``ring_rst_n`` has its own synchronizer in ``clk_ring``.
 
+The core reset reaches about 4,500 registers of the top and the four sectors,
+over the whole die. It is therefore distributed through nine release
+registers, one for each plane's lane with its offset table, one for each
+sector, one for the merge, derandomizer and output, and one for the register
+access. Each is placed among its loads, enters reset with the synchronizer's
+output and leaves it one core cycle later. Only the clock root and the bunch
+counter take the synchronizer's output directly. A single net from the clock
+root to every reset pin needed about 30 buffers in series and missed the
+sectors' reset inputs by up to 1.4 ns.
+
 While ``rst_core_n`` is low, the enables of the ``clk_hit`` and ``clk_bx``
 gates are forced on, so both divided clocks run at the core rate, and
 ``rst_hit_n`` and ``rst_bx_n`` are held low with it: each is the AND of its
@@ -195,6 +205,13 @@ new numbering is ``a = (E - s) mod 1024`` and in the old one
   ``a_old > E``, the hit belongs to the old numbering and is filed in bin
   ``(I - a_old) mod 16``.
 * Otherwise the hit is dropped and counted in OUT_OF_WINDOW.
+
+Each lane keeps its own copy of ``I``, ``E``, ``E_old`` and the numbering
+flags, loaded in every core cycle, because the counter's nets also reach the
+bin records at the east edge. The copies lag one core cycle behind a
+``clk_bx`` edge. Within one numbering ``I - E`` is constant, so the bin that a
+hit is filed in does not change; only the late window closes one core cycle
+later, which the sector's closing rule (``n`` lags ``I`` by two) covers.
 
 The old numbering is kept for ``W + 1`` bunches after a rise and is not kept
 after the first rise following ``rst_n``. Each bunch bin records the external
@@ -645,7 +662,10 @@ and the merge at its east edge.
   clock root at mid-height beside the ``clk_core`` pin; the ring node and the
   configuration registers at the south end. The dispatch buses run north and
   south in the logic band beside the tables, since Metal2 and Metal3 are
-  blocked over a turned table.
+  blocked over a turned table. A band of rows 12 um wide stays between the
+  west edge and the tables, where the hit ports' input buffers stand next to
+  their pins; with the tables flush with the edge, the pins' wires crossed a
+  table to gates on its far side and five of them broke the antenna rule.
 * East strip: the derandomizer turned so that its pins face the merge, at
   mid-height beside the ``trk_`` pins; each sector's triplet stream is
   captured at that sector's east edge; the trigger count at the north end
@@ -678,6 +698,27 @@ inside the sector. The top's tree drives the sectors' clock pins from a
 balanced trunk along the west strip and reaches the east strip through the
 middle channel, allowing for the sector's internal latency from its timing
 views. Inside the sector the three clock trees are balanced to each other.
+
+The three sector clock pins are driven from three different clock gates, so
+the top's skew between them (about 0.25 ns by the crossing skew check) falls
+on hold between the sector's clocks, which the sector's own timing does not
+see. The sector's constraints keep 0.3 ns of hold uncertainty between its three
+clocks for it. At the top, the output registers of the east port are clocked
+at least 0.4 ns after the registers' mean arrival, from which the ports'
+budgets count: ``trk_ready`` has 35% of the period inside the block, and the
+tree had clocked those registers up to 0.6 ns before the mean.
+
+Hold misses that only shift mode shows (the ring and core clocks joined,
+functional inputs on the scan clock) are repaired in a step of their own on
+the routed database, under the shift constraints.
+
+Antennas
+~~~~~~~~
+
+The sector puts a diode on each input just inside its edge, so that its
+abstract shows diffusion on the pin. The top puts a diode beside each of its
+own gates on a net into a sector: those nets run through the corridors, where
+the router's antenna repair finds no row for a diode.
 
 Scan
 ~~~~
