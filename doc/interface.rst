@@ -61,9 +61,7 @@ Reset behaviour
        counters to 0, bucket fill counts, FIFOs, the derandomizer pointers,
        the bunch counters; ``trk_valid`` is 0 and ``bx_frame`` is 0.
      - the contents of the offset tables and of every SRAM; the ring node.
-       A ring access that is crossing into the core when ``rst_n`` asserts
-       is dropped whole: a write is either fully applied before the reset or
-       not at all, and a read returns its packet with data 0.
+       Ring accesses that meet the reset are dropped whole (see below).
    * - ``ring_rst_n``
      - the ring node: its packet buffers, byte counters and handshake state.
        ``ring_out_valid`` is 0.
@@ -76,6 +74,20 @@ the bunch counters and ``bx_frame``) stay in reset until the first rise of
 ``bx_bcr`` has aligned the divided clocks. Until then ``hit_*_valid`` is
 ignored and ``bx_frame`` is 0. The first bunch after that alignment is
 internal bunch 0 and external bunch 0.
+
+A ring access meets ``rst_n`` when its last byte arrives while ``rst_n`` is
+low, or when ``rst_n`` asserts before the core's answer has reached the ring
+node. Such a write is applied in full or not at all. Such a read still leaves
+at the usual time, with data 0, or with the register's value from before the
+reset if the answer had already reached the node. Its data bytes are never
+those of the request and never a mix of two values.
+
+An access whose last byte arrives more than 30 ns after ``rst_n`` rises is
+carried out. The node fills its two packet buffers in turn, and an access that
+lands in a buffer whose previous exchange met the reset waits until that
+exchange has closed, which takes up to 1 us from the rise. A write delayed in
+this way is still applied, and a read may leave with data 0. Every access whose
+last byte arrives 1 us or more after the rise is carried out as usual.
 
 No port accepts a transfer while the logic behind it is in reset:
 ``hit_*_valid`` is ignored while the hit domain is in reset, ``ring_in_valid``

@@ -327,6 +327,17 @@ exchange in flight whole: the core applies a write only on a request that it
 has seen rise after its own reset, and the ring side sends nothing for an
 exchange that its reset cut.
 
+The outgoing packet does not wait for the core. We clear the data bytes of an
+own read when its last byte arrives and load the core's answer into them only
+up to the edge before byte 3 is picked, so a read whose answer is late (the
+core was reset during the exchange) leaves with data 0 rather than the
+request's bytes or a mix of both. A core reset leaves the ring's request high
+until the core, once released, acknowledges it with no access. That takes up
+to 1 us, during which a new own access in the same buffer waits in its pending
+flag, and the answer of the old exchange is never loaded into the new packet.
+The core starts an access only while both acknowledges are low, because its
+single read data register must hold until the ring side has taken it.
+
 Sector partition
 ----------------
 

@@ -77,7 +77,8 @@ module register_access (
 
     // REQUESTS
     // A request only counts once it has been seen low after this side's reset. One already high
-    // when the reset ends is acknowledged with no access and read data 0.
+    // when the reset ends is acknowledged with no access and read data 0. An access starts only
+    // while both acknowledges are low, so read_data holds until the ring side has taken it.
     for (genvar b = 0; b < 2; b++) begin : g_channel
         sync_bit u_request_sync (
             .clk   (clk),
@@ -87,8 +88,8 @@ module register_access (
         );
     end
 
-    assign start[0] = ~busy & request_sync[0] & ~acknowledge[0];
-    assign start[1] = ~busy & ~start[0] & request_sync[1] & ~acknowledge[1];
+    assign start[0] = ~busy & request_sync[0] & (acknowledge == 2'b00);
+    assign start[1] = ~busy & ~start[0] & request_sync[1] & (acknowledge == 2'b00);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -20,7 +20,14 @@ module ring_node (
     logic [2:0]  receive_count;
     logic        complete;
     logic [1:0]  own_access;
+    logic [1:0]  own_read;
+    logic [1:0]  arrival;
+    logic [1:0]  wanted;
+    logic [1:0]  launch;
     logic [1:0]  pending;
+    logic [1:0]  stale;                     // the request still high belongs to an earlier packet
+    logic [1:0]  answer_open;
+    logic [1:0]  take_answer;
     logic [1:0]  acknowledge_sync;
     logic [1:0]  sending;
     logic [3:0]  age [2];
@@ -54,6 +61,8 @@ module ring_node (
         assign command_type[b] = buffer[b][0][7:6];
         assign hop[b] = buffer[b][0][5:0];
         assign own_access[b] = (command_type[b] == 2'b01 || command_type[b] == 2'b10) && hop[b] == 6'd0;
+        assign own_read[b] = command_type[b] == 2'b10 && hop[b] == 6'd0;
+        assign arrival[b] = complete && receive_buffer == 1'(b);
 
         always_comb begin
             if (command_type[b] == 2'b01 || command_type[b] == 2'b10) begin
@@ -68,22 +77,28 @@ module ring_node (
         end
 
         // BUFFER BYTES
-        // The read data of an own read replaces bytes 3 and 4 when the acknowledge arrives.
+        // An own read's data bytes are cleared on arrival, so a read whose answer comes too late
+        // (the core was reset) leaves with data 0, never with the request's bytes.
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 for (int i = 0; i < 5; i++) begin
                     buffer[b][i] <= 8'd0;
                 end
+            end else if (arrival[b] && own_read[b]) begin
+                buffer[b][3] <= 8'd0;
+                buffer[b][4] <= 8'd0;
             end else if (ring_in_valid && receive_buffer == 1'(b)) begin
                 buffer[b][receive_count] <= ring_in_data;
-            end else if (request[b] && acknowledge_sync[b] && command_type[b] == 2'b10) begin
+            end else if (take_answer[b]) begin
                 buffer[b][3] <= read_data[15:8];
                 buffer[b][4] <= read_data[7:0];
             end
         end
 
         // HANDSHAKE
-        // The request rises once the acknowledge of this buffer's previous exchange is low again.
+        // An own access waits in pending until the previous exchange of its buffer has closed. That
+        // exchange is still open only after a core reset, which leaves the request high until the
+        // core acknowledges it with no access.
         sync_bit u_acknowledge_sync (
             .clk   (clk),
             .rst_n (rst_n),
@@ -91,18 +106,34 @@ module ring_node (
             .q     (acknowledge_sync[b])
         );
 
+        assign wanted[b] = arrival[b] ? own_access[b] : pending[b];
+
+        assign launch[b] = wanted[b] & ~request[b] & ~acknowledge_sync[b];
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 pending[b] <= 1'b0;
                 request[b] <= 1'b0;
-            end else if (request[b]) begin
-                request[b] <= ~acknowledge_sync[b];
-            end else if (complete && receive_buffer == 1'(b) && own_access[b]) begin
-                pending[b] <= acknowledge_sync[b];
-                request[b] <= ~acknowledge_sync[b];
-            end else if (pending[b]) begin
-                pending[b] <= acknowledge_sync[b];
-                request[b] <= ~acknowledge_sync[b];
+                stale[b] <= 1'b0;
+            end else begin
+                pending[b] <= wanted[b] & ~launch[b];
+                request[b] <= launch[b] | (request[b] & ~acknowledge_sync[b]);
+                stale[b] <= request[b] & ~acknowledge_sync[b] & (stale[b] | arrival[b]);
+            end
+        end
+
+        // ANSWER WINDOW
+        // The last load is at age 5, one edge before byte 3 is picked, so both data bytes come
+        // from the same answer.
+        assign take_answer[b] = answer_open[b] & request[b] & acknowledge_sync[b] & ~stale[b];
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                answer_open[b] <= 1'b0;
+            end else if (arrival[b]) begin
+                answer_open[b] <= own_read[b];
+            end else if (take_answer[b] || age[b] == 4'd5) begin
+                answer_open[b] <= 1'b0;
             end
         end
 
@@ -116,7 +147,7 @@ module ring_node (
             if (!rst_n) begin
                 sending[b] <= 1'b0;
                 age[b] <= 4'd0;
-            end else if (complete && receive_buffer == 1'(b)) begin
+            end else if (arrival[b]) begin
                 sending[b] <= 1'b1;
                 age[b] <= 4'd0;
             end else if (sending[b]) begin
