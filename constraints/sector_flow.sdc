@@ -11,6 +11,15 @@ set_clock_uncertainty -setup 0.441 [get_clocks clk_hit]
 set_clock_uncertainty -setup 0.882 [get_clocks clk_bx]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# The top drives the three clock pins from different clock gates and balances them to within
+# about 0.25 ns (its crossing skew check). Hold between the three clocks inside the sector keeps
+# 0.3 ns in hand for that. Setup between them keeps the capturing clock's own uncertainty.
+set capture_setup {clk_core 0.221 clk_hit 0.441 clk_bx 0.882}
+foreach {from to} {clk_core clk_hit clk_core clk_bx clk_hit clk_core clk_hit clk_bx clk_bx clk_core clk_bx clk_hit} {
+    set_clock_uncertainty -setup [dict get $capture_setup $to] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -hold 0.3 -from [get_clocks $from] -to [get_clocks $to]
+}
+
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -51,8 +51,46 @@ detailed_placement
 estimate_parasitics -placement
 report_clock_latencies
 
+# PORT REGISTERS AFTER THE MEAN ARRIVAL
+# Port budgets count from the registers' mean clock arrival. A register that takes a tight input
+# budget and that the tree clocks before the mean loses the difference, so the registers named in
+# late_port_registers get buffers in front of their clock pins, one leaf net at a time, until they
+# arrive at least late_port_margin after the mean. Their outputs go straight to ports and keep
+# ample slack; their inputs' hold budgets bound the margin.
+proc pin_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+set delayed 0
+if {[info exists late_port_registers]} {
+    foreach {clock pattern} $late_port_registers {
+        set target [expr {[lindex [clock_latency $clock slow] 1] + $late_port_margin}]
+        set by_net {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {![string match $pattern [get_full_name [$pin instance]]]} continue
+            dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        if {![dict size $by_net]} { stage_failed "no register of $clock matches $pattern" }
+        dict for {net pins} $by_net {
+            for {set step 0} {$step < 12} {incr step} {
+                set early [tcl::mathfunc::min {*}[lmap pin $pins { pin_arrival $pin }]]
+                if {$early >= $target} break
+                set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins $pins \
+                    -buffer_name port_clock_delay -net_name port_clock_delay]
+                set_dont_touch $buffer
+                incr delayed
+                estimate_parasitics -placement
+            }
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "Port register clock buffers added: $delayed"
+
 # REPAIR
-repair_design
+repair_design {*}$design_margins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 6_stitched
 source $level_dir/place.tcl
+source $level_dir/repair.tcl
 set_level_layers
 
 # GLOBAL PLACEMENT
@@ -55,7 +56,17 @@ detailed_placement
 estimate_parasitics -placement
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
-repair_design
+
+# An input with a tight budget and a wide fan-out starts from a strong buffer, which repair
+# would otherwise leave at the smallest size for its single load at this stage.
+if {[info exists strong_inputs]} {
+    foreach name $strong_inputs {
+        foreach load [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == input"] {
+            replace_cell [get_cells -of_objects $load] $strong_input_buffer
+        }
+    }
+}
+repair_design {*}$design_margins
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
 repair_timing -setup

@@ -13,3 +13,7 @@ set hold_margin 0.1
 # Timing is not repaired on global routes at the top: the buffers that repair adds beside the
 # turned SRAMs overflow the routes there.
 set route_repair 0
+
+# Long top wires from the sectors' outputs to the south scan ports came out of routing a few fF over
+# the drivers' 300 fF limit; the design repair keeps a fifth in hand.
+set design_margins {-cap_margin 20 -slew_margin 10}

@@ -7,3 +7,5 @@ set routed_setup_margin 0.2
 # The SRAMs' address, data and mask pins need about 1 ns of hold at the slow corner.
 set hold_margin 0.1
 set route_repair 1
+
+set design_margins {}
