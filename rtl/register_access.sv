@@ -70,8 +70,8 @@ module register_access (
     logic [5:0]  waited_offset;
 
     logic [15:0] counters [8];
-    logic [11:0] write_drop_seen;
-    logic [11:0] bucket_full_seen;
+    logic [3:0][1:0] write_drop_seen;       // events of each sector, summed over its planes
+    logic [3:0][1:0] bucket_full_seen;
     logic [11:0] search_drop_seen;
     logic [3:0]  trip_drop_seen;
 
@@ -290,16 +290,20 @@ module register_access (
     end
 
     // STATUS EVENTS
-    // The sectors' event outputs are registered here before they are added.
+    // The sectors' event outputs come from the whole height of the column. Each sector's plane
+    // events are summed as they are registered here, so that the final sum starts from four
+    // registers and not from twelve spread ones.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_drop_seen <= 12'd0;
-            bucket_full_seen <= 12'd0;
+            write_drop_seen <= '0;
+            bucket_full_seen <= '0;
             search_drop_seen <= 12'd0;
             trip_drop_seen <= 4'd0;
         end else begin
-            write_drop_seen <= write_drop_events;
-            bucket_full_seen <= bucket_full_events;
+            for (int k = 0; k < 4; k++) begin
+                write_drop_seen[k] <= 2'(write_drop_events[3 * k]) + 2'(write_drop_events[3 * k + 1]) + 2'(write_drop_events[3 * k + 2]);
+                bucket_full_seen[k] <= 2'(bucket_full_events[3 * k]) + 2'(bucket_full_events[3 * k + 1]) + 2'(bucket_full_events[3 * k + 2]);
+            end
             search_drop_seen <= search_drop_counts;
             trip_drop_seen <= trip_drop_events;
         end
@@ -330,14 +334,14 @@ module register_access (
     status_counter #(.WIDTH(4)) u_write_drop (
         .clk       (clk),
         .rst_n     (rst_n),
-        .increment (ones(write_drop_seen)),
+        .increment (sector_sum(write_drop_seen)),
         .count     (counters[3])
     );
 
     status_counter #(.WIDTH(4)) u_bucket_full (
         .clk       (clk),
         .rst_n     (rst_n),
-        .increment (ones(bucket_full_seen)),
+        .increment (sector_sum(bucket_full_seen)),
         .count     (counters[4])
     );
 
@@ -362,13 +366,8 @@ module register_access (
         .count     (counters[7])
     );
 
-    function automatic logic [3:0] ones(input logic [11:0] events);
-        logic [3:0] total;
-        total = 4'd0;
-        for (int i = 0; i < 12; i++) begin
-            total = total + 4'(events[i]);
-        end
-        return total;
+    function automatic logic [3:0] sector_sum(input logic [3:0][1:0] sums);
+        return 4'(sums[0]) + 4'(sums[1]) + 4'(sums[2]) + 4'(sums[3]);
     endfunction
 
 endmodule
