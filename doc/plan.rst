@@ -247,7 +247,9 @@ and ``c`` advances. A sector that has already given its marker for ``c`` is not
 read until ``c`` advances, except in a cycle in which end markers alone
 complete bunch ``c`` because no head is a triplet of ``c``. In that cycle the
 merge takes the first triplet of ``c + 1`` from one of those sectors (round
-robin as above) and writes it after the close. The merge never waits for the
+robin as above) and writes it after the close. A triplet that carries the end
+marker of its search gives the marker as it is taken, so one taken in a close
+gives the marker of ``c + 1``. The merge never waits for the
 output. Its bin counts five bits of the internal index, and the top keeps 32
 bin records, so a merge up to 16 bunches behind still reads the right bunch
 number. A merge that falls 16 or more bunches behind forwards one head triplet
@@ -545,8 +547,26 @@ therefore a permission rather than a handshake. The sector sends one entry in
 each cycle in which its registered copy is 1, and the top takes every entry
 that arrives. Between the top's decision and the sector's last entry sent on
 it lie two edges, so the top lowers ``trip_ready`` when its capture buffer has
-fewer than three free entries. With room, a sector can send an entry in every
-cycle, so the end marker costs no triplet slot.
+fewer than three free entries. With room, a sector sends an entry in every
+cycle.
+
+An entry is a triplet (``trip_valid``), an end marker (``trip_done``), or the
+last triplet of a search with its end marker (both). An end marker that comes
+with the last accepted pair shares that pair's FIFO entry, and a lone end
+marker right behind a triplet in the FIFO leaves with it. A search therefore
+costs the port one cycle per triplet, or one cycle if it has none. A lone
+marker takes a cycle of its own after a triplet only when that triplet has
+already left, which can happen only while the FIFO is empty.
+
+The busiest sector needs this. At one x hit a bunch with every quadrant
+filled, its searches find the true triplet and chance triplets, on average
+about three a bunch and up to four, and four a bunch is also the rate of the
+merge and of the east port. If every end marker took a port cycle, the port
+would fall behind whenever the triplets averaged more than three a bunch. In
+the busy run they came at about 3.3 a bunch for 25 bunches, which filled the
+16-entry FIFO and dropped triplets. With the marker carried, the port matches
+the merge's four triplets a bunch, and the FIFO only takes up the bunches
+above that.
 
 Latency
 -------
@@ -715,7 +735,7 @@ the top's skew between them (about 0.25 ns by the crossing skew check) falls
 on hold between the sector's clocks, which the sector's own timing does not
 see. The sector's constraints keep 0.3 ns of hold uncertainty between its three
 clocks for it. At the top, the output registers of the east port are clocked
-at least 0.4 ns after the registers' mean arrival, from which the ports'
+at least 0.2 ns after the registers' mean arrival, from which the ports'
 budgets count: ``trk_ready`` has 35% of the period inside the block, and the
 tree had clocked those registers up to 0.6 ns before the mean.
 

@@ -10,7 +10,7 @@ set balanced_roots {
 set balance_buffer sg13g2_buf_2
 
 # trk_ready reaches the output registers with 35% of the period left, counted from the mean
-# arrival; the tree clocked them up to 0.6 ns before it. Any later, its hold budget of 0 ns would
-# draw hold buffers onto the same path.
+# arrival; the tree clocked them up to 0.6 ns before it. Much later, its hold budget of 0 ns
+# draws hold buffers onto the same path (0.4 ns did).
 set late_port_registers {clk_core u_track_output/*}
-set late_port_margin 0.0
+set late_port_margin 0.2
