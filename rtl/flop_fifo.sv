@@ -8,7 +8,9 @@ module flop_fifo #(
   input  logic                         push,
   input  logic [WIDTH-1:0]             push_data,
   input  logic                         pop,
+  input  logic                         pop_two,     // with pop, the entry behind the head leaves too
   output logic [WIDTH-1:0]             head,
+  output logic [WIDTH-1:0]             second,
   output logic                         empty,
   output logic                         full,
   output logic [$clog2(DEPTH+1)-1:0]   count
@@ -22,16 +24,24 @@ module flop_fifo #(
   logic [WIDTH-1:0]         storage [DEPTH];
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer;
+  logic [POINTER_WIDTH-1:0] second_pointer;
+  logic [POINTER_WIDTH-1:0] third_pointer;
   logic                     do_push;
   logic                     do_pop;
+  logic                     do_pop_two;
 
   // STATUS
   assign empty = (count == '0);
   assign full = (count == CAPACITY);
   assign head = storage[read_pointer];
+  assign second = storage[second_pointer];
+
+  assign second_pointer = (read_pointer == LAST_INDEX) ? '0 : read_pointer + 1'b1;
+  assign third_pointer = (second_pointer == LAST_INDEX) ? '0 : second_pointer + 1'b1;
 
   // A push into a full FIFO is taken only when the head leaves in the same cycle.
   assign do_pop = pop && !empty;
+  assign do_pop_two = do_pop && pop_two && (count > COUNT_WIDTH'(1));
   assign do_push = push && (!full || do_pop);
 
   // STORAGE
@@ -56,11 +66,15 @@ module flop_fifo #(
         write_pointer <= (write_pointer == LAST_INDEX) ? '0 : write_pointer + 1'b1;
       end
 
-      if (do_pop) begin
-        read_pointer <= (read_pointer == LAST_INDEX) ? '0 : read_pointer + 1'b1;
+      if (do_pop_two) begin
+        read_pointer <= third_pointer;
+      end else if (do_pop) begin
+        read_pointer <= second_pointer;
       end
 
-      if (do_push && !do_pop) begin
+      if (do_pop_two) begin
+        count <= do_push ? count - 1'b1 : count - COUNT_WIDTH'(2);
+      end else if (do_push && !do_pop) begin
         count <= count + 1'b1;
       end else if (do_pop && !do_push) begin
         count <= count - 1'b1;

@@ -102,7 +102,9 @@ module sector_hit_capture #(
     .push      (entry_valid),
     .push_data (entry),
     .pop       (pop),
+    .pop_two   (1'b0),
     .head      (head),
+    .second    (),
     .empty     (empty),
     .full      (full),
     .count     (fifo_count)

@@ -71,8 +71,10 @@ module triplet_builder #(
 
   // OUTPUT FIFO AND PORT
   logic [33:0]              fifo_head;
+  logic [33:0]              fifo_second;
   logic [33:0]              port_entry;
-  logic                     owed;
+  logic                     attach;             // the end marker behind the head leaves with it
+  logic                     port_done;
   logic [3:0]               marker_bin;
   logic                     drop;
   logic [4:0]               markers_waiting;
@@ -125,7 +127,9 @@ module triplet_builder #(
     .push      (waiting_push),
     .push_data (result),
     .pop       (waiting_pop),
+    .pop_two   (1'b0),
     .head      (waiting_head),
+    .second    (),
     .empty     (waiting_empty),
     .full      (waiting_full),
     .count     ()
@@ -318,7 +322,7 @@ module triplet_builder #(
   // A triplet needs two free entries. An end marker that finds the FIFO full waits in a
   // count behind the last entry, so the search never waits for the output; anything that
   // comes while markers wait is dropped if it is a triplet and counted if it is a marker.
-  assign bypass = fifo_empty && ready_seen && !owed && (markers_waiting == '0);
+  assign bypass = fifo_empty && ready_seen && (markers_waiting == '0);
   assign marker_out = (markers_waiting != '0) && !fifo_full;
   assign drop = product_valid && !bypass && product_has_pair
                 && ((fifo_count > 5'd14) || (markers_waiting != '0));
@@ -327,7 +331,7 @@ module triplet_builder #(
                          && !(drop && !product_marker_after));
   assign marker_in = product_valid && !bypass && product_marker_after
                      && ((markers_waiting != '0) || fifo_full);
-  assign fifo_pop = ready_seen && !owed && !fifo_empty;
+  assign fifo_pop = ready_seen && !fifo_empty;
   assign trip_drop = drop;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -347,7 +351,9 @@ module triplet_builder #(
     .push      (fifo_push),
     .push_data ((drop || marker_out) ? marker_token : token),
     .pop       (fifo_pop),
+    .pop_two   (attach),
     .head      (fifo_head),
+    .second    (fifo_second),
     .empty     (fifo_empty),
     .full      (fifo_full),
     .count     (fifo_count)
@@ -357,29 +363,31 @@ module triplet_builder #(
 
   // PORT REGISTERS
   // The registered trip_ready is a permission: in each cycle in which it is 1, one entry is
-  // loaded into the port flops, and the top takes every entry sent. A triplet with a marker
-  // behind it leaves the marker owed to the port. Markers leave in search order, so their
-  // bin is counted here.
-  assign port_entry = owed ? marker_token : (fifo_empty ? token : fifo_head);
-  assign port_load = ready_seen && (owed || !fifo_empty || product_valid);
+  // loaded into the port flops, and the top takes every entry sent. An entry is a triplet
+  // (trip_valid), the end of a search (trip_done), or both. A lone end marker right behind a
+  // triplet is popped with it, so that an end marker takes a port cycle of its own only when
+  // its search left no triplet in the FIFO. Markers leave in search order, so their bin is
+  // counted here.
+  assign port_entry = fifo_empty ? token : fifo_head;
+  assign port_load = ready_seen && (!fifo_empty || product_valid);
+  assign attach = fifo_head[32] && !fifo_head[33] && (fifo_count > 5'd1) && !fifo_second[32];
+  assign port_done = port_entry[33] || attach;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_seen <= 1'b0;
-      owed <= 1'b0;
       marker_bin <= '0;
       trip_valid <= 1'b0;
       trip_data <= '0;
       trip_done <= 1'b0;
     end else begin
       ready_seen <= trip_ready;
-      trip_valid <= port_load;
+      trip_valid <= port_load && port_entry[32];
+      trip_done <= port_load && port_done;
 
       if (port_load) begin
-        owed <= port_entry[33] && port_entry[32];
-        trip_done <= !port_entry[32];
         trip_data <= port_entry[32] ? port_entry[31:0] : {28'd0, marker_bin};
-        if (!port_entry[32]) begin
+        if (port_done) begin
           marker_bin <= marker_bin + 4'd1;
         end
       end

@@ -19,15 +19,18 @@ module triplet_merge (
 
     localparam int DEPTH = 5;
 
-    logic [32:0] capture [4][DEPTH];        // {done, data}
+    logic [33:0] capture [4][DEPTH];        // {triplet, done, data}
+    logic [3:0]  arrive;
     logic [2:0]  capture_write [4];
     logic [2:0]  capture_read [4];
     logic [2:0]  capture_second [4];        // slot behind the head
     logic [2:0]  capture_count [4];
     logic [3:0]  head_valid;
-    logic [3:0]  head_done;
+    logic [3:0]  head_marker;               // the head is a lone end marker
+    logic [3:0]  head_last;                 // the head triplet carries its end marker
     logic [31:0] head_data [4];
-    logic [3:0]  second_done;               // the entry behind the head is an end marker
+    logic [3:0]  second_done;               // the end marker of the head triplet is the entry behind it
+    logic [3:0]  marker_behind;             // the end marker of the head triplet leaves with it
     logic [3:0]  pop;
     logic [3:0]  pop_second;
     logic [3:0]  ready_previous;
@@ -51,10 +54,11 @@ module triplet_merge (
     logic [31:0] granted_data;
 
     // EAST EDGE CAPTURE
-    // Every entry that arrives is taken. A trip_ready loaded at edge t reaches the sector's port
-    // flop at t + 1 and lets one entry arrive at t + 3, so the permissions loaded at t - 2 and
-    // t - 1 may still bring entries after this edge. trip_ready is loaded with 1 only while the
-    // buffer, after this edge's arrival and pop, has room for those two and one more. Five
+    // Every entry that arrives is taken: a triplet (trip_valid), an end marker (trip_done), or a
+    // triplet that ends its search (both). A trip_ready loaded at edge t reaches the sector's
+    // port flop at t + 1 and lets one entry arrive at t + 3, so the permissions loaded at t - 2
+    // and t - 1 may still bring entries after this edge. trip_ready is loaded with 1 only while
+    // the buffer, after this edge's arrival and pop, has room for those two and one more. Five
     // entries keep two in hand while the merge reads a sector in every cycle, so that a
     // triplet leaving with its end marker, or a lagging merge's drops, do not empty the buffer
     // before a bin closes. The pops are decided late in the cycle, so they only select among
@@ -68,21 +72,23 @@ module triplet_merge (
         logic [2:0] count_next;
         logic [3:0] promised;               // held, arriving and permitted entries before the pops
 
+        assign arrive[k] = trip_valid[k] | trip_done[k];
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 for (int i = 0; i < DEPTH; i++) begin
-                    capture[k][i] <= 33'd0;
+                    capture[k][i] <= 34'd0;
                 end
-            end else if (trip_valid[k]) begin
-                capture[k][capture_write[k]] <= {trip_done[k], trip_data[32 * k +: 32]};
+            end else if (arrive[k]) begin
+                capture[k][capture_write[k]] <= {trip_valid[k], trip_done[k], trip_data[32 * k +: 32]};
             end
         end
 
-        assign count_kept = capture_count[k] + {2'd0, trip_valid[k]};
+        assign count_kept = capture_count[k] + {2'd0, arrive[k]};
 
         assign count_next = pop_second[k] ? count_kept - 3'd2 : (pop[k] ? count_kept - 3'd1 : count_kept);
 
-        assign promised = {1'b0, capture_count[k]} + {3'd0, trip_valid[k]} + {3'd0, trip_ready[k]} + {3'd0, ready_previous[k]};
+        assign promised = {1'b0, capture_count[k]} + {3'd0, arrive[k]} + {3'd0, trip_ready[k]} + {3'd0, ready_previous[k]};
 
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
@@ -92,7 +98,7 @@ module triplet_merge (
                 trip_ready[k] <= 1'b0;
                 ready_previous[k] <= 1'b0;
             end else begin
-                if (trip_valid[k]) begin
+                if (arrive[k]) begin
                     capture_write[k] <= following(capture_write[k]);
                 end
                 if (pop_second[k]) begin
@@ -103,23 +109,26 @@ module triplet_merge (
                 capture_count[k] <= count_next;
                 trip_ready[k] <= (promised <= 4'(DEPTH - 1)) | (pop[k] && promised <= 4'(DEPTH)) | (pop_second[k] && promised <= 4'(DEPTH + 1));
                 ready_previous[k] <= trip_ready[k];
-                capture_limit : assert (capture_count[k] != 3'(DEPTH) || !trip_valid[k] || pop[k]);
+                capture_limit : assert (capture_count[k] != 3'(DEPTH) || !arrive[k] || pop[k]);
             end
         end
 
         assign capture_second[k] = following(capture_read[k]);
 
         assign head_valid[k] = capture_count[k] != 3'd0;
-        assign head_done[k] = capture[k][capture_read[k]][32];
+        assign head_marker[k] = !capture[k][capture_read[k]][33];
+        assign head_last[k] = capture[k][capture_read[k]][33] && capture[k][capture_read[k]][32];
         assign head_data[k] = capture[k][capture_read[k]][31:0];
-        assign second_done[k] = (capture_count[k] > 3'd1) && capture[k][capture_second[k]][32];
+        assign second_done[k] = !head_last[k] && (capture_count[k] > 3'd1) && !capture[k][capture_second[k]][33];
+        assign marker_behind[k] = head_last[k] || second_done[k];
     end
 
     // ROUND ROBIN
     // A sector whose end marker of the current bin is taken is not read until the bin closes.
-    // An end marker right behind the winning triplet leaves with it. When end markers alone
-    // close the bin, the winner is a head triplet of the next bin from a sector that gave its
-    // marker earlier. Either way the close costs no triplet cycle.
+    // An end marker carried by the winning triplet, or right behind it, leaves with it. When
+    // end markers alone close the bin, the winner is a head triplet of the next bin from a
+    // sector that gave its marker earlier, and the end marker that it carries counts for the
+    // next bin. Either way the close costs no triplet cycle.
     function automatic logic [3:0] round_robin(logic [3:0] requests, logic [2:0] last);
         logic [3:0] above;
         logic [3:0] upper;
@@ -135,17 +144,17 @@ module triplet_merge (
     logic [3:0] ahead_select;
     logic [3:0] marker_alone;
 
-    assign candidates = head_valid & ~head_done & ~marker_taken;
+    assign candidates = head_valid & ~head_marker & ~marker_taken;
 
     assign lag = internal_index - current_bin;
 
-    assign marker_alone = head_valid & head_done & ~marker_taken;
+    assign marker_alone = head_valid & head_marker & ~marker_taken;
 
     assign covered = marker_taken | marker_alone;
 
     assign any_candidate = candidates != 4'd0;
 
-    assign ahead_candidates = head_valid & ~head_done & marker_taken;
+    assign ahead_candidates = head_valid & ~head_marker & marker_taken;
 
     assign ahead = ~any_candidate & (covered == 4'hf) & (ahead_candidates != 4'd0);
 
@@ -157,7 +166,7 @@ module triplet_merge (
 
     assign pop_second = (winner_select | dropped) & second_done;
 
-    assign marker_now = marker_alone | pop_second;
+    assign marker_now = marker_alone | ((winner_select | dropped) & marker_behind);
 
     assign pop = marker_alone | grant | dropped;
 
@@ -165,7 +174,7 @@ module triplet_merge (
 
     // The close is found without the winner, to keep the round robin off this path. Only a
     // lone candidate can be the winner, unless a lagging merge takes every candidate.
-    assign close = ((covered | (candidates & second_done)) == 4'hf) & (lagging | ((candidates & (candidates - 4'd1)) == 4'd0));
+    assign close = ((covered | (candidates & marker_behind)) == 4'hf) & (lagging | ((candidates & (candidates - 4'd1)) == 4'd0));
 
     always_comb begin
         granted_data = 32'd0;
@@ -194,7 +203,7 @@ module triplet_merge (
         end else begin
             if (close) begin
                 current_bin <= following_bin;
-                marker_taken <= 4'd0;
+                marker_taken <= ahead_select & head_last;
             end else begin
                 marker_taken <= marker_all;
             end
