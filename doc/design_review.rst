@@ -257,3 +257,13 @@ Found while building the first RTL
        merge bin, and a merge 16 or more bunches behind drops the excess of
        its bunch until it has caught up.
      - bench run ``workload``
+   * - F11
+     - Every end marker took a port cycle of its own, so the busiest sector's
+       port carried its triplets plus one marker a bunch. With chance
+       triplets at about three a bunch the port was full, and at some seeds
+       of the ``busy`` run the output FIFO filled and dropped triplets.
+     - high
+     - An end marker leaves with the last triplet of its search
+       (``trip_valid`` and ``trip_done`` together), and the port takes a lone
+       marker behind a triplet in the same cycle as the triplet.
+     - bench run ``busy`` at seeds 1 to 10

@@ -529,16 +529,18 @@ Every port has a register next to it. Budgets are the project's own.
    * - ``trip_data[31:0]``, ``trip_valid``, ``trip_done``
      - out
      - ``clk_core``
-     - triplet payload stream; ``trip_done`` with ``trip_valid`` is the end
-       marker of one search (its data is the bin in bits 3:0)
+     - triplet payload stream, one entry a cycle. ``trip_valid`` sends a
+       triplet and ``trip_done`` ends one search. Both together are the last
+       triplet of its search. ``trip_done`` alone is an end marker whose data
+       is the bin in bits 3:0
    * - ``trip_ready``
      - in
      - ``clk_core``
      - permission to send. The sector registers it at its port and sends one
        entry in each cycle in which that register is 1; every entry sent with
-       ``trip_valid`` is taken. The top holds ``trip_ready`` at 1 only while
-       its capture buffer can take every entry that may already be on its
-       way.
+       ``trip_valid`` or ``trip_done`` is taken. The top holds ``trip_ready``
+       at 1 only while its capture buffer can take every entry that may
+       already be on its way.
    * - ``count_value[7:0]``, ``count_bin[3:0]``
      - out
      - ``clk_bx``
