@@ -192,13 +192,16 @@ signoff:
 	$(MAKE) --no-print-directory project-checks || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS passes options to the sign-off command, such as --record at a release point.
+SIGNOFF_ARGS ?=
+
 signoff-sector:
 	$(MAKE) --no-print-directory sector-gds sector-views
-	signoff run signoff/sector.toml -j $(THREADS)
+	signoff run signoff/sector.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 signoff-matcher:
 	$(MAKE) --no-print-directory matcher-gds
-	signoff run signoff/matcher.toml -j $(THREADS)
+	signoff run signoff/matcher.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 project-checks:
 	@status=0; for check in $(PROJECT_CHECKS); do \
