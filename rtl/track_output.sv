@@ -25,8 +25,8 @@ module track_output (
     logic        enter_ready;
     logic        enter_held;
     logic        leave_held;
-    logic [1:0]  count_ready;
-    logic [1:0]  count_held;
+    (* keep *) logic [1:0]  count_ready;
+    (* keep *) logic [1:0]  count_held;
     logic        head_push;
     logic [9:0]  sent;
     logic [9:0]  sent_after;                // sent + 1, kept in flops for the compare
@@ -35,10 +35,10 @@ module track_output (
     logic        push_next;                 // the head payload opens the marker behind the head
     logic [5:0]  index;
     logic [47:0] word;
-    logic [47:0] next_data;
-    logic        next_valid;
-    logic [47:0] held_data;
-    logic        held_valid;
+    (* keep *) logic [47:0] next_data;
+    (* keep *) logic        next_valid;
+    (* keep *) logic [47:0] held_data;
+    (* keep *) logic        held_valid;
 
     // NEXT TRIPLET
     // Taken from the registered occupancy alone, so that trk_ready reaches only the pin flops and
@@ -80,7 +80,8 @@ module track_output (
 
     // PIN FLOPS
     // Each next value is prepared from registers for both values of trk_ready, which then only
-    // selects between the two, one mux level ahead of the flops.
+    // selects between the two, one mux level ahead of the flops. The prepared values are kept as
+    // nets, because synthesis otherwise folded trk_ready five gates deep into their logic.
     assign skid_any = skid_count != 2'd0;
 
     assign next_valid = skid_any | head_push;
