@@ -58,11 +58,14 @@ buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
 
 # An input with a tight budget and a wide fan-out starts from a strong buffer, which repair
-# would otherwise leave at the smallest size for its single load at this stage.
+# would otherwise leave at the smallest size for its single load at this stage. It is kept from
+# later resizing, which took it back to the smallest size.
 if {[info exists strong_inputs]} {
     foreach name $strong_inputs {
         foreach load [get_pins -of_objects [get_nets -of_objects [get_ports $name]] -filter "direction == input"] {
-            replace_cell [get_cells -of_objects $load] $strong_input_buffer
+            set buffer [get_cells -of_objects $load]
+            replace_cell $buffer $strong_input_buffer
+            set_dont_touch $buffer
         }
     }
 }

@@ -14,6 +14,7 @@ set hold_margin 0.1
 # turned SRAMs overflow the routes there.
 set route_repair 0
 
-# Long top wires from the sectors' outputs to the south scan ports came out of routing a few fF over
-# the drivers' 300 fF limit; the design repair keeps a fifth in hand.
-set design_margins {-cap_margin 20 -slew_margin 10}
+# Long top wires from the sectors' outputs to the south scan ports came out of routing up to a
+# third longer than placement estimated, and over the drivers' 300 fF limit (316 fF with a margin
+# of 20%).
+set design_margins {-cap_margin 40 -slew_margin 10}
