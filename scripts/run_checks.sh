@@ -25,9 +25,9 @@ step() {
 }
 
 # FUNCTION
-# Mutants and coverage join once every bench run passes: sign-off draws no mutant while a listed
-# run still fails (see tb/pending).
-step matcher-function signoff run signoff/matcher.toml --only lock,design,bench --out build/ci/signoff-matcher
+# The top's design holds every module of both levels, so its mutant draw and coverage take in the
+# sectors' RTL too.
+step matcher-function signoff run signoff/matcher.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/signoff-matcher
 step four-state make --no-print-directory bench-sim
 step sector-description signoff run signoff/sector.toml --only lock,design --out build/ci/signoff-sector
 
