@@ -657,28 +657,33 @@ need a column of at most about 3.5 mm, which gives a sector core height of
 839.16 um (222 rows). The width then follows from the sector's cell area at
 52%.
 
+The outlines below are those of the frozen RTL (commit 5ce3329), set by the
+floorplan scripts from the synthesized areas at the 52% and 54% starting
+utilizations. The core lies 4.80 by 3.78 um (sector) or 10.08 by 11.34 um (top) inside
+the die.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - sector
      - top
-     - source
    * - cells after synthesis
-     - 40,340
-     - 18,884
-     - first whole sign-off run, commit e1aa018 (``runs/signoff_first.rst``)
-   * - utilization, netlist entering placement
-     - 51.4%
-     - 52.7%
-     - same run, project check
+     - 45,361 (8,121 registers)
+     - 21,562 (4,753 registers)
    * - core
-     - 839.16 um high, width from the cell area
-     - 2,511 x 3,508 um
-     - same run (``runs/top_routing.rst``)
+     - 2,308.80 x 839.16 um
+     - 2,800.32 x 3,507.84 um
+   * - die
+     - 2,318.40 x 846.72 um
+     - 2,820.48 x 3,530.52 um
+   * - strips and corridors
+     -
+     - west 203.04 um, east 158.88 um, corridors 60 um
 
-These figures are not yet frozen: the RTL has changed since that run, and the
-outlines are fixed at RTL freeze.
+The sector's width follows from its cell area at 52% with its height fixed;
+the top's strips follow from its cell area at 54% and hold at least a turned
+SRAM with its halos, the 12 um pin band and a 20 um logic band.
 
 Top
 ~~~
@@ -759,8 +764,8 @@ most 600 flops are stitched by placement after a first global placement. No
 chain ends on a synchronizer's first stage. Clock gates take ``scan_mode`` on
 their test enable.
 
-The sector has about 7,300 flops, so it has sixteen chains (at most 9,600
+The sector has 8,121 flops, so it has sixteen chains (at most 9,600
 flops), which reach the top's scan ports directly: chains 0 to 63 of the top
-are the sectors', 64 to 71 the top's own flops (about 4,500, at most 4,800).
+are the sectors', 64 to 71 the top's own flops (4,753 at freeze, at most 4,800).
 The ring domain's flops shift on the ring clock's tree, through the clock
 mux, so they end chains 70 and 71.
