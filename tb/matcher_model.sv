@@ -279,6 +279,7 @@ package matcher_model_pkg;
     int received;
     int sure_left;
     int sure_total;
+    bit whole;           // only the marker FIFO can drop it, so it arrives whole or not at all
   endclass
 
   typedef struct {
@@ -344,6 +345,7 @@ package matcher_model_pkg;
     int frames_from;             // frames before this internal bunch are not checked
     int overload_sector;         // searches the model leaves uncertain
     int overload_until;
+    int whole_from;              // marker-limited bunches from here on arrive whole or not at all
 
     // results
     int errors;
@@ -404,6 +406,7 @@ package matcher_model_pkg;
       frames_from = 0;
       overload_sector = -1;
       overload_until = -1;
+      whole_from = 1 << 30;
       triplets_expected = 0;
       triplets_received = 0;
       triplets_doubtful = 0;
@@ -723,6 +726,7 @@ package matcher_model_pkg;
       int markers;
       int stored;
       bit room_doubt;
+      bit other_doubt;
       group = new;
       group.bunch = bunch;
       group.external = bunch_external.exists(bunch) ? bunch_external[bunch] : -1;
@@ -731,6 +735,7 @@ package matcher_model_pkg;
       derand_held(markers, stored);
       room_doubt = derand_doubt || markers + MARKER_MARGIN >= DERAND_MARKERS
                    || stored + TRIPLET_MARGIN >= DERAND_TRIPLETS;
+      other_doubt = derand_doubt || stored + TRIPLET_MARGIN >= DERAND_TRIPLETS;
       if (room_doubt && !derand_doubt) begin
         if (room_doubts == 0)
           $display("  derandomizer may be full from internal bunch %0d: %0d markers, %0d triplets held", bunch, markers,
@@ -782,6 +787,9 @@ package matcher_model_pkg;
         deadline = edge_estimate(bunch + latency + 2);
         search_end[s] = start + tests;
         if (s == overload_sector && bunch <= overload_until) search_end[s] = deadline + SEARCH_MARGIN;
+        for (int i = first; i < group.triplet.size(); i++)
+          if (!group.triplet[i].sure) other_doubt = 1;
+        if (search_end[s] + SEARCH_MARGIN > deadline || group.triplet.size() - first > 8) other_doubt = 1;
         if (search_end[s] + SEARCH_MARGIN > deadline || group.triplet.size() - first > 8 || room_doubt) begin
           for (int i = first; i < group.triplet.size(); i++) begin
             if (group.triplet[i].sure) triplets_doubtful++;
@@ -804,6 +812,7 @@ package matcher_model_pkg;
       end
       group.sure_left = sure_count;
       group.sure_total = sure_count;
+      group.whole = room_doubt && !other_doubt && total > 1 && bunch >= whole_from;
       frame_min[bunch] = (counted > 255) ? 255 : counted;
       frame_max[bunch] = (total > 255) ? 255 : total;
       triplets_expected += sure_count;
@@ -958,6 +967,23 @@ package matcher_model_pkg;
         if (received_in_bunch.exists(b) && frame_seen[b] < 255 && received_in_bunch[b] > frame_seen[b])
           fail($sformatf("frame of internal bunch %0d counts %0d, but %0d of its triplets reached trk_data", b,
                          frame_seen[b], received_in_bunch[b]), 1);
+    endfunction
+
+    // A bunch that only the marker FIFO can drop keeps or loses all of its
+    // triplets: its first decides, and the rest never open a marker.
+    function int check_whole_bunches();
+      int checked;
+      checked = 0;
+      foreach (group_of[b])
+        if (group_of[b].whole) begin
+          int arrived;
+          arrived = received_in_bunch.exists(b) ? received_in_bunch[b] : 0;
+          checked++;
+          if (arrived != 0 && arrived != group_of[b].triplet.size())
+            fail($sformatf("%0d of the %0d triplets of internal bunch %0d arrived, expected all or none (marker FIFO full)",
+                           arrived, group_of[b].triplet.size(), b));
+        end
+      return checked;
     endfunction
 
     // DROP ACCOUNTING

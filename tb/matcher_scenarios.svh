@@ -766,6 +766,129 @@
     end
   endtask
 
+  // A bucket that holds three hits takes word 0 of the next pair of its plane
+  // and drops word 1, in every sector and plane. Each of the five hits pairs
+  // with the one hit of each other plane.
+  task automatic full_bucket_order();
+    planned_hit_t plan[$];
+    int index;
+    index = 0;
+    for (int sector = 0; sector < 4; sector++)
+      for (int plane = 0; plane < 3; plane++) begin
+        int bunch;
+        int position;
+        int centre;
+        int strip[5];
+        bit fits;
+        bunch = int'(trig_abs + 2);
+        fits = 0;
+        for (int attempt = 0; attempt < 14 && !fits; attempt++) begin
+          position = (3 * index + attempt) % 14 + 1;
+          centre = 512 * sector + 32 * position + 16;
+          fits = 1;
+          for (int i = 0; i < 5; i++) begin
+            strip[i] = centre + i - 2;
+            if (!stim.usable(plane, strip[i])) fits = 0;
+          end
+          for (int other = 0; other < 3; other++)
+            if (other != plane && !stim.usable(other, centre)) fits = 0;
+        end
+
+        // three hits in slots 0 to 2, then words 0 and 1 of one clk_hit cycle a bunch later
+        for (int i = 0; i < 5; i++)
+          plan.push_back(stim.make_hit(plane, strip[i], bunch, 6, (i < 3) ? bunch : bunch + 1, (i < 3) ? i : i - 3));
+        for (int other = 0; other < 3; other++)
+          if (other != plane) plan.push_back(stim.make_hit(other, centre, bunch, 6, bunch, 3));
+        put_plan(plan);
+        expect_case($sformatf("word 0 is the fourth %s hit of a bucket in sector %0d", plane_name(plane), sector),
+                    (plane == PLANE_X) ? strip[3] : centre, bunch);
+        expect_drop(STAT_BUCKET_FULL);
+        index++;
+        wait_bunches(2);
+      end
+  endtask
+
+  // EVERY BUCKET
+  // A unit is one sector, bin and position: four x, u and v hits that pair
+  // only on the diagonal, at residuals of plus and minus 2, and a fifth hit of
+  // each plane that finds its bucket full. The u and v hits of a late unit lie
+  // in the bin after its x hits and those of an early unit in the bin before,
+  // so its pairs are tested only through the x bucket's late or early flag.
+  // Every sector, bin and position takes one late and one early unit.
+  localparam int SWEEP_TOLERANCE = 2;
+
+  task automatic bucket_sweep();
+    int unit_x[5] = '{11, 21, 8, 18, 14};
+    int unit_u[5] = '{10, 21, 9, 16, 14};
+    int unit_v[5] = '{10, 23, 9, 18, 14};
+    planned_hit_t plan[$];
+    longint start;
+    start = trig_abs + 3;
+    for (int unit = 0; unit < 2048; unit++) begin
+      int sector;
+      int order;
+      int base;
+      bit late;
+      longint bunch;
+      longint pair_bunch;
+      sector = unit % 4;
+      order = unit / 4;
+      late = order < 256;
+      base = 512 * sector + 32 * ((order % 256) / 16);
+      bunch = start + (5 * unit) / 4 + (late ? 0 : 3);
+      pair_bunch = late ? bunch + 1 : bunch - 1;
+      while (trig_abs + 2 < (late ? bunch : pair_bunch)) wait_bunch();
+      for (int i = 0; i < 5; i++) begin
+        plan.push_back(stim.make_hit(PLANE_X, base + unit_x[i], int'(bunch), late ? 20 + i : 4 + i));
+        plan.push_back(stim.make_hit(PLANE_U, base + unit_u[i], int'(pair_bunch), $urandom_range(31, 0)));
+        plan.push_back(stim.make_hit(PLANE_V, base + unit_v[i], int'(pair_bunch), $urandom_range(31, 0)));
+      end
+      put_plan(plan);
+    end
+    wait_bunches(4);
+  endtask
+
+  // Every pair-test lane at both edges of the tolerance, for tolerances of one
+  // bit each: four u hits, two at the edge and two one strip outside it,
+  // against four equal v hits, so that eight lanes accept and eight reject.
+  task automatic tolerance_lanes();
+    int tolerance_values[6] = '{1, 2, 4, 8, 16, 32};
+    planned_hit_t plan[$];
+    foreach (tolerance_values[t]) begin
+      int tolerance;
+      tolerance = tolerance_values[t];
+      ring_write(REG_TOLERANCE, tolerance);
+      ring_idle();
+      repeat (30) @(posedge clk_core);
+      model.capture_config();
+      for (int test = 0; test < 16; test++) begin
+        int side;
+        bit edge_first;
+        int base;
+        int x;
+        int v;
+        int edge_strip;
+        int bunch;
+        side = ((test / 4) % 2 == 0) ? 1 : -1;
+        edge_first = test >= 8;
+        base = 512 * (test % 4) + 32 * (3 + (test + 5 * t) % 10);
+        x = base + 16;
+        v = x + side * (tolerance / 2);
+        edge_strip = 2 * x + side * tolerance - v;
+        bunch = int'(trig_abs + 2);
+        plan.push_back(stim.make_hit(PLANE_X, x, bunch, 6, bunch, 0));
+        for (int i = 0; i < 4; i++) begin
+          plan.push_back(stim.make_hit(PLANE_U, ((i < 2) == edge_first) ? edge_strip : edge_strip + side, bunch, 6, bunch, i));
+          plan.push_back(stim.make_hit(PLANE_V, v, bunch, 6, bunch, i));
+        end
+        put_plan(plan);
+        expect_case($sformatf("tolerance %0d, residual %0d in eight lanes", tolerance, side * tolerance), x, bunch);
+        wait_bunches(3);
+      end
+      wait_bunches(model.latency + model.late_window + 6);
+    end
+  endtask
+
   task automatic test_split();
     int status[STATUS_COUNT];
     planned_hit_t plan[$];
@@ -788,6 +911,7 @@
     put_plan(plan);
     expect_drop(STAT_BUCKET_FULL);
     wait_bunches(4);
+    full_bucket_order();
     end_scenario(status);
     check_intent();
 
@@ -804,6 +928,19 @@
     edge_cases();
     end_scenario(status);
     check_intent();
+
+    start_scenario("pair-test lanes at the tolerance edges", {REG_TOLERANCE}, {1}, 0);
+    tolerance_lanes();
+    end_scenario(status);
+    check_intent();
+
+    start_scenario("every bucket filled to overflow through its early and late flags",
+                   {REG_TOLERANCE, REG_LATE_WINDOW, REG_LATENCY}, {SWEEP_TOLERANCE, 4, 10});
+    bucket_sweep();
+    end_scenario(status);
+    if (model.status_min[STAT_BUCKET_FULL] != model.status_max[STAT_BUCKET_FULL])
+      fail($sformatf("bench: BUCKET_FULL after the sweep is not certain (%0d to %0d)", model.status_min[STAT_BUCKET_FULL],
+                     model.status_max[STAT_BUCKET_FULL]));
   endtask
 
   // LATENCY
@@ -911,6 +1048,7 @@
     planned_hit_t plan[$];
     int last_position[4];
     int waiting;
+    int whole;
     start_scenario("back-pressure at the peak input");
     for (int b = 0; b < 120; b++) begin
       if (b < 80) stim.workload_bunch(plan, int'(trig_abs + 1), 2, last_position);
@@ -939,8 +1077,28 @@
     ready_mode = READY_RANDOM;
     ready_percent = 50;
     traffic(30, 1, 0);
+    marker_fifo_full();
     end_scenario(status);
     model.check_drop_accounting(status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]);
+    whole = model.check_whole_bunches();
+    $display("  %0d bunches behind a full marker FIFO arrived whole or not at all", whole);
+    if (whole == 0) fail("bench: the marker FIFO never filled");
+  endtask
+
+  // The marker FIFO fills while trk_ready is low and bunches of three
+  // triplets keep coming. Bunches that find it full are dropped whole; the one
+  // that takes the last marker keeps all three.
+  task automatic marker_fifo_full();
+    ready_mode = READY_ON;
+    wait_bunches(model.latency + model.late_window + 12);
+    model.whole_from = internal + 1;
+    stall_from = core_edge + 2;
+    stall_to = stall_from + 4 * 60;
+    for (int b = 0; b < 56; b++) begin
+      plan_next_bunch(3);
+      wait_bunch();
+    end
+    while (core_edge < stall_to) @(posedge clk_core);
   endtask
 
   // BUSIEST SECTOR
@@ -1010,6 +1168,71 @@
     if (status[STAT_SEARCH_DROP] != 0) fail($sformatf("SEARCH_DROP is %0d in the busiest sector at its rate", status[STAT_SEARCH_DROP]));
     if (status[STAT_WRITE_DROP] != 0) fail($sformatf("WRITE_DROP is %0d in the busiest sector at its rate", status[STAT_WRITE_DROP]));
     check_intent();
+
+    start_scenario("bucket reads behind busy writers", no_config, no_config, 0);
+    reads_behind_writes();
+    write_bursts();
+    end_scenario(status);
+    check_intent();
+  endtask
+
+  // Four u and four v hits of one bin and sector in one bunch, each on a
+  // position edge and so written twice: the writers fall behind and several
+  // hits of the bin wait at once. Every bin of every sector takes such a
+  // burst, each sector every fourth bunch, with one x hit that accepts one of
+  // the sixteen u and v pairs.
+  task automatic write_bursts();
+    int u_offset[4] = '{24, 25, 38, 39};
+    int v_offset[4] = '{-8, -7, 6, 7};
+    planned_hit_t plan[$];
+    for (int k = 0; k < 64; k++) begin
+      int base;
+      int bunch;
+      base = 512 * ((k + k / 16) % 4) + 32 * ((3 * k) % 13 + 1);
+      bunch = int'(trig_abs + 2);
+      for (int i = 0; i < 4; i++) begin
+        plan.push_back(stim.make_hit(PLANE_U, base + u_offset[i], bunch, 12, bunch, i));
+        plan.push_back(stim.make_hit(PLANE_V, base + v_offset[i], bunch, 12, bunch, i));
+      end
+      plan.push_back(stim.make_hit(PLANE_X, base + 27, bunch, 12, bunch, 0));
+      put_plan(plan);
+      expect_case($sformatf("burst of edge hits in sector %0d", (k + k / 16) % 4), base + 27, bunch);
+      wait_bunch();
+    end
+    wait_bunches(model.latency + 6);
+  endtask
+
+  // Two early x hits at positions 2 and 10 of one bin, each with a u hit in
+  // the bin before that its test rejects, while the u and v writers of the
+  // same sector take two hits a bunch elsewhere and so use their own slots.
+  // Each job misses the cache twice, and a miss that meets a write slot waits
+  // as the queued read while the lookups behind it stop.
+  task automatic reads_behind_writes();
+    for (int sector = 0; sector < 4; sector++) begin
+      planned_hit_t plan[$];
+      int bunch;
+      bunch = int'(trig_abs + 2);
+      for (int i = 0; i < 2; i++) begin
+        int base;
+        base = 512 * sector + 32 * (8 * i + 2);
+        plan.push_back(stim.make_hit(PLANE_U, base + 8, bunch - 1, 20));
+        plan.push_back(stim.make_hit(PLANE_X, base + 16, bunch, 4 + i));
+        plan.push_back(stim.make_hit(PLANE_U, base + 20, bunch, 8));
+        plan.push_back(stim.make_hit(PLANE_V, base + 12, bunch, 8));
+        expect_case($sformatf("x at position %0d of sector %0d behind busy writers", 8 * i + 2, sector), base + 16, bunch);
+      end
+      put_plan(plan);
+      wait_bunches(2);
+      for (int b = 0; b < 8; b++) begin
+        for (int i = 0; i < 2; i++) begin
+          plan.push_back(stim.make_hit(PLANE_U, stim.centre_strip(PLANE_U, sector, 8 * i + 6), int'(trig_abs + 1), 16));
+          plan.push_back(stim.make_hit(PLANE_V, stim.centre_strip(PLANE_V, sector, 8 * i + 6), int'(trig_abs + 1), 16));
+        end
+        put_plan(plan);
+        wait_bunch();
+      end
+      wait_bunches(model.latency + 4);
+    end
   endtask
 
   // OVERLOAD
@@ -1075,6 +1298,114 @@
     if (accepted != model.triplets_received + status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP])
       fail($sformatf("%0d triplets accepted, %0d delivered and %0d counted as dropped", accepted, model.triplets_received,
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
+
+    start_scenario("a search cut in every sector", no_config, no_config, 0);
+    cut_in_every_sector(2);
+    cut_in_every_bin();
+    end_scenario(status);
+    check_acceptance(status);
+    check_intent();
+  endtask
+
+  // Four early x hits at one position of bin c, each with three quadrants of
+  // accepted pairs in bins c - 1 and c (two u by two v hits a bucket): more
+  // than the builder takes before the deadline, so the search is cut with a
+  // test held in the test register and SEARCH_DROP rises by 1 to 4. With four
+  // by four hits a bucket, the builder still works on the search of c - 1
+  // when c reaches its deadline.
+  task automatic cut_in_every_sector(int hits_per_bucket);
+    for (int sector = 0; sector < 4; sector++) begin
+      planned_hit_t plan[$];
+      int drops_before;
+      int drops_after;
+      int centre;
+      int bunch;
+      ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_before);
+      bunch = int'(trig_abs + 3);
+      centre = 512 * sector + 32 * (4 + 3 * sector) + 16;
+      for (int i = 0; i < hits_per_bucket; i++) begin
+        plan.push_back(stim.make_hit(PLANE_U, centre - hits_per_bucket / 2 + i, bunch - 1, 20, bunch - 1, i));
+        plan.push_back(stim.make_hit(PLANE_V, centre - hits_per_bucket / 2 + i, bunch - 1, 20, bunch - 1, i));
+        plan.push_back(stim.make_hit(PLANE_U, centre - hits_per_bucket / 2 + i, bunch, 10, bunch, i));
+        plan.push_back(stim.make_hit(PLANE_V, centre - hits_per_bucket / 2 + i, bunch, 10, bunch, i));
+      end
+      for (int i = 0; i < 4; i++) plan.push_back(stim.make_hit(PLANE_X, centre - 1 + (i + 1) / 2, bunch, 3 + i, bunch, i));
+      put_plan(plan);
+      wait_bunches(model.latency + 8);
+      ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_after);
+      $display("  sector %0d: SEARCH_DROP rose by %0d", sector, drops_after - drops_before);
+      for (int b = bunch - 2; b <= bunch + 1; b++)
+        $display("    internal bunch %0d: frame %0d, received %0d, expected up to %0d", internal_of(b),
+                 model.frame_seen.exists(internal_of(b)) ? model.frame_seen[internal_of(b)] : -1,
+                 model.received_in_bunch.exists(internal_of(b)) ? model.received_in_bunch[internal_of(b)] : 0,
+                 model.group_of.exists(internal_of(b)) ? model.group_of[internal_of(b)].triplet.size() : -1);
+      if (drops_after - drops_before < 1 || drops_after - drops_before > 4)
+        fail($sformatf("SEARCH_DROP rose by %0d for the cut search in sector %0d, expected 1 to 4", drops_after - drops_before, sector));
+    end
+  endtask
+
+  // A cut in every bin of every sector, one case every nine bunches. A lone x
+  // hit at position 1 is tested and retired first, so the amount taken at the
+  // cut counts only the three x hits at position 9, which are still
+  // unfinished. While the cut bin holds the merge, two sectors on, one x hit
+  // accepts six pairs of the next bunch, which wait in that sector's output
+  // FIFO behind the end markers of its empty bins.
+  task automatic cut_in_every_bin();
+    planned_hit_t plan[$];
+    longint start;
+    start = trig_abs + 3;
+    for (int k = 0; k < 64; k++) begin
+      int sector;
+      int waiting;
+      int bunch;
+      int light;
+      int heavy;
+      int burst;
+      sector = (k / 16) % 4;
+      waiting = (sector + 2) % 4;
+      bunch = int'(start + 9 * k);
+      while (trig_abs + 2 < bunch - 1) wait_bunch();
+      light = 512 * sector + 32 * 1 + 16;
+      heavy = 512 * sector + 32 * 9 + 16;
+      burst = 512 * waiting + 32 * (k % 16) + 16;
+      plan.push_back(stim.make_hit(PLANE_X, light, bunch, 2, bunch, 3));
+      plan.push_back(stim.make_hit(PLANE_U, light + 2, bunch, 2, bunch, 2));
+      plan.push_back(stim.make_hit(PLANE_V, light - 2, bunch, 2, bunch, 2));
+      for (int i = 0; i < 2; i++) begin
+        plan.push_back(stim.make_hit(PLANE_U, heavy - 1 + i, bunch - 1, 20, bunch - 1, i));
+        plan.push_back(stim.make_hit(PLANE_U, heavy - 1 + i, bunch, 10, bunch, i));
+        plan.push_back(stim.make_hit(PLANE_V, heavy - 1 + i, bunch, 10, bunch, i));
+      end
+      for (int i = 0; i < 3; i++) plan.push_back(stim.make_hit(PLANE_X, heavy - 1 + i, bunch, 3 + i, bunch, i));
+      plan.push_back(stim.make_hit(PLANE_X, burst, bunch + 1, 8, bunch + 1, 0));
+      for (int i = 0; i < 3; i++) plan.push_back(stim.make_hit(PLANE_U, burst - 1 + i, bunch + 1, 8, bunch + 1, i));
+      for (int i = 0; i < 2; i++) plan.push_back(stim.make_hit(PLANE_V, burst - i, bunch + 1, 8, bunch + 1, i));
+      put_plan(plan);
+      expect_case($sformatf("six triplets in sector %0d behind a cut in sector %0d", waiting, sector), burst, bunch + 1);
+    end
+    wait_bunches(model.latency + 8);
+  endtask
+
+  // Every accepted triplet reaches trk_data or a drop counter.
+  task automatic check_acceptance(int status[STATUS_COUNT]);
+    int accepted;
+    accepted = 0;
+    foreach (model.frame_seen[b]) accepted += model.frame_seen[b];
+    $display("  accepted %0d, delivered %0d, TRIPLET_DROP %0d, DERAND_DROP %0d", accepted, model.triplets_received,
+             status[STAT_TRIPLET_DROP], status[STAT_DERAND_DROP]);
+    if (accepted != model.triplets_received + status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP])
+      fail($sformatf("%0d triplets accepted, %0d delivered and %0d counted as dropped", accepted, model.triplets_received,
+                     status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
+  endtask
+
+  // Not in the sign-off run list: the search of c - 1 keeps the builder past
+  // the deadline of c (see the run record).
+  task automatic test_cut_backlog();
+    int status[STATUS_COUNT];
+    start_scenario("a search cut behind the builder's backlog of the bin before", no_config, no_config, 0);
+    cut_in_every_sector(4);
+    end_scenario(status);
+    check_acceptance(status);
   endtask
 
   // Sector 1 holds the merge at bin c with eight early x hits, every quadrant
@@ -1186,6 +1517,7 @@
       "busy":         test_busy();
       "overload":     test_overload();
       "random":       test_random();
+      "cut_backlog":  test_cut_backlog();
       "smoke":        test_smoke();
       default:        fail($sformatf("unknown test %s", name));
     endcase

@@ -11,18 +11,22 @@ module matcher_tb;
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
 
+  // Both clocks wait for the power-up reset, so that no register takes an edge
+  // from the state that it starts in.
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    wait (rst_n === 1'b0 && ring_rst_n === 1'b0);
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
   initial begin
+    wait (rst_n === 1'b0 && ring_rst_n === 1'b0);
     #(ring_phase_ns);
     forever #(ring_period_ns / 2.0) clk_ring = ~clk_ring;
   end
 
   // DESIGN
-  logic        rst_n = 1'b1;               // asserted by the first scenario, so that its edge is seen
+  logic        rst_n = 1'b1;               // falls a few ps after time 0, so that its edge is seen
   logic        ring_rst_n = 1'b1;
   logic [63:0] hit_x_data = '0;
   logic [63:0] hit_u_data = '0;
@@ -890,10 +894,16 @@ module matcher_tb;
   `include "matcher_scenarios.svh"
 
   // MAIN
+  // The power-up reset is asserted 5 ps after time 0 rather than at time 0,
+  // where a simulator may take the initial level and miss the falling edge.
+  // The first scenario then holds both resets for their full length.
   initial begin
     int seed;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     void'($value$plusargs("test=%s", test_name));
+    #0.005;
+    assert_core_reset();
+    assert_ring_reset();
     run_test(test_name);
     model.finish_scoreboard();
     if (bench_errors + model.errors == 0) $display("BENCH PASS");
