@@ -70,10 +70,10 @@ reason = "a packet buffer is held while its request is high; the core side takes
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring_node.*"]
+from = ["u_*ring*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "chains 70 and 71 end on flops of the ring domain, whichever the stitching puts last (at the freeze layout two ring node flops); in functional mode the scan outputs carry nothing that the chip reads"
+reason = "chains 70 and 71 end on flops of the ring domain, whichever the stitching puts last (a ring node flop or the ring reset synchronizer, as the layout falls); in functional mode the scan outputs carry nothing that the chip reads"
 
 # SCAN
 [[inserted]]
