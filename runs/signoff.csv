@@ -1,17 +1,29 @@
 name,figure,value
-matcher,cell_area_um2,472916
-matcher,core_area_um2,8.81955e+06
-matcher,die_area_um2,8.94775e+06
-matcher,hold_slack_ns,-0.005072
+matcher,bench_triplets_per_bunch,4
+matcher,cell_area_um2,531866
+matcher,core_area_um2,9.82307e+06
+matcher,die_area_um2,9.95776e+06
+matcher,excepted_endpoints,170
+matcher,exceptions,15
+matcher,hold_slack_ns,0.067086
+matcher,max_delays_ns,47.35
+matcher,multicycles,3
 matcher,period_ns,7.35
-matcher,setup_slack_ns,-0.417403
-matcher,synth_cells,18884
-matcher,wire_length_um,3.37413e+06
-sector,cell_area_um2,833298
-sector,core_area_um2,1.72236e+06
-sector,die_area_um2,1.746e+06
-sector,hold_slack_ns,0.113151
+matcher,power_mw,336.546
+matcher,setup_slack_ns,-0.04446
+matcher,synth_cells,21554
+matcher,timed_endpoints,31074
+matcher,wire_length_um,3.54416e+06
+sector,bench_triplets_per_bunch,4
+sector,cell_area_um2,960933
+sector,core_area_um2,1.93745e+06
+sector,die_area_um2,1.96304e+06
+sector,excepted_endpoints,0
+sector,exceptions,4
+sector,hold_slack_ns,0.108138
 sector,period_ns,7.35
-sector,setup_slack_ns,0.212951
-sector,synth_cells,40340
-sector,wire_length_um,2.5073e+06
+sector,power_mw,73.55
+sector,setup_slack_ns,0.029821
+sector,synth_cells,45358
+sector,timed_endpoints,49704
+sector,wire_length_um,2.91147e+06
