@@ -12,3 +12,8 @@ signoff_first,matcher,sign-off (full run),-0.417,-1.209,-0.005,0,0,472920,e1aa01
 top_routing,matcher,final (routed repair; flow extraction),-0.017,-0.017,0.108,0,4,,e1aa018,top_routing.rst
 signoff_first,sector,sign-off (second full run),0.351,0,0.088,0,0,826590,c359506,signoff_first.rst
 signoff_first,matcher,sign-off (second full run),-0.039,-0.047,-0.116,0,0,470950,c359506,signoff_first.rst
+closure_pass2,sector,sign-off (whole run on the first-pass RTL),-0.233,,0.102,0,0,,0972d8d,closure_pass2.rst
+closure_pass2,matcher,sign-off (whole run on the first-pass RTL),-0.823,,-0.007,0,0,,0972d8d,closure_pass2.rst
+closure_pass2,matcher,sign-off timing only (port registers at the mean + 0.2),0.047,0,0.040,0,,,2c0ca37,closure_pass2.rst
+closure_pass2,sector,sign-off (freeze run),0.030,0,0.108,0,0,960933,33fba96,closure_pass2.rst
+closure_pass2,matcher,sign-off (freeze run),-0.044,-0.122,0.067,0,0,531866,85feb23,closure_pass2.rst

@@ -18,63 +18,67 @@ in `doc/model.rst`, and the run records in `runs/` (table in `runs/runs.csv`).
 
 ## Status
 
-**Not signed off.** Both levels go from RTL to routed GDS, and a whole
-sign-off run of both levels has been made; neither level passes yet. The RTL is
-not frozen.
+**Not signed off. RTL frozen at commit 5ce3329.** Both levels go from RTL to
+routed GDS in one `make signoff`; the freeze runs give SIGNOFF OPEN for the
+sector and SIGNOFF FAIL for the top (two items, one since mended in the
+configuration). Later RTL changes need a reason from a report, a review or a
+failing test. The outlines at freeze are in `doc/plan.rst` (Floorplan and
+sizes).
 
-Figures of the layout come from the second whole sign-off run of both levels
-(`runs/signoff_first.rst`, RTL and flow of commit c359506); bench figures from
-the bench of commit ed7451e on the RTL of that commit.
+Layout and sign-off figures come from the freeze runs
+(`runs/closure_pass2.rst`): the sector at commit 33fba96, the top and the
+project checks at commit 85feb23 (same RTL and flow as the freeze for each
+level). Bench figures are from the same runs.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.351 ns | -0.039 ns (3 endpoints, offset-table read) |
-| hold, removal, every mode, fast and slow | >= 0 ns | +0.088 ns | -0.116 ns (shift removal at the reset synchronizers) |
-| insertion delay (project check, flat) | <= 5.9 ns | | 3.2 ns |
-| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.194 ns slow, 0.235 ns fast |
-| flat timing across the hierarchy (project check) | >= 0 ns | | func hold -0.074 ns fast, shift hold -0.160 ns slow |
-| utilization (project check) | 52% sector, 54% top | 51.4% | 53.0% |
-| DRC, LVS (sign-off decks) | clean | clean | clean |
-| antenna | clean | clean | 5 nets at the west pins |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.030 ns | -0.044 ns (4 endpoints, configuration registers into the sectors) |
+| hold, removal, every mode, fast and slow | >= 0 ns | +0.108 ns | +0.067 ns |
+| insertion delay (project check, flat) | <= 5.9 ns | | 2.98 ns (clk_core and clk_hit, slow) |
+| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.403 ns slow, 0.169 ns fast |
+| flat timing across the hierarchy (project check) | >= 0 ns | | setup -0.128 ns at slow on the same paths; all hold met |
+| utilization (project check) | 52% sector, 54% top | 51.4% | 52.7% |
+| DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop | 1.5% per level | not measured | not measured |
-| cells after synthesis (planned 16,000 and 12,000; lock 32,000 and 24,000) | | 40,555 | 19,855 |
-| triplets per bunch, workload run | >= 4.0 | | 3.961 under sign-off, 3.988 in `make bench` |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.033% | 0.063% |
+| power, workload run, typical corner | | 73.5 mW | 336.5 mW with the sectors |
+| cells after synthesis (planned 16,000 and 12,000; lock 32,000 and 24,000) | | 45,358 | 21,554 |
+| triplets per bunch, workload run | >= 4.0 | | 4.000 |
+| coverage, lines and branches | >= 90% | 99.7%, 98.8% | 99.7%, 98.4% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 21, 16 | 19, 15 (23, 19 with the bench of commit 61c4078) |
+| gate-level runs | all pass | one start of four fails | 24 of 24 |
 | lone-triplet latency | <= 12 core cycles after the pair test | | 16 core cycles from the bunch edge that may start the search; bench limit 20 (8 to the test, 12 after) |
 
 Closed:
 
-- specification, interface, review table (two reviews and the faults found
-  while building) and the two protocol models (`make model`);
-- RTL of both levels at full size, lint-clean, with all 16 SRAMs behind
-  wrappers;
-- the self-checking bench with its reference model: 12 runs, 11 of them
-  passing on the current RTL, and the short four-state run;
-- the flow from synthesis to GDS at both levels, with the sector's hand-off
-  views used by the top, DRC and LVS clean at both levels;
-- the project's own checks: crossing skew and insertion delay, flat timing
-  across the hierarchy, utilization, TopMetal2 spacing, floorplan and scan
-  targets, each with a case on which it must fail.
+- specification, interface, review table (two reviews, faults found while
+  building, F1 to F11) and the two protocol models (`make model`);
+- RTL of both levels at full size, frozen, with all 16 SRAMs behind wrappers;
+- the bench: all 12 runs pass at the seed that sign-off uses and at seeds 1 to
+  10 for the busiest-sector run; the workload run gives 4.000 triplets a
+  bunch; the four-state run passes; coverage and mutants are in CI;
+- both levels to GDS with DRC, LVS, antennas, equivalence, power and IR drop
+  clean at sign-off; the sector meets every timing check in both modes at
+  every corner; the top meets every hold check and all but four setup
+  endpoints;
+- the project checks (crossing skew and insertion delay, flat timing,
+  utilization, TopMetal2 spacing, floorplan and scan targets), each with a case
+  on which it must fail.
 
 Open (each miss is a row in `tb/pending` with its figure):
 
-- the bench's `busy` run: one x hit a bunch into one sector with every
-  quadrant filled cuts searches (SEARCH_DROP 59); the plan calls that pattern
-  beyond the rate (review F4), the second review expected it sustained;
-- the workload figure (3.961 against 4.0): the east port carries at most 4.0
-  triplets a bunch and idles in a few cycles;
-- mutants and coverage: sign-off draws none while a bench run fails, so
-  neither is in CI yet; the unmutated workload run on the RTL as Yosys reads
-  it also fails (a same-edge race between the gated core clock and the divided
-  clocks once delays are dropped), and gate-level simulation fails likewise;
-- top-level timing at sign-off: setup -0.039 ns on an offset-table read,
-  shift removal -0.116 ns at the reset synchronizers; flat timing shows hold
-  misses inside the sectors, where the top's tree arrives later than the
-  sector views assume; the top has no reset tree of its own yet;
-- five antenna nets at the top's west pins; power and IR drop not measured;
-- RTL freeze is not declared, and the figures above come from an RTL older
-  than the current one (the RTL changed after commit c359506 in the merge,
-  derandomizer, output and sector builder); open items stand in `tb/pending`.
+- top setup -0.044 ns (flat -0.128 ns) from the register access's scale
+  constants into the sectors;
+- mutants below the bar at both levels (survivors that no output shows, and
+  two that still need a case);
+- gate-level runs of the sector from random starts: the core reset's nine
+  release registers are cleared only by a falling rst_core_n, which a
+  simulation that starts with it low never sees;
+- a fault found by the bench's `cut_backlog` case (outside the twelve runs): a
+  search behind the builder's backlog is not cut at its deadline and its
+  triplets are lost uncounted;
+- the top's own scan chains hold 4,753 flops against 8 x 600;
+- the sector's run is not PASS, so the top's level check is open.
 
 ## Tools
 
@@ -91,12 +95,12 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them: lock, design description and bench under sign-off, mutants; the sector through placement with its equivalence proof and floorplan and scan check; early sign-off of both levels on the placed sector and the synthesized top |
+| `make test` | the landing checks, as CI runs them: lock, design description, bench, coverage and mutants under sign-off; the sector through placement with its equivalence proof and floorplan and scan check; early sign-off of both levels on the placed sector and the synthesized top |
 | `make bench` | the twelve bench runs in Verilator, with their times |
 | `make bench-sim` | the short four-state run: no control output unknown after reset |
 | `make model`, `make model-selftest` | the protocol models (outside CI), and the wrong rules they must catch |
 | `make sector-place`, `make matcher-gds`, ... | one flow stage of one level; a stage is redone when its inputs' content changes |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
 | `make pictures` | the layout pictures in `doc/` |
 | `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of both modes of the top, in `build/handoff` |
