@@ -87,7 +87,8 @@ set_false_path -hold -from [get_clocks {clk_core clk_hit clk_bx}] -to [get_clock
 
 # RESETS
 # rst_n and ring_rst_n are asserted asynchronously and released through synchronizers, so only a
-# bound on their wire to the synchronizers' clear pins is kept.
+# bound on their wire to the clear pins is kept. rst_n also clears the core reset's release
+# registers, whose data input is the synchronizer's output and still low when rst_n rises.
 set_max_delay -ignore_clock_latency 7.35 -from [get_ports {rst_n ring_rst_n}]
 # Release is synchronized, so no hold relation to any clock exists at these ports.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

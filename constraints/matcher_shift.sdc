@@ -33,6 +33,6 @@ set_output_delay {*}$scan -min 0.0 $outputs
 # RESETS
 # rst_n and ring_rst_n are held inactive while the chains shift. Their release still passes
 # through the clock root's synchronizers, so, as in functional mode, only a bound on the wire to
-# the synchronizers' clear pins is kept and no hold relation to the scan clock exists.
+# the clear pins is kept and no hold relation to the scan clock exists.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

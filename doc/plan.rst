@@ -126,8 +126,12 @@ The core reset reaches about 4,500 registers of the top and the four sectors,
 over the whole die. It is therefore distributed through nine release
 registers, one for each plane's lane with its offset table, one for each
 sector, one for the merge, derandomizer and output, and one for the register
-access. Each is placed among its loads, enters reset with the synchronizer's
-output and leaves it one core cycle later. Only the clock root and the bunch
+access. Each is placed among its loads, is cleared by ``rst_n`` itself and
+loads the synchronizer's output, so it enters reset with ``rst_n`` and leaves
+it one core cycle after the synchronizer. It is cleared by ``rst_n`` rather
+than by the synchronizer's output because a simulation without delays that
+starts with that output already low never sees it fall, and the regions would
+then start out of reset. Only the clock root and the bunch
 counter take the synchronizer's output directly. A single net from the clock
 root to every reset pin needed about 30 buffers in series and missed the
 sectors' reset inputs by up to 1.4 ns.

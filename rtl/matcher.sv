@@ -167,13 +167,15 @@ module matcher (
     // The core reset reaches about 4,500 flops of this level and the four sectors over the whole
     // die. Each region takes it through a release register of its own, placed among its loads, so
     // that no single net runs from the clock root to every reset pin. A region enters reset with
-    // rst_core_n and leaves it one core cycle later: 0 to 2 are the planes' lanes and offset
+    // rst_n and leaves it one core cycle after rst_core_n: 0 to 2 are the planes' lanes and offset
     // tables, 3 to 6 the sectors, 7 the merge, derandomizer and output, 8 the register access.
-    always_ff @(posedge clk_main or negedge rst_core_n) begin
-        if (!rst_core_n) begin
+    // The release registers are cleared by rst_n itself, because a register cleared by rst_core_n
+    // sees no falling edge in a simulation that starts with that synchronizer already low.
+    always_ff @(posedge clk_main or negedge rst_n) begin
+        if (!rst_n) begin
             rst_region_n <= '0;
         end else begin
-            rst_region_n <= '1;
+            rst_region_n <= {9{rst_core_n}};
         end
     end
 
