@@ -31,19 +31,23 @@ foreach {clock root} $balanced_roots {
     set latency($clock) [lindex [clock_latency $clock slow] 1]
     set latest [expr {max($latest, $latency($clock))}]
 }
+# The first buffer can shorten the root's wire more than it adds, so a step that adds no delay
+# is only an error once the root has taken a dozen.
 set added 0
 foreach {clock root} $balanced_roots {
     set step 0.0
-    while {$latest - $latency($clock) > $step / 2 + 0.01} {
+    set count 0
+    while {$latest - $latency($clock) > max($step, 0.0) / 2 + 0.01} {
+        if {$count == 12} { stage_failed "twelve buffers at the root of $clock did not balance it" }
         set before $latency($clock)
         set buffer [insert_buffer -buffer_cell $balance_buffer -net [root_net $root] \
             -buffer_name ${clock}_balance -net_name ${clock}_balance]
         set_dont_touch $buffer
         incr added
+        incr count
         estimate_parasitics -placement
         set latency($clock) [lindex [clock_latency $clock slow] 1]
         set step [expr {$latency($clock) - $before}]
-        if {$step <= 0.0} { stage_failed "a buffer at the root of $clock added no delay" }
     }
 }
 puts "Balance buffers added: $added"
