@@ -706,10 +706,12 @@ and the merge at its east edge.
   west edge and the tables, where the hit ports' input buffers stand next to
   their pins; with the tables flush with the edge, the pins' wires crossed a
   table to gates on its far side and five of them broke the antenna rule.
-* East strip: the derandomizer turned so that its pins face the merge, at
-  mid-height beside the ``trk_`` pins; each sector's triplet stream is
-  captured at that sector's east edge; the trigger count at the north end
-  under the ``bx_`` pins.
+* East strip: the derandomizer turned so that its pins face the merge, near
+  the north end; each sector's triplet stream is captured at that sector's
+  east edge; the ``trk_`` pins at mid-height; the trigger count at the north
+  end under the ``bx_`` pins. With the derandomizer at mid-height, the strip
+  beside it kept a channel of only 100 um, which the merge and output logic on
+  both sides had to cross, and global routing overflowed there.
 
 The strips' total width follows from the top's cell area at 54%; the west
 strip takes the larger share. A 60 um corridor without rows lies between each

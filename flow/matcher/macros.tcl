@@ -56,12 +56,14 @@ foreach inst [instances_of RM_IHPSG13_1P_256x48_c2_bm_bist] {
 }
 
 # DERANDOMIZER
-# Flush with the east edge at mid-height beside the trk_ pins, turned so that its pins face west
-# toward the merge.
+# Flush with the east edge near the north end, turned so that its pins face west toward the merge.
+# At mid-height it left a channel of 100 um beside it, through which the merge, derandomizer and
+# output logic on either side crossed, and global routing overflowed there (1,065 nets for 986
+# tracks). The gap of 100 um to the north edge leaves the trigger count room under the bx_ pins.
 foreach inst [instances_of RM_IHPSG13_1P_256x64_c2_bm_bist] {
     if {![string match *u_derand* [$inst getName]]} continue
     set x [snap [expr {$core_right - $derandomizer_width}] $site_width $core_left]
-    set y [snap [expr {$core_bottom + ($core_height - $derandomizer_height) / 2}] $row_height $core_bottom]
+    set y [snap [expr {$core_top - $derandomizer_height - 100.0}] $row_height $core_bottom]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R270 -exact
     $inst setPlacementStatus FIRM
 }
