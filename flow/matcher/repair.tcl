@@ -16,5 +16,6 @@ set route_repair 0
 
 # Long top wires from the sectors' outputs to the south scan ports came out of routing up to a
 # third longer than placement estimated, and over the drivers' 300 fF limit (316 fF with a margin
-# of 20%).
-set design_margins {-cap_margin 40 -slew_margin 10}
+# of 20%). The kit allows slews of 2.5 ns, and a small buffer at 1.5 ns on a long strip wire read
+# 0.55 ns slower at sign-off than in the flow, so slews are held under 0.75 ns.
+set design_margins {-cap_margin 40 -slew_margin 70}
