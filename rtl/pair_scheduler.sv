@@ -562,6 +562,10 @@ module pair_scheduler #(
   // dropped and its end marker goes into the test register in their place.
   logic [3:0] tester_distance;
   logic       deadline;
+  logic       held;
+  logic       owe;
+  logic       repay;
+  logic [4:0] owed;       // end markers of cut searches waiting for the test register
   logic       step;
   logic       retire;
   logic       close_search;
@@ -570,12 +574,17 @@ module pair_scheduler #(
   assign tester_distance = bunch - tester_bin;
   assign deadline = (tester_distance >= cfg_latency) && (tester_distance <= 4'd12);
 
-  // A cut does not wait for the builder. A test of the bin held in the test register was
-  // counted when it arrived, so it stays and carries the end marker. Only a held marker of
-  // the bin before must go first.
-  assign cut = deadline && !(hold && test_valid && test_marker);
+  // A cut never waits for the builder, because a late cut holds up the cuts behind it until
+  // a bin passes distance 12 uncut and is searched a full turn late. A held test of the bin
+  // was counted when it arrived, so it stays and carries the end marker. When the register
+  // holds the marker of an earlier search instead, the new marker is owed and enters the
+  // register as soon as it is free, ahead of any test.
+  assign cut = deadline;
   assign cut_bin = tester_bin;
-  assign step = !hold && !deadline && head_ready;
+  assign held = hold && test_valid;
+  assign owe = cut && ((owed != '0) || (held && test_marker));
+  assign repay = !held && (owed != '0);
+  assign step = !hold && !deadline && head_ready && (owed == '0);
   assign retire = step && (!any_task || last_task);
   assign close_search = cut || (retire && last[head_job]);
 
@@ -670,6 +679,17 @@ module pair_scheduler #(
     end
   end
 
+  // OWED MARKERS
+  // At most four tests of 16 pairs wait ahead of them (one picked, two queued and the held
+  // one). These take 64 cycles, in which 16 more deadlines pass, so five bits are enough.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      owed <= owed + 5'(owe) - 5'(repay);
+    end
+  end
+
   // TEST REGISTER
   logic [63:0] u_bucket;
   logic [63:0] centre_v_bucket;
@@ -722,12 +742,14 @@ module pair_scheduler #(
       test_scaled <= '0;
       test_x_strip <= '0;
       test_x_fine <= '0;
-    end else if (hold && cut && test_valid) begin
-      test_marker <= 1'b1;
-    end else if (!hold || cut) begin
-      test_valid <= cut || step;
-      test_marker <= close_search;
-      test_bin <= tester_bin;
+    end else if (held) begin
+      if (cut) begin
+        test_marker <= 1'b1;
+      end
+    end else begin
+      test_valid <= cut || step || repay;
+      test_marker <= close_search || repay;
+      test_bin <= repay ? tester_bin - owed[3:0] : tester_bin;
       for (int i = 0; i < U_SLOTS; i++) begin
         test_u_strip[i] <= u_bucket[16 * (i + U_SLOTS * int'(pick_half)) + 5 +: 11];
         test_u_valid[i] <= step && any_task && u_mask[i + U_SLOTS * int'(pick_half)];
@@ -809,5 +831,9 @@ module pair_scheduler #(
   // A job is only planned into a free buffer, and the head job belongs to the oldest open bin.
   assert property (@(posedge clk) disable iff (!rst_n) !(job_valid && busy[tail]));
   assert property (@(posedge clk) disable iff (!rst_n) !(step && (bin[head_job] != tester_bin)));
+
+  // The tester never runs past a deadline, and the owed markers never wrap.
+  assert property (@(posedge clk) disable iff (!rst_n) !(tester_distance == 4'd13));
+  assert property (@(posedge clk) disable iff (!rst_n) !(owe && !repay && (owed == '1)));
 
 endmodule

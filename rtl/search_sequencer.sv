@@ -21,9 +21,7 @@ module search_sequencer (
   output logic         job_last,
   output logic         job_empty,
   output logic         bin_clear,
-  output logic [3:0]   bin_clear_bin,
-  output logic         count_clear,
-  output logic [3:0]   count_clear_bin
+  output logic [3:0]   bin_clear_bin
 );
 
   // Job kinds: early x hits of the bin (side pair below), late x hits of the bin (side pair
@@ -149,9 +147,5 @@ module search_sequencer (
       planned <= planned | (64'd1 << pick);
     end
   end
-
-  // The count of the next bin starts from zero.
-  assign count_clear = advance;
-  assign count_clear_bin = search_bin + 4'd1;
 
 endmodule

@@ -283,8 +283,6 @@ module sector #(
   logic       job_empty;
   logic       cut;
   logic [3:0] cut_bin;
-  logic       count_clear;
-  logic [3:0] count_clear_bin;
 
   search_sequencer u_sequencer (
     .clk             (clk_core),
@@ -308,9 +306,7 @@ module sector #(
     .job_last        (job_last),
     .job_empty       (job_empty),
     .bin_clear       (bin_clear),
-    .bin_clear_bin   (bin_clear_bin),
-    .count_clear     (count_clear),
-    .count_clear_bin (count_clear_bin)
+    .bin_clear_bin   (bin_clear_bin)
   );
 
   // BUCKET CACHE
@@ -460,8 +456,8 @@ module sector #(
     .rst_bx_n    (rst_bx_n),
     .bunch       (bunch),
     .cfg_latency (latency),
-    .clear       (count_clear),
-    .clear_bin   (count_clear_bin),
+    .clear       (bin_clear),
+    .clear_bin   (bin_clear_bin),
     .add         (count_add),
     .add_bin     (count_add_bin),
     .add_amount  (count_amount),

@@ -20,7 +20,9 @@ module sector_count (
   logic [3:0] report_bin;
 
   // COUNTS
-  // Counts saturate at 255. A bin is cleared when its search starts.
+  // Counts saturate at 255. A bin's count is cleared with its buckets when the bin is reused,
+  // after its report and before its next search, so the frame never depends on how far the
+  // search has got.
   assign sum = {1'b0, count[add_bin]} + {4'd0, add_amount};
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -42,6 +44,10 @@ module sector_count (
   // REPORT
   // The bin whose deadline came with the previous bunch edge is final now.
   assign report_bin = bunch - cfg_latency;
+
+  // A bin takes accepted pairs only up to its deadline, whose bunch ends with the report.
+  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+                   !(add && (add_amount != '0) && (4'(bunch - add_bin) > cfg_latency)));
 
   always_ff @(posedge clk_bx or negedge rst_bx_n) begin
     if (!rst_bx_n) begin
