@@ -267,3 +267,19 @@ Found while building the first RTL
        (``trip_valid`` and ``trip_done`` together), and the port takes a lone
        marker behind a triplet in the same cycle as the triplet.
      - bench run ``busy`` at seeds 1 to 10
+   * - F12
+     - With four early x hits of 4 by 4 accepted pairs in bin ``c``, the
+       search of ``c - 1`` fills the builder for 64 cycles. The cut of ``c``
+       waited while the test register held the end marker of ``c - 1``, and
+       then held the register with its own marker, so each later cut waited
+       on the one before. Bin ``c + 2`` passed distance 12 uncut and its
+       search ran a full turn of the bins late. The planner stalled behind
+       it, and since a bin's count was cleared only when the planner reached
+       the bin, the count of ``c - 1`` was reported again for the bunch 16
+       later: 64 triplets counted that never existed.
+     - high
+     - A cut never waits. A marker that finds the end marker of an earlier
+       search in the held test register is owed in a five-bit counter and
+       enters the register ahead of any test once it is free. The count of a
+       bin is cleared with its buckets when the bin is reused.
+     - bench run ``cut_backlog``

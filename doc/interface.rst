@@ -260,7 +260,9 @@ Bunch frame
 The frame that is driven during internal bunch ``i`` counts internal bunch
 ``i - (LATENCY + 4)``. Frames for bunches before the hit domain left reset are
 0. The count includes triplets that were later dropped on the way to the east
-pins, because sectors count at acceptance.
+pins, because sectors count at acceptance. A search cut at its deadline adds
+nothing to its bunch's count after the cut, whatever is still waiting in the
+sector.
 
 ``bx_bcr``
 ~~~~~~~~~~
@@ -544,7 +546,9 @@ Every port has a register next to it. Budgets are the project's own.
    * - ``count_value[7:0]``, ``count_bin[3:0]``
      - out
      - ``clk_bx``
-     - accepted triplets of bin ``count_bin``, saturated at 255
+     - accepted triplets of bin ``count_bin``, saturated at 255, from the
+       edge after the bin's search deadline. The count is cleared when the
+       bin is reused.
    * - ``stat_write_drop[2:0]``, ``stat_bucket_full[2:0]``
      - out
      - ``clk_core``

@@ -315,7 +315,10 @@ registers the four counts' sum (saturated at 255) at the next ``clk_bx`` edge,
 so ``bx_frame`` for internal bunch ``c`` is driven during internal bunch
 ``c + LATENCY + 4``, with the low 8 bits of the bin record's external number.
 Because the sectors count at acceptance, the frame does not depend on the
-output path.
+output path. A bin's count is cleared when the bin is reused (see Buckets), at
+``n = c + 14``, which is after its report and before the next search of the
+bin, so neither the report nor the clear depends on how far the search has
+got.
 
 Register ring node
 ~~~~~~~~~~~~~~~~~~
@@ -366,10 +369,10 @@ bucket: "holds an early hit" (fine 0 to 15) and "holds a late hit" (fine 16 to
   fill count, so the SRAM is never read to be modified. A full bucket drops the
   hit and raises ``stat_bucket_full``.
 * When ``n`` steps to ``m``, the top starts filing hits of internal bunch
-  ``m + 2``, and the sector clears the fill counts and flags of bin
-  ``(m + 2) mod 16`` in the next core cycle, before any of those hits can reach
-  a writer. The top drops hits older than the late-hit window, so no late
-  write of the old bunch can reach the reused bin.
+  ``m + 2``, and the sector clears the fill counts, the flags and the triplet
+  count of bin ``(m + 2) mod 16`` in the next core cycle, before any of those
+  hits can reach a writer. The top drops hits older than the late-hit window,
+  so no late write of the old bunch can reach the reused bin.
 
 Each plane has an eight-entry write FIFO of hits in the core domain. A u or v
 hit that needs two buckets stays at the head for two writes. A hit that finds
@@ -467,6 +470,19 @@ hit whose single quadrant in the cut search was not tested is not counted; it
 is a known gap in the drop count. A bin whose deadline passes before its
 search starts is cut in the same way.
 
+The cut never waits for the builder. A late cut would hold up the cuts of the
+bins behind it, and a bin whose distance passed 12 uncut would be searched a
+full turn of the bins later, outside every report. When the cut comes, the
+test register may hold one of two things that the builder has not yet taken:
+
+* A test of ``c``. It was counted when it arrived, so it stays and becomes the
+  last test of the search.
+* The end marker of an earlier search. The end marker of ``c`` is then owed:
+  a counter keeps it, and owed markers enter the test register in order as
+  soon as it is free, ahead of any test. The tests in front of them (one being
+  picked, two queued and the held one, at most 16 pairs each) take at most 64
+  cycles, in which 16 more deadlines can pass, so the counter has five bits.
+
 An end marker is never dropped. One that finds the output FIFO full waits in a
 counter and follows as soon as an entry frees; triplets that arrive while
 markers wait are dropped and counted, so the stream keeps its order.
@@ -540,10 +556,9 @@ builder is busy waits in a two-entry queue, and the search waits only while
 that queue is full. The builder computes ``y`` and the residual, whose formats are in the
 interface, and writes the payload into a 16-entry output FIFO. The sector
 counts an accepted pair when its test enters the test register, so a test
-that waits there behind the builder past its bin's deadline is still counted;
-a cut that finds such a test keeps it and marks it as the search's last. A triplet that finds the FIFO with fewer
-than two free entries is dropped and raises ``stat_trip_drop``, so that the
-end marker always has room.
+that waits there behind the builder past its bin's deadline is still counted.
+A triplet that finds the FIFO with fewer than two free entries is dropped and
+raises ``stat_trip_drop``, so that the end marker always has room.
 
 The output port is registered on both sides: the top drives ``trip_ready``
 from a flop and the sector takes it into a flop at its port. ``trip_ready`` is
