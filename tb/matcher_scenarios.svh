@@ -1299,8 +1299,9 @@
       fail($sformatf("%0d triplets accepted, %0d delivered and %0d counted as dropped", accepted, model.triplets_received,
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
 
-    start_scenario("a search cut in every sector", no_config, no_config, 0);
+    start_scenario("a search cut in every sector, also behind the builder's backlog", no_config, no_config, 0);
     cut_in_every_sector(2);
+    cut_in_every_sector(4);
     cut_in_every_bin();
     end_scenario(status);
     check_acceptance(status);
@@ -1398,8 +1399,8 @@
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
   endtask
 
-  // Not in the sign-off run list: the search of c - 1 keeps the builder past
-  // the deadline of c (see the run record).
+  // The search of c - 1 keeps the builder past the deadline of c. The
+  // overload run holds the same case.
   task automatic test_cut_backlog();
     int status[STATUS_COUNT];
     start_scenario("a search cut behind the builder's backlog of the bin before", no_config, no_config, 0);
