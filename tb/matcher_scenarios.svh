@@ -889,6 +889,49 @@
     end
   endtask
 
+  // JOB ORDER
+  // Every job of a search (early or late x hits of the bin, late x hits of the
+  // bin below, early x hits of the bin above, at one position) in every
+  // sector, each followed in its search by a job at the next position or of
+  // the next kind. Two searches a bunch, each with one triplet per job.
+  task automatic job_pairs();
+    int x_shift[4] = '{0, 0, -1, 1};
+    int x_fine[4] = '{6, 24, 24, 6};
+    planned_hit_t plan[$];
+    int count;
+    count = 0;
+    for (int kind = 0; kind < 4; kind++) begin
+      wait_bunches(2);
+      for (int position = 0; position < 16; position++) begin
+        if (kind == 3 && position == 15) continue;
+        for (int sector = 0; sector < 4; sector++) begin
+          int bunch;
+          int job_position[2];
+          int job_kind[2];
+          bunch = int'(trig_abs + 3);
+          job_position = '{position, (position < 15) ? position + 1 : 15};
+          job_kind = '{kind, (position < 15) ? kind : kind + 1};
+          for (int j = 0; j < 2; j++) begin
+            int base;
+            int x;
+            base = 512 * sector + 32 * job_position[j];
+            x = base + 16 + j;
+            plan.push_back(stim.make_hit(PLANE_X, x, bunch + x_shift[job_kind[j]], x_fine[job_kind[j]]));
+            if (j == 0 || job_position[1] != job_position[0]) begin
+              plan.push_back(stim.make_hit(PLANE_U, base + 14, bunch, 12));
+              plan.push_back(stim.make_hit(PLANE_V, base + 18, bunch, 12));
+            end
+            expect_case($sformatf("job of kind %0d at position %0d of sector %0d, %s of two", job_kind[j],
+                                  job_position[j], sector, (j == 0) ? "first" : "second"), x, bunch);
+          end
+          put_plan(plan);
+          if (++count % 2 == 0) wait_bunch();
+        end
+      end
+    end
+    wait_bunches(model.latency + 6);
+  endtask
+
   task automatic test_split();
     int status[STATUS_COUNT];
     planned_hit_t plan[$];
@@ -941,6 +984,11 @@
     if (model.status_min[STAT_BUCKET_FULL] != model.status_max[STAT_BUCKET_FULL])
       fail($sformatf("bench: BUCKET_FULL after the sweep is not certain (%0d to %0d)", model.status_min[STAT_BUCKET_FULL],
                      model.status_max[STAT_BUCKET_FULL]));
+
+    start_scenario("two jobs in every search, of every kind and position", no_config, no_config, 0);
+    job_pairs();
+    end_scenario(status);
+    check_intent();
   endtask
 
   // LATENCY
@@ -1300,12 +1348,74 @@
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
 
     start_scenario("a search cut in every sector, also behind the builder's backlog", no_config, no_config, 0);
-    cut_in_every_sector(2);
-    cut_in_every_sector(4);
+    for (int lone = 0; lone < 4; lone++) cut_in_every_sector(2, lone);
+    cut_in_every_sector(4, 0);
     cut_in_every_bin();
     end_scenario(status);
     check_acceptance(status);
     check_intent();
+
+    start_scenario("end markers queued ahead of a search in sectors 3, 0 and 2",
+                   {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE}, {2, 12, 63}, 0);
+    markers_ahead_of_search(1, {3, 0, 2});
+    end_scenario(status);
+    check_acceptance(status);
+    check_intent();
+
+    start_scenario("end markers queued ahead of a search in sector 1",
+                   {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE}, {2, 12, 63}, 0);
+    markers_ahead_of_search(2, {1});
+    end_scenario(status);
+    check_acceptance(status);
+    check_intent();
+  endtask
+
+  // The holder keeps the merge at bins c - 1 and c for about ten bunches with
+  // four early x hits whose pairs are all accepted. Meanwhile each target
+  // sector t sends four triplets of c + 1 + t, the end markers of two empty
+  // bins and eight triplets of c + 4 + t. The first entries fill the top's
+  // capture buffer, so the markers and the eight triplets are written into
+  // the sector's output FIFO, which the reset left at entry 0. The seventh and
+  // eighth of them then lie at entries 8 to 15, each eight entries past a
+  // lone end marker or a triplet.
+  task automatic markers_ahead_of_search(int holder, int target[$]);
+    planned_hit_t plan[$];
+    longint c;
+    wait_bunches(6);
+    c = trig_abs + 3;
+    for (int rel = -1; rel <= 0; rel++)
+      for (int position = 4; position <= 10; position += 6) begin
+        int base;
+        base = 512 * holder + 32 * position;
+        for (int i = 0; i < 2; i++) begin
+          plan.push_back(stim.make_hit(PLANE_U, base + 10 + 4 * i, int'(c + rel), 20));
+          plan.push_back(stim.make_hit(PLANE_V, base + 12 + 4 * i, int'(c + rel), 20));
+          if (rel == 0) plan.push_back(stim.make_hit(PLANE_X, base + 11 + 2 * i, int'(c), 4 + i));
+        end
+      end
+    foreach (target[t]) begin
+      int base;
+      int bunch;
+      bunch = int'(c + 1 + t);
+      base = 512 * target[t] + 32 * 3;
+      plan.push_back(stim.make_hit(PLANE_X, base + 16, bunch, 8));
+      for (int i = 0; i < 2; i++) begin
+        plan.push_back(stim.make_hit(PLANE_U, base + 12 + 3 * i, bunch, 8));
+        plan.push_back(stim.make_hit(PLANE_V, base + 17 + 3 * i, bunch, 8));
+      end
+      expect_case($sformatf("four triplets ahead of the markers in sector %0d", target[t]), base + 16, bunch);
+
+      bunch = int'(c + 4 + t);
+      base = 512 * target[t] + 32 * 11;
+      for (int i = 0; i < 2; i++) begin
+        plan.push_back(stim.make_hit(PLANE_X, base + 14 + 4 * i, bunch, 9));
+        plan.push_back(stim.make_hit(PLANE_U, base + 12 + 4 * i, bunch, 9));
+        plan.push_back(stim.make_hit(PLANE_V, base + 15 + 4 * i, bunch, 9));
+      end
+      expect_case($sformatf("eight triplets behind two end markers in sector %0d", target[t]), base + 14, bunch);
+    end
+    put_plan(plan);
+    wait_bunches(30);
   endtask
 
   // Four early x hits at one position of bin c, each with three quadrants of
@@ -1313,8 +1423,12 @@
   // than the builder takes before the deadline, so the search is cut with a
   // test held in the test register and SEARCH_DROP rises by 1 to 4. With four
   // by four hits a bucket, the builder still works on the search of c - 1
-  // when c reaches its deadline.
-  task automatic cut_in_every_sector(int hits_per_bucket);
+  // when c reaches its deadline. Lone x hits at position 1, one accepted pair
+  // each, go first and move the builder's four-cycle rhythm against the cut,
+  // so that over lone counts of 0 to 3 some cut meets a full queue. When the
+  // bin before keeps the builder busy, the cut may find the lone hits still
+  // untested, and they count in SEARCH_DROP as well.
+  task automatic cut_in_every_sector(int hits_per_bucket, int lone = 0);
     for (int sector = 0; sector < 4; sector++) begin
       planned_hit_t plan[$];
       int drops_before;
@@ -1331,6 +1445,13 @@
         plan.push_back(stim.make_hit(PLANE_V, centre - hits_per_bucket / 2 + i, bunch, 10, bunch, i));
       end
       for (int i = 0; i < 4; i++) plan.push_back(stim.make_hit(PLANE_X, centre - 1 + (i + 1) / 2, bunch, 3 + i, bunch, i));
+      if (lone > 0) begin
+        int light;
+        light = 512 * sector + 32 * 1 + 16;
+        plan.push_back(stim.make_hit(PLANE_U, light + 2, bunch, 8));
+        plan.push_back(stim.make_hit(PLANE_V, light - 2, bunch, 8));
+        for (int i = 0; i < lone; i++) plan.push_back(stim.make_hit(PLANE_X, light - 1 + i, bunch, 20 + i));
+      end
       put_plan(plan);
       wait_bunches(model.latency + 8);
       ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_after);
@@ -1340,8 +1461,9 @@
                  model.frame_seen.exists(internal_of(b)) ? model.frame_seen[internal_of(b)] : -1,
                  model.received_in_bunch.exists(internal_of(b)) ? model.received_in_bunch[internal_of(b)] : 0,
                  model.group_of.exists(internal_of(b)) ? model.group_of[internal_of(b)].triplet.size() : -1);
-      if (drops_after - drops_before < 1 || drops_after - drops_before > 4)
-        fail($sformatf("SEARCH_DROP rose by %0d for the cut search in sector %0d, expected 1 to 4", drops_after - drops_before, sector));
+      if (drops_after - drops_before < 1 || drops_after - drops_before > 4 + lone)
+        fail($sformatf("SEARCH_DROP rose by %0d for the cut search in sector %0d, expected 1 to %0d", drops_after - drops_before,
+                       sector, 4 + lone));
     end
   endtask
 
@@ -1496,6 +1618,44 @@
     end_scenario(status);
   endtask
 
+  // FIRST FRAME AFTER A LATENCY WRITE
+  // Not in the sign-off run list: with LATENCY lowered from 12 to 5 between
+  // the edges of internal bunches 9 and 16, the frames stay at 0 until bunch
+  // 25 (see the pending list). The write takes effect within 24 core cycles of
+  // its last byte, so that byte is placed 1 to 3 core cycles into a trigger
+  // bunch and the alignment makes that bunch internal bunch 9.
+  task automatic test_latency_lowered();
+    int status[STATUS_COUNT];
+    realtime bunch_length;
+    realtime last_byte;
+    realtime phase;
+    longint nine;
+    start_scenario("LATENCY lowered from 12 to 5 after the alignment", {REG_LATE_WINDOW, REG_LATENCY}, {0, 12}, 0, -1, 0);
+    bunch_length = 4.0 * period_ns;
+    do begin
+      @(posedge clk_ring);
+      last_byte = $realtime + 5 * ring_period_ns;
+      nine = trig_abs + longint'($floor((last_byte - trig_bunch_time) / bunch_length));
+      phase = last_byte - trig_bunch_time - real'(nine - trig_abs) * bunch_length;
+    end while (phase < period_ns || phase > 3.0 * period_ns);
+    ring_write(REG_LATENCY, 5);
+    $display("  last byte of the LATENCY write %0.2f ns into trigger bunch %0d", phase, nine);
+
+    while (trig_abs < nine - 11) wait_bunch();
+    if (trig_abs != nine - 11) fail("bench: too late for the bx_bcr rise");
+    garbage_until = core_edge + 8;
+    bcr_request = 1;
+    for (int i = 0; i < 100 && !(dut_aligned && internal >= 8); i++) @(posedge clk_core);
+    if (internal0_abs + 9 != nine) fail($sformatf("bench: internal bunch 9 is trigger bunch %0d, not %0d", internal0_abs + 9, nine));
+
+    // frames from internal bunch 17 on count bunch 8 on
+    model.frames_from = 17;
+    while (internal < 12) @(posedge clk_core);
+    model.capture_config();
+    wait_bunches(24);
+    end_scenario(status);
+  endtask
+
   // SMOKE
   task automatic test_smoke();
     int status[STATUS_COUNT];
@@ -1519,6 +1679,7 @@
       "overload":     test_overload();
       "random":       test_random();
       "cut_backlog":  test_cut_backlog();
+      "latency_lowered": test_latency_lowered();
       "smoke":        test_smoke();
       default:        fail($sformatf("unknown test %s", name));
     endcase

@@ -106,6 +106,7 @@ module matcher_tb;
   longint trig_abs = 0;
   int     trig_ext = 0;
   longint trig_bunch_start = 0;
+  realtime trig_bunch_time = 0.0;
   int     ext_history[longint];
   bit     bcr_request = 0;
   longint bcr_rise_bunch = -10;
@@ -160,6 +161,7 @@ module matcher_tb;
     if (trigger_bunch_edge(core_edge)) begin
       trig_abs++;
       trig_bunch_start = core_edge;
+      trig_bunch_time = $realtime;
       trig_ext = (bcr_rise_bunch == trig_abs - 1) ? 0 : wrap1024(trig_ext + 1);
       ext_history[trig_abs] = trig_ext;
       if (bcr_request) begin
