@@ -32,8 +32,9 @@ module trigger_count (
 
     // FIRST FRAME
     // The frame loaded at the edge that starts internal bunch LATENCY + 4 is the first one that
-    // counts a bunch after the alignment.
-    assign due_now = due | (internal_index[3:0] + 4'd1 == latency + 4'd4);
+    // counts a bunch after the alignment. The compare is an order, not an equality, so that a
+    // LATENCY lowered after the alignment past the current bunch starts the frames at once.
+    assign due_now = due | ({1'b0, internal_index[3:0]} + 5'd1 >= {1'b0, latency} + 5'd4);
 
     always_ff @(posedge clk_bx or negedge rst_bx_n) begin
         if (!rst_bx_n) begin
