@@ -1673,7 +1673,7 @@
       "reset_sweep":  test_reset_sweep();
       "ring":         test_ring();
       "split":        test_split();
-      "latency":      test_latency();
+      "latency":      begin test_latency(); test_latency_lowered(); end
       "backpressure": test_backpressure();
       "busy":         test_busy();
       "overload":     test_overload();
