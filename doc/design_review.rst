@@ -282,4 +282,12 @@ Found while building the first RTL
        search in the held test register is owed in a five-bit counter and
        enters the register ahead of any test once it is free. The count of a
        bin is cleared with its buckets when the bin is reused.
-     - bench run ``cut_backlog``
+     - bench run ``overload`` (also ``+test=cut_backlog`` alone)
+   * - F13
+     - With ``LATENCY`` written from 12 to 5 after the alignment, the trigger
+       count loaded its first frame only when the internal index equalled
+       ``LATENCY + 4``, which the lowered value had already passed, so
+       ``bx_frame`` stayed 0 for eight bunches whose counts were due.
+     - medium
+     - The first frame is loaded once the index reaches ``LATENCY + 4``.
+     - bench run ``latency`` (also ``+test=latency_lowered`` alone)
