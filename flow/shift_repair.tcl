@@ -16,6 +16,7 @@ set report_dir $results/reports
 file mkdir $report_dir
 
 if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
+    if {[info exists routed_net_derate]} { set_timing_derate -late -net_delay $routed_net_derate }
     source $::env(ROUTED_REPAIR)
     antenna_rounds
     detailed_route -check_only -output_drc $report_dir/route_drc.rpt
