@@ -233,8 +233,11 @@ flat-timing:
 clock-slew:
 	$(call flat_check,clock_slew.tcl,func shift,clock_slew,)
 
-utilization:
-	@$(MAKE) --no-print-directory sector-check matcher-check | grep -E '^(ok|FAIL) +utilization'
+# The floorplan checks print only when they run, so the figures are read from their reports.
+utilization: sector-check matcher-check
+	@for level in sector matcher; do \
+		grep -E '^(ok|FAIL) +utilization' build/$$level/reports/floorplan_check.txt \
+			|| { echo "FAIL utilization: no figure in build/$$level/reports/floorplan_check.txt"; exit 1; }; done
 
 tm2-spacing:
 	@mkdir -p build/checks
