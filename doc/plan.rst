@@ -700,6 +700,11 @@ the die.
      -
      - west 203.04 um, east 158.88 um, corridors 60 um
 
+The RTL changes after the freeze (``runs/closure_pass3.rst``) left the sector
+with 45,322 cells (8,126 registers) and the top with 21,590 (4,753 registers).
+The floorplan scripts then gave the sector a core of 2,308.32 x 839.16 um in a
+die of 2,317.92 x 846.72 um. The top's outline is unchanged.
+
 The sector's width follows from its cell area at 52% with its height fixed;
 the top's strips follow from its cell area at 54% and hold at least a turned
 SRAM with its halos, the 12 um pin band and a 20 um logic band.

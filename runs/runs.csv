@@ -17,3 +17,10 @@ closure_pass2,matcher,sign-off (whole run on the first-pass RTL),-0.823,,-0.007,
 closure_pass2,matcher,sign-off timing only (port registers at the mean + 0.2),0.047,0,0.040,0,,,2c0ca37,closure_pass2.rst
 closure_pass2,sector,sign-off (freeze run),0.030,0,0.108,0,0,960933,33fba96,closure_pass2.rst
 closure_pass2,matcher,sign-off (freeze run),-0.044,-0.122,0.067,0,0,531866,85feb23,closure_pass2.rst
+closure_pass3,matcher,global route (release registers; derandomizer SRAM at mid-height),,,,GRT-1285,,,f1900ba,closure_pass3.rst
+closure_pass3,matcher,sign-off timing only (SRAM at the north end),-0.169,,0.048,0,,,2a01fde,closure_pass3.rst
+closure_pass3,matcher,sign-off timing only (slew margin 70%; freeze sector),0.212,0,0.102,0,,,099b103,closure_pass3.rst
+closure_pass3,matcher,sign-off timing only (max_transition 0.8 ns before the wire derate; new sector),-0.024,,0.075,0,,,,closure_pass3.rst
+closure_pass3,matcher,sign-off timing only (routed wire derate 1.18),-0.021,,0.095,0,,,ddbe660,closure_pass3.rst
+closure_pass3,sector,sign-off (whole run),0.145,0,0.116,0,0,943047,10b11c6,closure_pass3.rst
+closure_pass3,matcher,sign-off (whole run),-0.021,-0.069,0.095,0,0,560047,10b11c6,closure_pass3.rst
