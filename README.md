@@ -18,67 +18,66 @@ in `doc/model.rst`, and the run records in `runs/` (table in `runs/runs.csv`).
 
 ## Status
 
-**Not signed off. RTL frozen at commit 5ce3329.** Both levels go from RTL to
-routed GDS in one `make signoff`; the freeze runs give SIGNOFF OPEN for the
-sector and SIGNOFF FAIL for the top (two items, one since mended in the
-configuration). Later RTL changes need a reason from a report, a review or a
-failing test. The outlines at freeze are in `doc/plan.rst` (Floorplan and
-sizes).
+**Not signed off.** The RTL was frozen at commit 5ce3329; three faults that
+bench cases found later were mended with their reasons (review F12 and F13,
+and the core reset's release registers). The last whole runs, at commit
+10b11c6, give SIGNOFF OPEN at both levels, with every miss on the pending list
+(`tb/pending`) before they ran. The outlines are in `doc/plan.rst` (Floorplan
+and sizes).
 
-Layout and sign-off figures come from the freeze runs
-(`runs/closure_pass2.rst`): the sector at commit 33fba96, the top and the
-project checks at commit 85feb23 (same RTL and flow as the freeze for each
-level). Bench figures are from the same runs.
+Layout, sign-off and project-check figures below come from those runs
+(`runs/closure_pass3.rst`, `runs/signoff.csv` written by sign-off). Both levels
+were built from that commit by `make signoff`.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.030 ns | -0.044 ns (4 endpoints, configuration registers into the sectors) |
-| hold, removal, every mode, fast and slow | >= 0 ns | +0.108 ns | +0.067 ns |
-| insertion delay (project check, flat) | <= 5.9 ns | | 2.98 ns (clk_core and clk_hit, slow) |
-| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.403 ns slow, 0.169 ns fast |
-| flat timing across the hierarchy (project check) | >= 0 ns | | setup -0.128 ns at slow on the same paths; all hold met |
-| utilization (project check) | 52% sector, 54% top | 51.4% | 52.7% |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.145 ns | -0.021 ns (7 endpoints: trk_ready into the east port's registers, one time-correction path) |
+| hold, removal, every mode, fast and slow | >= 0 ns | +0.116 ns | +0.095 ns |
+| insertion delay (project check, flat) | <= 5.9 ns | | 2.997 ns (clk_core, slow) |
+| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.298 ns slow, 0.192 ns fast |
+| flat timing across the hierarchy (project check) | >= 0 ns | | setup -0.013 ns at slow on one path inside the top; all hold met |
+| utilization (project check) | 52% sector, 54% top | 51.3% | 52.7% |
 | DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.033% | 0.063% |
-| power, workload run, typical corner | | 73.5 mW | 336.5 mW with the sectors |
-| cells after synthesis (planned 16,000 and 12,000; lock 32,000 and 24,000) | | 45,358 | 21,554 |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.031% | 0.127% |
+| power, workload run, typical corner | | 66.7 mW | 310.3 mW with the sectors |
+| cells after synthesis (planned 16,000 and 12,000; lock 32,000 and 24,000) | | 45,322 | 21,590 |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
-| coverage, lines and branches | >= 90% | 99.7%, 98.8% | 99.7%, 98.4% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 21, 16 | 19, 15 (23, 19 with the bench of commit 61c4078) |
-| gate-level runs | all pass | one start of four fails | 24 of 24 |
+| coverage, lines and branches | >= 90% | 100%, 99.2% | 100%, 99.0% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 24, 17 | 24, 20 |
+| gate-level runs | all pass | 24 of 24 | 24 of 24 |
 | lone-triplet latency | <= 12 core cycles after the pair test | | 16 core cycles from the bunch edge that may start the search; bench limit 20 (8 to the test, 12 after) |
 
 Closed:
 
 - specification, interface, review table (two reviews, faults found while
-  building, F1 to F11) and the two protocol models (`make model`);
-- RTL of both levels at full size, frozen, with all 16 SRAMs behind wrappers;
-- the bench: all 12 runs pass at the seed that sign-off uses and at seeds 1 to
-  10 for the busiest-sector run; the workload run gives 4.000 triplets a
-  bunch; the four-state run passes; coverage and mutants are in CI;
-- both levels to GDS with DRC, LVS, antennas, equivalence, power and IR drop
-  clean at sign-off; the sector meets every timing check in both modes at
-  every corner; the top meets every hold check and all but four setup
-  endpoints;
+  building, F1 to F13) and the two protocol models (`make model`);
+- RTL of both levels at full size with all 16 SRAMs behind wrappers; the
+  search cuts every bin at its deadline, the trigger count starts its frames
+  after a lowered LATENCY, and the regions' reset registers clear in any
+  simulation start;
+- the bench: all 12 runs pass, with the backlog cut and the lowered LATENCY
+  inside the overload and latency runs; the workload run gives 4.000 triplets
+  a bunch; the four-state run passes; coverage and mutants are in CI;
+- both levels to GDS with DRC, LVS, antennas, equivalence, gate-level runs,
+  power and IR drop clean at sign-off; the sector meets every timing check in
+  both modes at every corner; the top meets every hold check and all but
+  seven setup endpoints, by 0.021 ns at most;
 - the project checks (crossing skew and insertion delay, flat timing,
   utilization, TopMetal2 spacing, floorplan and scan targets), each with a case
   on which it must fail.
 
 Open (each miss is a row in `tb/pending` with its figure):
 
-- top setup -0.044 ns (flat -0.128 ns) from the register access's scale
-  constants into the sectors;
-- mutants below the bar at both levels (survivors that no output shows, and
-  two that still need a case);
-- gate-level runs of the sector from random starts: the core reset's nine
-  release registers are cleared only by a falling rst_core_n, which a
-  simulation that starts with it low never sees;
-- a fault found by the bench's `cut_backlog` case (outside the twelve runs): a
-  search behind the builder's backlog is not cut at its deadline and its
-  triplets are lost uncounted;
+- top setup -0.021 ns on 7 endpoints (flat -0.013 ns on one of them): not
+  closed by an ECO on the routed database;
+- mutants at 24 of 30 at both levels, against 26; the survivors and what they
+  need are in the rows;
+- the sector's run is not PASS, so the top's level check is open;
 - the top's own scan chains hold 4,753 flops against 8 x 600;
-- the sector's run is not PASS, so the top's level check is open.
+- bench-model limits listed in `tb/pending` (filing delay, table drop victim,
+  first hit edge, search drop range, capture buffer, derandomizer room, ring
+  wait after reset).
 
 ## Tools
 
