@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 24000                  # twice the top's own 12,000-instance estimate
+cells = 44000                  # twice the top's own 22,000 cells synthesized at RTL freeze
 
 [limits]
 ir_drop_pct = 1.5              # half of the 3% per rail; each sector takes the other half
@@ -83,3 +83,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_triplets_per_bunch"   # FIGURE triplets_per_bunch of the workload run
 min = 4.0
+
+# OUTLINE, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"        # 2,820.48 x 3,530.52 um, from the 54% starting utilization
+max = 9957800

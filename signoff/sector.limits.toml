@@ -1,6 +1,6 @@
 kind = "block"
 kit = "ihp-sg13g2"
-cells = 32000                  # twice the 16,000-instance estimate
+cells = 90000                  # twice the 45,000 cells synthesized at RTL freeze (SEARCH_WIDTH 16)
 
 [limits]
 ir_drop_pct = 1.5              # half of the 3% per rail; the top level takes the other half
@@ -34,3 +34,8 @@ name = ["clk_scan"]
 modes = ["shift"]
 period_ns = 40.0               # 25 MHz
 uncertainty_ns = [0.05, 1.2]
+
+# OUTLINE, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"        # 2,317.92 x 846.72 um, from the 52% starting utilization
+max = 1962700
