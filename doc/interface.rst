@@ -157,11 +157,11 @@ Ports of ``matcher``
      - 0 in functional mode. ``scan_mode`` opens every clock gate and clocks
        the ring domain from ``clk_core``; ``scan_en`` selects the scan path.
    * - south
-     - ``scan_in[71:0]``, ``scan_out[71:0]``
+     - ``scan_in[72:0]``, ``scan_out[72:0]``
      - in, out
      - ``clk_core``
      - scan chains: 0 to 63 are the sectors' (sector ``k`` has chains
-       ``16k`` to ``16k+15``), 64 to 71 the top's own. In the RTL the outputs
+       ``16k`` to ``16k+15``), 64 to 72 the top's own. In the RTL the outputs
        are 0; chains are stitched in the layout.
 
 Hit word

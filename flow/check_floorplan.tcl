@@ -24,7 +24,7 @@ set targets {
     }
     matcher {
         utilization 54 tolerance 3 least_halo 5.0 top_layer TopMetal1
-        chains {64 65 66 67 68 69 70 71} chain_limit 600
+        chains {64 65 66 67 68 69 70 71 72} chain_limit 600
         facing {*u_offset_* right *u_derand* left}
         orientation {*u_sector* R0} channel 30.0
         sides {

@@ -22,8 +22,8 @@ module matcher (
     output logic        ring_out_valid,
     input  logic        scan_mode,
     input  logic        scan_en,
-    input  logic [71:0] scan_in,
-    output logic [71:0] scan_out
+    input  logic [72:0] scan_in,
+    output logic [72:0] scan_out
 );
 
     // CLOCKS AND RESETS
@@ -32,7 +32,7 @@ module matcher (
     logic clk_bx;
     logic clk_ring_node;
     logic rst_core_n;
-    logic [8:0] rst_region_n;               // release registers of the core reset, by region
+    logic [10:0] rst_region_n;              // release registers of the core reset, by region
     logic rst_hit_n;
     logic rst_bx_n;
     logic rst_ring_n;
@@ -168,14 +168,15 @@ module matcher (
     // die. Each region takes it through a release register of its own, placed among its loads, so
     // that no single net runs from the clock root to every reset pin. A region enters reset with
     // rst_n and leaves it one core cycle after rst_core_n: 0 to 2 are the planes' lanes and offset
-    // tables, 3 to 6 the sectors, 7 the merge, derandomizer and output, 8 the register access.
-    // The release registers are cleared by rst_n itself, because a register cleared by rst_core_n
-    // sees no falling edge in a simulation that starts with that synchronizer already low.
+    // tables, 3 to 6 the sectors, 7 the merge, 8 the register access, 9 the derandomizer and 10
+    // the output. The release registers are cleared by rst_n itself, because a register cleared
+    // by rst_core_n sees no falling edge in a simulation that starts with that synchronizer
+    // already low.
     always_ff @(posedge clk_main or negedge rst_n) begin
         if (!rst_n) begin
             rst_region_n <= '0;
         end else begin
-            rst_region_n <= {9{rst_core_n}};
+            rst_region_n <= {11{rst_core_n}};
         end
     end
 
@@ -336,6 +337,23 @@ module matcher (
 
     assign internal_bin = internal_index[3:0];
 
+    // CONFIGURATION BY SECTOR
+    // Each sector takes the configuration from a copy of its own, one core cycle behind the
+    // register access. The registers cross the west strip and a corridor to the farthest sector,
+    // and the copy splits that path in two. A write still takes effect within the 24 cycles
+    // that the interface allows.
+    for (genvar k = 0; k < 4; k++) begin : g_sector_cfg
+        logic [36:0] copy;                  // {tolerance, scale_x, scale_y, edge_window, late_window, latency}
+
+        always_ff @(posedge clk_main or negedge rst_region_n[3 + k]) begin
+            if (!rst_region_n[3 + k]) begin
+                copy <= {6'd8, 10'd512, 8'd16, 5'd8, 4'd2, 4'd8};
+            end else begin
+                copy <= {cfg_tolerance, cfg_scale_x, cfg_scale_y, cfg_edge_window, cfg_late_window, cfg_latency};
+            end
+        end
+    end
+
     // SECTORS
     sector u_sector0 (
         .clk_core         (clk_main),
@@ -351,12 +369,12 @@ module matcher (
         .in_u_valid       (bus_valid[1][1:0]),
         .in_v_valid       (bus_valid[2][1:0]),
         .bx_number        (bx_number),
-        .cfg_tolerance    (cfg_tolerance),
-        .cfg_scale_x      (cfg_scale_x),
-        .cfg_scale_y      (cfg_scale_y),
-        .cfg_edge_window  (cfg_edge_window),
-        .cfg_late_window  (cfg_late_window),
-        .cfg_latency      (cfg_latency),
+        .cfg_tolerance    (g_sector_cfg[0].copy[36:31]),
+        .cfg_scale_x      (g_sector_cfg[0].copy[30:21]),
+        .cfg_scale_y      (g_sector_cfg[0].copy[20:13]),
+        .cfg_edge_window  (g_sector_cfg[0].copy[12:8]),
+        .cfg_late_window  (g_sector_cfg[0].copy[7:4]),
+        .cfg_latency      (g_sector_cfg[0].copy[3:0]),
         .cfg_sector       (2'd0),
         .trip_data        (trip_data[31:0]),
         .trip_valid       (trip_valid[0]),
@@ -388,12 +406,12 @@ module matcher (
         .in_u_valid       (bus_valid[1][3:2]),
         .in_v_valid       (bus_valid[2][3:2]),
         .bx_number        (bx_number),
-        .cfg_tolerance    (cfg_tolerance),
-        .cfg_scale_x      (cfg_scale_x),
-        .cfg_scale_y      (cfg_scale_y),
-        .cfg_edge_window  (cfg_edge_window),
-        .cfg_late_window  (cfg_late_window),
-        .cfg_latency      (cfg_latency),
+        .cfg_tolerance    (g_sector_cfg[1].copy[36:31]),
+        .cfg_scale_x      (g_sector_cfg[1].copy[30:21]),
+        .cfg_scale_y      (g_sector_cfg[1].copy[20:13]),
+        .cfg_edge_window  (g_sector_cfg[1].copy[12:8]),
+        .cfg_late_window  (g_sector_cfg[1].copy[7:4]),
+        .cfg_latency      (g_sector_cfg[1].copy[3:0]),
         .cfg_sector       (2'd1),
         .trip_data        (trip_data[63:32]),
         .trip_valid       (trip_valid[1]),
@@ -425,12 +443,12 @@ module matcher (
         .in_u_valid       (bus_valid[1][5:4]),
         .in_v_valid       (bus_valid[2][5:4]),
         .bx_number        (bx_number),
-        .cfg_tolerance    (cfg_tolerance),
-        .cfg_scale_x      (cfg_scale_x),
-        .cfg_scale_y      (cfg_scale_y),
-        .cfg_edge_window  (cfg_edge_window),
-        .cfg_late_window  (cfg_late_window),
-        .cfg_latency      (cfg_latency),
+        .cfg_tolerance    (g_sector_cfg[2].copy[36:31]),
+        .cfg_scale_x      (g_sector_cfg[2].copy[30:21]),
+        .cfg_scale_y      (g_sector_cfg[2].copy[20:13]),
+        .cfg_edge_window  (g_sector_cfg[2].copy[12:8]),
+        .cfg_late_window  (g_sector_cfg[2].copy[7:4]),
+        .cfg_latency      (g_sector_cfg[2].copy[3:0]),
         .cfg_sector       (2'd2),
         .trip_data        (trip_data[95:64]),
         .trip_valid       (trip_valid[2]),
@@ -462,12 +480,12 @@ module matcher (
         .in_u_valid       (bus_valid[1][7:6]),
         .in_v_valid       (bus_valid[2][7:6]),
         .bx_number        (bx_number),
-        .cfg_tolerance    (cfg_tolerance),
-        .cfg_scale_x      (cfg_scale_x),
-        .cfg_scale_y      (cfg_scale_y),
-        .cfg_edge_window  (cfg_edge_window),
-        .cfg_late_window  (cfg_late_window),
-        .cfg_latency      (cfg_latency),
+        .cfg_tolerance    (g_sector_cfg[3].copy[36:31]),
+        .cfg_scale_x      (g_sector_cfg[3].copy[30:21]),
+        .cfg_scale_y      (g_sector_cfg[3].copy[20:13]),
+        .cfg_edge_window  (g_sector_cfg[3].copy[12:8]),
+        .cfg_late_window  (g_sector_cfg[3].copy[7:4]),
+        .cfg_latency      (g_sector_cfg[3].copy[3:0]),
         .cfg_sector       (2'd3),
         .trip_data        (trip_data[127:96]),
         .trip_valid       (trip_valid[3]),
@@ -485,8 +503,8 @@ module matcher (
         .scan_out         (scan_out[63:48])
     );
 
-    // Chains 32 to 39 are stitched in the layout.
-    assign scan_out[71:64] = 8'd0;
+    // Chains 64 to 72 are stitched in the layout.
+    assign scan_out[72:64] = 9'd0;
 
     // MERGE AND DERANDOMIZER
     triplet_merge u_triplet_merge (
@@ -508,7 +526,7 @@ module matcher (
 
     derandomizer u_derandomizer (
         .clk             (clk_main),
-        .rst_n           (rst_region_n[7]),
+        .rst_n           (rst_region_n[9]),
         .in_valid        (merged_valid),
         .in_payload      (merged_payload),
         .in_close        (merged_close),
@@ -535,7 +553,7 @@ module matcher (
 
     sram_256x64 u_derand (
         .clk        (clk_main),
-        .rst_n      (rst_region_n[7]),
+        .rst_n      (rst_region_n[9]),
         .enable     (derand_enable),
         .write      (derand_write),
         .address    (derand_address),
@@ -547,7 +565,7 @@ module matcher (
     // TRACK-FIT OUTPUT
     track_output u_track_output (
         .clk          (clk_main),
-        .rst_n        (rst_region_n[7]),
+        .rst_n        (rst_region_n[10]),
         .head_valid   (head_valid),
         .head_payload (head_payload),
         .head_pop     (head_pop),
@@ -559,7 +577,8 @@ module matcher (
         .marker_pop   (marker_pop),
         .trk_valid    (trk_valid),
         .trk_data     (trk_data),
-        .trk_ready    (trk_ready)
+        .trk_ready    (trk_ready),
+        .scan_mode    (scan_mode)
     );
 
     // TRIGGER COUNT

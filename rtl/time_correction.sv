@@ -38,15 +38,21 @@ module time_correction (
     logic [5:0]  stage1_walk;
     logic        stage1_read;
     logic [2:0]  stage1_select;
+    logic [6:0]  stage1_low;                // low six bits of the time less walk, with the borrow
 
     logic        stage2_valid;
     logic [10:0] stage2_strip;
-    logic [14:0] stage2_time;               // time less walk
+    logic [5:0]  stage2_low;
+    logic        stage2_borrow;
+    logic [8:0]  stage2_high [3];           // bits 14:6 of the time, less 0, 1 and 2
+    logic [7:0]  stage2_lane;               // one-hot of stage2_strip[2:0]
     logic        stage2_read;
     logic [2:0]  stage2_select;
 
     logic [5:0]  offset;
     logic [5:0]  access_offset;
+    logic [6:0]  corrected_low;             // with the borrow out of bit 5
+    logic [1:0]  borrows;
     logic [14:0] corrected;
 
     // TABLE CYCLE
@@ -86,29 +92,52 @@ module time_correction (
         end
     end
 
+    assign stage1_low = {1'b0, stage1_time[5:0]} - {1'b0, stage1_walk};
+
     // STAGE 2
     // Aligned with the table's read data register. The walk is taken off here, so that only the
-    // offset select and one subtraction follow the table's read data.
+    // offset select and a 6-bit subtraction follow the table's read data. The select is kept
+    // one-hot and the upper bits are prepared for each count of borrows, because the offset
+    // select and a 15-bit subtraction behind the table missed the period at the top.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             stage2_valid <= 1'b0;
             stage2_strip <= 11'd0;
-            stage2_time <= 15'd0;
+            stage2_lane <= 8'd0;
+            stage2_low <= 6'd0;
+            stage2_borrow <= 1'b0;
+            stage2_high[0] <= 9'd0;
+            stage2_high[1] <= 9'd0;
+            stage2_high[2] <= 9'd0;
             stage2_read <= 1'b0;
             stage2_select <= 3'd0;
         end else begin
             stage2_valid <= stage1_valid;
             stage2_strip <= stage1_strip;
-            stage2_time <= stage1_time - {9'd0, stage1_walk};
+            stage2_lane <= 8'd1 << stage1_strip[2:0];
+            stage2_low <= stage1_low[5:0];
+            stage2_borrow <= stage1_low[6];
+            stage2_high[0] <= stage1_time[14:6];
+            stage2_high[1] <= stage1_time[14:6] - 9'd1;
+            stage2_high[2] <= stage1_time[14:6] - 9'd2;
             stage2_read <= stage1_read;
             stage2_select <= stage1_select;
         end
     end
 
     // CORRECTION
-    assign offset = table_read_data[6 * stage2_strip[2:0] +: 6];
+    always_comb begin
+        offset = 6'd0;
+        for (int lane = 0; lane < 8; lane++) begin
+            offset |= {6{stage2_lane[lane]}} & table_read_data[6 * lane +: 6];
+        end
+    end
 
-    assign corrected = stage2_time - {9'd0, offset};
+    assign corrected_low = {1'b0, stage2_low} - {1'b0, offset};
+
+    assign borrows = {1'b0, stage2_borrow} + {1'b0, corrected_low[6]};
+
+    assign corrected = {stage2_high[borrows], corrected_low[5:0]};
 
     assign access_offset = table_read_data[6 * stage2_select +: 6];
 

@@ -14,7 +14,8 @@ module track_output (
     output logic        marker_pop,
     output logic        trk_valid,
     output logic [47:0] trk_data,
-    input  logic        trk_ready
+    input  logic        trk_ready,
+    input  logic        scan_mode
 );
 
     logic [47:0] skid [2];                  // two-entry skid buffer behind the pin flops
@@ -37,8 +38,9 @@ module track_output (
     logic [47:0] word;
     (* keep *) logic [47:0] next_data;
     (* keep *) logic        next_valid;
-    (* keep *) logic [47:0] held_data;
     (* keep *) logic        held_valid;
+    logic        load_data;
+    logic        data_clk;
 
     // NEXT TRIPLET
     // Taken from the registered occupancy alone, so that trk_ready reaches only the pin flops and
@@ -81,7 +83,9 @@ module track_output (
     // PIN FLOPS
     // Each next value is prepared from registers for both values of trk_ready, which then only
     // selects between the two, one mux level ahead of the flops. The prepared values are kept as
-    // nets, because synthesis otherwise folded trk_ready five gates deep into their logic.
+    // nets, because synthesis otherwise folded trk_ready five gates deep into their logic. The
+    // data flops load through a clock gate, so that trk_ready reaches one enable rather than
+    // the select of every data flop.
     assign skid_any = skid_count != 2'd0;
 
     assign next_valid = skid_any | head_push;
@@ -90,15 +94,28 @@ module track_output (
 
     assign held_valid = trk_valid | next_valid;
 
-    assign held_data = trk_valid ? trk_data : next_data;
+    assign load_data = trk_ready | ~trk_valid;
+
+    clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (load_data),
+        .scan_mode (scan_mode),
+        .gated_clk (data_clk)
+    );
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             trk_valid <= 1'b0;
-            trk_data <= 48'd0;
         end else begin
             trk_valid <= trk_ready ? next_valid : held_valid;
-            trk_data <= trk_ready ? next_data : held_data;
+        end
+    end
+
+    always_ff @(posedge data_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            trk_data <= 48'd0;
+        end else begin
+            trk_data <= next_data;
         end
     end
 

@@ -80,4 +80,4 @@ reason = "chains 70 and 71 end on flops of the ring domain, whichever the stitch
 hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's own flops are swapped for scan flops after the floorplan and stitched into chains 64 to 71 after the first global placement"
+reason = "the top's own flops are swapped for scan flops after the floorplan and stitched into chains 64 to 72 after the first global placement"

@@ -45,8 +45,8 @@ module matcher_tb;
   wire         ring_out_valid;
   logic        scan_mode = 1'b0;
   logic        scan_en = 1'b0;
-  logic [71:0] scan_in = '0;
-  wire  [71:0] scan_out;
+  logic [72:0] scan_in = '0;
+  wire  [72:0] scan_out;
 
   matcher dut (
     .clk_core       (clk_core),
