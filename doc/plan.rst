@@ -705,9 +705,14 @@ with 45,322 cells (8,126 registers) and the top with 21,590 (4,753 registers).
 The floorplan scripts then gave the sector a core of 2,308.32 x 839.16 um in a
 die of 2,317.92 x 846.72 um. The top's outline is unchanged.
 
-The sector's width follows from its cell area at 52% with its height fixed;
-the top's strips follow from its cell area at 54% and hold at least a turned
-SRAM with its halos, the 12 um pin band and a 20 um logic band.
+Both outlines are now fixed as numbers in the floorplan scripts: the sector's
+core of 4,809 sites by 222 rows (2,308.32 x 839.16 um, die 2,317.92 x
+846.72 um), and the top's strips of 424 and 331 sites (203.52 and 158.88 um)
+with 60 um corridors beside the column (core 2,800.32 x 3,507.84 um, die
+2,820.48 x 3,530.52 um). A later netlist changes the utilization and never the
+outline. The floorplan stage fails where the cells would fill more than 60% of
+the sector's rows or 62% of the top's strips, and the top's floorplan fails
+where the sector's outline is not the one the column was sized for.
 
 Top
 ~~~
@@ -792,6 +797,9 @@ their test enable.
 
 The sector has 8,121 flops, so it has sixteen chains (at most 9,600
 flops), which reach the top's scan ports directly: chains 0 to 63 of the top
-are the sectors', 64 to 71 the top's own flops (4,753 at freeze, at most 4,800).
+are the sectors', 64 to 72 the top's own flops (at most 5,400). The top had
+eight chains of its own at freeze (4,753 flops); the configuration copies and
+the correction lanes' prepared values of the closure took it to 4,954, so it has
+nine.
 The ring domain's flops shift on the ring clock's tree, through the clock
 mux, so they end chains 70 and 71.

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] common.tcl]
 set ::clock_tree_built 1
 set repair_corners {slow fast}
-load_stage 10_shift
+load_stage 10_eco
 set_level_layers
 set report_dir $results/reports
 file mkdir $report_dir

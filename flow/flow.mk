@@ -3,7 +3,7 @@
 # content of its inputs or its command changes: its stamp under build/LEVEL/stamps holds their
 # hashes and is rewritten only when they differ.
 
-FLOW_STAGES := synth floorplan scan grid global stitch place cts global_route route final gds
+FLOW_STAGES := synth floorplan scan grid global stitch place cts global_route route shift eco final gds
 FLOW_COMMON := flow/common.tcl flow/flow.mk tools/tools.mk
 
 # RTL files from designs/LEVEL.json, else from the RTL's own list rtl/LEVEL.f
@@ -66,7 +66,8 @@ $$(eval $$(call stage_rules,$(1),cts,8_cts,7_placed.odb,cts.tcl,flow/$(1)/cts.tc
 $$(eval $$(call stage_rules,$(1),global_route,9_global_route,8_cts.odb,global_route.tcl,flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/layers.tcl))
 $$(eval $$(call stage_rules,$(1),route,10_routed,9_global_route.odb,detail_route.tcl,flow/$(1)/layers.tcl flow/$(1)/repair.tcl $(ROUTED_REPAIR)))
 $$(eval $$(call stage_rules,$(1),shift,10_shift,10_routed.odb,shift_repair.tcl,constraints/$(1)_shift.sdc flow/$(1)/repair.tcl flow/$(1)/layers.tcl $(ROUTED_REPAIR)))
-$$(eval $$(call stage_rules,$(1),final,11_final,10_shift.odb,finish.tcl,flow/$(1)/layers.tcl))
+$$(eval $$(call stage_rules,$(1),eco,10_eco,10_shift.odb,eco.tcl,flow/extract.tcl constraints/$(1)_func.sdc flow/$(1)/repair.tcl flow/$(1)/layers.tcl $(ROUTED_REPAIR)))
+$$(eval $$(call stage_rules,$(1),final,11_final,10_eco.odb,finish.tcl,flow/$(1)/layers.tcl))
 
 # GDS
 # The DEF's cells take their layout from the kit's GDS files and those of the hardened blocks.
@@ -182,7 +183,7 @@ ci-flow:
 # Both levels from their sources to GDS, the sign-off command on each, then the project's own
 # checks on the final layouts. Every step runs, and the target fails at the end if one did.
 FLAT_SPEF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
-PROJECT_CHECKS := crossing-skew flat-timing utilization tm2-spacing clock-slew
+PROJECT_CHECKS := crossing-skew flat-timing utilization tm2-spacing clock-slew strip-usage
 
 .PHONY: signoff signoff-sector signoff-matcher project-checks $(PROJECT_CHECKS)
 signoff:
@@ -244,6 +245,19 @@ tm2-spacing:
 	python3 scripts/tm2_spacing.py build/matcher/11_final.gds matcher > build/checks/tm2_spacing.txt; \
 		status=$$?; cat build/checks/tm2_spacing.txt; exit $$status
 
+# The top's east corridor and strip, in four bands from south to north, and the west strip's
+# middle, in um from the fixed outline. The merge, derandomizer and output logic stand in the
+# east strip, whose routes were the closest to capacity.
+STRIP_BOXES := east_corridor=2591.52,11.34,2651.52,3519.18 east_south=2651.52,11.34,2810.40,888 \
+	east_middle_south=2651.52,888,2810.40,1765 east_middle_north=2651.52,1765,2810.40,2642 \
+	east_north=2651.52,2642,2810.40,3519.18 west_middle=10.08,888,213.60,2642
+STRIP_LIMIT ?= 85
+strip-usage: build/matcher/11_final.odb
+	@mkdir -p build/checks
+	python3 scripts/strip_usage.py build/matcher/11_final.def --lef $(kit)/lef/sg13g2_tech.lef \
+		$(foreach box,$(STRIP_BOXES),--box $(box)) --limit $(STRIP_LIMIT) > build/checks/strip_usage.txt; \
+		status=$$?; cat build/checks/strip_usage.txt; exit $$status
+
 # CHECKS OF THE CHECKS
 # Each project check must fail on an input that breaks its rule. Where the design itself still
 # misses, the case must fail in the line that it breaks.
@@ -264,6 +278,8 @@ project-checks-selftest:
 		else echo "tm2-spacing fails on tests/cases/tm2_wide_straps.py, as it must"; fi; \
 	if $(MAKE) --no-print-directory utilization-bad > /dev/null 2>&1; then echo "utilization passed half the rows"; status=1; \
 		else echo "utilization fails on tests/cases/floorplan_half_rows.tcl, as it must"; fi; \
+	if $(MAKE) --no-print-directory strip-usage STRIP_LIMIT=20 > /dev/null 2>&1; then echo "strip-usage passed a limit of 20%"; status=1; \
+		else echo "strip-usage fails at a limit of 20%, as it must"; fi; \
 	exit $$status
 
 .PHONY: crossing-skew-bad flat-timing-bad clock-slew-bad tm2-spacing-bad utilization-bad

@@ -47,6 +47,40 @@ foreach sram [macro_instances] {
     }
 }
 puts "Cells drawn to SRAM read pins: $drawn"
+
+# REGISTERS AMONG THEIR LOADS
+# The placer leaves a register whose one wide net spans a whole region next to its driver, so a
+# reset release register fed from the clock root stayed in the west strip and its net crossed the
+# die. The registers named in centred_registers go to the median of their loads instead.
+if {[info exists centred_registers]} {
+    set centred 0
+    foreach pattern $centred_registers {
+        set matched 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            incr matched
+            set xs {}
+            set ys {}
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach load [[$output getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    lassign [$load getAvgXY] found x y
+                    if {$found} {
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                }
+            }
+            if {![llength $xs]} { stage_failed "[$inst getName] has no placed load" }
+            set middle [expr {[llength $xs] / 2}]
+            $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+            incr centred
+        }
+        if {!$matched} { stage_failed "no instance matches $pattern" }
+    }
+    puts "Registers moved among their loads: $centred"
+}
 detailed_placement
 
 # REPAIR

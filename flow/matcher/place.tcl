@@ -2,7 +2,11 @@
 set place_density 0.62
 set output_buffer sg13g2_buf_4
 
-# trk_ready is the load enable of the east port's registers and skid buffer, with 35% of the
-# period inside the block.
+# trk_ready enables the east port's data clock gate and selects the valid flop and skid pointers,
+# with 35% of the period inside the block.
 set strong_inputs {trk_ready}
 set strong_input_buffer sg13g2_buf_16
+
+# The core reset's release registers and the sectors' configuration copies stand among their
+# loads, so that recovery and the copies' second half do not depend on where the placer left them.
+set centred_registers {rst_region_n* g_sector_cfg*}

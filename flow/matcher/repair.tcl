@@ -25,3 +25,7 @@ set design_margins {-cap_margin 40 -slew_margin 10}
 # wires, at 1 to 1.5 ns of slew, read up to 0.55 ns slower at sign-off than in the flow, so every
 # repair holds slews under 0.8 ns.
 set_max_transition 0.8 [current_design]
+
+# The ECO on the routed database repairs where sign-off's extraction leaves less than this.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03

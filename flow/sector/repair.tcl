@@ -9,3 +9,7 @@ set hold_margin 0.1
 set route_repair 1
 
 set design_margins {}
+
+# The ECO on the routed database repairs where sign-off's extraction leaves less than this.
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03

@@ -1,0 +1,98 @@
+source [file join [file dirname [info script]] common.tcl]
+
+# Timed in functional mode, as sign-off times setup and hold there; shift mode's hold was
+# repaired in the stage before.
+set sdc_file [file join [file dirname $flow_dir] constraints ${level}_func.sdc]
+set ::clock_tree_built 1
+set repair_corners {slow fast}
+load_stage 10_shift
+source $level_dir/repair.tcl
+set_level_layers
+set report_dir $results/reports
+set eco_dir $results/eco
+file mkdir $report_dir $eco_dir
+
+# CORRELATED TIMING
+# The routed database is extracted as sign-off extracts it: by OpenROAD from the DEF, with the
+# slow corner's capacitance 12% above the rules and the fast corner's 12% below. The flow's own
+# extraction is read beside it, and the difference between the two is what the repair's margin
+# must carry.
+proc worst {side} {
+    with_output_to_variable text { report_worst_slack -$side -digits 4 }
+    if {![regexp {worst slack \S+ (-?[0-9.]+)} $text -> slack]} { stage_failed "no worst slack in: $text" }
+    return $slack
+}
+
+proc correlated_slack {tag} {
+    global eco_dir level platform
+    set def $eco_dir/$tag.def
+    write_def $def
+    set lefs [list $platform/lef/sg13g2_tech.lef $platform/lef/sg13g2_stdcell.lef]
+    foreach master $::sram_masters { lappend lefs $platform/lef/$master.lef }
+    if {[info exists ::env(BLOCK_LEFS)]} { lappend lefs {*}$::env(BLOCK_LEFS) }
+    set raw $eco_dir/$tag.spef
+    set ::env(EXTRACT_LEFS) $lefs
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_RULES) $platform/IHP_rcx_patterns.rules
+    set ::env(EXTRACT_SPEF) $raw
+    if {[catch {exec openroad -exit -no_splash -threads 4 [file join $::flow_dir extract.tcl] > $eco_dir/$tag.log 2>@1}]} {
+        stage_failed "the extraction of $tag failed; see $eco_dir/$tag.log"
+    }
+    if {![file exists $raw]} { stage_failed "the extraction of $tag wrote no SPEF" }
+
+    # Each corner's copy differs only in the unit of capacitance, as sign-off scales it.
+    set channel [open $raw]
+    set text [read $channel]
+    close $channel
+    foreach {corner unit} {slow 1.12 fast 0.88} {
+        if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" scaled]} {
+            stage_failed "$raw has no *C_UNIT 1 PF line"
+        }
+        set channel [open $eco_dir/${tag}_$corner.spef w]
+        puts -nonewline $channel $scaled
+        close $channel
+        read_spef -corner $corner $eco_dir/${tag}_$corner.spef
+    }
+    file delete $def $raw
+    return [list [worst max] [worst min]]
+}
+
+proc own_slack {} {
+    global platform
+    extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules -allow_connection_faults -for_timing
+    return [list [worst max] [worst min]]
+}
+
+set summary [open $report_dir/eco.txt w]
+proc note {line} {
+    puts $line
+    puts $::summary $line
+}
+note [format "%-8s %-12s %9s %9s" stage extraction setup_ns hold_ns]
+
+lassign [own_slack] own_setup own_hold
+note [format "%-8s %-12s %9.3f %9.3f" before flow $own_setup $own_hold]
+lassign [correlated_slack before] setup hold
+note [format "%-8s %-12s %9.3f %9.3f" before sign-off $setup $hold]
+
+# REPAIR
+# Only where the correlated slack is under the margin: the routed repair then aims at the margin
+# plus the flow extraction's optimism on this database.
+if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
+    set ::routed_setup_margin [expr {max(0.0, $eco_setup_margin + $own_setup - $setup)}]
+    set ::hold_margin [expr {max(0.0, $eco_hold_margin + $own_hold - $hold)}]
+    note [format "repair aims at %.3f ns setup and %.3f ns hold on the flow's extraction" $::routed_setup_margin $::hold_margin]
+    source $::env(ROUTED_REPAIR)
+    antenna_rounds
+    detailed_route -check_only -output_drc $report_dir/route_drc.rpt
+
+    lassign [own_slack] own_setup own_hold
+    note [format "%-8s %-12s %9.3f %9.3f" after flow $own_setup $own_hold]
+    lassign [correlated_slack after] setup hold
+    note [format "%-8s %-12s %9.3f %9.3f" after sign-off $setup $hold]
+} else {
+    note "no repair: the correlated slack meets the margins of $eco_setup_margin ns setup and $eco_hold_margin ns hold"
+}
+close $summary
+
+save_stage 10_eco
