@@ -83,11 +83,12 @@ build/$(1)/11_final.gds: build/$(1)/stamps/gds
 
 # VIEWS FOR THE LEVEL ABOVE
 # Each corner's timing view is written in a session of its own, from the final layout.
-build/$(1)/stamps/views: build/$(1)/11_final.odb flow/views.tcl $$($(1)_sdc) $(FLOW_COMMON) FORCE
-	$$(call stamp,$$($(1)_env) views,build/$(1)/11_final.odb build/$(1)/11_final.spef flow/views.tcl $$($(1)_sdc) $(FLOW_COMMON))
+$(1)_view_spefs := $$(sort $$(foreach corner,slow typ fast,$$(call view_spef,$(1),$$(corner))))
+build/$(1)/stamps/views: build/$(1)/11_final.odb flow/views.tcl $$($(1)_sdc) $$(filter build/signoff/%,$$($(1)_view_spefs)) $(FLOW_COMMON) FORCE
+	$$(call stamp,$$($(1)_env) views,build/$(1)/11_final.odb $$($(1)_view_spefs) flow/views.tcl $$($(1)_sdc) $(FLOW_COMMON))
 $$(call block_views,$(1)) &: build/$(1)/stamps/views
 	@mkdir -p build/$(1)/views
-	$$(foreach corner,slow typ fast,$$($(1)_env) VIEW_CORNER=$$(corner) \
+	$$(foreach corner,slow typ fast,$$($(1)_env) VIEW_CORNER=$$(corner) VIEW_SPEF=$$(call view_spef,$(1),$$(corner)) \
 		$$(call place_and_route,flow/views.tcl,build/$(1)/logs/views_$$(corner).log) > /dev/null &&) true
 
 build/$(1)/stamps/timing: build/$(1)/7_placed.odb flow/report_timing.tcl $$($(1)_sdc) $(FLOW_COMMON) FORCE
@@ -152,6 +153,16 @@ kit := $(FLOW_HOME)/platforms/ihp-sg13g2
 kit_srams := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 kit_lefs := $(kit)/lef/sg13g2_tech.lef $(kit)/lef/sg13g2_stdcell.lef $(foreach sram,$(kit_srams),$(kit)/lef/$(sram).lef)
 kit_gds := $(kit)/gds/sg13g2_stdcell.gds $(foreach sram,$(kit_srams),$(kit)/gds/$(sram).gds)
+
+# Parasitics of a level's timing views. The sector's are the flow's own extraction. The top's
+# views go to the chip's owner, so they are timed on sign-off's extraction of each corner, which
+# moved the top's port paths by up to 0.42 ns against the flow's (slow corner, commit 10b11c6).
+SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+signoff_corner = $(patsubst $(1):%,%,$(filter $(1):%,$(SIGNOFF_CORNERS)))
+view_spef = $(if $(filter matcher,$(1)),build/signoff/matcher/parasitics/$(call signoff_corner,$(2)).spef,build/$(1)/11_final.spef)
+
+build/signoff/matcher/parasitics/%.spef:
+	@echo "$@ is missing: the top's views take sign-off's parasitics, so run make signoff first"; exit 1
 
 $(eval $(call level_rules,sector,$(SECTOR_RTL),,clk_core clk_hit clk_bx))
 $(eval $(call level_rules,matcher,$(MATCHER_RTL),sector,clk_core clk_ring))

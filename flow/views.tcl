@@ -19,7 +19,11 @@ set sdc_file $view_sdc
 set ::clock_tree_built 1
 load_stage 11_final
 set_level_layers
-read_spef $results/11_final.spef
+
+# Parasitics: the flow's own extraction, or the corner's file that make names
+set spef $results/11_final.spef
+if {[info exists ::env(VIEW_SPEF)]} { set spef $::env(VIEW_SPEF) }
+read_spef $spef
 
 write_timing_model -library_name ${level}_$corner $view_dir/${level}_$corner.lib
 # The abstract keeps the gaps between the supply straps on the top layer open, where the level
