@@ -86,8 +86,10 @@ proc resolve_command {path command} {
     # Variables: their text is put into the commands that use them
     if {[regexp {^set (\w+) (.+)$} $command -> name value]} {
         uplevel #0 $command
-        if {[regexp {^\[at_mean_arrival (\w+)\]$} $value]} {
+        if {[regexp {^\[at_mean_arrival (\w+)\]$} $value -> clock]} {
             set value [arrival_words [set ::$name]]
+            emit [format "# %s reaches its registers %.3f ns after its source on average at this corner." \
+                $clock [mean_clock_arrival $clock]]
         } elseif {![regexp {^(\[(get_ports|get_pins|get_clocks|all_inputs|all_outputs|all_clocks)[^][]*\]|-?[0-9.]+)$} $value]} {
             stage_failed "$path: the value of $name is neither a number nor an object list: $value"
         }
