@@ -1,0 +1,293 @@
+Wolfville-TM integration notes
+==============================
+
+These notes are for the owner of the chip that instantiates ``matcher``. The
+block is a hard macro of 2,820.48 x 3,530.52 um in IHP SG13G2, with its four
+sector partitions and 16 SRAMs inside. It runs at 136 MHz on ``clk_core`` and
+10 MHz on ``clk_ring``, and makes ``clk_hit`` and ``clk_bx`` itself by passing
+every second and every fourth core pulse. Behaviour and registers are given in
+the Wolfville-TM plan and the Wolfville-TM interface. Unless stated otherwise,
+figures below are from the whole runs at commit 10b11c6 (run record Third
+closure pass) or from the hand-off check on that layout.
+
+Ports and budgets
+-----------------
+
+The budget of a port is the time that the chip may take outside the block. It counts from the mean clock arrival at the block's
+registers, not from the clock pin, and the block takes the rest of the period
+less the clock's uncertainty. The chip must therefore launch and capture with
+a clock that is balanced to that mean arrival. At the slow corner the mean is
+2.68 ns after the ``clk_core`` pin (2.75 ns for ``clk_hit``, 2.65 ns for
+``clk_bx``, 0.72 ns after the ``clk_ring`` pin). Each hand-off SDC states the
+mean of its corner above the budgets that use it.
+
+.. list-table:: Functional mode
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - dir
+     - clock
+     - outside, max / min (ns)
+   * - west
+     - ``hit_x_data[63:0]``, ``hit_u_data[63:0]``, ``hit_v_data[63:0]``,
+       ``hit_x_valid[1:0]``, ``hit_u_valid[1:0]``, ``hit_v_valid[1:0]``
+     - in
+     - ``clk_hit``
+     - 6.615 / 0 (45% of 14.70)
+   * - west
+     - ``clk_core``, ``rst_n``
+     - in
+     -
+     - ``rst_n``: 7.35 to every clear pin, no hold
+   * - east
+     - ``trk_ready``
+     - in
+     - ``clk_core``
+     - 4.7775 / 0 (65% of 7.35)
+   * - east
+     - ``trk_data[47:0]``, ``trk_valid``
+     - out
+     - ``clk_core``
+     - 4.7775 / 0, load 30 fF
+   * - north
+     - ``bx_bcr``
+     - in
+     - ``clk_bx``
+     - 11.76 / 11.76 (40% of 29.40), captured on the second core edge
+   * - north
+     - ``bx_frame[15:0]``
+     - out
+     - ``clk_bx``
+     - 11.76 / 0
+   * - south
+     - ``ring_in_data[7:0]``, ``ring_in_valid``
+     - in
+     - ``clk_ring``
+     - 50 / 0 (50% of 100)
+   * - south
+     - ``ring_out_data[7:0]``, ``ring_out_valid``
+     - out
+     - ``clk_ring``
+     - 50 / 0
+   * - south
+     - ``clk_ring``, ``ring_rst_n``
+     - in
+     -
+     - ``ring_rst_n``: 7.35 to every clear pin, no hold
+   * - south
+     - ``scan_in[71:0]``, ``scan_out[71:0]``
+     - in, out
+     - ``clk_core``
+     - 3.675 / 0
+   * - south
+     - ``scan_mode``, ``scan_en``
+     - in
+     - ``clk_core``
+     - held at 0
+
+Inputs are timed as driven by ``sg13g2_buf_4`` and outputs with 10 fF of load
+unless the table gives another. The uncertainties inside the block are 0.221 ns
+(``clk_core``), 0.441 ns (``clk_hit``), 0.882 ns (``clk_bx``) and 3.0 ns
+(``clk_ring``) for setup and 0.05 ns for hold, with 5% on-chip variation on
+cells and wires.
+
+The west and east pins are on Metal5, the north and south pins on Metal2. The
+hit pins stand beside the offset table of their plane, ``clk_core`` and
+``rst_n`` in the gap between the u and v tables, the ``trk_`` pins at
+mid-height of the east edge, the ``bx_`` pins over the east strip, the ring
+pins under the west strip and the scan pins under the sector column. The
+abstract gives each pin's exact shape.
+
+What the chip supplies
+----------------------
+
+* ``clk_core`` at 136 MHz from the pad, on the west pin. The block's clock root
+  stands beside that pin, and its tree takes about 2.7 ns at the slow corner.
+* ``clk_ring`` at 10 MHz, asynchronous to ``clk_core``. It must run during
+  reset.
+* The trigger link's ``bx_bcr``, which sets the dividers' phase. It must change
+  11.76 ns after the trigger link's bunch edge (40% into the bunch), so that
+  the block samples its rise on the second core edge after the bunch edge.
+  The path is a two-cycle setup multicycle in the hand-off SDC, which leaves
+  2.94 ns of the window before uncertainty.
+* Hit words from the link deframers in phase with the trigger link: ``clk_hit``
+  edges fall on the even core edges counted from the trigger link's bunch
+  edge, once the first ``bx_bcr`` rise has aligned the dividers.
+* A supply of 1.2 V on every TopMetal2 strap (see Power).
+
+Reset and bring-up
+------------------
+
+Both resets are asserted low, asynchronously, and released through
+synchronizers inside the block. Each must be asserted for at least 300 ns
+(three ``clk_ring`` periods) with both clocks running, because the ring
+handshake must see the idle level of the other side. We bring the block up in
+this order:
+
+#. Assert ``rst_n`` and ``ring_rst_n`` for at least 300 ns, then release them.
+   The core domain runs at once, and the ring node takes its first byte at the
+   first ``clk_ring`` edge after ``ring_rst_n`` has been high for two edges.
+#. Raise ``bx_bcr`` once. Its first rise aligns ``clk_hit`` and ``clk_bx`` to
+   the trigger link and takes the hit and bunch domains out of reset. The
+   bunch after the rise is internal and external bunch 0. Hits sent before
+   are ignored and ``bx_frame`` stays 0.
+#. Program the block over the ring. An access whose last byte arrives 1 us or
+   more after ``rst_n`` rises is carried out as usual. From 30 ns on it is
+   carried out too, but it may wait behind an exchange that the reset cut, and
+   a read may then return 0. Hits must not be sent until the last write has
+   taken effect, 24 core cycles after its last byte.
+
+   * TOLERANCE, SCALE_X and SCALE_Y;
+   * EDGE_WINDOW, LATE_WINDOW and then LATENCY, which must stay between
+     ``LATE_WINDOW + 5`` and 12;
+   * the walk table (WALK 0 to 63);
+   * the offset tables, which ``rst_n`` does not clear: write CONTROL = 1, wait
+     until it reads 0 (256 core cycles), then write OFFSET_X, OFFSET_U and
+     OFFSET_V of every strip, with 63 on each strip to be masked;
+   * the sectors' u and v windows (U_LOW, U_HIGH, V_LOW, V_HIGH), where the
+     defaults do not serve.
+
+#. Send hits.
+
+A full offset load is 6,144 writes of five bytes, about 3.1 ms at 10 MHz with
+packets back to back. A later ``bx_bcr`` rise realigns the dividers only if
+the phase has moved, and a realignment lengthens a divided period, never
+shortens it.
+
+Scan
+----
+
+The block has 72 chains, with ``scan_in[71:0]`` and ``scan_out[71:0]`` on the
+south edge. Chains 0 to 63 belong to the sectors (sector ``k`` has chains
+``16k`` to ``16k+15``, 507 to 509 flops each), and chains 64 to 71 to the top
+(593 to 595 flops each), so a load takes 595 shift cycles. Chain lengths are
+from the floorplan check at placement.
+
+In shift mode ``scan_mode`` and ``scan_en`` are held at 1 and ``clk_core``
+carries the 25 MHz scan clock (40 ns, uncertainty 1.2 ns). ``scan_mode``
+opens every clock gate, so the divided branches pass every edge, and switches
+the ring mux to the ``clk_core`` pin, so the ring domain's flops shift on the
+scan clock through the ring clock's own tree. Those flops end chains 70 and
+71. ``clk_ring`` is not used while shifting, and ``rst_n`` and ``ring_rst_n``
+must be held high. Every port has 20 ns outside in shift mode.
+
+Capture mode has no constraints, and no test patterns exist. The chains have
+not been shifted in simulation, since sign-off does not trace them.
+
+Power
+-----
+
+The supply pins VDD and VSS are 4 um straps on TopMetal2 that run east to west
+across the core, 40 um apart for each net (VDD 87 shapes, VSS 88). The
+sectors' own grids join them from TopMetal1. The workload run took 310.3 mW at
+the typical corner with the sectors, about 260 mA at 1.2 V.
+
+The block's static IR drop budget is 3% of the supply on each rail, counted
+from its TopMetal2 pins: 1.5% for the top's own grid and 1.5% inside each
+sector. With an ideal supply along every strap the top used 0.127% (VSS, and
+0.058% on VDD) and each sector 0.031%, so about 2.8% of the block's share is
+left. The chip's own drop up to the straps comes on top of that. A supply that
+reaches the straps only at some points, or only at their ends, was not
+analysed.
+
+Layers and keep-outs
+--------------------
+
+The block uses every metal from Metal1 to TopMetal2. Signal routing stops at
+TopMetal1, and TopMetal2 carries only the supply straps. The abstract's
+obstructions cover 83% to 90% of the outline on each layer from Metal1 to
+TopMetal1 and the whole core on TopMetal2, so the chip routes nothing over the
+block. The core lies 10.08 um (east, west) and 11.34 um (north, south)
+inside the outline, and the supply straps end at the core's edge. No halo is
+asked beyond the outline. The abstract carries antenna areas for the pins, but
+they were not compared with the layout.
+
+Hand-off views
+--------------
+
+``make handoff`` (after ``make signoff``) writes the views to
+``build/handoff`` with a manifest and checksums. The constraints are the
+project's own for each mode, resolved to plain SDC at each corner, because
+the register nearest the mean clock arrival differs between corners.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - modes and corners
+   * - layout, sectors and SRAMs merged
+     - ``matcher.gds``
+     - all
+   * - abstract
+     - ``matcher.lef``
+     - all
+   * - netlist
+     - ``matcher.v``, with ``sector_<corner>.lib`` for the sectors
+     - all
+   * - timing model
+     - ``matcher_<corner>.lib``
+     - slow, typ, fast; written from the flow's constraints, scan controls free
+   * - parasitics
+     - ``matcher_<corner>.spef``
+     - slow, typ, fast
+   * - constraints
+     - ``matcher_<mode>_<corner>.sdc``
+     - func and shift at slow, typ, fast
+
+The corners are slow (1.08 V, 125 C), typ (1.20 V, 25 C) and fast (1.32 V,
+-40 C, with the SRAMs' view at -55 C). The parasitics are sign-off's
+extraction, with capacitance scaled by 1.12 at slow and 0.88 at fast.
+
+The hand-off check (``make handoff-check``) compares the views with each
+other:
+
+* the abstract's pins with the GDS pin labels (name, layer and position) and
+  with the netlist's ports and directions;
+* each SDC read against the netlist and parasitics with no warning, and equal,
+  as written back by the timer, to the project's constraints read with
+  sign-off's helper on the same layout;
+* each timing model against the routed layout at its corner, with every port
+  at zero delay from the clocks that the model relates it to, 5% derates on
+  both sides and the false paths from ports. Every port's worst slack at both
+  path delays must agree within 20 ps.
+
+On the layout of commit 10b11c6 every check passed. The largest model
+difference was 8.4 ps at slow, 4.7 ps at typ and 3.6 ps at fast, each on a
+``scan_out`` output. ``make handoff-selftest`` shows the check failing on a
+renamed LEF pin, an SDC line that names a missing port, and the slow model
+given as the fast one.
+
+Using the timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+* The models carry no exceptions. The chip's constraints must carry the
+  multicycle on ``bx_bcr``, the maximum delays and hold false paths of the two
+  resets, and the ring crossings, as the hand-off SDC gives them. The layout
+  tool's model writer leaves out exceptions with ``-to`` or ``-through``, so a
+  model can be tight on the ring crossings.
+* The models relate every port to ``clk_core`` or ``clk_ring``, since
+  ``clk_hit`` and ``clk_bx`` exist only inside the block.
+* Shift mode is not in the models, whose ring flops stay on ``clk_ring``. Shift
+  timing at the chip must use the netlist, the parasitics and the shift SDC.
+
+Open and not checked
+--------------------
+
+* The block is not signed off. Setup at the slow corner misses by 0.021 ns on
+  seven endpoints, most of them from ``trk_ready`` into the east port's
+  registers. Until that is closed, the chip must deliver ``trk_ready``
+  0.021 ns earlier than its budget at the slow corner. The timing models show
+  this miss.
+* The sectors' timing views are written on the flow's own extraction, not on
+  sign-off's. The top's views were 0.42 ns off sign-off's timing on its own
+  port paths before they were moved to sign-off's extraction, and the sectors'
+  share of such an error is not measured. The top's models include the
+  sectors' views on the scan paths that run straight into the sectors.
+* Sign-off's own timing session chose another register near the mean for 7 of
+  the 15 reference pins; the clock reaches each of ours within 1.0 ps of
+  sign-off's choice.
+* Chip-level timing with these views, the abstract's obstructions against the
+  GDS, the antenna areas of the abstract, scan capture and a chain flush were
+  not checked.
