@@ -14,7 +14,8 @@ at 136 MHz as a top level `matcher` with four hardened `sector` partitions and
 The specification is `doc/plan.rst` (behaviour, clocking, memories,
 floorplan) with `doc/interface.rst` (ports, formats, registers). The review
 findings and their fixes are in `doc/design_review.rst`, the protocol models
-in `doc/model.rst`, and the run records in `runs/` (table in `runs/runs.csv`).
+in `doc/model.rst`, the notes for the chip's owner in `doc/integration.rst`,
+and the run records in `runs/` (table in `runs/runs.csv`).
 
 ## Status
 
@@ -102,6 +103,7 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
 | `make pictures` | the layout pictures in `doc/` |
-| `make handoff` | GDS, LEF, Liberty by corner, netlist, SPEF and the SDC of both modes of the top, in `build/handoff` |
+| `make handoff` | after `make signoff`: the top's GDS, LEF and netlist, and for each corner its Liberty, sign-off's SPEF and the SDC of both modes resolved to plain SDC, in `build/handoff` with a manifest; then the hand-off check of the views against each other |
+| `make handoff-selftest` | the hand-off check on three faulty copies of the views, on which it must fail |
 
 `build/` holds every output; it may be a link to a cache folder.
