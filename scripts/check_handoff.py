@@ -260,18 +260,18 @@ def check_sdc_lines(func_sdc):
     """Clock periods, derates, loads, the clock mux's case analysis and the false paths from ports.
     The model leaves out the checks that those false paths remove, and keeps every path that a
     multicycle or a maximum delay covers as a plain single-cycle arc."""
-    periods, shared, layout_only = {}, [], []
+    periods, both_sides, layout_only = {}, [], []
     for line in written_constraints(func_sdc):
         found = re.match(r"create_clock -name (\w+) -period ([0-9.]+) \[get_ports (\w+)\]", line)
         if found:
             periods[found.group(3)] = (found.group(1), found.group(2))
         elif re.match(r"set_(timing_derate|load) ", line):
-            shared.append(line)
+            both_sides.append(line)
         elif re.match(r"set_case_analysis \S+ \[get_pins ", line):
             layout_only.append(line)
         elif re.match(r"set_false_path .*-from \[get_ports [^]]*\]$", line):
-            shared.append(line)
-    return periods, shared, layout_only
+            both_sides.append(line)
+    return periods, both_sides, layout_only
 
 
 def port_slacks(path):
@@ -302,7 +302,7 @@ def wrapper(ports, top, path):
 def check_models(arguments, handoff, top, work):
     ports = netlist_ports(need(f"{handoff}/{top}.v"), top)
     netlist_wrapper = wrapper(ports, top, f"{work}/{top}_wrapper.v")
-    periods, shared, layout_only = check_sdc_lines(need(f"{handoff}/{top}_func_slow.sdc"))
+    periods, both_sides, layout_only = check_sdc_lines(need(f"{handoff}/{top}_func_slow.sdc"))
 
     for corner in CORNERS:
         model = need(f"{handoff}/{top}_{corner}.lib")
@@ -316,7 +316,7 @@ def check_models(arguments, handoff, top, work):
         lines = [f"create_clock -name {name} -period {period} [get_ports {port}]"
                  for port, (name, period) in sorted(periods.items())]
         lines.append("set_propagated_clock [all_clocks]")
-        lines += shared
+        lines += both_sides
         for name in sorted(related):
             if name in periods:
                 continue
