@@ -8,7 +8,8 @@ sector partitions and 16 SRAMs inside. It runs at 136 MHz on ``clk_core`` and
 every second and every fourth core pulse. Behaviour and registers are given in
 the Wolfville-TM plan and the Wolfville-TM interface. Unless stated otherwise,
 figures below are from the whole runs at commit 10b11c6 (run record Third
-closure pass) or from the hand-off check on that layout.
+closure pass) or from the hand-off views of that layout (run record Hand-off
+views of the top).
 
 Ports and budgets
 -----------------

@@ -24,3 +24,4 @@ closure_pass3,matcher,sign-off timing only (max_transition 0.8 ns before the wir
 closure_pass3,matcher,sign-off timing only (routed wire derate 1.18),-0.021,,0.095,0,,,ddbe660,closure_pass3.rst
 closure_pass3,sector,sign-off (whole run),0.145,0,0.116,0,0,943047,10b11c6,closure_pass3.rst
 closure_pass3,matcher,sign-off (whole run),-0.021,-0.069,0.095,0,0,560047,10b11c6,closure_pass3.rst
+handoff_views,matcher,hand-off views and their check (final layout of 10b11c6),,,,,,,10b11c6,handoff_views.rst
