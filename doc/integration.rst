@@ -14,9 +14,9 @@ views of the top).
 Ports and budgets
 -----------------
 
-The budget of a port is the time that the chip may take outside the block. It counts from the mean clock arrival at the block's
-registers, not from the clock pin, and the block takes the rest of the period
-less the clock's uncertainty. The chip must therefore launch and capture with
+The budget of a port is the time that the chip may take outside the block. It
+counts from the mean clock arrival at the block's registers, not from the clock
+pin, and the block takes the rest of the period less the clock's uncertainty. The chip must therefore launch and capture with
 a clock that is balanced to that mean arrival. At the slow corner the mean is
 2.68 ns after the ``clk_core`` pin (2.75 ns for ``clk_hit``, 2.65 ns for
 ``clk_bx``, 0.72 ns after the ``clk_ring`` pin). Each hand-off SDC states the
@@ -279,8 +279,7 @@ Open and not checked
 * The block is not signed off. Setup at the slow corner misses by 0.021 ns on
   seven endpoints, most of them from ``trk_ready`` into the east port's
   registers. Until that is closed, the chip must deliver ``trk_ready``
-  0.021 ns earlier than its budget at the slow corner. The timing models show
-  this miss.
+  0.021 ns earlier than its budget at the slow corner.
 * The sectors' timing views are written on the flow's own extraction, not on
   sign-off's. The top's views were 0.42 ns off sign-off's timing on its own
   port paths before they were moved to sign-off's extraction, and the sectors'
