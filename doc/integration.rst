@@ -77,7 +77,7 @@ mean of its corner above the budgets that use it.
      -
      - ``ring_rst_n``: 7.35 to every clear pin, no hold
    * - south
-     - ``scan_in[71:0]``, ``scan_out[71:0]``
+     - ``scan_in[72:0]``, ``scan_out[72:0]``
      - in, out
      - ``clk_core``
      - 3.675 / 0
@@ -159,10 +159,10 @@ shortens it.
 Scan
 ----
 
-The block has 72 chains, with ``scan_in[71:0]`` and ``scan_out[71:0]`` on the
+The block has 73 chains, with ``scan_in[72:0]`` and ``scan_out[72:0]`` on the
 south edge. Chains 0 to 63 belong to the sectors (sector ``k`` has chains
-``16k`` to ``16k+15``, 507 to 509 flops each), and chains 64 to 71 to the top
-(593 to 595 flops each), so a load takes 595 shift cycles. Chain lengths are
+``16k`` to ``16k+15``, 507 to 509 flops each), and chains 64 to 72 to the top
+(550 to 551 flops each), so a load takes 551 shift cycles. Chain lengths are
 from the floorplan check at placement.
 
 In shift mode ``scan_mode`` and ``scan_en`` are held at 1 and ``clk_core``

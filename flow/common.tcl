@@ -65,6 +65,20 @@ proc read_timing {} {
         set_propagated_clock [all_clocks]
     }
     source $platform/setRC.tcl
+
+    # The platform gives each cut a tenth of the resistance that the kit's technology LEF gives
+    # it (Via1: 2 against 20 ohm), and the layout tool's extraction takes the platform's, which
+    # read routed nets at a third of sign-off's resistance. Each via layer gets the LEF's value,
+    # read from the LEF itself, since the platform's value is kept in every saved database.
+    set channel [open $platform/lef/sg13g2_tech.lef]
+    set lef [read $channel]
+    close $channel
+    foreach via {Via1 Via2 Via3 Via4 TopVia1 TopVia2} {
+        if {![regexp [format {\nLAYER %s\s.*?\n\s*RESISTANCE\s+(\S+)\s*;} $via] $lef -> ohms] || $ohms <= 0} {
+            stage_failed "the technology LEF gives $via no resistance"
+        }
+        set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
+    }
 }
 
 proc load_stage {name} {

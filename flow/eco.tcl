@@ -53,7 +53,9 @@ proc correlated_slack {tag} {
         close $channel
         read_spef -corner $corner $eco_dir/${tag}_$corner.spef
     }
-    file delete $def $raw
+    file rename -force $raw $eco_dir/${tag}_typ.spef
+    file delete $def
+    set ::last_extraction $tag
     return [list [worst max] [worst min]]
 }
 
@@ -94,5 +96,11 @@ if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
     note "no repair: the correlated slack meets the margins of $eco_setup_margin ns setup and $eco_hold_margin ns hold"
 }
 close $summary
+
+# The last extraction of each corner stands for the final layout, whose fill adds no wire, and
+# times the level's views for the level above.
+foreach corner {slow typ fast} {
+    file copy -force $eco_dir/${last_extraction}_$corner.spef $eco_dir/final_$corner.spef
+}
 
 save_stage 10_eco

@@ -154,12 +154,13 @@ kit_srams := RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
 kit_lefs := $(kit)/lef/sg13g2_tech.lef $(kit)/lef/sg13g2_stdcell.lef $(foreach sram,$(kit_srams),$(kit)/lef/$(sram).lef)
 kit_gds := $(kit)/gds/sg13g2_stdcell.gds $(foreach sram,$(kit_srams),$(kit)/gds/$(sram).gds)
 
-# Parasitics of a level's timing views. The sector's are the flow's own extraction. The top's
-# views go to the chip's owner, so they are timed on sign-off's extraction of each corner, which
-# moved the top's port paths by up to 0.42 ns against the flow's (slow corner, commit 10b11c6).
+# Parasitics of a level's timing views. The sector's are the ECO stage's last extraction, made as
+# sign-off extracts, since the top's sign-off times the sectors by these views. The top's views go
+# to the chip's owner, so they are timed on sign-off's own extraction of each corner, which moved
+# the top's port paths by up to 0.42 ns against the flow's (slow corner, commit 10b11c6).
 SIGNOFF_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 signoff_corner = $(patsubst $(1):%,%,$(filter $(1):%,$(SIGNOFF_CORNERS)))
-view_spef = $(if $(filter matcher,$(1)),build/signoff/matcher/parasitics/$(call signoff_corner,$(2)).spef,build/$(1)/11_final.spef)
+view_spef = $(if $(filter matcher,$(1)),build/signoff/matcher/parasitics/$(call signoff_corner,$(2)).spef,build/$(1)/eco/final_$(2).spef)
 
 build/signoff/matcher/parasitics/%.spef:
 	@echo "$@ is missing: the top's views take sign-off's parasitics, so run make signoff first"; exit 1
