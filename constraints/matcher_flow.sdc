@@ -60,13 +60,11 @@ set_output_delay {*}$ring -max 50.0 [get_ports {ring_out_data[*] ring_out_valid}
 set_output_delay {*}$ring -min 0.0 [get_ports {ring_out_data[*] ring_out_valid}]
 
 # South edge: scan, timed on the core clock so that the chains and the enable tree are repaired
-# for setup and hold like core paths. The ports carry data only in shift mode, which gives them
-# half a 40 ns period; here they and the enable get a whole core period. With half a core period,
-# sector 0's chain outputs, which cross the die to the south edge, drove the repair toward paths
-# that no mode uses.
-set_input_delay {*}$core -max 0.0 [get_ports {scan_in[*]}]
+# for setup and hold like core paths. The enable is constant in functional mode, and shift mode
+# gives it half a 40 ns period; here it gets a whole core period.
+set_input_delay {*}$core -max 3.675 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 3.675 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
 set_input_delay {*}$core -max 0.0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0.0 [get_ports {scan_en scan_mode}]

@@ -78,22 +78,29 @@ lassign [correlated_slack before] setup hold
 note [format "%-8s %-12s %9.3f %9.3f" before sign-off $setup $hold]
 
 # REPAIR
-# Only where the correlated slack is under the margin: the routed repair then aims at the margin
-# plus the flow extraction's optimism on this database.
-if {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
-    set ::routed_setup_margin [expr {max(0.0, $eco_setup_margin + $own_setup - $setup)}]
-    set ::hold_margin [expr {max(0.0, $eco_hold_margin + $own_hold - $hold)}]
-    note [format "repair aims at %.3f ns setup and %.3f ns hold on the flow's extraction" $::routed_setup_margin $::hold_margin]
+# Only where the correlated slack is under the margin. Each round of the router's routed repair
+# aims at the margin plus the flow extraction's optimism on the database as it stands, and a round
+# that leaves a miss is followed by one that aims 0.05 ns further, three rounds at most.
+set further 0.0
+for {set round 1} {$round <= 3} {incr round} {
+    if {$setup >= $eco_setup_margin && $hold >= $eco_hold_margin} break
+    set ::routed_setup_margin [expr {$eco_setup_margin + max(0.0, $own_setup - $setup) + $further}]
+    set ::hold_margin [expr {$eco_hold_margin + max(0.0, $own_hold - $hold) + $further}]
+    note [format "round %d aims at %.3f ns setup and %.3f ns hold on the flow's extraction" $round $::routed_setup_margin $::hold_margin]
     source $::env(ROUTED_REPAIR)
     antenna_rounds
     detailed_route -check_only -output_drc $report_dir/route_drc.rpt
 
     lassign [own_slack] own_setup own_hold
-    note [format "%-8s %-12s %9.3f %9.3f" after flow $own_setup $own_hold]
-    lassign [correlated_slack after] setup hold
-    note [format "%-8s %-12s %9.3f %9.3f" after sign-off $setup $hold]
-} else {
+    note [format "%-8s %-12s %9.3f %9.3f" "round $round" flow $own_setup $own_hold]
+    lassign [correlated_slack round$round] setup hold
+    note [format "%-8s %-12s %9.3f %9.3f" "round $round" sign-off $setup $hold]
+    set further [expr {$further + 0.05}]
+}
+if {$round == 1} {
     note "no repair: the correlated slack meets the margins of $eco_setup_margin ns setup and $eco_hold_margin ns hold"
+} elseif {$setup < $eco_setup_margin || $hold < $eco_hold_margin} {
+    note "the margins are not met after three rounds"
 }
 close $summary
 
