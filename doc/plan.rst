@@ -765,6 +765,9 @@ inside the sector. The top's tree drives the sectors' clock pins from a
 balanced trunk along the west strip and reaches the east strip through the
 middle channel, allowing for the sector's internal latency from its timing
 views. Inside the sector the three clock trees are balanced to each other.
+The 16 SRAMs are sinks of the ``clk_core`` tree, so their clock pins count in
+that domain's insertion delay and skew, and an SRAM joined by data to a
+divided-clock register would form a crossing pair like a register.
 
 The three sector clock pins are driven from three different clock gates, so
 the top's skew between them (about 0.25 ns by the crossing skew check) falls

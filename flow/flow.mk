@@ -220,10 +220,12 @@ project-checks:
 	@status=0; for check in $(PROJECT_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
-# Flat sessions read the netlists and parasitics that sign-off extracted from each level.
-flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=build/signoff/matcher/layout/final.v \
-	FLAT_BLOCK_NETLIST=build/signoff/sector/layout/final.v \
-	FLAT_TOP_SPEF=build/signoff/matcher/parasitics/$(3).spef FLAT_BLOCK_SPEF=build/signoff/sector/parasitics/$(3).spef
+# Flat sessions read the netlists and parasitics that sign-off extracted from each level. FLAT_BUILD
+# may name another build folder whose layouts are to be checked; it is only read.
+FLAT_BUILD ?= build
+flat_env = FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_TOP_NETLIST=$(FLAT_BUILD)/signoff/matcher/layout/final.v \
+	FLAT_BLOCK_NETLIST=$(FLAT_BUILD)/signoff/sector/layout/final.v \
+	FLAT_TOP_SPEF=$(FLAT_BUILD)/signoff/matcher/parasitics/$(3).spef FLAT_BLOCK_SPEF=$(FLAT_BUILD)/signoff/sector/parasitics/$(3).spef
 
 # $(call flat_check,SCRIPT,MODES,REPORT,EXTRA_ENV)
 define flat_check
@@ -237,8 +239,9 @@ define flat_check
 	done; done; exit $$status
 endef
 
+# Every crossing pair of a corner is listed in build/checks/crossing_pairs_CORNER.txt.
 crossing-skew:
-	$(call flat_check,crossing_skew.tcl,func,crossing_skew,)
+	$(call flat_check,crossing_skew.tcl,func,crossing_skew,CROSSING_PAIRS=build/checks/crossing_pairs)
 
 flat-timing:
 	$(call flat_check,flat_timing.tcl,func shift,flat_timing,)
@@ -277,9 +280,9 @@ strip-usage: build/matcher/11_final.odb
 project-checks-selftest:
 	@status=0; \
 	$(MAKE) --no-print-directory crossing-skew-bad > /dev/null 2>&1; \
-	if grep -q '^crossing pairs .* FAIL' build/checks/crossing_skew_bad.txt; \
-		then echo "crossing-skew fails on tests/cases/crossing_late_hit.sdc, as it must"; \
-		else echo "crossing-skew passed the pairs of a late clk_hit"; status=1; fi; \
+	if [ "$$(grep -c '^crossing pairs .* FAIL' build/checks/crossing_skew_bad.txt)" = 2 ]; \
+		then echo "crossing-skew fails on tests/cases/crossing_late_hit.sdc at both corners, as it must"; \
+		else echo "crossing-skew passed the pairs of a late clk_hit at a corner"; status=1; fi; \
 	$(MAKE) --no-print-directory flat-timing-bad > /dev/null 2>&1; \
 	if grep -q '^func  slow  setup WNS *-[1-9][0-9]*\.[0-9]* ns.*FAIL' build/checks/flat_timing_bad.txt; \
 		then echo "flat-timing fails on tests/cases/flat_tight_uncertainty.sdc, as it must"; \
@@ -296,7 +299,7 @@ project-checks-selftest:
 
 .PHONY: crossing-skew-bad flat-timing-bad clock-slew-bad tm2-spacing-bad utilization-bad
 crossing-skew-bad:
-	$(call flat_check,crossing_skew.tcl,func,crossing_skew_bad,FLAT_SDC=tests/cases/crossing_late_hit.sdc)
+	$(call flat_check,crossing_skew.tcl,func,crossing_skew_bad,FLAT_SDC=tests/cases/crossing_late_hit.sdc CROSSING_PAIRS=build/checks/crossing_pairs_bad)
 flat-timing-bad:
 	$(call flat_check,flat_timing.tcl,func,flat_timing_bad,FLAT_SDC=tests/cases/flat_tight_uncertainty.sdc)
 clock-slew-bad:

@@ -4,89 +4,159 @@ set limit_crossing 0.7
 set limit_insertion 5.9
 set limit_skew 0.7
 
-# REGISTERS BY CLOCK
-# Register clock pins of every domain, flat across the partitions. SRAMs are left out, since they
-# are no sinks of a tree, and so are the ring's registers, whose clock mux passes clk_core only in
-# shift mode.
+set pairs_file build/checks/crossing_pairs
+if {[info exists ::env(CROSSING_PAIRS)] && $::env(CROSSING_PAIRS) ne ""} { set pairs_file $::env(CROSSING_PAIRS) }
+set pairs_file ${pairs_file}_$corner.txt
+
+# SINKS BY CLOCK
+# Register and SRAM clock pins of every domain, flat across the partitions. The SRAMs hang on the
+# same trees as the registers, so their clock pins count in their domain's insertion and spread.
+# A sink belongs to the clock that reaches its pin, because all_registers -clock clk_core also
+# lists the divided clocks' registers. The ring's registers are left out, since their clock mux
+# passes clk_core only in shift mode.
 set arrival {}
-set ring {}
-foreach pin [all_registers -clock clk_ring -clock_pins] { dict set ring [get_full_name $pin] 1 }
-foreach clock {clk_core clk_hit clk_bx} {
-    set count 0
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set cell [$pin instance]
-        if {[get_property $cell is_macro] || [string match RM_* [get_property $cell ref_name]]} continue
-        if {[dict exists $ring [get_full_name $pin]]} continue
-        set time [clock_arrival $pin]
-        if {$time eq ""} continue
-        dict set arrival [get_full_name [$pin instance]] $time
-        dict set domain [get_full_name [$pin instance]] $clock
-        dict lappend times $clock $time
-        incr count
+set domain {}
+set times {}
+set sram {}
+set srams {}
+foreach pin [all_registers -clock_pins] {
+    set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
+    if {"clk_ring" in $clocks} continue
+    set clock ""
+    foreach candidate {clk_bx clk_hit clk_core} {
+        if {$candidate in $clocks} {
+            set clock $candidate
+            break
+        }
     }
-    if {!$count} { fail "cannot run: no register of $clock has a clock arrival" }
+    if {$clock eq ""} continue
+    set cell [$pin instance]
+    set name [get_full_name $cell]
+    set time [clock_arrival $pin $clock]
+    if {$time eq ""} continue
+    if {[get_property $cell is_macro] || [string match RM_* [get_property $cell ref_name]]} {
+        dict set sram $name [get_name [$pin port]]
+        dict lappend srams $clock $name
+    }
+    dict set arrival $name $time
+    dict set domain $name $clock
+    dict lappend times $clock $time
 }
+foreach clock {clk_core clk_hit clk_bx} {
+    if {![dict exists $times $clock]} { fail "cannot run: no register of $clock has a clock arrival" }
+}
+if {![dict size $sram]} { fail "cannot run: no SRAM clock pin has a clock arrival" }
 
 # DOMAINS
 set failed 0
-puts [format "%-9s %-5s %9s %12s %10s %10s" clock corner registers insertion_ns spread_ns verdict]
+puts [format "%-9s %-5s %6s %5s %12s %10s %10s" clock corner sinks srams insertion_ns spread_ns verdict]
 foreach clock {clk_core clk_hit clk_bx} {
     set values [dict get $times $clock]
     set first ""
+    set last ""
     dict for {name time} $arrival {
         if {[dict get $domain $name] ne $clock} continue
         if {$first eq "" || $time < [dict get $arrival $first]} { set first $name }
+        if {$last eq "" || $time > [dict get $arrival $last]} { set last $name }
     }
     set latest [tcl::mathfunc::max {*}$values]
     set spread [expr {$latest - [tcl::mathfunc::min {*}$values]}]
     set verdict [expr {$latest > $limit_insertion || $spread > $limit_skew ? "FAIL" : "ok"}]
     if {$verdict eq "FAIL"} { set failed 1 }
-    puts [format "%-9s %-5s %9d %12.3f %10.3f %10s  earliest %s" $clock $corner [llength $values] $latest $spread $verdict $first]
+    set sram_count [expr {[dict exists $srams $clock] ? [llength [dict get $srams $clock]] : 0}]
+    puts [format "%-9s %-5s %6d %5d %12.3f %10.3f %10s  earliest %s, latest %s" \
+        $clock $corner [llength $values] $sram_count $latest $spread $verdict $first $last]
+}
+dict for {name pin} $sram {
+    puts [format "clock pin %-5s %s/%s (%s) %.3f ns" $corner $name $pin [dict get $domain $name] [dict get $arrival $name]]
 }
 
 # CROSSING PAIRS
-# A pair is a register of a divided clock and a clk_core register joined through its D pin, in
-# either direction.
-proc registers_behind {pin direction} {
+# A pair is a sink of a divided clock and a clk_core sink joined by data, in either direction. A
+# register takes data at D; an SRAM at every input but its clock.
+proc captures {name} {
+    if {[dict exists $::sram $name]} {
+        set pins {}
+        foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {
+            if {[get_name [$pin port]] ne [dict get $::sram $name]} { lappend pins $pin }
+        }
+        return $pins
+    }
+    get_pins -quiet $name/D
+}
+
+proc launches {name} {
+    get_pins -of_objects [get_cells $name] -filter "direction == output"
+}
+
+proc sinks_behind {pins direction} {
+    if {![llength $pins]} { return {} }
     if {$direction eq "in"} {
-        set found [get_fanin -to $pin -flat -startpoints_only -trace_arcs enabled]
+        set found [get_fanin -to $pins -flat -startpoints_only -trace_arcs enabled]
     } else {
-        set found [get_fanout -from $pin -flat -endpoints_only -trace_arcs enabled]
+        set found [get_fanout -from $pins -flat -endpoints_only -trace_arcs enabled]
     }
     set names {}
     foreach point $found {
         set inst [$point instance]
         if {$inst eq "NULL" || $inst eq ""} continue
-        if {$direction eq "out" && [get_name [$point port]] ne "D"} continue
-        lappend names [get_full_name $inst]
+        set name [get_full_name $inst]
+        if {$direction eq "out" && ![dict exists $::sram $name] && [get_name [$point port]] ne "D"} continue
+        lappend names $name
     }
     lsort -unique $names
 }
 
-set pairs 0
-set worst 0.0
-set worst_pair ""
+set rows {}
 foreach {name clock} $domain {
     if {$clock eq "clk_core"} continue
-    set capture [get_pins $name/D]
-    set launch [get_pins $name/Q]
-    foreach {direction pin} [list in $capture out $launch] {
-        if {![llength $pin]} continue
-        foreach other [registers_behind $pin $direction] {
+    foreach {direction pins} [list in [captures $name] out [launches $name]] {
+        foreach other [sinks_behind $pins $direction] {
             if {![dict exists $domain $other] || [dict get $domain $other] ne "clk_core"} continue
             set difference [expr {[dict get $arrival $other] - [dict get $arrival $name]}]
-            incr pairs
-            if {abs($difference) > abs($worst)} {
-                set worst $difference
-                set worst_pair [expr {$direction eq "in" ? "$other -> $name" : "$name -> $other"}]
+            if {$direction eq "in"} {
+                set launch $other
+                set capture $name
+            } else {
+                set launch $name
+                set capture $other
             }
+            lappend rows [list $difference $launch $capture]
         }
     }
 }
-if {!$pairs} { fail "cannot run: no crossing pair between clk_core and a divided clock was found" }
-set verdict [expr {abs($worst) > $limit_crossing ? "FAIL" : "ok"}]
+if {![llength $rows]} { fail "cannot run: no crossing pair between clk_core and a divided clock was found" }
+
+# REPORT
+# Every pair, largest difference first
+set rows [lsort -real -decreasing -index 0 [lmap row $rows { linsert $row 0 [expr {abs([lindex $row 0])}] }]]
+file mkdir [file dirname $pairs_file]
+set report [open $pairs_file w]
+puts $report "# crossing pairs, mode $mode, corner $corner, limit $limit_crossing ns on |clk_core minus divided arrival|"
+puts $report [format "%13s  %-8s %9s  %-8s %9s  %s" difference_ns launch launch_ns capture capture_ns "launch register -> capture register"]
+set low ""
+set high ""
+foreach row $rows {
+    lassign $row magnitude difference launch capture
+    if {$low eq "" || $difference < $low} { set low $difference }
+    if {$high eq "" || $difference > $high} { set high $difference }
+    puts $report [format "%13.3f  %-8s %9.3f  %-8s %9.3f  %s -> %s" $difference \
+        [dict get $domain $launch] [dict get $arrival $launch] \
+        [dict get $domain $capture] [dict get $arrival $capture] $launch $capture]
+}
+close $report
+
+lassign [lindex $rows 0] magnitude worst launch capture
+set sram_pairs 0
+foreach row $rows {
+    if {[dict exists $sram [lindex $row 2]] || [dict exists $sram [lindex $row 3]]} { incr sram_pairs }
+}
+set verdict [expr {$magnitude > $limit_crossing ? "FAIL" : "ok"}]
 if {$verdict eq "FAIL"} { set failed 1 }
 puts [format "crossing pairs %d at %s: largest clk_core minus divided arrival %.3f ns (limit %.1f) %s" \
-    $pairs $corner $worst $limit_crossing $verdict]
-puts "worst pair: $worst_pair"
+    [llength $rows] $corner $worst $limit_crossing $verdict]
+puts "worst pair: $launch -> $capture"
+puts [format "crossing spread at %s: clk_core minus divided arrival from %.3f to %.3f ns (%.3f ns), %d pairs with an SRAM" \
+    $corner $low $high [expr {$high - $low}] $sram_pairs]
+puts "crossing report: $pairs_file"
 exit $failed

@@ -47,10 +47,11 @@ foreach partition $partitions {
 }
 puts "Flat design: [llength [get_cells -hierarchical *]] cells, mode $mode, corner $corner"
 
-# Clock arrival at a register's clock pin, midway between early and late
-proc clock_arrival {pin} {
+# Clock arrival at a register's clock pin, midway between early and late, of the first clock
+# listed or of the one named
+proc clock_arrival {pin {clock {\S+}}} {
     with_output_to_variable text { report_arrival -digits 4 $pin }
-    if {[regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    if {[regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
         return [expr {($early + $late) / 2}]
     }
     return ""
