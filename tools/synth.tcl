@@ -1,5 +1,6 @@
 # Arguments are NAME=VALUE words: top, files (a file list), sdc, netlist, stages, report, threads, and
-# optional params (NAME=VALUE,...) for the top's parameters.
+# optional params (NAME=VALUE,...) for the top's parameters and hierarchy=units, which builds every
+# module within its own borders, for counts by unit.
 foreach word $argv {
     if {![regexp {^([a-z_]+)=(.*)$} $word -> key value]} { error "synth.tcl: bad argument '$word'" }
     set arg($key) $value
@@ -59,6 +60,9 @@ if {[info exists arg(params)] && $arg(params) ne ""} {
 }
 if {[info exists arg(blackboxes)] && $arg(blackboxes) ne ""} {
     foreach box [split $arg(blackboxes) ,] { lappend params -blackbox $box }
+}
+if {[info exists arg(hierarchy)] && $arg(hierarchy) eq "units"} {
+    set_keep_hierarchy -all
 }
 read_rtl -top $arg(top) {*}$params {*}$files
 read_sdc -read_dir /opt/signoff $arg(sdc)

@@ -10,10 +10,12 @@ EQUIV := eqcheck
 # routing stage sources it.
 export ROUTED_REPAIR := tools/routed_repair.tcl
 
-# $(call synthesize,TOP,FILE_LIST,SDC,NETLIST,STAGES_DIR,REPORT,BLACKBOXES,MACRO_LIBS)
-# BLACKBOXES and MACRO_LIBS are comma-separated and may be empty.
+# $(call synthesize,TOP,FILE_LIST,SDC,NETLIST,STAGES_DIR,REPORT,BLACKBOXES,MACRO_LIBS[,PARAMS[,HIERARCHY]])
+# BLACKBOXES, MACRO_LIBS and PARAMS (NAME=VALUE) are comma-separated and may be empty. HIERARCHY
+# "units" keeps the modules for counts by unit. The command is unchanged without the last two, so
+# that stamps of earlier builds still match.
 synthesize = $(SYNTH) tools/synth.tcl top=$(1) files=$(2) sdc=$(3) netlist=$(4) stages=$(5) \
-	report=$(6) threads=$(THREADS) blackboxes=$(7) macro_libs=$(8)
+	report=$(6) threads=$(THREADS) blackboxes=$(7) macro_libs=$(8)$(if $(9), params=$(9))$(if $(10), hierarchy=$(10))
 
 # $(call place_and_route,SCRIPT,LOG)
 place_and_route = $(PNR) -log $(2) $(1)
