@@ -745,6 +745,109 @@ and the column stands a 30 um channel above the core's south edge so that
 scan wires can pass under it; neither counts as placeable area
 (``runs/top_routing.rst``).
 
+Cells by unit
+~~~~~~~~~~~~~
+
+The requirements estimated about 16,000 cells for a sector and 12,000 for the
+top. Synthesis of the RTL at commit 10b11c6 gives 45,322 cells with 8,126
+registers in the sector and 21,590 with 4,753 in the top. The estimates did
+not count the flop arrays that the behaviour above needs, and these make up
+most of the difference. The counts by unit below come from a build with every
+module kept apart (``make sizes``, run record "Sizes by search width and by
+unit"), which gives 3.2% more cells in the sector and 0.9% more at the top
+than the flat build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sector unit
+     - cells
+     - registers
+   * - pair scheduler
+     - 12,050
+     - 1,803
+   * - bucket writers x, u, v
+     - 6,903, 5,034, 5,006
+     - 1,464, 937, 937
+   * - triplet builder
+     - 5,665
+     - 1,180
+   * - search sequencer
+     - 3,531
+     - 72
+   * - bucket cache
+     - 2,595
+     - 768
+   * - pair-test array
+     - 1,657
+     - 0
+   * - hit capture x, u, v
+     - 827, 1,160, 1,164
+     - 214, 278, 278
+   * - sector count
+     - 778
+     - 140
+   * - port registers and access frame
+     - 398
+     - 55
+
+.. list-table::
+   :header-rows: 1
+
+   * - top unit
+     - cells
+     - registers
+   * - register access
+     - 5,091
+     - 869
+   * - derandomizer with its SRAM wrapper
+     - 5,016
+     - 1,102
+   * - merge
+     - 3,847
+     - 783
+   * - time correction with the offset tables' wrappers, three lanes
+     - 2,365
+     - 456
+   * - bunch counter
+     - 1,311
+     - 355
+   * - hit input, hit filing and dispatch, three planes
+     - 1,698
+     - 858
+   * - track output
+     - 928
+     - 169
+   * - ring node, trigger count, u and v windows, clock root, reset release
+     - 1,524
+     - 161
+
+The large register groups of the sector follow from the data flow:
+
+* Fill counts: three arrays of 256 buckets with a 3-bit count each, 2,304
+  registers, and the x array's early and late flags, 512 more. Every count has
+  its own increment, clear by bin and non-zero output, which is why the three
+  writers hold 16,943 cells.
+* Job buffers: eight jobs of four x hits, each with its 16-bit hit and 13-bit
+  product, 928 registers in the scheduler.
+* Bucket cache: eight entries of a u and a v bucket, four 11-bit strips each,
+  704 registers, and 64 slot-mask bits. The fine times are dropped because no
+  search reads them.
+* FIFOs: the builder's output FIFO (16 entries of 34 bits, 544), its two-entry
+  test queue (2 x 134, 268) and the three write FIFOs (8 x 20 for x and
+  8 x 28 each for u and v, 608).
+* Triplet counts, 16 bins of 8 bits (128), and the read registers at the SRAM
+  pins (64 for x and 44 each for u and v, whose fine bits are dropped).
+
+At the top:
+
+* The merge's capture buffers, four sectors by five entries of 34 bits, 680.
+* The derandomizer's marker FIFO, 32 entries of a 10-bit bunch number and a
+  10-bit count, 640, and its six-entry queue of 32-bit payloads, 192.
+* The walk correction table in the register access, 64 entries of 6 bits, 384.
+* The bunch counter's 32 bin records of 10 bits, 320.
+* The hit input's pin registers, 64 bits per plane, 192.
+
 Power
 ~~~~~
 

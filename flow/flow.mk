@@ -313,6 +313,43 @@ utilization-bad: build/sector/7_placed.odb
 		$(call place_and_route,flow/check_floorplan.tcl,build/sector/logs/check_half_rows.log) > /dev/null; \
 		status=$$?; grep -E '^(ok|FAIL) +utilization' build/sector/logs/check_half_rows.log; exit $$status
 
+# SIZES
+# The sector at each search width, and both levels by unit, from the RTL of the checkout. The top's
+# synthesis reads the sector's slow timing view from SIZES_VIEWS, which may name another build
+# folder; it is only read. A width that the sector's own check refuses is listed as not built.
+SIZES := build/sizes
+SIZES_WIDTHS := 8 16 32
+SIZES_VIEWS ?= build
+sizes_libs := $(kit)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(kit_srams),$(kit)/lib/$(sram)_slow_1p08V_125C.lib)
+
+.PHONY: sizes
+sizes: build/sector/rtl.f build/matcher/rtl.f scripts/unit_sizes.py
+	@mkdir -p $(SIZES)
+	@for width in $(SIZES_WIDTHS); do \
+		rm -f $(SIZES)/sector_w$$width.v; \
+		$(call synthesize,sector,build/sector/rtl.f,$(sector_sdc),$(SIZES)/sector_w$$width.v,$(SIZES)/stages_w$$width,$(SIZES)/sector_w$$width.rpt,,,SEARCH_WIDTH=$$width) \
+			> /dev/null 2> $(SIZES)/sector_w$$width.log && continue; \
+		rm -f $(SIZES)/sector_w$$width.v; \
+		grep -q sector_search_width_must_be_8_or_16 $(SIZES)/sector_w$$width.log || { tail -5 $(SIZES)/sector_w$$width.log; exit 1; }; \
+		echo "sector at width $$width: not built, the RTL refuses the width at elaboration"; \
+	done
+	$(call synthesize,matcher,build/matcher/rtl.f,$(matcher_sdc),$(SIZES)/matcher.v,$(SIZES)/stages_matcher,$(SIZES)/matcher.rpt,sector,$(SIZES_VIEWS)/sector/views/sector_slow.lib) \
+		> /dev/null 2> $(SIZES)/matcher.log
+	$(call synthesize,sector,build/sector/rtl.f,$(sector_sdc),$(SIZES)/sector_units.v,$(SIZES)/stages_sector_units,$(SIZES)/sector_units.rpt,,,,units) \
+		> /dev/null 2> $(SIZES)/sector_units.log
+	$(call synthesize,matcher,build/matcher/rtl.f,$(matcher_sdc),$(SIZES)/matcher_units.v,$(SIZES)/stages_matcher_units,$(SIZES)/matcher_units.rpt,sector,$(SIZES_VIEWS)/sector/views/sector_slow.lib,,units) \
+		> /dev/null 2> $(SIZES)/matcher_units.log
+	@{ echo "Sector by search width, flat"; echo; \
+		python3 scripts/unit_sizes.py $(foreach width,$(SIZES_WIDTHS),"SEARCH_WIDTH $(width)=$(SIZES)/sector_w$(width).v") --top sector --liberty $(sizes_libs); \
+		echo; echo "Top without its sectors, flat"; echo; \
+		python3 scripts/unit_sizes.py "matcher=$(SIZES)/matcher.v" --top matcher --liberty $(sizes_libs); \
+		echo; echo "Sector by unit, modules apart"; echo; \
+		python3 scripts/unit_sizes.py "sector=$(SIZES)/sector_units.v" --top sector --units --liberty $(sizes_libs); \
+		echo; echo "Top by unit, modules apart"; echo; \
+		python3 scripts/unit_sizes.py "matcher=$(SIZES)/matcher_units.v" --top matcher --units --liberty $(sizes_libs); \
+	} > $(SIZES)/sizes.txt
+	@cat $(SIZES)/sizes.txt
+
 # PICTURES
 # The final layouts, drawn by OpenROAD from their DEF, since the router's databases are its own,
 # and cut to 64 colours where ImageMagick is installed.

@@ -102,6 +102,7 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 | `make sector-place`, `make matcher-gds`, ... | one flow stage of one level; a stage is redone when its inputs' content changes |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
+| `make sizes` | synthesis of the sector at each search width and of both levels by unit, in `build/sizes/sizes.txt` |
 | `make pictures` | the layout pictures in `doc/` |
 | `make handoff` | after `make signoff`: the top's GDS, LEF and netlist, and for each corner its Liberty, sign-off's SPEF and the SDC of both modes resolved to plain SDC, in `build/handoff` with a manifest; then the hand-off check of the views against each other |
 | `make handoff-selftest` | the hand-off check on three faulty copies of the views, on which it must fail |
