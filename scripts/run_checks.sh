@@ -36,9 +36,9 @@ report() {
 
 # FUNCTION
 # The top's design holds every module of both levels, so its mutant draw and coverage take in the
-# sectors' RTL too. It takes most of the run, so the other steps run beside it. Most of its time is
-# two single-threaded compiles of the bench, one after the other, so 14 jobs still leave cores for
-# the layout steps and serve the mutant proofs and runs at its end.
+# sectors' RTL too. It takes most of the run, so the other steps run beside it. Use 14 jobs: with 8,
+# the bench's and the coverage model's compiles (4 jobs each) held every slot, and the mutant model
+# was compiled only after them, which added about 10 minutes.
 run_step matcher-function signoff run signoff/matcher.toml --only lock,design,bench,coverage,mutants -j 14 \
     --out build/ci/signoff-matcher &
 function_pid=$!
