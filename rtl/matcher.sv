@@ -32,7 +32,7 @@ module matcher (
     logic clk_bx;
     logic clk_ring_node;
     logic rst_core_n;
-    logic [10:0] rst_region_n;              // release registers of the core reset, by region
+    logic [16:0] rst_region_n;              // release registers of the core reset, by region
     logic rst_hit_n;
     logic rst_bx_n;
     logic rst_ring_n;
@@ -167,16 +167,18 @@ module matcher (
     // The core reset reaches about 4,500 flops of this level and the four sectors over the whole
     // die. Each region takes it through a release register of its own, placed among its loads, so
     // that no single net runs from the clock root to every reset pin. A region enters reset with
-    // rst_n and leaves it one core cycle after rst_core_n: 0 to 2 are the planes' lanes and offset
-    // tables, 3 to 6 the sectors, 7 the merge, 8 the register access, 9 the derandomizer and 10
-    // the output. The release registers are cleared by rst_n itself, because a register cleared
-    // by rst_core_n sees no falling edge in a simulation that starts with that synchronizer
-    // already low.
+    // rst_n and leaves it one core cycle after rst_core_n: 0 to 2 are the planes' input and
+    // correction lanes with their offset tables, 3 to 6 the sectors, 7 the merge, 8 the register
+    // access, 9 the derandomizer, 10 the output, 11 to 13 the planes' filing and 14 to 16 their
+    // dispatch buses. A plane's units spread over 2 mm of the west strip, and one register for
+    // all of them missed recovery by 0.43 ns through 25 buffers in series. The release registers
+    // are cleared by rst_n itself, because a register cleared by rst_core_n sees no falling edge
+    // in a simulation that starts with that synchronizer already low.
     always_ff @(posedge clk_main or negedge rst_n) begin
         if (!rst_n) begin
             rst_region_n <= '0;
         end else begin
-            rst_region_n <= {11{rst_core_n}};
+            rst_region_n <= {17{rst_core_n}};
         end
     end
 
@@ -231,7 +233,7 @@ module matcher (
 
         hit_filing u_hit_filing (
             .clk                 (clk_main),
-            .rst_n               (rst_region_n[p]),
+            .rst_n               (rst_region_n[11 + p]),
             .in_valid            (corrected_valid[p]),
             .in_strip            (corrected_strip[p]),
             .in_stamp            (corrected_stamp[p]),
@@ -254,7 +256,7 @@ module matcher (
         dispatch_bus u_dispatch_bus (
             .clk_main      (clk_main),
             .clk_hit       (clk_hit),
-            .rst_core_n    (rst_region_n[p]),
+            .rst_core_n    (rst_region_n[14 + p]),
             .rst_hit_n     (rst_hit_n),
             .hit_edge_next (hit_edge_next),
             .in_valid      (filed_valid[p]),
