@@ -14,9 +14,14 @@ BUILD := $(ROOT)/build
 test:
 	scripts/run_checks.sh
 
+.PHONY: review-check
+review-check:
+	python3 scripts/review_runs.py
+
 .PHONY: help
 help:
 	@echo "make test      CI checks (see README)"
 	@echo "make model     protocol models (outside CI)"
+	@echo "make review-check  every run and step that the review table names exists"
 	@echo "make signoff   both levels to GDS and sign-off"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the top in build/handoff, checked (after make signoff)"

@@ -6,7 +6,8 @@ cases through it. Every case below held against the plan as it then stood and
 was fixed in the specification (``doc/plan.rst``, ``doc/interface.rst``)
 before the RTL of the unit concerned was written. The last column names the
 testbench run or flow step that shows the fix; the runs are listed in
-``design.json`` and described in the README.
+``design.json`` and described in the README, and ``make review-check``
+checks that each one named exists.
 
 First review
 ------------
@@ -37,7 +38,7 @@ First review
      - high
      - Each pair is tested in the search of its majority bunch, so a search
        emits triplets of one bunch only.
-     - bench run ``edges``
+     - bench run ``split``, case "late x, u v in b+1"
    * - R3
      - The merge waited for the slowest sector's end marker after the pair
        test, so a lone triplet left about 18 cycles after its pair test.
@@ -87,14 +88,15 @@ First review
      - high
      - Strip widths and die follow from the synthesized area; the outline is
        set at RTL freeze.
-     - floorplan check in CI
+     - utilization check, ``make utilization``
    * - R10
      - Four chains of at most 600 flops cannot hold a sector's flops.
      - medium
      - Chains sized from the flop count. The first synthesis gave 7,289 sector
        flops, so a sector has sixteen chains, and the top 64 sector chains and
        8 of its own.
-     - chain-length check in CI
+     - chain-length check, ``make sector-check`` (in CI) and
+       ``make matcher-check``
 
 Second review
 -------------
@@ -118,7 +120,7 @@ Second review
        aligned the divider. After that, a divided clock's next pulse falls on
        the first aligned edge at least one full period after its last pulse,
        so a reload only lengthens a period.
-     - bench run ``align``; divider assertions
+     - bench run ``align``; divider assertions in ``clock_root``
    * - S2
      - With ``trk_ready`` registered before use, the output flops act one
        cycle late and either offer an accepted triplet twice or lose one.
@@ -142,7 +144,7 @@ Second review
      - An x hit's second bunch bin is chosen by its fine time: the bin before
        for an early hit, the bin after for a late one. Each pair is still
        tested in its majority bunch's search.
-     - bench run ``edges``
+     - bench run ``split``, case "x at b+1 fine 0, u v at b fine 31"
    * - S5
      - A beam spot with two x hits per bunch into one sector lets its search
        fall behind until new hits reuse a bin not yet searched, and frames
@@ -218,7 +220,7 @@ Found while building the first RTL
      - high
      - An end marker is never dropped: it waits in a counter and follows when
        an entry frees; triplets arriving meanwhile are dropped and counted.
-     - merge model; bench run ``overload``
+     - merge model (``make model``); bench run ``overload``
    * - F6
      - (protocol model) After reset the sector sees ``n = 14`` with its search
        at bin 0, so bins 1 to 11 look closed and are searched empty before any
@@ -226,21 +228,22 @@ Found while building the first RTL
      - high
      - A search starts only while ``(n - c) mod 16`` lies between ``W + 2``
        and ``LATENCY - 1``.
-     - bin model; bench run ``latency`` (first bunches)
+     - bin model (``make model``); bench run ``latency`` (first
+       bunches)
    * - F7
      - (protocol model) A cut search counted only x hits of its own bin, so a
        neighbour's x hit whose one quadrant was not tested is neither tested
        nor counted.
      - low
      - None in the RTL; the specification states the gap in SEARCH_DROP.
-     - listed as a weakness
+     - listed as a weakness (``matcher_tb:search_drop_range``)
    * - F8
      - (protocol model) When the external number wraps from 1023 to 0 without
        a ``bx_bcr``, the test ``a <= E`` drops in-window late hits as
        OUT_OF_WINDOW.
      - medium
      - The test applies only until the numbering has wrapped since its rise.
-     - bin model; bench run ``random`` (see the README for its status)
+     - bin model (``make model``); bench run ``random``
    * - F9
      - (by hand) With a late-hit window of 7 or 8, a u or v hit waiting in a
        full write FIFO can be written after its bin was cleared for reuse, and

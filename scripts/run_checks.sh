@@ -45,6 +45,7 @@ function_pid=$!
 
 run_step four-state make --no-print-directory bench-sim
 run_step sector-description signoff run signoff/sector.toml --only lock,design --out build/ci/signoff-sector
+run_step review-table make --no-print-directory review-check
 
 # LAYOUT THROUGH PLACEMENT, EQUIVALENCE, FLOORPLAN AND SCAN TARGETS
 # The sector's early run reads only its placed DEF, which the top's synthesis leaves as it is.
@@ -56,7 +57,7 @@ wait "$early_pid"
 run_step matcher-early signoff run signoff/matcher.toml --early build/matcher/1_synth.v --out build/ci/early-matcher
 
 wait "$function_pid"
-for name in matcher-function four-state sector-description sector-flow sector-early matcher-synthesis matcher-early; do
+for name in matcher-function four-state sector-description review-table sector-flow sector-early matcher-synthesis matcher-early; do
     report "$name"
 done
 

@@ -95,9 +95,10 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks, as CI runs them: lock, design description, bench, coverage and mutants under sign-off; the sector through placement with its equivalence proof and floorplan and scan check; early sign-off of both levels on the placed sector and the synthesized top |
+| `make test` | the landing checks, as CI runs them: lock, design description, bench, coverage and mutants under sign-off; the review table's runs and steps; the sector through placement with its equivalence proof and floorplan and scan check; early sign-off of both levels on the placed sector and the synthesized top |
 | `make bench` | the twelve bench runs in Verilator, with their times |
 | `make bench-sim` | the short four-state run: no control output unknown after reset |
+| `make review-check` | every bench run, case, make target and pending row that the review table names exists |
 | `make model`, `make model-selftest` | the protocol models (outside CI), and the wrong rules they must catch |
 | `make sector-place`, `make matcher-gds`, ... | one flow stage of one level; a stage is redone when its inputs' content changes |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks (`SIGNOFF_ARGS=--record` records the figures) |
