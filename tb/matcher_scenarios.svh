@@ -1017,6 +1017,7 @@
     planned_hit_t plan[$];
     longint lone_bunch[$];
     int lone_x[$];
+    longint slowest = -1;
 
     start_scenario("latency of a lone triplet", no_config, no_config, 1, -1, 0);
     first_bunch_track(lone_bunch, lone_x);
@@ -1064,8 +1065,23 @@
           delay = model.matched[j].offer_edge - start_edge;
           $display("  lone triplet %0d: on trk_data %0d core cycles after its search may start", i, delay);
           if (delay > 20) fail($sformatf("lone triplet of internal bunch %0d took %0d core cycles, limit 20", bunch, delay));
+          if (pair_probes > 0) begin
+            delay = cycles_after_accept(lone_x[i], model.matched[j].offer_edge);
+            $display("  lone triplet %0d: on trk_data %0d core cycles after its pair test", i, delay);
+            if (delay < 0) fail($sformatf("no pair test accepted x strip %0d of internal bunch %0d", lone_x[i], bunch));
+            if (delay > 12) fail($sformatf("lone triplet of internal bunch %0d left %0d core cycles after its pair test, limit 12",
+                                           bunch, delay));
+            if (delay > slowest) slowest = delay;
+          end
         end
     end
+
+    // The pair-test probe is built into make bench alone, which asks for it with +pair_probe.
+    if (pair_probes == 4 && slowest < 0) fail("no lone triplet was measured from its pair test");
+    else if (pair_probes == 4) $display("FIGURE lone_triplet_cycles %0d", slowest);
+    else if (pair_probes > 0) fail($sformatf("pair-test probe bound into %0d sectors, not 4", pair_probes));
+    else if ($test$plusargs("pair_probe")) fail("+pair_probe given, but the bench was built without the pair-test probe");
+    else $display("  cycles after the pair test not measured: the bench was built without the pair-test probe");
     check_intent();
   endtask
 

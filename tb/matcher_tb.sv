@@ -893,6 +893,28 @@ module matcher_tb;
     return int'(bunch - internal0_abs);
   endfunction
 
+  // PAIR-TEST PROBE
+  // tb/pair_accept_probe.sv calls these from every sector where it is built in.
+  int     pair_probes = 0;
+  int     accept_x[$];
+  longint accept_edge[$];
+
+  function automatic void pair_probe_bound();
+    pair_probes++;
+  endfunction
+
+  function automatic void pair_accepted(int x);
+    accept_x.push_back(x);
+    accept_edge.push_back(core_edge);
+  endfunction
+
+  // Core cycles from the last acceptance of x strip `x` up to `offer`, or -1.
+  function automatic longint cycles_after_accept(int x, longint offer);
+    for (int i = accept_x.size() - 1; i >= 0; i--)
+      if (accept_x[i] == x && accept_edge[i] <= offer) return offer - accept_edge[i];
+    return -1;
+  endfunction
+
   `include "matcher_scenarios.svh"
 
   // MAIN

@@ -3,6 +3,7 @@ TB_BUILD := $(BUILD)/tb
 TB_TOP := matcher_tb
 TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
 TB_PLUSARGS_random := +test=random +seed=1
+TB_PLUSARGS_latency := +test=latency +pair_probe
 PERIOD_NS ?= 7.35
 TB_TIMEOUT ?= 120
 
@@ -14,7 +15,9 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 TB_RTL_LIST ?= rtl/matcher.f
-TB_SOURCES = $(shell cat $(TB_RTL_LIST)) $(shell grep -v '^+' tb/matcher_tb.f) tb/matcher_scenarios.svh
+# The probe reaches into the sectors, so it stays out of the sign-off bench (designs/matcher.json).
+TB_PROBES := tb/pair_accept_probe.sv
+TB_SOURCES = $(shell cat $(TB_RTL_LIST)) $(shell grep -v '^+' tb/matcher_tb.f) tb/matcher_scenarios.svh $(TB_PROBES)
 
 .PHONY: bench bench-build bench-sim
 
@@ -23,7 +26,7 @@ bench-build: $(TB_BUILD)/obj/V$(TB_TOP)
 $(TB_BUILD)/obj/V$(TB_TOP): $(TB_SOURCES) $(TB_RTL_LIST) tb/matcher_tb.f tb/tb.mk
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
-		-f $(TB_RTL_LIST) $(KIT_MODELS) -f tb/matcher_tb.f --top-module $(TB_TOP) \
+		-f $(TB_RTL_LIST) $(KIT_MODELS) -f tb/matcher_tb.f $(TB_PROBES) --top-module $(TB_TOP) \
 		-Mdir $(TB_BUILD)/obj -o V$(TB_TOP) > $(TB_BUILD)/build.log 2>&1 || (tail -30 $(TB_BUILD)/build.log; exit 1)
 
 # Every run from the project's root, as sign-off runs them; the last line of
@@ -38,6 +41,7 @@ bench: $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS)))
 		last=$$(grep -v '^- ' $(TB_BUILD)/run-$$run.log | tail -1); \
 		case "$$last" in "BENCH PASS") ;; *) status=1;; esac; \
 		printf "%-14s %6ss  %s\n" $$run "$$(tail -1 $(TB_BUILD)/run-$$run.time)" "$${result:-no verdict}"; \
+		grep '^FIGURE' $(TB_BUILD)/run-$$run.log | sed 's/^/               /'; \
 		done; rm -f $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS))); exit $$status
 
 # Four-state run: no control output may be unknown after reset. SIM and
@@ -53,3 +57,4 @@ $(TB_SIM_FILES): $(TB_RTL_LIST) tb/matcher_tb.f tb/tb.mk
 bench-sim: $(TB_SIM_FILES)
 	$(SIM) $(TB_SIM_OPTS) +test=smoke +period_ns=$(PERIOD_NS) | tee $(TB_BUILD)/sim.log
 	@test "$$(tail -1 $(TB_BUILD)/sim.log)" = "BENCH PASS"
+
