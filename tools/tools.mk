@@ -32,3 +32,7 @@ tools-present:
 
 # Four-state bench run (tb/tb.mk): options of the simulator
 TB_SIM_OPTS = sim -f $(TB_SIM_FILES) --top $(TB_TOP) --seed 1
+
+# Gate-level bcr run (tb/tb.mk): the netlists run from X on the kit's cell models, without their
+# specify blocks
+TB_GATE_SIM_OPTS = sim -f $(TB_GATE_FILES) --top $(TB_TOP) --seed 1 -nospecify --threads 3
