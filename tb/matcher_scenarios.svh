@@ -172,6 +172,7 @@
     longint rise;
     planned_hit_t hit;
     start_scenario("bx_bcr in mid-run with late hits", {REG_LATE_WINDOW, REG_LATENCY}, {4, 10});
+    frame_trace = $test$plusargs("frames");
     traffic(28, 2, 1);
 
     // rise in bunch `rise`; bunch rise + 1 is new bunch 0
@@ -214,6 +215,8 @@
     end
     traffic(20, 2, 1);
     end_scenario(status);
+    if (frame_trace) print_frames(rise, status);
+    frame_trace = 0;
     check_intent();
 
     start_scenario("external number wraps from 1023 to 0 without bx_bcr", {REG_LATE_WINDOW, REG_LATENCY}, {3, 8});
@@ -222,6 +225,70 @@
     end_scenario(status);
     check_intent();
   endtask
+
+  // FRAMES AROUND THE BX_BCR
+  // Bunch `rise` is the last of the old numbering. A late hit of the old numbering
+  // carries an old stamp and is sent after that bunch.
+  function automatic void print_frames(longint rise, int status[STATUS_COUNT]);
+    int zero;
+    int agree;
+    int rows;
+    zero = internal_of(rise + 1);
+    agree = 0;
+    rows = 0;
+    $display("FRAMES new bunch 0 is internal bunch %0d; LATE_WINDOW %0d, LATENCY %0d", zero, model.late_window, model.latency);
+    $display("FRAMES internal  number  old number  bx_frame  bunch  count  model bunch  count  verdict");
+    for (int c = zero - 6; c <= zero + model.late_window + 4; c++) begin
+      string old_number;
+      string seen;
+      string verdict;
+      int expected_bunch;
+      old_number = model.bunch_keep_old[c] ? $sformatf("%0d", model.bunch_external_old[c]) : "-";
+      expected_bunch = model.bunch_external[c] & 255;
+      if (!frame_word.exists(c)) begin
+        seen = "    none           ";
+        verdict = "no frame";
+      end else begin
+        seen = $sformatf("    %h  %5d  %5d", frame_word[c], frame_word[c][15:8], frame_word[c][7:0]);
+        verdict = (frame_word[c][15:8] == 8'(expected_bunch) && frame_word[c][7:0] >= model.frame_min[c]
+                   && frame_word[c][7:0] <= model.frame_max[c]) ? "agrees" : "differs";
+      end
+      rows++;
+      if (verdict == "agrees") agree++;
+      $display("FRAMES %8d  %6d  %10s  %s  %11d  %6s  %s", c, model.bunch_external[c], old_number, seen,
+               expected_bunch, $sformatf("%0d..%0d", model.frame_min[c], model.frame_max[c]), verdict);
+    end
+
+    $display("FRAMES late hits of the old numbering");
+    $display("FRAMES plane  strip  stamp  bunch  sent in bunch  age in old numbering  old numbering kept");
+    foreach (traced_hit[i]) begin
+      planned_hit_t hit;
+      hit = traced_hit[i];
+      if ((hit.bunch <= rise || hit.stamp != ext_of(hit.bunch)) && hit.send > rise)
+        $display("FRAMES %5s  %5d  %5d  %5d  %13d  %20d  %18s", plane_name(hit.plane), hit.strip, hit.stamp,
+                 internal_of(hit.bunch), internal_of(hit.send), wrap1024(ext_of(rise) + int'(hit.send - rise) - hit.stamp),
+                 model.bunch_keep_old[internal_of(hit.send)] ? "yes" : "no");
+    end
+
+    $display("FRAMES directed cases");
+    foreach (intent[i]) begin
+      int bunch;
+      string arrived;
+      bunch = internal_of(intent[i].bunch);
+      arrived = "no triplet";
+      foreach (model.matched[j])
+        if (model.matched[j].data[31:21] == 11'(intent[i].x) && model.matched[j].matched_bunch == bunch)
+          arrived = $sformatf("trk_data bunch %0d", model.matched[j].data[47:38]);
+      if (intent[i].bunch < 0) $display("FRAMES no triplet expected, %s: %s", arrived, intent[i].name);
+      else $display("FRAMES internal bunch %0d, number %0d, %s: %s", bunch, model.bunch_external[bunch], arrived, intent[i].name);
+    end
+    $display("FRAMES %s %0d, model %0d to %0d", status_name(STAT_OUT_OF_WINDOW), status[STAT_OUT_OF_WINDOW],
+             model.status_min[STAT_OUT_OF_WINDOW], model.status_max[STAT_OUT_OF_WINDOW]);
+    $display("FRAMES %0d of %0d frames agree with the model; errors in this scenario %0d", agree, rows,
+             bench_errors + model.errors - scenario_errors);
+    frame_word.delete();
+    traced_hit.delete();
+  endfunction
 
   // Late hits from before the wrap are filed under the same numbering.
   task automatic external_wrap();

@@ -255,6 +255,11 @@ module matcher_tb;
 
   always @(posedge clk_core) core_edge_step();
 
+  // FRAME TRACE
+  bit           frame_trace = 0;
+  logic [15:0]  frame_word[int];        // bx_frame by the internal bunch that it counts
+  planned_hit_t traced_hit[$];          // as sent, with its stamp
+
   // HIT LINKS
   logic [31:0] hit_schedule[longint];
   longint garbage_until = -1;
@@ -283,6 +288,11 @@ module matcher_tb;
         if (hit_schedule.exists(schedule_key(at_edge, hit.plane, slot & 1))) continue;
         hit_schedule[schedule_key(at_edge, hit.plane, slot & 1)] = hit_word(hit.strip, raw >> 5, raw & 31, hit.tot);
         hits_sent++;
+        if (frame_trace) begin
+          hit.stamp = stamp;
+          hit.send += later;
+          traced_hit.push_back(hit);
+        end
         return 1;
       end
     fail($sformatf("bench: no free %s slot in bunch %0d", plane_name(hit.plane), hit.send));
@@ -433,6 +443,7 @@ module matcher_tb;
     end
     frame_seen = bx_frame;
     if (core_edge == dut_last_pulse) begin
+      if (frame_trace) frame_word[internal - (model.latency + 4)] = bx_frame;
       model.check_frame(internal, bx_frame);
       frames_checked++;
     end

@@ -58,3 +58,19 @@ bench-sim: $(TB_SIM_FILES)
 	$(SIM) $(TB_SIM_OPTS) +test=smoke +period_ns=$(PERIOD_NS) | tee $(TB_BUILD)/sim.log
 	@test "$$(tail -1 $(TB_BUILD)/sim.log)" = "BENCH PASS"
 
+# GATE-LEVEL BCR RUN
+# The bcr run with +frames on the top's final netlist and the sectors' netlist, with the kit's
+# cell and SRAM models. SIM and TB_GATE_SIM_OPTS come from the tools include.
+GATE_TOP_NETLIST ?= $(BUILD)/matcher/11_final.v
+GATE_SECTOR_NETLIST ?= $(BUILD)/sector/11_final.v
+TB_GATE_BUILD := $(BUILD)/tb-gates
+TB_GATE_FILES := $(TB_GATE_BUILD)/gates.f
+
+.PHONY: bcr-gates
+bcr-gates: $(GATE_TOP_NETLIST) $(GATE_SECTOR_NETLIST) tb/matcher_tb.f tb/tb.mk
+	@mkdir -p $(TB_GATE_BUILD)
+	@{ echo "+define+FUNCTIONAL"; echo $(GATE_TOP_NETLIST); echo $(GATE_SECTOR_NETLIST); \
+		for model in $(KIT_MODELS); do echo $$model; done; cat tb/matcher_tb.f; } > $(TB_GATE_FILES)
+	$(SIM) $(TB_GATE_SIM_OPTS) +test=bcr +frames +period_ns=$(PERIOD_NS) > $(TB_GATE_BUILD)/bcr.log 2> $(TB_GATE_BUILD)/bcr.warnings; \
+		status=$$?; grep -E '^(FRAMES|BENCH)' $(TB_GATE_BUILD)/bcr.log; \
+		test $$status -eq 0 && test "$$(tail -1 $(TB_GATE_BUILD)/bcr.log)" = "BENCH PASS"
