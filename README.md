@@ -47,7 +47,7 @@ were built from that commit by `make signoff`.
 | coverage, lines and branches | >= 90% | 100%, 99.2% | 100%, 99.0% |
 | mutants caught, all and control | 26 of 30, 14 of 20 | 24, 17 | 24, 20 |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
-| lone-triplet latency | <= 12 core cycles after the pair test | | 16 core cycles from the bunch edge that may start the search; bench limit 20 (8 to the test, 12 after) |
+| lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`, commit 033dc16); 16 from the bunch edge that may start the search, where sign-off's run allows 20 |
 
 Closed:
 
@@ -96,7 +96,7 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 | command | what it does |
 |---|---|
 | `make test` | the landing checks, as CI runs them: lock, design description, bench, coverage and mutants under sign-off; the review table's runs and steps; the sector through placement with its equivalence proof and floorplan and scan check; early sign-off of both levels on the placed sector and the synthesized top |
-| `make bench` | the twelve bench runs in Verilator, with their times |
+| `make bench` | the twelve bench runs in Verilator, with their times and figures; this build alone binds the pair-test probe that times the latency run from each lone triplet's pair test |
 | `make bench-sim` | the short four-state run: no control output unknown after reset |
 | `make review-check` | every bench run, case, make target and pending row that the review table names exists |
 | `make model`, `make model-selftest` | the protocol models (outside CI), and the wrong rules they must catch |
