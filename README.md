@@ -98,6 +98,7 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 | `make test` | the landing checks, as CI runs them: lock, design description, bench, coverage and mutants under sign-off; the review table's runs and steps; the sector through placement with its equivalence proof and floorplan and scan check; early sign-off of both levels on the placed sector and the synthesized top |
 | `make bench` | the twelve bench runs in Verilator, with their times and figures; this build alone binds the pair-test probe that times the latency run from each lone triplet's pair test |
 | `make bench-sim` | the short four-state run: no control output unknown after reset |
+| `make bcr-gates` | the bcr run with `+frames` on the final netlists of the top and the sectors (`GATE_TOP_NETLIST`, `GATE_SECTOR_NETLIST`), record in `runs/bcr_frames.rst` |
 | `make review-check` | every bench run, case, make target and pending row that the review table names exists |
 | `make model`, `make model-selftest` | the protocol models (outside CI), and the wrong rules they must catch |
 | `make sector-place`, `make matcher-gds`, ... | one flow stage of one level; a stage is redone when its inputs' content changes |
