@@ -617,6 +617,11 @@ accepts it when nothing else competes. Our budget:
    * - 8 to 12
      - spare, for stages that timing closure asks for
 
+The RTL takes 9 cycles from the accepting test to the offer on ``trk_data``
+(latency run of ``make bench``, figure ``lone_triplet_cycles``): the builder
+keeps a register of pending pairs and splits the y product over two stages, two
+of the spare cycles.
+
 Sectors search independently, so a triplet waits for other sectors only when
 they have triplets or unfinished searches of earlier bunches, which is
 contention. A lone triplet's search starts at the bunch edge that closes bin

@@ -237,3 +237,39 @@ proc antenna_rounds {} {
     }
     puts "Antenna violations left: $antennas"
 }
+
+# REGISTERS AMONG THEIR LOADS
+# The placer leaves a register whose one wide net spans a whole region next to its driver, so a
+# reset release register fed from the clock root stayed in the west strip and its net crossed the
+# die. Each register that matches a pattern goes to the median of its loads. The first placement
+# does this before the chains are stitched, so that its scan neighbours are near its new place.
+proc centre_registers {patterns} {
+    set block [ord::get_db_block]
+    set centred 0
+    foreach pattern $patterns {
+        set matched 0
+        foreach inst [$block getInsts] {
+            if {![string match $pattern [$inst getName]]} continue
+            incr matched
+            set xs {}
+            set ys {}
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach load [[$output getNet] getITerms] {
+                    if {![$load isInputSignal]} continue
+                    lassign [$load getAvgXY] found x y
+                    if {$found} {
+                        lappend xs $x
+                        lappend ys $y
+                    }
+                }
+            }
+            if {![llength $xs]} { stage_failed "[$inst getName] has no placed load" }
+            set middle [expr {[llength $xs] / 2}]
+            $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+            incr centred
+        }
+        if {!$matched} { stage_failed "no instance matches $pattern" }
+    }
+    puts "Registers moved among their loads: $centred"
+}

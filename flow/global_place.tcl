@@ -8,5 +8,8 @@ source $level_dir/place.tcl
 set_level_layers
 remove_buffers
 global_placement -density $place_density -skip_io
+if {[info exists centred_registers]} {
+    centre_registers $centred_registers
+}
 
 save_stage 5_global

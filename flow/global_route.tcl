@@ -8,6 +8,18 @@ set_level_layers
 set report_dir $results/reports
 file mkdir $report_dir
 
+# RESET TREES
+# The placement stage keeps the reset trees' nets from repair until the clock tree is built. From
+# here on only the routed repair may change them, where timing asks, and diodes join them.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch] && [string match reset_* [$net getName]]} {
+        $net setDoNotTouch 0
+        incr released
+    }
+}
+puts "Reset tree nets released: $released"
+
 # DIODES AT PARTITION EDGES
 # Where a partition's abstract does not tell the antenna area behind a pin, a net that crosses its
 # edge can break the rule in the GDS while the check here passes. Such an input gets a diode in

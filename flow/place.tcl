@@ -49,39 +49,76 @@ foreach sram [macro_instances] {
 puts "Cells drawn to SRAM read pins: $drawn"
 
 # REGISTERS AMONG THEIR LOADS
-# The placer leaves a register whose one wide net spans a whole region next to its driver, so a
-# reset release register fed from the clock root stayed in the west strip and its net crossed the
-# die. The registers named in centred_registers go to the median of their loads instead.
 if {[info exists centred_registers]} {
-    set centred 0
-    foreach pattern $centred_registers {
+    centre_registers $centred_registers
+}
+detailed_placement
+
+# RESET TREES
+# Repair buffers a reset net of several hundred loads spread over 2 to 3 mm into a chain: the x
+# lane's release register reached its flops through 25 buffers in series and the derandomizer's
+# through 55, and recovery missed by 0.43 and 5.7 ns. Each register named in reset_tree_drivers
+# drives a tree instead. Its loads are split by place into groups of at most reset_tree_fanout,
+# each driven by a buffer at the group's centre, and so on up to a strong buffer beside the
+# register. The tree's nets are kept from repair, which would chain them again; their wires are
+# short at the leaves and few at the top, where a strong buffer drives them.
+proc split_by_place {items size} {
+    if {[llength $items] <= $size} { return [list $items] }
+    set xs [lmap item $items { lindex $item 0 }]
+    set ys [lmap item $items { lindex $item 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide ? 0 : 1}] $items]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_place [lrange $sorted 0 [expr {$half - 1}]] $size] [split_by_place [lrange $sorted $half end] $size]]
+}
+
+if {[info exists reset_tree_drivers]} {
+    set tree_buffers 0
+    foreach pattern $reset_tree_drivers {
         set matched 0
         foreach inst [$block getInsts] {
             if {![string match $pattern [$inst getName]]} continue
             incr matched
-            set xs {}
-            set ys {}
+            set items {}
+            set driver ""
             foreach output [$inst getITerms] {
                 if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-                foreach load [[$output getNet] getITerms] {
+                set driver [$output getNet]
+                foreach load [$driver getITerms] {
                     if {![$load isInputSignal]} continue
                     lassign [$load getAvgXY] found x y
-                    if {$found} {
-                        lappend xs $x
-                        lappend ys $y
-                    }
+                    if {!$found} { stage_failed "a load of [$inst getName] is not placed" }
+                    lappend items [list $x $y [sta::db_to_sta_pin $load]]
                 }
             }
-            if {![llength $xs]} { stage_failed "[$inst getName] has no placed load" }
-            set middle [expr {[llength $xs] / 2}]
-            $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
-            incr centred
+            set tree {}
+            while {[llength $items] > $reset_tree_fanout} {
+                set next {}
+                foreach group [split_by_place $items $reset_tree_fanout] {
+                    set x [expr {round(double([::tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]]) / [llength $group])}]
+                    set y [expr {round(double([::tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]]) / [llength $group])}]
+                    set buffer [insert_buffer -buffer_cell $reset_tree_buffer -load_pins [lmap item $group { lindex $item 2 }] \
+                        -location [list [microns $x] [microns $y]] -buffer_name reset_tree -net_name reset_tree]
+                    lappend tree $buffer
+                    lappend next [list $x $y [get_pins -of_objects $buffer -filter "direction == input"]]
+                    incr tree_buffers
+                }
+                set items $next
+            }
+            lassign [$inst getLocation] x y
+            set root [insert_buffer -buffer_cell $reset_tree_root -net [get_nets [$driver getName]] \
+                -location [list [microns $x] [microns $y]] -buffer_name reset_root -net_name reset_root]
+            lappend tree $root
+            incr tree_buffers
+            foreach buffer $tree {
+                set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+            }
         }
         if {!$matched} { stage_failed "no instance matches $pattern" }
     }
-    puts "Registers moved among their loads: $centred"
+    puts "Reset tree buffers: $tree_buffers"
+    detailed_placement
 }
-detailed_placement
 
 # REPAIR
 # Every port gets a buffer of its own, so that its load and drive stay those of one cell. Setup is

@@ -10,3 +10,10 @@ set strong_input_buffer sg13g2_buf_16
 # The core reset's release registers and the sectors' configuration copies stand among their
 # loads, so that recovery and the copies' second half do not depend on where the placer left them.
 set centred_registers {rst_region_n* g_sector_cfg*}
+
+# Each release register drives its region through a tree of buffers, eight loads at most to a
+# buffer, as the kit's fanout limit allows.
+set reset_tree_drivers {rst_region_n*}
+set reset_tree_fanout 8
+set reset_tree_buffer sg13g2_buf_8
+set reset_tree_root sg13g2_buf_16

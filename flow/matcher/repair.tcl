@@ -21,10 +21,10 @@ set route_repair 0
 # of 20%).
 set design_margins {-cap_margin 40 -slew_margin 10}
 
-# The kit allows slews of 2.5 ns. Small buffers and inverters that setup repair put on long strip
-# wires, at 1 to 1.5 ns of slew, read up to 0.55 ns slower at sign-off than in the flow, so every
-# repair holds slews under 0.8 ns.
-set_max_transition 0.8 [current_design]
+# Repair keeps the kit's slew limits. A limit of 0.8 ns stood here while the flow read vias at a
+# tenth of their resistance, and small drivers on long wires read up to 0.55 ns slower at sign-off
+# than in the flow. With the LEF's via resistance that gap is gone, and the tighter limit made
+# repair string long nets into chains of small buffers.
 
 # The ECO on the routed database repairs where sign-off's extraction leaves less than this.
 set eco_setup_margin 0.05
