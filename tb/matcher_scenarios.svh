@@ -1305,6 +1305,8 @@
     write_bursts();
     end_scenario(status);
     check_intent();
+
+    test_ring_of_jobs();
   endtask
 
   // Four u and four v hits of one bin and sector in one bunch, each on a
@@ -1364,6 +1366,57 @@
       end
       wait_bunches(model.latency + 4);
     end
+  endtask
+
+  // Twelve jobs in one search of one sector, more than the eight job
+  // buffers, with twenty bucket pairs against the cache's eight entries.
+  // Late x hits of c - 1 at positions 0 to 3 use the centre pair alone, and
+  // early x hits of c at positions 4 to 11 also a side pair whose v hit lies
+  // in c - 1. Each u and v hit sits on a position edge and fills the buckets
+  // of two positions. Every x hit accepts its centre pair, and the early ones
+  // their side pair too. The search wraps the job ring, so buffers are planned
+  // again while older jobs still look up their pairs, and it must end well
+  // before LATENCY 12 with no x hit in SEARCH_DROP.
+  task automatic ring_of_jobs(int sector, longint c);
+    planned_hit_t plan[$];
+    int next_slot[3][longint];
+    for (int k = 0; k < 6; k++) begin
+      int boundary;
+      boundary = 512 * sector + 32 * (2 * k + 1);
+      plan.push_back(stim.make_hit(PLANE_U, boundary - 2, int'(c), 10));
+      plan.push_back(stim.make_hit(PLANE_V, boundary - 1, int'(c), 10));
+      if (k >= 2) plan.push_back(stim.make_hit(PLANE_V, boundary, int'(c - 1), 24));
+      for (int side = 0; side < 2; side++) begin
+        int x;
+        x = boundary - 2 + 2 * side;
+        if (k < 2) plan.push_back(stim.make_hit(PLANE_X, x, int'(c - 1), 20 + k));
+        else plan.push_back(stim.make_hit(PLANE_X, x, int'(c), 3 + k));
+        expect_case($sformatf("job at position %0d of twelve in sector %0d", 2 * k + side, sector), x, c);
+      end
+    end
+
+    // four words of a plane a bunch, none later than one bunch
+    foreach (plan[i]) begin
+      longint send;
+      send = plan[i].bunch;
+      while (next_slot[plan[i].plane].exists(send) && next_slot[plan[i].plane][send] == 4) send++;
+      if (!next_slot[plan[i].plane].exists(send)) next_slot[plan[i].plane][send] = 0;
+      plan[i].send = int'(send);
+      plan[i].slot = next_slot[plan[i].plane][send]++;
+    end
+    put_plan(plan);
+  endtask
+
+  task automatic test_ring_of_jobs();
+    int status[STATUS_COUNT];
+    start_scenario("more jobs in one search than job buffers", {REG_LATENCY}, {12}, 0);
+    for (int round = 0; round < 8; round++) begin
+      ring_of_jobs(round % 4, trig_abs + 3);
+      wait_bunches(3 + round / 4);
+    end
+    wait_bunches(model.latency + 6);
+    end_scenario(status);
+    check_intent();
   endtask
 
   // OVERLOAD
@@ -1451,6 +1504,8 @@
     end_scenario(status);
     check_acceptance(status);
     check_intent();
+
+    test_frame_saturation();
   endtask
 
   // The holder keeps the merge at bins c - 1 and c for about ten bunches with
@@ -1659,6 +1714,70 @@
       fail($sformatf("frames of bunches c + 1 and c + 2 count %0d and %0d, expected 32 and 0", frame_full, frame_empty));
   endtask
 
+  // TRIGGER FRAME SATURATION
+  // Four u and four v hits at each of strips 512 and 1536 reach position 15
+  // of the sector below and position 0 of the sector above. Each sector takes
+  // four x hits there (late of c - 1, early and late of c, early of c + 1),
+  // which all meet the centre buckets of c in one quadrant of sixteen pairs.
+  // An x hit `offset` strips from the boundary accepts 16 pairs for offsets
+  // -2 to 2 and 15 for -3 and 3, so the four sectors accept 192 pairs plus
+  // those of the fourth sector. Each sector's four tests enter the test
+  // register within the builder's queue, so all of them are counted.
+  task automatic frame_of_many(longint c, int fourth_offset, ref longint bunches[$]);
+    planned_hit_t plan[$];
+    int rel[4] = '{-1, 0, 0, 1};
+    int fine[4] = '{20, 6, 22, 4};
+    for (int pair = 0; pair < 2; pair++) begin
+      int boundary;
+      boundary = 512 * (2 * pair + 1);
+      for (int i = 0; i < 4; i++) begin
+        plan.push_back(stim.make_hit(PLANE_U, boundary - 2 + i, int'(c), 12, int'(c) + i / 2, 2 * pair + i % 2));
+        plan.push_back(stim.make_hit(PLANE_V, boundary - 1 + i, int'(c), 12, int'(c) + i / 2, 2 * pair + i % 2));
+      end
+      for (int upper = 0; upper < 2; upper++) begin
+        int x;
+        x = boundary + (upper ? ((pair == 1) ? fourth_offset : 0) : -1);
+        // one x word a sector in each of bunches c - 1 to c + 2
+        for (int i = 0; i < 4; i++)
+          plan.push_back(stim.make_hit(PLANE_X, x, int'(c) + rel[i], fine[i], int'(c) + i - 1, 2 * pair + upper));
+      end
+    end
+    put_plan(plan);
+    bunches.push_back(c);
+  endtask
+
+  task automatic test_frame_saturation();
+    int status[STATUS_COUNT];
+    longint bunches[$];
+    int accepted;
+    start_scenario("trigger frames of 252 and 256 accepted triplets", {REG_LATENCY}, {12}, 0);
+    // The merge falls more than 16 bunches behind such a bunch and drops.
+    model.derand_doubt = 1;
+    frame_of_many(trig_abs + 3, 3, bunches);
+    wait_bunches(24);
+    frame_of_many(trig_abs + 3, 2, bunches);
+    wait_bunches(model.latency + 10);
+    foreach (bunches[i]) begin
+      int bunch;
+      bunch = internal_of(bunches[i]);
+      $display("  internal bunch %0d: frame %0d, %0d triplets found by the model", bunch,
+               model.frame_seen.exists(bunch) ? model.frame_seen[bunch] : -1, model.group_of[bunch].triplet.size());
+      if (!model.frame_seen.exists(bunch) || model.frame_seen[bunch] != model.frame_max[bunch])
+        fail($sformatf("frame of internal bunch %0d counts %0d, expected %0d", bunch,
+                       model.frame_seen.exists(bunch) ? model.frame_seen[bunch] : -1, model.frame_max[bunch]));
+    end
+    end_scenario(status);
+
+    // A saturated frame counts less than was accepted, so the model's total stands in for the frames.
+    accepted = 0;
+    foreach (model.group_of[b]) accepted += model.group_of[b].triplet.size();
+    $display("  accepted %0d, delivered %0d, TRIPLET_DROP %0d, DERAND_DROP %0d", accepted, model.triplets_received,
+             status[STAT_TRIPLET_DROP], status[STAT_DERAND_DROP]);
+    if (accepted != model.triplets_received + status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP])
+      fail($sformatf("%0d triplets accepted, %0d delivered and %0d counted as dropped", accepted, model.triplets_received,
+                     status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
+  endtask
+
   // RANDOM
   task automatic test_random();
     int status[STATUS_COUNT];
@@ -1762,6 +1881,8 @@
       "overload":     test_overload();
       "random":       test_random();
       "cut_backlog":  test_cut_backlog();
+      "ring_of_jobs": test_ring_of_jobs();
+      "frame_saturation": test_frame_saturation();
       "latency_lowered": test_latency_lowered();
       "smoke":        test_smoke();
       default:        fail($sformatf("unknown test %s", name));
