@@ -25,3 +25,8 @@ closure_pass3,matcher,sign-off timing only (routed wire derate 1.18),-0.021,,0.0
 closure_pass3,sector,sign-off (whole run),0.145,0,0.116,0,0,943047,10b11c6,closure_pass3.rst
 closure_pass3,matcher,sign-off (whole run),-0.021,-0.069,0.095,0,0,560047,10b11c6,closure_pass3.rst
 handoff_views,matcher,hand-off views and their check (final layout of 10b11c6),,,,,,,10b11c6,handoff_views.rst
+closure_pass4,matcher,sign-off timing only (RTL changes and ECO stage; platform via resistance),0.344,,0.093,0,,,c455f06,closure_pass4.rst
+closure_pass4,matcher,sign-off timing only (via resistance from the technology LEF),0.124,,0.108,0,,,1bc1ef3,closure_pass4.rst
+closure_pass4,matcher,sign-off timing only (scan ports at half a period; no reset trees),-0.432,,,0,,,44e8d27,closure_pass4.rst
+closure_pass4,matcher,"sign-off timing, electrical and constraints (reset trees, kit's slew limits)",0.145,,0.103,0,,,2e3eda0,closure_pass4.rst
+closure_pass4,matcher,"sign-off timing only (as 2e3eda0, placement density 0.60)",-0.440,,0.127,0,,,2e3eda0,closure_pass4.rst
