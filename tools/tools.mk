@@ -36,3 +36,6 @@ TB_SIM_OPTS = sim -f $(TB_SIM_FILES) --top $(TB_TOP) --seed 1
 # Gate-level bcr run (tb/tb.mk): the netlists run from X on the kit's cell models, without their
 # specify blocks
 TB_GATE_SIM_OPTS = sim -f $(TB_GATE_FILES) --top $(TB_TOP) --seed 1 -nospecify --threads 3
+
+# Equivalence of a mutated RTL copy with the design (scripts/mutant_proof.py)
+PROVE_MUTANT := tools/mutant_equivalence.sh
