@@ -74,3 +74,14 @@ bcr-gates: $(GATE_TOP_NETLIST) $(GATE_SECTOR_NETLIST) tb/matcher_tb.f tb/tb.mk
 	$(SIM) $(TB_GATE_SIM_OPTS) +test=bcr +frames +period_ns=$(PERIOD_NS) > $(TB_GATE_BUILD)/bcr.log 2> $(TB_GATE_BUILD)/bcr.warnings; \
 		status=$$?; grep -E '^(FRAMES|BENCH)' $(TB_GATE_BUILD)/bcr.log; \
 		test $$status -eq 0 && test "$$(tail -1 $(TB_GATE_BUILD)/bcr.log)" = "BENCH PASS"
+
+# MUTANT PROOFS
+# Survivors of the mutant check that no output can show, each proved equal to the design on a
+# mutated copy under build/mutant_proofs. The proofs expected to differ are mutants that the bench
+# catches, so each run also shows that the check can fail. PROOFS picks some by name.
+PROOF_THREADS ?= 4
+PROOFS ?=
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	PROVE_MUTANT="$(PROVE_MUTANT)" PROOF_THREADS=$(PROOF_THREADS) python3 scripts/mutant_proof.py $(PROOFS)

@@ -1,0 +1,404 @@
+#!/usr/bin/env python3
+import json
+import os
+import shutil
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+BUILD = os.path.join(ROOT, 'build', 'mutant_proofs')
+PLATFORM_LIB = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/ihp-sg13g2/lib')
+STD_LIB = os.path.join(PLATFORM_LIB, 'sg13g2_stdcell_slow_1p08V_125C.lib')
+SRAM_LIBS = [os.path.join(PLATFORM_LIB, name + '_slow_1p08V_125C.lib')
+             for name in ('RM_IHPSG13_1P_256x64_c2_bm_bist', 'RM_IHPSG13_1P_256x48_c2_bm_bist')]
+SRAM_MODEL = 'scripts/sram_model.sv'
+
+
+def design_files(level):
+    with open(os.path.join(ROOT, 'designs', level + '.json')) as handle:
+        return json.load(handle)['files']
+
+
+SECTOR = design_files('sector')
+SECTOR_RESETS = 'rst_core_n: 0, rst_hit_n: 0, rst_bx_n: 0'
+SECTOR_CONSTANTS = 'scan_en: 0, scan_mode: 0'
+
+# Wrapper of the bunch counter and one filing lane, as the top connects them, with LATE_WINDOW
+# held at a parameter. The old numbering reaches nothing else.
+NUMBERING_UNIT = '''// Bunch counter and one filing lane with a fixed late window.
+module numbering_unit #(
+    parameter logic [3:0] WINDOW = 4'd0
+) (
+    input  logic         clk_main,
+    input  logic         rst_core_n,
+    input  logic         clk_bx,
+    input  logic         rst_bx_n,
+    input  logic         bcr_pending,
+    input  logic         in_valid,
+    input  logic [10:0]  in_strip,
+    input  logic [9:0]   in_stamp,
+    input  logic [4:0]   in_fine,
+    input  logic [3:0]   in_targets,
+    output logic [4:0]   internal_index,
+    output logic [9:0]   external_number,
+    output logic         numbering_wrapped,
+    output logic [3:0]   bx_number,
+    output logic         out_valid,
+    output logic [10:0]  out_strip,
+    output logic [3:0]   out_bin,
+    output logic [4:0]   out_fine,
+    output logic [3:0]   out_targets,
+    output logic         out_of_window_event
+);
+
+    logic [9:0]   old_number;
+    logic         old_kept;
+    logic [319:0] bin_records;   // the records take no part in the old numbering
+
+    bunch_counter u_bunch_counter (
+        .clk_main          (clk_main),
+        .rst_core_n        (rst_core_n),
+        .clk_bx            (clk_bx),
+        .rst_bx_n          (rst_bx_n),
+        .bcr_pending       (bcr_pending),
+        .late_window       (WINDOW),
+        .internal_index    (internal_index),
+        .external_number   (external_number),
+        .old_number        (old_number),
+        .old_kept          (old_kept),
+        .numbering_wrapped (numbering_wrapped),
+        .bx_number         (bx_number),
+        .bin_records       (bin_records)
+    );
+
+    hit_filing u_hit_filing (
+        .clk                 (clk_main),
+        .rst_n               (rst_core_n),
+        .in_valid            (in_valid),
+        .in_strip            (in_strip),
+        .in_stamp            (in_stamp),
+        .in_fine             (in_fine),
+        .in_targets          (in_targets),
+        .internal_bin        (internal_index[3:0]),
+        .external_number     (external_number),
+        .old_number          (old_number),
+        .old_kept            (old_kept),
+        .numbering_wrapped   (numbering_wrapped),
+        .late_window         (WINDOW),
+        .out_valid           (out_valid),
+        .out_strip           (out_strip),
+        .out_bin             (out_bin),
+        .out_fine            (out_fine),
+        .out_targets         (out_targets),
+        .out_of_window_event (out_of_window_event)
+    );
+
+endmodule
+'''
+
+
+# Functional models of the two kit cells that the clock root instantiates, for the bounded check,
+# whose reader takes no Liberty cells.
+CLOCK_CELLS = '''// Clock gate and multiplexer cells as functions, for the bounded check.
+module sg13g2_slgcp_1 (input logic GATE, input logic SCE, input logic CLK, output logic GCLK);
+    logic enable;
+
+    always_latch begin
+        if (!CLK) enable = GATE | SCE;
+    end
+
+    assign GCLK = CLK & enable;
+endmodule
+
+module sg13g2_mux2_1 (input logic A0, input logic A1, input logic S, output logic X);
+    assign X = S ? A1 : A0;
+endmodule
+'''
+
+
+def numbering_proof(window):
+    return {
+        'mutant': 'top 16, rtl/bunch_counter.sv:63, late_window + 4\'d1 with bit 0 of the constant inverted',
+        'top': 'numbering_unit',
+        'files': ['rtl/bunch_counter.sv', 'rtl/hit_filing.sv', '@numbering_unit.sv'],
+        'generated': {'numbering_unit.sv': NUMBERING_UNIT},
+        'params': 'WINDOW=%d' % window,
+        'clocks': 'clk_main clk_bx',
+        'resets': 'rst_core_n: 0, rst_bx_n: 0',
+        'edits': [('rtl/bunch_counter.sv', "old_left <= late_window + 4'd1;", "old_left <= late_window + 4'd0;")],
+        'bounded': {'depth': 48, 'resets': ['rst_core_n', 'rst_bx_n']},
+        'expect': 'equal',
+    }
+
+
+# Each proof builds a mutated copy under build/mutant_proofs/NAME and hands design and copy to the
+# prover that $PROVE_MUTANT names. A proof expected to differ is a mutant that the bench catches,
+# so that every run shows the check failing once.
+PROOFS = {
+    # Survivors of the top's draw
+    'top_v_fine': {
+        'mutant': 'top 3, rtl/sector_hit_capture.sv:59, port_data[4] stuck at 0 in u_sector0.u_capture_v',
+        'top': 'sector',
+        'files': [SRAM_MODEL] + SECTOR,
+        'clocks': 'clk_core clk_hit clk_bx',
+        'resets': SECTOR_RESETS,
+        'constants': SECTOR_CONSTANTS,
+        'derived': [('rtl/sector_hit_capture.sv', 'capture_mutant.sv', [
+            ('module sector_hit_capture', 'module sector_hit_capture_mutant'),
+            ('first_word ? port_data[19:0] : port_data[39:20]',
+             "first_word ? {port_data[19:5], 1'b0, port_data[3:0]} : port_data[39:20]")])],
+        'edits': [('rtl/sector.sv', "sector_hit_capture #(.STEREO(1'b1)) u_capture_v (",
+                   "sector_hit_capture_mutant #(.STEREO(1'b1)) u_capture_v (")],
+        'expect': 'equal',
+    },
+    'top_write_through': {
+        'mutant': "top 19, rtl/sram_256x64.sv:21, '!write' stuck at 1 in u_sector1.u_writer_v.u_array",
+        'top': 'sector',
+        'files': [SRAM_MODEL] + SECTOR,
+        'clocks': 'clk_core clk_hit clk_bx',
+        'resets': SECTOR_RESETS,
+        'constants': SECTOR_CONSTANTS,
+        'derived': [
+            ('rtl/bucket_writer.sv', 'writer_mutant.sv', [
+                ('module bucket_writer', 'module bucket_writer_mutant'),
+                ('sram_256x64 u_array (', 'sram_256x64_mutant u_array (')]),
+            ('rtl/sram_256x64.sv', 'sram_mutant.sv', [
+                ('module sram_256x64', 'module sram_256x64_mutant'),
+                ('.A_REN       (!write),', ".A_REN       (1'b1),")])],
+        'edits': [('rtl/sector.sv', "bucket_writer #(.STEREO(1'b1)) u_writer_v (",
+                   "bucket_writer_mutant #(.STEREO(1'b1)) u_writer_v (")],
+        'expect': 'equal',
+    },
+    # The u fine time of the top's lane reaches only the sectors' u buses: the sector ignores the
+    # fine bits of its u words, and with those bits cut at the sectors' inputs the top is unchanged.
+    'top_u_fine_sector': {
+        'mutant': 'top 9, first half: the sector ignores bits 4:0 of every u word on in_u_data',
+        'top': 'sector',
+        'files': [SRAM_MODEL] + SECTOR,
+        'clocks': 'clk_core clk_hit clk_bx',
+        'resets': SECTOR_RESETS,
+        'constants': SECTOR_CONSTANTS,
+        'edits': [('rtl/sector.sv', '.in_data         (in_u_data),',
+                   ".in_data         (in_u_data & 40'hFFFE0_FFFE0),")],
+        'expect': 'equal',
+    },
+    'top_u_fine_top': {
+        'mutant': 'top 9, rtl/time_correction.sv:115, g_plane[1].u_time_correction.out_fine[1] inverted; '
+                  'second half, with the sectors as black boxes and their u fine bits cut in both designs',
+        'top': 'matcher',
+        'files': design_files('matcher'),
+        'boxes': 'sector',
+        'libs': SRAM_LIBS,
+        'clocks': 'clk_core clk_ring',
+        'resets': 'rst_n: 0, ring_rst_n: 0',
+        'constants': 'scan_en: 0, scan_mode: 0',
+        'shared_edits': [('rtl/matcher.sv', '.in_u_data        (bus_data[1]),',
+                          ".in_u_data        (bus_data[1] & 40'hFFFE0_FFFE0),", 4)],
+        'derived': [('rtl/time_correction.sv', 'time_correction_mutant.sv', [
+            ('module time_correction (', 'module time_correction_mutant #(\n    parameter int PLANE = 0\n) ('),
+            ("            out_fine <= 5'd0;", "            out_fine_state <= 5'd0;"),
+            ('            out_fine <= corrected[4:0];', '            out_fine_state <= corrected[4:0];'),
+            ('    // CORRECTION\n', "    // CORRECTION\n    logic [4:0] out_fine_state;\n\n"
+             "    assign out_fine = out_fine_state ^ ((PLANE == 1) ? 5'b00010 : 5'b00000);\n\n")])],
+        'edits': [('rtl/matcher.sv', '        time_correction u_time_correction (',
+                   '        time_correction_mutant #(.PLANE(p)) u_time_correction (')],
+        'pairing': 'registers: paired, polarity: either, controls: plain',
+        'expect': 'equal',
+    },
+    'top_hit_reset': {
+        'mutant': 'top 29, rtl/reset_sync.sv:11, u_clock_root.u_hit_reset.rst_sync_n stuck at 1',
+        'top': 'clock_root',
+        'files': ['rtl/reset_sync.sv', 'rtl/clock_gate.sv', 'rtl/clock_mux.sv', 'rtl/clock_root.sv'],
+        'clocks': 'clk_core clk_ring',
+        'resets': 'rst_n: 0, ring_rst_n: 0',
+        'constants': 'scan_mode: 0',
+        'bounded': {'depth': 40, 'resets': ['rst_n', 'ring_rst_n'], 'models': CLOCK_CELLS, 'zero': ['scan_mode']},
+        'edits': [('rtl/clock_root.sv', '    reset_sync u_hit_reset (', '    logic hit_sync_unused;\n\n    reset_sync u_hit_reset ('),
+                  ('rtl/clock_root.sv', '        .rst_sync_n (hit_sync_n)\n    );',
+                   "        .rst_sync_n (hit_sync_unused)\n    );\n\n    assign hit_sync_n = 1'b1;")],
+        'expect': 'equal',
+    },
+    'top_trigger_compare': {
+        'mutant': "top 25, rtl/trigger_count.sv:31, 'sum > 10'd255' with bit 2 of the constant inverted",
+        'top': 'trigger_count',
+        'files': ['rtl/trigger_count.sv'],
+        'clocks': 'clk_bx',
+        'resets': 'rst_bx_n: 0',
+        'edits': [('rtl/trigger_count.sv', "(sum > 10'd255)", "(sum > 10'd251)")],
+        'expect': 'differ',
+    },
+
+    # Survivors of the sector's draw
+    'sector_epoch': {
+        'mutant': 'sector 26, rtl/pair_scheduler.sv:604, u_scheduler.epoch[12] stuck at 1',
+        'top': 'pair_scheduler',
+        'files': ['rtl/pair_scheduler.sv'],
+        'params': 'SEARCH_WIDTH=16,ENTRIES=8,JOBS=8',
+        'clocks': 'clk',
+        'resets': 'rst_n: 0',
+        'edits': [
+            ('rtl/pair_scheduler.sv', '  logic [JOBS-1:0][1:0]             epoch;\n',
+             '  logic [JOBS-1:0][1:0]             epoch;\n  logic [JOBS-1:0][1:0]             epoch_state;\n\n'
+             "  assign epoch = epoch_state | (2 * JOBS)'(1 << 12);\n"),
+            ('rtl/pair_scheduler.sv', "      epoch <= '0;", "      epoch_state <= '0;"),
+            ('rtl/pair_scheduler.sv', "        epoch[tail] <= epoch[tail] + 2'd1;",
+             "        epoch_state[tail] <= epoch[tail] + 2'd1;")],
+        'expect': 'equal',
+    },
+    'sector_side_link': {
+        'mutant': "sector 25, bit 4 of the one-hot tail mask inverted where a planned job clears side_linked",
+        'top': 'pair_scheduler',
+        'files': ['rtl/pair_scheduler.sv'],
+        'params': 'SEARCH_WIDTH=16,ENTRIES=8,JOBS=8',
+        'clocks': 'clk',
+        'resets': 'rst_n: 0',
+        'edits': [('rtl/pair_scheduler.sv', "        side_linked[tail] <= 1'b0;\n",
+                   "        if (tail != RING_WIDTH'(4)) side_linked[tail] <= 1'b0;\n"
+                   "        side_linked[4] <= (tail == RING_WIDTH'(4))\n"
+                   "                          && (side_linked[4] || (link && pair_is_side && (pair_job == RING_WIDTH'(4))));\n")],
+        'expect': 'differ',
+    },
+}
+for window in range(6):
+    PROOFS['top_old_numbering_w%d' % window] = numbering_proof(window)
+
+
+def replace_once(text, old, new, where, expected=1):
+    count = text.count(old)
+    if count != expected:
+        sys.exit('%s: the text to change occurs %d times, not %d: %r' % (where, count, expected, old))
+    return text.replace(old, new)
+
+
+def apply_edits(edits):
+    edited = {}
+    for edit in edits:
+        path, old, new = edit[:3]
+        text = edited.get(path) or open(os.path.join(ROOT, path)).read()
+        edited[path] = replace_once(text, old, new, path, *edit[3:])
+    return edited
+
+
+def build_copy(name, proof):
+    work = os.path.join(BUILD, name)
+    shutil.rmtree(os.path.join(work, 'rtl'), ignore_errors=True)
+    os.makedirs(os.path.join(work, 'rtl'))
+    golden = []
+    candidate = []
+    generated = proof.get('generated', {})
+    # Shared edits change both designs alike, to cut a path whose other side a proof of its own covers.
+    shared = proof.get('shared_edits', [])
+    copies = {'golden': apply_edits(shared), 'candidate': apply_edits(shared + proof.get('edits', []))}
+    for path in proof['files']:
+        if path.startswith('@'):
+            copy = os.path.join(work, 'rtl', path[1:])
+            with open(copy, 'w') as handle:
+                handle.write(generated[path[1:]])
+            golden.append(copy)
+            candidate.append(copy)
+            continue
+        for side, files in (('golden', golden), ('candidate', candidate)):
+            if path in copies[side]:
+                copy = os.path.join(work, 'rtl', side + '_' + os.path.basename(path))
+                with open(copy, 'w') as handle:
+                    handle.write(copies[side][path])
+                files.append(copy)
+            else:
+                files.append(os.path.join(ROOT, path))
+    for source, target, changes in proof.get('derived', []):
+        text = open(os.path.join(ROOT, source)).read()
+        for old, new in changes:
+            text = replace_once(text, old, new, source)
+        copy = os.path.join(work, 'rtl', target)
+        with open(copy, 'w') as handle:
+            handle.write(text)
+        candidate.append(copy)
+    for list_name, files in (('golden.f', golden), ('candidate.f', candidate)):
+        with open(os.path.join(work, list_name), 'w') as handle:
+            handle.write('\n'.join(files) + '\n')
+    return work
+
+
+def bounded_check(name, proof, work):
+    """Open-tool stand-in where the equivalence check gives no answer: a miter of the design and
+    the copy, with induction tried first and a bounded check from reset after it."""
+    settings = proof['bounded']
+    files = {}
+    for side in ('golden', 'candidate'):
+        with open(os.path.join(work, side + '.f')) as handle:
+            files[side] = handle.read().split()
+    models = []
+    if settings.get('models'):
+        model = os.path.join(work, 'rtl', 'cell_models.sv')
+        with open(model, 'w') as handle:
+            handle.write(settings['models'])
+        models.append(model)
+    params = ' '.join('-G ' + word for word in proof.get('params', '').split(',') if word)
+    lines = []
+    for side, alias in (('golden', 'gold'), ('candidate', 'gate')):
+        lines += ['design -reset',
+                  'read_slang -D SYNTHESIS --top %s %s %s' % (proof['top'], params, ' '.join(models + files[side])),
+                  'proc', 'flatten', 'opt_clean', 'rename %s %s' % (proof['top'], alias), 'design -stash %s' % alias]
+    lines += ['design -reset', 'design -copy-from gold -as gold gold', 'design -copy-from gate -as gate gate',
+              'miter -equiv -flatten -make_outputs gold gate miter', 'hierarchy -top miter',
+              'clk2fflogic', 'opt_clean']
+    sets = ' '.join('-set-at 1 in_%s 0' % reset for reset in settings['resets'])
+    sets += ' ' + ' '.join('-set in_%s 0' % port for port in settings.get('zero', []))
+    lines.append('tee -o %s sat -tempinduct -prove trigger 0 -set-init-zero -seq 1 -maxsteps %d %s -show-ports miter'
+                 % (os.path.join(work, 'induction.txt'), settings['depth'], sets))
+    script = os.path.join(work, 'bounded.ys')
+    with open(script, 'w') as handle:
+        handle.write('\n'.join(lines) + '\n')
+    result = subprocess.run(['yosys', '-q', '-l', os.path.join(work, 'bounded.log'), script],
+                            cwd=ROOT, capture_output=True, text=True)
+    log = open(os.path.join(work, 'bounded.log')).read() if os.path.exists(os.path.join(work, 'bounded.log')) else ''
+    if 'Induction step proven: SUCCESS' in log:
+        return 'equal', 'induction closed, so the copy equals the design from reset in every step'
+    if 'SAT temporal induction proof finished - model found' in log:
+        return 'differ', 'the miter fails within %d steps from reset' % settings['depth']
+    if 'Reached maximum number of time steps' in log and 'model found' not in log.lower():
+        return 'bounded', 'no difference in the first %d steps from reset; induction not closed' % settings['depth']
+    return 'no answer', (result.stderr or log)[-300:].strip()
+
+
+def run(name, threads):
+    proof = PROOFS[name]
+    prover = os.environ.get('PROVE_MUTANT')
+    if not prover:
+        sys.exit('PROVE_MUTANT is not set: run the proofs through make mutant-proofs')
+    work = build_copy(name, proof)
+    command = prover.split() + [
+        proof['top'], os.path.join(work, 'golden.f'), os.path.join(work, 'candidate.f'), os.path.join(work, 'check'),
+        proof['clocks'], proof['resets'], str(proof.get('reset_cycles', 4)), proof.get('constants', ''),
+        ','.join([STD_LIB] + proof.get('libs', [])), str(threads), proof.get('params', ''), proof.get('boxes', ''),
+        proof.get('pairing', 'registers: free')]
+    with open(os.path.join(work, 'command.txt'), 'w') as handle:
+        handle.write(' '.join("'%s'" % word if ' ' in word or not word else word for word in command) + '\n')
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    verdict = {0: 'equal', 1: 'differ'}.get(result.returncode, 'no answer (exit %d)' % result.returncode)
+    notes = (result.stdout + result.stderr).strip().splitlines()[-3:]
+    if result.returncode == 2 and 'bounded' in proof:
+        verdict, note = bounded_check(name, proof, work)
+        notes.append('open-tool stand-in: %s' % note)
+    # A bounded result is reported as such and never counts as a proof of equality.
+    good = verdict == proof['expect']
+    print('%-24s %-10s expected %-6s %s' % (name, verdict, proof['expect'], 'ok' if good else 'FAIL'))
+    print('  %s' % proof['mutant'])
+    for line in notes:
+        print('  | %s' % line)
+    return good
+
+
+def main():
+    threads = int(os.environ.get('PROOF_THREADS', '4'))
+    names = sys.argv[1:] or sorted(PROOFS)
+    unknown = [name for name in names if name not in PROOFS]
+    if unknown:
+        sys.exit('unknown proofs: %s (known: %s)' % (' '.join(unknown), ' '.join(sorted(PROOFS))))
+    results = [run(name, threads) for name in names]
+    print('%d passed, %d failed' % (results.count(True), results.count(False)))
+    return 0 if all(results) else 1
+
+
+if __name__ == '__main__':
+    sys.exit(main())
