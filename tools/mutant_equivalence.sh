@@ -1,7 +1,6 @@
 #!/bin/bash
-# Proves a mutated copy of a unit equal to the design, as sequential equivalence after a reset. Registers
-# are matched freely unless the proof asks for pairs, so that a register that the mutant changes may
-# have no partner.
+# Proves a mutated copy of a unit equal to the design, as sequential equivalence after a reset with
+# registers matched freely, so that a register that the mutant changes may have no partner.
 # Only exit 0 passes: 1 is a difference, 2 no answer, anything else a run that failed.
 set -euo pipefail
 top=$1
@@ -16,7 +15,6 @@ libs=$9
 threads=${10}
 params=${11:-}
 blackboxes=${12:-}
-pairing=${13:-registers: free}
 
 # The checker refuses paths through links and inputs in its own folder.
 mkdir -p "$work"
@@ -56,7 +54,7 @@ fi
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(for lib in "${lib_files[@]}"; do printf "'%s', " "$(realpath "$lib")"; done | sed 's/, $//')]"
     echo "mode: reset"
-    echo "$pairing" | tr ',' '\n' | sed 's/^ *//'
+    echo "registers: free"
     echo "reset: {$resets}"
     echo "reset_cycles: $reset_cycles"
     echo "golden_x: $golden_x"
