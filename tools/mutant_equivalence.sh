@@ -14,7 +14,6 @@ constants=$8
 libs=$9
 threads=${10}
 params=${11:-}
-blackboxes=${12:-}
 
 # The checker refuses paths through links and inputs in its own folder.
 mkdir -p "$work"
@@ -28,8 +27,6 @@ for lib in "${lib_files[@]}"; do lib_flags+=(--lib "$(realpath "$lib")"); done
 param_flags=()
 IFS=, read -r -a param_words <<< "$params"
 for word in "${param_words[@]}"; do param_flags+=(-G "$word"); done
-IFS=, read -r -a boxes <<< "$blackboxes"
-for box in "${boxes[@]}"; do param_flags+=(--blackbox "$box"); done
 
 # REFERENCE AND MUTATED NETLIST
 mapfile -t golden < <(grep -v '^\s*\(#\|$\)' "$golden_list")
