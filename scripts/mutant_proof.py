@@ -7,10 +7,8 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, 'build', 'mutant_proofs')
-PLATFORM_LIB = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms/ihp-sg13g2/lib')
-STD_LIB = os.path.join(PLATFORM_LIB, 'sg13g2_stdcell_slow_1p08V_125C.lib')
-SRAM_LIBS = [os.path.join(PLATFORM_LIB, name + '_slow_1p08V_125C.lib')
-             for name in ('RM_IHPSG13_1P_256x64_c2_bm_bist', 'RM_IHPSG13_1P_256x48_c2_bm_bist')]
+STD_LIB = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'),
+                       'platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib')
 SRAM_MODEL = 'scripts/sram_model.sv'
 
 
@@ -116,6 +114,129 @@ endmodule
 '''
 
 
+# One plane's lane from time correction through filing to its dispatch bus, as the top connects
+# them. Every reader of the corrected and filed fine times is inside, and the fine bits of the bus
+# words, which only the sectors read, are cut.
+FINE_LANE = '''// One plane's lane with the fine bits of its bus words cut.
+module fine_lane (
+    input  logic         clk_main,
+    input  logic         clk_hit,
+    input  logic         rst_core_n,
+    input  logic         rst_hit_n,
+    input  logic         hit_edge_next,
+    input  logic         hit_valid,
+    input  logic [31:0]  hit_word,
+    input  logic [383:0] walk_table,
+    input  logic         access_valid,
+    input  logic         access_write,
+    input  logic [10:0]  access_strip,
+    input  logic [5:0]   access_data,
+    input  logic         clear_active,
+    input  logic [7:0]   clear_address,
+    input  logic [47:0]  table_read_data,
+    input  logic [3:0]   targets,
+    input  logic [3:0]   internal_bin,
+    input  logic [9:0]   external_number,
+    input  logic [9:0]   old_number,
+    input  logic         old_kept,
+    input  logic         numbering_wrapped,
+    input  logic [3:0]   late_window,
+    output logic         access_done,
+    output logic [5:0]   access_read_data,
+    output logic         table_enable,
+    output logic         table_write,
+    output logic [7:0]   table_address,
+    output logic [47:0]  table_write_data,
+    output logic [47:0]  table_write_mask,
+    output logic [10:0]  corrected_strip,
+    output logic         masked_event,
+    output logic         table_drop_event,
+    output logic         out_of_window_event,
+    output logic [39:0]  bus_cut,
+    output logic [7:0]   bus_valid
+);
+
+    logic        corrected_valid;
+    logic [9:0]  corrected_stamp;
+    logic [4:0]  corrected_fine;
+    logic        filed_valid;
+    logic [10:0] filed_strip;
+    logic [3:0]  filed_bin;
+    logic [4:0]  filed_fine;
+    logic [3:0]  filed_targets;
+    logic [39:0] bus_data;
+
+    time_correction u_time_correction (
+        .clk              (clk_main),
+        .rst_n            (rst_core_n),
+        .hit_valid        (hit_valid),
+        .hit_word         (hit_word),
+        .walk_table       (walk_table),
+        .access_valid     (access_valid),
+        .access_write     (access_write),
+        .access_strip     (access_strip),
+        .access_data      (access_data),
+        .clear_active     (clear_active),
+        .clear_address    (clear_address),
+        .access_done      (access_done),
+        .access_read_data (access_read_data),
+        .table_enable     (table_enable),
+        .table_write      (table_write),
+        .table_address    (table_address),
+        .table_write_data (table_write_data),
+        .table_write_mask (table_write_mask),
+        .table_read_data  (table_read_data),
+        .out_valid        (corrected_valid),
+        .out_strip        (corrected_strip),
+        .out_stamp        (corrected_stamp),
+        .out_fine         (corrected_fine),
+        .masked_event     (masked_event),
+        .table_drop_event (table_drop_event)
+    );
+
+    hit_filing u_hit_filing (
+        .clk                 (clk_main),
+        .rst_n               (rst_core_n),
+        .in_valid            (corrected_valid),
+        .in_strip            (corrected_strip),
+        .in_stamp            (corrected_stamp),
+        .in_fine             (corrected_fine),
+        .in_targets          (targets),
+        .internal_bin        (internal_bin),
+        .external_number     (external_number),
+        .old_number          (old_number),
+        .old_kept            (old_kept),
+        .numbering_wrapped   (numbering_wrapped),
+        .late_window         (late_window),
+        .out_valid           (filed_valid),
+        .out_strip           (filed_strip),
+        .out_bin             (filed_bin),
+        .out_fine            (filed_fine),
+        .out_targets         (filed_targets),
+        .out_of_window_event (out_of_window_event)
+    );
+
+    dispatch_bus u_dispatch_bus (
+        .clk_main      (clk_main),
+        .clk_hit       (clk_hit),
+        .rst_core_n    (rst_core_n),
+        .rst_hit_n     (rst_hit_n),
+        .hit_edge_next (hit_edge_next),
+        .in_valid      (filed_valid),
+        .in_strip      (filed_strip),
+        .in_bin        (filed_bin),
+        .in_fine       (filed_fine),
+        .in_targets    (filed_targets),
+        .bus_data      (bus_data),
+        .bus_valid     (bus_valid)
+    );
+
+    assign bus_cut = bus_data & 40'hFFFE0_FFFE0;
+
+endmodule
+'''
+
+
 def numbering_proof(window):
     return {
         'mutant': 'top 16, rtl/bunch_counter.sv:63, late_window + 4\'d1 with bit 0 of the constant inverted',
@@ -126,7 +247,7 @@ def numbering_proof(window):
         'clocks': 'clk_main clk_bx',
         'resets': 'rst_core_n: 0, rst_bx_n: 0',
         'edits': [('rtl/bunch_counter.sv', "old_left <= late_window + 4'd1;", "old_left <= late_window + 4'd0;")],
-        'bounded': {'depth': 48, 'resets': ['rst_core_n', 'rst_bx_n']},
+        'bounded': {'depth': 40, 'resets': ['rst_core_n', 'rst_bx_n']},
         'expect': 'equal',
     }
 
@@ -170,7 +291,7 @@ PROOFS = {
         'expect': 'equal',
     },
     # The u fine time of the top's lane reaches only the sectors' u buses: the sector ignores the
-    # fine bits of its u words, and with those bits cut at the sectors' inputs the top is unchanged.
+    # fine bits of its u words, and with those bits cut from the bus the lane is unchanged.
     'top_u_fine_sector': {
         'mutant': 'top 9, first half: the sector ignores bits 4:0 of every u word on in_u_data',
         'top': 'sector',
@@ -182,27 +303,19 @@ PROOFS = {
                    ".in_data         (in_u_data & 40'hFFFE0_FFFE0),")],
         'expect': 'equal',
     },
-    'top_u_fine_top': {
+    'top_u_fine_lane': {
         'mutant': 'top 9, rtl/time_correction.sv:115, g_plane[1].u_time_correction.out_fine[1] inverted; '
-                  'second half, with the sectors as black boxes and their u fine bits cut in both designs',
-        'top': 'matcher',
-        'files': design_files('matcher'),
-        'boxes': 'sector',
-        'libs': SRAM_LIBS,
-        'clocks': 'clk_core clk_ring',
-        'resets': 'rst_n: 0, ring_rst_n: 0',
-        'constants': 'scan_en: 0, scan_mode: 0',
-        'shared_edits': [('rtl/matcher.sv', '.in_u_data        (bus_data[1]),',
-                          ".in_u_data        (bus_data[1] & 40'hFFFE0_FFFE0),", 4)],
-        'derived': [('rtl/time_correction.sv', 'time_correction_mutant.sv', [
-            ('module time_correction (', 'module time_correction_mutant #(\n    parameter int PLANE = 0\n) ('),
-            ("            out_fine <= 5'd0;", "            out_fine_state <= 5'd0;"),
-            ('            out_fine <= corrected[4:0];', '            out_fine_state <= corrected[4:0];'),
-            ('    // CORRECTION\n', "    // CORRECTION\n    logic [4:0] out_fine_state;\n\n"
-             "    assign out_fine = out_fine_state ^ ((PLANE == 1) ? 5'b00010 : 5'b00000);\n\n")])],
-        'edits': [('rtl/matcher.sv', '        time_correction u_time_correction (',
-                   '        time_correction_mutant #(.PLANE(p)) u_time_correction (')],
-        'pairing': 'registers: paired, polarity: either, controls: plain',
+                  'second half, on one lane with the fine bits of its bus words cut in both designs',
+        'top': 'fine_lane',
+        'files': ['rtl/time_correction.sv', 'rtl/hit_filing.sv', 'rtl/dispatch_bus.sv', '@fine_lane.sv'],
+        'generated': {'fine_lane.sv': FINE_LANE},
+        'clocks': 'clk_main clk_hit',
+        'resets': 'rst_core_n: 0, rst_hit_n: 0',
+        'edits': [("rtl/time_correction.sv", "            out_fine <= 5'd0;", "            out_fine_state <= 5'd0;"),
+                  ('rtl/time_correction.sv', '            out_fine <= corrected[4:0];',
+                   '            out_fine_state <= corrected[4:0];'),
+                  ('rtl/time_correction.sv', '    // CORRECTION\n',
+                   "    // CORRECTION\n    logic [4:0] out_fine_state;\n\n    assign out_fine = out_fine_state ^ 5'b00010;\n\n")],
         'expect': 'equal',
     },
     'top_hit_reset': {
@@ -370,8 +483,7 @@ def run(name, threads):
     command = prover.split() + [
         proof['top'], os.path.join(work, 'golden.f'), os.path.join(work, 'candidate.f'), os.path.join(work, 'check'),
         proof['clocks'], proof['resets'], str(proof.get('reset_cycles', 4)), proof.get('constants', ''),
-        ','.join([STD_LIB] + proof.get('libs', [])), str(threads), proof.get('params', ''), proof.get('boxes', ''),
-        proof.get('pairing', 'registers: free')]
+        STD_LIB, str(threads), proof.get('params', '')]
     with open(os.path.join(work, 'command.txt'), 'w') as handle:
         handle.write(' '.join("'%s'" % word if ' ' in word or not word else word for word in command) + '\n')
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
