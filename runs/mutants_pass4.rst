@@ -1,0 +1,163 @@
+Mutant survivors, fourth pass
+=============================
+
+Sign-off draws 30 mutants over all modules, of which 26 must be caught, and 20 more in control
+logic, of which 14 must be caught. At commit 10b11c6 both levels caught 24 of 30. For each
+survivor we worked out what it changes and which output could show it, then either added a
+bench case inside an existing run or checked a mutated copy of the RTL against the design with
+the equivalence check. Neither the RTL nor the draw was changed.
+
+Results
+-------
+
+The figures before are those of the whole runs at commit 10b11c6. The runs after are ``--only
+design,bench,mutants`` on the bench and RTL of commit d817e53.
+
+======================= ============= ============= ==================== ====================
+level                   all, before   all, after    control, before      control, after
+======================= ============= ============= ==================== ====================
+sector                  24 of 30      25 of 30      17 of 20             17 of 20
+matcher (top)           24 of 30      25 of 30      20 of 20             20 of 20
+======================= ============= ============= ==================== ====================
+
+Sector, then top:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1872 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)
+   OPEN  mutants      1 of 2 items passed, 2353 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+
+The twelve bench runs passed in both runs (17 of 17 bench items at the sector, 16 of 16 at the
+top) and took 4.9 s together in each.
+
+New bench cases
+---------------
+
+* **Job ring** (busy run, also ``+test=ring_of_jobs``). One search of each sector holds twelve
+  jobs, four more than the job buffers, and needs twenty bucket pairs against the cache's eight
+  entries: late x hits of ``c - 1`` at positions 0 to 3 take the centre pair alone, early x hits
+  of ``c`` at positions 4 to 11 also a side pair with its v hit in ``c - 1``. The search wraps the
+  ring, so a buffer is planned again while the job before it may still be linking its side
+  pair. The sector's survivor 25 leaves that side link set on the buffer's new job, which then
+  tests the old job's bucket; the search is cut and the run fails on ``SEARCH_DROP is 7,
+  expected 0 to 0``. With LATENCY 12 the model expects no cut, and none came without the mutant.
+* **Trigger frame saturation** (overload run, also ``+test=frame_saturation``). Four u and four
+  v hits at strips 512 and 1536 fall into position 15 of the sector below and position 0 of the
+  sector above. Each sector takes four x hits there (late of ``c - 1``, early and late of ``c``,
+  early of ``c + 1``), and each meets the centre buckets of ``c`` in one quadrant of 16 pairs.
+  The fourth sector's x hits lie 3 strips off, where 15 of 16 pairs pass, so the bunch accepts
+  252 triplets; a second bunch accepts 256. The frames read 252 and 255, as the interface's
+  saturation at 255 gives. The top's survivor 25 (``sum > 251`` in place of ``sum > 255``)
+  drives 255 for the first bunch:
+
+  .. code-block:: text
+
+     BENCH FAIL model: bx_frame 04ff during internal bunch 20 counts 255, expected 0 to 252
+     BENCH FAIL 183784000 ns: frame of internal bunch 4 counts 255, expected 252
+
+  Each sector's four tests enter the test register within the builder's two-entry queue, so
+  every pair is counted although the builder needs 64 cycles. The merge then falls more than 16
+  bunches behind and drops, so the case accounts for every accepted triplet as delivered or in
+  TRIPLET_DROP and DERAND_DROP, with the model's total standing in for the saturated frame.
+
+Survivors that no output shows
+------------------------------
+
+``make mutant-proofs`` builds each mutated copy under ``build/mutant_proofs`` and checks it
+against the design after reset, with every input free apart from the scan enables (see
+``tools/README.rst`` for the program). A mutant inside a sector is checked on the sector, whose
+bucket SRAMs are then read as a functional model (``scripts/sram_model.sv``) rather than as
+black boxes, since several of these mutants change what is written.
+
+=============================== ============================================== ======================================
+survivor                        what it changes                                result
+=============================== ============================================== ======================================
+top 3, v fine bit 4 (sector 0)  bit 4 of word 0's fine time on the v bus       equal (sector, SRAM model)
+top 9, u fine bit 1 (lane u)    bit 1 of every corrected u fine time           equal, in two halves (see below)
+top 16, old numbering           kept for LATE_WINDOW bunches, not one more     equal at LATE_WINDOW 0; see below
+top 19, write-through read      v array of sector 1 shows a written word       no answer (budget at 1,084 s)
+top 29, hit reset synchronizer  hit_released cleared by clk_hit, not by rst_n  no answer; bounded, see below
+sector 26, epoch bit            job 6 keeps one epoch bit of two               equal (pair scheduler)
+sector 20, u fill clear         clear of bin n+2 late and repeated             not checked (see below)
+top 25, frame compare           saturates from 252                             differs (bench catches it)
+sector 25, side link            side link of buffer 4 kept for its next job    differs (bench catches it)
+=============================== ============================================== ======================================
+
+The two mutants that the bench catches are in the list so that every run of the proofs shows
+the check failing. The equivalence check proved 3, 26, both halves of 9 and 16 at LATE_WINDOW 0
+in full. Its verdicts name reset mode with registers matched freely and the scan enables held at
+0. At the sector an x of the reference may also take any value, because the reference holds one
+constant x.
+
+For 9 the proof has two halves. On one plane's lane (time correction, filing and dispatch
+bus, as the top connects them) the mutated lane equals the design once the fine bits of its bus
+words are cut from both. On the sector, the design equals a copy whose ``in_u_data`` has bits
+4:0 of both words cut. The lane holds every reader of the corrected and filed fine times, and the
+u bus goes only to the four sectors' ``in_u_data``. Both facts were read in ``rtl/matcher.sv``
+and not proved. A check of the whole top with the sectors as black boxes gave no answer (budget at
+832 s), and with registers paired it was refused, because the ring clock passes a multiplexer
+cell.
+
+For 16 the equivalence check proved LATE_WINDOW 0, where the old numbering is never used, and
+gave no answer for 2 and 5 (no relation between the registers found, exit 2). For 16 at those
+two windows and for 29, a miter of design and copy in Yosys stands in, with every clock edge
+free and the reset asserted in the first step. Induction did not close, and the bounded check
+from reset found no difference in 48 steps for LATE_WINDOW 2, 40 steps for LATE_WINDOW 5 and 40
+steps for 29. Each step is one tick of a common clock, so 40 steps hold about 20 edges of each
+clock. These are bounded results, not proofs, and LATE_WINDOW 1, 3 and 4 were not run (each took
+about 25 minutes). The reasons why no output can show them are these:
+
+* 16: in the old numbering's last kept bunch the new external number equals LATE_WINDOW (or
+  LATE_WINDOW + 1 after a skipped edge), so no stamp has ``a_old <= LATE_WINDOW`` and
+  ``a_old > E``. A LATE_WINDOW written between the rise and that bunch while hits flow would
+  show it, which the interface does not define.
+* 29: ``rst_hit_n`` is the AND of the release flop and ``rst_core_n``, which ``rst_n`` clears
+  at once, and the divided clocks run at the core rate while ``rst_core_n`` is low, so the
+  release flop is cleared by ``clk_hit`` before ``rst_core_n`` rises. The hit domain has no
+  reset of its own at the ports.
+* 19: the cache takes the read register three edges after the pair read's request, and a write
+  in the next slot reaches the register one edge later, so the written word never enters an
+  entry.
+* sector 20: the clear of bin ``n + 2`` comes one cycle late and repeats in every cycle of that
+  bunch, when no hit of the bin can have reached the writer (filing starts in the bunch and the
+  writer is at least five core cycles further). At the sector's own ports such a hit is legal,
+  so a check of the sector alone would find a difference. A check of the top with the four
+  sectors inside was not tried.
+
+Survivors left to timing
+------------------------
+
+The sector's survivors 0 (lookup order from ``head + 4`` after a lookup that did not link), 12
+(nonzero flag of u bin 12, position 10) and 29 (centre-pair flag of position 6) only reorder
+pair lookups or add jobs without tasks. They cost cycles, and a search that ends near its
+deadline would be cut. We tried the job-ring case with one u and one v edge hit a bunch on the
+writers, so that misses wait as the queued read: the search was cut without any mutant
+(``SEARCH_DROP is 40, expected 0 to 0``), because the model times a search by its tests and not
+by its reads. That is now the pending row ``matcher_tb:search_reads``. At a cut, 12 and 29 also
+change SEARCH_DROP by an x hit that has no pair. The design counts such a hit as dropped, and
+the interface's wording (x hits whose own tests had not finished) leaves it open, so the bench
+checks SEARCH_DROP only as a range there.
+
+What was not done
+-----------------
+
+* No case catches the sector's 0, 12 or 29, so the sector stays at 25 of 30.
+* The top's five survivors left (3, 9, 16, 19, 29) show at no output, so the top cannot reach
+  26 of 30 with this draw. Sign-off replaces a mutant only when its own proof decides within
+  about a minute, which none of these did.
+* 16 is proved only at LATE_WINDOW 0, bounded at 2 and 5, and not run at 1, 3 and 4. The 48
+  steps at LATE_WINDOW 2 come from a run with a depth since lowered to 40.
+* 19 has no proof and no bounded result: the check ran out of its budget, and a bounded check of
+  a sector with three SRAM models was not tried.
+
+Commands
+--------
+
+.. code-block:: text
+
+   signoff run signoff/sector.toml --only design,bench,mutants -j 3 --out build/mut-sector
+   signoff run signoff/matcher.toml --only design,bench,mutants -j 3 --out build/mut-matcher
+   make mutant-proofs                       # all proofs, about two hours with the bounded checks
+   make mutant-proofs PROOFS="top_v_fine sector_epoch top_trigger_compare"
