@@ -101,6 +101,7 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 | `make bcr-gates` | the bcr run with `+frames` on the final netlists of the top and the sectors (`GATE_TOP_NETLIST`, `GATE_SECTOR_NETLIST`), record in `runs/bcr_frames.rst` |
 | `make review-check` | every bench run, case, make target and pending row that the review table names exists |
 | `make model`, `make model-selftest` | the protocol models (outside CI), and the wrong rules they must catch |
+| `make mutant-proofs` | mutants that no output shows, each checked against the design on a mutated copy (outside CI, about two hours; `PROOFS=` picks some) |
 | `make sector-place`, `make matcher-gds`, ... | one flow stage of one level; a stage is redone when its inputs' content changes |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks (`SIGNOFF_ARGS=--record` records the figures) |
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
