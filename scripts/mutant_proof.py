@@ -376,19 +376,18 @@ for window in range(6):
     PROOFS['top_old_numbering_w%d' % window] = numbering_proof(window)
 
 
-def replace_once(text, old, new, where, expected=1):
+def replace_once(text, old, new, where):
     count = text.count(old)
-    if count != expected:
-        sys.exit('%s: the text to change occurs %d times, not %d: %r' % (where, count, expected, old))
+    if count != 1:
+        sys.exit('%s: the text to change occurs %d times: %r' % (where, count, old))
     return text.replace(old, new)
 
 
 def apply_edits(edits):
     edited = {}
-    for edit in edits:
-        path, old, new = edit[:3]
+    for path, old, new in edits:
         text = edited.get(path) or open(os.path.join(ROOT, path)).read()
-        edited[path] = replace_once(text, old, new, path, *edit[3:])
+        edited[path] = replace_once(text, old, new, path)
     return edited
 
 
@@ -399,9 +398,7 @@ def build_copy(name, proof):
     golden = []
     candidate = []
     generated = proof.get('generated', {})
-    # Shared edits change both designs alike, to cut a path whose other side a proof of its own covers.
-    shared = proof.get('shared_edits', [])
-    copies = {'golden': apply_edits(shared), 'candidate': apply_edits(shared + proof.get('edits', []))}
+    copies = {'golden': {}, 'candidate': apply_edits(proof.get('edits', []))}
     for path in proof['files']:
         if path.startswith('@'):
             copy = os.path.join(work, 'rtl', path[1:])
