@@ -101,13 +101,13 @@ and not proved. A check of the whole top with the sectors as black boxes gave no
 cell.
 
 For 16 the equivalence check proved LATE_WINDOW 0, where the old numbering is never used, and
-gave no answer for 2 and 5 (no relation between the registers found, exit 2). For 16 at those
-two windows and for 29, a miter of design and copy in Yosys stands in, with every clock edge
-free and the reset asserted in the first step. Induction did not close, and the bounded check
-from reset found no difference in 48 steps for LATE_WINDOW 2, 40 steps for LATE_WINDOW 5 and 40
-steps for 29. Each step is one tick of a common clock, so 40 steps hold about 20 edges of each
-clock. These are bounded results, not proofs, and LATE_WINDOW 1, 3 and 4 were not run (each took
-about 25 minutes). The reasons why no output can show them are these:
+gave no answer for 1 to 5 (no relation between the registers found, exit 2). For 16 at those
+windows and for 29, a miter of design and copy in Yosys stands in, with every clock edge free
+and the reset asserted in the first step. Induction did not close, and the bounded check from
+reset found no difference in 40 steps for every window from 1 to 5 (48 steps in a first run at
+LATE_WINDOW 2) and in 40 steps for 29. Each step is one tick of a common clock, so 40 steps hold
+about 20 edges of each clock. These are bounded results, not proofs. Each window took about 25
+minutes. The reasons why no output can show them are these:
 
 * 16: in the old numbering's last kept bunch the new external number equals LATE_WINDOW (or
   LATE_WINDOW + 1 after a skipped edge), so no stamp has ``a_old <= LATE_WINDOW`` and
@@ -147,8 +147,7 @@ What was not done
 * The top's five survivors left (3, 9, 16, 19, 29) show at no output, so the top cannot reach
   26 of 30 with this draw. Sign-off replaces a mutant only when its own proof decides within
   about a minute, which none of these did.
-* 16 is proved only at LATE_WINDOW 0, bounded at 2 and 5, and not run at 1, 3 and 4. The 48
-  steps at LATE_WINDOW 2 come from a run with a depth since lowered to 40.
+* 16 is proved only at LATE_WINDOW 0 and bounded at 1 to 5, and 29 is only bounded.
 * 19 has no proof and no bounded result: the check ran out of its budget, and a bounded check of
   a sector with three SRAM models was not tried.
 
