@@ -140,3 +140,49 @@ of hold delay cells (its minimum input delay is 0 against registers clocked near
 sector 0's chain outputs cross 2.7 mm to the south scan ports within half a period. The ECO stage
 raises its hold aim with its setup aim on every round, which adds hold cells on exactly such
 paths; its rounds changed nothing there. Neither was mended in this pass.
+
+Whole runs
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` ran in a clean clone of commit cdcabfd with an empty
+``build/`` (19:36 to 21:30): both levels from synthesis to GDS, sign-off of each, then the
+project checks. The layouts equal those of the quick runs above (the flow repeats exactly). The
+lock, outline goals and every layout, timing, equivalence, gate-level, power and IR check passed
+at both levels; each level is SIGNOFF OPEN on its mutant check alone, and the top also on its
+level check, which waits for the sector's PASS.
+
+.. code-block:: text
+
+   SIGNOFF OPEN sector (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN matcher (not signed off): 28 passed; open: mutants, levels; not applicable: frozen, rebuilt, faults, record
+   fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent)    [sector]
+   fail all: 83.333 % (at least 85), 25 of 30 caught (3 others proved equivalent)    [matcher]
+
+================================== ============== ============== ==============
+Figure                             limit          sector         top
+================================== ============== ============== ==============
+setup slack, func, slow            >= 0           +0.127 ns      +0.145 ns
+hold slack, every mode and corner  >= 0           +0.107 ns      +0.103 ns
+flat timing, func slow setup       >= 0                          +0.012 ns
+crossing pairs, slow and fast      <= 0.7 ns                     0.249, -0.159 ns
+insertion delay, clk_core slow     <= 5.9 ns                     3.320 ns
+utilization                        52%, 54%       51.3%          54.2%
+routing use, east strip            <= 85%                        49.7% (Metal4)
+static IR drop                     <= 1.5%        0.025%         0.088%
+power, workload run, typical                      66.7 mW        312.2 mW
+cells after synthesis              90,000, 44,000 45,322         21,626
+mutants, all and control           26/30, 14/20   25, 17         25, 20
+coverage, lines and branches       >= 90%         100%, 99.2%    100%, 99.3%
+================================== ============== ============== ==============
+
+The flat timing passes at +0.012 ns, so the ``flat_timing`` row that the pending list carried
+since the freeze is gone. It reads both levels with sign-off's parasitics, where the top's own
+sign-off times the sectors by their views, and its worst path was not read in this pass; the
+margin there is small. ``make handoff`` and ``make bcr-gates`` ran in the same clone afterwards. The hand-off check
+found every view consistent (each corner's model within 10.1 ps of the routed top at slow, 5.3 at
+typical and 3.8 at fast), and the bcr case on the final netlists of both levels gave 15 of 15
+frames equal to the model's. The layout pictures in ``doc/`` are those of this run.
+
+Not checked in this pass: a scan flush through every
+chain, the mutant proofs as one whole run (they ran in groups, ``runs/mutants_pass4.rst``), and a
+third layout with margin.

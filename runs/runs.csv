@@ -30,3 +30,5 @@ closure_pass4,matcher,sign-off timing only (via resistance from the technology L
 closure_pass4,matcher,sign-off timing only (scan ports at half a period; no reset trees),-0.432,,,0,,,44e8d27,closure_pass4.rst
 closure_pass4,matcher,"sign-off timing, electrical and constraints (reset trees, kit's slew limits)",0.145,,0.103,0,,,2e3eda0,closure_pass4.rst
 closure_pass4,matcher,"sign-off timing only (as 2e3eda0, placement density 0.60)",-0.440,,0.127,0,,,2e3eda0,closure_pass4.rst
+closure_pass4,sector,sign-off (whole run),0.127,0,0.107,0,0,957482,cdcabfd,closure_pass4.rst
+closure_pass4,matcher,sign-off (whole run),0.145,0,0.103,0,0,559243,cdcabfd,closure_pass4.rst
