@@ -19,66 +19,79 @@ and the run records in `runs/` (table in `runs/runs.csv`).
 
 ## Status
 
-**Not signed off.** The RTL was frozen at commit 5ce3329; three faults that
-bench cases found later were mended with their reasons (review F12 and F13,
-and the core reset's release registers). The last whole runs, at commit
-10b11c6, give SIGNOFF OPEN at both levels, with every miss on the pending list
-(`tb/pending`) before they ran. The outlines are in `doc/plan.rst` (Floorplan
-and sizes).
+**Not signed off.** Both levels are SIGNOFF OPEN at commit cdcabfd, each on
+its mutant check alone (25 of 30 caught against 26), and the top also on its
+level check, which waits for the sector's PASS. Every layout, timing,
+equivalence, gate-level, power and IR check passes at both levels, and every
+project check passes on the same layouts. The RTL was frozen at commit 5ce3329;
+the changes since then carry their reasons (`runs/closure_pass3.rst`,
+`runs/closure_pass4.rst`). The outlines are fixed in the floorplan scripts and
+in `doc/plan.rst`.
 
-Layout, sign-off and project-check figures below come from those runs
-(`runs/closure_pass3.rst`, `runs/signoff.csv` written by sign-off). Both levels
-were built from that commit by `make signoff`.
+The figures below come from one `make signoff SIGNOFF_ARGS=--record` in a clean
+clone of commit cdcabfd with an empty `build/` (`runs/closure_pass4.rst`,
+`runs/signoff.csv` written by sign-off).
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.145 ns | -0.021 ns (7 endpoints: trk_ready into the east port's registers, one time-correction path) |
-| hold, removal, every mode, fast and slow | >= 0 ns | +0.116 ns | +0.095 ns |
-| insertion delay (project check, flat) | <= 5.9 ns | | 2.997 ns (clk_core, slow) |
-| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.298 ns slow, 0.192 ns fast |
-| flat timing across the hierarchy (project check) | >= 0 ns | | setup -0.013 ns at slow on one path inside the top; all hold met |
-| utilization (project check) | 52% sector, 54% top | 51.3% | 52.7% |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.127 ns | +0.145 ns |
+| hold, recovery and removal, every mode, fast and slow | >= 0 ns | +0.107 ns | +0.103 ns |
+| insertion delay (project check, flat) | <= 5.9 ns | | 3.320 ns (clk_core, slow, SRAM clock pins included) |
+| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.249 ns slow, -0.159 ns fast (126,143 pairs) |
+| flat timing across the hierarchy (project check) | >= 0 ns | | +0.012 ns setup at slow; all hold met |
+| utilization (project check) | 52% sector, 54% top | 51.3% | 54.2% |
+| routing use of the top's strips (project check) | <= 85% of track length | | 49.7% (Metal4, east strip) |
 | DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.031% | 0.127% |
-| power, workload run, typical corner | | 66.7 mW | 310.3 mW with the sectors |
-| cells after synthesis (planned 16,000 and 12,000; lock 32,000 and 24,000) | | 45,322 | 21,590 |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.025% | 0.088% |
+| power, workload run, typical corner | | 66.7 mW | 312.2 mW with the sectors |
+| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 45,322 | 21,626 |
+| outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
-| coverage, lines and branches | >= 90% | 100%, 99.2% | 100%, 99.0% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 24, 17 | 24, 20 |
+| coverage, lines and branches | >= 90% | 100%, 99.2% | 100%, 99.3% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 25, 17 | 25, 20 |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
 | lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`, commit 033dc16); 16 from the bunch edge that may start the search, where sign-off's run allows 20 |
 
 Closed:
 
 - specification, interface, review table (two reviews, faults found while
-  building, F1 to F13) and the two protocol models (`make model`);
-- RTL of both levels at full size with all 16 SRAMs behind wrappers; the
-  search cuts every bin at its deadline, the trigger count starts its frames
-  after a lowered LATENCY, and the regions' reset registers clear in any
-  simulation start;
-- the bench: all 12 runs pass, with the backlog cut and the lowered LATENCY
-  inside the overload and latency runs; the workload run gives 4.000 triplets
-  a bunch; the four-state run passes; coverage and mutants are in CI;
-- both levels to GDS with DRC, LVS, antennas, equivalence, gate-level runs,
-  power and IR drop clean at sign-off; the sector meets every timing check in
-  both modes at every corner; the top meets every hold check and all but
-  seven setup endpoints, by 0.021 ns at most;
-- the project checks (crossing skew and insertion delay, flat timing,
-  utilization, TopMetal2 spacing, floorplan and scan targets), each with a case
-  on which it must fail.
+  building, F1 to F13, every row naming a run or step that exists) and the two
+  protocol models (`make model`);
+- RTL of both levels at full size with all 16 SRAMs behind wrappers; the top's
+  timing fixed at its causes (output data behind a clock gate, prepared
+  correction words, a configuration copy per sector, 17 reset release
+  registers, a ninth scan chain);
+- the bench: all 12 runs pass; the workload run gives 4.000 triplets a bunch;
+  the four-state run passes; coverage and mutants are in CI; the bcr run's
+  frames are shown on RTL and netlists (`runs/bcr_frames.rst`);
+- both levels to GDS with every layout, timing, equivalence, gate-level, power
+  and IR check passing at sign-off; an ECO stage that extracts as sign-off does
+  and agreed with it within 1 ps on the top; reset trees at the top;
+- the project checks (crossing pairs and insertion delay, flat timing,
+  utilization, TopMetal2 spacing, strip routing use, floorplan and scan
+  targets), each with a case on which it must fail; the hand-off views with
+  their check (`make handoff`) and the integration notes
+  (`doc/integration.rst`); sizes by unit and search width (`runs/sizes.rst`).
 
 Open (each miss is a row in `tb/pending` with its figure):
 
-- top setup -0.021 ns on 7 endpoints (flat -0.013 ns on one of them): not
-  closed by an ECO on the routed database;
-- mutants at 24 of 30 at both levels, against 26; the survivors and what they
-  need are in the rows;
+- mutants at 25 of 30 at both levels, against 26. No output shows the top's
+  five survivors as far as they were checked (`make mutant-proofs`,
+  `runs/mutants_pass4.rst`): the v fine bit is proved, the u fine bit is
+  proved in two halves joined by reading the RTL, the old numbering's bunch
+  and the hit reset synchronizer are bounded to 40 cycles, and the v array's
+  write-through read has only a timing argument. Of the sector's five, the
+  epoch bit is proved and the rest have timing arguments;
 - the sector's run is not PASS, so the top's level check is open;
-- the top's own scan chains hold 4,753 flops against 8 x 600;
+- the top's margin held on two layouts but not on a third made with a lower
+  placement density (-0.440 ns: hold delay cells on `trk_ready` into the skid
+  pointers, and sector 0's chain outputs to the south scan ports);
 - bench-model limits listed in `tb/pending` (filing delay, table drop victim,
-  first hit edge, search drop range, capture buffer, derandomizer room, ring
-  wait after reset).
+  first hit edge, search drop range, search reads, capture buffer,
+  derandomizer room, ring wait after reset, latency probe).
+
+Release 1.0 is not cut: `signoff run --release` needs PASS at both levels.
 
 ## Tools
 
@@ -104,6 +117,7 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 | `make mutant-proofs` | mutants that no output shows, each checked against the design on a mutated copy (outside CI, about two hours; `PROOFS=` picks some) |
 | `make sector-place`, `make matcher-gds`, ... | one flow stage of one level; a stage is redone when its inputs' content changes |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks (`SIGNOFF_ARGS=--record` records the figures) |
+| `make strip-usage` | the top's routed wire against track length by layer in its strips and corridor (a project check) |
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
 | `make sizes` | synthesis of the sector at each search width and of both levels by unit, in `build/sizes/sizes.txt` |
 | `make pictures` | the layout pictures in `doc/` |
