@@ -14,7 +14,8 @@ build folder with the check as changed below::
 
    make crossing-skew FLAT_BUILD=<build folder of the 10b11c6 runs>
 
-These are not the final layouts. The check must be run again on them, and this record updated.
+These are not the final layouts; the section "Layouts of commit cdcabfd" at the end gives the
+same check on the layouts of the fourth closure pass's whole runs.
 
 What changed in the check
 -------------------------
@@ -132,3 +133,50 @@ Not checked
 * Shift mode. The check times the functional mode alone, as it did before.
 * Whether an SRAM pair is found when one exists. No layout has such a pair, and no failing case
   makes one.
+
+Layouts of commit cdcabfd
+-------------------------
+
+``make signoff`` in a clean clone of commit cdcabfd ran the check on its own layouts
+(``runs/closure_pass4.rst``). Summaries, then the ten largest differences of each corner:
+
+.. code-block:: text
+
+   crossing pairs 126143 at slow: largest clk_core minus divided arrival 0.249 ns (limit 0.7) ok
+   crossing spread at slow: clk_core minus divided arrival from -0.196 to 0.249 ns (0.445 ns), 0 pairs with an SRAM
+   crossing pairs 126143 at fast: largest clk_core minus divided arrival -0.159 ns (limit 0.7) ok
+   crossing spread at fast: clk_core minus divided arrival from -0.159 to 0.092 ns (0.250 ns), 0 pairs with an SRAM
+   clk_core  slow   36094 sinks, 16 SRAMs, insertion 3.320 ns, spread 0.391 ns
+   clk_core  fast   36094 sinks, 16 SRAMs, insertion 1.353 ns, spread 0.209 ns
+
+Slow:
+
+.. code-block:: text
+
+   difference_ns  launch   launch_ns  capture  capture_ns  launch register -> capture register
+           0.249  clk_core     3.292  clk_hit      3.043  g_plane[0].u_dispatch_bus/held_targets[0]$_DFFE_PN0P_ -> g_plane[0].u_dispatch_bus/bus_valid[0]$_DFF_PN0_
+           0.248  clk_core     3.289  clk_hit      3.042  g_plane[0].u_dispatch_bus/held_word[18]$_DFFE_PN0P_ -> g_plane[0].u_dispatch_bus/bus_data[18]$_DFF_PN0_
+           0.247  clk_core     3.289  clk_hit      3.043  g_plane[0].u_hit_filing/out_strip[9]$_DFF_PN0_ -> g_plane[0].u_dispatch_bus/bus_data[38]$_DFF_PN0_
+           0.246  clk_core     3.288  clk_hit      3.043  g_plane[0].u_hit_filing/out_strip[10]$_DFF_PN0_ -> g_plane[0].u_dispatch_bus/bus_data[39]$_DFF_PN0_
+           0.241  clk_hit      3.042  clk_core     3.283  g_plane[1].u_hit_input/pin_data[22]$_DFF_PN0_ -> g_plane[1].u_hit_input/lane_word[22]$_DFF_PN0_
+           0.238  clk_hit      3.051  clk_core     3.289  g_plane[0].u_hit_input/pin_data[5]$_DFF_PN0_ -> g_plane[0].u_hit_input/lane_word[5]$_DFF_PN0_
+           0.238  clk_hit      3.051  clk_core     3.289  g_plane[0].u_hit_input/pin_data[37]$_DFF_PN0_ -> g_plane[0].u_hit_input/lane_word[5]$_DFF_PN0_
+           0.220  clk_hit      3.069  clk_core     3.288  g_plane[0].u_hit_input/pin_data[63]$_DFF_PN0_ -> g_plane[0].u_hit_input/lane_word[31]$_DFF_PN0_
+           0.219  clk_hit      3.069  clk_core     3.288  g_plane[0].u_hit_input/pin_data[31]$_DFF_PN0_ -> g_plane[0].u_hit_input/lane_word[31]$_DFF_PN0_
+           0.218  clk_hit      3.075  clk_core     3.292  g_plane[1].u_hit_input/pin_data[21]$_DFF_PN0_ -> g_plane[1].u_hit_input/lane_word[21]$_DFF_PN0_
+
+Fast:
+
+.. code-block:: text
+
+   difference_ns  launch   launch_ns  capture  capture_ns  launch register -> capture register
+          -0.159  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[253]$_DFFE_PN0P_
+          -0.159  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[32]$_DFFE_PN0P_
+          -0.158  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[15]$_DFFE_PN0P_
+          -0.158  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[16]$_DFFE_PN0P_
+          -0.158  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[17]$_DFFE_PN0P_
+          -0.158  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[31]$_DFFE_PN0P_
+          -0.158  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[256]$_DFFE_PN0P_
+          -0.158  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[11]$_DFFE_PN0P_
+          -0.158  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[12]$_DFFE_PN0P_
+          -0.158  clk_core     1.171  clk_bx       1.329  u_clock_root/bcr_pending$_DFF_PN0_ -> u_bunch_counter/bin_records[33]$_DFFE_PN0P_
