@@ -91,7 +91,12 @@ Open (each miss is a row in `tb/pending` with its figure):
   first hit edge, search drop range, search reads, capture buffer,
   derandomizer room, ring wait after reset, latency probe).
 
-Release 1.0 is not cut: `signoff run --release` needs PASS at both levels.
+## Release 1.0
+
+Release 1.0 is commit cdcabfd, **not signed off** (SIGNOFF OPEN at both levels,
+on the mutant check). `make signoff` and `make handoff` in a clean clone of that
+commit gave the figures above and the hand-off views; `signoff run --release`
+was not run, since it refuses any open item (`runs/release_1_0.rst`).
 
 ## Tools
 
