@@ -7,9 +7,9 @@ sector partitions and 16 SRAMs inside. It runs at 136 MHz on ``clk_core`` and
 10 MHz on ``clk_ring``, and makes ``clk_hit`` and ``clk_bx`` itself by passing
 every second and every fourth core pulse. Behaviour and registers are given in
 the Wolfville-TM plan and the Wolfville-TM interface. Unless stated otherwise,
-figures below are from the whole runs at commit 10b11c6 (run record Third
-closure pass) or from the hand-off views of that layout (run record Hand-off
-views of the top).
+figures below are from the whole runs at commit cdcabfd (run record Fourth
+closure pass) or from the hand-off views of that layout, made in the same clone
+(run records Hand-off views of the top and Release 1.0).
 
 Ports and budgets
 -----------------
@@ -162,7 +162,7 @@ Scan
 The block has 73 chains, with ``scan_in[72:0]`` and ``scan_out[72:0]`` on the
 south edge. Chains 0 to 63 belong to the sectors (sector ``k`` has chains
 ``16k`` to ``16k+15``, 507 to 509 flops each), and chains 64 to 72 to the top
-(550 to 551 flops each), so a load takes 551 shift cycles. Chain lengths are
+(554 to 555 flops each), so a load takes 555 shift cycles. Chain lengths are
 from the floorplan check at placement.
 
 In shift mode ``scan_mode`` and ``scan_en`` are held at 1 and ``clk_core``
@@ -181,14 +181,13 @@ Power
 
 The supply pins VDD and VSS are 4 um straps on TopMetal2 that run east to west
 across the core, 40 um apart for each net (VDD 87 shapes, VSS 88). The
-sectors' own grids join them from TopMetal1. The workload run took 310.3 mW at
+sectors' own grids join them from TopMetal1. The workload run took 312.2 mW at
 the typical corner with the sectors, about 260 mA at 1.2 V.
 
 The block's static IR drop budget is 3% of the supply on each rail, counted
 from its TopMetal2 pins: 1.5% for the top's own grid and 1.5% inside each
-sector. With an ideal supply along every strap the top used 0.127% (VSS, and
-0.058% on VDD) and each sector 0.031%, so about 2.8% of the block's share is
-left. The chip's own drop up to the straps comes on top of that. A supply that
+sector. With an ideal supply along every strap the top used 0.088% on its worse rail
+and each sector 0.025%, so about 2.9% of the block's share is left. The chip's own drop up to the straps comes on top of that. A supply that
 reaches the straps only at some points, or only at their ends, was not
 analysed.
 
@@ -254,8 +253,8 @@ other:
   both sides and the false paths from ports. Every port's worst slack at both
   path delays must agree within 20 ps.
 
-On the layout of commit 10b11c6 every check passed. The largest model
-difference was 8.4 ps at slow, 4.7 ps at typ and 3.6 ps at fast, each on a
+On the layout of commit cdcabfd every check passed. The largest model
+difference was 10.1 ps at slow, 5.3 ps at typ and 3.8 ps at fast, each on a
 ``scan_out`` output. ``make handoff-selftest`` shows the check failing on a
 renamed LEF pin, an SDC line that names a missing port, and the slow model
 given as the fast one.
@@ -276,14 +275,13 @@ Using the timing models
 Open and not checked
 --------------------
 
-* The block is not signed off. Setup at the slow corner misses by 0.021 ns on
-  seven endpoints, most of them from ``trk_ready`` into the east port's
-  registers. Until that is closed, the chip must deliver ``trk_ready``
-  0.021 ns earlier than its budget at the slow corner.
-* The sectors' timing views are written on the flow's own extraction, not on
-  sign-off's. The top's views were 0.42 ns off sign-off's timing on its own
-  port paths before they were moved to sign-off's extraction, and the sectors'
-  share of such an error is not measured. The top's models include the
+* The block is not signed off: both levels are SIGNOFF OPEN on the mutant
+  check of their benches. Timing, layout and every other check pass, with
+  +0.145 ns of setup and +0.103 ns of hold at the top and +0.012 ns in flat
+  timing across the hierarchy.
+* The sectors' timing views are written on the flow's ECO-stage extraction,
+  made as sign-off extracts but not by sign-off, and the error of that against
+  sign-off's own extraction of the sectors is not measured. The top's models include the
   sectors' views on the scan paths that run straight into the sectors.
 * Sign-off's own timing session chose another register near the mean for 7 of
   the 15 reference pins; the clock reaches each of ours within 1.0 ps of
