@@ -39,3 +39,7 @@ TB_GATE_SIM_OPTS = sim -f $(TB_GATE_FILES) --top $(TB_TOP) --seed 1 -nospecify -
 
 # Equivalence of a mutated RTL copy with the design (scripts/mutant_proof.py)
 PROVE_MUTANT := tools/mutant_equivalence.sh
+
+# Scan flush (scripts/scan_flush.mk): the final netlists on cell models from the kit's Liberty, in
+# four states, so that a flop left unknown by the shift shows at its chain's output
+SCAN_FLUSH_SIM_OPTS = sim -f $(SCAN_FLUSH_FILES) --top scan_flush_tb --seed 1 --threads 1 --build-threads 2
