@@ -7,6 +7,7 @@ BUILD := $(ROOT)/build
 -include tools/tools.mk
 -include flow/flow.mk
 -include flow/handoff.mk
+-include scripts/scan_flush.mk
 -include tb/tb.mk
 -include model/model.mk
 
@@ -24,4 +25,5 @@ help:
 	@echo "make model     protocol models (outside CI)"
 	@echo "make review-check  every run and step that the review table names exists"
 	@echo "make signoff   both levels to GDS and sign-off"
+	@echo "make scan-flush  every scan chain of both final netlists shifted in simulation"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the top in build/handoff, checked (after make signoff)"
