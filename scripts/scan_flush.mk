@@ -53,3 +53,21 @@ scan-flush:
 	$(MAKE) --no-print-directory scan-flush-sector || status=1; \
 	$(MAKE) --no-print-directory scan-flush-matcher || status=1; \
 	if [ $$status -eq 0 ]; then echo "SCAN FLUSH PASS"; else echo "SCAN FLUSH FAIL"; exit 1; fi
+
+# Each case in tests/cases/scan_flush_faults.py on a copy of the sector's netlist, on which the flush
+# must fail with the chains named
+SCAN_FLUSH_FAULTS := rewired_scan_data:5,6 scan_enable_low:9 unparsed_statement:
+scan-flush-selftest: $(call scan_flush_needs,sector)
+	@status=0; for fault in $(SCAN_FLUSH_FAULTS); do \
+		case=$${fault%%:*}; chains=$${fault#*:}; copy=$(SCAN_FLUSH_OUT)/selftest/$$case; \
+		python3 tests/cases/scan_flush_faults.py $(SCAN_FLUSH_BUILD) $$copy/build $$case || { status=1; continue; }; \
+		if $(MAKE) --no-print-directory scan-flush-sector SCAN_FLUSH_BUILD=$$copy/build SCAN_FLUSH_OUT=$$copy > $$copy/flush.txt 2>&1; then \
+			echo "the scan flush passed the case $$case"; status=1; continue; fi; \
+		failed=$$(grep -E '^sector +chain .* FAIL' $$copy/flush.txt | awk '{print $$3}' | paste -sd, -); \
+		if [ -z "$$chains" ] && grep -q '^SCAN FLUSH sector FAIL: .*unparsed' $$copy/flush.txt; then \
+			echo "$$case: $$(grep '^SCAN FLUSH sector FAIL' $$copy/flush.txt)"; \
+		elif [ -n "$$chains" ] && [ "$$failed" = "$$chains" ]; then \
+			grep -E '^sector +chain .* FAIL' $$copy/flush.txt | sed "s/^/$$case: /"; \
+		else echo "the scan flush failed the case $$case on chains '$$failed', not '$$chains'"; status=1; fi; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "The scan flush fails on every case of tests/cases/scan_flush_faults.py, as it must."; fi; exit $$status
