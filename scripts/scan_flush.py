@@ -314,10 +314,11 @@ def trace_module(name, modules, scan_in, scan_out):
                     chain["flops"] += inner["flops"]
                     chain["inverted"] ^= inner["inverted"]
                     chain["blocks"].append(f"{instance['name']} {what}")
-                    out_pin, out_bit = re.fullmatch(r"(.*?)(?:\[(\d+)\])?", inner["end"]).groups()
+                    out_pin = re.sub(r"\[\d+\]$", "", inner["end"])
                     bits = instance["pins"].get(out_pin, [])
-                    if out_bit is not None:
-                        bits = bits[len(bits) - 1 - int(out_bit):][:1]
+                    port_bits = bus_bits(modules[instance["master"]], out_pin)
+                    if len(bits) == len(port_bits) > 1:
+                        bits = [bits[port_bits.index(inner["end"])]]
                 if len(bits) != 1:
                     chain["error"] = f"{instance['name']} has no output net on the chain"
                     break
