@@ -9,7 +9,7 @@ chains shift.
 
 .. code-block:: text
 
-   make scan-flush SCAN_FLUSH_BUILD=/var/cache/wolfville/release       # flush scripts of commit 6f2e234
+   make scan-flush SCAN_FLUSH_BUILD=/var/cache/wolfville/release       # flush scripts of commit 624bc36
    make scan-flush-selftest SCAN_FLUSH_BUILD=/var/cache/wolfville/release
 
 How the flush runs
