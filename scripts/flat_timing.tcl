@@ -24,8 +24,10 @@ foreach {check delay} {setup max hold min} {
     set verdict [expr {$worst < 0 ? "FAIL" : "ok"}]
     if {$missing} { set failed 1 }
     puts [format "%-5s %-5s %-5s WNS %8.3f ns  TNS %9.3f ns  failing %6d  %s" $mode $corner $check $worst $total $missing $verdict]
-    if {$missing} {
-        report_checks -path_delay $delay -from $registers -to $registers -digits 3 -fields {fanout cap}
-    }
+
+    # The worst path of each group is printed, met or not, since a pass by a few picoseconds needs
+    # reading too.
+    report_checks -path_delay $delay -from $registers -to $registers -digits 3 -format full_clock_expanded \
+        -fields {fanout cap slew}
 }
 exit $failed
