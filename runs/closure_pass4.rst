@@ -178,7 +178,10 @@ coverage, lines and branches       >= 90%         100%, 99.2%    100%, 99.3%
 The flat timing passes at +0.012 ns, so the ``flat_timing`` row that the pending list carried
 since the freeze is gone. It reads both levels with sign-off's parasitics, where the top's own
 sign-off times the sectors by their views, and its worst path was not read in this pass; the
-margin there is small. ``make handoff`` and ``make bcr-gates`` ran in the same clone afterwards. The hand-off check
+margin there is small. It has been read since (Flat timing at commit cdcabfd): the path lies inside
+sector 0, from a ``clk_bx`` register to a ``clk_core`` one, and loses 0.195 ns against the sector's
+own sign-off in its clocks, 0.168 ns of it to the skew between the top's two trees at the
+sector's clock pins. ``make handoff`` and ``make bcr-gates`` ran in the same clone afterwards. The hand-off check
 found every view consistent (each corner's model within 10.1 ps of the routed top at slow, 5.3 at
 typical and 3.8 at fast), and the bcr case on the final netlists of both levels gave 15 of 15
 frames equal to the model's. The layout pictures in ``doc/`` are those of this run.
@@ -186,3 +189,41 @@ frames equal to the model's. The layout pictures in ``doc/`` are those of this r
 Not checked in this pass: a scan flush through every
 chain, the mutant proofs as one whole run (they ran in groups, ``runs/mutants_pass4.rst``), and a
 third layout with margin.
+
+ECO hold aim
+------------
+
+The ECO stage raised its setup and hold aims by one common step of 0.05 ns after every round that
+missed either margin. On the top of commit cdcabfd only setup missed, yet round 3 aimed at
+0.139 ns of hold against a margin of 0.03 ns and added 188 hold cells. Each side now has its own
+step, taken only after a round that leaves that side short of its margin.
+
+We ran the top's ECO and fill stages and then ``signoff run signoff/matcher.toml --only slack`` on
+copies of the release build's databases, once with the flow of commit cdcabfd and once with this
+change, each at 6 threads. The unchanged flow gave the release build's ECO report and final DEF
+exactly (same SHA-256). The same pair was run on the layout with a placement density of 0.60
+(the last row of the layouts above), rebuilt here from the release build's grid database, which
+gave the earlier figures again.
+
+============== ============ ========== ========= =============== ========== ========== ========
+Layout         ECO steps    Round 3    ECO hold  ECO last round  Sign-off   Sign-off   Cells
+                            hold aim   cells     setup, hold ns  setup ns   hold ns
+============== ============ ========== ========= =============== ========== ========== ========
+cdcabfd        common       0.139      189       +0.039, +0.102  +0.1454    +0.1032    30,524
+cdcabfd        own          0.039      0         +0.035, +0.099  +0.1455    +0.1003    30,334
+density 0.60   common       0.140      461       -0.439, +0.127  -0.4397    +0.1268    31,508
+density 0.60   own          0.040      0         -0.439, +0.102  -0.4392    +0.1014    31,035
+============== ============ ========== ========= =============== ========== ========== ========
+
+The change does what it should, and the hold aim now stays at the margin plus the extraction gap.
+It gains nothing at sign-off, though. Setup moves by under 1 ps on both layouts, and hold is 3 ps
+worse on the release layout and 25 ps worse at density 0.60, since the extra hold cells of the old
+round 3 had added hold margin without costing setup. The density 0.60 layout's setup miss
+(``trk_ready`` into the skid pointers) is not touched by any round with either aim. Its seven
+missing endpoints sum to -0.962 ns with the change and -0.988 ns without, and ``scan_out[4]``
+from sector 0 reads -0.200 ns against -0.199 ns. On these two layouts the change is no improvement at
+sign-off, and we do not put it forward as one. It saves 190 and 473 cells.
+
+Not checked: the change on the sector, whose ECO stage made no repair at commit cdcabfd; the
+electrical, clock and layout checks on the rerun layouts (only ``--only slack`` ran); where the
+old round 3 placed its hold cells; a layout where hold misses its ECO margin.
