@@ -222,7 +222,8 @@ round 3 had added hold margin without costing setup. The density 0.60 layout's s
 (``trk_ready`` into the skid pointers) is not touched by any round with either aim. Its seven
 missing endpoints sum to -0.962 ns with the change and -0.988 ns without, and ``scan_out[4]``
 from sector 0 reads -0.200 ns against -0.199 ns. On these two layouts the change is no improvement at
-sign-off, and we do not put it forward as one. It saves 190 and 473 cells.
+sign-off, and we do not put it forward as one. It saves 190 and 473 cells. The flow keeps the
+common step, and the change stays on its branch (commit 66b8ee2 there).
 
 Not checked: the change on the sector, whose ECO stage made no repair at commit cdcabfd; the
 electrical, clock and layout checks on the rerun layouts (only ``--only slack`` ran); where the
