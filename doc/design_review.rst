@@ -269,7 +269,7 @@ Found while building the first RTL
      - An end marker leaves with the last triplet of its search
        (``trip_valid`` and ``trip_done`` together), and the port takes a lone
        marker behind a triplet in the same cycle as the triplet.
-     - bench run ``busy`` at seeds 1 to 10
+     - bench run ``busy``; ``make bench-seeds`` (seeds 1 to 10)
    * - F12
      - With four early x hits of 4 by 4 accepted pairs in bin ``c``, the
        search of ``c - 1`` fills the builder for 64 cycles. The cut of ``c``

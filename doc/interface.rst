@@ -421,8 +421,8 @@ on hits in flight is not defined.
      - SEARCH_DROP
      - 15:0
      - 0
-     - x hits of a bin whose own tests had not finished when its search was
-       cut at the deadline
+     - x hits of a bin that no finished job of its search had taken when the
+       search was cut at the deadline, x hits at inactive positions included
    * - 0x0026
      - TRIPLET_DROP
      - 15:0

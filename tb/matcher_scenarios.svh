@@ -1505,6 +1505,7 @@
     check_acceptance(status);
     check_intent();
 
+    test_pairless_cut();
     test_frame_saturation();
   endtask
 
@@ -1645,6 +1646,58 @@
       expect_case($sformatf("six triplets in sector %0d behind a cut in sector %0d", waiting, sector), burst, bunch + 1);
     end
     wait_bunches(model.latency + 8);
+  endtask
+
+  // PAIRLESS X HITS AT A CUT
+  // A cut counts every x hit of its bin that no finished job took, also one
+  // at a position that is not active. Bin 12 of each sector in turn holds
+  // four early x hits at position 11, each with two quadrants of 16 accepted
+  // pairs (u hits in bins c - 1 and c, v hits in c). Those 128 pairs keep the
+  // builder, and the search behind it, past the deadline. The bin also holds
+  // an early x hit at position 6 with no u or v hit near it, and one at
+  // position 10 with a v hit alone. Positions are searched in increasing
+  // order, so no job of the bin finishes and SEARCH_DROP rises by all six.
+  task automatic pairless_at_cut();
+    for (int sector = 0; sector < 4; sector++) begin
+      planned_hit_t plan[$];
+      int drops_before;
+      int drops_after;
+      int base;
+      int heavy;
+      int bunch;
+      wait_bunches(6);
+      ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_before);
+      while (internal_of(trig_abs + 3) % 16 != 12) wait_bunch();
+      bunch = int'(trig_abs + 3);
+      base = 512 * sector;
+      heavy = base + 32 * 11 + 16;
+      for (int i = 0; i < 4; i++) begin
+        plan.push_back(stim.make_hit(PLANE_U, heavy - 2 + i, bunch - 1, 20, bunch - 1, i));
+        plan.push_back(stim.make_hit(PLANE_U, heavy - 2 + i, bunch, 10, bunch, i));
+        plan.push_back(stim.make_hit(PLANE_V, heavy - 2 + i, bunch, 10, bunch, i));
+        plan.push_back(stim.make_hit(PLANE_X, heavy - 1 + (i + 1) / 2, bunch, 3 + i, bunch, i));
+      end
+      plan.push_back(stim.make_hit(PLANE_X, base + 32 * 6 + 16, bunch, 5, bunch + 1, 0));
+      plan.push_back(stim.make_hit(PLANE_X, base + 32 * 10 + 16, bunch, 5, bunch + 1, 1));
+      plan.push_back(stim.make_hit(PLANE_V, base + 32 * 10 + 14, bunch, 5, bunch + 1, 0));
+      put_plan(plan);
+      wait_bunches(model.latency + 8);
+      ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_after);
+      $display("  bin %0d of sector %0d: SEARCH_DROP rose by %0d", internal_of(bunch) % 16, sector,
+               drops_after - drops_before);
+      if (internal_of(bunch) % 16 != 12) fail($sformatf("bench: the case fell into bin %0d, not 12", internal_of(bunch) % 16));
+      if (drops_after - drops_before != 6)
+        fail($sformatf("SEARCH_DROP rose by %0d for the cut search of bin 12 in sector %0d, expected 6",
+                       drops_after - drops_before, sector));
+    end
+  endtask
+
+  task automatic test_pairless_cut();
+    int status[STATUS_COUNT];
+    start_scenario("x hits without pairs in a cut search", {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE}, {2, 12, 63}, 0);
+    pairless_at_cut();
+    end_scenario(status);
+    check_acceptance(status);
   endtask
 
   // Every accepted triplet reaches trk_data or a drop counter.
@@ -1883,6 +1936,7 @@
       "cut_backlog":  test_cut_backlog();
       "ring_of_jobs": test_ring_of_jobs();
       "frame_saturation": test_frame_saturation();
+      "pairless_cut": test_pairless_cut();
       "latency_lowered": test_latency_lowered();
       "smoke":        test_smoke();
       default:        fail($sformatf("unknown test %s", name));

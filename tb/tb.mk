@@ -44,6 +44,21 @@ bench: $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS)))
 		grep '^FIGURE' $(TB_BUILD)/run-$$run.log | sed 's/^/               /'; \
 		done; rm -f $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS))); exit $$status
 
+# SEEDS
+# Sign-off runs busy and reset at their default seed. These runs repeat them at seeds 1 to 10.
+SEED_RUNS := busy reset
+SEEDS := 1 2 3 4 5 6 7 8 9 10
+
+.PHONY: bench-seeds
+bench-seeds: $(TB_BUILD)/obj/V$(TB_TOP)
+	@status=0; for run in $(SEED_RUNS); do for seed in $(SEEDS); do \
+		log=$(TB_BUILD)/seed-$$run-$$seed.log; \
+		timeout $(TB_TIMEOUT) $(TB_BUILD)/obj/V$(TB_TOP) +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+		last=$$(grep -v '^- ' $$log | tail -1); \
+		case "$$last" in "BENCH PASS") ;; *) status=1;; esac; \
+		printf "%-8s seed %-3s %s\n" $$run $$seed "$$last"; \
+		done; done; exit $$status
+
 # Four-state run: no control output may be unknown after reset. SIM and
 # TB_SIM_OPTS come from the tools include; TB_SIM_OPTS may use TB_SIM_FILES
 # and TB_TOP.
