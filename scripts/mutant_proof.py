@@ -4,6 +4,7 @@ import os
 import shutil
 import subprocess
 import sys
+import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 BUILD = os.path.join(ROOT, 'build', 'mutant_proofs')
@@ -97,12 +98,12 @@ endmodule
 
 # Functional models of the two kit cells that the clock root instantiates, for the bounded check,
 # whose reader takes no Liberty cells.
-CLOCK_CELLS = '''// Clock gate and multiplexer cells as functions, for the bounded check.
+CLOCK_CELLS = '''// Clock gate and multiplexer cells as functions, for the open-tool checks.
 module sg13g2_slgcp_1 (input logic GATE, input logic SCE, input logic CLK, output logic GCLK);
     logic enable;
 
     always_latch begin
-        if (!CLK) enable = GATE | SCE;
+        if (!CLK) enable <= GATE | SCE;
     end
 
     assign GCLK = CLK & enable;
@@ -112,6 +113,117 @@ module sg13g2_mux2_1 (input logic A0, input logic A1, input logic S, output logi
     assign X = S ? A1 : A0;
 endmodule
 '''
+
+
+# The design's clock root and a mutated copy side by side for induction from reset. The copy is
+# named clock_root_mutant. Both start in the same state, apart from the copy's hit_released, so every
+# register pair must stay equal; the other terms hold only in the design's reachable states and are
+# needed because induction starts from any state that satisfies the conjunction.
+CLOCK_ROOT_MITER = '''// Design and mutated copy of the clock root, with the invariant that closes the induction.
+module clock_root_miter (
+    input  logic clk_core,
+    input  logic rst_n,
+    input  logic clk_ring,
+    input  logic ring_rst_n,
+    input  logic bx_bcr,
+    input  logic scan_mode,
+    output logic same_state,
+    output logic same_outputs,
+    output logic holds
+);
+
+    logic [9:0] gold_out;
+    logic [9:0] gate_out;
+    logic       stages_ordered;
+    logic       hit_sync_follows;
+    logic       hit_gate_open;
+    logic       released_same;
+
+    clock_root u_gold (
+        .clk_core      (clk_core),
+        .rst_n         (rst_n),
+        .clk_ring      (clk_ring),
+        .ring_rst_n    (ring_rst_n),
+        .bx_bcr        (bx_bcr),
+        .scan_mode     (scan_mode),
+        .clk_main      (gold_out[0]),
+        .clk_hit       (gold_out[1]),
+        .clk_bx        (gold_out[2]),
+        .clk_ring_node (gold_out[3]),
+        .rst_core_n    (gold_out[4]),
+        .rst_hit_n     (gold_out[5]),
+        .rst_bx_n      (gold_out[6]),
+        .rst_ring_n    (gold_out[7]),
+        .hit_edge_next (gold_out[8]),
+        .bcr_pending   (gold_out[9])
+    );
+
+    clock_root_mutant u_gate (
+        .clk_core      (clk_core),
+        .rst_n         (rst_n),
+        .clk_ring      (clk_ring),
+        .ring_rst_n    (ring_rst_n),
+        .bx_bcr        (bx_bcr),
+        .scan_mode     (scan_mode),
+        .clk_main      (gate_out[0]),
+        .clk_hit       (gate_out[1]),
+        .clk_bx        (gate_out[2]),
+        .clk_ring_node (gate_out[3]),
+        .rst_core_n    (gate_out[4]),
+        .rst_hit_n     (gate_out[5]),
+        .rst_bx_n      (gate_out[6]),
+        .rst_ring_n    (gate_out[7]),
+        .hit_edge_next (gate_out[8]),
+        .bcr_pending   (gate_out[9])
+    );
+
+    assign same_outputs = gold_out == gate_out;
+
+    // REGISTER PAIRS
+    // The gate latches are listed because the gated clocks are outputs; hit_released is left out.
+    assign same_state =
+        {u_gold.bcr_sample, u_gold.bcr_previous, u_gold.phase, u_gold.bx_since, u_gold.bx_edge_next,
+         u_gold.hit_edge_next, u_gold.aligned, u_gold.bcr_pending,
+         u_gold.u_core_reset.first_stage, u_gold.u_core_reset.rst_sync_n,
+         u_gold.u_bx_reset.first_stage, u_gold.u_bx_reset.rst_sync_n, u_gold.bx_released,
+         u_gold.u_ring_reset.first_stage, u_gold.u_ring_reset.rst_sync_n,
+         u_gold.u_core_gate.u_cell.enable, u_gold.u_hit_gate.u_cell.enable, u_gold.u_bx_gate.u_cell.enable}
+        ==
+        {u_gate.bcr_sample, u_gate.bcr_previous, u_gate.phase, u_gate.bx_since, u_gate.bx_edge_next,
+         u_gate.hit_edge_next, u_gate.aligned, u_gate.bcr_pending,
+         u_gate.u_core_reset.first_stage, u_gate.u_core_reset.rst_sync_n,
+         u_gate.u_bx_reset.first_stage, u_gate.u_bx_reset.rst_sync_n, u_gate.bx_released,
+         u_gate.u_ring_reset.first_stage, u_gate.u_ring_reset.rst_sync_n,
+         u_gate.u_core_gate.u_cell.enable, u_gate.u_hit_gate.u_cell.enable, u_gate.u_bx_gate.u_cell.enable};
+
+    // REACHABLE STATES OF THE DESIGN
+    // A synchronizer's output never rises before its first stage.
+    assign stages_ordered = (!u_gold.u_core_reset.rst_sync_n || u_gold.u_core_reset.first_stage)
+                            && (!u_gold.u_hit_reset.rst_sync_n || u_gold.u_hit_reset.first_stage)
+                            && (!u_gold.u_bx_reset.rst_sync_n || u_gold.u_bx_reset.first_stage)
+                            && (!u_gold.u_ring_reset.rst_sync_n || u_gold.u_ring_reset.first_stage);
+
+    // While rst_core_n is low the hit gate is open, so every clk_main edge is also a clk_hit edge
+    // and the hit synchronizer moves with the core one.
+    assign hit_sync_follows = (u_gold.u_hit_reset.first_stage == u_gold.u_core_reset.first_stage)
+                              && (u_gold.hit_sync_n == u_gold.rst_core_n);
+
+    // Once the core synchronizer's first stage is set, the hit gate's latch holds a 1 until
+    // rst_core_n rises, so the copy's hit_released takes aligned (still 0) on that same edge.
+    assign hit_gate_open = u_gold.rst_core_n || !u_gold.u_core_reset.first_stage || u_gold.u_hit_gate.u_cell.enable;
+
+    assign released_same = !u_gold.rst_core_n || (u_gold.hit_released == u_gate.hit_released);
+
+    assign holds = same_outputs && same_state && stages_ordered && hit_sync_follows && hit_gate_open
+                   && released_same;
+
+endmodule
+'''
+
+
+def clock_root_mutant(edits):
+    return [('rtl/clock_root.sv', 'clock_root_mutant.sv',
+             [('module clock_root (', 'module clock_root_mutant (')] + edits)]
 
 
 # One plane's lane from time correction through filing to its dispatch bus, as the top connects
@@ -318,18 +430,31 @@ PROOFS = {
                    "    // CORRECTION\n    logic [4:0] out_fine_state;\n\n    assign out_fine = out_fine_state ^ 5'b00010;\n\n")],
         'expect': 'equal',
     },
+    # The clock root's outputs are all that the rest of the top sees of it, so equal outputs there
+    # mean an equal top. Proved by induction in the open tools (see induction_check).
     'top_hit_reset': {
         'mutant': 'top 29, rtl/reset_sync.sv:11, u_clock_root.u_hit_reset.rst_sync_n stuck at 1',
-        'top': 'clock_root',
-        'files': ['rtl/reset_sync.sv', 'rtl/clock_gate.sv', 'rtl/clock_mux.sv', 'rtl/clock_root.sv'],
-        'clocks': 'clk_core clk_ring',
-        'resets': 'rst_n: 0, ring_rst_n: 0',
-        'constants': 'scan_mode: 0',
-        'bounded': {'depth': 40, 'resets': ['rst_n', 'ring_rst_n'], 'models': CLOCK_CELLS, 'zero': ['scan_mode']},
-        'edits': [('rtl/clock_root.sv', '    reset_sync u_hit_reset (', '    logic hit_sync_unused;\n\n    reset_sync u_hit_reset ('),
-                  ('rtl/clock_root.sv', '        .rst_sync_n (hit_sync_n)\n    );',
-                   "        .rst_sync_n (hit_sync_unused)\n    );\n\n    assign hit_sync_n = 1'b1;")],
+        'top': 'clock_root_miter',
+        'files': ['rtl/reset_sync.sv', 'rtl/clock_gate.sv', 'rtl/clock_mux.sv', 'rtl/clock_root.sv',
+                  '@clock_root_miter.sv'],
+        'generated': {'clock_root_miter.sv': CLOCK_ROOT_MITER},
+        'derived': clock_root_mutant([
+            ('    reset_sync u_hit_reset (', '    logic hit_sync_unused;\n\n    reset_sync u_hit_reset ('),
+            ('        .rst_sync_n (hit_sync_n)\n    );',
+             "        .rst_sync_n (hit_sync_unused)\n    );\n\n    assign hit_sync_n = 1'b1;")]),
+        'induction': {'models': CLOCK_CELLS, 'zero': ['scan_mode'], 'first_step': ['rst_n 0', 'ring_rst_n 0', 'same_state 1']},
         'expect': 'equal',
+    },
+    'top_bx_since': {
+        'mutant': "top 21, rtl/clock_root.sv:102, bx_edge_next inverted as the condition of bx_since_now",
+        'top': 'clock_root_miter',
+        'files': ['rtl/reset_sync.sv', 'rtl/clock_gate.sv', 'rtl/clock_mux.sv', 'rtl/clock_root.sv',
+                  '@clock_root_miter.sv'],
+        'generated': {'clock_root_miter.sv': CLOCK_ROOT_MITER},
+        'derived': clock_root_mutant([
+            ("assign bx_since_now = bx_edge_next ? 2'd0", "assign bx_since_now = !bx_edge_next ? 2'd0")]),
+        'induction': {'models': CLOCK_CELLS, 'zero': ['scan_mode'], 'first_step': ['rst_n 0', 'ring_rst_n 0', 'same_state 1']},
+        'expect': 'differ',
     },
     'top_trigger_compare': {
         'mutant': "top 25, rtl/trigger_count.sv:31, 'sum > 10'd255' with bit 2 of the constant inverted",
@@ -471,8 +596,62 @@ def bounded_check(name, proof, work):
     return 'no answer', (result.stderr or log)[-300:].strip()
 
 
+def induction_check(name, proof, work):
+    """Open-tool proof by induction of a wrapper that holds the design and the copy. Its output holds
+    joins equal outputs with the invariant, and induction starts from any state in which holds is
+    true, so every invariant term is proved by the same induction as the outputs. The constraints
+    of the first step apply to the base case alone."""
+    settings = proof['induction']
+    with open(os.path.join(work, 'golden.f')) as handle:
+        golden = handle.read().split()
+    with open(os.path.join(work, 'candidate.f')) as handle:
+        copies = [path for path in handle.read().split() if path not in golden]
+    models = []
+    if settings.get('models'):
+        models.append(os.path.join(work, 'rtl', 'cell_models.sv'))
+        with open(models[0], 'w') as handle:
+            handle.write(settings['models'])
+    depth = settings.get('depth', 20)
+    sets = ' '.join('-set %s 0' % port for port in settings.get('zero', []))
+    sets += ' ' + ' '.join('-set-at 1 %s' % word for word in settings.get('first_step', []))
+    prepare = ['read_slang -D SYNTHESIS --top %s %s' % (proof['top'], ' '.join(models + golden + copies)),
+               'proc', 'flatten',
+               # Keep each latch-based gate as a latch; the default rewrites it into a flop.
+               'clk2fflogic -nopeepopt', 'opt_clean',
+               'write_rtlil %s' % os.path.join(work, 'miter.il')]
+    steps = [('induction', prepare + ['tee -q -o %s sat -tempinduct -prove holds 1 -maxsteps %d %s -show-ports %s'
+                                      % (os.path.join(work, 'induction.txt'), depth, sets, proof['top'])]),
+             ('outputs', ['read_rtlil %s' % os.path.join(work, 'miter.il'),
+                          'tee -q -o %s sat -tempinduct -tempinduct-baseonly -prove same_outputs 1 -maxsteps %d %s -show-ports %s'
+                          % (os.path.join(work, 'outputs.txt'), depth, sets, proof['top'])])]
+    logs = {}
+    for step, lines in steps:
+        script = os.path.join(work, step + '.ys')
+        with open(script, 'w') as handle:
+            handle.write('\n'.join(lines) + '\n')
+        text = os.path.join(work, step + '.txt')
+        if os.path.exists(text):
+            os.remove(text)
+        result = subprocess.run(['yosys', '-q', '-l', os.path.join(work, step + '.log'), script], cwd=ROOT,
+                                capture_output=True, text=True)
+        logs[step] = open(text).read() if os.path.exists(text) else ''
+        if result.returncode != 0 or not logs[step]:
+            return 'no answer', (result.stderr or result.stdout)[-300:].strip()
+        if step == 'induction' and 'Induction step proven: SUCCESS' in logs[step] and 'model found' not in logs[step]:
+            return 'equal', 'induction closed at length %s with the invariant' % logs[step].count('Trying induction')
+    if 'model found for base case: FAIL' in logs['outputs']:
+        return 'differ', 'the outputs differ within %d steps from reset' % depth
+    if 'model found for base case: FAIL' in logs['induction']:
+        return 'no answer', 'the invariant fails from reset, but no output differs in %d steps' % depth
+    return 'no answer', 'induction not closed in %d steps, no output differs in %d steps' % (depth, depth)
+
+
 def run(name, threads):
     proof = PROOFS[name]
+    start = time.time()
+    if 'induction' in proof:
+        verdict, note = induction_check(name, proof, build_copy(name, proof))
+        return report(name, proof, verdict, ['open tools: %s' % note], start)
     prover = os.environ.get('PROVE_MUTANT')
     if not prover:
         sys.exit('PROVE_MUTANT is not set: run the proofs through make mutant-proofs')
@@ -489,12 +668,18 @@ def run(name, threads):
     if result.returncode == 2 and 'bounded' in proof:
         verdict, note = bounded_check(name, proof, work)
         notes.append('open-tool stand-in: %s' % note)
+    return report(name, proof, verdict, notes, start)
+
+
+def report(name, proof, verdict, notes, start):
     # A bounded result is reported as such and never counts as a proof of equality.
     good = verdict == proof['expect']
-    print('%-24s %-10s expected %-6s %s' % (name, verdict, proof['expect'], 'ok' if good else 'FAIL'))
+    print('%-24s %-10s expected %-6s %s %6.0f s' % (name, verdict, proof['expect'], 'ok' if good else 'FAIL',
+                                                   time.time() - start))
     print('  %s' % proof['mutant'])
     for line in notes:
         print('  | %s' % line)
+    sys.stdout.flush()
     return good
 
 
