@@ -96,6 +96,191 @@ endmodule
 '''
 
 
+# The design's bunch counter and a mutated copy, named bunch_counter_mutant, each with a filing lane
+# as the top connects them. The old numbering's flag reaches nothing but the three lanes, and a lane
+# with free inputs stands for each of them. Clocks, resets and bcr_pending are free, and the late
+# window is any value in a range, held for the whole run.
+NUMBERING_MITER = '''// Design and mutated copy of the bunch counter, each with a filing lane, and the invariant.
+module numbering_miter #(
+    parameter logic [3:0] LOWEST = 4'd0,
+    parameter logic [3:0] HIGHEST = 4'd5
+) (
+    input  logic         clk_main,
+    input  logic         rst_core_n,
+    input  logic         clk_bx,
+    input  logic         rst_bx_n,
+    input  logic         rst_filing_n,
+    input  logic         bcr_pending,
+    input  logic         in_valid,
+    input  logic [10:0]  in_strip,
+    input  logic [9:0]   in_stamp,
+    input  logic [4:0]   in_fine,
+    input  logic [3:0]   in_targets,
+    output logic         same_state,
+    output logic         same_outputs,
+    output logic         holds
+);
+
+    logic [3:0]   window_state;
+    logic [3:0]   window;
+    logic [26:0]  gold_out;
+    logic [26:0]  gate_out;
+    logic [10:0]  old_sum;
+    logic         left_shifted;
+    logic         left_tracks_number;
+    logic         copies_agree;
+    logic         window_copied;
+
+    // LATE WINDOW
+    // Any value from LOWEST to HIGHEST, held for the whole run.
+    always_ff @(posedge clk_main) window_state <= window_state;
+
+    assign window = (window_state < LOWEST) ? LOWEST : (window_state > HIGHEST) ? HIGHEST : window_state;
+
+    // DESIGN
+    logic [4:0]   gold_index;
+    logic [9:0]   gold_external;
+    logic [9:0]   gold_old;
+    logic         gold_kept;
+    logic         gold_wrapped;
+    logic [3:0]   gold_bx;
+    logic [319:0] gold_records;
+
+    bunch_counter u_gold_counter (
+        .clk_main          (clk_main),
+        .rst_core_n        (rst_core_n),
+        .clk_bx            (clk_bx),
+        .rst_bx_n          (rst_bx_n),
+        .bcr_pending       (bcr_pending),
+        .late_window       (window),
+        .internal_index    (gold_index),
+        .external_number   (gold_external),
+        .old_number        (gold_old),
+        .old_kept          (gold_kept),
+        .numbering_wrapped (gold_wrapped),
+        .bx_number         (gold_bx),
+        .bin_records       (gold_records)
+    );
+
+    hit_filing u_gold_filing (
+        .clk                 (clk_main),
+        .rst_n               (rst_filing_n),
+        .in_valid            (in_valid),
+        .in_strip            (in_strip),
+        .in_stamp            (in_stamp),
+        .in_fine             (in_fine),
+        .in_targets          (in_targets),
+        .internal_bin        (gold_index[3:0]),
+        .external_number     (gold_external),
+        .old_number          (gold_old),
+        .old_kept            (gold_kept),
+        .numbering_wrapped   (gold_wrapped),
+        .late_window         (window),
+        .out_valid           (gold_out[0]),
+        .out_strip           (gold_out[11:1]),
+        .out_bin             (gold_out[15:12]),
+        .out_fine            (gold_out[20:16]),
+        .out_targets         (gold_out[24:21]),
+        .out_of_window_event (gold_out[25])
+    );
+
+    // MUTATED COPY
+    logic [4:0]   gate_index;
+    logic [9:0]   gate_external;
+    logic [9:0]   gate_old;
+    logic         gate_kept;
+    logic         gate_wrapped;
+    logic [3:0]   gate_bx;
+    logic [319:0] gate_records;
+
+    bunch_counter_mutant u_gate_counter (
+        .clk_main          (clk_main),
+        .rst_core_n        (rst_core_n),
+        .clk_bx            (clk_bx),
+        .rst_bx_n          (rst_bx_n),
+        .bcr_pending       (bcr_pending),
+        .late_window       (window),
+        .internal_index    (gate_index),
+        .external_number   (gate_external),
+        .old_number        (gate_old),
+        .old_kept          (gate_kept),
+        .numbering_wrapped (gate_wrapped),
+        .bx_number         (gate_bx),
+        .bin_records       (gate_records)
+    );
+
+    hit_filing u_gate_filing (
+        .clk                 (clk_main),
+        .rst_n               (rst_filing_n),
+        .in_valid            (in_valid),
+        .in_strip            (in_strip),
+        .in_stamp            (in_stamp),
+        .in_fine             (in_fine),
+        .in_targets          (in_targets),
+        .internal_bin        (gate_index[3:0]),
+        .external_number     (gate_external),
+        .old_number          (gate_old),
+        .old_kept            (gate_kept),
+        .numbering_wrapped   (gate_wrapped),
+        .late_window         (window),
+        .out_valid           (gate_out[0]),
+        .out_strip           (gate_out[11:1]),
+        .out_bin             (gate_out[15:12]),
+        .out_fine            (gate_out[20:16]),
+        .out_targets         (gate_out[24:21]),
+        .out_of_window_event (gate_out[25])
+    );
+
+    assign gold_out[26] = 1'b0;
+    assign gate_out[26] = 1'b0;
+
+    // The rest of the top reads these counter outputs too; the old numbering's flag goes only to the lanes.
+    assign same_outputs = (gold_out == gate_out)
+                          && ({gold_index, gold_external, gold_old, gold_wrapped, gold_bx, gold_records}
+                              == {gate_index, gate_external, gate_old, gate_wrapped, gate_bx, gate_records});
+
+    // REGISTER PAIRS
+    // Every register but the count of kept bunches and the lanes' two copies of its flag.
+    assign same_state =
+        {u_gold_counter.bcr_waited, gold_index, gold_external, gold_bx, gold_old, gold_wrapped, gold_records,
+         u_gold_filing.local_bin, u_gold_filing.local_external, u_gold_filing.local_old, u_gold_filing.local_wrapped,
+         u_gold_filing.age_valid, u_gold_filing.age_strip, u_gold_filing.age_fine, u_gold_filing.age_targets,
+         u_gold_filing.age, u_gold_filing.old_age, u_gold_filing.age_bin, u_gold_filing.age_external,
+         u_gold_filing.age_wrapped, u_gold_filing.age_window, gold_out}
+        ==
+        {u_gate_counter.bcr_waited, gate_index, gate_external, gate_bx, gate_old, gate_wrapped, gate_records,
+         u_gate_filing.local_bin, u_gate_filing.local_external, u_gate_filing.local_old, u_gate_filing.local_wrapped,
+         u_gate_filing.age_valid, u_gate_filing.age_strip, u_gate_filing.age_fine, u_gate_filing.age_targets,
+         u_gate_filing.age, u_gate_filing.old_age, u_gate_filing.age_bin, u_gate_filing.age_external,
+         u_gate_filing.age_wrapped, u_gate_filing.age_window, gate_out};
+
+    // OLD NUMBERING
+    // The copy keeps one bunch less, and in every kept bunch the external number plus the bunches
+    // left is the window plus 1 or 2, so the bunch that only the design keeps has E >= W.
+    assign left_shifted = u_gate_counter.old_left
+                          == ((u_gold_counter.old_left == 4'd0) ? 4'd0 : u_gold_counter.old_left - 4'd1);
+
+    assign old_sum = 11'(gold_external) + 11'(u_gold_counter.old_left);
+
+    assign left_tracks_number = (u_gold_counter.old_left == 4'd0)
+                                || (old_sum == 11'(window) + 11'd1) || (old_sum == 11'(window) + 11'd2);
+
+    // The lanes' flags differ only when taken with an external number of at least W, and the
+    // window copy is W or its reset value 0.
+    assign copies_agree = ((u_gold_filing.local_old_kept == u_gate_filing.local_old_kept)
+                           || (u_gold_filing.local_external >= 10'(window)))
+                          && ((u_gold_filing.age_old_kept == u_gate_filing.age_old_kept)
+                              || (u_gold_filing.age_external >= 10'(window)));
+
+    assign window_copied = (u_gold_filing.age_window == window) || (u_gold_filing.age_window == 4'd0);
+
+    assign holds = same_outputs && same_state && left_shifted && left_tracks_number && copies_agree
+                   && window_copied;
+
+endmodule
+'''
+
+
 # Functional models of the two kit cells that the clock root instantiates, for the bounded check,
 # whose reader takes no Liberty cells.
 CLOCK_CELLS = '''// Clock gate and multiplexer cells as functions, for the open-tool checks.
@@ -351,7 +536,7 @@ endmodule
 
 def numbering_proof(window):
     return {
-        'mutant': 'top 16, rtl/bunch_counter.sv:63, late_window + 4\'d1 with bit 0 of the constant inverted',
+        'mutant': 'top 17 (16 in the fourth pass), rtl/bunch_counter.sv:63, late_window + 4\'d1 with bit 0 of the constant inverted',
         'top': 'numbering_unit',
         'files': ['rtl/bunch_counter.sv', 'rtl/hit_filing.sv', '@numbering_unit.sv'],
         'generated': {'numbering_unit.sv': NUMBERING_UNIT},
@@ -361,6 +546,22 @@ def numbering_proof(window):
         'edits': [('rtl/bunch_counter.sv', "old_left <= late_window + 4'd1;", "old_left <= late_window + 4'd0;")],
         'bounded': {'depth': 40, 'resets': ['rst_core_n', 'rst_bx_n']},
         'expect': 'equal',
+    }
+
+
+def numbering_induction(lowest, highest, expect):
+    return {
+        'mutant': "top 17 (16 in the fourth pass), rtl/bunch_counter.sv:63, late_window + 4'd1 with bit 0 "
+                  "of the constant inverted; LATE_WINDOW any value from %d to %d" % (lowest, highest),
+        'top': 'numbering_miter',
+        'params': 'LOWEST=%d,HIGHEST=%d' % (lowest, highest),
+        'files': ['rtl/bunch_counter.sv', 'rtl/hit_filing.sv', '@numbering_miter.sv'],
+        'generated': {'numbering_miter.sv': NUMBERING_MITER},
+        'derived': [('rtl/bunch_counter.sv', 'bunch_counter_mutant.sv', [
+            ('module bunch_counter (', 'module bunch_counter_mutant ('),
+            ("old_left <= late_window + 4'd1;", "old_left <= late_window + 4'd0;")])],
+        'induction': {'first_step': ['rst_core_n 0', 'rst_bx_n 0', 'rst_filing_n 0'], 'depth': 24},
+        'expect': expect,
     }
 
 
@@ -385,7 +586,7 @@ PROOFS = {
         'expect': 'equal',
     },
     'top_write_through': {
-        'mutant': "top 19, rtl/sram_256x64.sv:21, '!write' stuck at 1 in u_sector1.u_writer_v.u_array",
+        'mutant': "top 20 (19 in the fourth pass), rtl/sram_256x64.sv:21, '!write' stuck at 1 in u_sector1.u_writer_v.u_array",
         'top': 'sector',
         'files': [SRAM_MODEL] + SECTOR,
         'clocks': 'clk_core clk_hit clk_bx',
@@ -497,8 +698,11 @@ PROOFS = {
         'expect': 'differ',
     },
 }
-for window in range(6):
-    PROOFS['top_old_numbering_w%d' % window] = numbering_proof(window)
+PROOFS['top_old_numbering_w0'] = numbering_proof(0)
+PROOFS['top_old_numbering'] = numbering_induction(0, 5, 'equal')
+# At LATE_WINDOW 15, outside the interface's range, late_window + 1 wraps to 0 and the copy keeps
+# fifteen bunches where the design keeps none.
+PROOFS['top_old_numbering_w15'] = numbering_induction(15, 15, 'differ')
 
 
 def replace_once(text, old, new, where):
@@ -614,7 +818,8 @@ def induction_check(name, proof, work):
     depth = settings.get('depth', 20)
     sets = ' '.join('-set %s 0' % port for port in settings.get('zero', []))
     sets += ' ' + ' '.join('-set-at 1 %s' % word for word in settings.get('first_step', []))
-    prepare = ['read_slang -D SYNTHESIS --top %s %s' % (proof['top'], ' '.join(models + golden + copies)),
+    params = ' '.join('-G ' + word for word in proof.get('params', '').split(',') if word)
+    prepare = ['read_slang -D SYNTHESIS --top %s %s %s' % (proof['top'], params, ' '.join(models + golden + copies)),
                'proc', 'flatten',
                # Keep each latch-based gate as a latch; the default rewrites it into a flop.
                'clk2fflogic -nopeepopt', 'opt_clean',
