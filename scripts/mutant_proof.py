@@ -281,6 +281,100 @@ endmodule
 '''
 
 
+# The design's stereo bucket writer and a mutated copy, named bucket_writer_mutant, whose array is
+# sram_256x64_mutant. The cache reads the v writer's read register only three edges after an
+# accepted pair read (pair_scheduler: cache_write is pair_read through pair_pipe_valid, and pair_read
+# needs both writers' read slots), so read_data must agree only there.
+WRITE_THROUGH_MITER = '''// The design's v writer and a copy with the macro's read enable held at 1, with a functional SRAM model.
+module write_through_miter #(
+    parameter int TAKE = 3,                  // edges from an accepted read to the cache's sample
+    parameter bit INVARIANT = 1'b1
+) (
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [1:0]  frame,
+    input  logic [27:0] head,
+    input  logic        empty,
+    input  logic        queued,
+    input  logic [3:0]  queued_bin,
+    input  logic        clear,
+    input  logic [3:0]  clear_bin,
+    input  logic        read_wanted,
+    input  logic        read_request,
+    input  logic [7:0]  read_address
+);
+
+    logic [63:0]  gold_data;
+    logic [63:0]  gate_data;
+    logic [538:0] gold_out;
+    logic [538:0] gate_out;
+    logic [TAKE-1:0] accepted;
+    logic [7:0]      accepted_address [TAKE];
+    logic [7:0]      probe;
+    logic            started = 1'b0;
+
+    bucket_writer #(.STEREO(1'b1)) u_gold (
+        .clk, .rst_n, .frame, .head, .empty, .queued, .queued_bin, .clear, .clear_bin,
+        .read_wanted, .read_request, .read_address,
+        .pop (gold_out[0]), .read_slot (gold_out[1]), .read_fill (gold_out[4:2]), .nonzero (gold_out[260:5]),
+        .early (gold_out[516:261]), .late (), .bin_pending (gold_out[532:517]), .written (gold_out[533]),
+        .written_bin (gold_out[537:534]), .bucket_full (gold_out[538]), .read_data (gold_data)
+    );
+
+    bucket_writer_mutant #(.STEREO(1'b1)) u_gate (
+        .clk, .rst_n, .frame, .head, .empty, .queued, .queued_bin, .clear, .clear_bin,
+        .read_wanted, .read_request, .read_address,
+        .pop (gate_out[0]), .read_slot (gate_out[1]), .read_fill (gate_out[4:2]), .nonzero (gate_out[260:5]),
+        .early (gate_out[516:261]), .late (), .bin_pending (gate_out[532:517]), .written (gate_out[533]),
+        .written_bin (gate_out[537:534]), .bucket_full (gate_out[538]), .read_data (gate_data)
+    );
+
+    // READS TAKEN BY THE CACHE
+    // An accepted read is a read request in a slot that the writer leaves to the search. The
+    // address held in probe is free and never changes, so it stands for every address.
+    always_ff @(posedge clk) begin
+        started <= 1'b1;
+        probe <= probe;
+        accepted_address[0] <= read_address;
+        for (int stage = 1; stage < TAKE; stage++) accepted_address[stage] <= accepted_address[stage - 1];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) accepted <= '0;
+        else accepted <= {accepted, read_request && gold_out[1]};
+    end
+
+    // Both copies start in reset with the same memory contents, since the chip has one array.
+    always_comb begin
+        if (!started) assume (!rst_n && (u_gold.u_array.u_ram.words[probe] == u_gate.u_array.u_ram.words[probe]));
+        assert (gold_out == gate_out);
+        assert (!(accepted[TAKE - 1] && (accepted_address[TAKE - 1] == probe)) || (gold_data == gate_data));
+    end
+
+    // INVARIANT
+    // Register pairs equal apart from the macro's output register and the read register, and those
+    // equal on the way from an accepted read of the probed word.
+    if (INVARIANT) begin : g_invariant
+        always_comb begin
+            assert (u_gold.u_array.u_ram.words[probe] == u_gate.u_array.u_ram.words[probe]);
+            assert ({u_gold.stage_valid, u_gold.stage_strip, u_gold.stage_bin, u_gold.stage_fine, u_gold.stage_position,
+                     u_gold.stage_last, u_gold.g_stereo.cursor, u_gold.g_stereo.cursor_active, u_gold.request_enable,
+                     u_gold.request_write, u_gold.request_address, u_gold.request_hit, u_gold.request_slot}
+                    == {u_gate.stage_valid, u_gate.stage_strip, u_gate.stage_bin, u_gate.stage_fine, u_gate.stage_position,
+                        u_gate.stage_last, u_gate.g_stereo.cursor, u_gate.g_stereo.cursor_active, u_gate.request_enable,
+                        u_gate.request_write, u_gate.request_address, u_gate.request_hit, u_gate.request_slot});
+            assert (u_gold.fill == u_gate.fill);
+            assert (u_gold.pending == u_gate.pending);
+            assert (!accepted[0] || (u_gold.request_enable && !u_gold.request_write
+                                     && (u_gold.request_address == accepted_address[0])));
+            assert (!(accepted[1] && (accepted_address[1] == probe)) || (u_gold.u_array.macro_data == u_gate.u_array.macro_data));
+        end
+    end
+
+endmodule
+'''
+
+
 # Functional models of the two kit cells that the clock root instantiates, for the bounded check,
 # whose reader takes no Liberty cells.
 CLOCK_CELLS = '''// Clock gate and multiplexer cells as functions, for the open-tool checks.
@@ -565,6 +659,26 @@ def numbering_induction(lowest, highest, expect):
     }
 
 
+def write_through_proof(take, expect):
+    return {
+        'mutant': "top 20 (19 in the fourth pass), rtl/sram_256x64.sv:21, '!write' stuck at 1 in "
+                  "u_sector1.u_writer_v.u_array; read register sampled %d edges after an accepted read" % take,
+        'top': 'write_through_miter',
+        'params': 'TAKE=%d' % take,
+        'files': [SRAM_MODEL, 'rtl/sram_256x64.sv', 'rtl/bucket_writer.sv', '@write_through_miter.sv'],
+        'generated': {'write_through_miter.sv': WRITE_THROUGH_MITER},
+        'derived': [
+            ('rtl/bucket_writer.sv', 'writer_mutant.sv', [
+                ('module bucket_writer', 'module bucket_writer_mutant'),
+                ('sram_256x64 u_array (', 'sram_256x64_mutant u_array (')]),
+            ('rtl/sram_256x64.sv', 'sram_mutant.sv', [
+                ('module sram_256x64', 'module sram_256x64_mutant'),
+                ('.A_REN       (!write),', ".A_REN       (1'b1),")])],
+        'sby': {'depth': 3, 'bound': 12},
+        'expect': expect,
+    }
+
+
 # Each proof builds a mutated copy under build/mutant_proofs/NAME and hands design and copy to the
 # prover that $PROVE_MUTANT names. A proof expected to differ is a mutant that the bench catches,
 # so that every run shows the check failing once.
@@ -585,24 +699,11 @@ PROOFS = {
                    "sector_hit_capture_mutant #(.STEREO(1'b1)) u_capture_v (")],
         'expect': 'equal',
     },
-    'top_write_through': {
-        'mutant': "top 20 (19 in the fourth pass), rtl/sram_256x64.sv:21, '!write' stuck at 1 in u_sector1.u_writer_v.u_array",
-        'top': 'sector',
-        'files': [SRAM_MODEL] + SECTOR,
-        'clocks': 'clk_core clk_hit clk_bx',
-        'resets': SECTOR_RESETS,
-        'constants': SECTOR_CONSTANTS,
-        'derived': [
-            ('rtl/bucket_writer.sv', 'writer_mutant.sv', [
-                ('module bucket_writer', 'module bucket_writer_mutant'),
-                ('sram_256x64 u_array (', 'sram_256x64_mutant u_array (')]),
-            ('rtl/sram_256x64.sv', 'sram_mutant.sv', [
-                ('module sram_256x64', 'module sram_256x64_mutant'),
-                ('.A_REN       (!write),', ".A_REN       (1'b1),")])],
-        'edits': [('rtl/sector.sv', "bucket_writer #(.STEREO(1'b1)) u_writer_v (",
-                   "bucket_writer_mutant #(.STEREO(1'b1)) u_writer_v (")],
-        'expect': 'equal',
-    },
+    # The v writer alone: its read register reaches only the cache (rtl/sector.sv), which takes it
+    # three edges after an accepted pair read. Checking the whole sector gave no answer.
+    'top_write_through': write_through_proof(3, 'equal'),
+    # Sampled one edge later, the register would show the written word.
+    'top_write_through_late': write_through_proof(4, 'differ'),
     # The u fine time of the top's lane reaches only the sectors' u buses: the sector ignores the
     # fine bits of its u words, and with those bits cut from the bus the lane is unchanged.
     'top_u_fine_sector': {
@@ -851,11 +952,48 @@ def induction_check(name, proof, work):
     return 'no answer', 'induction not closed in %d steps, no output differs in %d steps' % (depth, depth)
 
 
+def sby_check(name, proof, work):
+    """Open-tool proof by k-induction in the formal front end, whose solver keeps the SRAM models'
+    memories as arrays. The wrapper's assertions are the outputs and, with INVARIANT set, the
+    invariant; a failed proof is taken as a difference only when the outputs alone fail from reset."""
+    settings = proof['sby']
+    with open(os.path.join(work, 'golden.f')) as handle:
+        golden = handle.read().split()
+    with open(os.path.join(work, 'candidate.f')) as handle:
+        copies = [path for path in handle.read().split() if path not in golden]
+    files = golden + copies
+    params = ' '.join('-G ' + word for word in proof.get('params', '').split(',') if word)
+    read = 'read_slang -D SYNTHESIS --top %s %s %s' % (proof['top'], params, ' '.join(os.path.basename(path) for path in files))
+    config = ['[tasks]', 'prove', 'outputs', '',
+              '[options]', 'prove: mode prove', 'prove: depth %d' % settings.get('depth', 3),
+              'outputs: mode bmc', 'outputs: depth %d' % settings.get('bound', 12), '',
+              '[engines]', 'smtbmc yices', '',
+              '[script]', 'prove: ' + read, 'outputs: ' + read + ' -G INVARIANT=0', 'prep -top %s' % proof['top'], '',
+              '[files]'] + files
+    path = os.path.join(work, 'check.sby')
+    with open(path, 'w') as handle:
+        handle.write('\n'.join(config) + '\n')
+    status = {}
+    for task in ('prove', 'outputs'):
+        result = subprocess.run(['sby', '-f', path, task], cwd=work, capture_output=True, text=True)
+        status[task] = result.stdout
+        if task == 'prove' and 'DONE (PASS' in result.stdout:
+            return 'equal', 'k-induction closed with the invariant (depth %d)' % settings.get('depth', 3)
+        if 'DONE (' not in result.stdout:
+            return 'no answer', (result.stderr or result.stdout)[-300:].strip()
+    if 'DONE (FAIL' in status['outputs']:
+        return 'differ', 'the outputs differ within %d steps from reset' % settings.get('bound', 12)
+    return 'no answer', 'no proof, and no output differs in %d steps' % settings.get('bound', 12)
+
+
 def run(name, threads):
     proof = PROOFS[name]
     start = time.time()
     if 'induction' in proof:
         verdict, note = induction_check(name, proof, build_copy(name, proof))
+        return report(name, proof, verdict, ['open tools: %s' % note], start)
+    if 'sby' in proof:
+        verdict, note = sby_check(name, proof, build_copy(name, proof))
         return report(name, proof, verdict, ['open tools: %s' % note], start)
     prover = os.environ.get('PROVE_MUTANT')
     if not prover:
