@@ -158,5 +158,128 @@ Commands
 
    signoff run signoff/sector.toml --only design,bench,mutants -j 3 --out build/mut-sector
    signoff run signoff/matcher.toml --only design,bench,mutants -j 3 --out build/mut-matcher
-   make mutant-proofs                       # all proofs, about two hours with the bounded checks
+   make mutant-proofs                       # all proofs, about four minutes since the fifth pass
    make mutant-proofs PROOFS="top_v_fine sector_epoch top_trigger_compare"
+
+Fifth pass
+----------
+
+The three survivors of the top that were bounded or had no answer (17, 20 and 29 in the draw of
+commit cdcabfd, 16, 19 and 29 above) are now proved. Each proof holds the design's unit and the
+mutated copy side by side in a wrapper, with an invariant written in the wrapper next to the
+compared outputs. Induction starts from any state in which the whole conjunction holds, so every
+invariant term is proved by the same induction as the outputs. The equivalence check is not used
+for these three. Yosys's ``sat`` proves the clock root and the numbering, and SBY with Yices proves
+the writer, because that solver keeps the SRAM models' memories as arrays. Every proof has a
+companion on the same wrapper that must differ, and each of those did.
+
+The figures come from one ``make mutant-proofs`` on commit f319974, which passed all 13 entries in
+232 s with ``PROOF_THREADS=4``.
+
+============================== ======================================= ======================================== ======
+entry                          unit                                    result                                   time
+============================== ======================================= ======================================== ======
+``top_hit_reset`` (29)         clock root                              equal, induction of length 1             0 s
+``top_bx_since`` (21)          clock root, mutant the bench catches    differ, outputs within 20 steps          2 s
+``top_old_numbering`` (17)     bunch counter and a filing lane, W 0-5  equal, induction of length 1             2 s
+``top_old_numbering_w15``      the same at LATE_WINDOW 15              differ, outputs within 24 steps          9 s
+``top_write_through`` (20)     stereo bucket writer with SRAM model    equal, k-induction of depth 3            10 s
+``top_write_through_late``     the same, read register taken one later differ, outputs within 12 steps          16 s
+============================== ======================================= ======================================== ======
+
+The fourth pass's entries ``top_old_numbering_w1`` to ``_w5`` are gone. They ended as bounded
+results, which the script reports as FAIL, and took about 25 minutes each.
+``top_old_numbering_w0`` is kept and still passes the equivalence check. ``top_write_through``
+now names the writer proof. The sector check under that name gave no answer in 1,084 s.
+
+Hit reset synchronizer (29)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rest of the top sees the clock root only at its outputs, which we read in ``rtl/matcher.sv``.
+Equal outputs at every step therefore mean an equal top. The wrapper compares all ten outputs.
+``clk_core``, ``clk_ring``, ``bx_bcr`` and both resets are free in every step, and ``scan_mode`` is
+held at 0 as in sign-off. Both resets are low in the first step, and both copies start in the same
+state except ``hit_released``, which is free in the copy. The clock gates are latches as in the
+kit's cell model (transparent while CLK is low, GCLK is CLK and the latch), and ``clk2fflogic
+-nopeepopt`` keeps them so. By default that pass rewrites each gate into a flop, and the latch
+names in the invariant then no longer drive the clocks. The invariant has these terms:
+
+* Every register pair is equal, gate latches included, except ``hit_released``.
+* A synchronizer's output is never 1 while its first stage is 0.
+* The design's hit synchronizer equals its core synchronizer, because while ``rst_core_n`` is low
+  every ``clk_main`` edge is also a ``clk_hit`` edge.
+* When ``rst_core_n`` is low and the core synchronizer's first stage is set, the hit gate's latch
+  holds 1, so the copy's ``hit_released`` takes ``aligned`` (still 0) on the edge that releases
+  ``rst_core_n``.
+* ``hit_released`` is equal in both whenever ``rst_core_n`` is high.
+
+The fourth pass's bounded check started every register at zero (``-set-init-zero``), the copy's
+``hit_released`` included, so it could not show a power-up difference. In Yosys's ``sat`` the
+constraints of the first step hold only in the base case, not in the induction step.
+
+Old numbering (17)
+~~~~~~~~~~~~~~~~~~
+
+In ``rtl/matcher.sv`` the bunch counter's ``old_kept`` goes only to the three lanes'
+``hit_filing``, and the counter and the lanes take the same ``cfg_late_window``. We read both
+facts and did not prove them. The wrapper gives each copy of the counter its own filing lane with
+free inputs, which stands for any of the three lanes, and compares the lane outputs and all
+other counter outputs. Both clocks, the counter's two resets, the lane's reset and
+``bcr_pending`` are free, so the proof does not rest on the clock root. LATE_WINDOW is any value
+from 0 to 5, the interface's range, held for the whole run. The invariant:
+
+* Every register pair is equal except the count of kept bunches and the lane's two copies of the
+  flag.
+* The copy's count is the design's minus one, or 0 where the design's is 0.
+* While the design keeps the old numbering, the external number plus the bunches left is
+  ``W + 1`` or ``W + 2``, so the bunch that only the design keeps has ``E >= W``.
+* The lane's copies of the flag differ only where the copy of E taken with them is at least W,
+  and the lane's window copy is W or its reset value 0.
+
+Since the old numbering needs ``a_old <= W < a_old``, no hit can be filed by it in that bunch.
+A LATE_WINDOW written between a rise and the end of its old numbering is not covered, as before.
+At LATE_WINDOW 15, ``late_window + 1`` wraps to 0 and the copy keeps fifteen bunches where the
+design keeps none, and the check finds that difference. The argument holds up to 14.
+
+Write-through read (20)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We read the kit's model of ``RM_IHPSG13_1P_256x64_c2_bm_bist`` (its functional core in
+``libs.ref/sg13g2_sram/verilog``). With ``A_MEN`` and ``A_WEN`` high it writes the masked word,
+and with ``A_REN`` also high it loads the same merged word into its output register. Its comment
+calls this write-through. With ``A_WEN`` low and ``A_REN`` high it reads. ``scripts/sram_model.sv``
+behaves the same. With ``A_REN`` held at 1, the macro output therefore changes after every write,
+and the wrapper's read register shows the written word one edge later. The memory itself is
+written the same way in both copies.
+
+The readers were read, not proved. The v writer's ``read_data`` is ``v_bucket`` in
+``rtl/sector.sv``, which goes only to the cache's ``write_v_bucket``. The cache takes it when
+``cache_write`` is high, which is ``pair_read`` three edges later through ``pair_pipe_valid`` in
+``rtl/pair_scheduler.sv`` with no stall. ``pair_read`` needs both writers' read slots. Every value
+that the cache takes is therefore the read register three edges after a read that the v writer
+accepted.
+
+The proof takes the stereo ``bucket_writer`` with the functional SRAM model and free inputs. Both
+copies start in reset with the same memory contents. Every writer output except ``read_data`` is
+equal in every cycle, and ``read_data`` is equal three edges after every accepted read. An address
+held at a free value stands for every address. The invariant says that every register pair is
+equal (write stage, cursor, request, fill counts, pending counts, the probed word), that the
+request one edge after an accepted read is that read, and that the macro outputs are equal two
+edges after an accepted read of the probed word. Taken one edge later, ``read_data`` differs after
+a write in the next slot, and the check finds it.
+
+Two attempts did not finish. Yosys's ``sat`` on the writer with the whole memory compared did not
+end the base case of length 1 in 25 minutes, nor on the SRAM wrapper alone in 3 minutes. SBY with
+a comparison of the whole array did not finish in 10 minutes. The probed address made the proof
+close in seconds.
+
+What this pass leaves open
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* All five survivors of the top are now shown to reach no output. 3 is proved whole, and 9 is
+  proved in two halves joined by reading ``rtl/matcher.sv``. 17, 20 and 29 are proved on their
+  units, joined to the top by the facts read above. Sign-off still counts 25 of 30 at the top,
+  since it replaces a mutant only when its own proof of the whole top decides within about a
+  minute. Nothing in sign-off or the draw was changed, so the top stays OPEN on mutants.
+* The sector's survivors are as in the fourth pass.
+* We did not re-run sign-off's mutant check in this pass.

@@ -77,12 +77,13 @@ Closed:
 Open (each miss is a row in `tb/pending` with its figure):
 
 - mutants at 25 of 30 at both levels, against 26. No output shows the top's
-  five survivors as far as they were checked (`make mutant-proofs`,
-  `runs/mutants_pass4.rst`): the v fine bit is proved, the u fine bit is
-  proved in two halves joined by reading the RTL, the old numbering's bunch
-  and the hit reset synchronizer are bounded to 40 cycles, and the v array's
-  write-through read has only a timing argument. Of the sector's five, the
-  epoch bit is proved and the rest have timing arguments;
+  five survivors (`make mutant-proofs`, `runs/mutants_pass4.rst`). The v fine
+  bit is proved whole. The u fine bit, the old numbering's bunch (LATE_WINDOW
+  0 to 5), the hit reset synchronizer and the v array's write-through read are
+  proved on their units, which reading the RTL joins to the top. Sign-off
+  still counts them as survivors, since its own proof of the whole top does
+  not decide. Of the sector's five, the epoch bit is proved and the rest have
+  timing arguments;
 - the sector's run is not PASS, so the top's level check is open;
 - the top's margin held on two layouts but not on a third made with a lower
   placement density (-0.440 ns: hold delay cells on `trk_ready` into the skid
