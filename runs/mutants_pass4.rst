@@ -174,7 +174,11 @@ the writer, because that solver keeps the SRAM models' memories as arrays. Every
 companion on the same wrapper that must differ, and each of those did.
 
 The figures come from one ``make mutant-proofs`` on commit f319974, which passed all 13 entries in
-232 s with ``PROOF_THREADS=4``.
+232 s with ``PROOF_THREADS=4``. The six entries of this pass alone run with:
+
+.. code-block:: text
+
+   make mutant-proofs PROOFS="top_hit_reset top_bx_since top_old_numbering top_old_numbering_w15 top_write_through top_write_through_late"
 
 ============================== ======================================= ======================================== ======
 entry                          unit                                    result                                   time
