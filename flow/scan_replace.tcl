@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] common.tcl]
 load_stage 2_floorplan
+source $level_dir/scan.tcl
 
 # SCAN FLOPS
 # Each flop becomes its muxed-D twin with the same name and connections. The scan data pins stay
@@ -12,10 +13,29 @@ if {$enable eq "NULL"} {
     [$block findBTerm scan_en] connect $enable
 }
 
+proc excluded {inst} {
+    global scan_exclude matched
+    set name [string map {\\ {}} [$inst getName]]
+    foreach pattern $scan_exclude {
+        if {[string match $pattern $name]} {
+            dict incr matched $pattern
+            return 1
+        }
+    }
+    return 0
+}
+
+set matched {}
 set replaced 0
+set kept 0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
     if {![dict exists $scan_equivalent $master_name]} continue
+    if {[excluded $inst]} {
+        puts "Kept out of the chains: [$inst getName]"
+        incr kept
+        continue
+    }
     set name [$inst getName]
     set connections {}
     foreach iterm [$inst getITerms] {
@@ -28,11 +48,15 @@ foreach inst [$block getInsts] {
     [$twin findITerm SCE] connect $enable
     incr replaced
 }
-puts "Scan flops swapped in: $replaced"
+puts "Scan flops swapped in: $replaced, flops kept out: $kept"
 
+foreach pattern $scan_exclude {
+    if {![dict exists $matched $pattern]} { stage_failed "no flop matches the scan exclusion $pattern" }
+}
 set left 0
+set matched {}
 foreach inst [$block getInsts] {
-    if {[dict exists $scan_equivalent [[$inst getMaster] getName]]} { incr left }
+    if {[dict exists $scan_equivalent [[$inst getMaster] getName]] && ![excluded $inst]} { incr left }
 }
 if {$left} { stage_failed "$left flops have no scan twin" }
 

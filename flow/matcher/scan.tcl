@@ -6,3 +6,15 @@ set scan_groups {
     {clocks {clk_ring} chains {70 71}}
 }
 set chain_limit 600
+
+# Flops that make or release a reset stay plain flops, out of every chain. Shifting through them
+# would pulse the clears of the whole top, so the tester aligns the clock root before scan_mode rises
+# and they hold 1 while the chains shift.
+set scan_exclude {
+    u_clock_root/u_*_reset/first_stage$_DFF*
+    u_clock_root/u_*_reset/rst_sync_n$_DFF*
+    u_clock_root/hit_released$_DFF*
+    u_clock_root/bx_released$_DFF*
+    u_clock_root/aligned$_DFF*
+    {rst_region_n\[*\]$_DFF*}
+}

@@ -4,3 +4,4 @@ set scan_groups {
     {clocks {clk_core clk_hit clk_bx} chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}}
 }
 set chain_limit 600
+set scan_exclude {}
