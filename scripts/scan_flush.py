@@ -356,6 +356,75 @@ def stitch_lengths(path):
     return lengths
 
 
+# FLOPS KEPT OUT OF THE CHAINS
+# The level's scan settings list them as Tcl string-match patterns in scan_exclude.
+def exclusion_patterns(path):
+    text = Path(path).read_text()
+    match = re.search(r"^set scan_exclude \{(\}|.*?\n\})", text, re.M | re.S)
+    if not match:
+        raise NetlistError(f"{path} sets no scan_exclude")
+    body = match.group(1)[:-1]
+    patterns = []
+    position = 0
+    while position < len(body):
+        if body[position].isspace():
+            position += 1
+        elif body[position] == "{":
+            end = body.index("}", position)
+            patterns.append(body[position + 1:end])
+            position = end + 1
+        else:
+            end = position
+            while end < len(body) and not body[end].isspace():
+                end += 2 if body[end] == "\\" else 1
+            patterns.append(re.sub(r"\\(.)", r"\1", body[position:end]))
+            position = end
+    return patterns
+
+
+def pattern_regex(pattern):
+    parts = []
+    position = 0
+    while position < len(pattern):
+        character = pattern[position]
+        if character == "\\" and position + 1 < len(pattern):
+            parts.append(re.escape(pattern[position + 1]))
+            position += 2
+            continue
+        if character == "*":
+            parts.append(".*")
+        elif character == "?":
+            parts.append(".")
+        elif character == "[":
+            end = pattern.index("]", position)
+            parts.append("[" + re.escape(pattern[position + 1:end]) + "]")
+            position = end
+        else:
+            parts.append(re.escape(character))
+        position += 1
+    return re.compile("".join(parts) + r"\Z", re.S)
+
+
+def excluded_flops(module, patterns):
+    found = []
+    problems = []
+    used = set()
+    for instance in module["instances"]:
+        if not FLOP.match(instance["master"]):
+            continue
+        name = instance["name"].removeprefix("\\")
+        hits = [pattern for pattern in patterns if pattern_regex(pattern).match(name)]
+        if not hits:
+            continue
+        used.update(hits)
+        if SCAN_FLOP.match(instance["master"]):
+            problems.append(f"{name} is to stay out of the chains but is a scan flop")
+        else:
+            found.append(instance["name"])
+    problems += [f"no flop matches the exclusion {pattern}" for pattern in patterns if pattern not in used]
+    return found, problems
+
+
 # TEST MODE
 # The scan controls are the ports that sign-off holds for the functional check ([[inserted]]);
 # their shift values and the shift clocks come from the shift mode's constraints.
@@ -389,7 +458,7 @@ def shift_mode(signoff):
     scan_out = next((pattern for pattern in scan_ports if pattern.startswith("scan_out")), None)
     if not scan_in or not scan_out:
         raise NetlistError(f"{signoff} names no scan input and output ports")
-    return {"cases": cases, "clocks": clocks, "scan_in": scan_in, "scan_out": scan_out}
+    return {"cases": cases, "functional": controls, "clocks": clocks, "scan_in": scan_in, "scan_out": scan_out}
 
 
 # STIMULUS
@@ -411,10 +480,15 @@ def stimulus(chains, span):
     return streams
 
 
-def testbench(top, module, mode, width, cycles, out):
-    lines = ["`timescale 1ns/1ps", "module scan_flush_tb;", "  reg clock = 1'b0;",
+# TESTBENCH
+# The set-up runs in functional mode: every clock runs, the resets are pulsed, the alignment port
+# rises once, and the flops kept out of the chains must all be 1 before the scan controls take
+# their shift values. Their values are written to the response at the start and end of the shift.
+def testbench(top, module, mode, width, cycles, out, held, rise):
+    lines = ["`timescale 1ns/1ps", "module scan_flush_tb;", "  reg clock = 1'b0;", "  reg setup = 1'b1;",
+             "  reg released = 1'b0;", "  reg risen = 1'b0;",
              f"  reg [{width - 1}:0] scan_in = '0;", f"  wire [{width - 1}:0] scan_out;",
-             f"  reg [{width - 1}:0] stimulus [0:{cycles - 1}];", "  integer cycle, response;", "",
+             f"  reg [{width - 1}:0] stimulus [0:{cycles - 1}];", "  integer cycle, response, waited;", "",
              f"  {top} dut ("]
     connections = []
     for port, direction in module["ports"].items():
@@ -425,23 +499,40 @@ def testbench(top, module, mode, width, cycles, out):
             connections.append(f".{port}(scan_in)")
         elif port in mode["clocks"]:
             connections.append(f".{port}(clock)")
+        elif port.startswith("clk"):
+            connections.append(f".{port}(clock & setup)")
         elif port in mode["cases"]:
-            connections.append(f".{port}({size}'d{mode['cases'][port]})")
+            functional = mode["functional"].get(port, mode["cases"][port])
+            connections.append(f".{port}(setup ? {size}'d{functional} : {size}'d{mode['cases'][port]})")
         elif re.search(r"rst", port):
             if not port.endswith("_n"):
                 raise NetlistError(f"reset port {port} has no active-low name")
-            connections.append(f".{port}({size}'d1)")
+            connections.append(f".{port}({{{size}{{released}}}})")
+        elif port == rise:
+            connections.append(f".{port}(risen)")
         else:
             connections.append(f".{port}({size}'d0)")
+    if rise and rise not in module["ports"]:
+        raise NetlistError(f"{top} has no port {rise}")
     lines.append("    " + ",\n    ".join(connections))
-    lines += ["  );", "", "  initial begin",
+    probes = [f"dut.{name} .Q" if name.startswith("\\") else f"dut.{name}.Q" for name in held]
+    all_held = " & ".join(probes) if probes else "1'b1"
+    lines += ["  );", "", "  task step;", "    begin", "      #20 clock = 1'b1;", "      #20 clock = 1'b0;", "    end",
+              "  endtask", "", "  initial begin",
               f'    $readmemb("{out}/stimulus.txt", stimulus);',
-              f'    response = $fopen("{out}/response.txt", "w");',
+              f'    response = $fopen("{out}/response.txt", "w");', "",
+              "    // functional set-up", "    repeat (8) step;", "    released = 1'b1;", "    repeat (8) step;",
+              "    risen = 1'b1;",
+              f"    for (waited = 0; waited < 64 && ({all_held}) !== 1'b1; waited = waited + 1) step;",
+              '    $fdisplay(response, "setup %0d", waited);']
+    lines += [f'    $fdisplay(response, "held start {index} %b", {probe});' for index, probe in enumerate(probes)]
+    lines += ["    setup = 1'b0;", "", "    // shift",
               f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
               '      $fdisplay(response, "%0d %b", cycle, scan_out);',
               "      scan_in = stimulus[cycle];",
-              "      #20 clock = 1'b1;", "      #20 clock = 1'b0;", "    end",
-              f'    $fdisplay(response, "end %0d", {cycles});', "    $fclose(response);", "    $finish;",
+              "      step;", "    end"]
+    lines += [f'    $fdisplay(response, "held end {index} %b", {probe});' for index, probe in enumerate(probes)]
+    lines += [f'    $fdisplay(response, "end %0d", {cycles});', "    $fclose(response);", "    $finish;",
               "  end", "endmodule", ""]
     return "\n".join(lines)
 
@@ -476,6 +567,8 @@ def prepare(arguments):
                        "inverted": chain["inverted"], "via": chain["blocks"], "error": chain["error"], "clears": chain["clears"],
                        "first": chain["first"], "last": chain["last"]})
     flops = count_flops(arguments.top, modules)
+    patterns = exclusion_patterns(arguments.settings)
+    held, exclusion_problems = excluded_flops(module, patterns)
 
     width = len(bus_bits(module, next(port for port in module["ports"] if fnmatch.fnmatch(port, mode["scan_in"]))))
     if width != len(chains):
@@ -486,11 +579,13 @@ def prepare(arguments):
     cycles = len(streams[0])
     (out / "stimulus.txt").write_text("".join(
         "".join(str(streams[bit][cycle]) for bit in reversed(range(width))) + "\n" for cycle in range(cycles)))
-    (out / "scan_flush_tb.sv").write_text(testbench(arguments.top, module, mode, width, cycles, out))
+    (out / "scan_flush_tb.sv").write_text(testbench(arguments.top, module, mode, width, cycles, out, held, arguments.rise))
     (out / "chains.json").write_text(json.dumps({
         "level": arguments.level, "width": width, "cycles": cycles, "span": span,
-        "flops": flops, "on_chains": on_chain, "chains": chains}, indent=1))
-    print(f"{arguments.level}: {len(chains)} chains traced, {on_chain} of {flops} flops on them, {cycles} shift cycles")
+        "flops": flops, "on_chains": on_chain, "held": [name.removeprefix("\\") for name in held],
+        "exclusion_problems": exclusion_problems, "chains": chains}, indent=1))
+    print(f"{arguments.level}: {len(chains)} chains traced, {on_chain} of {flops} flops on them, "
+          f"{len(held)} kept out, {cycles} shift cycles")
 
 
 # CHECK
@@ -511,9 +606,17 @@ def check(arguments):
     text = response.read_text().splitlines() if response.is_file() else []
     if not text:
         problems.append(f"no response in {response}")
+    held = {"start": {}, "end": {}}
+    setup = None
     for number, line in enumerate(text, 1):
         match = re.fullmatch(r"(\d+) ([01xzXZ]+)", line)
-        if match and len(match.group(2)) == width and int(match.group(1)) == len(seen):
+        held_match = re.fullmatch(r"held (start|end) (\d+) ([01xzXZ])", line)
+        setup_match = re.fullmatch(r"setup (\d+)", line)
+        if held_match:
+            held[held_match.group(1)][int(held_match.group(2))] = held_match.group(3)
+        elif setup_match and setup is None and not seen:
+            setup = int(setup_match.group(1))
+        elif match and len(match.group(2)) == width and int(match.group(1)) == len(seen):
             seen[len(seen)] = match.group(2)
         elif line == f"end {cycles}" and len(seen) == cycles:
             complete = True
@@ -522,6 +625,14 @@ def check(arguments):
             break
     if not complete and not problems:
         problems.append(f"response ends after {len(seen)} of {cycles} cycles")
+    if text and setup is None and not problems:
+        problems.append("response has no set-up line")
+    held_problems = []
+    for when in ("start", "end"):
+        for index, name in enumerate(plan["held"]):
+            value = held[when].get(index)
+            if value != "1" and text:
+                held_problems.append(f"{name} is {value or 'not reported'} at the {when} of the shift, not 1")
 
     status = not problems
     walking_one = plan["span"]
@@ -565,8 +676,13 @@ def check(arguments):
         status &= good
         print(f"{level:8s} chain {number:2d}  length {length:4d}  {'PASS' if good else 'FAIL'}"
               + (f"  ({'; '.join(note)})" if note else ""))
-    if plan["on_chains"] != plan["flops"]:
-        problems.append(f"{plan['flops'] - plan['on_chains']} of {plan['flops']} flops are on no chain")
+    off_chains = plan["flops"] - plan["on_chains"] - len(plan["held"])
+    if off_chains:
+        problems.append(f"{off_chains} of {plan['flops']} flops are on no chain and not kept out")
+    problems += plan["exclusion_problems"] + held_problems
+    if plan["held"] and setup is not None and not held_problems:
+        print(f"{level:8s} {len(plan['held'])} flops kept out of the chains, 1 at the start and end of the shift"
+              f" (set-up wait {setup} cycles)")
     for problem in problems:
         print(f"{level:8s} {problem}")
     status &= not problems
@@ -583,6 +699,8 @@ def main():
     first.add_argument("--netlist", action="append", required=True)
     first.add_argument("--stitch-log", required=True)
     first.add_argument("--block-stitch-log")
+    first.add_argument("--settings", required=True)
+    first.add_argument("--rise")
     first.add_argument("--signoff", required=True)
     first.add_argument("--out", required=True)
     second = commands.add_parser("check")
