@@ -342,11 +342,21 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $scan_masters} continue
     incr flops
 }
+# The reset flops of scan_exclude stay plain flops on purpose.
+source $level_dir/scan.tcl
 set plain 0
+set kept 0
 foreach inst [$block getInsts] {
-    if {[dict exists $scan_equivalent [[$inst getMaster] getName]]} { incr plain }
+    if {![dict exists $scan_equivalent [[$inst getMaster] getName]]} continue
+    set name [string map {\\ {}} [$inst getName]]
+    if {[llength [lmap pattern $scan_exclude { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+        incr kept
+    } else {
+        incr plain
+    }
 }
 if {$plain} { fail "$plain flops are not scan flops" }
+if {$kept} { pass "$kept flops kept out of the chains, as scan_exclude lists them" }
 if {$level eq "sector" && [dict size $on_chain] != $flops} {
     fail "[expr {$flops - [dict size $on_chain]}] of $flops scan flops are on no chain"
 }
