@@ -162,8 +162,43 @@ Scan
 The block has 73 chains, with ``scan_in[72:0]`` and ``scan_out[72:0]`` on the
 south edge. Chains 0 to 63 belong to the sectors (sector ``k`` has chains
 ``16k`` to ``16k+15``, 507 to 509 flops each), and chains 64 to 72 to the top
-(554 to 555 flops each), so a load takes 555 shift cycles. Chain lengths are
-from the floorplan check at placement.
+(551 to 552 flops each), so a load takes 552 shift cycles. Chain lengths are
+from the stitch logs of the layout in the run record "Scan chain flush"
+(section "Reset flops kept out of the chains").
+
+Twenty-eight flops of the top are not on any chain. They make or release the
+resets, and a chain through them would clear the top's regions and the sectors
+while it shifts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - count
+     - data input in shift mode
+   * - first and second stages of ``u_clock_root`` ``u_core_reset``,
+       ``u_hit_reset``, ``u_bx_reset`` and ``u_ring_reset``
+     - 8
+     - 1 at the first stage, the first stage's output at the second
+   * - ``u_clock_root`` ``aligned``
+     - 1
+     - its own output, or a ``bx_bcr`` rise
+   * - ``u_clock_root`` ``hit_released`` and ``bx_released``
+     - 2
+     - ``aligned``
+   * - ``rst_region_n[16:0]``
+     - 17
+     - the core reset synchronizer's output
+
+Each of them holds 1 through the shift once the clock root is aligned, so the
+tester must set the block up in functional mode before it shifts:
+
+#. Hold ``scan_mode`` and ``scan_en`` at 0 and run ``clk_core`` (and
+   ``clk_ring``).
+#. Pulse ``rst_n`` and ``ring_rst_n`` low, then hold both high.
+#. Raise ``bx_bcr`` once and wait for the alignment. In our simulation every
+   flop of the table was 1 three core cycles after the rise was applied.
+#. Raise ``scan_mode`` and ``scan_en`` and shift.
 
 In shift mode ``scan_mode`` and ``scan_en`` are held at 1 and ``clk_core``
 carries the 25 MHz scan clock (40 ns, uncertainty 1.2 ns). ``scan_mode``
@@ -171,10 +206,13 @@ opens every clock gate, so the divided branches pass every edge, and switches
 the ring mux to the ``clk_core`` pin, so the ring domain's flops shift on the
 scan clock through the ring clock's own tree. Those flops end chains 70 and
 71. ``clk_ring`` is not used while shifting, and ``rst_n`` and ``ring_rst_n``
-must be held high. Every port has 20 ns outside in shift mode.
+must stay high. A reset pulse during the shift drops the flops of the table to
+0, and the set-up must then be repeated. Every port has 20 ns outside in shift
+mode.
 
-Capture mode has no constraints, and no test patterns exist. The chains have
-not been shifted in simulation, since sign-off does not trace them.
+These flops are not tested by the chains. Capture mode has no constraints, and
+no test patterns exist. ``make scan-flush`` shifts every chain of the final
+netlists in simulation after the set-up above.
 
 Power
 -----
@@ -287,5 +325,7 @@ Open and not checked
   the 15 reference pins; the clock reaches each of ours within 1.0 ps of
   sign-off's choice.
 * Chip-level timing with these views, the abstract's obstructions against the
-  GDS, the antenna areas of the abstract, scan capture and a chain flush were
-  not checked.
+  GDS, the antenna areas of the abstract and scan capture were not checked.
+  The chains of commit cdcabfd do not flush. The flush passes on the layout
+  with the reset flops kept out of the chains (run record "Scan chain flush"),
+  from which no hand-off views were written.

@@ -902,16 +902,25 @@ the router's antenna repair finds no row for a diode.
 Scan
 ~~~~
 
-Muxed-D scan flops replace every flop after the floorplan, and chains of at
-most 600 flops are stitched by placement after a first global placement. No
-chain ends on a synchronizer's first stage. Clock gates take ``scan_mode`` on
-their test enable.
+Muxed-D scan flops replace every flop after the floorplan but the top's reset
+flops, and chains of at most 600 flops are stitched by placement after a first
+global placement. No chain ends on a synchronizer's first stage. Clock gates
+take ``scan_mode`` on their test enable.
+
+The top keeps 28 flops out of the chains because their outputs clear the
+regions and the sectors. They are both stages of the clock root's four reset
+synchronizers, ``aligned``, ``hit_released``, ``bx_released`` and the 17
+``rst_region_n`` release registers. In shift mode each of them loads 1 (or its
+own value, for ``aligned``) once the clock root is aligned, so the test set-up
+aligns the clock root in functional mode before ``scan_mode`` rises. The set-up
+is given in "Wolfville-TM integration notes", section "Scan".
 
 The sector has 8,121 flops, so it has sixteen chains (at most 9,600
 flops), which reach the top's scan ports directly: chains 0 to 63 of the top
 are the sectors', 64 to 72 the top's own flops (at most 5,400). The top had
 eight chains of its own at freeze (4,753 flops); the configuration copies and
 the correction lanes' prepared values of the closure took it to 4,954, so it has
-nine.
+nine. With the reset flops kept out, 4,962 of the top's 4,990 flops are on
+chains 64 to 72 (551 or 552 each).
 The ring domain's flops shift on the ring clock's tree, through the clock
 mux, so they end chains 70 and 71.

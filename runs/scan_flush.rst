@@ -121,7 +121,9 @@ these flops off the chains would change only the scan steps, but it holds only w
 input is still in shift. That is true of the synchronizers (constant 1 and their own first stage,
 which would have to leave the chains too) and of the release registers (``rst_core_n``). It is not
 true of ``hit_released`` and ``bx_released``, whose data input ``aligned`` is a chain flop. The
-flush is listed as a miss in ``tb/pending`` until a repair is made.
+flush was listed as a miss in ``tb/pending``. The repair in the flow, with
+``aligned`` off the chains as well, is described below, and the row was removed
+once the top flushed on that layout.
 
 Verilator as a second simulator
 -------------------------------
@@ -157,3 +159,127 @@ What was not checked
   mode alone.
 * The SRAMs, which are shells here, and any scan access to them.
 * A shift with ``clk_ring`` running, or with a reset port pulsed during the shift.
+
+Reset flops kept out of the chains
+----------------------------------
+
+The RTL is frozen, so we repaired the flush in the flow. The scan swap now
+leaves 28 flops of the top as plain flops, off every chain. They are both stages
+of the four reset synchronizers, ``aligned``, ``hit_released``, ``bx_released``
+and the 17 ``rst_region_n`` release registers. The list is ``scan_exclude`` in
+the top's scan settings, and the sector's list is empty. ``aligned`` leaves the
+chains too, because it is the data input of ``hit_released`` and
+``bx_released``. It only ever rises, so once the clock root is aligned every
+one of the 28 flops loads 1 while the chains shift.
+
+The flush testbench now sets the block up in functional mode before it
+shifts. With ``scan_mode`` and ``scan_en`` at 0 and every clock running, it
+holds the reset ports low for 8 cycles and high for 8, then raises ``bx_bcr``
+(at the top) and waits, for at most 64 cycles, until all 28 flops are 1. Only
+then do ``scan_mode`` and ``scan_en`` rise and ``clk_ring`` stop. Each of the
+28 flops must be 1 at the start and at the end of the shift, or the level
+fails.
+
+We ran the top's layout again from the floorplan on a copy of the release
+build, with the sector of the release build. The floorplan was redone
+because the top's scan settings changed, and it is the same floorplan.
+
+.. code-block:: text
+
+   cp -a /var/cache/wolfville/release/{sector,matcher} build/
+   make -o build/sector/views/sector.lef -o build/sector/views/sector_slow.lib \
+        -o build/sector/views/sector_typ.lib -o build/sector/views/sector_fast.lib \
+        -o build/sector/11_final.gds -o build/sector/11_final.odb matcher-final matcher-gds
+   make scan-flush                # flush scripts of commit 48fa2b2
+   make scan-flush-selftest
+   signoff run signoff/matcher.toml --only slack,crossings,structure,equiv,electrical,clocks,constrained --out build/so-dft -j 4
+
+``make scan-flush`` redid the sector's stages as well, since ``-o`` does not
+reach the sub-make and the scan scripts had changed. Its netlist, DEF, GDS and
+views came out byte for byte equal to those of the release build, so the
+sector was not changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - top's chains 64 to 72
+     - flops kept out
+     - flush of the top
+     - flush of the sector
+   * - release build (commit cdcabfd), with the new set-up
+     - 554 to 555
+     - none, so all 28 fail as scan flops
+     - FAIL on all 73
+     - PASS on all 16 (the same netlist as below)
+   * - flow of commit c3fcf5c on the release synthesis
+     - 551 to 552
+     - 28, all 1 three cycles after the ``bx_bcr`` rise
+     - PASS on all 73, 3,408 cycles
+     - PASS on all 16
+
+.. code-block:: text
+
+   matcher: 73 chains traced, 37466 of 37494 flops on them, 28 kept out, 3408 shift cycles
+   matcher  chain 65  length  552  PASS
+   matcher  28 flops kept out of the chains, 1 at the start and end of the shift (set-up wait 3 cycles)
+   SCAN FLUSH matcher PASS
+
+The new checks were each seen to fail. The swap stops with ``no flop matches
+the scan exclusion u_clock_root/aligned_now$_DFF*`` when one pattern is
+misspelt. The floorplan and scan check gives ``28 flops are not scan flops``
+when the list is empty. The selftest adds a case with the top's set-up run
+without the ``bx_bcr`` rise. In it all 73 chains still flush, and only the new
+check fails the level:
+
+.. code-block:: text
+
+   no_alignment: matcher  u_clock_root/aligned$_DFF_PN0_ is 0 at the start of the shift, not 1
+   no_alignment: matcher  u_clock_root/bx_released$_DFF_PN0_ is 0 at the start of the shift, not 1
+   no_alignment: matcher  u_clock_root/hit_released$_DFF_PN0_ is 0 at the start of the shift, not 1
+
+Sign-off on the new layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Seven checks ran on the new top: structure, equiv, crossings, electrical,
+constrained and clocks pass, and slack fails on one functional output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release build
+     - new layout
+   * - setup slack, func, slow
+     - +0.145 ns
+     - -0.140 ns
+   * - setup slack, func, typ and fast
+     - +1.027 and +1.511 ns
+     - +1.140 and +1.566 ns
+   * - hold slack, func, worst corner (fast)
+     - +0.103 ns
+     - +0.150 ns
+   * - setup slack, shift, slow
+     - +12.172 ns
+     - +11.891 ns
+   * - mean ``clk_core`` arrival, func, slow
+     - 3.103 ns
+     - 2.751 ns
+
+.. code-block:: text
+
+   fail output_setup/func/slow_1p08V_125C: -0.13976 ns (at least 0), u_sector0/scan_out[7] to scan_out[7]; 1 of 147 endpoints miss, by 0.1398 ns in all
+
+The failing path is sector 0's chain 7 output through the top to ``scan_out[7]``
+in functional mode. The path itself is 0.065 ns faster than in the release
+build. It misses because sign-off times the ports against a register near the
+mean clock arrival, and with the rebuilt clock tree that register's clock came
+0.37 ns earlier. The
+next worst functional paths at slow are ``scan_out[8]`` (+0.048 ns) and
+``u_offset_u/read_data[42]`` to ``g_plane[1].u_time_correction/out_stamp[6]``
+(+0.029 ns). We did not tune the flow for them.
+
+Not checked on the new layout: the other sign-off checks (among them
+gate-level runs, the RTL proof, DRC, LVS, power and IR), the project checks but
+the floorplan and scan check, and the hand-off views. The 28 flops are not
+tested by the chains.
