@@ -241,8 +241,11 @@ check fails the level:
 Sign-off on the new layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Seven checks ran on the new top: structure, equiv, crossings, electrical,
-constrained and clocks pass, and slack fails on one functional output.
+Eleven checks ran on the new top, in two runs (``--out build/so-dft`` with
+slack, crossings, structure, equiv, electrical, clocks and constrained, and
+``--out build/so-dft2`` with rtl, gatesim, sdc and exceptions). All of them
+pass except slack, which fails on one functional output. The gate-level runs
+pass 24 of 24.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +282,7 @@ next worst functional paths at slow are ``scan_out[8]`` (+0.048 ns) and
 ``u_offset_u/read_data[42]`` to ``g_plane[1].u_time_correction/out_stamp[6]``
 (+0.029 ns). We did not tune the flow for them.
 
-Not checked on the new layout: the other sign-off checks (among them
-gate-level runs, the RTL proof, DRC, LVS, power and IR), the project checks but
+Not checked on the new layout: the other sign-off checks (among them DRC,
+LVS, routing, power and IR), the project checks except
 the floorplan and scan check, and the hand-off views. The 28 flops are not
 tested by the chains.
