@@ -195,7 +195,7 @@ ci-flow:
 # Both levels from their sources to GDS, the sign-off command on each, then the project's own
 # checks on the final layouts. Every step runs, and the target fails at the end if one did.
 FLAT_SPEF_CORNERS := slow:slow_1p08V_125C fast:fast_1p32V_m40C
-PROJECT_CHECKS := crossing-skew flat-timing utilization tm2-spacing clock-slew strip-usage
+PROJECT_CHECKS := crossing-skew flat-timing utilization tm2-spacing clock-slew strip-usage scan-flush
 
 .PHONY: signoff signoff-sector signoff-matcher project-checks $(PROJECT_CHECKS)
 signoff:
