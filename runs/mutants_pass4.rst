@@ -287,3 +287,36 @@ What this pass leaves open
   minute. Nothing in sign-off or the draw was changed, so the top stays OPEN on mutants.
 * The sector's survivors are as in the fourth pass.
 * We did not re-run sign-off's mutant check in this pass.
+
+Sector: pairless x hits at a cut
+--------------------------------
+
+The interface left open whether a cut search counts an x hit that has no pair. The design counts
+every x hit of the cut bin that no finished job took, since such a hit belongs to no job, and the
+plan and the interface now say so. That made two of the sector's survivors visible, both of which
+turn an inactive position into a job without tests: the nonzero flag of u bin 12, position 10
+(12), and the centre-pair flag of position 6 (29). Such a job retires ahead of a heavy job at a
+higher position and takes its x hit out of the count.
+
+The case ``pairless_at_cut`` (overload run, also ``+test=pairless_cut``, commit 76177e1) puts into
+bin 12 of each sector in turn four early x hits at position 11 with two quadrants of 16 accepted
+pairs each, an early x hit at position 6 with no u or v hit near it, and one at position 10 with a
+v hit alone. The 128 pairs hold the builder and the search behind it past the deadline, so no job
+of the bin finishes and SEARCH_DROP must rise by exactly six in each sector. With copies of the
+RTL mutated by hand as 12 and 29 (every sector copy), the overload run failed in all four sectors:
+
+.. code-block:: text
+
+   BENCH FAIL 187963000 ns: SEARCH_DROP rose by 5 for the cut search of bin 12 in sector 0, expected 6
+
+Sign-off's own draw on that bench (``signoff run signoff/sector.toml --only design,bench,mutants
+-j 5 --out build/mut5-sector``) then caught 27 of 30 over all modules and 17 of 20 in control
+logic, against 26 and 14. The survivors left are 0 (lookup order from the ring head), 20 (the u
+fill clear) and 26 (the epoch bit, proved equal). The run failed only because the pending row
+``sector:mutants`` no longer had anything under it; the row and the top's ``matcher:levels`` row
+are gone.
+
+The first form of the case had all its hits in one bunch and sector 2 alone. Four x hits of a
+bunch filled their slots, so the hits without pairs were not sent, and a ring read between the
+bin test and the choice of bunch let the case fall into bin 11 once. The case now reads the
+counter first and checks that it fell into bin 12.
