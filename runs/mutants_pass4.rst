@@ -173,7 +173,7 @@ for these three. Yosys's ``sat`` proves the clock root and the numbering, and SB
 the writer, because that solver keeps the SRAM models' memories as arrays. Every proof has a
 companion on the same wrapper that must differ, and each of those did.
 
-The figures come from one ``make mutant-proofs`` on commit f319974, which passed all 13 entries in
+The figures come from one ``make mutant-proofs`` on commit 5aca5ab, which passed all 13 entries in
 232 s with ``PROOF_THREADS=4``. The six entries of this pass alone run with:
 
 .. code-block:: text

@@ -9,7 +9,7 @@ chains shift.
 
 .. code-block:: text
 
-   make scan-flush SCAN_FLUSH_BUILD=/var/cache/wolfville/release       # flush scripts of commit 624bc36
+   make scan-flush SCAN_FLUSH_BUILD=/var/cache/wolfville/release       # flush scripts of commit 5581988
    make scan-flush-selftest SCAN_FLUSH_BUILD=/var/cache/wolfville/release
 
 How the flush runs
@@ -212,7 +212,7 @@ sector was not changed.
      - none, so all 28 fail as scan flops
      - FAIL on all 73
      - PASS on all 16 (the same netlist as below)
-   * - flow of commit c3fcf5c on the release synthesis
+   * - flow of commit 5c18ea5 on the release synthesis
      - 551 to 552
      - 28, all 1 three cycles after the ``bx_bcr`` rise
      - PASS on all 73, 3,408 cycles
