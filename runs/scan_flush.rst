@@ -190,7 +190,7 @@ because the top's scan settings changed, and it is the same floorplan.
    make -o build/sector/views/sector.lef -o build/sector/views/sector_slow.lib \
         -o build/sector/views/sector_typ.lib -o build/sector/views/sector_fast.lib \
         -o build/sector/11_final.gds -o build/sector/11_final.odb matcher-final matcher-gds
-   make scan-flush                # flush scripts of commit 48fa2b2
+   make scan-flush                # flush scripts of commit 736ad12
    make scan-flush-selftest
    signoff run signoff/matcher.toml --only slack,crossings,structure,equiv,electrical,clocks,constrained --out build/so-dft -j 4
 
