@@ -1,4 +1,7 @@
-set tree_skew 0.3
+# The tree builder may clock the sectors anywhere inside this bound after the top's register
+# mean, and their paths to ports lose that lateness (0.14 ns at a bound of 0.3 ns). At 0.2 ns
+# the sectors' registers came within 0.12 ns of the mean, for 92 more clock buffers.
+set tree_skew 0.2
 
 # The three gates of the clock root start each branch at the same point; the branches are
 # balanced behind them.
