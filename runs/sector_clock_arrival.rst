@@ -34,8 +34,8 @@ With the bound at 0.3 ns it used 278 ps on the new placement and left the sector
 to 0.146 ns after the top's mean, where the release had them within 0.068 ns. The tree also came
 out one level shallower, so the root balance loop added one buffer instead of three. After CTS
 the top's registers lost another 0.084 ns in the flow's final timing against the tree's estimate
-(the release gained 0.044 ns), while the sectors' pins held their arrival, because the tree's
-cells were the same and only its wires changed. Of the 0.35 ns that the sign-off mean fell,
+(the release gained 0.044 ns), while the sectors' pins held their arrival. The tree's cells did
+not change after CTS, so this drift lies in its wires. Of the 0.35 ns that the sign-off mean fell,
 about half came from the shallower tree and balance, and the rest came in after the tree. The
 sectors' clock pins fell only 0.145 ns, so the output budget lost the difference.
 
