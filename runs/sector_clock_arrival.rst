@@ -78,5 +78,11 @@ long wire. The flow's own timing reads recovery at reset pins 1.9 to 5.0 ns shor
 reach, so no stage repairs them by sign-off's figures. The ECO stage's three rounds ended
 between -0.176 and -0.187 ns on its sign-off extraction.
 
+We tried once to give that recovery a tree level by taking the clocks of the region release
+registers from the net ahead of their leaf buffers (14 of 17 fitted under the fanout limit). It
+was not kept. The upper nets' long wires gave those clock pins 377 ps of slew at the typical
+corner (limit 150 ps), and the loaded branches cost setup from
+``g_plane[0].u_hit_input/lane_word[2]`` to ``stage1_walk[2]``, -0.406 ns at the slow corner.
+
 The whole sign-off was not run on this layout, so DRC, LVS, antenna, equivalence, gate-level
 simulation and the scan flush testbench are unchecked for it.
