@@ -116,13 +116,15 @@ in `$PDK_ROOT`. `make model` needs the Murphi checker rumur (Debian package
 |---|---|
 | `make test` | the landing checks, as CI runs them: lock, design description, bench, coverage and mutants under sign-off; the review table's runs and steps; the sector through placement with its equivalence proof and floorplan and scan check; early sign-off of both levels on the placed sector and the synthesized top |
 | `make bench` | the twelve bench runs in Verilator, with their times and figures; this build alone binds the pair-test probe that times the latency run from each lone triplet's pair test |
+| `make bench-seeds` | the busy and reset runs at seeds 1 to 10 |
 | `make bench-sim` | the short four-state run: no control output unknown after reset |
 | `make bcr-gates` | the bcr run with `+frames` on the final netlists of the top and the sectors (`GATE_TOP_NETLIST`, `GATE_SECTOR_NETLIST`), record in `runs/bcr_frames.rst` |
 | `make review-check` | every bench run, case, make target and pending row that the review table names exists |
 | `make model`, `make model-selftest` | the protocol models (outside CI), and the wrong rules they must catch |
 | `make mutant-proofs` | mutants that no output shows, each checked against the design on a mutated copy (outside CI, about two hours; `PROOFS=` picks some) |
 | `make sector-place`, `make matcher-gds`, ... | one flow stage of one level; a stage is redone when its inputs' content changes |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks (`SIGNOFF_ARGS=--record` records the figures) |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project checks, the scan flush among them (`SIGNOFF_ARGS=--record` records the figures) |
+| `make scan-flush`, `make scan-flush-selftest` | the functional set-up, then every scan chain of both final netlists shifted in the simulator, one line per chain (`SCAN_FLUSH_BUILD=` reads another build folder); the flush on faulty netlist copies, on which it must fail |
 | `make strip-usage` | the top's routed wire against track length by layer in its strips and corridor (a project check) |
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
 | `make sizes` | synthesis of the sector at each search width and of both levels by unit, in `build/sizes/sizes.txt` |
