@@ -313,10 +313,13 @@ Using the timing models
 Open and not checked
 --------------------
 
-* The block is not signed off: both levels are SIGNOFF OPEN on the mutant
-  check of their benches. Timing, layout and every other check pass, with
-  +0.145 ns of setup and +0.103 ns of hold at the top and +0.012 ns in flat
-  timing across the hierarchy.
+* The block is not signed off. At commit cdcabfd both levels were SIGNOFF
+  OPEN on the mutant check of their benches, with +0.145 ns of setup and
+  +0.103 ns of hold at the top. At commit 3f9b096, whose chains flush, the
+  sector is SIGNOFF PASS and the top is SIGNOFF OPEN on its mutant check and
+  on recovery from the region 9 reset release register into the derandomizer
+  (-0.031 ns on 8 endpoints; run record Fifth closure pass). No hand-off views
+  were written from that layout.
 * The sectors' timing views are written on the flow's ECO-stage extraction,
   made as sign-off extracts but not by sign-off, and the error of that against
   sign-off's own extraction of the sectors is not measured. The top's models include the

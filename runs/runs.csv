@@ -35,3 +35,5 @@ closure_pass4,matcher,sign-off (whole run),0.145,0,0.103,0,0,559243,cdcabfd,clos
 flat_timing,matcher,"flat timing of both levels, release build (worst setup inside sector 0)",0.012,0,0.102,,,,cdcabfd,flat_timing.rst
 closure_pass4,matcher,"sign-off timing only (as cdcabfd, ECO hold aim on its own step)",0.146,,0.100,,,,cdcabfd,closure_pass4.rst
 closure_pass4,matcher,"sign-off timing only (as cdcabfd, placement density 0.60, ECO hold aim on its own step)",-0.439,,0.101,,,,cdcabfd,closure_pass4.rst
+closure_pass5,sector,sign-off (whole run),0.127,0,0.107,0,0,957482,3f9b096,closure_pass5.rst
+closure_pass5,matcher,sign-off (whole run; recovery -0.031 ns is the worst setup-side slack),-0.031,-0.202,0.124,0,0,564512,3f9b096,closure_pass5.rst

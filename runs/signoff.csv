@@ -1,19 +1,19 @@
 name,figure,value
 matcher,bench_triplets_per_bunch,4
-matcher,cell_area_um2,559243
+matcher,cell_area_um2,564512
 matcher,core_area_um2,9.82307e+06
 matcher,die_area_um2,9.95776e+06
 matcher,excepted_endpoints,238
 matcher,exceptions,15
-matcher,hold_slack_ns,0.103156
+matcher,hold_slack_ns,0.123572
 matcher,max_delays_ns,47.35
 matcher,multicycles,3
 matcher,period_ns,7.35
-matcher,power_mw,312.158
-matcher,setup_slack_ns,0.145403
+matcher,power_mw,315.148
+matcher,setup_slack_ns,-0.031112
 matcher,synth_cells,21626
-matcher,timed_endpoints,32518
-matcher,wire_length_um,3.52252e+06
+matcher,timed_endpoints,32462
+matcher,wire_length_um,3.52789e+06
 sector,bench_triplets_per_bunch,4
 sector,cell_area_um2,957482
 sector,core_area_um2,1.93705e+06

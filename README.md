@@ -19,75 +19,93 @@ and the run records in `runs/` (table in `runs/runs.csv`).
 
 ## Status
 
-**Not signed off.** Both levels are SIGNOFF OPEN at commit cdcabfd, each on
-its mutant check alone (25 of 30 caught against 26), and the top also on its
-level check, which waits for the sector's PASS. Every layout, timing,
-equivalence, gate-level, power and IR check passes at both levels, and every
-project check passes on the same layouts. The RTL was frozen at commit 5ce3329;
-the changes since then carry their reasons (`runs/closure_pass3.rst`,
-`runs/closure_pass4.rst`). The outlines are fixed in the floorplan scripts and
-in `doc/plan.rst`.
+**The sector is signed off; the top is not.** One `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit 3f9b096 with an empty
+`build/` gave SIGNOFF PASS at `sector` and SIGNOFF OPEN at `matcher`
+(`runs/closure_pass5.rst`, `runs/signoff.csv` written by sign-off). The top is
+open on two items, each a row in `tb/pending`: its mutant check, where
+sign-off's own proof does not decide the five survivors that the project's
+proofs show reach no output (a `tool:` row), and recovery from the region 9
+reset release register, 0.031 ns short. Every other check of the top passes,
+the level check included, and every project check passes on the same layouts
+but flat timing, which fails on the same recovery paths. The RTL was frozen at
+commit 5ce3329; the changes since then carry their reasons
+(`runs/closure_pass3.rst`, `runs/closure_pass4.rst`), and this pass changed
+only the bench, the flow and the documents (`runs/closure_pass5.rst`). Commits after 3f9b096 change only documents, run
+records and the text of `make help`.
 
-The figures below come from one `make signoff SIGNOFF_ARGS=--record` in a clean
-clone of commit cdcabfd with an empty `build/` (`runs/closure_pass4.rst`,
-`runs/signoff.csv` written by sign-off).
+The figures below come from that run.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.127 ns | +0.145 ns |
-| hold, recovery and removal, every mode, fast and slow | >= 0 ns | +0.107 ns | +0.103 ns |
-| insertion delay (project check, flat) | <= 5.9 ns | | 3.320 ns (clk_core, slow, SRAM clock pins included) |
-| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.249 ns slow, -0.159 ns fast (126,143 pairs) |
-| flat timing across the hierarchy (project check) | >= 0 ns | | +0.012 ns setup at slow; all hold met |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.127 ns | +0.069 ns (setup alone, read on the same layout in `runs/sector_clock_arrival.rst`); recovery -0.031 ns on 8 endpoints, listed |
+| hold and removal, every mode, fast and slow | >= 0 ns | +0.107 ns | +0.124 ns |
+| insertion delay (project check, flat) | <= 5.9 ns | | 3.243 ns (clk_core, slow, SRAM clock pins included) |
+| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.365 ns slow, 0.159 ns fast (126,143 pairs) |
+| flat timing across the hierarchy (project check) | >= 0 ns | | -0.032 ns at slow on the 8 recovery endpoints; hold +0.124 ns |
 | utilization (project check) | 52% sector, 54% top | 51.3% | 54.2% |
-| routing use of the top's strips (project check) | <= 85% of track length | | 49.7% (Metal4, east strip) |
+| routing use of the top's strips (project check) | <= 85% of track length | | 49.5% (Metal4, east strip) |
 | DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
+| scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.025% | 0.088% |
-| power, workload run, typical corner | | 66.7 mW | 312.2 mW with the sectors |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.025% | 0.143% |
+| power, workload run, typical corner | | 66.7 mW | 315.1 mW with the sectors |
 | cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 45,322 | 21,626 |
 | outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
 | coverage, lines and branches | >= 90% | 100%, 99.2% | 100%, 99.3% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 25, 17 | 25, 20 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 | 25, 20 (five survivors proved to reach no output; `tool:` row) |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
 | lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`, commit 033dc16); 16 from the bunch edge that may start the search, where sign-off's run allows 20 |
 
 Closed:
 
 - specification, interface, review table (two reviews, faults found while
-  building, F1 to F13, every row naming a run or step that exists) and the two
-  protocol models (`make model`);
+  building, F1 to F13, every row but F9 naming a run or step that exists) and
+  the two protocol models (`make model`);
 - RTL of both levels at full size with all 16 SRAMs behind wrappers; the top's
   timing fixed at its causes (output data behind a clock gate, prepared
   correction words, a configuration copy per sector, 17 reset release
   registers, a ninth scan chain);
-- the bench: all 12 runs pass; the workload run gives 4.000 triplets a bunch;
-  the four-state run passes; coverage and mutants are in CI; the bcr run's
-  frames are shown on RTL and netlists (`runs/bcr_frames.rst`);
-- both levels to GDS with every layout, timing, equivalence, gate-level, power
-  and IR check passing at sign-off; an ECO stage that extracts as sign-off does
-  and agreed with it within 1 ps on the top; reset trees at the top;
+- the bench: all 12 runs pass, and busy and reset at seeds 1 to 10
+  (`make bench-seeds`); the workload run gives 4.000 triplets a bunch; the
+  four-state run passes; coverage and mutants are in CI; the bcr run's frames
+  are shown on RTL and netlists (`runs/bcr_frames.rst`);
+- the sector signed off (SIGNOFF PASS), its mutant check at 27 of 30 with the
+  pairless-cut case (`runs/mutants_pass4.rst`);
+- both levels to GDS with every layout, equivalence, gate-level, power and IR
+  check passing at sign-off; an ECO stage that extracts as sign-off does;
+  reset trees at the top;
+- scan chains that shift: the top's reset synchronizers and release registers
+  are kept out of the chains, and every chain of both levels flushes after a
+  functional set-up (`make scan-flush`, `runs/scan_flush.rst`,
+  `doc/integration.rst`);
 - the project checks (crossing pairs and insertion delay, flat timing,
-  utilization, TopMetal2 spacing, strip routing use, floorplan and scan
-  targets), each with a case on which it must fail; the hand-off views with
-  their check (`make handoff`) and the integration notes
+  utilization, TopMetal2 spacing, strip routing use, scan flush, floorplan and
+  scan targets), each with a case on which it must fail; the hand-off views
+  with their check (`make handoff`) and the integration notes
   (`doc/integration.rst`); sizes by unit and search width (`runs/sizes.rst`).
 
 Open (each miss is a row in `tb/pending` with its figure):
 
-- mutants at 25 of 30 at both levels, against 26. No output shows the top's
-  five survivors (`make mutant-proofs`, `runs/mutants_pass4.rst`). The v fine
-  bit is proved whole. The u fine bit, the old numbering's bunch (LATE_WINDOW
-  0 to 5), the hit reset synchronizer and the v array's write-through read are
-  proved on their units, which reading the RTL joins to the top. Sign-off
-  still counts them as survivors, since its own proof of the whole top does
-  not decide. Of the sector's five, the epoch bit is proved and the rest have
-  timing arguments;
-- the sector's run is not PASS, so the top's level check is open;
-- the top's margin held on two layouts but not on a third made with a lower
-  placement density (-0.440 ns: hold delay cells on `trk_ready` into the skid
-  pointers, and sector 0's chain outputs to the south scan ports);
+- the top's mutant check, at 25 of 30 against 26. The five survivors are
+  proved to reach no output on their units, which reading the RTL joins to the
+  top (`make mutant-proofs`, 13 of 13 entries; `runs/mutants_pass4.rst`).
+  Sign-off replaces such a mutant only when its own proof of the whole top
+  decides within about a minute, which it does for none of them, so the row
+  is a `tool:` row and the project's proofs stand in;
+- recovery at the top from the region 9 reset release register into the
+  derandomizer, 0.031 ns short on 8 endpoints. The flow's own timing reads
+  recovery at reset pins well short of sign-off and repairs none of it
+  (`runs/sector_clock_arrival.rst`);
+- the top's layout moves by tenths of a nanosecond with small netlist changes:
+  a 0.3 ns tree skew bound gave -0.140 ns on `scan_out[7]`, a placement
+  density of 0.60 gave -0.440 ns on `trk_ready`;
+- flat timing is not budgeted in either level's sign-off between a sector's
+  `clk_bx` and `clk_core` pins (`runs/flat_timing.rst`);
+- the hand-off views (`make handoff`) and the gate-level bcr frames
+  (`make bcr-gates`) were not made again on the layout of commit 3f9b096;
+  `doc/integration.rst` gives those of commit cdcabfd;
 - bench-model limits listed in `tb/pending` (filing delay, table drop victim,
   first hit edge, search drop range, search reads, capture buffer,
   derandomizer room, ring wait after reset, latency probe).
@@ -97,7 +115,8 @@ Open (each miss is a row in `tb/pending` with its figure):
 Release 1.0 is commit cdcabfd, **not signed off** (SIGNOFF OPEN at both levels,
 on the mutant check). `make signoff` and `make handoff` in a clean clone of that
 commit gave the figures above and the hand-off views; `signoff run --release`
-was not run, since it refuses any open item (`runs/release_1_0.rst`).
+was not run, since it refuses any open item (`runs/release_1_0.rst`). Its top's
+scan chains do not flush (`runs/scan_flush.rst`); commit 3f9b096 mends that.
 
 ## Tools
 
