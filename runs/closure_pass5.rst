@@ -88,7 +88,8 @@ eight recovery endpoints (func slow setup WNS -0.032 ns, TNS -0.208 ns) and pass
 kept out, 3,408 shift cycles). Crossing pairs reach 0.365 ns at slow and 0.159 ns at fast
 against 0.7 ns, clk_core's insertion is 3.243 ns, utilization is 51.3% and 54.2%, the strips'
 routing use is at most 49.5% (Metal4 beside the merge), and TopMetal2 spacing is clean. The
-clock-slew check is skipped, as before, since no constraint sets a clock-path slew limit.
+clock-slew check is skipped, as before, since no constraint sets a clock-path slew limit. The layout pictures in ``doc/`` are
+from ``make pictures`` in the same clone.
 
 A CI trial on a clean clone of 3f9b096 with an empty HOME passed 8 of 8 steps in 24 minutes while
 the whole run was going. ``make bench-seeds`` passed busy and reset at seeds 1 to 10, and failed
