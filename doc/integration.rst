@@ -318,8 +318,10 @@ Open and not checked
   +0.103 ns of hold at the top. At commit 3f9b096, whose chains flush, the
   sector is SIGNOFF PASS and the top is SIGNOFF OPEN on its mutant check and
   on recovery from the region 9 reset release register into the derandomizer
-  (-0.031 ns on 8 endpoints; run record Fifth closure pass). No hand-off views
-  were written from that layout.
+  (-0.031 ns on 8 endpoints; run record Fifth closure pass). The hand-off
+  views of that layout agree with it within 7.6 ps at slow, 5.5 ps at typ and
+  2.6 ps at fast; the other figures in these notes are those of commit
+  cdcabfd.
 * The sectors' timing views are written on the flow's ECO-stage extraction,
   made as sign-off extracts but not by sign-off, and the error of that against
   sign-off's own extraction of the sectors is not measured. The top's models include the
@@ -330,5 +332,5 @@ Open and not checked
 * Chip-level timing with these views, the abstract's obstructions against the
   GDS, the antenna areas of the abstract and scan capture were not checked.
   The chains of commit cdcabfd do not flush. The flush passes on the layout
-  with the reset flops kept out of the chains (run record "Scan chain flush"),
-  from which no hand-off views were written.
+  with the reset flops kept out of the chains (run record "Scan chain flush")
+  and on the layout of commit 3f9b096.

@@ -95,11 +95,16 @@ A CI trial on a clean clone of 3f9b096 with an empty HOME passed 8 of 8 steps in
 the whole run was going. ``make bench-seeds`` passed busy and reset at seeds 1 to 10, and failed
 as it must when run on a build of the mutated RTL with the overload run.
 
+After the run, ``make handoff`` and ``make bcr-gates`` ran in the same clone. The hand-off check
+found every view consistent, with each corner's model within 7.6 ps of the routed top at slow,
+5.5 ps at typical and 2.6 ps at fast (each on a ``scan_out`` output). The bcr case on the final
+netlists of both levels gave 15 of 15 frames equal to the model's.
+
 Not checked
 -----------
 
-* ``make handoff`` and ``make bcr-gates`` were not run on the new layout. The hand-off views and
-  their figures in ``doc/integration.rst`` are those of commit cdcabfd, whose chains do not flush.
+* The integration notes keep the other figures of commit cdcabfd (port budgets, chain map
+  aside).
 * The recovery miss was not repaired. The flow's own timing reads recovery at reset pins 1.9 to
   5.0 ns short of sign-off and sets those paths apart, so no stage repairs them.
 * The ECO stage's hold aim still rises with its setup aim. A separate step was tried on two layouts

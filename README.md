@@ -71,6 +71,8 @@ Closed:
   (`make bench-seeds`); the workload run gives 4.000 triplets a bunch; the
   four-state run passes; coverage and mutants are in CI; the bcr run's frames
   are shown on RTL and netlists (`runs/bcr_frames.rst`);
+- `make handoff` (every view agrees, models within 7.6 ps) and `make bcr-gates`
+  (15 of 15 frames) on the layouts of commit 3f9b096;
 - the sector signed off (SIGNOFF PASS), its mutant check at 27 of 30 with the
   pairless-cut case (`runs/mutants_pass4.rst`);
 - both levels to GDS with every layout, equivalence, gate-level, power and IR
@@ -103,9 +105,6 @@ Open (each miss is a row in `tb/pending` with its figure):
   density of 0.60 gave -0.440 ns on `trk_ready`;
 - flat timing is not budgeted in either level's sign-off between a sector's
   `clk_bx` and `clk_core` pins (`runs/flat_timing.rst`);
-- the hand-off views (`make handoff`) and the gate-level bcr frames
-  (`make bcr-gates`) were not made again on the layout of commit 3f9b096;
-  `doc/integration.rst` gives those of commit cdcabfd;
 - bench-model limits listed in `tb/pending` (filing delay, table drop victim,
   first hit edge, search drop range, search reads, capture buffer,
   derandomizer room, ring wait after reset, latency probe).
