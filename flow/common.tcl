@@ -241,12 +241,20 @@ proc antenna_rounds {} {
 # REGISTERS AMONG THEIR LOADS
 # The placer leaves a register whose one wide net spans a whole region next to its driver, so a
 # reset release register fed from the clock root stayed in the west strip and its net crossed the
-# die. Each register that matches a pattern goes to the median of its loads. The first placement
-# does this before the chains are stitched, so that its scan neighbours are near its new place.
-proc centre_registers {patterns} {
+# die. Each register that matches a pattern goes among its loads, by the rule that follows the
+# pattern: "median" (the default) puts it at the median of its loads in x and in y, "span" at the
+# middle of their span, which makes the wire to the farthest load shortest. The median fails a
+# register whose loads lie in two clusters: the derandomizer's release register stood in its
+# southern cluster and reached flops by the SRAM, 2.4 mm north, through 6.4 ns of buffers
+# (recovery -0.031 ns at commit 3f9b096). The first placement does this before the chains are
+# stitched, so that its scan neighbours are near its new place.
+proc centre_registers {entries} {
     set block [ord::get_db_block]
     set centred 0
-    foreach pattern $patterns {
+    foreach entry $entries {
+        lassign $entry pattern rule
+        if {$rule eq ""} { set rule median }
+        if {$rule ni {median span}} { stage_failed "unknown rule $rule for the registers $pattern" }
         set matched 0
         foreach inst [$block getInsts] {
             if {![string match $pattern [$inst getName]]} continue
@@ -265,8 +273,15 @@ proc centre_registers {patterns} {
                 }
             }
             if {![llength $xs]} { stage_failed "[$inst getName] has no placed load" }
-            set middle [expr {[llength $xs] / 2}]
-            $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+            if {$rule eq "span"} {
+                set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+                set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+            } else {
+                set middle [expr {[llength $xs] / 2}]
+                set x [lindex [lsort -integer $xs] $middle]
+                set y [lindex [lsort -integer $ys] $middle]
+            }
+            $inst setLocation $x $y
             incr centred
         }
         if {!$matched} { stage_failed "no instance matches $pattern" }

@@ -2,6 +2,10 @@
 set place_density 0.62
 set output_buffer sg13g2_buf_4
 
+# Each sector output on a south edge leaves through a buffer at the end of its channel, on the
+# side of its loads (the scan outputs, whose ports are south-west).
+set channel_exit_buffer sg13g2_buf_8
+
 # trk_ready enables the east port's data clock gate and selects the valid flop and skid pointers,
 # with 35% of the period inside the block.
 set strong_inputs {trk_ready}
@@ -9,7 +13,9 @@ set strong_input_buffer sg13g2_buf_16
 
 # The core reset's release registers and the sectors' configuration copies stand among their
 # loads, so that recovery and the copies' second half do not depend on where the placer left them.
-set centred_registers {rst_region_n* g_sector_cfg*}
+# A release register goes to the middle of its region's span, since its worst recovery path runs
+# to the farthest load; the derandomizer's region lies in two clusters 2.4 mm apart.
+set centred_registers {{rst_region_n* span} {g_sector_cfg* median}}
 
 # Each release register drives its region through a tree of buffers, eight loads at most to a
 # buffer, as the kit's fanout limit allows.
