@@ -128,6 +128,72 @@ estimate_parasitics -placement
 buffer_ports -inputs
 buffer_ports -outputs -buffer_cell $output_buffer
 
+# BLOCK OUTPUTS INTO CHANNELS
+# A hardened block's output pin on its south or north edge faces a channel without rows. Repair
+# put the pin's first buffer beside it and legalizing moved that to the nearer strip, whatever the
+# side of the net's loads: sector 0's scan_out[7] leaves the middle of its south edge 4 um nearer
+# the east strip than the west, its port lies south-west, and the net crossed the channel twice
+# (3.7 mm) and missed its output budget by 0.43 ns. Each such pin now gets a buffer at the end of
+# the channel on the side of its loads, in the nearest row, before repair.
+proc row_end_beside {block x y side} {
+    set best ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y < [$box yMin] - [dbu 20] || $y > [$box yMax] + [dbu 20]} continue
+        if {$side eq "west" && [$box xMin] < $x} {
+            set end [expr {min([$box xMax], $x)}]
+            if {$best eq "" || $end > [lindex $best 0]} { set best [list $end [$box yMin]] }
+        }
+        if {$side eq "east" && [$box xMax] > $x} {
+            set end [expr {max([$box xMin], $x)}]
+            if {$best eq "" || $end < [lindex $best 0]} { set best [list $end [$box yMin]] }
+        }
+    }
+    return $best
+}
+if {[info exists channel_exit_buffer]} {
+    set exits 0
+    set exit_width [[[ord::get_db] findMaster $channel_exit_buffer] getWidth]
+    foreach inst [macro_instances] {
+        if {[[$inst getMaster] getName] in $sram_masters} continue
+        set box [$inst getBBox]
+        foreach pin [$inst getITerms] {
+            if {![$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
+            lassign [$pin getAvgXY] found x y
+            if {!$found} continue
+            if {abs($y - [$box yMin]) > [dbu 2] && abs($y - [$box yMax]) > [dbu 2]} continue
+            set net [$pin getNet]
+            set xs {}
+            foreach load [$net getITerms] {
+                if {$load eq $pin || ![$load isInputSignal]} continue
+                lassign [$load getAvgXY] found lx ly
+                if {$found} { lappend xs $lx }
+            }
+            foreach port [$net getBTerms] {
+                lassign [$port getFirstPinLocation] found lx ly
+                if {$found} { lappend xs $lx }
+            }
+            if {![llength $xs]} continue
+            set sink [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+            set west [row_end_beside $block [$box xMin] $y west]
+            set east [row_end_beside $block [$box xMax] $y east]
+            if {$west eq "" || $east eq ""} { stage_failed "no row beside the channel of [$inst getName] at y [microns $y]" }
+            set west_cost [expr {$x - [lindex $west 0] + abs($sink - [lindex $west 0])}]
+            set east_cost [expr {[lindex $east 0] - $x + abs($sink - [lindex $east 0])}]
+            if {$west_cost <= $east_cost} {
+                lassign $west exit_x exit_y
+                set exit_x [expr {$exit_x - $exit_width}]
+            } else {
+                lassign $east exit_x exit_y
+            }
+            insert_buffer -buffer_cell $channel_exit_buffer -net [get_nets [$net getName]] \
+                -location [list [microns $exit_x] [microns $exit_y]] -buffer_name channel_exit -net_name channel_exit
+            incr exits
+        }
+    }
+    puts "Buffers at channel exits: $exits"
+}
+
 # An input with a tight budget and a wide fan-out starts from a strong buffer, which repair
 # would otherwise leave at the smallest size for its single load at this stage. It is kept from
 # later resizing, which took it back to the smallest size.
