@@ -123,11 +123,14 @@ resets reach the sectors as ``rst_core_n``, ``rst_hit_n`` and ``rst_bx_n``.
 ``ring_rst_n`` has its own synchronizer in ``clk_ring``.
 
 The core reset reaches about 4,500 registers of the top and the four sectors,
-over the whole die. It is therefore distributed through nine release
-registers, one for each plane's lane with its offset table, one for each
-sector, one for the merge, derandomizer and output, and one for the register
-access. Each is placed among its loads, is cleared by ``rst_n`` itself and
-loads the synchronizer's output, so it enters reset with ``rst_n`` and leaves
+over the whole die. It is therefore distributed through 17 release
+registers: one for each plane's input and correction lane with its offset
+table, one for each plane's filing and one for its dispatch bus, one for each
+sector, and one each for the merge, the derandomizer, the output and the
+register access. Each is placed at the middle of its loads' span, so that its
+farthest load is as near as the region allows, drives its region through a
+tree of buffers, is cleared by ``rst_n`` itself and loads the synchronizer's
+output, so it enters reset with ``rst_n`` and leaves
 it one core cycle after the synchronizer. It is cleared by ``rst_n`` rather
 than by the synchronizer's output because a simulation without delays that
 starts with that output already low never sees it fall, and the regions would
@@ -749,7 +752,11 @@ strip takes the larger share. A 60 um corridor without rows lies between each
 strip and the column, for the buses to the sectors' pins and the SRAMs' pins,
 and the column stands a 30 um channel above the core's south edge so that
 scan wires can pass under it; neither counts as placeable area
-(``runs/top_routing.rst``).
+(``runs/top_routing.rst``). A sector's output on its south edge faces a
+channel without rows, so it leaves through a buffer placed at the end of that
+channel on the side of the net's loads: the scan outputs' ports lie in the
+south-west and south-east corners, and each buffer stands in the strip on its
+port's side.
 
 Cells by unit
 ~~~~~~~~~~~~~

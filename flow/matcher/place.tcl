@@ -3,7 +3,7 @@ set place_density 0.62
 set output_buffer sg13g2_buf_4
 
 # Each sector output on a south edge leaves through a buffer at the end of its channel, on the
-# side of its loads (the scan outputs, whose ports are south-west).
+# side of its loads (the scan outputs, whose ports lie in the south-west and south-east corners).
 set channel_exit_buffer sg13g2_buf_8
 
 # trk_ready enables the east port's data clock gate and selects the valid flop and skid pointers,
