@@ -37,3 +37,8 @@ closure_pass4,matcher,"sign-off timing only (as cdcabfd, ECO hold aim on its own
 closure_pass4,matcher,"sign-off timing only (as cdcabfd, placement density 0.60, ECO hold aim on its own step)",-0.439,,0.101,,,,cdcabfd,closure_pass4.rst
 closure_pass5,sector,sign-off (whole run),0.127,0,0.107,0,0,957482,3f9b096,closure_pass5.rst
 closure_pass5,matcher,sign-off (whole run; recovery -0.031 ns is the worst setup-side slack),-0.031,-0.202,0.124,0,0,564512,3f9b096,closure_pass5.rst
+closure_pass6,matcher,"sign-off timing only (release registers at the middle of their span; sector views of 3f9b096)",-0.430,-0.699,0.128,,,,8de9d25,closure_pass6.rst
+closure_pass6,matcher,"sign-off timing only (also the channel-exit buffers)",0.067,0,0.105,,,,6e12760,closure_pass6.rst
+closure_pass6,matcher,"ECO stage's own sign-off extraction (ECO setup aim 0.15 ns, not kept)",0.067,0,0.106,,,,6e12760,closure_pass6.rst
+closure_pass6,sector,sign-off (whole run),0.127,0,0.107,0,0,957482,5b0f827,closure_pass6.rst
+closure_pass6,matcher,sign-off (whole run),0.067,0,0.105,0,0,566140,5b0f827,closure_pass6.rst

@@ -20,36 +20,38 @@ and the run records in `runs/` (table in `runs/runs.csv`).
 ## Status
 
 **The sector is signed off; the top is not.** One `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 3f9b096 with an empty
+SIGNOFF_ARGS=--record` in a clean clone of commit 5b0f827 with an empty
 `build/` gave SIGNOFF PASS at `sector` and SIGNOFF OPEN at `matcher`
-(`runs/closure_pass5.rst`, `runs/signoff.csv` written by sign-off). The top is
-open on two items, each a row in `tb/pending`: its mutant check, where
-sign-off's own proof does not decide the five survivors that the project's
-proofs show reach no output (a `tool:` row), and recovery from the region 9
-reset release register, 0.031 ns short. Every other check of the top passes,
-the level check included, and every project check passes on the same layouts
-but flat timing, which fails on the same recovery paths. The RTL was frozen at
-commit 5ce3329; the changes since then carry their reasons
-(`runs/closure_pass3.rst`, `runs/closure_pass4.rst`), and this pass changed
-only the bench, the flow and the documents (`runs/closure_pass5.rst`). Commits after 3f9b096 change only documents, run
-records and the text of `make help`.
+(`runs/closure_pass6.rst`, `runs/signoff.csv` written by sign-off). The top is
+open on one item, its mutant check, where sign-off's own proof does not decide
+the five survivors that the project's proofs show reach no output (a `tool:`
+row in `tb/pending`). Every other check of the top passes, timing included
+(setup +0.067 ns, recovery +0.289 ns, hold +0.105 ns). Every project check
+passes on the same layouts but flat timing, which misses by 0.145 ns on 53
+endpoints inside the sectors, on paths from `clk_bx` to `clk_core` registers,
+through a skew between a sector's clock pins that neither level's sign-off
+budgets (a listed miss). The RTL was frozen at commit 5ce3329; the changes since then carry their
+reasons (`runs/closure_pass3.rst`, `runs/closure_pass4.rst`), and this pass
+changed only the flow, the CI script and the documents
+(`runs/closure_pass6.rst`). Commits after 5b0f827 change only documents, run
+records, the pending list's text and the CI script.
 
 The figures below come from that run.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.127 ns | +0.069 ns (setup alone, read on the same layout in `runs/sector_clock_arrival.rst`); recovery -0.031 ns on 8 endpoints, listed |
-| hold and removal, every mode, fast and slow | >= 0 ns | +0.107 ns | +0.124 ns |
-| insertion delay (project check, flat) | <= 5.9 ns | | 3.243 ns (clk_core, slow, SRAM clock pins included) |
-| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.365 ns slow, 0.159 ns fast (126,143 pairs) |
-| flat timing across the hierarchy (project check) | >= 0 ns | | -0.032 ns at slow on the 8 recovery endpoints; hold +0.124 ns |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.127 ns | +0.067 ns; recovery +0.289 ns |
+| hold and removal, every mode, fast and slow | >= 0 ns | +0.107 ns | +0.105 ns |
+| insertion delay (project check, flat) | <= 5.9 ns | | 3.698 ns (clk_core, slow, SRAM clock pins included) |
+| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.375 ns slow, 0.134 ns fast (126,143 pairs) |
+| flat timing across the hierarchy (project check) | >= 0 ns | | -0.145 ns at slow on 53 endpoints inside the sectors (`clk_bx` to `clk_core`), listed; hold +0.105 ns |
 | utilization (project check) | 52% sector, 54% top | 51.3% | 54.2% |
-| routing use of the top's strips (project check) | <= 85% of track length | | 49.5% (Metal4, east strip) |
+| routing use of the top's strips (project check) | <= 85% of track length | | 48.7% (Metal4, east strip) |
 | DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
 | scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.025% | 0.143% |
-| power, workload run, typical corner | | 66.7 mW | 315.1 mW with the sectors |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.025% | 0.119% |
+| power, workload run, typical corner | | 66.7 mW | 315.0 mW with the sectors |
 | cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 45,322 | 21,626 |
 | outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
@@ -72,7 +74,12 @@ Closed:
   four-state run passes; coverage and mutants are in CI; the bcr run's frames
   are shown on RTL and netlists (`runs/bcr_frames.rst`);
 - `make handoff` (every view agrees, models within 7.6 ps) and `make bcr-gates`
-  (15 of 15 frames) on the layouts of commit 3f9b096;
+  (15 of 15 frames) on the layouts of commit 3f9b096 (not rerun on those of
+  5b0f827);
+- the top's timing at sign-off: recovery from the region 9 release register
+  met by placing each release register at the middle of its loads' span, and
+  the sectors' scan outputs led out of their channels on the side of their
+  ports (`runs/closure_pass6.rst`);
 - the sector signed off (SIGNOFF PASS), its mutant check at 27 of 30 with the
   pairless-cut case (`runs/mutants_pass4.rst`);
 - both levels to GDS with every layout, equivalence, gate-level, power and IR
@@ -94,17 +101,20 @@ Open (each miss is a row in `tb/pending` with its figure):
   proved to reach no output on their units, which reading the RTL joins to the
   top (`make mutant-proofs`, 13 of 13 entries; `runs/mutants_pass4.rst`).
   Sign-off replaces such a mutant only when its own proof of the whole top
-  decides within about a minute, which it does for none of them, so the row
+  decides, and each proof keeps 20 s of processor time whatever the patience
+  setting; tried again with sign-off 1.6d, it decides none of them, so the row
   is a `tool:` row and the project's proofs stand in;
-- recovery at the top from the region 9 reset release register into the
-  derandomizer, 0.031 ns short on 8 endpoints. The flow's own timing reads
-  recovery at reset pins well short of sign-off and repairs none of it
-  (`runs/sector_clock_arrival.rst`);
-- the top's layout moves by tenths of a nanosecond with small netlist changes:
-  a 0.3 ns tree skew bound gave -0.140 ns on `scan_out[7]`, a placement
-  density of 0.60 gave -0.440 ns on `trk_ready`;
-- flat timing is not budgeted in either level's sign-off between a sector's
-  `clk_bx` and `clk_core` pins (`runs/flat_timing.rst`);
+- flat timing, -0.145 ns on 53 endpoints inside the sectors' pair schedulers:
+  neither level's sign-off budgets the skew between a sector's `clk_bx` and
+  `clk_core` pins, and the top's tree balances only each clock's mean arrival
+  (`runs/closure_pass6.rst`, `runs/flat_timing.rst`);
+- the top's layout moves by tenths of a nanosecond with small changes: a 0.3 ns
+  tree skew bound gave -0.140 ns on `scan_out[7]`, a placement density of 0.60
+  gave -0.440 ns on `trk_ready`, and moving the release registers alone gave
+  -0.430 ns on `scan_out[7]` until its buffer was placed on the port's side; the
+  worst setup slack, +0.067 ns, rests on one layout;
+- the flow's own timing reads recovery at reset pins well short of sign-off and
+  repairs none of it; recovery now passes by placement (+0.289 ns);
 - bench-model limits listed in `tb/pending` (filing delay, table drop victim,
   first hit edge, search drop range, search reads, capture buffer,
   derandomizer room, ring wait after reset, latency probe).
