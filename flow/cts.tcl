@@ -26,10 +26,17 @@ proc root_net {name} {
     get_full_name [get_nets -of_objects [get_pins $name]]
 }
 
+# A clock named in balance_lead is balanced to arrive that much before the others.
+proc lead_of {clock} {
+    if {[info exists ::balance_lead] && [dict exists $::balance_lead $clock]} {
+        return [dict get $::balance_lead $clock]
+    }
+    return 0.0
+}
 set latest 0.0
 foreach {clock root} $balanced_roots {
     set latency($clock) [lindex [clock_latency $clock slow] 1]
-    set latest [expr {max($latest, $latency($clock))}]
+    set latest [expr {max($latest, $latency($clock) + [lead_of $clock])}]
 }
 # The first buffer can shorten the root's wire more than it adds, so a step that adds no delay
 # is only an error once the root has taken a dozen.
@@ -37,7 +44,7 @@ set added 0
 foreach {clock root} $balanced_roots {
     set step 0.0
     set count 0
-    while {$latest - $latency($clock) > max($step, 0.0) / 2 + 0.01} {
+    while {$latest - [lead_of $clock] - $latency($clock) > max($step, 0.0) / 2 + 0.01} {
         if {$count == 12} { stage_failed "twelve buffers at the root of $clock did not balance it" }
         set before $latency($clock)
         set buffer [insert_buffer -buffer_cell $balance_buffer -net [root_net $root] \

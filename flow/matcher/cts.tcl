@@ -12,6 +12,15 @@ set balanced_roots {
 }
 set balance_buffer sg13g2_buf_2
 
+# Inside a sector, paths from clk_bx and clk_hit registers to clk_core registers were signed off
+# with the three clock pins arriving together. The top's tree balances only each clock's mean
+# arrival, and one placement clocked sector 0's clk_bx pin 0.06 ns after its clk_core pin (late
+# arrivals, slow corner), which with the variation of the top's tree left those paths 0.145 ns
+# short in flat timing (commit 5b0f827). The divided clocks are therefore balanced to arrive
+# 0.2 ns before clk_core on average; at the top this moves only the crossings between them,
+# whose pairs keep to the 0.7 ns bound.
+set balance_lead {clk_hit 0.2 clk_bx 0.2}
+
 # trk_ready reaches the output registers with 35% of the period left, counted from the mean
 # arrival; the tree clocked them up to 0.6 ns before it. Much later, its hold budget of 0 ns
 # draws hold buffers onto the same path (0.4 ns did).
