@@ -19,8 +19,10 @@ counts from the mean clock arrival at the block's registers, not from the clock
 pin, and the block takes the rest of the period less the clock's uncertainty. The chip must therefore launch and capture with
 a clock that is balanced to that mean arrival. At the slow corner the mean is
 2.68 ns after the ``clk_core`` pin (2.75 ns for ``clk_hit``, 2.65 ns for
-``clk_bx``, 0.72 ns after the ``clk_ring`` pin). Each hand-off SDC states the
-mean of its corner above the budgets that use it.
+``clk_bx``, 0.72 ns after the ``clk_ring`` pin; layout of commit cdcabfd).
+From commit 8ad5378 the top's divided clocks are balanced to arrive about
+0.2 ns before ``clk_core`` on average, so their means lie that much earlier.
+Each hand-off SDC states the mean of its corner above the budgets that use it.
 
 .. list-table:: Functional mode
    :header-rows: 1

@@ -2,8 +2,9 @@ Sixth closure pass
 ==================
 
 This pass removed the top's recovery miss at its cause, met the new layout's functional output
-budgets by a placement rule for the sectors' channel-facing outputs, and tried the top's mutant
-check again under the current sign-off version. The whole run below is one
+budgets by a placement rule for the sectors' channel-facing outputs, balanced the top's divided
+clocks ahead of clk_core so that flat timing passes, and tried the top's mutant check again under
+the current sign-off version. The whole run below is one
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 5b0f827 with an empty
 ``build/``, from 04:57 to 07:00 (143 minutes).
 
@@ -138,6 +139,50 @@ each other. Not fixed in this pass: delaying a sector's ``clk_core`` pin would m
 interface path of that sector by the same amount, and the sector's own constraints do not yet
 carry a budget for this skew.
 
+Flat timing: the divided clocks lead clk_core (top only)
+--------------------------------------------------------
+
+After the whole run we gave the top's root balance a lead (commit 8ad5378, flow only): the
+balance buffers now make ``clk_hit`` and ``clk_bx`` arrive 0.2 ns before ``clk_core`` on
+average over the top's registers, where they were balanced to the same mean. At the top this
+moves only the crossings between these clocks. We reran the top from its floorplan on the same
+sector (its views, GDS and sign-off of the whole run; the sector's DEF is unchanged) and ran the
+top's whole sign-off and the project checks on it (run ``s6 top 4``, a working tree of the same
+content as commit 8ad5378, without ``--record``).
+
+=============================================  ==============  ==============
+slow corner unless named                       5b0f827 (whole) s6 top 4
+=============================================  ==============  ==============
+sector 0 pins, ``clk_bx`` minus ``clk_core``   +0.06 ns        -0.11 ns
+flat timing, func setup                        -0.145 ns (53)  +0.013 ns
+flat timing, hold (fast)                       +0.105 ns       +0.100 ns
+sign-off setup, func                           +0.067 ns       +0.050 ns
+sign-off hold, worst corner                    +0.105 ns       +0.100 ns
+crossing pairs, slow and fast                  0.375, 0.134    0.381, 0.185
+=============================================  ==============  ==============
+
+The pin figures are late arrivals at the slow corner on sign-off's parasitics. The worst flat path
+is still ``u_sector0/bunch[1]`` to ``u_sector0/u_scheduler/last[2]``, now with +0.013 ns. At
+sector 0 the ``clk_hit`` pin still arrives 0.04 ns after ``clk_core``: the lead holds on average,
+not at every sector's pins. A lead of 0.3 ns was tried once on the same flow; its layout ended the
+ECO stage at -0.214 ns on the ECO's sign-off extraction, and it was not kept.
+
+The top's sign-off of ``s6 top 4`` (``signoff run signoff/matcher.toml -j 8`` in the working
+tree): every check that ran passed but the mutant check, which caught 25 of 30 with the same five
+survivors (open, ``tool:`` row), among them slack (48 of 48 items; setup +0.050 ns, recovery
++1.724 ns, hold +0.100 ns), clocks, electrical, crossings, equivalence, bench, coverage and the
+gate-level runs (24 of 24), power and IR. The working tree's copy of the sector's GDS differed
+from the signed-off one only in the file header's date, so sign-off did not take the sector as
+signed off: LVS stopped on the sector, and DRC read the sector's inside too and was stopped by hand after
+70 minutes. With the signed-off GDS in place and the top's GDS merged again,
+``signoff run ... --only drc,lvs`` passed LVS (12 of 12); its DRC had not ended when this record
+was written. The level and goal checks, which come last, were not reached. The project checks on
+this layout: flat timing passes (table above; shift mode too), crossing pairs 0.381 and
+0.185 ns, clk_core insertion 3.892 ns, utilization 51.3% and 54.2%, strips' routing use at most
+47.4% (Metal4, east strip), TopMetal2 spacing clean, scan flush 16 and 73 chains, clock slew
+skipped. ``make handoff`` found every view consistent, the models within 8.3, 5.6 and 2.9 ps of
+the routed top at slow, typical and fast, and ``make bcr-gates`` gave 15 of 15 frames.
+
 A CI trial on a clean clone of commit 8bab91c, started with an empty environment (``env -i``
 with only ``PATH``) and so an empty HOME, passed 8 of 8 steps in 24 minutes while the whole run
 was going. An earlier trial on 21267d3 in the same way stopped at synthesis, since
@@ -147,11 +192,17 @@ the machine's.
 Not checked
 -----------
 
-* ``make handoff`` and ``make bcr-gates`` were not run on these layouts; the integration notes
-  keep the figures of commit 3f9b096 (hand-off models) and cdcabfd (budgets, reference pins).
-* The top's worst setup slack (+0.067 ns) rests on one layout: the whole run repeated the
-  ``s6 top 2`` layout exactly, which shows the flow is deterministic, not that the margin holds
-  across layouts.
+* No clean whole run was made of the current flow (commit 8ad5378); its top was signed off alone
+  on the whole run's sector, and its DRC had not ended.
+* On the whole run's layouts ``make handoff`` found every view consistent (models within 7.1 ps)
+  and ``make bcr-gates`` gave 15 of 15 frames. The integration notes keep the figures of commit
+  3f9b096 (hand-off models) and cdcabfd (budgets, reference pins).
+* The top's worst setup slacks (+0.067 and +0.050 ns) each rest on one layout: the whole run
+  repeated the ``s6 top 2`` layout exactly, which shows the flow is deterministic, not that the
+  margin holds across layouts.
+* The flat margin of +0.013 ns comes from a lead that holds on average over the top's registers,
+  not at each sector's pins; the sector's own constraints still carry no budget for the skew
+  between its clock pins.
 * The four Metal2 spacing markers that the router leaves at sector pins (two at 3f9b096) were not
-  read one by one; sign-off's DRC on the merged GDS passed.
+  read one by one; sign-off's DRC on the whole run's merged GDS passed.
 * ``signoff run --release`` was not run, since it refuses any open item.

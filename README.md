@@ -21,42 +21,51 @@ and the run records in `runs/` (table in `runs/runs.csv`).
 
 **The sector is signed off; the top is not.** One `make signoff
 SIGNOFF_ARGS=--record` in a clean clone of commit 5b0f827 with an empty
-`build/` gave SIGNOFF PASS at `sector` and SIGNOFF OPEN at `matcher`
-(`runs/closure_pass6.rst`, `runs/signoff.csv` written by sign-off). The top is
-open on one item, its mutant check, where sign-off's own proof does not decide
-the five survivors that the project's proofs show reach no output (a `tool:`
-row in `tb/pending`). Every other check of the top passes, timing included
-(setup +0.067 ns, recovery +0.289 ns, hold +0.105 ns). Every project check
-passes on the same layouts but flat timing, which misses by 0.145 ns on 53
-endpoints inside the sectors, on paths from `clk_bx` to `clk_core` registers,
-through a skew between a sector's clock pins that neither level's sign-off
-budgets (a listed miss). The RTL was frozen at commit 5ce3329; the changes since then carry their
+`build/` gave SIGNOFF PASS at `sector` and SIGNOFF OPEN at `matcher`, open
+only on the top's mutant check, where sign-off's own proof does not decide the
+five survivors that the project's proofs show reach no output (a `tool:` row in
+`tb/pending`). Every project check passed on those layouts but flat timing,
+which missed by 0.145 ns inside the sectors, on paths from `clk_bx` to
+`clk_core` registers (`runs/closure_pass6.rst`, `runs/signoff.csv` written by
+sign-off).
+
+Commit 8ad5378 then gave the top's divided clocks a lead of 0.2 ns at the clock
+tree's root. The top alone was laid out again on the same sector and signed off
+in a working tree of that commit's content, not in a clean clone and without
+`--record` (run `s6 top 4`). Every check of the top that ran passed but the
+mutant check (open, the same `tool:` row). LVS passed on a second run, once the
+working tree held the sector's signed-off GDS (its first copy differed only in
+the file header's date, so sign-off did not take the sector as signed off);
+DRC, run again for the same reason, had not ended when these figures were
+written; the level and goal checks, which come last, were not reached. Every
+project check passed, flat timing by +0.013 ns. The top's column below is from that run where it says `s6 top 4`,
+and from the whole run elsewhere; the sector's column is from the whole run.
+
+The RTL was frozen at commit 5ce3329; the changes since then carry their
 reasons (`runs/closure_pass3.rst`, `runs/closure_pass4.rst`), and this pass
 changed only the flow, the CI script and the documents
-(`runs/closure_pass6.rst`). Commits after 5b0f827 change only documents, run
-records, the pending list's text and the CI script.
-
-The figures below come from that run.
+(`runs/closure_pass6.rst`). Commits after 8ad5378 change only documents and
+run records.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.127 ns | +0.067 ns; recovery +0.289 ns |
-| hold and removal, every mode, fast and slow | >= 0 ns | +0.107 ns | +0.105 ns |
-| insertion delay (project check, flat) | <= 5.9 ns | | 3.698 ns (clk_core, slow, SRAM clock pins included) |
-| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.375 ns slow, 0.134 ns fast (126,143 pairs) |
-| flat timing across the hierarchy (project check) | >= 0 ns | | -0.145 ns at slow on 53 endpoints inside the sectors (`clk_bx` to `clk_core`), listed; hold +0.105 ns |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.127 ns | +0.050 ns, recovery +1.724 ns (`s6 top 4`); +0.067 ns, recovery +0.289 ns (whole run) |
+| hold and removal, every mode, fast and slow | >= 0 ns | +0.107 ns | +0.100 ns (`s6 top 4`); +0.105 ns (whole run) |
+| insertion delay (project check, flat) | <= 5.9 ns | | 3.892 ns (clk_core, slow, SRAM clock pins included; `s6 top 4`) |
+| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.381 ns slow, 0.185 ns fast (126,143 pairs; `s6 top 4`) |
+| flat timing across the hierarchy (project check) | >= 0 ns | | +0.013 ns setup, +0.100 ns hold (`s6 top 4`); -0.145 ns on 53 endpoints inside the sectors in the whole run |
 | utilization (project check) | 52% sector, 54% top | 51.3% | 54.2% |
-| routing use of the top's strips (project check) | <= 85% of track length | | 48.7% (Metal4, east strip) |
-| DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
-| scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 |
+| routing use of the top's strips (project check) | <= 85% of track length | | 47.4% (Metal4, east strip; `s6 top 4`) |
+| DRC, LVS, antennas (sign-off decks) | clean | clean | clean in the whole run; LVS and antennas clean in `s6 top 4`, its DRC not finished |
+| scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 (both runs) |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.025% | 0.119% |
-| power, workload run, typical corner | | 66.7 mW | 315.0 mW with the sectors |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.025% | 0.119% (whole run) |
+| power, workload run, typical corner | | 66.7 mW | 315.0 mW with the sectors (whole run) |
 | cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 45,322 | 21,626 |
 | outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
 | coverage, lines and branches | >= 90% | 100%, 99.2% | 100%, 99.3% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 | 25, 20 (five survivors proved to reach no output; `tool:` row) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 | 25, 20 (both runs; five survivors proved to reach no output; `tool:` row) |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
 | lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`, commit 033dc16); 16 from the bunch edge that may start the search, where sign-off's run allows 20 |
 
@@ -73,9 +82,9 @@ Closed:
   (`make bench-seeds`); the workload run gives 4.000 triplets a bunch; the
   four-state run passes; coverage and mutants are in CI; the bcr run's frames
   are shown on RTL and netlists (`runs/bcr_frames.rst`);
-- `make handoff` (every view agrees, models within 7.6 ps) and `make bcr-gates`
-  (15 of 15 frames) on the layouts of commit 3f9b096 (not rerun on those of
-  5b0f827);
+- `make handoff` (every view agrees) and `make bcr-gates` (15 of 15 frames) on
+  the layouts of the whole run (models within 7.1 ps) and of `s6 top 4`
+  (within 8.3 ps);
 - the top's timing at sign-off: recovery from the region 9 release register
   met by placing each release register at the middle of its loads' span, and
   the sectors' scan outputs led out of their channels on the side of their
@@ -95,7 +104,7 @@ Closed:
   with their check (`make handoff`) and the integration notes
   (`doc/integration.rst`); sizes by unit and search width (`runs/sizes.rst`).
 
-Open (each miss is a row in `tb/pending` with its figure):
+Open (each miss that a check shows is a row in `tb/pending` with its figure):
 
 - the top's mutant check, at 25 of 30 against 26. The five survivors are
   proved to reach no output on their units, which reading the RTL joins to the
@@ -104,17 +113,22 @@ Open (each miss is a row in `tb/pending` with its figure):
   decides, and each proof keeps 20 s of processor time whatever the patience
   setting; tried again with sign-off 1.6d, it decides none of them, so the row
   is a `tool:` row and the project's proofs stand in;
-- flat timing, -0.145 ns on 53 endpoints inside the sectors' pair schedulers:
-  neither level's sign-off budgets the skew between a sector's `clk_bx` and
-  `clk_core` pins, and the top's tree balances only each clock's mean arrival
-  (`runs/closure_pass6.rst`, `runs/flat_timing.rst`);
+- a clean whole run of the current flow: the top with the divided clocks'
+  lead (commit 8ad5378) was signed off alone, on the sector of the whole run,
+  and its DRC had not ended at landing;
+- the skew between a sector's `clk_bx` and `clk_core` pins is budgeted by
+  neither level's sign-off; the top now balances its divided clocks 0.2 ns
+  ahead of `clk_core` on average, which left flat timing +0.013 ns, while the
+  whole run without that lead missed by 0.145 ns (`runs/closure_pass6.rst`,
+  `runs/flat_timing.rst`);
 - the top's layout moves by tenths of a nanosecond with small changes: a 0.3 ns
   tree skew bound gave -0.140 ns on `scan_out[7]`, a placement density of 0.60
-  gave -0.440 ns on `trk_ready`, and moving the release registers alone gave
-  -0.430 ns on `scan_out[7]` until its buffer was placed on the port's side; the
-  worst setup slack, +0.067 ns, rests on one layout;
+  gave -0.440 ns on `trk_ready`, moving the release registers alone gave
+  -0.430 ns on `scan_out[7]` until its buffer was placed on the port's side, and
+  a lead of 0.3 ns in place of 0.2 ended the ECO at -0.214 ns; the worst setup
+  slacks, +0.067 and +0.050 ns, each rest on one layout;
 - the flow's own timing reads recovery at reset pins well short of sign-off and
-  repairs none of it; recovery now passes by placement (+0.289 ns);
+  repairs none of it; recovery now passes by placement (+0.289 and +1.724 ns);
 - bench-model limits listed in `tb/pending` (filing delay, table drop victim,
   first hit edge, search drop range, search reads, capture buffer,
   derandomizer room, ring wait after reset, latency probe).
