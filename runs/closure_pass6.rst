@@ -117,7 +117,8 @@ gate-level runs                     24 of 24         24 of 24         24 of 24
 cell area                           957,482 um2      564,512 um2      566,140 um2
 =================================== ================ ================ ================
 
-Project checks on the same layouts: crossing pairs reach 0.375 ns at slow and 0.134 ns at fast
+The layout pictures in ``doc/`` are from ``make pictures`` in the same clone. Project checks on
+the same layouts: crossing pairs reach 0.375 ns at slow and 0.134 ns at fast
 against 0.7 ns; clk_core's insertion is 3.698 ns (limit 5.9 ns); utilization is 51.3% and 54.2%;
 the strips' routing use is at most 48.7% (Metal4, east strip between the middle and the south
 end); TopMetal2 spacing is clean; the scan flush passes both levels (16 and 73 chains, 28 flops
