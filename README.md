@@ -44,8 +44,8 @@ and from the whole run elsewhere; the sector's column is from the whole run.
 The RTL was frozen at commit 5ce3329; the changes since then carry their
 reasons (`runs/closure_pass3.rst`, `runs/closure_pass4.rst`), and this pass
 changed only the flow, the CI script and the documents
-(`runs/closure_pass6.rst`). Commits after 8ad5378 change only documents and
-run records.
+(`runs/closure_pass6.rst`). Commits after 8ad5378 change only documents, run
+records and the pending list (the flat-timing row went).
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
