@@ -176,8 +176,9 @@ gate-level runs (24 of 24), power and IR. The working tree's copy of the sector'
 from the signed-off one only in the file header's date, so sign-off did not take the sector as
 signed off: LVS stopped on the sector, and DRC read the sector's inside too and was stopped by hand after
 70 minutes. With the signed-off GDS in place and the top's GDS merged again,
-``signoff run ... --only drc,lvs`` passed LVS (12 of 12); its DRC had not ended when this record
-was written. The level and goal checks, which come last, were not reached. The project checks on
+``signoff run ... --only drc,lvs`` passed LVS (12 of 12). Its DRC did not finish: while stopping
+the first run's leftover processes we killed this run's own process too, by its number, and there
+was no time left in the session to start it again, so DRC is not checked on this layout. The level and goal checks, which come last, were not reached. The project checks on
 this layout: flat timing passes (table above; shift mode too), crossing pairs 0.381 and
 0.185 ns, clk_core insertion 3.892 ns, utilization 51.3% and 54.2%, strips' routing use at most
 47.4% (Metal4, east strip), TopMetal2 spacing clean, scan flush 16 and 73 chains, clock slew
@@ -194,7 +195,7 @@ Not checked
 -----------
 
 * No clean whole run was made of the current flow (commit 8ad5378); its top was signed off alone
-  on the whole run's sector, and its DRC had not ended.
+  on the whole run's sector, without DRC and without the level and goal checks.
 * On the whole run's layouts ``make handoff`` found every view consistent (models within 7.1 ps)
   and ``make bcr-gates`` gave 15 of 15 frames. The integration notes keep the figures of commit
   3f9b096 (hand-off models) and cdcabfd (budgets, reference pins).

@@ -42,5 +42,5 @@ closure_pass6,matcher,"sign-off timing only (also the channel-exit buffers)",0.0
 closure_pass6,matcher,"ECO stage's own sign-off extraction (ECO setup aim 0.15 ns, not kept)",0.067,0,0.106,,,,6e12760,closure_pass6.rst
 closure_pass6,sector,sign-off (whole run),0.127,0,0.107,0,0,957482,5b0f827,closure_pass6.rst
 closure_pass6,matcher,sign-off (whole run),0.067,0,0.105,0,0,566140,5b0f827,closure_pass6.rst
-closure_pass6,matcher,"sign-off, top only (divided clocks 0.2 ns ahead of clk_core; sector of the whole run; DRC not ended)",0.050,0,0.100,0,,,8ad5378,closure_pass6.rst
+closure_pass6,matcher,"sign-off, top only (divided clocks 0.2 ns ahead of clk_core; sector of the whole run; DRC not checked)",0.050,0,0.100,0,,,8ad5378,closure_pass6.rst
 closure_pass6,matcher,"ECO stage's own sign-off extraction (divided clocks 0.3 ns ahead, not kept)",-0.214,,0.124,,,,8ad5378,closure_pass6.rst

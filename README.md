@@ -36,8 +36,10 @@ in a working tree of that commit's content, not in a clean clone and without
 mutant check (open, the same `tool:` row). LVS passed on a second run, once the
 working tree held the sector's signed-off GDS (its first copy differed only in
 the file header's date, so sign-off did not take the sector as signed off);
-DRC, run again for the same reason, had not ended when these figures were
-written; the level and goal checks, which come last, were not reached. Every
+DRC was not checked on this layout: its first run was stopped for the same
+reason, and the second was lost when its process was killed by mistake with
+the first's leftovers; the level and goal checks, which come last, were not
+reached. Every
 project check passed, flat timing by +0.013 ns. The top's column below is from that run where it says `s6 top 4`,
 and from the whole run elsewhere; the sector's column is from the whole run.
 
@@ -56,7 +58,7 @@ records and the pending list (the flat-timing row went).
 | flat timing across the hierarchy (project check) | >= 0 ns | | +0.013 ns setup, +0.100 ns hold (`s6 top 4`); -0.145 ns on 53 endpoints inside the sectors in the whole run |
 | utilization (project check) | 52% sector, 54% top | 51.3% | 54.2% |
 | routing use of the top's strips (project check) | <= 85% of track length | | 47.4% (Metal4, east strip; `s6 top 4`) |
-| DRC, LVS, antennas (sign-off decks) | clean | clean | clean in the whole run; LVS and antennas clean in `s6 top 4`, its DRC not finished |
+| DRC, LVS, antennas (sign-off decks) | clean | clean | clean in the whole run; LVS and antennas clean in `s6 top 4`, its DRC not checked |
 | scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 (both runs) |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
 | static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.025% | 0.119% (whole run) |
@@ -115,7 +117,7 @@ Open (each miss that a check shows is a row in `tb/pending` with its figure):
   is a `tool:` row and the project's proofs stand in;
 - a clean whole run of the current flow: the top with the divided clocks'
   lead (commit 8ad5378) was signed off alone, on the sector of the whole run,
-  and its DRC had not ended at landing;
+  without DRC and without the level and goal checks;
 - the skew between a sector's `clk_bx` and `clk_core` pins is budgeted by
   neither level's sign-off; the top now balances its divided clocks 0.2 ns
   ahead of `clk_core` on average, which left flat timing +0.013 ns, while the
