@@ -13,10 +13,16 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # The top drives the three clock pins from different clock gates and balances them to within
 # about 0.25 ns (its crossing skew check). Hold between the three clocks inside the sector keeps
-# 0.3 ns in hand for that. Setup between them keeps the capturing clock's own uncertainty.
+# 0.3 ns in hand for that. Setup between them keeps the capturing clock's own uncertainty and
+# 0.2 ns more: the top's trees behind the three gates are separate, so the 5% derates act on each
+# of them without common-path credit, and flat timing of the whole chip read 0.17 to 0.20 ns of
+# launch-after-capture at a sector's pins on a clk_bx to clk_core path that the sector alone saw
+# with aligned edges.
+set crossing_skew_setup 0.2
 set capture_setup {clk_core 0.221 clk_hit 0.441 clk_bx 0.882}
 foreach {from to} {clk_core clk_hit clk_core clk_bx clk_hit clk_core clk_hit clk_bx clk_bx clk_core clk_bx clk_hit} {
-    set_clock_uncertainty -setup [dict get $capture_setup $to] -from [get_clocks $from] -to [get_clocks $to]
+    set_clock_uncertainty -setup [expr {[dict get $capture_setup $to] + $crossing_skew_setup}] \
+        -from [get_clocks $from] -to [get_clocks $to]
     set_clock_uncertainty -hold 0.3 -from [get_clocks $from] -to [get_clocks $to]
 }
 

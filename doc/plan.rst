@@ -889,13 +889,17 @@ The three sector clock pins are driven from three different clock gates, so
 the top's skew between them (about 0.25 ns by the crossing skew check) falls
 on hold between the sector's clocks, which the sector's own timing does not
 see. The sector's constraints keep 0.3 ns of hold uncertainty between its three
-clocks for it. Setup between them has no such budget in the sector; instead the
-top balances ``clk_hit`` and ``clk_bx`` to arrive 0.2 ns before ``clk_core`` on
-average over its registers, which gives the sector's paths from ``clk_bx`` and
-``clk_hit`` registers into ``clk_core`` registers that much more time, and
-takes it from hold on the same paths, within the 0.3 ns. Without it, one
-layout clocked sector 0's ``clk_bx`` pin after its ``clk_core`` pin, and flat
-timing missed by 0.145 ns on such paths (``runs/closure_pass6.rst``). At the top, the output registers of the east port are clocked
+clocks for it, and 0.2 ns of setup uncertainty on top of the capturing
+clock's own. The setup budget covers the 5% derates, which act on the three
+trees behind the gates without common-path credit: flat timing read 0.17 to
+0.20 ns of launch after capture at a sector's pins on paths that the sector
+alone saw with aligned edges (``runs/flat_timing.rst``). The top also balances
+``clk_hit`` and ``clk_bx`` to arrive 0.2 ns before ``clk_core`` on average over
+its registers, which gives the sector's paths from ``clk_bx`` and ``clk_hit``
+registers into ``clk_core`` registers that much more time, and takes it from
+hold on the same paths, within the 0.3 ns. Before either, one layout clocked
+sector 0's ``clk_bx`` pin after its ``clk_core`` pin, and flat timing missed by
+0.145 ns on such paths (``runs/closure_pass6.rst``, ``runs/closure_pass7.rst``). At the top, the output registers of the east port are clocked
 at least 0.2 ns after the registers' mean arrival, from which the ports'
 budgets count: ``trk_ready`` has 35% of the period inside the block, and the
 tree had clocked those registers up to 0.6 ns before the mean.
