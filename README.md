@@ -74,7 +74,7 @@ records and the pending list (the flat-timing row went).
 Closed:
 
 - specification, interface, review table (two reviews, faults found while
-  building, F1 to F13, every row but F9 naming a run or step that exists) and
+  building, F1 to F13, every row naming a run or step that exists) and
   the two protocol models (`make model`);
 - RTL of both levels at full size with all 16 SRAMs behind wrappers; the top's
   timing fixed at its causes (output data behind a clock gate, prepared
@@ -132,8 +132,8 @@ Open (each miss that a check shows is a row in `tb/pending` with its figure):
 - the flow's own timing reads recovery at reset pins well short of sign-off and
   repairs none of it; recovery now passes by placement (+0.289 and +1.724 ns);
 - bench-model limits listed in `tb/pending` (filing delay, table drop victim,
-  first hit edge, search drop range, search reads, capture buffer,
-  derandomizer room, ring wait after reset, latency probe).
+  first hit edge, search drop range, search reads, search behind writes,
+  capture buffer, derandomizer room, ring wait after reset, latency probe).
 
 ## Release 1.0
 
