@@ -250,8 +250,7 @@ Found while building the first RTL
        lands 16 bunches late.
      - medium
      - LATE_WINDOW is at most 5.
-     - bench run ``overload``, case "late u and v of the window's last bunch"
-       (also ``+test=late_window_limit`` alone)
+     - bench run ``ring``, case "late u and v of the window's last bunch"
    * - F10
      - (by hand) The merge can close a bin later than 16 bunches after it,
        when the bin's record has already been rewritten, and label its

@@ -525,6 +525,10 @@
     int strip_v;
     int strip_masked;
     planned_hit_t plan[$];
+    int certain_x[$];
+    int waiting_x[$];
+    longint late_a;
+    longint late_c;
 
     start_scenario("register ring", no_config, no_config, 1, -1, 0);
 
@@ -664,19 +668,28 @@
 
     // The windows may be written whenever no hits are sent. Frames around the
     // change are not checked, since the counted bunch moves with LATENCY.
-    start_scenario("late window and latency rewritten between hits");
+    start_scenario("late window and latency rewritten between hits, then late hits at the window's limit");
     traffic(10, 2, 0);
     wait_bunches(model.latency + model.late_window + 8);
+    rewrite_windows(3, 11);
+    wait_bunches(4);
+    traffic(20, 2, 1);
+    wait_bunches(model.latency + model.late_window + 8);
+    rewrite_windows(5, 12);
+    late_hits_at_window_limit(certain_x, waiting_x, late_a, late_c);
+    end_scenario(status);
+    check_late_hits(status, certain_x, waiting_x, late_a, late_c);
+    check_intent();
+  endtask
+
+  task automatic rewrite_windows(int late_window, int latency);
     model.frames_from = 1 << 30;
-    ring_write(REG_LATE_WINDOW, 3);
-    ring_write(REG_LATENCY, 11);
+    ring_write(REG_LATE_WINDOW, late_window);
+    ring_write(REG_LATENCY, latency);
     ring_idle();
     model.capture_config();
     model.frames_from = internal + 16;
     $display("  LATE_WINDOW %0d and LATENCY %0d written by internal bunch %0d", model.late_window, model.latency, internal);
-    wait_bunches(4);
-    traffic(20, 2, 1);
-    end_scenario(status);
   endtask
 
   // A track through given strips, where -1 lets the generator choose.
@@ -727,6 +740,136 @@
     int high;
     stim.bucket_window(plane, sector, position, low, high);
     return strip >= low && strip <= high;
+  endfunction
+
+  // LATE HITS AT THE WINDOW'S LIMIT
+  // Eight tracks of one bunch b lie at the odd positions of one sector. Their
+  // x hits come in b or b + 1, their u and v hits two, three and four bunches late,
+  // the last as late as LATE_WINDOW 5 lets them be filed, each on a position
+  // edge and so written twice. Four edge hits of b + 1 go ahead of them, so
+  // the late hits wait in backed-up write FIFOs, and the search of b waits
+  // for them. Bin b is reused for b + 16, where each x strip comes again with
+  // u and v partners six strips off: a late hit written into the reused bin
+  // passes with a partner, and the triplet shows on trk_data and in the frame
+  // of b + 16, where none is expected.
+  //
+  // In sector 1 the model knows the hits sent two and three bunches late for
+  // certain, and their triplets must come out in bunch b. Those sent four
+  // bunches late may be six bunches old when filed, so they are uncertain.
+  // In sector 2 the searches of the five bins before b also take the arrays'
+  // read slots while the late hits wait, so these are written later still and
+  // the search of b can meet its deadline. The model does not time a search
+  // that waits for hits in a write FIFO, so it leaves the searches of b - 1
+  // to b + 1 there uncertain, and the x hits whose triplets are missing must
+  // be found in the drop counters.
+  function automatic bit edge_track(int sector, int position, output int x, output int u, output int v);
+    int low;
+    low = 512 * sector + 32 * position - 8;
+    repeat (200) begin
+      int residual;
+      x = 512 * sector + 32 * position + $urandom_range(7, 0);
+      u = low + $urandom_range(15, 0);
+      residual = $urandom_range(4, 0) - 2;
+      v = stim.target_sum(x) - u + residual;
+      if (v >= low && v <= low + 15 && residual + 6 <= regs.tolerance && residual + 12 > regs.tolerance
+          && stim.usable(PLANE_X, x) && stim.usable(PLANE_U, u) && stim.usable(PLANE_V, v)
+          && stim.usable(PLANE_U, u + 6) && stim.usable(PLANE_V, v + 6)) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void late_tracks(ref planned_hit_t plan[$], ref int late_x[$], input int sector, longint b);
+    // edge hits of b + 1 ahead of the late ones
+    for (int i = 0; i < 4; i++) begin
+      int boundary;
+      boundary = 512 * sector + 32 * (2 + 2 * i);
+      plan.push_back(stim.make_hit(PLANE_U, boundary - 3 + i, int'(b) + 1, 16, int'(b) + 1, i));
+      plan.push_back(stim.make_hit(PLANE_V, boundary + 2 - i, int'(b) + 1, 16, int'(b) + 1, i));
+    end
+
+    for (int t = 0; t < 8; t++) begin
+      int x;
+      int u;
+      int v;
+      int fine;
+      int late;
+      late = (t < 4) ? 2 + t / 2 : 4;
+      if (!edge_track(sector, 2 * t + 1, x, u, v)) begin
+        fail($sformatf("bench: no edge track at position %0d of sector %0d", 2 * t + 1, sector));
+        continue;
+      end
+      fine = $urandom_range(12, 2);
+      plan.push_back(stim.make_hit(PLANE_X, x, int'(b), fine));
+      plan.push_back(stim.make_hit(PLANE_U, u, int'(b), stim.fine_near(fine), int'(b) + late, (t < 4) ? t % 2 : t - 4));
+      plan.push_back(stim.make_hit(PLANE_V, v, int'(b), stim.fine_near(fine), int'(b) + late, (t < 4) ? t % 2 : t - 4));
+      if (late < 4) expect_case("late u and v behind backed-up write FIFOs", x, b);
+      else expect_case("late u and v of the window's last bunch", x, b);
+      late_x.push_back(x);
+
+      // partners in the reused bin
+      plan.push_back(stim.make_hit(PLANE_X, x, int'(b) + 16, 9, int'(b) + 16));
+      plan.push_back(stim.make_hit(PLANE_U, u + 6, int'(b) + 16, 9, int'(b) + 16));
+      plan.push_back(stim.make_hit(PLANE_V, v + 6, int'(b) + 16, 9, int'(b) + 16));
+      expect_case("x hit of the reused bin with partners of a late hit", x, -1, b + 16);
+    end
+  endfunction
+
+  // Where the triplets of the late tracks of internal bunch `bunch` came out.
+  // Returns how many of those sent four bunches late arrived.
+  function automatic int report_late_tracks(int sector, int bunch, int late_x[$]);
+    int last_arrived;
+    last_arrived = 0;
+    foreach (late_x[t]) begin
+      int arrived;
+      bit sure;
+      arrived = 0;
+      sure = 0;
+      foreach (model.matched[j])
+        if (model.matched[j].matched_bunch == bunch && model.matched[j].data[31:21] == 11'(late_x[t])) arrived++;
+      foreach (model.group_of[bunch].triplet[j])
+        if (model.group_of[bunch].triplet[j].payload[31:21] == 11'(late_x[t])) sure = model.group_of[bunch].triplet[j].sure;
+      $display("  sector %0d, u and v sent %0d bunches late: %s, %0d triplet%s in internal bunch %0d", sector,
+               (t < 4) ? 2 + t / 2 : 4, sure ? "certain" : "uncertain", arrived, (arrived == 1) ? "" : "s", bunch);
+      if (sector == 1 && t < 4 && !sure) fail($sformatf("bench: late track %0d of sector 1 is not certain", t));
+      if (t >= 4 && arrived > 0) last_arrived++;
+    end
+    return last_arrived;
+  endfunction
+
+  task automatic late_hits_at_window_limit(ref int certain_x[$], ref int waiting_x[$], output longint a, output longint c);
+    planned_hit_t plan[$];
+    a = trig_abs + 2;
+    late_tracks(plan, certain_x, 1, a);
+    put_plan(plan);
+
+    // sector 2: two tracks a bunch whose searches read while the late hits wait
+    c = a + 11;
+    for (int i = 0; i < 5; i++)
+      for (int j = 0; j < 2; j++)
+        expect_case("track searched while late hits wait",
+                    stim.centre_track(plan, 2, (2 * i + 8 * j) % 16, int'(c) - 6 + i, $urandom_range(31, 0)), c - 6 + i);
+    late_tracks(plan, waiting_x, 2, c);
+    model.overload_sector = 2;
+    model.overload_from = internal_of(c - 1);
+    model.overload_until = internal_of(c + 1);
+    put_plan(plan);
+    while (trig_abs < c + 18) wait_bunch();
+  endtask
+
+  function automatic void check_late_hits(int status[STATUS_COUNT], int certain_x[$], int waiting_x[$], longint a,
+                                          longint c);
+    int accounted;
+    int missing;
+    if (report_late_tracks(1, internal_of(a), certain_x) == 0)
+      fail("bench: no track of sector 1 whose u and v were sent four bunches late reached trk_data");
+    void'(report_late_tracks(2, internal_of(c), waiting_x));
+
+    // x hits without their triplet are counted where they were lost
+    missing = model.missing_x_hits();
+    accounted = status[STAT_OUT_OF_WINDOW] + status[STAT_WRITE_DROP] + status[STAT_BUCKET_FULL] + status[STAT_SEARCH_DROP]
+              + status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP];
+    $display("  x hits with missing triplets %0d, drops counted %0d", missing, accounted);
+    if (missing > accounted) fail($sformatf("%0d x hits lost triplets, only %0d drops counted", missing, accounted));
   endfunction
 
   // SPLITS OVER TWO BUNCHES
@@ -1505,146 +1648,8 @@
     check_acceptance(status);
     check_intent();
 
-    test_late_window_limit();
     test_pairless_cut();
     test_frame_saturation();
-  endtask
-
-  // LATE HITS AT THE WINDOW'S LIMIT
-  // Eight tracks of one bunch b lie at the odd positions of one sector. Their
-  // x hits come in b or b + 1, their u and v hits two, three and four bunches late,
-  // the last as late as LATE_WINDOW 5 lets them be filed, each on a position
-  // edge and so written twice. Four edge hits of b + 1 go ahead of them, so
-  // the late hits wait in backed-up write FIFOs, and the search of b waits
-  // for them. Bin b is reused for b + 16, where each x strip comes again with
-  // u and v partners six strips off: a late hit written into the reused bin
-  // passes with a partner, and the triplet shows on trk_data and in the frame
-  // of b + 16, where none is expected.
-  //
-  // In sector 1 the model knows the hits sent two and three bunches late for
-  // certain, and their triplets must come out in bunch b. Those sent four
-  // bunches late may be six bunches old when filed, so they are uncertain.
-  // In sector 2 the searches of the five bins before b also take the arrays'
-  // read slots while the late hits wait, so these are written later still and
-  // the search of b can meet its deadline. The model does not time a search
-  // that waits for hits in a write FIFO, so it leaves the searches of b - 1
-  // to b + 1 there uncertain, and the x hits whose triplets are missing must
-  // be found in the drop counters.
-  function automatic bit edge_track(int sector, int position, output int x, output int u, output int v);
-    int low;
-    low = 512 * sector + 32 * position - 8;
-    repeat (200) begin
-      int residual;
-      x = 512 * sector + 32 * position + $urandom_range(7, 0);
-      u = low + $urandom_range(15, 0);
-      residual = $urandom_range(4, 0) - 2;
-      v = stim.target_sum(x) - u + residual;
-      if (v >= low && v <= low + 15 && residual + 6 <= regs.tolerance && residual + 12 > regs.tolerance
-          && stim.usable(PLANE_X, x) && stim.usable(PLANE_U, u) && stim.usable(PLANE_V, v)
-          && stim.usable(PLANE_U, u + 6) && stim.usable(PLANE_V, v + 6)) return 1;
-    end
-    return 0;
-  endfunction
-
-  function automatic void late_tracks(ref planned_hit_t plan[$], ref int late_x[$], input int sector, longint b);
-    // edge hits of b + 1 ahead of the late ones
-    for (int i = 0; i < 4; i++) begin
-      int boundary;
-      boundary = 512 * sector + 32 * (2 + 2 * i);
-      plan.push_back(stim.make_hit(PLANE_U, boundary - 3 + i, int'(b) + 1, 16, int'(b) + 1, i));
-      plan.push_back(stim.make_hit(PLANE_V, boundary + 2 - i, int'(b) + 1, 16, int'(b) + 1, i));
-    end
-
-    for (int t = 0; t < 8; t++) begin
-      int x;
-      int u;
-      int v;
-      int fine;
-      int late;
-      late = (t < 4) ? 2 + t / 2 : 4;
-      if (!edge_track(sector, 2 * t + 1, x, u, v)) begin
-        fail($sformatf("bench: no edge track at position %0d of sector %0d", 2 * t + 1, sector));
-        continue;
-      end
-      fine = $urandom_range(12, 2);
-      plan.push_back(stim.make_hit(PLANE_X, x, int'(b), fine));
-      plan.push_back(stim.make_hit(PLANE_U, u, int'(b), stim.fine_near(fine), int'(b) + late, (t < 4) ? t % 2 : t - 4));
-      plan.push_back(stim.make_hit(PLANE_V, v, int'(b), stim.fine_near(fine), int'(b) + late, (t < 4) ? t % 2 : t - 4));
-      if (late < 4) expect_case("late u and v behind backed-up write FIFOs", x, b);
-      else expect_case("late u and v of the window's last bunch", x, b);
-      late_x.push_back(x);
-
-      // partners in the reused bin
-      plan.push_back(stim.make_hit(PLANE_X, x, int'(b) + 16, 9, int'(b) + 16));
-      plan.push_back(stim.make_hit(PLANE_U, u + 6, int'(b) + 16, 9, int'(b) + 16));
-      plan.push_back(stim.make_hit(PLANE_V, v + 6, int'(b) + 16, 9, int'(b) + 16));
-      expect_case("x hit of the reused bin with partners of a late hit", x, -1, b + 16);
-    end
-  endfunction
-
-  // Where the triplets of the late tracks of internal bunch `bunch` came out.
-  // Returns how many of those sent four bunches late arrived.
-  function automatic int report_late_tracks(int sector, int bunch, int late_x[$]);
-    int last_arrived;
-    last_arrived = 0;
-    foreach (late_x[t]) begin
-      int arrived;
-      bit sure;
-      arrived = 0;
-      sure = 0;
-      foreach (model.matched[j])
-        if (model.matched[j].matched_bunch == bunch && model.matched[j].data[31:21] == 11'(late_x[t])) arrived++;
-      foreach (model.group_of[bunch].triplet[j])
-        if (model.group_of[bunch].triplet[j].payload[31:21] == 11'(late_x[t])) sure = model.group_of[bunch].triplet[j].sure;
-      $display("  sector %0d, u and v sent %0d bunches late: %s, %0d triplet%s in internal bunch %0d", sector,
-               (t < 4) ? 2 + t / 2 : 4, sure ? "certain" : "uncertain", arrived, (arrived == 1) ? "" : "s", bunch);
-      if (sector == 1 && t < 4 && !sure) fail($sformatf("bench: late track %0d of sector 1 is not certain", t));
-      if (t >= 4 && arrived > 0) last_arrived++;
-    end
-    return last_arrived;
-  endfunction
-
-  task automatic test_late_window_limit();
-    int status[STATUS_COUNT];
-    planned_hit_t plan[$];
-    int certain_x[$];
-    int waiting_x[$];
-    longint a;
-    longint c;
-    int accounted;
-    int missing;
-
-    start_scenario("late u and v hits at LATE_WINDOW 5 behind backed-up write FIFOs", {REG_LATE_WINDOW, REG_LATENCY},
-                   {5, 12}, 0);
-    a = trig_abs + 2;
-    late_tracks(plan, certain_x, 1, a);
-    put_plan(plan);
-
-    // sector 2: two tracks a bunch whose searches read while the late hits wait
-    c = a + 11;
-    for (int i = 0; i < 5; i++)
-      for (int j = 0; j < 2; j++)
-        expect_case("track searched while late hits wait",
-                    stim.centre_track(plan, 2, (2 * i + 8 * j) % 16, int'(c) - 6 + i, $urandom_range(31, 0)), c - 6 + i);
-    late_tracks(plan, waiting_x, 2, c);
-    model.overload_sector = 2;
-    model.overload_from = internal_of(c - 1);
-    model.overload_until = internal_of(c + 1);
-    put_plan(plan);
-    while (trig_abs < c + 18) wait_bunch();
-    end_scenario(status);
-
-    if (report_late_tracks(1, internal_of(a), certain_x) == 0)
-      fail("bench: no track of sector 1 whose u and v were sent four bunches late reached trk_data");
-    void'(report_late_tracks(2, internal_of(c), waiting_x));
-
-    // x hits without their triplet are counted where they were lost
-    missing = model.missing_x_hits();
-    accounted = status[STAT_OUT_OF_WINDOW] + status[STAT_WRITE_DROP] + status[STAT_BUCKET_FULL] + status[STAT_SEARCH_DROP]
-              + status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP];
-    $display("  x hits with missing triplets %0d, drops counted %0d", missing, accounted);
-    if (missing > accounted) fail($sformatf("%0d x hits lost triplets, only %0d drops counted", missing, accounted));
-    check_intent();
   endtask
 
   // The holder keeps the merge at bins c - 1 and c for about ten bunches with
@@ -2075,7 +2080,6 @@
       "ring_of_jobs": test_ring_of_jobs();
       "frame_saturation": test_frame_saturation();
       "pairless_cut": test_pairless_cut();
-      "late_window_limit": test_late_window_limit();
       "latency_lowered": test_latency_lowered();
       "smoke":        test_smoke();
       default:        fail($sformatf("unknown test %s", name));
