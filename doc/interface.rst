@@ -484,7 +484,10 @@ Accesses that meet
        read slots and the writers the write slots of its four-cycle frame.
    * - bin reuse and a late write of the old bunch
      - cannot meet: a hit older than the late-hit window is dropped at the top
-       (OUT_OF_WINDOW) before it could reach a reused bin.
+       (OUT_OF_WINDOW), and one inside it waits at most eight bunches in a full
+       write FIFO, so it is written at most ``LATE_WINDOW + 10`` bunches after
+       its bunch, before the bin is reused 16 bunches after it, for every
+       LATE_WINDOW up to 5.
    * - two events of one status counter in one cycle
      - both are counted.
 
