@@ -95,10 +95,11 @@ everywhere with its worst paths in the top.
 Not done
 --------
 
-* No change was made, since the constraints and the top's tree were outside this work. The
+* No change was made here, since the constraints and the top's tree were outside this work. The
   sector's setup uncertainty from ``clk_bx`` and ``clk_hit`` to ``clk_core`` could carry the
   top's pin spread (about 0.2 ns more, as measured here), or the top could bound the ``clk_bx``
-  arrival against the ``clk_core`` one at each sector.
+  arrival against the ``clk_core`` one at each sector. Both were done later (commits 8ad5378 and
+  772f918, run records Sixth and Seventh closure pass).
 * Only the worst path of each path group was read in full. Of the next endpoints, only their slack
   was read, not their startpoints or clocks.
 * The fast corner's setup and shift mode were read only as figures.

@@ -44,3 +44,7 @@ closure_pass6,sector,sign-off (whole run),0.127,0,0.107,0,0,957482,5b0f827,closu
 closure_pass6,matcher,sign-off (whole run),0.067,0,0.105,0,0,566140,5b0f827,closure_pass6.rst
 closure_pass6,matcher,"sign-off, top only (divided clocks 0.2 ns ahead of clk_core; sector of the whole run; DRC not checked)",0.050,0,0.100,0,,,8ad5378,closure_pass6.rst
 closure_pass6,matcher,"ECO stage's own sign-off extraction (divided clocks 0.3 ns ahead, not kept)",-0.214,,0.124,,,,8ad5378,closure_pass6.rst
+closure_pass7,matcher,"sign-off slack only, trial (sector constraints with 0.2 ns setup between its clocks)",0.128,0,0.109,,,,772f918,closure_pass7.rst
+closure_pass7,matcher,"ECO stage's own sign-off extraction after one round (-0.470 before)",0.054,,0.109,,,,772f918,closure_pass7.rst
+closure_pass7,sector,sign-off (whole run),0.123,0,0.111,0,0,966195,772f918,closure_pass7.rst
+closure_pass7,matcher,sign-off (whole run),0.128,0,0.109,0,0,564153,772f918,closure_pass7.rst
