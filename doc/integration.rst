@@ -7,9 +7,9 @@ sector partitions and 16 SRAMs inside. It runs at 136 MHz on ``clk_core`` and
 10 MHz on ``clk_ring``, and makes ``clk_hit`` and ``clk_bx`` itself by passing
 every second and every fourth core pulse. Behaviour and registers are given in
 the Wolfville-TM plan and the Wolfville-TM interface. Unless stated otherwise,
-figures below are from the whole runs at commit cdcabfd (run record Fourth
-closure pass) or from the hand-off views of that layout, made in the same clone
-(run records Hand-off views of the top and Release 1.0).
+figures below are from the whole run at commit 772f918 (run record Seventh
+closure pass) or from the hand-off views of that layout, made in the same
+clone.
 
 Ports and budgets
 -----------------
@@ -18,10 +18,9 @@ The budget of a port is the time that the chip may take outside the block. It
 counts from the mean clock arrival at the block's registers, not from the clock
 pin, and the block takes the rest of the period less the clock's uncertainty. The chip must therefore launch and capture with
 a clock that is balanced to that mean arrival. At the slow corner the mean is
-2.68 ns after the ``clk_core`` pin (2.75 ns for ``clk_hit``, 2.65 ns for
-``clk_bx``, 0.72 ns after the ``clk_ring`` pin; layout of commit cdcabfd).
-From commit 8ad5378 the top's divided clocks are balanced to arrive about
-0.2 ns before ``clk_core`` on average, so their means lie that much earlier.
+3.236 ns after the ``clk_core`` pin (3.035 ns for ``clk_hit``, 3.004 ns for
+``clk_bx``, 1.038 ns after the ``clk_ring`` pin). The divided clocks are
+balanced to arrive about 0.2 ns before ``clk_core`` on average.
 Each hand-off SDC states the mean of its corner above the budgets that use it.
 
 .. list-table:: Functional mode
@@ -106,7 +105,7 @@ What the chip supplies
 ----------------------
 
 * ``clk_core`` at 136 MHz from the pad, on the west pin. The block's clock root
-  stands beside that pin, and its tree takes about 2.7 ns at the slow corner.
+  stands beside that pin, and its tree takes about 3.2 ns at the slow corner.
 * ``clk_ring`` at 10 MHz, asynchronous to ``clk_core``. It must run during
   reset.
 * The trigger link's ``bx_bcr``, which sets the dividers' phase. It must change
@@ -163,10 +162,9 @@ Scan
 
 The block has 73 chains, with ``scan_in[72:0]`` and ``scan_out[72:0]`` on the
 south edge. Chains 0 to 63 belong to the sectors (sector ``k`` has chains
-``16k`` to ``16k+15``, 507 to 509 flops each), and chains 64 to 72 to the top
+``16k`` to ``16k+15``, 506 to 510 flops each), and chains 64 to 72 to the top
 (551 to 552 flops each), so a load takes 552 shift cycles. Chain lengths are
-from the stitch logs of the layout in the run record "Scan chain flush"
-(section "Reset flops kept out of the chains").
+from the floorplan checks of the whole run.
 
 Twenty-eight flops of the top are not on any chain. They make or release the
 resets, and a chain through them would clear the top's regions and the sectors
@@ -221,13 +219,13 @@ Power
 
 The supply pins VDD and VSS are 4 um straps on TopMetal2 that run east to west
 across the core, 40 um apart for each net (VDD 87 shapes, VSS 88). The
-sectors' own grids join them from TopMetal1. The workload run took 312.2 mW at
-the typical corner with the sectors, about 260 mA at 1.2 V.
+sectors' own grids join them from TopMetal1. The workload run took 341.9 mW at
+the typical corner with the sectors, about 285 mA at 1.2 V.
 
 The block's static IR drop budget is 3% of the supply on each rail, counted
 from its TopMetal2 pins: 1.5% for the top's own grid and 1.5% inside each
-sector. With an ideal supply along every strap the top used 0.088% on its worse rail
-and each sector 0.025%, so about 2.9% of the block's share is left. The chip's own drop up to the straps comes on top of that. A supply that
+sector. With an ideal supply along every strap the top used 0.068% on its worse rail
+and each sector 0.036%, so about 2.9% of the block's share is left. The chip's own drop up to the straps comes on top of that. A supply that
 reaches the straps only at some points, or only at their ends, was not
 analysed.
 
@@ -293,8 +291,8 @@ other:
   both sides and the false paths from ports. Every port's worst slack at both
   path delays must agree within 20 ps.
 
-On the layout of commit cdcabfd every check passed. The largest model
-difference was 10.1 ps at slow, 5.3 ps at typ and 3.8 ps at fast, each on a
+On the layout of commit 772f918 every check passed. The largest model
+difference was 8.1 ps at slow, 4.6 ps at typ and 3.5 ps at fast, each on a
 ``scan_out`` output. ``make handoff-selftest`` shows the check failing on a
 renamed LEF pin, an SDC line that names a missing port, and the slow model
 given as the fast one.
@@ -315,24 +313,21 @@ Using the timing models
 Open and not checked
 --------------------
 
-* The block is not signed off. At commit cdcabfd both levels were SIGNOFF
-  OPEN on the mutant check of their benches, with +0.145 ns of setup and
-  +0.103 ns of hold at the top. At commit 3f9b096, whose chains flush, the
-  sector is SIGNOFF PASS and the top is SIGNOFF OPEN on its mutant check and
-  on recovery from the region 9 reset release register into the derandomizer
-  (-0.031 ns on 8 endpoints; run record Fifth closure pass). The hand-off
-  views of that layout agree with it within 7.6 ps at slow, 5.5 ps at typ and
-  2.6 ps at fast; the other figures in these notes are those of commit
-  cdcabfd.
+* The block is not signed off. At commit 772f918 the sector is SIGNOFF PASS
+  and the top is SIGNOFF OPEN on its mutant check alone, whose five survivors
+  the project's proofs show to reach no output, with +0.128 ns of setup and
+  +0.109 ns of hold at the top and +0.126 ns of flat setup (run record Seventh
+  closure pass).
 * The sectors' timing views are written on the flow's ECO-stage extraction,
   made as sign-off extracts but not by sign-off, and the error of that against
   sign-off's own extraction of the sectors is not measured. The top's models include the
   sectors' views on the scan paths that run straight into the sectors.
-* Sign-off's own timing session chose another register near the mean for 7 of
-  the 15 reference pins; the clock reaches each of ours within 1.0 ps of
-  sign-off's choice.
+* On the layout of commit cdcabfd, sign-off's own timing session chose another
+  register near the mean for 7 of the 15 reference pins, and the clock reached
+  each of ours within 1.0 ps of sign-off's choice. This was not read again on
+  the later layouts.
 * Chip-level timing with these views, the abstract's obstructions against the
   GDS, the antenna areas of the abstract and scan capture were not checked.
   The chains of commit cdcabfd do not flush. The flush passes on the layout
   with the reset flops kept out of the chains (run record "Scan chain flush")
-  and on the layout of commit 3f9b096.
+  and on the layouts of commits 3f9b096 and 772f918.
