@@ -76,6 +76,7 @@ figure                              sector         sector         top           
                                     5b0f827        772f918        5b0f827        772f918
 =================================== ============== ============== ============== ==============
 setup slack, func slow              +0.127 ns      +0.123 ns      +0.067 ns      +0.128 ns
+recovery slack, func slow           met            met            +0.289 ns      +2.183 ns
 hold slack, worst corner            +0.107 ns      +0.111 ns      +0.105 ns      +0.109 ns
 power, workload, typical            66.7 mW        73.5 mW        315.0 mW       341.9 mW
 IR drop                             0.025%         0.036%         0.119%         0.068%
@@ -118,6 +119,37 @@ as an obstruction (Metal3, x 2,311.345 to 2,317.54 um in the sector), which over
 on the pin for a spacing between two nets. In the merged GDS each of the 34 marker windows, read
 with KLayout's Python module, holds a single merged Metal3 polygon (the sector's wire, the pin and
 the top's landing) and no space or notch under 0.21 um. Sign-off's DRC of the top passed.
+
+Review row F9: late hits at the window's limit
+----------------------------------------------
+
+Row F9 of the review table (a u or v hit waiting in a full write FIFO is written after its bin
+was reused, for a late-hit window of 7 or 8) had no covering run; its fix is the interface's
+range of 0 to 5. Commits 2a3f99f to ece348d add a case to the ring run, after its window rewrite
+to LATE_WINDOW 5 and LATENCY 12: eight tracks of one bunch ``b`` in sector 1, whose u and v hits
+are sent two, three and four bunches late on position edges (each written twice) behind four edge
+hits of ``b + 1``, and the same in sector 2 while the searches of the five bins before ``b``
+take the arrays' read slots. In ``b + 16``, when the bin is reused, each x strip comes again with
+u and v partners six strips off, so a late hit written into the reused bin would make a triplet
+that no frame expects. None appeared: in sector 1 all eight triplets came out in ``b``; in sector
+2 the search of ``b`` was cut (SEARCH_DROP 7), one triplet came out in ``b``, and the seven lost x
+hits were found in the drop counters. With the model made to expect late hits 16 bunches later,
+the run failed with 49 errors. The model does not time a search that waits for queued hits, which
+is a new row in ``tb/pending`` (search behind writes). Setting LATE_WINDOW 7 or 8 in the design
+under this load cut nearly every search and put no triplet 16 bunches late, which shows nothing
+either way about F9's fault outside the range.
+
+Sign-off's function checks of both levels ran again on commit 7967363, which holds the case
+(``signoff run signoff/NAME.toml --only design,bench,coverage,mutants -j 4`` with an output folder
+of its own): the bench passed at both levels (17 and 16 items), coverage 100% of lines and 99.2% and 99.3% of
+branches, mutants 27 and 17 at the sector (PASS) and 25 and 20 at the top (open on the same five
+survivors). The gate-level runs ran again with that bench on the whole run's netlists, from a
+working tree of commit 7967363 whose ``build/`` points at the whole run's layouts
+(``--only gatesim``): 24 of 24 at each level, the ring run among them on the synthesized and
+the final netlists.
+
+A CI trial on a clean clone of commit 7967363, started with an empty environment, passed 8 of 8
+steps in 23 minutes.
 
 Not checked
 -----------

@@ -20,54 +20,47 @@ and the run records in `runs/` (table in `runs/runs.csv`).
 ## Status
 
 **The sector is signed off; the top is not.** One `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit 5b0f827 with an empty
+SIGNOFF_ARGS=--record` in a clean clone of commit 772f918 with an empty
 `build/` gave SIGNOFF PASS at `sector` and SIGNOFF OPEN at `matcher`, open
 only on the top's mutant check, where sign-off's own proof does not decide the
 five survivors that the project's proofs show reach no output (a `tool:` row in
-`tb/pending`). Every project check passed on those layouts but flat timing,
-which missed by 0.145 ns inside the sectors, on paths from `clk_bx` to
-`clk_core` registers (`runs/closure_pass6.rst`, `runs/signoff.csv` written by
-sign-off).
+`tb/pending`). Every other check of the top passed, DRC, LVS, the level and
+goal checks among them, and every project check passed on the same layouts,
+flat timing by +0.126 ns (`runs/closure_pass7.rst`, `runs/signoff.csv` written
+by sign-off). The figures below are from that run unless a cell names another.
 
-Commit 8ad5378 then gave the top's divided clocks a lead of 0.2 ns at the clock
-tree's root. The top alone was laid out again on the same sector and signed off
-in a working tree of that commit's content, not in a clean clone and without
-`--record` (run `s6 top 4`). Every check of the top that ran passed but the
-mutant check (open, the same `tool:` row). LVS passed on a second run, once the
-working tree held the sector's signed-off GDS (its first copy differed only in
-the file header's date, so sign-off did not take the sector as signed off);
-DRC was not checked on this layout: its first run was stopped for the same
-reason, and the second was lost when its process was killed by mistake with
-the first's leftovers; the level and goal checks, which come last, were not
-reached. Every
-project check passed, flat timing by +0.013 ns. The top's column below is from that run where it says `s6 top 4`,
-and from the whole run elsewhere; the sector's column is from the whole run.
-
-The RTL was frozen at commit 5ce3329; the changes since then carry their
-reasons (`runs/closure_pass3.rst`, `runs/closure_pass4.rst`), and this pass
-changed only the flow, the CI script and the documents
-(`runs/closure_pass6.rst`). Commits after 8ad5378 change only documents, run
-records and the pending list (the flat-timing row went).
+That commit gave the sector's constraints 0.2 ns of setup uncertainty between
+its three clocks for the top's separate clock trees, which before only flat
+timing saw. The RTL was frozen at commit 5ce3329; the changes since then carry
+their reasons (`runs/closure_pass3.rst`, `runs/closure_pass4.rst`), and the
+later passes changed only constraints, the flow, the bench and the documents.
+Commits after 772f918 add a bench case for review row F9 (late hits at the
+late-hit window's limit, in the ring run) and change documents; sign-off's
+function checks of both levels (bench, coverage, mutants) were run again on
+them (`signoff run ... --only design,bench,coverage,mutants` on commit
+7967363: the same figures, with the top's mutant check open on the same five
+survivors), and the gate-level runs on the whole run's netlists (`--only gatesim`: 24 of
+24 at each level).
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.127 ns | +0.050 ns, recovery +1.724 ns (`s6 top 4`); +0.067 ns, recovery +0.289 ns (whole run) |
-| hold and removal, every mode, fast and slow | >= 0 ns | +0.107 ns | +0.100 ns (`s6 top 4`); +0.105 ns (whole run) |
-| insertion delay (project check, flat) | <= 5.9 ns | | 3.892 ns (clk_core, slow, SRAM clock pins included; `s6 top 4`) |
-| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.381 ns slow, 0.185 ns fast (126,143 pairs; `s6 top 4`) |
-| flat timing across the hierarchy (project check) | >= 0 ns | | +0.013 ns setup, +0.100 ns hold (`s6 top 4`); -0.145 ns on 53 endpoints inside the sectors in the whole run |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.123 ns | +0.128 ns |
+| hold and removal, every mode, fast and slow | >= 0 ns | +0.111 ns | +0.109 ns |
+| insertion delay (project check, flat) | <= 5.9 ns | | 3.590 ns (clk_core, slow, SRAM clock pins included) |
+| skew at clk_core / divided crossing pairs (project check, flat) | <= 0.7 ns | | 0.569 ns slow, 0.201 ns fast (126,143 pairs) |
+| flat timing across the hierarchy (project check) | >= 0 ns | | +0.126 ns setup, +0.109 ns hold |
 | utilization (project check) | 52% sector, 54% top | 51.3% | 54.2% |
-| routing use of the top's strips (project check) | <= 85% of track length | | 47.4% (Metal4, east strip; `s6 top 4`) |
-| DRC, LVS, antennas (sign-off decks) | clean | clean | clean in the whole run; LVS and antennas clean in `s6 top 4`, its DRC not checked |
-| scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 (both runs) |
+| routing use of the top's strips (project check) | <= 85% of track length | | 52.2% (Metal4, east strip) |
+| DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
+| scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.025% | 0.119% (whole run) |
-| power, workload run, typical corner | | 66.7 mW | 315.0 mW with the sectors (whole run) |
-| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 45,322 | 21,626 |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.036% | 0.068% |
+| power, workload run, typical corner | | 73.5 mW | 341.9 mW with the sectors |
+| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 45,149 | 21,630 |
 | outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
 | coverage, lines and branches | >= 90% | 100%, 99.2% | 100%, 99.3% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 | 25, 20 (both runs; five survivors proved to reach no output; `tool:` row) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 | 25, 20 (five survivors proved to reach no output; `tool:` row) |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
 | lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`, commit 033dc16); 16 from the bunch edge that may start the search, where sign-off's run allows 20 |
 
@@ -85,12 +78,17 @@ Closed:
   four-state run passes; coverage and mutants are in CI; the bcr run's frames
   are shown on RTL and netlists (`runs/bcr_frames.rst`);
 - `make handoff` (every view agrees) and `make bcr-gates` (15 of 15 frames) on
-  the layouts of the whole run (models within 7.1 ps) and of `s6 top 4`
-  (within 8.3 ps);
+  the layouts of the whole run (models within 8.1 ps);
 - the top's timing at sign-off: recovery from the region 9 release register
   met by placing each release register at the middle of its loads' span, and
   the sectors' scan outputs led out of their channels on the side of their
   ports (`runs/closure_pass6.rst`);
+- flat timing: the sector's constraints budget 0.2 ns of setup between its
+  clocks for the top's separate trees, and the top balances its divided clocks
+  0.2 ns ahead of `clk_core` (+0.126 ns, where the run of 5b0f827 missed by
+  0.145 ns; `runs/closure_pass7.rst`, `runs/flat_timing.rst`);
+- review row F9 covered by a bench case with late hits at LATE_WINDOW 5
+  behind backed-up write FIFOs (ring run);
 - the sector signed off (SIGNOFF PASS), its mutant check at 27 of 30 with the
   pairless-cut case (`runs/mutants_pass4.rst`);
 - both levels to GDS with every layout, equivalence, gate-level, power and IR
@@ -113,24 +111,22 @@ Open (each miss that a check shows is a row in `tb/pending` with its figure):
   top (`make mutant-proofs`, 13 of 13 entries; `runs/mutants_pass4.rst`).
   Sign-off replaces such a mutant only when its own proof of the whole top
   decides, and each proof keeps 20 s of processor time whatever the patience
-  setting; tried again with sign-off 1.6d, it decides none of them, so the row
-  is a `tool:` row and the project's proofs stand in;
-- a clean whole run of the current flow: the top with the divided clocks'
-  lead (commit 8ad5378) was signed off alone, on the sector of the whole run,
-  without DRC and without the level and goal checks;
-- the skew between a sector's `clk_bx` and `clk_core` pins is budgeted by
-  neither level's sign-off; the top now balances its divided clocks 0.2 ns
-  ahead of `clk_core` on average, which left flat timing +0.013 ns, while the
-  whole run without that lead missed by 0.145 ns (`runs/closure_pass6.rst`,
-  `runs/flat_timing.rst`);
+  setting; tried again with sign-off 1.6d, in the whole runs of 5b0f827 and
+  772f918 among others, it decides none of them, so the row is a `tool:` row
+  and the project's proofs stand in;
 - the top's layout moves by tenths of a nanosecond with small changes: a 0.3 ns
   tree skew bound gave -0.140 ns on `scan_out[7]`, a placement density of 0.60
   gave -0.440 ns on `trk_ready`, moving the release registers alone gave
   -0.430 ns on `scan_out[7]` until its buffer was placed on the port's side, and
-  a lead of 0.3 ns in place of 0.2 ended the ECO at -0.214 ns; the worst setup
-  slacks, +0.067 and +0.050 ns, each rest on one layout;
+  a lead of 0.3 ns in place of 0.2 ended the ECO at -0.214 ns. Top setup has
+  held on the last three layouts (+0.067, +0.050 and +0.128 ns), and the new
+  sector's layout moved the top's ECO start to -0.470 ns before it repaired;
+- the sector's clock tree now has skew on purpose, chosen by the tree builder
+  on the new placement, with twice the buffers and 6.8 mW more power per
+  sector (`runs/closure_pass7.rst`); no limit covers power;
 - the flow's own timing reads recovery at reset pins well short of sign-off and
-  repairs none of it; recovery now passes by placement (+0.289 and +1.724 ns);
+  repairs none of it; recovery passes by placement (+0.289, +1.724 and
+  +2.183 ns on the last three layouts);
 - bench-model limits listed in `tb/pending` (filing delay, table drop victim,
   first hit edge, search drop range, search reads, search behind writes,
   capture buffer, derandomizer room, ring wait after reset, latency probe).
@@ -139,7 +135,7 @@ Open (each miss that a check shows is a row in `tb/pending` with its figure):
 
 Release 1.0 is commit cdcabfd, **not signed off** (SIGNOFF OPEN at both levels,
 on the mutant check). `make signoff` and `make handoff` in a clean clone of that
-commit gave the figures above and the hand-off views; `signoff run --release`
+commit gave the figures and hand-off views in `runs/release_1_0.rst`; `signoff run --release`
 was not run, since it refuses any open item (`runs/release_1_0.rst`). Its top's
 scan chains do not flush (`runs/scan_flush.rst`); commit 3f9b096 mends that.
 
