@@ -61,12 +61,13 @@ Reset behaviour
        counters to 0, bucket fill counts, FIFOs, the derandomizer pointers,
        the bunch counters; ``trk_valid`` is 0 and ``bx_frame`` is 0.
      - the contents of the offset tables and of every SRAM; the ring node.
-       Ring accesses that meet the reset are dropped whole (see below).
+       Ring accesses that meet the reset are described below.
    * - ``ring_rst_n``
      - the ring node: its packet buffers, byte counters and handshake state.
        ``ring_out_valid`` is 0.
-     - every core register and table. A request in flight is dropped whole
-       and its packet is not forwarded.
+     - every core register and table. A write in flight is applied in full
+       or not at all, a read in flight gets no answer, and the packet is not
+       forwarded.
 
 After ``rst_n`` is released, the core domain runs at once, but the hit and
 bunch domains (hit input, dispatch, the sectors' hit capture and counting,
@@ -306,13 +307,13 @@ discards the partial packet. Gaps between packets are free.
      - data, high byte first
 
 Every received packet is sent on ``ring_out_*`` as five consecutive bytes.
-The first byte goes out at the fourth ``clk_ring`` edge after the edge that
-took the last input byte. Packets keep their order. A write or read with hop
-count 0 is for this node: a write is applied to the register, a read is
-answered by placing the register's value in bytes 3 and 4 and changing the
-type to 11, and in both cases the packet leaves with hop count 63. A write or
-read with a non-zero hop count leaves with the hop count less one. Idle packets
-and read responses pass unchanged.
+The first byte is launched by the fourth ``clk_ring`` edge after the edge that
+took the last input byte, so the next node takes it at the fifth. Packets keep
+their order. A write or read with hop count 0 is for this node: a write is
+applied to the register, a read is answered by placing the register's value in
+bytes 3 and 4 and changing the type to 11, and in both cases the packet leaves
+with hop count 63. A write or read with a non-zero hop count leaves with the
+hop count less one. Idle packets and read responses pass unchanged.
 
 An access to an unused address is ignored by a write and reads 0. Unused
 register bits are ignored by a write and read as 0.
@@ -338,8 +339,10 @@ on hits in flight is not defined.
      - 0
      - 0
      - write 1 to clear the three offset tables to 0; reads 1 while the clear
-       runs (256 core cycles). Hits that reach time correction during the
-       clear are dropped and counted in TABLE_DROP.
+       runs. The clear takes 256 core cycles plus one for each offset-table
+       access that meets it. A write of 1 while it runs restarts it from the
+       first word, and a write of 0 has no effect. Hits that reach time
+       correction during the clear are dropped and counted in TABLE_DROP.
    * - 0x0001
      - TOLERANCE
      - 5:0
@@ -476,6 +479,11 @@ Accesses that meet
        offset; one whose read came before sees the old one.
    * - CONTROL clear and hits
      - every table cycle of the 256 is taken; hits are dropped as above.
+   * - ring write or read of an offset table while CONTROL's clear runs
+     - the access takes its table cycle and the clear waits one cycle. A
+       write keeps its value if the clear has already passed the word (eight
+       strips) and is cleared to 0 if not. A read returns 0 if the clear has
+       passed the word and the old value if not.
    * - ring write of WALK t and a hit with ``tot = t``
      - hits corrected after the write's core cycle use the new value.
    * - bucket write and search read of one bucket
