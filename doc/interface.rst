@@ -93,8 +93,9 @@ last byte arrives 1 us or more after the rise is carried out as usual.
 No port accepts a transfer while the logic behind it is in reset:
 ``hit_*_valid`` is ignored while the hit domain is in reset, ``ring_in_valid``
 while the ring node is in reset, and ``trk_valid`` is 0 while the core domain
-is in reset. The first accepted hit is the one whose valid is high at the first
-``clk_hit`` edge after the hit domain leaves reset. The first ring byte
+is in reset. The hit domain leaves reset at the ``clk_hit`` edge that starts
+internal bunch 0. A word sampled at that edge is ignored, and the first word
+taken is the one sampled at the next ``clk_hit`` edge. The first ring byte
 accepted is the one at the first ``clk_ring`` edge after ``ring_rst_n`` has
 been high for two ``clk_ring`` edges.
 
@@ -179,7 +180,9 @@ Hit word
      - strip number 0 to 2047
    * - 20:11
      - stamp
-     - bunch number of the hit in the trigger link's numbering, modulo 1024
+     - bunch number of the hit in the trigger link's numbering, modulo 1024.
+       A word whose stamp is later than the trigger link's bunch in which the
+       word is presented is not allowed.
    * - 10:6
      - fine
      - fine time in 1/32 of a bunch
@@ -237,8 +240,12 @@ Output order and flow control
   ``c + LATE_WINDOW + 4``, and the triplet is on ``trk_data`` no later than
   20 core cycles after that edge: at most 8 to the pair test that accepts it
   and at most 12 from there to the east pins.
-* The derandomizer holds 512 triplets and 32 bunch markers. When a triplet
-  finds it full (either limit), the triplet is dropped and counted in
+* The derandomizer holds 512 triplets and 32 bunch markers, and the output
+  flops and their two-entry skid buffer hold up to three triplets more. A
+  bunch takes a marker with its first stored triplet. The marker is freed
+  when the bunch's last triplet enters the output flops or the skid buffer,
+  or when the bunch closes if that comes later. When a triplet finds the
+  derandomizer full (either limit), the triplet is dropped and counted in
   ``DERAND_DROP``. A bunch whose first triplet finds the marker FIFO full is
   dropped whole.
 
@@ -279,6 +286,10 @@ the first bunch edge after the rise is external bunch 0 of the new numbering.
   previous pulse of the same clock is skipped, so a divided period is
   lengthened and never shortened.
 * A rise seen with the phase already aligned changes no clock edge.
+* ``bx_bcr`` must be low at the third ``clk_core`` edge after ``rst_n``
+  rises, which is the first edge that samples it. A level that is already
+  high there is taken as high through the reset and aligns nothing, so the
+  first rise must be sampled at the fourth edge or later.
 * The internal bunch index is never moved by ``bx_bcr``. Hits are filed by the
   rule in the plan (Bunch numbering).
 * Two rises are at least ``LATE_WINDOW + 2`` bunches apart, and the old
