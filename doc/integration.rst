@@ -110,7 +110,7 @@ What the chip supplies
 * ``clk_core`` at 136 MHz from the pad, on the west pin. The block's clock root
   stands beside that pin, and its tree takes about 3.2 ns at the slow corner.
 * ``clk_ring`` at 10 MHz, asynchronous to ``clk_core``. It must run during
-  reset.
+  reset and may stop and restart at any time outside it.
 * The trigger link's ``bx_bcr``, which sets the dividers' phase. It must change
   11.76 ns after the trigger link's bunch edge (40% into the bunch), so that
   the block samples its rise on the second core edge after the bunch edge.
@@ -133,10 +133,13 @@ this order:
 #. Assert ``rst_n`` and ``ring_rst_n`` for at least 300 ns, then release them.
    The core domain runs at once, and the ring node takes its first byte at the
    first ``clk_ring`` edge after ``ring_rst_n`` has been high for two edges.
-#. Raise ``bx_bcr`` once. Its first rise aligns ``clk_hit`` and ``clk_bx`` to
-   the trigger link and takes the hit and bunch domains out of reset. The
-   bunch after the rise is internal and external bunch 0. Hits sent before
-   are ignored and ``bx_frame`` stays 0.
+#. Raise ``bx_bcr`` once. It must be low at the third ``clk_core`` edge after
+   ``rst_n`` rises, so that its first rise is sampled at the fourth edge or
+   later. A level that is already high at the third edge is taken as high
+   through the reset and aligns nothing. The first rise aligns ``clk_hit``
+   and ``clk_bx`` to the trigger link and takes the hit and bunch domains out
+   of reset. The bunch after the rise is internal and external bunch 0. Hits
+   sent before are ignored and ``bx_frame`` stays 0.
 #. Program the block over the ring. An access whose last byte arrives 1 us or
    more after ``rst_n`` rises is carried out as usual. From 30 ns on it is
    carried out too, but it may wait behind an exchange that the reset cut, and
