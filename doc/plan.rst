@@ -334,10 +334,11 @@ side performs the access in at most 8 core cycles (an offset-table access
 waits for the lane's next table cycle). The whole exchange takes at most three
 ``clk_ring`` edges, which fits the fixed four-edge gap between the last input
 byte and the first output byte. A packet that arrives while the previous one is
-still being sent is held in a second buffer. A reset of either side drops an
-exchange in flight whole: the core applies a write only on a request that it
-has seen rise after its own reset, and the ring side sends nothing for an
-exchange that its reset cut.
+still being sent is held in a second buffer. Neither reset can leave part of
+a write applied. The core takes address, data and type in the cycle in which it
+starts an access, and it applies a write only on a request that it has seen
+rise after its own reset. The ring side sends nothing for an exchange that its
+reset cut.
 
 The outgoing packet does not wait for the core. We clear the data bytes of an
 own read when its last byte arrives and load the core's answer into them only
@@ -865,11 +866,16 @@ Power
 ~~~~~
 
 The sector's grid is on Metal5 and TopMetal1, with Metal5 straps crossing the
-SRAMs' Metal4 supply pins and the supply pins on TopMetal1. The top's grid is
-on TopMetal2 over the whole die, joining the sectors' TopMetal1 pins, with
-TopMetal1 and Metal5 in the strips. TopMetal2 straps are at most 5 um wide, or
-5 um apart where wider, to keep out of the kit's TM2.bR rule. Static IR drop is
-shared as 1.5% in the sector and 1.5% at the top.
+SRAMs' Metal4 supply pins and the supply pins on TopMetal1. The top's grid has
+Metal1 rails along the strips' rows, TopMetal1 straps running north to south
+across the whole core, and TopMetal2 straps running east to west across the
+whole core. Over the sectors the top's TopMetal1 straps lie between the
+sectors' own. Via stacks join the rails and the turned SRAMs' Metal4 supply
+pins to the TopMetal1 straps, and the TopMetal2 straps join the top's
+TopMetal1 straps and the sectors' TopMetal1 pins. The top has no Metal5
+straps. TopMetal2 straps are at most 5 um wide, or 5 um apart where wider, to
+keep out of the kit's TM2.bR rule. Static IR drop is shared as 1.5% in the
+sector and 1.5% at the top.
 
 Clock tree
 ~~~~~~~~~~
