@@ -197,7 +197,7 @@ Found while building the first RTL
        its deadline, and its first pair test comes up to 8 cycles after its
        start, so every non-empty search was cut.
      - high
-     - The least LATENCY is ``W + 5``, three bunches a search.
+     - The least LATENCY is ``W + 5``, 14 core cycles a search.
      - bench runs ``overload`` and ``random``
    * - F4
      - With all four quadrants of every x hit occupied, one x hit per bunch
@@ -227,7 +227,7 @@ Found while building the first RTL
        hit arrives.
      - high
      - A search starts only while ``(n - c) mod 16`` lies between ``W + 2``
-       and ``LATENCY - 1``.
+       and LATENCY.
      - bin model (``make model``); bench run ``latency`` (first
        bunches)
    * - F7
@@ -292,5 +292,5 @@ Found while building the first RTL
        ``LATENCY + 4``, which the lowered value had already passed, so
        ``bx_frame`` stayed 0 for eight bunches whose counts were due.
      - medium
-     - The first frame is loaded once the index reaches ``LATENCY + 4``.
+     - The first frame is loaded once the index reaches ``LATENCY + 5``.
      - bench run ``latency`` (also ``+test=latency_lowered`` alone)

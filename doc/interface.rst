@@ -232,10 +232,10 @@ Output order and flow control
   both are 1, with no gap.
 * Latency. Take a lone triplet of internal bunch ``c`` (no other hits within
   two bunches in any sector, derandomizer empty, ``trk_ready`` 1). Its search
-  may start at the ``clk_bx`` edge that begins internal bunch
-  ``c + LATE_WINDOW + 4``, and the triplet is on ``trk_data`` no later than
-  20 core cycles after that edge: at most 8 to the pair test that accepts it
-  and at most 12 from there to the east pins.
+  may start at the second core edge after the ``clk_bx`` edge that begins
+  internal bunch ``c + LATE_WINDOW + 4``, and the triplet is on ``trk_data``
+  no later than 20 core cycles after that core edge: at most 8 to the pair
+  test that accepts it and at most 12 from there to the east pins.
 * The derandomizer holds 512 triplets and 32 bunch markers. When a triplet
   finds it full (either limit), the triplet is dropped and counted in
   ``DERAND_DROP``. A bunch whose first triplet finds the marker FIFO full is
@@ -258,7 +258,7 @@ Bunch frame
        at 255
 
 The frame that is driven during internal bunch ``i`` counts internal bunch
-``i - (LATENCY + 4)``. Frames for bunches before the hit domain left reset are
+``i - (LATENCY + 5)``. Frames for bunches before the hit domain left reset are
 0. The count includes triplets that were later dropped on the way to the east
 pins, because sectors count at acceptance. A search cut at its deadline adds
 nothing to its bunch's count after the cut, whatever is still waiting in the
@@ -365,13 +365,19 @@ on hits in flight is not defined.
      - LATE_WINDOW
      - 3:0
      - 2
-     - late-hit window in bunches, 0 to 5
+     - late-hit window in bunches, 0 to 5. A hit's age is counted from the
+       trigger link's bunch in which its word is presented at the pins. A
+       word is presented in bunch ``b`` when it is taken at edge 2 of ``b``
+       or at the edge that starts ``b + 1``, that is, in one of the two
+       ``clk_hit`` cycles that begin within ``b``. The hit is filed when its
+       stamp is at most LATE_WINDOW bunches before that bunch and dropped
+       otherwise, for both words and both cycles.
    * - 0x0006
      - LATENCY
      - 3:0
      - 8
      - search deadline in bunches; from ``LATE_WINDOW + 5`` to 12. The trigger
-       frame latency is ``LATENCY + 4`` bunches.
+       frame latency is ``LATENCY + 5`` bunches.
    * - 0x0010 + 2k
      - U_LOW k
      - 10:0
@@ -484,9 +490,11 @@ Accesses that meet
        read slots and the writers the write slots of its four-cycle frame.
    * - bin reuse and a late write of the old bunch
      - cannot meet: a hit older than the late-hit window is dropped at the top
-       (OUT_OF_WINDOW), and one inside it waits at most eight bunches in a full
-       write FIFO, so it is written at most ``LATE_WINDOW + 10`` bunches after
-       its bunch, before the bin is reused 16 bunches after it, for every
+       (OUT_OF_WINDOW). One inside it reaches the sector's write FIFO by the
+       start of internal bunch ``b + LATE_WINDOW + 4``, ``b`` being its bunch,
+       and waits at most eight bunches in a full FIFO. It is therefore
+       written before internal bunch ``b + LATE_WINDOW + 12`` ends, and the
+       bin is cleared for reuse in internal bunch ``b + 18``, for every
        LATE_WINDOW up to 5.
    * - two events of one status counter in one cycle
      - both are counted.
@@ -510,11 +518,15 @@ Every port has a register next to it. Budgets are the project's own.
    * - ``rst_core_n``, ``rst_hit_n``, ``rst_bx_n``
      - in
      - own clock
-     - synchronized resets, asserted low
+     - synchronized resets, asserted low. ``rst_bx_n`` rises at the
+       ``clk_bx`` edge that starts internal bunch 0.
    * - ``in_x_data[39:0]``, ``in_u_data[39:0]``, ``in_v_data[39:0]``
      - in
      - ``clk_hit``
-     - two corrected hits per plane: word 0 in bits 19:0, word 1 in 39:20
+     - two corrected hits per plane: word 0 in bits 19:0, word 1 in 39:20.
+       The top presents the last hit of bin ``b`` by the ``clk_hit`` edge
+       that starts internal bunch ``b + LATE_WINDOW + 3``, so the sector's
+       port register takes it by edge 2 of that bunch.
    * - ``in_x_valid[1:0]``, ``in_u_valid[1:0]``, ``in_v_valid[1:0]``
      - in
      - ``clk_hit``
@@ -522,9 +534,7 @@ Every port has a register next to it. Budgets are the project's own.
    * - ``bx_number[3:0]``
      - in
      - ``clk_bx``
-     - ``(I - 1) mod 16`` during internal bunch ``I``; the sector's own
-       register of it is the newest bunch all of whose filed hits have
-       reached its write FIFOs
+     - ``(I - 1) mod 16`` during internal bunch ``I``
    * - ``cfg_tolerance[5:0]``, ``cfg_scale_x[9:0]``, ``cfg_scale_y[7:0]``,
        ``cfg_edge_window[4:0]``, ``cfg_late_window[3:0]``,
        ``cfg_latency[3:0]``, ``cfg_sector[1:0]``

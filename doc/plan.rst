@@ -198,8 +198,11 @@ and is set by each ``bx_bcr`` rise so that the new numbering's bunch 0 is the
 bunch after the rise. For a window after each rise it keeps ``E_old``, the
 number that the old numbering would give now.
 
-Let ``W`` be LATE_WINDOW and ``s`` the corrected stamp. The hit's age in the
-new numbering is ``a = (E - s) mod 1024`` and in the old one
+Let ``W`` be LATE_WINDOW and ``s`` the corrected stamp. A hit is judged by
+the numbering state of the bunch in which its word was presented at the pins
+(the two ``clk_hit`` cycles that begin within a bunch belong to it), and
+``I``, ``E``, ``E_old`` and the flags below are those of that bunch. The
+hit's age in the new numbering is ``a = (E - s) mod 1024`` and in the old one
 ``a_old = (E_old - s) mod 1024``.
 
 * If ``a <= W``, and either ``a <= E`` or the new numbering has wrapped from
@@ -213,12 +216,15 @@ new numbering is ``a = (E - s) mod 1024`` and in the old one
   ``(I - a_old) mod 16``.
 * Otherwise the hit is dropped and counted in OUT_OF_WINDOW.
 
-Each lane keeps its own copy of ``I``, ``E``, ``E_old`` and the numbering
-flags, loaded in every core cycle, because the counter's nets also reach the
-bin records at the east edge. The copies lag one core cycle behind a
-``clk_bx`` edge. Within one numbering ``I - E`` is constant, so the bin that a
-hit is filed in does not change; only the late window closes one core cycle
-later, which the sector's closing rule (``n`` lags ``I`` by two) covers.
+A word reaches the filing stage 5 (word 0) or 6 (word 1) core cycles after
+the ``clk_hit`` edge that takes it, up to two bunches after the bunch in which
+it was presented. The pin register therefore takes the low two bits of ``I``
+with the words, and they travel with each word through the serializer and
+time correction. Each lane keeps its own copy of ``I``, ``E``, ``E_old`` and
+the numbering flags, loaded in every core cycle, because the counter's nets
+also reach the bin records at the east edge. It also keeps the copies of the
+two bunches before, and the difference of the two index bits picks the set
+that a word is judged by.
 
 The old numbering is kept for ``W + 1`` bunches after a rise and is not kept
 after the first rise following ``rst_n``. Each bunch bin records the external
@@ -237,9 +243,13 @@ sector, and runs at ``clk_hit`` because it crosses the whole block.
 
 The top drives ``bx_number = (I - 1) mod 16`` from a ``clk_bx`` register, and
 the sector registers it again, so the value ``n`` that the sector's rules use
-is ``(I - 2) mod 16``. Two bunches (eight core cycles) cover the time from
-filing to a sector's write FIFO, so every hit filed while ``I <= n`` is in the
-sector's FIFO when the sector sees ``n``.
+is ``(I - 2) mod 16``. A word taken at ``clk_hit`` edge ``t`` is filed at core
+edge ``t + 6`` (word 0) or ``t + 7`` (word 1), is on the bus from ``t + 8``,
+in the sector's port register from ``t + 10`` and in its write FIFO from
+``t + 11`` or ``t + 12``. The last word of bin ``b`` is presented in bunch
+``b + W`` and taken at the edge that starts ``b + W + 1``, so it is in the
+sector's port register from edge 2 of internal bunch ``b + W + 3``, the
+bunch in which ``n`` is ``b + W + 1``.
 
 Merge and derandomizer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -316,7 +326,7 @@ Each sector reports the final count of bin ``c`` on ``count_value`` and
 ``count_bin`` from the ``clk_bx`` edge after its search deadline. The top
 registers the four counts' sum (saturated at 255) at the next ``clk_bx`` edge,
 so ``bx_frame`` for internal bunch ``c`` is driven during internal bunch
-``c + LATENCY + 4``, with the low 8 bits of the bin record's external number.
+``c + LATENCY + 5``, with the low 8 bits of the bin record's external number.
 Because the sectors count at acceptance, the frame does not depend on the
 output path. A bin's count is cleared when the bin is reused (see Buckets), at
 ``n = c + 14``, which is after its report and before the next search of the
@@ -371,11 +381,12 @@ bucket: "holds an early hit" (fine 0 to 15) and "holds a late hit" (fine 16 to
 * A write puts the hit into slot ``fill`` with the bit mask and increments the
   fill count, so the SRAM is never read to be modified. A full bucket drops the
   hit and raises ``stat_bucket_full``.
-* When ``n`` steps to ``m``, the top starts filing hits of internal bunch
-  ``m + 2``, and the sector clears the fill counts, the flags and the triplet
-  count of bin ``(m + 2) mod 16`` in the next core cycle, before any of those
-  hits can reach a writer. The top drops hits older than the late-hit window,
-  so no late write of the old bunch can reach the reused bin.
+* When ``n`` steps to ``m``, the sector clears the fill counts, the flags and
+  the triplet count of bin ``m`` in the next core cycle. The first hits of
+  internal bunch ``m`` reach the sector's port registers a bunch later (at
+  the start of internal bunch ``m + 3``). The top drops hits older than the
+  late-hit window, and the last write of the bin's previous bunch comes
+  before the clear (see Deadline).
 
 Each plane has an eight-entry write FIFO of hits in the core domain. A u or v
 hit that needs two buckets stays at the head for two writes. A hit that finds
@@ -436,9 +447,12 @@ Search
 
 The sector searches its bins in order, independently of the other sectors and
 back to back. Let ``n`` be the sector's ``bx_number`` and ``W`` the late
-window. Bin ``b`` is closed when ``(n - b) mod 16 >= W + 1``. The search of
-bin ``c`` may start when the search of ``c - 1`` has ended, bin ``c + 1`` is
-closed and no hit of bins ``c - 1`` to ``c + 1`` is waiting in a write FIFO.
+window. Bin ``b`` is closed from the second core edge after ``n`` reaches
+``b + W + 1``, when its last hits are in the port registers (see Dispatch).
+The sector counts the words in its port registers with those in its write
+FIFOs as waiting. The search of bin ``c`` may start when the search of
+``c - 1`` has ended, bin ``c + 1`` is closed and no hit of bins ``c - 1`` to
+``c + 1`` is waiting.
 It walks the active positions in increasing order and ends with an end marker
 in the output stream.
 
@@ -464,9 +478,9 @@ Deadline
 ~~~~~~~~
 
 The search of bin ``c`` may start only while ``(n - c) mod 16`` lies between
-``W + 2`` and ``LATENCY - 1``, and must end when it reaches LATENCY. The upper
-bound also keeps a sector from taking the bins left over from before reset
-for closed ones. If the search has not ended by its deadline, it is cut: the x
+``W + 2`` (from the second core edge of that bunch) and LATENCY, and must end
+when it reaches ``LATENCY + 1``. The upper bound also keeps a sector from
+taking the bins left over from before reset for closed ones. If the search has not ended by its deadline, it is cut: the x
 hits of ``c`` that no finished job had taken count in ``stat_search_drop``,
 the end marker is sent, and the count of ``c`` is final. An x hit at a position
 that is not active belongs to no job, so a cut counts it too. A neighbour bin's x
@@ -475,7 +489,7 @@ is a known gap in the drop count. A bin whose deadline passes before its
 search starts is cut in the same way.
 
 The cut never waits for the builder. A late cut would hold up the cuts of the
-bins behind it, and a bin whose distance passed 12 uncut would be searched a
+bins behind it, and a bin whose distance passed 13 uncut would be searched a
 full turn of the bins later, outside every report. When the cut comes, the
 test register may hold one of two things that the builder has not yet taken:
 
@@ -492,23 +506,25 @@ counter and follows as soon as an entry frees; triplets that arrive while
 markers wait are dropped and counted, so the stream keeps its order.
 The deadline comes before both limits that an unfinished search would break:
 
-* bin ``c - 1``, read by the search of ``c``, is reused for internal bunch
-  ``c + 15``, whose hits can reach the sector when ``n = c + 13``; LATENCY is
-  at most 12;
-* a hit waits at most eight bunches in a full write FIFO (eight entries, two
-  writes each, two write slots a frame), so a hit filed at age ``W`` is
-  written at most ``W + 10`` bunches after its own bunch; that stays short of
-  its bin's reuse 16 bunches after it for ``W <= 5``, which is why
-  LATE_WINDOW is at most 5;
-* the trigger frame of ``c`` is driven ``LATENCY + 4`` bunches after ``c``,
-  and the bin record of ``c`` is rewritten 16 bunches after ``c``.
+* bin ``c - 1``, read by the search of ``c``, is cleared for reuse when ``n``
+  reaches ``c + 15``, and the search has ended by ``n = c + 13`` because
+  LATENCY is at most 12;
+* the last hit of bin ``b`` enters a write FIFO at the start of internal
+  bunch ``b + W + 4`` and waits there at most eight bunches (eight entries,
+  two writes each, two write slots a frame), so it is written by the end of
+  internal bunch ``b + W + 11``. The bin is cleared for reuse at edge 1 of
+  internal bunch ``b + 18``, five core cycles later at ``W = 5``;
+* the trigger frame of ``c`` is driven ``LATENCY + 5`` bunches after ``c``,
+  and the bin record of ``c`` is rewritten 32 bunches after ``c``.
 
-LATENCY is at least ``W + 5``. A search may start when ``n - c = W + 2``, and
-its first pair test comes up to 8 core cycles after that bunch edge, so the
-least LATENCY leaves every search three bunches (12 core cycles) and lets a
-search that fell behind catch up. At the busiest sector's rate the searches
-run back to back about nine core cycles behind their start, and each ends
-about 12 core cycles after it may start.
+LATENCY is at least ``W + 5``. A search may start at the second core edge
+after ``n`` reaches ``c + W + 2``, and its first pair test comes up to 8 core
+cycles after that edge. The cut comes at the bunch edge where ``n`` reaches
+``c + LATENCY + 1``, so the least LATENCY leaves every search 14 core cycles
+(three and a half bunches) and lets a search that fell behind catch up. At the
+busiest sector's rate the searches run back to back about nine core cycles
+behind the bunch edge at which ``n`` reaches ``c + W + 2``, and each ends
+about 12 core cycles after that edge.
 
 Access frame
 ~~~~~~~~~~~~
@@ -628,9 +644,10 @@ of the spare cycles.
 
 Sectors search independently, so a triplet waits for other sectors only when
 they have triplets or unfinished searches of earlier bunches, which is
-contention. A lone triplet's search starts at the bunch edge that closes bin
-``c + 1`` and the merge sees the other sectors' end markers of ``c`` within a
-few cycles of the same edge.
+contention. A lone triplet's search starts at the core edge that closes bin
+``c + 1``, two core edges after the bunch edge at which ``n`` reaches
+``c + W + 2``, and the merge sees the other sectors' end markers of ``c``
+within a few cycles of that edge.
 
 Memories
 --------

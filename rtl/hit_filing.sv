@@ -7,6 +7,7 @@ module hit_filing (
     input  logic [10:0] in_strip,
     input  logic [9:0]  in_stamp,
     input  logic [4:0]  in_fine,
+    input  logic [1:0]  in_bunch,           // low bits of the internal bunch of the word at the pins
     input  logic [3:0]  in_targets,         // sectors that take the hit
     input  logic [3:0]  internal_bin,
     input  logic [9:0]  external_number,
@@ -35,33 +36,48 @@ module hit_filing (
     logic [3:0]  age_window;
 
     logic [3:0]  local_bin;
-    logic [9:0]  local_external;
-    logic [9:0]  local_old;
-    logic        local_old_kept;
-    logic        local_wrapped;
+    logic [21:0] local_numbers;             // {external, old, old kept, wrapped}
+    logic [21:0] previous_numbers;          // the same one bunch before local_bin
+    logic [21:0] earlier_numbers;           // two bunches before local_bin
+    logic [1:0]  bunches_back;
+    logic [21:0] presented;
 
     logic        new_numbering;
     logic        old_numbering;
 
     // NUMBERING COPIES
     // The bunch counter's numbers reach every lane and the bin records at the far edge, so each
-    // lane takes its own copy before the subtractions. The copies lag one core cycle behind a
-    // clk_bx edge. Within one numbering the bin that a hit is filed in does not change by that,
-    // since I - E is constant; only the late window closes one core cycle later.
+    // lane takes its own copy before the subtractions. The copy lags one core cycle behind a
+    // clk_bx edge, and a hit reaches the ages up to two bunches after the one in which it was
+    // presented, so the lane also keeps the numbers of the two bunches before its copy.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             local_bin <= 4'd0;
-            local_external <= 10'd0;
-            local_old <= 10'd0;
-            local_old_kept <= 1'b0;
-            local_wrapped <= 1'b0;
+            local_numbers <= 22'd0;
+            previous_numbers <= 22'd0;
+            earlier_numbers <= 22'd0;
         end else begin
             local_bin <= internal_bin;
-            local_external <= external_number;
-            local_old <= old_number;
-            local_old_kept <= old_kept;
-            local_wrapped <= numbering_wrapped;
+            local_numbers <= {external_number, old_number, old_kept, numbering_wrapped};
+            if (internal_bin != local_bin) begin
+                previous_numbers <= local_numbers;
+                earlier_numbers <= previous_numbers;
+            end
         end
+    end
+
+    // PRESENTED BUNCH
+    // Every word is judged by the numbering of the bunch in which it was at the pins. Within one
+    // numbering that bunch and the copy's give the same bin, since I - E is constant, but the
+    // window and the choice of numbering are those of the earlier bunch.
+    assign bunches_back = local_bin[1:0] - in_bunch;
+
+    always_comb begin
+        case (bunches_back)
+            2'd0: presented = local_numbers;
+            2'd1: presented = previous_numbers;
+            default: presented = earlier_numbers;
+        endcase
     end
 
     // AGES
@@ -85,12 +101,12 @@ module hit_filing (
             age_strip <= in_strip;
             age_fine <= in_fine;
             age_targets <= in_targets;
-            age <= local_external - in_stamp;
-            old_age <= local_old - in_stamp;
-            age_bin <= local_bin;
-            age_external <= local_external;
-            age_old_kept <= local_old_kept;
-            age_wrapped <= local_wrapped;
+            age <= presented[21:12] - in_stamp;
+            old_age <= presented[11:2] - in_stamp;
+            age_bin <= local_bin - {2'd0, bunches_back};
+            age_external <= presented[21:12];
+            age_old_kept <= presented[1];
+            age_wrapped <= presented[0];
             age_window <= late_window;
         end
     end

@@ -44,10 +44,12 @@ module matcher (
     logic [1:0]   pin_valid [3];
     logic [2:0]   lane_valid;
     logic [31:0]  lane_word [3];
+    logic [1:0]   lane_bunch [3];
     logic [2:0]   corrected_valid;
     logic [10:0]  corrected_strip [3];
     logic [9:0]   corrected_stamp [3];
     logic [4:0]   corrected_fine [3];
+    logic [1:0]   corrected_bunch [3];
     logic [3:0]   targets [3];
     logic [2:0]   filed_valid;
     logic [10:0]  filed_strip [3];
@@ -199,8 +201,10 @@ module matcher (
             .hit_edge_next (hit_edge_next),
             .hit_data      (pin_data[p]),
             .hit_valid     (pin_valid[p]),
+            .bunch_index   (internal_index[1:0]),
             .lane_valid    (lane_valid[p]),
-            .lane_word     (lane_word[p])
+            .lane_word     (lane_word[p]),
+            .lane_bunch    (lane_bunch[p])
         );
 
         time_correction u_time_correction (
@@ -208,6 +212,7 @@ module matcher (
             .rst_n            (rst_region_n[p]),
             .hit_valid        (lane_valid[p]),
             .hit_word         (lane_word[p]),
+            .hit_bunch        (lane_bunch[p]),
             .walk_table       (walk_table),
             .access_valid     (ring_table_valid[p]),
             .access_write     (ring_table_write),
@@ -227,6 +232,7 @@ module matcher (
             .out_strip        (corrected_strip[p]),
             .out_stamp        (corrected_stamp[p]),
             .out_fine         (corrected_fine[p]),
+            .out_bunch        (corrected_bunch[p]),
             .masked_event     (masked_events[p]),
             .table_drop_event (table_drop_events[p])
         );
@@ -238,6 +244,7 @@ module matcher (
             .in_strip            (corrected_strip[p]),
             .in_stamp            (corrected_stamp[p]),
             .in_fine             (corrected_fine[p]),
+            .in_bunch            (corrected_bunch[p]),
             .in_targets          (targets[p]),
             .internal_bin        (internal_bin),
             .external_number     (external_number),

@@ -33,32 +33,42 @@ module search_sequencer (
   logic [3:0]  bin_below;
   logic [3:0]  bin_above;
   logic [3:0]  seen_bunch;
+  logic        bunch_stepped;
   logic [63:0] planned;
   logic [3:0]  distance;
+  logic        settled;
   logic        open;
   logic        cut_here;
   logic        advance;
 
   // BIN CLEAR
-  // When the bunch number steps to m, the bin of bunch m + 2 is cleared in the next cycle.
+  // When the bunch number steps to m, the bin of bunch m is cleared in the next cycle. The
+  // first hit of bunch m reaches the sector a bunch later, and the last write of bunch
+  // m - 16 has been made by then even from a full write FIFO at LATE_WINDOW 5.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_bunch <= 4'd14;
+      bunch_stepped <= 1'b0;
     end else begin
       seen_bunch <= bunch;
+      bunch_stepped <= bin_clear;
     end
   end
 
   assign bin_clear = (bunch != seen_bunch);
-  assign bin_clear_bin = bunch + 4'd2;
+  assign bin_clear_bin = bunch;
 
   // START CONDITION
   // Bin c + 1 is closed, the deadline of c has not passed, and no hit of c - 1 to c + 1
-  // is still on its way to the arrays.
+  // is still on its way to the arrays. The last hits of bin c + 1 reach the port registers
+  // two core edges after the bunch number reaches c + LATE_WINDOW + 2, so the search waits
+  // for that edge before it can see them.
   assign bin_below = search_bin - 4'd1;
   assign bin_above = search_bin + 4'd1;
   assign distance = bunch - search_bin;
+  assign settled = !bin_clear && !bunch_stepped;
   assign open = (distance >= cfg_late_window + 4'd2) && (distance <= cfg_latency)
+                && ((distance != cfg_late_window + 4'd2) || settled)
                 && !bin_pending[bin_below] && !bin_pending[search_bin] && !bin_pending[bin_above];
   assign cut_here = cut && (cut_bin == search_bin);
 

@@ -112,6 +112,9 @@ module sector #(
   logic [3:0]   x_queued_bin;
   logic [3:0]   u_queued_bin;
   logic [3:0]   v_queued_bin;
+  logic [15:0]  x_arriving;
+  logic [15:0]  u_arriving;
+  logic [15:0]  v_arriving;
   logic [2:0]   write_drop;
 
   sector_hit_capture #(.STEREO(1'b0)) u_capture_x (
@@ -128,6 +131,7 @@ module sector #(
     .empty           (fifo_empty[0]),
     .queued          (queued[0]),
     .queued_bin      (x_queued_bin),
+    .arriving        (x_arriving),
     .dropped         (write_drop[0])
   );
 
@@ -145,6 +149,7 @@ module sector #(
     .empty           (fifo_empty[1]),
     .queued          (queued[1]),
     .queued_bin      (u_queued_bin),
+    .arriving        (u_arriving),
     .dropped         (write_drop[1])
   );
 
@@ -162,6 +167,7 @@ module sector #(
     .empty           (fifo_empty[2]),
     .queued          (queued[2]),
     .queued_bin      (v_queued_bin),
+    .arriving        (v_arriving),
     .dropped         (write_drop[2])
   );
 
@@ -294,7 +300,7 @@ module sector #(
     .x_late          (x_late),
     .u_nonzero       (u_nonzero),
     .v_nonzero       (v_nonzero),
-    .bin_pending     (x_pending | u_pending | v_pending),
+    .bin_pending     (x_pending | u_pending | v_pending | x_arriving | u_arriving | v_arriving),
     .job_room        (job_room),
     .cut             (cut),
     .cut_bin         (cut_bin),

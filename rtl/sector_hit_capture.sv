@@ -16,6 +16,7 @@ module sector_hit_capture #(
   output logic                   empty,
   output logic                   queued,
   output logic [3:0]             queued_bin,
+  output logic [15:0]            arriving,
   output logic                   dropped
 );
 
@@ -58,6 +59,19 @@ module sector_hit_capture #(
   assign first_word = (port_toggle != seen_toggle);
   assign word = first_word ? port_data[19:0] : port_data[39:20];
   assign word_valid = first_word ? port_valid[0] : port_valid[1];
+
+  // ARRIVING BINS
+  // Bins of the words still in the port registers. The search counts them as pending, so it
+  // can start before the last words of a bin have reached the FIFO.
+  always_comb begin
+    arriving = '0;
+    if (first_word && port_valid[0]) begin
+      arriving[port_data[8:5]] = 1'b1;
+    end
+    if (port_valid[1]) begin
+      arriving[port_data[28:25]] = 1'b1;
+    end
+  end
 
   // POSITION BINS
   if (STEREO) begin : g_stereo

@@ -5,6 +5,7 @@ module time_correction (
     input  logic         rst_n,
     input  logic         hit_valid,
     input  logic [31:0]  hit_word,
+    input  logic [1:0]   hit_bunch,
     input  logic [383:0] walk_table,        // 64 entries of 6 bits, entry t in bits 6t+5:6t
     input  logic         access_valid,      // ring access, takes this table cycle
     input  logic         access_write,
@@ -24,6 +25,7 @@ module time_correction (
     output logic [10:0]  out_strip,
     output logic [9:0]   out_stamp,
     output logic [4:0]   out_fine,
+    output logic [1:0]   out_bunch,
     output logic         masked_event,
     output logic         table_drop_event
 );
@@ -35,6 +37,7 @@ module time_correction (
     logic        stage1_valid;
     logic [10:0] stage1_strip;
     logic [14:0] stage1_time;
+    logic [1:0]  stage1_bunch;
     logic [5:0]  stage1_walk;
     logic        stage1_read;
     logic [2:0]  stage1_select;
@@ -43,6 +46,7 @@ module time_correction (
     logic        stage2_valid;
     logic [10:0] stage2_strip;
     logic [5:0]  stage2_low;
+    logic [1:0]  stage2_bunch;
     logic        stage2_borrow;
     logic [8:0]  stage2_high [3];           // bits 14:6 of the time, less 0, 1 and 2
     logic [7:0]  stage2_lane;               // one-hot of stage2_strip[2:0]
@@ -77,6 +81,7 @@ module time_correction (
             stage1_valid <= 1'b0;
             stage1_strip <= 11'd0;
             stage1_time <= 15'd0;
+            stage1_bunch <= 2'd0;
             stage1_walk <= 6'd0;
             stage1_read <= 1'b0;
             stage1_select <= 3'd0;
@@ -85,6 +90,7 @@ module time_correction (
             stage1_valid <= hit_valid & ~cycle_taken;
             stage1_strip <= hit_word[31:21];
             stage1_time <= hit_word[20:6];
+            stage1_bunch <= hit_bunch;
             stage1_walk <= walk_value;
             stage1_read <= access_valid & ~access_write;
             stage1_select <= access_strip[2:0];
@@ -105,6 +111,7 @@ module time_correction (
             stage2_strip <= 11'd0;
             stage2_lane <= 8'd0;
             stage2_low <= 6'd0;
+            stage2_bunch <= 2'd0;
             stage2_borrow <= 1'b0;
             stage2_high[0] <= 9'd0;
             stage2_high[1] <= 9'd0;
@@ -116,6 +123,7 @@ module time_correction (
             stage2_strip <= stage1_strip;
             stage2_lane <= 8'd1 << stage1_strip[2:0];
             stage2_low <= stage1_low[5:0];
+            stage2_bunch <= stage1_bunch;
             stage2_borrow <= stage1_low[6];
             stage2_high[0] <= stage1_time[14:6];
             stage2_high[1] <= stage1_time[14:6] - 9'd1;
@@ -147,6 +155,7 @@ module time_correction (
             out_strip <= 11'd0;
             out_stamp <= 10'd0;
             out_fine <= 5'd0;
+            out_bunch <= 2'd0;
             masked_event <= 1'b0;
             access_done <= 1'b0;
             access_read_data <= 6'd0;
@@ -155,6 +164,7 @@ module time_correction (
             out_strip <= stage2_strip;
             out_stamp <= corrected[14:5];
             out_fine <= corrected[4:0];
+            out_bunch <= stage2_bunch;
             masked_event <= stage2_valid & (offset == 6'h3f);
             access_done <= stage2_read;
             if (stage2_read) begin

@@ -14,27 +14,31 @@ module trigger_count (
     logic [9:0] sum;
     logic [7:0] saturated;
     logic [3:0] counted_bin;
-    logic [3:0] counted_age;
+    logic [3:0] counted_gap;
+    logic [4:0] counted_age;
     logic [4:0] counted_record;
     logic       due;
     logic       due_now;
 
-    // The counted bunch is the newest one with the sectors' bin, less than 16 bunches old.
+    // The counted bunch is the newest one with the sectors' bin. It lies LATENCY + 4 bunches
+    // before the current one, 9 to 16, so a bin equal to the current one stands for 16.
     assign counted_bin = count_bin[3:0];
 
-    assign counted_age = internal_index[3:0] - counted_bin;
+    assign counted_gap = internal_index[3:0] - counted_bin;
 
-    assign counted_record = internal_index - {1'b0, counted_age};
+    assign counted_age = (counted_gap == 4'd0) ? 5'd16 : {1'b0, counted_gap};
+
+    assign counted_record = internal_index - counted_age;
 
     assign sum = {2'd0, count_value[7:0]} + {2'd0, count_value[15:8]} + {2'd0, count_value[23:16]} + {2'd0, count_value[31:24]};
 
     assign saturated = (sum > 10'd255) ? 8'd255 : sum[7:0];
 
     // FIRST FRAME
-    // The frame loaded at the edge that starts internal bunch LATENCY + 4 is the first one that
+    // The frame loaded at the edge that starts internal bunch LATENCY + 5 is the first one that
     // counts a bunch after the alignment. The compare is an order, not an equality, so that a
     // LATENCY lowered after the alignment past the current bunch starts the frames at once.
-    assign due_now = due | ({1'b0, internal_index[3:0]} + 5'd1 >= {1'b0, latency} + 5'd4);
+    assign due_now = due | ({1'b0, internal_index} + 6'd1 >= {2'd0, latency} + 6'd5);
 
     always_ff @(posedge clk_bx or negedge rst_bx_n) begin
         if (!rst_bx_n) begin

@@ -37,6 +37,7 @@ module numbering_unit #(
     input  logic [10:0]  in_strip,
     input  logic [9:0]   in_stamp,
     input  logic [4:0]   in_fine,
+    input  logic [1:0]   in_bunch,
     input  logic [3:0]   in_targets,
     output logic [4:0]   internal_index,
     output logic [9:0]   external_number,
@@ -77,6 +78,7 @@ module numbering_unit #(
         .in_strip            (in_strip),
         .in_stamp            (in_stamp),
         .in_fine             (in_fine),
+        .in_bunch            (in_bunch),
         .in_targets          (in_targets),
         .internal_bin        (internal_index[3:0]),
         .external_number     (external_number),
@@ -115,6 +117,7 @@ module numbering_miter #(
     input  logic [10:0]  in_strip,
     input  logic [9:0]   in_stamp,
     input  logic [4:0]   in_fine,
+    input  logic [1:0]   in_bunch,
     input  logic [3:0]   in_targets,
     output logic         same_state,
     output logic         same_outputs,
@@ -169,6 +172,7 @@ module numbering_miter #(
         .in_strip            (in_strip),
         .in_stamp            (in_stamp),
         .in_fine             (in_fine),
+        .in_bunch            (in_bunch),
         .in_targets          (in_targets),
         .internal_bin        (gold_index[3:0]),
         .external_number     (gold_external),
@@ -216,6 +220,7 @@ module numbering_miter #(
         .in_strip            (in_strip),
         .in_stamp            (in_stamp),
         .in_fine             (in_fine),
+        .in_bunch            (in_bunch),
         .in_targets          (in_targets),
         .internal_bin        (gate_index[3:0]),
         .external_number     (gate_external),
@@ -243,13 +248,17 @@ module numbering_miter #(
     // Every register but the count of kept bunches and the lanes' two copies of its flag.
     assign same_state =
         {u_gold_counter.bcr_waited, gold_index, gold_external, gold_bx, gold_old, gold_wrapped, gold_records,
-         u_gold_filing.local_bin, u_gold_filing.local_external, u_gold_filing.local_old, u_gold_filing.local_wrapped,
+         u_gold_filing.local_bin, u_gold_filing.local_numbers[21:2], u_gold_filing.local_numbers[0],
+         u_gold_filing.previous_numbers[21:2], u_gold_filing.previous_numbers[0],
+         u_gold_filing.earlier_numbers[21:2], u_gold_filing.earlier_numbers[0],
          u_gold_filing.age_valid, u_gold_filing.age_strip, u_gold_filing.age_fine, u_gold_filing.age_targets,
          u_gold_filing.age, u_gold_filing.old_age, u_gold_filing.age_bin, u_gold_filing.age_external,
          u_gold_filing.age_wrapped, u_gold_filing.age_window, gold_out}
         ==
         {u_gate_counter.bcr_waited, gate_index, gate_external, gate_bx, gate_old, gate_wrapped, gate_records,
-         u_gate_filing.local_bin, u_gate_filing.local_external, u_gate_filing.local_old, u_gate_filing.local_wrapped,
+         u_gate_filing.local_bin, u_gate_filing.local_numbers[21:2], u_gate_filing.local_numbers[0],
+         u_gate_filing.previous_numbers[21:2], u_gate_filing.previous_numbers[0],
+         u_gate_filing.earlier_numbers[21:2], u_gate_filing.earlier_numbers[0],
          u_gate_filing.age_valid, u_gate_filing.age_strip, u_gate_filing.age_fine, u_gate_filing.age_targets,
          u_gate_filing.age, u_gate_filing.old_age, u_gate_filing.age_bin, u_gate_filing.age_external,
          u_gate_filing.age_wrapped, u_gate_filing.age_window, gate_out};
@@ -265,10 +274,14 @@ module numbering_miter #(
     assign left_tracks_number = (u_gold_counter.old_left == 4'd0)
                                 || (old_sum == 11'(window) + 11'd1) || (old_sum == 11'(window) + 11'd2);
 
-    // The lanes' flags differ only when taken with an external number of at least W, and the
-    // window copy is W or its reset value 0.
-    assign copies_agree = ((u_gold_filing.local_old_kept == u_gate_filing.local_old_kept)
-                           || (u_gold_filing.local_external >= 10'(window)))
+    // The lanes' flags differ only when taken with an external number of at least W, in each of
+    // the three bunches that a lane keeps, and the window copy is W or its reset value 0.
+    assign copies_agree = ((u_gold_filing.local_numbers[1] == u_gate_filing.local_numbers[1])
+                           || (u_gold_filing.local_numbers[21:12] >= 10'(window)))
+                          && ((u_gold_filing.previous_numbers[1] == u_gate_filing.previous_numbers[1])
+                              || (u_gold_filing.previous_numbers[21:12] >= 10'(window)))
+                          && ((u_gold_filing.earlier_numbers[1] == u_gate_filing.earlier_numbers[1])
+                              || (u_gold_filing.earlier_numbers[21:12] >= 10'(window)))
                           && ((u_gold_filing.age_old_kept == u_gate_filing.age_old_kept)
                               || (u_gold_filing.age_external >= 10'(window)));
 
@@ -517,6 +530,7 @@ module fine_lane (
     input  logic         hit_edge_next,
     input  logic         hit_valid,
     input  logic [31:0]  hit_word,
+    input  logic [1:0]   hit_bunch,
     input  logic [383:0] walk_table,
     input  logic         access_valid,
     input  logic         access_write,
@@ -550,6 +564,7 @@ module fine_lane (
     logic        corrected_valid;
     logic [9:0]  corrected_stamp;
     logic [4:0]  corrected_fine;
+    logic [1:0]  corrected_bunch;
     logic        filed_valid;
     logic [10:0] filed_strip;
     logic [3:0]  filed_bin;
@@ -562,6 +577,7 @@ module fine_lane (
         .rst_n            (rst_core_n),
         .hit_valid        (hit_valid),
         .hit_word         (hit_word),
+        .hit_bunch        (hit_bunch),
         .walk_table       (walk_table),
         .access_valid     (access_valid),
         .access_write     (access_write),
@@ -581,6 +597,7 @@ module fine_lane (
         .out_strip        (corrected_strip),
         .out_stamp        (corrected_stamp),
         .out_fine         (corrected_fine),
+        .out_bunch        (corrected_bunch),
         .masked_event     (masked_event),
         .table_drop_event (table_drop_event)
     );
@@ -592,6 +609,7 @@ module fine_lane (
         .in_strip            (corrected_strip),
         .in_stamp            (corrected_stamp),
         .in_fine             (corrected_fine),
+        .in_bunch            (corrected_bunch),
         .in_targets          (targets),
         .internal_bin        (internal_bin),
         .external_number     (external_number),
