@@ -74,7 +74,7 @@ First review
    * - R7
      - At ``SEARCH_WIDTH`` 32 the u and v reads fill every slot of the frame.
      - medium
-     - Width 32 is not offered; 8 and 16 are.
+     - Width 32 is not offered; only 16 is.
      - elaboration check in ``sector``
    * - R8
      - The x read sat in a write slot, and a bin could be searched while hits

@@ -563,9 +563,8 @@ link rate for several bunches drops hits at its write FIFO and counts them;
 so does a beam spot that puts more than one x hit per bunch into one sector on
 average, which exceeds the rate that the requirements set.
 
-At ``SEARCH_WIDTH`` 8 a quadrant takes two cycles and an x hit up to eight. Width 32
-would need four reads per array per frame and leave no write slot, so it is not
-offered.
+The sector is built at ``SEARCH_WIDTH`` 16 only. Width 32 would need four
+reads per array per frame and leave no write slot.
 
 Triplet builder and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

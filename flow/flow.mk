@@ -335,7 +335,7 @@ utilization-bad: build/sector/7_placed.odb
 # synthesis reads the sector's slow timing view from SIZES_VIEWS, which may name another build
 # folder; it is only read. A width that the sector's own check refuses is listed as not built.
 SIZES := build/sizes
-SIZES_WIDTHS := 8 16 32
+SIZES_WIDTHS := 16 32
 SIZES_VIEWS ?= build
 sizes_libs := $(kit)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach sram,$(kit_srams),$(kit)/lib/$(sram)_slow_1p08V_125C.lib)
 
@@ -347,7 +347,7 @@ sizes: build/sector/rtl.f build/matcher/rtl.f scripts/unit_sizes.py
 		$(call synthesize,sector,build/sector/rtl.f,$(sector_sdc),$(SIZES)/sector_w$$width.v,$(SIZES)/stages_w$$width,$(SIZES)/sector_w$$width.rpt,,,SEARCH_WIDTH=$$width) \
 			> /dev/null 2> $(SIZES)/sector_w$$width.log && continue; \
 		rm -f $(SIZES)/sector_w$$width.v; \
-		grep -q sector_search_width_must_be_8_or_16 $(SIZES)/sector_w$$width.log || { tail -5 $(SIZES)/sector_w$$width.log; exit 1; }; \
+		grep -q sector_search_width_must_be_16 $(SIZES)/sector_w$$width.log || { tail -5 $(SIZES)/sector_w$$width.log; exit 1; }; \
 		echo "sector at width $$width: not built, the RTL refuses the width at elaboration"; \
 	done
 	$(call synthesize,matcher,build/matcher/rtl.f,$(matcher_sdc),$(SIZES)/matcher.v,$(SIZES)/stages_matcher,$(SIZES)/matcher.rpt,sector,$(SIZES_VIEWS)/sector/views/sector_slow.lib) \

@@ -43,9 +43,9 @@ module sector #(
   localparam int JOBS = 8;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
 
-  // Only widths 8 and 16 are built; any other value stops elaboration here.
-  if ((SEARCH_WIDTH != 8) && (SEARCH_WIDTH != 16)) begin : g_search_width_check
-    sector_search_width_must_be_8_or_16 u_check ();
+  // Only width 16 is built; any other value stops elaboration here.
+  if (SEARCH_WIDTH != 16) begin : g_search_width_check
+    sector_search_width_must_be_16 u_check ();
   end
 
   // Chains are stitched in the layout.
