@@ -367,11 +367,11 @@ on hits in flight is not defined.
      - 2
      - late-hit window in bunches, 0 to 5. A hit's age is counted from the
        trigger link's bunch in which its word is presented at the pins. A
-       word is presented in bunch ``b`` when it is taken at edge 2 of ``b``
-       or at the edge that starts ``b + 1``, that is, in one of the two
-       ``clk_hit`` cycles that begin within ``b``. The hit is filed when its
-       stamp is at most LATE_WINDOW bunches before that bunch and dropped
-       otherwise, for both words and both cycles.
+       word is presented in bunch ``b`` when it is on the pins in one of the
+       two ``clk_hit`` cycles that begin within ``b``, so it is taken at the
+       second core edge of ``b`` or at the edge that starts ``b + 1``. The
+       hit is filed when its stamp is at most LATE_WINDOW bunches before that
+       bunch and dropped otherwise, for both words and both cycles.
    * - 0x0006
      - LATENCY
      - 3:0

@@ -480,11 +480,12 @@ Deadline
 The search of bin ``c`` may start only while ``(n - c) mod 16`` lies between
 ``W + 2`` (from the second core edge of that bunch) and LATENCY, and must end
 when it reaches ``LATENCY + 1``. The upper bound also keeps a sector from
-taking the bins left over from before reset for closed ones. If the search has not ended by its deadline, it is cut: the x
-hits of ``c`` that no finished job had taken count in ``stat_search_drop``,
-the end marker is sent, and the count of ``c`` is final. An x hit at a position
-that is not active belongs to no job, so a cut counts it too. A neighbour bin's x
-hit whose single quadrant in the cut search was not tested is not counted; it
+taking the bins left over from before reset for closed ones. If the search
+has not ended by its deadline, it is cut: the x hits of ``c`` that no finished
+job had taken count in ``stat_search_drop``, the end marker is sent, and the
+count of ``c`` is final. An x hit at a position that is not active belongs to
+no job, so a cut counts it too. A neighbour bin's x hit whose single quadrant
+in the cut search was not tested is not counted; it
 is a known gap in the drop count. A bin whose deadline passes before its
 search starts is cut in the same way.
 
