@@ -337,7 +337,9 @@ byte and the first output byte. A packet that arrives while the previous one is
 still being sent is held in a second buffer. A reset of either side drops an
 exchange in flight whole: the core applies a write only on a request that it
 has seen rise after its own reset, and the ring side sends nothing for an
-exchange that its reset cut.
+exchange that its reset cut. The held command, address and data are registers
+of their own, loaded only when a request rises and cleared by neither reset,
+so the core never captures bytes that change under it.
 
 The outgoing packet does not wait for the core. We clear the data bytes of an
 own read when its last byte arrives and load the core's answer into them only
@@ -347,6 +349,11 @@ request's bytes or a mix of both. A core reset leaves the ring's request high
 until the core, once released, acknowledges it with no access. That takes up
 to 1 us, during which a new own access in the same buffer waits in its pending
 flag, and the answer of the old exchange is never loaded into the new packet.
+The buffer takes the bytes of the following packets meanwhile, so the node
+copies each own access on arrival and launches a waiting access whole from that
+copy. A later own access in the same buffer replaces a waiting one, and a
+forwarded packet leaves it waiting.
+
 The core starts an access only while both acknowledges are low, because its
 single read data register must hold until the ring side has taken it.
 

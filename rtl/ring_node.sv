@@ -36,6 +36,11 @@ module ring_node (
     logic [7:0]  command_out [2];
     logic [7:0]  byte_out [2];
     logic [1:0]  send_now;
+    logic [15:0] waiting_address [2];       // own access of the last arrival, kept until launched
+    logic [1:0]  waiting_write;
+    logic [10:0] waiting_data [2];
+    logic [15:0] arriving_address [2];
+    logic [10:0] arriving_data [2];
 
     // RECEIVE
     // Packets go into the two buffers in turn. A packet needs five edges and leaves four to
@@ -98,7 +103,8 @@ module ring_node (
         // HANDSHAKE
         // An own access waits in pending until the previous exchange of its buffer has closed. That
         // exchange is still open only after a core reset, which leaves the request high until the
-        // core acknowledges it with no access.
+        // core acknowledges it with no access. A later own access in the same buffer replaces the
+        // waiting one, and a forwarded packet leaves it waiting.
         sync_bit u_acknowledge_sync (
             .clk   (clk),
             .rst_n (rst_n),
@@ -106,7 +112,7 @@ module ring_node (
             .q     (acknowledge_sync[b])
         );
 
-        assign wanted[b] = arrival[b] ? own_access[b] : pending[b];
+        assign wanted[b] = (arrival[b] & own_access[b]) | pending[b];
 
         assign launch[b] = wanted[b] & ~request[b] & ~acknowledge_sync[b];
 
@@ -137,9 +143,33 @@ module ring_node (
             end
         end
 
-        assign held_address[16 * b +: 16] = {buffer[b][1], buffer[b][2]};
-        assign held_write[b] = command_type[b] == 2'b01;
-        assign held_data[11 * b +: 11] = {buffer[b][3][2:0], buffer[b][4]};
+        // HELD ACCESS
+        // The buffer takes the next packet's bytes while an access may still wait, so an own access
+        // is copied on arrival and handed to the core at its launch. The held bytes change only at
+        // a launch, while the core's synchronized request is low, and have no reset, so neither
+        // reset can change them under a capture.
+        assign arriving_address[b] = {buffer[b][1], buffer[b][2]};
+        assign arriving_data[b] = {buffer[b][3][2:0], ring_in_data};
+
+        always_ff @(posedge clk) begin
+            if (arrival[b] && own_access[b]) begin
+                waiting_address[b] <= arriving_address[b];
+                waiting_write[b] <= command_type[b] == 2'b01;
+                waiting_data[b] <= arriving_data[b];
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (launch[b] && arrival[b] && own_access[b]) begin
+                held_address[16 * b +: 16] <= arriving_address[b];
+                held_write[b] <= command_type[b] == 2'b01;
+                held_data[11 * b +: 11] <= arriving_data[b];
+            end else if (launch[b]) begin
+                held_address[16 * b +: 16] <= waiting_address[b];
+                held_write[b] <= waiting_write[b];
+                held_data[11 * b +: 11] <= waiting_data[b];
+            end
+        end
 
         // SEND TIMING
         // age counts the edges since the last byte arrived.

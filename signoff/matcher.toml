@@ -64,9 +64,9 @@ reason = "read data are held from the acknowledge on; the ring side loads them o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.buffer"]
+from = ["u_ring_node.held_address", "u_ring_node.held_write", "u_ring_node.held_data"]
 to = ["u_register_access.address", "u_register_access.data", "u_register_access.write"]
-reason = "a packet buffer is held while its request is high; the core side takes address, data and command on its synchronized request"
+reason = "the held access is loaded only as its request rises and has no reset; the core side takes address, data and command on its synchronized request"
 
 [[crossing]]
 scheme = "other"
