@@ -355,7 +355,9 @@ copy. A later own access in the same buffer replaces a waiting one, and a
 forwarded packet leaves it waiting.
 
 The core starts an access only while both acknowledges are low, because its
-single read data register must hold until the ring side has taken it.
+single read data register must hold until the ring side has taken it. That
+register has no reset, because the ring side may still take it for two of its
+edges after a core reset has cleared the acknowledge.
 
 Sector partition
 ----------------

@@ -279,10 +279,10 @@ module register_access (
 
     assign waited_offset = table_done[0] ? table_read_data[5:0] : (table_done[1] ? table_read_data[11:6] : table_read_data[17:12]);
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_data <= 16'd0;
-        end else if (executing) begin
+    // The ring side may still take read_data for two of its edges after this side's reset has
+    // cleared acknowledge, so the register has no reset and changes only with an access.
+    always_ff @(posedge clk) begin
+        if (executing) begin
             read_data <= allowed ? register_value : 16'd0;
         end else if (waiting && table_done != 3'd0) begin
             read_data <= {10'd0, waited_offset};

@@ -60,7 +60,7 @@ reason = "request and acknowledge of the ring's handshake, each taken through a 
 scheme = "qualified"
 from = ["u_register_access.read_data"]
 to = ["u_ring_node.buffer"]
-reason = "read data are held from the acknowledge on; the ring side loads them only once its synchronized acknowledge is high"
+reason = "read data are held from the acknowledge on and have no reset; the ring side loads them only once its synchronized acknowledge is high"
 
 [[crossing]]
 scheme = "qualified"
