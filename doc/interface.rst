@@ -278,6 +278,10 @@ the first bunch edge after the rise is external bunch 0 of the new numbering.
   previous pulse of the same clock is skipped, so a divided period is
   lengthened and never shortened.
 * A rise seen with the phase already aligned changes no clock edge.
+* When our previous ``clk_bx`` pulse came on edge 1, 2 or 3, edge 4 is skipped
+  and our next pulse falls on edge 8. Our bunch that runs through edge 4 is
+  then external bunch 0 of the new numbering, and the bunch from edge 8 is
+  bunch 1.
 * The internal bunch index is never moved by ``bx_bcr``. Hits are filed by the
   rule in the plan (Bunch numbering).
 * Two rises are at least ``LATE_WINDOW + 2`` bunches apart, and the old

@@ -110,8 +110,12 @@ those domains is still in reset. The first pulse of ``clk_bx`` after it, on the
 trigger link's bunch edge, starts internal bunch 0 and external bunch 0.
 
 A later rise whose realignment skips the trigger link's edge 4 puts our next
-``clk_bx`` pulse on edge 8, which starts the trigger link's bunch 1, so the
-external number restarts at 1 in that case.
+``clk_bx`` pulse on edge 8, which starts the trigger link's bunch 1. Our bunch
+that runs through edge 4 (begun by a pulse on edge 1, 2 or 3) then spans the
+trigger link's bunch 0 and becomes external bunch 0. The bunch counter's
+numbers are registers of the core clock, stepped on ``clk_bx`` edges, so they
+take the new numbering on edge 4 whether or not a pulse falls there, and the
+pulse on edge 8 steps them to bunch 1.
 
 Resets
 ~~~~~~
@@ -220,12 +224,13 @@ bin records at the east edge. The copies lag one core cycle behind a
 hit is filed in does not change; only the late window closes one core cycle
 later, which the sector's closing rule (``n`` lags ``I`` by two) covers.
 
-The old numbering is kept for ``W + 1`` bunches after a rise and is not kept
-after the first rise following ``rst_n``. Each bunch bin records the external
-number of the bunch that it holds, written when the bin's bunch begins; the
-merge and the trigger count take the bunch number from that record, so a
-frame or triplet of a bunch filed under the old numbering carries the old
-number.
+The old numbering is kept for ``W + 1`` bunches from the new numbering's bunch
+0 and is not kept after the first rise following ``rst_n``. Each bunch bin
+records the external number of the bunch that it holds, written at the
+``clk_bx`` edge that ends the bunch, so that a bunch renumbered on a skipped
+edge 4 records its new number. The merge and the trigger count take the bunch
+number from that record, so a frame or triplet of a bunch filed under the old
+numbering carries the old number.
 
 Dispatch
 ~~~~~~~~

@@ -16,6 +16,7 @@ module clock_root (
     output logic rst_bx_n,
     output logic rst_ring_n,
     output logic hit_edge_next,     // the next core edge is a clk_hit edge
+    output logic bx_edge_next,      // the next core edge is a clk_bx edge
     output logic bcr_pending        // a bx_bcr rise waits for its first clk_bx edge
 );
 
@@ -29,7 +30,6 @@ module clock_root (
     logic       aligned;
     logic       hit_sync_n;
     logic       hit_released;
-    logic       bx_edge_next;
     logic       bx_sync_n;
     logic       bx_released;
     logic       hit_gate_enable;

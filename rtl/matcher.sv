@@ -37,6 +37,7 @@ module matcher (
     logic rst_bx_n;
     logic rst_ring_n;
     logic hit_edge_next;
+    logic bx_edge_next;
     logic bcr_pending;
 
     // PLANES, INDEXED X, U, V
@@ -160,6 +161,7 @@ module matcher (
         .rst_bx_n      (rst_bx_n),
         .rst_ring_n    (rst_ring_n),
         .hit_edge_next (hit_edge_next),
+        .bx_edge_next  (bx_edge_next),
         .bcr_pending   (bcr_pending)
     );
 
@@ -326,6 +328,7 @@ module matcher (
         .rst_core_n      (rst_core_n),
         .clk_bx          (clk_bx),
         .rst_bx_n        (rst_bx_n),
+        .bx_edge_next    (bx_edge_next),
         .bcr_pending     (bcr_pending),
         .late_window     (cfg_late_window),
         .internal_index  (internal_index),

@@ -32,6 +32,7 @@ module numbering_unit #(
     input  logic         rst_core_n,
     input  logic         clk_bx,
     input  logic         rst_bx_n,
+    input  logic         bx_edge_next,
     input  logic         bcr_pending,
     input  logic         in_valid,
     input  logic [10:0]  in_strip,
@@ -59,6 +60,7 @@ module numbering_unit #(
         .rst_core_n        (rst_core_n),
         .clk_bx            (clk_bx),
         .rst_bx_n          (rst_bx_n),
+        .bx_edge_next      (bx_edge_next),
         .bcr_pending       (bcr_pending),
         .late_window       (WINDOW),
         .internal_index    (internal_index),
@@ -98,8 +100,8 @@ endmodule
 
 # The design's bunch counter and a mutated copy, named bunch_counter_mutant, each with a filing lane
 # as the top connects them. The old numbering's flag reaches nothing but the three lanes, and a lane
-# with free inputs stands for each of them. Clocks, resets and bcr_pending are free, and the late
-# window is any value in a range, held for the whole run.
+# with free inputs stands for each of them. Clocks, resets, bx_edge_next and bcr_pending are free,
+# and the late window is any value in a range, held for the whole run.
 NUMBERING_MITER = '''// Design and mutated copy of the bunch counter, each with a filing lane, and the invariant.
 module numbering_miter #(
     parameter logic [3:0] LOWEST = 4'd0,
@@ -110,6 +112,7 @@ module numbering_miter #(
     input  logic         clk_bx,
     input  logic         rst_bx_n,
     input  logic         rst_filing_n,
+    input  logic         bx_edge_next,
     input  logic         bcr_pending,
     input  logic         in_valid,
     input  logic [10:0]  in_strip,
@@ -151,6 +154,7 @@ module numbering_miter #(
         .rst_core_n        (rst_core_n),
         .clk_bx            (clk_bx),
         .rst_bx_n          (rst_bx_n),
+        .bx_edge_next      (bx_edge_next),
         .bcr_pending       (bcr_pending),
         .late_window       (window),
         .internal_index    (gold_index),
@@ -198,6 +202,7 @@ module numbering_miter #(
         .rst_core_n        (rst_core_n),
         .clk_bx            (clk_bx),
         .rst_bx_n          (rst_bx_n),
+        .bx_edge_next      (bx_edge_next),
         .bcr_pending       (bcr_pending),
         .late_window       (window),
         .internal_index    (gate_index),
