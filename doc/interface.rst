@@ -290,6 +290,10 @@ the first bunch edge after the rise is external bunch 0 of the new numbering.
   rises, which is the first edge that samples it. A level that is already
   high there is taken as high through the reset and aligns nothing, so the
   first rise must be sampled at the fourth edge or later.
+* When our previous ``clk_bx`` pulse came on edge 1, 2 or 3, edge 4 is skipped
+  and our next pulse falls on edge 8. Our bunch that runs through edge 4 is
+  then external bunch 0 of the new numbering, and the bunch from edge 8 is
+  bunch 1.
 * The internal bunch index is never moved by ``bx_bcr``. Hits are filed by the
   rule in the plan (Bunch numbering).
 * Two rises are at least ``LATE_WINDOW + 2`` bunches apart, and the old

@@ -110,8 +110,12 @@ those domains is still in reset. The first pulse of ``clk_bx`` after it, on the
 trigger link's bunch edge, starts internal bunch 0 and external bunch 0.
 
 A later rise whose realignment skips the trigger link's edge 4 puts our next
-``clk_bx`` pulse on edge 8, which starts the trigger link's bunch 1, so the
-external number restarts at 1 in that case.
+``clk_bx`` pulse on edge 8, which starts the trigger link's bunch 1. Our bunch
+that runs through edge 4 (begun by a pulse on edge 1, 2 or 3) then spans the
+trigger link's bunch 0 and becomes external bunch 0. The bunch counter's
+numbers are registers of the core clock, stepped on ``clk_bx`` edges, so they
+take the new numbering on edge 4 whether or not a pulse falls there, and the
+pulse on edge 8 steps them to bunch 1.
 
 Resets
 ~~~~~~
@@ -226,12 +230,13 @@ also reach the bin records at the east edge. It also keeps the copies of the
 two bunches before, and the difference of the two index bits picks the set
 that a word is judged by.
 
-The old numbering is kept for ``W + 1`` bunches after a rise and is not kept
-after the first rise following ``rst_n``. Each bunch bin records the external
-number of the bunch that it holds, written when the bin's bunch begins; the
-merge and the trigger count take the bunch number from that record, so a
-frame or triplet of a bunch filed under the old numbering carries the old
-number.
+The old numbering is kept for ``W + 1`` bunches from the new numbering's bunch
+0 and is not kept after the first rise following ``rst_n``. Each bunch bin
+records the external number of the bunch that it holds, written at the
+``clk_bx`` edge that ends the bunch, so that a bunch renumbered on a skipped
+edge 4 records its new number. The merge and the trigger count take the bunch
+number from that record, so a frame or triplet of a bunch filed under the old
+numbering carries the old number.
 
 Dispatch
 ~~~~~~~~
@@ -343,12 +348,14 @@ address and data: the request is a level in ``clk_ring``, synchronized into
 side performs the access in at most 8 core cycles (an offset-table access
 waits for the lane's next table cycle). The whole exchange takes at most three
 ``clk_ring`` edges, which fits the fixed four-edge gap between the last input
-byte and the first output byte. A packet that arrives while the previous one is
-still being sent is held in a second buffer. Neither reset can leave part of
-a write applied. The core takes address, data and type in the cycle in which it
-starts an access, and it applies a write only on a request that it has seen
-rise after its own reset. The ring side sends nothing for an exchange that its
-reset cut.
+byte and the first output byte. A packet that arrives while the previous one
+is still being sent is held in a second buffer. Neither reset can leave part
+of a write applied. The core takes address, data and type in the cycle in
+which it starts an access, and it applies a write only on a request that it
+has seen rise after its own reset. The ring side sends nothing for an exchange
+that its reset cut. The held command, address and data are registers of their
+own, loaded only when a request rises and cleared by neither reset, so the
+core never captures bytes that change under it.
 
 The outgoing packet does not wait for the core. We clear the data bytes of an
 own read when its last byte arrives and load the core's answer into them only
@@ -358,8 +365,15 @@ request's bytes or a mix of both. A core reset leaves the ring's request high
 until the core, once released, acknowledges it with no access. That takes up
 to 1 us, during which a new own access in the same buffer waits in its pending
 flag, and the answer of the old exchange is never loaded into the new packet.
+The buffer takes the bytes of the following packets meanwhile, so the node
+copies each own access on arrival and launches a waiting access whole from that
+copy. A later own access in the same buffer replaces a waiting one, and a
+forwarded packet leaves it waiting.
+
 The core starts an access only while both acknowledges are low, because its
-single read data register must hold until the ring side has taken it.
+single read data register must hold until the ring side has taken it. That
+register has no reset, because the ring side may still take it for two of its
+edges after a core reset has cleared the acknowledge.
 
 Sector partition
 ----------------
