@@ -488,8 +488,13 @@ test register may hold one of two things that the builder has not yet taken:
   cycles, in which 16 more deadlines can pass, so the counter has five bits.
 
 An end marker is never dropped. One that finds the output FIFO full waits in a
-counter and follows as soon as an entry frees; triplets that arrive while
-markers wait are dropped and counted, so the stream keeps its order.
+counter and follows as soon as an entry frees. Triplets that arrive while
+markers wait are dropped and counted, so the stream keeps its order. While
+``trip_ready`` stays 0 the markers arrive at one a bunch, plus the few bins
+that a cut catches up on. The counter has ten bits and stops at 1,023 rather
+than wrap, so every marker of a hold shorter than about 1,000 bunches follows
+in order. A hold that long has outlasted a full turn of the external bunch
+number, and the markers beyond the count are lost.
 The deadline comes before both limits that an unfinished search would break:
 
 * bin ``c - 1``, read by the search of ``c``, is reused for internal bunch

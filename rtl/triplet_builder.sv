@@ -77,7 +77,9 @@ module triplet_builder #(
   logic                     port_done;
   logic [3:0]               marker_bin;
   logic                     drop;
-  logic [4:0]               markers_waiting;
+  logic [9:0]               markers_waiting;    // saturates at 1,023
+  logic [9:0]               markers_next;
+  logic                     markers_held;
   logic                     marker_in;
   logic                     marker_out;
   logic                     fifo_empty;
@@ -322,23 +324,38 @@ module triplet_builder #(
   // A triplet needs two free entries. An end marker that finds the FIFO full waits in a
   // count behind the last entry, so the search never waits for the output; anything that
   // comes while markers wait is dropped if it is a triplet and counted if it is a marker.
-  assign bypass = fifo_empty && ready_seen && (markers_waiting == '0);
-  assign marker_out = (markers_waiting != '0) && !fifo_full;
+  assign bypass = fifo_empty && ready_seen && !markers_held;
+  assign marker_out = markers_held && !fifo_full;
   assign drop = product_valid && !bypass && product_has_pair
-                && ((fifo_count > 5'd14) || (markers_waiting != '0));
+                && ((fifo_count > 5'd14) || markers_held);
   assign fifo_push = marker_out
-                     || (product_valid && !bypass && (markers_waiting == '0) && !fifo_full
+                     || (product_valid && !bypass && !markers_held && !fifo_full
                          && !(drop && !product_marker_after));
   assign marker_in = product_valid && !bypass && product_marker_after
-                     && ((markers_waiting != '0) || fifo_full);
+                     && (markers_held || fifo_full);
   assign fifo_pop = ready_seen && !fifo_empty;
   assign trip_drop = drop;
+
+  // WAITING MARKERS
+  // One marker a bunch can arrive while trip_ready stays 0. The count holds up to 1,023,
+  // about a full turn of the external bunch number, and stops there rather than wrap. Its
+  // zero test is kept in a flop to stay off the FIFO's push path.
+  always_comb begin
+    markers_next = markers_waiting;
+    if (marker_in && !marker_out && (markers_waiting != '1)) begin
+      markers_next = markers_waiting + 10'd1;
+    end else if (marker_out && !marker_in) begin
+      markers_next = markers_waiting - 10'd1;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       markers_waiting <= '0;
+      markers_held <= 1'b0;
     end else begin
-      markers_waiting <= markers_waiting + 5'(marker_in) - 5'(marker_out);
+      markers_waiting <= markers_next;
+      markers_held <= (markers_next != '0);
     end
   end
 
