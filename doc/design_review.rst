@@ -206,12 +206,13 @@ Found while building the first RTL
        behind until they are cut.
      - medium
      - Eight job buffers let the next searches' reads go out while the current
-       one tests. A cache miss takes its entry at the lookup and its read takes
-       any slot that both arrays offer, so a read slot with no read waiting
-       goes to a write. The two quadrants of the centre u bucket are tested
-       together when their v hits fit in four slots, and a test with several
-       accepted pairs waits in a queue in the builder instead of stopping the
-       search.
+       one tests. A cache miss takes its entry at the lookup, and its u and v
+       buckets each take the first slot that their own array offers, so a read
+       slot with no read waiting goes to a write. The two quadrants of the
+       centre u bucket are tested together when their v hits fit in four slots,
+       a test with several accepted pairs waits in a four-entry queue in the
+       builder instead of stopping the search, and an end marker whose test
+       accepted nothing rides with the pairs before it.
      - bench run ``busy``
    * - F5
      - (protocol model) A sector whose stream waits behind a later bin fills

@@ -451,10 +451,12 @@ idle cycle, and the end marker travels with the last test of its search.
 
 A bucket read is kept in an eight-entry cache of u and v bucket pairs, tagged
 with bin and position. A needed pair that is in the cache, or on its way into
-it, is not read again. A miss takes its entry at the lookup. If the two arrays
-do not both offer the slot in that cycle, the read waits in a single queued
-read and the lookups of later jobs go on. An entry stays valid until its bin is
-cleared for reuse, and an entry that a buffered job uses is never replaced.
+it, is not read again. A miss takes its entry at the lookup, and its u and v
+buckets are read separately, each in the first slot that its own array offers.
+A bucket that finds no slot waits in that array's single queued read, and the
+lookups of later jobs go on. The entry is ready when both buckets have landed.
+It stays valid until its bin is cleared for reuse, and an entry that a buffered
+job uses is never replaced.
 The cache is what keeps the reads at two u and two v per x hit: the
 centre pair that the search of ``b - 1`` read for an early x hit of ``b`` is
 the lower pair of the search of ``b``, and the upper pair that the search of
@@ -484,8 +486,10 @@ test register may hold one of two things that the builder has not yet taken:
 * The end marker of an earlier search. The end marker of ``c`` is then owed:
   a counter keeps it, and owed markers enter the test register in order as
   soon as it is free, ahead of any test. The tests in front of them (one being
-  picked, two queued and the held one, at most 16 pairs each) take at most 64
-  cycles, in which 16 more deadlines can pass, so the counter has five bits.
+  picked, four queued and the held one, at most 16 pairs each) take at most 96
+  cycles, in which 24 more deadlines can pass, so the counter has five bits.
+  The builder never waits for the output, so this bound holds whatever
+  ``trip_ready`` does.
 
 An end marker is never dropped. One that finds the output FIFO full waits in a
 counter and follows as soon as an entry frees. Triplets that arrive while
@@ -538,10 +542,11 @@ With every quadrant of every x hit occupied at that rate, the u and v arrays
 carry two reads and two writes in every frame, so a slot that goes unused is
 lost for good. A read slot therefore goes to a write whenever no read is
 waiting, and a write slot whose write FIFO is empty serves a waiting read. The
-busy run holds this case (one x hit a bunch, alternating between two
-positions, with u and v in both bunches of each x hit) with no search cut. At
-the rated load most quadrants are empty and the search has margin. The
-workload run measures that case.
+u and v buckets of a pair are read on their own, so a slot is not lost because
+the other array writes in that cycle. The busy run holds this case (one x hit
+a bunch, alternating between two positions, with u and v in both bunches of
+each x hit) with no search cut. At the rated load most quadrants are empty and
+the search has margin. The workload run measures that case.
 
 The writers have two slots per four cycles, one hit every two core cycles.
 The links can bring one hit per core cycle per plane into one sector, and a u
@@ -561,11 +566,16 @@ Triplet builder and output
 
 The builder takes accepted pairs one per cycle, lowest u slot first and then
 lowest v slot. A test that brings accepted pairs or an end marker while the
-builder is busy waits in a two-entry queue, and the search waits only while
-that queue is full. The builder computes ``y`` and the residual, whose formats are in the
-interface, and writes the payload into a 16-entry output FIFO. The sector
-counts an accepted pair when its test enters the test register, so a test
-that waits there behind the builder past its bin's deadline is still counted.
+builder is busy waits in a four-entry queue, and the search waits only while
+that queue is full. An end marker whose test accepted nothing joins the newest
+test that still has pairs to pick, so it costs the builder no cycle of its own.
+At one x hit a bunch with four accepted pairs the builder is then busy exactly
+four cycles a bunch, and a search whose last test accepts nothing would
+otherwise add a fifth. The builder computes ``y`` and the residual, whose
+formats are in the interface, and writes the payload into a 16-entry output
+FIFO. The sector counts an accepted pair when its test enters the test
+register, so a test that waits there behind the builder past its bin's
+deadline is still counted.
 A triplet that finds the FIFO with fewer than two free entries is dropped and
 raises ``stat_trip_drop``, so that the end marker always has room.
 
@@ -851,8 +861,8 @@ The large register groups of the sector follow from the data flow:
 * Bucket cache: eight entries of a u and a v bucket, four 11-bit strips each,
   704 registers, and 64 slot-mask bits. The fine times are dropped because no
   search reads them.
-* FIFOs: the builder's output FIFO (16 entries of 34 bits, 544), its two-entry
-  test queue (2 x 134, 268) and the three write FIFOs (8 x 20 for x and
+* FIFOs: the builder's output FIFO (16 entries of 34 bits, 544), its four-entry
+  test queue (4 x 134, 536) and the three write FIFOs (8 x 20 for x and
   8 x 28 each for u and v, 608).
 * Triplet counts, 16 bins of 8 bits (128), and the read registers at the SRAM
   pins (64 for x and 44 each for u and v, whose fine bits are dropped).

@@ -5,11 +5,13 @@ module bucket_cache #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          write,
-  input  logic [INDEX_WIDTH-1:0]        write_entry,
+  input  logic                          write_u,
+  input  logic [INDEX_WIDTH-1:0]        write_u_entry,
   input  logic [63:0]                   write_u_bucket,
-  input  logic [63:0]                   write_v_bucket,
   input  logic [2:0]                    write_u_fill,
+  input  logic                          write_v,
+  input  logic [INDEX_WIDTH-1:0]        write_v_entry,
+  input  logic [63:0]                   write_v_bucket,
   input  logic [2:0]                    write_v_fill,
   output logic [ENTRIES-1:0][63:0]      u_bucket,
   output logic [ENTRIES-1:0][63:0]      v_bucket,
@@ -22,18 +24,25 @@ module bucket_cache #(
     return {fill > 3'd3, fill > 3'd2, fill > 3'd1, fill > 3'd0};
   endfunction
 
-  // The SRAM read registers feed an entry directly in the cycle after the read.
+  // The SRAM read registers feed an entry directly in the cycle after the read. The u and v
+  // halves of an entry are read on their own and land in different cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       u_bucket <= '0;
-      v_bucket <= '0;
       u_mask <= '0;
+    end else if (write_u) begin
+      u_bucket[write_u_entry] <= write_u_bucket;
+      u_mask[write_u_entry] <= slot_mask(write_u_fill);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      v_bucket <= '0;
       v_mask <= '0;
-    end else if (write) begin
-      u_bucket[write_entry] <= write_u_bucket;
-      v_bucket[write_entry] <= write_v_bucket;
-      u_mask[write_entry] <= slot_mask(write_u_fill);
-      v_mask[write_entry] <= slot_mask(write_v_fill);
+    end else if (write_v) begin
+      v_bucket[write_v_entry] <= write_v_bucket;
+      v_mask[write_v_entry] <= slot_mask(write_v_fill);
     end
   end
 

@@ -9,8 +9,10 @@ module flop_fifo #(
   input  logic [WIDTH-1:0]             push_data,
   input  logic                         pop,
   input  logic                         pop_two,     // with pop, the entry behind the head leaves too
+  input  logic                         mark_last,   // sets the top bit of the newest entry
   output logic [WIDTH-1:0]             head,
   output logic [WIDTH-1:0]             second,
+  output logic [WIDTH-1:0]             last,
   output logic                         empty,
   output logic                         full,
   output logic [$clog2(DEPTH+1)-1:0]   count
@@ -26,6 +28,7 @@ module flop_fifo #(
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] second_pointer;
   logic [POINTER_WIDTH-1:0] third_pointer;
+  logic [POINTER_WIDTH-1:0] last_pointer;
   logic                     do_push;
   logic                     do_pop;
   logic                     do_pop_two;
@@ -38,6 +41,8 @@ module flop_fifo #(
 
   assign second_pointer = (read_pointer == LAST_INDEX) ? '0 : read_pointer + 1'b1;
   assign third_pointer = (second_pointer == LAST_INDEX) ? '0 : second_pointer + 1'b1;
+  assign last_pointer = (write_pointer == '0) ? LAST_INDEX : write_pointer - 1'b1;
+  assign last = storage[last_pointer];
 
   // A push into a full FIFO is taken only when the head leaves in the same cycle.
   assign do_pop = pop && !empty;
@@ -50,8 +55,13 @@ module flop_fifo #(
       for (int i = 0; i < DEPTH; i++) begin
         storage[i] <= '0;
       end
-    end else if (do_push) begin
-      storage[write_pointer] <= push_data;
+    end else begin
+      if (do_push) begin
+        storage[write_pointer] <= push_data;
+      end
+      if (mark_last && !empty) begin
+        storage[last_pointer][WIDTH-1] <= 1'b1;
+      end
     end
   end
 

@@ -28,16 +28,21 @@ module pair_scheduler #(
   input  logic                           x_slot,
   input  logic [2:0]                     x_fill,
   input  logic [63:0]                    x_bucket,
-  output logic                           pair_wanted_any,
-  output logic                           pair_read,
-  output logic [7:0]                     pair_address,
+  output logic                           u_wanted,
+  output logic                           u_read,
+  output logic [7:0]                     u_address,
   input  logic                           u_slot,
-  input  logic                           v_slot,
   input  logic [2:0]                     u_fill,
+  output logic                           v_wanted,
+  output logic                           v_read,
+  output logic [7:0]                     v_address,
+  input  logic                           v_slot,
   input  logic [2:0]                     v_fill,
-  output logic                           cache_write,
-  output logic [INDEX_WIDTH-1:0]         cache_entry,
+  output logic                           cache_u_write,
+  output logic [INDEX_WIDTH-1:0]         cache_u_entry,
   output logic [2:0]                     cache_u_fill,
+  output logic                           cache_v_write,
+  output logic [INDEX_WIDTH-1:0]         cache_v_entry,
   output logic [2:0]                     cache_v_fill,
   input  logic [ENTRIES-1:0][63:0]       cache_u_bucket,
   input  logic [ENTRIES-1:0][63:0]       cache_v_bucket,
@@ -122,6 +127,8 @@ module pair_scheduler #(
   logic [ENTRIES-1:0][3:0]          tag_position;
   logic [ENTRIES-1:0]               arrived;
   logic [ENTRIES-1:0]               in_flight;
+  logic [ENTRIES-1:0]               u_landed;
+  logic [ENTRIES-1:0]               v_landed;
   logic [ENTRIES-1:0]               locked;
   logic [INDEX_WIDTH-1:0]           replace;
 
@@ -269,14 +276,6 @@ module pair_scheduler #(
   logic [INDEX_WIDTH-1:0]      victim;
   logic                        link;
   logic [INDEX_WIDTH-1:0]      link_entry;
-  logic [2:0]                  pair_pipe_valid;
-  logic [2:0][INDEX_WIDTH-1:0] pair_pipe_entry;
-  logic [2:0][2:0]             pair_pipe_u_fill;
-  logic [2:0][2:0]             pair_pipe_v_fill;
-  logic                        queued;
-  logic [INDEX_WIDTH-1:0]      queued_entry;
-  logic [7:0]                  queued_address;
-  logic                        slot_free;
   logic                        allocate;
 
   assign pair_live = pair_next_valid && busy[pair_job]
@@ -391,48 +390,77 @@ module pair_scheduler #(
   end
 
   // A miss takes its entry at the lookup, so later lookups of the same pair hit it while it
-  // is read. The read goes out at once when both arrays offer the slot, and otherwise waits
-  // in one queued read that asks the writers for the next slot. Lookups go on meanwhile.
-  assign slot_free = u_slot && v_slot;
-  assign allocate = pair_live && !hit && victim_found && (!queued || slot_free);
-  assign pair_wanted_any = queued;
-  assign pair_read = slot_free && (queued || allocate);
-  assign pair_address = queued ? queued_address : {key_bin, key_position};
+  // is read. Each array reads its half of the pair in the first slot that it offers, the
+  // other array's slots aside, and a half that finds no slot waits in that array's queued
+  // read, which asks the writer for the next slot. Lookups go on meanwhile.
+  logic u_free;
+  logic v_free;
+
+  assign u_free = !u_wanted || u_slot;
+  assign v_free = !v_wanted || v_slot;
+  assign allocate = pair_live && !hit && victim_found && u_free && v_free;
   assign link = pair_live && (hit || allocate);
   assign link_entry = hit ? hit_entry : victim;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queued <= 1'b0;
-      queued_entry <= '0;
-      queued_address <= '0;
-    end else if (allocate && (queued || !slot_free)) begin
-      queued <= 1'b1;
-      queued_entry <= victim;
-      queued_address <= {key_bin, key_position};
-    end else if (pair_read) begin
-      queued <= 1'b0;
+  for (genvar plane = 0; plane < 2; plane++) begin : g_plane
+    logic                        slot;
+    logic [2:0]                  fill;
+    logic                        read;
+    logic                        queued;
+    logic [INDEX_WIDTH-1:0]      queued_entry;
+    logic [7:0]                  queued_address;
+    logic [2:0]                  pipe_valid;
+    logic [2:0][INDEX_WIDTH-1:0] pipe_entry;
+    logic [2:0][2:0]             pipe_fill;
+
+    assign slot = (plane == 0) ? u_slot : v_slot;
+    assign fill = (plane == 0) ? u_fill : v_fill;
+    assign read = slot && (queued || allocate);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        queued <= 1'b0;
+        queued_entry <= '0;
+        queued_address <= '0;
+      end else if (allocate && (queued || !slot)) begin
+        queued <= 1'b1;
+        queued_entry <= victim;
+        queued_address <= {key_bin, key_position};
+      end else if (read) begin
+        queued <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pipe_valid <= '0;
+        pipe_entry <= '0;
+        pipe_fill <= '0;
+      end else begin
+        pipe_valid <= {pipe_valid[1:0], read};
+        pipe_entry <= {pipe_entry[1:0], queued ? queued_entry : victim};
+        pipe_fill <= {pipe_fill[1:0], fill};
+      end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pair_pipe_valid <= '0;
-      pair_pipe_entry <= '0;
-      pair_pipe_u_fill <= '0;
-      pair_pipe_v_fill <= '0;
-    end else begin
-      pair_pipe_valid <= {pair_pipe_valid[1:0], pair_read};
-      pair_pipe_entry <= {pair_pipe_entry[1:0], queued ? queued_entry : victim};
-      pair_pipe_u_fill <= {pair_pipe_u_fill[1:0], u_fill};
-      pair_pipe_v_fill <= {pair_pipe_v_fill[1:0], v_fill};
-    end
-  end
+  assign u_wanted = g_plane[0].queued;
+  assign u_read = g_plane[0].read;
+  assign u_address = g_plane[0].queued ? g_plane[0].queued_address : {key_bin, key_position};
+  assign v_wanted = g_plane[1].queued;
+  assign v_read = g_plane[1].read;
+  assign v_address = g_plane[1].queued ? g_plane[1].queued_address : {key_bin, key_position};
 
-  assign cache_write = pair_pipe_valid[2];
-  assign cache_entry = pair_pipe_entry[2];
-  assign cache_u_fill = pair_pipe_u_fill[2];
-  assign cache_v_fill = pair_pipe_v_fill[2];
+  assign cache_u_write = g_plane[0].pipe_valid[2];
+  assign cache_u_entry = g_plane[0].pipe_entry[2];
+  assign cache_u_fill = g_plane[0].pipe_fill[2];
+  assign cache_v_write = g_plane[1].pipe_valid[2];
+  assign cache_v_entry = g_plane[1].pipe_entry[2];
+  assign cache_v_fill = g_plane[1].pipe_fill[2];
+
+  // An entry has arrived when both halves have landed, and is in flight until then.
+  assign arrived = u_landed & v_landed;
+  assign in_flight = ~arrived;
 
   // A closed bin keeps its buckets until the bin is cleared for reuse, so an entry stays
   // good until then, whichever search read it.
@@ -441,8 +469,8 @@ module pair_scheduler #(
       tag_valid <= '0;
       tag_bin <= '0;
       tag_position <= '0;
-      arrived <= '0;
-      in_flight <= '0;
+      u_landed <= '1;
+      v_landed <= '1;
       replace <= '0;
     end else begin
       replace <= replace_next;
@@ -453,17 +481,20 @@ module pair_scheduler #(
         end
       end
 
-      if (cache_write) begin
-        arrived[cache_entry] <= 1'b1;
-        in_flight[cache_entry] <= 1'b0;
+      if (cache_u_write) begin
+        u_landed[cache_u_entry] <= 1'b1;
+      end
+
+      if (cache_v_write) begin
+        v_landed[cache_v_entry] <= 1'b1;
       end
 
       if (allocate) begin
         tag_valid[victim] <= 1'b1;
         tag_bin[victim] <= key_bin;
         tag_position[victim] <= key_position;
-        arrived[victim] <= 1'b0;
-        in_flight[victim] <= 1'b1;
+        u_landed[victim] <= 1'b0;
+        v_landed[victim] <= 1'b0;
       end
     end
   end

@@ -172,9 +172,12 @@ module sector #(
   logic         x_read;
   logic [7:0]   x_address;
   logic         x_slot;
-  logic         pair_wanted;
-  logic         pair_read;
-  logic [7:0]   pair_address;
+  logic         u_wanted;
+  logic         u_read;
+  logic [7:0]   u_address;
+  logic         v_wanted;
+  logic         v_read;
+  logic [7:0]   v_address;
   logic         u_slot;
   logic         v_slot;
   logic [2:0]   x_read_fill;
@@ -231,9 +234,9 @@ module sector #(
     .queued_bin   (u_queued_bin),
     .clear        (bin_clear),
     .clear_bin    (bin_clear_bin),
-    .read_wanted  (pair_wanted),
-    .read_request (pair_read),
-    .read_address (pair_address),
+    .read_wanted  (u_wanted),
+    .read_request (u_read),
+    .read_address (u_address),
     .read_slot    (u_slot),
     .read_fill    (u_read_fill),
     .nonzero      (u_nonzero),
@@ -257,9 +260,9 @@ module sector #(
     .queued_bin   (v_queued_bin),
     .clear        (bin_clear),
     .clear_bin    (bin_clear_bin),
-    .read_wanted  (pair_wanted),
-    .read_request (pair_read),
-    .read_address (pair_address),
+    .read_wanted  (v_wanted),
+    .read_request (v_read),
+    .read_address (v_address),
     .read_slot    (v_slot),
     .read_fill    (v_read_fill),
     .nonzero      (v_nonzero),
@@ -310,8 +313,10 @@ module sector #(
   );
 
   // BUCKET CACHE
-  logic                         cache_write;
-  logic [INDEX_WIDTH-1:0]       cache_entry;
+  logic                         cache_u_write;
+  logic [INDEX_WIDTH-1:0]       cache_u_entry;
+  logic                         cache_v_write;
+  logic [INDEX_WIDTH-1:0]       cache_v_entry;
   logic [2:0]                   cache_u_fill;
   logic [2:0]                   cache_v_fill;
   logic [ENTRIES-1:0][63:0]     cache_u_bucket;
@@ -322,11 +327,13 @@ module sector #(
   bucket_cache #(.ENTRIES(ENTRIES)) u_cache (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
-    .write          (cache_write),
-    .write_entry    (cache_entry),
+    .write_u        (cache_u_write),
+    .write_u_entry  (cache_u_entry),
     .write_u_bucket (u_bucket),
-    .write_v_bucket (v_bucket),
     .write_u_fill   (cache_u_fill),
+    .write_v        (cache_v_write),
+    .write_v_entry  (cache_v_entry),
+    .write_v_bucket (v_bucket),
     .write_v_fill   (cache_v_fill),
     .u_bucket       (cache_u_bucket),
     .v_bucket       (cache_v_bucket),
@@ -373,16 +380,21 @@ module sector #(
     .x_slot         (x_slot),
     .x_fill         (x_read_fill),
     .x_bucket       (x_bucket),
-    .pair_wanted_any (pair_wanted),
-    .pair_read      (pair_read),
-    .pair_address   (pair_address),
+    .u_wanted       (u_wanted),
+    .u_read         (u_read),
+    .u_address      (u_address),
     .u_slot         (u_slot),
-    .v_slot         (v_slot),
     .u_fill         (u_read_fill),
+    .v_wanted       (v_wanted),
+    .v_read         (v_read),
+    .v_address      (v_address),
+    .v_slot         (v_slot),
     .v_fill         (v_read_fill),
-    .cache_write    (cache_write),
-    .cache_entry    (cache_entry),
+    .cache_u_write  (cache_u_write),
+    .cache_u_entry  (cache_u_entry),
     .cache_u_fill   (cache_u_fill),
+    .cache_v_write  (cache_v_write),
+    .cache_v_entry  (cache_v_entry),
     .cache_v_fill   (cache_v_fill),
     .cache_u_bucket (cache_u_bucket),
     .cache_v_bucket (cache_v_bucket),

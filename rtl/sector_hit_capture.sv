@@ -103,8 +103,10 @@ module sector_hit_capture #(
     .push_data (entry),
     .pop       (pop),
     .pop_two   (1'b0),
+    .mark_last (1'b0),
     .head      (head),
     .second    (),
+    .last      (),
     .empty     (empty),
     .full      (full),
     .count     (fifo_count)

@@ -96,14 +96,23 @@ module triplet_builder #(
   // short queue, so a test with several accepted pairs does not stop the search. The search
   // waits only while the queue is full. Tests with neither were counted and are let go.
   localparam int RESULT_WIDTH = 1 + SEARCH_WIDTH + 11 * U_SLOTS + 44 + 13 + 11 + 5;
-  localparam int WAITING = 2;
+  localparam int WAITING = 4;
 
   logic [RESULT_WIDTH-1:0] result;
   logic [RESULT_WIDTH-1:0] waiting_head;
+  logic [RESULT_WIDTH-1:0] waiting_last;
+  logic [2:0]              waiting_count;
   logic                    waiting_empty;
   logic                    waiting_full;
   logic                    waiting_push;
   logic                    waiting_pop;
+  logic                    lone_marker;
+  logic                    last_leaving;
+  logic                    join_last;
+  logic                    join_load;
+  logic                    join_pending;
+  logic                    join_pick;
+  logic                    joined;
   logic                    next_marker;
   logic [SEARCH_WIDTH-1:0] next_pairs;
   logic [U_SLOTS-1:0][10:0] next_u;
@@ -118,7 +127,19 @@ module triplet_builder #(
   assign result = {test_marker, accept, test_u_strip, test_v_strip, test_scaled, test_x_strip, test_x_fine};
   assign waiting_pop = !several && !waiting_empty;
   assign waiting_push = test_valid && !hold && (several || !waiting_empty)
-                        && (test_marker || (accept != '0));
+                        && (test_marker || (accept != '0)) && !joined;
+
+  // END MARKER JOIN
+  // An end marker whose test accepted nothing rides with the newest test that still has
+  // pairs to pick, so that it costs the pick no cycle of its own. Without this a search whose
+  // last test accepts nothing puts five pick cycles into a bunch of four accepted pairs.
+  assign lone_marker = test_valid && !hold && test_marker && (accept == '0);
+  assign last_leaving = waiting_pop && (waiting_count == 3'd1);
+  assign join_last = lone_marker && !waiting_empty && !last_leaving && !waiting_last[RESULT_WIDTH-1];
+  assign join_load = lone_marker && last_leaving && !waiting_head[RESULT_WIDTH-1];
+  assign join_pending = lone_marker && waiting_empty && several && !pending_marker;
+  assign join_pick = lone_marker && waiting_empty && !several && pick_pair && !pending_marker;
+  assign joined = join_last || join_load || join_pending || join_pick;
 
   flop_fifo #(
     .WIDTH (RESULT_WIDTH),
@@ -130,20 +151,23 @@ module triplet_builder #(
     .push_data (result),
     .pop       (waiting_pop),
     .pop_two   (1'b0),
+    .mark_last (join_last),
     .head      (waiting_head),
     .second    (),
+    .last      (waiting_last),
     .empty     (waiting_empty),
     .full      (waiting_full),
-    .count     ()
+    .count     (waiting_count)
   );
 
   // The pick takes the oldest waiting test, else the one in the test register.
   always_comb begin
     if (!waiting_empty) begin
       {next_marker, next_pairs, next_u, next_v, next_scaled, next_x, next_fine} = waiting_head;
+      next_marker = next_marker || join_load;
     end else begin
       {next_marker, next_pairs, next_u, next_v, next_scaled, next_x, next_fine} = result;
-      next_marker = test_valid && test_marker;
+      next_marker = test_valid && test_marker && !join_pick;
       next_pairs = test_valid ? accept : '0;
     end
   end
@@ -181,6 +205,9 @@ module triplet_builder #(
     end else begin
       if (pick_pair) begin
         pending_pairs[pick_index] <= 1'b0;
+      end
+      if (join_pending) begin
+        pending_marker <= 1'b1;
       end
     end
   end
@@ -235,7 +262,7 @@ module triplet_builder #(
     end else begin
       pick_valid <= pick_pair || pick_marker;
       pick_has_pair <= pick_pair;
-      pick_marker_after <= pick_marker;
+      pick_marker_after <= pick_marker || join_pick;
       pick_x <= pending_x;
       pick_fine <= pending_fine;
       pick_difference <= $signed({1'b0, pick_u}) - $signed({1'b0, pick_v});
@@ -369,8 +396,10 @@ module triplet_builder #(
     .push_data ((drop || marker_out) ? marker_token : token),
     .pop       (fifo_pop),
     .pop_two   (attach),
+    .mark_last (1'b0),
     .head      (fifo_head),
     .second    (fifo_second),
+    .last      (),
     .empty     (fifo_empty),
     .full      (fifo_full),
     .count     (fifo_count)

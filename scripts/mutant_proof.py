@@ -283,8 +283,8 @@ endmodule
 
 # The design's stereo bucket writer and a mutated copy, named bucket_writer_mutant, whose array is
 # sram_256x64_mutant. The cache reads the v writer's read register only three edges after an
-# accepted pair read (pair_scheduler: cache_write is pair_read through pair_pipe_valid, and pair_read
-# needs both writers' read slots), so read_data must agree only there.
+# accepted v read (pair_scheduler: cache_v_write is v_read through the v plane's pipe_valid, and
+# v_read needs the v writer's read slot), so read_data must agree only there.
 WRITE_THROUGH_MITER = '''// The design's v writer and a copy with the macro's read enable held at 1, with a functional SRAM model.
 module write_through_miter #(
     parameter int TAKE = 3,                  // edges from an accepted read to the cache's sample
