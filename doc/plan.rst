@@ -569,7 +569,7 @@ lowest v slot. A test that brings accepted pairs or an end marker while the
 builder is busy waits in a four-entry queue, and the search waits only while
 that queue is full. An end marker whose test accepted nothing joins the newest
 test that still has pairs to pick, so it costs the builder no cycle of its own.
-At one x hit a bunch with four accepted pairs the builder is then busy exactly
+At one x hit a bunch with four accepted pairs the builder is then busy at most
 four cycles a bunch, and a search whose last test accepts nothing would
 otherwise add a fifth. The builder computes ``y`` and the residual, whose
 formats are in the interface, and writes the payload into a 16-entry output

@@ -105,7 +105,8 @@ What is still open
 * The lone-search case with TOLERANCE 8 still cuts 2 searches in one seed. These searches
   accept up to 16 pairs a test, and the builder's one pair a cycle holds them behind the
   searches before.
-* The twelve bench runs pass on the final RTL, and so do the busy and reset runs at seeds 1
+* The twelve runs of ``make bench`` pass on the final RTL (figures ``lone_triplet_cycles`` 9
+  and ``triplets_per_bunch`` 4.000, as before), and so do the busy and reset runs at seeds 1
   to 10. The sector was synthesized only with the tried start rule still in (46,812 cells,
   8,443 registers against 45,152 and 8,126 before, the estimate still met by 0.02 ns), so
   the final RTL's cells and timing are not known until the next layout run.
