@@ -578,7 +578,9 @@ Every port has a register next to it. Budgets are the project's own.
        entry in each cycle in which that register is 1; every entry sent with
        ``trip_valid`` or ``trip_done`` is taken. The top holds ``trip_ready``
        at 1 only while its capture buffer can take every entry that may
-       already be on its way.
+       already be on its way. While it is 0 the sector keeps up to 1,023
+       end markers (one a bunch) and sends them in order once it is 1
+       again.
    * - ``count_value[7:0]``, ``count_bin[3:0]``
      - out
      - ``clk_bx``
