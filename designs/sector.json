@@ -93,7 +93,10 @@
       "+test=backpressure",
       "+test=busy",
       "+test=overload",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=merge_burst",
+      "+test=merge_lag",
+      "+test=drop_count"
     ]
   },
   "spec": "doc/plan.rst",

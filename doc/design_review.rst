@@ -294,3 +294,45 @@ Found while building the first RTL
      - medium
      - The first frame is loaded once the index reaches ``LATENCY + 4``.
      - bench run ``latency`` (also ``+test=latency_lowered`` alone)
+
+Found against the laid-out design
+---------------------------------
+
+These are faults of the RTL that were shown on legal input after the first
+layout. The rows keep the numbers of the list in which they were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A2
+     - One bunch of six accepted triplets in each sector, with every buffer
+       empty, lost six of its 24 triplets to DERAND_DROP, because the merge
+       counted its lag from the current bunch and the searches of a bunch
+       start only ``LATE_WINDOW + 4`` bunches after it.
+     - high
+     - The merge's lag must count only what its searches allow, so that a
+       burst that fits the sectors' output FIFOs always leaves.
+     - bench run ``merge_burst``
+   * - A3
+     - A sustained excess whose bunches each came from one sector was never
+       dropped by the merge, which fell 32 bunches behind, so triplets left
+       with the number of the bunch 32 later.
+     - high
+     - A lagging merge must bound its lag whatever the spread of the excess
+       over the sectors, so every triplet leaves in bunch order with its own
+       bunch's number.
+     - bench run ``merge_lag``
+   * - A4
+     - Under a flood with ``trk_ready`` low, DERAND_DROP counted one drop a
+       cycle from a saturating count, went on rising after the last drop and
+       left hundreds of counted triplets in no counter.
+     - high
+     - Every drop is counted in its own cycle, so that frames equal the
+       triplets out plus TRIPLET_DROP and DERAND_DROP.
+     - bench run ``drop_count``

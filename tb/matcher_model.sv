@@ -344,6 +344,7 @@ package matcher_model_pkg;
     int room_doubts;
     int frames_from;             // frames before this internal bunch are not checked
     int overload_sector;         // searches the model leaves uncertain
+    bit overload_every_sector;   // the same for all four sectors
     int overload_from;
     int overload_until;
     int whole_from;              // marker-limited bunches from here on arrive whole or not at all
@@ -406,6 +407,7 @@ package matcher_model_pkg;
       room_doubts = 0;
       frames_from = 0;
       overload_sector = -1;
+      overload_every_sector = 0;
       overload_from = -(1 << 30);
       overload_until = -1;
       whole_from = 1 << 30;
@@ -625,7 +627,7 @@ package matcher_model_pkg;
       longint start;
       key = sector * 3 + hit.plane;
       while (fifo_done[key].size() > 0 && fifo_done[key][0] <= hit.pin_edge) void'(fifo_done[key].pop_front());
-      if (fifo_done[key].size() >= 6 || (sector == overload_sector && hit.pin_bunch >= overload_from
+      if (fifo_done[key].size() >= 6 || ((sector == overload_sector || overload_every_sector) && hit.pin_bunch >= overload_from
                                           && hit.pin_bunch <= overload_until)) begin
         doubt = 1;
         count(STAT_WRITE_DROP, 0);
@@ -789,7 +791,7 @@ package matcher_model_pkg;
         if (search_end[s] > start) start = search_end[s];
         deadline = edge_estimate(bunch + latency + 2);
         search_end[s] = start + tests;
-        if (s == overload_sector && bunch >= overload_from && bunch <= overload_until)
+        if ((s == overload_sector || overload_every_sector) && bunch >= overload_from && bunch <= overload_until)
           search_end[s] = deadline + SEARCH_MARGIN;
         for (int i = first; i < group.triplet.size(); i++)
           if (!group.triplet[i].sure) other_doubt = 1;

@@ -2082,6 +2082,9 @@
       "pairless_cut": test_pairless_cut();
       "latency_lowered": test_latency_lowered();
       "smoke":        test_smoke();
+      "merge_burst":  test_merge_burst();
+      "merge_lag":    test_merge_lag();
+      "drop_count":   test_drop_count();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

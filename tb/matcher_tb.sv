@@ -927,6 +927,7 @@ module matcher_tb;
   endfunction
 
   `include "matcher_scenarios.svh"
+  `include "merge_ring_scenarios.svh"
 
   // MAIN
   // The power-up reset is asserted 5 ps after time 0 rather than at time 0,

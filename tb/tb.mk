@@ -2,6 +2,7 @@
 TB_BUILD := $(BUILD)/tb
 TB_TOP := matcher_tb
 TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
+TB_RUNS += merge_burst merge_lag drop_count
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
 PERIOD_NS ?= 7.35
@@ -17,7 +18,8 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
 TB_RTL_LIST ?= rtl/matcher.f
 # The probe reaches into the sectors, so it stays out of the sign-off bench (designs/matcher.json).
 TB_PROBES := tb/pair_accept_probe.sv
-TB_SOURCES = $(shell cat $(TB_RTL_LIST)) $(shell grep -v '^+' tb/matcher_tb.f) tb/matcher_scenarios.svh $(TB_PROBES)
+TB_SOURCES = $(shell cat $(TB_RTL_LIST)) $(shell grep -v '^+' tb/matcher_tb.f) tb/matcher_scenarios.svh \
+	tb/merge_ring_scenarios.svh $(TB_PROBES)
 
 .PHONY: bench bench-build bench-sim
 

@@ -1,0 +1,158 @@
+  // MERGE BURST
+  // One bunch gives each sector one x hit whose centre u and v buckets hold
+  // two u and three v hits, all six pairs accepted: 24 triplets that fit the
+  // sectors' output FIFOs while the derandomizer is empty, so every one must
+  // leave. The v hits take three bunches of the link and are sent up to two
+  // bunches late, inside LATE_WINDOW 5.
+  task automatic test_merge_burst();
+    int status[STATUS_COUNT];
+    longint burst[$];
+    start_scenario("one bunch of six triplets in every sector", {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                   {5, 11, 4}, 0);
+    for (int round = 0; round < 2; round++) begin
+      planned_hit_t plan[$];
+      longint bunch;
+      bunch = trig_abs + 2;
+      for (int sector = 0; sector < 4; sector++) begin
+        int base;
+        int fine;
+        base = 512 * sector + 32 * (4 + 6 * round + sector);
+        fine = (round == 0) ? 8 : 24;
+        plan.push_back(stim.make_hit(PLANE_X, base + 16, int'(bunch), fine, int'(bunch), sector));
+        for (int i = 0; i < 2; i++) plan.push_back(stim.make_hit(PLANE_U, base + 14 + 2 * i, int'(bunch), fine));
+        for (int i = 0; i < 3; i++) plan.push_back(stim.make_hit(PLANE_V, base + 15 + i, int'(bunch), fine));
+        expect_case($sformatf("six triplets of one x hit in sector %0d", sector), base + 16, bunch);
+      end
+      put_plan(plan);
+      burst.push_back(bunch);
+      wait_bunches(model.latency + model.late_window + 10);
+    end
+    end_scenario(status);
+
+    foreach (burst[i]) begin
+      int bunch;
+      int arrived;
+      bunch = internal_of(burst[i]);
+      arrived = model.received_in_bunch.exists(bunch) ? model.received_in_bunch[bunch] : 0;
+      $display("  internal bunch %0d: %0d of 24 triplets left, frame %0d", bunch, arrived,
+               model.frame_seen.exists(bunch) ? model.frame_seen[bunch] : -1);
+      if (arrived != 24) fail($sformatf("%0d of the 24 triplets of internal bunch %0d left, expected all", arrived, bunch));
+    end
+    if (status[STAT_DERAND_DROP] != 0)
+      fail($sformatf("DERAND_DROP is %0d after bursts that fit the sectors' output FIFOs", status[STAT_DERAND_DROP]));
+    check_intent();
+  endtask
+
+  // ONE SECTOR A BUNCH
+  // Every second bunch b one sector in turn gets an early x hit with four u
+  // and four v hits at its position in b and four of each in b - 1, all 64
+  // pairs accepted: 48 triplets in bunch b and 16 in b - 1, about 32 a bunch,
+  // and no bunch has triplets in two sectors. The position moves with each
+  // event, so no payload comes back within 100 bunches and a triplet labelled
+  // with another bunch's number matches no expected one.
+  task automatic test_merge_lag();
+    int status[STATUS_COUNT];
+    longint first;
+    int turns;
+    int order_errors;
+    int last_bunch;
+    start_scenario("sustained excess from one sector a bunch", {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                   {2, 12, 6}, 0);
+    // Each sector's builder gets 64 pairs every eight bunches, more than it
+    // takes, so searches are cut behind its backlog, which the model does not time.
+    model.derand_doubt = 1;
+    model.overload_every_sector = 1;
+    model.overload_from = internal;
+    model.overload_until = internal + 120;
+    turns = 48;
+    first = trig_abs + 3;
+    for (int turn = 0; turn < turns; turn++) begin
+      planned_hit_t plan[$];
+      longint bunch;
+      int base;
+      bunch = first + 2 * turn;
+      while (trig_abs + 1 < bunch - 1) wait_bunch();
+      base = 512 * (turn % 4) + 32 * (1 + (turn / 4) % 14);
+      plan.push_back(stim.make_hit(PLANE_X, base + 15, int'(bunch), 4 + turn % 8, int'(bunch), 0));
+      for (int rel = -1; rel <= 0; rel++)
+        for (int i = 0; i < 4; i++) begin
+          plan.push_back(stim.make_hit(PLANE_U, base + 13 + i, int'(bunch) + rel, 12, int'(bunch) + rel, i));
+          plan.push_back(stim.make_hit(PLANE_V, base + 15 + i, int'(bunch) + rel, 12, int'(bunch) + rel, i));
+        end
+      put_plan(plan);
+    end
+    wait_bunches(4);
+    end_scenario(status);
+
+    // bunch order, and every triplet under its own bunch's number
+    order_errors = 0;
+    last_bunch = -1;
+    foreach (model.matched[i]) begin
+      if (model.matched[i].matched_bunch < last_bunch) begin
+        order_errors++;
+        if (order_errors <= 5)
+          fail($sformatf("triplet %h of internal bunch %0d left after one of internal bunch %0d", model.matched[i].data,
+                         model.matched[i].matched_bunch, last_bunch));
+      end else last_bunch = model.matched[i].matched_bunch;
+    end
+    $display("  %0d triplets left, %0d under their own bunch's number, %0d out of bunch order", model.triplets_received,
+             model.matched.size(), order_errors);
+    if (model.matched.size() != model.triplets_received)
+      fail($sformatf("%0d triplets left that the model could not place under their own bunch's number",
+                     model.triplets_received - model.matched.size()));
+    if (status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP] == 0) fail("bench: the excess was never dropped");
+    check_acceptance(status);
+  endtask
+
+  // DROP COUNT
+  // For 300 bunches each sector gets one x hit a bunch at one position, with
+  // a u and a v hit there in every bunch, while trk_ready is 0: about 16
+  // accepted triplets a bunch against the port's four, so the sectors' output
+  // FIFOs and the derandomizer overflow. After 20 quiet bunches and a drain,
+  // every triplet that a frame counted has left or is in TRIPLET_DROP or
+  // DERAND_DROP, and DERAND_DROP no longer moves.
+  task automatic test_drop_count();
+    int status[STATUS_COUNT];
+    int position[4] = '{5, 9, 2, 12};
+    int drops_first;
+    int drops_later;
+    int idle;
+    start_scenario("flood with trk_ready low, then a drain", {REG_TOLERANCE, REG_EDGE_WINDOW}, {63, 0}, 0);
+    model.derand_doubt = 1;
+    stall_from = core_edge;
+    stall_to = 1 << 40;
+    for (int b = 0; b < 300; b++) begin
+      planned_hit_t plan[$];
+      int bunch;
+      bunch = int'(trig_abs + 1);
+      for (int sector = 0; sector < 4; sector++) begin
+        int base;
+        base = 512 * sector + 32 * position[sector];
+        plan.push_back(stim.make_hit(PLANE_X, base + 16, bunch, $urandom_range(31, 0), bunch, sector));
+        plan.push_back(stim.make_hit(PLANE_U, base + $urandom_range(31, 0), bunch, $urandom_range(31, 0), bunch, sector));
+        plan.push_back(stim.make_hit(PLANE_V, base + $urandom_range(31, 0), bunch, $urandom_range(31, 0), bunch, sector));
+      end
+      put_plan(plan);
+      wait_bunch();
+    end
+    stall_to = core_edge + 1;
+    wait_bunches(20);
+
+    // drained once trk_valid has stayed low for 64 core cycles
+    idle = 0;
+    for (int i = 0; i < 20000 && idle < 64; i++) begin
+      @(posedge clk_core);
+      idle = (trk_valid === 1'b1) ? 0 : idle + 1;
+    end
+    if (idle < 64) fail("bench: the derandomizer did not drain");
+    ring_read(REG_STATUS + STAT_DERAND_DROP, drops_first);
+    repeat (1500) @(posedge clk_core);
+    ring_read(REG_STATUS + STAT_DERAND_DROP, drops_later);
+    $display("  DERAND_DROP %0d after the drain, %0d 1,500 core cycles later", drops_first, drops_later);
+    if (drops_later != drops_first) fail($sformatf("DERAND_DROP rose from %0d to %0d after the last triplet had left", drops_first, drops_later));
+
+    // The sectors' output FIFOs drop at this load, which the model does not time.
+    model.status_max[STAT_TRIPLET_DROP] = 65535;
+    end_scenario(status);
+    check_acceptance(status);
+  endtask
