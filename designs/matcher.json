@@ -85,7 +85,8 @@
       "+test=random +seed=1",
       "+test=merge_burst",
       "+test=merge_lag",
-      "+test=drop_count"
+      "+test=drop_count",
+      "+test=realign_numbering"
     ]
   },
   "spec": "doc/plan.rst",

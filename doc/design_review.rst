@@ -336,3 +336,12 @@ layout. The rows keep the numbers of the list in which they were reported.
      - Every drop is counted in its own cycle, so that frames equal the
        triplets out plus TRIPLET_DROP and DERAND_DROP.
      - bench run ``drop_count``
+   * - A8
+     - A realignment that skips the trigger link's edge 4 gave the bunch of
+       the committed ``clk_bx`` pulse after the rise the old numbering's next
+       number, so no bunch was numbered 0.
+     - medium
+     - The bunch that starts at the first bunch edge after the rise is
+       external bunch 0, also when its pulse was committed before the rise
+       was seen.
+     - bench runs ``realign_numbering`` and ``align``

@@ -2085,6 +2085,7 @@
       "merge_burst":  test_merge_burst();
       "merge_lag":    test_merge_lag();
       "drop_count":   test_drop_count();
+      "realign_numbering": test_realign_numbering();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

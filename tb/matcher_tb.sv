@@ -224,8 +224,9 @@ module matcher_tb;
         numbering_pending = 0;
         keep_left = 0;
         dut_wrapped = 0;
-      end else if (on_edge) begin
-        ext = trig_ext;
+      end else if (on_edge || (numbering_pending && core_edge >= rise_edge)) begin
+        // A committed pulse after the rise starts new bunch 0, and the next trigger edge's bunch is 1.
+        ext = on_edge ? trig_ext : 0;
         if (numbering_pending) begin
           numbering_pending = 0;
           dut_ext_old = (dut_ext < 0) ? -1 : wrap1024(dut_ext + 1);
@@ -250,7 +251,9 @@ module matcher_tb;
     end
 
     // hit words that our clk_hit takes at this edge
-    if (dut_aligned && !realign && mod4(core_edge - dut_phase) % 2 == 0) report_hits();
+    // A realignment by an even number of core cycles keeps every clk_hit edge.
+    if (dut_aligned && (!realign || mod4(trig_phase - dut_phase) % 2 == 0) && mod4(core_edge - dut_phase) % 2 == 0)
+      report_hits();
   endtask
 
   always @(posedge clk_core) core_edge_step();

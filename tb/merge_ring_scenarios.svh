@@ -156,3 +156,64 @@
     end_scenario(status);
     check_acceptance(status);
   endtask
+
+  // REALIGNMENT THAT SKIPS EDGE 4
+  // The trigger link moves by two core cycles, so the clk_bx pulse that is
+  // committed when the next bx_bcr rise is seen falls 2 core cycles into the
+  // rise bunch, after the rise, and the next pulse on edge 8. The bunch that
+  // the committed pulse starts is new bunch 0. A triplet stamped 0 is sent as
+  // word 0 at the clk_hit edge 6 core cycles into the rise bunch and one
+  // stamped 1 at edge 10.
+  task automatic test_realign_numbering();
+    int status[STATUS_COUNT];
+    for (int late_window = 1; late_window <= 5; late_window++) begin
+      planned_hit_t plan[$];
+      longint rise;
+      longint rise_start;
+      int zero;
+      int stamped[2];
+      start_scenario($sformatf("realignment that skips edge 4 at LATE_WINDOW %0d", late_window),
+                     {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE}, {late_window, 12, 20}, 0);
+      frame_trace = 1;
+      wait_bunches(4);
+      repeat (3) @(posedge clk_core);
+      #(period_ns / 8.0);
+      trig_phase = (trig_phase + 2) % 4;
+      wait_bunches(4);
+
+      rise = trig_abs + 1;
+      rise_start = edge_of_bunch(rise);
+      bcr_request = 1;
+      for (int k = 0; k < 2; k++) begin
+        stamped[k] = stim.track(plan, 1 + k, 6 + 3 * k, 2, int'(rise + 1 + k), 12, int'(rise + 1 + k), 12,
+                                int'(rise + 1 + k), 12);
+        foreach (plan[i]) plan[i].slot = 2;
+        put_plan(plan);
+      end
+      wait_bunches(3);
+
+      zero = -1;
+      foreach (pulse_edge[i]) if (pulse_edge[i] == rise_start + 2) zero = i;
+      if (zero < 0) fail($sformatf("bench: no clk_bx pulse 2 core cycles into the rise bunch (edge %0d)", rise_start + 2));
+      for (int k = 0; k < 2; k++)
+        expect_case($sformatf("triplet stamped %0d after the realignment", k), stamped[k], internal0_abs + zero + k);
+      end_scenario(status);
+
+      for (int k = 0; k < 2 && zero >= 0; k++) begin
+        int field;
+        field = -1;
+        foreach (model.matched[j])
+          if (model.matched[j].data[31:21] == 11'(stamped[k])) field = model.matched[j].data[47:38];
+        $display("  stamp %0d: internal bunch %0d, triplet bunch field %0d, frame %h", k, zero + k,
+                 field, frame_word.exists(zero + k) ? frame_word[zero + k] : 16'hxxxx);
+        if (field != k) fail($sformatf("the triplet stamped %0d did not leave with bunch field %0d", k, k));
+        if (!frame_word.exists(zero + k) || frame_word[zero + k] !== {8'(k), 8'd1})
+          fail($sformatf("frame of internal bunch %0d is %h, expected bunch %0d and count 1", zero + k,
+                         frame_word.exists(zero + k) ? frame_word[zero + k] : 16'hxxxx, k));
+      end
+      check_intent();
+      frame_trace = 0;
+      frame_word.delete();
+      traced_hit.delete();
+    end
+  endtask
