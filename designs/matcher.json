@@ -86,7 +86,9 @@
       "+test=merge_burst",
       "+test=merge_lag",
       "+test=drop_count",
-      "+test=realign_numbering"
+      "+test=realign_numbering",
+      "+test=ring_after_reset",
+      "+test=reset_mid_access"
     ]
   },
   "spec": "doc/plan.rst",

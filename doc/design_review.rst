@@ -345,3 +345,20 @@ layout. The rows keep the numbers of the list in which they were reported.
        external bunch 0, also when its pulse was committed before the rise
        was seen.
      - bench runs ``realign_numbering`` and ``align``
+   * - A9
+     - After ``rst_n`` alone, an own access that waited behind the open
+       exchange of its buffer was launched over the next packet's bytes, and
+       the core took a read as a write to TOLERANCE or SCALE_X.
+     - high
+     - A waiting access is launched only while its buffer still holds its
+       packet.
+     - bench run ``ring_after_reset``
+   * - A10
+     - The held access and the read data were cleared asynchronously by the
+       ring reset and the core reset while the other side could still capture
+       them, so a reset near a capture edge could give a mix of two accesses.
+     - high
+     - Held access and read data do not change while the other side may
+       capture them.
+     - bench run ``reset_mid_access`` with ``make bench``, whose build binds
+       the ring handshake probe

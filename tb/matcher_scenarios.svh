@@ -2086,6 +2086,8 @@
       "merge_lag":    test_merge_lag();
       "drop_count":   test_drop_count();
       "realign_numbering": test_realign_numbering();
+      "ring_after_reset": test_ring_after_reset();
+      "reset_mid_access": test_reset_mid_access();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

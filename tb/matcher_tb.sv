@@ -493,6 +493,7 @@ module matcher_tb;
   int           next_tag = 1;
   int           current_tx_tag = 0;
   realtime      rst_release_time = -1000.0;
+  realtime      own_read_zero_until = -1000.0;  // an own read may wait behind an exchange left open by rst_n
   bit           x_check_ring = 0;
   int           table_access_count = 0;
 
@@ -578,7 +579,7 @@ module matcher_tb;
         expected.data_any = (address == REG_CONTROL) || matcher_registers::is_status(address);
         expected.data_expected = regs.read(address);
         if (reg_alternative.exists(address)) expected.alternative = reg_alternative[address];
-        expected.zero_allowed = core_access_doubt();
+        expected.zero_allowed = core_access_doubt() || $realtime < own_read_zero_until;
       end
       ring_recent.push_back(access);
       if (ring_recent.size() > 16) void'(ring_recent.pop_front());
@@ -927,6 +928,21 @@ module matcher_tb;
     for (int i = accept_x.size() - 1; i >= 0; i--)
       if (accept_x[i] == x && accept_edge[i] <= offer) return offer - accept_edge[i];
     return -1;
+  endfunction
+
+  // RING HANDSHAKE PROBE
+  // tb/ring_handshake_probe.sv reports here where it is built in.
+  int handshake_probes = 0;
+  int held_resets = 0;          // ring_rst_n asserted while the core could take a held access
+  int answer_resets = 0;        // rst_n asserted while the ring could load a read answer
+
+  function automatic void handshake_probe_bound();
+    handshake_probes++;
+  endfunction
+
+  function automatic void handshake_reset_seen(bit answer);
+    if (answer) answer_resets++;
+    else held_resets++;
   endfunction
 
   `include "matcher_scenarios.svh"

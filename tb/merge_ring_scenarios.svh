@@ -217,3 +217,113 @@
       traced_hit.delete();
     end
   endtask
+
+  // RING STREAM ACROSS RST_N
+  // Packets follow each other with no gap: an own read of TOLERANCE, a read,
+  // a write and a read for the node five hops on, so that one of the node's
+  // two buffers takes the own read and the forwarded write in turn. rst_n is
+  // held low for 2 to 3 us in steps of 10 ns, which moves its release over a
+  // whole microsecond of the stream. No own write is sent, so no register may
+  // change, and an own read answers its value, or 0 up to 1 us after the
+  // release while it may wait behind the exchange that the reset left open.
+  bit ring_stream_on = 0;
+  longint ring_stream_first = 0;
+
+  task automatic ring_stream();
+    ring_stream_first = ring_edge + 1;
+    while (ring_stream_on) begin
+      if (ring_tx.size() < 20) begin
+        ring_send({2'b10, 6'd0}, REG_TOLERANCE, $urandom_range(65535, 0));
+        ring_send({2'b10, 6'd5}, REG_SCALE_X, $urandom_range(65535, 0));
+        ring_send({2'b01, 6'd5}, REG_SCALE_X, 'h03FF);
+        ring_send({2'b10, 6'd5}, REG_SCALE_X, $urandom_range(65535, 0));
+      end
+      @(posedge clk_ring);
+    end
+  endtask
+
+  task automatic test_ring_after_reset();
+    int status[STATUS_COUNT];
+    int value;
+    int failed_steps;
+    start_scenario("gapless ring stream across rst_n", no_config, no_config, 0, -1, 0);
+    failed_steps = 0;
+    for (int step = 0; step <= 100; step++) begin
+      realtime group_start;
+      int errors_before;
+      errors_before = bench_errors;
+      ring_stream_on = 1;
+      fork
+        ring_stream();
+      join_none
+      repeat (12) @(posedge clk_ring);
+
+      // the group of four packets starts at a fixed ring edge
+      while ((ring_edge - ring_stream_first) % 20 != 0) @(posedge clk_ring);
+      group_start = $realtime;
+      #(150.0);
+      assert_core_reset();
+      #(2000.0 + 10.0 * step);
+      release_core_reset();
+      own_read_zero_until = $realtime + 1000.0;
+      #(2500.0);
+      ring_stream_on = 0;
+      ring_idle();
+
+      ring_read(REG_TOLERANCE, value);
+      ring_read(REG_SCALE_X, value);
+      if (bench_errors > errors_before) begin
+        failed_steps++;
+        $display("  rst_n low for %0d ns: %0d errors", 2000 + 10 * step, bench_errors - errors_before);
+      end
+    end
+    $display("  %0d of 101 reset lengths gave errors", failed_steps);
+    end_scenario(status);
+  endtask
+
+  // RESETS DURING A RING ACCESS
+  // ring_rst_n asserts in every core cycle of a write's crossing into the
+  // core, and rst_n in every core cycle from a read's last byte until its
+  // answer is loaded. A probe that make bench binds into the top checks that
+  // the held access does not change while the core may take it, and the
+  // read data while the ring may load it.
+  task automatic test_reset_mid_access();
+    int status[STATUS_COUNT];
+    int value;
+    realtime start;
+    start_scenario("resets asserted during ring accesses", {REG_TOLERANCE}, {45}, 0);
+
+    for (int k = -2; k <= 14; k++) begin
+      int data;
+      data = $urandom_range(62, 1);
+      if (data == regs.walk[stim.reserved_tot]) data++;
+      ring_write_now(REG_WALK + stim.reserved_tot, data, start);
+      #(start + 5 * ring_period_ns + (k + 0.3) * period_ns - $realtime);
+      assert_ring_reset();
+      #(300.0);
+      release_ring_reset();
+      ring_read(REG_WALK + stim.reserved_tot, value);
+    end
+
+    for (int k = 0; k <= 48; k++) begin
+      ring_write(REG_TOLERANCE, 45);
+      ring_idle();
+      @(posedge clk_ring);
+      start = $realtime;
+      void'(ring_read_start(REG_TOLERANCE));
+      #(start + 5 * ring_period_ns + (k + 0.3) * period_ns - $realtime);
+      pulse_resets(1, 0);
+      #(1200.0);
+      ring_idle();
+    end
+    ring_read(REG_TOLERANCE, value);
+    end_scenario(status);
+
+    $display("  ring_rst_n met an open request %0d times, rst_n met an open answer %0d times", held_resets, answer_resets);
+    if (handshake_probes == 1) begin
+      if (held_resets == 0) fail("bench: ring_rst_n never met a request that the core could take");
+      if (answer_resets == 0) fail("bench: rst_n never met an answer that the ring could load");
+    end else if (handshake_probes > 1) fail($sformatf("ring handshake probe bound %0d times, not once", handshake_probes));
+    else if ($test$plusargs("handshake_probe")) fail("+handshake_probe given, but the bench was built without the probe");
+    else $display("  held access and read data not watched: the bench was built without the ring handshake probe");
+  endtask

@@ -2,9 +2,10 @@
 TB_BUILD := $(BUILD)/tb
 TB_TOP := matcher_tb
 TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
-TB_RUNS += merge_burst merge_lag drop_count realign_numbering
+TB_RUNS += merge_burst merge_lag drop_count realign_numbering ring_after_reset reset_mid_access
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
+TB_PLUSARGS_reset_mid_access := +test=reset_mid_access +handshake_probe
 PERIOD_NS ?= 7.35
 TB_TIMEOUT ?= 120
 
@@ -16,8 +17,8 @@ KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 
 TB_RTL_LIST ?= rtl/matcher.f
-# The probe reaches into the sectors, so it stays out of the sign-off bench (designs/matcher.json).
-TB_PROBES := tb/pair_accept_probe.sv
+# The probes reach into the design, so they stay out of the sign-off bench (designs/matcher.json).
+TB_PROBES := tb/pair_accept_probe.sv tb/ring_handshake_probe.sv
 TB_SOURCES = $(shell cat $(TB_RTL_LIST)) $(shell grep -v '^+' tb/matcher_tb.f) tb/matcher_scenarios.svh \
 	tb/merge_ring_scenarios.svh $(TB_PROBES)
 
