@@ -250,8 +250,8 @@ module matcher_tb;
       model.start_bunch(internal, core_edge, ext, ext_old, keep, dut_wrapped);
     end
 
-    // hit words that our clk_hit takes at this edge
-    // A realignment by an even number of core cycles keeps every clk_hit edge.
+    // hit words that our clk_hit takes at this edge, also during a
+    // realignment by an even number of core cycles, which keeps them all
     if (dut_aligned && (!realign || mod4(trig_phase - dut_phase) % 2 == 0) && mod4(core_edge - dut_phase) % 2 == 0)
       report_hits();
   endtask

@@ -252,6 +252,7 @@
       realtime group_start;
       int errors_before;
       errors_before = bench_errors;
+      printed = 18;                   // two messages for each reset length
       ring_stream_on = 1;
       fork
         ring_stream();
