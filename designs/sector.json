@@ -93,7 +93,13 @@
       "+test=backpressure",
       "+test=busy",
       "+test=overload",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=merge_burst",
+      "+test=merge_lag",
+      "+test=drop_count",
+      "+test=realign_numbering",
+      "+test=ring_after_reset",
+      "+test=reset_mid_access"
     ]
   },
   "spec": "doc/plan.rst",

@@ -295,3 +295,71 @@ Found while building the first RTL
      - medium
      - The first frame is loaded once the index reaches ``LATENCY + 5``.
      - bench run ``latency`` (also ``+test=latency_lowered`` alone)
+
+Found against the laid-out design
+---------------------------------
+
+These are faults of the RTL that were shown on legal input after the first
+layout. The rows keep the numbers of the list in which they were reported.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A2
+     - One bunch of six accepted triplets in each sector, with every buffer
+       empty, lost six of its 24 triplets to DERAND_DROP, because the merge
+       counted its lag from the current bunch and the searches of a bunch
+       start only ``LATE_WINDOW + 4`` bunches after it.
+     - high
+     - The merge's lag must count only what its searches allow, so that a
+       burst that fits the sectors' output FIFOs always leaves.
+     - bench run ``merge_burst``
+   * - A3
+     - A sustained excess whose bunches each came from one sector was never
+       dropped by the merge, which fell 32 bunches behind, so triplets left
+       with the number of the bunch 32 later.
+     - high
+     - A lagging merge must bound its lag whatever the spread of the excess
+       over the sectors, so every triplet leaves in bunch order with its own
+       bunch's number.
+     - bench run ``merge_lag``
+   * - A4
+     - Under a flood with ``trk_ready`` low, DERAND_DROP counted one drop a
+       cycle from a saturating count, went on rising after the last drop and
+       left hundreds of counted triplets in no counter.
+     - high
+     - Every drop is counted in its own cycle, so that frames equal the
+       triplets out plus TRIPLET_DROP and DERAND_DROP.
+     - bench run ``drop_count``
+   * - A8
+     - A realignment that skips the trigger link's edge 4 gave the bunch of
+       the committed ``clk_bx`` pulse after the rise the old numbering's next
+       number, so no bunch was numbered 0.
+     - medium
+     - The bunch that starts at the first bunch edge after the rise is
+       external bunch 0, also when its pulse was committed before the rise
+       was seen.
+     - bench runs ``realign_numbering`` and ``align``
+   * - A9
+     - After ``rst_n`` alone, an own access that waited behind the open
+       exchange of its buffer was launched over the next packet's bytes, and
+       the core took a read as a write to TOLERANCE or SCALE_X.
+     - high
+     - A waiting access is launched only while its buffer still holds its
+       packet.
+     - bench run ``ring_after_reset``
+   * - A10
+     - The held access and the read data were cleared asynchronously by the
+       ring reset and the core reset while the other side could still capture
+       them, so a reset near a capture edge could give a mix of two accesses.
+     - high
+     - Held access and read data do not change while the other side may
+       capture them.
+     - bench run ``reset_mid_access`` with ``make bench``, whose build binds
+       the ring handshake probe

@@ -2082,6 +2082,12 @@
       "pairless_cut": test_pairless_cut();
       "latency_lowered": test_latency_lowered();
       "smoke":        test_smoke();
+      "merge_burst":  test_merge_burst();
+      "merge_lag":    test_merge_lag();
+      "drop_count":   test_drop_count();
+      "realign_numbering": test_realign_numbering();
+      "ring_after_reset": test_ring_after_reset();
+      "reset_mid_access": test_reset_mid_access();
       default:        fail($sformatf("unknown test %s", name));
     endcase
   endtask

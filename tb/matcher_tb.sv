@@ -224,8 +224,9 @@ module matcher_tb;
         numbering_pending = 0;
         keep_left = 0;
         dut_wrapped = 0;
-      end else if (on_edge) begin
-        ext = trig_ext;
+      end else if (on_edge || (numbering_pending && core_edge >= rise_edge)) begin
+        // A committed pulse after the rise starts new bunch 0, and the next trigger edge's bunch is 1.
+        ext = on_edge ? trig_ext : 0;
         if (numbering_pending) begin
           numbering_pending = 0;
           dut_ext_old = (dut_ext < 0) ? -1 : wrap1024(dut_ext + 1);
@@ -249,8 +250,10 @@ module matcher_tb;
       model.start_bunch(internal, core_edge, ext, ext_old, keep, dut_wrapped);
     end
 
-    // hit words that our clk_hit takes at this edge
-    if (dut_aligned && !realign && mod4(core_edge - dut_phase) % 2 == 0) report_hits();
+    // hit words that our clk_hit takes at this edge, also during a
+    // realignment by an even number of core cycles, which keeps them all
+    if (dut_aligned && (!realign || mod4(trig_phase - dut_phase) % 2 == 0) && mod4(core_edge - dut_phase) % 2 == 0)
+      report_hits();
   endtask
 
   always @(posedge clk_core) core_edge_step();
@@ -490,6 +493,7 @@ module matcher_tb;
   int           next_tag = 1;
   int           current_tx_tag = 0;
   realtime      rst_release_time = -1000.0;
+  realtime      own_read_zero_until = -1000.0;  // an own read may wait behind an exchange left open by rst_n
   bit           x_check_ring = 0;
   int           table_access_count = 0;
 
@@ -575,7 +579,7 @@ module matcher_tb;
         expected.data_any = (address == REG_CONTROL) || matcher_registers::is_status(address);
         expected.data_expected = regs.read(address);
         if (reg_alternative.exists(address)) expected.alternative = reg_alternative[address];
-        expected.zero_allowed = core_access_doubt();
+        expected.zero_allowed = core_access_doubt() || $realtime < own_read_zero_until;
       end
       ring_recent.push_back(access);
       if (ring_recent.size() > 16) void'(ring_recent.pop_front());
@@ -926,7 +930,23 @@ module matcher_tb;
     return -1;
   endfunction
 
+  // RING HANDSHAKE PROBE
+  // tb/ring_handshake_probe.sv reports here where it is built in.
+  int handshake_probes = 0;
+  int held_resets = 0;          // ring_rst_n asserted while the core could take a held access
+  int answer_resets = 0;        // rst_n asserted while the ring could load a read answer
+
+  function automatic void handshake_probe_bound();
+    handshake_probes++;
+  endfunction
+
+  function automatic void handshake_reset_seen(bit answer);
+    if (answer) answer_resets++;
+    else held_resets++;
+  endfunction
+
   `include "matcher_scenarios.svh"
+  `include "merge_ring_scenarios.svh"
 
   // MAIN
   // The power-up reset is asserted 5 ps after time 0 rather than at time 0,
