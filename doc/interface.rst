@@ -432,7 +432,8 @@ on hits in flight is not defined.
      - DERAND_DROP
      - 15:0
      - 0
-     - triplets dropped at a full derandomizer
+     - triplets dropped at a full derandomizer or by a lagging merge (plan,
+       Merge and derandomizer)
    * - 0x0100 + t
      - WALK t
      - 5:0

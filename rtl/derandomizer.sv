@@ -8,7 +8,7 @@ module derandomizer (
     input  logic        in_close,
     input  logic        in_ahead,           // in_payload opens the next bunch, after the close
     input  logic [9:0]  in_bunch,
-    input  logic [1:0]  merge_drops,        // triplets that a lagging merge dropped
+    input  logic [2:0]  merge_drops,        // triplets that a lagging merge dropped
     output logic        head_valid,
     output logic [31:0] head_payload,
     input  logic        head_pop,
@@ -18,7 +18,7 @@ module derandomizer (
     output logic        marker_open,        // the head marker's bunch is still being filled
     output logic [9:0]  next_bunch,         // bunch of the marker behind the head
     input  logic        marker_pop,
-    output logic        drop_event,         // one drop reported a cycle
+    output logic [2:0]  drop_count,         // merge and derandomizer drops of one cycle
     output logic        sram_enable,
     output logic        sram_write,
     output logic [7:0]  sram_address,
@@ -98,21 +98,13 @@ module derandomizer (
     end
 
     // DROP REPORT
-    // The DERAND_DROP counter takes one event a cycle, but a lagging merge drops up to three
-    // triplets a cycle. Drops therefore wait in a count and are reported one a cycle. Only a
-    // sustained excess of more than one drop a cycle could saturate it.
-    logic [9:0]  drops_waiting;
-    logic [11:0] drops_next;
-
-    assign drop_event = drops_waiting != 10'd0;
-
-    assign drops_next = {2'd0, drops_waiting} + {10'd0, merge_drops} + {11'd0, in_valid & ~accept} - {11'd0, drop_event};
-
+    // merge_drops and in_payload come from the same merge cycle, so their sum is one cycle's
+    // drops. A lagging merge forwards nothing, so the sum is at most four.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            drops_waiting <= 10'd0;
+            drop_count <= 3'd0;
         end else begin
-            drops_waiting <= (drops_next > 12'd1023) ? 10'd1023 : drops_next[9:0];
+            drop_count <= merge_drops + {2'd0, in_valid & ~accept};
         end
     end
 

@@ -125,7 +125,7 @@ module matcher (
     logic         merged_close;
     logic         merged_ahead;
     logic [9:0]   merged_bunch;
-    logic [1:0]   merge_drops;
+    logic [2:0]   merge_drops;
     logic         head_valid;
     logic [31:0]  head_payload;
     logic         head_pop;
@@ -135,7 +135,7 @@ module matcher (
     logic         marker_open;
     logic [9:0]   next_bunch;
     logic         marker_pop;
-    logic         derand_drop;
+    logic [2:0]   derand_drops;
     logic         derand_enable;
     logic         derand_write;
     logic [7:0]   derand_address;
@@ -544,7 +544,7 @@ module matcher (
         .marker_open     (marker_open),
         .next_bunch      (next_bunch),
         .marker_pop      (marker_pop),
-        .drop_event      (derand_drop),
+        .drop_count      (derand_drops),
         .sram_enable     (derand_enable),
         .sram_write      (derand_write),
         .sram_address    (derand_address),
@@ -646,7 +646,7 @@ module matcher (
         .bucket_full_events (stat_bucket_full),
         .search_drop_counts (stat_search_drop),
         .trip_drop_events   (stat_trip_drop),
-        .derand_drop_event  (derand_drop)
+        .derand_drop_count  (derand_drops)
     );
 
 endmodule

@@ -35,7 +35,7 @@ module register_access (
     input  logic [11:0]  bucket_full_events,
     input  logic [11:0]  search_drop_counts,
     input  logic [3:0]   trip_drop_events,
-    input  logic         derand_drop_event
+    input  logic [2:0]   derand_drop_count
 );
 
     localparam logic [43:0] WINDOW_LOW = {11'd1528, 11'd1016, 11'd504, 11'd0};
@@ -359,10 +359,10 @@ module register_access (
         .count     (counters[6])
     );
 
-    status_counter #(.WIDTH(1)) u_derand_drop (
+    status_counter #(.WIDTH(3)) u_derand_drop (
         .clk       (clk),
         .rst_n     (rst_n),
-        .increment (derand_drop_event),
+        .increment (derand_drop_count),
         .count     (counters[7])
     );
 

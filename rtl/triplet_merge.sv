@@ -14,7 +14,7 @@ module triplet_merge (
     output logic         out_close,         // the open bunch is complete
     output logic         out_ahead,         // out_payload opens the next bunch, after the close
     output logic [9:0]   out_bunch,         // bunch of out_payload
-    output logic [1:0]   drop_count         // triplets dropped by a lagging merge in the previous cycle
+    output logic [2:0]   drop_count         // triplets dropped by a lagging merge in the previous cycle
 );
 
     localparam int DEPTH = 5;
@@ -230,14 +230,14 @@ module triplet_merge (
             out_close <= 1'b0;
             out_ahead <= 1'b0;
             out_bunch <= 10'd0;
-            drop_count <= 2'd0;
+            drop_count <= 3'd0;
         end else begin
             out_valid <= any_candidate | ahead;
             out_payload <= granted_data;
             out_close <= close;
             out_ahead <= ahead;
             out_bunch <= ahead ? bin_records[10 * following_bin +: 10] : bin_records[10 * current_bin +: 10];
-            drop_count <= 2'({1'b0, dropped[0]} + {1'b0, dropped[1]} + {1'b0, dropped[2]} + {1'b0, dropped[3]});
+            drop_count <= 3'(dropped[0]) + 3'(dropped[1]) + 3'(dropped[2]) + 3'(dropped[3]);
         end
     end
 
