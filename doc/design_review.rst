@@ -257,8 +257,9 @@ Found while building the first RTL
        triplets with the wrong bunch number.
      - low
      - 32 bin records indexed by five bits of the internal index, a five-bit
-       merge bin, and a merge 16 or more bunches behind drops the excess of
-       its bunch until it has caught up.
+       merge bin, and a count of the merge bin's age that cannot wrap. A
+       merge whose bin is 30 or more bunches old forwards nothing and drops
+       every head triplet of its bunch.
      - bench run ``workload``
    * - F11
      - Every end marker took a port cycle of its own, so the busiest sector's

@@ -257,12 +257,31 @@ merge takes the first triplet of ``c + 1`` from one of those sectors (round
 robin as above) and writes it after the close. A triplet that carries the end
 marker of its search gives the marker as it is taken, so one taken in a close
 gives the marker of ``c + 1``. The merge never waits for the
-output. Its bin counts five bits of the internal index, and the top keeps 32
-bin records, so a merge up to 16 bunches behind still reads the right bunch
-number. A merge that falls 16 or more bunches behind forwards one head triplet
-of its bunch a cycle and drops the other sectors' head triplets of that bunch,
-counted in DERAND_DROP, until it has caught up; that is where a sustained
-excess above the east port's rate is dropped.
+output.
+
+The merge's lag is counted from the bunch whose search deadline is passing.
+With internal index ``I``, a merge at bin ``c`` is ``I - LATENCY - 2 - c``
+bunches behind, so a bunch costs no lag while it is searched, and a burst
+costs lag only while it still waits in the sectors' output FIFOs after its
+deadline. A merge that is 8 or more bunches behind takes the head triplet of
+every sector at once, forwards the winner and drops the rest, counted in
+DERAND_DROP, until it is less than 8 bunches behind again. That is where a
+sustained excess above the east port's rate is dropped. Eight bunches let a
+burst exceed what the merge forwards up to its deadline by 32 triplets, and an
+excess spread over the four sectors reaches the limit before it fills an
+output FIFO.
+
+An excess whose triplets of each bunch sit in one sector is not caught up in
+this way, because the merge reads a sector at one entry a cycle whether it
+forwards or drops. The merge's bin counts five bits of the internal index, the
+top keeps 32 bin records, and the merge keeps ``I - c`` in a seven-bit count
+that saturates rather than wraps. A merge whose bin is 30 or more bunches old
+forwards nothing and drops the head triplet of every sector, the winner's too,
+so every triplet that leaves carries the number of its own bunch. A merge up
+to 16 bunches behind (``I - c`` up to ``LATENCY + 18``) still forwards at
+every LATENCY up to 12. The merge's drops and a triplet refused by a full
+derandomizer in the same cycle reach DERAND_DROP as one increment of up to
+four.
 
 The derandomizer stores 32-bit payloads, two to a 64-bit word of a 256x64
 single-port SRAM, so a write every two triplets in and a read every two
@@ -286,11 +305,12 @@ bunch's last triplet or the next bunch's first, so closing costs no cycle.
 While triplets wait in the sectors, the merge writes one into the derandomizer
 in every core cycle, and the east port sends one in every cycle in which
 ``trk_ready`` is 1. A cycle is lost only when end markers alone close a bunch
-and no sector that gave its marker earlier has a triplet at its head. Each
-sector's stream enters a five-entry capture buffer at the sector's east edge,
-which keeps two entries in hand while the merge reads that sector in every
-cycle, so the next bunch's triplets are normally there when a bunch closes,
-also while a lagging merge drops.
+and no sector that gave its marker earlier has a triplet at its head, or while
+the merge's bin is 30 or more bunches old. Each sector's stream enters a
+five-entry capture buffer at the sector's east edge, which keeps two entries
+in hand while the merge reads that sector in every cycle, so the next bunch's
+triplets are normally there when a bunch closes, also while a lagging merge
+drops.
 
 Track-fit output
 ~~~~~~~~~~~~~~~~

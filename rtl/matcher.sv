@@ -518,6 +518,7 @@ module matcher (
         .trip_ready     (trip_ready),
         .internal_index (internal_index),
         .bin_records    (bin_records),
+        .latency        (cfg_latency),
         .out_valid      (merged_valid),
         .out_payload    (merged_payload),
         .out_close      (merged_close),

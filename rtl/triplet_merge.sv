@@ -9,6 +9,7 @@ module triplet_merge (
     output logic [3:0]   trip_ready,
     input  logic [4:0]   internal_index,
     input  logic [319:0] bin_records,
+    input  logic [3:0]   latency,
     output logic         out_valid,
     output logic [31:0]  out_payload,
     output logic         out_close,         // the open bunch is complete
@@ -37,8 +38,13 @@ module triplet_merge (
 
     logic [4:0]  current_bin;
     logic [4:0]  following_bin;
-    logic [4:0]  lag;
+    logic        bunch_seen;                // internal_index[0] one cycle ago
+    logic        bunch_started;
+    logic [6:0]  bunches_open;              // internal index less current_bin, never wrapped
+    logic [6:0]  open_started;
+    logic [5:0]  lag_limit;
     logic        lagging;
+    logic        overdue;                   // the bin record may soon be rewritten
     logic [3:0]  dropped;
     logic [3:0]  marker_taken;
     logic [3:0]  marker_now;
@@ -146,8 +152,6 @@ module triplet_merge (
 
     assign candidates = head_valid & ~head_marker & ~marker_taken;
 
-    assign lag = internal_index - current_bin;
-
     assign marker_alone = head_valid & head_marker & ~marker_taken;
 
     assign covered = marker_taken | marker_alone;
@@ -156,13 +160,13 @@ module triplet_merge (
 
     assign ahead_candidates = head_valid & ~head_marker & marker_taken;
 
-    assign ahead = ~any_candidate & (covered == 4'hf) & (ahead_candidates != 4'd0);
+    assign ahead = ~overdue & ~any_candidate & (covered == 4'hf) & (ahead_candidates != 4'd0);
 
     assign winner_select = round_robin(candidates, last_grant);
 
     assign ahead_select = ahead ? round_robin(ahead_candidates, last_grant) : 4'd0;
 
-    assign grant = winner_select | ahead_select;
+    assign grant = overdue ? 4'd0 : winner_select | ahead_select;
 
     assign pop_second = (winner_select | dropped) & second_done;
 
@@ -184,13 +188,35 @@ module triplet_merge (
     end
 
     // LAGGING MERGE
-    // A bin's end markers normally arrive within LATENCY + 4 bunches. A merge 16 or more
-    // bunches behind the internal index is carrying an excess above one triplet a cycle, so
-    // it takes the head triplet of every sector at once, forwards the winner and drops the
-    // rest. The lag then stays well inside the 32 bunches for which a bin record holds.
-    assign lagging = lag >= 5'd16;
+    // The lag is counted from the bunch whose search deadline is passing (internal index less
+    // LATENCY + 2), so a bunch costs no lag while it is searched. From 8 bunches behind, the
+    // merge takes the head triplet of every sector at once, forwards the winner and drops the
+    // rest. That catches up an excess spread over the sectors before an output FIFO fills,
+    // but not one that sits in a single sector. The merge therefore forwards nothing once its
+    // bin is 30 bunches old, so that no triplet reads a bin record that has been rewritten.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bunch_seen <= 1'b0;
+            bunches_open <= 7'd0;
+            lag_limit <= 6'd18;
+            lagging <= 1'b0;
+            overdue <= 1'b0;
+        end else begin
+            bunch_seen <= internal_index[0];
+            bunches_open <= close ? open_started - 7'd1 : open_started;
+            lag_limit <= {2'd0, latency} + 6'd10;
+            lagging <= close ? (open_started > {1'b0, lag_limit}) : (open_started >= {1'b0, lag_limit});
+            overdue <= close ? (open_started > 7'd30) : (open_started >= 7'd30);
+            open_index : assert (bunches_open[4:0] + {4'd0, bunch_started} == internal_index - current_bin);
+        end
+    end
 
-    assign dropped = lagging ? candidates & ~winner_select : 4'd0;
+    assign bunch_started = internal_index[0] ^ bunch_seen;
+
+    // Saturates rather than wraps, although the drops keep it far below.
+    assign open_started = bunches_open + {6'd0, bunch_started & (bunches_open != 7'h7f)};
+
+    assign dropped = overdue ? candidates : (lagging ? candidates & ~winner_select : 4'd0);
 
     // CURRENT BIN
     assign following_bin = current_bin + 5'd1;
@@ -232,7 +258,7 @@ module triplet_merge (
             out_bunch <= 10'd0;
             drop_count <= 3'd0;
         end else begin
-            out_valid <= any_candidate | ahead;
+            out_valid <= (any_candidate & ~overdue) | ahead;
             out_payload <= granted_data;
             out_close <= close;
             out_ahead <= ahead;
