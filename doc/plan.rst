@@ -275,7 +275,7 @@ gives the marker of ``c + 1``. The merge never waits for the
 output.
 
 The merge's lag is counted from the bunch whose search deadline is passing.
-With internal index ``I``, a merge at bin ``c`` is ``I - LATENCY - 2 - c``
+With internal index ``I``, a merge at bin ``c`` is ``I - LATENCY - 3 - c``
 bunches behind, so a bunch costs no lag while it is searched, and a burst
 costs lag only while it still waits in the sectors' output FIFOs after its
 deadline. A merge that is 8 or more bunches behind takes the head triplet of
@@ -293,7 +293,7 @@ top keeps 32 bin records, and the merge keeps ``I - c`` in a seven-bit count
 that saturates rather than wraps. A merge whose bin is 30 or more bunches old
 forwards nothing and drops the head triplet of every sector, the winner's too,
 so every triplet that leaves carries the number of its own bunch. A merge up
-to 16 bunches behind (``I - c`` up to ``LATENCY + 18``) still forwards at
+to 14 bunches behind (``I - c`` up to ``LATENCY + 17``) still forwards at
 every LATENCY up to 12. The merge's drops and a triplet refused by a full
 derandomizer in the same cycle reach DERAND_DROP as one increment of up to
 four.
