@@ -35,14 +35,58 @@ $(TB_BUILD)/run-%.log: $(TB_BUILD)/obj/V$(TB_TOP)
 	@/usr/bin/time -f "%e" -o $(TB_BUILD)/run-$*.time timeout $(TB_TIMEOUT) $(TB_BUILD)/obj/V$(TB_TOP) \
 		$(or $(TB_PLUSARGS_$*),+test=$*) +period_ns=$(PERIOD_NS) > $@.part 2>&1; mv $@.part $@
 
-bench: $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS)))
-	@status=0; for run in $(TB_RUNS); do \
-		result=$$(grep -E '^BENCH (PASS|FAIL)' $(TB_BUILD)/run-$$run.log | tail -1); \
-		last=$$(grep -v '^- ' $(TB_BUILD)/run-$$run.log | tail -1); \
+BENCH_LOGS = $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS))) \
+	$(addprefix $(SECTOR_TB_BUILD)/run-,$(addsuffix .log,$(SECTOR_TB_RUNS)))
+
+bench: $(BENCH_LOGS)
+	@status=0; for log in $(BENCH_LOGS); do \
+		run=$$(basename $$log .log); run=$${run#run-}; \
+		case $$log in $(SECTOR_TB_BUILD)/*) run=sector:$$run;; esac; \
+		result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+		last=$$(grep -v '^- ' $$log | tail -1); \
 		case "$$last" in "BENCH PASS") ;; *) status=1;; esac; \
-		printf "%-14s %6ss  %s\n" $$run "$$(tail -1 $(TB_BUILD)/run-$$run.time)" "$${result:-no verdict}"; \
-		grep '^FIGURE' $(TB_BUILD)/run-$$run.log | sed 's/^/               /'; \
-		done; rm -f $(addprefix $(TB_BUILD)/run-,$(addsuffix .log,$(TB_RUNS))); exit $$status
+		printf "%-14s %6ss  %s\n" $$run "$$(tail -1 $${log%.log}.time)" "$${result:-no verdict}"; \
+		grep '^FIGURE' $$log | sed 's/^/               /'; \
+		done; rm -f $(BENCH_LOGS); \
+		$(MAKE) --no-print-directory sector-width-check || status=1; exit $$status
+
+# SECTOR BENCH
+# The sector alone at its ports, for what the top cannot show: end markers
+# behind a long trip_ready hold, and lone x hits at the least LATENCY.
+SECTOR_TB_BUILD := $(BUILD)/tb-sector
+SECTOR_TB_RUNS := markers lone
+SECTOR_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+
+.PHONY: sector-bench-build sector-width-check
+
+sector-bench-build: $(SECTOR_TB_BUILD)/obj/Vsector_tb
+
+$(SECTOR_TB_BUILD)/obj/Vsector_tb: $(shell cat rtl/sector.f) rtl/sector.f tb/sector_tb.sv tb/tb.mk
+	@mkdir -p $(SECTOR_TB_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
+		-f rtl/sector.f $(SECTOR_KIT_MODELS) tb/sector_tb.sv --top-module sector_tb \
+		-Mdir $(SECTOR_TB_BUILD)/obj -o Vsector_tb > $(SECTOR_TB_BUILD)/build.log 2>&1 || (tail -30 $(SECTOR_TB_BUILD)/build.log; exit 1)
+
+$(SECTOR_TB_BUILD)/run-%.log: $(SECTOR_TB_BUILD)/obj/Vsector_tb
+	@/usr/bin/time -f "%e" -o $(SECTOR_TB_BUILD)/run-$*.time timeout $(TB_TIMEOUT) $(SECTOR_TB_BUILD)/obj/Vsector_tb \
+		+test=$* +period_ns=$(PERIOD_NS) > $@.part 2>&1; mv $@.part $@
+
+# Width 16 is the one width offered, so the sector must elaborate at its
+# default and a build asking for width 8 must stop at elaboration.
+SECTOR_WIDTH_REFUSED := 8
+
+sector-width-check:
+	@mkdir -p $(SECTOR_TB_BUILD)
+	@verilator --lint-only -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -f rtl/sector.f $(SECTOR_KIT_MODELS) \
+		--top-module sector > $(SECTOR_TB_BUILD)/width-default.log 2>&1 \
+		|| (tail -10 $(SECTOR_TB_BUILD)/width-default.log; echo "sector width   FAIL: no elaboration at the default width"; exit 1)
+	@if verilator --lint-only -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -f rtl/sector.f $(SECTOR_KIT_MODELS) \
+		-GSEARCH_WIDTH=$(SECTOR_WIDTH_REFUSED) --top-module sector > $(SECTOR_TB_BUILD)/width-$(SECTOR_WIDTH_REFUSED).log 2>&1; \
+		then echo "sector width   FAIL: SEARCH_WIDTH $(SECTOR_WIDTH_REFUSED) elaborates"; exit 1; \
+		else echo "sector width   PASS: SEARCH_WIDTH $(SECTOR_WIDTH_REFUSED) refused at elaboration"; fi
 
 # SEEDS
 # Sign-off runs busy and reset at their default seed. These runs repeat them at seeds 1 to 10.

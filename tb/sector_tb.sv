@@ -1,0 +1,419 @@
+`timescale 1ns/1ps
+
+module sector_tb #(
+  parameter int SEARCH_WIDTH = 16
+);
+
+  // CLOCKS
+  // clk_hit and clk_bx pass single pulses of clk_core, as the top makes them.
+  real    period_ns = 7.35;
+  logic   clk_core = 1'b0;
+  logic   hit_gate = 1'b0;
+  logic   bx_gate = 1'b0;
+  wire    clk_hit = clk_core & hit_gate;
+  wire    clk_bx = clk_core & bx_gate;
+  longint core_edge = 0;
+  longint divided_from = -1;        // core edge of the first clk_bx pulse
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    #(period_ns);
+    forever #(period_ns / 2.0) clk_core = ~clk_core;
+  end
+
+  always @(negedge clk_core) begin
+    hit_gate <= divided_from >= 0 && core_edge + 1 >= divided_from && (core_edge + 1 - divided_from) % 2 == 0;
+    bx_gate <= divided_from >= 0 && core_edge + 1 >= divided_from && (core_edge + 1 - divided_from) % 4 == 0;
+  end
+
+  // DESIGN
+  logic        rst_core_n = 1'b1;         // falls a few ps after time 0, so that its edge is seen
+  logic        rst_hit_n = 1'b1;
+  logic        rst_bx_n = 1'b1;
+  logic [39:0] in_x_data = '0;
+  logic [39:0] in_u_data = '0;
+  logic [39:0] in_v_data = '0;
+  logic [1:0]  in_x_valid = '0;
+  logic [1:0]  in_u_valid = '0;
+  logic [1:0]  in_v_valid = '0;
+  logic [3:0]  bx_number = 4'd15;
+  logic [5:0]  cfg_tolerance = 6'd8;
+  logic [9:0]  cfg_scale_x = 10'd512;
+  logic [7:0]  cfg_scale_y = 8'd16;
+  logic [4:0]  cfg_edge_window = 5'd8;
+  logic [3:0]  cfg_late_window = 4'd2;
+  logic [3:0]  cfg_latency = 4'd8;
+  logic [1:0]  cfg_sector = 2'd2;
+  wire  [31:0] trip_data;
+  wire         trip_valid;
+  wire         trip_done;
+  logic        trip_ready = 1'b1;
+  wire  [7:0]  count_value;
+  wire  [3:0]  count_bin;
+  wire  [2:0]  stat_write_drop;
+  wire  [2:0]  stat_bucket_full;
+  wire  [2:0]  stat_search_drop;
+  wire         stat_trip_drop;
+  wire  [15:0] scan_out;
+
+  sector #(.SEARCH_WIDTH(SEARCH_WIDTH)) dut (
+    .clk_core         (clk_core),
+    .clk_hit          (clk_hit),
+    .clk_bx           (clk_bx),
+    .rst_core_n       (rst_core_n),
+    .rst_hit_n        (rst_hit_n),
+    .rst_bx_n         (rst_bx_n),
+    .in_x_data        (in_x_data),
+    .in_u_data        (in_u_data),
+    .in_v_data        (in_v_data),
+    .in_x_valid       (in_x_valid),
+    .in_u_valid       (in_u_valid),
+    .in_v_valid       (in_v_valid),
+    .bx_number        (bx_number),
+    .cfg_tolerance    (cfg_tolerance),
+    .cfg_scale_x      (cfg_scale_x),
+    .cfg_scale_y      (cfg_scale_y),
+    .cfg_edge_window  (cfg_edge_window),
+    .cfg_late_window  (cfg_late_window),
+    .cfg_latency      (cfg_latency),
+    .cfg_sector       (cfg_sector),
+    .trip_data        (trip_data),
+    .trip_valid       (trip_valid),
+    .trip_done        (trip_done),
+    .trip_ready       (trip_ready),
+    .count_value      (count_value),
+    .count_bin        (count_bin),
+    .stat_write_drop  (stat_write_drop),
+    .stat_bucket_full (stat_bucket_full),
+    .stat_search_drop (stat_search_drop),
+    .stat_trip_drop   (stat_trip_drop),
+    .scan_mode        (1'b0),
+    .scan_en          (1'b0),
+    .scan_in          (16'h0000),
+    .scan_out         (scan_out)
+  );
+
+  // BENCH STATE
+  string test_name = "markers";
+  int    bench_errors = 0;
+  int    printed = 0;
+
+  function automatic void fail(string text);
+    bench_errors++;
+    printed++;
+    if (printed <= 20) $display("BENCH FAIL %0t ns: %s", longint'($realtime), text);
+  endfunction
+
+  // BUNCHES
+  // The first clk_bx pulse starts internal bunch 0 while the hit and bunch
+  // resets are still low. bx_number is (I - 1) mod 16 during internal bunch
+  // I, from a clk_bx register as in the top.
+  int bunch = -1;
+
+  task automatic wait_bunches(int count);
+    repeat (count) @(posedge clk_bx);
+    #(period_ns / 8.0);
+  endtask
+
+  // HIT BUS
+  // Words queued for hit cycle k of internal bunch I are driven at the
+  // clk_hit edge that starts that cycle and taken at the next.
+  typedef struct {
+    int plane;
+    int strip;
+    int bin;
+    int fine;
+  } sector_hit_t;
+
+  sector_hit_t hit_queue[longint][$];
+  int hits_sent = 0;
+
+  function automatic longint cycle_key(int at_bunch, int cycle);
+    return 2 * longint'(at_bunch) + cycle;
+  endfunction
+
+  // Queues a hit of internal bunch `of_bunch` for bunch `at_bunch`, in the
+  // first hit cycle with a free word of its plane.
+  function automatic void send_hit(int plane, int strip, int of_bunch, int fine, int at_bunch);
+    for (int cycle = 0; cycle < 2; cycle++) begin
+      longint key;
+      int used;
+      key = cycle_key(at_bunch, cycle);
+      used = 0;
+      if (hit_queue.exists(key))
+        foreach (hit_queue[key][i]) if (hit_queue[key][i].plane == plane) used++;
+      if (used < 2) begin
+        hit_queue[key].push_back('{plane: plane, strip: strip, bin: of_bunch % 16, fine: fine});
+        hits_sent++;
+        return;
+      end
+    end
+    fail($sformatf("bench: no free word of plane %0d in bunch %0d", plane, at_bunch));
+  endfunction
+
+  task automatic drive_hits(int cycle);
+    logic [39:0] data[3];
+    logic [1:0]  valid[3];
+    int          word[3];
+    longint      key;
+    key = cycle_key(bunch, cycle);
+    foreach (data[plane]) begin
+      data[plane] = 40'($urandom) << 8;
+      valid[plane] = 2'b00;
+      word[plane] = 0;
+    end
+    if (hit_queue.exists(key)) begin
+      foreach (hit_queue[key][i]) begin
+        sector_hit_t hit;
+        hit = hit_queue[key][i];
+        data[hit.plane][20 * word[hit.plane] +: 20] = {11'(hit.strip), 4'(hit.bin), 5'(hit.fine)};
+        valid[hit.plane][word[hit.plane]] = 1'b1;
+        word[hit.plane]++;
+      end
+      hit_queue.delete(key);
+    end
+    in_x_data <= data[0];
+    in_u_data <= data[1];
+    in_v_data <= data[2];
+    in_x_valid <= valid[0];
+    in_u_valid <= valid[1];
+    in_v_valid <= valid[2];
+  endtask
+
+  // One block for every edge, so that the bunch index is up to date when the
+  // hit bus is driven.
+  always @(posedge clk_core) begin
+    core_edge++;
+    if (bx_gate) begin
+      bunch++;
+      bx_number <= 4'(bunch - 1);
+    end
+    if (hit_gate) drive_hits(bx_gate ? 0 : 1);
+  end
+
+  // EAST PORT
+  // Entries are read half a core period after the edge that launched them.
+  // An entry may only follow a trip_ready of 1 driven two edges before.
+  bit          ready_hold[$];
+  int          markers = 0;
+  int          last_marker_bin = -1;
+  int          search_drops = 0;
+  int          trip_drops = 0;
+  int          write_drops = 0;
+  int          bucket_full = 0;
+  logic [31:0] triplet_seen[$];
+
+  always @(posedge clk_core) begin
+    ready_hold.push_back(trip_ready);
+    if (ready_hold.size() > 3) void'(ready_hold.pop_front());
+  end
+
+  always @(negedge clk_core) begin
+    if (rst_core_n) begin
+      if ($isunknown({trip_valid, trip_done})) fail("trip_valid or trip_done is unknown");
+      if (trip_valid === 1'b1 || trip_done === 1'b1) begin
+        if (ready_hold.size() == 3 && ready_hold[0] !== 1'b1 && ready_hold[1] !== 1'b1)
+          fail("entry sent while the sector's copy of trip_ready was 0");
+        if (trip_valid === 1'b1) triplet_seen.push_back(trip_data);
+        if (trip_done === 1'b1) begin
+          int marker_bin;
+          marker_bin = (trip_valid === 1'b1) ? (last_marker_bin + 1) % 16 : int'(trip_data[3:0]);
+          if (last_marker_bin >= 0 && marker_bin != (last_marker_bin + 1) % 16)
+            fail($sformatf("end marker of bin %0d follows that of bin %0d", marker_bin, last_marker_bin));
+          last_marker_bin = marker_bin;
+          markers++;
+        end
+      end
+      search_drops += stat_search_drop;
+      trip_drops += stat_trip_drop;
+      write_drops += $countones(stat_write_drop);
+      bucket_full += $countones(stat_bucket_full);
+    end
+  end
+
+  // RESET AND CONFIGURATION
+  task automatic start_run(string name, int late_window, int latency, int tolerance = 8, int edge_window = 8);
+    $display("scenario %s", name);
+    #0.005;
+    rst_core_n = 1'b0;
+    rst_hit_n = 1'b0;
+    rst_bx_n = 1'b0;
+    divided_from = -1;
+    bunch = -1;
+    bx_number = 4'd15;
+    trip_ready = 1'b1;
+    hit_queue.delete();
+    triplet_seen.delete();
+    expected.delete();
+    markers = 0;
+    last_marker_bin = -1;
+    cfg_late_window = 4'(late_window);
+    cfg_latency = 4'(latency);
+    cfg_tolerance = 6'(tolerance);
+    cfg_edge_window = 5'(edge_window);
+    #(300.0);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    repeat (6) @(negedge clk_core);
+    divided_from = core_edge + 1;
+    @(posedge clk_bx);
+    @(negedge clk_core);
+    rst_hit_n = 1'b1;
+    rst_bx_n = 1'b1;
+    #(period_ns / 8.0);
+    search_drops = 0;
+    trip_drops = 0;
+    write_drops = 0;
+    bucket_full = 0;
+  endtask
+
+  // EXPECTED TRIPLETS
+  logic [31:0] expected[$];
+
+  function automatic int saturate(int value, int bits);
+    int top;
+    top = (1 << (bits - 1)) - 1;
+    if (value > top) return top;
+    if (value < -top - 1) return -top - 1;
+    return value;
+  endfunction
+
+  function automatic logic [31:0] payload(int x, int u, int v, int fine);
+    int y;
+    int residual;
+    y = saturate((int'($signed(cfg_scale_y)) * (u - v)) >>> 4, 10);
+    residual = saturate(u + v - ((int'(cfg_scale_x) * x) >> 8), 6);
+    return {11'(x), 10'(y), 5'(fine), 6'(residual)};
+  endfunction
+
+  // Each expected triplet is taken once; what is left was not delivered.
+  task automatic check_triplets(string name);
+    int missing;
+    foreach (triplet_seen[i]) begin
+      int where[$];
+      where = expected.find_first_index(item) with (item == triplet_seen[i]);
+      if (where.size() == 0) fail($sformatf("%s: triplet %h not expected", name, triplet_seen[i]));
+      else expected.delete(where[0]);
+    end
+    missing = expected.size();
+    if (missing > 0) fail($sformatf("%s: %0d triplets not delivered, first %h", name, missing, expected[0]));
+  endtask
+
+  // END MARKERS
+  // No hits, so every search ends empty. trip_ready is held at 0 for 48
+  // bunches and then at 1 for 40. Markers must keep the count they had before
+  // the hold against the bunch index, and the bin order.
+  task automatic test_markers();
+    int lag_before;
+    int lag_after;
+    start_run("end markers behind a trip_ready hold of 48 bunches", 2, 8);
+    wait_bunches(24);
+    lag_before = bunch - markers;
+    @(negedge clk_core);
+    trip_ready = 1'b0;
+    wait_bunches(48);
+    @(negedge clk_core);
+    trip_ready = 1'b1;
+    wait_bunches(40);
+    lag_after = bunch - markers;
+    $display("  %0d end markers by internal bunch %0d; bunches ahead of the markers %0d before the hold, %0d after",
+             markers, bunch, lag_before, lag_after);
+    if (lag_after != lag_before)
+      fail($sformatf("%0d end markers lost over a trip_ready hold of 48 bunches", lag_after - lag_before));
+    if (search_drops != 0) fail($sformatf("stat_search_drop counted %0d x hits with no hits sent", search_drops));
+  endtask
+
+  // LONE X HITS AT THE LEAST LATENCY
+  // One x hit every sixth bin, early or late at random, with two to four u
+  // and two to four v hits at its position in its bin and in its second bin.
+  // Strips nine apart accept only pairs of the same index, and the index sets
+  // are drawn so that one to four pairs are accepted. Hits of bin b are sent
+  // during bunch b + 1.
+  localparam int LATENCY_ABOVE_WINDOW = 5;  // least LATENCY is LATE_WINDOW plus this
+
+  function automatic bit [3:0] index_set();
+    bit [3:0] set;
+    do set = 4'($urandom_range(15, 0)); while ($countones(set) < 2);
+    return set;
+  endfunction
+
+  task automatic lone_x_hits(int late_window, int latency, int count);
+    string name;
+    int x_hits;
+    name = $sformatf("LATE_WINDOW %0d, LATENCY %0d", late_window, latency);
+    start_run($sformatf("lone x hits at %s", name), late_window, latency);
+    wait_bunches(4);
+    x_hits = 0;
+    for (int k = 0; k < count; k++) begin
+      int c;
+      int side;
+      int x;
+      int fine;
+      int position;
+      bit [3:0] u_set[2];
+      bit [3:0] v_set[2];
+      int accepted;
+      c = bunch + 2;
+      position = $urandom_range(15, 0);
+      x = 512 * cfg_sector + 32 * position + $urandom_range(18, 14);
+      fine = $urandom_range(31, 0);
+      side = (fine < 16) ? c - 1 : c + 1;
+      do begin
+        foreach (u_set[i]) u_set[i] = index_set();
+        foreach (v_set[i]) v_set[i] = index_set();
+        accepted = 0;
+        foreach (u_set[i]) foreach (v_set[j]) accepted += $countones(u_set[i] & v_set[j]);
+      end while (accepted < 1 || accepted > 4);
+      send_hit(0, x, c, fine, c + 1);
+      x_hits++;
+      for (int i = 0; i < 4; i++)
+        for (int rel = 0; rel < 2; rel++) begin
+          int of_bunch;
+          of_bunch = (rel == 0) ? c : side;
+          if (u_set[rel][i]) send_hit(1, x - 13 + 9 * i, of_bunch, $urandom_range(31, 0), of_bunch + 1);
+          if (v_set[rel][i]) send_hit(2, x + 13 - 9 * i, of_bunch, $urandom_range(31, 0), of_bunch + 1);
+        end
+      foreach (u_set[a])
+        foreach (v_set[b])
+          for (int i = 0; i < 4; i++)
+            if (u_set[a][i] && v_set[b][i]) expected.push_back(payload(x, x - 13 + 9 * i, x + 13 - 9 * i, fine));
+      wait_bunches(6);
+    end
+    wait_bunches(latency + 8);
+    $display("  %0d x hits, %0d triplets expected, %0d delivered, stat_search_drop %0d", x_hits, expected.size(),
+             triplet_seen.size(), search_drops);
+    check_triplets(name);
+    if (search_drops != 0) fail($sformatf("%s: stat_search_drop counted %0d x hits, expected 0", name, search_drops));
+    if (trip_drops != 0) fail($sformatf("%s: stat_trip_drop counted %0d triplets, expected 0", name, trip_drops));
+    if (write_drops + bucket_full != 0)
+      fail($sformatf("%s: %0d write drops and %0d full buckets, expected none", name, write_drops, bucket_full));
+  endtask
+
+  task automatic test_lone();
+    $display("  SEARCH_WIDTH %0d", SEARCH_WIDTH);
+    for (int late_window = 1; late_window <= 5; late_window++)
+      lone_x_hits(late_window, late_window + LATENCY_ABOVE_WINDOW, 11);
+  endtask
+
+  // MAIN
+  initial begin
+    int seed;
+    if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "markers": test_markers();
+      "lone":    test_lone();
+      default:   fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (bench_errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", bench_errors);
+    $finish;
+  end
+
+  initial begin
+    #(2.0e6);
+    $display("BENCH FAIL watchdog: %s still running at %0t ns", test_name, longint'($realtime));
+    $finish;
+  end
+
+endmodule
