@@ -82,7 +82,9 @@
       "+test=backpressure",
       "+test=busy",
       "+test=overload",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=window",
+      "+test=search_rate"
     ]
   },
   "spec": "doc/plan.rst",

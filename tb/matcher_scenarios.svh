@@ -1974,6 +1974,343 @@
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
   endtask
 
+  // LATE-HIT WINDOW AT THE PINS
+  // Moves a planned hit to word `word` of hit cycle `cycle` of trigger bunch
+  // `bunch`, the cycle that starts at edge 2 * cycle of that bunch. put_hit
+  // names a slot by the edge that samples it, one hit cycle later.
+  function automatic planned_hit_t presented(planned_hit_t hit, longint bunch, int cycle, int word);
+    hit.send = int'(bunch) + cycle;
+    hit.slot = (cycle == 0) ? 2 + word : word;
+    return hit;
+  endfunction
+
+  function automatic bit delivered_track(int x, longint bunch);
+    foreach (delivered[i])
+      if (delivered[i][31:21] == 11'(x) && delivered[i][47:38] == 10'(ext_of(bunch))) return 1;
+    return 0;
+  endfunction
+
+  // One track in each sector, its three hits presented exactly LATE_WINDOW
+  // bunches after their stamp, sector k in word k % 2 of hit cycle k / 2.
+  // Four more tracks presented one bunch later still must be dropped. The
+  // model leaves hits at the window's edge uncertain, so the cases are
+  // checked here.
+  task automatic test_window();
+    for (int late_window = 0; late_window <= 5; late_window++) begin
+      int status[STATUS_COUNT];
+      planned_hit_t plan[$];
+      int filed_x[4];
+      int dropped_x[4];
+      longint filed_bunch;
+      longint dropped_bunch;
+      start_scenario($sformatf("hits presented exactly LATE_WINDOW %0d bunches late", late_window),
+                     {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE}, {late_window, 12, 20}, 0);
+      filed_bunch = trig_abs + 2;
+      dropped_bunch = filed_bunch + 8;
+      for (int slot = 0; slot < 4; slot++) begin
+        int fine;
+        fine = $urandom_range(31, 0);
+        filed_x[slot] = stim.track(plan, slot, 4 + slot, 2, int'(filed_bunch), fine, int'(filed_bunch), fine,
+                                   int'(filed_bunch), fine);
+        for (int i = plan.size() - 3; i < plan.size(); i++)
+          plan[i] = presented(plan[i], filed_bunch + late_window, slot / 2, slot % 2);
+        dropped_x[slot] = stim.track(plan, slot, 10 + slot, 2, int'(dropped_bunch), fine, int'(dropped_bunch), fine,
+                                     int'(dropped_bunch), fine);
+        for (int i = plan.size() - 3; i < plan.size(); i++)
+          plan[i] = presented(plan[i], dropped_bunch + late_window + 1, slot / 2, slot % 2);
+      end
+      put_plan(plan);
+      wait_bunches(12);
+      end_scenario(status);
+
+      for (int slot = 0; slot < 4; slot++) begin
+        string place;
+        place = $sformatf("word %0d of hit cycle %0d", slot % 2, slot / 2);
+        if (!delivered_track(filed_x[slot], filed_bunch))
+          fail($sformatf("LATE_WINDOW %0d: track presented %0d bunches late as %s was not found", late_window, late_window,
+                         place));
+        if (delivered_track(dropped_x[slot], dropped_bunch))
+          fail($sformatf("LATE_WINDOW %0d: track presented %0d bunches late as %s was found", late_window, late_window + 1,
+                         place));
+      end
+      if (status[STAT_OUT_OF_WINDOW] != 12)
+        fail($sformatf("OUT_OF_WINDOW is %0d at LATE_WINDOW %0d, expected 12 for the tracks one bunch too late",
+                       status[STAT_OUT_OF_WINDOW], late_window));
+    end
+  endtask
+
+  // SEARCH RATE
+  // Strips of a track in the middle of one position bin, and of a second
+  // u and v pair that the same x hit accepts. The two u strips lie far
+  // enough apart that neither crossed pair is accepted.
+  function automatic bit centre_strips(int sector, int position, output int x, output int u[2], output int v[2]);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      u[0] = stim.centre_strip(PLANE_U, sector, position);
+      v[0] = stim.centre_strip(PLANE_V, sector, position);
+      x = ((u[0] + v[0]) << 8) / regs.scale_x;
+      u[1] = stim.centre_strip(PLANE_U, sector, position);
+      v[1] = stim.target_sum(x) - u[1] + $urandom_range(2, 0) - 1;
+      if ((x >> 5) != 16 * sector + position || !stim.usable(PLANE_X, x)) continue;
+      if (((v[1] - 512 * sector) >> 5) != position || !stim.usable(PLANE_V, v[1])) continue;
+      if (u[0] + v[0] - stim.target_sum(x) > regs.tolerance || stim.target_sum(x) - u[0] - v[0] > regs.tolerance) continue;
+      if (u[0] - u[1] <= regs.tolerance + 1 && u[1] - u[0] <= regs.tolerance + 1) continue;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every triplet that the model finds in internal bunches first to last,
+  // certain or not, was delivered.
+  function automatic int missing_triplets(int first, int last, output int found);
+    int missing;
+    missing = 0;
+    found = 0;
+    for (int bunch = first; bunch <= last; bunch++)
+      if (model.group_of.exists(bunch))
+        foreach (model.group_of[bunch].triplet[i]) begin
+          found++;
+          if (!model.group_of[bunch].triplet[i].matched) missing++;
+        end
+    return missing;
+  endfunction
+
+  // One x hit a bunch in one sector, alternating between positions 3 and 9,
+  // early or late at random. Each has an accepted u and v pair in its own
+  // bunch and another in its second bunch, every hit sent in its own bunch.
+  // EDGE_WINDOW is 0, so every u and v hit takes one write.
+  task automatic rated_search_rate();
+    int status[STATUS_COUNT];
+    planned_hit_t plan[$];
+    int count;
+    int sector;
+    int x[$];
+    int u[$];
+    int v[$];
+    int u_second[$];
+    int v_second[$];
+    bit early[$];
+    int found;
+    int missing;
+    longint first;
+
+    start_scenario("busiest sector with early and late x hits at random", {REG_EDGE_WINDOW, REG_TOLERANCE},
+                   {0, $urandom_range(6, 2)}, 0);
+    count = 120;
+    sector = 1;
+    for (int b = 0; b < count; b++) begin
+      int x_strip;
+      int u_strip[2];
+      int v_strip[2];
+      if (!centre_strips(sector, (b % 2 == 0) ? 3 : 9, x_strip, u_strip, v_strip))
+        fail($sformatf("bench: no track strips for x hit %0d", b));
+      x.push_back(x_strip);
+      u.push_back(u_strip[0]);
+      v.push_back(v_strip[0]);
+      u_second.push_back(u_strip[1]);
+      v_second.push_back(v_strip[1]);
+      early.push_back($urandom_range(1, 0));
+    end
+
+    first = trig_abs + 2;
+    wait_bunch();
+    for (int b = 0; b < count; b++) begin
+      int bunch;
+      int fine;
+      bunch = int'(first + b);
+      fine = early[b] ? $urandom_range(15, 0) : $urandom_range(31, 16);
+      plan.push_back(presented(stim.make_hit(PLANE_X, x[b], bunch, fine), bunch, 0, 0));
+      plan.push_back(presented(stim.make_hit(PLANE_U, u[b], bunch, stim.fine_near(fine)), bunch, 0, 0));
+      plan.push_back(presented(stim.make_hit(PLANE_V, v[b], bunch, stim.fine_near(fine)), bunch, 0, 0));
+      if (b + 1 < count && early[b + 1]) begin
+        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, 1));
+        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, 1));
+      end
+      if (b > 0 && !early[b - 1]) begin
+        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b - 1], bunch, $urandom_range(15, 0)), bunch, 1, 0));
+        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b - 1], bunch, $urandom_range(15, 0)), bunch, 1, 0));
+      end
+      put_plan(plan);
+      wait_bunch();
+    end
+    end_scenario(status);
+
+    missing = missing_triplets(internal_of(first - 1), internal_of(first + count), found);
+    $display("  %0d x hits, %0d triplets found by the model, %0d not delivered, SEARCH_DROP %0d", count, found, missing,
+             status[STAT_SEARCH_DROP]);
+    if (found > 4 * count) fail($sformatf("bench: %0d triplets in %0d bunches, above four a bunch", found, count));
+    if (missing > 0) fail($sformatf("%0d of %0d triplets not delivered at the busiest sector's rate", missing, found));
+    if (status[STAT_SEARCH_DROP] != 0)
+      fail($sformatf("SEARCH_DROP is %0d with early and late x hits at random, expected 0", status[STAT_SEARCH_DROP]));
+  endtask
+
+  // LEAST LATENCY
+  // A lone late x hit at position 12 of sector 3 with two to four u and two
+  // to four v hits there in its bunch c and in c + 1, each presented up to
+  // LATE_WINDOW - 1 bunches late, the hits of c + 1 as late as their words
+  // allow. Word 1 of the second hit cycle is left free. Strips nine apart
+  // accept only pairs of the same index, and the sets are drawn so that the
+  // x hit accepts one to four pairs over its four quadrants. Cases are seven
+  // bunches apart.
+  function automatic bit [3:0] index_set();
+    bit [3:0] set;
+    do set = 4'($urandom_range(15, 0)); while ($countones(set) < 2);
+    return set;
+  endfunction
+
+  // Presents a hit of bunch `bunch` `late` bunches late, or earlier when
+  // that bunch has no free word of its plane, or later up to `most`.
+  int late_words[longint];
+
+  function automatic void put_late(ref planned_hit_t plan[$], input planned_hit_t hit, int bunch, int late,
+                                   int most = -1);
+    for (int step = 0; step <= ((most > late) ? most : late); step++) begin
+      longint key;
+      int delay;
+      delay = (step <= late) ? late - step : step;
+      key = 4 * longint'(bunch + delay) + hit.plane;
+      if (!late_words.exists(key)) late_words[key] = 0;
+      if (late_words[key] < 3) begin
+        plan.push_back(presented(hit, bunch + delay, late_words[key] / 2, late_words[key] % 2));
+        late_words[key]++;
+        return;
+      end
+    end
+    fail($sformatf("bench: no free %s word for a hit of bunch %0d", plane_name(hit.plane), bunch));
+  endfunction
+
+  task automatic least_latency_lone();
+    int status[STATUS_COUNT];
+    int late_window;
+    int cases;
+    int found;
+    int missing;
+    longint first;
+
+    late_window = 4;
+    cases = 24;
+    start_scenario("lone late x hits at the least LATENCY",
+                   {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                   {late_window, late_window + LATENCY_ABOVE_WINDOW, $urandom_range(8, 2)}, 0);
+    late_words.delete();
+    first = trig_abs + 2;
+    for (int k = 0; k < cases; k++) begin
+      planned_hit_t plan[$];
+      bit [3:0] u_set[2];
+      bit [3:0] v_set[2];
+      int accepted;
+      int x;
+      int c;
+      c = int'(first + 7 * k);
+      while (trig_abs + 1 < c) wait_bunch();
+      do begin
+        foreach (u_set[i]) u_set[i] = index_set();
+        foreach (v_set[i]) v_set[i] = index_set();
+        accepted = 0;
+        foreach (u_set[i]) foreach (v_set[j]) accepted += $countones(u_set[i] & v_set[j]);
+      end while (accepted < 1 || accepted > 4);
+      x = 512 * 3 + 32 * 12 + $urandom_range(18, 14);
+      for (int rel = 1; rel >= 0; rel--)
+        for (int i = 0; i < 4; i++) begin
+          if (u_set[rel][i])
+            put_late(plan, stim.make_hit(PLANE_U, x - 13 + 9 * i, c + rel, $urandom_range(31, 0)), c + rel,
+                     (rel == 1) ? late_window - 1 : $urandom_range(late_window - 1, 0));
+          if (v_set[rel][i])
+            put_late(plan, stim.make_hit(PLANE_V, x + 13 - 9 * i, c + rel, $urandom_range(31, 0)), c + rel,
+                     (rel == 1) ? late_window - 1 : $urandom_range(late_window - 1, 0));
+        end
+      put_late(plan, stim.make_hit(PLANE_X, x, c, $urandom_range(31, 16)), c, $urandom_range(late_window - 1, 0));
+      put_plan(plan);
+    end
+    wait_bunches(12);
+    end_scenario(status);
+
+    missing = missing_triplets(internal_of(first - 1), internal_of(first + 7 * cases), found);
+    $display("  %0d lone x hits, %0d triplets found by the model, %0d not delivered, SEARCH_DROP %0d", cases, found,
+             missing, status[STAT_SEARCH_DROP]);
+    if (missing > 0) fail($sformatf("%0d of %0d triplets of lone x hits not delivered at LATENCY %0d", missing, found,
+                                    late_window + LATENCY_ABOVE_WINDOW));
+    if (status[STAT_SEARCH_DROP] != 0)
+      fail($sformatf("SEARCH_DROP is %0d for lone x hits at LATENCY %0d, expected 0", status[STAT_SEARCH_DROP],
+                     late_window + LATENCY_ABOVE_WINDOW));
+  endtask
+
+  // Light traffic at the least LATENCY: in each bunch an x hit in about a
+  // third of the sectors, at a random position, with one or two accepted u
+  // and v pairs in its bunch, every hit presented up to LATE_WINDOW - 1
+  // bunches late.
+  task automatic least_latency_light();
+    int status[STATUS_COUNT];
+    int late_window;
+    int bunches;
+    int x_hits;
+    int found;
+    int missing;
+    longint first;
+
+    late_window = 4;
+    bunches = 150;
+    start_scenario("light traffic at the least LATENCY", {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                   {late_window, late_window + LATENCY_ABOVE_WINDOW, $urandom_range(8, 2)}, 0);
+    late_words.delete();
+    x_hits = 0;
+    first = trig_abs + 2;
+    for (int b = 0; b < bunches; b++) begin
+      planned_hit_t plan[$];
+      int bunch;
+      while (trig_abs + 1 < first + b) wait_bunch();
+      bunch = int'(first + b);
+      for (int sector = 0; sector < 4; sector++) begin
+        int position;
+        int x;
+        int u;
+        int v;
+        int fine;
+        if ($urandom_range(2, 0) != 0) continue;
+        position = $urandom_range(15, 0);
+        if (!stim.make_strips(sector, position, 1, x, u, v)) continue;
+        fine = $urandom_range(31, 0);
+        x_hits++;
+        put_late(plan, stim.make_hit(PLANE_X, x, bunch, fine), bunch, $urandom_range(late_window - 1, 0), late_window - 1);
+        put_late(plan, stim.make_hit(PLANE_U, u, bunch, stim.fine_near(fine)), bunch, $urandom_range(late_window - 1, 0),
+                 late_window - 1);
+        put_late(plan, stim.make_hit(PLANE_V, v, bunch, stim.fine_near(fine)), bunch, $urandom_range(late_window - 1, 0),
+                 late_window - 1);
+        if ($urandom_range(1, 0) == 1) begin
+          int x_other;
+          int u_other;
+          int v_other;
+          if (stim.make_strips(sector, position, 1, x_other, u_other, v_other)) begin
+            u_other = stim.target_sum(x) - v_other;
+            if (in_bucket(PLANE_U, u_other, sector, position) && stim.usable(PLANE_U, u_other)) begin
+              put_late(plan, stim.make_hit(PLANE_U, u_other, bunch, stim.fine_near(fine)), bunch,
+                       $urandom_range(late_window - 1, 0), late_window - 1);
+              put_late(plan, stim.make_hit(PLANE_V, v_other, bunch, stim.fine_near(fine)), bunch,
+                       $urandom_range(late_window - 1, 0), late_window - 1);
+            end
+          end
+        end
+      end
+      put_plan(plan);
+    end
+    wait_bunches(12);
+    end_scenario(status);
+
+    missing = missing_triplets(internal_of(first - 1), internal_of(first + bunches + 1), found);
+    $display("  %0d x hits, %0d triplets found by the model, %0d not delivered, SEARCH_DROP %0d", x_hits, found, missing,
+             status[STAT_SEARCH_DROP]);
+    if (missing > 0) fail($sformatf("%0d of %0d triplets not delivered in light traffic at LATENCY %0d", missing, found,
+                                    late_window + LATENCY_ABOVE_WINDOW));
+    if (status[STAT_SEARCH_DROP] != 0)
+      fail($sformatf("SEARCH_DROP is %0d in light traffic at LATENCY %0d, expected 0", status[STAT_SEARCH_DROP],
+                     late_window + LATENCY_ABOVE_WINDOW));
+  endtask
+
+  task automatic test_search_rate();
+    rated_search_rate();
+    least_latency_lone();
+    least_latency_light();
+  endtask
+
   // RANDOM
   task automatic test_random();
     int status[STATUS_COUNT];
@@ -1981,7 +2318,7 @@
     int latency;
     planned_hit_t plan[$];
     late_window = $urandom_range(5, 0);
-    latency = $urandom_range(12, late_window + 5);
+    latency = $urandom_range(12, late_window + LATENCY_ABOVE_WINDOW);
     start_scenario("random configuration",
                    {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE, REG_SCALE_X, REG_SCALE_Y, REG_EDGE_WINDOW},
                    {late_window, latency, $urandom_range(20, 3), $urandom_range(516, 508), $urandom_range(255, 0),
@@ -2076,6 +2413,8 @@
       "busy":         test_busy();
       "overload":     test_overload();
       "random":       test_random();
+      "window":       test_window();
+      "search_rate":  test_search_rate();
       "cut_backlog":  test_cut_backlog();
       "ring_of_jobs": test_ring_of_jobs();
       "frame_saturation": test_frame_saturation();

@@ -75,6 +75,7 @@ module matcher_tb;
   );
 
   // BENCH STATE
+  localparam int LATENCY_ABOVE_WINDOW = 5;  // least LATENCY is LATE_WINDOW plus this
   matcher_registers regs = new;
   matcher_model model = new(regs);
   matcher_stimulus stim = new(regs);
@@ -380,6 +381,7 @@ module matcher_tb;
   logic [47:0] trk_data_seen = '0;
   longint offer_edge = 0;
   longint transfers = 0;
+  logic [47:0] delivered[$];            // every transfer of the scenario
   longint drain_until = -1;
   logic [15:0] frame_seen = '0;
   longint frame_change_edge = -100;
@@ -415,6 +417,7 @@ module matcher_tb;
       end else offer_edge = core_edge;
       if (trk_ready === 1'b1) begin
         model.add_arrival(trk_data, offer_edge, core_edge + 1);
+        delivered.push_back(trk_data);
         transfers++;
       end
     end else begin
@@ -819,6 +822,7 @@ module matcher_tb;
     stall_from = -1;
     stall_to = -1;
     drain_until = -1;
+    delivered.delete();
     garbage_until = core_edge + 400;
     if (release_phase < 0) pulse_resets(1, 1);
     else begin

@@ -1,7 +1,7 @@
 # TESTBENCH
 TB_BUILD := $(BUILD)/tb
 TB_TOP := matcher_tb
-TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
+TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random window search_rate
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
 PERIOD_NS ?= 7.35
