@@ -294,3 +294,52 @@ Found while building the first RTL
      - medium
      - The first frame is loaded once the index reaches ``LATENCY + 4``.
      - bench run ``latency`` (also ``+test=latency_lowered`` alone)
+
+Found against the specification after layout
+---------------------------------------------
+
+These are faults of the laid-out RTL, each shown on legal input. The run
+named in the last column fails on the RTL that has the fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - A hit word was aged against the bunch after the one that it was
+       presented in, and word 1 of the second hit cycle against the bunch
+       after that. A hit exactly LATE_WINDOW bunches late was dropped as
+       OUT_OF_WINDOW, and at LATE_WINDOW 0 no hit was filed.
+     - high
+     - A hit is filed whenever its stamp's bunch is at most LATE_WINDOW
+       bunches before the bunch in which the word is presented, for both
+       words and both hit cycles.
+     - bench run ``window`` (LATE_WINDOW 0 to 5)
+   * - G2
+     - With ``trip_ready`` held at 0 for 48 bunches, a sector with no hits
+       owed more than 31 end markers, its five-bit counter wrapped and 32
+       markers were lost with no gap in the bins.
+     - medium
+     - An end marker is never dropped, however long ``trip_ready`` stays 0.
+     - sector bench run "markers" in ``make bench``
+   * - G3
+     - One x hit a bunch in one sector with early and late x hits in random
+       order cut searches at the default LATENCY. Lone late x hits whose u
+       and v hits of ``c + 1`` came late in the window were cut at LATENCY
+       ``W + 5``.
+     - high
+     - No search within the plan's figures is cut at any LATENCY that the
+       interface allows.
+     - bench run ``search_rate``
+   * - G4
+     - At ``SEARCH_WIDTH`` 8 a lone x hit needs up to 8 core cycles to its
+       first pair test and up to 8 of tests, more than the 12 that the least
+       LATENCY leaves, and some lone x hits were cut.
+     - medium
+     - Width 8 is not offered.
+     - ``make sector-width-check``; sector bench run "lone" in ``make bench``
