@@ -341,6 +341,7 @@ package matcher_model_pkg;
     arrival_t arrival[$];
     arrival_t matched[$];
     bit derand_doubt;            // every triplet may meet a full derandomizer
+    bit presented_bunch;         // a hit may also be aged against the bunch that launched its word
     int room_doubts;
     int frames_from;             // frames before this internal bunch are not checked
     int overload_sector;         // searches the model leaves uncertain
@@ -403,6 +404,7 @@ package matcher_model_pkg;
       arrival.delete();
       matched.delete();
       derand_doubt = 0;
+      presented_bunch = 0;
       room_doubts = 0;
       frames_from = 0;
       overload_sector = -1;
@@ -543,6 +545,7 @@ package matcher_model_pkg;
     endfunction
 
     function void file_hit(hit_record_t hit);
+      int against[$];
       int time_value;
       int stamp;
       int fine;
@@ -566,11 +569,20 @@ package matcher_model_pkg;
         return;
       end
 
-      // every delay the numbering might see
+      // every delay the numbering might see, and the bunch in which the word
+      // was presented when a scenario asks for it
+      if (presented_bunch) begin
+        against.push_back(hit.pin_bunch);
+        if (bunch_edge.exists(hit.pin_bunch) && hit.pin_edge - 2 < bunch_edge[hit.pin_bunch]
+            && bunch_external.exists(hit.pin_bunch - 1))
+          against[0] = hit.pin_bunch - 1;
+      end
+      for (int delay = FILING_DELAY_MIN; delay <= FILING_DELAY_MAX; delay++)
+        against.push_back(bunch_at(hit.pin_bunch, hit.pin_edge + delay));
       maybe_dropped = 0;
-      for (int delay = FILING_DELAY_MIN; delay <= FILING_DELAY_MAX; delay++) begin
+      foreach (against[i]) begin
         int outcome;
-        outcome = number_at(bunch_at(hit.pin_bunch, hit.pin_edge + delay), stamp);
+        outcome = number_at(against[i], stamp);
         if (outcome == -2) begin
           maybe_dropped = 1;
           continue;

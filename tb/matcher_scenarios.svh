@@ -1993,8 +1993,9 @@
   // One track in each sector, its three hits presented exactly LATE_WINDOW
   // bunches after their stamp, sector k in word k % 2 of hit cycle k / 2.
   // Four more tracks presented one bunch later still must be dropped. The
-  // model leaves hits at the window's edge uncertain, so the cases are
-  // checked here.
+  // model is told to age each hit against the bunch that launched its word
+  // as well, which leaves hits at the window's edge uncertain, so the cases
+  // are checked here.
   task automatic test_window();
     for (int late_window = 0; late_window <= 5; late_window++) begin
       int status[STATUS_COUNT];
@@ -2005,6 +2006,7 @@
       longint dropped_bunch;
       start_scenario($sformatf("hits presented exactly LATE_WINDOW %0d bunches late", late_window),
                      {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE}, {late_window, 12, 20}, 0);
+      model.presented_bunch = 1;
       filed_bunch = trig_abs + 2;
       dropped_bunch = filed_bunch + 8;
       for (int slot = 0; slot < 4; slot++) begin

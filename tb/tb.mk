@@ -4,6 +4,8 @@ TB_TOP := matcher_tb
 TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random window search_rate
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
+SECTOR_TB_BUILD := $(BUILD)/tb-sector
+SECTOR_TB_RUNS := markers lone
 PERIOD_NS ?= 7.35
 TB_TIMEOUT ?= 120
 
@@ -53,8 +55,6 @@ bench: $(BENCH_LOGS)
 # SECTOR BENCH
 # The sector alone at its ports, for what the top cannot show: end markers
 # behind a long trip_ready hold, and lone x hits at the least LATENCY.
-SECTOR_TB_BUILD := $(BUILD)/tb-sector
-SECTOR_TB_RUNS := markers lone
 SECTOR_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
