@@ -99,7 +99,9 @@
       "+test=drop_count",
       "+test=realign_numbering",
       "+test=ring_after_reset",
-      "+test=reset_mid_access"
+      "+test=reset_mid_access",
+      "+test=window",
+      "+test=search_rate"
     ]
   },
   "spec": "doc/plan.rst",
