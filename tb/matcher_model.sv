@@ -35,8 +35,6 @@ package matcher_model_pkg;
   // The time from a hit word at the pins to its bunch numbering is not
   // specified. The model files each hit at every delay in this range (core
   // cycles) and treats a hit whose outcome depends on it as uncertain.
-  localparam int FILING_DELAY_MIN = 2;
-  localparam int FILING_DELAY_MAX = 8;
 
   // Cycles kept free before a search deadline before the model calls the
   // search's triplets certain.
@@ -319,6 +317,7 @@ package matcher_model_pkg;
     int x_ids[longint][$];
     longint fifo_done[12][$];
     longint search_end[4];
+    longint merge_end;           // edge by which the merge may have forwarded every bunch so far
     int next_hit_id;
 
     // table windows, in core edges at the pins
@@ -341,7 +340,6 @@ package matcher_model_pkg;
     arrival_t arrival[$];
     arrival_t matched[$];
     bit derand_doubt;            // every triplet may meet a full derandomizer
-    bit presented_bunch;         // a hit may also be aged against the bunch that launched its word
     int room_doubts;
     int frames_from;             // frames before this internal bunch are not checked
     int overload_sector;         // searches the model leaves uncertain
@@ -386,6 +384,7 @@ package matcher_model_pkg;
       x_ids.delete();
       foreach (fifo_done[key]) fifo_done[key].delete();
       foreach (search_end[s]) search_end[s] = 0;
+      merge_end = 0;
       doubt_from.delete();
       doubt_to.delete();
       doubt_plane.delete();
@@ -405,7 +404,6 @@ package matcher_model_pkg;
       arrival.delete();
       matched.delete();
       derand_doubt = 0;
-      presented_bunch = 0;
       room_doubts = 0;
       frames_from = 0;
       overload_sector = -1;
@@ -486,12 +484,6 @@ package matcher_model_pkg;
       return bunch_edge[current_bunch] + 4 * (bunch - current_bunch);
     endfunction
 
-    function int bunch_at(int from_bunch, longint at_edge);
-      int bunch;
-      bunch = from_bunch;
-      while (bunch_edge.exists(bunch + 1) && bunch_edge[bunch + 1] <= at_edge) bunch++;
-      return bunch;
-    endfunction
 
     function void add_hit(int plane, logic [31:0] word, longint at_edge, bit doubt);
       hit_record_t hit;
@@ -571,16 +563,12 @@ package matcher_model_pkg;
         return;
       end
 
-      // every delay the numbering might see, and the bunch in which the word
-      // was presented when a scenario asks for it
-      if (presented_bunch) begin
-        against.push_back(hit.pin_bunch);
-        if (bunch_edge.exists(hit.pin_bunch) && hit.pin_edge - 2 < bunch_edge[hit.pin_bunch]
-            && bunch_external.exists(hit.pin_bunch - 1))
-          against[0] = hit.pin_bunch - 1;
-      end
-      for (int delay = FILING_DELAY_MIN; delay <= FILING_DELAY_MAX; delay++)
-        against.push_back(bunch_at(hit.pin_bunch, hit.pin_edge + delay));
+      // aged against the bunch in which the word was presented: a word taken
+      // at edge 0 or 1 of a bunch was on the pins in the bunch before
+      against.push_back(hit.pin_bunch);
+      if (bunch_edge.exists(hit.pin_bunch) && hit.pin_edge - 2 < bunch_edge[hit.pin_bunch]
+          && bunch_external.exists(hit.pin_bunch - 1))
+        against[0] = hit.pin_bunch - 1;
       maybe_dropped = 0;
       foreach (against[i]) begin
         int outcome;
@@ -799,9 +787,9 @@ package matcher_model_pkg;
         // Deadline: one quadrant a core cycle, searches back to back. The
         // builder takes one accepted pair a cycle and holds the search behind
         // it, so a quadrant costs a cycle for each pair that it accepts.
-        start = edge_estimate(bunch + late_window + 4);
+        start = edge_estimate(bunch + late_window + 4) + 2;
         if (search_end[s] > start) start = search_end[s];
-        deadline = edge_estimate(bunch + latency + 2);
+        deadline = edge_estimate(bunch + latency + 3);
         search_end[s] = start + tests;
         if ((s == overload_sector || overload_every_sector) && bunch >= overload_from && bunch <= overload_until)
           search_end[s] = deadline + SEARCH_MARGIN;
@@ -818,6 +806,27 @@ package matcher_model_pkg;
           if (group.triplet.size() - first > 8) status_max[STAT_TRIPLET_DROP] += group.triplet.size() - first;
           if (room_doubt) status_max[STAT_DERAND_DROP] += group.triplet.size() - first;
           if (search_end[s] > deadline) search_end[s] = deadline;
+        end
+      end
+
+      // LAGGING MERGE
+      // The merge forwards one triplet a cycle and closes a bunch only after
+      // every sector's search of it. From 8 bunches after a bunch's deadline
+      // it drops heads to catch up, so a bunch that may still be waiting then
+      // may lose any of its triplets to DERAND_DROP.
+      begin
+        longint merge_start;
+        merge_start = edge_estimate(bunch + late_window + 4) + 2;
+        if (merge_end > merge_start) merge_start = merge_end;
+        merge_end = merge_start + group.triplet.size();
+        foreach (search_end[s]) if (search_end[s] > merge_end) merge_end = search_end[s];
+        if (merge_end + SEARCH_MARGIN > edge_estimate(bunch + latency + 3 + 8)) begin
+          foreach (group.triplet[i]) begin
+            if (group.triplet[i].sure) triplets_doubtful++;
+            group.triplet[i].sure = 0;
+          end
+          status_max[STAT_DERAND_DROP] += group.triplet.size();
+          other_doubt = 1;
         end
       end
 
@@ -849,7 +858,7 @@ package matcher_model_pkg;
     // Checks the frame driven during internal bunch `bunch`.
     function void check_frame(int bunch, logic [15:0] frame);
       int counted;
-      counted = bunch - (latency + 4);
+      counted = bunch - (latency + 5);
       if (bunch < frames_from) return;
       if (counted < 0) begin
         if (frame !== 16'h0000) fail($sformatf("bx_frame %h during internal bunch %0d, expected 0", frame, bunch), 1);

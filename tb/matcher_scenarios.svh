@@ -1268,7 +1268,7 @@
       int bunch;
       longint start_edge;
       bunch = internal_of(lone_bunch[i]);
-      start_edge = pulse_edge[bunch + model.late_window + 4];
+      start_edge = pulse_edge[bunch + model.late_window + 4] + 2;
       foreach (model.matched[j])
         if (model.matched[j].matched_bunch == bunch && model.matched[j].data[31:21] == 11'(lone_x[i])) begin
           longint delay;
@@ -1302,7 +1302,7 @@
     int waiting;
     waiting = -int'(model.triplets_received);
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge)
+      if (pulse_edge.exists(b + model.latency + 3) && pulse_edge[b + model.latency + 3] + 8 <= core_edge)
         waiting += model.group_of[b].sure_total;
     return waiting;
   endfunction
@@ -1311,7 +1311,7 @@
     int bunches;
     bunches = 0;
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge
+      if (pulse_edge.exists(b + model.latency + 3) && pulse_edge[b + model.latency + 3] + 8 <= core_edge
           && model.group_of[b].sure_total > (model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0))
         bunches++;
     return bunches;
@@ -1979,8 +1979,8 @@
   // `bunch`, the cycle that starts at edge 2 * cycle of that bunch. put_hit
   // names a slot by the edge that samples it, one hit cycle later.
   function automatic planned_hit_t presented(planned_hit_t hit, longint bunch, int cycle, int word);
-    hit.send = int'(bunch) + cycle;
-    hit.slot = (cycle == 0) ? 2 + word : word;
+    hit.send = int'(bunch);
+    hit.slot = 2 * cycle + word;
     return hit;
   endfunction
 
@@ -1993,9 +1993,7 @@
   // One track in each sector, its three hits presented exactly LATE_WINDOW
   // bunches after their stamp, sector k in word k % 2 of hit cycle k / 2.
   // Four more tracks presented one bunch later still must be dropped. The
-  // model is told to age each hit against the bunch that launched its word
-  // as well, which leaves hits at the window's edge uncertain, so the cases
-  // are checked here.
+  // cases are checked here as well as by the model.
   task automatic test_window();
     for (int late_window = 0; late_window <= 5; late_window++) begin
       int status[STATUS_COUNT];
@@ -2006,7 +2004,6 @@
       longint dropped_bunch;
       start_scenario($sformatf("hits presented exactly LATE_WINDOW %0d bunches late", late_window),
                      {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE}, {late_window, 12, 20}, 0);
-      model.presented_bunch = 1;
       filed_bunch = trig_abs + 2;
       dropped_bunch = filed_bunch + 8;
       for (int slot = 0; slot < 4; slot++) begin

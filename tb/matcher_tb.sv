@@ -288,7 +288,7 @@ module matcher_tb;
     for (int later = 0; later <= ((hit.slot < 0) ? 2 : 0); later++)
       for (int slot = 0; slot < 4; slot++) begin
         if (hit.slot >= 0 && slot != hit.slot) continue;
-        at_edge = edge_of_bunch(hit.send + later) + 2 * (slot >> 1);
+        at_edge = edge_of_bunch(hit.send + later) + 2 + 2 * (slot >> 1);
         if (hit_schedule.exists(schedule_key(at_edge, hit.plane, slot & 1))) continue;
         hit_schedule[schedule_key(at_edge, hit.plane, slot & 1)] = hit_word(hit.strip, raw >> 5, raw & 31, hit.tot);
         hits_sent++;
@@ -449,7 +449,7 @@ module matcher_tb;
     end
     frame_seen = bx_frame;
     if (core_edge == dut_last_pulse) begin
-      if (frame_trace) frame_word[internal - (model.latency + 4)] = bx_frame;
+      if (frame_trace) frame_word[internal - (model.latency + 5)] = bx_frame;
       model.check_frame(internal, bx_frame);
       frames_checked++;
     end

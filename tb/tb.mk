@@ -10,6 +10,9 @@ SECTOR_TB_BUILD := $(BUILD)/tb-sector
 SECTOR_TB_RUNS := markers lone
 PERIOD_NS ?= 7.35
 TB_TIMEOUT ?= 120
+# The bench's scenarios compile into one C++ function of about 17 MB, which took 25 minutes at the
+# compiler's default optimization and under two at -O0, while every run still ends within seconds.
+TB_OPTIMIZE := OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0
 
 PDK_ROOT ?= /opt/pdk
 KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
@@ -31,7 +34,7 @@ bench-build: $(TB_BUILD)/obj/V$(TB_TOP)
 $(TB_BUILD)/obj/V$(TB_TOP): $(TB_SOURCES) $(TB_RTL_LIST) tb/matcher_tb.f tb/tb.mk
 	@mkdir -p $(TB_BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
-		-f $(TB_RTL_LIST) $(KIT_MODELS) -f tb/matcher_tb.f $(TB_PROBES) --top-module $(TB_TOP) \
+		-MAKEFLAGS "$(TB_OPTIMIZE)" -f $(TB_RTL_LIST) $(KIT_MODELS) -f tb/matcher_tb.f $(TB_PROBES) --top-module $(TB_TOP) \
 		-Mdir $(TB_BUILD)/obj -o V$(TB_TOP) > $(TB_BUILD)/build.log 2>&1 || (tail -30 $(TB_BUILD)/build.log; exit 1)
 
 # Every run from the project's root, as sign-off runs them; the last line of
@@ -70,7 +73,7 @@ sector-bench-build: $(SECTOR_TB_BUILD)/obj/Vsector_tb
 $(SECTOR_TB_BUILD)/obj/Vsector_tb: $(shell cat rtl/sector.f) rtl/sector.f tb/sector_tb.sv tb/tb.mk
 	@mkdir -p $(SECTOR_TB_BUILD)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
-		-f rtl/sector.f $(SECTOR_KIT_MODELS) tb/sector_tb.sv --top-module sector_tb \
+		-MAKEFLAGS "$(TB_OPTIMIZE)" -f rtl/sector.f $(SECTOR_KIT_MODELS) tb/sector_tb.sv --top-module sector_tb \
 		-Mdir $(SECTOR_TB_BUILD)/obj -o Vsector_tb > $(SECTOR_TB_BUILD)/build.log 2>&1 || (tail -30 $(SECTOR_TB_BUILD)/build.log; exit 1)
 
 $(SECTOR_TB_BUILD)/run-%.log: $(SECTOR_TB_BUILD)/obj/Vsector_tb
@@ -88,8 +91,11 @@ sector-width-check:
 		|| (tail -10 $(SECTOR_TB_BUILD)/width-default.log; echo "sector width   FAIL: no elaboration at the default width"; exit 1)
 	@if verilator --lint-only -Wno-fatal -Wno-lint -Wno-style +define+FUNCTIONAL -f rtl/sector.f $(SECTOR_KIT_MODELS) \
 		-GSEARCH_WIDTH=$(SECTOR_WIDTH_REFUSED) --top-module sector > $(SECTOR_TB_BUILD)/width-$(SECTOR_WIDTH_REFUSED).log 2>&1; \
-		then echo "sector width   FAIL: SEARCH_WIDTH $(SECTOR_WIDTH_REFUSED) elaborates"; exit 1; \
-		else echo "sector width   PASS: SEARCH_WIDTH $(SECTOR_WIDTH_REFUSED) refused at elaboration"; fi
+		then echo "sector width   FAIL: SEARCH_WIDTH $(SECTOR_WIDTH_REFUSED) elaborates"; exit 1; fi
+	@grep -q sector_search_width_must_be_16 $(SECTOR_TB_BUILD)/width-$(SECTOR_WIDTH_REFUSED).log \
+		|| { tail -5 $(SECTOR_TB_BUILD)/width-$(SECTOR_WIDTH_REFUSED).log; \
+		echo "sector width   FAIL: SEARCH_WIDTH $(SECTOR_WIDTH_REFUSED) stopped, but not at the width check"; exit 1; }
+	@echo "sector width   PASS: SEARCH_WIDTH $(SECTOR_WIDTH_REFUSED) refused at elaboration"
 
 # SEEDS
 # Sign-off runs busy and reset at their default seed. These runs repeat them at seeds 1 to 10.
