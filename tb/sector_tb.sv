@@ -328,7 +328,7 @@ module sector_tb #(
   // and two to four v hits at its position in its bin and in its second bin.
   // Strips nine apart accept only pairs of the same index, and the index sets
   // are drawn so that one to four pairs are accepted. Hits of bin b are sent
-  // during bunch b + 1.
+  // during internal bunch b + 3, the first in which the top presents them.
   localparam int LATENCY_ABOVE_WINDOW = 5;  // least LATENCY is LATE_WINDOW plus this
 
   function automatic bit [3:0] index_set();
@@ -364,14 +364,14 @@ module sector_tb #(
         accepted = 0;
         foreach (u_set[i]) foreach (v_set[j]) accepted += $countones(u_set[i] & v_set[j]);
       end while (accepted < 1 || accepted > 4);
-      send_hit(0, x, c, fine, c + 1);
+      send_hit(0, x, c, fine, c + 3);
       x_hits++;
       for (int i = 0; i < 4; i++)
         for (int rel = 0; rel < 2; rel++) begin
           int of_bunch;
           of_bunch = (rel == 0) ? c : side;
-          if (u_set[rel][i]) send_hit(1, x - 13 + 9 * i, of_bunch, $urandom_range(31, 0), of_bunch + 1);
-          if (v_set[rel][i]) send_hit(2, x + 13 - 9 * i, of_bunch, $urandom_range(31, 0), of_bunch + 1);
+          if (u_set[rel][i]) send_hit(1, x - 13 + 9 * i, of_bunch, $urandom_range(31, 0), of_bunch + 3);
+          if (v_set[rel][i]) send_hit(2, x + 13 - 9 * i, of_bunch, $urandom_range(31, 0), of_bunch + 3);
         end
       foreach (u_set[a])
         foreach (v_set[b])
