@@ -26,12 +26,6 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 # 0.23 ns at each corner, which binds at the slow one.
 set_max_transition 0.23 -clock_path [all_clocks]
 
-# DATA SLEW
-# Long nets on small drivers reached 1 ns of slew at the slow corner, where the flow's extraction
-# read about 0.35 ns less delay than sign-off's on the table reads from the west lanes into the
-# register access. Repair buffers every data net past 0.6 ns instead.
-set_max_transition 0.6 -data_path [all_clocks]
-
 # ON-CHIP VARIATION
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

@@ -365,8 +365,9 @@ The node receives a five-byte packet, and for a packet addressed to it passes
 the access into the core domain by a request/acknowledge handshake with held
 address and data: the request is a level in ``clk_ring``, synchronized into
 ``clk_core`` by two flops, and the acknowledge returns the same way. The core
-side performs the access in at most 8 core cycles (an offset-table access
-waits for the lane's next table cycle). The whole exchange takes at most three
+side performs the access in at most 9 core cycles (an offset-table access
+waits for the lane's next table cycle, and the lane's answer is registered
+once more beside the register access). The whole exchange takes at most three
 ``clk_ring`` edges, which fits the fixed four-edge gap between the last input
 byte and the first output byte. A packet that arrives while the previous one
 is still being sent is held in a second buffer. Neither reset can leave part

@@ -68,6 +68,8 @@ module register_access (
     logic        finish;
     logic [15:0] register_value;
     logic [5:0]  waited_offset;
+    logic [2:0]  answer_done;               // table_done, registered
+    logic [17:0] answer_data;
 
     logic [15:0] counters [8];
     logic [3:0][1:0] write_drop_seen;       // events of each sector, summed over its planes
@@ -143,13 +145,13 @@ module register_access (
 
     assign do_write = executing & allowed & write;
 
-    assign finish = (executing & ~(allowed & ~write & is_table != 3'd0)) | (waiting & (table_done != 3'd0));
+    assign finish = (executing & ~(allowed & ~write & is_table != 3'd0)) | (waiting & (answer_done != 3'd0));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             waiting <= 1'b0;
         end else begin
-            waiting <= (waiting & (table_done == 3'd0)) | (executing & allowed & ~write & is_table != 3'd0);
+            waiting <= (waiting & (answer_done == 3'd0)) | (executing & allowed & ~write & is_table != 3'd0);
         end
     end
 
@@ -277,14 +279,28 @@ module register_access (
         end
     end
 
-    assign waited_offset = table_done[0] ? table_read_data[5:0] : (table_done[1] ? table_read_data[11:6] : table_read_data[17:12]);
+    // TABLE ANSWERS
+    // A lane's answer comes across the west strip from its time correction, so it is registered
+    // here before it selects read_data. Only reads raise table_done, so a late answer never
+    // completes another access.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            answer_done <= 3'd0;
+            answer_data <= 18'd0;
+        end else begin
+            answer_done <= table_done;
+            answer_data <= table_read_data;
+        end
+    end
+
+    assign waited_offset = answer_done[0] ? answer_data[5:0] : (answer_done[1] ? answer_data[11:6] : answer_data[17:12]);
 
     // The ring side may still take read_data for two of its edges after this side's reset has
     // cleared acknowledge, so the register has no reset and changes only with an access.
     always_ff @(posedge clk) begin
         if (executing) begin
             read_data <= allowed ? register_value : 16'd0;
-        end else if (waiting && table_done != 3'd0) begin
+        end else if (waiting && answer_done != 3'd0) begin
             read_data <= {10'd0, waited_offset};
         end
     end
