@@ -2077,7 +2077,7 @@
   // early or late at random. Each has an accepted u and v pair in its own
   // bunch and another in its second bunch, every hit sent in its own bunch.
   // EDGE_WINDOW is 0, so every u and v hit takes one write.
-  task automatic rated_search_rate();
+  task automatic rated_search_rate(bit least_latency = 0);
     int status[STATUS_COUNT];
     planned_hit_t plan[$];
     int count;
@@ -2092,8 +2092,12 @@
     int missing;
     longint first;
 
-    start_scenario("busiest sector with early and late x hits at random", {REG_EDGE_WINDOW, REG_TOLERANCE},
-                   {0, $urandom_range(6, 2)}, 0);
+    if (least_latency)
+      start_scenario("busiest sector with early and late x hits at random, least LATENCY",
+                     {REG_EDGE_WINDOW, REG_TOLERANCE, REG_LATENCY}, {0, $urandom_range(6, 2), 2 + LATENCY_ABOVE_WINDOW}, 0);
+    else
+      start_scenario("busiest sector with early and late x hits at random", {REG_EDGE_WINDOW, REG_TOLERANCE},
+                     {0, $urandom_range(6, 2)}, 0);
     count = 120;
     sector = 1;
     for (int b = 0; b < count; b++) begin
@@ -2414,6 +2418,7 @@
       "random":       test_random();
       "window":       test_window();
       "search_rate":  test_search_rate();
+      "rated_least_latency": for (int draw = 0; draw < 6; draw++) rated_search_rate(1);
       "cut_backlog":  test_cut_backlog();
       "ring_of_jobs": test_ring_of_jobs();
       "frame_saturation": test_frame_saturation();
