@@ -41,6 +41,14 @@ module hit_filing (
     logic [21:0] earlier_numbers;           // two bunches before local_bin
     logic [1:0]  bunches_back;
     logic [21:0] presented;
+    logic [9:0]  local_age;
+    logic [9:0]  previous_age;
+    logic [9:0]  earlier_age;
+    logic [9:0]  local_old_age;
+    logic [9:0]  previous_old_age;
+    logic [9:0]  earlier_old_age;
+    logic [9:0]  presented_age;
+    logic [9:0]  presented_old_age;
 
     logic        new_numbering;
     logic        old_numbering;
@@ -80,6 +88,32 @@ module hit_filing (
         endcase
     end
 
+    // The ages of all three sets are formed beside the choice and picked after it, to keep the
+    // choice out of the subtractions' carry paths.
+    assign local_age = local_numbers[21:12] - in_stamp;
+    assign previous_age = previous_numbers[21:12] - in_stamp;
+    assign earlier_age = earlier_numbers[21:12] - in_stamp;
+    assign local_old_age = local_numbers[11:2] - in_stamp;
+    assign previous_old_age = previous_numbers[11:2] - in_stamp;
+    assign earlier_old_age = earlier_numbers[11:2] - in_stamp;
+
+    always_comb begin
+        case (bunches_back)
+            2'd0: begin
+                presented_age = local_age;
+                presented_old_age = local_old_age;
+            end
+            2'd1: begin
+                presented_age = previous_age;
+                presented_old_age = previous_old_age;
+            end
+            default: begin
+                presented_age = earlier_age;
+                presented_old_age = earlier_old_age;
+            end
+        endcase
+    end
+
     // AGES
     // The bunch numbers are taken once with the ages, so both numberings and the bin refer to
     // the same bunch even when a clk_bx edge falls between the two stages.
@@ -101,8 +135,8 @@ module hit_filing (
             age_strip <= in_strip;
             age_fine <= in_fine;
             age_targets <= in_targets;
-            age <= presented[21:12] - in_stamp;
-            old_age <= presented[11:2] - in_stamp;
+            age <= presented_age;
+            old_age <= presented_old_age;
             age_bin <= local_bin - {2'd0, bunches_back};
             age_external <= presented[21:12];
             age_old_kept <= presented[1];
