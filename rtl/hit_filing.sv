@@ -41,12 +41,12 @@ module hit_filing (
     logic [21:0] earlier_numbers;           // two bunches before local_bin
     logic [1:0]  bunches_back;
     logic [21:0] presented;
-    logic [9:0]  local_age;
-    logic [9:0]  previous_age;
-    logic [9:0]  earlier_age;
-    logic [9:0]  local_old_age;
-    logic [9:0]  previous_old_age;
-    logic [9:0]  earlier_old_age;
+    (* keep *) logic [9:0] local_age;
+    (* keep *) logic [9:0] previous_age;
+    (* keep *) logic [9:0] earlier_age;
+    (* keep *) logic [9:0] local_old_age;
+    (* keep *) logic [9:0] previous_old_age;
+    (* keep *) logic [9:0] earlier_old_age;
     logic [9:0]  presented_age;
     logic [9:0]  presented_old_age;
 
@@ -89,7 +89,8 @@ module hit_filing (
     end
 
     // The ages of all three sets are formed beside the choice and picked after it, to keep the
-    // choice out of the subtractions' carry paths.
+    // choice out of the subtractions' carry paths. Synthesis shares the subtractions behind the
+    // choice unless the six ages are kept.
     assign local_age = local_numbers[21:12] - in_stamp;
     assign previous_age = previous_numbers[21:12] - in_stamp;
     assign earlier_age = earlier_numbers[21:12] - in_stamp;

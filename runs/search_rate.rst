@@ -1,7 +1,7 @@
 Search rate and waiting end markers
 ===================================
 
-This record covers two sector faults of issue 22. End markers were lost once more than 31
+This record covers two sector faults of the RTL faults found against the specification. End markers were lost once more than 31
 waited for ``trip_ready`` (fault 5), which is mended. Searches fell behind at the busiest
 sector's rate and at the least LATENCY (fault 6), which is mended at the default LATENCY and
 only in part at the least.
