@@ -564,13 +564,15 @@ The deadline comes before both limits that an unfinished search would break:
   and the bin record of ``c`` is rewritten 32 bunches after ``c``.
 
 LATENCY is at least ``W + 5``. A search may start at the second core edge
-after ``n`` reaches ``c + W + 2``, and its first pair test comes up to 8 core
-cycles after that edge. The cut comes at the bunch edge where ``n`` reaches
-``c + LATENCY + 1``, so the least LATENCY leaves every search 14 core cycles
-(three and a half bunches) and lets a search that fell behind catch up. At the
-busiest sector's rate the searches run back to back about nine core cycles
-behind the bunch edge at which ``n`` reaches ``c + W + 2``, and each ends
-about 12 core cycles after that edge.
+after ``n`` reaches ``c + W + 2``, and a lone search's first pair test comes
+up to 8 core cycles after that edge. The cut comes at the bunch edge where
+``n`` reaches ``c + LATENCY + 1``, so the least LATENCY leaves every search 14
+core cycles (three and a half bunches). At the busiest sector's rate the
+tester runs 12 to 14 core cycles behind the bunch edge at which ``n`` reaches
+``c + W + 2``, because the jobs wait for the search's two read slots of each
+frame. A search of three or four tests then ends after its cut at the least
+LATENCY, so some searches are cut there. This is an open fault. From
+``W + 6`` on, the busiest sector's rate cuts no search in the bench.
 
 Access frame
 ~~~~~~~~~~~~
