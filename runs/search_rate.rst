@@ -110,3 +110,15 @@ What is still open
   to 10. The sector was synthesized only with the tried start rule still in (46,812 cells,
   8,443 registers against 45,152 and 8,126 before, the estimate still met by 0.02 ns), so
   the final RTL's cells and timing are not known until the next layout run.
+
+After integration
+-----------------
+
+With the late-hit window mended as well (``runs/rtl_faults.rst``), the cut comes a bunch
+later and the least LATENCY leaves every search 14 core cycles. The rate case at LATE_WINDOW
+2 and LATENCY 7 then cut 2, 1, 2, 5, 7 and 4 of 120 x hits at seeds 1 to 6, against 20 to 28
+above. The bench's ``rated_least_latency`` run draws it six times and fails, and stands in
+``tb/pending``. Read at the sector's signals in one such draw, the tester ran 12 to 14 core
+cycles behind the edge at which ``n`` reaches ``c + W + 2``, because jobs waited for the
+search's two read slots of each frame while the writers took theirs, and the search of one bin
+was cut one cycle before its last job.
