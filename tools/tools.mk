@@ -13,6 +13,9 @@ export TREE_OPTIONS := tools/clock_tree.tcl
 # routing stage sources it.
 export ROUTED_REPAIR := tools/routed_repair.tcl
 
+# laypnr's price of period in cell area for the placement, tree and global-route repairs.
+export REPAIR_PRICE := tools/repair_price.tcl
+
 # $(call synthesize,TOP,FILE_LIST,SDC,NETLIST,STAGES_DIR,REPORT,BLACKBOXES,MACRO_LIBS[,PARAMS[,HIERARCHY]])
 # BLACKBOXES, MACRO_LIBS and PARAMS (NAME=VALUE) are comma-separated and may be empty. HIERARCHY
 # "units" keeps the modules for counts by unit. The command is unchanged without the last two, so
