@@ -141,6 +141,7 @@ if {[info exists late_port_registers]} {
 puts "Port register clock buffers added: $delayed"
 
 # REPAIR
+source $::env(REPAIR_PRICE)
 repair_design {*}$design_margins
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -4,7 +4,7 @@
 # hashes and is rewritten only when they differ.
 
 FLOW_STAGES := synth floorplan scan grid global stitch place cts global_route route shift eco final gds
-FLOW_COMMON := flow/common.tcl flow/flow.mk tools/tools.mk
+FLOW_COMMON := flow/common.tcl flow/flow.mk tools/tools.mk tools/repair_price.tcl
 
 # RTL files from designs/LEVEL.json, else from the RTL's own list rtl/LEVEL.f
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)

@@ -102,6 +102,7 @@ report_worst_slack -min -digits 3
 # log reports; the placement was judged by the first route.
 if {$route_repair} {
     global_route -start_incremental -allow_congestion
+    source $::env(REPAIR_PRICE)
     repair_design {*}$design_margins
     repair_timing -setup -setup_margin $route_setup_margin
     repair_timing -hold -hold_margin $hold_margin

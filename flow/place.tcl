@@ -226,6 +226,7 @@ if {[info exists strong_inputs]} {
         }
     }
 }
+source $::env(REPAIR_PRICE)
 repair_design {*}$design_margins
 repair_tie_fanout -separation 5 sg13g2_tielo/L_LO
 repair_tie_fanout -separation 5 sg13g2_tiehi/L_HI
