@@ -93,15 +93,7 @@
       "+test=backpressure",
       "+test=busy",
       "+test=overload",
-      "+test=random +seed=1",
-      "+test=merge_burst",
-      "+test=merge_lag",
-      "+test=drop_count",
-      "+test=realign_numbering",
-      "+test=ring_after_reset",
-      "+test=reset_mid_access",
-      "+test=window",
-      "+test=search_rate"
+      "+test=random +seed=1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -320,7 +320,7 @@ layout. The rows keep the numbers of the list in which they were reported.
      - high
      - The merge's lag must count only what its searches allow, so that a
        burst that fits the sectors' output FIFOs always leaves.
-     - bench run ``merge_burst``
+     - bench run ``backpressure`` (also ``+test=merge_burst`` alone)
    * - A3
      - A sustained excess whose bunches each came from one sector was never
        dropped by the merge, which fell 32 bunches behind, so triplets left
@@ -329,7 +329,7 @@ layout. The rows keep the numbers of the list in which they were reported.
      - A lagging merge must bound its lag whatever the spread of the excess
        over the sectors, so every triplet leaves in bunch order with its own
        bunch's number.
-     - bench run ``merge_lag``
+     - bench run ``overload`` (also ``+test=merge_lag`` alone)
    * - A4
      - Under a flood with ``trk_ready`` low, DERAND_DROP counted one drop a
        cycle from a saturating count, went on rising after the last drop and
@@ -337,7 +337,7 @@ layout. The rows keep the numbers of the list in which they were reported.
      - high
      - Every drop is counted in its own cycle, so that frames equal the
        triplets out plus TRIPLET_DROP and DERAND_DROP.
-     - bench run ``drop_count``
+     - bench run ``overload`` (also ``+test=drop_count`` alone)
    * - A8
      - A realignment that skips the trigger link's edge 4 gave the bunch of
        the committed ``clk_bx`` pulse after the rise the old numbering's next
@@ -346,7 +346,7 @@ layout. The rows keep the numbers of the list in which they were reported.
      - The bunch that starts at the first bunch edge after the rise is
        external bunch 0, also when its pulse was committed before the rise
        was seen.
-     - bench runs ``realign_numbering`` and ``align``
+     - bench runs ``bcr`` and ``align`` (also ``+test=realign_numbering`` alone)
    * - A9
      - After ``rst_n`` alone, an own access that waited behind the open
        exchange of its buffer was launched over the next packet's bytes, and
@@ -354,7 +354,7 @@ layout. The rows keep the numbers of the list in which they were reported.
      - high
      - A waiting access is launched only while its buffer still holds its
        packet.
-     - bench run ``ring_after_reset``
+     - bench run ``ring`` (also ``+test=ring_after_reset`` alone)
    * - A10
      - The held access and the read data were cleared asynchronously by the
        ring reset and the core reset while the other side could still capture
@@ -362,7 +362,7 @@ layout. The rows keep the numbers of the list in which they were reported.
      - high
      - Held access and read data do not change while the other side may
        capture them.
-     - bench run ``reset_mid_access`` with ``make bench``, whose build binds
+     - bench run ``reset`` (also ``+test=reset_mid_access`` alone) with ``make bench``, whose build binds
        the ring handshake probe
    * - G1
      - A hit word was aged against the bunch after the one that it was
@@ -373,7 +373,7 @@ layout. The rows keep the numbers of the list in which they were reported.
      - A hit is filed whenever its stamp's bunch is at most LATE_WINDOW
        bunches before the bunch in which the word is presented, for both
        words and both hit cycles.
-     - bench run ``window`` (LATE_WINDOW 0 to 5)
+     - bench run ``split`` (also ``+test=window`` alone, LATE_WINDOW 0 to 5)
    * - G2
      - With ``trip_ready`` held at 0 for 48 bunches, a sector with no hits
        owed more than 31 end markers, its five-bit counter wrapped and 32
@@ -389,7 +389,7 @@ layout. The rows keep the numbers of the list in which they were reported.
      - high
      - No search within the plan's figures is cut at any LATENCY that the
        interface allows.
-     - bench run ``search_rate``
+     - bench run ``busy`` (also ``+test=search_rate`` alone), and ``+test=rated_least_latency`` in ``make bench``, which fails
    * - G4
      - At ``SEARCH_WIDTH`` 8 a lone x hit needs up to 8 core cycles to its
        first pair test and up to 8 of tests, more than the 12 that the least

@@ -2405,16 +2405,16 @@
   task automatic run_test(string name);
     case (name)
       "workload":     test_workload();
-      "bcr":          test_bcr();
+      "bcr":          begin test_bcr(); test_realign_numbering(); end
       "align":        test_align();
-      "reset":        test_reset();
+      "reset":        begin test_reset(); test_reset_mid_access(); end
       "reset_sweep":  test_reset_sweep();
-      "ring":         test_ring();
-      "split":        test_split();
+      "ring":         begin test_ring(); test_ring_after_reset(); end
+      "split":        begin test_split(); test_window(); end
       "latency":      begin test_latency(); test_latency_lowered(); end
-      "backpressure": test_backpressure();
-      "busy":         test_busy();
-      "overload":     test_overload();
+      "backpressure": begin test_backpressure(); test_merge_burst(); end
+      "busy":         begin test_busy(); test_search_rate(); end
+      "overload":     begin test_overload(); test_merge_lag(); test_drop_count(); end
       "random":       test_random();
       "window":       test_window();
       "search_rate":  test_search_rate();

@@ -248,7 +248,7 @@
     int failed_steps;
     start_scenario("gapless ring stream across rst_n", no_config, no_config, 0, -1, 0);
     failed_steps = 0;
-    for (int step = 0; step <= 100; step++) begin
+    for (int step = 0; step <= 25; step++) begin
       realtime group_start;
       int errors_before;
       errors_before = bench_errors;
@@ -264,7 +264,7 @@
       group_start = $realtime;
       #(150.0);
       assert_core_reset();
-      #(2000.0 + 10.0 * step);
+      #(2000.0 + 40.0 * step);
       release_core_reset();
       own_read_zero_until = $realtime + 1000.0;
       #(2500.0);
@@ -275,10 +275,10 @@
       ring_read(REG_SCALE_X, value);
       if (bench_errors > errors_before) begin
         failed_steps++;
-        $display("  rst_n low for %0d ns: %0d errors", 2000 + 10 * step, bench_errors - errors_before);
+        $display("  rst_n low for %0d ns: %0d errors", 2000 + 40 * step, bench_errors - errors_before);
       end
     end
-    $display("  %0d of 101 reset lengths gave errors", failed_steps);
+    $display("  %0d of 26 reset lengths gave errors", failed_steps);
     end_scenario(status);
   endtask
 

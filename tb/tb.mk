@@ -1,14 +1,13 @@
 # TESTBENCH
 TB_BUILD := $(BUILD)/tb
 TB_TOP := matcher_tb
-TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random window search_rate
-TB_RUNS += merge_burst merge_lag drop_count realign_numbering ring_after_reset reset_mid_access
+TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
 # The busiest sector's rate at the least LATENCY still cuts searches (tb/pending), so sign-off's
 # bench leaves this run out and only make bench runs it.
 TB_RUNS += rated_least_latency
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
-TB_PLUSARGS_reset_mid_access := +test=reset_mid_access +handshake_probe
+TB_PLUSARGS_reset := +test=reset +handshake_probe
 SECTOR_TB_BUILD := $(BUILD)/tb-sector
 SECTOR_TB_RUNS := markers lone
 PERIOD_NS ?= 7.35

@@ -105,7 +105,7 @@ needs rumur (Debian package `rumur`). CI runs `make test`.
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
 | `make handoff`, `make handoff-selftest` | after `make signoff`: the top's views in `build/handoff` with a manifest and their check; the check on faulty copies |
 | `make scan-flush`, `make scan-flush-selftest` | every scan chain of both final netlists shifted in the simulator; the flush on faulty netlist copies |
-| `make bench`, `make bench-seeds`, `make bench-sim` | the 21 bench runs in Verilator with the pair-test and ring handshake probes (sign-off's bench runs 20 of them, all but `rated_least_latency`), the sector bench's two runs and the check that the sector refuses `SEARCH_WIDTH` 8; the busy and reset runs at seeds 1 to 10; the short four-state run |
+| `make bench`, `make bench-seeds`, `make bench-sim` | the twelve bench runs of sign-off's bench and `rated_least_latency`, in Verilator with the pair-test and ring handshake probes, the sector bench's two runs and the check that the sector refuses `SEARCH_WIDTH` 8; the busy and reset runs at seeds 1 to 10; the short four-state run |
 | `make bcr-gates` | the bcr run with `+frames` on the final netlists (`runs/bcr_frames.rst`) |
 | `make review-check` | every bench run, case, make target and pending row that the review table names exists |
 | `make model`, `make mutant-proofs` | the protocol models, and proofs of the mutants that no output shows (both outside CI) |
