@@ -8,6 +8,7 @@ module hit_filing (
     input  logic [9:0]  in_stamp,
     input  logic [4:0]  in_fine,
     input  logic [1:0]  in_bunch,           // low bits of the internal bunch of the word at the pins
+    input  logic [1:0]  next_bunch,         // the same for the word that arrives in the next cycle
     input  logic [3:0]  in_targets,         // sectors that take the hit
     input  logic [3:0]  internal_bin,
     input  logic [9:0]  external_number,
@@ -29,7 +30,6 @@ module hit_filing (
     logic [3:0]  age_targets;
     logic [9:0]  age;
     logic [9:0]  old_age;
-    logic [3:0]  age_bin;
     logic [9:0]  age_external;
     logic        age_old_kept;
     logic        age_wrapped;
@@ -39,16 +39,16 @@ module hit_filing (
     logic [21:0] local_numbers;             // {external, old, old kept, wrapped}
     logic [21:0] previous_numbers;          // the same one bunch before local_bin
     logic [21:0] earlier_numbers;           // two bunches before local_bin
-    logic [1:0]  bunches_back;
-    logic [21:0] presented;
-    (* keep *) logic [9:0] local_age;
-    (* keep *) logic [9:0] previous_age;
-    (* keep *) logic [9:0] earlier_age;
-    (* keep *) logic [9:0] local_old_age;
-    (* keep *) logic [9:0] previous_old_age;
-    (* keep *) logic [9:0] earlier_old_age;
-    logic [9:0]  presented_age;
-    logic [9:0]  presented_old_age;
+    logic        copies_step;
+    logic [1:0]  next_back;
+    logic [21:0] next_presented;
+    logic [1:0]  bunches_back;              // bunches from the word's own to local_bin
+    logic [21:0] presented;                 // numbers of the word's own bunch
+    logic [9:0]  age_next;
+    logic [9:0]  old_age_next;
+    logic [3:0]  bin_here;
+    logic [3:0]  bin_new;                   // the word's bin in the new numbering
+    logic [3:0]  bin_old;                   // and in the old one
 
     logic        new_numbering;
     logic        old_numbering;
@@ -77,47 +77,39 @@ module hit_filing (
     // PRESENTED BUNCH
     // Every word is judged by the numbering of the bunch in which it was at the pins. Within one
     // numbering that bunch and the copy's give the same bin, since I - E is constant, but the
-    // window and the choice of numbering are those of the earlier bunch.
-    assign bunches_back = local_bin[1:0] - in_bunch;
+    // window and the choice of numbering are those of the earlier bunch. The set is chosen a
+    // cycle ahead, from the copies as they will stand when the word arrives, so that the ages
+    // start from registers.
+    assign copies_step = internal_bin != local_bin;
+
+    assign next_back = internal_bin[1:0] - next_bunch;
 
     always_comb begin
-        case (bunches_back)
-            2'd0: presented = local_numbers;
-            2'd1: presented = previous_numbers;
-            default: presented = earlier_numbers;
+        case (next_back)
+            2'd0: next_presented = {external_number, old_number, old_kept, numbering_wrapped};
+            2'd1: next_presented = copies_step ? local_numbers : previous_numbers;
+            default: next_presented = copies_step ? previous_numbers : earlier_numbers;
         endcase
     end
 
-    // The ages of all three sets are formed beside the choice and picked after it, to keep the
-    // choice out of the subtractions' carry paths. Synthesis shares the subtractions behind the
-    // choice unless the six ages are kept.
-    assign local_age = local_numbers[21:12] - in_stamp;
-    assign previous_age = previous_numbers[21:12] - in_stamp;
-    assign earlier_age = earlier_numbers[21:12] - in_stamp;
-    assign local_old_age = local_numbers[11:2] - in_stamp;
-    assign previous_old_age = previous_numbers[11:2] - in_stamp;
-    assign earlier_old_age = earlier_numbers[11:2] - in_stamp;
-
-    always_comb begin
-        case (bunches_back)
-            2'd0: begin
-                presented_age = local_age;
-                presented_old_age = local_old_age;
-            end
-            2'd1: begin
-                presented_age = previous_age;
-                presented_old_age = previous_old_age;
-            end
-            default: begin
-                presented_age = earlier_age;
-                presented_old_age = earlier_old_age;
-            end
-        endcase
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            bunches_back <= 2'd0;
+            presented <= 22'd0;
+        end else begin
+            bunches_back <= next_back;
+            presented <= next_presented;
+        end
     end
 
     // AGES
     // The bunch numbers are taken once with the ages, so both numberings and the bin refer to
-    // the same bunch even when a clk_bx edge falls between the two stages.
+    // the same bunch even when a clk_bx edge falls between the two stages. Both candidate bins
+    // are formed here, and the numbering only picks one in the next stage.
+    assign age_next = presented[21:12] - in_stamp;
+    assign old_age_next = presented[11:2] - in_stamp;
+    assign bin_here = local_bin - {2'd0, bunches_back};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             age_valid <= 1'b0;
@@ -126,7 +118,8 @@ module hit_filing (
             age_targets <= 4'd0;
             age <= 10'd0;
             old_age <= 10'd0;
-            age_bin <= 4'd0;
+            bin_new <= 4'd0;
+            bin_old <= 4'd0;
             age_external <= 10'd0;
             age_old_kept <= 1'b0;
             age_wrapped <= 1'b0;
@@ -136,9 +129,10 @@ module hit_filing (
             age_strip <= in_strip;
             age_fine <= in_fine;
             age_targets <= in_targets;
-            age <= presented_age;
-            old_age <= presented_old_age;
-            age_bin <= local_bin - {2'd0, bunches_back};
+            age <= age_next;
+            old_age <= old_age_next;
+            bin_new <= bin_here - age_next[3:0];
+            bin_old <= bin_here - old_age_next[3:0];
             age_external <= presented[21:12];
             age_old_kept <= presented[1];
             age_wrapped <= presented[0];
@@ -164,7 +158,7 @@ module hit_filing (
         end else begin
             out_valid <= age_valid & (new_numbering | old_numbering) & (age_targets != 4'd0);
             out_strip <= age_strip;
-            out_bin <= age_bin - (new_numbering ? age[3:0] : old_age[3:0]);
+            out_bin <= new_numbering ? bin_new : bin_old;
             out_fine <= age_fine;
             out_targets <= age_targets;
             out_of_window_event <= age_valid & ~new_numbering & ~old_numbering;

@@ -51,6 +51,7 @@ module matcher (
     logic [9:0]   corrected_stamp [3];
     logic [4:0]   corrected_fine [3];
     logic [1:0]   corrected_bunch [3];
+    logic [1:0]   corrected_next_bunch [3];
     logic [3:0]   targets [3];
     logic [2:0]   filed_valid;
     logic [10:0]  filed_strip [3];
@@ -235,6 +236,7 @@ module matcher (
             .out_stamp        (corrected_stamp[p]),
             .out_fine         (corrected_fine[p]),
             .out_bunch        (corrected_bunch[p]),
+            .next_bunch       (corrected_next_bunch[p]),
             .masked_event     (masked_events[p]),
             .table_drop_event (table_drop_events[p])
         );
@@ -247,6 +249,7 @@ module matcher (
             .in_stamp            (corrected_stamp[p]),
             .in_fine             (corrected_fine[p]),
             .in_bunch            (corrected_bunch[p]),
+            .next_bunch          (corrected_next_bunch[p]),
             .in_targets          (targets[p]),
             .internal_bin        (internal_bin),
             .external_number     (external_number),

@@ -26,6 +26,7 @@ module time_correction (
     output logic [9:0]   out_stamp,
     output logic [4:0]   out_fine,
     output logic [1:0]   out_bunch,
+    output logic [1:0]   next_bunch,        // out_bunch of the next cycle
     output logic         masked_event,
     output logic         table_drop_event
 );
@@ -148,6 +149,8 @@ module time_correction (
     assign corrected = {stage2_high[borrows], corrected_low[5:0]};
 
     assign access_offset = table_read_data[6 * stage2_select +: 6];
+
+    assign next_bunch = stage2_bunch;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

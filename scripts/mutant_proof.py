@@ -38,7 +38,7 @@ module numbering_unit #(
     input  logic [10:0]  in_strip,
     input  logic [9:0]   in_stamp,
     input  logic [4:0]   in_fine,
-    input  logic [1:0]   in_bunch,
+    input  logic [1:0]   next_bunch,
     input  logic [3:0]   in_targets,
     output logic [4:0]   internal_index,
     output logic [9:0]   external_number,
@@ -51,6 +51,10 @@ module numbering_unit #(
     output logic [3:0]   out_targets,
     output logic         out_of_window_event
 );
+
+    logic [1:0] in_bunch;
+
+    always_ff @(posedge clk_main) in_bunch <= next_bunch;
 
     logic [9:0]   old_number;
     logic         old_kept;
@@ -81,6 +85,7 @@ module numbering_unit #(
         .in_stamp            (in_stamp),
         .in_fine             (in_fine),
         .in_bunch            (in_bunch),
+        .next_bunch          (next_bunch),
         .in_targets          (in_targets),
         .internal_bin        (internal_index[3:0]),
         .external_number     (external_number),
@@ -120,12 +125,16 @@ module numbering_miter #(
     input  logic [10:0]  in_strip,
     input  logic [9:0]   in_stamp,
     input  logic [4:0]   in_fine,
-    input  logic [1:0]   in_bunch,
+    input  logic [1:0]   next_bunch,
     input  logic [3:0]   in_targets,
     output logic         same_state,
     output logic         same_outputs,
     output logic         holds
 );
+
+    logic [1:0] in_bunch;
+
+    always_ff @(posedge clk_main) in_bunch <= next_bunch;
 
     logic [3:0]   window_state;
     logic [3:0]   window;
@@ -177,6 +186,7 @@ module numbering_miter #(
         .in_stamp            (in_stamp),
         .in_fine             (in_fine),
         .in_bunch            (in_bunch),
+        .next_bunch          (next_bunch),
         .in_targets          (in_targets),
         .internal_bin        (gold_index[3:0]),
         .external_number     (gold_external),
@@ -226,6 +236,7 @@ module numbering_miter #(
         .in_stamp            (in_stamp),
         .in_fine             (in_fine),
         .in_bunch            (in_bunch),
+        .next_bunch          (next_bunch),
         .in_targets          (in_targets),
         .internal_bin        (gate_index[3:0]),
         .external_number     (gate_external),
@@ -570,6 +581,7 @@ module fine_lane (
     logic [9:0]  corrected_stamp;
     logic [4:0]  corrected_fine;
     logic [1:0]  corrected_bunch;
+    logic [1:0]  corrected_next_bunch;
     logic        filed_valid;
     logic [10:0] filed_strip;
     logic [3:0]  filed_bin;
@@ -603,6 +615,7 @@ module fine_lane (
         .out_stamp        (corrected_stamp),
         .out_fine         (corrected_fine),
         .out_bunch        (corrected_bunch),
+        .next_bunch       (corrected_next_bunch),
         .masked_event     (masked_event),
         .table_drop_event (table_drop_event)
     );
@@ -615,6 +628,7 @@ module fine_lane (
         .in_stamp            (corrected_stamp),
         .in_fine             (corrected_fine),
         .in_bunch            (corrected_bunch),
+        .next_bunch          (corrected_next_bunch),
         .in_targets          (targets),
         .internal_bin        (internal_bin),
         .external_number     (external_number),
