@@ -124,36 +124,50 @@ Layout trials
 -------------
 
 Trials of the mended RTL, each both levels from synthesis in a working tree,
-with sign-off's timing check (``--only``) on the result:
+with sign-off's timing check (``--only timing``) on the routed top, or the ECO
+stage's copy of sign-off's extraction where marked:
 
 .. list-table::
    :header-rows: 1
 
    * - trial
-     - sector setup / hold (ns)
-     - top setup (ns), sign-off
+     - top setup (ns)
      - worst top path
-   * - mends of faults 1 to 10
-     - +0.096 / +0.060
+   * - mends of faults 1 to 10 (sector: setup +0.096, hold +0.060)
      - -0.149
      - ``g_plane[0].u_time_correction/access_done`` to
        ``u_register_access/read_data[5]``, 1 ns slews on long nets
-   * - data slew bound of 0.6 ns in the top's flow
-     -
+   * - a data slew bound of 0.6 ns in the top's flow
      - stopped
      - 504 pins over the bound after routing, repair rounds undone
-   * - table answer registered in the register access
-     -
+   * - a lane's table answer registered in the register access
      - -0.130
-     - ``g_plane[1].u_hit_filing/local_bin[0]`` to ``age[9]``: the choice of
-       numbering set ahead of a 10-bit subtraction
-   * - ages of all three sets formed before the choice
-     -
-     - see the whole run
-     -
+     - ``g_plane[1].u_hit_filing/local_bin[0]`` to ``age[9]``: the choice
+       of numbering set ahead of a 10-bit subtraction
+   * - the three ages formed beside the choice
+     - -0.573
+     - the same path: synthesis shared the subtraction behind the choice
+   * - the six ages kept apart in synthesis
+     - -0.769
+     - ``age[3]`` to ``out_bin[3]`` in a lane, and recovery -0.659 on the
+       reset tree into the register access
+   * - the top's repairs priced as its routed repair (ECO stage's
+       extraction)
+     - -1.030
+     - the filing lanes' ages and bins
+   * - the set chosen a cycle ahead and registered, both bins formed with
+       the ages
+     - +0.209, hold +0.109
+     - none missing, and no ECO round needed
 
 The flow's own extraction read the first path 0.35 ns better than sign-off's,
 so the ECO stage's rounds did not reach it. The data slew bound was withdrawn.
+Between the trials the top's worst paths moved with each placement, and only
+the last trial took logic out of the filing lanes' paths: the set of a word's
+bunch is chosen from the time correction's bits of the word that arrives next,
+with the copies as they will then stand, which gives the same set as before
+(the bench's window case checks both words and both hit cycles at every
+window).
 
 Still open
 ----------
@@ -168,9 +182,10 @@ Still open
   reads: the tester ran 12 to 14 core cycles behind the edge at which ``n``
   reaches ``c + 4``, where the plan gives about 9. The run fails and is listed
   in ``tb/pending``. Sign-off's bench does not run it.
-* The top's cells grew by 26,167 um2 with the mends (filing copies, ring
-  copies, merge and register access), so its utilization is 57.3% against the
-  54% target and its tolerance of 3 points.
+* The top's cells grew by 32,935 um2 with the mends (filing copies and the
+  set chosen ahead, ring copies, merge and register access), so its
+  utilization is 58.1% against the 54% target and its tolerance of 3 points
+  (``tb/pending``).
 * The sector bench assumes the sector's port timing of the interface. Its
   ``lone`` run presents a bin's hits in the first bunch in which the top may
   present them, not the last.
