@@ -261,14 +261,16 @@ module numbering_miter #(
                               == {gate_index, gate_external, gate_old, gate_wrapped, gate_bx, gate_records});
 
     // REGISTER PAIRS
-    // Every register but the count of kept bunches and the lanes' two copies of its flag.
+    // Every register but the count of kept bunches and the lanes' copies of its flag.
     assign same_state =
         {u_gold_counter.bcr_waited, gold_index, gold_external, gold_bx, gold_old, gold_wrapped, gold_records,
          u_gold_filing.local_bin, u_gold_filing.local_numbers[21:2], u_gold_filing.local_numbers[0],
          u_gold_filing.previous_numbers[21:2], u_gold_filing.previous_numbers[0],
          u_gold_filing.earlier_numbers[21:2], u_gold_filing.earlier_numbers[0],
          u_gold_filing.age_valid, u_gold_filing.age_strip, u_gold_filing.age_fine, u_gold_filing.age_targets,
-         u_gold_filing.age, u_gold_filing.old_age, u_gold_filing.age_bin, u_gold_filing.age_external,
+         u_gold_filing.bunches_back, u_gold_filing.presented[21:2], u_gold_filing.presented[0],
+         u_gold_filing.age, u_gold_filing.old_age, u_gold_filing.bin_new, u_gold_filing.bin_old,
+         u_gold_filing.age_external,
          u_gold_filing.age_wrapped, u_gold_filing.age_window, gold_out}
         ==
         {u_gate_counter.bcr_waited, gate_index, gate_external, gate_bx, gate_old, gate_wrapped, gate_records,
@@ -276,7 +278,9 @@ module numbering_miter #(
          u_gate_filing.previous_numbers[21:2], u_gate_filing.previous_numbers[0],
          u_gate_filing.earlier_numbers[21:2], u_gate_filing.earlier_numbers[0],
          u_gate_filing.age_valid, u_gate_filing.age_strip, u_gate_filing.age_fine, u_gate_filing.age_targets,
-         u_gate_filing.age, u_gate_filing.old_age, u_gate_filing.age_bin, u_gate_filing.age_external,
+         u_gate_filing.bunches_back, u_gate_filing.presented[21:2], u_gate_filing.presented[0],
+         u_gate_filing.age, u_gate_filing.old_age, u_gate_filing.bin_new, u_gate_filing.bin_old,
+         u_gate_filing.age_external,
          u_gate_filing.age_wrapped, u_gate_filing.age_window, gate_out};
 
     // OLD NUMBERING

@@ -2402,35 +2402,277 @@
     end_scenario(status);
   endtask
 
+  // RUNS
+  // Each run's scenarios start in an initial block of their own, so that the simulator builds one
+  // function for each run rather than a single function of every run, which took the C++ compiler
+  // half an hour.
+  event  run_start;
+  bit    run_done;
+  string run_name;
+
   task automatic run_test(string name);
+    bit known;
+    known = 1;
     case (name)
-      "workload":     test_workload();
-      "bcr":          begin test_bcr(); test_realign_numbering(); end
-      "align":        test_align();
-      "reset":        begin test_reset(); test_reset_mid_access(); end
-      "reset_sweep":  test_reset_sweep();
-      "ring":         begin test_ring(); test_ring_after_reset(); end
-      "split":        begin test_split(); test_window(); end
-      "latency":      begin test_latency(); test_latency_lowered(); end
-      "backpressure": begin test_backpressure(); test_merge_burst(); end
-      "busy":         begin test_busy(); test_search_rate(); end
-      "overload":     begin test_overload(); test_merge_lag(); test_drop_count(); end
-      "random":       test_random();
-      "window":       test_window();
-      "search_rate":  test_search_rate();
-      "rated_least_latency": for (int draw = 0; draw < 6; draw++) rated_search_rate(1);
-      "cut_backlog":  test_cut_backlog();
-      "ring_of_jobs": test_ring_of_jobs();
-      "frame_saturation": test_frame_saturation();
-      "pairless_cut": test_pairless_cut();
-      "latency_lowered": test_latency_lowered();
-      "smoke":        test_smoke();
-      "merge_burst":  test_merge_burst();
-      "merge_lag":    test_merge_lag();
-      "drop_count":   test_drop_count();
-      "realign_numbering": test_realign_numbering();
-      "ring_after_reset": test_ring_after_reset();
-      "reset_mid_access": test_reset_mid_access();
-      default:        fail($sformatf("unknown test %s", name));
+      "workload":     ;
+      "bcr":          ;
+      "align":        ;
+      "reset":        ;
+      "reset_sweep":  ;
+      "ring":         ;
+      "split":        ;
+      "latency":      ;
+      "backpressure": ;
+      "busy":         ;
+      "overload":     ;
+      "random":       ;
+      "window":       ;
+      "search_rate":  ;
+      "rated_least_latency": ;
+      "cut_backlog":  ;
+      "ring_of_jobs": ;
+      "frame_saturation": ;
+      "pairless_cut": ;
+      "latency_lowered": ;
+      "smoke":        ;
+      "merge_burst":  ;
+      "merge_lag":    ;
+      "drop_count":   ;
+      "realign_numbering": ;
+      "ring_after_reset": ;
+      "reset_mid_access": ;
+      default:        known = 0;
     endcase
+    if (!known) begin
+      fail($sformatf("unknown test %s", name));
+      return;
+    end
+    run_name = name;
+    -> run_start;
+    wait (run_done);
   endtask
+
+  initial begin : run_workload
+    @(run_start);
+    if (run_name == "workload") begin
+      test_workload();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_bcr
+    @(run_start);
+    if (run_name == "bcr") begin
+      test_bcr();
+      test_realign_numbering();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_align
+    @(run_start);
+    if (run_name == "align") begin
+      test_align();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_reset
+    @(run_start);
+    if (run_name == "reset") begin
+      test_reset();
+      test_reset_mid_access();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_reset_sweep
+    @(run_start);
+    if (run_name == "reset_sweep") begin
+      test_reset_sweep();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_ring
+    @(run_start);
+    if (run_name == "ring") begin
+      test_ring();
+      test_ring_after_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_split
+    @(run_start);
+    if (run_name == "split") begin
+      test_split();
+      test_window();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_latency
+    @(run_start);
+    if (run_name == "latency") begin
+      test_latency();
+      test_latency_lowered();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_backpressure
+    @(run_start);
+    if (run_name == "backpressure") begin
+      test_backpressure();
+      test_merge_burst();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_busy
+    @(run_start);
+    if (run_name == "busy") begin
+      test_busy();
+      test_search_rate();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_overload
+    @(run_start);
+    if (run_name == "overload") begin
+      test_overload();
+      test_merge_lag();
+      test_drop_count();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_random
+    @(run_start);
+    if (run_name == "random") begin
+      test_random();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_window
+    @(run_start);
+    if (run_name == "window") begin
+      test_window();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_search_rate
+    @(run_start);
+    if (run_name == "search_rate") begin
+      test_search_rate();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_rated_least_latency
+    @(run_start);
+    if (run_name == "rated_least_latency") begin
+      for (int draw = 0; draw < 6; draw++) rated_search_rate(1);
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_cut_backlog
+    @(run_start);
+    if (run_name == "cut_backlog") begin
+      test_cut_backlog();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_ring_of_jobs
+    @(run_start);
+    if (run_name == "ring_of_jobs") begin
+      test_ring_of_jobs();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_frame_saturation
+    @(run_start);
+    if (run_name == "frame_saturation") begin
+      test_frame_saturation();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_pairless_cut
+    @(run_start);
+    if (run_name == "pairless_cut") begin
+      test_pairless_cut();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_latency_lowered
+    @(run_start);
+    if (run_name == "latency_lowered") begin
+      test_latency_lowered();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_smoke
+    @(run_start);
+    if (run_name == "smoke") begin
+      test_smoke();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_merge_burst
+    @(run_start);
+    if (run_name == "merge_burst") begin
+      test_merge_burst();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_merge_lag
+    @(run_start);
+    if (run_name == "merge_lag") begin
+      test_merge_lag();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_drop_count
+    @(run_start);
+    if (run_name == "drop_count") begin
+      test_drop_count();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_realign_numbering
+    @(run_start);
+    if (run_name == "realign_numbering") begin
+      test_realign_numbering();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_ring_after_reset
+    @(run_start);
+    if (run_name == "ring_after_reset") begin
+      test_ring_after_reset();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_reset_mid_access
+    @(run_start);
+    if (run_name == "reset_mid_access") begin
+      test_reset_mid_access();
+      run_done = 1;
+    end
+  end
