@@ -148,3 +148,6 @@ Noticed along the way
   views are described in ``runs/handoff_views.rst``, and in the seventh pass their models stayed
   within 8.1 ps of the routed top.
 * Sizes by unit and search width are in ``runs/sizes.rst``, CI time in ``runs/ci_time.rst``.
+* The ten RTL faults found against the specification, their bench cases, the layout trials that
+  followed and the whole run of commit ea27e00 are in ``runs/rtl_faults.rst`` and
+  ``runs/search_rate.rst``.

@@ -169,6 +169,50 @@ with the copies as they will then stand, which gives the same set as before
 (the bench's window case checks both words and both hit cycles at every
 window).
 
+Whole run
+---------
+
+One ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit ea27e00
+with an empty ``build/`` and an empty environment, 12:21 to 13:17:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sector
+     - top
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup / hold (ns)
+     - +0.096 / +0.060
+     - +0.209 / +0.109
+   * - power, workload run (mW)
+     - 67.9 (clock 15.9)
+     - 318.5 with the sectors
+   * - mutants, all and control
+     - 27 of 30, 16 of 20
+     - 26 of 30, 19 of 20
+   * - cells after synthesis
+     - 46,983
+     - 23,056
+   * - utilization (project check)
+     - 53.2%
+     - 58.1%, fails
+   * - final DEF (SHA-256)
+     - 325b71c6...
+     - 4a9c545b...
+
+Every other project check passed: flat timing +0.209 / +0.109 ns, clock skew
+in every domain of both modes (shift ``clk_scan`` 0.638 ns at slow, the least
+margin), crossing pairs 0.540 / 0.224 ns, clock slew 0.167 ns, strips 50.2%,
+TopMetal2 spacing clean, scan flush of 16 and 73 chains. The top's mutant
+check now reaches 26 of 30, and sign-off noted that nothing failed under the
+pending row of its proofs, so that row was taken out after the run. A CI trial
+of commit 7a13c5e in a clean clone with an empty environment passed 8 of 8
+steps in 788 s while the whole run went on. ``make handoff`` and ``signoff run
+--release`` were not run.
+
 Still open
 ----------
 

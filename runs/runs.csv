@@ -51,3 +51,9 @@ closure_pass7,matcher,sign-off (whole run),0.128,0,0.109,0,0,564153,772f918,clos
 closure_pass8,matcher,"ECO stage's own sign-off extraction after one round (-0.451 before), trial 5",0.189,,0.107,,0,,270aedc,closure_pass8.rst
 closure_pass8,sector,sign-off (whole run),0.069,0,0.101,0,0,948877,270aedc,closure_pass8.rst
 closure_pass8,matcher,"sign-off (whole run; electrical failed on one pin, mutants open)",0.260,0,0.107,0,0,557130,270aedc,closure_pass8.rst
+rtl_faults,sector,sign-off timing only (mends of faults 1 to 10),0.096,0,0.060,,,,68dbc7c,rtl_faults.rst
+rtl_faults,matcher,sign-off timing only (mends of faults 1 to 10),-0.149,,,,,,68dbc7c,rtl_faults.rst
+rtl_faults,matcher,sign-off timing only (table answer registered),-0.130,-0.435,,,,,08ddf9d,rtl_faults.rst
+rtl_faults,matcher,ECO stage's copy of sign-off's extraction (repairs priced for the top),-1.030,,0.111,,,,43b258a,rtl_faults.rst
+rtl_faults,sector,sign-off (whole run),0.096,0,0.060,0,0,975409,ea27e00,rtl_faults.rst
+rtl_faults,matcher,sign-off (whole run),0.209,0,0.109,0,0,588421,ea27e00,rtl_faults.rst

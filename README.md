@@ -17,73 +17,75 @@ the chip's owner are `doc/integration.rst`, and the run records are in `runs/`
 
 ## Status
 
-**The sector is signed off; the top is not, and release 1.1 is not named yet.**
-One `make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 270aedc with
-an empty `build/` gave SIGNOFF PASS at `sector` and SIGNOFF FAIL at `matcher`:
-one scan buffer drove 322 fF against its 300 fF limit, and the mutant check
-stayed open on its `tool:` row. Every other check of the top passed, DRC, LVS,
-levels and goals among them, and every project check passed on the same
-layouts. Commit 580e993 mends the capacitance miss in the ECO stage (a trial
-passed sign-off's electrical check), but no whole run includes it. The figures
-are from the run of 270aedc (`runs/closure_pass8.rst`, `runs/signoff.csv`
-written by sign-off) unless a cell names another.
+**Both levels pass sign-off at commit ea27e00, but the design is not signed
+off: the top's utilization check fails.** One `make signoff
+SIGNOFF_ARGS=--record` in a clean clone of commit ea27e00 with an empty
+`build/` gave SIGNOFF PASS at `sector` and at `matcher`, the top's mutant check
+included (26 of 30, so its `tool:` row is gone). Every project check passed
+but the top's utilization, which is 58.1% against the 54% target and its
+3-point tolerance, because the mends of the RTL faults found against the
+specification added 32,935 um2 of cells inside the locked outline
+(`tb/pending`). That commit carries the mends of all ten faults, each with a
+bench case that failed on the RTL before (`runs/rtl_faults.rst`). The figures
+are from that run (`runs/signoff.csv`, written by sign-off) unless a cell
+names another.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.069 ns | +0.260 ns |
-| hold and removal, every mode, fast and slow | >= 0 ns | +0.101 ns | +0.107 ns |
-| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | 1 pin at 322 fF of 300 (mended in 580e993, not rerun) |
-| clock-path slew, every clock pin, both modes (project check) | <= 0.23 ns | | 0.165 ns slow, 0.103 ns typ, 0.075 ns fast |
-| flat timing across the hierarchy (project check) | >= 0 ns | | +0.069 ns setup, +0.107 ns hold |
-| utilization (project check) | 52% sector, 54% top | 51.3% | 54.2% |
-| routing use of the top's strips (project check) | <= 85% of track length | | 49.4% (Metal4, east strip) |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.096 ns | +0.209 ns |
+| hold and removal, every mode, fast and slow | >= 0 ns | +0.060 ns | +0.109 ns |
+| slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | pass |
+| clock-path slew, every clock pin, both modes (project check) | <= 0.23 ns | | 0.167 ns slow, 0.102 ns typ, 0.064 ns fast |
+| flat timing across the hierarchy (project check) | >= 0 ns | | +0.209 ns setup, +0.109 ns hold |
+| utilization (project check) | 52% sector, 54% top, 3 points either way | 53.2% | **58.1%, fails** |
+| routing use of the top's strips (project check) | <= 85% of track length | | 50.2% (Metal4, east strip) |
 | DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
 | scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.032% | 0.087% |
-| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of this pass) | 65.9 mW (clock tree 15.5 mW, 1,232 buffers) | 308.1 mW with the sectors |
-| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 45,149 | 21,557 |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.043% | 0.150% |
+| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of the previous pass) | 67.9 mW, 0.9 mW over (clock tree 15.9 mW) | 318.5 mW with the sectors, 2.5 mW over |
+| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 46,983 | 23,056 |
 | outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
-| coverage, lines and branches | >= 90% | 100%, 99.2% | 100%, 99.3% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 | 25, 20 (five survivors proved to reach no output; `tool:` row) |
+| coverage, lines and branches | >= 90% | 100%, 99.3% | 100%, 99.4% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 16 | 26, 19 |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
-| lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`, commit 033dc16); 16 from the bunch edge that may start the search, where sign-off's run allows 20 |
+| lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`); within the 20 core cycles from the core edge that may start the search that sign-off's run allows |
 
 ### Clock domains
 
 Every clock of both modes, timed flat over the register and SRAM clock pins of
-both levels (`make clock-skew`, `make crossing-skew`), in the whole run of 270aedc. Insertion is the
-latest arrival and skew the spread; the limits are 5.9 ns and 0.7 ns.
+both levels (`make clock-skew`, `make crossing-skew`), in the whole run of
+ea27e00. Insertion is the latest arrival and skew the spread; the limits are
+5.9 ns and 0.7 ns.
 
 | mode | clock | sinks | insertion slow / fast (ns) | skew slow / fast (ns) |
 |---|---|---|---|---|
-| func | `clk_core` | 36,094 (16 SRAMs) | 3.371 / 1.456 | 0.307 / 0.180 |
-| func | `clk_hit` | 861 | 3.011 / 1.269 | 0.188 / 0.076 |
-| func | `clk_bx` | 438 | 3.011 / 1.329 | 0.218 / 0.159 |
-| func | `clk_ring` | 117 | 0.782 / 0.331 | 0.013 / 0.007 |
-| shift | `clk_scan` | 37,510 (16 SRAMs) | 3.371 / 1.456 | 0.577 / 0.285 |
-| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 126,143 pairs | | 0.455 / 0.213 |
+| func | `clk_core` | 37,594 (16 SRAMs) | 3.259 / 1.413 | 0.431 / 0.213 |
+| func | `clk_hit` | 867 | 2.812 / 1.172 | 0.191 / 0.077 |
+| func | `clk_bx` | 413 | 2.899 / 1.265 | 0.194 / 0.161 |
+| func | `clk_ring` | 229 | 0.806 / 0.341 | 0.020 / 0.010 |
+| shift | `clk_scan` | 39,103 (16 SRAMs) | 3.259 / 1.413 | 0.638 / 0.317 |
+| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 157,653 pairs | | 0.540 / 0.224 |
 
 ### Closed and open
 
-- Closed: the clock trees of both levels follow a written plan (`doc/plan.rst`, `flow/*/cts.tcl`), with a clock-path slew limit and every domain of both modes checked (`runs/closure_pass8.rst`).
-- Closed: the sector's clock power is back (15.5 mW against 22.8 mW in the run of 772f918), and both power targets are met (`runs/clock_power.rst`).
-- Closed: the abstracts keep their obstructions a spacing clear of the pins, the hand-off check tests it, and the top routes on them with no router marker and a clean DRC (`runs/abstract_pins.rst`).
-- Closed: the ECO stage's slack follows sign-off's (`runs/eco_correlation.rst`), and the flow bounds the scan enable as shift mode does.
-- Open: the top's capacitance miss is mended in the flow but has no whole run; release 1.1 waits for one.
-- Open: the top's mutant check at 25 of 30 against 26; the five survivors are proved to reach no output (`make mutant-proofs`), but sign-off's own proof decides none, so `tb/pending` holds a `tool:` row.
+- Closed: the ten RTL faults found against the specification (late-hit window at the pins, lagging merge, bunch numbers of a lagging merge, DERAND_DROP count, waiting end markers, search rate at the default LATENCY, width 8, realignment numbering, ring access after `rst_n`, held access and read data under a reset), each with a bench case (`runs/rtl_faults.rst`, `runs/search_rate.rst`); the figures that moved stand in `doc/interface.rst` and `doc/plan.rst`.
+- Closed: the points of the specification that a reader had to guess, and the plan's grid sentence.
+- Closed: the top's mutant check (26 of 30); its `tool:` row is gone.
+- Open: the top's utilization, 58.1% against 54% with 3 points' tolerance (`tb/pending`).
+- Open: the busiest sector's rate at the least LATENCY still cuts searches; the `rated_least_latency` run of `make bench` fails and is not in sign-off's bench (`tb/pending`).
+- Open: both power figures are just over the previous pass's own targets (67.9 against 67 mW, 318.5 against 316 mW); sign-off's power check passes.
 - Open: the 28 flops kept out of the scan chains, and scan capture, which has no constraints; the bench-model limits listed in `tb/pending`.
 
 ## Release
 
 Release 1.0 is commit cdcabfd, **not signed off** (SIGNOFF OPEN at both levels,
 on the mutant check), with its figures and hand-off views in
-`runs/release_1_0.rst`; it stays buildable from that commit. Its top's scan
-chains do not flush, which commit 3f9b096 mends. Release 1.1 is not named: the
-whole run of 270aedc failed the top's electrical check on one pin, and
-`signoff run --release` was not run. `make handoff` passed on that run's
-layouts with the hand-off constraint writer of commit 9171010.
+`runs/release_1_0.rst`; it stays buildable from that commit. No later release
+is named: commit ea27e00 passes sign-off at both levels but fails the top's
+utilization check, and neither `signoff run --release` nor `make handoff` was
+run on it.
 
 ## Tools
 
