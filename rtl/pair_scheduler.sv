@@ -589,7 +589,7 @@ module pair_scheduler #(
   assign u_source = (pick_quadrant == 2'd1) ? side_entry[head_job] : centre_entry[head_job];
 
   // DEADLINE
-  // The search of the oldest open bin is cut when its distance passes LATENCY: its jobs are
+  // The search of the oldest open bin is cut when its distance passes LATENCY + 1: its jobs are
   // dropped and its end marker goes into the test register in their place.
   logic [3:0] tester_distance;
   logic       deadline;
@@ -602,11 +602,23 @@ module pair_scheduler #(
   logic       close_search;
   logic [RING_WIDTH:0] freed;
 
+  logic       bunch_seen;  // the bunch number has stepped since reset
+
+  // The bunch number stands at 14 in internal bunch 0, a distance that would cut bin 0 before
+  // its hits arrive, so no cut comes before the first step.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bunch_seen <= 1'b0;
+    end else if (tester_distance != 4'd14) begin
+      bunch_seen <= 1'b1;
+    end
+  end
+
   assign tester_distance = bunch - tester_bin;
-  assign deadline = (tester_distance > cfg_latency) && (tester_distance <= 4'd13);
+  assign deadline = bunch_seen && ({1'b0, tester_distance} > {1'b0, cfg_latency} + 5'd1) && (tester_distance <= 4'd14);
 
   // A cut never waits for the builder, because a late cut holds up the cuts behind it until
-  // a bin passes distance 13 uncut and is searched a full turn late. A held test of the bin
+  // a bin passes distance 14 uncut and is searched a full turn late. A held test of the bin
   // was counted when it arrived, so it stays and carries the end marker. When the register
   // holds the marker of an earlier search instead, the new marker is owed and enters the
   // register as soon as it is free, ahead of any test.
@@ -864,7 +876,7 @@ module pair_scheduler #(
   assert property (@(posedge clk) disable iff (!rst_n) !(step && (bin[head_job] != tester_bin)));
 
   // The tester never runs past a deadline, and the owed markers never wrap.
-  assert property (@(posedge clk) disable iff (!rst_n) !(tester_distance == 4'd14 && $past(tester_distance) == 4'd13));
+  assert property (@(posedge clk) disable iff (!rst_n) !(tester_distance == 4'd15 && $past(tester_distance) == 4'd14));
   assert property (@(posedge clk) disable iff (!rst_n) !(owe && !repay && (owed == '1)));
 
 endmodule

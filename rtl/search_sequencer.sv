@@ -67,7 +67,7 @@ module search_sequencer (
   assign bin_above = search_bin + 4'd1;
   assign distance = bunch - search_bin;
   assign settled = !bin_clear && !bunch_stepped;
-  assign open = (distance >= cfg_late_window + 4'd2) && (distance <= cfg_latency)
+  assign open = (distance >= cfg_late_window + 4'd2) && ({1'b0, distance} <= {1'b0, cfg_latency} + 5'd1)
                 && ((distance != cfg_late_window + 4'd2) || settled)
                 && !bin_pending[bin_below] && !bin_pending[search_bin] && !bin_pending[bin_above];
   assign cut_here = cut && (cut_bin == search_bin);
