@@ -274,9 +274,9 @@ tm2-spacing:
 # The top's east corridor and strip, in four bands from south to north, and the west strip's
 # middle, in um from the fixed outline. The merge, derandomizer and output logic stand in the
 # east strip, whose routes were the closest to capacity.
-STRIP_BOXES := east_corridor=2591.52,11.34,2651.52,3519.18 east_south=2651.52,11.34,2810.40,888 \
-	east_middle_south=2651.52,888,2810.40,1765 east_middle_north=2651.52,1765,2810.40,2642 \
-	east_north=2651.52,2642,2810.40,3519.18 west_middle=10.08,888,213.60,2642
+STRIP_BOXES := east_corridor=2591.52,11.34,2633.28,3519.18 east_south=2633.28,11.34,2810.40,888 \
+	east_middle_south=2633.28,888,2810.40,1765 east_middle_north=2633.28,1765,2810.40,2642 \
+	east_north=2633.28,2642,2810.40,3519.18 west_middle=10.08,888,213.60,2642
 STRIP_LIMIT ?= 85
 strip-usage: build/matcher/11_final.odb
 	@mkdir -p build/checks

@@ -5,7 +5,8 @@
 # gave at the 54% starting utilization, the west strip taking the larger share, since it holds
 # three offset tables, the correction lanes and the dispatch buses. A later netlist changes the
 # utilization, never the outline; the stage fails if the cells no longer fit at the bound, or if
-# the sector's outline differs from the one the column was sized for.
+# the sector's outline differs from the one the column was sized for. The east strip has since
+# taken 38 sites of its corridor.
 set utilization 0.54
 set utilization_limit 0.62
 set macro_halo 10.0
@@ -16,7 +17,7 @@ set site_width 0.48
 set row_height 3.78
 set rows 928
 set west_sites 424
-set east_sites 331
+set east_sites 369
 set sector_sites 4829
 set sector_outline {2317.92 846.72}
 
@@ -54,17 +55,20 @@ if {$west_width < $west_least || $east_width < $east_least} {
 }
 # Each strip is followed by a corridor without rows along the column, for the buses that run north
 # and south to the sectors and to the SRAMs' pins. The strips' own logic bands beside the turned
-# SRAMs are too narrow to carry them.
-set corridor 60.0
-set corridor_sites [expr {int(ceil($corridor / $site_width))}]
-set corridor [expr {$corridor_sites * $site_width}]
-set core_width [expr {($west_sites + $sector_sites + $east_sites + 2 * $corridor_sites) * $site_width}]
+# SRAMs are too narrow to carry them. The routed top uses at most 18% of the east corridor's
+# tracks on Metal2 to Metal5 (make strip-usage), so that corridor keeps 41.76 um and its other 38
+# sites are rows of the east strip.
+set west_corridor_sites 125
+set east_corridor_sites 87
+set west_corridor [expr {$west_corridor_sites * $site_width}]
+set east_corridor [expr {$east_corridor_sites * $site_width}]
+set core_width [expr {($west_sites + $sector_sites + $east_sites + $west_corridor_sites + $east_corridor_sites) * $site_width}]
 set blocked [expr {3 * ($table_width + 2 * $macro_halo) * ($table_height + 2 * $macro_halo) \
     + ($derandomizer_width + $macro_halo) * ($derandomizer_height + 2 * $macro_halo) \
     + 2 * $macro_halo * $core_height}]
 set cell_utilization [expr {$cell_area / (($west_width + $east_width) * $core_height - $blocked)}]
-puts [format "Matcher core %.2f x %.2f um: west strip %.2f um, east strip %.2f um, corridors %.2f um, standard-cell utilization %.1f%%" \
-    $core_width $core_height $west_width $east_width $corridor [expr {100 * $cell_utilization}]]
+puts [format "Matcher core %.2f x %.2f um: west strip %.2f um, east strip %.2f um, corridors %.2f and %.2f um, standard-cell utilization %.1f%%" \
+    $core_width $core_height $west_width $east_width $west_corridor $east_corridor [expr {100 * $cell_utilization}]]
 if {$cell_utilization > $utilization_limit} {
     stage_failed [format "cells fill %.1f%% of the fixed strips, above %.0f%%" [expr {100 * $cell_utilization}] [expr {100 * $utilization_limit}]]
 }

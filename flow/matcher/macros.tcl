@@ -5,7 +5,7 @@ set core_left $margin_x
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
 set core_right [expr {$margin_x + $core_width}]
-set column_left [expr {$core_left + $west_width + $corridor}]
+set column_left [expr {$core_left + $west_width + $west_corridor}]
 set column_right [expr {$column_left + $sector_width}]
 
 proc snap {value step origin} {
@@ -92,6 +92,6 @@ proc clear_rows {left right {bottom -1} {top -1}} {
         if {$count > 0} { odb::dbRow_create $block ${name}_east $site $start $y $orient HORIZONTAL $count $step }
     }
 }
-clear_rows [dbu [expr {$column_left - $corridor - $macro_halo}]] [dbu $column_left]
-clear_rows [dbu $column_right] [dbu [expr {$column_right + $corridor + $macro_halo}]]
+clear_rows [dbu [expr {$column_left - $west_corridor - $macro_halo}]] [dbu $column_left]
+clear_rows [dbu $column_right] [dbu [expr {$column_right + $east_corridor + $macro_halo}]]
 clear_rows [dbu $column_left] [dbu $column_right] [dbu $core_bottom] [dbu [expr {$core_bottom + $channel}]]
