@@ -197,7 +197,7 @@ Found while building the first RTL
        its deadline, and its first pair test comes up to 8 cycles after its
        start, so every non-empty search was cut.
      - high
-     - The least LATENCY is ``W + 5``, 14 core cycles a search.
+     - The least LATENCY is ``W + 5``, 18 core cycles a search.
      - bench runs ``overload`` and ``random``
    * - F4
      - With all four quadrants of every x hit occupied, one x hit per bunch
@@ -294,7 +294,7 @@ Found while building the first RTL
        ``LATENCY + 4``, which the lowered value had already passed, so
        ``bx_frame`` stayed 0 for eight bunches whose counts were due.
      - medium
-     - The first frame is loaded once the index reaches ``LATENCY + 5``.
+     - The first frame is loaded once the index reaches ``LATENCY + 6``.
      - bench run ``latency`` (also ``+test=latency_lowered`` alone)
 
 Found against the laid-out design

@@ -266,7 +266,7 @@ Bunch frame
        at 255
 
 The frame that is driven during internal bunch ``i`` counts internal bunch
-``i - (LATENCY + 5)``. Frames for bunches before the hit domain left reset are
+``i - (LATENCY + 6)``. Frames for bunches before the hit domain left reset are
 0. The count includes triplets that were later dropped on the way to the east
 pins, because sectors count at acceptance. A search cut at its deadline adds
 nothing to its bunch's count after the cut, whatever is still waiting in the
@@ -395,7 +395,7 @@ on hits in flight is not defined.
      - 3:0
      - 8
      - search deadline in bunches; from ``LATE_WINDOW + 5`` to 12. The trigger
-       frame latency is ``LATENCY + 5`` bunches.
+       frame latency is ``LATENCY + 6`` bunches.
    * - 0x0010 + 2k
      - U_LOW k
      - 10:0

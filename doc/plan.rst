@@ -275,7 +275,7 @@ gives the marker of ``c + 1``. The merge never waits for the
 output.
 
 The merge's lag is counted from the bunch whose search deadline is passing.
-With internal index ``I``, a merge at bin ``c`` is ``I - LATENCY - 3 - c``
+With internal index ``I``, a merge at bin ``c`` is ``I - LATENCY - 4 - c``
 bunches behind, so a bunch costs no lag while it is searched, and a burst
 costs lag only while it still waits in the sectors' output FIFOs after its
 deadline. A merge that is 8 or more bunches behind takes the head triplet of
@@ -293,7 +293,7 @@ top keeps 32 bin records, and the merge keeps ``I - c`` in a seven-bit count
 that saturates rather than wraps. A merge whose bin is 30 or more bunches old
 forwards nothing and drops the head triplet of every sector, the winner's too,
 so every triplet that leaves carries the number of its own bunch. A merge up
-to 14 bunches behind (``I - c`` up to ``LATENCY + 17``) still forwards at
+to 13 bunches behind (``I - c`` up to ``LATENCY + 17``) still forwards at
 every LATENCY up to 12. The merge's drops and a triplet refused by a full
 derandomizer in the same cycle reach DERAND_DROP as one increment of up to
 four.
@@ -351,10 +351,10 @@ Each sector reports the final count of bin ``c`` on ``count_value`` and
 ``count_bin`` from the ``clk_bx`` edge after its search deadline. The top
 registers the four counts' sum (saturated at 255) at the next ``clk_bx`` edge,
 so ``bx_frame`` for internal bunch ``c`` is driven during internal bunch
-``c + LATENCY + 5``, with the low 8 bits of the bin record's external number.
+``c + LATENCY + 6``, with the low 8 bits of the bin record's external number.
 Because the sectors count at acceptance, the frame does not depend on the
-output path. A bin's count is cleared when the bin is reused (see Buckets), at
-``n = c + 14``, which is after its report and before the next search of the
+output path. A bin's count is cleared when the bin is reused (see Buckets), as
+``n`` steps to ``c + 16``, which is after its report and before the next search of the
 bin, so neither the report nor the clear depends on how far the search has
 got.
 
@@ -516,9 +516,11 @@ Deadline
 ~~~~~~~~
 
 The search of bin ``c`` may start only while ``(n - c) mod 16`` lies between
-``W + 2`` (from the second core edge of that bunch) and LATENCY, and must end
-when it reaches ``LATENCY + 1``. The upper bound also keeps a sector from
-taking the bins left over from before reset for closed ones. If the search
+``W + 2`` (from the second core edge of that bunch) and ``LATENCY + 1``, and
+must end when it reaches ``LATENCY + 2``. The upper bound also keeps a sector
+from taking the bins left over from before reset for closed ones. In internal
+bunch 0, ``n`` is 14 against bin 0, so no cut comes before ``n`` first steps
+after reset. If the search
 has not ended by its deadline, it is cut: the x hits of ``c`` that no finished
 job had taken count in ``stat_search_drop``, the end marker is sent, and the
 count of ``c`` is final. An x hit at a position that is not active belongs to
@@ -528,7 +530,7 @@ is a known gap in the drop count. A bin whose deadline passes before its
 search starts is cut in the same way.
 
 The cut never waits for the builder. A late cut would hold up the cuts of the
-bins behind it, and a bin whose distance passed 13 uncut would be searched a
+bins behind it, and a bin whose distance passed 14 uncut would be searched a
 full turn of the bins later, outside every report. When the cut comes, the
 test register may hold one of two things that the builder has not yet taken:
 
@@ -553,26 +555,24 @@ number, and the markers beyond the count are lost.
 The deadline comes before both limits that an unfinished search would break:
 
 * bin ``c - 1``, read by the search of ``c``, is cleared for reuse when ``n``
-  reaches ``c + 15``, and the search has ended by ``n = c + 13`` because
+  reaches ``c + 15``, and the search has ended by ``n = c + 14`` because
   LATENCY is at most 12;
 * the last hit of bin ``b`` enters a write FIFO at the start of internal
   bunch ``b + W + 4`` and waits there at most eight bunches (eight entries,
   two writes each, two write slots a frame), so it is written by the end of
   internal bunch ``b + W + 11``. The bin is cleared for reuse at edge 1 of
   internal bunch ``b + 18``, five core cycles later at ``W = 5``;
-* the trigger frame of ``c`` is driven ``LATENCY + 5`` bunches after ``c``,
+* the trigger frame of ``c`` is driven ``LATENCY + 6`` bunches after ``c``,
   and the bin record of ``c`` is rewritten 32 bunches after ``c``.
 
 LATENCY is at least ``W + 5``. A search may start at the second core edge
 after ``n`` reaches ``c + W + 2``, and a lone search's first pair test comes
 up to 8 core cycles after that edge. The cut comes at the bunch edge where
-``n`` reaches ``c + LATENCY + 1``, so the least LATENCY leaves every search 14
-core cycles (three and a half bunches). At the busiest sector's rate the
+``n`` reaches ``c + LATENCY + 2``, so the least LATENCY leaves every search 18
+core cycles (four and a half bunches). At the busiest sector's rate the
 tester runs 12 to 14 core cycles behind the bunch edge at which ``n`` reaches
 ``c + W + 2``, because the jobs wait for the search's two read slots of each
-frame. A search of three or four tests then ends after its cut at the least
-LATENCY, so some searches are cut there. This is an open fault. From
-``W + 6`` on, the busiest sector's rate cuts no search in the bench.
+frame, and a search of four tests still ends before its cut.
 
 Access frame
 ~~~~~~~~~~~~
@@ -786,10 +786,13 @@ die of 2,317.92 x 846.72 um. The top's outline is unchanged.
 
 Both outlines are now fixed as numbers in the floorplan scripts: the sector's
 core of 4,809 sites by 222 rows (2,308.32 x 839.16 um, die 2,317.92 x
-846.72 um), and the top's strips of 424 and 331 sites (203.52 and 158.88 um)
-with 60 um corridors beside the column (core 2,800.32 x 3,507.84 um, die
-2,820.48 x 3,530.52 um). A later netlist changes the utilization and never the
-outline. The floorplan stage fails where the cells would fill more than 60% of
+846.72 um), and the top's core of 2,800.32 x 3,507.84 um (die 2,820.48 x
+3,530.52 um). A later netlist changes the utilization and never the outline.
+Inside the top's core, the west strip has 424 sites (203.52 um) and a 60 um
+corridor, and the east strip 369 sites (177.12 um) and a 41.76 um corridor. The
+east corridor had 60 um until the mended RTL filled 58% of the rows; the
+routed top had used at most 18% of its tracks on Metal2 to Metal5, so 38 of its
+sites became rows of the east strip. The floorplan stage fails where the cells would fill more than 60% of
 the sector's rows or 62% of the top's strips, and the top's floorplan fails
 where the sector's outline is not the one the column was sized for.
 
@@ -818,8 +821,9 @@ and the merge at its east edge.
   both sides had to cross, and global routing overflowed there.
 
 The strips' total width follows from the top's cell area at 54%; the west
-strip takes the larger share. A 60 um corridor without rows lies between each
-strip and the column, for the buses to the sectors' pins and the SRAMs' pins,
+strip takes the larger share. A corridor without rows lies between each strip
+and the column (60 um on the west, 41.76 um on the east), for the buses to the
+sectors' pins and the SRAMs' pins,
 and the column stands a 30 um channel above the core's south edge so that
 scan wires can pass under it; neither counts as placeable area
 (``runs/top_routing.rst``). A sector's output on its south edge faces a
