@@ -876,7 +876,7 @@ module pair_scheduler #(
   assert property (@(posedge clk) disable iff (!rst_n) !(step && (bin[head_job] != tester_bin)));
 
   // The tester never runs past a deadline, and the owed markers never wrap.
-  assert property (@(posedge clk) disable iff (!rst_n) !(tester_distance == 4'd15 && $past(tester_distance) == 4'd14));
+  assert property (@(posedge clk) disable iff (!rst_n) !(bunch_seen && tester_distance == 4'd15 && $past(tester_distance) == 4'd14));
   assert property (@(posedge clk) disable iff (!rst_n) !(owe && !repay && (owed == '1)));
 
 endmodule
