@@ -789,7 +789,7 @@ package matcher_model_pkg;
         // it, so a quadrant costs a cycle for each pair that it accepts.
         start = edge_estimate(bunch + late_window + 4) + 2;
         if (search_end[s] > start) start = search_end[s];
-        deadline = edge_estimate(bunch + latency + 3);
+        deadline = edge_estimate(bunch + latency + 4);
         search_end[s] = start + tests;
         if ((s == overload_sector || overload_every_sector) && bunch >= overload_from && bunch <= overload_until)
           search_end[s] = deadline + SEARCH_MARGIN;
@@ -820,7 +820,7 @@ package matcher_model_pkg;
         if (merge_end > merge_start) merge_start = merge_end;
         merge_end = merge_start + group.triplet.size();
         foreach (search_end[s]) if (search_end[s] > merge_end) merge_end = search_end[s];
-        if (merge_end + SEARCH_MARGIN > edge_estimate(bunch + latency + 3 + 8)) begin
+        if (merge_end + SEARCH_MARGIN > edge_estimate(bunch + latency + 4 + 8)) begin
           foreach (group.triplet[i]) begin
             if (group.triplet[i].sure) triplets_doubtful++;
             group.triplet[i].sure = 0;
@@ -858,7 +858,7 @@ package matcher_model_pkg;
     // Checks the frame driven during internal bunch `bunch`.
     function void check_frame(int bunch, logic [15:0] frame);
       int counted;
-      counted = bunch - (latency + 5);
+      counted = bunch - (latency + 6);
       if (bunch < frames_from) return;
       if (counted < 0) begin
         if (frame !== 16'h0000) fail($sformatf("bx_frame %h during internal bunch %0d, expected 0", frame, bunch), 1);

@@ -1302,7 +1302,7 @@
     int waiting;
     waiting = -int'(model.triplets_received);
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 3) && pulse_edge[b + model.latency + 3] + 8 <= core_edge)
+      if (pulse_edge.exists(b + model.latency + 4) && pulse_edge[b + model.latency + 4] + 8 <= core_edge)
         waiting += model.group_of[b].sure_total;
     return waiting;
   endfunction
@@ -1311,7 +1311,7 @@
     int bunches;
     bunches = 0;
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 3) && pulse_edge[b + model.latency + 3] + 8 <= core_edge
+      if (pulse_edge.exists(b + model.latency + 4) && pulse_edge[b + model.latency + 4] + 8 <= core_edge
           && model.group_of[b].sure_total > (model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0))
         bunches++;
     return bunches;
