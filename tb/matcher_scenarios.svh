@@ -1855,6 +1855,80 @@
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
   endtask
 
+  // SEARCHES AT THE DEADLINE
+  // Four early x hits at one position of bin c share a u hit and two v hits
+  // of c, and `lower` u hits of c - 1 fill the lower quadrant, every pair
+  // accepted at TOLERANCE 63. The builder takes one pair a cycle and holds the
+  // tester behind it. With two lower u hits (24 pairs) the last test enters a
+  // cycle after n reaches c + LATENCY + 1, so the search must end whole; with
+  // four (40 pairs) it is still testing when n reaches c + LATENCY + 2 and
+  // must be cut there, all four x hits unfinished.
+  task automatic search_at_deadline(int sector, int lower);
+    planned_hit_t plan[$];
+    int drops_before;
+    int drops_after;
+    int base;
+    int pairs;
+    int bunch;
+    int frame;
+    int arrived;
+    longint last_test;
+    string name;
+
+    wait_bunches(4);
+    ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_before);
+    bunch = int'(trig_abs + 3);
+    base = 512 * sector + 32 * 5;
+    for (int i = 0; i < lower; i++) plan.push_back(stim.make_hit(PLANE_U, base + 10 + 2 * i, bunch - 1, 20, bunch - 1, i));
+    plan.push_back(stim.make_hit(PLANE_U, base + 10, bunch, 8, bunch, 0));
+    for (int i = 0; i < 2; i++) plan.push_back(stim.make_hit(PLANE_V, base + 15 + 2 * i, bunch, 8, bunch, i));
+    for (int i = 0; i < 4; i++) plan.push_back(stim.make_hit(PLANE_X, base + 15 + i, bunch, 3 + i, bunch, i));
+    pairs = 4 * 2 * (1 + lower);
+    put_plan(plan);
+    wait_bunches(model.latency + 10);
+    ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_after);
+
+    frame = model.frame_seen.exists(internal_of(bunch)) ? model.frame_seen[internal_of(bunch)] : -1;
+    arrived = model.received_in_bunch.exists(internal_of(bunch)) ? model.received_in_bunch[internal_of(bunch)] : 0;
+    name = $sformatf("%0d pairs in sector %0d at LATE_WINDOW %0d", pairs, sector, model.late_window);
+    $display("  %s: SEARCH_DROP rose by %0d, frame %0d, received %0d", name, drops_after - drops_before, frame, arrived);
+    if (lower <= 2) begin
+      if (drops_after != drops_before || frame != pairs || arrived != pairs)
+        fail($sformatf("%s: search cut (SEARCH_DROP +%0d, frame %0d, received %0d), expected it whole", name,
+                       drops_after - drops_before, frame, arrived));
+    end else begin
+      if (drops_after - drops_before != 4 || frame < 1 || frame >= pairs || arrived != frame)
+        fail($sformatf("%s: SEARCH_DROP +%0d, frame %0d, received %0d, expected a cut of four x hits", name,
+                       drops_after - drops_before, frame, arrived));
+    end
+
+    // The pair-test probe shows that the whole search was still testing at the earlier edge.
+    if (pair_probes == 4 && lower <= 2) begin
+      longint earlier_edge;
+      earlier_edge = pulse_edge[internal_of(bunch) + model.latency + 3];
+      last_test = -1;
+      foreach (accept_x[i])
+        if (accept_x[i] >= base + 15 && accept_x[i] < base + 19 && accept_edge[i] > last_test) last_test = accept_edge[i];
+      $display("  %s: last accepted test %0d core cycles after n reached c + LATENCY + 1", name, last_test - earlier_edge);
+      if (last_test < earlier_edge)
+        fail($sformatf("%s: last test %0d core cycles before n reached c + LATENCY + 1, the case no longer reaches the deadline",
+                       name, earlier_edge - last_test));
+    end
+  endtask
+
+  task automatic test_search_at_deadline();
+    int status[STATUS_COUNT];
+    for (int late_window = 0; late_window <= 5; late_window++) begin
+      start_scenario($sformatf("searches at the deadline of LATENCY %0d", late_window + LATENCY_ABOVE_WINDOW),
+                     {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                     {late_window, late_window + LATENCY_ABOVE_WINDOW, 63}, 0);
+      search_at_deadline(late_window % 4, 2);
+      search_at_deadline((late_window + 1) % 4, 4);
+      end_scenario(status);
+      check_acceptance(status);
+    end
+  endtask
+
   // The search of c - 1 keeps the builder past the deadline of c. The
   // overload run holds the same case.
   task automatic test_cut_backlog();
@@ -2433,6 +2507,7 @@
       "ring_of_jobs": ;
       "frame_saturation": ;
       "pairless_cut": ;
+      "search_at_deadline": ;
       "latency_lowered": ;
       "smoke":        ;
       "merge_burst":  ;
@@ -2545,6 +2620,7 @@
       test_overload();
       test_merge_lag();
       test_drop_count();
+      test_search_at_deadline();
       run_done = 1;
     end
   end
@@ -2609,6 +2685,14 @@
     @(run_start);
     if (run_name == "pairless_cut") begin
       test_pairless_cut();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_search_at_deadline
+    @(run_start);
+    if (run_name == "search_at_deadline") begin
+      test_search_at_deadline();
       run_done = 1;
     end
   end
