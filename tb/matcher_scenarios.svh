@@ -2652,7 +2652,7 @@
   initial begin : run_rated_least_latency
     @(run_start);
     if (run_name == "rated_least_latency") begin
-      for (int draw = 0; draw < 6; draw++) rated_search_rate(1);
+      for (int draw = 0; draw < 24; draw++) rated_search_rate(1);
       run_done = 1;
     end
   end

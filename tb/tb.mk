@@ -2,8 +2,8 @@
 TB_BUILD := $(BUILD)/tb
 TB_TOP := matcher_tb
 TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
-# The busiest sector's rate at the least LATENCY still cuts searches (tb/pending), so sign-off's
-# bench leaves this run out and only make bench runs it.
+# The busiest sector's rate at the least LATENCY still cuts a search in some draws (tb/pending), so
+# sign-off's bench leaves this run out and only make bench runs it.
 TB_RUNS += rated_least_latency
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
