@@ -1855,6 +1855,78 @@
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
   endtask
 
+  // FIRST TEST OF A LONE SEARCH
+  // A lone late x hit of bin c with a u and a v hit of c + 1 at its position,
+  // presented in the last word that the late window files (word 1 of the
+  // second hit cycle, LATE_WINDOW bunches late), and a u hit, a v hit or both
+  // of c, so that one to three quadrants of the search of c are active. The
+  // first pair test of that search is timed from the edge that allows it,
+  // and the plan gives it 8 core cycles. Only make bench binds the pair-test
+  // probe that sees the tests.
+  task automatic test_lone_first_test();
+    int status[STATUS_COUNT];
+    int cases;
+    int worst;
+    cases = 12;
+    worst = -1;
+    if (pair_probes != 4) begin
+      fail($sformatf("the first pair test is timed by the pair-test probe, bound into %0d sectors, not 4", pair_probes));
+      return;
+    end
+    for (int late_window = 0; late_window <= 5; late_window++) begin
+      int x[$];
+      longint bunch[$];
+      int slowest;
+      start_scenario($sformatf("first pair test of lone searches at LATE_WINDOW %0d, LATENCY %0d", late_window,
+                               late_window + LATENCY_ABOVE_WINDOW), {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                     {late_window, late_window + LATENCY_ABOVE_WINDOW, 20}, 0);
+      for (int k = 0; k < cases; k++) begin
+        planned_hit_t plan[$];
+        int base;
+        int c;
+        c = int'(trig_abs + 3);
+        base = 512 * (k % 4) + 32 * ((3 + 5 * k) % 16);
+        plan.push_back(stim.make_hit(PLANE_X, base + 16, c, $urandom_range(31, 16), c, 0));
+        if (k % 3 != 2) plan.push_back(stim.make_hit(PLANE_U, base + 14, c, $urandom_range(31, 0), c, 0));
+        if (k % 3 != 1) plan.push_back(stim.make_hit(PLANE_V, base + 18, c, $urandom_range(31, 0), c, 0));
+        plan.push_back(stim.make_hit(PLANE_U, base + 12, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+        plan.push_back(stim.make_hit(PLANE_V, base + 20, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+        put_plan(plan);
+        x.push_back(base + 16);
+        bunch.push_back(c);
+        expect_case($sformatf("lone late x hit %0d", k), base + 16, c);
+        wait_bunches(late_window + 10);
+      end
+      end_scenario(status);
+      check_intent();
+
+      slowest = -1;
+      foreach (x[k]) begin
+        longint start_edge;
+        longint first;
+        start_edge = pulse_edge[internal_of(bunch[k]) + late_window + 4] + 2;
+        first = -1;
+        foreach (accept_x[i])
+          if (accept_x[i] == x[k] && accept_edge[i] >= start_edge - 8 && (first < 0 || accept_edge[i] < first))
+            first = accept_edge[i];
+        if (first < 0) fail($sformatf("no pair test accepted the lone x hit %0d (strip %0d)", k, x[k]));
+        else if (first < start_edge)
+          fail($sformatf("lone x hit %0d tested %0d core cycles before its search may start", k, start_edge - first));
+        else begin
+          $display("  lone x hit %0d, %s of c: first pair test %0d core cycles after its search may start", k,
+                   (k % 3 == 0) ? "u and v" : (k % 3 == 1) ? "u" : "v", first - start_edge);
+          if (first - start_edge > slowest) slowest = int'(first - start_edge);
+        end
+      end
+      $display("FIGURE lone_first_test_cycles_window_%0d %0d", late_window, slowest);
+      if (slowest > 8)
+        fail($sformatf("first pair test of a lone search %0d core cycles after the edge that allows it at LATE_WINDOW %0d, limit 8",
+                       slowest, late_window));
+      if (slowest > worst) worst = slowest;
+    end
+    $display("FIGURE lone_first_test_cycles %0d", worst);
+  endtask
+
   // SEARCHES AT THE DEADLINE
   // Four early x hits at one position of bin c share a u hit and two v hits
   // of c, and `lower` u hits of c - 1 fill the lower quadrant, every pair
@@ -2508,6 +2580,7 @@
       "frame_saturation": ;
       "pairless_cut": ;
       "search_at_deadline": ;
+      "lone_first_test": ;
       "latency_lowered": ;
       "smoke":        ;
       "merge_burst":  ;
@@ -2693,6 +2766,14 @@
     @(run_start);
     if (run_name == "search_at_deadline") begin
       test_search_at_deadline();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_lone_first_test
+    @(run_start);
+    if (run_name == "lone_first_test") begin
+      test_lone_first_test();
       run_done = 1;
     end
   end
