@@ -231,6 +231,29 @@ module sector_tb #(
     end
   end
 
+  // COUNT REPORT
+  // The count of bin c is final at the bunch edge where n reaches c + LATENCY + 2 and is reported
+  // from the next, so during internal bunch I the sector reports bin I - LATENCY - 5. Bins before
+  // the first counted one report 0.
+  int expected_count[int];
+  int reports_checked = 0;
+
+  always @(posedge clk_bx) begin
+    #(period_ns / 8.0);
+    if (rst_bx_n && bunch >= 0) begin
+      int counted;
+      int value;
+      counted = bunch - int'(cfg_latency) - 5;
+      value = expected_count.exists(counted) ? expected_count[counted] : 0;
+      if (counted >= 0 && count_bin !== 4'(counted))
+        fail($sformatf("count_bin %0d during internal bunch %0d, expected bin %0d", count_bin, bunch, counted % 16));
+      if (count_value !== 8'(value))
+        fail($sformatf("count_value %0d for bin %0d during internal bunch %0d, expected %0d", count_value, count_bin,
+                       bunch, value));
+      reports_checked++;
+    end
+  end
+
   // RESET AND CONFIGURATION
   task automatic start_run(string name, int late_window, int latency, int tolerance = 8, int edge_window = 8);
     $display("scenario %s", name);
@@ -245,6 +268,8 @@ module sector_tb #(
     hit_queue.delete();
     triplet_seen.delete();
     expected.delete();
+    expected_count.delete();
+    reports_checked = 0;
     markers = 0;
     last_marker_bin = -1;
     cfg_late_window = 4'(late_window);
@@ -316,8 +341,8 @@ module sector_tb #(
     trip_ready = 1'b1;
     wait_bunches(40);
     lag_after = bunch - markers;
-    $display("  %0d end markers by internal bunch %0d; bunches ahead of the markers %0d before the hold, %0d after",
-             markers, bunch, lag_before, lag_after);
+    $display("  %0d end markers by internal bunch %0d; bunches ahead of the markers %0d before the hold, %0d after; count reports checked %0d",
+             markers, bunch, lag_before, lag_after, reports_checked);
     if (lag_after != lag_before)
       fail($sformatf("%0d end markers lost over a trip_ready hold of 48 bunches", lag_after - lag_before));
     if (search_drops != 0) fail($sformatf("stat_search_drop counted %0d x hits with no hits sent", search_drops));
@@ -373,15 +398,19 @@ module sector_tb #(
           if (u_set[rel][i]) send_hit(1, x - 13 + 9 * i, of_bunch, $urandom_range(31, 0), of_bunch + 3);
           if (v_set[rel][i]) send_hit(2, x + 13 - 9 * i, of_bunch, $urandom_range(31, 0), of_bunch + 3);
         end
+      // A pair of two second-bin hits is tested and counted in the search of that bin.
       foreach (u_set[a])
         foreach (v_set[b])
           for (int i = 0; i < 4; i++)
-            if (u_set[a][i] && v_set[b][i]) expected.push_back(payload(x, x - 13 + 9 * i, x + 13 - 9 * i, fine));
+            if (u_set[a][i] && v_set[b][i]) begin
+              expected.push_back(payload(x, x - 13 + 9 * i, x + 13 - 9 * i, fine));
+              expected_count[(a == 1 && b == 1) ? side : c]++;
+            end
       wait_bunches(6);
     end
     wait_bunches(latency + 8);
-    $display("  %0d x hits, %0d triplets expected, %0d delivered, stat_search_drop %0d", x_hits, expected.size(),
-             triplet_seen.size(), search_drops);
+    $display("  %0d x hits, %0d triplets expected, %0d delivered, stat_search_drop %0d, count reports checked %0d", x_hits,
+             expected.size(), triplet_seen.size(), search_drops, reports_checked);
     check_triplets(name);
     if (search_drops != 0) fail($sformatf("%s: stat_search_drop counted %0d x hits, expected 0", name, search_drops));
     if (trip_drops != 0) fail($sformatf("%s: stat_trip_drop counted %0d triplets, expected 0", name, trip_drops));
