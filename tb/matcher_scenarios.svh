@@ -2532,7 +2532,7 @@
     for (int i = 0; i < 100 && !(dut_aligned && internal >= 8); i++) @(posedge clk_core);
     if (internal0_abs + 9 != nine) fail($sformatf("bench: internal bunch 9 is trigger bunch %0d, not %0d", internal0_abs + 9, nine));
 
-    // frames from internal bunch 17 on count bunch 8 on
+    // frames from internal bunch 17 on count bunch 6 on
     model.frames_from = 17;
     while (internal < 12) @(posedge clk_core);
     model.capture_config();
