@@ -1302,7 +1302,7 @@
     int waiting;
     waiting = -int'(model.triplets_received);
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 3) && pulse_edge[b + model.latency + 3] + 8 <= core_edge)
+      if (pulse_edge.exists(b + model.latency + 4) && pulse_edge[b + model.latency + 4] + 8 <= core_edge)
         waiting += model.group_of[b].sure_total;
     return waiting;
   endfunction
@@ -1311,7 +1311,7 @@
     int bunches;
     bunches = 0;
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 3) && pulse_edge[b + model.latency + 3] + 8 <= core_edge
+      if (pulse_edge.exists(b + model.latency + 4) && pulse_edge[b + model.latency + 4] + 8 <= core_edge
           && model.group_of[b].sure_total > (model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0))
         bunches++;
     return bunches;
@@ -1855,6 +1855,152 @@
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
   endtask
 
+  // FIRST TEST OF A LONE SEARCH
+  // A lone late x hit of bin c with a u and a v hit of c + 1 at its position,
+  // presented in the last word that the late window files (word 1 of the
+  // second hit cycle, LATE_WINDOW bunches late), and a u hit, a v hit or both
+  // of c, so that one to three quadrants of the search of c are active. The
+  // first pair test of that search is timed from the edge that allows it,
+  // and the plan gives it 8 core cycles. Only make bench binds the pair-test
+  // probe that sees the tests.
+  task automatic test_lone_first_test();
+    int status[STATUS_COUNT];
+    int cases;
+    int worst;
+    cases = 12;
+    worst = -1;
+    if (pair_probes != 4) begin
+      fail($sformatf("the first pair test is timed by the pair-test probe, bound into %0d sectors, not 4", pair_probes));
+      return;
+    end
+    for (int late_window = 0; late_window <= 5; late_window++) begin
+      int x[$];
+      longint bunch[$];
+      int slowest;
+      start_scenario($sformatf("first pair test of lone searches at LATE_WINDOW %0d, LATENCY %0d", late_window,
+                               late_window + LATENCY_ABOVE_WINDOW), {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                     {late_window, late_window + LATENCY_ABOVE_WINDOW, 20}, 0);
+      for (int k = 0; k < cases; k++) begin
+        planned_hit_t plan[$];
+        int base;
+        int c;
+        c = int'(trig_abs + 3);
+        base = 512 * (k % 4) + 32 * ((3 + 5 * k) % 16);
+        plan.push_back(stim.make_hit(PLANE_X, base + 16, c, $urandom_range(31, 16), c, 0));
+        if (k % 3 != 2) plan.push_back(stim.make_hit(PLANE_U, base + 14, c, $urandom_range(31, 0), c, 0));
+        if (k % 3 != 1) plan.push_back(stim.make_hit(PLANE_V, base + 18, c, $urandom_range(31, 0), c, 0));
+        plan.push_back(stim.make_hit(PLANE_U, base + 12, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+        plan.push_back(stim.make_hit(PLANE_V, base + 20, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+        put_plan(plan);
+        x.push_back(base + 16);
+        bunch.push_back(c);
+        expect_case($sformatf("lone late x hit %0d", k), base + 16, c);
+        wait_bunches(late_window + 10);
+      end
+      end_scenario(status);
+      check_intent();
+
+      slowest = -1;
+      foreach (x[k]) begin
+        longint start_edge;
+        longint first;
+        start_edge = pulse_edge[internal_of(bunch[k]) + late_window + 4] + 2;
+        first = -1;
+        foreach (accept_x[i])
+          if (accept_x[i] == x[k] && accept_edge[i] >= start_edge - 8 && (first < 0 || accept_edge[i] < first))
+            first = accept_edge[i];
+        if (first < 0) fail($sformatf("no pair test accepted the lone x hit %0d (strip %0d)", k, x[k]));
+        else if (first < start_edge)
+          fail($sformatf("lone x hit %0d tested %0d core cycles before its search may start", k, start_edge - first));
+        else begin
+          $display("  lone x hit %0d, %s of c: first pair test %0d core cycles after its search may start", k,
+                   (k % 3 == 0) ? "u and v" : (k % 3 == 1) ? "u" : "v", first - start_edge);
+          if (first - start_edge > slowest) slowest = int'(first - start_edge);
+        end
+      end
+      $display("FIGURE lone_first_test_cycles_window_%0d %0d", late_window, slowest);
+      if (slowest > 8)
+        fail($sformatf("first pair test of a lone search %0d core cycles after the edge that allows it at LATE_WINDOW %0d, limit 8",
+                       slowest, late_window));
+      if (slowest > worst) worst = slowest;
+    end
+    $display("FIGURE lone_first_test_cycles %0d", worst);
+  endtask
+
+  // SEARCHES AT THE DEADLINE
+  // Four early x hits at one position of bin c share a u hit and two v hits
+  // of c, and `lower` u hits of c - 1 fill the lower quadrant, every pair
+  // accepted at TOLERANCE 63. The builder takes one pair a cycle and holds the
+  // tester behind it. With two lower u hits (24 pairs) the last test enters a
+  // cycle after n reaches c + LATENCY + 1, so the search must end whole; with
+  // four (40 pairs) it is still testing when n reaches c + LATENCY + 2 and
+  // must be cut there, all four x hits unfinished.
+  task automatic search_at_deadline(int sector, int lower);
+    planned_hit_t plan[$];
+    int drops_before;
+    int drops_after;
+    int base;
+    int pairs;
+    int bunch;
+    int frame;
+    int arrived;
+    longint last_test;
+    string name;
+
+    wait_bunches(4);
+    ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_before);
+    bunch = int'(trig_abs + 3);
+    base = 512 * sector + 32 * 5;
+    for (int i = 0; i < lower; i++) plan.push_back(stim.make_hit(PLANE_U, base + 10 + 2 * i, bunch - 1, 20, bunch - 1, i));
+    plan.push_back(stim.make_hit(PLANE_U, base + 10, bunch, 8, bunch, 0));
+    for (int i = 0; i < 2; i++) plan.push_back(stim.make_hit(PLANE_V, base + 15 + 2 * i, bunch, 8, bunch, i));
+    for (int i = 0; i < 4; i++) plan.push_back(stim.make_hit(PLANE_X, base + 15 + i, bunch, 3 + i, bunch, i));
+    pairs = 4 * 2 * (1 + lower);
+    put_plan(plan);
+    wait_bunches(model.latency + 10);
+    ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_after);
+
+    frame = model.frame_seen.exists(internal_of(bunch)) ? model.frame_seen[internal_of(bunch)] : -1;
+    arrived = model.received_in_bunch.exists(internal_of(bunch)) ? model.received_in_bunch[internal_of(bunch)] : 0;
+    name = $sformatf("%0d pairs in sector %0d at LATE_WINDOW %0d", pairs, sector, model.late_window);
+    $display("  %s: SEARCH_DROP rose by %0d, frame %0d, received %0d", name, drops_after - drops_before, frame, arrived);
+    if (lower <= 2) begin
+      if (drops_after != drops_before || frame != pairs || arrived != pairs)
+        fail($sformatf("%s: search cut (SEARCH_DROP +%0d, frame %0d, received %0d), expected it whole", name,
+                       drops_after - drops_before, frame, arrived));
+    end else begin
+      if (drops_after - drops_before != 4 || frame < 1 || frame >= pairs || arrived != frame)
+        fail($sformatf("%s: SEARCH_DROP +%0d, frame %0d, received %0d, expected a cut of four x hits", name,
+                       drops_after - drops_before, frame, arrived));
+    end
+
+    // The pair-test probe shows that the whole search was still testing at the earlier edge.
+    if (pair_probes == 4 && lower <= 2) begin
+      longint earlier_edge;
+      earlier_edge = pulse_edge[internal_of(bunch) + model.latency + 3];
+      last_test = -1;
+      foreach (accept_x[i])
+        if (accept_x[i] >= base + 15 && accept_x[i] < base + 19 && accept_edge[i] > last_test) last_test = accept_edge[i];
+      $display("  %s: last accepted test %0d core cycles after n reached c + LATENCY + 1", name, last_test - earlier_edge);
+      if (last_test < earlier_edge)
+        fail($sformatf("%s: last test %0d core cycles before n reached c + LATENCY + 1, the case no longer reaches the deadline",
+                       name, earlier_edge - last_test));
+    end
+  endtask
+
+  task automatic test_search_at_deadline();
+    int status[STATUS_COUNT];
+    for (int late_window = 0; late_window <= 5; late_window++) begin
+      start_scenario($sformatf("searches at the deadline of LATENCY %0d", late_window + LATENCY_ABOVE_WINDOW),
+                     {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                     {late_window, late_window + LATENCY_ABOVE_WINDOW, 63}, 0);
+      search_at_deadline(late_window % 4, 2);
+      search_at_deadline((late_window + 1) % 4, 4);
+      end_scenario(status);
+      check_acceptance(status);
+    end
+  endtask
+
   // The search of c - 1 keeps the builder past the deadline of c. The
   // overload run holds the same case.
   task automatic test_cut_backlog();
@@ -2386,7 +2532,7 @@
     for (int i = 0; i < 100 && !(dut_aligned && internal >= 8); i++) @(posedge clk_core);
     if (internal0_abs + 9 != nine) fail($sformatf("bench: internal bunch 9 is trigger bunch %0d, not %0d", internal0_abs + 9, nine));
 
-    // frames from internal bunch 17 on count bunch 8 on
+    // frames from internal bunch 17 on count bunch 6 on
     model.frames_from = 17;
     while (internal < 12) @(posedge clk_core);
     model.capture_config();
@@ -2433,6 +2579,8 @@
       "ring_of_jobs": ;
       "frame_saturation": ;
       "pairless_cut": ;
+      "search_at_deadline": ;
+      "lone_first_test": ;
       "latency_lowered": ;
       "smoke":        ;
       "merge_burst":  ;
@@ -2545,6 +2693,7 @@
       test_overload();
       test_merge_lag();
       test_drop_count();
+      test_search_at_deadline();
       run_done = 1;
     end
   end
@@ -2576,7 +2725,7 @@
   initial begin : run_rated_least_latency
     @(run_start);
     if (run_name == "rated_least_latency") begin
-      for (int draw = 0; draw < 6; draw++) rated_search_rate(1);
+      for (int draw = 0; draw < 24; draw++) rated_search_rate(1);
       run_done = 1;
     end
   end
@@ -2609,6 +2758,22 @@
     @(run_start);
     if (run_name == "pairless_cut") begin
       test_pairless_cut();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_search_at_deadline
+    @(run_start);
+    if (run_name == "search_at_deadline") begin
+      test_search_at_deadline();
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_lone_first_test
+    @(run_start);
+    if (run_name == "lone_first_test") begin
+      test_lone_first_test();
       run_done = 1;
     end
   end
