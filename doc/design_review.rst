@@ -388,8 +388,12 @@ layout. The rows keep the numbers of the list in which they were reported.
        ``W + 5``.
      - high
      - No search within the plan's figures is cut at any LATENCY that the
-       interface allows.
-     - bench run ``busy`` (also ``+test=search_rate`` alone), and ``+test=rated_least_latency`` in ``make bench``, which fails
+       interface allows. The deadline comes at ``LATENCY + 2``, so the least
+       LATENCY leaves 18 core cycles. Still open: the busiest rate cuts a
+       search in a few draws at the least LATENCY, and a lone search waits
+       for a hit of ``c + 1`` in the last filed word, which puts its first
+       test 12 core cycles after the edge.
+     - bench runs ``busy`` (also ``+test=search_rate`` alone) and ``overload``, and ``+test=rated_least_latency`` and ``+test=lone_first_test`` in ``make bench``, which fail
    * - G4
      - At ``SEARCH_WIDTH`` 8 a lone x hit needs up to 8 core cycles to its
        first pair test and up to 8 of tests, more than the 12 that the least

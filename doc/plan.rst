@@ -569,10 +569,18 @@ LATENCY is at least ``W + 5``. A search may start at the second core edge
 after ``n`` reaches ``c + W + 2``, and a lone search's first pair test comes
 up to 8 core cycles after that edge. The cut comes at the bunch edge where
 ``n`` reaches ``c + LATENCY + 2``, so the least LATENCY leaves every search 18
-core cycles (four and a half bunches). At the busiest sector's rate the
-tester runs 12 to 14 core cycles behind the bunch edge at which ``n`` reaches
-``c + W + 2``, because the jobs wait for the search's two read slots of each
-frame, and a search of four tests still ends before its cut.
+core cycles (four and a half bunches).
+
+Two cases miss these figures, and both are open faults:
+
+* When a hit of ``c + 1`` comes in the last word that the window files, the
+  search waits until that hit is written, and its first pair test comes 12
+  core cycles after the edge. The search still ends before its cut.
+* At the busiest sector's rate the tester runs 12 to 14 core cycles behind the
+  edge, because the jobs wait for the search's two read slots of each frame.
+  At the least LATENCY a search is then still cut in a few draws of the
+  bench (3 of 36). From ``W + 6`` on, that rate cuts no search in the
+  bench.
 
 Access frame
 ~~~~~~~~~~~~
