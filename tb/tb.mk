@@ -126,9 +126,14 @@ $(TB_SIM_FILES): $(TB_RTL_LIST) tb/matcher_tb.f tb/tb.mk
 	@{ echo "+define+FUNCTIONAL"; cat $(TB_RTL_LIST); for model in $(KIT_MODELS); do echo $$model; done; \
 		cat tb/matcher_tb.f; } > $@
 
+# The simulator goes on past a failed assertion in the design and still prints the bench's
+# verdict, so its exit status is checked as well.
 bench-sim: $(TB_SIM_FILES)
-	$(SIM) $(TB_SIM_OPTS) +test=smoke +period_ns=$(PERIOD_NS) | tee $(TB_BUILD)/sim.log
-	@test "$$(tail -1 $(TB_BUILD)/sim.log)" = "BENCH PASS"
+	@mkdir -p $(TB_BUILD)
+	@$(SIM) $(TB_SIM_OPTS) +test=smoke +period_ns=$(PERIOD_NS) > $(TB_BUILD)/sim.log 2> $(TB_BUILD)/sim.err; status=$$?; \
+		cat $(TB_BUILD)/sim.log; cat $(TB_BUILD)/sim.err >&2; \
+		if [ $$status -ne 0 ]; then echo "bench-sim: the simulator exited with $$status"; exit 1; fi; \
+		test "$$(tail -1 $(TB_BUILD)/sim.log)" = "BENCH PASS"
 
 # GATE-LEVEL BCR RUN
 # The bcr run with +frames on the top's final netlist and the sectors' netlist, with the kit's

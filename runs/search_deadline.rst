@@ -1,0 +1,103 @@
+Search deadline and the top's east corridor
+===========================================
+
+This record covers the part of fault 6 of the RTL faults found against the specification that
+was still open after ``runs/rtl_faults.rst`` (the busiest sector's rate at the least LATENCY), the
+top's utilization, which the mends had taken to 58.1%, and the layout and sign-off that followed.
+
+Cause
+-----
+
+At the least LATENCY (``W + 5``) a search had 14 core cycles from the edge that allows it (the
+second core edge after ``n`` reaches ``c + W + 2``) to its cut at ``n = c + LATENCY + 1``. At the
+busiest sector's rate the tester runs 12 to 14 core cycles behind that edge, because the u and v
+reads wait for the search's two read slots of each frame while the writers take the other two,
+so a search of three or four tests ended after its cut. The bench's ``rated_least_latency`` run
+cut 2, 1, 2, 5, 7 and 4 x hits at seeds 1 to 6 on commit aaaf0b1.
+
+The cut came three bunches before the frame of its bunch (frame latency ``LATENCY + 5``), and
+the sector's count needs only one of them: it is final at the cut and reported at the next
+``clk_bx`` edge, and the top registers the sum at the one after.
+
+Fix
+---
+
+* The search of ``c`` may run while ``(n - c) mod 16`` lies between ``W + 2`` and
+  ``LATENCY + 1`` and is cut when it reaches ``LATENCY + 2``. The sector reports the count a
+  bunch after the cut, as before, so the frame latency is ``LATENCY + 6``. The least LATENCY
+  leaves every search 18 core cycles, and the search of ``c`` still ends before bin ``c - 1`` is
+  reused at ``n = c + 15``.
+* In internal bunch 0 the sector's bunch number is 14 against bin 0, which now lies inside the
+  deadline's range, so no cut comes before the number first steps after reset.
+* The lagging merge counts its lag from internal index less ``LATENCY + 4``.
+* LATENCY's range (``W + 5`` to 12) is unchanged. The new figures stand in the plan (Deadline,
+  Merge and derandomizer, Trigger count) and the interface (Bunch frame, LATENCY).
+
+A first build fired the scheduler's assertion that no bin passes distance 14 uncut at the first
+bunch step after every reset (14 to 15). The assertion now waits for that step, as the deadline
+does.
+
+Bench
+-----
+
+The model's deadline, frame latency and merge lag follow the new figures, and the sector bench
+checks ``count_bin`` and ``count_value`` at every bunch edge. The overload run holds four early x
+hits with 24 accepted pairs (TOLERANCE 63) at the least LATENCY for LATE_WINDOW 0 to 5, which keep
+the tester until two or three core cycles after ``n`` reaches ``c + LATENCY + 1``.
+
+================================================== ============================= ===============
+case                                               aaaf0b1                       ad1295c
+================================================== ============================= ===============
+24 pairs, must end whole                           cut: SEARCH_DROP 4, 18 or 20  SEARCH_DROP 0,
+                                                   of 24 delivered               24 delivered
+40 pairs, must be cut at ``c + LATENCY + 2``       cut, frames a bunch early     SEARCH_DROP 4,
+                                                                                 32 delivered
+``rated_least_latency``, seeds 1 to 6              6 of 6 draws cut              3 of 36 draws cut
+``rated_least_latency``, default seed, 24 draws                                  1 cut (bin 0)
+================================================== ============================= ===============
+
+``make bench`` on commit ad1295c: the twelve runs of sign-off's bench pass (figures
+``lone_triplet_cycles`` 9, ``triplets_per_bunch`` 4.000), as do both sector runs and the width
+check. Two runs of ``make bench`` fail and stand in ``tb/pending``:
+
+* ``rated_least_latency``: at seed 1 the search of bin 13 was cut and one triplet lost with no
+  drop counted, at seed 4 the search of bin 9 with two triplets lost and none counted (the plan's
+  known gap, a neighbour's x hit whose one quadrant the cut search held), and at seed 5 the
+  searches of bins 0 and 1 (one triplet lost, SEARCH_DROP 1).
+* ``lone_first_test`` (new): a late x hit of bin ``c`` whose u and v hits of ``c + 1`` come in the
+  last word that the window files is first tested 12 core cycles after the edge at every
+  LATE_WINDOW from 0 to 5, against the plan's 8. The same hits as word 0 of their own bunch give 8
+  (9 at LATE_WINDOW 0). The search waits until those hits are written, and still ends 6 core
+  cycles before its cut.
+
+Top utilization
+---------------
+
+The top's corridors beside the column had no rows, 60 um on each side. On the routed top of
+commit ea27e00 the east corridor carried little:
+
+.. code-block:: text
+
+   box                layer        signal_um   supply_um   tracks_um   use_%
+   east_corridor      Metal2           50759           0      441988    11.5
+   east_corridor      Metal3           18999           0      501180     3.8
+   east_corridor      Metal4           81341           0      441988    18.4
+   east_corridor      Metal5           16695           0      501180     3.3
+   east_corridor      TopMetal1         8167       18196       94712    27.8
+
+The east corridor now keeps 87 sites (41.76 um), and its other 38 sites are rows of the east strip
+(369 sites, 177.12 um). The outline is unchanged. On the layout of commit 6170591 (working tree,
+not a clean clone):
+
+================================== ================== ==================
+top                                ea27e00 (whole run) 6170591 + corridor
+================================== ================== ==================
+cells over rows, netlist at place  58.1% (486,417 in  54.4% (490,414 in
+                                   837,197 um2)       901,180 um2)
+global route, gcell edges over     234                74
+adjusted capacity (all with free
+tracks)
+east corridor, busiest layer       Metal4 18.4%       Metal4 18.9%
+east strip, busiest band           Metal4 50.2%       Metal4 54.4%
+flow's final setup, slow corner    +0.209 ns          +0.221 ns
+================================== ================== ==================
