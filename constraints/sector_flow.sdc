@@ -40,6 +40,11 @@ set_timing_derate -late 1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]
 
+# A chain output on the south edge faces a channel without rows, where the top's wire runs up to
+# about 1.1 mm to a buffer at the channel's end (316 fF on one routed top), so the sector sizes its
+# drivers for that load.
+set_load 0.320 [get_ports {scan_out[*]}]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 
