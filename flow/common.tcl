@@ -86,6 +86,17 @@ proc load_stage {name} {
     read_libraries
     read_db $results/$name.odb
     read_timing
+    keep_reset_trees
+}
+
+# A saved database does not keep the mark that holds the reset trees from repair. Without it the
+# routed repair shrank a tree's buffers to the smallest drive and strung one of its nets through
+# 25 buffers, and recovery then missed by 0.239 ns at sign-off.
+proc keep_reset_trees {} {
+    set buffers [get_cells -quiet {reset_tree* reset_root*}]
+    if {[llength $buffers] == 0} return
+    set_dont_touch $buffers
+    set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffers -filter "direction == output"]]
 }
 
 proc save_stage {name} {

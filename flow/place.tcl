@@ -80,7 +80,7 @@ detailed_placement
 # through 55, and recovery missed by 0.43 and 5.7 ns. Each register named in reset_tree_drivers
 # drives a tree instead. Its loads are split by place into groups of at most reset_tree_fanout,
 # each driven by a buffer at the group's centre, and so on up to a strong buffer beside the
-# register. The tree's nets are kept from repair, which would chain them again; their wires are
+# register. The tree's buffers and nets are kept from repair, which would chain them again; their wires are
 # short at the leaves and few at the top, where a strong buffer drives them.
 proc split_by_place {items size} {
     if {[llength $items] <= $size} { return [list $items] }
@@ -131,6 +131,7 @@ if {[info exists reset_tree_drivers]} {
             lappend tree $root
             incr tree_buffers
             foreach buffer $tree {
+                set_dont_touch $buffer
                 set_dont_touch [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
             }
         }
