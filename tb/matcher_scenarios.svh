@@ -382,6 +382,39 @@
     #(period_ns / 8.0);
   endtask
 
+  // Hits offered in trigger bunches `first` to `last` while the hit domain is
+  // in reset, none of which may be taken: a track at the link's stamp, an x, u
+  // and v hit 100 bunches old and a track at stamp 0, in slots 0, 1 and 2 of
+  // each plane. Slots are fixed, so no word slips into a later bunch, and bunch
+  // `last` keeps only its first `last_slots` slots.
+  int words_in_reset = 0;
+
+  task automatic offer_in_reset(longint first, longint last, int last_slots = 4);
+    planned_hit_t plan[$];
+    for (longint bunch = first; bunch <= last; bunch++) begin
+      int sector;
+      int link_hits;
+      int next_slot[3];
+      sector = $urandom_range(3, 0);
+      void'(stim.simple_track(plan, sector, $urandom_range(15, 0), int'(bunch)));
+      for (int plane = 0; plane < 3; plane++) begin
+        planned_hit_t hit;
+        hit = stim.noise_hit(plane, int'(bunch), (sector + 2) % 4);
+        hit.stamp = wrap1024(ext_of(bunch) - 100);
+        plan.push_back(hit);
+      end
+      link_hits = plan.size();
+      void'(stim.simple_track(plan, (sector + 1) % 4, $urandom_range(15, 0), int'(bunch)));
+      for (int i = link_hits; i < plan.size(); i++) plan[i].stamp = 0;
+      next_slot = '{0, 0, 0};
+      foreach (plan[i]) plan[i].slot = next_slot[plan[i].plane]++;
+      if (bunch == last)
+        for (int i = plan.size() - 1; i >= 0; i--) if (plan[i].slot >= last_slots) plan.delete(i);
+      words_in_reset += plan.size();
+      put_plan(plan);
+    end
+  endtask
+
   task automatic test_reset();
     int status[STATUS_COUNT];
     int value;
@@ -401,17 +434,31 @@
     repeat (6) @(posedge clk_ring);
     #($urandom_range(100, 0) * 1.0);
     traffic_stop = 1;
-    pulse_resets(1, 0);
+
+    // hits while rst_n is low, the last sampled 8 or more core cycles before the release
+    assert_core_reset();
+    offer_in_reset(trig_abs + 1, trig_abs + (int'(300.0 / period_ns) - 12) / 4);
+    #(300.0);
+    release_core_reset();
+
+    // hits in the three bunches from the release
+    offer_in_reset(trig_abs + 1, trig_abs + 3);
     garbage_until = core_edge + 60;
     wait_traffic();
     ring_read(REG_TOLERANCE, value);
     ring_read(REG_WALK + kept_tot, value);
     ring_read(REG_OFFSET_V + kept_strip, value);
     check_status(status);
+
+    // The rise comes in the fourth bunch from here and internal bunch 0 starts
+    // at the fifth. The words of that fourth bunch are sampled by edge 2 and
+    // stay clear of the first clk_hit edge of internal bunch 0.
+    offer_in_reset(trig_abs + 1, trig_abs + 4, 2);
     align_with_first_hits();
     traffic(12, 2, 0);
     end_scenario(status);
     check_intent();
+    $display("  %0d hit words offered while the hit domain was in reset", words_in_reset);
 
     // ring_rst_n alone
     start_scenario("ring_rst_n alone in mid-traffic");
