@@ -579,8 +579,8 @@ Two cases miss these figures, and both are open faults:
 * At the busiest sector's rate the tester runs 12 to 14 core cycles behind the
   edge, because the jobs wait for the search's two read slots of each frame.
   At the least LATENCY a search is then still cut in a few draws of the
-  bench (3 of 36). From ``W + 6`` on, that rate cuts no search in the
-  bench.
+  bench (16 failing checks in 240 draws at seeds 1 to 10). From ``W + 6`` on,
+  that rate cuts no search in the bench.
 
 Access frame
 ~~~~~~~~~~~~

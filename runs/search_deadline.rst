@@ -52,8 +52,10 @@ case                                               aaaf0b1                      
                                                    of 24 delivered               24 delivered
 40 pairs, must be cut at ``c + LATENCY + 2``       cut, frames a bunch early     SEARCH_DROP 4,
                                                                                  32 delivered
-``rated_least_latency``, seeds 1 to 6              6 of 6 draws cut              3 of 36 draws cut
+``rated_least_latency``, seeds 1 to 6, 6 a seed    6 of 6 draws cut              3 of 36 draws cut
 ``rated_least_latency``, default seed, 24 draws                                  1 cut (bin 0)
+``rated_least_latency``, seeds 1 to 10, 24 draws                                 16 failing checks
+                                                                                 in 240 draws
 ================================================== ============================= ===============
 
 ``make bench`` on commit ad1295c: the twelve runs of sign-off's bench pass (figures
