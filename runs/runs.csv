@@ -57,3 +57,12 @@ rtl_faults,matcher,sign-off timing only (table answer registered),-0.130,-0.435,
 rtl_faults,matcher,ECO stage's copy of sign-off's extraction (repairs priced for the top),-1.030,,0.111,,,,43b258a,rtl_faults.rst
 rtl_faults,sector,sign-off (whole run),0.096,0,0.060,0,0,975409,ea27e00,rtl_faults.rst
 rtl_faults,matcher,sign-off (whole run),0.209,0,0.109,0,0,588421,ea27e00,rtl_faults.rst
+search_deadline,sector,sign-off timing only (deadline one bunch later),0.091,0,0.085,,,,6170591,search_deadline.rst
+search_deadline,matcher,sign-off timing only (deadline and east corridor),0.080,0,0.112,,,,6170591,search_deadline.rst
+search_deadline,sector,sign-off (whole run),0.091,0,0.085,0,0,985690,ad1295c,search_deadline.rst
+search_deadline,matcher,sign-off (whole run; mutants 25 of 30),0.080,0,0.112,0,0,592130,ad1295c,search_deadline.rst
+search_deadline,sector,sign-off timing only (search start of runs/search_start.patch),0.085,0,0.110,,,,92d00c8,search_deadline.rst
+search_deadline,matcher,sign-off timing only (search start; output budget of scan_out[21]),-0.226,-0.276,0.080,,,,92d00c8,search_deadline.rst
+search_deadline,matcher,sign-off timing only (search start; chain outputs loaded in the sector; recovery),-0.239,-1.447,,,,,98ef3e7,search_deadline.rst
+search_deadline,matcher,sign-off timing only (search start; reset trees kept from repair),-0.027,-0.027,0.086,,,,838ca9a,search_deadline.rst
+search_deadline,matcher,sign-off timing only (RTL of ad1295c with both flow fixes),0.240,0,0.087,,,,3880e28,search_deadline.rst
