@@ -7,11 +7,10 @@ sector partitions and 16 SRAMs inside. It runs at 136 MHz on ``clk_core`` and
 10 MHz on ``clk_ring``, and makes ``clk_hit`` and ``clk_bx`` itself by passing
 every second and every fourth core pulse. Behaviour and registers are given in
 the Wolfville-TM plan and the Wolfville-TM interface. Unless stated otherwise,
-figures below are from the whole run at commit 270aedc (run record Eighth
-closure pass) or from the hand-off views of that layout, made in the same
-clone with the hand-off constraint writer of commit 9171010. That run's top
-failed sign-off's electrical check on one scan buffer, which a later commit
-mends in the flow's ECO stage.
+figures below are from the whole run at commit cc9715c (run record Search
+deadline and the top's east corridor) or from the hand-off views of that
+layout, made in the same clone by ``make handoff``, whose check passed. That
+run's top is open at sign-off on its mutant check alone.
 
 Ports and budgets
 -----------------
@@ -20,10 +19,10 @@ The budget of a port is the time that the chip may take outside the block. It
 counts from the mean clock arrival at the block's registers, not from the clock
 pin, and the block takes the rest of the period less the clock's uncertainty. The chip must therefore launch and capture with
 a clock that is balanced to that mean arrival. At the slow corner the mean is
-3.206 ns after the ``clk_core`` pin (2.933 ns for ``clk_hit``, 2.973 ns for
-``clk_bx``, 0.776 ns after the ``clk_ring`` pin, and 3.167 ns for the scan
-clock in shift mode). The divided clocks are
-balanced to arrive about 0.2 ns before ``clk_core`` on average.
+2.973 ns after the ``clk_core`` pin (2.635 ns for ``clk_hit``, 2.690 ns for
+``clk_bx``, 0.816 ns after the ``clk_ring`` pin, and 2.927 ns for the scan
+clock in shift mode). The divided clocks are balanced to arrive about 0.2 ns
+before ``clk_core`` on average, and came 0.3 ns before it on this layout.
 Each hand-off SDC states the mean of its corner above the budgets that use it.
 
 .. list-table:: Functional mode
@@ -108,7 +107,7 @@ What the chip supplies
 ----------------------
 
 * ``clk_core`` at 136 MHz from the pad, on the west pin. The block's clock root
-  stands beside that pin, and its tree takes about 3.2 ns at the slow corner.
+  stands beside that pin, and its tree takes about 3.0 ns at the slow corner.
 * ``clk_ring`` at 10 MHz, asynchronous to ``clk_core``. It must run during
   reset and may stop and restart at any time outside it.
 * The trigger link's ``bx_bcr``, which sets the dividers' phase. It must change

@@ -1,7 +1,7 @@
 Closure history
 ===============
 
-Wolfville-TM went from the first placement of its real RTL to the whole run of commit 772f918 in
+Wolfville-TM went from the first placement of its real RTL to the whole run of commit cc9715c in
 the passes below, each with its own run record. ``runs/runs.csv`` lists every layout run with its
 slack.
 
@@ -28,6 +28,10 @@ cdcabfd            +0.127     +0.145     +0.103     66.7, 312.2   OPEN, OPEN   c
                               recovery
 5b0f827            +0.127     +0.067     +0.105     66.7, 315.0   PASS, OPEN   closure_pass6
 772f918            +0.123     +0.128     +0.109     73.5, 341.9   PASS, OPEN   closure_pass7
+270aedc            +0.069     +0.260     +0.107     65.9, 308.1   PASS, FAIL   closure_pass8
+ea27e00            +0.096     +0.209     +0.109     67.9, 318.5   PASS, PASS   rtl_faults
+ad1295c            +0.091     +0.080     +0.112     68.1, 319.0   PASS, FAIL   search_deadline
+cc9715c            +0.094     +0.240     +0.087     68.0, 318.9   PASS, OPEN   search_deadline
 ================== ========== ========== ========== ============= ============ ===============
 
 The freeze row is the sector at commit 33fba96 and the top at 85feb23.
@@ -122,6 +126,18 @@ the tree builder chose a sector tree with skew on purpose, with 2,757 clock buff
 1,377 and 6.8 mW more a sector (``runs/clock_power.rst``). Commits 2a3f99f to ece348d then
 covered review row F9 with late hits at LATE_WINDOW 5 in the ring run, and sign-off's function
 checks and gate-level runs on commit 7967363 gave the whole run's figures again.
+
+Search deadline and east corridor
+---------------------------------
+
+The search deadline moved a bunch later and the frame latency with it, the east corridor gave 38
+sites to the east strip's rows, and two flow faults found on the way were mended: the sector's
+chain outputs are sized for the top's channel wire, and the reset trees are kept from repair in
+every stage (``runs/search_deadline.rst``). The whole run of ad1295c failed the top's mutant check
+at 25 of 30, where an analysis that had set survivor 21 aside no longer finished, and that of
+cc9715c, with the flow fixes, left it open under a ``tool:`` row with every project check passing.
+A change that lets a search open before the u and v hits of ``c + 1`` are written is kept as a
+patch, since its top layout missed setup by 0.027 ns.
 
 The top's mutant check
 ----------------------

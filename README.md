@@ -17,38 +17,37 @@ the chip's owner are `doc/integration.rst`, and the run records are in `runs/`
 
 ## Status
 
-**Both levels pass sign-off at commit ea27e00, but the design is not signed
-off: the top's utilization check fails.** One `make signoff
-SIGNOFF_ARGS=--record` in a clean clone of commit ea27e00 with an empty
-`build/` gave SIGNOFF PASS at `sector` and at `matcher`, the top's mutant check
-included (26 of 30, so its `tool:` row is gone). Every project check passed
-but the top's utilization, which is 58.1% against the 54% target and its
-3-point tolerance, because the mends of the RTL faults found against the
-specification added 32,935 um2 of cells inside the locked outline
-(`tb/pending`). That commit carries the mends of all ten faults, each with a
-bench case that failed on the RTL before (`runs/rtl_faults.rst`). The figures
-are from that run (`runs/signoff.csv`, written by sign-off) unless a cell
-names another.
+**The sector is signed off; the top is not, on its mutant check alone, under
+a `tool:` row.** One `make signoff SIGNOFF_ARGS=--record` in a clean clone of
+commit cc9715c with an empty `build/` and environment gave SIGNOFF PASS at
+`sector` and SIGNOFF OPEN at `matcher`, where every check passed but the
+mutant check: 25 of the draw's 30 are caught and 26 are needed. Sign-off's own
+analysis had set survivor 21 (writes that read through in a v array, which no
+output uses) aside on earlier RTL, but on this RTL it stops unfinished at its
+time limit, and the project's mutant proofs stand in (`tb/pending`). Every
+project check passed, the top's utilization included (54.0%), since the east
+corridor gave 38 sites to the east strip's rows. The figures are from that run
+(`runs/signoff.csv`, written by sign-off) unless a cell names another.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.096 ns | +0.209 ns |
-| hold and removal, every mode, fast and slow | >= 0 ns | +0.060 ns | +0.109 ns |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.094 ns | +0.240 ns |
+| hold and removal, every mode, fast and slow | >= 0 ns | +0.092 ns | +0.087 ns |
 | slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | pass |
-| clock-path slew, every clock pin, both modes (project check) | <= 0.23 ns | | 0.167 ns slow, 0.102 ns typ, 0.064 ns fast |
-| flat timing across the hierarchy (project check) | >= 0 ns | | +0.209 ns setup, +0.109 ns hold |
-| utilization (project check) | 52% sector, 54% top, 3 points either way | 53.2% | **58.1%, fails** |
-| routing use of the top's strips (project check) | <= 85% of track length | | 50.2% (Metal4, east strip) |
+| clock-path slew, every clock pin, both modes (project check) | <= 0.23 ns | | 0.163 ns slow, 0.102 ns typ, 0.066 ns fast |
+| flat timing across the hierarchy (project check) | >= 0 ns | | +0.240 ns setup, +0.087 ns hold |
+| utilization (project check) | 52% sector, 54% top, 3 points either way | 53.2% | 54.0% |
+| routing use of the top's strips (project check) | <= 85% of track length | | 57.2% (Metal4, east strip) |
 | DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
 | scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.043% | 0.150% |
-| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of the previous pass) | 67.9 mW, 0.9 mW over (clock tree 15.9 mW) | 318.5 mW with the sectors, 2.5 mW over |
-| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 46,983 | 23,056 |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.049% | 0.097% |
+| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of an earlier pass) | 68.0 mW (clock tree 15.9 mW) | 318.9 mW with the sectors |
+| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 47,073 | 23,106 |
 | outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
 | coverage, lines and branches | >= 90% | 100%, 99.3% | 100%, 99.4% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 16 | 26, 19 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 17 | **25**, 19 (`tool:` row) |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
 | lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`); within the 20 core cycles from the core edge that may start the search that sign-off's run allows |
 
@@ -56,36 +55,35 @@ names another.
 
 Every clock of both modes, timed flat over the register and SRAM clock pins of
 both levels (`make clock-skew`, `make crossing-skew`), in the whole run of
-ea27e00. Insertion is the latest arrival and skew the spread; the limits are
+cc9715c. Insertion is the latest arrival and skew the spread; the limits are
 5.9 ns and 0.7 ns.
 
 | mode | clock | sinks | insertion slow / fast (ns) | skew slow / fast (ns) |
 |---|---|---|---|---|
-| func | `clk_core` | 37,594 (16 SRAMs) | 3.259 / 1.413 | 0.431 / 0.213 |
-| func | `clk_hit` | 867 | 2.812 / 1.172 | 0.191 / 0.077 |
-| func | `clk_bx` | 413 | 2.899 / 1.265 | 0.194 / 0.161 |
-| func | `clk_ring` | 229 | 0.806 / 0.341 | 0.020 / 0.010 |
-| shift | `clk_scan` | 39,103 (16 SRAMs) | 3.259 / 1.413 | 0.638 / 0.317 |
-| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 157,653 pairs | | 0.540 / 0.224 |
+| func | `clk_core` | 37,598 (16 SRAMs) | 3.162 / 1.337 | 0.325 / 0.124 |
+| func | `clk_hit` | 867 | 2.788 / 1.177 | 0.200 / 0.076 |
+| func | `clk_bx` | 413 | 2.796 / 1.207 | 0.181 / 0.096 |
+| func | `clk_ring` | 229 | 0.822 / 0.347 | 0.014 / 0.007 |
+| shift | `clk_scan` | 39,107 (16 SRAMs) | 3.162 / 1.337 | 0.574 / 0.237 |
+| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 157,669 pairs | | 0.514 / 0.161 |
 
 ### Closed and open
 
-- Closed: the ten RTL faults found against the specification (late-hit window at the pins, lagging merge, bunch numbers of a lagging merge, DERAND_DROP count, waiting end markers, search rate at the default LATENCY, width 8, realignment numbering, ring access after `rst_n`, held access and read data under a reset), each with a bench case (`runs/rtl_faults.rst`, `runs/search_rate.rst`); the figures that moved stand in `doc/interface.rst` and `doc/plan.rst`.
+- Closed: nine of the ten RTL faults found against the specification (late-hit window at the pins, lagging merge, bunch numbers of a lagging merge, DERAND_DROP count, waiting end markers, width 8, realignment numbering, ring access after `rst_n`, held access and read data under a reset), each with a bench case (`runs/rtl_faults.rst`, `runs/search_rate.rst`); the figures that moved stand in `doc/interface.rst` and `doc/plan.rst`.
+- Closed: the top's utilization (54.0%), with the east corridor at 41.76 um (`runs/search_deadline.rst`).
 - Closed: the points of the specification that a reader had to guess, and the plan's grid sentence.
-- Closed: the top's mutant check (26 of 30); its `tool:` row is gone.
-- Open: the top's utilization, 58.1% against 54% with 3 points' tolerance (`tb/pending`).
-- Open: the busiest sector's rate at the least LATENCY still cuts searches; the `rated_least_latency` run of `make bench` fails and is not in sign-off's bench (`tb/pending`).
-- Open: both power figures are just over the previous pass's own targets (67.9 against 67 mW, 318.5 against 316 mW); sign-off's power check passes.
-- Open: the 28 flops kept out of the scan chains, and scan capture, which has no constraints; the bench-model limits listed in `tb/pending`.
+- Open: fault 6, the search rate. The deadline now comes at `LATENCY + 2` and the frame latency is `LATENCY + 6`, so the least LATENCY leaves every search 18 core cycles, and the default LATENCY cuts nothing in the bench. At the least LATENCY the busiest sector's rate still cuts a search in a few draws (`rated_least_latency` in `make bench` and `make bench-seeds`), and a lone search whose u and v hits of `c + 1` come in the last filed word is first tested 12 core cycles after the edge that allows it, against the plan's 8 (`lone_first_test` in `make bench`). A sector change that brings that to 8 is kept as `runs/search_start.patch`; its top layout missed setup by 0.027 ns (`runs/search_deadline.rst`).
+- Open: the top's mutant check, 25 of 30 (`tool:` row in `tb/pending`, with `make mutant-proofs` standing in at 12 of 13 entries).
+- Open: both power figures are just over an earlier pass's own targets (68.0 against 67 mW, 318.9 against 316 mW); sign-off's power check passes.
+- Open: the 28 flops kept out of the scan chains, and scan capture, which has no constraints; the bench-model limits and the busy run's stimulus at seed 7, listed in `tb/pending`.
 
 ## Release
 
 Release 1.0 is commit cdcabfd, **not signed off** (SIGNOFF OPEN at both levels,
 on the mutant check), with its figures and hand-off views in
 `runs/release_1_0.rst`; it stays buildable from that commit. No later release
-is named: commit ea27e00 passes sign-off at both levels but fails the top's
-utilization check, and neither `signoff run --release` nor `make handoff` was
-run on it.
+is named: commit cc9715c is open at the top on its mutant check, and
+`signoff run --release` was not run on it.
 
 ## Tools
 
@@ -107,7 +105,7 @@ needs rumur (Debian package `rumur`). CI runs `make test`.
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
 | `make handoff`, `make handoff-selftest` | after `make signoff`: the top's views in `build/handoff` with a manifest and their check; the check on faulty copies |
 | `make scan-flush`, `make scan-flush-selftest` | every scan chain of both final netlists shifted in the simulator; the flush on faulty netlist copies |
-| `make bench`, `make bench-seeds`, `make bench-sim` | the twelve bench runs of sign-off's bench and `rated_least_latency`, in Verilator with the pair-test and ring handshake probes, the sector bench's two runs and the check that the sector refuses `SEARCH_WIDTH` 8; the busy and reset runs at seeds 1 to 10; the short four-state run |
+| `make bench`, `make bench-seeds`, `make bench-sim` | the twelve bench runs of sign-off's bench, `rated_least_latency` and `lone_first_test`, in Verilator with the pair-test and ring handshake probes, the sector bench's two runs and the check that the sector refuses `SEARCH_WIDTH` 8; the busy, reset and `rated_least_latency` runs at seeds 1 to 10; the short four-state run, which also fails on the simulator's own error status |
 | `make bcr-gates` | the bcr run with `+frames` on the final netlists (`runs/bcr_frames.rst`) |
 | `make review-check` | every bench run, case, make target and pending row that the review table names exists |
 | `make model`, `make mutant-proofs` | the protocol models, and proofs of the mutants that no output shows (both outside CI) |
