@@ -393,7 +393,7 @@ layout. The rows keep the numbers of the list in which they were reported.
        search in a few draws at the least LATENCY, and a lone search waits
        for a hit of ``c + 1`` in the last filed word, which puts its first
        test 12 core cycles after the edge.
-     - bench runs ``busy`` (also ``+test=search_rate`` alone) and ``overload``, and ``+test=rated_least_latency`` and ``+test=lone_first_test`` in ``make bench``, which fail
+     - bench runs ``busy`` and ``overload`` (the first also as ``+test=search_rate`` alone), and ``+test=rated_least_latency`` and ``+test=lone_first_test`` in ``make bench``, which fail
    * - G4
      - At ``SEARCH_WIDTH`` 8 a lone x hit needs up to 8 core cycles to its
        first pair test and up to 8 of tests, more than the 12 that the least

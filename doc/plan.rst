@@ -798,9 +798,9 @@ core of 4,809 sites by 222 rows (2,308.32 x 839.16 um, die 2,317.92 x
 3,530.52 um). A later netlist changes the utilization and never the outline.
 Inside the top's core, the west strip has 424 sites (203.52 um) and a 60 um
 corridor, and the east strip 369 sites (177.12 um) and a 41.76 um corridor. The
-east corridor had 60 um until the mended RTL filled 58% of the rows; the
-routed top had used at most 18% of its tracks on Metal2 to Metal5, so 38 of its
-sites became rows of the east strip. The floorplan stage fails where the cells would fill more than 60% of
+routed top used at most 18% of a 60 um east corridor's tracks on Metal2 to
+Metal5, so the corridor is narrower and its other 38 sites are rows of the east
+strip. The floorplan stage fails where the cells would fill more than 60% of
 the sector's rows or 62% of the top's strips, and the top's floorplan fails
 where the sector's outline is not the one the column was sized for.
 
