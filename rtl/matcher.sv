@@ -241,6 +241,23 @@ module matcher (
             .table_drop_event (table_drop_events[p])
         );
 
+        // LANE INDEX
+        // Each lane counts the internal index itself, from the same reset and clk_bx edges as the
+        // bunch counter, so that the choice of the next word's numbering set starts from a register
+        // beside the lane. The counter's own register stands at the far side of the die, and its
+        // wire to the v lane had made that choice miss setup.
+        logic [3:0] lane_bin;
+
+        always_ff @(posedge clk_bx or negedge rst_bx_n) begin
+            if (!rst_bx_n) begin
+                lane_bin <= 4'd0;
+            end else begin
+                lane_bin <= lane_bin + 4'd1;
+            end
+        end
+
+        lane_index_matches : assert property (@(posedge clk_main) disable iff (!rst_bx_n) lane_bin == internal_bin);
+
         hit_filing u_hit_filing (
             .clk                 (clk_main),
             .rst_n               (rst_region_n[11 + p]),
@@ -251,7 +268,7 @@ module matcher (
             .in_bunch            (corrected_bunch[p]),
             .next_bunch          (corrected_next_bunch[p]),
             .in_targets          (targets[p]),
-            .internal_bin        (internal_bin),
+            .internal_bin        (lane_bin),
             .external_number     (external_number),
             .old_number          (old_number),
             .old_kept            (old_kept),

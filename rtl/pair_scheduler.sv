@@ -50,6 +50,7 @@ module pair_scheduler #(
   input  logic [ENTRIES-1:0][3:0]        cache_v_mask,
   input  logic                           bin_clear,
   input  logic [3:0]                     bin_clear_bin,
+  input  logic [15:0]                    pair_pending,
   input  logic                           x_written,
   input  logic [3:0]                     x_written_bin,
   output logic                           cut,
@@ -278,7 +279,9 @@ module pair_scheduler #(
   logic [INDEX_WIDTH-1:0]      link_entry;
   logic                        allocate;
 
-  assign pair_live = pair_next_valid && busy[pair_job]
+  // A pair whose bin still has u or v hits on the way to the arrays is looked up again in the
+  // next cycle, so that its reads follow the last writes. Only a side pair of c + 1 can wait.
+  assign pair_live = pair_next_valid && busy[pair_job] && !pair_pending[key_bin]
                      && (pair_is_side ? !side_linked[pair_job] : !centre_linked[pair_job]);
 
   // The next choice is made twice, as if the pair looked up now were linked and as if it were
@@ -308,6 +311,14 @@ module pair_scheduler #(
 
   assign pair_choice = link ? link_choice : keep_choice;
 
+  // A job planned while no buffered job has a pair to find goes straight to the lookup with
+  // its centre pair, a cycle ahead of the choice from the buffers.
+  logic keep_direct;
+  logic link_direct;
+
+  assign keep_direct = job_valid && !job_empty && !keep_choice[RING_WIDTH];
+  assign link_direct = job_valid && !job_empty && !link_choice[RING_WIDTH];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pair_next_valid <= 1'b0;
@@ -315,6 +326,12 @@ module pair_scheduler #(
       pair_is_side <= 1'b0;
       key_bin <= '0;
       key_position <= '0;
+    end else if (link ? link_direct : keep_direct) begin
+      pair_next_valid <= 1'b1;
+      pair_job <= tail;
+      pair_is_side <= 1'b0;
+      key_bin <= job_bin;
+      key_position <= job_position;
     end else begin
       pair_next_valid <= pair_choice[RING_WIDTH];
       pair_job <= pair_choice[RING_WIDTH-1:0];

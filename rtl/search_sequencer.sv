@@ -9,7 +9,9 @@ module search_sequencer (
   input  logic [255:0] x_late,
   input  logic [255:0] u_nonzero,
   input  logic [255:0] v_nonzero,
-  input  logic [15:0]  bin_pending,
+  input  logic [15:0]  x_pending,
+  input  logic [15:0]  u_pending,
+  input  logic [15:0]  v_pending,
   input  logic         job_room,
   input  logic         cut,
   input  logic [3:0]   cut_bin,
@@ -38,6 +40,7 @@ module search_sequencer (
   logic [3:0]  distance;
   logic        settled;
   logic        open;
+  logic [15:0] bin_pending;
   logic        cut_here;
   logic        advance;
 
@@ -59,22 +62,25 @@ module search_sequencer (
   assign bin_clear_bin = bunch;
 
   // START CONDITION
-  // Bin c + 1 is closed, the deadline of c has not passed, and no hit of c - 1 to c + 1
-  // is still on its way to the arrays. The last hits of bin c + 1 reach the port registers
-  // two core edges after the bunch number reaches c + LATE_WINDOW + 2, so the search waits
-  // for that edge before it can see them.
+  // Bin c + 1 is closed, the deadline of c has not passed, and no hit of c - 1 or c and no x
+  // hit of c + 1 is still on its way to the arrays. The last hits of bin c + 1 reach the port
+  // registers two core edges after the bunch number reaches c + LATE_WINDOW + 2, so the search
+  // waits for that edge before it can see them. Its u and v hits of c + 1 may still be
+  // waiting, and only the reads of c + 1 buckets wait for them.
   assign bin_below = search_bin - 4'd1;
   assign bin_above = search_bin + 4'd1;
   assign distance = bunch - search_bin;
   assign settled = !bin_clear && !bunch_stepped;
+  assign bin_pending = x_pending | u_pending | v_pending;
   assign open = (distance >= cfg_late_window + 4'd2) && ({1'b0, distance} <= {1'b0, cfg_latency} + 5'd1)
                 && ((distance != cfg_late_window + 4'd2) || settled)
-                && !bin_pending[bin_below] && !bin_pending[search_bin] && !bin_pending[bin_above];
+                && !bin_pending[bin_below] && !bin_pending[search_bin] && !x_pending[bin_above];
   assign cut_here = cut && (cut_bin == search_bin);
 
   // ACTIVE JOBS
   // Job p * 4 + kind is active when its x hits are present and one of its quadrants has
-  // both buckets filled.
+  // both buckets filled. A bucket of c + 1 counts as filled while hits of its plane and bin
+  // are still waiting, so a late x hit keeps its side pair; the read then finds the true fill.
   logic [15:0] early_row;
   logic [15:0] late_row;
   logic [15:0] late_below_row;
@@ -100,10 +106,10 @@ module search_sequencer (
   assign early_above_row = x_early[{bin_above, 4'd0} +: 16];
   assign u_below = u_nonzero[{bin_below, 4'd0} +: 16];
   assign u_centre = u_nonzero[{search_bin, 4'd0} +: 16];
-  assign u_above = u_nonzero[{bin_above, 4'd0} +: 16];
+  assign u_above = u_nonzero[{bin_above, 4'd0} +: 16] | {16{u_pending[bin_above]}};
   assign v_below = v_nonzero[{bin_below, 4'd0} +: 16];
   assign v_centre = v_nonzero[{search_bin, 4'd0} +: 16];
-  assign v_above = v_nonzero[{bin_above, 4'd0} +: 16];
+  assign v_above = v_nonzero[{bin_above, 4'd0} +: 16] | {16{v_pending[bin_above]}};
 
   assign centre_pair = u_centre & v_centre;
   assign side_below = (u_below & v_centre) | (u_centre & v_below);

@@ -31,6 +31,10 @@ module sector_hit_capture #(
   logic                   entry_valid;
   logic                   full;
   logic [3:0]             fifo_count;
+  logic [ENTRY_WIDTH-1:0] fifo_head;
+  logic                   fifo_empty;
+  logic                   fifo_push;
+  logic                   fifo_pop;
 
   // PORT REGISTERS
   // The toggle marks each new clk_hit word pair for the core side.
@@ -107,21 +111,28 @@ module sector_hit_capture #(
   end
 
   // WRITE FIFO
+  // A word that finds the FIFO empty is offered to the writer in the cycle it is formed. It
+  // enters the FIFO only when the writer does not take it or needs it for a second write.
+  assign head = fifo_empty ? entry : fifo_head;
+  assign empty = fifo_empty && !entry_valid;
+  assign fifo_pop = pop && !fifo_empty;
+  assign fifo_push = entry_valid && !(fifo_empty && pop);
+
   flop_fifo #(
     .WIDTH (ENTRY_WIDTH),
     .DEPTH (8)
   ) u_fifo (
     .clk       (clk_core),
     .rst_n     (rst_core_n),
-    .push      (entry_valid),
+    .push      (fifo_push),
     .push_data (entry),
-    .pop       (pop),
+    .pop       (fifo_pop),
     .pop_two   (1'b0),
     .mark_last (1'b0),
-    .head      (head),
+    .head      (fifo_head),
     .second    (),
     .last      (),
-    .empty     (empty),
+    .empty     (fifo_empty),
     .full      (full),
     .count     (fifo_count)
   );
