@@ -389,11 +389,11 @@ layout. The rows keep the numbers of the list in which they were reported.
      - high
      - No search within the plan's figures is cut at any LATENCY that the
        interface allows. The deadline comes at ``LATENCY + 2``, so the least
-       LATENCY leaves 18 core cycles. Still open: the busiest rate cuts a
-       search in a few draws at the least LATENCY, and a lone search waits
-       for a hit of ``c + 1`` in the last filed word, which puts its first
-       test 12 core cycles after the edge.
-     - bench runs ``busy`` and ``overload`` (the first also as ``+test=search_rate`` alone), and ``+test=rated_least_latency`` and ``+test=lone_first_test`` in ``make bench``, which fail
+       LATENCY leaves 18 core cycles, and a search no longer waits for the u
+       and v hits of ``c + 1`` before it starts, only its reads of their
+       buckets do. Still open: the busiest rate cuts a search in a few draws
+       at the least LATENCY.
+     - bench runs ``busy`` and ``overload`` (the first also as ``+test=search_rate`` alone), ``+test=lone_first_test`` in ``make bench``, and ``+test=rated_least_latency`` in ``make bench`` and ``make bench-seeds``, which fails at some seeds
    * - G4
      - At ``SEARCH_WIDTH`` 8 a lone x hit needs up to 8 core cycles to its
        first pair test and up to 8 of tests, more than the 12 that the least

@@ -487,8 +487,12 @@ window. Bin ``b`` is closed from the second core edge after ``n`` reaches
 ``b + W + 1``, when its last hits are in the port registers (see Dispatch).
 The sector counts the words in its port registers with those in its write
 FIFOs as waiting. The search of bin ``c`` may start when the search of
-``c - 1`` has ended, bin ``c + 1`` is closed and no hit of bins ``c - 1`` to
-``c + 1`` is waiting.
+``c - 1`` has ended, bin ``c + 1`` is closed, and no hit of bins ``c - 1`` and
+``c`` and no x hit of ``c + 1`` is waiting. While u or v hits of ``c + 1``
+wait, the search takes every bucket of ``c + 1`` in their plane as filled, and
+a lookup of a pair of ``c + 1`` waits until they are written, so a late x hit
+keeps its side pair and reads it after the last write. A word that finds its
+write FIFO empty goes to the writer in the cycle in which it is formed.
 It walks the active positions in increasing order and ends with an end marker
 in the output stream.
 
@@ -571,16 +575,13 @@ up to 8 core cycles after that edge. The cut comes at the bunch edge where
 ``n`` reaches ``c + LATENCY + 2``, so the least LATENCY leaves every search 18
 core cycles (four and a half bunches).
 
-Two cases miss these figures, and both are open faults:
-
-* When a hit of ``c + 1`` comes in the last word that the window files, the
-  search waits until that hit is written, and its first pair test comes 12
-  core cycles after the edge. The search still ends before its cut.
-* At the busiest sector's rate the tester runs 12 to 14 core cycles behind the
-  edge, because the jobs wait for the search's two read slots of each frame.
-  At the least LATENCY a search is then still cut in a few draws of the
-  bench (16 failing checks in 240 draws at seeds 1 to 10). From ``W + 6`` on,
-  that rate cuts no search in the bench.
+At the busiest sector's rate a search ends 7 to 16 core cycles after the edge
+that allows it, because the jobs wait for the search's two read slots of each
+frame and for the builder, which takes one accepted pair a cycle. A search of
+four tests ends before its cut. A stretch of bunches with more accepted pairs
+than that, chance pairs included, can still hold the tester behind the reads
+and the builder until a search is cut at the least LATENCY, which is an open
+fault (SEEDFIGURE). From ``W + 6`` on, that rate cuts no search in the bench.
 
 Access frame
 ~~~~~~~~~~~~

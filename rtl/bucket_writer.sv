@@ -105,8 +105,9 @@ module bucket_writer #(
 
   // WRITE STAGE
   // The stage takes the next write from the capture's head (the FIFO head, or a new word
-  // that finds the FIFO empty) whenever it is empty or being written. Slots 2 and 3 are the writers'; slots 0 and 1 belong to the search and go
-  // to a write only when the search has no read waiting for this array.
+  // that finds the FIFO empty) whenever it is empty or being written. Slots 2 and 3 are the
+  // writers'; slots 0 and 1 belong to the search and go to a write only when the search has
+  // no read waiting for this array.
   assign write_phase = (frame == 2'd1) || (frame == 2'd2);
   assign write_owned = stage_valid && (write_phase || !read_wanted);
   assign take = (!stage_valid || write_owned) && !empty;

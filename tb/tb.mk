@@ -2,9 +2,9 @@
 TB_BUILD := $(BUILD)/tb
 TB_TOP := matcher_tb
 TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
-# The busiest sector's rate at the least LATENCY still cuts a search in some draws, and the first
-# pair test of a lone search comes later than the plan gives it, which only the pair-test probe sees
-# (tb/pending). Sign-off's bench leaves these runs out and only make bench runs them.
+# The busiest sector's rate at the least LATENCY still cuts a search in some draws (tb/pending),
+# and the first pair test of a lone search is timed by the pair-test probe alone. Sign-off's bench
+# leaves these runs out and only make bench runs them.
 TB_RUNS += rated_least_latency lone_first_test
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
