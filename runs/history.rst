@@ -136,8 +136,8 @@ chain outputs are sized for the top's channel wire, and the reset trees are kept
 every stage (``runs/search_deadline.rst``). The whole run of ad1295c failed the top's mutant check
 at 25 of 30, where an analysis that had set survivor 21 aside no longer finished, and that of
 cc9715c, with the flow fixes, left it open under a ``tool:`` row with every project check passing.
-A change that lets a search open before the u and v hits of ``c + 1`` are written is kept as a
-patch, since its top layout missed setup by 0.027 ns.
+A search now opens before the u and v hits of ``c + 1`` are written, and each filing lane keeps its
+own copy of the internal index, which closed the top once more (whole run of WHOLERUN).
 
 The top's mutant check
 ----------------------

@@ -66,3 +66,6 @@ search_deadline,matcher,sign-off timing only (search start; output budget of sca
 search_deadline,matcher,sign-off timing only (search start; chain outputs loaded in the sector; recovery),-0.239,-1.447,,,,,98ef3e7,search_deadline.rst
 search_deadline,matcher,sign-off timing only (search start; reset trees kept from repair),-0.027,-0.027,0.086,,,,838ca9a,search_deadline.rst
 search_deadline,matcher,sign-off timing only (RTL of ad1295c with both flow fixes),0.240,0,0.087,,,,3880e28,search_deadline.rst
+search_deadline,sector,sign-off (whole run),0.094,0,0.092,0,0,975120,cc9715c,search_deadline.rst
+search_deadline,matcher,sign-off (whole run; mutants 25 of 30 under a tool: row),0.240,0,0.087,0,0,598278,cc9715c,search_deadline.rst
+search_deadline,matcher,sign-off timing only (search start with the lanes' index copies),0.164,0,0.112,,,,c18ffcb,search_deadline.rst

@@ -72,38 +72,49 @@ check. Two runs of ``make bench`` fail and stand in ``tb/pending``:
   (9 at LATE_WINDOW 0). The search waits until those hits are written, and still ends 6 core
   cycles before its cut.
 
-Search start (tried, not kept)
-------------------------------
+Search start
+------------
 
-With the later deadline, ``lone_first_test`` times the first test at 12 core cycles. A trace in
-the sector at LATE_WINDOW 0 showed where they go: the allowing edge at cycle 1338, the last u and
-v words of ``c + 1`` pushed in 1339 and written in 1341, the job planned only in 1342, the x and
-centre-pair reads in 1344, the side pair in 1345 and the first test in 1350. The search waits for
-every hit of ``c - 1`` to ``c + 1`` to be written before it opens.
+With the later deadline, ``lone_first_test`` timed the first test at 12 core cycles. A trace in
+the sector at LATE_WINDOW 0 showed where they went: the allowing edge at cycle 1338, the last u
+and v words of ``c + 1`` pushed in 1339 and written in 1341, the job planned only in 1342, the x
+and centre-pair reads in 1344, the side pair in 1345 and the first test in 1350. The search
+waited for every hit of ``c - 1`` to ``c + 1`` to be written before it opened.
 
-A change to the sector (``runs/search_start.patch``, written by ``git diff``) let the search open while
-u and v hits of ``c + 1`` still waited, took the buckets of ``c + 1`` in their plane as filled,
-held only the lookups of ``c + 1`` pairs until the last write, sent a job straight to the lookup
-when no buffered job needed one, and passed a word that found its write FIFO empty straight to
-the writer. In ``make bench`` it gave:
+* The search now opens while u and v hits of ``c + 1`` wait, takes the buckets of ``c + 1`` in
+  their plane as filled, and holds only the lookups of ``c + 1`` pairs until the last write.
+* A job planned while no buffered job needs a lookup goes straight to the lookup with its centre
+  pair, a cycle earlier.
+* A word that finds its write FIFO empty goes straight to the writer.
+
+In the same trace the job is planned in 1338, the centre pair read in 1339, the x read in 1340,
+the words of ``c + 1`` written in 1340, the side pair read in 1341 and the first test comes in
+1346, 8 core cycles after the edge.
 
 ======================================== ====================== ======================
-run                                      ad1295c                 92d00c8
+``make bench`` run                       ad1295c                 afae3c0
 ======================================== ====================== ======================
 ``lone_first_test``, LATE_WINDOW 0 to 5  12 core cycles, fails   8 core cycles, passes
-``rated_least_latency``, default seed    1 of 24 draws cut       none of 24 cut
-``rated_least_latency``, seeds 1 to 6    3 of 36 draws cut       3 of 144 draws cut
+``rated_least_latency``, default seed    1 of 24 draws cut       none of 24 cut, passes
+``rated_least_latency``, seeds 1 to 10   16 failing checks in    6 failing checks in
+                                         240 draws               240 draws
 twelve sign-off runs, sector bench       pass                    pass
 ======================================== ====================== ======================
 
-The sector then met sign-off's setup by +0.085 ns, but the top did not close. After the two flow
-fixes below, its best layout missed setup by 0.027 ns on one endpoint, from the bunch counter's
-internal index in the north-east to the v lane's set choice in the south-west
-(``g_plane[2].u_hit_filing/presented[14]``), a path that crosses the column on TopMetal1 and runs
-down the west strip with no buffer possible over the sectors. The ECO left it there in three
-rounds, because the flow's extraction read +0.164 ns on it. The change was left out for want of
-time to mend that path, and the plan keeps the miss of ``lone_first_test``. The patch applies to the
-RTL of ad1295c with ``git apply``.
+Two tries were left out: a second queued read per array changed nothing, and a builder that takes
+a test while its full queue pops mended one draw but broke the overload run's deadline case and
+took the sector's synthesis estimate to 0.07 ns.
+
+The top did not close on the first layouts of this sector. After the two flow fixes below, the
+best missed setup by 0.027 ns on one endpoint, from the bunch counter's internal index in the
+north-east to the v lane's set choice in the south-west (``g_plane[2].u_hit_filing/presented[14]``),
+a path that crosses the column on TopMetal1 and runs down the west strip with no buffer possible
+over the sectors. The ECO left it there in three rounds, because the flow's extraction read
++0.164 ns on it. Each filing lane now counts the internal index itself, from the bunch counter's
+reset and ``clk_bx`` edges, so that its set choice starts from a register beside the lane; an
+assertion holds the copy equal to the counter. The next layout met sign-off's setup by +0.164 ns
+(``signoff run --only slack,electrical`` on the working tree of commit c18ffcb). The whole run of
+cc9715c below was made before this, on the RTL of ad1295c with the search that waits.
 
 Layout fixes found on the way
 -----------------------------
@@ -120,9 +131,9 @@ The routed repair had shrunk a reset tree's buffers to the smallest drive and st
 nets through 25 buffers, because the mark that keeps the trees from repair is not kept in a saved
 database. Every stage now marks the trees' buffers and nets again when it loads the database.
 
-Both fixes stay with the RTL of ad1295c. On that RTL they moved the top's sign-off setup from
-+0.080 ns (whole run of ad1295c) to +0.240 ns and its recovery from +0.196 to +2.252 ns
-(``signoff run --only slack,electrical`` on the working tree of commit 3880e28).
+On the RTL of ad1295c alone the two fixes moved the top's sign-off setup from +0.080 ns (whole
+run of ad1295c) to +0.240 ns and its recovery from +0.196 to +2.252 ns (``signoff run --only
+slack,electrical`` on the working tree of commit 3880e28).
 
 Top utilization
 ---------------

@@ -72,7 +72,7 @@ cc9715c. Insertion is the latest arrival and skew the spread; the limits are
 - Closed: nine of the ten RTL faults found against the specification (late-hit window at the pins, lagging merge, bunch numbers of a lagging merge, DERAND_DROP count, waiting end markers, width 8, realignment numbering, ring access after `rst_n`, held access and read data under a reset), each with a bench case (`runs/rtl_faults.rst`, `runs/search_rate.rst`); the figures that moved stand in `doc/interface.rst` and `doc/plan.rst`.
 - Closed: the top's utilization (54.0%), with the east corridor at 41.76 um (`runs/search_deadline.rst`).
 - Closed: the points of the specification that a reader had to guess, and the plan's grid sentence.
-- Open: fault 6, the search rate. The deadline now comes at `LATENCY + 2` and the frame latency is `LATENCY + 6`, so the least LATENCY leaves every search 18 core cycles, and the default LATENCY cuts nothing in the bench. At the least LATENCY the busiest sector's rate still cuts a search in a few draws (`rated_least_latency` in `make bench` and `make bench-seeds`), and a lone search whose u and v hits of `c + 1` come in the last filed word is first tested 12 core cycles after the edge that allows it, against the plan's 8 (`lone_first_test` in `make bench`). A sector change that brings that to 8 is kept as `runs/search_start.patch`; its top layout missed setup by 0.027 ns (`runs/search_deadline.rst`).
+- Open: fault 6, the search rate, in part. The deadline now comes at `LATENCY + 2` and the frame latency is `LATENCY + 6`, so the least LATENCY leaves every search 18 core cycles, and a search opens before the u and v hits of `c + 1` are written, so a lone search is first tested within 8 core cycles (`lone_first_test` in `make bench`). At the least LATENCY the busiest sector's rate still cuts a search in a few draws at other seeds (`rated_least_latency` in `make bench-seeds`, `tb/pending`; `runs/search_deadline.rst`).
 - Open: the top's mutant check, 25 of 30 (`tool:` row in `tb/pending`, with `make mutant-proofs` standing in at 12 of 13 entries).
 - Open: both power figures are just over an earlier pass's own targets (68.0 against 67 mW, 318.9 against 316 mW); sign-off's power check passes.
 - Open: the 28 flops kept out of the scan chains, and scan capture, which has no constraints; the bench-model limits and the busy run's stimulus at seed 7, listed in `tb/pending`.
