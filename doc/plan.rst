@@ -224,9 +224,10 @@ A word reaches the filing stage 5 (word 0) or 6 (word 1) core cycles after
 the ``clk_hit`` edge that takes it, up to two bunches after the bunch in which
 it was presented. The pin register therefore takes the low two bits of ``I``
 with the words, and they travel with each word through the serializer and
-time correction. Each lane keeps its own copy of ``I``, ``E``, ``E_old`` and
-the numbering flags, loaded in every core cycle, because the counter's nets
-also reach the bin records at the east edge. It also keeps the copies of the
+time correction. Each lane counts ``I`` itself, from the bunch counter's reset
+and ``clk_bx`` edges, and keeps its own copy of ``E``, ``E_old`` and the
+numbering flags, loaded in every core cycle, because the counter stands at the
+east edge beside the bin records. It also keeps the copies of the
 two bunches before, and the difference of the two index bits picks the set
 that a word is judged by.
 
