@@ -7,7 +7,7 @@ sector partitions and 16 SRAMs inside. It runs at 136 MHz on ``clk_core`` and
 10 MHz on ``clk_ring``, and makes ``clk_hit`` and ``clk_bx`` itself by passing
 every second and every fourth core pulse. Behaviour and registers are given in
 the Wolfville-TM plan and the Wolfville-TM interface. Unless stated otherwise,
-figures below are from the whole run at commit cc9715c (run record Search
+figures below are from the whole run at commit afae3c0 (run record Search
 deadline and the top's east corridor) or from the hand-off views of that
 layout, made in the same clone by ``make handoff``, whose check passed. That
 run's top is open at sign-off on its mutant check alone.
@@ -19,8 +19,8 @@ The budget of a port is the time that the chip may take outside the block. It
 counts from the mean clock arrival at the block's registers, not from the clock
 pin, and the block takes the rest of the period less the clock's uncertainty. The chip must therefore launch and capture with
 a clock that is balanced to that mean arrival. At the slow corner the mean is
-2.973 ns after the ``clk_core`` pin (2.635 ns for ``clk_hit``, 2.690 ns for
-``clk_bx``, 0.816 ns after the ``clk_ring`` pin, and 2.927 ns for the scan
+3.039 ns after the ``clk_core`` pin (2.698 ns for ``clk_hit``, 2.662 ns for
+``clk_bx``, 0.805 ns after the ``clk_ring`` pin, and 2.981 ns for the scan
 clock in shift mode). The divided clocks are balanced to arrive about 0.2 ns
 before ``clk_core`` on average, and came 0.3 ns before it on this layout.
 Each hand-off SDC states the mean of its corner above the budgets that use it.

@@ -1,7 +1,7 @@
 Closure history
 ===============
 
-Wolfville-TM went from the first placement of its real RTL to the whole run of commit cc9715c in
+Wolfville-TM went from the first placement of its real RTL to the whole run of commit afae3c0 in
 the passes below, each with its own run record. ``runs/runs.csv`` lists every layout run with its
 slack.
 
@@ -32,6 +32,7 @@ cdcabfd            +0.127     +0.145     +0.103     66.7, 312.2   OPEN, OPEN   c
 ea27e00            +0.096     +0.209     +0.109     67.9, 318.5   PASS, PASS   rtl_faults
 ad1295c            +0.091     +0.080     +0.112     68.1, 319.0   PASS, FAIL   search_deadline
 cc9715c            +0.094     +0.240     +0.087     68.0, 318.9   PASS, OPEN   search_deadline
+afae3c0            +0.085     +0.164     +0.112     68.0, 319.0   PASS, OPEN   search_deadline
 ================== ========== ========== ========== ============= ============ ===============
 
 The freeze row is the sector at commit 33fba96 and the top at 85feb23.
@@ -137,7 +138,7 @@ every stage (``runs/search_deadline.rst``). The whole run of ad1295c failed the 
 at 25 of 30, where an analysis that had set survivor 21 aside no longer finished, and that of
 cc9715c, with the flow fixes, left it open under a ``tool:`` row with every project check passing.
 A search now opens before the u and v hits of ``c + 1`` are written, and each filing lane keeps its
-own copy of the internal index, which closed the top once more (whole run of WHOLERUN).
+own copy of the internal index, which closed the top once more (whole run of afae3c0).
 
 The top's mutant check
 ----------------------

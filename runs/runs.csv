@@ -69,3 +69,5 @@ search_deadline,matcher,sign-off timing only (RTL of ad1295c with both flow fixe
 search_deadline,sector,sign-off (whole run),0.094,0,0.092,0,0,975120,cc9715c,search_deadline.rst
 search_deadline,matcher,sign-off (whole run; mutants 25 of 30 under a tool: row),0.240,0,0.087,0,0,598278,cc9715c,search_deadline.rst
 search_deadline,matcher,sign-off timing only (search start with the lanes' index copies),0.164,0,0.112,,,,c18ffcb,search_deadline.rst
+search_deadline,sector,sign-off (whole run),0.085,0,0.105,0,0,984320,afae3c0,search_deadline.rst
+search_deadline,matcher,sign-off (whole run; mutants 25 of 30 under a tool: row),0.164,0,0.112,0,0,601820,afae3c0,search_deadline.rst

@@ -170,37 +170,39 @@ flow's final setup, slow corner    +0.209 ns          +0.221 ns
 Whole runs
 ----------
 
-Two ``make signoff SIGNOFF_ARGS=--record`` runs in clean clones with an empty ``build/`` and
-environment, the first of commit ad1295c (deadline and corridor), the second of cc9715c (with both
-flow fixes and the reset run's words offered while the hit domain is in reset):
+Three ``make signoff SIGNOFF_ARGS=--record`` runs in clean clones with an empty ``build/`` and
+environment: ad1295c (deadline and corridor), cc9715c (with both flow fixes and the reset run's
+words offered while the hit domain is in reset) and afae3c0 (with the search start and the lanes'
+index copies).
 
 .. code-block:: text
 
    ad1295c  SIGNOFF PASS sector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    ad1295c  SIGNOFF FAIL matcher (not signed off): 29 passed; failed: mutants; not applicable: ...
-   cc9715c  SIGNOFF PASS sector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    cc9715c  SIGNOFF OPEN matcher (not signed off): 29 passed; open: mutants; not applicable: ...
-   cc9715c  ok   utilization 54.0% (486444 um2 of cells in 901180 um2 of rows)
+   afae3c0  SIGNOFF PASS sector: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   afae3c0  SIGNOFF OPEN matcher (not signed off): 29 passed; open: mutants; not applicable: ...
+   afae3c0  ok   utilization 54.1% (487310 um2 of cells in 901180 um2 of rows)
 
-================================== =============== =============== ===============
-figure                             ea27e00         ad1295c         cc9715c
-================================== =============== =============== ===============
-sector setup / hold (ns)           +0.096 / +0.060 +0.091 / +0.085 +0.094 / +0.092
-top setup / hold (ns)              +0.209 / +0.109 +0.080 / +0.112 +0.240 / +0.087
-top mutants, all                   26 of 30        25 of 30        25 of 30
-sector / top power (mW)            67.9 / 318.5    68.1 / 319.0    68.0 / 318.9
-top utilization (project check)    58.1%, fails    54.4%           54.0%
-crossing pairs, slow / fast (ns)   0.540 / 0.224   0.527 / 0.248   0.514 / 0.161
-busiest strip band (Metal4)        50.2%                           57.2%
-================================== =============== =============== ===============
+================================== =============== =============== =============== ===============
+figure                             ea27e00         ad1295c         cc9715c         afae3c0
+================================== =============== =============== =============== ===============
+sector setup / hold (ns)           +0.096 / +0.060 +0.091 / +0.085 +0.094 / +0.092 +0.085 / +0.105
+top setup / hold (ns)              +0.209 / +0.109 +0.080 / +0.112 +0.240 / +0.087 +0.164 / +0.112
+top mutants, all                   26 of 30        25 of 30        25 of 30        25 of 30
+sector / top power (mW)            67.9 / 318.5    68.1 / 319.0    68.0 / 318.9    68.0 / 319.0
+top utilization (project check)    58.1%, fails    54.4%           54.0%           54.1%
+crossing pairs, slow / fast (ns)   0.540 / 0.224   0.527 / 0.248   0.514 / 0.161   0.520 / 0.210
+clk_scan skew, slow (ns)           0.638                           0.574           0.650
+================================== =============== =============== =============== ===============
 
-Both top verdicts come from the same five survivors of the draw, 3, 11, 18, 21 and 29. The whole
-run of ea27e00 had set 21 aside, as a change of a RAM's reads that no output uses. On the RTL of
-ad1295c the analysis behind that (an unbounded proof on the top's netlist) stopped unfinished
-under its limit of 110 s of processor time, in both runs and in a mutants-only run at patience 10,
-so 21 counts as a survivor. ``make mutant-proofs`` on the same RTL proves 21 (entry
-``top_write_through``), 3, 11 and 29 equal to the design on their units and gives no answer for
-18, as before. The ``tool:`` row ``matcher:mutants:all`` in ``tb/pending`` records this; every
-other check of both levels and every project check passed in the run of cc9715c.
+Every top verdict comes from the same five survivors of the draw (numbered 3, 11, 18, 21 and 29
+in the draws up to cc9715c, and 3, 12, 19, 22 and 29 at afae3c0, where the lanes' index copies
+added one mutant ahead of them). The whole run of ea27e00 had set the write-through one aside, as
+a change of a RAM's reads that no output uses. On later RTL the analysis behind that stopped
+unfinished under its limit of 110 s of processor time, in every run and in a mutants-only run at
+patience 10, so it counts as a survivor. The ``tool:`` row ``matcher:mutants:all`` in
+``tb/pending`` records this, with ``make mutant-proofs`` standing in; every other check of both
+levels and every project check passed in the runs of cc9715c and afae3c0.
 
-Not run: ``signoff run --release``; ``make bench-seeds`` only in the working tree of 3880e28.
+Not run: ``signoff run --release``.

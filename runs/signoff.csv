@@ -1,29 +1,29 @@
 name,figure,value
 matcher,bench_triplets_per_bunch,4
-matcher,cell_area_um2,598278
+matcher,cell_area_um2,601824
 matcher,core_area_um2,9.82307e+06
 matcher,die_area_um2,9.95776e+06
 matcher,excepted_endpoints,238
 matcher,exceptions,15
-matcher,hold_slack_ns,0.087372
+matcher,hold_slack_ns,0.112144
 matcher,max_delays_ns,47.35
 matcher,multicycles,3
 matcher,period_ns,7.35
-matcher,power_mw,318.924
-matcher,setup_slack_ns,0.239799
-matcher,synth_cells,23106
-matcher,timed_endpoints,34514
-matcher,wire_length_um,3.51848e+06
+matcher,power_mw,319.024
+matcher,setup_slack_ns,0.16411
+matcher,synth_cells,23059
+matcher,timed_endpoints,34586
+matcher,wire_length_um,3.65575e+06
 sector,bench_triplets_per_bunch,4
-sector,cell_area_um2,975122
+sector,cell_area_um2,984319
 sector,core_area_um2,1.93705e+06
 sector,die_area_um2,1.96263e+06
 sector,excepted_endpoints,0
 sector,exceptions,4
-sector,hold_slack_ns,0.091612
+sector,hold_slack_ns,0.105193
 sector,period_ns,7.35
 sector,power_mw,67.9864
-sector,setup_slack_ns,0.094177
-sector,synth_cells,47073
+sector,setup_slack_ns,0.084704
+sector,synth_cells,47130
 sector,timed_endpoints,51552
-sector,wire_length_um,3.03882e+06
+sector,wire_length_um,2.96139e+06
