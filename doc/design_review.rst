@@ -219,8 +219,9 @@ Found while building the first RTL
        its output FIFO, and the next end marker finds no room. A lost marker
        stops the merge for good.
      - high
-     - An end marker is never dropped: it waits in a counter and follows when
-       an entry frees; triplets arriving meanwhile are dropped and counted.
+     - An end marker that finds no room waits in a counter and follows when
+       an entry frees; triplets arriving meanwhile are dropped and counted. A
+       marker is dropped only when more than 1,023 are waiting.
      - merge model (``make model``); bench run ``overload``
    * - F6
      - (protocol model) After reset the sector sees ``n = 14`` with its search
@@ -379,7 +380,8 @@ layout. The rows keep the numbers of the list in which they were reported.
        owed more than 31 end markers, its five-bit counter wrapped and 32
        markers were lost with no gap in the bins.
      - medium
-     - An end marker is never dropped, however long ``trip_ready`` stays 0.
+     - The sector keeps up to 1,023 waiting end markers, one a bunch while
+       ``trip_ready`` stays 0, and drops a marker only beyond that count.
      - sector bench run "markers" in ``make bench``
    * - G3
      - One x hit a bunch in one sector with early and late x hits in random

@@ -549,8 +549,8 @@ test register may hold one of two things that the builder has not yet taken:
   The builder never waits for the output, so this bound holds whatever
   ``trip_ready`` does.
 
-An end marker is never dropped. One that finds the output FIFO full waits in a
-counter and follows as soon as an entry frees. Triplets that arrive while
+An end marker is dropped only when more than 1,023 are waiting. One that finds
+the output FIFO full waits in a counter and follows as soon as an entry frees. Triplets that arrive while
 markers wait are dropped and counted, so the stream keeps its order. While
 ``trip_ready`` stays 0 the markers arrive at one a bunch, plus the few bins
 that a cut catches up on. The counter has ten bits and stops at 1,023 rather
