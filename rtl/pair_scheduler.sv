@@ -51,6 +51,7 @@ module pair_scheduler #(
   input  logic                           bin_clear,
   input  logic [3:0]                     bin_clear_bin,
   input  logic [15:0]                    pair_pending,
+  input  logic [15:0]                    x_hold,
   input  logic                           x_written,
   input  logic [3:0]                     x_written_bin,
   output logic                           cut,
@@ -62,8 +63,10 @@ module pair_scheduler #(
   output logic [3:0]                     test_bin,
   output logic [U_SLOTS-1:0][10:0]       test_u_strip,
   output logic [U_SLOTS-1:0]             test_u_valid,
+  output logic [U_SLOTS-1:0]             test_u_side,
   output logic [3:0][10:0]               test_v_strip,
   output logic [3:0]                     test_v_valid,
+  output logic [3:0]                     test_v_side,
   output logic [12:0]                    test_scaled,
   output logic [10:0]                    test_x_strip,
   output logic [4:0]                     test_x_fine
@@ -71,6 +74,7 @@ module pair_scheduler #(
 
   localparam logic [1:0] KIND_EARLY = 2'd0;
   localparam logic [1:0] KIND_BELOW = 2'd2;
+  localparam logic [1:0] KIND_ABOVE = 2'd3;
 
   // BIN HELPERS
   function automatic logic [3:0] x_bin(input logic [3:0] bin, input logic [1:0] kind);
@@ -142,7 +146,10 @@ module pair_scheduler #(
 
   // X READS
   // One x bucket per job, oldest job first, in any slot that the x array offers. The choice
-  // is made a cycle ahead, so the address and the request come from flops.
+  // is made a cycle ahead, so the address and the request come from flops. A job of early x
+  // hits of c + 1 reads its bucket only once that bin is closed and its x hits are written;
+  // a bin that is closed and written stays so until the job has gone, so the choice never
+  // goes stale.
   logic [JOBS-1:0]            x_wanted;
   logic [RING_WIDTH:0]        x_choice;
   logic                       x_next_valid;
@@ -159,7 +166,15 @@ module pair_scheduler #(
   assign x_wanted_any = x_next_valid;
   assign x_read = x_live && x_slot;
 
-  assign x_wanted = busy & ~empty & ~x_issued & ~((JOBS'(x_read)) << x_job);
+  logic [JOBS-1:0] x_waits;
+
+  always_comb begin
+    for (int j = 0; j < JOBS; j++) begin
+      x_waits[j] = (kind[j] == KIND_ABOVE) && x_hold[4'(bin[j] + 4'd1)];
+    end
+  end
+
+  assign x_wanted = busy & ~empty & ~x_issued & ~x_waits & ~((JOBS'(x_read)) << x_job);
   assign x_choice = oldest(x_wanted, head);
 
   // A job planned in this cycle is chosen from the next one on, which keeps the planner's
@@ -529,6 +544,7 @@ module pair_scheduler #(
   logic                   side_v_filled;
   logic [2:0]             quadrant_ok;
   logic                   packed_v;
+  logic                   packed_u;
   logic [TASKS-1:0]       tasks;
   logic [TASKS-1:0]       todo;
   logic [$clog2(TASKS)-1:0] pick;
@@ -563,10 +579,16 @@ module pair_scheduler #(
 
   // The centre u bucket meets both v buckets in one test when their hits fit in the four v
   // slots together: centre v hits first, then the side v hits. The side-v quadrant then has
-  // no task of its own.
+  // no task of its own. The u slots are packed in the same way, so that the centre v bucket
+  // meets both u buckets, and the side-u quadrant has no task of its own. When both are packed,
+  // the side u hits meet the side v hits in the test too; those pairs belong to the search of
+  // the second bin and are left out of the test.
   assign packed_v = quadrant_ok[0] && quadrant_ok[2]
                     && !((centre_v_mask[0] && side_v_mask[3]) || (centre_v_mask[1] && side_v_mask[2])
                          || (centre_v_mask[2] && side_v_mask[1]) || (centre_v_mask[3] && side_v_mask[0]));
+  assign packed_u = (STEPS == 1) && quadrant_ok[0] && quadrant_ok[1]
+                    && !((centre_u_mask[0] && side_u_mask[3]) || (centre_u_mask[1] && side_u_mask[2])
+                         || (centre_u_mask[2] && side_u_mask[1]) || (centre_u_mask[3] && side_u_mask[0]));
 
   // At width 8 the second half of a quadrant is skipped when the u bucket holds two hits
   // or fewer.
@@ -578,7 +600,8 @@ module pair_scheduler #(
         upper_half = (q == 1) ? side_u_mask[2] : centre_u_mask[2];
         for (int s = 0; s < STEPS; s++) begin
           tasks[(3 * i + q) * STEPS + s] = !empty[head_job] && hits[head_job][i] && quadrant_ok[q]
-                                           && ((s == 0) || upper_half) && !((q == 2) && packed_v);
+                                           && ((s == 0) || upper_half) && !((q == 2) && packed_v)
+                                           && !((q == 1) && packed_u);
         end
       end
     end
@@ -660,6 +683,19 @@ module pair_scheduler #(
     end
   end
 
+  // LAST JOB
+  // A search that has no job left when its work on c + 1 may start closes with an empty last
+  // job. When the search's newest job is still buffered and is not leaving in this cycle, the
+  // last mark goes onto that job instead, so the end marker costs the tester no cycle.
+  logic [RING_WIDTH-1:0] newest;
+  logic                  fold_last;
+  logic                  allocate_job;
+
+  assign newest = tail - 1'b1;
+  assign fold_last = job_valid && job_empty && job_last && busy[newest] && (bin[newest] == job_bin)
+                     && !(retire && (head_job == newest)) && !(cut && (bin[newest] == tester_bin));
+  assign allocate_job = job_valid && !fold_last;
+
   // BUFFER STATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -708,7 +744,11 @@ module pair_scheduler #(
         centre_entry[pair_job] <= link_entry;
       end
 
-      if (job_valid) begin
+      if (fold_last) begin
+        last[newest] <= 1'b1;
+      end
+
+      if (allocate_job) begin
         epoch[tail] <= epoch[tail] + 2'd1;
         bin[tail] <= job_bin;
         position[tail] <= job_position;
@@ -723,9 +763,9 @@ module pair_scheduler #(
         tail <= tail + 1'b1;
       end
 
-      busy <= (busy & ~cut_jobs & ~((JOBS'(retire)) << head_job)) | (JOBS'(job_valid) << tail);
+      busy <= (busy & ~cut_jobs & ~((JOBS'(retire)) << head_job)) | (JOBS'(allocate_job) << tail);
       head <= head + freed[RING_WIDTH-1:0];
-      job_count <= job_count + (RING_WIDTH+1)'(job_valid) - freed;
+      job_count <= job_count + (RING_WIDTH+1)'(allocate_job) - freed;
 
       if (cut || retire) begin
         task_done <= '0;
@@ -756,6 +796,11 @@ module pair_scheduler #(
   logic [63:0] side_v_bucket;
   logic [3:0][10:0] v_strip;
   logic [3:0]  v_valid;
+  logic [3:0]  v_side;
+  logic [U_SLOTS-1:0][10:0] u_strip;
+  logic [U_SLOTS-1:0]       u_valid;
+  logic [U_SLOTS-1:0]       u_side;
+  logic [63:0] side_u_bucket;
   logic [3:0]  u_mask;
   logic [15:0] pick_x;
   logic [12:0] pick_product;
@@ -764,6 +809,7 @@ module pair_scheduler #(
   assign centre_v_bucket = cache_v_bucket[centre_entry[head_job]];
   assign side_v_bucket = cache_v_bucket[side_entry[head_job]];
   assign u_mask = cache_u_mask[u_source];
+  assign side_u_bucket = cache_u_bucket[side_entry[head_job]];
 
   // V SLOTS
   // A packed test fills the slots above the centre hits with the side hits from slot 0 on.
@@ -774,15 +820,38 @@ module pair_scheduler #(
     centre_count = 2'(centre_v_mask[1]) + 2'(centre_v_mask[2]) + 2'(centre_v_mask[3]) + 2'd1;
     for (int j = 0; j < 4; j++) begin
       side_slot = 2'(j) - centre_count;
+      v_side[j] = 1'b0;
       if (pick_quadrant == 2'd2) begin
         v_strip[j] = side_v_bucket[16 * j + 5 +: 11];
         v_valid[j] = side_v_mask[j];
       end else if (packed_v && (pick_quadrant == 2'd0) && !centre_v_mask[j]) begin
         v_strip[j] = side_v_bucket[16 * side_slot + 5 +: 11];
         v_valid[j] = side_v_mask[side_slot];
+        v_side[j] = 1'b1;
       end else begin
         v_strip[j] = centre_v_bucket[16 * j + 5 +: 11];
         v_valid[j] = centre_v_mask[j];
+      end
+    end
+  end
+
+  // U SLOTS
+  // A packed test fills the u slots above the centre hits with the side hits in the same way.
+  always_comb begin
+    logic [1:0] centre_count;
+    logic [1:0] side_slot;
+
+    centre_count = 2'(centre_u_mask[1]) + 2'(centre_u_mask[2]) + 2'(centre_u_mask[3]) + 2'd1;
+    for (int i = 0; i < U_SLOTS; i++) begin
+      side_slot = 2'(i) - centre_count;
+      u_side[i] = 1'b0;
+      if (packed_u && (pick_quadrant == 2'd0) && !centre_u_mask[i]) begin
+        u_strip[i] = side_u_bucket[16 * side_slot + 5 +: 11];
+        u_valid[i] = side_u_mask[side_slot];
+        u_side[i] = 1'b1;
+      end else begin
+        u_strip[i] = u_bucket[16 * (i + U_SLOTS * int'(pick_half)) + 5 +: 11];
+        u_valid[i] = u_mask[i + U_SLOTS * int'(pick_half)];
       end
     end
   end
@@ -797,6 +866,8 @@ module pair_scheduler #(
       test_bin <= '0;
       test_u_strip <= '0;
       test_u_valid <= '0;
+      test_u_side <= '0;
+      test_v_side <= '0;
       test_v_strip <= '0;
       test_v_valid <= '0;
       test_scaled <= '0;
@@ -811,12 +882,14 @@ module pair_scheduler #(
       test_marker <= close_search || repay;
       test_bin <= repay ? tester_bin - owed[3:0] : tester_bin;
       for (int i = 0; i < U_SLOTS; i++) begin
-        test_u_strip[i] <= u_bucket[16 * (i + U_SLOTS * int'(pick_half)) + 5 +: 11];
-        test_u_valid[i] <= step && any_task && u_mask[i + U_SLOTS * int'(pick_half)];
+        test_u_strip[i] <= u_strip[i];
+        test_u_valid[i] <= step && any_task && u_valid[i];
+        test_u_side[i] <= u_side[i];
       end
       for (int j = 0; j < 4; j++) begin
         test_v_strip[j] <= v_strip[j];
         test_v_valid[j] <= step && any_task && v_valid[j];
+        test_v_side[j] <= v_side[j];
       end
       test_scaled <= pick_product;
       test_x_strip <= pick_x[15:5];
@@ -889,7 +962,7 @@ module pair_scheduler #(
   assign search_drop = (backlog > 11'd7) ? 3'd7 : backlog[2:0];
 
   // A job is only planned into a free buffer, and the head job belongs to the oldest open bin.
-  assert property (@(posedge clk) disable iff (!rst_n) !(job_valid && busy[tail]));
+  assert property (@(posedge clk) disable iff (!rst_n) !(allocate_job && busy[tail]));
   assert property (@(posedge clk) disable iff (!rst_n) !(step && (bin[head_job] != tester_bin)));
 
   // The tester never runs past a deadline, and the owed markers never wrap.

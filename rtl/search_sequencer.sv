@@ -23,13 +23,16 @@ module search_sequencer (
   output logic         job_last,
   output logic         job_empty,
   output logic         bin_clear,
-  output logic [3:0]   bin_clear_bin
+  output logic [3:0]   bin_clear_bin,
+  output logic [15:0]  unclosed
 );
 
   // Job kinds: early x hits of the bin (side pair below), late x hits of the bin (side pair
   // above), late x hits of the bin below and early x hits of the bin above.
   localparam logic [1:0] KIND_EARLY = 2'd0;
   localparam logic [1:0] KIND_LATE = 2'd1;
+  localparam logic [1:0] KIND_BELOW = 2'd2;
+  localparam logic [1:0] KIND_ABOVE = 2'd3;
 
   logic [3:0]  search_bin;
   logic [3:0]  bin_below;
@@ -40,6 +43,7 @@ module search_sequencer (
   logic [3:0]  distance;
   logic        settled;
   logic        open;
+  logic        final_part;
   logic [15:0] bin_pending;
   logic        cut_here;
   logic        advance;
@@ -61,26 +65,56 @@ module search_sequencer (
   assign bin_clear = (bunch != seen_bunch);
   assign bin_clear_bin = bunch;
 
+  // CLOSED BINS
+  // Bin b is closed from the second core edge after n reaches b + LATE_WINDOW + 1, when its last
+  // hits are in the port registers. The mask is registered: it is formed a cycle ahead, and a bin
+  // at distance LATE_WINDOW + 1 becomes closed in the cycle after the one that follows the step.
+  // Bins at distances 14 and 15 hold the current bunches and are open too.
+  logic [15:0][3:0] gap;
+  logic [15:0]      unclosed_next;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      gap[b] = bunch - 4'(b);
+      unclosed_next[b] = (gap[b] <= cfg_late_window) || (gap[b] >= 4'd14)
+                         || ((gap[b] == cfg_late_window + 4'd1) && bin_clear);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      unclosed <= '1;
+    end else begin
+      unclosed <= unclosed_next;
+    end
+  end
+
   // START CONDITION
-  // Bin c + 1 is closed, the deadline of c has not passed, and no hit of c - 1 or c and no x
-  // hit of c + 1 is still on its way to the arrays. The last hits of bin c + 1 reach the port
-  // registers two core edges after the bunch number reaches c + LATE_WINDOW + 2, so the search
-  // waits for that edge before it can see them. Its u and v hits of c + 1 may still be
-  // waiting, and only the reads of c + 1 buckets wait for them.
+  // The search of c plans its jobs once bin c is closed, the deadline of c has not passed, and
+  // no hit of c - 1 or c is still on its way to the arrays. Its work on bin c + 1 waits: the
+  // lookups of c + 1 pairs and the x reads of early x hits of c + 1 wait in the scheduler for
+  // c + 1 to close and be written, and the search's last job is planned only once c + 1 is
+  // closed and no x hit of c + 1 is waiting, so that an early x hit of c + 1 that arrives late
+  // still gets its job.
   assign bin_below = search_bin - 4'd1;
   assign bin_above = search_bin + 4'd1;
   assign distance = bunch - search_bin;
   assign settled = !bin_clear && !bunch_stepped;
   assign bin_pending = x_pending | u_pending | v_pending;
-  assign open = (distance >= cfg_late_window + 4'd2) && ({1'b0, distance} <= {1'b0, cfg_latency} + 5'd1)
-                && ((distance != cfg_late_window + 4'd2) || settled)
-                && !bin_pending[bin_below] && !bin_pending[search_bin] && !x_pending[bin_above];
+  assign open = (distance >= cfg_late_window + 4'd1) && ({1'b0, distance} <= {1'b0, cfg_latency} + 5'd1)
+                && ((distance != cfg_late_window + 4'd1) || settled)
+                && !bin_pending[bin_below] && !bin_pending[search_bin];
+  assign final_part = (distance >= cfg_late_window + 4'd2) && ((distance != cfg_late_window + 4'd2) || settled)
+                      && !x_pending[bin_above];
   assign cut_here = cut && (cut_bin == search_bin);
 
   // ACTIVE JOBS
-  // Job p * 4 + kind is active when its x hits are present and one of its quadrants has
-  // both buckets filled. A bucket of c + 1 counts as filled while hits of its plane and bin
-  // are still waiting, so a late x hit keeps its side pair; the read then finds the true fill.
+  // Job kind * 16 + p is active when its x hits are present and one of its quadrants has both
+  // buckets filled. A bucket of c + 1 counts as filled while its bin is open or hits of its
+  // plane and bin are still waiting, so a late x hit keeps its side pair; the read then finds
+  // the true fill. Jobs are planned kind by kind, those that need nothing of c + 1 first (early
+  // x hits of c, late x hits of c - 1, then late x hits of c and early x hits of c + 1), so that
+  // the tests that can go ahead are not held behind a job that waits for c + 1.
   logic [15:0] early_row;
   logic [15:0] late_row;
   logic [15:0] late_below_row;
@@ -106,10 +140,10 @@ module search_sequencer (
   assign early_above_row = x_early[{bin_above, 4'd0} +: 16];
   assign u_below = u_nonzero[{bin_below, 4'd0} +: 16];
   assign u_centre = u_nonzero[{search_bin, 4'd0} +: 16];
-  assign u_above = u_nonzero[{bin_above, 4'd0} +: 16] | {16{u_pending[bin_above]}};
+  assign u_above = u_nonzero[{bin_above, 4'd0} +: 16] | {16{u_pending[bin_above] || unclosed[bin_above]}};
   assign v_below = v_nonzero[{bin_below, 4'd0} +: 16];
   assign v_centre = v_nonzero[{search_bin, 4'd0} +: 16];
-  assign v_above = v_nonzero[{bin_above, 4'd0} +: 16] | {16{v_pending[bin_above]}};
+  assign v_above = v_nonzero[{bin_above, 4'd0} +: 16] | {16{v_pending[bin_above] || unclosed[bin_above]}};
 
   assign centre_pair = u_centre & v_centre;
   assign side_below = (u_below & v_centre) | (u_centre & v_below);
@@ -117,10 +151,10 @@ module search_sequencer (
 
   always_comb begin
     for (int p = 0; p < 16; p++) begin
-      active[4 * p + 0] = early_row[p] && (centre_pair[p] || side_below[p]);
-      active[4 * p + 1] = late_row[p] && (centre_pair[p] || side_above[p]);
-      active[4 * p + 2] = late_below_row[p] && centre_pair[p];
-      active[4 * p + 3] = early_above_row[p] && centre_pair[p];
+      active[p] = early_row[p] && (centre_pair[p] || side_below[p]);
+      active[16 + p] = late_below_row[p] && centre_pair[p];
+      active[32 + p] = late_row[p] && (centre_pair[p] || side_above[p]);
+      active[48 + p] = early_above_row[p] && centre_pair[p];
     end
   end
 
@@ -139,14 +173,28 @@ module search_sequencer (
   assign found = (todo != '0);
   assign rest = todo & ~(64'd1 << pick);
 
-  assign job_valid = open && job_room && !cut_here;
+  // Until the work on c + 1 may start, the search plans only the jobs that it has found. Once it
+  // may, a search with no job left closes with an empty last job, which the scheduler folds into
+  // the search's newest buffered job when it can.
+  logic [1:0] pick_kind;
+
+  always_comb begin
+    case (pick[5:4])
+      2'd0: pick_kind = KIND_EARLY;
+      2'd1: pick_kind = KIND_BELOW;
+      2'd2: pick_kind = KIND_LATE;
+      default: pick_kind = KIND_ABOVE;
+    endcase
+  end
+
+  assign job_valid = open && job_room && !cut_here && (found || final_part);
   assign job_bin = search_bin;
-  assign job_position = pick[5:2];
-  assign job_kind = pick[1:0];
+  assign job_position = pick[3:0];
+  assign job_kind = pick_kind;
   assign job_empty = !found;
-  assign job_last = (rest == '0);
-  assign job_side = ((pick[1:0] == KIND_EARLY) && side_below[pick[5:2]])
-                    || ((pick[1:0] == KIND_LATE) && side_above[pick[5:2]]);
+  assign job_last = final_part && (rest == '0);
+  assign job_side = ((pick_kind == KIND_EARLY) && side_below[pick[3:0]])
+                    || ((pick_kind == KIND_LATE) && side_above[pick[3:0]]);
 
   // SEARCH STATE
   // A cut search is left at once; its end marker comes from the tester.

@@ -292,6 +292,7 @@ module sector #(
   logic       job_empty;
   logic       cut;
   logic [3:0] cut_bin;
+  logic [15:0] unclosed;
 
   search_sequencer u_sequencer (
     .clk             (clk_core),
@@ -317,7 +318,8 @@ module sector #(
     .job_last        (job_last),
     .job_empty       (job_empty),
     .bin_clear       (bin_clear),
-    .bin_clear_bin   (bin_clear_bin)
+    .bin_clear_bin   (bin_clear_bin),
+    .unclosed        (unclosed)
   );
 
   // BUCKET CACHE
@@ -356,8 +358,10 @@ module sector #(
   logic [3:0]                   test_bin;
   logic [U_SLOTS-1:0][10:0]     test_u_strip;
   logic [U_SLOTS-1:0]           test_u_valid;
+  logic [U_SLOTS-1:0]           test_u_side;
   logic [3:0][10:0]             test_v_strip;
   logic [3:0]                   test_v_valid;
+  logic [3:0]                   test_v_side;
   logic [12:0]                  test_scaled;
   logic [10:0]                  test_x_strip;
   logic [4:0]                   test_x_fine;
@@ -410,7 +414,8 @@ module sector #(
     .cache_v_mask   (cache_v_mask),
     .bin_clear      (bin_clear),
     .bin_clear_bin  (bin_clear_bin),
-    .pair_pending   (u_pending | v_pending | u_arriving | v_arriving),
+    .pair_pending   (u_pending | v_pending | u_arriving | v_arriving | unclosed),
+    .x_hold         (x_pending | x_arriving | unclosed),
     .x_written      (x_written),
     .x_written_bin  (x_written_bin),
     .cut            (cut),
@@ -422,8 +427,10 @@ module sector #(
     .test_bin       (test_bin),
     .test_u_strip   (test_u_strip),
     .test_u_valid   (test_u_valid),
+    .test_u_side    (test_u_side),
     .test_v_strip   (test_v_strip),
     .test_v_valid   (test_v_valid),
+    .test_v_side    (test_v_side),
     .test_scaled    (test_scaled),
     .test_x_strip   (test_x_strip),
     .test_x_fine    (test_x_fine)
@@ -432,8 +439,10 @@ module sector #(
   pair_test #(.SEARCH_WIDTH(SEARCH_WIDTH)) u_pair_test (
     .u_strip   (test_u_strip),
     .u_valid   (test_u_valid),
+    .u_side    (test_u_side),
     .v_strip   (test_v_strip),
     .v_valid   (test_v_valid),
+    .v_side    (test_v_side),
     .scaled    (test_scaled),
     .tolerance (tolerance),
     .accept    (accept)
