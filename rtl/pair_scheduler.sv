@@ -51,7 +51,8 @@ module pair_scheduler #(
   input  logic                           bin_clear,
   input  logic [3:0]                     bin_clear_bin,
   input  logic [15:0]                    pair_pending,
-  input  logic [15:0]                    x_hold,
+  input  logic [3:0]                     search_bin,
+  input  logic                           above_ready,
   input  logic                           x_written,
   input  logic [3:0]                     x_written_bin,
   output logic                           cut,
@@ -147,9 +148,8 @@ module pair_scheduler #(
   // X READS
   // One x bucket per job, oldest job first, in any slot that the x array offers. The choice
   // is made a cycle ahead, so the address and the request come from flops. A job of early x
-  // hits of c + 1 reads its bucket only once that bin is closed and its x hits are written;
-  // a bin that is closed and written stays so until the job has gone, so the choice never
-  // goes stale.
+  // hits of c + 1 reads its bucket only once the sequencer has let the search's work on c + 1
+  // go, which holds until the job has gone, so the choice never goes stale.
   logic [JOBS-1:0]            x_wanted;
   logic [RING_WIDTH:0]        x_choice;
   logic                       x_next_valid;
@@ -170,7 +170,7 @@ module pair_scheduler #(
 
   always_comb begin
     for (int j = 0; j < JOBS; j++) begin
-      x_waits[j] = (kind[j] == KIND_ABOVE) && x_hold[4'(bin[j] + 4'd1)];
+      x_waits[j] = (kind[j] == KIND_ABOVE) && (bin[j] == search_bin) && !above_ready;
     end
   end
 
@@ -295,8 +295,10 @@ module pair_scheduler #(
   logic                        allocate;
 
   // A pair whose bin still has u or v hits on the way to the arrays is looked up again in the
-  // next cycle, so that its reads follow the last writes. Only a side pair of c + 1 can wait.
+  // next cycle, so that its reads follow the last writes. Only a side pair of c + 1 can wait,
+  // and it also waits until the sequencer lets the search's work on c + 1 go.
   assign pair_live = pair_next_valid && busy[pair_job] && !pair_pending[key_bin]
+                     && !((key_bin == search_bin + 4'd1) && !above_ready)
                      && (pair_is_side ? !side_linked[pair_job] : !centre_linked[pair_job]);
 
   // The next choice is made twice, as if the pair looked up now were linked and as if it were
@@ -553,7 +555,6 @@ module pair_scheduler #(
   logic [1:0]             pick_hit;
   logic [1:0]             pick_quadrant;
   logic                   pick_half;
-  logic [INDEX_WIDTH-1:0] u_source;
 
   assign head_job = head;
   assign centre_u_mask = cache_u_mask[centre_entry[head_job]];
@@ -626,7 +627,6 @@ module pair_scheduler #(
   end
 
   assign last_task = ((todo & ~(TASKS'(1) << pick)) == '0);
-  assign u_source = (pick_quadrant == 2'd1) ? side_entry[head_job] : centre_entry[head_job];
 
   // DEADLINE
   // The search of the oldest open bin is cut when its distance passes LATENCY + 1: its jobs are
@@ -801,14 +801,16 @@ module pair_scheduler #(
   logic [U_SLOTS-1:0]       u_valid;
   logic [U_SLOTS-1:0]       u_side;
   logic [63:0] side_u_bucket;
+  logic [63:0] centre_u_bucket;
   logic [3:0]  u_mask;
   logic [15:0] pick_x;
   logic [12:0] pick_product;
 
-  assign u_bucket = cache_u_bucket[u_source];
+  assign centre_u_bucket = cache_u_bucket[centre_entry[head_job]];
+  assign u_bucket = (pick_quadrant == 2'd1) ? side_u_bucket : centre_u_bucket;
   assign centre_v_bucket = cache_v_bucket[centre_entry[head_job]];
   assign side_v_bucket = cache_v_bucket[side_entry[head_job]];
-  assign u_mask = cache_u_mask[u_source];
+  assign u_mask = (pick_quadrant == 2'd1) ? side_u_mask : centre_u_mask;
   assign side_u_bucket = cache_u_bucket[side_entry[head_job]];
 
   // V SLOTS

@@ -24,7 +24,8 @@ module search_sequencer (
   output logic         job_empty,
   output logic         bin_clear,
   output logic [3:0]   bin_clear_bin,
-  output logic [15:0]  unclosed
+  output logic [3:0]   search_bin,
+  output logic         above_ready
 );
 
   // Job kinds: early x hits of the bin (side pair below), late x hits of the bin (side pair
@@ -34,7 +35,6 @@ module search_sequencer (
   localparam logic [1:0] KIND_BELOW = 2'd2;
   localparam logic [1:0] KIND_ABOVE = 2'd3;
 
-  logic [3:0]  search_bin;
   logic [3:0]  bin_below;
   logic [3:0]  bin_above;
   logic [3:0]  seen_bunch;
@@ -43,6 +43,7 @@ module search_sequencer (
   logic [3:0]  distance;
   logic        settled;
   logic        open;
+  logic        above_closed;
   logic        final_part;
   logic [15:0] bin_pending;
   logic        cut_here;
@@ -65,37 +66,14 @@ module search_sequencer (
   assign bin_clear = (bunch != seen_bunch);
   assign bin_clear_bin = bunch;
 
-  // CLOSED BINS
-  // Bin b is closed from the second core edge after n reaches b + LATE_WINDOW + 1, when its last
-  // hits are in the port registers. The mask is registered: it is formed a cycle ahead, and a bin
-  // at distance LATE_WINDOW + 1 becomes closed in the cycle after the one that follows the step.
-  // Bins at distances 14 and 15 hold the current bunches and are open too.
-  logic [15:0][3:0] gap;
-  logic [15:0]      unclosed_next;
-
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      gap[b] = bunch - 4'(b);
-      unclosed_next[b] = (gap[b] <= cfg_late_window) || (gap[b] >= 4'd14)
-                         || ((gap[b] == cfg_late_window + 4'd1) && bin_clear);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      unclosed <= '1;
-    end else begin
-      unclosed <= unclosed_next;
-    end
-  end
-
   // START CONDITION
-  // The search of c plans its jobs once bin c is closed, the deadline of c has not passed, and
-  // no hit of c - 1 or c is still on its way to the arrays. Its work on bin c + 1 waits: the
-  // lookups of c + 1 pairs and the x reads of early x hits of c + 1 wait in the scheduler for
-  // c + 1 to close and be written, and the search's last job is planned only once c + 1 is
-  // closed and no x hit of c + 1 is waiting, so that an early x hit of c + 1 that arrives late
-  // still gets its job.
+  // Bin b is closed from the second core edge after n reaches b + LATE_WINDOW + 1, when its
+  // last hits are in the port registers. The search of c plans its jobs once bin c is closed,
+  // the deadline of c has not passed, and no hit of c - 1 or c is still on its way to the
+  // arrays. Its work on bin c + 1 waits until c + 1 is closed and no x hit of c + 1 is waiting:
+  // only then does it plan its last job, so that an early x hit of c + 1 that arrives late
+  // still gets its job, and only then (above_ready, a cycle later) may the scheduler look up
+  // pairs of c + 1 and read the x hits of c + 1 for the search's jobs.
   assign bin_below = search_bin - 4'd1;
   assign bin_above = search_bin + 4'd1;
   assign distance = bunch - search_bin;
@@ -104,8 +82,8 @@ module search_sequencer (
   assign open = (distance >= cfg_late_window + 4'd1) && ({1'b0, distance} <= {1'b0, cfg_latency} + 5'd1)
                 && ((distance != cfg_late_window + 4'd1) || settled)
                 && !bin_pending[bin_below] && !bin_pending[search_bin];
-  assign final_part = (distance >= cfg_late_window + 4'd2) && ((distance != cfg_late_window + 4'd2) || settled)
-                      && !x_pending[bin_above];
+  assign above_closed = (distance >= cfg_late_window + 4'd2) && ((distance != cfg_late_window + 4'd2) || settled);
+  assign final_part = above_closed && !x_pending[bin_above];
   assign cut_here = cut && (cut_bin == search_bin);
 
   // ACTIVE JOBS
@@ -140,10 +118,10 @@ module search_sequencer (
   assign early_above_row = x_early[{bin_above, 4'd0} +: 16];
   assign u_below = u_nonzero[{bin_below, 4'd0} +: 16];
   assign u_centre = u_nonzero[{search_bin, 4'd0} +: 16];
-  assign u_above = u_nonzero[{bin_above, 4'd0} +: 16] | {16{u_pending[bin_above] || unclosed[bin_above]}};
+  assign u_above = u_nonzero[{bin_above, 4'd0} +: 16] | {16{u_pending[bin_above] || !above_closed}};
   assign v_below = v_nonzero[{bin_below, 4'd0} +: 16];
   assign v_centre = v_nonzero[{search_bin, 4'd0} +: 16];
-  assign v_above = v_nonzero[{bin_above, 4'd0} +: 16] | {16{v_pending[bin_above] || unclosed[bin_above]}};
+  assign v_above = v_nonzero[{bin_above, 4'd0} +: 16] | {16{v_pending[bin_above] || !above_closed}};
 
   assign centre_pair = u_centre & v_centre;
   assign side_below = (u_below & v_centre) | (u_centre & v_below);
@@ -199,6 +177,17 @@ module search_sequencer (
   // SEARCH STATE
   // A cut search is left at once; its end marker comes from the tester.
   assign advance = (job_valid && job_last) || cut_here;
+
+  // The search's work on c + 1 may go from the cycle after the condition holds. A condition
+  // that holds for c stays until the search moves on, and the jobs of a bin that the search
+  // has left are free anyway.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_ready <= 1'b0;
+    end else begin
+      above_ready <= final_part && !advance;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -292,7 +292,8 @@ module sector #(
   logic       job_empty;
   logic       cut;
   logic [3:0] cut_bin;
-  logic [15:0] unclosed;
+  logic [3:0]  search_bin;
+  logic        above_ready;
 
   search_sequencer u_sequencer (
     .clk             (clk_core),
@@ -319,7 +320,8 @@ module sector #(
     .job_empty       (job_empty),
     .bin_clear       (bin_clear),
     .bin_clear_bin   (bin_clear_bin),
-    .unclosed        (unclosed)
+    .search_bin      (search_bin),
+    .above_ready     (above_ready)
   );
 
   // BUCKET CACHE
@@ -414,8 +416,9 @@ module sector #(
     .cache_v_mask   (cache_v_mask),
     .bin_clear      (bin_clear),
     .bin_clear_bin  (bin_clear_bin),
-    .pair_pending   (u_pending | v_pending | u_arriving | v_arriving | unclosed),
-    .x_hold         (x_pending | x_arriving | unclosed),
+    .pair_pending   (u_pending | v_pending | u_arriving | v_arriving),
+    .search_bin     (search_bin),
+    .above_ready    (above_ready),
     .x_written      (x_written),
     .x_written_bin  (x_written_bin),
     .cut            (cut),
