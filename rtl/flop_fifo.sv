@@ -7,6 +7,8 @@ module flop_fifo #(
   input  logic                         rst_n,
   input  logic                         push,
   input  logic [WIDTH-1:0]             push_data,
+  input  logic                         push_two = 1'b0,  // with push, push_second is written behind push_data
+  input  logic [WIDTH-1:0]             push_second = '0,
   input  logic                         pop,
   input  logic                         pop_two,     // with pop, the entry behind the head leaves too
   input  logic                         mark_last,   // sets the top bit of the newest entry
@@ -29,9 +31,14 @@ module flop_fifo #(
   logic [POINTER_WIDTH-1:0] second_pointer;
   logic [POINTER_WIDTH-1:0] third_pointer;
   logic [POINTER_WIDTH-1:0] last_pointer;
+  logic [POINTER_WIDTH-1:0] write_next;
+  logic [POINTER_WIDTH-1:0] write_after;
   logic                     do_push;
+  logic                     do_push_two;
   logic                     do_pop;
   logic                     do_pop_two;
+  logic [1:0]               pushed;
+  logic [1:0]               popped;
 
   // STATUS
   assign empty = (count == '0);
@@ -43,11 +50,18 @@ module flop_fifo #(
   assign third_pointer = (second_pointer == LAST_INDEX) ? '0 : second_pointer + 1'b1;
   assign last_pointer = (write_pointer == '0) ? LAST_INDEX : write_pointer - 1'b1;
   assign last = storage[last_pointer];
+  assign write_next = (write_pointer == LAST_INDEX) ? '0 : write_pointer + 1'b1;
+  assign write_after = (write_next == LAST_INDEX) ? '0 : write_next + 1'b1;
 
-  // A push into a full FIFO is taken only when the head leaves in the same cycle.
+  // A push into a full FIFO is taken only when the head leaves in the same cycle, and a second
+  // push only when one more entry is free. An entry that leaves behind the head makes no room
+  // for it, which keeps the push off the path from the head's data through pop_two.
   assign do_pop = pop && !empty;
   assign do_pop_two = do_pop && pop_two && (count > COUNT_WIDTH'(1));
   assign do_push = push && (!full || do_pop);
+  assign do_push_two = do_push && push_two && ((count < CAPACITY - 1'b1) || (do_pop && !full));
+  assign pushed = {1'b0, do_push} + {1'b0, do_push_two};
+  assign popped = {1'b0, do_pop} + {1'b0, do_pop_two};
 
   // STORAGE
   always_ff @(posedge clk or negedge rst_n) begin
@@ -58,6 +72,9 @@ module flop_fifo #(
     end else begin
       if (do_push) begin
         storage[write_pointer] <= push_data;
+      end
+      if (do_push_two) begin
+        storage[write_next] <= push_second;
       end
       if (mark_last && !empty) begin
         storage[last_pointer][WIDTH-1] <= 1'b1;
@@ -72,8 +89,10 @@ module flop_fifo #(
       write_pointer <= '0;
       count <= '0;
     end else begin
-      if (do_push) begin
-        write_pointer <= (write_pointer == LAST_INDEX) ? '0 : write_pointer + 1'b1;
+      if (do_push_two) begin
+        write_pointer <= write_after;
+      end else if (do_push) begin
+        write_pointer <= write_next;
       end
 
       if (do_pop_two) begin
@@ -82,13 +101,7 @@ module flop_fifo #(
         read_pointer <= second_pointer;
       end
 
-      if (do_pop_two) begin
-        count <= do_push ? count - 1'b1 : count - COUNT_WIDTH'(2);
-      end else if (do_push && !do_pop) begin
-        count <= count + 1'b1;
-      end else if (do_pop && !do_push) begin
-        count <= count - 1'b1;
-      end
+      count <= count + COUNT_WIDTH'(pushed) - COUNT_WIDTH'(popped);
     end
   end
 
