@@ -780,8 +780,9 @@ module pair_scheduler #(
   end
 
   // OWED MARKERS
-  // At most six tests of 16 pairs wait ahead of them (one picked, four queued and the held
-  // one). These take 96 cycles, in which 24 more deadlines pass, so five bits are enough.
+  // At most four tests of 16 pairs wait ahead of them (one picked, two queued and the held
+  // one). The builder takes at least one pair a cycle, so these take at most 64 cycles, in
+  // which 16 more deadlines pass, and five bits are enough.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       owed <= '0;

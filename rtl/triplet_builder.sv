@@ -112,12 +112,12 @@ module triplet_builder #(
   // short queue, so a test with several accepted pairs does not stop the search. The search
   // waits only while the queue is full. Tests with neither were counted and are let go.
   localparam int RESULT_WIDTH = 1 + SEARCH_WIDTH + 11 * U_SLOTS + 44 + 13 + 11 + 5;
-  localparam int WAITING = 4;
+  localparam int WAITING = 2;
 
   logic [RESULT_WIDTH-1:0] result;
   logic [RESULT_WIDTH-1:0] waiting_head;
   logic [RESULT_WIDTH-1:0] waiting_last;
-  logic [2:0]              waiting_count;
+  logic [1:0]              waiting_count;
   logic                    waiting_empty;
   logic                    waiting_full;
   logic                    waiting_push;
@@ -149,7 +149,7 @@ module triplet_builder #(
   // pairs to pick, so that it costs the pick no cycle of its own. Without this every search
   // whose last test accepts nothing adds a pick cycle to its bunch.
   assign lone_marker = test_valid && !hold && test_marker && (accept == '0);
-  assign last_leaving = waiting_pop && (waiting_count == 3'd1);
+  assign last_leaving = waiting_pop && (waiting_count == 2'd1);
   assign join_last = lone_marker && !waiting_empty && !last_leaving && !waiting_last[RESULT_WIDTH-1];
   assign join_load = lone_marker && last_leaving && !waiting_head[RESULT_WIDTH-1];
   assign join_pending = lone_marker && waiting_empty && pairs_left && !pending_marker;
