@@ -163,3 +163,26 @@ PROOFS ?=
 .PHONY: mutant-proofs
 mutant-proofs:
 	PROVE_MUTANT="$(PROVE_MUTANT)" PROOF_THREADS=$(PROOF_THREADS) python3 scripts/mutant_proof.py $(PROOFS)
+
+# BUSIEST SECTOR'S LOAD
+# The rated run at the least LATENCY with a probe in the sector of cfg_sector 1 that counts the
+# arrays' slots, the tester's steps, the builder's picks and the cycles from the edge that lets a
+# search's work on c + 1 start to its end (tb/sector_load_probe.sv); scripts/load_summary.py sums
+# them over LOAD_SEEDS. Outside the bench's pass or fail: it measures.
+LOAD_BUILD := $(BUILD)/tb-load
+LOAD_SEEDS := 1 2 3 4
+
+.PHONY: bench-load
+$(LOAD_BUILD)/obj/V$(TB_TOP): $(TB_SOURCES) $(TB_RTL_LIST) tb/matcher_tb.f tb/sector_load_probe.sv tb/tb.mk
+	@mkdir -p $(LOAD_BUILD)
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps +define+FUNCTIONAL \
+		-MAKEFLAGS "$(TB_OPTIMIZE)" -f $(TB_RTL_LIST) $(KIT_MODELS) -f tb/matcher_tb.f $(TB_PROBES) tb/sector_load_probe.sv \
+		--top-module $(TB_TOP) -Mdir $(LOAD_BUILD)/obj -o V$(TB_TOP) > $(LOAD_BUILD)/build.log 2>&1 \
+		|| (tail -30 $(LOAD_BUILD)/build.log; exit 1)
+
+bench-load: $(LOAD_BUILD)/obj/V$(TB_TOP) scripts/load_summary.py
+	@for seed in $(LOAD_SEEDS); do \
+		timeout $(TB_TIMEOUT) $(LOAD_BUILD)/obj/V$(TB_TOP) +test=rated_least_latency +seed=$$seed +period_ns=$(PERIOD_NS) \
+			> $(LOAD_BUILD)/seed-$$seed.log 2>&1 || { echo "bench-load: seed $$seed did not finish"; exit 1; }; \
+		done
+	python3 scripts/load_summary.py $(addprefix $(LOAD_BUILD)/seed-,$(addsuffix .log,$(LOAD_SEEDS)))
