@@ -208,11 +208,12 @@ Found while building the first RTL
      - Eight job buffers let the next searches' reads go out while the current
        one tests. A cache miss takes its entry at the lookup, and its u and v
        buckets each take the first slot that their own array offers, so a read
-       slot with no read waiting goes to a write. The two quadrants of the
-       centre u bucket are tested together when their v hits fit in four slots,
-       a test with several accepted pairs waits in a four-entry queue in the
-       builder instead of stopping the search, and an end marker whose test
-       accepted nothing rides with the pairs before it.
+       slot with no read waiting goes to a write. The quadrants of the centre
+       u bucket are tested together when their v hits fit in four slots, and
+       those of the centre v bucket when their u hits do, the builder takes
+       two accepted pairs a cycle, a test with several accepted pairs waits in
+       a two-entry queue in the builder instead of stopping the search, and an
+       end marker whose test accepted nothing rides with the pairs before it.
      - bench run ``busy``
    * - F5
      - (protocol model) A sector whose stream waits behind a later bin fills
@@ -228,8 +229,9 @@ Found while building the first RTL
        at bin 0, so bins 1 to 11 look closed and are searched empty before any
        hit arrives.
      - high
-     - A search starts only while ``(n - c) mod 16`` lies between ``W + 2``
-       and LATENCY.
+     - A search plans its jobs only while ``(n - c) mod 16`` lies between
+       ``W + 1`` and ``LATENCY + 1``, and its work on ``c + 1`` waits for
+       ``W + 2``.
      - bin model (``make model``); bench run ``latency`` (first
        bunches)
    * - F7

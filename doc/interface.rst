@@ -235,11 +235,13 @@ Output order and flow control
   used in the same cycle, so one triplet is transferred at every edge where
   both are 1, with no gap.
 * Latency. Take a lone triplet of internal bunch ``c`` (no other hits within
-  two bunches in any sector, derandomizer empty, ``trk_ready`` 1). Its search
-  may start at the second core edge after the ``clk_bx`` edge that begins
-  internal bunch ``c + LATE_WINDOW + 4``, and the triplet is on ``trk_data``
-  no later than 20 core cycles after that core edge: at most 8 to the pair
-  test that accepts it and at most 12 from there to the east pins.
+  two bunches in any sector, derandomizer empty, ``trk_ready`` 1). Its
+  search's work on bunch ``c + 1`` may start at the second core edge after the
+  ``clk_bx`` edge that begins internal bunch ``c + LATE_WINDOW + 4``, and the
+  triplet is on ``trk_data`` no later than 20 core cycles after that core
+  edge: at most 8 to the pair test that accepts it and at most 12 from there
+  to the east pins. A triplet whose x hit is early and whose u and v hits lie
+  in ``c - 1`` and ``c`` may be tested and leave a bunch sooner.
 * The derandomizer holds 512 triplets and 32 bunch markers, and the output
   flops and their two-entry skid buffer hold up to three triplets more. A
   bunch takes a marker with its first stored triplet. The marker is freed

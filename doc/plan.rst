@@ -487,18 +487,28 @@ back to back. Let ``n`` be the sector's ``bx_number`` and ``W`` the late
 window. Bin ``b`` is closed from the second core edge after ``n`` reaches
 ``b + W + 1``, when its last hits are in the port registers (see Dispatch).
 The sector counts the words in its port registers with those in its write
-FIFOs as waiting. The search of bin ``c`` may start when the search of
-``c - 1`` has ended, bin ``c + 1`` is closed, and no hit of bins ``c - 1`` and
-``c`` and no x hit of ``c + 1`` is waiting. While u or v hits of ``c + 1``
-wait, the search takes every bucket of ``c + 1`` in their plane as filled, and
-a lookup of a pair of ``c + 1`` waits until they are written, so a late x hit
-keeps its side pair and reads it after the last write. A word that finds its
-write FIFO empty goes to the writer in the cycle in which it is formed.
-It walks the active positions in increasing order and ends with an end marker
-in the output stream.
+FIFOs as waiting. The search of bin ``c`` plans its jobs once the search of
+``c - 1`` has planned its last one, bin ``c`` is closed, and no hit of bins
+``c - 1`` and ``c`` is waiting. Its work on bin ``c + 1`` waits until
+``c + 1`` is closed and no x hit of ``c + 1`` is waiting: only then does the
+search plan its last job, so that an early x hit of ``c + 1`` that arrives
+late in the window still gets its job, and from the next cycle on it may look
+up pairs of ``c + 1`` and read the x hits of ``c + 1`` for its jobs. Until
+then, and while u or v hits of ``c + 1`` wait, the search takes every bucket
+of ``c + 1`` in their plane as filled, and a lookup of a pair of ``c + 1``
+waits until they are written, so a late x hit keeps its side pair and reads
+it after the last write. An early x hit of ``c`` whose quadrants lie in
+``c - 1`` and ``c`` is therefore tested, and its triplets can leave, while the
+hits of ``c + 1`` are still arriving. A word that finds its write FIFO empty
+goes to the writer in the cycle in which it is formed. The search ends with an
+end marker in the output stream.
 
-The search plans one job a cycle, an active position with one kind of x hit
-(early or late hits of ``c``, late hits of ``c - 1``, early hits of ``c + 1``).
+The search plans one job a cycle, an active position with one kind of x hit:
+first the early hits of ``c``, then the late hits of ``c - 1``, the late hits
+of ``c`` and the early hits of ``c + 1``, each kind in increasing position, so
+that the jobs that need nothing of ``c + 1`` come first. A search that has no
+job left when its work on ``c + 1`` may start marks its newest buffered job as
+its last, or plans an empty last job when that one has already been tested.
 Eight job buffers hold the planned jobs, so the x and bucket reads of the next
 jobs and searches go out while the current job is tested. The pair-test array
 then goes from one job to the next, and from one search to the next, without an
@@ -520,9 +530,9 @@ the lower pair of the search of ``b``, and the upper pair that the search of
 Deadline
 ~~~~~~~~
 
-The search of bin ``c`` may start only while ``(n - c) mod 16`` lies between
-``W + 2`` (from the second core edge of that bunch) and ``LATENCY + 1``, and
-must end when it reaches ``LATENCY + 2``. The upper bound also keeps a sector
+The search of bin ``c`` may plan its jobs only while ``(n - c) mod 16`` lies
+between ``W + 1`` (from the second core edge of that bunch) and
+``LATENCY + 1``, and must end when it reaches ``LATENCY + 2``. The upper bound also keeps a sector
 from taking the bins left over from before reset for closed ones. In internal
 bunch 0, ``n`` is 14 against bin 0, so no cut comes before ``n`` first steps
 after reset. If the search
@@ -544,8 +554,9 @@ test register may hold one of two things that the builder has not yet taken:
 * The end marker of an earlier search. The end marker of ``c`` is then owed:
   a counter keeps it, and owed markers enter the test register in order as
   soon as it is free, ahead of any test. The tests in front of them (one being
-  picked, four queued and the held one, at most 16 pairs each) take at most 96
-  cycles, in which 24 more deadlines can pass, so the counter has five bits.
+  picked, two queued and the held one, at most 16 pairs each) take at most 64
+  cycles at the builder's least rate of one pair a cycle, in which 16 more
+  deadlines can pass, so the counter has five bits.
   The builder never waits for the output, so this bound holds whatever
   ``trip_ready`` does.
 
@@ -570,19 +581,25 @@ The deadline comes before both limits that an unfinished search would break:
 * the trigger frame of ``c`` is driven ``LATENCY + 6`` bunches after ``c``,
   and the bin record of ``c`` is rewritten 32 bunches after ``c``.
 
-LATENCY is at least ``W + 5``. A search may start at the second core edge
-after ``n`` reaches ``c + W + 2``, and a lone search's first pair test comes
-up to 8 core cycles after that edge. The cut comes at the bunch edge where
-``n`` reaches ``c + LATENCY + 2``, so the least LATENCY leaves every search 18
-core cycles (four and a half bunches).
+LATENCY is at least ``W + 5``. A search may plan its jobs from the second
+core edge after ``n`` reaches ``c + W + 1``, and its work on ``c + 1`` may
+start at the second core edge after ``n`` reaches ``c + W + 2``; a lone late
+x hit's first pair test comes up to 8 core cycles after that edge. The cut
+comes at the bunch edge where ``n`` reaches ``c + LATENCY + 2``, so the least
+LATENCY leaves every search 22 core cycles from its first jobs, and 18 from
+the start of its work on ``c + 1``.
 
-At the busiest sector's rate a search ends 7 to 16 core cycles after the edge
-that allows it, because the jobs wait for the search's two read slots of each
-frame and for the builder, which takes one accepted pair a cycle. A search of
-four tests ends before its cut. A stretch of bunches with more accepted pairs
-than that, chance pairs included, can still hold the tester behind the reads
-and the builder until a search is cut at the least LATENCY, which is an open
-fault (6 failing checks in 240 draws of the bench at seeds 1 to 10). From ``W + 6`` on, that rate cuts no search in the bench.
+At the busiest sector's rate most of a search's tests are done before its
+work on ``c + 1`` may start, and a search ends when the lookups of ``c + 1``
+pairs and the x reads of early x hits of ``c + 1`` have landed and been
+tested: 3 to 10 core cycles after that edge, 6 in most searches (``make
+bench-load``, the rated run at the least LATENCY at seeds 1 to 4, on commit
+a09681b). In those runs the u and v arrays carried 1.71 reads and 1.95 writes
+a bunch, 92% of their slots, while the tester stepped in 49% of the cycles and
+the builder picked in 53% and held the tester 49 cycles in all. The least
+LATENCY's 18 core cycles from that edge leave a search 8 cycles more than the
+slowest that the bench measured. The arrays' slots, not the tests, are what
+would bind a deadline closer to the search's start.
 
 Access frame
 ~~~~~~~~~~~~
@@ -596,9 +613,13 @@ flop at its pins and is used one cycle after the read.
 
 At ``SEARCH_WIDTH`` 16 the pair-test array tests one quadrant per core cycle.
 The two quadrants of the centre u bucket are tested together when their v
-hits fit in the four v slots (centre v hits first, then the side ones), so an
-x hit with every quadrant occupied costs three cycles when its buckets hold
-few hits and four at most. Its reads, with the cache, are at most two x, two u
+hits fit in the four v slots (centre v hits first, then the side ones), and
+the two quadrants of the centre v bucket when their u hits fit in the four u
+slots. When both fit, one test takes the centre and side hits of both planes
+and leaves out the pairs of a side u hit with a side v hit, which belong to
+the second bin's search. An x hit with every quadrant occupied therefore
+costs two cycles when its buckets hold few hits (one in its own search, one
+in its second bin's) and four at most. Its reads, with the cache, are at most two x, two u
 and two v reads. A frame gives two reads per array every four cycles, so reads
 and tests both allow one x hit per four cycles, the rate that the busiest
 sector needs at one x hit per bunch.
@@ -628,20 +649,31 @@ reads per array per frame and leave no write slot.
 Triplet builder and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The builder takes accepted pairs one per cycle, lowest u slot first and then
-lowest v slot. A test that brings accepted pairs or an end marker while the
-builder is busy waits in a four-entry queue, and the search waits only while
-that queue is full. An end marker whose test accepted nothing joins the newest
-test that still has pairs to pick, so it costs the builder no cycle of its own.
-At one x hit a bunch with four accepted pairs the builder is then busy at most
-four cycles a bunch, and a search whose last test accepts nothing would
-otherwise add a fifth. The builder computes ``y`` and the residual, whose
-formats are in the interface, and writes the payload into a 16-entry output
-FIFO. The sector counts an accepted pair when its test enters the test
+The builder takes up to two accepted pairs a cycle, the two lowest pending
+ones, lowest u slot first and then lowest v slot, so a test with ``k``
+accepted pairs costs ``ceil(k / 2)`` cycles. Two lanes compute ``y`` and the
+residual side by side, whose formats are in the interface, with ``scale_y``
+times ``u - v`` split over two stages, and up to two payloads a cycle are
+written into a 16-entry output FIFO in order. A test that brings accepted
+pairs or an end marker while the builder is busy waits in a two-entry queue,
+and the search waits only while that queue is full. An end marker leaves with
+the last accepted pair of its search, on the second payload when the last two
+pairs are taken together, and an end marker whose test accepted nothing joins
+the newest test that still has pairs to pick, so it costs the builder no cycle
+of its own. At one x hit a bunch with four accepted pairs the builder is busy
+about two cycles a bunch, so it keeps up with a stretch of bunches above the
+rate. The sector counts an accepted pair when its test enters the test
 register, so a test that waits there behind the builder past its bin's
 deadline is still counted.
-A triplet that finds the FIFO with fewer than two free entries is dropped and
-raises ``stat_trip_drop``, so that the end marker always has room.
+
+A triplet is written into the FIFO only while at least one entry stays free
+behind it; otherwise it is dropped and raises ``stat_trip_drop``, so that the
+end marker always has room. The builder takes a second pair in a cycle only
+while the FIFO held at most six entries in the cycle before and no end marker
+is waiting, so at most the second triplet of a cycle can be dropped and
+``stat_trip_drop`` stays one bit. With the output backed up the builder takes
+one pair a cycle, which still matches the port, so the builder never waits for
+the output.
 
 The output port is registered on both sides: the top drives ``trip_ready``
 from a flop and the sector takes it into a flop at its port. ``trip_ready`` is
@@ -707,10 +739,11 @@ of the spare cycles.
 
 Sectors search independently, so a triplet waits for other sectors only when
 they have triplets or unfinished searches of earlier bunches, which is
-contention. A lone triplet's search starts at the core edge that closes bin
-``c + 1``, two core edges after the bunch edge at which ``n`` reaches
-``c + W + 2``, and the merge sees the other sectors' end markers of ``c``
-within a few cycles of that edge.
+contention. A lone triplet's search ends soon after the core edge that closes
+bin ``c + 1``, two core edges after the bunch edge at which ``n`` reaches
+``c + W + 2`` (an early x hit may be tested a bunch before), and the merge
+sees the other sectors' end markers of ``c`` within a few cycles of that
+edge.
 
 Memories
 --------
