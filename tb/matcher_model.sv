@@ -750,30 +750,44 @@ package matcher_model_pkg;
 
       for (int s = 0; s < 4; s++) begin
         int first;
-        int tests;
         int x_count;
-        longint start;
+        longint open_bin;
+        longint open_next;
+        longint at;
         longint deadline;
         first = group.triplet.size();
-        tests = 0;
         x_count = 0;
+
+        // Deadline: one quadrant a tester cycle, searches back to back, and the
+        // builder, at two accepted pairs a cycle, holds the tester. Work on bin
+        // c opens once c is closed. A position with a late x hit of c or an
+        // early one of c + 1 waits until c + 1 is closed too, and so do the
+        // positions after it and the end marker.
+        open_bin = edge_estimate(bunch + late_window + 3) + 2;
+        open_next = edge_estimate(bunch + late_window + 4) + 2;
+        at = (search_end[s] > open_bin) ? search_end[s] : open_bin;
         for (int p = 0; p < 16; p++) begin
           matcher_bucket x_here;
           matcher_bucket x_before;
           matcher_bucket x_after;
           matcher_bucket u_centre;
           matcher_bucket v_centre;
+          int tests;
+          bit waits;
           x_here = get_bucket(bunch, s, PLANE_X, p);
           x_before = get_bucket(bunch - 1, s, PLANE_X, p);
           x_after = get_bucket(bunch + 1, s, PLANE_X, p);
           u_centre = get_bucket(bunch, s, PLANE_U, p);
           v_centre = get_bucket(bunch, s, PLANE_V, p);
+          tests = 0;
+          waits = 0;
           if (x_here != null) foreach (x_here.entry[i]) begin
             bucket_entry_t x;
             int side;
             x = x_here.entry[i];
             x_count++;
             side = (x.fine < 16) ? bunch - 1 : bunch + 1;
+            if (x.fine >= 16) waits = 1;
             tests += search_pair(group, s, x, 1, u_centre, v_centre);
             tests += search_pair(group, s, x, 1, get_bucket(side, s, PLANE_U, p), v_centre);
             tests += search_pair(group, s, x, 1, u_centre, get_bucket(side, s, PLANE_V, p));
@@ -781,16 +795,16 @@ package matcher_model_pkg;
           if (x_before != null) foreach (x_before.entry[i])
             if (x_before.entry[i].fine >= 16) tests += search_pair(group, s, x_before.entry[i], 0, u_centre, v_centre);
           if (x_after != null) foreach (x_after.entry[i])
-            if (x_after.entry[i].fine < 16) tests += search_pair(group, s, x_after.entry[i], 0, u_centre, v_centre);
+            if (x_after.entry[i].fine < 16) begin
+              waits = 1;
+              tests += search_pair(group, s, x_after.entry[i], 0, u_centre, v_centre);
+            end
+          if (waits && at < open_next) at = open_next;
+          at += tests;
         end
-
-        // Deadline: one quadrant a core cycle, searches back to back. The
-        // builder takes one accepted pair a cycle and holds the search behind
-        // it, so a quadrant costs a cycle for each pair that it accepts.
-        start = edge_estimate(bunch + late_window + 4) + 2;
-        if (search_end[s] > start) start = search_end[s];
-        deadline = edge_estimate(bunch + latency + 4);
-        search_end[s] = start + tests;
+        if (at < open_next) at = open_next;
+        deadline = edge_estimate(bunch + latency + 2);
+        search_end[s] = at;
         if ((s == overload_sector || overload_every_sector) && bunch >= overload_from && bunch <= overload_until)
           search_end[s] = deadline + SEARCH_MARGIN;
         for (int i = first; i < group.triplet.size(); i++)
@@ -820,7 +834,7 @@ package matcher_model_pkg;
         if (merge_end > merge_start) merge_start = merge_end;
         merge_end = merge_start + group.triplet.size();
         foreach (search_end[s]) if (search_end[s] > merge_end) merge_end = search_end[s];
-        if (merge_end + SEARCH_MARGIN > edge_estimate(bunch + latency + 4 + 8)) begin
+        if (merge_end + SEARCH_MARGIN > edge_estimate(bunch + latency + 2 + 8)) begin
           foreach (group.triplet[i]) begin
             if (group.triplet[i].sure) triplets_doubtful++;
             group.triplet[i].sure = 0;
@@ -851,14 +865,14 @@ package matcher_model_pkg;
                              matcher_bucket v_bucket);
       if (u_bucket == null || v_bucket == null) return 0;
       if (u_bucket.entry.size() == 0 || v_bucket.entry.size() == 0) return 0;
-      return max_int(1, test_quadrant(group, sector, x, own, u_bucket, v_bucket));
+      return max_int(1, (test_quadrant(group, sector, x, own, u_bucket, v_bucket) + 1) / 2);
     endfunction
 
     // FRAMES
     // Checks the frame driven during internal bunch `bunch`.
     function void check_frame(int bunch, logic [15:0] frame);
       int counted;
-      counted = bunch - (latency + 6);
+      counted = bunch - (latency + 4);
       if (bunch < frames_from) return;
       if (counted < 0) begin
         if (frame !== 16'h0000) fail($sformatf("bx_frame %h during internal bunch %0d, expected 0", frame, bunch), 1);

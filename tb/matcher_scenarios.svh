@@ -1349,7 +1349,7 @@
     int waiting;
     waiting = -int'(model.triplets_received);
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 4) && pulse_edge[b + model.latency + 4] + 8 <= core_edge)
+      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge)
         waiting += model.group_of[b].sure_total;
     return waiting;
   endfunction
@@ -1358,7 +1358,7 @@
     int bunches;
     bunches = 0;
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 4) && pulse_edge[b + model.latency + 4] + 8 <= core_edge
+      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge
           && model.group_of[b].sure_total > (model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0))
         bunches++;
     return bunches;
@@ -2579,7 +2579,7 @@
     for (int i = 0; i < 100 && !(dut_aligned && internal >= 8); i++) @(posedge clk_core);
     if (internal0_abs + 9 != nine) fail($sformatf("bench: internal bunch 9 is trigger bunch %0d, not %0d", internal0_abs + 9, nine));
 
-    // frames from internal bunch 17 on count bunch 6 on
+    // frames from internal bunch 17 on count bunch 8 on
     model.frames_from = 17;
     while (internal < 12) @(posedge clk_core);
     model.capture_config();

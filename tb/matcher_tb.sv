@@ -449,7 +449,7 @@ module matcher_tb;
     end
     frame_seen = bx_frame;
     if (core_edge == dut_last_pulse) begin
-      if (frame_trace) frame_word[internal - (model.latency + 6)] = bx_frame;
+      if (frame_trace) frame_word[internal - (model.latency + 4)] = bx_frame;
       model.check_frame(internal, bx_frame);
       frames_checked++;
     end

@@ -58,8 +58,8 @@
     int last_bunch;
     start_scenario("sustained excess from one sector a bunch", {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
                    {2, 12, 6}, 0);
-    // Each sector's builder gets 64 pairs every eight bunches, more than it
-    // takes, so searches are cut behind its backlog, which the model does not time.
+    // Each sector's builder gets 64 pairs every eight bunches, as many as it
+    // takes, so searches may be cut behind its backlog, which the model does not time.
     model.derand_doubt = 1;
     model.overload_every_sector = 1;
     model.overload_from = internal;
