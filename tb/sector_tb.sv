@@ -232,8 +232,8 @@ module sector_tb #(
   end
 
   // COUNT REPORT
-  // The count of bin c is final at the bunch edge where n reaches c + LATENCY + 2 and is reported
-  // from the next, so during internal bunch I the sector reports bin I - LATENCY - 5. Bins before
+  // The count of bin c is final at the bunch edge where n reaches c + LATENCY and is reported
+  // from the next, so during internal bunch I the sector reports bin I - LATENCY - 3. Bins before
   // the first counted one report 0.
   int expected_count[int];
   int reports_checked = 0;
@@ -243,7 +243,7 @@ module sector_tb #(
     if (rst_bx_n && bunch >= 0) begin
       int counted;
       int value;
-      counted = bunch - int'(cfg_latency) - 5;
+      counted = bunch - int'(cfg_latency) - 3;
       value = expected_count.exists(counted) ? expected_count[counted] : 0;
       if (counted >= 0 && count_bin !== 4'(counted))
         fail($sformatf("count_bin %0d during internal bunch %0d, expected bin %0d", count_bin, bunch, counted % 16));
