@@ -1906,10 +1906,13 @@
   // A lone late x hit of bin c with a u and a v hit of c + 1 at its position,
   // presented in the last word that the late window files (word 1 of the
   // second hit cycle, LATE_WINDOW bunches late), and a u hit, a v hit or both
-  // of c, so that one to three quadrants of the search of c are active. The
-  // first pair test of that search is timed from the edge that allows it,
-  // and the plan gives it 8 core cycles. Only make bench binds the pair-test
-  // probe that sees the tests.
+  // of c, so that one or two quadrants with c + 1 are active in the search of
+  // c. The u and v hits of c lie five strips above the x strip and those of
+  // c + 1 five below, so at TOLERANCE 8 the quadrant of c alone, which may be
+  // tested before c + 1 closes, accepts nothing. The first accepted test is
+  // timed from the edge that lets the work on c + 1 start, and the plan gives
+  // it 8 core cycles. Only make bench binds the pair-test probe that sees the
+  // tests.
   task automatic test_lone_first_test();
     int status[STATUS_COUNT];
     int cases;
@@ -1926,7 +1929,7 @@
       int slowest;
       start_scenario($sformatf("first pair test of lone searches at LATE_WINDOW %0d, LATENCY %0d", late_window,
                                late_window + LATENCY_ABOVE_WINDOW), {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
-                     {late_window, late_window + LATENCY_ABOVE_WINDOW, 20}, 0);
+                     {late_window, late_window + LATENCY_ABOVE_WINDOW, 8}, 0);
       for (int k = 0; k < cases; k++) begin
         planned_hit_t plan[$];
         int base;
@@ -1934,10 +1937,10 @@
         c = int'(trig_abs + 3);
         base = 512 * (k % 4) + 32 * ((3 + 5 * k) % 16);
         plan.push_back(stim.make_hit(PLANE_X, base + 16, c, $urandom_range(31, 16), c, 0));
-        if (k % 3 != 2) plan.push_back(stim.make_hit(PLANE_U, base + 14, c, $urandom_range(31, 0), c, 0));
-        if (k % 3 != 1) plan.push_back(stim.make_hit(PLANE_V, base + 18, c, $urandom_range(31, 0), c, 0));
-        plan.push_back(stim.make_hit(PLANE_U, base + 12, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
-        plan.push_back(stim.make_hit(PLANE_V, base + 20, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+        if (k % 3 != 2) plan.push_back(stim.make_hit(PLANE_U, base + 21, c, $urandom_range(31, 0), c, 0));
+        if (k % 3 != 1) plan.push_back(stim.make_hit(PLANE_V, base + 21, c, $urandom_range(31, 0), c, 0));
+        plan.push_back(stim.make_hit(PLANE_U, base + 11, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+        plan.push_back(stim.make_hit(PLANE_V, base + 11, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
         put_plan(plan);
         x.push_back(base + 16);
         bunch.push_back(c);
