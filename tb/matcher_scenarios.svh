@@ -1643,16 +1643,7 @@
     $display("  x hits with missing triplets %0d, drops counted %0d", missing, accounted);
     if (status[STAT_SEARCH_DROP] == 0) fail("no search was cut under the beam spot");
     if (missing > accounted) fail($sformatf("%0d x hits lost triplets, only %0d drops counted", missing, accounted));
-    frames_compared = 0;
-    if (status[STAT_TRIPLET_DROP] == 0 && status[STAT_DERAND_DROP] == 0)
-      foreach (model.frame_seen[b]) begin
-        int arrived;
-        arrived = model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0;
-        if (arrived > 255) arrived = 255;
-        frames_compared++;
-        if (model.frame_seen[b] != arrived)
-          fail($sformatf("frame of internal bunch %0d counts %0d, %0d triplets arrived", b, model.frame_seen[b], arrived));
-      end
+    frames_compared = frames_against_arrivals(status);
     $display("  %0d frames compared with the triplets that arrived", frames_compared);
 
     start_scenario("end marker behind a full sector output FIFO", {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
@@ -2271,12 +2262,12 @@
 
   // One x hit a bunch in one sector, alternating between positions 3 and 9,
   // early or late at random. Each has an accepted u and v pair in its own
-  // bunch and another in its second bunch, every hit sent in its own bunch.
+  // bunch and another in its second bunch, every hit presented in its own
+  // bunch, in the first hit cycle while its plane has a free word there.
   // EDGE_WINDOW is 0, so every u and v hit takes one write.
-  task automatic rated_search_rate(bit least_latency = 0);
+  task automatic rated_search_rate(int late_window = 2, int latency = 8, int count = 120);
     int status[STATUS_COUNT];
     planned_hit_t plan[$];
-    int count;
     int sector;
     int x[$];
     int u[$];
@@ -2286,15 +2277,12 @@
     bit early[$];
     int found;
     int missing;
+    int frames;
     longint first;
 
-    if (least_latency)
-      start_scenario("busiest sector with early and late x hits at random, least LATENCY",
-                     {REG_EDGE_WINDOW, REG_TOLERANCE, REG_LATENCY}, {0, $urandom_range(6, 2), 2 + LATENCY_ABOVE_WINDOW}, 0);
-    else
-      start_scenario("busiest sector with early and late x hits at random", {REG_EDGE_WINDOW, REG_TOLERANCE},
-                     {0, $urandom_range(6, 2)}, 0);
-    count = 120;
+    start_scenario($sformatf("busiest sector with early and late x hits at random, LATE_WINDOW %0d, LATENCY %0d",
+                             late_window, latency), {REG_LATE_WINDOW, REG_LATENCY, REG_EDGE_WINDOW, REG_TOLERANCE},
+                   {late_window, latency, 0, $urandom_range(6, 2)}, 0);
     sector = 1;
     for (int b = 0; b < count; b++) begin
       int x_strip;
@@ -2315,18 +2303,23 @@
     for (int b = 0; b < count; b++) begin
       int bunch;
       int fine;
+      int word;
       bunch = int'(first + b);
       fine = early[b] ? $urandom_range(15, 0) : $urandom_range(31, 16);
       plan.push_back(presented(stim.make_hit(PLANE_X, x[b], bunch, fine), bunch, 0, 0));
       plan.push_back(presented(stim.make_hit(PLANE_U, u[b], bunch, stim.fine_near(fine)), bunch, 0, 0));
       plan.push_back(presented(stim.make_hit(PLANE_V, v[b], bunch, stim.fine_near(fine)), bunch, 0, 0));
+      word = 1;
       if (b + 1 < count && early[b + 1]) begin
-        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, 1));
-        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, 1));
+        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, word));
+        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, word));
+        word++;
       end
       if (b > 0 && !early[b - 1]) begin
-        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b - 1], bunch, $urandom_range(15, 0)), bunch, 1, 0));
-        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b - 1], bunch, $urandom_range(15, 0)), bunch, 1, 0));
+        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b - 1], bunch, $urandom_range(15, 0)), bunch, word / 2,
+                                 word % 2));
+        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b - 1], bunch, $urandom_range(15, 0)), bunch, word / 2,
+                                 word % 2));
       end
       put_plan(plan);
       wait_bunch();
@@ -2334,13 +2327,34 @@
     end_scenario(status);
 
     missing = missing_triplets(internal_of(first - 1), internal_of(first + count), found);
-    $display("  %0d x hits, %0d triplets found by the model, %0d not delivered, SEARCH_DROP %0d", count, found, missing,
-             status[STAT_SEARCH_DROP]);
+    $display("  %0d x hits at TOLERANCE %0d, %0d triplets found by the model, %0d not delivered, SEARCH_DROP %0d", count,
+             regs.tolerance, found, missing, status[STAT_SEARCH_DROP]);
     if (found > 4 * count) fail($sformatf("bench: %0d triplets in %0d bunches, above four a bunch", found, count));
     if (missing > 0) fail($sformatf("%0d of %0d triplets not delivered at the busiest sector's rate", missing, found));
     if (status[STAT_SEARCH_DROP] != 0)
       fail($sformatf("SEARCH_DROP is %0d with early and late x hits at random, expected 0", status[STAT_SEARCH_DROP]));
+    frames = frames_against_arrivals(status);
+    if (frames == 0)
+      fail($sformatf("TRIPLET_DROP %0d and DERAND_DROP %0d at the busiest sector's rate, so no frame was compared",
+                     status[STAT_TRIPLET_DROP], status[STAT_DERAND_DROP]));
   endtask
+
+  // Nothing dropped after acceptance, so each frame counts exactly the
+  // triplets of its bunch that arrived. Returns the frames compared.
+  function automatic int frames_against_arrivals(int status[STATUS_COUNT]);
+    int compared;
+    compared = 0;
+    if (status[STAT_TRIPLET_DROP] != 0 || status[STAT_DERAND_DROP] != 0) return 0;
+    foreach (model.frame_seen[b]) begin
+      int arrived;
+      arrived = model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0;
+      if (arrived > 255) arrived = 255;
+      compared++;
+      if (model.frame_seen[b] != arrived)
+        fail($sformatf("frame of internal bunch %0d counts %0d, %0d triplets arrived", b, model.frame_seen[b], arrived));
+    end
+    return compared;
+  endfunction
 
   // LEAST LATENCY
   // A lone late x hit at position 12 of sector 3 with two to four u and two
@@ -2624,6 +2638,7 @@
       "random":       ;
       "window":       ;
       "search_rate":  ;
+      "rated_default_latency": ;
       "rated_least_latency": ;
       "cut_backlog":  ;
       "ring_of_jobs": ;
@@ -2772,10 +2787,22 @@
     end
   end
 
+  initial begin : run_rated_default_latency
+    @(run_start);
+    if (run_name == "rated_default_latency") begin
+      for (int draw = 0; draw < 24; draw++) rated_search_rate(2, 8, 120);
+      run_done = 1;
+    end
+  end
+
   initial begin : run_rated_least_latency
     @(run_start);
     if (run_name == "rated_least_latency") begin
-      for (int draw = 0; draw < 24; draw++) rated_search_rate(1);
+      for (int draw = 0; draw < 24; draw++) begin
+        int late_window;
+        late_window = $urandom_range(5, 1);
+        rated_search_rate(late_window, late_window + LATENCY_ABOVE_WINDOW, 60);
+      end
       run_done = 1;
     end
   end

@@ -2,10 +2,10 @@
 TB_BUILD := $(BUILD)/tb
 TB_TOP := matcher_tb
 TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
-# The busiest sector's rate at the least LATENCY still cuts a search in some draws (tb/pending),
-# and the first pair test of a lone search is timed by the pair-test probe alone. Sign-off's bench
-# leaves these runs out and only make bench runs them.
-TB_RUNS += rated_least_latency lone_first_test
+# Sign-off's bench is full with the twelve runs above, so the busiest sector's rate at the default
+# and the least LATENCY runs in make bench alone, as does the first pair test of a lone search,
+# which only the pair-test probe times.
+TB_RUNS += rated_default_latency rated_least_latency lone_first_test
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
 TB_PLUSARGS_lone_first_test := +test=lone_first_test +pair_probe
@@ -57,7 +57,7 @@ bench: $(BENCH_LOGS)
 		result=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
 		last=$$(grep -v '^- ' $$log | tail -1); \
 		case "$$last" in "BENCH PASS") ;; *) status=1;; esac; \
-		printf "%-14s %6ss  %s\n" $$run "$$(tail -1 $${log%.log}.time)" "$${result:-no verdict}"; \
+		printf "%-21s %6ss  %s\n" $$run "$$(tail -1 $${log%.log}.time)" "$${result:-no verdict}"; \
 		grep '^FIGURE' $$log | sed 's/^/               /'; \
 		done; rm -f $(BENCH_LOGS); \
 		$(MAKE) --no-print-directory sector-width-check || status=1; exit $$status
@@ -102,9 +102,9 @@ sector-width-check:
 	@echo "sector width   PASS: SEARCH_WIDTH $(SECTOR_WIDTH_REFUSED) refused at elaboration"
 
 # SEEDS
-# Sign-off runs busy and reset at their default seed, and make bench runs rated_least_latency at
-# its own. These runs repeat them at seeds 1 to 10.
-SEED_RUNS := busy reset rated_least_latency
+# Sign-off runs busy and reset at their default seed, and make bench runs the busiest sector's rate
+# at its own. These runs repeat them at seeds 1 to 10.
+SEED_RUNS := busy reset rated_default_latency rated_least_latency
 SEEDS := 1 2 3 4 5 6 7 8 9 10
 
 .PHONY: bench-seeds
@@ -114,7 +114,7 @@ bench-seeds: $(TB_BUILD)/obj/V$(TB_TOP)
 		timeout $(TB_TIMEOUT) $(TB_BUILD)/obj/V$(TB_TOP) +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 		last=$$(grep -v '^- ' $$log | tail -1); \
 		case "$$last" in "BENCH PASS") ;; *) status=1;; esac; \
-		printf "%-8s seed %-3s %s\n" $$run $$seed "$$last"; \
+		printf "%-21s seed %-3s %s\n" $$run $$seed "$$last"; \
 		done; done; exit $$status
 
 # Four-state run: no control output may be unknown after reset. SIM and
