@@ -1342,6 +1342,67 @@
     check_intent();
   endtask
 
+  // FRAME OF A LONE TRIPLET
+  // Lone triplets, their three hits in the first hit cycle of their own bunch
+  // c and nothing else within five bunches, at several LATE_WINDOW and
+  // LATENCY. The frame driven during internal bunch c + LATENCY + 4 counts
+  // each of them, and the frames a bunch before and after it count nothing.
+  task automatic test_lone_frame();
+    int late_window[6] = '{0, 0, 2, 2, 5, 5};
+    int latency[6] = '{5, 10, 7, 12, 10, 12};
+    int slowest;
+    slowest = -1;
+    foreach (late_window[k]) begin
+      int status[STATUS_COUNT];
+      longint lone[$];
+      start_scenario($sformatf("frames of lone triplets at LATE_WINDOW %0d, LATENCY %0d", late_window[k], latency[k]),
+                     {REG_LATE_WINDOW, REG_LATENCY}, {late_window[k], latency[k]}, 0);
+      frame_trace = 1;
+      frame_during.delete();
+      for (int t = 0; t < 8; t++) begin
+        planned_hit_t plan[$];
+        longint c;
+        c = trig_abs + 3;
+        expect_case($sformatf("lone triplet %0d", t), stim.simple_track(plan, t % 4, $urandom_range(15, 0), int'(c)), c);
+        foreach (plan[i]) plan[i].slot = 0;
+        put_plan(plan);
+        lone.push_back(c);
+        wait_bunches(8);
+      end
+      end_scenario(status);
+      check_intent();
+
+      foreach (lone[t]) begin
+        int c;
+        int counted_in;
+        c = internal_of(lone[t]);
+        counted_in = -1;
+        for (int during = c + latency[k] + 1; during <= c + latency[k] + 7; during++)
+          if (frame_during.exists(during) && frame_during[during][7:0] != 0 && counted_in < 0) counted_in = during;
+        $display("  lone triplet of internal bunch %0d: counted by the frame driven %0d bunches after it", c,
+                 (counted_in < 0) ? -1 : counted_in - c);
+        if (counted_in - c - latency[k] > slowest) slowest = counted_in - c - latency[k];
+        for (int offset = 3; offset <= 5; offset++) begin
+          int during;
+          during = c + latency[k] + offset;
+          if (!frame_during.exists(during))
+            fail($sformatf("no frame seen during internal bunch %0d", during));
+          else if (offset == 4 && frame_during[during] !== {8'(model.bunch_external[c]), 8'd1})
+            fail($sformatf("frame %h during internal bunch %0d, expected bunch %0d and count 1 for the lone triplet of %0d",
+                           frame_during[during], during, model.bunch_external[c] & 255, c));
+          else if (offset != 4 && frame_during[during][7:0] != 0)
+            fail($sformatf("frame %h during internal bunch %0d counts %0d, expected 0 a bunch %s the lone triplet's frame",
+                           frame_during[during], during, frame_during[during][7:0], (offset < 4) ? "before" : "after"));
+        end
+      end
+      frame_trace = 0;
+      frame_word.delete();
+      frame_during.delete();
+      traced_hit.delete();
+    end
+    $display("FIGURE lone_frame_bunches_after_latency %0d", slowest);
+  endtask
+
   // BACK-PRESSURE
   // Triplets that must be waiting in the derandomizer: those of bunches whose
   // searches ended, less those delivered.
@@ -2640,6 +2701,7 @@
       "search_rate":  ;
       "rated_default_latency": ;
       "rated_least_latency": ;
+      "lone_frame":   ;
       "cut_backlog":  ;
       "ring_of_jobs": ;
       "frame_saturation": ;
@@ -2803,6 +2865,14 @@
         late_window = $urandom_range(5, 1);
         rated_search_rate(late_window, late_window + LATENCY_ABOVE_WINDOW, 60);
       end
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_lone_frame
+    @(run_start);
+    if (run_name == "lone_frame") begin
+      test_lone_frame();
       run_done = 1;
     end
   end

@@ -262,6 +262,7 @@ module matcher_tb;
   // FRAME TRACE
   bit           frame_trace = 0;
   logic [15:0]  frame_word[int];        // bx_frame by the internal bunch that it counts
+  logic [15:0]  frame_during[int];      // bx_frame by the internal bunch in which it is driven
   planned_hit_t traced_hit[$];          // as sent, with its stamp
 
   // HIT LINKS
@@ -449,7 +450,10 @@ module matcher_tb;
     end
     frame_seen = bx_frame;
     if (core_edge == dut_last_pulse) begin
-      if (frame_trace) frame_word[internal - (model.latency + 4)] = bx_frame;
+      if (frame_trace) begin
+        frame_word[internal - (model.latency + 4)] = bx_frame;
+        frame_during[internal] = bx_frame;
+      end
       model.check_frame(internal, bx_frame);
       frames_checked++;
     end

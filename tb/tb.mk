@@ -3,9 +3,9 @@ TB_BUILD := $(BUILD)/tb
 TB_TOP := matcher_tb
 TB_RUNS := workload bcr align reset reset_sweep ring split latency backpressure busy overload random
 # Sign-off's bench is full with the twelve runs above, so the busiest sector's rate at the default
-# and the least LATENCY runs in make bench alone, as does the first pair test of a lone search,
-# which only the pair-test probe times.
-TB_RUNS += rated_default_latency rated_least_latency lone_first_test
+# and the least LATENCY and the frames of lone triplets run in make bench alone, as does the first
+# pair test of a lone search, which only the pair-test probe times.
+TB_RUNS += rated_default_latency rated_least_latency lone_frame lone_first_test
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
 TB_PLUSARGS_lone_first_test := +test=lone_first_test +pair_probe
