@@ -132,13 +132,11 @@ module sector_tb #(
     return 2 * longint'(at_bunch) + cycle;
   endfunction
 
-  // Queues a hit of internal bunch `of_bunch` for bunch `at_bunch`, in the
-  // first hit cycle with a free word of its plane.
-  function automatic void send_hit(int plane, int strip, int of_bunch, int fine, int at_bunch);
-    for (int cycle = 0; cycle < 2; cycle++) begin
-      longint key;
+  // Queues a hit of internal bunch `of_bunch` for hit cycle `cycle` of bunch
+  // `at_bunch`, or the next cycle when its plane has no free word there.
+  function automatic void send_hit(int plane, int strip, int of_bunch, int fine, int at_bunch, int cycle = 0);
+    for (longint key = cycle_key(at_bunch, cycle); key <= cycle_key(at_bunch, cycle) + 1; key++) begin
       int used;
-      key = cycle_key(at_bunch, cycle);
       used = 0;
       if (hit_queue.exists(key))
         foreach (hit_queue[key][i]) if (hit_queue[key][i].plane == plane) used++;
@@ -424,6 +422,126 @@ module sector_tb #(
       lone_x_hits(late_window, late_window + LATENCY_ABOVE_WINDOW, 11);
   endtask
 
+  // BUSIEST SECTOR AT THE LEAST LATENCY
+  // One x hit a bunch, alternating between positions 3 and 9, early or late
+  // at random, with an accepted u and v pair in its own bunch and another in
+  // its second bunch, at EDGE_WINDOW 0. The top presents every hit in the first
+  // hit cycle of its own bunch b while its plane has a free word there, and
+  // such a word reaches the port register at the start of internal bunch
+  // b + 3, so it is driven in the second hit cycle of b + 2. Every pair that
+  // passes the tolerance is expected, chance pairs included.
+  int u_at[longint][$];             // u strips by bunch and position
+  int v_at[longint][$];
+
+  function automatic longint bucket_of(int of_bunch, int position);
+    return 16 * longint'(of_bunch) + position;
+  endfunction
+
+  function automatic bit rated_strips(int position, output int x, output int u[2], output int v[2]);
+    int base;
+    base = 512 * cfg_sector + 32 * position;
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      u[0] = base + $urandom_range(23, 8);
+      v[0] = base + $urandom_range(23, 8);
+      x = ((u[0] + v[0]) << 8) / int'(cfg_scale_x);
+      u[1] = base + $urandom_range(23, 8);
+      v[1] = ((int'(cfg_scale_x) * x) >> 8) - u[1] + $urandom_range(2, 0) - 1;
+      if ((x >> 5) != 16 * cfg_sector + position || (v[1] >> 5) != 16 * cfg_sector + position) continue;
+      if (u[0] - u[1] <= int'(cfg_tolerance) + 1 && u[1] - u[0] <= int'(cfg_tolerance) + 1) continue;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void rated_hit(int plane, int strip, int of_bunch, int position, int fine);
+    if (plane == 1) u_at[bucket_of(of_bunch, position)].push_back(strip);
+    else v_at[bucket_of(of_bunch, position)].push_back(strip);
+    send_hit(plane, strip, of_bunch, fine, of_bunch + 2, 1);
+  endfunction
+
+  task automatic rated_draw(int late_window, int count);
+    string name;
+    int first;
+    int x[$];
+    int x_bunch[$];
+    int x_fine[$];
+    bit early[$];
+    int u_second[$];
+    int v_second[$];
+    int latency;
+    latency = late_window + LATENCY_ABOVE_WINDOW;
+    name = $sformatf("LATE_WINDOW %0d, LATENCY %0d", late_window, latency);
+    start_run($sformatf("busiest sector at %s", name), late_window, latency, $urandom_range(6, 2), 0);
+    u_at.delete();
+    v_at.delete();
+    first = bunch + 4;
+    for (int k = 0; k < count; k++) begin
+      int x_strip;
+      int u[2];
+      int v[2];
+      if (!rated_strips((k % 2 == 0) ? 3 : 9, x_strip, u, v)) fail($sformatf("bench: no track strips for x hit %0d", k));
+      x.push_back(x_strip);
+      x_bunch.push_back(first + k);
+      early.push_back($urandom_range(1, 0));
+      x_fine.push_back(early[k] ? $urandom_range(15, 0) : $urandom_range(31, 16));
+      u_second.push_back(u[1]);
+      v_second.push_back(v[1]);
+      send_hit(0, x_strip, first + k, x_fine[k], first + k + 2, 1);
+      rated_hit(1, u[0], first + k, (k % 2 == 0) ? 3 : 9, x_fine[k]);
+      rated_hit(2, v[0], first + k, (k % 2 == 0) ? 3 : 9, x_fine[k]);
+    end
+    for (int k = 0; k < count; k++) begin
+      int position;
+      position = (k % 2 == 0) ? 3 : 9;
+      if (k + 1 < count && early[k + 1]) begin
+        rated_hit(1, u_second[k + 1], first + k, 12 - position, $urandom_range(31, 16));
+        rated_hit(2, v_second[k + 1], first + k, 12 - position, $urandom_range(31, 16));
+      end
+      if (k > 0 && !early[k - 1]) begin
+        rated_hit(1, u_second[k - 1], first + k, 12 - position, $urandom_range(15, 0));
+        rated_hit(2, v_second[k - 1], first + k, 12 - position, $urandom_range(15, 0));
+      end
+    end
+
+    // every quadrant of every x hit, each counted in its majority bunch
+    foreach (x[k]) begin
+      int side;
+      int position;
+      side = early[k] ? x_bunch[k] - 1 : x_bunch[k] + 1;
+      position = (k % 2 == 0) ? 3 : 9;
+      for (int u_side = 0; u_side < 2; u_side++)
+        for (int v_side = 0; v_side < 2; v_side++) begin
+          longint u_key;
+          longint v_key;
+          u_key = bucket_of(u_side ? side : x_bunch[k], position);
+          v_key = bucket_of(v_side ? side : x_bunch[k], position);
+          if (u_at.exists(u_key) && v_at.exists(v_key))
+            foreach (u_at[u_key][i])
+              foreach (v_at[v_key][j]) begin
+                int residual;
+                residual = u_at[u_key][i] + v_at[v_key][j] - ((int'(cfg_scale_x) * x[k]) >> 8);
+                if (residual <= int'(cfg_tolerance) && residual >= -int'(cfg_tolerance)) begin
+                  expected.push_back(payload(x[k], u_at[u_key][i], v_at[v_key][j], x_fine[k]));
+                  expected_count[(u_side && v_side) ? side : x_bunch[k]]++;
+                end
+              end
+        end
+    end
+
+    wait_bunches(count + latency + 12);
+    $display("  %0d x hits at TOLERANCE %0d, %0d triplets expected, %0d delivered, stat_search_drop %0d", count,
+             cfg_tolerance, expected.size(), triplet_seen.size(), search_drops);
+    check_triplets(name);
+    if (search_drops != 0) fail($sformatf("%s: stat_search_drop counted %0d x hits, expected 0", name, search_drops));
+    if (trip_drops != 0) fail($sformatf("%s: stat_trip_drop counted %0d triplets, expected 0", name, trip_drops));
+    if (write_drops + bucket_full != 0)
+      fail($sformatf("%s: %0d write drops and %0d full buckets, expected none", name, write_drops, bucket_full));
+  endtask
+
+  task automatic test_rated();
+    for (int draw = 0; draw < 24; draw++) rated_draw($urandom_range(5, 1), 60);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -432,6 +550,7 @@ module sector_tb #(
     case (test_name)
       "markers": test_markers();
       "lone":    test_lone();
+      "rated":   test_rated();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     if (bench_errors == 0) $display("BENCH PASS");

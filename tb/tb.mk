@@ -11,7 +11,7 @@ TB_PLUSARGS_latency := +test=latency +pair_probe
 TB_PLUSARGS_lone_first_test := +test=lone_first_test +pair_probe
 TB_PLUSARGS_reset := +test=reset +handshake_probe
 SECTOR_TB_BUILD := $(BUILD)/tb-sector
-SECTOR_TB_RUNS := markers lone
+SECTOR_TB_RUNS := markers lone rated
 PERIOD_NS ?= 7.35
 TB_TIMEOUT ?= 120
 # The bench's scenarios compile into one C++ function of about 17 MB, which took 25 minutes at the
@@ -64,7 +64,8 @@ bench: $(BENCH_LOGS)
 
 # SECTOR BENCH
 # The sector alone at its ports, for what the top cannot show: end markers
-# behind a long trip_ready hold, and lone x hits at the least LATENCY.
+# behind a long trip_ready hold, and lone x hits and the busiest sector's
+# rate at the least LATENCY.
 SECTOR_KIT_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
@@ -103,15 +104,19 @@ sector-width-check:
 
 # SEEDS
 # Sign-off runs busy and reset at their default seed, and make bench runs the busiest sector's rate
-# at its own. These runs repeat them at seeds 1 to 10.
+# at its own, at the top and in the sector alone. These runs repeat them at seeds 1 to 10.
 SEED_RUNS := busy reset rated_default_latency rated_least_latency
+SECTOR_SEED_RUNS := rated
 SEEDS := 1 2 3 4 5 6 7 8 9 10
 
 .PHONY: bench-seeds
-bench-seeds: $(TB_BUILD)/obj/V$(TB_TOP)
-	@status=0; for run in $(SEED_RUNS); do for seed in $(SEEDS); do \
-		log=$(TB_BUILD)/seed-$$run-$$seed.log; \
-		timeout $(TB_TIMEOUT) $(TB_BUILD)/obj/V$(TB_TOP) +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+bench-seeds: $(TB_BUILD)/obj/V$(TB_TOP) $(SECTOR_TB_BUILD)/obj/Vsector_tb
+	@status=0; for run in $(SEED_RUNS) $(addprefix sector:,$(SECTOR_SEED_RUNS)); do for seed in $(SEEDS); do \
+		case $$run in \
+		sector:*) log=$(SECTOR_TB_BUILD)/seed-$${run#sector:}-$$seed.log; bench=$(SECTOR_TB_BUILD)/obj/Vsector_tb;; \
+		*) log=$(TB_BUILD)/seed-$$run-$$seed.log; bench=$(TB_BUILD)/obj/V$(TB_TOP);; \
+		esac; \
+		timeout $(TB_TIMEOUT) $$bench +test=$${run#sector:} +seed=$$seed +period_ns=$(PERIOD_NS) > $$log 2>&1; \
 		last=$$(grep -v '^- ' $$log | tail -1); \
 		case "$$last" in "BENCH PASS") ;; *) status=1;; esac; \
 		printf "%-21s seed %-3s %s\n" $$run $$seed "$$last"; \
