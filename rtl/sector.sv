@@ -292,6 +292,8 @@ module sector #(
   logic       job_empty;
   logic       cut;
   logic [3:0] cut_bin;
+  logic [3:0]  search_bin;
+  logic        above_ready;
 
   search_sequencer u_sequencer (
     .clk             (clk_core),
@@ -317,7 +319,9 @@ module sector #(
     .job_last        (job_last),
     .job_empty       (job_empty),
     .bin_clear       (bin_clear),
-    .bin_clear_bin   (bin_clear_bin)
+    .bin_clear_bin   (bin_clear_bin),
+    .search_bin      (search_bin),
+    .above_ready     (above_ready)
   );
 
   // BUCKET CACHE
@@ -356,8 +360,10 @@ module sector #(
   logic [3:0]                   test_bin;
   logic [U_SLOTS-1:0][10:0]     test_u_strip;
   logic [U_SLOTS-1:0]           test_u_valid;
+  logic [U_SLOTS-1:0]           test_u_side;
   logic [3:0][10:0]             test_v_strip;
   logic [3:0]                   test_v_valid;
+  logic [3:0]                   test_v_side;
   logic [12:0]                  test_scaled;
   logic [10:0]                  test_x_strip;
   logic [4:0]                   test_x_fine;
@@ -411,6 +417,8 @@ module sector #(
     .bin_clear      (bin_clear),
     .bin_clear_bin  (bin_clear_bin),
     .pair_pending   (u_pending | v_pending | u_arriving | v_arriving),
+    .search_bin     (search_bin),
+    .above_ready    (above_ready),
     .x_written      (x_written),
     .x_written_bin  (x_written_bin),
     .cut            (cut),
@@ -422,8 +430,10 @@ module sector #(
     .test_bin       (test_bin),
     .test_u_strip   (test_u_strip),
     .test_u_valid   (test_u_valid),
+    .test_u_side    (test_u_side),
     .test_v_strip   (test_v_strip),
     .test_v_valid   (test_v_valid),
+    .test_v_side    (test_v_side),
     .test_scaled    (test_scaled),
     .test_x_strip   (test_x_strip),
     .test_x_fine    (test_x_fine)
@@ -432,8 +442,10 @@ module sector #(
   pair_test #(.SEARCH_WIDTH(SEARCH_WIDTH)) u_pair_test (
     .u_strip   (test_u_strip),
     .u_valid   (test_u_valid),
+    .u_side    (test_u_side),
     .v_strip   (test_v_strip),
     .v_valid   (test_v_valid),
+    .v_side    (test_v_side),
     .scaled    (test_scaled),
     .tolerance (tolerance),
     .accept    (accept)
