@@ -1726,7 +1726,7 @@
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
 
     start_scenario("a search cut in every sector, also behind the builder's backlog", no_config, no_config, 0);
-    for (int lone = 0; lone < 4; lone++) cut_in_every_sector(2, lone);
+    for (int lone = 0; lone < 4; lone++) cut_in_every_sector(3, lone);
     cut_in_every_sector(4, 0);
     cut_in_every_bin();
     end_scenario(status);
@@ -1800,15 +1800,16 @@
   endtask
 
   // Four early x hits at one position of bin c, each with three quadrants of
-  // accepted pairs in bins c - 1 and c (two u by two v hits a bucket): more
-  // than the builder takes before the deadline, so the search is cut with a
-  // test held in the test register and SEARCH_DROP rises by 1 to 4. With four
-  // by four hits a bucket, the builder still works on the search of c - 1
-  // when c reaches its deadline. Lone x hits at position 1, one accepted pair
-  // each, go first and move the builder's four-cycle rhythm against the cut,
-  // so that over lone counts of 0 to 3 some cut meets a full queue. When the
-  // bin before keeps the builder busy, the cut may find the lone hits still
-  // untested, and they count in SEARCH_DROP as well.
+  // accepted pairs in bins c - 1 and c (three u by three v hits a bucket, so
+  // three tests an x hit that no packing joins): more than the builder takes
+  // before the deadline at two pairs a cycle, so the search is cut with a test
+  // held in the test register and SEARCH_DROP rises by 1 to 4. With four by
+  // four hits a bucket, the builder still works on the search of c - 1 when c
+  // reaches its deadline. Lone x hits at position 1, one accepted pair each,
+  // go first and move the builder's rhythm against the cut, so that over lone
+  // counts of 0 to 3 some cut meets a full queue. When the bin before keeps
+  // the builder busy, the cut may find the lone hits still untested, and they
+  // count in SEARCH_DROP as well.
   task automatic cut_in_every_sector(int hits_per_bucket, int lone = 0);
     for (int sector = 0; sector < 4; sector++) begin
       planned_hit_t plan[$];
@@ -2030,14 +2031,19 @@
   endtask
 
   // SEARCHES AT THE DEADLINE
-  // Four early x hits at one position of bin c share a u hit and two v hits
-  // of c, and `lower` u hits of c - 1 fill the lower quadrant, every pair
-  // accepted at TOLERANCE 63. The builder takes one pair a cycle and holds the
-  // tester behind it. With two lower u hits (24 pairs) the last test enters a
-  // cycle after n reaches c + LATENCY + 1, so the search must end whole; with
-  // four (40 pairs) it is still testing when n reaches c + LATENCY + 2 and
-  // must be cut there, all four x hits unfinished.
-  task automatic search_at_deadline(int sector, int lower);
+  // Early x hits at one position of bin c share `centre` u hits and `v_hits`
+  // v hits of c, and `lower` u hits of c - 1 fill the lower quadrant, every
+  // pair accepted at TOLERANCE 63. Every quadrant lies in c - 1 and c, so the
+  // search need not wait for c + 1. A search that must end whole still tests
+  // after n reaches c + LATENCY - 1, in the bunch before its cut: four x hits
+  // with one centre and two lower u hits against two v hits, one test an x
+  // hit. At LATE_WINDOW 0 the x words of the second hit cycle are written
+  // only after c closes, so that case has three x hits. A search that must be
+  // cut has four x hits, one centre and four lower u hits against four v
+  // hits: two tests an x hit and 80 pairs, 40 builder cycles. Its last test
+  // comes after n reaches c + LATENCY even with the builder's queue of four
+  // tests, so all four x hits are unfinished at the cut.
+  task automatic search_at_deadline(int sector, int x_hits, int centre, int lower, int v_hits, bit whole);
     planned_hit_t plan[$];
     int drops_before;
     int drops_after;
@@ -2054,10 +2060,10 @@
     bunch = int'(trig_abs + 3);
     base = 512 * sector + 32 * 5;
     for (int i = 0; i < lower; i++) plan.push_back(stim.make_hit(PLANE_U, base + 10 + 2 * i, bunch - 1, 20, bunch - 1, i));
-    plan.push_back(stim.make_hit(PLANE_U, base + 10, bunch, 8, bunch, 0));
-    for (int i = 0; i < 2; i++) plan.push_back(stim.make_hit(PLANE_V, base + 15 + 2 * i, bunch, 8, bunch, i));
-    for (int i = 0; i < 4; i++) plan.push_back(stim.make_hit(PLANE_X, base + 15 + i, bunch, 3 + i, bunch, i));
-    pairs = 4 * 2 * (1 + lower);
+    for (int i = 0; i < centre; i++) plan.push_back(stim.make_hit(PLANE_U, base + 10 + 2 * i, bunch, 8, bunch, i));
+    for (int i = 0; i < v_hits; i++) plan.push_back(stim.make_hit(PLANE_V, base + 15 + 2 * i, bunch, 8, bunch, i));
+    for (int i = 0; i < x_hits; i++) plan.push_back(stim.make_hit(PLANE_X, base + 15 + i, bunch, 3 + i, bunch, i));
+    pairs = x_hits * v_hits * (centre + lower);
     put_plan(plan);
     wait_bunches(model.latency + 10);
     ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_after);
@@ -2066,26 +2072,29 @@
     arrived = model.received_in_bunch.exists(internal_of(bunch)) ? model.received_in_bunch[internal_of(bunch)] : 0;
     name = $sformatf("%0d pairs in sector %0d at LATE_WINDOW %0d", pairs, sector, model.late_window);
     $display("  %s: SEARCH_DROP rose by %0d, frame %0d, received %0d", name, drops_after - drops_before, frame, arrived);
-    if (lower <= 2) begin
+    if (whole) begin
       if (drops_after != drops_before || frame != pairs || arrived != pairs)
         fail($sformatf("%s: search cut (SEARCH_DROP +%0d, frame %0d, received %0d), expected it whole", name,
                        drops_after - drops_before, frame, arrived));
     end else begin
-      if (drops_after - drops_before != 4 || frame < 1 || frame >= pairs || arrived != frame)
-        fail($sformatf("%s: SEARCH_DROP +%0d, frame %0d, received %0d, expected a cut of four x hits", name,
-                       drops_after - drops_before, frame, arrived));
+      if (drops_after - drops_before != x_hits || frame < 1 || frame >= pairs || arrived != frame)
+        fail($sformatf("%s: SEARCH_DROP +%0d, frame %0d, received %0d, expected a cut of %0d x hits", name,
+                       drops_after - drops_before, frame, arrived, x_hits));
     end
 
-    // The pair-test probe shows that the whole search was still testing at the earlier edge.
-    if (pair_probes == 4 && lower <= 2) begin
+    // The pair-test probe shows that the whole search was still testing in the bunch before its cut.
+    if (pair_probes == 4) begin
       longint earlier_edge;
-      earlier_edge = pulse_edge[internal_of(bunch) + model.latency + 3];
+      longint cut_edge;
+      earlier_edge = pulse_edge[internal_of(bunch) + model.latency + 1];
+      cut_edge = pulse_edge[internal_of(bunch) + model.latency + 2];
       last_test = -1;
       foreach (accept_x[i])
-        if (accept_x[i] >= base + 15 && accept_x[i] < base + 19 && accept_edge[i] > last_test) last_test = accept_edge[i];
-      $display("  %s: last accepted test %0d core cycles after n reached c + LATENCY + 1", name, last_test - earlier_edge);
-      if (last_test < earlier_edge)
-        fail($sformatf("%s: last test %0d core cycles before n reached c + LATENCY + 1, the case no longer reaches the deadline",
+        if (accept_x[i] >= base + 15 && accept_x[i] < base + 15 + x_hits && accept_edge[i] > last_test) last_test = accept_edge[i];
+      $display("  %s: last accepted test %0d core cycles after n reached c + LATENCY - 1, %0d before the cut", name,
+               last_test - earlier_edge, cut_edge - last_test);
+      if (whole && last_test < earlier_edge)
+        fail($sformatf("%s: last test %0d core cycles before n reached c + LATENCY - 1, the case no longer reaches the deadline",
                        name, earlier_edge - last_test));
     end
   endtask
@@ -2096,8 +2105,8 @@
       start_scenario($sformatf("searches at the deadline of LATENCY %0d", late_window + LATENCY_ABOVE_WINDOW),
                      {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
                      {late_window, late_window + LATENCY_ABOVE_WINDOW, 63}, 0);
-      search_at_deadline(late_window % 4, 2);
-      search_at_deadline((late_window + 1) % 4, 4);
+      search_at_deadline(late_window % 4, (late_window == 0) ? 3 : 4, 1, 2, 2, 1);
+      search_at_deadline((late_window + 1) % 4, 4, 1, 4, 4, 0);
       end_scenario(status);
       check_acceptance(status);
     end
