@@ -1342,6 +1342,67 @@
     check_intent();
   endtask
 
+  // FRAME OF A LONE TRIPLET
+  // Lone triplets, their three hits in the first hit cycle of their own bunch
+  // c and nothing else within five bunches, at several LATE_WINDOW and
+  // LATENCY. The frame driven during internal bunch c + LATENCY + 4 counts
+  // each of them, and the frames a bunch before and after it count nothing.
+  task automatic test_lone_frame();
+    int late_window[6] = '{0, 0, 2, 2, 5, 5};
+    int latency[6] = '{5, 10, 7, 12, 10, 12};
+    int slowest;
+    slowest = -1;
+    foreach (late_window[k]) begin
+      int status[STATUS_COUNT];
+      longint lone[$];
+      start_scenario($sformatf("frames of lone triplets at LATE_WINDOW %0d, LATENCY %0d", late_window[k], latency[k]),
+                     {REG_LATE_WINDOW, REG_LATENCY}, {late_window[k], latency[k]}, 0);
+      frame_trace = 1;
+      frame_during.delete();
+      for (int t = 0; t < 8; t++) begin
+        planned_hit_t plan[$];
+        longint c;
+        c = trig_abs + 3;
+        expect_case($sformatf("lone triplet %0d", t), stim.simple_track(plan, t % 4, $urandom_range(15, 0), int'(c)), c);
+        foreach (plan[i]) plan[i].slot = 0;
+        put_plan(plan);
+        lone.push_back(c);
+        wait_bunches(8);
+      end
+      end_scenario(status);
+      check_intent();
+
+      foreach (lone[t]) begin
+        int c;
+        int counted_in;
+        c = internal_of(lone[t]);
+        counted_in = -1;
+        for (int during = c + latency[k] + 1; during <= c + latency[k] + 7; during++)
+          if (frame_during.exists(during) && frame_during[during][7:0] != 0 && counted_in < 0) counted_in = during;
+        $display("  lone triplet of internal bunch %0d: counted by the frame driven %0d bunches after it", c,
+                 (counted_in < 0) ? -1 : counted_in - c);
+        if (counted_in - c - latency[k] > slowest) slowest = counted_in - c - latency[k];
+        for (int offset = 3; offset <= 5; offset++) begin
+          int during;
+          during = c + latency[k] + offset;
+          if (!frame_during.exists(during))
+            fail($sformatf("no frame seen during internal bunch %0d", during));
+          else if (offset == 4 && frame_during[during] !== {8'(model.bunch_external[c]), 8'd1})
+            fail($sformatf("frame %h during internal bunch %0d, expected bunch %0d and count 1 for the lone triplet of %0d",
+                           frame_during[during], during, model.bunch_external[c] & 255, c));
+          else if (offset != 4 && frame_during[during][7:0] != 0)
+            fail($sformatf("frame %h during internal bunch %0d counts %0d, expected 0 a bunch %s the lone triplet's frame",
+                           frame_during[during], during, frame_during[during][7:0], (offset < 4) ? "before" : "after"));
+        end
+      end
+      frame_trace = 0;
+      frame_word.delete();
+      frame_during.delete();
+      traced_hit.delete();
+    end
+    $display("FIGURE lone_frame_bunches_after_latency %0d", slowest);
+  endtask
+
   // BACK-PRESSURE
   // Triplets that must be waiting in the derandomizer: those of bunches whose
   // searches ended, less those delivered.
@@ -1349,7 +1410,7 @@
     int waiting;
     waiting = -int'(model.triplets_received);
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 4) && pulse_edge[b + model.latency + 4] + 8 <= core_edge)
+      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge)
         waiting += model.group_of[b].sure_total;
     return waiting;
   endfunction
@@ -1358,7 +1419,7 @@
     int bunches;
     bunches = 0;
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 4) && pulse_edge[b + model.latency + 4] + 8 <= core_edge
+      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge
           && model.group_of[b].sure_total > (model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0))
         bunches++;
     return bunches;
@@ -1643,16 +1704,7 @@
     $display("  x hits with missing triplets %0d, drops counted %0d", missing, accounted);
     if (status[STAT_SEARCH_DROP] == 0) fail("no search was cut under the beam spot");
     if (missing > accounted) fail($sformatf("%0d x hits lost triplets, only %0d drops counted", missing, accounted));
-    frames_compared = 0;
-    if (status[STAT_TRIPLET_DROP] == 0 && status[STAT_DERAND_DROP] == 0)
-      foreach (model.frame_seen[b]) begin
-        int arrived;
-        arrived = model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0;
-        if (arrived > 255) arrived = 255;
-        frames_compared++;
-        if (model.frame_seen[b] != arrived)
-          fail($sformatf("frame of internal bunch %0d counts %0d, %0d triplets arrived", b, model.frame_seen[b], arrived));
-      end
+    frames_compared = frames_against_arrivals(status);
     $display("  %0d frames compared with the triplets that arrived", frames_compared);
 
     start_scenario("end marker behind a full sector output FIFO", {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
@@ -1674,7 +1726,7 @@
                      status[STAT_TRIPLET_DROP] + status[STAT_DERAND_DROP]));
 
     start_scenario("a search cut in every sector, also behind the builder's backlog", no_config, no_config, 0);
-    for (int lone = 0; lone < 4; lone++) cut_in_every_sector(2, lone);
+    for (int lone = 0; lone < 4; lone++) cut_in_every_sector(3, lone);
     cut_in_every_sector(4, 0);
     cut_in_every_bin();
     end_scenario(status);
@@ -1748,15 +1800,16 @@
   endtask
 
   // Four early x hits at one position of bin c, each with three quadrants of
-  // accepted pairs in bins c - 1 and c (two u by two v hits a bucket): more
-  // than the builder takes before the deadline, so the search is cut with a
-  // test held in the test register and SEARCH_DROP rises by 1 to 4. With four
-  // by four hits a bucket, the builder still works on the search of c - 1
-  // when c reaches its deadline. Lone x hits at position 1, one accepted pair
-  // each, go first and move the builder's four-cycle rhythm against the cut,
-  // so that over lone counts of 0 to 3 some cut meets a full queue. When the
-  // bin before keeps the builder busy, the cut may find the lone hits still
-  // untested, and they count in SEARCH_DROP as well.
+  // accepted pairs in bins c - 1 and c (three u by three v hits a bucket, so
+  // three tests an x hit that no packing joins): more than the builder takes
+  // before the deadline at two pairs a cycle, so the search is cut with a test
+  // held in the test register and SEARCH_DROP rises by 1 to 4. With four by
+  // four hits a bucket, the builder still works on the search of c - 1 when c
+  // reaches its deadline. Lone x hits at position 1, one accepted pair each,
+  // go first and move the builder's rhythm against the cut, so that over lone
+  // counts of 0 to 3 some cut meets a full queue. When the bin before keeps
+  // the builder busy, the cut may find the lone hits still untested, and they
+  // count in SEARCH_DROP as well.
   task automatic cut_in_every_sector(int hits_per_bucket, int lone = 0);
     for (int sector = 0; sector < 4; sector++) begin
       planned_hit_t plan[$];
@@ -1906,10 +1959,13 @@
   // A lone late x hit of bin c with a u and a v hit of c + 1 at its position,
   // presented in the last word that the late window files (word 1 of the
   // second hit cycle, LATE_WINDOW bunches late), and a u hit, a v hit or both
-  // of c, so that one to three quadrants of the search of c are active. The
-  // first pair test of that search is timed from the edge that allows it,
-  // and the plan gives it 8 core cycles. Only make bench binds the pair-test
-  // probe that sees the tests.
+  // of c, so that one or two quadrants with c + 1 are active in the search of
+  // c. The u and v hits of c lie five strips above the x strip and those of
+  // c + 1 five below, so at TOLERANCE 8 the quadrant of c alone, which may be
+  // tested before c + 1 closes, accepts nothing. The first accepted test is
+  // timed from the edge that lets the work on c + 1 start, and the plan gives
+  // it 8 core cycles. Only make bench binds the pair-test probe that sees the
+  // tests.
   task automatic test_lone_first_test();
     int status[STATUS_COUNT];
     int cases;
@@ -1926,7 +1982,7 @@
       int slowest;
       start_scenario($sformatf("first pair test of lone searches at LATE_WINDOW %0d, LATENCY %0d", late_window,
                                late_window + LATENCY_ABOVE_WINDOW), {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
-                     {late_window, late_window + LATENCY_ABOVE_WINDOW, 20}, 0);
+                     {late_window, late_window + LATENCY_ABOVE_WINDOW, 8}, 0);
       for (int k = 0; k < cases; k++) begin
         planned_hit_t plan[$];
         int base;
@@ -1934,10 +1990,10 @@
         c = int'(trig_abs + 3);
         base = 512 * (k % 4) + 32 * ((3 + 5 * k) % 16);
         plan.push_back(stim.make_hit(PLANE_X, base + 16, c, $urandom_range(31, 16), c, 0));
-        if (k % 3 != 2) plan.push_back(stim.make_hit(PLANE_U, base + 14, c, $urandom_range(31, 0), c, 0));
-        if (k % 3 != 1) plan.push_back(stim.make_hit(PLANE_V, base + 18, c, $urandom_range(31, 0), c, 0));
-        plan.push_back(stim.make_hit(PLANE_U, base + 12, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
-        plan.push_back(stim.make_hit(PLANE_V, base + 20, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+        if (k % 3 != 2) plan.push_back(stim.make_hit(PLANE_U, base + 21, c, $urandom_range(31, 0), c, 0));
+        if (k % 3 != 1) plan.push_back(stim.make_hit(PLANE_V, base + 21, c, $urandom_range(31, 0), c, 0));
+        plan.push_back(stim.make_hit(PLANE_U, base + 11, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+        plan.push_back(stim.make_hit(PLANE_V, base + 11, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
         put_plan(plan);
         x.push_back(base + 16);
         bunch.push_back(c);
@@ -1975,14 +2031,19 @@
   endtask
 
   // SEARCHES AT THE DEADLINE
-  // Four early x hits at one position of bin c share a u hit and two v hits
-  // of c, and `lower` u hits of c - 1 fill the lower quadrant, every pair
-  // accepted at TOLERANCE 63. The builder takes one pair a cycle and holds the
-  // tester behind it. With two lower u hits (24 pairs) the last test enters a
-  // cycle after n reaches c + LATENCY + 1, so the search must end whole; with
-  // four (40 pairs) it is still testing when n reaches c + LATENCY + 2 and
-  // must be cut there, all four x hits unfinished.
-  task automatic search_at_deadline(int sector, int lower);
+  // Early x hits at one position of bin c share `centre` u hits and `v_hits`
+  // v hits of c, and `lower` u hits of c - 1 fill the lower quadrant, every
+  // pair accepted at TOLERANCE 63. Every quadrant lies in c - 1 and c, so the
+  // search need not wait for c + 1. A search that must end whole still tests
+  // after n reaches c + LATENCY - 1, in the bunch before its cut: four x hits
+  // with one centre and two lower u hits against two v hits, one test an x
+  // hit. At LATE_WINDOW 0 the x words of the second hit cycle are written
+  // only after c closes, so that case has three x hits. A search that must be
+  // cut has four x hits, one centre and four lower u hits against four v
+  // hits: two tests an x hit and 80 pairs, 40 builder cycles. Its last test
+  // comes after n reaches c + LATENCY even with the builder's queue of four
+  // tests, so all four x hits are unfinished at the cut.
+  task automatic search_at_deadline(int sector, int x_hits, int centre, int lower, int v_hits, bit whole);
     planned_hit_t plan[$];
     int drops_before;
     int drops_after;
@@ -1999,10 +2060,10 @@
     bunch = int'(trig_abs + 3);
     base = 512 * sector + 32 * 5;
     for (int i = 0; i < lower; i++) plan.push_back(stim.make_hit(PLANE_U, base + 10 + 2 * i, bunch - 1, 20, bunch - 1, i));
-    plan.push_back(stim.make_hit(PLANE_U, base + 10, bunch, 8, bunch, 0));
-    for (int i = 0; i < 2; i++) plan.push_back(stim.make_hit(PLANE_V, base + 15 + 2 * i, bunch, 8, bunch, i));
-    for (int i = 0; i < 4; i++) plan.push_back(stim.make_hit(PLANE_X, base + 15 + i, bunch, 3 + i, bunch, i));
-    pairs = 4 * 2 * (1 + lower);
+    for (int i = 0; i < centre; i++) plan.push_back(stim.make_hit(PLANE_U, base + 10 + 2 * i, bunch, 8, bunch, i));
+    for (int i = 0; i < v_hits; i++) plan.push_back(stim.make_hit(PLANE_V, base + 15 + 2 * i, bunch, 8, bunch, i));
+    for (int i = 0; i < x_hits; i++) plan.push_back(stim.make_hit(PLANE_X, base + 15 + i, bunch, 3 + i, bunch, i));
+    pairs = x_hits * v_hits * (centre + lower);
     put_plan(plan);
     wait_bunches(model.latency + 10);
     ring_read(REG_STATUS + STAT_SEARCH_DROP, drops_after);
@@ -2011,26 +2072,29 @@
     arrived = model.received_in_bunch.exists(internal_of(bunch)) ? model.received_in_bunch[internal_of(bunch)] : 0;
     name = $sformatf("%0d pairs in sector %0d at LATE_WINDOW %0d", pairs, sector, model.late_window);
     $display("  %s: SEARCH_DROP rose by %0d, frame %0d, received %0d", name, drops_after - drops_before, frame, arrived);
-    if (lower <= 2) begin
+    if (whole) begin
       if (drops_after != drops_before || frame != pairs || arrived != pairs)
         fail($sformatf("%s: search cut (SEARCH_DROP +%0d, frame %0d, received %0d), expected it whole", name,
                        drops_after - drops_before, frame, arrived));
     end else begin
-      if (drops_after - drops_before != 4 || frame < 1 || frame >= pairs || arrived != frame)
-        fail($sformatf("%s: SEARCH_DROP +%0d, frame %0d, received %0d, expected a cut of four x hits", name,
-                       drops_after - drops_before, frame, arrived));
+      if (drops_after - drops_before != x_hits || frame < 1 || frame >= pairs || arrived != frame)
+        fail($sformatf("%s: SEARCH_DROP +%0d, frame %0d, received %0d, expected a cut of %0d x hits", name,
+                       drops_after - drops_before, frame, arrived, x_hits));
     end
 
-    // The pair-test probe shows that the whole search was still testing at the earlier edge.
-    if (pair_probes == 4 && lower <= 2) begin
+    // The pair-test probe shows that the whole search was still testing in the bunch before its cut.
+    if (pair_probes == 4) begin
       longint earlier_edge;
-      earlier_edge = pulse_edge[internal_of(bunch) + model.latency + 3];
+      longint cut_edge;
+      earlier_edge = pulse_edge[internal_of(bunch) + model.latency + 1];
+      cut_edge = pulse_edge[internal_of(bunch) + model.latency + 2];
       last_test = -1;
       foreach (accept_x[i])
-        if (accept_x[i] >= base + 15 && accept_x[i] < base + 19 && accept_edge[i] > last_test) last_test = accept_edge[i];
-      $display("  %s: last accepted test %0d core cycles after n reached c + LATENCY + 1", name, last_test - earlier_edge);
-      if (last_test < earlier_edge)
-        fail($sformatf("%s: last test %0d core cycles before n reached c + LATENCY + 1, the case no longer reaches the deadline",
+        if (accept_x[i] >= base + 15 && accept_x[i] < base + 15 + x_hits && accept_edge[i] > last_test) last_test = accept_edge[i];
+      $display("  %s: last accepted test %0d core cycles after n reached c + LATENCY - 1, %0d before the cut", name,
+               last_test - earlier_edge, cut_edge - last_test);
+      if (whole && last_test < earlier_edge)
+        fail($sformatf("%s: last test %0d core cycles before n reached c + LATENCY - 1, the case no longer reaches the deadline",
                        name, earlier_edge - last_test));
     end
   endtask
@@ -2041,8 +2105,8 @@
       start_scenario($sformatf("searches at the deadline of LATENCY %0d", late_window + LATENCY_ABOVE_WINDOW),
                      {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
                      {late_window, late_window + LATENCY_ABOVE_WINDOW, 63}, 0);
-      search_at_deadline(late_window % 4, 2);
-      search_at_deadline((late_window + 1) % 4, 4);
+      search_at_deadline(late_window % 4, (late_window == 0) ? 3 : 4, 1, 2, 2, 1);
+      search_at_deadline((late_window + 1) % 4, 4, 1, 4, 4, 0);
       end_scenario(status);
       check_acceptance(status);
     end
@@ -2268,12 +2332,12 @@
 
   // One x hit a bunch in one sector, alternating between positions 3 and 9,
   // early or late at random. Each has an accepted u and v pair in its own
-  // bunch and another in its second bunch, every hit sent in its own bunch.
+  // bunch and another in its second bunch, every hit presented in its own
+  // bunch, in the first hit cycle while its plane has a free word there.
   // EDGE_WINDOW is 0, so every u and v hit takes one write.
-  task automatic rated_search_rate(bit least_latency = 0);
+  task automatic rated_search_rate(int late_window = 2, int latency = 8, int count = 120);
     int status[STATUS_COUNT];
     planned_hit_t plan[$];
-    int count;
     int sector;
     int x[$];
     int u[$];
@@ -2283,15 +2347,12 @@
     bit early[$];
     int found;
     int missing;
+    int frames;
     longint first;
 
-    if (least_latency)
-      start_scenario("busiest sector with early and late x hits at random, least LATENCY",
-                     {REG_EDGE_WINDOW, REG_TOLERANCE, REG_LATENCY}, {0, $urandom_range(6, 2), 2 + LATENCY_ABOVE_WINDOW}, 0);
-    else
-      start_scenario("busiest sector with early and late x hits at random", {REG_EDGE_WINDOW, REG_TOLERANCE},
-                     {0, $urandom_range(6, 2)}, 0);
-    count = 120;
+    start_scenario($sformatf("busiest sector with early and late x hits at random, LATE_WINDOW %0d, LATENCY %0d",
+                             late_window, latency), {REG_LATE_WINDOW, REG_LATENCY, REG_EDGE_WINDOW, REG_TOLERANCE},
+                   {late_window, latency, 0, $urandom_range(6, 2)}, 0);
     sector = 1;
     for (int b = 0; b < count; b++) begin
       int x_strip;
@@ -2312,18 +2373,23 @@
     for (int b = 0; b < count; b++) begin
       int bunch;
       int fine;
+      int word;
       bunch = int'(first + b);
       fine = early[b] ? $urandom_range(15, 0) : $urandom_range(31, 16);
       plan.push_back(presented(stim.make_hit(PLANE_X, x[b], bunch, fine), bunch, 0, 0));
       plan.push_back(presented(stim.make_hit(PLANE_U, u[b], bunch, stim.fine_near(fine)), bunch, 0, 0));
       plan.push_back(presented(stim.make_hit(PLANE_V, v[b], bunch, stim.fine_near(fine)), bunch, 0, 0));
+      word = 1;
       if (b + 1 < count && early[b + 1]) begin
-        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, 1));
-        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, 1));
+        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, word));
+        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b + 1], bunch, $urandom_range(31, 16)), bunch, 0, word));
+        word++;
       end
       if (b > 0 && !early[b - 1]) begin
-        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b - 1], bunch, $urandom_range(15, 0)), bunch, 1, 0));
-        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b - 1], bunch, $urandom_range(15, 0)), bunch, 1, 0));
+        plan.push_back(presented(stim.make_hit(PLANE_U, u_second[b - 1], bunch, $urandom_range(15, 0)), bunch, word / 2,
+                                 word % 2));
+        plan.push_back(presented(stim.make_hit(PLANE_V, v_second[b - 1], bunch, $urandom_range(15, 0)), bunch, word / 2,
+                                 word % 2));
       end
       put_plan(plan);
       wait_bunch();
@@ -2331,13 +2397,34 @@
     end_scenario(status);
 
     missing = missing_triplets(internal_of(first - 1), internal_of(first + count), found);
-    $display("  %0d x hits, %0d triplets found by the model, %0d not delivered, SEARCH_DROP %0d", count, found, missing,
-             status[STAT_SEARCH_DROP]);
+    $display("  %0d x hits at TOLERANCE %0d, %0d triplets found by the model, %0d not delivered, SEARCH_DROP %0d", count,
+             regs.tolerance, found, missing, status[STAT_SEARCH_DROP]);
     if (found > 4 * count) fail($sformatf("bench: %0d triplets in %0d bunches, above four a bunch", found, count));
     if (missing > 0) fail($sformatf("%0d of %0d triplets not delivered at the busiest sector's rate", missing, found));
     if (status[STAT_SEARCH_DROP] != 0)
       fail($sformatf("SEARCH_DROP is %0d with early and late x hits at random, expected 0", status[STAT_SEARCH_DROP]));
+    frames = frames_against_arrivals(status);
+    if (frames == 0)
+      fail($sformatf("TRIPLET_DROP %0d and DERAND_DROP %0d at the busiest sector's rate, so no frame was compared",
+                     status[STAT_TRIPLET_DROP], status[STAT_DERAND_DROP]));
   endtask
+
+  // Nothing dropped after acceptance, so each frame counts exactly the
+  // triplets of its bunch that arrived. Returns the frames compared.
+  function automatic int frames_against_arrivals(int status[STATUS_COUNT]);
+    int compared;
+    compared = 0;
+    if (status[STAT_TRIPLET_DROP] != 0 || status[STAT_DERAND_DROP] != 0) return 0;
+    foreach (model.frame_seen[b]) begin
+      int arrived;
+      arrived = model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0;
+      if (arrived > 255) arrived = 255;
+      compared++;
+      if (model.frame_seen[b] != arrived)
+        fail($sformatf("frame of internal bunch %0d counts %0d, %0d triplets arrived", b, model.frame_seen[b], arrived));
+    end
+    return compared;
+  endfunction
 
   // LEAST LATENCY
   // A lone late x hit at position 12 of sector 3 with two to four u and two
@@ -2579,7 +2666,7 @@
     for (int i = 0; i < 100 && !(dut_aligned && internal >= 8); i++) @(posedge clk_core);
     if (internal0_abs + 9 != nine) fail($sformatf("bench: internal bunch 9 is trigger bunch %0d, not %0d", internal0_abs + 9, nine));
 
-    // frames from internal bunch 17 on count bunch 6 on
+    // frames from internal bunch 17 on count bunch 8 on
     model.frames_from = 17;
     while (internal < 12) @(posedge clk_core);
     model.capture_config();
@@ -2621,7 +2708,9 @@
       "random":       ;
       "window":       ;
       "search_rate":  ;
+      "rated_default_latency": ;
       "rated_least_latency": ;
+      "lone_frame":   ;
       "cut_backlog":  ;
       "ring_of_jobs": ;
       "frame_saturation": ;
@@ -2769,10 +2858,30 @@
     end
   end
 
+  initial begin : run_rated_default_latency
+    @(run_start);
+    if (run_name == "rated_default_latency") begin
+      for (int draw = 0; draw < 24; draw++) rated_search_rate(2, 8, 120);
+      run_done = 1;
+    end
+  end
+
   initial begin : run_rated_least_latency
     @(run_start);
     if (run_name == "rated_least_latency") begin
-      for (int draw = 0; draw < 24; draw++) rated_search_rate(1);
+      for (int draw = 0; draw < 24; draw++) begin
+        int late_window;
+        late_window = $urandom_range(5, 1);
+        rated_search_rate(late_window, late_window + LATENCY_ABOVE_WINDOW, 60);
+      end
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_lone_frame
+    @(run_start);
+    if (run_name == "lone_frame") begin
+      test_lone_frame();
       run_done = 1;
     end
   end
