@@ -86,6 +86,15 @@ early x hit of ``c + 1`` in turn, reads each pair it needs that is not cached,
 and then tests for one cycle or more, which stands for the pair tests and for
 the builder's stall. Cache replacement picks every possible victim.
 
+The search of ``c`` starts once the search of ``c - 1`` has ended, the
+distance ``(n - c) mod BINS`` lies between LATE_WINDOW + 1 and LATENCY - 1,
+and no hit of ``c - 1`` or ``c`` is queued. Its work on ``c + 1`` (the early x
+hit of ``c + 1``, the read of the upper pair of a late x hit of ``c``, and the
+end of the search) waits until the distance reaches LATE_WINDOW + 2 and no x
+hit of ``c + 1`` is queued. The upper pair is read only once no u hit of
+``c + 1`` is queued either. Until then its u bucket counts as filled, and the
+read finds the true fill.
+
 The top keeps the internal bunch index, which ``bx_bcr`` never moves, and an
 abstract external number: its value while it is at most LATE_WINDOW, and
 whether it is larger. A ``bx_bcr`` rise and a wrap of the external number
@@ -123,7 +132,9 @@ With LATENCY at BINS - 4 the deadline keeps the plan's margin of one bunch
 before the reuse of bin ``c - 1``. The model checks:
 
 * A bucket is never written after a search that reads it has started, nor by
-  a hit of an older bunch than the one its bin holds.
+  a hit of an older bunch than the one its bin holds. For ``c + 1`` the read
+  starts with the search's work on that bin. For the u bucket of ``c + 1`` it
+  starts once the bucket's fill is final or the search skips the upper pair.
 * A cache hit returns data of the bunch that the bin holds, with every write
   that the bin received.
 * Every x hit is tested in the searches of its own bin and of its second bin,
@@ -154,8 +165,8 @@ Results
      - 4 s
      - pass
    * - ``bins.m``
-     - 1,744,703
-     - 24 s
+     - 2,139,580
+     - 31 s
      - pass
 
 Both pass with the rule fixes below. Each wrong rule of the self-test is
@@ -222,18 +233,19 @@ Closed-bin compare after reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The plan calls bin ``b`` closed when ``(n - b) mod 16 >= W + 1``. After reset
-``n`` is ``(I - 2) mod 16 = 14`` and the search pointer is 0, so bins 1 to 11
+``n`` is ``(I - 2) mod 16 = 14`` and the search pointer is 0, so bins 0 to 11
 look closed (W = 2). The sector runs empty searches of bins 0 to 10 in the
 first cycles, sends their end markers and never searches the hits of the
 first bunches. The model shows the same at its size: an x hit of bunch 0 is
 written into bin 0 after the searches of bins 0 and 1 have started. Only a reset
-value of ``n`` from ``c + 1`` to ``c + W + 1`` avoids it, and ``n = (I - 2) mod 16``
+value of ``n`` from ``c`` to ``c + W`` avoids it, and ``n = (I - 2) mod 16``
 does not give one.
 Testbench case: a single triplet in internal bunch 0 or 1 after alignment must
 reach ``trk_data`` and ``bx_frame``.
 
 Proposed rule: the search of ``c`` may start only while ``(n - c) mod 16`` is
-in ``[W + 2, LATENCY - 1]``, and the cut comes when it equals LATENCY.
+in ``[W + 1, LATENCY - 1]``, its work on ``c + 1`` waits until the distance is
+at least ``W + 2``, and the cut comes when it equals LATENCY.
 
 SEARCH_DROP misses the tests of neighbouring bins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -326,5 +338,11 @@ What the models leave out
   hits per ``clk_hit`` edge, more than one hit per bucket, and more than two
   hits alive at once.
 * The pair tests, the builder and the output FIFO are one stall of any length.
+* In the bin model a search starts only after the previous one has ended its
+  tests. A hit reaches the write FIFO within two bunch edges of being offered,
+  while in the RTL the last hits of a bin reach the port registers in the
+  bunch in which the bin closes. Every hit of a bin is therefore written
+  before the model closes the bin, so the conditions on queued hits are never
+  exercised.
 * Register and ring traffic, resets after the first, counter saturation and
   the output's skid buffer.

@@ -10,8 +10,9 @@ const
 
 -- RULE SELECTION
 
-  -- Search start and deadline compare (n - c) mod BINS against a window.
-  -- False gives the plan's "closed when (n - b) mod 16 >= W + 1".
+  -- Search start, work on c + 1 and deadline compare (n - c) mod BINS
+  -- against a window. False gives the plan's "closed when (n - b) mod 16
+  -- >= W + 1" for bins c and c + 1.
   WINDOW_COMPARE: true;
 
   -- A cut also counts the late x hit of c - 1 and the early x hit of c + 1
@@ -68,7 +69,7 @@ type
     full: boolean;             -- fill seen by the read
   end;
 
-  run_t: enum {IDLE, READING, TESTING};
+  run_t: enum {IDLE, WAITING, READING, TESTING};
   item_t: enum {LATE_PREVIOUS, OWN, EARLY_NEXT, NO_ITEM};
 
 -- STATE
@@ -91,7 +92,8 @@ var
 
   x_bucket: array [bin_t] of x_bucket_t;
   u_full: array [bin_t] of boolean;
-  read_started: array [bin_t] of boolean;
+  x_read_started: array [bin_t] of boolean;
+  u_read_started: array [bin_t] of boolean;
 
   cache: array [0..CACHE-1] of cache_entry_t;
 
@@ -140,25 +142,52 @@ begin
   return count;
 end;
 
-function queued(b: bin_t): boolean;
+function x_queued(b: bin_t): boolean;
 begin
-  return (exists i: 0..QUEUE-1 do i < x_used & x_queue[i].bin = b end)
-       | (exists i: 0..QUEUE-1 do i < u_used & u_queue[i].bin = b end);
+  return exists i: 0..QUEUE-1 do i < x_used & x_queue[i].bin = b end;
 end;
 
-function may_start(): boolean;
+function u_queued(b: bin_t): boolean;
+begin
+  return exists i: 0..QUEUE-1 do i < u_used & u_queue[i].bin = b end;
+end;
+
+-- bin c for offset 1, c + 1 for offset 2
+function closed(offset: offset_t): boolean;
 var age: bin_t;
 begin
   age := distance(search_bin, n());
   if WINDOW_COMPARE then
-    if !(age >= LATE_WINDOW + 2 & age < LATENCY) then return false; end;
+    return age >= LATE_WINDOW + offset & age < LATENCY;
   else
-    if !(distance(at(search_bin, 2), n()) >= LATE_WINDOW + 1) then return false; end;
+    return distance(at(search_bin, offset), n()) >= LATE_WINDOW + 1;
   end;
-  for k: offset_t do
-    if queued(at(search_bin, k)) then return false; end;
+end;
+
+function may_start(): boolean;
+var b: bin_t;
+begin
+  for k: 0..1 do
+    b := at(search_bin, k);
+    if x_queued(b) | u_queued(b) then return false; end;
   end;
-  return true;
+  return closed(1);
+end;
+
+-- work on c + 1
+function above_ready(): boolean;
+begin
+  return closed(2) & !x_queued(at(search_bin, 2));
+end;
+
+function above_u_final(): boolean;
+begin
+  return closed(2) & !u_queued(at(search_bin, 2));
+end;
+
+function may_look_up(k: offset_t): boolean;
+begin
+  return k != 2 | (above_ready() & above_u_final());
 end;
 
 function applies(i: item_t): boolean;
@@ -171,6 +200,8 @@ begin
   case OWN:
     return x_bucket[search_bin].full;
   case EARLY_NEXT:
+    -- counts as present until the work on c + 1 may start
+    if !above_ready() then return true; end;
     b := at(search_bin, 2);
     return x_bucket[b].full & !x_bucket[b].late;
   else
@@ -211,6 +242,11 @@ begin
     undefine need;
     search_bin := (search_bin + 1) % BINS;
     run := IDLE;
+  elsif i = EARLY_NEXT & !above_ready() then
+    undefine item;
+    undefine x_read;
+    undefine need;
+    run := WAITING;
   else
     run := READING;
     x_read := false;
@@ -219,7 +255,11 @@ begin
     if i = OWN then
       b := search_bin;
       if x_bucket[b].late then
-        need[2] := u_full[at(search_bin, 2)];
+        -- a u bucket of c + 1 counts as filled until its last write
+        need[2] := u_full[at(search_bin, 2)] | !above_u_final();
+
+        -- a skipped upper pair must stay empty
+        if !need[2] then u_read_started[at(search_bin, 2)] := true; end;
       else
         need[0] := u_full[at(search_bin, 0)];
       end;
@@ -248,7 +288,9 @@ end;
 function wants_read(): boolean;
 begin
   return run = READING & (phase = 0 | phase = 1)
-       & exists k: offset_t do need[k] & cached(at(search_bin, k)) = CACHE end;
+       & exists k: offset_t do
+           need[k] & may_look_up(k) & cached(at(search_bin, k)) = CACHE
+         end;
 end;
 
 procedure mark_test(i: item_t; result: test_t);
@@ -267,9 +309,9 @@ begin
   end;
 end;
 
-procedure write_check(b: bin_t; hit_bunch: bunch_t);
+procedure write_check(started: boolean; b: bin_t; hit_bunch: bunch_t);
 begin
-  assert !read_started[b] "bucket written after a search that reads it started";
+  assert !started "bucket written after a search that reads it started";
   assert hit_bunch = holds(b) "late write of an old bunch into a reused bin";
 end;
 
@@ -295,7 +337,8 @@ begin
     undefine x_bucket[b].main;
     undefine x_bucket[b].side;
     u_full[b] := false;
-    read_started[b] := false;
+    x_read_started[b] := false;
+    u_read_started[b] := false;
   end;
   undefine cache;
   search_bin := 0;
@@ -416,6 +459,13 @@ ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
   begin
 
     -- SEARCH
+    -- c + 1 is read from the cycle in which it becomes final for the search
+    if run != IDLE | may_start() then
+      b := at(search_bin, 2);
+      if above_ready() then x_read_started[b] := true; end;
+      if above_u_final() then u_read_started[b] := true; end;
+    end;
+
     if run = IDLE then
       if may_start() then
         if INVALIDATE_CACHE then
@@ -427,16 +477,22 @@ ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
             end;
           end;
         end;
-        for k: offset_t do
-          read_started[at(search_bin, k)] := true;
+        for k: 0..1 do
+          x_read_started[at(search_bin, k)] := true;
+          u_read_started[at(search_bin, k)] := true;
         end;
         load_item(next_item(LATE_PREVIOUS));
+      end;
+
+    elsif run = WAITING then
+      if above_ready() then
+        load_item(next_item(EARLY_NEXT));
       end;
 
     elsif run = READING then
       read_done := false;
       for k: offset_t do
-        if need[k] then
+        if need[k] & may_look_up(k) then
           b := at(search_bin, k);
           if cached(b) < CACHE then
             assert cache[cached(b)].bunch = holds(b) "cache hit returns data of another bunch";
@@ -468,7 +524,7 @@ ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
     -- WRITERS
     if (phase = 2 | phase = 3) & x_used > 0 then
       b := x_queue[0].bin;
-      write_check(b, x_queue[0].bunch);
+      write_check(x_read_started[b], b, x_queue[0].bunch);
       if !x_bucket[b].full then
         x_bucket[b].full := true;
         x_bucket[b].late := x_queue[0].late;
@@ -487,7 +543,7 @@ ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
 
     if (phase = 2 | phase = 3) & u_used > 0 then
       b := u_queue[0].bin;
-      write_check(b, u_queue[0].bunch);
+      write_check(u_read_started[b], b, u_queue[0].bunch);
       if u_queue[0].two & !u_queue[0].first_done then
         u_full[b] := true;
         u_queue[0].first_done := true;
@@ -515,7 +571,8 @@ ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
       undefine x_bucket[b].main;
       undefine x_bucket[b].side;
       u_full[b] := false;
-      read_started[b] := false;
+      x_read_started[b] := false;
+      u_read_started[b] := false;
     end;
 
     -- TIME
