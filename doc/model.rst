@@ -8,8 +8,10 @@ follows the bunch bins of one sector cycle by cycle, from the filing of a hit
 at the top to the reuse of its bin. Both are explicit-state models run by
 rumur, whose C output is compiled with ``-O2 -mcx16`` and run on two threads.
 ``make model`` builds and runs them (outside CI) and fails on any property or
-on a run longer than five minutes. ``make model-selftest`` sets a wrong rule in
-a copy of each model and expects it to be caught.
+on a run longer than five minutes. ``make model-selftest`` sets each wrong rule
+in its own copy of a model and expects it to be caught with a given error. The
+copies run on one thread, because on two the first error found can change from
+run to run.
 
 Merge model
 -----------
@@ -75,16 +77,23 @@ access frame. The search reads in slots 0 and 1 and the writers write in slots
 2 and 3. The model keeps one position bin, an x plane and a u plane, where the
 u bucket stands for the u and v pair that the cache holds. A hit is filed at
 the top with an age of up to the late-hit window plus one, under the numbering
-in force when it was taken, and reaches the sector's write FIFO within two
-bunch edges. A u hit may need a second write for the neighbouring position.
+in force when it was taken, and reaches the sector's write FIFO within three
+bunch edges. The last hits of a bin can therefore still be queued in the bunch
+in which the bin closes, as in the RTL, where they reach the port registers in
+that bunch. A u hit may need a second write for the neighbouring position.
 
 The sector keeps the plan's rules: the search start condition, the deadline
 cut, the clear of bin ``(m + 2) mod BINS`` in the first cycle after ``n`` steps
-to ``m``, and the four-entry u/v pair cache with its invalidation at each search
-start. A search reads the late x hit of ``c - 1``, the x hits of ``c`` and the
-early x hit of ``c + 1`` in turn, reads each pair it needs that is not cached,
-and then tests for one cycle or more, which stands for the pair tests and for
-the builder's stall. Cache replacement picks every possible victim.
+to ``m``, and the u/v pair cache at a reduced size. A search reads the late x
+hit of ``c - 1``, the x hits of ``c`` and the early x hit of ``c + 1`` in turn,
+reads each pair it needs that is not cached, and then tests for one cycle or
+more, which stands for the pair tests and for the builder's stall.
+
+The cache has four entries, each tagged with a bin. The plan keeps an entry
+valid until its bin is cleared, while the model drops, at the start of the
+search of ``c``, every entry whose bin is neither ``c - 1`` nor ``c``. No later
+search reads such a bin before it is cleared. Cache replacement picks every
+possible victim.
 
 The search of ``c`` starts once the search of ``c - 1`` has ended, the
 distance ``(n - c) mod BINS`` lies between LATE_WINDOW + 1 and LATENCY - 1,
@@ -93,7 +102,8 @@ hit of ``c + 1``, the read of the upper pair of a late x hit of ``c``, and the
 end of the search) waits until the distance reaches LATE_WINDOW + 2 and no x
 hit of ``c + 1`` is queued. The upper pair is read only once no u hit of
 ``c + 1`` is queued either. Until then its u bucket counts as filled, and the
-read finds the true fill.
+read finds the true fill. Every gate but the one on queued hits of ``c - 1``
+has a constant that removes it for the self-test.
 
 The top keeps the internal bunch index, which ``bx_bcr`` never moves, and an
 abstract external number: its value while it is at most LATE_WINDOW, and
@@ -122,7 +132,7 @@ modulo 1024 are events at bunch edges.
      - 4 hits, 8 entries
      - 1 hit, 2 entries
    * - pair cache
-     - 4 entries
+     - 8 entries
      - 4 entries
    * - hits alive at once
      -
@@ -147,7 +157,7 @@ before the reuse of bin ``c - 1``. The model checks:
 * From every reachable state the search can catch up, so that it waits only
   for the next bin to close.
 
-Three live hits gave more than 22 million states without finishing in five
+Three live hits gave more than 29 million states without finishing in five
 minutes, so the model keeps two.
 
 Results
@@ -165,12 +175,13 @@ Results
      - 4 s
      - pass
    * - ``bins.m``
-     - 2,139,580
-     - 31 s
+     - 3,451,119
+     - 57 s
      - pass
 
 Both pass with the rule fixes below. Each wrong rule of the self-test is
-caught:
+caught, and on one thread each copy stops at the same state count on every
+run:
 
 .. list-table::
    :header-rows: 1
@@ -178,24 +189,60 @@ caught:
    * - model, constant
      - wrong rule
      - reported
+     - states
    * - ``merge.m``, MARKER_ROOM false
      - the plan's end-marker rule
      - end marker finds its output FIFO full
+     - 399
    * - ``merge.m``, CLOSE_ON_FIRST_MARKER true
      - the bin closes at the first end marker
      - merge sees only expected stream heads
+     - 181
    * - ``bins.m``, WINDOW_COMPARE false
      - the plan's closed-bin compare
      - bucket written after a search that reads it started
+     - 147
    * - ``bins.m``, COUNT_SIDE_TESTS false
      - the plan's cut count
      - x hit neither searched nor counted as dropped
+     - 261,951
    * - ``bins.m``, YOUNG_NUMBERING_ONLY false
      - the plan's filing rule
      - hit inside the late-hit window dropped
+     - 3,299
    * - ``bins.m``, INVALIDATE_CACHE false
      - the cache is never invalidated
      - cache hit returns data of another bunch
+     - 2,377,720
+   * - ``bins.m``, START_WAITS_FOR_OWN_HITS false
+     - the search of ``c`` starts while a hit of ``c`` is queued
+     - bucket written after a search that reads it started
+     - 33,256
+   * - ``bins.m``, ABOVE_WAITS_FOR_CLOSE false
+     - the work on ``c + 1`` does not wait for ``c + 1`` to close
+     - bucket written after a search that reads it started
+     - 36,073
+   * - ``bins.m``, ABOVE_WAITS_FOR_X_HITS false
+     - the work on ``c + 1`` starts while an x hit of ``c + 1`` is queued
+     - bucket written after a search that reads it started
+     - 72,065
+   * - ``bins.m``, LOOKUP_WAITS_FOR_U_HITS false
+     - a pair of ``c + 1`` is looked up while a u hit of ``c + 1`` is queued
+     - cache hit misses a later write
+     - 123,388
+   * - ``bins.m``, ABOVE_FILLED_UNTIL_FINAL false
+     - the upper pair is skipped while a u hit of ``c + 1`` is queued
+     - bucket written after a search that reads it started
+     - 47,727
+   * - ``bins.m``, SEARCH_WAITS_FOR_ABOVE false
+     - the search ends without waiting for the work on ``c + 1``
+     - x hit neither searched nor counted as dropped
+     - 416,939
+
+The self-test takes about 100 s, 40 s of it in the INVALIDATE_CACHE copy. A
+search of ``c`` that starts only at distance LATE_WINDOW + 2, as its work on
+``c + 1`` does, also passes with 2,723,228 states. The earlier start gains a
+bunch for the search and is not needed for correctness.
 
 Faults in the plan's rules
 --------------------------
@@ -339,10 +386,6 @@ What the models leave out
   hits alive at once.
 * The pair tests, the builder and the output FIFO are one stall of any length.
 * In the bin model a search starts only after the previous one has ended its
-  tests. A hit reaches the write FIFO within two bunch edges of being offered,
-  while in the RTL the last hits of a bin reach the port registers in the
-  bunch in which the bin closes. Every hit of a bin is therefore written
-  before the model closes the bin, so the conditions on queued hits are never
-  exercised.
+  tests.
 * Register and ring traffic, resets after the first, counter saturation and
   the output's skid buffer.

@@ -26,6 +26,14 @@ const
   -- Wrong rule for the self-test: the cache is never invalidated.
   INVALIDATE_CACHE: true;
 
+  -- Gates of the search, false only in the self-test
+  START_WAITS_FOR_OWN_HITS: true;  -- no hit of c queued
+  ABOVE_WAITS_FOR_CLOSE: true;     -- work on c + 1 once c + 1 is closed
+  ABOVE_WAITS_FOR_X_HITS: true;    -- and no x hit of c + 1 is queued
+  LOOKUP_WAITS_FOR_U_HITS: true;   -- pair of c + 1 once no u hit is queued
+  ABOVE_FILLED_UNTIL_FINAL: true;  -- u bucket of c + 1 filled until then
+  SEARCH_WAITS_FOR_ABOVE: true;    -- no end of the search before c + 1
+
 -- TYPES
 
 type
@@ -48,11 +56,11 @@ type
   end;
   x_transit_t: record
     hit: x_hit_t;
-    edges: 0..1;
+    edges: 0..3;
   end;
   u_transit_t: record
     hit: u_hit_t;
-    edges: 0..1;
+    edges: 0..3;
   end;
 
   test_t: enum {PENDING, DONE, COUNTED};
@@ -169,7 +177,9 @@ var b: bin_t;
 begin
   for k: 0..1 do
     b := at(search_bin, k);
-    if x_queued(b) | u_queued(b) then return false; end;
+    if (k = 0 | START_WAITS_FOR_OWN_HITS) & (x_queued(b) | u_queued(b)) then
+      return false;
+    end;
   end;
   return closed(1);
 end;
@@ -177,7 +187,8 @@ end;
 -- work on c + 1
 function above_ready(): boolean;
 begin
-  return closed(2) & !x_queued(at(search_bin, 2));
+  return closed(ABOVE_WAITS_FOR_CLOSE ? 2 : 1)
+       & (!ABOVE_WAITS_FOR_X_HITS | !x_queued(at(search_bin, 2)));
 end;
 
 function above_u_final(): boolean;
@@ -187,7 +198,7 @@ end;
 
 function may_look_up(k: offset_t): boolean;
 begin
-  return k != 2 | (above_ready() & above_u_final());
+  return k != 2 | (above_ready() & (above_u_final() | !LOOKUP_WAITS_FOR_U_HITS));
 end;
 
 function applies(i: item_t): boolean;
@@ -201,7 +212,7 @@ begin
     return x_bucket[search_bin].full;
   case EARLY_NEXT:
     -- counts as present until the work on c + 1 may start
-    if !above_ready() then return true; end;
+    if SEARCH_WAITS_FOR_ABOVE & !above_ready() then return true; end;
     b := at(search_bin, 2);
     return x_bucket[b].full & !x_bucket[b].late;
   else
@@ -256,7 +267,8 @@ begin
       b := search_bin;
       if x_bucket[b].late then
         -- a u bucket of c + 1 counts as filled until its last write
-        need[2] := u_full[at(search_bin, 2)] | !above_u_final();
+        need[2] := u_full[at(search_bin, 2)]
+                 | (ABOVE_FILLED_UNTIL_FINAL & !above_u_final());
 
         -- a skipped upper pair must stay empty
         if !need[2] then u_read_started[at(search_bin, 2)] := true; end;
@@ -350,8 +362,9 @@ end;
 
 -- BUNCH NUMBERING AT THE TOP
 
--- The hit is filed in the cycle that it is offered and then spends up to
--- two bunch edges in transit to the sector.
+-- The hit is filed in the cycle that it is offered and reaches the write
+-- FIFO within three bunch edges. The last hits of a bin then arrive in the
+-- bunch in which the bin closes, as they reach the port registers in the RTL.
 ruleset age: age_t; late: boolean do
   rule "x hit offered"
     isundefined(x_transit.edges) & live_hits() < LIVE_HITS
@@ -443,8 +456,8 @@ end;
 
 ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
   rule "core cycle"
-    (phase = 3 -> isundefined(x_transit.edges) | x_transit.edges = 0)
-    & (phase = 3 -> isundefined(u_transit.edges) | u_transit.edges = 0)
+    (phase = 0 -> isundefined(x_transit.edges) | x_transit.edges <= 2)
+    & (phase = 0 -> isundefined(u_transit.edges) | u_transit.edges <= 2)
     & (stall -> run = TESTING)
     & (wants_read() & first_free_entry() < CACHE -> victim = first_free_entry())
     & (!wants_read() -> victim = 0)
@@ -582,8 +595,8 @@ ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
       phase := 0;
       bunch := (bunch + 1) % (2 * BINS);
       if bunch = 0 then first_lap := false; end;
-      if !isundefined(x_transit.edges) then x_transit.edges := 1; end;
-      if !isundefined(u_transit.edges) then u_transit.edges := 1; end;
+      if !isundefined(x_transit.edges) then x_transit.edges := x_transit.edges + 1; end;
+      if !isundefined(u_transit.edges) then u_transit.edges := u_transit.edges + 1; end;
 
       if event = 1 then
         e_small := 0;

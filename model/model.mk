@@ -5,7 +5,7 @@ MODEL_NAMES := merge bins
 RUMUR := rumur
 MODEL_THREADS := 2
 MODEL_CFLAGS := -std=gnu11 -O2 -mcx16
-RUMUR_FLAGS := --quiet --threads $(MODEL_THREADS) --deadlock-detection off
+RUMUR_FLAGS := --quiet --deadlock-detection off
 
 # model, constant, wrong value, error that must be reported
 MODEL_WRONG_RULES := \
@@ -14,7 +14,13 @@ MODEL_WRONG_RULES := \
   bins:WINDOW_COMPARE:false:bucket_written_after_a_search_that_reads_it_started \
   bins:COUNT_SIDE_TESTS:false:x_hit_neither_searched_nor_counted_as_dropped \
   bins:YOUNG_NUMBERING_ONLY:false:hit_inside_the_late-hit_window_dropped \
-  bins:INVALIDATE_CACHE:false:cache_hit_returns_data_of_another_bunch
+  bins:INVALIDATE_CACHE:false:cache_hit_returns_data_of_another_bunch \
+  bins:START_WAITS_FOR_OWN_HITS:false:bucket_written_after_a_search_that_reads_it_started \
+  bins:ABOVE_WAITS_FOR_CLOSE:false:bucket_written_after_a_search_that_reads_it_started \
+  bins:ABOVE_WAITS_FOR_X_HITS:false:bucket_written_after_a_search_that_reads_it_started \
+  bins:LOOKUP_WAITS_FOR_U_HITS:false:cache_hit_misses_a_later_write \
+  bins:ABOVE_FILLED_UNTIL_FINAL:false:bucket_written_after_a_search_that_reads_it_started \
+  bins:SEARCH_WAITS_FOR_ABOVE:false:x_hit_neither_searched_nor_counted_as_dropped
 
 .PHONY: model model-selftest model-tool
 .PRECIOUS: $(MODEL_BUILD)/%.c
@@ -24,7 +30,7 @@ model-tool:
 
 $(MODEL_BUILD)/%.c: model/%.m | model-tool
 	@mkdir -p $(@D)
-	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+	$(RUMUR) $(RUMUR_FLAGS) --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%: $(MODEL_BUILD)/%.c
 	gcc $(MODEL_CFLAGS) -o $@ $< -lpthread
@@ -36,7 +42,10 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	done; \
 	exit $$status
 
-# Each wrong rule is set in a copy of the model, which must then fail.
+# Each wrong rule is set in a copy of the model, which must then fail. The
+# copies run on one thread so that each reports the same first error on every
+# run. On two threads a wrong WINDOW_COMPARE is sometimes reported as a search
+# past its deadline.
 model-selftest: | model-tool
 	@mkdir -p $(MODEL_BUILD)/selftest
 	@status=0; \
@@ -46,7 +55,7 @@ model-selftest: | model-tool
 	  copy=$(MODEL_BUILD)/selftest/$$name-$$constant; \
 	  sed "s/^  $$constant: [a-z]*;/  $$constant: $$value;/" model/$$name.m > $$copy.m; \
 	  grep -q "^  $$constant: $$value;" $$copy.m || { echo "$$name: no constant $$constant"; status=1; continue; }; \
-	  $(RUMUR) $(RUMUR_FLAGS) --output $$copy.c $$copy.m && \
+	  $(RUMUR) $(RUMUR_FLAGS) --threads 1 --output $$copy.c $$copy.m && \
 	  gcc $(MODEL_CFLAGS) -o $$copy $$copy.c -lpthread && \
 	  model/check.sh $$copy $$copy.log "$$expected" || status=1; \
 	done; \
