@@ -52,7 +52,8 @@ module pair_scheduler #(
   input  logic [3:0]                     bin_clear_bin,
   input  logic [15:0]                    pair_pending,
   input  logic [3:0]                     search_bin,
-  input  logic                           above_ready,
+  input  logic                           above_closed,
+  input  logic                           above_x_written,
   input  logic                           x_written,
   input  logic [3:0]                     x_written_bin,
   output logic                           cut,
@@ -170,7 +171,7 @@ module pair_scheduler #(
 
   always_comb begin
     for (int j = 0; j < JOBS; j++) begin
-      x_waits[j] = (kind[j] == KIND_ABOVE) && (bin[j] == search_bin) && !above_ready;
+      x_waits[j] = (kind[j] == KIND_ABOVE) && (bin[j] == search_bin) && !(above_closed && above_x_written);
     end
   end
 
@@ -298,7 +299,7 @@ module pair_scheduler #(
   // next cycle, so that its reads follow the last writes. Only a side pair of c + 1 can wait,
   // and it also waits until the sequencer lets the search's work on c + 1 go.
   assign pair_live = pair_next_valid && busy[pair_job] && !pair_pending[key_bin]
-                     && !((key_bin == search_bin + 4'd1) && !above_ready)
+                     && !((key_bin == search_bin + 4'd1) && !above_closed)
                      && (pair_is_side ? !side_linked[pair_job] : !centre_linked[pair_job]);
 
   // The next choice is made twice, as if the pair looked up now were linked and as if it were

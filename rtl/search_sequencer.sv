@@ -25,7 +25,8 @@ module search_sequencer (
   output logic         bin_clear,
   output logic [3:0]   bin_clear_bin,
   output logic [3:0]   search_bin,
-  output logic         above_ready
+  output logic         above_closed_early,
+  output logic         above_x_written
 );
 
   // Job kinds: early x hits of the bin (side pair below), late x hits of the bin (side pair
@@ -72,8 +73,8 @@ module search_sequencer (
   // the deadline of c has not passed, and no hit of c - 1 or c is still on its way to the
   // arrays. Its work on bin c + 1 waits until c + 1 is closed and no x hit of c + 1 is waiting:
   // only then does it plan its last job, so that an early x hit of c + 1 that arrives late
-  // still gets its job, and only then (above_ready, a cycle later) may the scheduler look up
-  // pairs of c + 1 and read the x hits of c + 1 for the search's jobs.
+  // still gets its job, and only then may the scheduler look up pairs of c + 1 and read the x
+  // hits of c + 1 for the search's jobs.
   assign bin_below = search_bin - 4'd1;
   assign bin_above = search_bin + 4'd1;
   assign distance = bunch - search_bin;
@@ -178,16 +179,42 @@ module search_sequencer (
   // A cut search is left at once; its end marker comes from the tester.
   assign advance = (job_valid && job_last) || cut_here;
 
-  // The search's work on c + 1 may go from the cycle after the condition holds. A condition
-  // that holds for c stays until the search moves on, and the jobs of a bin that the search
-  // has left are free anyway.
+  // The scheduler takes the closing of c + 1 from a register that is formed a cycle ahead, so
+  // that its lookups see it in the same cycle as the sequencer. A bin at distance
+  // LATE_WINDOW + 2 closes in the cycle after the one in which the step was seen, and a bunch
+  // step at the next edge only moves a bin further. After the search moves on, the register
+  // starts again from the new bin's next cycle; the jobs of a bin that the search has left are
+  // free anyway. The x hits of c + 1 are judged in the cycle itself, since the last of them
+  // enter the port registers at the closing edge. Distance 15 lies past every deadline and
+  // wraps to 0 at the next step, so it is left out of the forecast.
+  logic above_closed_next;
+
+  assign above_closed_next = ((distance >= cfg_late_window + 4'd3) && (distance <= 4'd14))
+                             || ((distance == cfg_late_window + 4'd2) && (settled || bunch_stepped));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      above_ready <= 1'b0;
+      above_closed_early <= 1'b0;
     end else begin
-      above_ready <= final_part && !advance;
+      above_closed_early <= above_closed_next && !advance;
     end
   end
+
+  assign above_x_written = !x_pending[bin_above];
+
+  // The forecast holds but in the cycle after LATE_WINDOW is rewritten.
+  logic [3:0] seen_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seen_window <= 4'd0;
+    end else begin
+      seen_window <= cfg_late_window;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !(above_closed_early && !above_closed && (seen_window == cfg_late_window)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

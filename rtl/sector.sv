@@ -293,7 +293,8 @@ module sector #(
   logic       cut;
   logic [3:0] cut_bin;
   logic [3:0]  search_bin;
-  logic        above_ready;
+  logic        above_closed;
+  logic        above_x_written;
 
   search_sequencer u_sequencer (
     .clk             (clk_core),
@@ -321,7 +322,8 @@ module sector #(
     .bin_clear       (bin_clear),
     .bin_clear_bin   (bin_clear_bin),
     .search_bin      (search_bin),
-    .above_ready     (above_ready)
+    .above_closed_early (above_closed),
+    .above_x_written (above_x_written)
   );
 
   // BUCKET CACHE
@@ -418,7 +420,8 @@ module sector #(
     .bin_clear_bin  (bin_clear_bin),
     .pair_pending   (u_pending | v_pending | u_arriving | v_arriving),
     .search_bin     (search_bin),
-    .above_ready    (above_ready),
+    .above_closed   (above_closed),
+    .above_x_written (above_x_written),
     .x_written      (x_written),
     .x_written_bin  (x_written_bin),
     .cut            (cut),
