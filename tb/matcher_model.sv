@@ -1,5 +1,11 @@
 package matcher_model_pkg;
 
+  // The cut of the search of bin c comes at the bunch edge where n reaches
+  // c + LATENCY + CUT_PAST_LATENCY, and the frame of bunch c is driven during
+  // internal bunch c + LATENCY + 4 + CUT_PAST_LATENCY (plan, Deadline and
+  // Trigger count).
+  localparam int CUT_PAST_LATENCY = 2;
+
   // REGISTER MAP
   localparam int REG_CONTROL     = 'h0000;
   localparam int REG_TOLERANCE   = 'h0001;
@@ -803,7 +809,7 @@ package matcher_model_pkg;
           at += tests;
         end
         if (at < open_next) at = open_next;
-        deadline = edge_estimate(bunch + latency + 2);
+        deadline = edge_estimate(bunch + latency + 2 + CUT_PAST_LATENCY);
         search_end[s] = at;
         if ((s == overload_sector || overload_every_sector) && bunch >= overload_from && bunch <= overload_until)
           search_end[s] = deadline + SEARCH_MARGIN;
@@ -834,7 +840,7 @@ package matcher_model_pkg;
         if (merge_end > merge_start) merge_start = merge_end;
         merge_end = merge_start + group.triplet.size();
         foreach (search_end[s]) if (search_end[s] > merge_end) merge_end = search_end[s];
-        if (merge_end + SEARCH_MARGIN > edge_estimate(bunch + latency + 2 + 8)) begin
+        if (merge_end + SEARCH_MARGIN > edge_estimate(bunch + latency + 2 + CUT_PAST_LATENCY + 8)) begin
           foreach (group.triplet[i]) begin
             if (group.triplet[i].sure) triplets_doubtful++;
             group.triplet[i].sure = 0;
@@ -872,7 +878,7 @@ package matcher_model_pkg;
     // Checks the frame driven during internal bunch `bunch`.
     function void check_frame(int bunch, logic [15:0] frame);
       int counted;
-      counted = bunch - (latency + 4);
+      counted = bunch - (latency + 4 + CUT_PAST_LATENCY);
       if (bunch < frames_from) return;
       if (counted < 0) begin
         if (frame !== 16'h0000) fail($sformatf("bx_frame %h during internal bunch %0d, expected 0", frame, bunch), 1);

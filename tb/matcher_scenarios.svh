@@ -1345,8 +1345,9 @@
   // FRAME OF A LONE TRIPLET
   // Lone triplets, their three hits in the first hit cycle of their own bunch
   // c and nothing else within five bunches, at several LATE_WINDOW and
-  // LATENCY. The frame driven during internal bunch c + LATENCY + 4 counts
-  // each of them, and the frames a bunch before and after it count nothing.
+  // LATENCY. The frame driven during internal bunch c + LATENCY + 4 +
+  // CUT_PAST_LATENCY (plan, Trigger count) counts each of them, and the frames
+  // a bunch before and after it count nothing.
   task automatic test_lone_frame();
     int late_window[6] = '{0, 0, 2, 2, 5, 5};
     int latency[6] = '{5, 10, 7, 12, 10, 12};
@@ -1377,22 +1378,23 @@
         int counted_in;
         c = internal_of(lone[t]);
         counted_in = -1;
-        for (int during = c + latency[k] + 1; during <= c + latency[k] + 7; during++)
+        for (int during = c + latency[k] + 1; during <= c + latency[k] + 7 + CUT_PAST_LATENCY; during++)
           if (frame_during.exists(during) && frame_during[during][7:0] != 0 && counted_in < 0) counted_in = during;
         $display("  lone triplet of internal bunch %0d: counted by the frame driven %0d bunches after it", c,
                  (counted_in < 0) ? -1 : counted_in - c);
         if (counted_in - c - latency[k] > slowest) slowest = counted_in - c - latency[k];
-        for (int offset = 3; offset <= 5; offset++) begin
+        for (int offset = 3 + CUT_PAST_LATENCY; offset <= 5 + CUT_PAST_LATENCY; offset++) begin
           int during;
           during = c + latency[k] + offset;
           if (!frame_during.exists(during))
             fail($sformatf("no frame seen during internal bunch %0d", during));
-          else if (offset == 4 && frame_during[during] !== {8'(model.bunch_external[c]), 8'd1})
+          else if (offset == 4 + CUT_PAST_LATENCY && frame_during[during] !== {8'(model.bunch_external[c]), 8'd1})
             fail($sformatf("frame %h during internal bunch %0d, expected bunch %0d and count 1 for the lone triplet of %0d",
                            frame_during[during], during, model.bunch_external[c] & 255, c));
-          else if (offset != 4 && frame_during[during][7:0] != 0)
+          else if (offset != 4 + CUT_PAST_LATENCY && frame_during[during][7:0] != 0)
             fail($sformatf("frame %h during internal bunch %0d counts %0d, expected 0 a bunch %s the lone triplet's frame",
-                           frame_during[during], during, frame_during[during][7:0], (offset < 4) ? "before" : "after"));
+                           frame_during[during], during, frame_during[during][7:0],
+                           (offset < 4 + CUT_PAST_LATENCY) ? "before" : "after"));
         end
       end
       frame_trace = 0;
@@ -1410,7 +1412,8 @@
     int waiting;
     waiting = -int'(model.triplets_received);
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge)
+      if (pulse_edge.exists(b + model.latency + 2 + CUT_PAST_LATENCY)
+          && pulse_edge[b + model.latency + 2 + CUT_PAST_LATENCY] + 8 <= core_edge)
         waiting += model.group_of[b].sure_total;
     return waiting;
   endfunction
@@ -1419,7 +1422,8 @@
     int bunches;
     bunches = 0;
     foreach (model.group_of[b])
-      if (pulse_edge.exists(b + model.latency + 2) && pulse_edge[b + model.latency + 2] + 8 <= core_edge
+      if (pulse_edge.exists(b + model.latency + 2 + CUT_PAST_LATENCY)
+          && pulse_edge[b + model.latency + 2 + CUT_PAST_LATENCY] + 8 <= core_edge
           && model.group_of[b].sure_total > (model.received_in_bunch.exists(b) ? model.received_in_bunch[b] : 0))
         bunches++;
     return bunches;
@@ -2034,15 +2038,19 @@
   // Early x hits at one position of bin c share `centre` u hits and `v_hits`
   // v hits of c, and `lower` u hits of c - 1 fill the lower quadrant, every
   // pair accepted at TOLERANCE 63. Every quadrant lies in c - 1 and c, so the
-  // search need not wait for c + 1. A search that must end whole still tests
-  // after n reaches c + LATENCY - 1, in the bunch before its cut: four x hits
-  // with one centre and two lower u hits against two v hits, one test an x
-  // hit. At LATE_WINDOW 0 the x words of the second hit cycle are written
-  // only after c closes, so that case has three x hits. A search that must be
-  // cut has four x hits, one centre and four lower u hits against four v
-  // hits: two tests an x hit and 80 pairs, 40 builder cycles. Its last test
-  // comes after n reaches c + LATENCY even with the builder's queue of four
-  // tests, so all four x hits are unfinished at the cut.
+  // search need not wait for c + 1. The cut comes at the bunch edge where n
+  // reaches c + LATENCY + CUT_PAST_LATENCY. A search that must end whole still
+  // tests in the bunch before its cut. With the cut at c + LATENCY that is
+  // four x hits with one centre and two lower u hits against two v hits, one
+  // test an x hit; two bunches later it is four x hits with one centre and
+  // four lower u hits against two v hits, two tests an x hit and 40 pairs. At
+  // LATE_WINDOW 0 the x words of the second hit cycle are written only after
+  // c closes, so that case has three x hits (with two centre u hits for the
+  // later cut). A search that must be cut has
+  // four x hits against four v hits, with one centre and four lower u hits
+  // (80 pairs, 40 builder cycles) for the cut at c + LATENCY and two centre
+  // and four lower u hits (96 pairs) for the later one. Its last test comes
+  // after the cut, so all four x hits are unfinished there.
   task automatic search_at_deadline(int sector, int x_hits, int centre, int lower, int v_hits, bit whole);
     planned_hit_t plan[$];
     int drops_before;
@@ -2086,15 +2094,15 @@
     if (pair_probes == 4) begin
       longint earlier_edge;
       longint cut_edge;
-      earlier_edge = pulse_edge[internal_of(bunch) + model.latency + 1];
-      cut_edge = pulse_edge[internal_of(bunch) + model.latency + 2];
+      earlier_edge = pulse_edge[internal_of(bunch) + model.latency + 1 + CUT_PAST_LATENCY];
+      cut_edge = pulse_edge[internal_of(bunch) + model.latency + 2 + CUT_PAST_LATENCY];
       last_test = -1;
       foreach (accept_x[i])
         if (accept_x[i] >= base + 15 && accept_x[i] < base + 15 + x_hits && accept_edge[i] > last_test) last_test = accept_edge[i];
-      $display("  %s: last accepted test %0d core cycles after n reached c + LATENCY - 1, %0d before the cut", name,
+      $display("  %s: last accepted test %0d core cycles after the bunch before the cut began, %0d before the cut", name,
                last_test - earlier_edge, cut_edge - last_test);
       if (whole && last_test < earlier_edge)
-        fail($sformatf("%s: last test %0d core cycles before n reached c + LATENCY - 1, the case no longer reaches the deadline",
+        fail($sformatf("%s: last test %0d core cycles before the bunch before the cut, the case no longer reaches the deadline",
                        name, earlier_edge - last_test));
     end
   endtask
@@ -2105,8 +2113,13 @@
       start_scenario($sformatf("searches at the deadline of LATENCY %0d", late_window + LATENCY_ABOVE_WINDOW),
                      {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
                      {late_window, late_window + LATENCY_ABOVE_WINDOW, 63}, 0);
-      search_at_deadline(late_window % 4, (late_window == 0) ? 3 : 4, 1, 2, 2, 1);
-      search_at_deadline((late_window + 1) % 4, 4, 1, 4, 4, 0);
+      if (CUT_PAST_LATENCY == 0) begin
+        search_at_deadline(late_window % 4, (late_window == 0) ? 3 : 4, 1, 2, 2, 1);
+        search_at_deadline((late_window + 1) % 4, 4, 1, 4, 4, 0);
+      end else begin
+        search_at_deadline(late_window % 4, (late_window == 0) ? 3 : 4, (late_window == 0) ? 2 : 1, 4, 2, 1);
+        search_at_deadline((late_window + 1) % 4, 4, 2, 4, 4, 0);
+      end
       end_scenario(status);
       check_acceptance(status);
     end

@@ -451,7 +451,7 @@ module matcher_tb;
     frame_seen = bx_frame;
     if (core_edge == dut_last_pulse) begin
       if (frame_trace) begin
-        frame_word[internal - (model.latency + 4)] = bx_frame;
+        frame_word[internal - (model.latency + 4 + CUT_PAST_LATENCY)] = bx_frame;
         frame_during[internal] = bx_frame;
       end
       model.check_frame(internal, bx_frame);

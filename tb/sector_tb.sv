@@ -230,9 +230,11 @@ module sector_tb #(
   end
 
   // COUNT REPORT
-  // The count of bin c is final at the bunch edge where n reaches c + LATENCY and is reported
-  // from the next, so during internal bunch I the sector reports bin I - LATENCY - 3. Bins before
-  // the first counted one report 0.
+  // The count of bin c is final at the cut, the bunch edge where n reaches
+  // c + LATENCY + CUT_PAST_LATENCY (plan, Deadline), and is reported from the next, so during
+  // internal bunch I the sector reports bin I - LATENCY - 3 - CUT_PAST_LATENCY. Bins before the
+  // first counted one report 0.
+  localparam int CUT_PAST_LATENCY = 2;
   int expected_count[int];
   int reports_checked = 0;
 
@@ -241,7 +243,7 @@ module sector_tb #(
     if (rst_bx_n && bunch >= 0) begin
       int counted;
       int value;
-      counted = bunch - int'(cfg_latency) - 3;
+      counted = bunch - int'(cfg_latency) - 3 - CUT_PAST_LATENCY;
       value = expected_count.exists(counted) ? expected_count[counted] : 0;
       if (counted >= 0 && count_bin !== 4'(counted))
         fail($sformatf("count_bin %0d during internal bunch %0d, expected bin %0d", count_bin, bunch, counted % 16));
