@@ -392,12 +392,12 @@ layout. The rows keep the numbers of the list in which they were reported.
        ``W + 5``.
      - high
      - No search within the plan's figures is cut at any LATENCY that the
-       interface allows. The deadline comes at ``LATENCY + 2``, so the least
-       LATENCY leaves 18 core cycles, and a search no longer waits for the u
-       and v hits of ``c + 1`` before it starts, only its reads of their
-       buckets do. Still open: the busiest rate cuts a search in a few draws
-       at the least LATENCY.
-     - bench runs ``busy`` and ``overload`` (the first also as ``+test=search_rate`` alone), ``+test=lone_first_test`` in ``make bench``, and ``+test=rated_least_latency`` in ``make bench`` and ``make bench-seeds``, which fails at some seeds
+       interface allows. A search plans its jobs from its own bin's closure
+       and only its work on ``c + 1`` waits for ``c + 1``, the pair test packs
+       the u slots as it packs the v slots, and the builder takes two
+       accepted pairs a cycle, so at the busiest rate the tester and the
+       builder are busy about half the time.
+     - bench runs ``busy`` and ``overload`` (the first also as ``+test=search_rate`` alone); ``+test=rated_default_latency``, ``+test=rated_least_latency``, ``+test=lone_frame`` and ``+test=lone_first_test`` in ``make bench``, the first two also in ``make bench-seeds``; the sector bench's rated run in ``make bench`` and ``make bench-seeds``; ``make bench-load``
    * - G4
      - At ``SEARCH_WIDTH`` 8 a lone x hit needs up to 8 core cycles to its
        first pair test and up to 8 of tests, more than the 12 that the least

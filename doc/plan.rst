@@ -532,8 +532,9 @@ Deadline
 
 The search of bin ``c`` may plan its jobs only while ``(n - c) mod 16`` lies
 between ``W + 1`` (from the second core edge of that bunch) and
-``LATENCY + 1``, and must end when it reaches ``LATENCY + 2``. The upper bound also keeps a sector
-from taking the bins left over from before reset for closed ones. In internal
+``LATENCY + 1``, and must end when it reaches ``LATENCY + 2``. The upper
+bound also keeps a sector from taking the bins left over from before reset for
+closed ones. In internal
 bunch 0, ``n`` is 14 against bin 0, so no cut comes before ``n`` first steps
 after reset. If the search
 has not ended by its deadline, it is cut: the x hits of ``c`` that no finished
@@ -586,8 +587,9 @@ core edge after ``n`` reaches ``c + W + 1``, and its work on ``c + 1`` may
 start at the second core edge after ``n`` reaches ``c + W + 2``; a lone late
 x hit's first pair test comes up to 8 core cycles after that edge. The cut
 comes at the bunch edge where ``n`` reaches ``c + LATENCY + 2``, so the least
-LATENCY leaves every search 22 core cycles from its first jobs, and 18 from
-the start of its work on ``c + 1``.
+LATENCY leaves every search 22 core cycles from its first jobs, 20 from the
+bunch edge at which ``n`` reaches ``c + W + 2``, and 18 from the start of its
+work on ``c + 1``.
 
 At the busiest sector's rate most of a search's tests are done before its
 work on ``c + 1`` may start, and a search ends when the lookups of ``c + 1``
