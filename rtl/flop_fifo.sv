@@ -25,7 +25,7 @@ module flop_fifo #(
   localparam logic [POINTER_WIDTH-1:0] LAST_INDEX = POINTER_WIDTH'(DEPTH - 1);
   localparam logic [COUNT_WIDTH-1:0] CAPACITY = COUNT_WIDTH'(DEPTH);
 
-  logic [WIDTH-1:0]         storage [DEPTH];
+  logic [DEPTH-1:0][WIDTH-1:0] storage;         // packed, so that every entry is plain flops
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [POINTER_WIDTH-1:0] write_pointer;
   logic [POINTER_WIDTH-1:0] second_pointer;
