@@ -1340,6 +1340,40 @@
     else if ($test$plusargs("pair_probe")) fail("+pair_probe given, but the bench was built without the pair-test probe");
     else $display("  cycles after the pair test not measured: the bench was built without the pair-test probe");
     check_intent();
+
+    // Lone late x hits whose triplets come from the search's work on c + 1: the plan gives the
+    // first pair test up to 8 core cycles after the edge that lets that work start and 9 core
+    // cycles from the accepting test to trk_data, so the first triplet is offered within 17.
+    for (int late_window = 0; late_window <= 5; late_window += 5) begin
+      int x[$];
+      longint bunch[$];
+      start_scenario($sformatf("lone late x hits at the ports at LATE_WINDOW %0d, LATENCY %0d", late_window,
+                               late_window + LATENCY_ABOVE_WINDOW), {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                     {late_window, late_window + LATENCY_ABOVE_WINDOW, 8}, 0);
+      lone_late_cases(late_window, 12, x, bunch);
+      end_scenario(status);
+      foreach (x[k]) begin
+        int c;
+        longint start_edge;
+        longint offered;
+        c = internal_of(bunch[k]);
+        start_edge = pulse_edge[c + late_window + 4] + 2;
+        offered = -1;
+        foreach (model.matched[j])
+          if (model.matched[j].matched_bunch == c && model.matched[j].data[31:21] == 11'(x[k])
+              && (offered < 0 || model.matched[j].offer_edge < offered))
+            offered = model.matched[j].offer_edge;
+        if (offered < 0) fail($sformatf("lone late x hit %0d (strip %0d) never offered on trk_data", k, x[k]));
+        else begin
+          $display("  lone late x hit %0d at LATE_WINDOW %0d: on trk_data %0d core cycles after its work on c + 1 may start",
+                   k, late_window, offered - start_edge);
+          if (offered - start_edge > 17)
+            fail($sformatf("lone late x hit %0d of internal bunch %0d offered %0d core cycles after the edge, limit 8 + 9",
+                           k, c, offered - start_edge));
+        end
+      end
+      check_intent();
+    end
   endtask
 
   // FRAME OF A LONE TRIPLET
@@ -1970,6 +2004,32 @@
   // timed from the edge that lets the work on c + 1 start, and the plan gives
   // it 8 core cycles. Only make bench binds the pair-test probe that sees the
   // tests.
+  // LONE LATE X HITS
+  // A lone late x hit of bin c in sector k % 4 whose u and v hits of c lie
+  // five strips above it and fail TOLERANCE 8, and whose u and v hits of c + 1
+  // lie five strips below, presented as late as the window allows, so that
+  // only the quadrants with c + 1 accept and the search's work on c + 1 sets
+  // when the triplet is found. Cases are LATE_WINDOW + 10 bunches apart.
+  task automatic lone_late_cases(int late_window, int cases, ref int x[$], ref longint bunch[$]);
+    for (int k = 0; k < cases; k++) begin
+      planned_hit_t plan[$];
+      int base;
+      int c;
+      c = int'(trig_abs + 3);
+      base = 512 * (k % 4) + 32 * ((3 + 5 * k) % 16);
+      plan.push_back(stim.make_hit(PLANE_X, base + 16, c, $urandom_range(31, 16), c, 0));
+      if (k % 3 != 2) plan.push_back(stim.make_hit(PLANE_U, base + 21, c, $urandom_range(31, 0), c, 0));
+      if (k % 3 != 1) plan.push_back(stim.make_hit(PLANE_V, base + 21, c, $urandom_range(31, 0), c, 0));
+      plan.push_back(stim.make_hit(PLANE_U, base + 11, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+      plan.push_back(stim.make_hit(PLANE_V, base + 11, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
+      put_plan(plan);
+      x.push_back(base + 16);
+      bunch.push_back(c);
+      expect_case($sformatf("lone late x hit %0d", k), base + 16, c);
+      wait_bunches(late_window + 10);
+    end
+  endtask
+
   task automatic test_lone_first_test();
     int status[STATUS_COUNT];
     int cases;
@@ -1987,23 +2047,7 @@
       start_scenario($sformatf("first pair test of lone searches at LATE_WINDOW %0d, LATENCY %0d", late_window,
                                late_window + LATENCY_ABOVE_WINDOW), {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
                      {late_window, late_window + LATENCY_ABOVE_WINDOW, 8}, 0);
-      for (int k = 0; k < cases; k++) begin
-        planned_hit_t plan[$];
-        int base;
-        int c;
-        c = int'(trig_abs + 3);
-        base = 512 * (k % 4) + 32 * ((3 + 5 * k) % 16);
-        plan.push_back(stim.make_hit(PLANE_X, base + 16, c, $urandom_range(31, 16), c, 0));
-        if (k % 3 != 2) plan.push_back(stim.make_hit(PLANE_U, base + 21, c, $urandom_range(31, 0), c, 0));
-        if (k % 3 != 1) plan.push_back(stim.make_hit(PLANE_V, base + 21, c, $urandom_range(31, 0), c, 0));
-        plan.push_back(stim.make_hit(PLANE_U, base + 11, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
-        plan.push_back(stim.make_hit(PLANE_V, base + 11, c + 1, $urandom_range(15, 0), c + 1 + late_window, 3));
-        put_plan(plan);
-        x.push_back(base + 16);
-        bunch.push_back(c);
-        expect_case($sformatf("lone late x hit %0d", k), base + 16, c);
-        wait_bunches(late_window + 10);
-      end
+      lone_late_cases(late_window, cases, x, bunch);
       end_scenario(status);
       check_intent();
 
@@ -2105,6 +2149,48 @@
         fail($sformatf("%s: last test %0d core cycles before the bunch before the cut, the case no longer reaches the deadline",
                        name, earlier_edge - last_test));
     end
+  endtask
+
+  // A FULL RING OF LATE X HITS
+  // Eight late x hits of bin c at positions 0 to 7 of one sector, each with a
+  // u hit of c five strips above it and a v hit of c + 1 five strips below,
+  // so that each accepts one pair in its side-above quadrant (eight triplets
+  // in the bunch, which the model holds certain), and an early x hit of c + 1
+  // at position 9 with a u hit of c five above it and a v hit of c + 1 five
+  // below, which accepts one pair in its side-below quadrant. The search of c
+  // plans eight jobs into the eight job buffers, and the first job of the
+  // search of c + 1 takes the buffer that the oldest leaves. Cases are spaced
+  // so that the jobs start in every buffer in turn. Every triplet must arrive
+  // (plan, Search).
+  task automatic test_full_ring();
+    int status[STATUS_COUNT];
+    int late_window;
+    late_window = 5;
+    start_scenario("eight late x hits in one bin fill the job buffers", {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
+                   {late_window, 12, 8}, 0);
+    late_words.delete();
+    for (int k = 0; k < 16; k++) begin
+      planned_hit_t plan[$];
+      int sector;
+      int c;
+      int x;
+      sector = (k % 2 == 0) ? 1 : 2;
+      c = int'(trig_abs + 3);
+      for (int p = 0; p < 8; p++) begin
+        x = 512 * sector + 32 * p + 16;
+        put_late(plan, stim.make_hit(PLANE_X, x, c, $urandom_range(31, 16)), c, 0, late_window);
+        put_late(plan, stim.make_hit(PLANE_U, x + 5, c, $urandom_range(31, 0)), c, 0, late_window);
+        put_late(plan, stim.make_hit(PLANE_V, x - 5, c + 1, $urandom_range(15, 0)), c + 1, 0, late_window);
+      end
+      x = 512 * sector + 32 * 9 + 16;
+      put_late(plan, stim.make_hit(PLANE_X, x, c + 1, $urandom_range(15, 0)), c + 1, 0, late_window);
+      put_late(plan, stim.make_hit(PLANE_U, x + 5, c, $urandom_range(31, 16)), c, 0, late_window);
+      put_late(plan, stim.make_hit(PLANE_V, x - 5, c + 1, $urandom_range(15, 0)), c + 1, 0, late_window);
+      put_plan(plan);
+      wait_bunches(late_window + 10 + (k % 3));
+    end
+    end_scenario(status);
+    check_acceptance(status);
   endtask
 
   task automatic test_search_at_deadline();
@@ -2843,6 +2929,7 @@
       test_merge_lag();
       test_drop_count();
       test_search_at_deadline();
+      test_full_ring();
       run_done = 1;
     end
   end
