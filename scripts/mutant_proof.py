@@ -811,7 +811,7 @@ PROOFS = {
 
     # Survivors of the sector's draw
     'sector_epoch': {
-        'mutant': 'sector 26, rtl/pair_scheduler.sv:604, u_scheduler.epoch[12] stuck at 1',
+        'mutant': 'sector 26, rtl/pair_scheduler.sv:701 (604 in earlier draws), u_scheduler.epoch[12] stuck at 1',
         'top': 'pair_scheduler',
         'files': ['rtl/pair_scheduler.sv'],
         'params': 'SEARCH_WIDTH=16,ENTRIES=8,JOBS=8',
@@ -824,6 +824,16 @@ PROOFS = {
             ('rtl/pair_scheduler.sv', "      epoch <= '0;", "      epoch_state <= '0;"),
             ('rtl/pair_scheduler.sv', "        epoch[tail] <= epoch[tail] + 2'd1;",
              "        epoch_state[tail] <= epoch[tail] + 2'd1;")],
+        'expect': 'equal',
+    },
+    'sector_fifo_storage': {
+        'mutant': 'sector 10, rtl/flop_fifo.sv:67, u_builder.u_output.storage is never reset',
+        'top': 'triplet_builder',
+        'files': ['rtl/flop_fifo.sv', 'rtl/triplet_builder.sv'],
+        'params': 'SEARCH_WIDTH=16',
+        'clocks': 'clk',
+        'resets': 'rst_n: 0',
+        'edits': [('rtl/flop_fifo.sv', "        storage[i] <= '0;", "        storage[i] <= storage[i];")],
         'expect': 'equal',
     },
     'sector_side_link': {
