@@ -1,7 +1,7 @@
 Closure history
 ===============
 
-Wolfville-TM went from the first placement of its real RTL to the whole run of commit afae3c0 in
+Wolfville-TM went from the first placement of its real RTL to the whole run of commit a56df60 in
 the passes below, each with its own run record. ``runs/runs.csv`` lists every layout run with its
 slack.
 
@@ -33,6 +33,7 @@ ea27e00            +0.096     +0.209     +0.109     67.9, 318.5   PASS, PASS   r
 ad1295c            +0.091     +0.080     +0.112     68.1, 319.0   PASS, FAIL   search_deadline
 cc9715c            +0.094     +0.240     +0.087     68.0, 318.9   PASS, OPEN   search_deadline
 afae3c0            +0.085     +0.164     +0.112     68.0, 319.0   PASS, OPEN   search_deadline
+a56df60            +0.117     +0.217     +0.110     67.2, 316.5   OPEN, OPEN   search_margin
 ================== ========== ========== ========== ============= ============ ===============
 
 The freeze row is the sector at commit 33fba96 and the top at 85feb23.
@@ -139,6 +140,18 @@ at 25 of 30, where an analysis that had set survivor 21 aside no longer finished
 cc9715c, with the flow fixes, left it open under a ``tool:`` row with every project check passing.
 A search now opens before the u and v hits of ``c + 1`` are written, and each filing lane keeps its
 own copy of the internal index, which closed the top once more (whole run of afae3c0).
+
+Search margin
+-------------
+
+The search plans its jobs from its own bin's closure, the pair test packs the u slots as it packs
+the v slots, and the builder takes two accepted pairs a cycle, so the busiest sector's rate cuts no
+search at any LATENCY in the bench (``runs/search_margin.rst``). The deadline and frame stated
+before the RTL faults' mends were tried on this RTL and still lost triplets at the least LATENCY.
+A whole run of 94634d3 was stopped after the sector's sign-off failed its RTL check, which could
+not follow the builder's two-push FIFO, and its mutant check; the whole run of a56df60, with the
+builder's registers resting on the RTL check's random runs, left both levels open on their mutant
+checks alone, with every project check passing.
 
 The top's mutant check
 ----------------------

@@ -71,3 +71,7 @@ search_deadline,matcher,sign-off (whole run; mutants 25 of 30 under a tool: row)
 search_deadline,matcher,sign-off timing only (search start with the lanes' index copies),0.164,0,0.112,,,,c18ffcb,search_deadline.rst
 search_deadline,sector,sign-off (whole run),0.085,0,0.105,0,0,984320,afae3c0,search_deadline.rst
 search_deadline,matcher,sign-off (whole run; mutants 25 of 30 under a tool: row),0.164,0,0.112,0,0,601820,afae3c0,search_deadline.rst
+search_margin,sector,sign-off timing only (trial of 94634d3),0.079,0,0.089,,,,94634d3,search_margin.rst
+search_margin,matcher,sign-off timing only (trial of 94634d3),0.075,0,0.112,,,,94634d3,search_margin.rst
+search_margin,sector,sign-off (whole run; mutants 25 of 30 under a tool: row),0.117,0,0.099,0,0,971321,a56df60,search_margin.rst
+search_margin,matcher,sign-off (whole run; mutants 24 of 30 under a tool: row),0.217,0,0.110,0,0,599830,a56df60,search_margin.rst
