@@ -24,7 +24,7 @@ help:
 	@echo "make test      CI checks (see README)"
 	@echo "make model     protocol models (outside CI)"
 	@echo "make review-check  every run and step that the review table names exists"
-	@echo "make bench-seeds  the busy and reset runs at seeds 1 to 10"
+	@echo "make bench-seeds  the busy, reset and rated runs at seeds 1 to 10"
 	@echo "make signoff   both levels to GDS and sign-off"
 	@echo "make scan-flush  every scan chain of both final netlists shifted in simulation"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC of the top in build/handoff, checked (after make signoff)"

@@ -594,13 +594,13 @@ work on ``c + 1``.
 At the busiest sector's rate most of a search's tests are done before its
 work on ``c + 1`` may start, and a search ends when the lookups of ``c + 1``
 pairs and the x reads of early x hits of ``c + 1`` have landed and been
-tested: 3 to 10 core cycles after that edge, 6 in most searches (``make
-bench-load``, the rated run at the least LATENCY at seeds 1 to 4, on commit
-a09681b). In those runs the u and v arrays carried 1.71 reads and 1.95 writes
-a bunch, 92% of their slots, while the tester stepped in 49% of the cycles and
-the builder picked in 53% and held the tester 49 cycles in all. The least
-LATENCY's 18 core cycles from that edge leave a search 8 cycles more than the
-slowest that the bench measured. The arrays' slots, not the tests, are what
+tested: 3 to 9 core cycles after that edge, 6 in most searches (``make
+bench-load``, the rated run at the least LATENCY with LATE_WINDOW 1 to 5, seeds
+1 to 4, on commit 94634d3). In those runs the u and v arrays carried 1.63 reads
+and 1.93 writes a bunch, 89% of their slots, while the tester stepped in 47% of
+the cycles and the builder picked in 50% and held the tester 16 cycles in all.
+The least LATENCY's 18 core cycles from that edge leave a search 9 cycles more
+than the slowest that the bench measured. The arrays' slots, not the tests, are what
 would bind a deadline closer to the search's start.
 
 Access frame
@@ -965,8 +965,8 @@ The large register groups of the sector follow from the data flow:
 * Bucket cache: eight entries of a u and a v bucket, four 11-bit strips each,
   704 registers, and 64 slot-mask bits. The fine times are dropped because no
   search reads them.
-* FIFOs: the builder's output FIFO (16 entries of 34 bits, 544), its four-entry
-  test queue (4 x 134, 536) and the three write FIFOs (8 x 20 for x and
+* FIFOs: the builder's output FIFO (16 entries of 34 bits, 544), its two-entry
+  test queue (2 x 134, 268) and the three write FIFOs (8 x 20 for x and
   8 x 28 each for u and v, 608).
 * Triplet counts, 16 bins of 8 bits (128), and the read registers at the SRAM
   pins (64 for x and 44 each for u and v, whose fine bits are dropped).

@@ -17,73 +17,73 @@ the chip's owner are `doc/integration.rst`, and the run records are in `runs/`
 
 ## Status
 
-**The sector is signed off; the top is not, on its mutant check alone, under
+**Neither level is signed off: each is open on its mutant check alone, under
 a `tool:` row.** One `make signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit afae3c0 with an empty `build/` and environment gave SIGNOFF PASS at
-`sector` and SIGNOFF OPEN at `matcher`, where every check passed but the
-mutant check: 25 of the draw's 30 are caught and 26 are needed. Sign-off's own
-analysis had set the write-through survivor (writes that read through in a v
-array, which no output uses) aside on earlier RTL, but on this RTL it stops
-unfinished at its time limit, and the project's mutant proofs stand in
-(`tb/pending`). Every project check passed, the top's utilization included
-(54.1%), since the east corridor gave 38 sites to the east strip's rows. The
-figures are from that run (`runs/signoff.csv`, written by sign-off) unless a
-cell names another.
+commit a56df60 with an empty `build/` and environment gave SIGNOFF OPEN at
+`sector` and at `matcher`, where every check passed but the mutant checks
+(and the top's check of its levels, which follows the sector's). The
+sector's draw catches 25 of 30 against 26: sign-off did not set aside a
+survivor that the project's mutant proofs show equal to the design, and
+without it 25 of 29 are caught. The top's draw catches 24 of 30, one fewer
+than before: a new survivor in the builder's end-marker join has no proof or
+bench case yet, so that even with the project's proofs standing in for four
+other survivors the top's check falls short (`tb/pending`). Every project check passed. The figures are from that run
+(`runs/signoff.csv`, written by sign-off) unless a cell names another.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.085 ns | +0.164 ns |
-| hold and removal, every mode, fast and slow | >= 0 ns | +0.105 ns | +0.112 ns |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.117 ns | +0.217 ns |
+| hold and removal, every mode, fast and slow | >= 0 ns | +0.099 ns | +0.110 ns |
 | slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | pass |
-| clock-path slew, every clock pin, both modes (project check) | <= 0.23 ns | | 0.157 ns slow, 0.121 ns typ, 0.098 ns fast |
-| flat timing across the hierarchy (project check) | >= 0 ns | | +0.164 ns setup, +0.112 ns hold |
+| clock-path slew, every clock pin, both modes (project check) | <= 0.23 ns | | 0.136 ns slow, 0.088 ns typ, 0.057 ns fast |
+| flat timing across the hierarchy (project check) | >= 0 ns | | +0.191 ns setup, +0.107 ns hold |
 | utilization (project check) | 52% sector, 54% top, 3 points either way | 53.3% | 54.1% |
-| routing use of the top's strips (project check) | <= 85% of track length | | 54.1% (Metal4, east strip) |
+| routing use of the top's strips (project check) | <= 85% of track length | | 52.2% (Metal4, east strip) |
 | DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
 | scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.028% | 0.091% |
-| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of an earlier pass) | 68.0 mW (clock tree 15.8 mW) | 319.0 mW with the sectors |
-| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 47,130 | 23,059 |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.033% | 0.082% |
+| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of an earlier pass) | 67.2 mW (clock tree 15.3 mW) | 316.5 mW with the sectors |
+| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 48,008 | 23,020 |
 | outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
 | coverage, lines and branches | >= 90% | 100%, 99.3% | 100%, 99.4% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 26, 17 | **25**, 19 (`tool:` row) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | **25**, 17 (`tool:` row) | **24**, 19 (`tool:` row) |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
-| lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`); within the 20 core cycles from the core edge that may start the search that sign-off's run allows |
+| lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`); within the 20 core cycles from the edge that lets the search's work on `c + 1` start, and lone late x hits within 17 (8 to the first test and 9 after it), in the latency run of sign-off's bench |
 
 ### Clock domains
 
 Every clock of both modes, timed flat over the register and SRAM clock pins of
 both levels (`make clock-skew`, `make crossing-skew`), in the whole run of
-afae3c0. Insertion is the latest arrival and skew the spread; the limits are
+a56df60. Insertion is the latest arrival and skew the spread; the limits are
 5.9 ns and 0.7 ns.
 
 | mode | clock | sinks | insertion slow / fast (ns) | skew slow / fast (ns) |
 |---|---|---|---|---|
-| func | `clk_core` | 37,598 (16 SRAMs) | 3.288 / 1.446 | 0.469 / 0.243 |
-| func | `clk_hit` | 867 | 2.927 / 1.225 | 0.269 / 0.121 |
-| func | `clk_bx` | 425 | 2.830 / 1.252 | 0.192 / 0.157 |
-| func | `clk_ring` | 229 | 0.816 / 0.346 | 0.027 / 0.017 |
-| shift | `clk_scan` | 39,119 (16 SRAMs) | 3.288 / 1.446 | 0.650 / 0.350 |
-| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 182,125 pairs | | 0.520 / 0.210 |
+| func | `clk_core` | 36,898 (16 SRAMs) | 3.053 / 1.340 | 0.331 / 0.135 |
+| func | `clk_hit` | 867 | 2.762 / 1.164 | 0.164 / 0.073 |
+| func | `clk_bx` | 425 | 2.790 / 1.193 | 0.246 / 0.085 |
+| func | `clk_ring` | 229 | 0.827 / 0.349 | 0.015 / 0.006 |
+| shift | `clk_scan` | 38,419 (16 SRAMs) | 3.053 / 1.340 | 0.510 / 0.250 |
+| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 182,765 pairs | | 0.399 / 0.168 |
 
 ### Closed and open
 
-- Closed: nine of the ten RTL faults found against the specification (late-hit window at the pins, lagging merge, bunch numbers of a lagging merge, DERAND_DROP count, waiting end markers, width 8, realignment numbering, ring access after `rst_n`, held access and read data under a reset), each with a bench case (`runs/rtl_faults.rst`, `runs/search_rate.rst`); the figures that moved stand in `doc/interface.rst` and `doc/plan.rst`.
-- Closed: the top's utilization (54.1%), with the east corridor at 41.76 um (`runs/search_deadline.rst`).
-- Closed: the points of the specification that a reader had to guess, and the plan's grid sentence.
-- Open: fault 6, the search rate, in part. The deadline now comes at `LATENCY + 2` and the frame latency is `LATENCY + 6`, so the least LATENCY leaves every search 18 core cycles, and a search opens before the u and v hits of `c + 1` are written, so a lone search is first tested within 8 core cycles (`lone_first_test` in `make bench`). At the least LATENCY the busiest sector's rate still cuts a search in a few draws at other seeds (`rated_least_latency` in `make bench-seeds`, `tb/pending`; `runs/search_deadline.rst`).
-- Open: the top's mutant check, 25 of 30 (`tool:` row in `tb/pending`, with `make mutant-proofs` standing in).
-- Open: both power figures are just over an earlier pass's own targets (68.0 against 67 mW, 319.0 against 316 mW); sign-off's power check passes.
-- Open: the 28 flops kept out of the scan chains, and scan capture, which has no constraints; the bench-model limits and the busy run's stimulus at seed 7, listed in `tb/pending`.
+- Closed: fault 6 of the RTL faults found against the specification, the search rate at the busiest sector's load. A search plans its jobs from its own bin's closure and only its work on `c + 1` waits for `c + 1`, the pair test packs the u slots as it packs the v slots, and the builder takes two accepted pairs a cycle, so at that load the tester and the builder are busy about half the time. `rated_default_latency`, `rated_least_latency` (LATE_WINDOW 1 to 5) and the sector bench's `rated` run pass at seeds 1 to 10 (`make bench-seeds`; `runs/search_margin.rst`).
+- Closed: the other nine RTL faults found against the specification, each with a bench case (`runs/rtl_faults.rst`, `runs/search_rate.rst`), and the top's utilization (54.1%; `runs/search_deadline.rst`).
+- Closed: the points of the specification that a reader had to guess, the plan's grid sentence, and the sentence that said an end marker is never dropped.
+- Open: the trigger frame and search deadline that the interface stated before those mends. The frame of bunch `c` comes during internal bunch `c + LATENCY + 6` and the cut at `n = c + LATENCY + 2`, against `LATENCY + 4` and `LATENCY`. With both moved back on this RTL, the busiest sector's rate still lost triplets at the least LATENCY (2 of 10 seeds at the top, 5 of 10 in the sector bench): the u and v arrays spend about 89% of their slots at that load, and no stage of the hit path from the pins could be removed (`runs/search_margin.rst`). The bench takes the cut's place from one constant (`CUT_PAST_LATENCY`).
+- Open: the mutant checks of both levels, 25 of 30 at the sector and 24 of 30 at the top (`tool:` rows in `tb/pending`, with `make mutant-proofs` standing in).
+- Open: both power figures are just over an earlier pass's own targets (67.2 against 67 mW, 316.5 against 316 mW); sign-off's power check passes.
+- Open: the 28 flops kept out of the scan chains, and scan capture, which has no constraints; the bench-model limits and the busy run's stimulus at seed 10, listed in `tb/pending`.
 
 ## Release
 
 Release 1.0 is commit cdcabfd, **not signed off** (SIGNOFF OPEN at both levels,
 on the mutant check), with its figures and hand-off views in
 `runs/release_1_0.rst`; it stays buildable from that commit. No later release
-is named: commit afae3c0 is open at the top on its mutant check, and
+is named: commit a56df60 is open at both levels on their mutant checks, and
 `signoff run --release` was not run on it.
 
 ## Tools
@@ -106,10 +106,11 @@ needs rumur (Debian package `rumur`). CI runs `make test`.
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
 | `make handoff`, `make handoff-selftest` | after `make signoff`: the top's views in `build/handoff` with a manifest and their check; the check on faulty copies |
 | `make scan-flush`, `make scan-flush-selftest` | every scan chain of both final netlists shifted in the simulator; the flush on faulty netlist copies |
-| `make bench`, `make bench-seeds`, `make bench-sim` | the twelve bench runs of sign-off's bench, `rated_least_latency` and `lone_first_test`, in Verilator with the pair-test and ring handshake probes, the sector bench's two runs and the check that the sector refuses `SEARCH_WIDTH` 8; the busy, reset and `rated_least_latency` runs at seeds 1 to 10; the short four-state run, which also fails on the simulator's own error status |
+| `make bench`, `make bench-seeds`, `make bench-sim` | the twelve bench runs of sign-off's bench, `rated_default_latency`, `rated_least_latency`, `lone_frame` and `lone_first_test`, in Verilator with the pair-test and ring handshake probes, the sector bench's three runs and the check that the sector refuses `SEARCH_WIDTH` 8; the busy, reset, `rated_default_latency`, `rated_least_latency` and sector `rated` runs at seeds 1 to 10; the short four-state run, which also fails on the simulator's own error status |
+| `make bench-load` | the busiest sector's load measured by a probe in the sector: the arrays' slots, the tester's steps, the builder's picks and when each search ends (`runs/search_margin.rst`) |
 | `make bcr-gates` | the bcr run with `+frames` on the final netlists (`runs/bcr_frames.rst`) |
 | `make review-check` | every bench run, case, make target and pending row that the review table names exists |
-| `make model`, `make mutant-proofs` | the protocol models, and proofs of the mutants that no output shows (both outside CI) |
+| `make model`, `make model-selftest`, `make mutant-proofs` | the protocol models, each model's wrong rules that it must catch, and proofs of the mutants that no output shows (all outside CI) |
 | `make sizes`, `make pictures` | synthesis by search width and by unit; the layout pictures in `doc/` |
 
 `build/` holds every output; it may be a link to a cache folder.
