@@ -25,6 +25,8 @@ module bucket_writer #(
   output logic                   written,
   output logic [3:0]             written_bin,
   output logic                   bucket_full,
+  output logic                   stored,
+  output logic [7:0]             stored_address,
   output logic [63:0]            read_data
 );
 
@@ -217,6 +219,10 @@ module bucket_writer #(
       request_address <= read_address;
     end
   end
+
+  // The array takes a write in the cycle after the stage owns its slot.
+  assign stored = request_enable && request_write;
+  assign stored_address = request_address;
 
   // The hit goes to all four slots and the mask picks one, so only a slot register is kept.
   always_comb begin

@@ -2,9 +2,7 @@
 
 module dispatch_bus (
     input  logic        clk_main,
-    input  logic        clk_hit,
     input  logic        rst_core_n,
-    input  logic        rst_hit_n,
     input  logic        hit_edge_next,
     input  logic        in_valid,
     input  logic [10:0] in_strip,
@@ -34,17 +32,16 @@ module dispatch_bus (
         end
     end
 
-    // BUS REGISTERS
-    always_ff @(posedge clk_hit or negedge rst_hit_n) begin
-        if (!rst_hit_n) begin
-            bus_data <= 40'd0;
-            bus_valid <= 8'd0;
-        end else begin
-            bus_data <= {in_strip, in_bin, in_fine, held_word};
-            for (int k = 0; k < 4; k++) begin
-                bus_valid[2 * k] <= held_targets[k];
-                bus_valid[2 * k + 1] <= in_mask[k];
-            end
+    // BUS
+    // Word 0 from its holding register and word 1 straight from the filing register go to the
+    // sectors, whose port registers take both at the clk_hit edge that ends the second core
+    // cycle, one core period after word 1 was filed.
+    assign bus_data = {in_strip, in_bin, in_fine, held_word};
+
+    always_comb begin
+        for (int k = 0; k < 4; k++) begin
+            bus_valid[2 * k] = held_targets[k];
+            bus_valid[2 * k + 1] = in_mask[k];
         end
     end
 

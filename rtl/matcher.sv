@@ -284,9 +284,7 @@ module matcher (
 
         dispatch_bus u_dispatch_bus (
             .clk_main      (clk_main),
-            .clk_hit       (clk_hit),
             .rst_core_n    (rst_region_n[14 + p]),
-            .rst_hit_n     (rst_hit_n),
             .hit_edge_next (hit_edge_next),
             .in_valid      (filed_valid[p]),
             .in_strip      (filed_strip[p]),

@@ -28,6 +28,8 @@ module pair_scheduler #(
   input  logic                           x_slot,
   input  logic [2:0]                     x_fill,
   input  logic [63:0]                    x_bucket,
+  input  logic                           x_stored,
+  input  logic [7:0]                     x_stored_address,
   output logic                           u_wanted,
   output logic                           u_read,
   output logic [7:0]                     u_address,
@@ -117,6 +119,8 @@ module pair_scheduler #(
   logic [JOBS-1:0]                  empty;
   logic [JOBS-1:0]                  x_issued;
   logic [JOBS-1:0]                  x_done;
+  logic [JOBS-1:0]                  x_round;
+  logic [JOBS-1:0]                  x_stale;
   logic [JOBS-1:0][3:0]             hits;
   logic [JOBS-1:0][3:0][15:0]       x_hit;      // strip and fine time
   logic [JOBS-1:0][3:0][12:0]       product;    // (scale_x * strip) >> 8
@@ -149,8 +153,10 @@ module pair_scheduler #(
   // X READS
   // One x bucket per job, oldest job first, in any slot that the x array offers. The choice
   // is made a cycle ahead, so the address and the request come from flops. A job of early x
-  // hits of c + 1 reads its bucket only once the sequencer has let the search's work on c + 1
-  // go, which holds until the job has gone, so the choice never goes stale.
+  // hits of c + 1 reads its bucket as soon as it is planned. An x hit that the array takes
+  // into a job's bucket after the job's read makes the read stale: the job reads the bucket
+  // again, and the data of the stale read is let go (the job's read round). Only a bucket of
+  // c + 1 can still take hits when its job is planned.
   logic [JOBS-1:0]            x_wanted;
   logic [RING_WIDTH:0]        x_choice;
   logic                       x_next_valid;
@@ -160,6 +166,7 @@ module pair_scheduler #(
   logic [2:0][RING_WIDTH-1:0] x_pipe_job;
   logic [2:0][1:0]            x_pipe_epoch;
   logic [2:0][2:0]            x_pipe_fill;
+  logic [2:0]                 x_pipe_round;
   logic                       x_back;
   logic [RING_WIDTH-1:0]      x_back_job;
 
@@ -167,15 +174,13 @@ module pair_scheduler #(
   assign x_wanted_any = x_next_valid;
   assign x_read = x_live && x_slot;
 
-  logic [JOBS-1:0] x_waits;
-
   always_comb begin
     for (int j = 0; j < JOBS; j++) begin
-      x_waits[j] = (kind[j] == KIND_ABOVE) && (bin[j] == search_bin) && !(above_closed && above_x_written);
+      x_stale[j] = x_stored && busy[j] && x_issued[j] && (x_stored_address == {x_bin(bin[j], kind[j]), position[j]});
     end
   end
 
-  assign x_wanted = busy & ~empty & ~x_issued & ~x_waits & ~((JOBS'(x_read)) << x_job);
+  assign x_wanted = busy & ~empty & ~x_issued & ~((JOBS'(x_read)) << x_job);
   assign x_choice = oldest(x_wanted, head);
 
   // A job planned in this cycle is chosen from the next one on, which keeps the planner's
@@ -203,16 +208,19 @@ module pair_scheduler #(
       x_pipe_job <= '0;
       x_pipe_epoch <= '0;
       x_pipe_fill <= '0;
+      x_pipe_round <= '0;
     end else begin
       x_pipe_valid <= {x_pipe_valid[1:0], x_read};
       x_pipe_job <= {x_pipe_job[1:0], x_job};
       x_pipe_epoch <= {x_pipe_epoch[1:0], epoch[x_job]};
       x_pipe_fill <= {x_pipe_fill[1:0], x_fill};
+      x_pipe_round <= {x_pipe_round[1:0], x_round[x_job]};
     end
   end
 
   assign x_back_job = x_pipe_job[2];
-  assign x_back = x_pipe_valid[2] && busy[x_back_job] && (epoch[x_back_job] == x_pipe_epoch[2]);
+  assign x_back = x_pipe_valid[2] && busy[x_back_job] && (epoch[x_back_job] == x_pipe_epoch[2])
+                  && (x_round[x_back_job] == x_pipe_round[2]);
 
   // Hits of the job's half of the bunch are kept as the bucket lands. scale_x * x is formed
   // once per hit over two cycles, from partial products of the strip's upper five and lower
@@ -224,6 +232,7 @@ module pair_scheduler #(
   logic             sum_valid;
   logic [RING_WIDTH-1:0] sum_job;
   logic [1:0]       sum_epoch;
+  logic             sum_round;
   logic [3:0][12:0] sum_product;
   logic             sum_back;
 
@@ -254,6 +263,7 @@ module pair_scheduler #(
       sum_valid <= 1'b0;
       sum_job <= '0;
       sum_epoch <= '0;
+      sum_round <= 1'b0;
     end else begin
       for (int i = 0; i < 4; i++) begin
         upper_partial[i] <= scale_local[i] * x_bucket[16 * i + 11 +: 5];
@@ -262,6 +272,7 @@ module pair_scheduler #(
       sum_valid <= x_back;
       sum_job <= x_back_job;
       sum_epoch <= x_pipe_epoch[2];
+      sum_round <= x_pipe_round[2];
     end
   end
 
@@ -271,7 +282,7 @@ module pair_scheduler #(
     end
   end
 
-  assign sum_back = sum_valid && busy[sum_job] && (epoch[sum_job] == sum_epoch);
+  assign sum_back = sum_valid && busy[sum_job] && (epoch[sum_job] == sum_epoch) && (x_round[sum_job] == sum_round);
 
   // PAIR READS
   // The oldest job with a pair to find looks it up; a miss reads u and v together into a
@@ -297,7 +308,7 @@ module pair_scheduler #(
 
   // A pair whose bin still has u or v hits on the way to the arrays is looked up again in the
   // next cycle, so that its reads follow the last writes. Only a side pair of c + 1 can wait,
-  // and it also waits until the sequencer lets the search's work on c + 1 go.
+  // and it also waits until c + 1 is closed.
   assign pair_live = pair_next_valid && busy[pair_job] && !pair_pending[key_bin]
                      && !((key_bin == search_bin + 4'd1) && !above_closed)
                      && (pair_is_side ? !side_linked[pair_job] : !centre_linked[pair_job]);
@@ -534,6 +545,21 @@ module pair_scheduler #(
     end
   end
 
+  // X HITS OF C + 1 SETTLED
+  // A job of early x hits of c + 1 is tested only once c + 1 is closed and none of its x hits
+  // is on the way to the array. The flag is registered, so it trails the last x hit's pending
+  // count by a cycle, the cycle in which the array takes that hit; the read that the hit made
+  // stale has been let go by then, and the job reads its bucket again.
+  logic above_x_settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_x_settled <= 1'b0;
+    end else begin
+      above_x_settled <= above_closed && above_x_written;
+    end
+  end
+
   // HEAD JOB
   // Its tasks are hit by quadrant (centre pair, u of the side pair, v of the side pair),
   // and at width 8 each quadrant in two halves of the u bucket.
@@ -569,9 +595,12 @@ module pair_scheduler #(
   logic head_summing;
 
   assign head_summing = sum_back && (sum_job == head_job);
+  logic head_x_settled;
+
+  assign head_x_settled = !((kind[head_job] == KIND_ABOVE) && (bin[head_job] == search_bin) && !above_x_settled);
   assign head_ready = busy[head_job]
                       && (empty[head_job]
-                          || ((x_done[head_job] || head_summing)
+                          || ((x_done[head_job] || head_summing) && head_x_settled
                               && centre_linked[head_job] && arrived[centre_entry[head_job]]
                               && (!side[head_job] || (side_linked[head_job] && arrived[side_entry[head_job]]))));
 
@@ -656,7 +685,7 @@ module pair_scheduler #(
   end
 
   assign tester_distance = bunch - tester_bin;
-  assign deadline = bunch_seen && ({1'b0, tester_distance} > {1'b0, cfg_latency} + 5'd1) && (tester_distance <= 4'd14);
+  assign deadline = bunch_seen && (tester_distance >= cfg_latency) && (tester_distance <= 4'd14);
 
   // A cut never waits for the builder, because a late cut holds up the cuts behind it until
   // a bin passes distance 14 uncut and is searched a full turn late. A held test of the bin
@@ -710,6 +739,7 @@ module pair_scheduler #(
       empty <= '0;
       x_issued <= '0;
       x_done <= '0;
+      x_round <= '0;
       hits <= '0;
       x_hit <= '0;
       product <= '0;
@@ -727,6 +757,7 @@ module pair_scheduler #(
         x_issued[x_job] <= 1'b1;
       end
 
+
       if (x_back) begin
         hits[x_back_job] <= back_hits;
         x_hit[x_back_job] <= x_bucket;
@@ -735,6 +766,15 @@ module pair_scheduler #(
       if (sum_back) begin
         x_done[sum_job] <= 1'b1;
         product[sum_job] <= sum_product;
+      end
+
+      // A stale read is let go, also when its data arrives in the same cycle.
+      for (int j = 0; j < JOBS; j++) begin
+        if (x_stale[j]) begin
+          x_issued[j] <= 1'b0;
+          x_done[j] <= 1'b0;
+          x_round[j] <= !x_round[j];
+        end
       end
 
       if (link && pair_is_side) begin

@@ -25,7 +25,7 @@ module search_sequencer (
   output logic         bin_clear,
   output logic [3:0]   bin_clear_bin,
   output logic [3:0]   search_bin,
-  output logic         above_closed_early,
+  output logic         above_closed,
   output logic         above_x_written
 );
 
@@ -39,12 +39,10 @@ module search_sequencer (
   logic [3:0]  bin_below;
   logic [3:0]  bin_above;
   logic [3:0]  seen_bunch;
-  logic        bunch_stepped;
   logic [63:0] planned;
   logic [3:0]  distance;
   logic        settled;
   logic        open;
-  logic        above_closed;
   logic        final_part;
   logic [15:0] bin_pending;
   logic        cut_here;
@@ -52,15 +50,13 @@ module search_sequencer (
 
   // BIN CLEAR
   // When the bunch number steps to m, the bin of bunch m is cleared in the next cycle. The
-  // first hit of bunch m reaches the sector a bunch later, and the last write of bunch
-  // m - 16 has been made by then even from a full write FIFO at LATE_WINDOW 5.
+  // first hit of bunch m enters the port registers at the edge after the clear, and the last
+  // write of bunch m - 16 has been made by then even from a full write FIFO at LATE_WINDOW 5.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       seen_bunch <= 4'd14;
-      bunch_stepped <= 1'b0;
     end else begin
       seen_bunch <= bunch;
-      bunch_stepped <= bin_clear;
     end
   end
 
@@ -68,22 +64,23 @@ module search_sequencer (
   assign bin_clear_bin = bunch;
 
   // START CONDITION
-  // Bin b is closed from the second core edge after n reaches b + LATE_WINDOW + 1, when its
-  // last hits are in the port registers. The search of c plans its jobs once bin c is closed,
-  // the deadline of c has not passed, and no hit of c - 1 or c is still on its way to the
-  // arrays. Its work on bin c + 1 waits until c + 1 is closed and no x hit of c + 1 is waiting:
-  // only then does it plan its last job, so that an early x hit of c + 1 that arrives late
-  // still gets its job, and only then may the scheduler look up pairs of c + 1 and read the x
-  // hits of c + 1 for the search's jobs.
+  // Bin b is closed from the core edge at which n reaches b + LATE_WINDOW + 1, the edge at which
+  // its last hits enter the port registers. The search of c plans its jobs once bin c is
+  // closed, the deadline of c has not passed, and no hit of c - 1 or c is still on its way to
+  // the arrays. Its work on bin c + 1 waits until c + 1 is closed and no x hit of c + 1 is
+  // waiting: only then does it plan its last job, so that an early x hit of c + 1 that arrives
+  // late still gets its job. The scheduler tests the pairs and x hits of c + 1 only once c + 1
+  // is closed and nothing of it is waiting. At LATE_WINDOW 0 the bin of c + 1 is the one that
+  // is cleared for reuse in the cycle after n reaches c + 1, so the search does not plan in
+  // that cycle, when the bin's flags are those of the bunch before.
   assign bin_below = search_bin - 4'd1;
   assign bin_above = search_bin + 4'd1;
   assign distance = bunch - search_bin;
-  assign settled = !bin_clear && !bunch_stepped;
+  assign settled = !(bin_clear && (bin_clear_bin == bin_above));
   assign bin_pending = x_pending | u_pending | v_pending;
-  assign open = (distance >= cfg_late_window + 4'd1) && ({1'b0, distance} <= {1'b0, cfg_latency} + 5'd1)
-                && ((distance != cfg_late_window + 4'd1) || settled)
+  assign open = (distance >= cfg_late_window + 4'd1) && (distance < cfg_latency) && settled
                 && !bin_pending[bin_below] && !bin_pending[search_bin];
-  assign above_closed = (distance >= cfg_late_window + 4'd2) && ((distance != cfg_late_window + 4'd2) || settled);
+  assign above_closed = (distance >= cfg_late_window + 4'd2);
   assign final_part = above_closed && !x_pending[bin_above];
   assign cut_here = cut && (cut_bin == search_bin);
 
@@ -179,42 +176,7 @@ module search_sequencer (
   // A cut search is left at once; its end marker comes from the tester.
   assign advance = (job_valid && job_last) || cut_here;
 
-  // The scheduler takes the closing of c + 1 from a register that is formed a cycle ahead, so
-  // that its lookups see it in the same cycle as the sequencer. A bin at distance
-  // LATE_WINDOW + 2 closes in the cycle after the one in which the step was seen, and a bunch
-  // step at the next edge only moves a bin further. After the search moves on, the register
-  // starts again from the new bin's next cycle; the jobs of a bin that the search has left are
-  // free anyway. The x hits of c + 1 are judged in the cycle itself, since the last of them
-  // enter the port registers at the closing edge. Distance 15 lies past every deadline and
-  // wraps to 0 at the next step, so it is left out of the forecast.
-  logic above_closed_next;
-
-  assign above_closed_next = ((distance >= cfg_late_window + 4'd3) && (distance <= 4'd14))
-                             || ((distance == cfg_late_window + 4'd2) && (settled || bunch_stepped));
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      above_closed_early <= 1'b0;
-    end else begin
-      above_closed_early <= above_closed_next && !advance;
-    end
-  end
-
   assign above_x_written = !x_pending[bin_above];
-
-  // The forecast holds but in the cycle after LATE_WINDOW is rewritten.
-  logic [3:0] seen_window;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      seen_window <= 4'd0;
-    end else begin
-      seen_window <= cfg_late_window;
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n)
-                   !(above_closed_early && !above_closed && (seen_window == cfg_late_window)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -202,6 +202,8 @@ module sector #(
   logic [63:0]  x_bucket;
   logic [63:0]  u_bucket;
   logic [63:0]  v_bucket;
+  logic         x_stored;
+  logic [7:0]   x_stored_address;
 
   bucket_writer #(.STEREO(1'b0)) u_writer_x (
     .clk          (clk_core),
@@ -226,6 +228,8 @@ module sector #(
     .written      (x_written),
     .written_bin  (x_written_bin),
     .bucket_full  (bucket_full[0]),
+    .stored       (x_stored),
+    .stored_address (x_stored_address),
     .read_data    (x_bucket)
   );
 
@@ -252,6 +256,8 @@ module sector #(
     .written      (),
     .written_bin  (),
     .bucket_full  (bucket_full[1]),
+    .stored       (),
+    .stored_address (),
     .read_data    (u_bucket)
   );
 
@@ -278,6 +284,8 @@ module sector #(
     .written      (),
     .written_bin  (),
     .bucket_full  (bucket_full[2]),
+    .stored       (),
+    .stored_address (),
     .read_data    (v_bucket)
   );
 
@@ -322,7 +330,7 @@ module sector #(
     .bin_clear       (bin_clear),
     .bin_clear_bin   (bin_clear_bin),
     .search_bin      (search_bin),
-    .above_closed_early (above_closed),
+    .above_closed    (above_closed),
     .above_x_written (above_x_written)
   );
 
@@ -396,6 +404,8 @@ module sector #(
     .x_slot         (x_slot),
     .x_fill         (x_read_fill),
     .x_bucket       (x_bucket),
+    .x_stored       (x_stored),
+    .x_stored_address (x_stored_address),
     .u_wanted       (u_wanted),
     .u_read         (u_read),
     .u_address      (u_address),

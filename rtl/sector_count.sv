@@ -43,11 +43,11 @@ module sector_count (
 
   // REPORT
   // The bin whose deadline came with the previous bunch edge is final now.
-  assign report_bin = bunch - cfg_latency - 4'd2;
+  assign report_bin = bunch - cfg_latency;
 
   // A bin takes accepted pairs only up to its deadline, whose bunch ends with the report.
   assert property (@(posedge clk_core) disable iff (!rst_core_n)
-                   !(add && (add_amount != '0) && ({1'b0, 4'(bunch - add_bin)} > {1'b0, cfg_latency} + 5'd2)));
+                   !(add && (add_amount != '0) && (4'(bunch - add_bin) > cfg_latency)));
 
   always_ff @(posedge clk_bx or negedge rst_bx_n) begin
     if (!rst_bx_n) begin

@@ -20,13 +20,13 @@ module trigger_count (
     logic       due;
     logic       due_now;
 
-    // The counted bunch is the newest one with the sectors' bin. It lies LATENCY + 5 bunches
-    // before the current one, 10 to 17, so a bin 0 or 1 behind the current one stands for 16 or 17.
+    // The counted bunch is the newest one with the sectors' bin. It lies LATENCY + 3 bunches
+    // before the current one, 8 to 15, so the bin's distance is its age.
     assign counted_bin = count_bin[3:0];
 
     assign counted_gap = internal_index[3:0] - counted_bin;
 
-    assign counted_age = (counted_gap <= 4'd1) ? {1'b1, counted_gap} : {1'b0, counted_gap};
+    assign counted_age = {1'b0, counted_gap};
 
     assign counted_record = internal_index - counted_age;
 
@@ -35,10 +35,10 @@ module trigger_count (
     assign saturated = (sum > 10'd255) ? 8'd255 : sum[7:0];
 
     // FIRST FRAME
-    // The frame loaded at the edge that starts internal bunch LATENCY + 6 is the first one that
+    // The frame loaded at the edge that starts internal bunch LATENCY + 4 is the first one that
     // counts a bunch after the alignment. The compare is an order, not an equality, so that a
     // LATENCY lowered after the alignment past the current bunch starts the frames at once.
-    assign due_now = due | ({1'b0, internal_index} + 6'd1 >= {2'd0, latency} + 6'd6);
+    assign due_now = due | ({1'b0, internal_index} + 6'd1 >= {2'd0, latency} + 6'd4);
 
     always_ff @(posedge clk_bx or negedge rst_bx_n) begin
         if (!rst_bx_n) begin

@@ -189,7 +189,7 @@ module triplet_merge (
 
     // LAGGING MERGE
     // The lag is counted from the bunch whose search deadline is passing (internal index less
-    // LATENCY + 4), so a bunch costs no lag while it is searched. From 8 bunches behind, the
+    // LATENCY + 2), so a bunch costs no lag while it is searched. From 8 bunches behind, the
     // merge takes the head triplet of every sector at once, forwards the winner and drops the
     // rest. That catches up an excess spread over the sectors before an output FIFO fills,
     // but not one that sits in a single sector. The merge therefore forwards nothing once its
@@ -198,13 +198,13 @@ module triplet_merge (
         if (!rst_n) begin
             bunch_seen <= 1'b0;
             bunches_open <= 7'd0;
-            lag_limit <= 6'd20;
+            lag_limit <= 6'd18;
             lagging <= 1'b0;
             overdue <= 1'b0;
         end else begin
             bunch_seen <= internal_index[0];
             bunches_open <= close ? open_started - 7'd1 : open_started;
-            lag_limit <= {2'd0, latency} + 6'd12;
+            lag_limit <= {2'd0, latency} + 6'd10;
             lagging <= close ? (open_started > {1'b0, lag_limit}) : (open_started >= {1'b0, lag_limit});
             overdue <= close ? (open_started > 7'd30) : (open_started >= 7'd30);
             open_index : assert (bunches_open[4:0] + {4'd0, bunch_started} == internal_index - current_bin);
