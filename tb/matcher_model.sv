@@ -4,7 +4,7 @@ package matcher_model_pkg;
   // c + LATENCY + CUT_PAST_LATENCY, and the frame of bunch c is driven during
   // internal bunch c + LATENCY + 4 + CUT_PAST_LATENCY (plan, Deadline and
   // Trigger count).
-  localparam int CUT_PAST_LATENCY = 2;
+  localparam int CUT_PAST_LATENCY = 0;
 
   // REGISTER MAP
   localparam int REG_CONTROL     = 'h0000;
@@ -769,8 +769,8 @@ package matcher_model_pkg;
         // c opens once c is closed. A position with a late x hit of c or an
         // early one of c + 1 waits until c + 1 is closed too, and so do the
         // positions after it and the end marker.
-        open_bin = edge_estimate(bunch + late_window + 3) + 2;
-        open_next = edge_estimate(bunch + late_window + 4) + 2;
+        open_bin = edge_estimate(bunch + late_window + 3);
+        open_next = edge_estimate(bunch + late_window + 4);
         at = (search_end[s] > open_bin) ? search_end[s] : open_bin;
         for (int p = 0; p < 16; p++) begin
           matcher_bucket x_here;
@@ -836,7 +836,7 @@ package matcher_model_pkg;
       // may lose any of its triplets to DERAND_DROP.
       begin
         longint merge_start;
-        merge_start = edge_estimate(bunch + late_window + 4) + 2;
+        merge_start = edge_estimate(bunch + late_window + 4);
         if (merge_end > merge_start) merge_start = merge_end;
         merge_end = merge_start + group.triplet.size();
         foreach (search_end[s]) if (search_end[s] > merge_end) merge_end = search_end[s];

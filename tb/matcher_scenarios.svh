@@ -1315,7 +1315,7 @@
       int bunch;
       longint start_edge;
       bunch = internal_of(lone_bunch[i]);
-      start_edge = pulse_edge[bunch + model.late_window + 4] + 2;
+      start_edge = pulse_edge[bunch + model.late_window + 4];
       foreach (model.matched[j])
         if (model.matched[j].matched_bunch == bunch && model.matched[j].data[31:21] == 11'(lone_x[i])) begin
           longint delay;
@@ -1357,7 +1357,7 @@
         longint start_edge;
         longint offered;
         c = internal_of(bunch[k]);
-        start_edge = pulse_edge[c + late_window + 4] + 2;
+        start_edge = pulse_edge[c + late_window + 4];
         offered = -1;
         foreach (model.matched[j])
           if (model.matched[j].matched_bunch == c && model.matched[j].data[31:21] == 11'(x[k])
@@ -2055,7 +2055,7 @@
       foreach (x[k]) begin
         longint start_edge;
         longint first;
-        start_edge = pulse_edge[internal_of(bunch[k]) + late_window + 4] + 2;
+        start_edge = pulse_edge[internal_of(bunch[k]) + late_window + 4];
         first = -1;
         foreach (accept_x[i])
           if (accept_x[i] == x[k] && accept_edge[i] >= start_edge - 8 && (first < 0 || accept_edge[i] < first))
@@ -2200,7 +2200,7 @@
                      {REG_LATE_WINDOW, REG_LATENCY, REG_TOLERANCE},
                      {late_window, late_window + LATENCY_ABOVE_WINDOW, 63}, 0);
       if (CUT_PAST_LATENCY == 0) begin
-        search_at_deadline(late_window % 4, (late_window == 0) ? 3 : 4, 1, 2, 2, 1);
+        search_at_deadline(late_window % 4, 3, (late_window == 0) ? 1 : 2, (late_window == 0) ? 2 : 3, 2, 1);
         search_at_deadline((late_window + 1) % 4, 4, 1, 4, 4, 0);
       end else begin
         search_at_deadline(late_window % 4, (late_window == 0) ? 3 : 4, (late_window == 0) ? 2 : 1, 4, 2, 1);

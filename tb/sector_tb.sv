@@ -234,7 +234,7 @@ module sector_tb #(
   // c + LATENCY + CUT_PAST_LATENCY (plan, Deadline), and is reported from the next, so during
   // internal bunch I the sector reports bin I - LATENCY - 3 - CUT_PAST_LATENCY. Bins before the
   // first counted one report 0.
-  localparam int CUT_PAST_LATENCY = 2;
+  localparam int CUT_PAST_LATENCY = 0;
   int expected_count[int];
   int reports_checked = 0;
 
@@ -353,7 +353,8 @@ module sector_tb #(
   // and two to four v hits at its position in its bin and in its second bin.
   // Strips nine apart accept only pairs of the same index, and the index sets
   // are drawn so that one to four pairs are accepted. Hits of bin b are sent
-  // during internal bunch b + 3, the first in which the top presents them.
+  // during internal bunch b + 3, a bunch after the first in which the top
+  // presents them.
   localparam int LATENCY_ABOVE_WINDOW = 5;  // least LATENCY is LATE_WINDOW plus this
 
   function automatic bit [3:0] index_set();
@@ -429,9 +430,9 @@ module sector_tb #(
   // at random, with an accepted u and v pair in its own bunch and another in
   // its second bunch, at EDGE_WINDOW 0. The top presents every hit in the first
   // hit cycle of its own bunch b while its plane has a free word there, and
-  // such a word reaches the port register at the start of internal bunch
-  // b + 3, so it is driven in the second hit cycle of b + 2. Every pair that
-  // passes the tolerance is expected, chance pairs included.
+  // such a word reaches the port register at edge 2 of internal bunch b + 2.
+  // The bench drives it a hit cycle later, in the second hit cycle of b + 2.
+  // Every pair that passes the tolerance is expected, chance pairs included.
   int u_at[longint][$];             // u strips by bunch and position
   int v_at[longint][$];
 
