@@ -197,7 +197,8 @@ Found while building the first RTL
        its deadline, and its first pair test comes up to 8 cycles after its
        start, so every non-empty search was cut.
      - high
-     - The least LATENCY is ``W + 5``, 18 core cycles a search.
+     - The least LATENCY is ``W + 5``, which leaves a search 16 core cycles
+       from its first jobs and 12 from the start of its work on ``c + 1``.
      - bench runs ``overload`` and ``random``
    * - F4
      - With all four quadrants of every x hit occupied, one x hit per bunch
@@ -230,7 +231,7 @@ Found while building the first RTL
        hit arrives.
      - high
      - A search plans its jobs only while ``(n - c) mod 16`` lies between
-       ``W + 1`` and ``LATENCY + 1``, and its work on ``c + 1`` waits for
+       ``W + 1`` and ``LATENCY - 1``, and its work on ``c + 1`` waits for
        ``W + 2``.
      - bin model (``make model``); bench run ``latency`` (first
        bunches)
@@ -297,7 +298,8 @@ Found while building the first RTL
        ``LATENCY + 4``, which the lowered value had already passed, so
        ``bx_frame`` stayed 0 for eight bunches whose counts were due.
      - medium
-     - The first frame is loaded once the index reaches ``LATENCY + 6``.
+     - The first frame is loaded once the index reaches ``LATENCY + 4``, not
+       only when it equals it.
      - bench run ``latency`` (also ``+test=latency_lowered`` alone)
 
 Found against the laid-out design

@@ -236,10 +236,10 @@ Output order and flow control
   both are 1, with no gap.
 * Latency. Take a lone triplet of internal bunch ``c`` (no other hits within
   two bunches in any sector, derandomizer empty, ``trk_ready`` 1). Its
-  search's work on bunch ``c + 1`` may start at the second core edge after the
-  ``clk_bx`` edge that begins internal bunch ``c + LATE_WINDOW + 4``, and the
-  triplet is on ``trk_data`` no later than 20 core cycles after that core
-  edge: at most 8 to the pair test that accepts it and at most 12 from there
+  search's work on bunch ``c + 1`` may start at the ``clk_bx`` edge that
+  begins internal bunch ``c + LATE_WINDOW + 4``, and the triplet is on
+  ``trk_data`` no later than 20 core cycles after that edge: at most 8 to the
+  pair test that accepts it and at most 12 from there
   to the east pins. A triplet whose x hit is early and whose u and v hits lie
   in ``c - 1`` and ``c`` may be tested and leave a bunch sooner.
 * The derandomizer holds 512 triplets and 32 bunch markers, and the output
@@ -268,7 +268,7 @@ Bunch frame
        at 255
 
 The frame that is driven during internal bunch ``i`` counts internal bunch
-``i - (LATENCY + 6)``. Frames for bunches before the hit domain left reset are
+``i - (LATENCY + 4)``. Frames for bunches before the hit domain left reset are
 0. The count includes triplets that were later dropped on the way to the east
 pins, because sectors count at acceptance. A search cut at its deadline adds
 nothing to its bunch's count after the cut, whatever is still waiting in the
@@ -397,7 +397,7 @@ on hits in flight is not defined.
      - 3:0
      - 8
      - search deadline in bunches; from ``LATE_WINDOW + 5`` to 12. The trigger
-       frame latency is ``LATENCY + 6`` bunches.
+       frame latency is ``LATENCY + 4`` bunches.
    * - 0x0010 + 2k
      - U_LOW k
      - 10:0
@@ -516,12 +516,12 @@ Accesses that meet
        read slots and the writers the write slots of its four-cycle frame.
    * - bin reuse and a late write of the old bunch
      - cannot meet: a hit older than the late-hit window is dropped at the top
-       (OUT_OF_WINDOW). One inside it reaches the sector's write FIFO by the
-       start of internal bunch ``b + LATE_WINDOW + 4``, ``b`` being its bunch,
-       and waits at most eight bunches in a full FIFO. It is therefore
-       written before internal bunch ``b + LATE_WINDOW + 12`` ends, and the
-       bin is cleared for reuse in internal bunch ``b + 18``, for every
-       LATE_WINDOW up to 5.
+       (OUT_OF_WINDOW). One inside it reaches the sector's write FIFO by
+       edge 2 of internal bunch ``b + LATE_WINDOW + 3``, ``b`` being its
+       bunch, and waits at most eight bunches in a full FIFO. It is therefore
+       written by edge 2 of internal bunch ``b + LATE_WINDOW + 11``, and the
+       bin is cleared for reuse at edge 1 of internal bunch ``b + 18``, for
+       every LATE_WINDOW up to 5.
    * - two events of one status counter in one cycle
      - both are counted.
 
@@ -550,13 +550,14 @@ Every port has a register next to it. Budgets are the project's own.
      - in
      - ``clk_hit``
      - two corrected hits per plane: word 0 in bits 19:0, word 1 in 39:20.
-       The top presents the last hit of bin ``b`` by the ``clk_hit`` edge
-       that starts internal bunch ``b + LATE_WINDOW + 3``, so the sector's
-       port register takes it by edge 2 of that bunch.
+       The top drives them from ``clk_core`` registers one core period before
+       the ``clk_hit`` edge that takes them, and uses 5.0 ns of that period.
+       The port register takes the last hit of bin ``b`` by the edge that
+       starts internal bunch ``b + LATE_WINDOW + 3``.
    * - ``in_x_valid[1:0]``, ``in_u_valid[1:0]``, ``in_v_valid[1:0]``
      - in
      - ``clk_hit``
-     - word valid for this sector
+     - word valid for this sector, timed as the words
    * - ``bx_number[3:0]``
      - in
      - ``clk_bx``

@@ -66,7 +66,7 @@ selects ``clk_core`` in place of ``clk_ring`` in scan mode.
    * - ``clk_hit``
      - 14.70
      - 0.441 / 0.05
-     - hit input, lane serializer input, dispatch buses, sector hit capture
+     - hit input, lane serializer input, sector hit capture
    * - ``clk_bx``
      - 29.40
      - 0.882 / 0.05
@@ -245,17 +245,22 @@ Dispatch
 An x hit goes to sector ``strip[10:9]``. A u hit goes to every sector ``k``
 with ``U_LOW k <= strip <= U_HIGH k``, and v alike. Each plane's bus carries
 two corrected hits per ``clk_hit`` cycle, with a pair of valid bits for each
-sector, and runs at ``clk_hit`` because it crosses the whole block.
+sector, and has no register of its own. Word 0 comes from its holding register
+and word 1 straight from the filing register. The sectors' port registers take
+both at the ``clk_hit`` edge that ends the second core cycle, one core period
+after word 1 was filed. The bus crosses the whole block within that period.
+The sector's constraints give the top 5.0 ns of it and keep about 1.7 ns inside
+the sector for its port registers.
 
 The top drives ``bx_number = (I - 1) mod 16`` from a ``clk_bx`` register, and
 the sector registers it again, so the value ``n`` that the sector's rules use
 is ``(I - 2) mod 16``. A word taken at ``clk_hit`` edge ``t`` is filed at core
-edge ``t + 6`` (word 0) or ``t + 7`` (word 1), is on the bus from ``t + 8``,
-in the sector's port register from ``t + 10`` and in its write FIFO from
-``t + 11`` or ``t + 12``. The last word of bin ``b`` is presented in bunch
-``b + W`` and taken at the edge that starts ``b + W + 1``, so it is in the
-sector's port register from edge 2 of internal bunch ``b + W + 3``, the
-bunch in which ``n`` is ``b + W + 1``.
+edge ``t + 6`` (word 0) or ``t + 7`` (word 1), is on the bus from then, in
+the sector's port register from ``t + 8`` and in its write FIFO from ``t + 9``
+or ``t + 10``. The last word of bin ``b`` is presented in bunch ``b + W`` and
+taken at the edge that starts ``b + W + 1``, so it is in the sector's port
+register from edge 0 of internal bunch ``b + W + 3``, the bunch in which ``n``
+is ``b + W + 1``.
 
 Merge and derandomizer
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -276,7 +281,7 @@ gives the marker of ``c + 1``. The merge never waits for the
 output.
 
 The merge's lag is counted from the bunch whose search deadline is passing.
-With internal index ``I``, a merge at bin ``c`` is ``I - LATENCY - 4 - c``
+With internal index ``I``, a merge at bin ``c`` is ``I - LATENCY - 2 - c``
 bunches behind, so a bunch costs no lag while it is searched, and a burst
 costs lag only while it still waits in the sectors' output FIFOs after its
 deadline. A merge that is 8 or more bunches behind takes the head triplet of
@@ -294,7 +299,7 @@ top keeps 32 bin records, and the merge keeps ``I - c`` in a seven-bit count
 that saturates rather than wraps. A merge whose bin is 30 or more bunches old
 forwards nothing and drops the head triplet of every sector, the winner's too,
 so every triplet that leaves carries the number of its own bunch. A merge up
-to 13 bunches behind (``I - c`` up to ``LATENCY + 17``) still forwards at
+to 15 bunches behind (``I - c`` up to ``LATENCY + 17``) still forwards at
 every LATENCY up to 12. The merge's drops and a triplet refused by a full
 derandomizer in the same cycle reach DERAND_DROP as one increment of up to
 four.
@@ -352,7 +357,7 @@ Each sector reports the final count of bin ``c`` on ``count_value`` and
 ``count_bin`` from the ``clk_bx`` edge after its search deadline. The top
 registers the four counts' sum (saturated at 255) at the next ``clk_bx`` edge,
 so ``bx_frame`` for internal bunch ``c`` is driven during internal bunch
-``c + LATENCY + 6``, with the low 8 bits of the bin record's external number.
+``c + LATENCY + 4``, with the low 8 bits of the bin record's external number.
 Because the sectors count at acceptance, the frame does not depend on the
 output path. A bin's count is cleared when the bin is reused (see Buckets), as
 ``n`` steps to ``c + 16``, which is after its report and before the next search of the
@@ -420,10 +425,10 @@ bucket: "holds an early hit" (fine 0 to 15) and "holds a late hit" (fine 16 to
   hit and raises ``stat_bucket_full``.
 * When ``n`` steps to ``m``, the sector clears the fill counts, the flags and
   the triplet count of bin ``m`` in the next core cycle. The first hits of
-  internal bunch ``m`` reach the sector's port registers a bunch later (at
-  the start of internal bunch ``m + 3``). The top drops hits older than the
-  late-hit window, and the last write of the bin's previous bunch comes
-  before the clear (see Deadline).
+  internal bunch ``m`` reach the sector's port registers at edge 2 of
+  internal bunch ``m + 2``, one core edge after the clear has taken effect.
+  The top drops hits older than the late-hit window, and the last write of
+  the bin's previous bunch comes before the clear (see Deadline).
 
 Each plane has an eight-entry write FIFO of hits in the core domain. A u or v
 hit that needs two buckets stays at the head for two writes. A hit that finds
@@ -484,24 +489,35 @@ Search
 
 The sector searches its bins in order, independently of the other sectors and
 back to back. Let ``n`` be the sector's ``bx_number`` and ``W`` the late
-window. Bin ``b`` is closed from the second core edge after ``n`` reaches
-``b + W + 1``, when its last hits are in the port registers (see Dispatch).
-The sector counts the words in its port registers with those in its write
-FIFOs as waiting. The search of bin ``c`` plans its jobs once the search of
-``c - 1`` has planned its last one, bin ``c`` is closed, and no hit of bins
+window. Bin ``b`` is closed from the core edge at which ``n`` reaches
+``b + W + 1``, the edge at which its last hits enter the port registers (see
+Dispatch). The sector counts the words in its port registers with those in its
+write FIFOs as waiting. The search of bin ``c`` plans its jobs once the search
+of ``c - 1`` has planned its last one, bin ``c`` is closed, and no hit of bins
 ``c - 1`` and ``c`` is waiting. Its work on bin ``c + 1`` waits until
-``c + 1`` is closed and no x hit of ``c + 1`` is waiting: only then does the
+``c + 1`` is closed and no x hit of ``c + 1`` is waiting. Only then does the
 search plan its last job, so that an early x hit of ``c + 1`` that arrives
-late in the window still gets its job, and from the next cycle on it may look
-up pairs of ``c + 1`` and read the x hits of ``c + 1`` for its jobs. Until
-then, and while u or v hits of ``c + 1`` wait, the search takes every bucket
-of ``c + 1`` in their plane as filled, and a lookup of a pair of ``c + 1``
-waits until they are written, so a late x hit keeps its side pair and reads
-it after the last write. An early x hit of ``c`` whose quadrants lie in
-``c - 1`` and ``c`` is therefore tested, and its triplets can leave, while the
-hits of ``c + 1`` are still arriving. A word that finds its write FIFO empty
-goes to the writer in the cycle in which it is formed. The search ends with an
-end marker in the output stream.
+late in the window still gets its job. Until then, and while u or v hits of
+``c + 1`` wait, the search takes every bucket of ``c + 1`` in their plane as
+filled, and a lookup of a pair of ``c + 1`` waits until ``c + 1`` is closed and
+its u and v hits are written, so a late x hit keeps its side pair and reads it
+after the last write. An early x hit of ``c`` whose quadrants lie in ``c - 1``
+and ``c`` is therefore tested, and its triplets can leave, while the hits of
+``c + 1`` are still arriving. A word that finds its write FIFO empty goes to
+the writer in the cycle in which it is formed. The search ends with an end
+marker in the output stream.
+
+A job of early x hits of ``c + 1`` reads its x bucket as soon as it is
+planned. An x hit that the array takes into that bucket after the job's read
+makes the read stale, so the job reads the bucket again and the stale data is
+let go. The job is tested only once ``c + 1`` is closed and no x hit of
+``c + 1`` is waiting. That condition is held in a register, so it comes a
+cycle after the last x hit's pending count falls, in the cycle in which the
+array takes that hit.
+
+At LATE_WINDOW 0 the search does not plan in the cycle in which bin ``c + 1``
+is cleared for reuse, because the bin's flags are still those of the bunch
+before in that cycle.
 
 The search plans one job a cycle, an active position with one kind of x hit:
 first the early hits of ``c``, then the late hits of ``c - 1``, the late hits
@@ -531,10 +547,10 @@ Deadline
 ~~~~~~~~
 
 The search of bin ``c`` may plan its jobs only while ``(n - c) mod 16`` lies
-between ``W + 1`` (from the second core edge of that bunch) and
-``LATENCY + 1``, and must end when it reaches ``LATENCY + 2``. The upper
-bound also keeps a sector from taking the bins left over from before reset for
-closed ones. In internal
+between ``W + 1`` and ``LATENCY - 1``, and must end when it reaches
+``LATENCY``. The cut comes at the bunch edge at which ``n`` reaches
+``c + LATENCY``. The upper bound also keeps a sector from taking the bins left
+over from before reset for closed ones. In internal
 bunch 0, ``n`` is 14 against bin 0, so no cut comes before ``n`` first steps
 after reset. If the search
 has not ended by its deadline, it is cut: the x hits of ``c`` that no finished
@@ -572,36 +588,29 @@ number, and the markers beyond the count are lost.
 The deadline comes before both limits that an unfinished search would break:
 
 * bin ``c - 1``, read by the search of ``c``, is cleared for reuse when ``n``
-  reaches ``c + 15``, and the search has ended by ``n = c + 14`` because
+  reaches ``c + 15``, and the search has ended by ``n = c + 12`` because
   LATENCY is at most 12;
-* the last hit of bin ``b`` enters a write FIFO at the start of internal
-  bunch ``b + W + 4`` and waits there at most eight bunches (eight entries,
-  two writes each, two write slots a frame), so it is written by the end of
+* the last hit of bin ``b`` enters a write FIFO by edge 2 of internal bunch
+  ``b + W + 3`` and waits there at most eight bunches (eight entries, two
+  writes each, two write slots a frame), so it is written by edge 2 of
   internal bunch ``b + W + 11``. The bin is cleared for reuse at edge 1 of
-  internal bunch ``b + 18``, five core cycles later at ``W = 5``;
-* the trigger frame of ``c`` is driven ``LATENCY + 6`` bunches after ``c``,
+  internal bunch ``b + 18``, seven core cycles later at ``W = 5``;
+* the trigger frame of ``c`` is driven ``LATENCY + 4`` bunches after ``c``,
   and the bin record of ``c`` is rewritten 32 bunches after ``c``.
 
-LATENCY is at least ``W + 5``. A search may plan its jobs from the second
-core edge after ``n`` reaches ``c + W + 1``, and its work on ``c + 1`` may
-start at the second core edge after ``n`` reaches ``c + W + 2``; a lone late
-x hit's first pair test comes up to 8 core cycles after that edge. The cut
-comes at the bunch edge where ``n`` reaches ``c + LATENCY + 2``, so the least
-LATENCY leaves every search 22 core cycles from its first jobs, 20 from the
-bunch edge at which ``n`` reaches ``c + W + 2``, and 18 from the start of its
-work on ``c + 1``.
+LATENCY is at least ``W + 5``. A search may plan its jobs from the edge at
+which ``n`` reaches ``c + W + 1``, and its work on ``c + 1`` may start at the
+edge at which ``n`` reaches ``c + W + 2``. A lone late x hit's first pair test
+comes up to 8 core cycles after that edge. With the cut at ``n = c + W + 5``,
+the least LATENCY leaves every search 16 core cycles from its first jobs and
+12 from the start of its work on ``c + 1``.
 
 At the busiest sector's rate most of a search's tests are done before its
-work on ``c + 1`` may start, and a search ends when the lookups of ``c + 1``
-pairs and the x reads of early x hits of ``c + 1`` have landed and been
-tested: 3 to 9 core cycles after that edge, 6 in most searches (``make
-bench-load``, the rated run at the least LATENCY with LATE_WINDOW 1 to 5, seeds
-1 to 4, on commit 94634d3). In those runs the u and v arrays carried 1.63 reads
-and 1.93 writes a bunch, 89% of their slots, while the tester stepped in 47% of
-the cycles and the builder picked in 50% and held the tester 16 cycles in all.
-The least LATENCY's 18 core cycles from that edge leave a search 9 cycles more
-than the slowest that the bench measured. The arrays' slots, not the tests, are what
-would bind a deadline closer to the search's start.
+work on ``c + 1`` may start. The search then ends once the pairs of ``c + 1``
+that it looks up and the jobs of early x hits of ``c + 1`` have been tested.
+The sector's load run (``make bench-load``, the rated run at the least
+LATENCY) measures the arrays' slots, the tester's and the builder's load and
+when each search ends, and the run records give its figures.
 
 Access frame
 ~~~~~~~~~~~~
@@ -656,7 +665,7 @@ ones, lowest u slot first and then lowest v slot, so a test with ``k``
 accepted pairs costs ``ceil(k / 2)`` cycles. Two lanes compute ``y`` and the
 residual side by side, whose formats are in the interface, with ``scale_y``
 times ``u - v`` split over two stages, and up to two payloads a cycle are
-written into a 16-entry output FIFO in order. A test that brings accepted
+written into a 24-entry output FIFO in order. A test that brings accepted
 pairs or an end marker while the builder is busy waits in a two-entry queue,
 and the search waits only while that queue is full. An end marker leaves with
 the last accepted pair of its search, on the second payload when the last two
@@ -669,13 +678,15 @@ register, so a test that waits there behind the builder past its bin's
 deadline is still counted.
 
 A triplet is written into the FIFO only while at least one entry stays free
-behind it; otherwise it is dropped and raises ``stat_trip_drop``, so that the
+behind it. Otherwise it is dropped and raises ``stat_trip_drop``, so that the
 end marker always has room. The builder takes a second pair in a cycle only
-while the FIFO held at most six entries in the cycle before and no end marker
-is waiting, so at most the second triplet of a cycle can be dropped and
-``stat_trip_drop`` stays one bit. With the output backed up the builder takes
-one pair a cycle, which still matches the port, so the builder never waits for
-the output.
+while the FIFO held at most 14 entries in the cycle before and no end marker
+was waiting. Four pipeline cycles of two entries each can follow that
+decision, so the first triplet of a cycle always finds room, at most one
+triplet a cycle is dropped, and ``stat_trip_drop`` stays one bit. With the
+port sending one entry a cycle, the FIFO keeps up to 15 triplets of a burst
+above the port's rate before the builder slows to one pair a cycle. That rate
+still matches the port, and the builder never waits for the output.
 
 The output port is registered on both sides: the top drives ``trip_ready``
 from a flop and the sector takes it into a flop at its port. ``trip_ready`` is
@@ -699,10 +710,10 @@ filled, its searches find the true triplet and chance triplets, on average
 about three a bunch and up to four, and four a bunch is also the rate of the
 merge and of the east port. If every end marker took a port cycle, the port
 would fall behind whenever the triplets averaged more than three a bunch. In
-the busy run they came at about 3.3 a bunch for 25 bunches, which filled the
-16-entry FIFO and dropped triplets. With the marker carried, the port matches
-the merge's four triplets a bunch, and the FIFO only takes up the bunches
-above that.
+the busy run they came at about 3.3 a bunch for 25 bunches, more than a port
+that spent a cycle on every marker could carry. With the marker carried, the
+port matches the merge's four triplets a bunch, and the FIFO only takes up the
+bunches above that.
 
 Latency
 -------
@@ -741,9 +752,9 @@ of the spare cycles.
 
 Sectors search independently, so a triplet waits for other sectors only when
 they have triplets or unfinished searches of earlier bunches, which is
-contention. A lone triplet's search ends soon after the core edge that closes
-bin ``c + 1``, two core edges after the bunch edge at which ``n`` reaches
-``c + W + 2`` (an early x hit may be tested a bunch before), and the merge
+contention. A lone triplet's search ends soon after the bunch edge at which
+``n`` reaches ``c + W + 2``, which closes bin ``c + 1`` (an early x hit may be
+tested a bunch before), and the merge
 sees the other sectors' end markers of ``c`` within a few cycles of that
 edge.
 
@@ -965,7 +976,7 @@ The large register groups of the sector follow from the data flow:
 * Bucket cache: eight entries of a u and a v bucket, four 11-bit strips each,
   704 registers, and 64 slot-mask bits. The fine times are dropped because no
   search reads them.
-* FIFOs: the builder's output FIFO (16 entries of 34 bits, 544), its two-entry
+* FIFOs: the builder's output FIFO (24 entries of 34 bits, 816), its two-entry
   test queue (2 x 134, 268) and the three write FIFOs (8 x 20 for x and
   8 x 28 each for u and v, 608).
 * Triplet counts, 16 bins of 8 bits (128), and the read registers at the SRAM
