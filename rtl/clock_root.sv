@@ -134,21 +134,28 @@ module clock_root (
     // low by rst_core_n, whose synchronizer rst_n clears directly, so that it is low from the
     // moment rst_n is. A simulation that starts from a random state otherwise keeps a released
     // level until the first divided edge, and the domain's registers take that edge out of reset.
+    // The hit reset clears its release register instead of gating the register's output, so the
+    // tree to the hit ports and the sectors starts at a clk_hit register and has a whole clk_hit
+    // period.
     reset_sync u_hit_reset (
         .clk        (clk_hit),
         .rst_n      (rst_n),
         .rst_sync_n (hit_sync_n)
     );
 
-    always_ff @(posedge clk_hit or negedge hit_sync_n) begin
-        if (!hit_sync_n) begin
+    logic hit_clear_n;
+
+    assign hit_clear_n = hit_sync_n & rst_core_n;
+
+    always_ff @(posedge clk_hit or negedge hit_clear_n) begin
+        if (!hit_clear_n) begin
             hit_released <= 1'b0;
         end else begin
             hit_released <= aligned;
         end
     end
 
-    assign rst_hit_n = hit_released & rst_core_n;
+    assign rst_hit_n = hit_released;
 
     reset_sync u_bx_reset (
         .clk        (clk_bx),
