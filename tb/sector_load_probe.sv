@@ -1,8 +1,8 @@
 // Load of the busiest sector: array slots, tester steps, builder picks and search ends.
 // Built by tb/tb.mk for make bench-load alone, bound into the sector of cfg_sector 1. It prints
 // one LOAD line per eight bunches and one SEARCH_END line per search that ends uncut, with the
-// core cycles from the second core edge after n reaches c + LATE_WINDOW + 2 (the edge that lets
-// the search's work on c + 1 start) to the end of the search, and the search's pair tests.
+// core cycles from the core edge at which n reaches c + LATE_WINDOW + 2 (the edge that lets the
+// search's work on c + 1 start) to the end of the search, and the search's pair tests.
 module sector_load_probe (
   input logic       clk_core,
   input logic       clk_bx,
@@ -45,7 +45,7 @@ module sector_load_probe (
       tests_in_search += int'(step && any_task);
       if (close_search) begin
         if (!cut)
-          $display("SEARCH_END %0d %0d", (int'(4'(bunch - tester_bin)) - int'(late_window) - 2) * 4 + cycle_in_bunch - 2,
+          $display("SEARCH_END %0d %0d", (int'(4'(bunch - tester_bin)) - int'(late_window) - 2) * 4 + cycle_in_bunch,
                    tests_in_search);
         tests_in_search = 0;
       end
