@@ -111,22 +111,45 @@ if {$round == 1} {
     note "the margins are not met after three rounds"
 }
 
-# CAPACITANCE LIMITS
+# CAPACITANCE AND SLEW LIMITS
 # A standard cell that drives more than its library's capacitance limit on the sign-off extraction
-# at the slow corner takes the next larger cell of its kind, and the nets at its pins are routed
-# again. The repair before the tree had given a 2.5 mm scan hop along the top's north edge a
-# sg13g2_buf_1, which sign-off read at 322 fF against 300 fF (whole run of commit 270aedc).
-proc over_capacitance {} {
-    with_output_to_variable text { report_check_types -max_capacitance -violators -scene slow }
-    set drivers {}
+# at the slow corner, or a net whose load sees more than its slew limit there, takes the next
+# larger cell of its kind, and the nets at its pins are routed again. The repair before the tree
+# had given a 2.5 mm scan hop along the top's north edge a sg13g2_buf_1, which sign-off read at
+# 322 fF against 300 fF (whole run of commit 270aedc), and a sg13g2_buf_4 on a 1.6 mm
+# configuration net, whose far flop sign-off read at 2.547 ns against 2.507 ns (whole run of
+# commit 9a4c6c1).
+proc violating_pins {check} {
+    with_output_to_variable text { report_check_types $check -violators -scene slow }
+    set pins {}
     foreach line [split $text \n] {
         if {![regexp {^\s*(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} continue
         set pin [get_pins -quiet $name]
-        if {![llength $pin]} continue
+        if {[llength $pin]} { lappend pins $pin }
+    }
+    return $pins
+}
+
+proc over_capacitance {} {
+    set drivers {}
+    foreach pin [violating_pins -max_capacitance] {
         set cell [get_cells -of_objects $pin]
         # The SRAMs' outputs are held to their own limits ([[timing.macro_pin]]).
         if {![string match sg13g2_* [get_property $cell ref_name]]} continue
         lappend drivers [get_full_name $cell]
+    }
+    # Slew on the clock trees is the project's own check (0.23 ns at every clock pin), and the
+    # SRAMs' and sectors' pins keep their own limits, so only data nets into standard cells count.
+    set block [ord::get_db_block]
+    foreach pin [violating_pins -max_slew] {
+        if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+        set net [get_nets -of_objects $pin]
+        if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} continue
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set cell [get_cells -of_objects $driver]
+            if {![string match sg13g2_* [get_property $cell ref_name]]} continue
+            lappend drivers [get_full_name $cell]
+        }
     }
     lsort -unique $drivers
 }
@@ -155,7 +178,7 @@ for {set round 1} {$round <= 3} {incr round} {
         set inst [$block findInst $name]
         set master [[$inst getMaster] getName]
         set larger [larger_cell $master]
-        if {$larger eq ""} { stage_failed "$name ($master) is over its capacitance limit and has no larger cell" }
+        if {$larger eq ""} { stage_failed "$name ($master) is over its capacitance or slew limit and has no larger cell" }
         note "limits round $round: $name from $master to $larger"
         replace_cell $name $larger
         foreach term [$inst getITerms] {
@@ -180,8 +203,8 @@ for {set round 1} {$round <= 3} {incr round} {
     lassign [correlated_slack limits$round] setup hold
     note [format "%-8s %-12s %9.3f %9.3f" "limits $round" sign-off $setup $hold]
 }
-if {[llength [over_capacitance]]} { stage_failed "drivers are still over their capacitance limit: [over_capacitance]" }
-note "capacitance limits: $limit_rounds round(s)"
+if {[llength [over_capacitance]]} { stage_failed "drivers are still over their capacitance or slew limit: [over_capacitance]" }
+note "capacitance and slew limits: $limit_rounds round(s)"
 close $summary
 
 # The last extraction of each corner stands for the final layout, whose fill adds no wire, and
