@@ -50,13 +50,13 @@ source /opt/signoff/sdc.tcl
 
 # The hit words come from the top's filing registers on clk_core, one core period before the
 # clk_hit edge that takes them into the port registers, across the top's whole height. The top
-# takes 5.0 ns of that period and the sector keeps what is left after the crossing's
-# uncertainty, about 1.7 ns, for its port registers. The hit reset comes from a clk_hit
+# takes 4.6 ns of that period and the sector keeps what is left after the crossing's
+# uncertainty, about 2.1 ns, for its port registers. The hit reset comes from a clk_hit
 # register and keeps half the clk_hit period.
 set hit [at_mean_arrival clk_hit]
 set core [at_mean_arrival clk_core]
 set hit_words [get_ports {in_x_* in_u_* in_v_*}]
-set_input_delay {*}$core -max 5.0 $hit_words
+set_input_delay {*}$core -max 4.6 $hit_words
 set_input_delay {*}$core -min 0.0 $hit_words
 set_input_delay {*}$hit -max 7.35 [get_ports rst_hit_n]
 set_input_delay {*}$hit -min 0.0 [get_ports rst_hit_n]

@@ -327,16 +327,16 @@ module triplet_builder #(
     end
   end
 
-  // The pick takes a second pair only while the output FIFO held at most 14 of its 24 entries in
+  // The pick takes a second pair only while the output FIFO held at most 10 of its 20 entries in
   // the cycle before and no end marker waited. Four cycles of two entries each can be written
   // before the pair reaches the FIFO, so the first triplet of the cycle always finds room and at
   // most one triplet a cycle is dropped. With the port sending one entry a cycle, the FIFO then
-  // keeps up to 15 triplets of a burst above the port's rate before the pick slows down.
+  // keeps up to 11 triplets of a burst above the port's rate before the pick slows down.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wide_pick <= 1'b0;
     end else begin
-      wide_pick <= (fifo_count <= 5'd14) && !markers_held;
+      wide_pick <= (fifo_count <= 5'd10) && !markers_held;
     end
   end
 
@@ -434,7 +434,7 @@ module triplet_builder #(
 
   // OUTPUT FIFO
   // A triplet is written only while at least one entry stays free behind it, so the first
-  // triplet of a cycle needs at most 14 entries held and the second at most 13. A dropped
+  // triplet of a cycle needs at most 18 entries held and the second at most 17. A dropped
   // triplet that carries the end marker leaves the marker in its place. An end marker that
   // finds the FIFO full waits in a count behind the last entry, so the search never waits for
   // the output; anything that comes while markers wait is dropped if it is a triplet and
@@ -442,8 +442,8 @@ module triplet_builder #(
   // of the cycle goes straight to the port and the second is written.
   assign bypass = fifo_empty && ready_seen && !markers_held;
   assign marker_out = markers_held && !fifo_full;
-  assign drop[0] = product_has_pair[0] && ((fifo_count > 5'd22) || markers_held);
-  assign drop[1] = product_has_pair[1] && ((fifo_count > 5'd21) || markers_held);
+  assign drop[0] = product_has_pair[0] && ((fifo_count > 5'd18) || markers_held);
+  assign drop[1] = product_has_pair[1] && ((fifo_count > 5'd17) || markers_held);
   assign written[0] = product_valid && !bypass && !markers_held && !fifo_full
                       && !(drop[0] && !token[0][33]);
   assign written[1] = product_has_pair[1] && !markers_held && !fifo_full
@@ -488,7 +488,7 @@ module triplet_builder #(
 
   flop_fifo #(
     .WIDTH (34),
-    .DEPTH (24)
+    .DEPTH (20)
   ) u_output (
     .clk       (clk),
     .rst_n     (rst_n),
@@ -508,7 +508,7 @@ module triplet_builder #(
   );
 
   assert property (@(posedge clk) disable iff (!rst_n)
-                   {1'b0, fifo_count} + {5'd0, fifo_push} + {5'd0, fifo_push_two} <= 6'd24);
+                   {1'b0, fifo_count} + {5'd0, fifo_push} + {5'd0, fifo_push_two} <= 6'd20);
   assert property (@(posedge clk) disable iff (!rst_n) !(drop[0] && drop[1]));
 
   // PORT REGISTERS
