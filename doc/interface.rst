@@ -551,7 +551,7 @@ Every port has a register next to it. Budgets are the project's own.
      - ``clk_hit``
      - two corrected hits per plane: word 0 in bits 19:0, word 1 in 39:20.
        The top drives them from ``clk_core`` registers one core period before
-       the ``clk_hit`` edge that takes them, and uses 5.0 ns of that period.
+       the ``clk_hit`` edge that takes them, and uses 4.6 ns of that period.
        The port register takes the last hit of bin ``b`` by the edge that
        starts internal bunch ``b + LATE_WINDOW + 3``.
    * - ``in_x_valid[1:0]``, ``in_u_valid[1:0]``, ``in_v_valid[1:0]``

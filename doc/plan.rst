@@ -249,7 +249,7 @@ sector, and has no register of its own. Word 0 comes from its holding register
 and word 1 straight from the filing register. The sectors' port registers take
 both at the ``clk_hit`` edge that ends the second core cycle, one core period
 after word 1 was filed. The bus crosses the whole block within that period.
-The sector's constraints give the top 5.0 ns of it and keep about 1.7 ns inside
+The sector's constraints give the top 4.6 ns of it and keep about 2.1 ns inside
 the sector for its port registers.
 
 The top drives ``bx_number = (I - 1) mod 16`` from a ``clk_bx`` register, and
@@ -665,7 +665,7 @@ ones, lowest u slot first and then lowest v slot, so a test with ``k``
 accepted pairs costs ``ceil(k / 2)`` cycles. Two lanes compute ``y`` and the
 residual side by side, whose formats are in the interface, with ``scale_y``
 times ``u - v`` split over two stages, and up to two payloads a cycle are
-written into a 24-entry output FIFO in order. A test that brings accepted
+written into a 20-entry output FIFO in order. A test that brings accepted
 pairs or an end marker while the builder is busy waits in a two-entry queue,
 and the search waits only while that queue is full. An end marker leaves with
 the last accepted pair of its search, on the second payload when the last two
@@ -680,11 +680,11 @@ deadline is still counted.
 A triplet is written into the FIFO only while at least one entry stays free
 behind it. Otherwise it is dropped and raises ``stat_trip_drop``, so that the
 end marker always has room. The builder takes a second pair in a cycle only
-while the FIFO held at most 14 entries in the cycle before and no end marker
+while the FIFO held at most 10 entries in the cycle before and no end marker
 was waiting. Four pipeline cycles of two entries each can follow that
 decision, so the first triplet of a cycle always finds room, at most one
 triplet a cycle is dropped, and ``stat_trip_drop`` stays one bit. With the
-port sending one entry a cycle, the FIFO keeps up to 15 triplets of a burst
+port sending one entry a cycle, the FIFO keeps up to 11 triplets of a burst
 above the port's rate before the builder slows to one pair a cycle. That rate
 still matches the port, and the builder never waits for the output.
 
@@ -976,7 +976,7 @@ The large register groups of the sector follow from the data flow:
 * Bucket cache: eight entries of a u and a v bucket, four 11-bit strips each,
   704 registers, and 64 slot-mask bits. The fine times are dropped because no
   search reads them.
-* FIFOs: the builder's output FIFO (24 entries of 34 bits, 816), its two-entry
+* FIFOs: the builder's output FIFO (20 entries of 34 bits, 680), its two-entry
   test queue (2 x 134, 268) and the three write FIFOs (8 x 20 for x and
   8 x 28 each for u and v, 608).
 * Triplet counts, 16 bins of 8 bits (128), and the read registers at the SRAM
