@@ -1,7 +1,7 @@
 Closure history
 ===============
 
-Wolfville-TM went from the first placement of its real RTL to the whole run of commit a56df60 in
+Wolfville-TM went from the first placement of its real RTL to the whole run of commit 8ff4b55 in
 the passes below, each with its own run record. ``runs/runs.csv`` lists every layout run with its
 slack.
 
@@ -34,6 +34,8 @@ ad1295c            +0.091     +0.080     +0.112     68.1, 319.0   PASS, FAIL   s
 cc9715c            +0.094     +0.240     +0.087     68.0, 318.9   PASS, OPEN   search_deadline
 afae3c0            +0.085     +0.164     +0.112     68.0, 319.0   PASS, OPEN   search_deadline
 a56df60            +0.117     +0.217     +0.110     67.2, 316.5   OPEN, OPEN   search_margin
+9a4c6c1            +0.098                +0.069     69.7,         PASS, FAIL   stated_deadline
+8ff4b55            +0.035     +0.196     +0.086     68.9, 322.6   PASS, OPEN   stated_deadline
 ================== ========== ========== ========== ============= ============ ===============
 
 The freeze row is the sector at commit 33fba96 and the top at 85feb23.
@@ -152,6 +154,18 @@ A whole run of 94634d3 was stopped after the sector's sign-off failed its RTL ch
 not follow the builder's two-push FIFO, and its mutant check; the whole run of a56df60, with the
 builder's registers resting on the RTL check's random runs, left both levels open on their mutant
 checks alone, with every project check passing.
+
+Stated deadline
+---------------
+
+The hit words reach the sectors' port registers two core edges earlier, with no bus register
+between the filing registers and the sectors, so a bin closes at the bunch edge where its last hits
+arrive. Jobs of early x hits of ``c + 1`` read their x bucket when planned, and the builder's
+output FIFO has 20 entries. With these the cut at ``n = c + LATENCY`` and the frame at
+``LATENCY + 4`` hold the busiest sector's rate in every seed run (``runs/stated_deadline.rst``).
+The whole run of 9a4c6c1 failed the top's electrical check on one slew and the sector's
+utilization at 55.1%; the ECO stage now repairs slew as it repairs capacitance, and the whole run
+of 8ff4b55 signed the sector off, with the top open on its mutant check alone.
 
 The top's mutant check
 ----------------------

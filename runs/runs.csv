@@ -75,3 +75,9 @@ search_margin,sector,sign-off timing only (trial of 94634d3),0.079,0,0.089,,,,94
 search_margin,matcher,sign-off timing only (trial of 94634d3),0.075,0,0.112,,,,94634d3,search_margin.rst
 search_margin,sector,sign-off (whole run; mutants 25 of 30 under a tool: row),0.117,0,0.099,0,0,971321,a56df60,search_margin.rst
 search_margin,matcher,sign-off (whole run; mutants 24 of 30 under a tool: row),0.217,0,0.110,0,0,599830,a56df60,search_margin.rst
+stated_deadline,sector,flow final timing (trial with cache writes and a 16-entry FIFO),0.082,0,0.098,,,,uncommitted,stated_deadline.rst
+stated_deadline,sector,flow final timing (trial of 8ff4b55),0.068,0,0.122,,,,8ff4b55,stated_deadline.rst
+stated_deadline,matcher,flow final timing (trial of the top of 9a4c6c1 on trial sector views),0.165,0,0.112,,,,9a4c6c1,stated_deadline.rst
+stated_deadline,sector,sign-off (whole run),0.098,0,0.069,0,0,1009726,9a4c6c1,stated_deadline.rst
+stated_deadline,sector,sign-off (whole run),0.035,0,0.097,0,0,1012140,8ff4b55,stated_deadline.rst
+stated_deadline,matcher,sign-off (whole run; mutants 24 of 30 under a tool: row),0.196,0,0.086,0,0,588288,8ff4b55,stated_deadline.rst

@@ -1,29 +1,29 @@
 name,figure,value
 matcher,bench_triplets_per_bunch,4
-matcher,cell_area_um2,599830
+matcher,cell_area_um2,588288
 matcher,core_area_um2,9.82307e+06
 matcher,die_area_um2,9.95776e+06
 matcher,excepted_endpoints,238
 matcher,exceptions,15
-matcher,hold_slack_ns,0.109798
+matcher,hold_slack_ns,0.085583
 matcher,max_delays_ns,47.35
 matcher,multicycles,3
 matcher,period_ns,7.35
-matcher,power_mw,316.54
-matcher,setup_slack_ns,0.217156
-matcher,synth_cells,23020
-matcher,timed_endpoints,34586
-matcher,wire_length_um,3.57587e+06
+matcher,power_mw,322.558
+matcher,setup_slack_ns,0.195723
+matcher,synth_cells,23093
+matcher,timed_endpoints,33722
+matcher,wire_length_um,3.79381e+06
 sector,bench_triplets_per_bunch,4
-sector,cell_area_um2,971321
+sector,cell_area_um2,1.01214e+06
 sector,core_area_um2,1.93705e+06
 sector,die_area_um2,1.96263e+06
 sector,excepted_endpoints,0
 sector,exceptions,4
-sector,hold_slack_ns,0.099159
+sector,hold_slack_ns,0.096508
 sector,period_ns,7.35
-sector,power_mw,67.1556
-sector,setup_slack_ns,0.116574
-sector,synth_cells,48008
-sector,timed_endpoints,50502
-sector,wire_length_um,3.03697e+06
+sector,power_mw,68.9284
+sector,setup_slack_ns,0.03475
+sector,synth_cells,48709
+sector,timed_endpoints,51396
+sector,wire_length_um,3.1863e+06
