@@ -17,65 +17,66 @@ the chip's owner are `doc/integration.rst`, and the run records are in `runs/`
 
 ## Status
 
-**Neither level is signed off: each is open on its mutant check alone, under
+**The sector is signed off; the top is open on its mutant check alone, under
 a `tool:` row.** One `make signoff SIGNOFF_ARGS=--record` in a clean clone of
-commit a56df60 with an empty `build/` and environment gave SIGNOFF OPEN at
-`sector` and at `matcher`, where every check passed but the mutant checks
-(and the top's check of its levels, which follows the sector's). The
-sector's draw catches 25 of 30 against 26: sign-off did not set aside a
-survivor that the project's mutant proofs show equal to the design, and
-without it 25 of 29 are caught. The top's draw catches 24 of 30, one fewer
-than before: a new survivor in the builder's end-marker join has no proof or
-bench case yet, so that even with the project's proofs standing in for four
-other survivors the top's check falls short (`tb/pending`). Every project check passed. The figures are from that run
-(`runs/signoff.csv`, written by sign-off) unless a cell names another.
+commit 8ff4b55 with an empty `build/` and environment gave SIGNOFF PASS at
+`sector` (29 checks) and SIGNOFF OPEN at `matcher`, where every check passed
+but the mutant check. The top's draw catches 24 of 30 against 26. Four
+survivors are proved equal to the design on their units by the project's
+mutant proofs (the two fine-time bits, the hit reset synchronizer and a RAM
+read-through that no output uses, which sign-off itself set aside in the run
+of 9a4c6c1); the proof of a fifth, the old numbering kept a bunch less, gives
+no answer; and the sixth, in the builder's end-marker join, has no proof or
+bench case (`tb/pending`). Every project check passed. The figures are from that run (`runs/signoff.csv`,
+written by sign-off) unless a cell names another.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.117 ns | +0.217 ns |
-| hold and removal, every mode, fast and slow | >= 0 ns | +0.099 ns | +0.110 ns |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.035 ns | +0.196 ns |
+| hold and removal, every mode, fast and slow | >= 0 ns | +0.097 ns | +0.086 ns |
 | slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | pass |
-| clock-path slew, every clock pin, both modes (project check) | <= 0.23 ns | | 0.136 ns slow, 0.088 ns typ, 0.057 ns fast |
-| flat timing across the hierarchy (project check) | >= 0 ns | | +0.191 ns setup, +0.107 ns hold |
-| utilization (project check) | 52% sector, 54% top, 3 points either way | 53.3% | 54.1% |
-| routing use of the top's strips (project check) | <= 85% of track length | | 52.2% (Metal4, east strip) |
+| clock-path slew, every clock pin, both modes (project check) | <= 0.23 ns | | 0.160 ns slow, 0.100 ns typ, 0.064 ns fast |
+| flat timing across the hierarchy (project check) | >= 0 ns | | +0.034 ns setup, +0.086 ns hold |
+| utilization (project check) | 52% sector, 54% top, 3 points either way | 54.2% | 53.2% |
+| routing use of the top's strips (project check) | <= 85% of track length | | 55.5% (Metal4, east strip) |
 | DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
 | scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.033% | 0.082% |
-| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of an earlier pass) | 67.2 mW (clock tree 15.3 mW) | 316.5 mW with the sectors |
-| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 48,008 | 23,020 |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.043% | 0.079% |
+| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of an earlier pass) | 68.9 mW (clock tree 16.1 mW) | 322.6 mW with the sectors |
+| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 48,709 | 23,093 |
 | outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
-| coverage, lines and branches | >= 90% | 100%, 99.3% | 100%, 99.4% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | **25**, 17 (`tool:` row) | **24**, 19 (`tool:` row) |
+| coverage, lines and branches | >= 90% | 99.5%, 99.0% | 99.8%, 99.2% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 27, 17 | **24**, 19 (`tool:` row) |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
-| lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`); within the 20 core cycles from the edge that lets the search's work on `c + 1` start, and lone late x hits within 17 (8 to the first test and 9 after it), in the latency run of sign-off's bench |
+| lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`); within the 20 core cycles from the `clk_bx` edge that lets the search's work on `c + 1` start, and lone late x hits within 17 (8 to the first test and 9 after it), in the latency run of sign-off's bench |
+| trigger frame | bunch `c` during internal bunch `c + LATENCY + 4` | | 4 bunches after LATENCY (`lone_frame` run of `make bench`) |
 
 ### Clock domains
 
 Every clock of both modes, timed flat over the register and SRAM clock pins of
 both levels (`make clock-skew`, `make crossing-skew`), in the whole run of
-a56df60. Insertion is the latest arrival and skew the spread; the limits are
+8ff4b55. Insertion is the latest arrival and skew the spread; the limits are
 5.9 ns and 0.7 ns.
 
 | mode | clock | sinks | insertion slow / fast (ns) | skew slow / fast (ns) |
 |---|---|---|---|---|
-| func | `clk_core` | 36,898 (16 SRAMs) | 3.053 / 1.340 | 0.331 / 0.135 |
-| func | `clk_hit` | 867 | 2.762 / 1.164 | 0.164 / 0.073 |
-| func | `clk_bx` | 425 | 2.790 / 1.193 | 0.246 / 0.085 |
-| func | `clk_ring` | 229 | 0.827 / 0.349 | 0.015 / 0.006 |
-| shift | `clk_scan` | 38,419 (16 SRAMs) | 3.053 / 1.340 | 0.510 / 0.250 |
-| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 182,765 pairs | | 0.399 / 0.168 |
+| func | `clk_core` | 37,494 (16 SRAMs) | 3.362 / 1.395 | 0.449 / 0.129 |
+| func | `clk_hit` | 723 | 3.149 / 1.283 | 0.297 / 0.074 |
+| func | `clk_bx` | 425 | 2.967 / 1.257 | 0.180 / 0.077 |
+| func | `clk_ring` | 229 | 0.818 / 0.345 | 0.016 / 0.008 |
+| shift | `clk_scan` | 38,871 (16 SRAMs) | 3.362 / 1.395 | 0.575 / 0.215 |
+| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 185,101 pairs | | 0.510 / 0.180 |
 
 ### Closed and open
 
-- Closed: fault 6 of the RTL faults found against the specification, the search rate at the busiest sector's load. A search plans its jobs from its own bin's closure and only its work on `c + 1` waits for `c + 1`, the pair test packs the u slots as it packs the v slots, and the builder takes two accepted pairs a cycle, so at that load the tester and the builder are busy about half the time. `rated_default_latency`, `rated_least_latency` (LATE_WINDOW 1 to 5) and the sector bench's `rated` run pass at seeds 1 to 10 (`make bench-seeds`; `runs/search_margin.rst`).
-- Closed: the other nine RTL faults found against the specification, each with a bench case (`runs/rtl_faults.rst`, `runs/search_rate.rst`), and the top's utilization (54.1%; `runs/search_deadline.rst`).
-- Closed: the points of the specification that a reader had to guess, the plan's grid sentence, and the sentence that said an end marker is never dropped.
-- Open: the trigger frame and search deadline that the interface stated before those mends. The frame of bunch `c` comes during internal bunch `c + LATENCY + 6` and the cut at `n = c + LATENCY + 2`, against `LATENCY + 4` and `LATENCY`. With both moved back on this RTL, the busiest sector's rate still lost triplets at the least LATENCY (2 of 10 seeds at the top, 5 of 10 in the sector bench): the u and v arrays spend about 89% of their slots at that load, and no stage of the hit path from the pins could be removed (`runs/search_margin.rst`). The bench takes the cut's place from one constant (`CUT_PAST_LATENCY`).
-- Open: the mutant checks of both levels, 25 of 30 at the sector and 24 of 30 at the top (`tool:` rows in `tb/pending`, with `make mutant-proofs` standing in).
-- Open: both power figures are just over an earlier pass's own targets (67.2 against 67 mW, 316.5 against 316 mW); sign-off's power check passes.
+- Closed: the search deadline and trigger frame as the interface states them. The search of bin `c` is cut when `n` reaches `c + LATENCY` and the frame of bunch `c` is driven during internal bunch `c + LATENCY + 4`. The hit words reach the sectors' port registers one core period after filing, with no bus register between, so a bin closes at the bunch edge where its last hits arrive; jobs of early x hits of `c + 1` read their x bucket when planned; the builder's output FIFO has 20 entries. At the busiest sector's rate `rated_default_latency`, `rated_least_latency` (LATE_WINDOW 1 to 5) and the sector bench's `rated` run pass at seeds 1 to 30, and `lone_frame` gives 4 bunches after LATENCY (`runs/stated_deadline.rst`).
+- Closed: all ten RTL faults found against the specification, each with a bench case, fault 6 (the search rate) with the work above and in `runs/search_margin.rst` (`runs/rtl_faults.rst`, `runs/search_rate.rst`).
+- Closed: the sector's mutant check (27 of 30), and the points of the specification that a reader had to guess, the plan's grid sentence and the sentence that said an end marker is never dropped.
+- Open: the top's mutant check, 24 of 30 (`tool:` row in `tb/pending`, with `make mutant-proofs` standing in for four survivors and no proof or bench case for the builder's end-marker join).
+- Open: both power figures are over an earlier pass's own targets (68.9 against 67 mW, 322.6 against 316 mW); sign-off's power check passes.
+- Open: the sector's setup slack is small (+0.035 ns at sign-off, +0.034 ns flat).
 - Open: the 28 flops kept out of the scan chains, and scan capture, which has no constraints; the bench-model limits and the busy run's stimulus at seed 10, listed in `tb/pending`.
 
 ## Release
@@ -83,7 +84,7 @@ a56df60. Insertion is the latest arrival and skew the spread; the limits are
 Release 1.0 is commit cdcabfd, **not signed off** (SIGNOFF OPEN at both levels,
 on the mutant check), with its figures and hand-off views in
 `runs/release_1_0.rst`; it stays buildable from that commit. No later release
-is named: commit a56df60 is open at both levels on their mutant checks, and
+is named: commit 8ff4b55 is open at the top on its mutant check, and
 `signoff run --release` was not run on it.
 
 ## Tools
@@ -107,7 +108,7 @@ needs rumur (Debian package `rumur`). CI runs `make test`.
 | `make handoff`, `make handoff-selftest` | after `make signoff`: the top's views in `build/handoff` with a manifest and their check; the check on faulty copies |
 | `make scan-flush`, `make scan-flush-selftest` | every scan chain of both final netlists shifted in the simulator; the flush on faulty netlist copies |
 | `make bench`, `make bench-seeds`, `make bench-sim` | the twelve bench runs of sign-off's bench, `rated_default_latency`, `rated_least_latency`, `lone_frame` and `lone_first_test`, in Verilator with the pair-test and ring handshake probes, the sector bench's three runs and the check that the sector refuses `SEARCH_WIDTH` 8; the busy, reset, `rated_default_latency`, `rated_least_latency` and sector `rated` runs at seeds 1 to 10; the short four-state run, which also fails on the simulator's own error status |
-| `make bench-load` | the busiest sector's load measured by a probe in the sector: the arrays' slots, the tester's steps, the builder's picks and when each search ends (`runs/search_margin.rst`) |
+| `make bench-load` | the busiest sector's load measured by a probe in the sector: the arrays' slots, the tester's steps, the builder's picks and when each search ends (`runs/stated_deadline.rst`) |
 | `make bcr-gates` | the bcr run with `+frames` on the final netlists (`runs/bcr_frames.rst`) |
 | `make review-check` | every bench run, case, make target and pending row that the review table names exists |
 | `make model`, `make model-selftest`, `make mutant-proofs` | the protocol models, each model's wrong rules that it must catch, and proofs of the mutants that no output shows (all outside CI) |
