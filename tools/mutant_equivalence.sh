@@ -31,10 +31,13 @@ for word in "${param_words[@]}"; do param_flags+=(-G "$word"); done
 # REFERENCE AND MUTATED NETLIST
 mapfile -t golden < <(grep -v '^\s*\(#\|$\)' "$golden_list")
 mapfile -t candidate < <(grep -v '^\s*\(#\|$\)' "$candidate_list")
+# A design that does not elaborate is a run that failed, never a difference.
 gatesyn ref --top "$top" "${lib_flags[@]}" "${param_flags[@]}" --findings "$work/in/ref.findings" \
-    -o "$work/in/ref.v" "${golden[@]}" > "$work/ref.log" 2>&1
+    -o "$work/in/ref.v" "${golden[@]}" > "$work/ref.log" 2>&1 \
+    || { grep -m 3 ERROR "$work/ref.log"; echo "the reference did not synthesize: $work/ref.log"; exit 3; }
 gatesyn --top "$top" "${lib_flags[@]}" "${param_flags[@]}" --same-polarity --registers keep \
-    --mem-max-bits 20000 --threads "$threads" -o "$work/in/net.v" "${candidate[@]}" > "$work/synth.log" 2>&1
+    --mem-max-bits 20000 --threads "$threads" -o "$work/in/net.v" "${candidate[@]}" > "$work/synth.log" 2>&1 \
+    || { grep -m 3 ERROR "$work/synth.log"; echo "the mutated copy did not synthesize: $work/synth.log"; exit 3; }
 
 # An x of the reference lets any value pass only where the reference itself leaves it open.
 golden_x=free
