@@ -650,9 +650,7 @@ module fine_lane (
 
     dispatch_bus u_dispatch_bus (
         .clk_main      (clk_main),
-        .clk_hit       (clk_hit),
         .rst_core_n    (rst_core_n),
-        .rst_hit_n     (rst_hit_n),
         .hit_edge_next (hit_edge_next),
         .in_valid      (filed_valid),
         .in_strip      (filed_strip),
