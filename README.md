@@ -21,13 +21,15 @@ the chip's owner are `doc/integration.rst`, and the run records are in `runs/`
 a `tool:` row.** One `make signoff SIGNOFF_ARGS=--record` in a clean clone of
 commit 8ff4b55 with an empty `build/` and environment gave SIGNOFF PASS at
 `sector` (29 checks) and SIGNOFF OPEN at `matcher`, where every check passed
-but the mutant check. The top's draw catches 24 of 30 against 26. Four
-survivors are proved equal to the design on their units by the project's
-mutant proofs (the two fine-time bits, the hit reset synchronizer and a RAM
-read-through that no output uses, which sign-off itself set aside in the run
-of 9a4c6c1); the proof of a fifth, the old numbering kept a bunch less, gives
-no answer; and the sixth, in the builder's end-marker join, has no proof or
-bench case (`tb/pending`). Every project check passed. The figures are from that run (`runs/signoff.csv`,
+but the mutant check. The top's draw catches 24 of 30 against 26. On this
+RTL the project's mutant proofs show two survivors equal to the design on
+their units (a RAM read-through that no output uses, which sign-off itself
+set aside in the run of 9a4c6c1, and the hit reset synchronizer held at 1).
+For two more, fine-time bits that no output carries, the proofs over the
+whole sector gave no answer within the prover's 1,200 s, as the proof of the
+old numbering kept a bunch less has not before; the sixth survivor, in the
+builder's end-marker join, has no proof or bench case (`tb/pending`). Every
+project check passed. The figures are from that run (`runs/signoff.csv`,
 written by sign-off) unless a cell names another.
 
 | target | limit | sector | matcher (top) |
@@ -74,7 +76,7 @@ both levels (`make clock-skew`, `make crossing-skew`), in the whole run of
 - Closed: the search deadline and trigger frame as the interface states them. The search of bin `c` is cut when `n` reaches `c + LATENCY` and the frame of bunch `c` is driven during internal bunch `c + LATENCY + 4`. The hit words reach the sectors' port registers one core period after filing, with no bus register between, so a bin closes at the bunch edge where its last hits arrive; jobs of early x hits of `c + 1` read their x bucket when planned; the builder's output FIFO has 20 entries. At the busiest sector's rate `rated_default_latency`, `rated_least_latency` (LATE_WINDOW 1 to 5) and the sector bench's `rated` run pass at seeds 1 to 30, and `lone_frame` gives 4 bunches after LATENCY (`runs/stated_deadline.rst`).
 - Closed: all ten RTL faults found against the specification, each with a bench case, fault 6 (the search rate) with the work above and in `runs/search_margin.rst` (`runs/rtl_faults.rst`, `runs/search_rate.rst`).
 - Closed: the sector's mutant check (27 of 30), and the points of the specification that a reader had to guess, the plan's grid sentence and the sentence that said an end marker is never dropped.
-- Open: the top's mutant check, 24 of 30 (`tool:` row in `tb/pending`, with `make mutant-proofs` standing in for four survivors and no proof or bench case for the builder's end-marker join).
+- Open: the top's mutant check, 24 of 30 (`tool:` row in `tb/pending`; `make mutant-proofs` stands in for two survivors on this RTL, its whole-sector proofs of the fine-time bits give no answer within their budget, and the builder's end-marker join has no proof or bench case).
 - Open: both power figures are over an earlier pass's own targets (68.9 against 67 mW, 322.6 against 316 mW); sign-off's power check passes.
 - Open: the sector's setup slack is small (+0.035 ns at sign-off, +0.034 ns flat).
 - Open: the 28 flops kept out of the scan chains, and scan capture, which has no constraints; the bench-model limits and the busy run's stimulus at seed 10, listed in `tb/pending`.
