@@ -2508,6 +2508,203 @@
                      status[STAT_TRIPLET_DROP], status[STAT_DERAND_DROP]));
   endtask
 
+  // HITS ANYWHERE IN THEIR WINDOW
+  // The same load with nothing arranged: the two position bins are drawn for
+  // the run, the strips anywhere inside them (so at EDGE_WINDOW 8 a hit within
+  // eight strips of an edge takes two writes, and chance pairs come as they
+  // fall), and every hit is presented at a random hit cycle and word of its
+  // late-hit window.
+  int spread_words[longint];        // used words by bunch and plane, one bit a word
+
+  function automatic int bin_strip(int sector, int position);
+    return 512 * sector + 32 * position + $urandom_range(31, 0);
+  endfunction
+
+  function automatic bit spread_strips(int sector, int position, output int x, output int u[2], output int v[2]);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      bit usable;
+      x = bin_strip(sector, position);
+      usable = stim.usable(PLANE_X, x);
+      foreach (u[i]) begin
+        u[i] = bin_strip(sector, position);
+        v[i] = stim.target_sum(x) - u[i] + $urandom_range(2 * regs.tolerance, 0) - regs.tolerance;
+        if (v[i] < 512 * sector + 32 * position || v[i] > 512 * sector + 32 * position + 31) usable = 0;
+        if (!stim.usable(PLANE_U, u[i]) || !stim.usable(PLANE_V, v[i])) usable = 0;
+      end
+      if (usable) return 1;
+    end
+    return 0;
+  endfunction
+
+  function automatic void put_spread(ref planned_hit_t plan[$], input planned_hit_t hit, int bunch, int late_window);
+    int choice[$];
+    for (int delay = 0; delay <= late_window; delay++)
+      for (int slot = 0; slot < 4; slot++) begin
+        longint key;
+        key = 4 * longint'(bunch + delay) + hit.plane;
+        if (!spread_words.exists(key)) spread_words[key] = 0;
+        if (!spread_words[key][slot]) choice.push_back(4 * delay + slot);
+      end
+    if (choice.size() == 0) begin
+      fail($sformatf("bench: no free %s word in the window of a hit of bunch %0d", plane_name(hit.plane), bunch));
+      return;
+    end
+    choice.shuffle();
+    spread_words[4 * longint'(bunch + choice[0] / 4) + hit.plane][choice[0] % 4] = 1'b1;
+    plan.push_back(presented(hit, bunch + choice[0] / 4, (choice[0] % 4) / 2, choice[0] % 2));
+  endfunction
+
+  function automatic bit stim_in_bucket(int strip, int sector, int position);
+    int local_strip;
+    local_strip = strip - 512 * sector;
+    return local_strip >= 32 * position - regs.edge_window && local_strip <= 32 * position + 31 + regs.edge_window;
+  endfunction
+
+  // Triplets that the drawn strips hold, chance pairs included: every u and v
+  // pair in the four quadrants of each x hit that passes the tolerance. Also
+  // the u array's accesses that the load needs at least: one write for each
+  // bucket that a u hit reaches, and one read for each u bucket that a
+  // quadrant with both buckets filled uses.
+  function automatic int spread_triplets(int sector, int position[2], int x[$], int u[$], int v[$], int u_second[$],
+                                         int v_second[$], bit early[$], output int u_writes, output int u_reads);
+    int u_of[int][$];
+    int v_of[int][$];
+    bit u_read[longint];
+    int total;
+    foreach (x[b]) begin
+      u_of[b].push_back(u[b]);
+      v_of[b].push_back(v[b]);
+      if (b + 1 < x.size() && early[b + 1]) begin
+        u_of[b].push_back(u_second[b + 1]);
+        v_of[b].push_back(v_second[b + 1]);
+      end
+      if (b > 0 && !early[b - 1]) begin
+        u_of[b].push_back(u_second[b - 1]);
+        v_of[b].push_back(v_second[b - 1]);
+      end
+    end
+    u_writes = 0;
+    foreach (u_of[b])
+      foreach (u_of[b][k])
+        for (int p = 0; p < 16; p++) u_writes += stim_in_bucket(u_of[b][k], sector, p);
+    total = 0;
+    foreach (x[b]) begin
+      int pair_bin[2];
+      pair_bin[0] = b;
+      pair_bin[1] = early[b] ? b - 1 : b + 1;
+      foreach (pair_bin[i])
+        foreach (pair_bin[j]) begin
+          bit u_filled;
+          bit v_filled;
+          if (!u_of.exists(pair_bin[i]) || !v_of.exists(pair_bin[j])) continue;
+          u_filled = 0;
+          v_filled = 0;
+          foreach (u_of[pair_bin[i]][k]) u_filled |= stim_in_bucket(u_of[pair_bin[i]][k], sector, position[b % 2]);
+          foreach (v_of[pair_bin[j]][m]) v_filled |= stim_in_bucket(v_of[pair_bin[j]][m], sector, position[b % 2]);
+          if (u_filled && v_filled) u_read[16 * longint'(pair_bin[i]) + position[b % 2]] = 1;
+          foreach (u_of[pair_bin[i]][k])
+            foreach (v_of[pair_bin[j]][m]) begin
+              int residual;
+              if (!stim_in_bucket(u_of[pair_bin[i]][k], sector, position[b % 2])
+                  || !stim_in_bucket(v_of[pair_bin[j]][m], sector, position[b % 2])) continue;
+              residual = u_of[pair_bin[i]][k] + v_of[pair_bin[j]][m] - stim.target_sum(x[b]);
+              if (residual <= regs.tolerance && residual >= -regs.tolerance) total++;
+            end
+        end
+    end
+    u_reads = u_read.size();
+    return total;
+  endfunction
+
+  task automatic spread_search_rate(int late_window, int latency, int edge_window, int count);
+    int status[STATUS_COUNT];
+    planned_hit_t plan[$];
+    int sector;
+    int position[2];
+    int x[$];
+    int u[$];
+    int v[$];
+    int u_second[$];
+    int v_second[$];
+    bit early[$];
+    int drawn;
+    int u_writes;
+    int u_reads;
+    int found;
+    int missing;
+    int frames;
+    longint first;
+
+    start_scenario($sformatf("busiest sector with hits anywhere in their window, LATE_WINDOW %0d, LATENCY %0d, EDGE_WINDOW %0d",
+                             late_window, latency, edge_window), {REG_LATE_WINDOW, REG_LATENCY, REG_EDGE_WINDOW, REG_TOLERANCE},
+                   {late_window, latency, edge_window, $urandom_range(6, 2)}, 0);
+    sector = 1;
+    position[0] = $urandom_range(14, 1);
+    do position[1] = $urandom_range(14, 1); while (position[1] - position[0] < 2 && position[0] - position[1] < 2);
+    // The east port carries four triplets a bunch, so a draw whose chance pairs take it above
+    // that rate is drawn again.
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      x.delete();
+      u.delete();
+      v.delete();
+      u_second.delete();
+      v_second.delete();
+      early.delete();
+      for (int b = 0; b < count; b++) begin
+        int x_strip;
+        int u_strip[2];
+        int v_strip[2];
+        if (!spread_strips(sector, position[b % 2], x_strip, u_strip, v_strip))
+          fail($sformatf("bench: no track strips for x hit %0d", b));
+        x.push_back(x_strip);
+        u.push_back(u_strip[0]);
+        v.push_back(v_strip[0]);
+        u_second.push_back(u_strip[1]);
+        v_second.push_back(v_strip[1]);
+        early.push_back($urandom_range(1, 0));
+      end
+      drawn = spread_triplets(sector, position, x, u, v, u_second, v_second, early, u_writes, u_reads);
+      if (drawn <= 4 * count) break;
+    end
+    $display("  positions %0d and %0d, TOLERANCE %0d, %0d triplets drawn; the u array needs %0d writes and %0d reads, %0.2f accesses a bunch of its four",
+             position[0], position[1], regs.tolerance, drawn, u_writes, u_reads, real'(u_writes + u_reads) / count);
+    if (drawn > 4 * count) fail($sformatf("bench: no draw within four triplets a bunch (%0d in %0d bunches)", drawn, count));
+
+    spread_words.delete();
+    first = trig_abs + 2;
+    for (int b = 0; b < count; b++) begin
+      int bunch;
+      int fine;
+      bunch = int'(first + b);
+      fine = early[b] ? $urandom_range(15, 0) : $urandom_range(31, 16);
+      put_spread(plan, stim.make_hit(PLANE_X, x[b], bunch, fine), bunch, late_window);
+      put_spread(plan, stim.make_hit(PLANE_U, u[b], bunch, stim.fine_near(fine)), bunch, late_window);
+      put_spread(plan, stim.make_hit(PLANE_V, v[b], bunch, stim.fine_near(fine)), bunch, late_window);
+      if (b + 1 < count && early[b + 1]) begin
+        put_spread(plan, stim.make_hit(PLANE_U, u_second[b + 1], bunch, $urandom_range(31, 16)), bunch, late_window);
+        put_spread(plan, stim.make_hit(PLANE_V, v_second[b + 1], bunch, $urandom_range(31, 16)), bunch, late_window);
+      end
+      if (b > 0 && !early[b - 1]) begin
+        put_spread(plan, stim.make_hit(PLANE_U, u_second[b - 1], bunch, $urandom_range(15, 0)), bunch, late_window);
+        put_spread(plan, stim.make_hit(PLANE_V, v_second[b - 1], bunch, $urandom_range(15, 0)), bunch, late_window);
+      end
+    end
+    put_plan(plan);
+    wait_bunches(count + late_window + 1);
+    end_scenario(status);
+
+    missing = missing_triplets(internal_of(first - 1), internal_of(first + count), found);
+    $display("  %0d x hits, %0d triplets found by the model, %0d not delivered, SEARCH_DROP %0d, WRITE_DROP %0d", count,
+             found, missing, status[STAT_SEARCH_DROP], status[STAT_WRITE_DROP]);
+    if (missing > 0) fail($sformatf("%0d of %0d triplets not delivered at the busiest sector's rate", missing, found));
+    if (status[STAT_SEARCH_DROP] != 0)
+      fail($sformatf("SEARCH_DROP is %0d with hits anywhere in their window, expected 0", status[STAT_SEARCH_DROP]));
+    frames = frames_against_arrivals(status);
+    if (frames == 0)
+      fail($sformatf("TRIPLET_DROP %0d and DERAND_DROP %0d at the busiest sector's rate, so no frame was compared",
+                     status[STAT_TRIPLET_DROP], status[STAT_DERAND_DROP]));
+  endtask
+
   // Nothing dropped after acceptance, so each frame counts exactly the
   // triplets of its bunch that arrived. Returns the frames compared.
   function automatic int frames_against_arrivals(int status[STATUS_COUNT]);
@@ -2809,6 +3006,10 @@
       "search_rate":  ;
       "rated_default_latency": ;
       "rated_least_latency": ;
+      "spread_default_latency": ;
+      "spread_least_latency": ;
+      "spread_edge_default_latency": ;
+      "spread_edge_least_latency": ;
       "lone_frame":   ;
       "cut_backlog":  ;
       "ring_of_jobs": ;
@@ -2973,6 +3174,58 @@
         int late_window;
         late_window = $urandom_range(5, 1);
         rated_search_rate(late_window, late_window + LATENCY_ABOVE_WINDOW, 60);
+      end
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_spread_default_latency
+    @(run_start);
+    if (run_name == "spread_default_latency") begin
+      int draws;
+      draws = 40;
+      void'($value$plusargs("draws=%d", draws));
+      for (int draw = 0; draw < draws; draw++) spread_search_rate(2, 8, 0, 120);
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_spread_least_latency
+    @(run_start);
+    if (run_name == "spread_least_latency") begin
+      int draws;
+      draws = 24;
+      void'($value$plusargs("draws=%d", draws));
+      for (int draw = 0; draw < draws; draw++) begin
+        int late_window;
+        late_window = $urandom_range(5, 1);
+        spread_search_rate(late_window, late_window + LATENCY_ABOVE_WINDOW, 0, 60);
+      end
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_spread_edge_default_latency
+    @(run_start);
+    if (run_name == "spread_edge_default_latency") begin
+      int draws;
+      draws = 12;
+      void'($value$plusargs("draws=%d", draws));
+      for (int draw = 0; draw < draws; draw++) spread_search_rate(2, 8, 8, 120);
+      run_done = 1;
+    end
+  end
+
+  initial begin : run_spread_edge_least_latency
+    @(run_start);
+    if (run_name == "spread_edge_least_latency") begin
+      int draws;
+      draws = 24;
+      void'($value$plusargs("draws=%d", draws));
+      for (int draw = 0; draw < draws; draw++) begin
+        int late_window;
+        late_window = $urandom_range(5, 1);
+        spread_search_rate(late_window, late_window + LATENCY_ABOVE_WINDOW, 8, 60);
       end
       run_done = 1;
     end

@@ -545,6 +545,208 @@ module sector_tb #(
     for (int draw = 0; draw < 24; draw++) rated_draw($urandom_range(5, 1), 60);
   endtask
 
+  // HITS ANYWHERE IN THEIR WINDOW
+  // The same load with nothing arranged: two position bins drawn for the run,
+  // strips anywhere inside them, so that chance pairs come as they fall and at
+  // EDGE_WINDOW 8 a hit within eight strips of an edge takes two writes, and
+  // every hit taken by the port register at a random clk_hit edge of its
+  // window, from edge 2 of internal bunch b + 2 to the edge that starts
+  // b + LATE_WINDOW + 3. A draw whose pairs take the east port above four
+  // triplets a bunch is drawn again.
+  function automatic int word_count(longint key, int plane);
+    int used;
+    used = 0;
+    if (hit_queue.exists(key))
+      foreach (hit_queue[key][i]) if (hit_queue[key][i].plane == plane) used++;
+    return used;
+  endfunction
+
+  function automatic void spread_hit(int plane, int strip, int of_bunch, int fine, int late_window);
+    longint choice[$];
+    for (int at = of_bunch + 2; at <= of_bunch + late_window + 2; at++)
+      for (int cycle = 0; cycle < 2; cycle++)
+        if (word_count(cycle_key(at, cycle), plane) < 2) choice.push_back(cycle_key(at, cycle));
+    if (choice.size() == 0) begin
+      fail($sformatf("bench: no free word of plane %0d in the window of bunch %0d", plane, of_bunch));
+      return;
+    end
+    choice.shuffle();
+    send_hit(plane, strip, of_bunch, fine, int'(choice[0] / 2), int'(choice[0] % 2));
+    if (plane == 0) return;
+    for (int p = 0; p < 16; p++) begin
+      int local_strip;
+      local_strip = strip - 512 * cfg_sector;
+      if (local_strip < 32 * p - int'(cfg_edge_window) || local_strip > 32 * p + 31 + int'(cfg_edge_window)) continue;
+      if (plane == 1) u_at[bucket_of(of_bunch, p)].push_back(strip);
+      else v_at[bucket_of(of_bunch, p)].push_back(strip);
+    end
+  endfunction
+
+  function automatic int bin_strip(int position);
+    return 512 * cfg_sector + 32 * position + $urandom_range(31, 0);
+  endfunction
+
+  function automatic bit spread_strips(int position, output int x, output int u[2], output int v[2]);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      bit in_bin;
+      x = bin_strip(position);
+      in_bin = 1;
+      foreach (u[i]) begin
+        u[i] = bin_strip(position);
+        v[i] = ((int'(cfg_scale_x) * x) >> 8) - u[i] + $urandom_range(2 * int'(cfg_tolerance), 0) - int'(cfg_tolerance);
+        if ((v[i] >> 5) != 16 * cfg_sector + position) in_bin = 0;
+      end
+      if (in_bin) return 1;
+    end
+    return 0;
+  endfunction
+
+  // Every pair of the four quadrants of each x hit that passes the tolerance,
+  // counted in its majority bunch. Returns the number expected.
+  function automatic int spread_expected(int x[$], int x_bunch[$], int x_fine[$], bit early[$], int position[2]);
+    foreach (x[k]) begin
+      int side;
+      side = early[k] ? x_bunch[k] - 1 : x_bunch[k] + 1;
+      for (int u_side = 0; u_side < 2; u_side++)
+        for (int v_side = 0; v_side < 2; v_side++) begin
+          longint u_key;
+          longint v_key;
+          u_key = bucket_of(u_side ? side : x_bunch[k], position[k % 2]);
+          v_key = bucket_of(v_side ? side : x_bunch[k], position[k % 2]);
+          if (u_at.exists(u_key) && v_at.exists(v_key))
+            foreach (u_at[u_key][i])
+              foreach (v_at[v_key][j]) begin
+                int residual;
+                residual = u_at[u_key][i] + v_at[v_key][j] - ((int'(cfg_scale_x) * x[k]) >> 8);
+                if (residual <= int'(cfg_tolerance) && residual >= -int'(cfg_tolerance)) begin
+                  expected.push_back(payload(x[k], u_at[u_key][i], v_at[v_key][j], x_fine[k]));
+                  expected_count[(u_side && v_side) ? side : x_bunch[k]]++;
+                end
+              end
+        end
+    end
+    return expected.size();
+  endfunction
+
+  task automatic spread_draw(int late_window, int latency, int edge_window, int count);
+    string name;
+    int first;
+    int position[2];
+    int x[$];
+    int x_bunch[$];
+    int x_fine[$];
+    bit early[$];
+    int u[$];
+    int v[$];
+    int u_second[$];
+    int v_second[$];
+    int drawn;
+    name = $sformatf("LATE_WINDOW %0d, LATENCY %0d, EDGE_WINDOW %0d", late_window, latency, edge_window);
+    start_run($sformatf("busiest sector with hits anywhere in their window at %s", name), late_window, latency,
+              $urandom_range(6, 2), edge_window);
+    position[0] = $urandom_range(14, 1);
+    do position[1] = $urandom_range(14, 1); while (position[1] - position[0] < 2 && position[0] - position[1] < 2);
+    first = bunch + 4;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      x.delete();
+      x_bunch.delete();
+      x_fine.delete();
+      early.delete();
+      u.delete();
+      v.delete();
+      u_second.delete();
+      v_second.delete();
+      u_at.delete();
+      v_at.delete();
+      expected.delete();
+      expected_count.delete();
+      for (int k = 0; k < count; k++) begin
+        int x_strip;
+        int u_strip[2];
+        int v_strip[2];
+        if (!spread_strips(position[k % 2], x_strip, u_strip, v_strip)) fail($sformatf("bench: no track strips for x hit %0d", k));
+        x.push_back(x_strip);
+        x_bunch.push_back(first + k);
+        early.push_back($urandom_range(1, 0));
+        x_fine.push_back(early[k] ? $urandom_range(15, 0) : $urandom_range(31, 16));
+        u.push_back(u_strip[0]);
+        v.push_back(v_strip[0]);
+        u_second.push_back(u_strip[1]);
+        v_second.push_back(v_strip[1]);
+      end
+      // buckets as the hits will fill them, for the expected pairs
+      foreach (x[k]) begin
+        int b;
+        b = x_bunch[k];
+        for (int p = 0; p < 16; p++) begin
+          int lu[$];
+          int lv[$];
+          lu.push_back(u[k]);
+          lv.push_back(v[k]);
+          if (k + 1 < count && early[k + 1]) begin
+            lu.push_back(u_second[k + 1]);
+            lv.push_back(v_second[k + 1]);
+          end
+          if (k > 0 && !early[k - 1]) begin
+            lu.push_back(u_second[k - 1]);
+            lv.push_back(v_second[k - 1]);
+          end
+          foreach (lu[i]) begin
+            int local_strip;
+            local_strip = lu[i] - 512 * cfg_sector;
+            if (local_strip >= 32 * p - edge_window && local_strip <= 32 * p + 31 + edge_window)
+              u_at[bucket_of(b, p)].push_back(lu[i]);
+            local_strip = lv[i] - 512 * cfg_sector;
+            if (local_strip >= 32 * p - edge_window && local_strip <= 32 * p + 31 + edge_window)
+              v_at[bucket_of(b, p)].push_back(lv[i]);
+          end
+        end
+      end
+      drawn = spread_expected(x, x_bunch, x_fine, early, position);
+      if (drawn <= 4 * count) break;
+    end
+    if (drawn > 4 * count) fail($sformatf("bench: no draw within four triplets a bunch (%0d in %0d bunches)", drawn, count));
+
+    // the buckets are filled again by the hits as they are sent
+    u_at.delete();
+    v_at.delete();
+    foreach (x[k]) begin
+      spread_hit(0, x[k], x_bunch[k], x_fine[k], late_window);
+      spread_hit(1, u[k], x_bunch[k], x_fine[k], late_window);
+      spread_hit(2, v[k], x_bunch[k], x_fine[k], late_window);
+      if (k + 1 < count && early[k + 1]) begin
+        spread_hit(1, u_second[k + 1], x_bunch[k], $urandom_range(31, 16), late_window);
+        spread_hit(2, v_second[k + 1], x_bunch[k], $urandom_range(31, 16), late_window);
+      end
+      if (k > 0 && !early[k - 1]) begin
+        spread_hit(1, u_second[k - 1], x_bunch[k], $urandom_range(15, 0), late_window);
+        spread_hit(2, v_second[k - 1], x_bunch[k], $urandom_range(15, 0), late_window);
+      end
+    end
+
+    wait_bunches(count + late_window + latency + 12);
+    $display("  positions %0d and %0d, %0d x hits at TOLERANCE %0d, %0d triplets expected, %0d delivered, stat_search_drop %0d, write drops %0d",
+             position[0], position[1], count, cfg_tolerance, expected.size(), triplet_seen.size(), search_drops, write_drops);
+    check_triplets(name);
+    if (search_drops != 0) fail($sformatf("%s: stat_search_drop counted %0d x hits, expected 0", name, search_drops));
+    if (trip_drops != 0) fail($sformatf("%s: stat_trip_drop counted %0d triplets, expected 0", name, trip_drops));
+    if (write_drops + bucket_full != 0)
+      fail($sformatf("%s: %0d write drops and %0d full buckets, expected none", name, write_drops, bucket_full));
+  endtask
+
+  // Half the draws at the default LATE_WINDOW and LATENCY, half at the least
+  // LATENCY of a random LATE_WINDOW.
+  task automatic test_spread(int edge_window);
+    int draws;
+    draws = 16;
+    void'($value$plusargs("draws=%d", draws));
+    for (int draw = 0; draw < draws; draw++) begin
+      int late_window;
+      late_window = (draw % 2 == 0) ? 2 : $urandom_range(5, 1);
+      spread_draw(late_window, (draw % 2 == 0) ? 8 : late_window + LATENCY_ABOVE_WINDOW, edge_window, 58);
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -554,6 +756,8 @@ module sector_tb #(
       "markers": test_markers();
       "lone":    test_lone();
       "rated":   test_rated();
+      "spread":  test_spread(0);
+      "spread_edge": test_spread(8);
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     if (bench_errors == 0) $display("BENCH PASS");
