@@ -5,9 +5,13 @@ module bucket_writer #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  input  logic [1:0]             frame,
   input  logic [ENTRY_WIDTH-1:0] head,
+  input  logic [1:0]             frame,
   input  logic                   empty,
+  input  logic                   backlog,
+  input  logic [3:0]             urgent_bin,
+  input  logic [3:0]             planned_bin,
+  input  logic [15:0]            old_bins,
   output logic                   pop,
   input  logic                   queued,
   input  logic [3:0]             queued_bin,
@@ -27,6 +31,8 @@ module bucket_writer #(
   output logic                   bucket_full,
   output logic                   stored,
   output logic [7:0]             stored_address,
+  output logic [15:0]            stored_hit,
+  output logic [3:0]             stored_slot,
   output logic [63:0]            read_data
 );
 
@@ -41,7 +47,6 @@ module bucket_writer #(
   logic [7:0]  stage_address;
   logic [3:0]  head_position;
   logic [3:0]  head_last;
-  logic        write_phase;
   logic        take;
   logic [7:0]  lookup_address;
   logic [2:0]  lookup_fill;
@@ -49,6 +54,8 @@ module bucket_writer #(
   logic        write_go;
   logic [2:0]  fill_next;
   logic        retire;
+  logic        urgent;
+  logic        write_phase;
   logic        request_enable;
   logic        request_write;
   logic [7:0]  request_address;
@@ -107,11 +114,11 @@ module bucket_writer #(
 
   // WRITE STAGE
   // The stage takes the next write from the capture's head (the FIFO head, or a new word
-  // that finds the FIFO empty) whenever it is empty or being written. Slots 2 and 3 are the
-  // writers'; slots 0 and 1 belong to the search and go to a write only when the search has
-  // no read waiting for this array.
+  // that finds the FIFO empty) whenever it is empty or being written. A read that the search
+  // has waiting goes first, unless the FIFO holds a hit that the search waits for (see
+  // below), or the FIFO holds four hits or more and the frame is in slot 1 or 2.
   assign write_phase = (frame == 2'd1) || (frame == 2'd2);
-  assign write_owned = stage_valid && (write_phase || !read_wanted);
+  assign write_owned = stage_valid && (!read_wanted || urgent || (backlog && write_phase));
   assign take = (!stage_valid || write_owned) && !empty;
   assign pop = take && (head_position == head_last);
 
@@ -198,8 +205,14 @@ module bucket_writer #(
     end
   end
 
+  // Hits that go ahead of the reads: those of the tester's bin and the bin above it, of a bin
+  // whose deadline has passed, and for x those of the bins that the planner waits for. Giving
+  // the planner's u and v bins the same rank starved the tester's reads in trials.
+  assign urgent = bin_pending[urgent_bin] || bin_pending[urgent_bin - 4'd1] || ((bin_pending & old_bins) != '0)
+                  || (!STEREO && (bin_pending[planned_bin] || bin_pending[planned_bin + 4'd1]));
+
   // ARRAY REQUEST
-  // A staged write goes out in slots 2 and 3 and in any slot the search leaves idle.
+  // A staged write goes out in the cycle after the stage owns the slot.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_enable <= 1'b0;
@@ -223,6 +236,8 @@ module bucket_writer #(
   // The array takes a write in the cycle after the stage owns its slot.
   assign stored = request_enable && request_write;
   assign stored_address = request_address;
+  assign stored_hit = request_hit;
+  assign stored_slot = request_slot;
 
   // The hit goes to all four slots and the mask picks one, so only a slot register is kept.
   always_comb begin

@@ -40,6 +40,14 @@ module pair_scheduler #(
   output logic [7:0]                     v_address,
   input  logic                           v_slot,
   input  logic [2:0]                     v_fill,
+  input  logic                           u_stored,
+  input  logic [7:0]                     u_stored_address,
+  input  logic                           v_stored,
+  input  logic [7:0]                     v_stored_address,
+  output logic                           cache_allocate,
+  output logic [INDEX_WIDTH-1:0]         cache_allocate_entry,
+  output logic [ENTRIES-1:0]             cache_u_update,
+  output logic [ENTRIES-1:0]             cache_v_update,
   output logic                           cache_u_write,
   output logic [INDEX_WIDTH-1:0]         cache_u_entry,
   output logic [2:0]                     cache_u_fill,
@@ -61,6 +69,7 @@ module pair_scheduler #(
   output logic                           cut,
   output logic [3:0]                     cut_bin,
   output logic [2:0]                     search_drop,
+  output logic [3:0]                     awaited_bin,
   input  logic                           hold,
   output logic                           test_valid,
   output logic                           test_marker,
@@ -306,11 +315,10 @@ module pair_scheduler #(
   logic [INDEX_WIDTH-1:0]      link_entry;
   logic                        allocate;
 
-  // A pair whose bin still has u or v hits on the way to the arrays is looked up again in the
-  // next cycle, so that its reads follow the last writes. Only a side pair of c + 1 can wait,
-  // and it also waits until c + 1 is closed.
-  assign pair_live = pair_next_valid && busy[pair_job] && !pair_pending[key_bin]
-                     && !((key_bin == search_bin + 4'd1) && !above_closed)
+  // A pair is looked up as soon as its job is planned, also while hits of its bin are still on
+  // the way to the arrays: the cache copies every later write into the entry (see the head
+  // job), so the reads of c + 1 go out in slots that the writers leave before c + 1 closes.
+  assign pair_live = pair_next_valid && busy[pair_job]
                      && (pair_is_side ? !side_linked[pair_job] : !centre_linked[pair_job]);
 
   // The next choice is made twice, as if the pair looked up now were linked and as if it were
@@ -447,6 +455,18 @@ module pair_scheduler #(
   assign allocate = pair_live && !hit && victim_found && u_free && v_free;
   assign link = pair_live && (hit || allocate);
   assign link_entry = hit ? hit_entry : victim;
+  assign cache_allocate = allocate;
+  assign cache_allocate_entry = victim;
+
+  // WRITES INTO ENTRIES
+  // A hit that an array takes into a bucket held by an entry is copied into the entry from the
+  // writer's request register, in the cycle in which the array takes it.
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      cache_u_update[e] = u_stored && tag_valid[e] && ({tag_bin[e], tag_position[e]} == u_stored_address);
+      cache_v_update[e] = v_stored && tag_valid[e] && ({tag_bin[e], tag_position[e]} == v_stored_address);
+    end
+  end
 
   for (genvar plane = 0; plane < 2; plane++) begin : g_plane
     logic                        slot;
@@ -598,9 +618,33 @@ module pair_scheduler #(
   logic head_x_settled;
 
   assign head_x_settled = !((kind[head_job] == KIND_ABOVE) && (bin[head_job] == search_bin) && !above_x_settled);
+
+  // A job is tested once the bins of its pairs have no u or v hit on the way to the arrays, and
+  // a side pair of c + 1 also once c + 1 is closed. A hit stops counting as pending in the cycle
+  // in which the array takes it and the entry copies it at the end of that cycle, so the
+  // pending flags are also kept a cycle longer.
+  logic [15:0] pair_pending_late;
+  logic [3:0]  head_side_bin;
+  logic        head_centre_settled;
+  logic        head_side_settled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_pending_late <= '0;
+    end else begin
+      pair_pending_late <= pair_pending;
+    end
+  end
+
+  assign head_side_bin = side_bin(bin[head_job], kind[head_job]);
+  assign head_centre_settled = !pair_pending[bin[head_job]] && !pair_pending_late[bin[head_job]];
+  assign head_side_settled = head_centre_settled
+                             && (!side[head_job]
+                                 || (!pair_pending[head_side_bin] && !pair_pending_late[head_side_bin]
+                                     && !((head_side_bin == search_bin + 4'd1) && !above_closed)));
   assign head_ready = busy[head_job]
                       && (empty[head_job]
-                          || ((x_done[head_job] || head_summing) && head_x_settled
+                          || ((x_done[head_job] || head_summing) && head_x_settled && head_side_settled
                               && centre_linked[head_job] && arrived[centre_entry[head_job]]
                               && (!side[head_job] || (side_linked[head_job] && arrived[side_entry[head_job]]))));
 
@@ -685,6 +729,7 @@ module pair_scheduler #(
   end
 
   assign tester_distance = bunch - tester_bin;
+  assign awaited_bin = tester_bin + 4'd1;
   assign deadline = bunch_seen && (tester_distance >= cfg_latency) && (tester_distance <= 4'd14);
 
   // A cut never waits for the builder, because a late cut holds up the cuts behind it until

@@ -44,7 +44,6 @@ module search_sequencer (
   logic        settled;
   logic        open;
   logic        final_part;
-  logic [15:0] bin_pending;
   logic        cut_here;
   logic        advance;
 
@@ -66,8 +65,9 @@ module search_sequencer (
   // START CONDITION
   // Bin b is closed from the core edge at which n reaches b + LATE_WINDOW + 1, the edge at which
   // its last hits enter the port registers. The search of c plans its jobs once bin c is
-  // closed, the deadline of c has not passed, and no hit of c - 1 or c is still on its way to
-  // the arrays. Its work on bin c + 1 waits until c + 1 is closed and no x hit of c + 1 is
+  // closed, the deadline of c has not passed, and no x hit of c - 1 or c is still on its way
+  // to the array. u and v hits of those bins may still wait: their buckets count as filled,
+  // and the scheduler tests a pair only once its hits are in. Its work on bin c + 1 waits until c + 1 is closed and no x hit of c + 1 is
   // waiting: only then does it plan its last job, so that an early x hit of c + 1 that arrives
   // late still gets its job. The scheduler tests the pairs and x hits of c + 1 only once c + 1
   // is closed and nothing of it is waiting. At LATE_WINDOW 0 the bin of c + 1 is the one that
@@ -77,18 +77,17 @@ module search_sequencer (
   assign bin_above = search_bin + 4'd1;
   assign distance = bunch - search_bin;
   assign settled = !(bin_clear && (bin_clear_bin == bin_above));
-  assign bin_pending = x_pending | u_pending | v_pending;
   assign open = (distance >= cfg_late_window + 4'd1) && (distance < cfg_latency) && settled
-                && !bin_pending[bin_below] && !bin_pending[search_bin];
+                && !x_pending[bin_below] && !x_pending[search_bin];
   assign above_closed = (distance >= cfg_late_window + 4'd2);
   assign final_part = above_closed && !x_pending[bin_above];
   assign cut_here = cut && (cut_bin == search_bin);
 
   // ACTIVE JOBS
   // Job kind * 16 + p is active when its x hits are present and one of its quadrants has both
-  // buckets filled. A bucket of c + 1 counts as filled while its bin is open or hits of its
-  // plane and bin are still waiting, so a late x hit keeps its side pair; the read then finds
-  // the true fill. Jobs are planned kind by kind, those that need nothing of c + 1 first (early
+  // buckets filled. A bucket counts as filled while hits of its plane and bin are still
+  // waiting, and one of c + 1 also while its bin is open, so a late x hit keeps its side pair;
+  // the test then finds the true fill. Jobs are planned kind by kind, those that need nothing of c + 1 first (early
   // x hits of c, late x hits of c - 1, then late x hits of c and early x hits of c + 1), so that
   // the tests that can go ahead are not held behind a job that waits for c + 1.
   logic [15:0] early_row;
@@ -114,11 +113,11 @@ module search_sequencer (
   assign late_row = x_late[{search_bin, 4'd0} +: 16];
   assign late_below_row = x_late[{bin_below, 4'd0} +: 16];
   assign early_above_row = x_early[{bin_above, 4'd0} +: 16];
-  assign u_below = u_nonzero[{bin_below, 4'd0} +: 16];
-  assign u_centre = u_nonzero[{search_bin, 4'd0} +: 16];
+  assign u_below = u_nonzero[{bin_below, 4'd0} +: 16] | {16{u_pending[bin_below]}};
+  assign u_centre = u_nonzero[{search_bin, 4'd0} +: 16] | {16{u_pending[search_bin]}};
   assign u_above = u_nonzero[{bin_above, 4'd0} +: 16] | {16{u_pending[bin_above] || !above_closed}};
-  assign v_below = v_nonzero[{bin_below, 4'd0} +: 16];
-  assign v_centre = v_nonzero[{search_bin, 4'd0} +: 16];
+  assign v_below = v_nonzero[{bin_below, 4'd0} +: 16] | {16{v_pending[bin_below]}};
+  assign v_centre = v_nonzero[{search_bin, 4'd0} +: 16] | {16{v_pending[search_bin]}};
   assign v_above = v_nonzero[{bin_above, 4'd0} +: 16] | {16{v_pending[bin_above] || !above_closed}};
 
   assign centre_pair = u_centre & v_centre;

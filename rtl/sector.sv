@@ -39,7 +39,7 @@ module sector #(
 );
 
   localparam int U_SLOTS = SEARCH_WIDTH / 4;
-  localparam int ENTRIES = 8;
+  localparam int ENTRIES = 6;
   localparam int JOBS = 8;
   localparam int INDEX_WIDTH = $clog2(ENTRIES);
 
@@ -91,7 +91,7 @@ module sector #(
   end
 
   // ACCESS FRAME
-  // Slots 0 and 1 of each array are the search's reads, 2 and 3 the writers'.
+  // Slots 1 and 2 of every frame of four cycles go to a writer whose FIFO is backed up.
   logic [1:0] frame;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -99,6 +99,21 @@ module sector #(
       frame <= '0;
     end else begin
       frame <= frame + 2'd1;
+    end
+  end
+
+  // OLD BINS
+  // Bins whose deadline has passed. A hit of such a bin still in a write FIFO goes ahead of the
+  // search's reads, so that it is written before its bin is cleared for reuse.
+  logic [15:0] old_bins;
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      old_bins <= '0;
+    end else begin
+      for (int b = 0; b < 16; b++) begin
+        old_bins[b] <= ((bunch - 4'(b)) >= latency);
+      end
     end
   end
 
@@ -113,6 +128,9 @@ module sector #(
   logic [3:0]   u_queued_bin;
   logic [3:0]   v_queued_bin;
   logic [15:0]  x_arriving;
+  logic [2:0]   backlog;
+  logic [3:0]   awaited_bin;
+  logic [3:0]   search_bin;
   logic [15:0]  u_arriving;
   logic [15:0]  v_arriving;
   logic [2:0]   write_drop;
@@ -132,6 +150,7 @@ module sector #(
     .queued          (queued[0]),
     .queued_bin      (x_queued_bin),
     .arriving        (x_arriving),
+    .backlog         (backlog[0]),
     .dropped         (write_drop[0])
   );
 
@@ -150,6 +169,7 @@ module sector #(
     .queued          (queued[1]),
     .queued_bin      (u_queued_bin),
     .arriving        (u_arriving),
+    .backlog         (backlog[1]),
     .dropped         (write_drop[1])
   );
 
@@ -168,6 +188,7 @@ module sector #(
     .queued          (queued[2]),
     .queued_bin      (v_queued_bin),
     .arriving        (v_arriving),
+    .backlog         (backlog[2]),
     .dropped         (write_drop[2])
   );
 
@@ -204,13 +225,25 @@ module sector #(
   logic [63:0]  v_bucket;
   logic         x_stored;
   logic [7:0]   x_stored_address;
+  logic         u_stored;
+  logic [7:0]   u_stored_address;
+  logic [15:0]  u_stored_hit;
+  logic [3:0]   u_stored_slot;
+  logic         v_stored;
+  logic [7:0]   v_stored_address;
+  logic [15:0]  v_stored_hit;
+  logic [3:0]   v_stored_slot;
 
   bucket_writer #(.STEREO(1'b0)) u_writer_x (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
-    .frame        (frame),
     .head         (x_head),
     .empty        (fifo_empty[0]),
+    .backlog      (backlog[0]),
+    .urgent_bin   (awaited_bin),
+    .planned_bin  (search_bin),
+    .old_bins     (old_bins),
+    .frame        (frame),
     .pop          (fifo_pop[0]),
     .queued       (queued[0]),
     .queued_bin   (x_queued_bin),
@@ -230,15 +263,21 @@ module sector #(
     .bucket_full  (bucket_full[0]),
     .stored       (x_stored),
     .stored_address (x_stored_address),
+    .stored_hit   (),
+    .stored_slot  (),
     .read_data    (x_bucket)
   );
 
   bucket_writer #(.STEREO(1'b1)) u_writer_u (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
-    .frame        (frame),
     .head         (u_head),
     .empty        (fifo_empty[1]),
+    .backlog      (backlog[1]),
+    .urgent_bin   (awaited_bin),
+    .planned_bin  (search_bin),
+    .old_bins     (old_bins),
+    .frame        (frame),
     .pop          (fifo_pop[1]),
     .queued       (queued[1]),
     .queued_bin   (u_queued_bin),
@@ -256,17 +295,23 @@ module sector #(
     .written      (),
     .written_bin  (),
     .bucket_full  (bucket_full[1]),
-    .stored       (),
-    .stored_address (),
+    .stored       (u_stored),
+    .stored_address (u_stored_address),
+    .stored_hit   (u_stored_hit),
+    .stored_slot  (u_stored_slot),
     .read_data    (u_bucket)
   );
 
   bucket_writer #(.STEREO(1'b1)) u_writer_v (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
-    .frame        (frame),
     .head         (v_head),
     .empty        (fifo_empty[2]),
+    .backlog      (backlog[2]),
+    .urgent_bin   (awaited_bin),
+    .planned_bin  (search_bin),
+    .old_bins     (old_bins),
+    .frame        (frame),
     .pop          (fifo_pop[2]),
     .queued       (queued[2]),
     .queued_bin   (v_queued_bin),
@@ -284,8 +329,10 @@ module sector #(
     .written      (),
     .written_bin  (),
     .bucket_full  (bucket_full[2]),
-    .stored       (),
-    .stored_address (),
+    .stored       (v_stored),
+    .stored_address (v_stored_address),
+    .stored_hit   (v_stored_hit),
+    .stored_slot  (v_stored_slot),
     .read_data    (v_bucket)
   );
 
@@ -300,7 +347,6 @@ module sector #(
   logic       job_empty;
   logic       cut;
   logic [3:0] cut_bin;
-  logic [3:0]  search_bin;
   logic        above_closed;
   logic        above_x_written;
 
@@ -345,10 +391,16 @@ module sector #(
   logic [ENTRIES-1:0][63:0]     cache_v_bucket;
   logic [ENTRIES-1:0][3:0]      cache_u_mask;
   logic [ENTRIES-1:0][3:0]      cache_v_mask;
+  logic                         cache_allocate;
+  logic [INDEX_WIDTH-1:0]       cache_allocate_entry;
+  logic [ENTRIES-1:0]           cache_u_update;
+  logic [ENTRIES-1:0]           cache_v_update;
 
   bucket_cache #(.ENTRIES(ENTRIES)) u_cache (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .allocate       (cache_allocate),
+    .allocate_entry (cache_allocate_entry),
     .write_u        (cache_u_write),
     .write_u_entry  (cache_u_entry),
     .write_u_bucket (u_bucket),
@@ -357,6 +409,12 @@ module sector #(
     .write_v_entry  (cache_v_entry),
     .write_v_bucket (v_bucket),
     .write_v_fill   (cache_v_fill),
+    .update_u       (cache_u_update),
+    .update_u_slot  (u_stored_slot),
+    .update_u_hit   (u_stored_hit),
+    .update_v       (cache_v_update),
+    .update_v_slot  (v_stored_slot),
+    .update_v_hit   (v_stored_hit),
     .u_bucket       (cache_u_bucket),
     .v_bucket       (cache_v_bucket),
     .u_mask         (cache_u_mask),
@@ -416,6 +474,14 @@ module sector #(
     .v_address      (v_address),
     .v_slot         (v_slot),
     .v_fill         (v_read_fill),
+    .u_stored       (u_stored),
+    .u_stored_address (u_stored_address),
+    .v_stored       (v_stored),
+    .v_stored_address (v_stored_address),
+    .cache_allocate (cache_allocate),
+    .cache_allocate_entry (cache_allocate_entry),
+    .cache_u_update (cache_u_update),
+    .cache_v_update (cache_v_update),
     .cache_u_write  (cache_u_write),
     .cache_u_entry  (cache_u_entry),
     .cache_u_fill   (cache_u_fill),
@@ -437,6 +503,7 @@ module sector #(
     .cut            (cut),
     .cut_bin        (cut_bin),
     .search_drop    (search_drop),
+    .awaited_bin    (awaited_bin),
     .hold           (hold),
     .test_valid     (test_valid),
     .test_marker    (test_marker),

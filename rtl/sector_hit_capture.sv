@@ -17,6 +17,7 @@ module sector_hit_capture #(
   output logic                   queued,
   output logic [3:0]             queued_bin,
   output logic [15:0]            arriving,
+  output logic                   backlog,
   output logic                   dropped
 );
 
@@ -141,5 +142,6 @@ module sector_hit_capture #(
   assign queued = entry_valid && (!full || pop);
   assign queued_bin = word[8:5];
   assign dropped = entry_valid && full && !pop;
+  assign backlog = (fifo_count >= 4'd4);
 
 endmodule
