@@ -205,10 +205,12 @@ module bucket_writer #(
     end
   end
 
-  // Hits that go ahead of the reads: those of the tester's bin and the bin above it, of a bin
-  // whose deadline has passed, and for x those of the bins that the planner waits for. Giving
-  // the planner's u and v bins the same rank starved the tester's reads in trials.
-  assign urgent = bin_pending[urgent_bin] || bin_pending[urgent_bin - 4'd1] || ((bin_pending & old_bins) != '0)
+  // Hits that go ahead of the reads: those of the bins that the tester's jobs read (its own,
+  // the one below and the one above), of a bin two bunches short of its deadline or older, and
+  // for x those of the bins that the planner waits for. Giving the planner's u and v bins the
+  // same rank starved the tester's reads in trials.
+  assign urgent = bin_pending[urgent_bin] || bin_pending[urgent_bin - 4'd1] || bin_pending[urgent_bin - 4'd2]
+                  || ((bin_pending & old_bins) != '0)
                   || (!STEREO && (bin_pending[planned_bin] || bin_pending[planned_bin + 4'd1]));
 
   // ARRAY REQUEST

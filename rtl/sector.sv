@@ -103,8 +103,9 @@ module sector #(
   end
 
   // OLD BINS
-  // Bins whose deadline has passed. A hit of such a bin still in a write FIFO goes ahead of the
-  // search's reads, so that it is written before its bin is cleared for reuse.
+  // Bins two bunches short of their deadline or older. A hit of such a bin still in a write
+  // FIFO goes ahead of the search's reads, so that it is written before its bin is cleared for
+  // reuse.
   logic [15:0] old_bins;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
@@ -112,7 +113,7 @@ module sector #(
       old_bins <= '0;
     end else begin
       for (int b = 0; b < 16; b++) begin
-        old_bins[b] <= ((bunch - 4'(b)) >= latency);
+        old_bins[b] <= ((bunch - 4'(b)) >= latency - 4'd2);
       end
     end
   end
