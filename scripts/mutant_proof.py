@@ -328,6 +328,10 @@ module write_through_miter #(
     input  logic [1:0]  frame,
     input  logic [27:0] head,
     input  logic        empty,
+    input  logic        backlog,
+    input  logic [3:0]  urgent_bin,
+    input  logic [3:0]  planned_bin,
+    input  logic [15:0] old_bins,
     input  logic        queued,
     input  logic [3:0]  queued_bin,
     input  logic        clear,
@@ -347,16 +351,16 @@ module write_through_miter #(
     logic            started = 1'b0;
 
     bucket_writer #(.STEREO(1'b1)) u_gold (
-        .clk, .rst_n, .frame, .head, .empty, .queued, .queued_bin, .clear, .clear_bin,
-        .read_wanted, .read_request, .read_address,
+        .clk, .rst_n, .frame, .head, .empty, .backlog, .urgent_bin, .planned_bin, .old_bins, .queued, .queued_bin,
+        .clear, .clear_bin, .read_wanted, .read_request, .read_address,
         .pop (gold_out[0]), .read_slot (gold_out[1]), .read_fill (gold_out[4:2]), .nonzero (gold_out[260:5]),
         .early (gold_out[516:261]), .late (), .bin_pending (gold_out[532:517]), .written (gold_out[533]),
         .written_bin (gold_out[537:534]), .bucket_full (gold_out[538]), .read_data (gold_data)
     );
 
     bucket_writer_mutant #(.STEREO(1'b1)) u_gate (
-        .clk, .rst_n, .frame, .head, .empty, .queued, .queued_bin, .clear, .clear_bin,
-        .read_wanted, .read_request, .read_address,
+        .clk, .rst_n, .frame, .head, .empty, .backlog, .urgent_bin, .planned_bin, .old_bins, .queued, .queued_bin,
+        .clear, .clear_bin, .read_wanted, .read_request, .read_address,
         .pop (gate_out[0]), .read_slot (gate_out[1]), .read_fill (gate_out[4:2]), .nonzero (gate_out[260:5]),
         .early (gate_out[516:261]), .late (), .bin_pending (gate_out[532:517]), .written (gate_out[533]),
         .written_bin (gate_out[537:534]), .bucket_full (gate_out[538]), .read_data (gate_data)
