@@ -393,12 +393,11 @@ layout. The rows keep the numbers of the list in which they were reported.
        and v hits of ``c + 1`` came late in the window were cut at LATENCY
        ``W + 5``.
      - high
-     - No search within the plan's figures is cut at any LATENCY that the
-       interface allows. A search plans its jobs from its own bin's closure
-       and only its work on ``c + 1`` waits for ``c + 1``, the pair test packs
-       the u slots as it packs the v slots, and the builder takes two
-       accepted pairs a cycle, so at the busiest rate the tester and the
-       builder are busy about half the time.
+     - A search plans its jobs from its own bin's closure and only its work
+       on ``c + 1`` waits for ``c + 1``, the pair test packs the u slots as it
+       packs the v slots, and the builder takes two accepted pairs a cycle,
+       so at the busiest rate the tester and the builder are busy about half
+       the time. Hits anywhere in their window are the third review's S1.
      - bench runs ``busy`` and ``overload`` (the first also as ``+test=search_rate`` alone); ``+test=rated_default_latency``, ``+test=rated_least_latency``, ``+test=lone_frame`` and ``+test=lone_first_test`` in ``make bench``, the first two also in ``make bench-seeds``; the sector bench's rated run in ``make bench`` and ``make bench-seeds``; ``make bench-load``
    * - G4
      - At ``SEARCH_WIDTH`` 8 a lone x hit needs up to 8 core cycles to its
@@ -407,3 +406,90 @@ layout. The rows keep the numbers of the list in which they were reported.
      - medium
      - Width 8 is not offered.
      - ``make sector-width-check``; sector bench run "lone" in ``make bench``
+
+Review of the search change
+---------------------------
+
+The search's reads, the cache and the arrays' access order were changed for
+the busiest sector's load with hits anywhere in their window, and the changed
+plan was reviewed against the requirements in the same way. S1 is the load
+that started the change. S2 to S8 were found in the review; only S2 and the
+wording of S3, S4, S7 and S8 needed a change to the plan, since the RTL already
+held the others.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 15
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - One x hit a bunch in one sector, strips anywhere in two position bins,
+       every hit at a random hit cycle of its window: at the least LATENCY
+       20 of 24 draws lost triplets, because every read followed its bin's
+       last write, the search waited for u and v writes before planning, and
+       reads and writes had fixed slots.
+     - high
+     - Cache entries copy later writes and pairs are read when their job is
+       planned; jobs are tested once their bins' u and v hits are written;
+       planning waits only for x hits; reads go ahead of writes that nothing
+       waits for. At ``EDGE_WINDOW`` 8 the load needs 4.6 u array accesses a
+       bunch against four and is not carried (``tb/pending``).
+     - ``+test=spread_least_latency``, ``+test=spread_default_latency``, ``+test=spread_edge_least_latency`` and ``+test=spread_edge_default_latency`` in ``make bench``; the sector bench's spread and spread_edge runs
+   * - S2
+     - The access figures (3.7 and 4.6 accesses a bunch) did not follow from
+       the plan: with x hits spread over all 16 position bins the same load
+       needs 3.9 and 4.9.
+     - medium
+     - The plan names the load that the figures belong to, x hits
+       alternating between two position bins as in the spread runs.
+     - ``+test=spread_least_latency`` prints the figures for each draw
+   * - S3
+     - A u hit near a position edge takes two writes; if its pending count
+       fell at the first, a test could miss the second.
+     - high
+     - None needed in the RTL: a hit counts until its last write, and the
+       test's condition is held in a register. The plan says so.
+     - ``+test=workload`` and ``+test=split`` (EDGE_WINDOW 8 and wider, with
+       hits on position edges)
+   * - S4
+     - A write taken in the cycle of a lookup could be neither in the read
+       nor in the copy, if the read's fill were taken at the lookup.
+     - high
+     - None needed in the RTL: the fill is the one that the array shows when
+       the read is issued. The plan says so.
+     - ``+test=spread_least_latency``
+   * - S5
+     - A read in flight could land in an entry that a cut search had freed
+       and a later lookup had taken.
+     - high
+     - None needed: an entry whose read is on its way is never replaced. The
+       plan says so.
+     - None: no run cuts a search while a read of its entry is on its way;
+       the scheduler's choice of entry leaves out entries in flight
+   * - S6
+     - A lone end marker could join a triplet that already carries the end
+       marker of the search before.
+     - high
+     - None needed: a marker joins only a test or triplet that carries no end
+       marker. The plan says so.
+     - ``+test=pairless_cut``; sector bench run "markers" in ``make bench``
+   * - S7
+     - Jobs of early x hits of ``c + 1`` planned before closure would miss a
+       position whose flag rises later.
+     - medium
+     - None needed: once ``c + 1`` is closed the planner plans a job for
+       every position whose flag has risen, then its last job. The plan says
+       so.
+     - ``+test=lone_first_test``; ``+test=spread_least_latency``
+   * - S8
+     - A peak burst below four FIFO entries is not written within 16 core
+       cycles while reads wait.
+     - low
+     - The plan states the bound as it holds: within 16 core cycles when no
+       read waits, otherwise once the bin is one that the search waits for.
+     - ``+test=busy``; ``+test=ring``
+

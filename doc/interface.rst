@@ -511,17 +511,18 @@ Accesses that meet
    * - ring write of WALK t and a hit with ``tot = t``
      - hits corrected after the write's core cycle use the new value.
    * - bucket write and search read of one bucket
-     - cannot meet: a bin is searched only after its late-hit window has
-       closed and no hit of it is queued. Each array gives the search the
-       read slots and the writers the write slots of its four-cycle frame.
+     - may meet while hits of the bin are still queued: the search reads a
+       bucket as soon as a job needs it, and every later write into it is
+       copied into the search's copy, so the pair is tested with every hit of
+       its bin once none is queued. The array takes one of the two per cycle.
    * - bin reuse and a late write of the old bunch
      - cannot meet: a hit older than the late-hit window is dropped at the top
        (OUT_OF_WINDOW). One inside it reaches the sector's write FIFO by
        edge 2 of internal bunch ``b + LATE_WINDOW + 3``, ``b`` being its
-       bunch, and waits at most eight bunches in a full FIFO. It is therefore
-       written by edge 2 of internal bunch ``b + LATE_WINDOW + 11``, and the
+       bunch. From internal bunch ``b + LATENCY`` its writes go ahead of every
+       read, so it is written by internal bunch ``b + LATENCY + 4``, and the
        bin is cleared for reuse at edge 1 of internal bunch ``b + 18``, for
-       every LATE_WINDOW up to 5.
+       every LATENCY up to 12.
    * - two events of one status counter in one cycle
      - both are counted.
 

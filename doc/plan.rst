@@ -493,19 +493,28 @@ window. Bin ``b`` is closed from the core edge at which ``n`` reaches
 ``b + W + 1``, the edge at which its last hits enter the port registers (see
 Dispatch). The sector counts the words in its port registers with those in its
 write FIFOs as waiting. The search of bin ``c`` plans its jobs once the search
-of ``c - 1`` has planned its last one, bin ``c`` is closed, and no hit of bins
-``c - 1`` and ``c`` is waiting. Its work on bin ``c + 1`` waits until
-``c + 1`` is closed and no x hit of ``c + 1`` is waiting. Only then does the
-search plan its last job, so that an early x hit of ``c + 1`` that arrives
-late in the window still gets its job. Until then, and while u or v hits of
-``c + 1`` wait, the search takes every bucket of ``c + 1`` in their plane as
-filled, and a lookup of a pair of ``c + 1`` waits until ``c + 1`` is closed and
-its u and v hits are written, so a late x hit keeps its side pair and reads it
-after the last write. An early x hit of ``c`` whose quadrants lie in ``c - 1``
-and ``c`` is therefore tested, and its triplets can leave, while the hits of
-``c + 1`` are still arriving. A word that finds its write FIFO empty goes to
-the writer in the cycle in which it is formed. The search ends with an end
-marker in the output stream.
+of ``c - 1`` has planned its last one, bin ``c`` is closed, and no x hit of
+bins ``c - 1`` and ``c`` is waiting. A bucket whose plane still has u or v
+hits of its bin waiting counts as filled. Jobs of early x hits of ``c + 1``
+are planned for the positions whose early flag is already set, but the search's
+work on bin ``c + 1`` waits until ``c + 1`` is closed and no x hit of ``c + 1``
+is waiting. Only then does the search plan a job for every position whose flag
+has risen since, and its last job, so that an early x hit of ``c + 1`` that
+arrives late in the window still gets its job. Until then every bucket of ``c + 1``
+counts as filled, so a late x hit keeps its side pair.
+
+A job's pairs are looked up as soon as it is planned, also while hits of their
+bins are still on the way, because a cache entry takes every later write into
+its bucket (see below). A hit waits from its FIFO push until its last bucket
+write, a u or v hit near a position edge until its second. A job is tested
+once no u or v hit of the bins of its pairs is waiting, a condition held in a
+register so that it comes a cycle after the last write and its copy into the
+entry, and a side pair of ``c + 1`` also once ``c + 1`` is closed; the test
+then finds the true fill. An early x hit of ``c`` whose quadrants lie
+in ``c - 1`` and ``c`` is therefore tested, and its triplets can leave, while
+the hits of ``c + 1`` are still arriving. A word that finds its write FIFO
+empty goes to the writer in the cycle in which it is formed. The search ends
+with an end marker in the output stream.
 
 A job of early x hits of ``c + 1`` reads its x bucket as soon as it is
 planned. An x hit that the array takes into that bucket after the job's read
@@ -530,14 +539,22 @@ jobs and searches go out while the current job is tested. The pair-test array
 then goes from one job to the next, and from one search to the next, without an
 idle cycle, and the end marker travels with the last test of its search.
 
-A bucket read is kept in an eight-entry cache of u and v bucket pairs, tagged
+A bucket read is kept in a six-entry cache of u and v bucket pairs, tagged
 with bin and position. A needed pair that is in the cache, or on its way into
 it, is not read again. A miss takes its entry at the lookup, and its u and v
 buckets are read separately, each in the first slot that its own array offers.
 A bucket that finds no slot waits in that array's single queued read, and the
 lookups of later jobs go on. The entry is ready when both buckets have landed.
-It stays valid until its bin is cleared for reuse, and an entry that a buffered
-job uses is never replaced.
+Every hit that an array takes into a bucket held by an entry is also copied
+into the entry, in the cycle in which the array takes it, and a read that lands
+fills only the slots below the fill count that the array showed when the read
+was issued, which covers every earlier write, so the two never give one slot
+different hits and the entry always ends equal to its bucket. The entry is
+cleared when it is taken. It stays valid until its bin is cleared for reuse,
+and an entry that a buffered job uses, or whose read is still on its way, is
+never replaced. The load runs
+never used more than six entries; eight took 1.4 points of the sector's
+utilization.
 The cache is what keeps the reads at two u and two v per x hit: the
 centre pair that the search of ``b - 1`` read for an early x hit of ``b`` is
 the lower pair of the search of ``b``, and the upper pair that the search of
@@ -591,17 +608,18 @@ The deadline comes before both limits that an unfinished search would break:
   reaches ``c + 15``, and the search has ended by ``n = c + 12`` because
   LATENCY is at most 12;
 * the last hit of bin ``b`` enters a write FIFO by edge 2 of internal bunch
-  ``b + W + 3`` and waits there at most eight bunches (eight entries, two
-  writes each, two write slots a frame), so it is written by edge 2 of
-  internal bunch ``b + W + 11``. The bin is cleared for reuse at edge 1 of
-  internal bunch ``b + 18``, seven core cycles later at ``W = 5``;
+  ``b + W + 3``. From the edge at which ``n`` reaches ``b + LATENCY - 2``
+  its writes go ahead of every read, and a full FIFO (eight entries, two writes
+  each) is written within 16 core cycles, by internal bunch ``b + LATENCY + 4``
+  at the latest. The bin is cleared for reuse at edge 1 of internal bunch
+  ``b + 18``, two bunches later at LATENCY 12;
 * the trigger frame of ``c`` is driven ``LATENCY + 4`` bunches after ``c``,
   and the bin record of ``c`` is rewritten 32 bunches after ``c``.
 
 LATENCY is at least ``W + 5``. A search may plan its jobs from the edge at
 which ``n`` reaches ``c + W + 1``, and its work on ``c + 1`` may start at the
 edge at which ``n`` reaches ``c + W + 2``. A lone late x hit's first pair test
-comes up to 8 core cycles after that edge. With the cut at ``n = c + W + 5``,
+comes 5 core cycles after that edge. With the cut at ``n = c + W + 5``,
 the least LATENCY leaves every search 16 core cycles from its first jobs and
 12 from the start of its work on ``c + 1``.
 
@@ -615,11 +633,16 @@ when each search ends, and the run records give its figures.
 Access frame
 ~~~~~~~~~~~~
 
-Each array is single-port. A core-cycle counter modulo 4 divides time into
-four-cycle frames: slots 0 and 1 belong to the search's reads and slots 2 and 3
-to the writers. A write slot that finds its write FIFO empty may serve a search
-read, so the writers keep two slots in every frame and the search gets up to
-four when the writers are idle. Read data goes from the SRAM straight into a
+Each array is single-port and takes one read or one write per core cycle. A
+read that the search has waiting goes first. A write goes first when the
+search waits for it, that is when its FIFO holds a hit of the tester's bin or
+of the bins below and above it, or of a bin two bunches short of its deadline
+or older, and for the x array also a hit of the bins that the planner waits
+for. A write FIFO that holds four hits or more also takes the second and third
+cycle of every four (a core-cycle counter modulo 4 marks them), so a backed-up
+writer keeps half the slots. A bin's last hit is then written within 16 core
+cycles of its bin coming two bunches short of the deadline, two bunches before
+the bin is cleared for reuse. Read data goes from the SRAM straight into a
 flop at its pins and is used one cycle after the read.
 
 At ``SEARCH_WIDTH`` 16 the pair-test array tests one quadrant per core cycle.
@@ -631,31 +654,40 @@ and leaves out the pairs of a side u hit with a side v hit, which belong to
 the second bin's search. An x hit with every quadrant occupied therefore
 costs two cycles when its buckets hold few hits (one in its own search, one
 in its second bin's) and four at most. Its reads, with the cache, are at most two x, two u
-and two v reads. A frame gives two reads per array every four cycles, so reads
-and tests both allow one x hit per four cycles, the rate that the busiest
-sector needs at one x hit per bunch.
+and two v reads. The x array takes them with one write an x hit, and the u and
+v arrays with their writes are near their four accesses a bunch (below), so
+reads and tests both allow one x hit per four cycles, the rate that the
+busiest sector needs at one x hit per bunch.
 
-With every quadrant of every x hit occupied at that rate, the u and v arrays
-carry two reads and two writes in every frame, so a slot that goes unused is
-lost for good. A read slot therefore goes to a write whenever no read is
-waiting, and a write slot whose write FIFO is empty serves a waiting read. The
-u and v buckets of a pair are read on their own, so a slot is not lost because
-the other array writes in that cycle. The busy run holds this case (one x hit
-a bunch, alternating between two positions, with u and v in both bunches of
-each x hit) with no search cut. At the rated load most quadrants are empty and
-the search has margin. The workload run measures that case.
+With every quadrant of every x hit occupied at that rate, and the x hits
+alternating between two position bins as in the spread runs, the u and v
+arrays carry close to two reads and two writes a bunch, so a slot that goes unused is
+lost for good, and reads and writes take slots as they come rather than by a
+fixed share. The u and v buckets of a pair are read on their own, so a slot is
+not lost because the other array writes in that cycle. The spread runs
+(``make bench``) hold this case, with strips anywhere in the position bins and
+every hit anywhere in its window. At ``EDGE_WINDOW`` 0 the u array needs 3.7
+accesses a bunch, and every triplet is delivered in every draw of the default
+seed. At ``EDGE_WINDOW`` 8 half the u and v hits lie within eight strips of a
+bin edge and take two writes, so the same load needs 4.6 accesses a bunch, more
+than the array offers. The sector then drops hits at its write FIFOs and cuts
+searches; that load is not carried. At the rated load most quadrants are empty
+and the search has margin. The workload run measures that case.
 
-The writers have two slots per four cycles, one hit every two core cycles.
-The links can bring one hit per core cycle per plane into one sector, and a u
-or v hit near a position edge needs two writes. A burst of one bunch's peak
-(four hits per plane, up to eight u writes) is held by the eight-entry FIFO
-and written within 16 core cycles. Beyond that a sector receiving the full
-link rate for several bunches drops hits at its write FIFO and counts them;
-so does a beam spot that puts more than one x hit per bunch into one sector on
-average, which exceeds the rate that the requirements set.
+A writer whose FIFO is backed up has two slots in four cycles, one hit every two
+core cycles. The links can bring one hit per core cycle per plane into one
+sector, and a u or v hit near a position edge needs two writes. A burst of one
+bunch's peak (four hits per plane, up to eight u writes) is held by the
+eight-entry FIFO and written within 16 core cycles while the search reads
+nothing from that array; with reads waiting, hits below four in the FIFO take
+the slots that the reads leave until their bin is one that the search waits
+for or two bunches short of its deadline. Beyond that a sector
+receiving the full link rate for several bunches drops hits at its write FIFO
+and counts them; so does a beam spot that puts more than one x hit per bunch
+into one sector on average, which exceeds the rate that the requirements set.
 
 The sector is built at ``SEARCH_WIDTH`` 16 only. Width 32 would need four
-reads per array per frame and leave no write slot.
+reads per array every four cycles and leave no slot for writes.
 
 Triplet builder and output
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -670,7 +702,8 @@ pairs or an end marker while the builder is busy waits in a two-entry queue,
 and the search waits only while that queue is full. An end marker leaves with
 the last accepted pair of its search, on the second payload when the last two
 pairs are taken together, and an end marker whose test accepted nothing joins
-the newest test that still has pairs to pick, so it costs the builder no cycle
+the newest test that still has pairs to pick and carries no end marker, so it
+costs the builder no cycle
 of its own. At one x hit a bunch with four accepted pairs the builder is busy
 about two cycles a bunch, so it keeps up with a stretch of bunches above the
 rate. The sector counts an accepted pair when its test enters the test
@@ -700,7 +733,7 @@ cycle.
 An entry is a triplet (``trip_valid``), an end marker (``trip_done``), or the
 last triplet of a search with its end marker (both). An end marker that comes
 with the last accepted pair shares that pair's FIFO entry, and a lone end
-marker right behind a triplet in the FIFO leaves with it. A search therefore
+marker right behind a triplet that carries no end marker leaves with it. A search therefore
 costs the port one cycle per triplet, or one cycle if it has none. A lone
 marker takes a cycle of its own after a triplet only when that triplet has
 already left, which can happen only while the FIFO is empty.
@@ -973,8 +1006,8 @@ The large register groups of the sector follow from the data flow:
   writers hold 16,943 cells.
 * Job buffers: eight jobs of four x hits, each with its 16-bit hit and 13-bit
   product, 928 registers in the scheduler.
-* Bucket cache: eight entries of a u and a v bucket, four 11-bit strips each,
-  704 registers, and 64 slot-mask bits. The fine times are dropped because no
+* Bucket cache: six entries of a u and a v bucket, four 11-bit strips each,
+  528 registers, and 48 slot-mask bits. The fine times are dropped because no
   search reads them.
 * FIFOs: the builder's output FIFO (20 entries of 34 bits, 680), its two-entry
   test queue (2 x 134, 268) and the three write FIFOs (8 x 20 for x and
