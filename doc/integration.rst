@@ -7,8 +7,8 @@ sector partitions and 16 SRAMs inside. It runs at 136 MHz on ``clk_core`` and
 10 MHz on ``clk_ring``, and makes ``clk_hit`` and ``clk_bx`` itself by passing
 every second and every fourth core pulse. Behaviour and registers are given in
 the Wolfville-TM plan and the Wolfville-TM interface. Unless stated otherwise,
-figures below are from the whole run at commit 8ff4b55 (run record Search
-deadline and frame as stated) or from the hand-off views of that layout, made
+figures below are from the whole run at commit 7e69908 (run record Busiest
+sector with hits anywhere in their window) or from the hand-off views of that layout, made
 in the same clone by ``make handoff``, whose check passed. That run's top is
 open at sign-off on its mutant check alone.
 
@@ -19,10 +19,10 @@ The budget of a port is the time that the chip may take outside the block. It
 counts from the mean clock arrival at the block's registers, not from the clock
 pin, and the block takes the rest of the period less the clock's uncertainty. The chip must therefore launch and capture with
 a clock that is balanced to that mean arrival. At the slow corner the mean is
-3.109 ns after the ``clk_core`` pin (3.032 ns for ``clk_hit``, 2.804 ns for
-``clk_bx``, 0.813 ns after the ``clk_ring`` pin, and 3.082 ns for the scan
+3.220 ns after the ``clk_core`` pin (3.089 ns for ``clk_hit``, 2.993 ns for
+``clk_bx``, 0.813 ns after the ``clk_ring`` pin, and 3.197 ns for the scan
 clock in shift mode). The divided clocks are balanced to arrive about 0.2 ns
-before ``clk_core`` on average, and came 0.1 ns (``clk_hit``) and 0.3 ns
+before ``clk_core`` on average, and came 0.13 ns (``clk_hit``) and 0.23 ns
 (``clk_bx``) before it on this layout.
 Each hand-off SDC states the mean of its corner above the budgets that use it.
 
@@ -168,7 +168,7 @@ Scan
 
 The block has 73 chains, with ``scan_in[72:0]`` and ``scan_out[72:0]`` on the
 south edge. Chains 0 to 63 belong to the sectors (sector ``k`` has chains
-``16k`` to ``16k+15``, 525 to 526 flops each), and chains 64 to 72 to the top
+``16k`` to ``16k+15``, 513 to 514 flops each), and chains 64 to 72 to the top
 (579 to 580 flops each), so a load takes 580 shift cycles. Chain lengths are
 from the floorplan checks of the whole run.
 
@@ -225,13 +225,13 @@ Power
 
 The supply pins VDD and VSS are 4 um straps on TopMetal2 that run east to west
 across the core, 40 um apart for each net (VDD 87 shapes, VSS 88). The
-sectors' own grids join them from TopMetal1. The workload run took 322.6 mW at
-the typical corner with the sectors, about 269 mA at 1.2 V.
+sectors' own grids join them from TopMetal1. The workload run took 317.5 mW at
+the typical corner with the sectors, about 265 mA at 1.2 V.
 
 The block's static IR drop budget is 3% of the supply on each rail, counted
 from its TopMetal2 pins: 1.5% for the top's own grid and 1.5% inside each
-sector. With an ideal supply along every strap the top used 0.079% on its worse rail
-and each sector 0.043%, so about 2.9% of the block's share is left. The chip's own drop up to the straps comes on top of that. A supply that
+sector. With an ideal supply along every strap the top used 0.121% on its worse rail
+and each sector 0.037%, so about 2.8% of the block's share is left. The chip's own drop up to the straps comes on top of that. A supply that
 reaches the straps only at some points, or only at their ends, was not
 analysed.
 

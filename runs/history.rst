@@ -195,3 +195,6 @@ Noticed along the way
 * The ten RTL faults found against the specification, their bench cases, the layout trials that
   followed and the whole run of commit ea27e00 are in ``runs/rtl_faults.rst`` and
   ``runs/search_rate.rst``.
+* The busiest sector's load with hits anywhere in their window, the search change that carries it
+  at EDGE_WINDOW 0, its experiments, the review of the changed plan and the whole run of 7e69908
+  (sector signed off, top open on its mutant check alone) are in ``runs/hits_in_window.rst``.

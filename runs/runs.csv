@@ -81,3 +81,5 @@ stated_deadline,matcher,flow final timing (trial of the top of 9a4c6c1 on trial 
 stated_deadline,sector,sign-off (whole run),0.098,0,0.069,0,0,1009726,9a4c6c1,stated_deadline.rst
 stated_deadline,sector,sign-off (whole run),0.035,0,0.097,0,0,1012140,8ff4b55,stated_deadline.rst
 stated_deadline,matcher,sign-off (whole run; mutants 24 of 30 under a tool: row),0.196,0,0.086,0,0,588288,8ff4b55,stated_deadline.rst
+hits_in_window,sector,sign-off (whole run),0.052,0,0.105,0,0,1016910,7e69908,hits_in_window.rst
+hits_in_window,matcher,sign-off (whole run; mutants 24 of 30 under a tool: row),0.256,0,0.094,0,0,587593,7e69908,hits_in_window.rst

@@ -1,29 +1,29 @@
 name,figure,value
 matcher,bench_triplets_per_bunch,4
-matcher,cell_area_um2,588288
+matcher,cell_area_um2,587593
 matcher,core_area_um2,9.82307e+06
 matcher,die_area_um2,9.95776e+06
 matcher,excepted_endpoints,238
 matcher,exceptions,15
-matcher,hold_slack_ns,0.085583
+matcher,hold_slack_ns,0.094488
 matcher,max_delays_ns,47.35
 matcher,multicycles,3
 matcher,period_ns,7.35
-matcher,power_mw,322.558
-matcher,setup_slack_ns,0.195723
-matcher,synth_cells,23093
+matcher,power_mw,317.486
+matcher,setup_slack_ns,0.255895
+matcher,synth_cells,22938
 matcher,timed_endpoints,33722
-matcher,wire_length_um,3.79381e+06
+matcher,wire_length_um,3.80911e+06
 sector,bench_triplets_per_bunch,4
-sector,cell_area_um2,1.01214e+06
+sector,cell_area_um2,1.01691e+06
 sector,core_area_um2,1.93705e+06
 sector,die_area_um2,1.96263e+06
 sector,excepted_endpoints,0
 sector,exceptions,4
-sector,hold_slack_ns,0.096508
+sector,hold_slack_ns,0.10469
 sector,period_ns,7.35
-sector,power_mw,68.9284
-sector,setup_slack_ns,0.03475
-sector,synth_cells,48709
-sector,timed_endpoints,51396
-sector,wire_length_um,3.1863e+06
+sector,power_mw,67.4685
+sector,setup_slack_ns,0.052012
+sector,synth_cells,49740
+sector,timed_endpoints,50304
+sector,wire_length_um,3.15781e+06
