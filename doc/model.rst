@@ -10,8 +10,8 @@ rumur, whose C output is compiled with ``-O2 -mcx16`` and run on two threads.
 ``make model`` builds and runs them (outside CI) and fails on any property or
 on a run longer than five minutes. ``make model-selftest`` sets each wrong rule
 in its own copy of a model and expects it to be caught with a given error. The
-copies run on one thread, because on two the first error found can change from
-run to run.
+copies run on one thread, because on two the state count at the first error
+changes from run to run.
 
 Merge model
 -----------
@@ -72,38 +72,65 @@ can offer a triplet of the same bin in one step.
 Bin lifecycle model
 -------------------
 
-One step of this model is one core cycle, and four cycles make a bunch and an
-access frame. The search reads in slots 0 and 1 and the writers write in slots
-2 and 3. The model keeps one position bin, an x plane and a u plane, where the
-u bucket stands for the u and v pair that the cache holds. A hit is filed at
-the top with an age of up to the late-hit window plus one, under the numbering
-in force when it was taken, and reaches the sector's write FIFO within three
-bunch edges. The last hits of a bin can therefore still be queued in the bunch
-in which the bin closes, as in the RTL, where they reach the port registers in
+One step of this model is one core cycle, and four cycles make a bunch. Each
+bucket array takes one access a cycle, a read for the search or a write. The
+model keeps one position bin, an x plane and a u plane, where the u bucket
+stands for the u and v pair that the cache holds. A hit is filed at the top
+with an age of up to the late-hit window plus one, under the numbering in force
+when it was taken, and reaches the sector's write FIFO within three bunch
+edges. The last hits of a bin can therefore still be queued in the bunch in
+which the bin closes, as in the RTL, where they reach the port registers in
 that bunch. A u hit may need a second write for the neighbouring position.
 
-The sector keeps the plan's rules: the search start condition, the deadline
-cut, the clear of bin ``(m + 2) mod BINS`` in the first cycle after ``n`` steps
-to ``m``, and the u/v pair cache at a reduced size. A search reads the late x
-hit of ``c - 1``, the x hits of ``c`` and the early x hit of ``c + 1`` in turn,
-reads each pair it needs that is not cached, and then tests for one cycle or
-more, which stands for the pair tests and for the builder's stall.
-
-The cache has four entries, each tagged with a bin. The plan keeps an entry
-valid until its bin is cleared, while the model drops, at the start of the
-search of ``c``, every entry whose bin is neither ``c - 1`` nor ``c``. No later
-search reads such a bin before it is cleared. Cache replacement picks every
-possible victim.
+The sector keeps the plan's deadline cut and the clear of bin
+``(m + 2) mod BINS`` in the first cycle after ``n`` steps to ``m``. A search
+takes the late x hit of ``c - 1``, the x hits of ``c`` and the early x hit of
+``c + 1`` in turn. For each it reads the x bucket, looks up the pairs it needs
+and tests once they have arrived and their buckets are final. The test lasts
+one cycle or more, which stands for the pair tests and for the builder's
+stall.
 
 The search of ``c`` starts once the search of ``c - 1`` has ended, the
 distance ``(n - c) mod BINS`` lies between LATE_WINDOW + 1 and LATENCY - 1,
-and no hit of ``c - 1`` or ``c`` is queued. Its work on ``c + 1`` (the early x
-hit of ``c + 1``, the read of the upper pair of a late x hit of ``c``, and the
-end of the search) waits until the distance reaches LATE_WINDOW + 2 and no x
-hit of ``c + 1`` is queued. The upper pair is read only once no u hit of
-``c + 1`` is queued either. Until then its u bucket counts as filled, and the
-read finds the true fill. Every gate but the one on queued hits of ``c - 1``
-has a constant that removes it for the self-test.
+and no x hit of ``c - 1`` or ``c`` is queued. u hits of those bins may still be
+queued, and their buckets then count as filled. The upper pair of a late x hit
+of ``c`` also counts as filled while ``c + 1`` is open. A pair that counts as
+empty is skipped. The rest of the work on ``c + 1`` (the early x hit of
+``c + 1`` and the end of the search) waits until the distance reaches
+LATE_WINDOW + 2 and no x hit of ``c + 1`` is queued.
+
+A pair is looked up as soon as its item is planned, whether or not u hits of
+its bin are still queued. A test waits until no u hit of the bins of its pairs
+is queued, and for a pair of ``c + 1`` until ``c + 1`` is closed. A writer wins
+the array a cycle before the array takes the write, and the hit stops counting
+as queued in that cycle, so the test also waits while the array takes a write
+of one of those bins. Every gate but the one on queued x hits of ``c - 1`` has
+a constant that removes it for the self-test.
+
+The cache has three entries, each tagged with a bin. A miss takes a free
+entry, or else any entry that the item does not use and whose read has
+landed, and clears it. The read goes out in a cycle that the u array gives to
+the search and lands one to three cycles later, with the hit only if the fill
+count that it saw includes it. Every u write that the array takes into a
+bucket held by an entry is copied into the entry at the end of that cycle, so
+an entry ends up equal to its bucket. The plan keeps an entry valid until its
+bin is cleared, while the model drops, at the start of the search of ``c``,
+every entry whose bin is neither ``c - 1`` nor ``c``. No later search reads
+such a bin before it is cleared.
+
+The RTL gives a waiting read the array ahead of a write, except for hits of the
+tester's bin and the bins below and above it, hits of bins two bunches short
+of their deadline, x hits of the planner's bins, and in two slots of the frame while the
+write FIFO holds four hits or more. The model has no frame and no fixed order.
+When the search and the x writer want the array in a cycle, either may have it,
+and the search's reads run out within a few cycles. While a search runs, the u
+writer may skip any cycle, leaving the array to a read or idle, unless a queued
+u hit belongs to a bin past its deadline. These waits stand for the reads of
+later jobs and for hits ahead in a deeper FIFO. Without them the u FIFO drains
+before any read lands, and no test could find a u hit still queued. The RTL's
+reads land after exactly three cycles. With three in the model no test of a
+pair of ``c + 1`` comes before ``c + 1`` closes, so the model lets a read land
+earlier to check that gate.
 
 The top keeps the internal bunch index, which ``bx_bcr`` never moves, and an
 abstract external number: its value while it is at most LATE_WINDOW, and
@@ -132,8 +159,11 @@ modulo 1024 are events at bunch edges.
      - 4 hits, 8 entries
      - 1 hit, 2 entries
    * - pair cache
-     - 8 entries
-     - 4 entries
+     - 6 entries
+     - 3 entries
+   * - pair read to landing
+     - 3 cycles
+     - 1 to 3 cycles
    * - hits alive at once
      -
      - 2
@@ -141,12 +171,14 @@ modulo 1024 are events at bunch edges.
 With LATENCY at BINS - 4 the deadline keeps the plan's margin of one bunch
 before the reuse of bin ``c - 1``. The model checks:
 
-* A bucket is never written after a search that reads it has started, nor by
-  a hit of an older bunch than the one its bin holds. For ``c + 1`` the read
-  starts with the search's work on that bin. For the u bucket of ``c + 1`` it
-  starts once the bucket's fill is final or the search skips the upper pair.
-* A cache hit returns data of the bunch that the bin holds, with every write
-  that the bin received.
+* An x bucket is never written after a search that reads it has started, and
+  no bucket is written by a hit of an older bunch than the one its bin holds.
+  For ``c + 1`` the x read starts with the search's work on that bin.
+* A u bucket is never written after a test of its pair, nor after the search
+  skipped the pair as empty.
+* A cache hit returns data of the bunch that the bin holds. At the test each
+  entry equals its bucket, with every write that the bucket received and no
+  hit that it lacks.
 * Every x hit is tested in the searches of its own bin and of its second bin,
   or counted in SEARCH_DROP, before its bin is reused.
 * A hit within the late-hit window is filed in the bin of its bunch, and an
@@ -158,7 +190,10 @@ before the reuse of bin ``c - 1``. The model checks:
   for the next bin to close.
 
 Three live hits gave more than 29 million states without finishing in five
-minutes, so the model keeps two.
+minutes, so the model keeps two. With the u writer waiting between searches as
+well, the model reached 6,165,856 states in 261 s, too close to the limit, so
+it waits only while a search runs. Four cache entries gave the same states as
+three, so the fourth was never used.
 
 Results
 -------
@@ -172,11 +207,11 @@ Results
      - result
    * - ``merge.m``
      - 176,418
-     - 4 s
+     - 3 s
      - pass
    * - ``bins.m``
-     - 3,451,119
-     - 57 s
+     - 5,265,218
+     - 217 s
      - pass
 
 Both pass with the rule fixes below. Each wrong rule of the self-test is
@@ -200,49 +235,70 @@ run:
      - 181
    * - ``bins.m``, WINDOW_COMPARE false
      - the plan's closed-bin compare
-     - bucket written after a search that reads it started
-     - 147
+     - running search is before its deadline
+     - 68
    * - ``bins.m``, COUNT_SIDE_TESTS false
      - the plan's cut count
      - x hit neither searched nor counted as dropped
-     - 261,951
+     - 325,549
    * - ``bins.m``, YOUNG_NUMBERING_ONLY false
      - the plan's filing rule
      - hit inside the late-hit window dropped
-     - 3,299
+     - 4,149
    * - ``bins.m``, INVALIDATE_CACHE false
      - the cache is never invalidated
      - cache hit returns data of another bunch
-     - 2,377,720
-   * - ``bins.m``, START_WAITS_FOR_OWN_HITS false
-     - the search of ``c`` starts while a hit of ``c`` is queued
+     - 2,404,136
+   * - ``bins.m``, START_WAITS_FOR_X_HITS false
+     - the search of ``c`` starts while an x hit of ``c`` is queued
      - bucket written after a search that reads it started
-     - 33,256
+     - 23,539
    * - ``bins.m``, ABOVE_WAITS_FOR_CLOSE false
      - the work on ``c + 1`` does not wait for ``c + 1`` to close
      - bucket written after a search that reads it started
-     - 36,073
+     - 33,446
    * - ``bins.m``, ABOVE_WAITS_FOR_X_HITS false
      - the work on ``c + 1`` starts while an x hit of ``c + 1`` is queued
      - bucket written after a search that reads it started
-     - 72,065
-   * - ``bins.m``, LOOKUP_WAITS_FOR_U_HITS false
-     - a pair of ``c + 1`` is looked up while a u hit of ``c + 1`` is queued
-     - cache hit misses a later write
-     - 123,388
-   * - ``bins.m``, ABOVE_FILLED_UNTIL_FINAL false
-     - the upper pair is skipped while a u hit of ``c + 1`` is queued
-     - bucket written after a search that reads it started
-     - 47,727
+     - 62,046
    * - ``bins.m``, SEARCH_WAITS_FOR_ABOVE false
      - the search ends without waiting for the work on ``c + 1``
      - x hit neither searched nor counted as dropped
-     - 416,939
+     - 504,411
+   * - ``bins.m``, QUEUED_COUNTS_AS_FILLED false
+     - a u bucket counts as empty while its hits are queued or ``c + 1`` is open
+     - u bucket written after its pair was tested or skipped
+     - 36,882
+   * - ``bins.m``, TEST_WAITS_FOR_U_HITS false
+     - a pair is tested while a u hit of its bin is queued
+     - u bucket written after its pair was tested or skipped
+     - 69,496
+   * - ``bins.m``, TEST_WAITS_FOR_COPY false
+     - a pair is tested while the array takes a write of its bin
+     - cache hit misses a later write
+     - 84,788
+   * - ``bins.m``, TEST_WAITS_FOR_CLOSE false
+     - a pair of ``c + 1`` is tested before ``c + 1`` closes
+     - u bucket written after its pair was tested or skipped
+     - 85,472
+   * - ``bins.m``, COPY_WRITES_INTO_ENTRIES false
+     - writes are not copied into the entries
+     - cache hit misses a later write
+     - 84,720
+   * - ``bins.m``, LAND_BELOW_FILL false
+     - a read lands the bucket as it saw it, over later copies
+     - cache hit misses a later write
+     - 84,801
+   * - ``bins.m``, CLEAR_ON_ALLOCATE false
+     - an entry keeps its old contents when it is taken
+     - cache entry holds a hit that its bucket lacks
+     - 1,488,408
 
-The self-test takes about 100 s, 40 s of it in the INVALIDATE_CACHE copy. A
-search of ``c`` that starts only at distance LATE_WINDOW + 2, as its work on
-``c + 1`` does, also passes with 2,723,228 states. The earlier start gains a
-bunch for the search and is not needed for correctness.
+The self-test takes about 270 s, 92 s of it in the INVALIDATE_CACHE copy and
+62 s in the CLEAR_ON_ALLOCATE copy. A search of ``c`` that starts only at
+distance LATE_WINDOW + 2, as its work on ``c + 1`` does, also passes with
+4,073,260 states. The earlier start gains a bunch for the search and is not
+needed for correctness.
 
 Faults in the plan's rules
 --------------------------
@@ -283,8 +339,9 @@ The plan calls bin ``b`` closed when ``(n - b) mod 16 >= W + 1``. After reset
 ``n`` is ``(I - 2) mod 16 = 14`` and the search pointer is 0, so bins 0 to 11
 look closed (W = 2). The sector runs empty searches of bins 0 to 10 in the
 first cycles, sends their end markers and never searches the hits of the
-first bunches. The model shows the same at its size: an x hit of bunch 0 is
-written into bin 0 after the searches of bins 0 and 1 have started. Only a reset
+first bunches. The model shows the same at its size: after reset ``n`` is 6,
+bin 0 looks closed, and the search of bin 0 starts on an x hit of bunch 0 at
+distance 6, past its deadline. Only a reset
 value of ``n`` from ``c`` to ``c + W`` avoids it, and ``n = (I - 2) mod 16``
 does not give one.
 Testbench case: a single triplet in internal bunch 0 or 1 after alignment must
@@ -364,11 +421,11 @@ The plan leaves these open. The models assume them and the RTL must follow:
   entry frees up.
 * A bin whose deadline passes before its search starts is cut in the same
   way as a running search.
-* A hit taken from the write FIFO but not yet written still counts as queued
-  for the search start condition. The model writes a hit in the cycle that it
-  leaves the FIFO.
-* The x read and a pair read share a read slot, since they use different
-  arrays.
+* A hit counts as queued until its writer wins the array for its last write.
+  The model writes an x hit in that cycle. A u hit's fill count is raised in
+  that cycle, and the array and the cache entries take the hit in the next.
+* The x read and a pair read can go out in the same cycle, since they use
+  different arrays.
 * Early x hits of internal bunch 0 have no lower quadrant.
 * ``bx_bcr`` rises are at least W + 2 bunches apart, and the old number of the
   bunch after a rise is more than W away from a multiple of 1024. Otherwise
@@ -386,6 +443,10 @@ What the models leave out
   hits alive at once.
 * The pair tests, the builder and the output FIFO are one stall of any length.
 * In the bin model a search starts only after the previous one has ended its
-  tests.
+  tests, and it plans and looks up the pairs of one item at a time, so no
+  lookup runs ahead of the item under test.
+* The RTL's write priorities, which the bin model replaces by any order, and
+  u writes that wait while no search runs.
+* The v half of a pair as its own read, landing apart from the u half.
 * Register and ring traffic, resets after the first, counter saturation and
   the output's skid buffer.

@@ -5,8 +5,9 @@ const
   LATE_WINDOW: 1;
   LATENCY: 4;                  -- LATE_WINDOW + 3 .. BINS - 4
   QUEUE: 2;                    -- write FIFO entries per plane
-  CACHE: 4;
+  CACHE: 3;                    -- a search holds the pairs of three bins
   LIVE_HITS: 2;                -- hits in transit, queued or stored at once
+  READ_CYCLES: 3;              -- latest landing of a pair read, in cycles
 
 -- RULE SELECTION
 
@@ -27,21 +28,29 @@ const
   INVALIDATE_CACHE: true;
 
   -- Gates of the search, false only in the self-test
-  START_WAITS_FOR_OWN_HITS: true;  -- no hit of c queued
+  START_WAITS_FOR_X_HITS: true;    -- no x hit of c queued
   ABOVE_WAITS_FOR_CLOSE: true;     -- work on c + 1 once c + 1 is closed
   ABOVE_WAITS_FOR_X_HITS: true;    -- and no x hit of c + 1 is queued
-  LOOKUP_WAITS_FOR_U_HITS: true;   -- pair of c + 1 once no u hit is queued
-  ABOVE_FILLED_UNTIL_FINAL: true;  -- u bucket of c + 1 filled until then
   SEARCH_WAITS_FOR_ABOVE: true;    -- no end of the search before c + 1
+  QUEUED_COUNTS_AS_FILLED: true;   -- u bucket with hits queued, or of open c + 1
+  TEST_WAITS_FOR_U_HITS: true;     -- no u hit of a pair's bin queued
+  TEST_WAITS_FOR_COPY: true;       -- nor one that the array takes in this cycle
+  TEST_WAITS_FOR_CLOSE: true;      -- pair of c + 1 once c + 1 is closed
+
+  -- Cache entries, false only in the self-test
+  COPY_WRITES_INTO_ENTRIES: true;
+  LAND_BELOW_FILL: true;           -- a read lands only the hit it saw
+  CLEAR_ON_ALLOCATE: true;
 
 -- TYPES
 
 type
   bin_t: 0..BINS-1;
   bunch_t: 0..2*BINS-1;        -- internal bunch index modulo 2 * BINS
-  phase_t: 0..3;               -- core cycle in the bunch, and access frame slot
+  phase_t: 0..3;               -- core cycle in the bunch
   age_t: 0..LATE_WINDOW+1;     -- LATE_WINDOW + 1 stands for any older age
   offset_t: 0..2;              -- pair bins c - 1, c, c + 1
+  entry_index_t: 0..CACHE-1;
 
   x_hit_t: record
     bin: bin_t;
@@ -71,10 +80,14 @@ type
     side: test_t;              -- quadrant tested in the search of b - 1 or b + 1
   end;
 
+  read_t: enum {QUEUED, FLYING, LANDED};
   cache_entry_t: record
-    bin: bin_t;
+    bin: bin_t;                -- undefined while the entry is free
     bunch: bunch_t;            -- bunch the data belongs to
-    full: boolean;             -- fill seen by the read
+    full: boolean;             -- entry holds the hit
+    read: read_t;
+    seen: boolean;             -- fill seen by the read in flight
+    landing: 1..READ_CYCLES;   -- cycles until that read lands
   end;
 
   run_t: enum {IDLE, WAITING, READING, TESTING};
@@ -97,19 +110,20 @@ var
   x_used: 0..QUEUE;
   u_queue: array [0..QUEUE-1] of u_hit_t;
   u_used: 0..QUEUE;
+  u_request: bin_t;            -- u write that the array takes in this cycle
 
   x_bucket: array [bin_t] of x_bucket_t;
   u_full: array [bin_t] of boolean;
   x_read_started: array [bin_t] of boolean;
-  u_read_started: array [bin_t] of boolean;
+  u_tested: array [bin_t] of boolean;   -- pair tested, or skipped as empty
 
-  cache: array [0..CACHE-1] of cache_entry_t;
+  cache: array [entry_index_t] of cache_entry_t;
 
   search_bin: bin_t;           -- c
   run: run_t;
   item: item_t;
   x_read: boolean;
-  need: array [offset_t] of boolean;
+  need: array [offset_t] of boolean;   -- pairs that the item tests
 
 -- HELPERS
 
@@ -128,12 +142,13 @@ begin
   return (c + BINS - 1 + offset) % BINS;
 end;
 
--- bunch whose hits bin b holds; bin I is cleared in the first cycle of I
-function holds(b: bin_t): bunch_t;
+-- Bunch whose hits bin b holds. Bin I is cleared in the first cycle of I,
+-- after the search's reads and before the writes of that cycle.
+function holds(b: bin_t; cleared: boolean): bunch_t;
 var back: 0..BINS;
 begin
   back := distance(b, bunch % BINS);
-  if back = 0 & phase = 0 then back := BINS; end;
+  if back = 0 & phase = 0 & !cleared then back := BINS; end;
   return (bunch + 2 * BINS - back) % (2 * BINS);
 end;
 
@@ -160,6 +175,21 @@ begin
   return exists i: 0..QUEUE-1 do i < u_used & u_queue[i].bin = b end;
 end;
 
+-- a queued u hit of a bin past its deadline goes ahead of the reads
+function u_urgent(): boolean;
+begin
+  return exists i: 0..QUEUE-1 do
+           i < u_used & distance(u_queue[i].bin, n()) >= LATENCY
+           & distance(u_queue[i].bin, n()) < BINS - 2
+         end;
+end;
+
+function u_requested(b: bin_t): boolean;
+begin
+  if isundefined(u_request) then return false; end;
+  return u_request = b;
+end;
+
 -- bin c for offset 1, c + 1 for offset 2
 function closed(offset: offset_t): boolean;
 var age: bin_t;
@@ -173,13 +203,9 @@ begin
 end;
 
 function may_start(): boolean;
-var b: bin_t;
 begin
-  for k: 0..1 do
-    b := at(search_bin, k);
-    if (k = 0 | START_WAITS_FOR_OWN_HITS) & (x_queued(b) | u_queued(b)) then
-      return false;
-    end;
+  if x_queued(at(search_bin, 0)) | (START_WAITS_FOR_X_HITS & x_queued(search_bin)) then
+    return false;
   end;
   return closed(1);
 end;
@@ -191,14 +217,13 @@ begin
        & (!ABOVE_WAITS_FOR_X_HITS | !x_queued(at(search_bin, 2)));
 end;
 
-function above_u_final(): boolean;
+-- planning sees a u bucket as filled while hits of its bin are queued
+function filled(k: offset_t): boolean;
+var b: bin_t;
 begin
-  return closed(2) & !u_queued(at(search_bin, 2));
-end;
-
-function may_look_up(k: offset_t): boolean;
-begin
-  return k != 2 | (above_ready() & (above_u_final() | !LOOKUP_WAITS_FOR_U_HITS));
+  b := at(search_bin, k);
+  return u_full[b]
+       | (QUEUED_COUNTS_AS_FILLED & (u_queued(b) | (k = 2 & !closed(2))));
 end;
 
 function applies(i: item_t): boolean;
@@ -244,7 +269,7 @@ begin
 end;
 
 procedure load_item(i: item_t);
-var b: bin_t;
+var k: offset_t;
 begin
   item := i;
   if i = NO_ITEM then
@@ -261,27 +286,24 @@ begin
   else
     run := READING;
     x_read := false;
-    for k: offset_t do need[k] := false; end;
-    need[1] := u_full[search_bin];
-    if i = OWN then
-      b := search_bin;
-      if x_bucket[b].late then
-        -- a u bucket of c + 1 counts as filled until its last write
-        need[2] := u_full[at(search_bin, 2)]
-                 | (ABOVE_FILLED_UNTIL_FINAL & !above_u_final());
+    for j: offset_t do need[j] := false; end;
+    need[1] := filled(1);
+    if !need[1] then u_tested[search_bin] := true; end;
 
-        -- a skipped upper pair must stay empty
-        if !need[2] then u_read_started[at(search_bin, 2)] := true; end;
-      else
-        need[0] := u_full[at(search_bin, 0)];
-      end;
+    -- side pair of the x hits of c, below for early and above for late
+    if i = OWN then
+      k := x_bucket[search_bin].late ? 2 : 0;
+      need[k] := filled(k);
+
+      -- a skipped pair must stay empty
+      if !need[k] then u_tested[at(search_bin, k)] := true; end;
     end;
   end;
 end;
 
 function cached(b: bin_t): 0..CACHE;
 begin
-  for e: 0..CACHE-1 do
+  for e: entry_index_t do
     if !isundefined(cache[e].bin) then
       if cache[e].bin = b then return e; end;
     end;
@@ -289,20 +311,60 @@ begin
   return CACHE;
 end;
 
+function in_use(e: entry_index_t): boolean;
+begin
+  if isundefined(cache[e].bin) | run != READING then return false; end;
+  return exists k: offset_t do need[k] & at(search_bin, k) = cache[e].bin end;
+end;
+
+function replaceable(e: entry_index_t): boolean;
+begin
+  return cache[e].read = LANDED & !in_use(e);
+end;
+
 function first_free_entry(): 0..CACHE;
 begin
-  for e: 0..CACHE-1 do
-    if isundefined(cache[e].bin) then return e; end;
+  for e: entry_index_t do
+    if isundefined(cache[e].bin) & cache[e].read = LANDED then return e; end;
   end;
   return CACHE;
 end;
 
-function wants_read(): boolean;
+function read_queued(): boolean;
 begin
-  return run = READING & (phase = 0 | phase = 1)
-       & exists k: offset_t do
-           need[k] & may_look_up(k) & cached(at(search_bin, k)) = CACHE
-         end;
+  return exists e: entry_index_t do cache[e].read = QUEUED end;
+end;
+
+-- a lookup misses in this cycle, one read queued at most
+function allocating(): boolean;
+begin
+  return run = READING & !read_queued()
+       & (exists k: offset_t do need[k] & cached(at(search_bin, k)) = CACHE end)
+       & (exists e: entry_index_t do replaceable(e) end);
+end;
+
+-- pair k may be tested
+function settled(k: offset_t): boolean;
+var
+  b: bin_t;
+  e: 0..CACHE;
+begin
+  if !need[k] then return true; end;
+  b := at(search_bin, k);
+  e := cached(b);
+  if e = CACHE then return false; end;
+  return cache[e].read = LANDED
+       & !(TEST_WAITS_FOR_U_HITS & u_queued(b))
+       & !(TEST_WAITS_FOR_COPY & u_requested(b))
+       & !(TEST_WAITS_FOR_CLOSE & k = 2 & !closed(2));
+end;
+
+-- A free entry keeps its hit only if allocation does not clear it.
+procedure release(e: entry_index_t);
+begin
+  undefine cache[e].bin;
+  undefine cache[e].bunch;
+  if CLEAR_ON_ALLOCATE & cache[e].read = LANDED then undefine cache[e].full; end;
 end;
 
 procedure mark_test(i: item_t; result: test_t);
@@ -321,12 +383,6 @@ begin
   end;
 end;
 
-procedure write_check(started: boolean; b: bin_t; hit_bunch: bunch_t);
-begin
-  assert !started "bucket written after a search that reads it started";
-  assert hit_bunch = holds(b) "late write of an old bunch into a reused bin";
-end;
-
 -- RESET
 
 startstate "reset"
@@ -343,6 +399,7 @@ begin
   x_used := 0;
   undefine u_queue;
   u_used := 0;
+  undefine u_request;
   for b: bin_t do
     x_bucket[b].full := false;
     undefine x_bucket[b].late;
@@ -350,9 +407,13 @@ begin
     undefine x_bucket[b].side;
     u_full[b] := false;
     x_read_started[b] := false;
-    u_read_started[b] := false;
+    u_tested[b] := false;
   end;
   undefine cache;
+  for e: entry_index_t do
+    cache[e].read := LANDED;
+    if !CLEAR_ON_ALLOCATE then cache[e].full := false; end;
+  end;
   search_bin := 0;
   run := IDLE;
   undefine item;
@@ -454,45 +515,57 @@ end;
 
 -- CORE CYCLE
 
-ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
+-- When the search and the x writer want the array, either may have it.
+-- While a search runs, the u writer may skip any cycle, leaving the array to
+-- a read or idle, which stands for the reads of later jobs and the hits ahead
+-- of it in the FIFO. It never skips while it holds a hit of a bin past its
+-- deadline. A read lands one to READ_CYCLES cycles after it.
+ruleset stall: boolean; victim: entry_index_t; event: 0..2;
+        x_read_first: boolean; u_write_waits: boolean; land: boolean do
   rule "core cycle"
     (phase = 0 -> isundefined(x_transit.edges) | x_transit.edges <= 2)
     & (phase = 0 -> isundefined(u_transit.edges) | u_transit.edges <= 2)
     & (stall -> run = TESTING)
-    & (wants_read() & first_free_entry() < CACHE -> victim = first_free_entry())
-    & (!wants_read() -> victim = 0)
+    & (allocating() -> replaceable(victim))
+    & (allocating() & first_free_entry() < CACHE -> victim = first_free_entry())
+    & (!allocating() -> victim = 0)
+    & (x_read_first -> x_used > 0 & run = READING & !x_read)
+    & (u_write_waits -> u_used > 0 & !u_urgent() & run != IDLE)
+    & (land -> exists j: entry_index_t do cache[j].read = FLYING & cache[j].landing > 1 end)
     & (event != 0 -> phase = 3 & since_rise > LATE_WINDOW)
     & (event = 2 -> e_small > LATE_WINDOW)
   ==>
   var
     b: bin_t;
-    read_done: boolean;
-    late: boolean;
-    age: bin_t;
+    e: 0..CACHE;
+    allocate: boolean;
+    x_reads: boolean;
+    u_reads: boolean;
+    read_entry: 0..CACHE;
   begin
+    allocate := allocating();
+    x_reads := run = READING & !x_read & (x_used = 0 | x_read_first);
+    read_entry := CACHE;
 
     -- SEARCH
     -- c + 1 is read from the cycle in which it becomes final for the search
     if run != IDLE | may_start() then
-      b := at(search_bin, 2);
-      if above_ready() then x_read_started[b] := true; end;
-      if above_u_final() then u_read_started[b] := true; end;
+      if above_ready() then x_read_started[at(search_bin, 2)] := true; end;
     end;
 
     if run = IDLE then
       if may_start() then
         if INVALIDATE_CACHE then
-          for e: 0..CACHE-1 do
-            if !isundefined(cache[e].bin) then
-              if cache[e].bin != at(search_bin, 0) & cache[e].bin != search_bin then
-                undefine cache[e];
+          for j: entry_index_t do
+            if !isundefined(cache[j].bin) then
+              if cache[j].bin != at(search_bin, 0) & cache[j].bin != search_bin then
+                release(j);
               end;
             end;
           end;
         end;
         for k: 0..1 do
           x_read_started[at(search_bin, k)] := true;
-          u_read_started[at(search_bin, k)] := true;
         end;
         load_item(next_item(LATE_PREVIOUS));
       end;
@@ -503,27 +576,38 @@ ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
       end;
 
     elsif run = READING then
-      read_done := false;
+      -- lookups, one miss a cycle
       for k: offset_t do
-        if need[k] & may_look_up(k) then
+        if need[k] then
           b := at(search_bin, k);
-          if cached(b) < CACHE then
-            assert cache[cached(b)].bunch = holds(b) "cache hit returns data of another bunch";
-            assert cache[cached(b)].full = u_full[b] "cache hit misses a later write";
-            need[k] := false;
-          elsif (phase = 0 | phase = 1) & !read_done then
+          e := cached(b);
+          if e < CACHE then
+            assert cache[e].bunch = holds(b, false) "cache hit returns data of another bunch";
+          elsif allocate then
             cache[victim].bin := b;
-            cache[victim].bunch := holds(b);
-            cache[victim].full := u_full[b];
-            need[k] := false;
-            read_done := true;
+            cache[victim].bunch := holds(b, false);
+            if CLEAR_ON_ALLOCATE | isundefined(cache[victim].full) then
+              cache[victim].full := false;
+            end;
+            cache[victim].read := QUEUED;
+            allocate := false;
           end;
         end;
       end;
-      if phase = 0 | phase = 1 then
-        x_read := true;
-      end;
-      if x_read & forall k: offset_t do !need[k] end then
+
+      if x_reads then x_read := true; end;
+
+      -- test once every pair has arrived and its bucket is final
+      if x_read & forall k: offset_t do settled(k) end then
+        for k: offset_t do
+          if need[k] then
+            b := at(search_bin, k);
+            e := cached(b);
+            assert cache[e].full | !u_full[b] "cache hit misses a later write";
+            assert !cache[e].full | u_full[b] "cache entry holds a hit that its bucket lacks";
+            u_tested[b] := true;
+          end;
+        end;
         run := TESTING;
       end;
 
@@ -534,37 +618,19 @@ ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
       end;
     end;
 
-    -- WRITERS
-    if (phase = 2 | phase = 3) & x_used > 0 then
-      b := x_queue[0].bin;
-      write_check(x_read_started[b], b, x_queue[0].bunch);
-      if !x_bucket[b].full then
-        x_bucket[b].full := true;
-        x_bucket[b].late := x_queue[0].late;
-        x_bucket[b].main := PENDING;
-        x_bucket[b].side := PENDING;
-
-        -- internal bunch 0 has no bunch before it to pair with
-        if first_lap & x_queue[0].bunch = 0 & !x_queue[0].late then
-          x_bucket[b].side := DONE;
-        end;
+    -- PAIR READ
+    -- a read left over from a cut search still goes out
+    u_reads := read_queued() & (u_used = 0 | u_write_waits);
+    if u_reads then
+      for j: entry_index_t do
+        if cache[j].read = QUEUED then read_entry := j; end;
       end;
-      for i: 0..QUEUE-2 do x_queue[i] := x_queue[i+1]; end;
-      undefine x_queue[QUEUE-1];
-      x_used := x_used - 1;
-    end;
-
-    if (phase = 2 | phase = 3) & u_used > 0 then
-      b := u_queue[0].bin;
-      write_check(u_read_started[b], b, u_queue[0].bunch);
-      if u_queue[0].two & !u_queue[0].first_done then
-        u_full[b] := true;
-        u_queue[0].first_done := true;
+      cache[read_entry].read := FLYING;
+      cache[read_entry].landing := READ_CYCLES;
+      if isundefined(cache[read_entry].bin) then
+        cache[read_entry].seen := false;
       else
-        if !u_queue[0].two then u_full[b] := true; end;
-        for i: 0..QUEUE-2 do u_queue[i] := u_queue[i+1]; end;
-        undefine u_queue[QUEUE-1];
-        u_used := u_used - 1;
+        cache[read_entry].seen := u_full[cache[read_entry].bin];
       end;
     end;
 
@@ -585,7 +651,81 @@ ruleset stall: boolean; victim: 0..CACHE-1; event: 0..2 do
       undefine x_bucket[b].side;
       u_full[b] := false;
       x_read_started[b] := false;
-      u_read_started[b] := false;
+      u_tested[b] := false;
+    end;
+
+    -- WRITERS
+    if x_used > 0 & !x_reads then
+      b := x_queue[0].bin;
+      assert !x_read_started[b] "bucket written after a search that reads it started";
+      assert x_queue[0].bunch = holds(b, true) "late write of an old bunch into a reused bin";
+      if !x_bucket[b].full then
+        x_bucket[b].full := true;
+        x_bucket[b].late := x_queue[0].late;
+        x_bucket[b].main := PENDING;
+        x_bucket[b].side := PENDING;
+
+        -- internal bunch 0 has no bunch before it to pair with
+        if first_lap & x_queue[0].bunch = 0 & !x_queue[0].late then
+          x_bucket[b].side := DONE;
+        end;
+      end;
+      for i: 0..QUEUE-2 do x_queue[i] := x_queue[i+1]; end;
+      undefine x_queue[QUEUE-1];
+      x_used := x_used - 1;
+    end;
+
+    -- The u array takes a write in the cycle after the writer wins it, and
+    -- every entry that holds the bucket copies the hit at the end of that
+    -- cycle. The fill count and the queue count change a cycle earlier.
+    if !isundefined(u_request) then
+      if COPY_WRITES_INTO_ENTRIES then
+        for j: entry_index_t do
+          if !isundefined(cache[j].bin) then
+            if cache[j].bin = u_request then cache[j].full := true; end;
+          end;
+        end;
+      end;
+      undefine u_request;
+    end;
+
+    if u_used > 0 & !u_write_waits then
+      b := u_queue[0].bin;
+      assert !u_tested[b] "u bucket written after its pair was tested or skipped";
+      assert u_queue[0].bunch = holds(b, true) "late write of an old bunch into a reused bin";
+      if u_queue[0].two & !u_queue[0].first_done then
+        u_full[b] := true;
+        u_request := b;
+        u_queue[0].first_done := true;
+      else
+        if !u_queue[0].two then
+          u_full[b] := true;
+          u_request := b;
+        end;
+        for i: 0..QUEUE-2 do u_queue[i] := u_queue[i+1]; end;
+        undefine u_queue[QUEUE-1];
+        u_used := u_used - 1;
+      end;
+    end;
+
+    -- READS LANDING
+    -- Only the hit that the read saw lands, so a copy made meanwhile stays.
+    for j: entry_index_t do
+      if cache[j].read = FLYING & j != read_entry then
+        if cache[j].landing = 1 | land then
+          if LAND_BELOW_FILL then
+            cache[j].full := cache[j].full | cache[j].seen;
+          else
+            cache[j].full := cache[j].seen;
+          end;
+          cache[j].read := LANDED;
+          undefine cache[j].seen;
+          undefine cache[j].landing;
+          if isundefined(cache[j].bin) then release(j); end;
+        else
+          cache[j].landing := cache[j].landing - 1;
+        end;
+      end;
     end;
 
     -- TIME

@@ -11,16 +11,21 @@ RUMUR_FLAGS := --quiet --deadlock-detection off
 MODEL_WRONG_RULES := \
   merge:MARKER_ROOM:false:end_marker_finds_its_output_FIFO_full \
   merge:CLOSE_ON_FIRST_MARKER:true:merge_sees_only_expected_stream_heads \
-  bins:WINDOW_COMPARE:false:bucket_written_after_a_search_that_reads_it_started \
+  bins:WINDOW_COMPARE:false:running_search_is_before_its_deadline \
   bins:COUNT_SIDE_TESTS:false:x_hit_neither_searched_nor_counted_as_dropped \
   bins:YOUNG_NUMBERING_ONLY:false:hit_inside_the_late-hit_window_dropped \
   bins:INVALIDATE_CACHE:false:cache_hit_returns_data_of_another_bunch \
-  bins:START_WAITS_FOR_OWN_HITS:false:bucket_written_after_a_search_that_reads_it_started \
+  bins:START_WAITS_FOR_X_HITS:false:bucket_written_after_a_search_that_reads_it_started \
   bins:ABOVE_WAITS_FOR_CLOSE:false:bucket_written_after_a_search_that_reads_it_started \
   bins:ABOVE_WAITS_FOR_X_HITS:false:bucket_written_after_a_search_that_reads_it_started \
-  bins:LOOKUP_WAITS_FOR_U_HITS:false:cache_hit_misses_a_later_write \
-  bins:ABOVE_FILLED_UNTIL_FINAL:false:bucket_written_after_a_search_that_reads_it_started \
-  bins:SEARCH_WAITS_FOR_ABOVE:false:x_hit_neither_searched_nor_counted_as_dropped
+  bins:SEARCH_WAITS_FOR_ABOVE:false:x_hit_neither_searched_nor_counted_as_dropped \
+  bins:QUEUED_COUNTS_AS_FILLED:false:u_bucket_written_after_its_pair_was_tested_or_skipped \
+  bins:TEST_WAITS_FOR_U_HITS:false:u_bucket_written_after_its_pair_was_tested_or_skipped \
+  bins:TEST_WAITS_FOR_COPY:false:cache_hit_misses_a_later_write \
+  bins:TEST_WAITS_FOR_CLOSE:false:u_bucket_written_after_its_pair_was_tested_or_skipped \
+  bins:COPY_WRITES_INTO_ENTRIES:false:cache_hit_misses_a_later_write \
+  bins:LAND_BELOW_FILL:false:cache_hit_misses_a_later_write \
+  bins:CLEAR_ON_ALLOCATE:false:cache_entry_holds_a_hit_that_its_bucket_lacks
 
 .PHONY: model model-selftest model-tool
 .PRECIOUS: $(MODEL_BUILD)/%.c
@@ -43,9 +48,8 @@ model: $(addprefix $(MODEL_BUILD)/,$(MODEL_NAMES))
 	exit $$status
 
 # Each wrong rule is set in a copy of the model, which must then fail. The
-# copies run on one thread so that each reports the same first error on every
-# run. On two threads a wrong WINDOW_COMPARE is sometimes reported as a search
-# past its deadline.
+# copies run on one thread so that each stops at the same first error and
+# state count on every run.
 model-selftest: | model-tool
 	@mkdir -p $(MODEL_BUILD)/selftest
 	@status=0; \
