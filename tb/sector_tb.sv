@@ -507,29 +507,7 @@ module sector_tb #(
     end
 
     // every quadrant of every x hit, each counted in its majority bunch
-    foreach (x[k]) begin
-      int side;
-      int position;
-      side = early[k] ? x_bunch[k] - 1 : x_bunch[k] + 1;
-      position = (k % 2 == 0) ? 3 : 9;
-      for (int u_side = 0; u_side < 2; u_side++)
-        for (int v_side = 0; v_side < 2; v_side++) begin
-          longint u_key;
-          longint v_key;
-          u_key = bucket_of(u_side ? side : x_bunch[k], position);
-          v_key = bucket_of(v_side ? side : x_bunch[k], position);
-          if (u_at.exists(u_key) && v_at.exists(v_key))
-            foreach (u_at[u_key][i])
-              foreach (v_at[v_key][j]) begin
-                int residual;
-                residual = u_at[u_key][i] + v_at[v_key][j] - ((int'(cfg_scale_x) * x[k]) >> 8);
-                if (residual <= int'(cfg_tolerance) && residual >= -int'(cfg_tolerance)) begin
-                  expected.push_back(payload(x[k], u_at[u_key][i], v_at[v_key][j], x_fine[k]));
-                  expected_count[(u_side && v_side) ? side : x_bunch[k]]++;
-                end
-              end
-        end
-    end
+    void'(spread_expected(x, x_bunch, x_fine, early, '{3, 9}));
 
     wait_bunches(count + latency + 12);
     $display("  %0d x hits at TOLERANCE %0d, %0d triplets expected, %0d delivered, stat_search_drop %0d", count,
