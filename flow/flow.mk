@@ -254,11 +254,37 @@ clock-skew:
 flat-timing:
 	$(call flat_check,flat_timing.tcl,func shift,flat_timing,)
 
+# $(call level_check,SCRIPT,LEVELS,MODES,REPORT,EXTRA_ENV,CORNERS)
+# Each level alone under its own constraints, from the netlist and parasitics that its sign-off
+# extracted; the top reads the sector's timing view of the same corner.
+define level_check
+	@mkdir -p build/checks
+	@rm -f build/checks/$(4).txt; status=0; \
+	for level in $(2); do for mode in $(3); do for pair in $(6); do \
+		corner=$${pair%%:*}; spef=$${pair#*:}; \
+		blocks=""; if [ $$level = matcher ]; then blocks=$(FLAT_BUILD)/sector/views/sector_$$corner.lib; fi; \
+		LEVEL_NAME=$$level FLAT_CORNER=$$corner FLAT_MODE=$$mode LEVEL_NETLIST=$(FLAT_BUILD)/signoff/$$level/layout/final.v \
+			LEVEL_SPEF=$(FLAT_BUILD)/signoff/$$level/parasitics/$$spef.spef LEVEL_BLOCK_LIBS="$$blocks" $(5) \
+			$(call place_and_route,scripts/$(1),build/checks/$(4)_$${level}_$${mode}_$${corner}.log) \
+			> build/checks/$(4).out 2>&1 || status=1; \
+		grep -E '^(ok|FAIL|skipped|func|shift|clock)' build/checks/$(4).out | tee -a build/checks/$(4).txt; \
+	done; done; done; exit $$status
+endef
+
 # The slew limit binds at the slow corner; the typical one is read as well, where sign-off holds
-# register clock pins to 150 ps.
+# register clock pins to 150 ps. The clock network is read flat and each level alone, where a
+# sector's clock ports have the driver that its constraints give them.
 SLEW_CORNERS := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
+.PHONY: clock-slew-flat clock-slew-levels
 clock-slew:
+	@status=0; \
+	$(MAKE) --no-print-directory clock-slew-flat || status=1; \
+	$(MAKE) --no-print-directory clock-slew-levels || status=1; \
+	exit $$status
+clock-slew-flat:
 	$(call flat_check,clock_slew.tcl,func shift,clock_slew,,$(SLEW_CORNERS))
+clock-slew-levels:
+	$(call level_check,clock_slew.tcl,sector matcher,func shift,clock_slew_levels,,$(SLEW_CORNERS))
 
 # The floorplan checks print only when they run, so the figures are read from their reports.
 utilization: sector-check matcher-check
@@ -304,6 +330,8 @@ project-checks-selftest:
 		else echo "flat-timing passed 3 ns of uncertainty"; status=1; fi; \
 	if $(MAKE) --no-print-directory clock-slew-bad > /dev/null 2>&1; then echo "clock-slew passed a 50 ps limit"; status=1; \
 		else echo "clock-slew fails on tests/cases/clock_slew_limit.sdc, as it must"; fi; \
+	if $(MAKE) --no-print-directory clock-slew-levels-bad > /dev/null 2>&1; then echo "clock-slew passed a 50 ps limit on the top alone"; status=1; \
+		else echo "clock-slew fails on the top alone under tests/cases/clock_slew_limit.sdc, as it must"; fi; \
 	if $(MAKE) --no-print-directory tm2-spacing-bad > /dev/null 2>&1; then echo "tm2-spacing passed straps 3 um apart"; status=1; \
 		else echo "tm2-spacing fails on tests/cases/tm2_wide_straps.py, as it must"; fi; \
 	if $(MAKE) --no-print-directory utilization-bad > /dev/null 2>&1; then echo "utilization passed half the rows"; status=1; \
@@ -312,7 +340,7 @@ project-checks-selftest:
 		else echo "strip-usage fails at a limit of 20%, as it must"; fi; \
 	exit $$status
 
-.PHONY: crossing-skew-bad clock-skew-bad flat-timing-bad clock-slew-bad tm2-spacing-bad utilization-bad
+.PHONY: crossing-skew-bad clock-skew-bad flat-timing-bad clock-slew-bad clock-slew-levels-bad tm2-spacing-bad utilization-bad
 crossing-skew-bad:
 	$(call flat_check,crossing_skew.tcl,func,crossing_skew_bad,FLAT_SDC=tests/cases/crossing_late_hit.sdc CROSSING_PAIRS=build/checks/crossing_pairs_bad)
 clock-skew-bad:
@@ -321,6 +349,8 @@ flat-timing-bad:
 	$(call flat_check,flat_timing.tcl,func,flat_timing_bad,FLAT_SDC=tests/cases/flat_tight_uncertainty.sdc)
 clock-slew-bad:
 	$(call flat_check,clock_slew.tcl,func,clock_slew_bad,FLAT_SDC=tests/cases/clock_slew_limit.sdc)
+clock-slew-levels-bad:
+	$(call level_check,clock_slew.tcl,matcher,func,clock_slew_levels_bad,FLAT_SDC=tests/cases/clock_slew_limit.sdc,slow:slow_1p08V_125C)
 tm2-spacing-bad:
 	@mkdir -p build/checks
 	python3 tests/cases/tm2_wide_straps.py build/checks/tm2_case.gds
