@@ -921,6 +921,15 @@ channel on the side of the net's loads: the scan outputs' ports lie in the
 south-west and south-east corners, and each buffer stands in the strip on its
 port's side.
 
+Each of the three channels between sectors holds two repeater islands, two
+rows high and 57.6 um wide, a third and two thirds of the way along the
+column. They hold the clock tree's trunk repeaters and nothing else: the
+placer and the repairs are kept out of them by placement blockages until the
+final stage fills them. A clock trunk that crosses the column unbuffered,
+2.3 mm of Metal5 in a channel, reads 0.40 to 0.46 ns of slew at its far end at
+the slow corner against the 0.23 ns limit, and half of it still 0.244 ns
+(Clock tree).
+
 Cells by unit
 ~~~~~~~~~~~~~
 
@@ -1057,7 +1066,21 @@ both levels. Sign-off holds register clock pins to 150 ps at the typical
 corner. The tree's cells (``sg13g2_buf_4`` to ``sg13g2_buf_16``) give 1.54
 times the typical corner's output slew at the slow corner for the same load
 and input slew, so 150 ps at typical is 0.23 ns at the slow corner, where the
-limit binds. The leaves aim at about 0.1 ns.
+limit binds. The leaves aim at about 0.1 ns. ``make clock-slew`` reads the slew
+at every pin of the clock network, both levels flat and each level alone under
+its own constraints, in both modes at the three corners, and fails where one
+is over.
+
+Three steps after the tree keep its upper levels under the limit. Each clock
+net with a pin over 0.20 ns on the placement's estimates has its driver made
+one size larger, with that driver's siblings of the same cell, so that the
+branches under one net stay balanced. At the top, every clock net whose far
+loads lie more than 1.5 mm across from its driver gets two ``sg13g2_buf_16``
+in the repeater islands of a channel (Floorplan and sizes), and a net whose driver is
+already a ``sg13g2_buf_16`` gets one more half way to its far loads, where a
+row lies there. The ECO stage sizes again on sign-off's extraction, clock nets
+included. A wider wire does not help: sign-off's extraction gives a Metal5
+wire of six times the width the resistance of a narrow one.
 
 Both levels build their trees from buffers alone, to the same plan.
 
@@ -1086,8 +1109,23 @@ Both levels build their trees from buffers alone, to the same plan.
      - 0.15 ns, none spent on data paths
      - 0.2 ns, none spent on data paths
    * - clocks balanced at their roots
-     - ``clk_core``, ``clk_hit``, ``clk_bx`` to one mean
+     - ``clk_hit`` 0.12 ns and ``clk_bx`` 0.2 ns before ``clk_core``, the last
+       balance buffer of each clock sized to come nearest that aim
      - ``clk_hit`` and ``clk_bx`` 0.2 ns before ``clk_core``
+   * - balance buffer
+     - ``sg13g2_buf_4`` (``clk_core``'s drives 560 um to the root)
+     - ``sg13g2_buf_2``
+   * - trunk repeaters
+     - none
+     - two ``sg13g2_buf_16`` in the islands on each trunk that crosses the
+       column
+
+The sector's paths from ``clk_hit`` and ``clk_bx`` registers into ``clk_core``
+registers carry the most uncertainty and bind its setup, so the divided clocks
+are balanced to arrive before ``clk_core``. A balance buffer is a step of about
+0.11 ns, and the last one of each clock takes the size that brings its clock
+nearest its aim. ``clk_hit``'s lead is taken from the paths from ``clk_core``
+registers and ports into ``clk_hit`` registers, so it stays the smaller.
 
 With inverters in its cell list the tree builder traded skew for slack in the
 sector, and built ``clk_core`` from 2,713 cells of two to five sinks each, most

@@ -116,6 +116,79 @@ proc set_level_layers {} {
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
+# The next larger cell of the same kind, as sg13g2_buf_8 is to sg13g2_buf_4, or nothing
+proc larger_cell {master} {
+    if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} { return "" }
+    set best ""
+    foreach cell [get_lib_cells -quiet ${stem}*] {
+        set name [get_name $cell]
+        if {![regexp {^(.*_)([0-9]+)$} $name -> other_stem other]} continue
+        if {$other_stem ne $stem || $other <= $size} continue
+        if {$best eq "" || $other < [lindex $best 0]} { set best [list $other $name] }
+    }
+    lindex $best 1
+}
+
+# CLOCK SLEW
+# The constraints hold every pin of the clock network to the slew of set_max_transition
+# -clock_path, at every corner. A pin belongs to the clock network where the timer carries a
+# clock to it: its clocks property, not is_clock, which marks only the registers' clock pins.
+# Returns pairs of pin and slew, the slew the largest of the loaded scenes.
+proc clock_slew_over {limit} {
+    set found {}
+    foreach pin [get_pins -hierarchical *] {
+        if {[get_property $pin clocks] eq ""} continue
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $limit} { lappend found $pin $slew }
+    }
+    return $found
+}
+
+# Each cell that drives a clock net with a pin over the limit takes the next larger cell of its
+# kind, and so do its siblings. Returns the cells changed and the pins whose driver has no larger cell or is a port.
+proc upsize_clock_drivers {limit} {
+    set drivers {}
+    set stuck {}
+    foreach {pin slew} [clock_slew_over $limit] {
+        set net [get_nets -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {![llength $driver]} {
+            lappend stuck [format "%s %.3f ns (driven by a port)" [get_full_name $pin] $slew]
+            continue
+        }
+        set cell [get_cells -of_objects $driver]
+        set master [get_property $cell ref_name]
+        if {[larger_cell $master] eq ""} {
+            lappend stuck [format "%s %.3f ns (driver %s is %s, the largest of its kind)" \
+                [get_full_name $pin] $slew [get_full_name $cell] $master]
+            continue
+        }
+        lappend drivers [get_full_name $cell]
+        # Its siblings, the cells of the same kind that the same net drives, change with it, so
+        # that the branches under one driver keep their balance.
+        set inputs [get_pins -of_objects $cell -filter "direction == input"]
+        if {[llength $inputs] == 1} {
+            foreach load [get_pins -of_objects [get_nets -of_objects $inputs] -filter "direction == input"] {
+                set sibling [get_cells -of_objects $load]
+                if {[get_property $sibling ref_name] eq $master} { lappend drivers [get_full_name $sibling] }
+            }
+        }
+    }
+    set block [ord::get_db_block]
+    set changed {}
+    foreach name [lsort -unique $drivers] {
+        set inst [$block findInst $name]
+        set master [[$inst getMaster] getName]
+        set larger [larger_cell $master]
+        set kept [$inst isDoNotTouch]
+        if {$kept} { unset_dont_touch [get_cells $name] }
+        replace_cell $name $larger
+        if {$kept} { set_dont_touch [get_cells $name] }
+        lappend changed $name $master $larger
+    }
+    list $changed $stuck
+}
+
 # Muxed-D scan equivalents of the kit's flops
 set scan_equivalent {
     sg13g2_dfrbp_1 sg13g2_sdfrbp_1

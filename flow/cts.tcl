@@ -19,6 +19,203 @@ read_timing
 estimate_parasitics -placement
 report_clock_latencies
 
+# REPEATER ISLANDS
+# Where a level has islands of rows between its macros (rows named ROW_ISLAND_*), their placement
+# blockages go now. A clock net whose far loads lie more than trunk_span um across from its driver
+# gets trunk_repeaters in front of them: one in the island of the channel nearest the middle of
+# its way on the loads' side, and one in front of that on the driver's side, so that no clock wire
+# runs more than about a third of the span unbuffered.
+set block [ord::get_db_block]
+set islands {}
+foreach row [$block getRows] {
+    if {![string match ROW_ISLAND_* [$row getName]]} continue
+    set box [$row getBBox]
+    lappend islands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    foreach island $islands {
+        lassign $island left bottom right top
+        if {[$box xMin] <= $left && [$box xMax] >= $right && [$box yMin] <= $bottom && [$box yMax] >= $top} {
+            odb::dbBlockage_destroy $blockage
+            break
+        }
+    }
+}
+proc pin_location {pin} {
+    set term [[ord::get_db_block] findITerm [get_full_name $pin]]
+    lassign [$term getAvgXY] found x y
+    if {!$found} {
+        set box [[$term getInst] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    list $x $y
+}
+# The island nearest a point
+proc nearest_island {x y} {
+    set best ""
+    foreach island $::islands {
+        lassign $island left bottom right top
+        set distance [expr {abs(($left + $right) / 2 - $x) + abs(($bottom + $top) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $left $bottom] }
+    }
+    lrange $best 1 2
+}
+proc place_repeater {pins x y} {
+    set block [ord::get_db_block]
+    set buffer [insert_buffer -buffer_cell $::trunk_repeater -load_pins $pins \
+        -buffer_name trunk_repeater -net_name trunk_repeater]
+    set inst [$block findInst [get_full_name [get_cells $buffer]]]
+    lassign [nearest_island $x $y] left bottom
+    $inst setLocation $left $bottom
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+set repeaters 0
+if {[llength $islands]} {
+    set span [dbu $trunk_span]
+    foreach net [$block getNets] {
+        set sta_net [get_nets [$net getName]]
+        set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+        if {![llength $driver] || [get_property $driver clocks] eq ""} continue
+        lassign [pin_location $driver] driver_x driver_y
+        set far {}
+        set far_x 0
+        set far_y 0
+        foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
+            lassign [pin_location $load] x y
+            if {abs($x - $driver_x) > $span} {
+                lappend far $load
+                set far_x [expr {$far_x + $x}]
+                set far_y [expr {$far_y + $y}]
+            }
+        }
+        if {![llength $far]} continue
+        set far_x [expr {$far_x / [llength $far]}]
+        set middle_y [expr {($driver_y + $far_y / [llength $far]) / 2}]
+        # Loads' side first, then the driver's side, in front of the first
+        set outer [place_repeater $far [expr {$driver_x + 2 * ($far_x - $driver_x) / 3}] $middle_y]
+        set inner [place_repeater [get_pins [$outer getName]/A] [expr {$driver_x + ($far_x - $driver_x) / 3}] $middle_y]
+        puts [format "Trunk repeaters %s and %s on %s for %d loads, in the channel at y %.2f um" [$inner getName] \
+            [$outer getName] [$net getName] [llength $far] [microns [lindex [$outer getLocation] 1]]]
+        incr repeaters 2
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    foreach inst [$block getInsts] {
+        if {![string match trunk_repeater* [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        set inside 0
+        foreach island $islands {
+            lassign $island left bottom right top
+            if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} { set inside 1 }
+        }
+        if {!$inside} { stage_failed "trunk repeater [$inst getName] was legalized outside the islands" }
+        # The repeaters stay where they are, as they are.
+        $inst setPlacementStatus FIRM
+        set_dont_touch [get_cells [$inst getName]]
+    }
+    # The islands are closed again to the repairs' buffers, which had strung a reset net through
+    # them back and forth across the column; the final stage opens them for fill.
+    # Each island row is blocked where no repeater stands.
+    foreach island $islands {
+        lassign $island left bottom right top
+        set taken {}
+        foreach inst [$block getInsts] {
+            if {![string match trunk_repeater* [$inst getName]]} continue
+            set box [$inst getBBox]
+            if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMin] >= $right || [$box xMax] <= $left} continue
+            lappend taken [list [$box xMin] [$box xMax]]
+        }
+        set from $left
+        foreach span [lsort -integer -index 0 $taken] {
+            lassign $span start end
+            if {$start > $from} { odb::dbBlockage_create $block $from $bottom $start $top }
+            set from [expr {max($from, $end)}]
+        }
+        if {$from < $right} { odb::dbBlockage_create $block $from $bottom $right $top }
+    }
+}
+puts "Trunk repeaters added: $repeaters"
+
+# CLOCK SLEW
+# Each clock net with a pin over clock_slew_target on the placement's estimates has its driver
+# made one size larger, for up to four rounds: once on the tree as built, before the clocks are
+# balanced, and again on the buffers that the steps below add. The target lies under the
+# constraints' limit by what routing and sign-off's extraction added on earlier layouts. The
+# ECO stage sizes again on the routed database.
+#
+# A level that names clock_split_buffer also splits a net whose driver is already the largest of
+# its kind: the loads over the target get that buffer in front of them, half way from the driver
+# to them, where a row lies within 20 um of that point. Elsewhere, as across the sector column
+# outside the repeater islands, the pin is only listed.
+proc near_row {x y} {
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set dx [expr {max([$box xMin] - $x, 0, $x - [$box xMax])}]
+        set dy [expr {max([$box yMin] - $y, 0, $y - [$box yMax])}]
+        if {$dx <= [dbu 20] && $dy <= [dbu 20]} { return 1 }
+    }
+    return 0
+}
+
+proc split_clock_nets {limit buffer} {
+    set block [ord::get_db_block]
+    set far_pins {}
+    foreach {pin slew} [clock_slew_over $limit] {
+        if {[get_property $pin direction] ne "input"} continue
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {![llength $driver]} continue
+        if {[larger_cell [get_property [get_cells -of_objects $driver] ref_name]] ne ""} continue
+        dict lappend far_pins [get_full_name $driver] $pin
+    }
+    set split 0
+    dict for {driver pins} $far_pins {
+        lassign [pin_location [get_pins $driver]] driver_x driver_y
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [pin_location $pin] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        set x [expr {($driver_x + $sum_x / [llength $pins]) / 2}]
+        set y [expr {($driver_y + $sum_y / [llength $pins]) / 2}]
+        if {![near_row $x $y]} continue
+        set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clock_split -net_name clock_split]
+        set inst [$block findInst [get_full_name [get_cells $cell]]]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        puts [format "Clock split %s after %s for %d loads, at %.1f, %.1f um" [$inst getName] $driver \
+            [llength $pins] [microns $x] [microns $y]]
+        incr split
+    }
+    return $split
+}
+
+proc size_clock_drivers {when} {
+    set upsized 0
+    set split 0
+    set stuck {}
+    for {set round 1} {$round <= 4} {incr round} {
+        lassign [upsize_clock_drivers $::clock_slew_target] changed stuck
+        foreach {name from to} $changed { puts "Clock slew $when, round $round: $name from $from to $to" }
+        set added 0
+        if {![llength $changed] && [llength $stuck] && [info exists ::clock_split_buffer]} {
+            set added [split_clock_nets $::clock_slew_target $::clock_split_buffer]
+            incr split $added
+        }
+        if {![llength $changed] && !$added} break
+        incr upsized [expr {[llength $changed] / 3}]
+        detailed_placement
+        estimate_parasitics -placement
+    }
+    puts "Clock drivers made larger $when: $upsized; clock nets split: $split"
+    foreach line $stuck { puts "Clock pin over $::clock_slew_target ns with no larger driver: $line" }
+}
+size_clock_drivers "on the tree"
+
 # BALANCE
 # The tree builder balances each clock on its own. Clocks that must arrive together get buffers
 # at their roots until their mean arrival at the slow corner is within half a buffer of the
@@ -53,6 +250,7 @@ foreach {clock root} $balanced_roots {
         set buffer [insert_buffer -buffer_cell $balance_buffer -net [root_net $root] \
             -buffer_name ${clock}_balance -net_name ${clock}_balance]
         set_dont_touch $buffer
+        set last_balance($clock) [get_full_name [get_cells $buffer]]
         incr added
         incr count
         estimate_parasitics -placement
@@ -61,6 +259,35 @@ foreach {clock root} $balanced_roots {
     }
 }
 puts "Balance buffers added: $added"
+
+# TRIM
+# A whole buffer is a coarse step (about 0.11 ns at the slow corner), and a clock can end up to
+# half of one from its aim. A level that names balance_trim_cells has the last balance buffer of
+# each clock, the one nearest the root's driver, take the cell of that list that brings the
+# clock's mean arrival nearest its aim, among those that keep the buffer's own pins under
+# clock_slew_target.
+if {[info exists balance_trim_cells]} {
+    foreach {clock root} $balanced_roots {
+        if {![info exists last_balance($clock)]} continue
+        set name $last_balance($clock)
+        set aim [expr {$latest - [lead_of $clock]}]
+        set best [list [expr {abs($latency($clock) - $aim)}] [get_property [get_cells $name] ref_name] $latency($clock)]
+        unset_dont_touch [get_cells $name]
+        foreach cell $balance_trim_cells {
+            replace_cell $name $cell
+            estimate_parasitics -placement
+            set slews [lmap pin [get_pins -of_objects [get_cells $name]] { get_property $pin slew_max }]
+            if {[tcl::mathfunc::max {*}$slews] > $clock_slew_target} continue
+            set arrival [lindex [clock_latency $clock slow] 1]
+            if {abs($arrival - $aim) < [lindex $best 0]} { set best [list [expr {abs($arrival - $aim)}] $cell $arrival] }
+        }
+        replace_cell $name [lindex $best 1]
+        set_dont_touch [get_cells $name]
+        estimate_parasitics -placement
+        set latency($clock) [lindex [clock_latency $clock slow] 1]
+        puts [format "Balance trim %s: %s, mean arrival %.3f ns against an aim of %.3f ns" $clock [lindex $best 1] $latency($clock) $aim]
+    }
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_latencies
@@ -139,6 +366,8 @@ if {[info exists late_port_registers]} {
     estimate_parasitics -placement
 }
 puts "Port register clock buffers added: $delayed"
+size_clock_drivers "on the added buffers"
+
 
 # REPAIR
 source $::env(REPAIR_PRICE)

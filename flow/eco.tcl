@@ -138,33 +138,31 @@ proc over_capacitance {} {
         if {![string match sg13g2_* [get_property $cell ref_name]]} continue
         lappend drivers [get_full_name $cell]
     }
-    # Slew on the clock trees is the project's own check (0.23 ns at every clock pin), and the
-    # SRAMs' and sectors' pins keep their own limits, so only data nets into standard cells count.
+    # A data net counts where a standard cell's input is over its slew limit; the SRAMs' and
+    # sectors' data pins keep their own limits. On a clock net every pin counts, since the
+    # constraints hold the whole clock network to their clock-path limit; a clock driver that has
+    # no larger cell is listed in clock_stuck and left as it is.
     set block [ord::get_db_block]
+    set ::clock_stuck {}
     foreach pin [violating_pins -max_slew] {
-        if {![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         set net [get_nets -of_objects $pin]
-        if {[[$block findNet [get_full_name $net]] getSigType] eq "CLOCK"} continue
+        set clock [expr {[get_property $pin clocks] ne ""}]
+        if {!$clock && ![string match sg13g2_* [get_property [get_cells -of_objects $pin] ref_name]]} continue
         foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
             set cell [get_cells -of_objects $driver]
-            if {![string match sg13g2_* [get_property $cell ref_name]]} continue
+            set master [get_property $cell ref_name]
+            if {![string match sg13g2_* $master]} continue
+            if {$clock && [larger_cell $master] eq ""} {
+                lappend ::clock_stuck [format "%s %.3f ns (driver %s is %s)" [get_full_name $pin] \
+                    [get_property $pin slew_max] [get_full_name $cell] $master]
+                continue
+            }
             lappend drivers [get_full_name $cell]
         }
     }
     lsort -unique $drivers
 }
 
-proc larger_cell {master} {
-    if {![regexp {^(.*_)([0-9]+)$} $master -> stem size]} { return "" }
-    set best ""
-    foreach cell [get_lib_cells -quiet ${stem}*] {
-        set name [get_name $cell]
-        if {![regexp {^(.*_)([0-9]+)$} $name -> other_stem other]} continue
-        if {$other_stem ne $stem || $other <= $size} continue
-        if {$best eq "" || $other < [lindex $best 0]} { set best [list $other $name] }
-    }
-    lindex $best 1
-}
 
 set limit_rounds 0
 for {set round 1} {$round <= 3} {incr round} {
@@ -180,7 +178,10 @@ for {set round 1} {$round <= 3} {incr round} {
         set larger [larger_cell $master]
         if {$larger eq ""} { stage_failed "$name ($master) is over its capacitance or slew limit and has no larger cell" }
         note "limits round $round: $name from $master to $larger"
+        set kept [$inst isDoNotTouch]
+        if {$kept} { unset_dont_touch [get_cells $name] }
         replace_cell $name $larger
+        if {$kept} { set_dont_touch [get_cells $name] }
         foreach term [$inst getITerms] {
             if {[$term getNet] ne "NULL"} { lappend touched [$term getNet] }
         }
@@ -205,6 +206,7 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 if {[llength [over_capacitance]]} { stage_failed "drivers are still over their capacitance or slew limit: [over_capacitance]" }
 note "capacitance and slew limits: $limit_rounds round(s)"
+foreach line $::clock_stuck { note "clock pin over its slew limit with the largest driver: $line" }
 close $summary
 
 # The last extraction of each corner stands for the final layout, whose fill adds no wire, and

@@ -15,12 +15,25 @@ set_level_layers
 set report_dir $results/reports
 file mkdir $report_dir
 
+# The cells that drive the output ports are sized for the ports' loads in functional mode, so hold
+# here is mended ahead of them. Left free, the repair made the sector's sg13g2_buf_8 on a chain
+# output, which carries 0.32 pF, a delay cell, and functional setup there fell to -1.07 ns.
+set port_drivers {}
+foreach port [all_outputs] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {
+        set cell [get_cells -of_objects $pin]
+        if {![[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} { lappend port_drivers $cell }
+    }
+}
+if {[llength $port_drivers]} { set_dont_touch $port_drivers }
+
 if {[info exists ::env(ROUTED_REPAIR)] && $::env(ROUTED_REPAIR) ne ""} {
     if {[info exists routed_net_derate]} { set_timing_derate -late -net_delay $routed_net_derate }
     source $::env(ROUTED_REPAIR)
     antenna_rounds
     detailed_route -check_only -output_drc $report_dir/route_drc.rpt
 }
+if {[llength $port_drivers]} { unset_dont_touch $port_drivers }
 report_worst_slack -min -digits 3
 
 save_stage 10_shift

@@ -42,3 +42,21 @@ set balance_lead {clk_hit 0.2 clk_bx 0.2}
 # draws hold buffers onto the same path (0.4 ns did).
 set late_port_registers {clk_core u_track_output/*}
 set late_port_margin 0.2
+
+# Clock pins are held to 0.23 ns; the tree's drivers are sized for 0.20 ns on the placement's
+# estimates.
+set clock_slew_target 0.20
+
+# A sg13g2_buf_16 at (177, 1368) um drove two of its loads 877 um up the west strip, which read
+# 0.253 ns at sign-off's extraction against 0.208 ns on the placement's estimates; such a net gets
+# a sg13g2_buf_16 half way.
+set clock_split_buffer sg13g2_buf_16
+
+# The trunks from the clock root in the west strip to the east strip cross the sector column,
+# 2.3 mm without rows, in a channel between two sectors. At the kit's 0.2 um a trunk there read
+# 0.40 to 0.46 ns at its far end (slow corner), from a sg13g2_buf_16 whose own output switched in
+# 0.085 ns. Each gets two sg13g2_buf_16 in the repeater islands of its channel (macros.tcl), a
+# third and two thirds of the way across. A wire of six times the width did not help: sign-off's
+# extraction gives a wide wire the resistance of a narrow one.
+set trunk_span 1500.0
+set trunk_repeater sg13g2_buf_16

@@ -95,3 +95,52 @@ proc clear_rows {left right {bottom -1} {top -1}} {
 clear_rows [dbu [expr {$column_left - $west_corridor - $macro_halo}]] [dbu $column_left]
 clear_rows [dbu $column_right] [dbu [expr {$column_right + $east_corridor + $macro_halo}]]
 clear_rows [dbu $column_left] [dbu $column_right] [dbu $core_bottom] [dbu [expr {$core_bottom + $channel}]]
+
+# REPEATER ISLANDS
+# The clock trees of the west and east strips are joined across the column, 2.3 mm without rows,
+# and a trunk over that length read 0.40 to 0.46 ns of slew at its far end (slow corner), against
+# the 0.23 ns that the constraints allow on clock paths: the wire's resistance sets it, and a
+# wider wire does not lower it in sign-off's extraction. Half of it, 1.2 mm from a sg13g2_buf_16
+# in an island at the middle, still read 0.244 ns. So each channel between two sectors gets two
+# islands of two rows, 57.6 um wide, a third and two thirds of the way along the column, where the
+# clock tree stage puts two repeaters into each trunk that crosses. A placement blockage keeps the
+# placer's cells out of the islands until then. floorplan.tcl calls this after cut_rows, which
+# takes the channels' rows out.
+set island_width 57.6
+set island_rows 2
+proc add_row_islands {} {
+    global column_left column_right sector_height channel core_top core_bottom row_height site_width \
+        macro_halo island_width island_rows core_left
+    set block [ord::get_db_block]
+    set sites [expr {int(round($island_width / $site_width))}]
+    for {set index 0} {$index < 3} {incr index} {
+        # The channel under sector index, between it and the next one south
+        set channel_top [expr {$core_top - ($index + 1) * $sector_height - $index * $channel}]
+        set channel_bottom [expr {$channel_top - $channel}]
+        set first [expr {int(ceil(($channel_bottom + $macro_halo - $core_bottom) / $row_height - 1e-6))}]
+        set bottom [expr {$core_bottom + $first * $row_height}]
+        foreach {part share} {west 1 east 2} {
+            set centre [expr {$column_left + $share * ($column_right - $column_left) / 3.0}]
+            set left [snap [expr {$centre - $island_width / 2}] $site_width $core_left]
+            for {set row 0} {$row < $island_rows} {incr row} {
+                set number [expr {$first + $row}]
+                set y [expr {$core_bottom + $number * $row_height}]
+                if {$y + $row_height > $channel_top - $macro_halo + 1e-6} {
+                    stage_failed "the channel under u_sector$index holds no $island_rows rows outside the halos"
+                }
+                # The row takes the site and orientation of the strips' row at the same height.
+                set template ""
+                foreach other [$block getRows] {
+                    if {[[$other getBBox] yMin] == [dbu $y]} { set template $other; break }
+                }
+                if {$template eq ""} { stage_failed "no row of the strips lies at y = $y um" }
+                odb::dbRow_create $block ROW_ISLAND_${index}_${part}_$row [$template getSite] [dbu $left] [dbu $y] \
+                    [$template getOrient] HORIZONTAL $sites [dbu $site_width]
+            }
+            odb::dbBlockage_create $block [dbu $left] [dbu $bottom] [dbu [expr {$left + $sites * $site_width}]] \
+                [dbu [expr {$bottom + $island_rows * $row_height}]]
+            puts [format "Repeater island under u_sector%d, %s: %.2f um wide at x %.2f, rows at y %.2f" $index \
+                $part [expr {$sites * $site_width}] $left $bottom]
+        }
+    }
+}
