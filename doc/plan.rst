@@ -921,15 +921,6 @@ channel on the side of the net's loads: the scan outputs' ports lie in the
 south-west and south-east corners, and each buffer stands in the strip on its
 port's side.
 
-Each of the three channels between sectors holds two repeater islands, two
-rows high and 57.6 um wide, a third and two thirds of the way along the
-column. They hold the clock tree's trunk repeaters and nothing else: the
-placer and the repairs are kept out of them by placement blockages until the
-final stage fills them. A clock trunk that crosses the column unbuffered,
-2.3 mm of Metal5 in a channel, reads 0.40 to 0.46 ns of slew at its far end at
-the slow corner against the 0.23 ns limit, and half of it still 0.244 ns
-(Clock tree).
-
 Cells by unit
 ~~~~~~~~~~~~~
 
@@ -1074,13 +1065,19 @@ is over.
 Three steps after the tree keep its upper levels under the limit. Each clock
 net with a pin over 0.20 ns on the placement's estimates has its driver made
 one size larger, with that driver's siblings of the same cell, so that the
-branches under one net stay balanced. At the top, every clock net whose far
-loads lie more than 1.5 mm across from its driver gets two ``sg13g2_buf_16``
-in the repeater islands of a channel (Floorplan and sizes), and a net whose driver is
+branches under one net stay balanced. At the top, a net whose driver is
 already a ``sg13g2_buf_16`` gets one more half way to its far loads, where a
-row lies there. The ECO stage sizes again on sign-off's extraction, clock nets
-included. A wider wire does not help: sign-off's extraction gives a Metal5
-wire of six times the width the resistance of a narrow one.
+row lies there, and the ECO stage sizes again on sign-off's extraction, clock
+nets included.
+
+The top's trunks from the clock root in the west strip to the east strip cross
+the sector column in a channel, 2.3 mm of Metal5 with no row on the way, since
+the channels stay plain. There the wire's resistance sets the slew at the far
+end, and no cell can stand on the way to split it. Such nets are routed with
+six times the kit's spacing on Metal4 and Metal5, which lowers their coupling;
+a wider wire would not help, since sign-off's extraction gives a Metal5 wire of
+six times the width the resistance of a narrow one. The trunks' far ends stay
+over the limit at the slow corner, a known issue in the README.
 
 Both levels build their trees from buffers alone, to the same plan.
 
@@ -1115,10 +1112,9 @@ Both levels build their trees from buffers alone, to the same plan.
    * - balance buffer
      - ``sg13g2_buf_4`` (``clk_core``'s drives 560 um to the root)
      - ``sg13g2_buf_2``
-   * - trunk repeaters
+   * - trunks longer than 1 mm
      - none
-     - two ``sg13g2_buf_16`` in the islands on each trunk that crosses the
-       column
+     - six times the kit's spacing on Metal4 and Metal5
 
 The sector's paths from ``clk_hit`` and ``clk_bx`` registers into ``clk_core``
 registers carry the most uncertainty and bind its setup, so the divided clocks

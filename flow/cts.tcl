@@ -19,29 +19,7 @@ read_timing
 estimate_parasitics -placement
 report_clock_latencies
 
-# REPEATER ISLANDS
-# Where a level has islands of rows between its macros (rows named ROW_ISLAND_*), their placement
-# blockages go now. A clock net whose far loads lie more than trunk_span um across from its driver
-# gets trunk_repeaters in front of them: one in the island of the channel nearest the middle of
-# its way on the loads' side, and one in front of that on the driver's side, so that no clock wire
-# runs more than about a third of the span unbuffered.
-set block [ord::get_db_block]
-set islands {}
-foreach row [$block getRows] {
-    if {![string match ROW_ISLAND_* [$row getName]]} continue
-    set box [$row getBBox]
-    lappend islands [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-foreach blockage [$block getBlockages] {
-    set box [$blockage getBBox]
-    foreach island $islands {
-        lassign $island left bottom right top
-        if {[$box xMin] <= $left && [$box xMax] >= $right && [$box yMin] <= $bottom && [$box yMax] >= $top} {
-            odb::dbBlockage_destroy $blockage
-            break
-        }
-    }
-}
+# Where a pin is on the die: its access point, or the middle of its instance
 proc pin_location {pin} {
     set term [[ord::get_db_block] findITerm [get_full_name $pin]]
     lassign [$term getAvgXY] found x y
@@ -52,92 +30,28 @@ proc pin_location {pin} {
     }
     list $x $y
 }
-# The island nearest a point
-proc nearest_island {x y} {
-    set best ""
-    foreach island $::islands {
-        lassign $island left bottom right top
-        set distance [expr {abs(($left + $right) / 2 - $x) + abs(($bottom + $top) / 2 - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $left $bottom] }
-    }
-    lrange $best 1 2
-}
-proc place_repeater {pins x y} {
-    set block [ord::get_db_block]
-    set buffer [insert_buffer -buffer_cell $::trunk_repeater -load_pins $pins \
-        -buffer_name trunk_repeater -net_name trunk_repeater]
-    set inst [$block findInst [get_full_name [get_cells $buffer]]]
-    lassign [nearest_island $x $y] left bottom
-    $inst setLocation $left $bottom
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-set repeaters 0
-if {[llength $islands]} {
-    set span [dbu $trunk_span]
-    foreach net [$block getNets] {
-        set sta_net [get_nets [$net getName]]
-        set driver [get_pins -quiet -of_objects $sta_net -filter "direction == output"]
+
+# CLOCK TRUNKS
+# A level whose tree must cross a region without rows names the span beyond which a clock net is
+# a trunk, and the spacing that such a net is routed with (clock_trunk_rule: span in um, then
+# create_ndr's -spacing). No repeater can stand on the way, and the wire's resistance sets the
+# slew at its far end; sign-off's extraction gives a wider wire the resistance of a narrow one,
+# so the rule keeps the kit's width and widens only the spacing, which lowers the coupling.
+set trunks 0
+if {[info exists clock_trunk_rule]} {
+    lassign $clock_trunk_rule span spacings
+    create_ndr -name clock_trunk -spacing $spacings
+    foreach net [[ord::get_db_block] getNets] {
+        set driver [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == output"]
         if {![llength $driver] || [get_property $driver clocks] eq ""} continue
-        lassign [pin_location $driver] driver_x driver_y
-        set far {}
-        set far_x 0
-        set far_y 0
-        foreach load [get_pins -of_objects $sta_net -filter "direction == input"] {
-            lassign [pin_location $load] x y
-            if {abs($x - $driver_x) > $span} {
-                lappend far $load
-                set far_x [expr {$far_x + $x}]
-                set far_y [expr {$far_y + $y}]
-            }
-        }
-        if {![llength $far]} continue
-        set far_x [expr {$far_x / [llength $far]}]
-        set middle_y [expr {($driver_y + $far_y / [llength $far]) / 2}]
-        # Loads' side first, then the driver's side, in front of the first
-        set outer [place_repeater $far [expr {$driver_x + 2 * ($far_x - $driver_x) / 3}] $middle_y]
-        set inner [place_repeater [get_pins [$outer getName]/A] [expr {$driver_x + ($far_x - $driver_x) / 3}] $middle_y]
-        puts [format "Trunk repeaters %s and %s on %s for %d loads, in the channel at y %.2f um" [$inner getName] \
-            [$outer getName] [$net getName] [llength $far] [microns [lindex [$outer getLocation] 1]]]
-        incr repeaters 2
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    foreach inst [$block getInsts] {
-        if {![string match trunk_repeater* [$inst getName]]} continue
-        lassign [$inst getLocation] x y
-        set inside 0
-        foreach island $islands {
-            lassign $island left bottom right top
-            if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} { set inside 1 }
-        }
-        if {!$inside} { stage_failed "trunk repeater [$inst getName] was legalized outside the islands" }
-        # The repeaters stay where they are, as they are.
-        $inst setPlacementStatus FIRM
-        set_dont_touch [get_cells [$inst getName]]
-    }
-    # The islands are closed again to the repairs' buffers, which had strung a reset net through
-    # them back and forth across the column; the final stage opens them for fill.
-    # Each island row is blocked where no repeater stands.
-    foreach island $islands {
-        lassign $island left bottom right top
-        set taken {}
-        foreach inst [$block getInsts] {
-            if {![string match trunk_repeater* [$inst getName]]} continue
-            set box [$inst getBBox]
-            if {[$box yMin] >= $top || [$box yMax] <= $bottom || [$box xMin] >= $right || [$box xMax] <= $left} continue
-            lappend taken [list [$box xMin] [$box xMax]]
-        }
-        set from $left
-        foreach span [lsort -integer -index 0 $taken] {
-            lassign $span start end
-            if {$start > $from} { odb::dbBlockage_create $block $from $bottom $start $top }
-            set from [expr {max($from, $end)}]
-        }
-        if {$from < $right} { odb::dbBlockage_create $block $from $bottom $right $top }
+        set box [$net getTermBBox]
+        if {max([microns [$box dx]], [microns [$box dy]]) < $span} continue
+        assign_ndr -ndr clock_trunk -net [$net getName]
+        puts [format "Clock trunk %s: %.0f x %.0f um" [$net getName] [microns [$box dx]] [microns [$box dy]]]
+        incr trunks
     }
 }
-puts "Trunk repeaters added: $repeaters"
+puts "Clock trunks on the wide-spacing rule: $trunks"
 
 # CLOCK SLEW
 # Each clock net with a pin over clock_slew_target on the placement's estimates has its driver
@@ -148,8 +62,8 @@ puts "Trunk repeaters added: $repeaters"
 #
 # A level that names clock_split_buffer also splits a net whose driver is already the largest of
 # its kind: the loads over the target get that buffer in front of them, half way from the driver
-# to them, where a row lies within 20 um of that point. Elsewhere, as across the sector column
-# outside the repeater islands, the pin is only listed.
+# to them, where a row lies within 20 um of that point. Elsewhere, as across the top's sector
+# column, the pin is only listed.
 proc near_row {x y} {
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]

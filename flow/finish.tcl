@@ -7,19 +7,7 @@ set report_dir $results/reports
 file mkdir $report_dir
 
 # FILL
-# The repeater islands' placement blockages go first, so that fill closes their rows too. Plain
-# fill cells only: the kit's decap cells break rule M1.b.
-set block [ord::get_db_block]
-foreach row [$block getRows] {
-    if {![string match ROW_ISLAND_* [$row getName]]} continue
-    set box [$row getBBox]
-    foreach blockage [$block getBlockages] {
-        set other [$blockage getBBox]
-        if {[$other xMin] >= [$box xMin] && [$other yMin] == [$box yMin] && [$other xMax] <= [$box xMax] && [$other yMax] == [$box yMax]} {
-            odb::dbBlockage_destroy $blockage
-        }
-    }
-}
+# Plain fill cells only: the kit's decap cells break rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -32,9 +32,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # MACROS
 source $level_dir/macros.tcl
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
-# A level may add rows between its macros that cut_rows takes out (add_row_islands, from its macro
-# placement).
-if {[llength [info procs add_row_islands]]} { add_row_islands }
 
 # PINS
 # Pins are 0.22 um wide, wider than the router's via pads (0.21 um on Metal2 and Metal3, 5 nm over

@@ -15,9 +15,9 @@ set_level_layers
 set report_dir $results/reports
 file mkdir $report_dir
 
-# The cells that drive the output ports are sized for the ports' loads in functional mode, so hold
-# here is mended ahead of them. Left free, the repair made the sector's sg13g2_buf_8 on a chain
-# output, which carries 0.32 pF, a delay cell, and functional setup there fell to -1.07 ns.
+# The cells that drive the output ports are sized for the ports' loads in functional mode, such as
+# a chain output's 0.32 pF, so hold here is mended ahead of them and a driver is never made a
+# delay cell.
 set port_drivers {}
 foreach port [all_outputs] {
     foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction == output"] {

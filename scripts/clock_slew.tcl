@@ -43,7 +43,7 @@ if {$scope eq "flat"} {
 # SLEW
 # Every pin that carries a clock: tree cells, gates, muxes, register and macro clock pins. The
 # timer's clocks property names the clocks at a pin of the clock network; is_clock marks only the
-# registers' clock pins, and a check that took it missed the tree's own pins.
+# registers' and macros' clock pins.
 set pins 0
 set sinks 0
 set over {}

@@ -2,19 +2,9 @@
 # each level's parasitics (a sector's under its instance path) and the mode's constraints.
 # Settings come from the environment: FLAT_CORNER (slow, typ or fast), FLAT_MODE, FLAT_TOP_NETLIST,
 # FLAT_BLOCK_NETLIST, FLAT_TOP_SPEF, FLAT_BLOCK_SPEF, and FLAT_SDC in place of the mode's own file.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [info script]] kit_views.tcl]
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set libraries {
-    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C}
-    typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C}
-}
-
-proc fail {message} {
-    puts "FAIL $message"
-    exit 1
-}
 
 foreach name {FLAT_TOP_NETLIST FLAT_BLOCK_NETLIST FLAT_TOP_SPEF FLAT_BLOCK_SPEF} {
     if {![file exists $::env($name)]} { fail "cannot run: $::env($name) is missing" }

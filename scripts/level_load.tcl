@@ -4,20 +4,10 @@
 # environment: LEVEL_NAME (sector or matcher), FLAT_CORNER (slow, typ or fast), FLAT_MODE,
 # LEVEL_NETLIST, LEVEL_SPEF, LEVEL_BLOCK_LIBS (the hardened blocks' Liberty files, none for a
 # level without blocks), and FLAT_SDC in place of the mode's own file.
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+source [file join [file dirname [info script]] kit_views.tcl]
 set level $::env(LEVEL_NAME)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set libraries {
-    slow {sg13g2_stdcell_slow_1p08V_125C RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C RM_IHPSG13_1P_256x48_c2_bm_bist_slow_1p08V_125C}
-    typ {sg13g2_stdcell_typ_1p20V_25C RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C}
-    fast {sg13g2_stdcell_fast_1p32V_m40C RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C}
-}
-
-proc fail {message} {
-    puts "FAIL $message"
-    exit 1
-}
 
 set block_libs [expr {[info exists ::env(LEVEL_BLOCK_LIBS)] ? $::env(LEVEL_BLOCK_LIBS) : ""}]
 foreach file [list $::env(LEVEL_NETLIST) $::env(LEVEL_SPEF) {*}$block_libs] {

@@ -47,16 +47,13 @@ set late_port_margin 0.2
 # estimates.
 set clock_slew_target 0.20
 
-# A sg13g2_buf_16 at (177, 1368) um drove two of its loads 877 um up the west strip, which read
-# 0.253 ns at sign-off's extraction against 0.208 ns on the placement's estimates; such a net gets
-# a sg13g2_buf_16 half way.
+# A net whose driver is already a sg13g2_buf_16 and whose far loads lie along a strip gets a
+# second one half way. The placement's estimates read such a net about 0.045 ns under sign-off's
+# extraction at the slow corner.
 set clock_split_buffer sg13g2_buf_16
 
 # The trunks from the clock root in the west strip to the east strip cross the sector column,
-# 2.3 mm without rows, in a channel between two sectors. At the kit's 0.2 um a trunk there read
-# 0.40 to 0.46 ns at its far end (slow corner), from a sg13g2_buf_16 whose own output switched in
-# 0.085 ns. Each gets two sg13g2_buf_16 in the repeater islands of its channel (macros.tcl), a
-# third and two thirds of the way across. A wire of six times the width did not help: sign-off's
-# extraction gives a wide wire the resistance of a narrow one.
-set trunk_span 1500.0
-set trunk_repeater sg13g2_buf_16
+# 2.3 mm of Metal5 in a channel between two sectors, with no row on the way, and the plan keeps
+# the channels plain. The wire's resistance, not the driver, sets the slew at the far end. Clock
+# nets longer than 1 mm are routed with six times the kit's spacing on Metal4 and Metal5.
+set clock_trunk_rule {1000.0 {Metal4:Metal5 *6}}

@@ -16,8 +16,8 @@ set tree_skew 0.15
 # The three clocks enter at their own ports and are balanced to each other.
 set balanced_roots {clk_core clk_core clk_hit clk_hit clk_bx clk_bx}
 # The tree builder puts clk_core's root at the middle of the sector, 560 um from its port, and a
-# balance buffer goes in at the port: a sg13g2_buf_2 there gave 0.30 ns at the root's input (slow
-# corner), a sg13g2_buf_4 0.16 ns.
+# balance buffer goes in at the port. With a sg13g2_buf_4 there the root's input has a slew of
+# about 0.17 ns at the slow corner, with a sg13g2_buf_2 0.30 ns, over the 0.23 ns limit.
 set balance_buffer sg13g2_buf_4
 
 # Clock pins are held to 0.23 ns; the tree's drivers are sized for 0.20 ns on the placement's
@@ -25,11 +25,9 @@ set balance_buffer sg13g2_buf_4
 set clock_slew_target 0.20
 
 # The sector's paths from clk_hit and clk_bx registers into clk_core registers carry the most
-# uncertainty and bind its setup. They were met with the divided clocks arriving 0.07 ns (clk_hit)
-# and 0.23 ns (clk_bx) before clk_core at the slow corner, where the balance buffer's step happened
-# to leave them (layout of commit 7e69908); balanced to equal means they missed by up to 0.22 ns.
-# clk_hit's lead is taken from the paths from clk_core registers and ports into clk_hit
-# registers, which had 0.10 ns to spare where the crossing into clk_core missed by 0.014 ns with a
-# lead of 0.08 ns (this stage's history in the commit log), so it is 0.12 ns.
+# uncertainty and bind its setup, so the divided clocks arrive before clk_core. clk_hit's lead is
+# taken from the paths from clk_core registers and ports into clk_hit registers, so it is the
+# smaller. A balance buffer is a step of about 0.11 ns, so the last one of each clock takes the
+# cell of balance_trim_cells that brings its clock nearest its aim.
 set balance_lead {clk_hit 0.12 clk_bx 0.2}
 set balance_trim_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
