@@ -1077,7 +1077,7 @@ end, and no cell can stand on the way to split it. Such nets are routed with
 six times the kit's spacing on Metal4 and Metal5, which lowers their coupling;
 a wider wire would not help, since sign-off's extraction gives a Metal5 wire of
 six times the width the resistance of a narrow one. The trunks' far ends stay
-over the limit at the slow corner, a known issue in the README.
+over the limit at all three corners, a known issue in the README.
 
 Both levels build their trees from buffers alone, to the same plan.
 
@@ -1104,17 +1104,21 @@ Both levels build their trees from buffers alone, to the same plan.
      - set by the builder over 3.5 mm
    * - skew bound of the builder
      - 0.15 ns, none spent on data paths
-     - 0.2 ns, none spent on data paths
+     - 0.1 ns, none spent on data paths
    * - clocks balanced at their roots
      - ``clk_hit`` 0.12 ns and ``clk_bx`` 0.2 ns before ``clk_core``, the last
        balance buffer of each clock sized to come nearest that aim
-     - ``clk_hit`` and ``clk_bx`` 0.2 ns before ``clk_core``
+     - ``clk_hit`` 0.1 ns and ``clk_bx`` 0.2 ns before ``clk_core``
    * - balance buffer
      - ``sg13g2_buf_4`` (``clk_core``'s drives 560 um to the root)
      - ``sg13g2_buf_2``
    * - trunks longer than 1 mm
      - none
      - six times the kit's spacing on Metal4 and Metal5
+   * - sectors' clock pins
+     - (ports)
+     - each sector's ``clk_core`` pin delayed until no divided clock pin of that
+       sector arrives after it
 
 The sector's paths from ``clk_hit`` and ``clk_bx`` registers into ``clk_core``
 registers carry the most uncertainty and bind its setup, so the divided clocks
@@ -1122,6 +1126,19 @@ are balanced to arrive before ``clk_core``. A balance buffer is a step of about
 0.11 ns, and the last one of each clock takes the size that brings its clock
 nearest its aim. ``clk_hit``'s lead is taken from the paths from ``clk_core``
 registers and ports into ``clk_hit`` registers, so it stays the smaller.
+
+The sector signs off those paths with its three clock pins arriving together,
+and its constraints add 0.2 ns to their setup uncertainty for the top's trees
+behind the three gates, whose derates act with no common path. The top's
+tree balances each clock's mean arrival at the top's own registers, and a
+sector's pins arrive wherever its timing view and the skew bound put them. So
+after the balance each sector's pins are compared by mean arrival at the slow
+corner, on the placement's estimates, and where its ``clk_bx`` or ``clk_hit``
+pin arrives after its ``clk_core`` pin, the ``clk_core`` pin gets balance
+buffers in front of it until neither does. The shift clock reaches every
+register of both levels through the three gates, so the leads between the
+clocks and the spread of each tree add up in its skew, which the builder's
+bound of 0.1 ns at the top keeps under 0.7 ns.
 
 With inverters in its cell list the tree builder traded skew for slack in the
 sector, and built ``clk_core`` from 2,713 cells of two to five sinks each, most

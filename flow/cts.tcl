@@ -280,6 +280,46 @@ if {[info exists late_port_registers]} {
     estimate_parasitics -placement
 }
 puts "Port register clock buffers added: $delayed"
+
+# PARTITION CLOCK PINS
+# A partition's paths between its clocks are signed off with its clock pins arriving together.
+# The tree balances each clock's mean arrival at the top's registers, and a partition's pins
+# arrive wherever its timing view and the tree's skew bound put them. A level that names
+# partition_clock_pins (the partition's cell, the pin of the clock that the others feed, and
+# those others) has each partition's pins compared by mean arrival at the slow corner: where one
+# of the others arrives after the first, the first gets balance buffers in front of it until none
+# does. The comparison is on the placement's estimates, not on sign-off's extraction, so a pin
+# just after the first still gets a buffer.
+set partition_delayed 0
+if {[info exists partition_clock_pins]} {
+    lassign $partition_clock_pins master first others
+    set partitions [lsort [lmap inst [get_cells -hierarchical -filter "ref_name == $master" *] { get_full_name $inst }]]
+    if {![llength $partitions]} { stage_failed "no instance of $master" }
+    foreach inst $partitions {
+        set first_pin [get_pins $inst/$first]
+        for {set count 0} {1} {incr count} {
+            set arrival [clock_pin_arrival $first_pin $first]
+            set latest $arrival
+            set text [format "%s %.3f" $first $arrival]
+            foreach other $others {
+                set other_arrival [clock_pin_arrival [get_pins $inst/$other] $other]
+                set latest [expr {max($latest, $other_arrival)}]
+                append text [format ", %s %.3f" $other $other_arrival]
+            }
+            puts "Partition clock pins of $inst (ns): $text"
+            if {$latest - $arrival <= 0.01} break
+            if {$count == 6} { stage_failed "six buffers in front of $inst/$first did not bring it to its other clock pins" }
+            set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins $first_pin \
+                -buffer_name partition_clock_delay -net_name partition_clock_delay]
+            set_dont_touch $buffer
+            incr partition_delayed
+            estimate_parasitics -placement
+        }
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+puts "Partition clock pin buffers added: $partition_delayed"
 size_clock_drivers "on the added buffers"
 
 

@@ -11,9 +11,11 @@ set tree_plan {
 }
 
 # The tree builder may clock the sectors anywhere inside this bound after the top's register
-# mean, and their paths to ports lose that lateness (0.14 ns at a bound of 0.3 ns). At 0.2 ns
-# the sectors' registers came within 0.12 ns of the mean, for 92 more clock buffers.
-set tree_skew 0.2
+# mean, and their paths to ports lose that lateness (0.14 ns at a bound of 0.3 ns). The bound
+# also sets how far the shift clock, which reaches every register through the three gates,
+# spreads over the whole chip: a looser bound let the sectors' registers come later than the
+# top's, and at 0.1 ns the spread stays under its 0.7 ns limit.
+set tree_skew 0.1
 
 # The three gates of the clock root start each branch at the same point; the branches are
 # balanced behind them.
@@ -28,14 +30,17 @@ set balance_buffer sg13g2_buf_2
 # Its core input is delayed until they arrive with the core registers.
 set shift_branches {u_clock_root/u_ring_mux/u_cell/A1 u_clock_root/u_ring_mux/u_cell/A0 clk_ring}
 
-# Inside a sector, paths from clk_bx and clk_hit registers to clk_core registers were signed off
-# with the three clock pins arriving together. The top's tree balances only each clock's mean
-# arrival, and one placement clocked sector 0's clk_bx pin 0.06 ns after its clk_core pin (late
-# arrivals, slow corner), which with the variation of the top's tree left those paths 0.145 ns
-# short in flat timing (commit 5b0f827). The divided clocks are therefore balanced to arrive
-# 0.2 ns before clk_core on average; at the top this moves only the crossings between them,
-# whose pairs keep to the 0.7 ns bound.
-set balance_lead {clk_hit 0.2 clk_bx 0.2}
+# Inside a sector, paths from clk_bx and clk_hit registers to clk_core registers are signed off
+# with the three clock pins arriving together, and the sector's constraints allow the top's
+# separate trees 0.2 ns of launch after capture between its pins, which the 5% derates take with
+# no common path. The top's tree balances each clock's mean arrival at the top's registers, and a
+# sector's pins arrive wherever its timing view and the skew bound put them. clk_bx is balanced
+# to arrive 0.2 ns and clk_hit 0.1 ns before clk_core at the top's registers, and the step that
+# follows delays a sector's clk_core pin where one of its divided pins still arrives after it.
+# A larger lead widens the spread of the shift clock, which passes all three gates and is held to
+# 0.7 ns over the whole chip.
+set balance_lead {clk_hit 0.1 clk_bx 0.2}
+set partition_clock_pins {sector clk_core {clk_bx clk_hit}}
 
 # trk_ready reaches the output registers with 35% of the period left, counted from the mean
 # arrival; the tree clocked them up to 0.6 ns before it. Much later, its hold budget of 0 ns
