@@ -7,10 +7,11 @@ sector partitions and 16 SRAMs inside. It runs at 136 MHz on ``clk_core`` and
 10 MHz on ``clk_ring``, and makes ``clk_hit`` and ``clk_bx`` itself by passing
 every second and every fourth core pulse. Behaviour and registers are given in
 the Wolfville-TM plan and the Wolfville-TM interface. Unless stated otherwise,
-figures below are from the whole run at commit 7e69908 (run record Busiest
-sector with hits anywhere in their window) or from the hand-off views of that layout, made
+figures below are from the whole run at commit cee5508 (run record Clock-path
+slew at every pin of the clock network) or from the hand-off views of that layout, made
 in the same clone by ``make handoff``, whose check passed. That run's top is
-open at sign-off on its mutant check alone.
+open at sign-off on its mutant check alone, and four pins of its clock network
+are over the clock-path slew limit (see Clocks inside the block).
 
 Ports and budgets
 -----------------
@@ -19,11 +20,11 @@ The budget of a port is the time that the chip may take outside the block. It
 counts from the mean clock arrival at the block's registers, not from the clock
 pin, and the block takes the rest of the period less the clock's uncertainty. The chip must therefore launch and capture with
 a clock that is balanced to that mean arrival. At the slow corner the mean is
-3.220 ns after the ``clk_core`` pin (3.089 ns for ``clk_hit``, 2.993 ns for
-``clk_bx``, 0.813 ns after the ``clk_ring`` pin, and 3.197 ns for the scan
-clock in shift mode). The divided clocks are balanced to arrive about 0.2 ns
-before ``clk_core`` on average, and came 0.13 ns (``clk_hit``) and 0.23 ns
-(``clk_bx``) before it on this layout.
+3.018 ns after the ``clk_core`` pin (2.893 ns for ``clk_hit``, 2.819 ns for
+``clk_bx``, 0.800 ns after the ``clk_ring`` pin, and 3.005 ns for the scan
+clock in shift mode). The divided clocks are balanced to arrive 0.1 ns
+(``clk_hit``) and 0.2 ns (``clk_bx``) before ``clk_core`` at the top's own
+registers, and came 0.13 ns and 0.20 ns before it on this layout.
 Each hand-off SDC states the mean of its corner above the budgets that use it.
 
 .. list-table:: Functional mode
@@ -103,6 +104,19 @@ hit pins stand beside the offset table of their plane, ``clk_core`` and
 mid-height of the east edge, the ``bx_`` pins over the east strip, the ring
 pins under the west strip and the scan pins under the sector column. The
 abstract gives each pin's exact shape.
+
+Clocks inside the block
+-----------------------
+
+Every pin of the block's clock network is held to 0.23 ns of slew by its
+constraints. Four are over it: the inputs of the east strip's tree roots of
+``clk_core``, ``clk_bx`` and ``clk_hit``, at the far end of 2.3 mm of Metal5
+that crosses the sector column in the channel between sectors 1 and 2, with
+no cell on the way. They read 0.276 to 0.349 ns at the slow corner, up to
+0.291 ns at the typical and 0.248 ns at the fast corner. The registers and
+SRAMs behind them are clocked within the skew figures of the README, and
+sign-off's own timing of the block includes those slews. They are known
+issues of this layout, not waived.
 
 What the chip supplies
 ----------------------
@@ -225,13 +239,13 @@ Power
 
 The supply pins VDD and VSS are 4 um straps on TopMetal2 that run east to west
 across the core, 40 um apart for each net (VDD 87 shapes, VSS 88). The
-sectors' own grids join them from TopMetal1. The workload run took 317.5 mW at
-the typical corner with the sectors, about 265 mA at 1.2 V.
+sectors' own grids join them from TopMetal1. The workload run took 318.8 mW at
+the typical corner with the sectors, about 266 mA at 1.2 V.
 
 The block's static IR drop budget is 3% of the supply on each rail, counted
 from its TopMetal2 pins: 1.5% for the top's own grid and 1.5% inside each
-sector. With an ideal supply along every strap the top used 0.121% on its worse rail
-and each sector 0.037%, so about 2.8% of the block's share is left. The chip's own drop up to the straps comes on top of that. A supply that
+sector. With an ideal supply along every strap the top used 0.112% on its worse rail
+and each sector 0.036%, so about 2.85% of the block's share is left. The chip's own drop up to the straps comes on top of that. A supply that
 reaches the straps only at some points, or only at their ends, was not
 analysed.
 
@@ -239,8 +253,8 @@ Layers and keep-outs
 --------------------
 
 The block uses every metal from Metal1 to TopMetal2. Signal routing stops at
-TopMetal1, and TopMetal2 carries only the supply straps. The abstract's
-obstructions cover 83% to 90% of the outline on each layer from Metal1 to
+TopMetal1, and TopMetal2 carries only the supply straps. On the hand-off views of commit 7e69908 the abstract's
+obstructions covered 83% to 90% of the outline on each layer from Metal1 to
 TopMetal1 and the core on TopMetal2 between the supply straps, so the chip routes
 nothing over the block. No obstruction on a pin's layer overlaps the pin or comes
 within that layer's spacing of it (0.21 um for the signal pins, 2 um beside the

@@ -1,7 +1,7 @@
 Closure history
 ===============
 
-Wolfville-TM went from the first placement of its real RTL to the whole run of commit 8ff4b55 in
+Wolfville-TM went from the first placement of its real RTL to the whole run of commit cee5508 in
 the passes below, each with its own run record. ``runs/runs.csv`` lists every layout run with its
 slack.
 
@@ -36,9 +36,17 @@ afae3c0            +0.085     +0.164     +0.112     68.0, 319.0   PASS, OPEN   s
 a56df60            +0.117     +0.217     +0.110     67.2, 316.5   OPEN, OPEN   search_margin
 9a4c6c1            +0.098                +0.069     69.7,         PASS, FAIL   stated_deadline
 8ff4b55            +0.035     +0.196     +0.086     68.9, 322.6   PASS, OPEN   stated_deadline
+7e69908            +0.052     +0.256     +0.094     67.5, 317.5   PASS, OPEN   hits_in_window
+07a2ebb            +0.039     +0.178     +0.112     67.8, 317.9   PASS, OPEN   clock_slew
+1be46c0            +0.039     +0.011     +0.142     67.8, 318.0   PASS, OPEN   clock_slew
+cee5508            +0.039     +0.044     +0.120     67.8, 318.8   PASS, OPEN   clock_slew
 ================== ========== ========== ========== ============= ============ ===============
 
-The freeze row is the sector at commit 33fba96 and the top at 85feb23.
+The freeze row is the sector at commit 33fba96 and the top at 85feb23. In the whole runs of
+07a2ebb and 1be46c0 project checks failed beside sign-off: the floorplan check (rows in the
+channels) in the first, flat timing (-0.011 ns) and the shift clock's spread (0.768 ns) in the
+second, and in cee5508 only the clock-path slew check, on four pins of the top's clock trunks
+(``runs/clock_slew.rst``).
 
 First layouts
 -------------
@@ -198,3 +206,6 @@ Noticed along the way
 * The busiest sector's load with hits anywhere in their window, the search change that carries it
   at EDGE_WINDOW 0, its experiments, the review of the changed plan and the whole run of 7e69908
   (sector signed off, top open on its mutant check alone) are in ``runs/hits_in_window.rst``.
+* Clock-path slew at every pin of the clock network, the check that now reads it, the sector's
+  tree that meets the limit, the top's trunks that do not, the alignment of the sectors' clock
+  pins and the whole runs of 07a2ebb, 1be46c0 and cee5508 are in ``runs/clock_slew.rst``.

@@ -83,3 +83,9 @@ stated_deadline,sector,sign-off (whole run),0.035,0,0.097,0,0,1012140,8ff4b55,st
 stated_deadline,matcher,sign-off (whole run; mutants 24 of 30 under a tool: row),0.196,0,0.086,0,0,588288,8ff4b55,stated_deadline.rst
 hits_in_window,sector,sign-off (whole run),0.052,0,0.105,0,0,1016910,7e69908,hits_in_window.rst
 hits_in_window,matcher,sign-off (whole run; mutants 24 of 30 under a tool: row),0.256,0,0.094,0,0,587593,7e69908,hits_in_window.rst
+clock_slew,sector,sign-off (whole run),0.039,0,0.131,0,0,,07a2ebb,clock_slew.rst
+clock_slew,matcher,sign-off (whole run; floorplan check failed: rows in the channels),0.178,0,0.112,0,0,,07a2ebb,clock_slew.rst
+clock_slew,sector,sign-off (whole run),0.039,0,0.131,0,0,1018622,1be46c0,clock_slew.rst
+clock_slew,matcher,sign-off (whole run; flat timing -0.011 ns and shift clock spread 0.768 ns failed),0.011,0,0.142,0,0,588758,1be46c0,clock_slew.rst
+clock_slew,sector,sign-off (whole run),0.039,0,0.131,0,0,1018622,cee5508,clock_slew.rst
+clock_slew,matcher,sign-off (whole run; four clock pins over the clock-path slew limit),0.044,0,0.120,0,0,587339,cee5508,clock_slew.rst

@@ -1,29 +1,29 @@
 name,figure,value
 matcher,bench_triplets_per_bunch,4
-matcher,cell_area_um2,587593
+matcher,cell_area_um2,587339
 matcher,core_area_um2,9.82307e+06
 matcher,die_area_um2,9.95776e+06
 matcher,excepted_endpoints,238
 matcher,exceptions,15
-matcher,hold_slack_ns,0.094488
+matcher,hold_slack_ns,0.120447
 matcher,max_delays_ns,47.35
 matcher,multicycles,3
 matcher,period_ns,7.35
-matcher,power_mw,317.486
-matcher,setup_slack_ns,0.255895
-matcher,synth_cells,22938
+matcher,power_mw,318.825
+matcher,setup_slack_ns,0.044057
+matcher,synth_cells,22986
 matcher,timed_endpoints,33722
-matcher,wire_length_um,3.80911e+06
+matcher,wire_length_um,3.55334e+06
 sector,bench_triplets_per_bunch,4
-sector,cell_area_um2,1.01691e+06
+sector,cell_area_um2,1.01862e+06
 sector,core_area_um2,1.93705e+06
 sector,die_area_um2,1.96263e+06
 sector,excepted_endpoints,0
 sector,exceptions,4
-sector,hold_slack_ns,0.10469
+sector,hold_slack_ns,0.131316
 sector,period_ns,7.35
-sector,power_mw,67.4685
-sector,setup_slack_ns,0.052012
+sector,power_mw,67.7785
+sector,setup_slack_ns,0.039123
 sector,synth_cells,49740
 sector,timed_endpoints,50304
-sector,wire_length_um,3.15781e+06
+sector,wire_length_um,3.2303e+06
