@@ -123,6 +123,7 @@ module sector_tb #(
     int strip;
     int bin;
     int fine;
+    int word;                       // word of the plane's bus, or -1 for the next free one
   } sector_hit_t;
 
   sector_hit_t hit_queue[longint][$];
@@ -141,7 +142,7 @@ module sector_tb #(
       if (hit_queue.exists(key))
         foreach (hit_queue[key][i]) if (hit_queue[key][i].plane == plane) used++;
       if (used < 2) begin
-        hit_queue[key].push_back('{plane: plane, strip: strip, bin: of_bunch % 16, fine: fine});
+        hit_queue[key].push_back('{plane: plane, strip: strip, bin: of_bunch % 16, fine: fine, word: -1});
         hits_sent++;
         return;
       end
@@ -164,6 +165,7 @@ module sector_tb #(
       foreach (hit_queue[key][i]) begin
         sector_hit_t hit;
         hit = hit_queue[key][i];
+        if (hit.word >= 0) word[hit.plane] = hit.word;
         data[hit.plane][20 * word[hit.plane] +: 20] = {11'(hit.strip), 4'(hit.bin), 5'(hit.fine)};
         valid[hit.plane][word[hit.plane]] = 1'b1;
         word[hit.plane]++;
@@ -200,6 +202,7 @@ module sector_tb #(
   int          write_drops = 0;
   int          bucket_full = 0;
   logic [31:0] triplet_seen[$];
+  int          triplet_after[$];    // bin of the last end marker before each triplet
 
   always @(posedge clk_core) begin
     ready_hold.push_back(trip_ready);
@@ -212,7 +215,10 @@ module sector_tb #(
       if (trip_valid === 1'b1 || trip_done === 1'b1) begin
         if (ready_hold.size() == 3 && ready_hold[0] !== 1'b1 && ready_hold[1] !== 1'b1)
           fail("entry sent while the sector's copy of trip_ready was 0");
-        if (trip_valid === 1'b1) triplet_seen.push_back(trip_data);
+        if (trip_valid === 1'b1) begin
+          triplet_seen.push_back(trip_data);
+          triplet_after.push_back(last_marker_bin);
+        end
         if (trip_done === 1'b1) begin
           int marker_bin;
           marker_bin = (trip_valid === 1'b1) ? (last_marker_bin + 1) % 16 : int'(trip_data[3:0]);
@@ -267,6 +273,7 @@ module sector_tb #(
     trip_ready = 1'b1;
     hit_queue.delete();
     triplet_seen.delete();
+    triplet_after.delete();
     expected.delete();
     expected_count.delete();
     reports_checked = 0;
@@ -725,6 +732,71 @@ module sector_tb #(
     end
   endtask
 
+  // THE LAST EDGES OF THE WINDOW AT THE LEAST LATENCY
+  // Thirteen hits in sector 3 at TOLERANCE 3 and EDGE_WINDOW 3, those of bins 7 and 8 on the
+  // last clk_hit edge of their window. The one triplet is the early x hit of bin 8 at strip
+  // 1687 with u 1685 and v 1688 of bin 7, tested in the search of bin 7 against its centre
+  // pair. At LATE_WINDOW 1 the hits come at the edges below; at a wider window every hit comes
+  // LATE_WINDOW - 1 bunches later, so those of bins 7 and 8 stay on their window's last edge.
+  // Each row: edge that takes the word (internal bunch, core edge 0 or 2), plane, word, bin,
+  // strip, fine time.
+  localparam int LAST_EDGE_HITS = 13;
+  localparam int last_edge_hit[LAST_EDGE_HITS][7] = '{
+    '{ 7, 2, 2, 1, 5, 1932,  5},
+    '{ 8, 2, 0, 0, 6, 1677, 13},
+    '{ 9, 0, 0, 0, 5, 1927, 26},
+    '{ 9, 0, 2, 1, 5, 1673, 10},
+    '{ 9, 2, 0, 0, 7, 1945, 26},
+    '{10, 0, 1, 0, 6, 1666,  6},
+    '{10, 0, 1, 1, 7, 1954, 10},
+    '{10, 2, 0, 0, 8, 1687, 13},
+    '{11, 0, 1, 0, 7, 1685, 24},
+    '{11, 0, 2, 0, 7, 1688, 26},
+    '{11, 2, 1, 0, 8, 1696,  1},
+    '{11, 2, 1, 1, 8, 1948, 26},
+    '{12, 0, 1, 0, 8, 1951, 10}
+  };
+
+  task automatic last_edges(int late_window);
+    string name;
+    int latency;
+    latency = late_window + LATENCY_ABOVE_WINDOW;
+    name = $sformatf("LATE_WINDOW %0d, LATENCY %0d", late_window, latency);
+    cfg_sector = 2'd3;
+    start_run($sformatf("thirteen hits on the last edges of their window at %s", name), late_window, latency, 3, 3);
+    foreach (last_edge_hit[i]) begin
+      int at;
+      int cycle;
+      longint key;
+      // a word taken at core edge 2 of bunch I is driven in hit cycle 0 of I, one taken at
+      // the edge that starts I in hit cycle 1 of I - 1
+      at = last_edge_hit[i][0] + late_window - 1 - ((last_edge_hit[i][1] == 0) ? 1 : 0);
+      cycle = (last_edge_hit[i][1] == 0) ? 1 : 0;
+      key = cycle_key(at, cycle);
+      hit_queue[key].push_back('{plane: last_edge_hit[i][2], strip: last_edge_hit[i][5], bin: last_edge_hit[i][4],
+                                 fine: last_edge_hit[i][6], word: last_edge_hit[i][3]});
+      hits_sent++;
+    end
+    expected.push_back(32'hd2ffeb7f);
+    if (payload(1687, 1685, 1688, 13) != 32'hd2ffeb7f) fail("bench: the payload of the case is not 0xd2ffeb7f");
+    expected_count[7] = 1;
+    wait_bunches(latency + 16);
+    $display("  %0d triplets delivered, stat_search_drop %0d, stat_trip_drop %0d, write drops %0d, full buckets %0d",
+             triplet_seen.size(), search_drops, trip_drops, write_drops, bucket_full);
+    foreach (triplet_seen[i])
+      if (triplet_seen[i] == 32'hd2ffeb7f && triplet_after[i] != 6)
+        fail($sformatf("%s: triplet %h left after the end marker of bin %0d, expected between those of bins 6 and 7", name,
+                       triplet_seen[i], triplet_after[i]));
+    check_triplets(name);
+    if (search_drops + trip_drops + write_drops + bucket_full != 0)
+      fail($sformatf("%s: stat_search_drop %0d, stat_trip_drop %0d, write drops %0d, full buckets %0d, expected none",
+                     name, search_drops, trip_drops, write_drops, bucket_full));
+  endtask
+
+  task automatic test_last_edges();
+    for (int late_window = 1; late_window <= 5; late_window++) last_edges(late_window);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -736,6 +808,7 @@ module sector_tb #(
       "rated":   test_rated();
       "spread":  test_spread(0);
       "spread_edge": test_spread(8);
+      "last_edges": test_last_edges();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     if (bench_errors == 0) $display("BENCH PASS");
