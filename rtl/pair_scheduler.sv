@@ -139,7 +139,6 @@ module pair_scheduler #(
   logic [JOBS-1:0][INDEX_WIDTH-1:0] side_entry;
   logic [RING_WIDTH-1:0]            head;
   logic [RING_WIDTH-1:0]            tail;
-  logic [RING_WIDTH:0]              job_count;
 
   // CACHE TAGS
   logic [ENTRIES-1:0]               tag_valid;
@@ -157,7 +156,10 @@ module pair_scheduler #(
   logic [JOBS-1:0]                  cut_jobs;
   logic [TASKS-1:0]                 task_done;
 
-  assign job_room = (job_count != (RING_WIDTH+1)'(JOBS));
+  // The ring is full when the tail has come round to the head and a job is buffered. A job
+  // leaves the ring when it is tested, in any order within its search, so the head follows the
+  // oldest buffered job a cycle late, and the free buffers behind it wait for it to pass.
+  assign job_room = !((tail == head) && (busy != '0));
 
   // X READS
   // One x bucket per job, oldest job first, in any slot that the x array offers. The choice
@@ -580,11 +582,18 @@ module pair_scheduler #(
     end
   end
 
-  // HEAD JOB
-  // Its tasks are hit by quadrant (centre pair, u of the side pair, v of the side pair),
-  // and at width 8 each quadrant in two halves of the u bucket.
-  logic [RING_WIDTH-1:0]  head_job;
-  logic                   head_ready;
+  // TESTED JOB
+  // The tester takes the jobs of its search in any order: each cycle it keeps the job that it
+  // has begun, or turns to the oldest job of the search that is ready, so that a job that waits
+  // for a bucket or for the hits of c + 1 holds up no job behind it. The search's last job,
+  // planned when the search has no more jobs to plan, may be tested before the others; the
+  // search closes when its last job has been tested and no job of it is left, and the end
+  // marker travels with that test. The choice is made a cycle ahead, from registers, and the
+  // tester checks the chosen job in full before it steps. Its tasks are hit by quadrant (centre
+  // pair, u of the side pair, v of the side pair), and at width 8 each quadrant in two halves of
+  // the u bucket.
+  logic [RING_WIDTH-1:0]  test_job;
+  logic                   test_ready;
   logic [3:0]             centre_u_mask;
   logic [3:0]             centre_v_mask;
   logic                   centre_v_filled;
@@ -603,30 +612,29 @@ module pair_scheduler #(
   logic [1:0]             pick_quadrant;
   logic                   pick_half;
 
-  assign head_job = head;
-  assign centre_u_mask = cache_u_mask[centre_entry[head_job]];
-  assign centre_v_mask = cache_v_mask[centre_entry[head_job]];
+  assign centre_u_mask = cache_u_mask[centre_entry[test_job]];
+  assign centre_v_mask = cache_v_mask[centre_entry[test_job]];
   assign centre_v_filled = centre_v_mask[0];
-  assign side_u_mask = cache_u_mask[side_entry[head_job]];
-  assign side_v_mask = cache_v_mask[side_entry[head_job]];
+  assign side_u_mask = cache_u_mask[side_entry[test_job]];
+  assign side_v_mask = cache_v_mask[side_entry[test_job]];
   assign side_v_filled = side_v_mask[0];
 
-  // The head job may start in the cycle its products are summed, taking them from the adder.
-  logic head_summing;
+  // The tested job may start in the cycle its products are summed, taking them from the adder.
+  logic test_summing;
 
-  assign head_summing = sum_back && (sum_job == head_job);
-  logic head_x_settled;
-
-  assign head_x_settled = !((kind[head_job] == KIND_ABOVE) && (bin[head_job] == search_bin) && !above_x_settled);
+  assign test_summing = sum_back && (sum_job == test_job);
 
   // A job is tested once the bins of its pairs have no u or v hit on the way to the arrays, and
   // a side pair of c + 1 also once c + 1 is closed. A hit stops counting as pending in the cycle
   // in which the array takes it and the entry copies it at the end of that cycle, so the
-  // pending flags are also kept a cycle longer.
-  logic [15:0] pair_pending_late;
-  logic [3:0]  head_side_bin;
-  logic        head_centre_settled;
-  logic        head_side_settled;
+  // pending flags are also kept a cycle longer. A job of early x hits of c + 1 also waits until
+  // no x hit of c + 1 is on the way.
+  logic [15:0]     pair_pending_late;
+  logic [15:0]     bin_settled;
+  logic [JOBS-1:0] job_settled;     // every condition but the products, from registers
+  logic [JOBS-1:0] of_tester;       // buffered jobs of the tester's bin
+  logic [JOBS-1:0] of_next;         // and of the bin after it
+  logic [JOBS-1:0] test_one_hot;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -636,21 +644,94 @@ module pair_scheduler #(
     end
   end
 
-  assign head_side_bin = side_bin(bin[head_job], kind[head_job]);
-  assign head_centre_settled = !pair_pending[bin[head_job]] && !pair_pending_late[bin[head_job]];
-  assign head_side_settled = head_centre_settled
-                             && (!side[head_job]
-                                 || (!pair_pending[head_side_bin] && !pair_pending_late[head_side_bin]
-                                     && !((head_side_bin == search_bin + 4'd1) && !above_closed)));
-  assign head_ready = busy[head_job]
-                      && (empty[head_job]
-                          || ((x_done[head_job] || head_summing) && head_x_settled && head_side_settled
-                              && centre_linked[head_job] && arrived[centre_entry[head_job]]
-                              && (!side[head_job] || (side_linked[head_job] && arrived[side_entry[head_job]]))));
+  assign bin_settled = ~pair_pending & ~pair_pending_late;
+
+  always_comb begin
+    logic [3:0] job_side_bin;
+
+    for (int j = 0; j < JOBS; j++) begin
+      job_side_bin = side_bin(bin[j], kind[j]);
+      job_settled[j] = empty[j]
+                       || (!((kind[j] == KIND_ABOVE) && (bin[j] == search_bin) && !above_x_settled)
+                           && bin_settled[bin[j]]
+                           && (!side[j] || (bin_settled[job_side_bin]
+                                            && !((job_side_bin == search_bin + 4'd1) && !above_closed)))
+                           && centre_linked[j] && arrived[centre_entry[j]]
+                           && (!side[j] || (side_linked[j] && arrived[side_entry[j]])));
+      of_tester[j] = busy[j] && (bin[j] == tester_bin);
+      of_next[j] = busy[j] && (bin[j] == tester_bin + 4'd1);
+    end
+  end
+
+  assign test_one_hot = JOBS'(1) << test_job;
+
+  logic test_alone;
+
+  assign test_alone = ((of_tester & ~test_one_hot) == '0);
+  assign test_ready = of_tester[test_job]
+                      && (empty[test_job] || ((x_done[test_job] || test_summing) && job_settled[test_job]));
+
+  // Candidates for the next cycle: another job of the search, and a job of the next search once
+  // this one closes. A job whose products are in, or summed in this cycle, and whose conditions
+  // hold is ready; failing that, the oldest job of the search is watched.
+  logic [JOBS-1:0]     ready_job;
+  logic [RING_WIDTH:0] ready_choice;
+  logic [RING_WIDTH:0] watch_choice;
+  logic [RING_WIDTH:0] next_ready_choice;
+  logic [RING_WIDTH:0] next_watch_choice;
+  logic                test_started;
+  logic                test_valid_job;
+  logic [RING_WIDTH-1:0] test_job_next;
+
+  always_comb begin
+    for (int j = 0; j < JOBS; j++) begin
+      ready_job[j] = (empty[j] || x_done[j] || (sum_back && (sum_job == RING_WIDTH'(j)))) && job_settled[j];
+    end
+  end
+
+  assign ready_choice = oldest(of_tester & ready_job & ~test_one_hot, head);
+  assign watch_choice = oldest(of_tester & ~test_one_hot, head);
+  assign next_ready_choice = oldest(of_next & ready_job, head);
+  assign next_watch_choice = oldest(of_next, head);
+  assign test_started = (task_done != '0);
+  assign test_valid_job = of_tester[test_job];
+
+  always_comb begin
+    if (close_search) begin
+      test_job_next = next_ready_choice[RING_WIDTH] ? next_ready_choice[RING_WIDTH-1:0]
+                    : next_watch_choice[RING_WIDTH] ? next_watch_choice[RING_WIDTH-1:0] : tail;
+    end else if (retire) begin
+      test_job_next = ready_choice[RING_WIDTH] ? ready_choice[RING_WIDTH-1:0]
+                    : watch_choice[RING_WIDTH] ? watch_choice[RING_WIDTH-1:0] : tail;
+    end else if (test_valid_job && (test_started || test_ready)) begin
+      test_job_next = test_job;
+    end else if (ready_choice[RING_WIDTH]) begin
+      test_job_next = ready_choice[RING_WIDTH-1:0];
+    end else if (test_valid_job) begin
+      test_job_next = test_job;
+    end else begin
+      test_job_next = watch_choice[RING_WIDTH] ? watch_choice[RING_WIDTH-1:0] : tail;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      test_job <= '0;
+    end else begin
+      test_job <= test_job_next;
+    end
+  end
+
+  // The head is the oldest buffered job, or the tail when none is.
+  logic [RING_WIDTH:0]   head_choice;
+  logic [RING_WIDTH-1:0] head_next;
+
+  assign head_choice = oldest(busy, head);
+  assign head_next = head_choice[RING_WIDTH] ? head_choice[RING_WIDTH-1:0] : tail;
 
   assign quadrant_ok[0] = centre_u_mask[0] && centre_v_filled;
-  assign quadrant_ok[1] = side[head_job] && side_u_mask[0] && centre_v_filled;
-  assign quadrant_ok[2] = side[head_job] && centre_u_mask[0] && side_v_filled;
+  assign quadrant_ok[1] = side[test_job] && side_u_mask[0] && centre_v_filled;
+  assign quadrant_ok[2] = side[test_job] && centre_u_mask[0] && side_v_filled;
 
   // The centre u bucket meets both v buckets in one test when their hits fit in the four v
   // slots together: centre v hits first, then the side v hits. The side-v quadrant then has
@@ -674,7 +755,7 @@ module pair_scheduler #(
       for (int q = 0; q < 3; q++) begin
         upper_half = (q == 1) ? side_u_mask[2] : centre_u_mask[2];
         for (int s = 0; s < STEPS; s++) begin
-          tasks[(3 * i + q) * STEPS + s] = !empty[head_job] && hits[head_job][i] && quadrant_ok[q]
+          tasks[(3 * i + q) * STEPS + s] = !empty[test_job] && hits[test_job][i] && quadrant_ok[q]
                                            && ((s == 0) || upper_half) && !((q == 2) && packed_v)
                                            && !((q == 1) && packed_u);
         end
@@ -714,7 +795,6 @@ module pair_scheduler #(
   logic       step;
   logic       retire;
   logic       close_search;
-  logic [RING_WIDTH:0] freed;
 
   logic       bunch_seen;  // the bunch number has stepped since reset
 
@@ -742,19 +822,27 @@ module pair_scheduler #(
   assign held = hold && test_valid;
   assign owe = cut && ((owed != '0) || (held && test_marker));
   assign repay = !held && (owed != '0);
-  assign step = !hold && !deadline && head_ready && (owed == '0);
+  assign step = !hold && !deadline && test_ready && (owed == '0);
   assign retire = step && (!any_task || last_task);
-  assign close_search = cut || (retire && last[head_job]);
+  // The search's last job may leave before others; the search closes with the test of its
+  // one job left once the last job has been planned.
+  logic last_seen;
+
+  assign close_search = cut || (retire && test_alone && (last[test_job] || last_seen));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_seen <= 1'b0;
+    end else if (close_search) begin
+      last_seen <= 1'b0;
+    end else if (retire && last[test_job]) begin
+      last_seen <= 1'b1;
+    end
+  end
 
   always_comb begin
-    freed = '0;
     for (int j = 0; j < JOBS; j++) begin
-      cut_jobs[j] = busy[j] && (bin[j] == tester_bin);
-      freed = freed + (RING_WIDTH+1)'(cut_jobs[j]);
-    end
-    if (!cut) begin
-      cut_jobs = '0;
-      freed = (RING_WIDTH+1)'(retire);
+      cut_jobs[j] = cut && busy[j] && (bin[j] == tester_bin);
     end
   end
 
@@ -768,7 +856,7 @@ module pair_scheduler #(
 
   assign newest = tail - 1'b1;
   assign fold_last = job_valid && job_empty && job_last && busy[newest] && (bin[newest] == job_bin)
-                     && !(retire && (head_job == newest)) && !(cut && (bin[newest] == tester_bin));
+                     && !(retire && (test_job == newest)) && !(cut && (bin[newest] == tester_bin));
   assign allocate_job = job_valid && !fold_last;
 
   // BUFFER STATE
@@ -794,7 +882,6 @@ module pair_scheduler #(
       side_entry <= '0;
       head <= '0;
       tail <= '0;
-      job_count <= '0;
       task_done <= '0;
       tester_bin <= '0;
     end else begin
@@ -849,9 +936,8 @@ module pair_scheduler #(
         tail <= tail + 1'b1;
       end
 
-      busy <= (busy & ~cut_jobs & ~((JOBS'(retire)) << head_job)) | (JOBS'(allocate_job) << tail);
-      head <= head + freed[RING_WIDTH-1:0];
-      job_count <= job_count + (RING_WIDTH+1)'(allocate_job) - freed;
+      busy <= (busy & ~cut_jobs & ~((JOBS'(retire)) << test_job)) | (JOBS'(allocate_job) << tail);
+      head <= head_next;
 
       if (cut || retire) begin
         task_done <= '0;
@@ -893,12 +979,12 @@ module pair_scheduler #(
   logic [15:0] pick_x;
   logic [12:0] pick_product;
 
-  assign centre_u_bucket = cache_u_bucket[centre_entry[head_job]];
+  assign centre_u_bucket = cache_u_bucket[centre_entry[test_job]];
   assign u_bucket = (pick_quadrant == 2'd1) ? side_u_bucket : centre_u_bucket;
-  assign centre_v_bucket = cache_v_bucket[centre_entry[head_job]];
-  assign side_v_bucket = cache_v_bucket[side_entry[head_job]];
+  assign centre_v_bucket = cache_v_bucket[centre_entry[test_job]];
+  assign side_v_bucket = cache_v_bucket[side_entry[test_job]];
   assign u_mask = (pick_quadrant == 2'd1) ? side_u_mask : centre_u_mask;
-  assign side_u_bucket = cache_u_bucket[side_entry[head_job]];
+  assign side_u_bucket = cache_u_bucket[side_entry[test_job]];
 
   // V SLOTS
   // A packed test fills the slots above the centre hits with the side hits from slot 0 on.
@@ -945,8 +1031,8 @@ module pair_scheduler #(
     end
   end
 
-  assign pick_x = x_hit[head_job][pick_hit];
-  assign pick_product = head_summing ? sum_product[pick_hit] : product[head_job][pick_hit];
+  assign pick_x = x_hit[test_job][pick_hit];
+  assign pick_product = test_summing ? sum_product[pick_hit] : product[test_job][pick_hit];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -998,7 +1084,7 @@ module pair_scheduler #(
   always_comb begin
     retired_hits = '0;
     for (int i = 0; i < 4; i++) begin
-      retired_hits = retired_hits + 3'(hits[head_job][i]);
+      retired_hits = retired_hits + 3'(hits[test_job][i]);
     end
   end
 
@@ -1042,7 +1128,7 @@ module pair_scheduler #(
 
       if (close_search) begin
         handled <= '0;
-      end else if (retire && !empty[head_job] && !kind[head_job][1]) begin
+      end else if (retire && !empty[test_job] && !kind[test_job][1]) begin
         handled <= handled + {4'd0, retired_hits};
       end
     end
@@ -1052,7 +1138,7 @@ module pair_scheduler #(
 
   // A job is only planned into a free buffer, and the head job belongs to the oldest open bin.
   assert property (@(posedge clk) disable iff (!rst_n) !(allocate_job && busy[tail]));
-  assert property (@(posedge clk) disable iff (!rst_n) !(step && (bin[head_job] != tester_bin)));
+  assert property (@(posedge clk) disable iff (!rst_n) !(step && (bin[test_job] != tester_bin)));
 
   // The tester never runs past a deadline, and the owed markers never wrap.
   assert property (@(posedge clk) disable iff (!rst_n) !(bunch_seen && tester_distance == 4'd15 && $past(tester_distance) == 4'd14));
