@@ -2566,10 +2566,13 @@
   // bucket that a u hit reaches, and one read for each u bucket that a
   // quadrant with both buckets filled uses.
   function automatic int spread_triplets(int sector, int position[2], int x[$], int u[$], int v[$], int u_second[$],
-                                         int v_second[$], bit early[$], output int u_writes, output int u_reads);
+                                         int v_second[$], bit early[$], output int u_writes, output int u_reads,
+                                         output int accesses);
     int u_of[int][$];
     int v_of[int][$];
     bit u_read[longint];
+    bit v_read[longint];
+    int v_writes;
     int total;
     foreach (x[b]) begin
       u_of[b].push_back(u[b]);
@@ -2587,6 +2590,10 @@
     foreach (u_of[b])
       foreach (u_of[b][k])
         for (int p = 0; p < 16; p++) u_writes += stim_in_bucket(u_of[b][k], sector, p);
+    v_writes = 0;
+    foreach (v_of[b])
+      foreach (v_of[b][k])
+        for (int p = 0; p < 16; p++) v_writes += stim_in_bucket(v_of[b][k], sector, p);
     total = 0;
     foreach (x[b]) begin
       int pair_bin[2];
@@ -2601,7 +2608,10 @@
           v_filled = 0;
           foreach (u_of[pair_bin[i]][k]) u_filled |= stim_in_bucket(u_of[pair_bin[i]][k], sector, position[b % 2]);
           foreach (v_of[pair_bin[j]][m]) v_filled |= stim_in_bucket(v_of[pair_bin[j]][m], sector, position[b % 2]);
-          if (u_filled && v_filled) u_read[16 * longint'(pair_bin[i]) + position[b % 2]] = 1;
+          if (u_filled && v_filled) begin
+            u_read[16 * longint'(pair_bin[i]) + position[b % 2]] = 1;
+            v_read[16 * longint'(pair_bin[j]) + position[b % 2]] = 1;
+          end
           foreach (u_of[pair_bin[i]][k])
             foreach (v_of[pair_bin[j]][m]) begin
               int residual;
@@ -2613,10 +2623,13 @@
         end
     end
     u_reads = u_read.size();
+    accesses = (u_writes + u_reads > v_writes + v_read.size()) ? u_writes + u_reads : v_writes + v_read.size();
     return total;
   endfunction
 
-  task automatic spread_search_rate(int late_window, int latency, int edge_window, int count);
+  // With within_rate set, a draw that needs more than four accesses a bunch of the u or v array
+  // (one a core cycle) is drawn again.
+  task automatic spread_search_rate(int late_window, int latency, int edge_window, int count, bit within_rate = 0);
     int status[STATUS_COUNT];
     planned_hit_t plan[$];
     int sector;
@@ -2630,6 +2643,7 @@
     int drawn;
     int u_writes;
     int u_reads;
+    int accesses;
     int found;
     int missing;
     int frames;
@@ -2643,7 +2657,7 @@
     do position[1] = $urandom_range(14, 1); while (position[1] - position[0] < 2 && position[0] - position[1] < 2);
     // The east port carries four triplets a bunch, so a draw whose chance pairs take it above
     // that rate is drawn again.
-    for (int attempt = 0; attempt < 20; attempt++) begin
+    for (int attempt = 0; attempt < (within_rate ? 200 : 20); attempt++) begin
       x.delete();
       u.delete();
       v.delete();
@@ -2663,12 +2677,15 @@
         v_second.push_back(v_strip[1]);
         early.push_back($urandom_range(1, 0));
       end
-      drawn = spread_triplets(sector, position, x, u, v, u_second, v_second, early, u_writes, u_reads);
-      if (drawn <= 4 * count) break;
+      drawn = spread_triplets(sector, position, x, u, v, u_second, v_second, early, u_writes, u_reads, accesses);
+      if (drawn <= 4 * count && (!within_rate || accesses <= 4 * count)) break;
     end
-    $display("  positions %0d and %0d, TOLERANCE %0d, %0d triplets drawn; the u array needs %0d writes and %0d reads, %0.2f accesses a bunch of its four",
-             position[0], position[1], regs.tolerance, drawn, u_writes, u_reads, real'(u_writes + u_reads) / count);
+    $display("  positions %0d and %0d, TOLERANCE %0d, %0d triplets drawn; the u array needs %0d writes and %0d reads, %0.2f accesses a bunch of its four; the busier of u and v %0.2f",
+             position[0], position[1], regs.tolerance, drawn, u_writes, u_reads, real'(u_writes + u_reads) / count,
+             real'(accesses) / count);
     if (drawn > 4 * count) fail($sformatf("bench: no draw within four triplets a bunch (%0d in %0d bunches)", drawn, count));
+    if (within_rate && accesses > 4 * count)
+      fail($sformatf("bench: no draw within four accesses a bunch of each array (%0d in %0d bunches)", accesses, count));
 
     spread_words.delete();
     first = trig_abs + 2;
@@ -3008,6 +3025,7 @@
       "rated_least_latency": ;
       "spread_default_latency": ;
       "spread_least_latency": ;
+      "spread_rate_least_latency": ;
       "spread_edge_default_latency": ;
       "spread_edge_least_latency": ;
       "lone_frame":   ;
@@ -3200,6 +3218,24 @@
         int late_window;
         late_window = $urandom_range(5, 1);
         spread_search_rate(late_window, late_window + LATENCY_ABOVE_WINDOW, 0, 60);
+      end
+      run_done = 1;
+    end
+  end
+
+  // The same load at the least LATENCY of a random LATE_WINDOW and a random EDGE_WINDOW from 0
+  // to 3, every draw within four accesses a bunch of each u and v array (at EDGE_WINDOW 4 this
+  // load needs more in most draws).
+  initial begin : run_spread_rate_least_latency
+    @(run_start);
+    if (run_name == "spread_rate_least_latency") begin
+      int draws;
+      draws = 24;
+      void'($value$plusargs("draws=%d", draws));
+      for (int draw = 0; draw < draws; draw++) begin
+        int late_window;
+        late_window = $urandom_range(5, 1);
+        spread_search_rate(late_window, late_window + LATENCY_ABOVE_WINDOW, $urandom_range(3, 0), 60, 1);
       end
       run_done = 1;
     end

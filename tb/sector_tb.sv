@@ -613,8 +613,37 @@ module sector_tb #(
     return expected.size();
   endfunction
 
-  task automatic spread_draw(int late_window, int latency, int edge_window, int count);
+  // Accesses that the draw needs of the busier of the u and v arrays: every bucket write, and
+  // one read of every u (v) bucket that a quadrant with both buckets filled needs.
+  function automatic int spread_accesses(int x_bunch[$], bit early[$], int position[2]);
+    int writes[2];
+    bit read_u[longint];
+    bit read_v[longint];
+    writes = '{0, 0};
+    foreach (u_at[key]) writes[0] += u_at[key].size();
+    foreach (v_at[key]) writes[1] += v_at[key].size();
+    foreach (x_bunch[k]) begin
+      int pair_bin[2];
+      pair_bin[0] = x_bunch[k];
+      pair_bin[1] = early[k] ? x_bunch[k] - 1 : x_bunch[k] + 1;
+      foreach (pair_bin[i])
+        foreach (pair_bin[j]) begin
+          longint u_key;
+          longint v_key;
+          u_key = bucket_of(pair_bin[i], position[k % 2]);
+          v_key = bucket_of(pair_bin[j], position[k % 2]);
+          if (u_at.exists(u_key) && v_at.exists(v_key)) begin
+            read_u[u_key] = 1;
+            read_v[v_key] = 1;
+          end
+        end
+    end
+    return (writes[0] + read_u.size() > writes[1] + read_v.size()) ? writes[0] + read_u.size() : writes[1] + read_v.size();
+  endfunction
+
+  task automatic spread_draw(int late_window, int latency, int edge_window, int count, bit within_rate = 0);
     string name;
+    int accesses;
     int first;
     int position[2];
     int x[$];
@@ -632,7 +661,7 @@ module sector_tb #(
     position[0] = $urandom_range(14, 1);
     do position[1] = $urandom_range(14, 1); while (position[1] - position[0] < 2 && position[0] - position[1] < 2);
     first = bunch + 4;
-    for (int attempt = 0; attempt < 20; attempt++) begin
+    for (int attempt = 0; attempt < (within_rate ? 200 : 20); attempt++) begin
       x.delete();
       x_bunch.delete();
       x_fine.delete();
@@ -688,9 +717,12 @@ module sector_tb #(
         end
       end
       drawn = spread_expected(x, x_bunch, x_fine, early, position);
-      if (drawn <= 4 * count) break;
+      accesses = spread_accesses(x_bunch, early, position);
+      if (drawn <= 4 * count && (!within_rate || accesses <= 4 * count)) break;
     end
     if (drawn > 4 * count) fail($sformatf("bench: no draw within four triplets a bunch (%0d in %0d bunches)", drawn, count));
+    if (within_rate && accesses > 4 * count)
+      fail($sformatf("bench: no draw within four accesses a bunch of each array (%0d in %0d bunches)", accesses, count));
 
     // the buckets are filled again by the hits as they are sent
     u_at.delete();
@@ -710,8 +742,9 @@ module sector_tb #(
     end
 
     wait_bunches(count + late_window + latency + 12);
-    $display("  positions %0d and %0d, %0d x hits at TOLERANCE %0d, %0d triplets expected, %0d delivered, stat_search_drop %0d, write drops %0d",
-             position[0], position[1], count, cfg_tolerance, expected.size(), triplet_seen.size(), search_drops, write_drops);
+    $display("  positions %0d and %0d, %0d x hits at TOLERANCE %0d, %0.2f accesses a bunch of the busier u or v array, %0d triplets expected, %0d delivered, stat_search_drop %0d, write drops %0d",
+             position[0], position[1], count, cfg_tolerance, real'(accesses) / count, expected.size(), triplet_seen.size(),
+             search_drops, write_drops);
     check_triplets(name);
     if (search_drops != 0) fail($sformatf("%s: stat_search_drop counted %0d x hits, expected 0", name, search_drops));
     if (trip_drops != 0) fail($sformatf("%s: stat_trip_drop counted %0d triplets, expected 0", name, trip_drops));
@@ -797,6 +830,20 @@ module sector_tb #(
     for (int late_window = 1; late_window <= 5; late_window++) last_edges(late_window);
   endtask
 
+  // Every draw at the least LATENCY of a random LATE_WINDOW and a random EDGE_WINDOW from 0 to
+  // 3, drawn again until the u and v arrays need at most their four accesses a bunch (at
+  // EDGE_WINDOW 4 this load needs more in most draws).
+  task automatic test_spread_least();
+    int draws;
+    draws = 32;
+    void'($value$plusargs("draws=%d", draws));
+    for (int draw = 0; draw < draws; draw++) begin
+      int late_window;
+      late_window = $urandom_range(5, 1);
+      spread_draw(late_window, late_window + LATENCY_ABOVE_WINDOW, $urandom_range(3, 0), 58, !$test$plusargs("any_rate"));
+    end
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -809,6 +856,7 @@ module sector_tb #(
       "spread":  test_spread(0);
       "spread_edge": test_spread(8);
       "last_edges": test_last_edges();
+      "spread_least": test_spread_least();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     if (bench_errors == 0) $display("BENCH PASS");

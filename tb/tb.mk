@@ -9,12 +9,15 @@ TB_RUNS += rated_default_latency rated_least_latency lone_frame lone_first_test
 # The busiest sector's load with strips anywhere in their position bins and every hit at a random
 # hit cycle of its window, at EDGE_WINDOW 0 and 8 (+draws=N sets the number of draws).
 TB_RUNS += spread_default_latency spread_least_latency spread_edge_default_latency spread_edge_least_latency
+# The same at the least LATENCY and EDGE_WINDOW 0 to 3, every draw within four accesses a bunch of
+# each u and v array.
+TB_RUNS += spread_rate_least_latency
 TB_PLUSARGS_random := +test=random +seed=1
 TB_PLUSARGS_latency := +test=latency +pair_probe
 TB_PLUSARGS_lone_first_test := +test=lone_first_test +pair_probe
 TB_PLUSARGS_reset := +test=reset +handshake_probe
 SECTOR_TB_BUILD := $(BUILD)/tb-sector
-SECTOR_TB_RUNS := markers lone rated spread spread_edge last_edges
+SECTOR_TB_RUNS := markers lone rated spread spread_edge last_edges spread_least
 PERIOD_NS ?= 7.35
 TB_TIMEOUT ?= 120
 # The bench's scenarios compile into one C++ function of about 17 MB, which took 25 minutes at the
