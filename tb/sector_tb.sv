@@ -830,6 +830,94 @@ module sector_tb #(
     for (int late_window = 1; late_window <= 5; late_window++) last_edges(late_window);
   endtask
 
+  // WRITES THAT A SEARCH WAITS FOR AT THE LEAST LATENCY
+  // Nineteen hits in sector 3 at TOLERANCE 3 and EDGE_WINDOW 3: five x hits, one a bunch in bins
+  // 4 to 8, each with u and v hits in its own bin and in the bin that its fine time points to,
+  // as in the busiest sector's load; many u hits lie within EDGE_WINDOW of a position edge and
+  // take two writes, and the last hits of bins 7 and 8 come on the last edges of their window.
+  // The search of 7 must test the late x hit of bin 7 (strip 1945, u 1954 of bin 7 and v 1938 of
+  // bin 8) while the writes of bin 8 and the reads for the early x hit of bin 8 share the u
+  // array. Rows and the move to a wider LATE_WINDOW as for the thirteen hits above.
+  localparam int WAITED_HITS = 19;
+  localparam int waited_hit[WAITED_HITS][7] = '{
+    '{ 6, 2, 1, 0, 3, 1663, 30},
+    '{ 6, 2, 2, 1, 4, 1662, 28},
+    '{ 8, 0, 0, 0, 4, 1676,  5},
+    '{ 8, 2, 0, 0, 6, 1677, 13},
+    '{ 8, 2, 1, 1, 5, 1681, 20},
+    '{ 9, 0, 0, 0, 5, 1927, 26},
+    '{ 9, 0, 1, 0, 6, 1920,  2},
+    '{ 9, 0, 2, 0, 6, 1688, 26},
+    '{ 9, 0, 2, 1, 5, 1673, 10},
+    '{ 9, 2, 0, 0, 7, 1945, 26},
+    '{10, 0, 1, 0, 6, 1666,  6},
+    '{10, 0, 1, 1, 7, 1954, 10},
+    '{10, 2, 0, 0, 8, 1687, 13},
+    '{10, 2, 2, 1, 8, 1938, 17},
+    '{11, 0, 1, 0, 7, 1685, 24},
+    '{11, 2, 1, 0, 8, 1696,  1},
+    '{11, 2, 1, 1, 8, 1948, 26},
+    '{11, 2, 2, 0, 8, 1680,  7},
+    '{12, 0, 1, 0, 8, 1951, 10}
+  };
+  // Each triplet: x, u and v strips, fine time, the bin that counts it and the search that tests
+  // it (a pair of two second-bin hits counts in that bin and is tested in its search).
+  localparam int WAITED_TRIPLETS = 5;
+  localparam int waited_triplet[WAITED_TRIPLETS][6] = '{
+    '{1677, 1681, 1673, 13, 5, 5},
+    '{1677, 1666, 1688, 13, 6, 6},
+    '{1945, 1954, 1938, 26, 7, 7},
+    '{1687, 1696, 1680, 13, 8, 8},
+    '{1945, 1951, 1938, 26, 8, 8}
+  };
+  localparam logic [31:0] waited_payload[WAITED_TRIPLETS] = '{
+    32'hd1a04340, 32'hd1bf5340, 32'hf3208682, 32'hd2e08342, 32'hf3206ebf
+  };
+
+  task automatic waited_writes(int late_window);
+    string name;
+    int latency;
+    latency = late_window + LATENCY_ABOVE_WINDOW;
+    name = $sformatf("LATE_WINDOW %0d, LATENCY %0d", late_window, latency);
+    cfg_sector = 2'd3;
+    start_run($sformatf("nineteen hits with writes that a search waits for at %s", name), late_window, latency, 3, 3);
+    foreach (waited_hit[i]) begin
+      int at;
+      int cycle;
+      longint key;
+      at = waited_hit[i][0] + late_window - 1 - ((waited_hit[i][1] == 0) ? 1 : 0);
+      cycle = (waited_hit[i][1] == 0) ? 1 : 0;
+      key = cycle_key(at, cycle);
+      hit_queue[key].push_back('{plane: waited_hit[i][2], strip: waited_hit[i][5], bin: waited_hit[i][4],
+                                 fine: waited_hit[i][6], word: waited_hit[i][3]});
+      hits_sent++;
+    end
+    foreach (waited_triplet[t]) begin
+      logic [31:0] value;
+      value = payload(waited_triplet[t][0], waited_triplet[t][1], waited_triplet[t][2], waited_triplet[t][3]);
+      if (value != waited_payload[t])
+        fail($sformatf("bench: the payload of triplet %0d of the case is %h, not %h", t, value, waited_payload[t]));
+      expected.push_back(value);
+      expected_count[waited_triplet[t][4]]++;
+    end
+    wait_bunches(latency + 16);
+    $display("  %0d triplets delivered, stat_search_drop %0d, stat_trip_drop %0d, write drops %0d, full buckets %0d",
+             triplet_seen.size(), search_drops, trip_drops, write_drops, bucket_full);
+    foreach (triplet_seen[i])
+      foreach (waited_triplet[t])
+        if (triplet_seen[i] == waited_payload[t] && triplet_after[i] != waited_triplet[t][5] - 1)
+          fail($sformatf("%s: triplet %h left after the end marker of bin %0d, expected between those of bins %0d and %0d",
+                         name, triplet_seen[i], triplet_after[i], waited_triplet[t][5] - 1, waited_triplet[t][5]));
+    check_triplets(name);
+    if (search_drops + trip_drops + write_drops + bucket_full != 0)
+      fail($sformatf("%s: stat_search_drop %0d, stat_trip_drop %0d, write drops %0d, full buckets %0d, expected none",
+                     name, search_drops, trip_drops, write_drops, bucket_full));
+  endtask
+
+  task automatic test_waited_writes();
+    for (int late_window = 1; late_window <= 5; late_window++) waited_writes(late_window);
+  endtask
+
   // Every draw at the least LATENCY of a random LATE_WINDOW and a random EDGE_WINDOW from 0 to
   // 3, drawn again until the u and v arrays need at most their four accesses a bunch (at
   // EDGE_WINDOW 4 this load needs more in most draws).
@@ -857,6 +945,7 @@ module sector_tb #(
       "spread_edge": test_spread(8);
       "last_edges": test_last_edges();
       "spread_least": test_spread_least();
+      "waited_writes": test_waited_writes();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     if (bench_errors == 0) $display("BENCH PASS");
