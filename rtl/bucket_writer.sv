@@ -18,6 +18,7 @@ module bucket_writer #(
   input  logic                   clear,
   input  logic [3:0]             clear_bin,
   input  logic                   read_wanted,
+  input  logic                   read_needed,
   input  logic                   read_request,
   input  logic [7:0]             read_address,
   output logic                   read_slot,
@@ -57,7 +58,6 @@ module bucket_writer #(
   logic        urgent;
   logic        urgent_first;
   logic        urgent_above;
-  logic        read_needed;
   logic        write_phase;
   logic        request_enable;
   logic        request_write;
@@ -120,7 +120,7 @@ module bucket_writer #(
   // that finds the FIFO empty) whenever it is empty or being written. A read that the search
   // has waiting goes first, unless the FIFO holds a hit that the search waits for more than
   // the read (see below), or the FIFO holds four hits or more, the frame is in slot 1 or 2 and
-  // the read is not one that the tester's jobs may use.
+  // the read is not for a job of the tester's search.
   assign write_phase = (frame == 2'd1) || (frame == 2'd2);
   assign write_owned = stage_valid && (!read_wanted || urgent || (backlog && write_phase && !read_needed));
   assign take = (!stage_valid || write_owned) && !empty;
@@ -212,17 +212,16 @@ module bucket_writer #(
   // Hits that go ahead of every read: those of the bins that the tester's jobs read below and
   // at its own (c - 1 and c), of a bin two bunches short of its deadline or older, and for x
   // those of the bins that the planner waits for. Hits of c + 1 go ahead of every read but one
-  // that the tester's jobs may use (a bucket of c - 1 to c + 1): such a read goes first, since a
-  // cache entry takes every later write into its bucket, and a job of the tester that needs
-  // nothing of c + 1 is not held behind its writes. Giving the planner's u and v bins the same
-  // rank as c starved the tester's reads in trials, and ranking the planner's x bins below such
-  // reads held up the planning of the next searches.
+  // for a job of the tester's search (read_needed): such a read goes first, since a cache entry
+  // takes every later write into its bucket, and a job of the tester that needs nothing of
+  // c + 1 is not held behind its writes. A read for a job of a later search waits for the
+  // writes of c + 1, which the tester's jobs may wait for. Giving the planner's u and v bins
+  // the same rank as c starved the tester's reads in trials, and ranking the planner's x bins
+  // below such reads held up the planning of the next searches.
   assign urgent_first = bin_pending[urgent_bin - 4'd1] || bin_pending[urgent_bin - 4'd2]
                         || ((bin_pending & old_bins) != '0)
                         || (!STEREO && (bin_pending[planned_bin] || bin_pending[planned_bin + 4'd1]));
   assign urgent_above = bin_pending[urgent_bin];
-  assign read_needed = (read_address[7:4] == urgent_bin) || (read_address[7:4] == urgent_bin - 4'd1)
-                       || (read_address[7:4] == urgent_bin - 4'd2);
   assign urgent = urgent_first || (urgent_above && !read_needed);
 
   // ARRAY REQUEST

@@ -23,6 +23,7 @@ module pair_scheduler #(
   input  logic                           job_empty,
   output logic                           job_room,
   output logic                           x_wanted_any,
+  output logic                           x_needed,
   output logic                           x_read,
   output logic [7:0]                     x_address,
   input  logic                           x_slot,
@@ -31,15 +32,19 @@ module pair_scheduler #(
   input  logic                           x_stored,
   input  logic [7:0]                     x_stored_address,
   output logic                           u_wanted,
+  output logic                           u_needed,
   output logic                           u_read,
   output logic [7:0]                     u_address,
   input  logic                           u_slot,
   input  logic [2:0]                     u_fill,
   output logic                           v_wanted,
+  output logic                           v_needed,
   output logic                           v_read,
   output logic [7:0]                     v_address,
   input  logic                           v_slot,
   input  logic [2:0]                     v_fill,
+  input  logic [255:0]                   u_nonzero,
+  input  logic [255:0]                   v_nonzero,
   input  logic                           u_stored,
   input  logic [7:0]                     u_stored_address,
   input  logic                           v_stored,
@@ -183,6 +188,8 @@ module pair_scheduler #(
 
   assign x_live = x_next_valid && busy[x_job] && !x_issued[x_job];
   assign x_wanted_any = x_next_valid;
+  // The writer lets a read for a job of the tester's search ahead of the writes of c + 1.
+  assign x_needed = x_next_valid && (bin[x_job] == tester_bin);
   assign x_read = x_live && x_slot;
 
   always_comb begin
@@ -448,10 +455,19 @@ module pair_scheduler #(
   // A miss takes its entry at the lookup, so later lookups of the same pair hit it while it
   // is read. Each array reads its half of the pair in the first slot that it offers, the
   // other array's slots aside, and a half that finds no slot waits in that array's queued
-  // read, which asks the writer for the next slot. Lookups go on meanwhile.
+  // read, which asks the writer for the next slot. A miss that finds an array's queued read
+  // taken and no slot waits until that read has gone out, and the lookups behind it wait too.
+  // A bucket that holds no hit at the lookup is not read and does not queue: its half of the
+  // entry lands empty at once, and the hits that the array takes into it from then on are
+  // copied into the entry. The lookup still waits for a free slot or queue as any miss does,
+  // which keeps the bucket's fill flag out of the lookup's decision.
   logic u_free;
   logic v_free;
+  logic u_filled;
+  logic v_filled;
 
+  assign u_filled = u_nonzero[{key_bin, key_position}];
+  assign v_filled = v_nonzero[{key_bin, key_position}];
   assign u_free = !u_wanted || u_slot;
   assign v_free = !v_wanted || v_slot;
   assign allocate = pair_live && !hit && victim_found && u_free && v_free;
@@ -477,23 +493,29 @@ module pair_scheduler #(
     logic                        queued;
     logic [INDEX_WIDTH-1:0]      queued_entry;
     logic [7:0]                  queued_address;
+    logic [3:0]                  queued_search;
     logic [2:0]                  pipe_valid;
     logic [2:0][INDEX_WIDTH-1:0] pipe_entry;
     logic [2:0][2:0]             pipe_fill;
 
+    logic                        filled;
+
     assign slot = (plane == 0) ? u_slot : v_slot;
     assign fill = (plane == 0) ? u_fill : v_fill;
-    assign read = slot && (queued || allocate);
+    assign filled = (plane == 0) ? u_filled : v_filled;
+    assign read = slot && (queued || (allocate && filled));
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         queued <= 1'b0;
         queued_entry <= '0;
         queued_address <= '0;
-      end else if (allocate && (queued || !slot)) begin
+        queued_search <= '0;
+      end else if (allocate && filled && (queued || !slot)) begin
         queued <= 1'b1;
         queued_entry <= victim;
         queued_address <= {key_bin, key_position};
+        queued_search <= bin[pair_job];
       end else if (read) begin
         queued <= 1'b0;
       end
@@ -512,10 +534,14 @@ module pair_scheduler #(
     end
   end
 
+  // The queued read is for a job of the tester's search: the writer lets it ahead of the writes
+  // of c + 1.
   assign u_wanted = g_plane[0].queued;
+  assign u_needed = g_plane[0].queued && (g_plane[0].queued_search == tester_bin);
   assign u_read = g_plane[0].read;
   assign u_address = g_plane[0].queued ? g_plane[0].queued_address : {key_bin, key_position};
   assign v_wanted = g_plane[1].queued;
+  assign v_needed = g_plane[1].queued && (g_plane[1].queued_search == tester_bin);
   assign v_read = g_plane[1].read;
   assign v_address = g_plane[1].queued ? g_plane[1].queued_address : {key_bin, key_position};
 
@@ -561,8 +587,8 @@ module pair_scheduler #(
         tag_valid[victim] <= 1'b1;
         tag_bin[victim] <= key_bin;
         tag_position[victim] <= key_position;
-        u_landed[victim] <= 1'b0;
-        v_landed[victim] <= 1'b0;
+        u_landed[victim] <= !u_filled;
+        v_landed[victim] <= !v_filled;
       end
     end
   end

@@ -197,13 +197,16 @@ module sector #(
   logic         bin_clear;
   logic [3:0]   bin_clear_bin;
   logic         x_wanted;
+  logic         x_needed;
   logic         x_read;
   logic [7:0]   x_address;
   logic         x_slot;
   logic         u_wanted;
+  logic         u_needed;
   logic         u_read;
   logic [7:0]   u_address;
   logic         v_wanted;
+  logic         v_needed;
   logic         v_read;
   logic [7:0]   v_address;
   logic         u_slot;
@@ -251,6 +254,7 @@ module sector #(
     .clear        (bin_clear),
     .clear_bin    (bin_clear_bin),
     .read_wanted  (x_wanted),
+    .read_needed  (x_needed),
     .read_request (x_read),
     .read_address (x_address),
     .read_slot    (x_slot),
@@ -285,6 +289,7 @@ module sector #(
     .clear        (bin_clear),
     .clear_bin    (bin_clear_bin),
     .read_wanted  (u_wanted),
+    .read_needed  (u_needed),
     .read_request (u_read),
     .read_address (u_address),
     .read_slot    (u_slot),
@@ -319,6 +324,7 @@ module sector #(
     .clear        (bin_clear),
     .clear_bin    (bin_clear_bin),
     .read_wanted  (v_wanted),
+    .read_needed  (v_needed),
     .read_request (v_read),
     .read_address (v_address),
     .read_slot    (v_slot),
@@ -458,6 +464,7 @@ module sector #(
     .job_empty      (job_empty),
     .job_room       (job_room),
     .x_wanted_any   (x_wanted),
+    .x_needed       (x_needed),
     .x_read         (x_read),
     .x_address      (x_address),
     .x_slot         (x_slot),
@@ -466,15 +473,19 @@ module sector #(
     .x_stored       (x_stored),
     .x_stored_address (x_stored_address),
     .u_wanted       (u_wanted),
+    .u_needed       (u_needed),
     .u_read         (u_read),
     .u_address      (u_address),
     .u_slot         (u_slot),
     .u_fill         (u_read_fill),
     .v_wanted       (v_wanted),
+    .v_needed       (v_needed),
     .v_read         (v_read),
     .v_address      (v_address),
     .v_slot         (v_slot),
     .v_fill         (v_read_fill),
+    .u_nonzero      (u_nonzero),
+    .v_nonzero      (v_nonzero),
     .u_stored       (u_stored),
     .u_stored_address (u_stored_address),
     .v_stored       (v_stored),
