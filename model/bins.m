@@ -41,6 +41,11 @@ const
   COPY_WRITES_INTO_ENTRIES: true;
   LAND_BELOW_FILL: true;           -- a read lands only the hit it saw
   CLEAR_ON_ALLOCATE: true;
+  SKIP_BY_FILL: true;              -- an empty bucket is told by its fill, not its queue
+
+  -- A bucket that holds no hit at its lookup is not read: its entry lands empty at once and
+  -- takes the later writes as copies.
+  SKIP_EMPTY_READS: true;
 
 -- TYPES
 
@@ -589,7 +594,11 @@ ruleset stall: boolean; victim: entry_index_t; event: 0..2;
             if CLEAR_ON_ALLOCATE | isundefined(cache[victim].full) then
               cache[victim].full := false;
             end;
-            cache[victim].read := QUEUED;
+            if SKIP_EMPTY_READS & (SKIP_BY_FILL ? !u_full[b] : !u_queued(b)) then
+              cache[victim].read := LANDED;
+            else
+              cache[victim].read := QUEUED;
+            end;
             allocate := false;
           end;
         end;

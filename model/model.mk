@@ -25,7 +25,8 @@ MODEL_WRONG_RULES := \
   bins:TEST_WAITS_FOR_CLOSE:false:u_bucket_written_after_its_pair_was_tested_or_skipped \
   bins:COPY_WRITES_INTO_ENTRIES:false:cache_hit_misses_a_later_write \
   bins:LAND_BELOW_FILL:false:cache_hit_misses_a_later_write \
-  bins:CLEAR_ON_ALLOCATE:false:cache_entry_holds_a_hit_that_its_bucket_lacks
+  bins:CLEAR_ON_ALLOCATE:false:cache_entry_holds_a_hit_that_its_bucket_lacks \
+  bins:SKIP_BY_FILL:false:cache_hit_misses_a_later_write
 
 .PHONY: model model-selftest model-tool
 .PRECIOUS: $(MODEL_BUILD)/%.c
