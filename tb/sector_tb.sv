@@ -790,11 +790,18 @@ module sector_tb #(
     '{12, 0, 1, 0, 8, 1951, 10}
   };
 
-  task automatic last_edges(int late_window);
+  // With mirror set, every u hit goes to the v plane and every v hit to the u plane, so that the
+  // v array meets the accesses that the u array meets in the case as given.
+  function automatic int mirrored(int plane, bit mirror);
+    return (mirror && plane != 0) ? 3 - plane : plane;
+  endfunction
+
+  task automatic last_edges(int late_window, bit mirror = 0);
     string name;
     int latency;
+    logic [31:0] value;
     latency = late_window + LATENCY_ABOVE_WINDOW;
-    name = $sformatf("LATE_WINDOW %0d, LATENCY %0d", late_window, latency);
+    name = $sformatf("LATE_WINDOW %0d, LATENCY %0d%s", late_window, latency, mirror ? ", u and v planes swapped" : "");
     cfg_sector = 2'd3;
     start_run($sformatf("thirteen hits on the last edges of their window at %s", name), late_window, latency, 3, 3);
     foreach (last_edge_hit[i]) begin
@@ -806,18 +813,19 @@ module sector_tb #(
       at = last_edge_hit[i][0] + late_window - 1 - ((last_edge_hit[i][1] == 0) ? 1 : 0);
       cycle = (last_edge_hit[i][1] == 0) ? 1 : 0;
       key = cycle_key(at, cycle);
-      hit_queue[key].push_back('{plane: last_edge_hit[i][2], strip: last_edge_hit[i][5], bin: last_edge_hit[i][4],
-                                 fine: last_edge_hit[i][6], word: last_edge_hit[i][3]});
+      hit_queue[key].push_back('{plane: mirrored(last_edge_hit[i][2], mirror), strip: last_edge_hit[i][5],
+                                 bin: last_edge_hit[i][4], fine: last_edge_hit[i][6], word: last_edge_hit[i][3]});
       hits_sent++;
     end
-    expected.push_back(32'hd2ffeb7f);
     if (payload(1687, 1685, 1688, 13) != 32'hd2ffeb7f) fail("bench: the payload of the case is not 0xd2ffeb7f");
+    value = mirror ? payload(1687, 1688, 1685, 13) : payload(1687, 1685, 1688, 13);
+    expected.push_back(value);
     expected_count[7] = 1;
     wait_bunches(latency + 16);
     $display("  %0d triplets delivered, stat_search_drop %0d, stat_trip_drop %0d, write drops %0d, full buckets %0d",
              triplet_seen.size(), search_drops, trip_drops, write_drops, bucket_full);
     foreach (triplet_seen[i])
-      if (triplet_seen[i] == 32'hd2ffeb7f && triplet_after[i] != 6)
+      if (triplet_seen[i] == value && triplet_after[i] != 6)
         fail($sformatf("%s: triplet %h left after the end marker of bin %0d, expected between those of bins 6 and 7", name,
                        triplet_seen[i], triplet_after[i]));
     check_triplets(name);
@@ -874,11 +882,12 @@ module sector_tb #(
     32'hd1a04340, 32'hd1bf5340, 32'hf3208682, 32'hd2e08342, 32'hf3206ebf
   };
 
-  task automatic waited_writes(int late_window);
+  task automatic waited_writes(int late_window, bit mirror = 0);
     string name;
     int latency;
+    logic [31:0] seen_value[WAITED_TRIPLETS];
     latency = late_window + LATENCY_ABOVE_WINDOW;
-    name = $sformatf("LATE_WINDOW %0d, LATENCY %0d", late_window, latency);
+    name = $sformatf("LATE_WINDOW %0d, LATENCY %0d%s", late_window, latency, mirror ? ", u and v planes swapped" : "");
     cfg_sector = 2'd3;
     start_run($sformatf("nineteen hits with writes that a search waits for at %s", name), late_window, latency, 3, 3);
     foreach (waited_hit[i]) begin
@@ -888,8 +897,8 @@ module sector_tb #(
       at = waited_hit[i][0] + late_window - 1 - ((waited_hit[i][1] == 0) ? 1 : 0);
       cycle = (waited_hit[i][1] == 0) ? 1 : 0;
       key = cycle_key(at, cycle);
-      hit_queue[key].push_back('{plane: waited_hit[i][2], strip: waited_hit[i][5], bin: waited_hit[i][4],
-                                 fine: waited_hit[i][6], word: waited_hit[i][3]});
+      hit_queue[key].push_back('{plane: mirrored(waited_hit[i][2], mirror), strip: waited_hit[i][5],
+                                 bin: waited_hit[i][4], fine: waited_hit[i][6], word: waited_hit[i][3]});
       hits_sent++;
     end
     foreach (waited_triplet[t]) begin
@@ -897,6 +906,8 @@ module sector_tb #(
       value = payload(waited_triplet[t][0], waited_triplet[t][1], waited_triplet[t][2], waited_triplet[t][3]);
       if (value != waited_payload[t])
         fail($sformatf("bench: the payload of triplet %0d of the case is %h, not %h", t, value, waited_payload[t]));
+      if (mirror) value = payload(waited_triplet[t][0], waited_triplet[t][2], waited_triplet[t][1], waited_triplet[t][3]);
+      seen_value[t] = value;
       expected.push_back(value);
       expected_count[waited_triplet[t][4]]++;
     end
@@ -905,7 +916,7 @@ module sector_tb #(
              triplet_seen.size(), search_drops, trip_drops, write_drops, bucket_full);
     foreach (triplet_seen[i])
       foreach (waited_triplet[t])
-        if (triplet_seen[i] == waited_payload[t] && triplet_after[i] != waited_triplet[t][5] - 1)
+        if (triplet_seen[i] == seen_value[t] && triplet_after[i] != waited_triplet[t][5] - 1)
           fail($sformatf("%s: triplet %h left after the end marker of bin %0d, expected between those of bins %0d and %0d",
                          name, triplet_seen[i], triplet_after[i], waited_triplet[t][5] - 1, waited_triplet[t][5]));
     check_triplets(name);
@@ -916,6 +927,12 @@ module sector_tb #(
 
   task automatic test_waited_writes();
     for (int late_window = 1; late_window <= 5; late_window++) waited_writes(late_window);
+  endtask
+
+  // Both cases with the u and v planes swapped, each at LATE_WINDOW 1 to 5.
+  task automatic test_mirrored_cases();
+    for (int late_window = 1; late_window <= 5; late_window++) last_edges(late_window, 1);
+    for (int late_window = 1; late_window <= 5; late_window++) waited_writes(late_window, 1);
   endtask
 
   // Every draw at the least LATENCY of a random LATE_WINDOW and a random EDGE_WINDOW from 0 to
@@ -929,6 +946,23 @@ module sector_tb #(
       int late_window;
       late_window = $urandom_range(5, 1);
       spread_draw(late_window, late_window + LATENCY_ABOVE_WINDOW, $urandom_range(3, 0), 58, !$test$plusargs("any_rate"));
+    end
+  endtask
+
+  // DRAWS THAT THE ACCESS ORDER DECIDES
+  // Draw 1 of seed 42 and draws 1 to 4 of seed 53 of spread_least, each within four accesses a
+  // bunch. With a v read (seed 42) or a u read (seed 53) for a job of the tester's search put
+  // behind the writes of c + 1, the design lost 8 and 5 triplets in them.
+  task automatic test_spread_order();
+    int seeds[2] = '{42, 53};
+    int draws[2] = '{1, 4};
+    foreach (seeds[k]) begin
+      void'($urandom(seeds[k]));
+      for (int draw = 0; draw < draws[k]; draw++) begin
+        int late_window;
+        late_window = $urandom_range(5, 1);
+        spread_draw(late_window, late_window + LATENCY_ABOVE_WINDOW, $urandom_range(3, 0), 58, 1);
+      end
     end
   endtask
 
@@ -946,6 +980,8 @@ module sector_tb #(
       "last_edges": test_last_edges();
       "spread_least": test_spread_least();
       "waited_writes": test_waited_writes();
+      "mirrored_cases": test_mirrored_cases();
+      "spread_order": test_spread_order();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     if (bench_errors == 0) $display("BENCH PASS");
