@@ -109,7 +109,9 @@ a constant that removes it for the self-test.
 
 The cache has three entries, each tagged with a bin. A miss takes a free
 entry, or else any entry that the item does not use and whose read has
-landed, and clears it. The read goes out in a cycle that the u array gives to
+landed, and clears it. When the bucket holds no hit at that moment, the entry
+has landed at once and no read goes out (rule SKIP_EMPTY_READS). Otherwise the
+read goes out in a cycle that the u array gives to
 the search and lands one to three cycles later, with the hit only if the fill
 count that it saw includes it. Every u write that the array takes into a
 bucket held by an entry is copied into the entry at the end of that cycle, so
@@ -119,7 +121,8 @@ every entry whose bin is neither ``c - 1`` nor ``c``. No later search reads
 such a bin before it is cleared.
 
 The RTL gives a waiting read the array ahead of a write, except for hits of the
-tester's bin and the bins below and above it, hits of bins two bunches short
+tester's bin and the bin below it, hits of the bin above it unless the read is
+for a job of the tester's search, hits of bins two bunches short
 of their deadline, x hits of the planner's bins, and in two slots of the frame while the
 write FIFO holds four hits or more. The model has no frame and no fixed order.
 When the search and the x writer want the array in a cycle, either may have it,
@@ -293,6 +296,10 @@ run:
      - an entry keeps its old contents when it is taken
      - cache entry holds a hit that its bucket lacks
      - 1,488,408
+   * - ``bins.m``, SKIP_BY_FILL false
+     - a bucket with no hit queued is skipped, whatever its fill
+     - cache hit misses a later write
+     - 45,725
 
 The self-test takes about 270 s, 92 s of it in the INVALIDATE_CACHE copy and
 62 s in the CLEAR_ON_ALLOCATE copy. A search of ``c`` that starts only at

@@ -530,21 +530,38 @@ before in that cycle.
 
 The search plans one job a cycle, an active position with one kind of x hit:
 first the early hits of ``c``, then the late hits of ``c - 1``, the late hits
-of ``c`` and the early hits of ``c + 1``, each kind in increasing position, so
-that the jobs that need nothing of ``c + 1`` come first. A search that has no
-job left when its work on ``c + 1`` may start marks its newest buffered job as
-its last, or plans an empty last job when that one has already been tested.
-Eight job buffers hold the planned jobs, so the x and bucket reads of the next
-jobs and searches go out while the current job is tested. The pair-test array
-then goes from one job to the next, and from one search to the next, without an
-idle cycle, and the end marker travels with the last test of its search.
+of ``c`` and the early hits of ``c + 1``, each kind in increasing position. A
+search that has no job left when its work on ``c + 1`` may start marks its
+newest buffered job as its last, or plans an empty last job when that one has
+already been tested. Eight job buffers hold the planned jobs, so the x and
+bucket reads of the next jobs and searches go out while the current job is
+tested.
+
+The planning order does not bind the tester: it keeps a job that it has begun,
+or else takes the oldest job of its search that is ready (its x hits read and
+summed, or being summed, and its pairs arrived and settled), and failing that
+watches the oldest job of its search, so the triplets of one bunch leave in no
+fixed order. A job that waits for the hits of ``c + 1`` or for a bucket holds up
+no job behind it: an early x hit of ``c + 1`` whose pairs are in is tested
+while a late x hit of ``c`` still waits for the last writes of ``c + 1``. The
+choice is made a cycle ahead from registers, and the chosen job is checked in
+full before it is tested. The search closes with the test of its last job left
+once its last job has been planned, and the end marker travels with that test.
+A job leaves its buffer when it is tested; the buffers form a ring, so one freed
+behind an older job is used again once the older one has left. The pair-test
+array takes the next job without an idle cycle when that job is ready.
 
 A bucket read is kept in a six-entry cache of u and v bucket pairs, tagged
 with bin and position. A needed pair that is in the cache, or on its way into
-it, is not read again. A miss takes its entry at the lookup, and its u and v
-buckets are read separately, each in the first slot that its own array offers.
-A bucket that finds no slot waits in that array's single queued read, and the
-lookups of later jobs go on. The entry is ready when both buckets have landed.
+it, is not read again. A miss takes its entry at the lookup. A bucket that
+holds no hit at that moment is not read: its half of the entry is ready at once
+and takes the later writes as copies (below). The other buckets are read
+separately, u and v, each in the first slot that its own array offers, and one
+that finds no slot waits in that array's single queued read, which goes ahead
+of the writes that the Access frame section puts behind it. Lookups go in job
+order, one a cycle: a miss that finds an array's queued read still taken and
+no free slot waits, with the lookups behind it, until that read has gone out.
+The entry is ready when both buckets have landed.
 Every hit that an array takes into a bucket held by an entry is also copied
 into the entry, in the cycle in which the array takes it, and a read that lands
 fills only the slots below the fill count that the array showed when the read
@@ -635,12 +652,18 @@ Access frame
 
 Each array is single-port and takes one read or one write per core cycle. A
 read that the search has waiting goes first. A write goes first when the
-search waits for it, that is when its FIFO holds a hit of the tester's bin or
-of the bins below and above it, or of a bin two bunches short of its deadline
-or older, and for the x array also a hit of the bins that the planner waits
+search waits for it more than for the read, that is when its FIFO holds a hit
+of the tester's bin ``c`` or of ``c - 1``, or of a bin two bunches short of its
+deadline or older, and for the x array also a hit of the bins that the planner
+waits for. A hit of ``c + 1`` in the FIFO puts its writes first too, except
+ahead of a read for a job of the tester's search: such a read goes first, since
+a cache entry takes every later write into its bucket, and a job that needs
+nothing of ``c + 1`` is not held behind its writes. A read for a job of a later
+search waits behind the writes of ``c + 1``, which the tester's jobs may wait
 for. A write FIFO that holds four hits or more also takes the second and third
-cycle of every four (a core-cycle counter modulo 4 marks them), so a backed-up
-writer keeps half the slots. A bin's last hit is then written within 16 core
+cycle of every four (a core-cycle counter modulo 4 marks them), except from a
+read for the tester's search, so a backed-up writer keeps half the slots that
+those reads leave. A bin's last hit is then written within 16 core
 cycles of its bin coming two bunches short of the deadline, two bunches before
 the bin is cleared for reuse. Read data goes from the SRAM straight into a
 flop at its pins and is used one cycle after the read.
@@ -664,15 +687,20 @@ alternating between two position bins as in the spread runs, the u and v
 arrays carry close to two reads and two writes a bunch, so a slot that goes unused is
 lost for good, and reads and writes take slots as they come rather than by a
 fixed share. The u and v buckets of a pair are read on their own, so a slot is
-not lost because the other array writes in that cycle. The spread runs
-(``make bench``) hold this case, with strips anywhere in the position bins and
-every hit anywhere in its window. At ``EDGE_WINDOW`` 0 the u array needs 3.7
-accesses a bunch, and every triplet is delivered in every draw of the default
-seed. At ``EDGE_WINDOW`` 8 half the u and v hits lie within eight strips of a
-bin edge and take two writes, so the same load needs 4.6 accesses a bunch, more
-than the array offers. The sector then drops hits at its write FIFOs and cuts
-searches; that load is not carried. At the rated load most quadrants are empty
-and the search has margin. The workload run measures that case.
+not lost because the other array writes in that cycle, and a bucket that is
+empty at its lookup costs no read at all. The spread runs (``make bench``) hold
+this case, with strips anywhere in the position bins and every hit anywhere in
+its window; ``spread_least`` in the sector bench and ``spread_rate_least_latency``
+at the top draw it at the least LATENCY and EDGE_WINDOW 0 to 3, each draw within
+four accesses a bunch of each u and v array, and deliver every triplet at their
+default seeds. Near four accesses a bunch the arrays have no slot to spare: a
+burst of late hits of ``c + 1``, or a builder held by a burst of triplets above
+the east port's rate, can still cut a search at other seeds (``tb/pending``).
+At ``EDGE_WINDOW`` 8 half the u and v hits lie within eight strips of a bin edge
+and take two writes, so the same load needs 4.6 accesses a bunch, more than the
+array offers. The sector then drops hits at its write FIFOs and cuts searches;
+that load is not carried. At the rated load most quadrants are empty and the
+search has margin. The workload run measures that case.
 
 A writer whose FIFO is backed up has two slots in four cycles, one hit every two
 core cycles. The links can bring one hit per core cycle per plane into one
