@@ -43,8 +43,8 @@ module pair_scheduler #(
   output logic [7:0]                     v_address,
   input  logic                           v_slot,
   input  logic [2:0]                     v_fill,
-  input  logic [255:0]                   u_nonzero,
-  input  logic [255:0]                   v_nonzero,
+  input  logic [2:0][15:0]               u_rows,
+  input  logic [2:0][15:0]               v_rows,
   input  logic                           u_stored,
   input  logic [7:0]                     u_stored_address,
   input  logic                           v_stored,
@@ -457,8 +457,8 @@ module pair_scheduler #(
   // other array's slots aside, and a half that finds no slot waits in that array's queued
   // read, which asks the writer for the next slot. A miss that finds an array's queued read
   // taken and no slot waits until that read has gone out, and the lookups behind it wait too.
-  // A bucket that holds no hit at the lookup is not read and does not queue: its half of the
-  // entry lands empty at once, and the hits that the array takes into it from then on are
+  // A bucket that holds no hit at the lookup (of the planner's bin or the bins beside it) is not
+  // read and does not queue: its half of the entry lands empty at once, and the hits that the array takes into it from then on are
   // copied into the entry. The lookup still waits for a free slot or queue as any miss does,
   // which keeps the bucket's fill flag out of the lookup's decision.
   logic u_free;
@@ -466,8 +466,19 @@ module pair_scheduler #(
   logic u_filled;
   logic v_filled;
 
-  assign u_filled = u_nonzero[{key_bin, key_position}];
-  assign v_filled = v_nonzero[{key_bin, key_position}];
+  // The fill flags come from the planner's rows of search_bin - 1 to search_bin + 1; a bucket
+  // of another bin counts as filled and is read.
+  logic [2:0] key_row;
+
+  assign key_row[0] = (key_bin == search_bin - 4'd1);
+  assign key_row[1] = (key_bin == search_bin);
+  assign key_row[2] = (key_bin == search_bin + 4'd1);
+  assign u_filled = !(key_row != '0)
+                    || (key_row[0] && u_rows[0][key_position]) || (key_row[1] && u_rows[1][key_position])
+                    || (key_row[2] && u_rows[2][key_position]);
+  assign v_filled = !(key_row != '0)
+                    || (key_row[0] && v_rows[0][key_position]) || (key_row[1] && v_rows[1][key_position])
+                    || (key_row[2] && v_rows[2][key_position]);
   assign u_free = !u_wanted || u_slot;
   assign v_free = !v_wanted || v_slot;
   assign allocate = pair_live && !hit && victim_found && u_free && v_free;

@@ -25,6 +25,8 @@ module search_sequencer (
   output logic         bin_clear,
   output logic [3:0]   bin_clear_bin,
   output logic [3:0]   search_bin,
+  output logic [2:0][15:0] u_rows,       // filled u buckets of search_bin - 1, search_bin, + 1
+  output logic [2:0][15:0] v_rows,
   output logic         above_closed,
   output logic         above_x_written
 );
@@ -113,12 +115,18 @@ module search_sequencer (
   assign late_row = x_late[{search_bin, 4'd0} +: 16];
   assign late_below_row = x_late[{bin_below, 4'd0} +: 16];
   assign early_above_row = x_early[{bin_above, 4'd0} +: 16];
-  assign u_below = u_nonzero[{bin_below, 4'd0} +: 16] | {16{u_pending[bin_below]}};
-  assign u_centre = u_nonzero[{search_bin, 4'd0} +: 16] | {16{u_pending[search_bin]}};
-  assign u_above = u_nonzero[{bin_above, 4'd0} +: 16] | {16{u_pending[bin_above] || !above_closed}};
-  assign v_below = v_nonzero[{bin_below, 4'd0} +: 16] | {16{v_pending[bin_below]}};
-  assign v_centre = v_nonzero[{search_bin, 4'd0} +: 16] | {16{v_pending[search_bin]}};
-  assign v_above = v_nonzero[{bin_above, 4'd0} +: 16] | {16{v_pending[bin_above] || !above_closed}};
+  assign u_rows[0] = u_nonzero[{bin_below, 4'd0} +: 16];
+  assign u_rows[1] = u_nonzero[{search_bin, 4'd0} +: 16];
+  assign u_rows[2] = u_nonzero[{bin_above, 4'd0} +: 16];
+  assign v_rows[0] = v_nonzero[{bin_below, 4'd0} +: 16];
+  assign v_rows[1] = v_nonzero[{search_bin, 4'd0} +: 16];
+  assign v_rows[2] = v_nonzero[{bin_above, 4'd0} +: 16];
+  assign u_below = u_rows[0] | {16{u_pending[bin_below]}};
+  assign u_centre = u_rows[1] | {16{u_pending[search_bin]}};
+  assign u_above = u_rows[2] | {16{u_pending[bin_above] || !above_closed}};
+  assign v_below = v_rows[0] | {16{v_pending[bin_below]}};
+  assign v_centre = v_rows[1] | {16{v_pending[search_bin]}};
+  assign v_above = v_rows[2] | {16{v_pending[bin_above] || !above_closed}};
 
   assign centre_pair = u_centre & v_centre;
   assign side_below = (u_below & v_centre) | (u_centre & v_below);

@@ -132,6 +132,8 @@ module sector #(
   logic [2:0]   backlog;
   logic [3:0]   awaited_bin;
   logic [3:0]   search_bin;
+  logic [2:0][15:0] u_rows;
+  logic [2:0][15:0] v_rows;
   logic [15:0]  u_arriving;
   logic [15:0]  v_arriving;
   logic [2:0]   write_drop;
@@ -383,6 +385,8 @@ module sector #(
     .bin_clear       (bin_clear),
     .bin_clear_bin   (bin_clear_bin),
     .search_bin      (search_bin),
+    .u_rows          (u_rows),
+    .v_rows          (v_rows),
     .above_closed    (above_closed),
     .above_x_written (above_x_written)
   );
@@ -484,8 +488,8 @@ module sector #(
     .v_address      (v_address),
     .v_slot         (v_slot),
     .v_fill         (v_read_fill),
-    .u_nonzero      (u_nonzero),
-    .v_nonzero      (v_nonzero),
+    .u_rows         (u_rows),
+    .v_rows         (v_rows),
     .u_stored       (u_stored),
     .u_stored_address (u_stored_address),
     .v_stored       (v_stored),
