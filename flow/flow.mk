@@ -78,7 +78,7 @@ build/$(1)/11_final.gds: build/$(1)/stamps/gds
 	klayout -zz -r flow/gds.py -rd def=build/$(1)/11_final.def -rd top=$(1) -rd out=$$@ \
 		-rd lefs="$(kit_lefs) $(foreach block,$(3),$(call block_lef,$(block)))" \
 		-rd cells="$(kit_gds) $(foreach block,$(3),build/$(block)/11_final.gds)" \
-		-rd layer_map=$(kit)/sg13g2.map > build/$(1)/logs/12_gds.log 2>&1 || { tail -5 build/$(1)/logs/12_gds.log; exit 1; }
+		-rd layer_map=$(kit)/sg13g2.map -rd blocks="$(3)" > build/$(1)/logs/12_gds.log 2>&1 || { tail -5 build/$(1)/logs/12_gds.log; exit 1; }
 	@tail -1 build/$(1)/logs/12_gds.log
 
 # VIEWS FOR THE LEVEL ABOVE
