@@ -8,7 +8,7 @@ follows the bunch bins of one sector cycle by cycle, from the filing of a hit
 at the top to the reuse of its bin. Both are explicit-state models run by
 rumur, whose C output is compiled with ``-O2 -mcx16`` and run on two threads.
 ``make model`` builds and runs them (outside CI) and fails on any property or
-on a run longer than ten minutes. ``make model-selftest`` sets each wrong rule
+on a run longer than twenty minutes. ``make model-selftest`` sets each wrong rule
 in its own copy of a model and expects it to be caught with a given error. The
 copies run on one thread, because on two the state count at the first error
 changes from run to run.
@@ -110,8 +110,9 @@ a constant that removes it for the self-test.
 The cache has three entries, each tagged with a bin. A miss takes a free
 entry, or else any entry that the item does not use and whose read has
 landed, and clears it. When the bucket holds no hit at that moment, the entry
-has landed at once and no read goes out (rule SKIP_EMPTY_READS). Otherwise the
-read goes out in a cycle that the u array gives to
+has landed at once and no read goes out (rule SKIP_EMPTY_READS), or the bucket
+is read all the same (choice read_empty), as the RTL reads an empty bucket of a
+bin other than the planner's and the two beside it. Otherwise the read goes out in a cycle that the u array gives to
 the search and lands one to three cycles later, with the hit only if the fill
 count that it saw includes it. Every u write that the array takes into a
 bucket held by an entry is copied into the entry at the end of that cycle, so
@@ -213,9 +214,9 @@ Results
      - 3 s
      - pass
    * - ``bins.m``
-     - 5,084,736
-     - 344 s, beside a layout run on the same machine (5,265,218 states in 217 s before the
-       rule SKIP_EMPTY_READS)
+     - 5,301,551
+     - 596 s, beside a layout run on the same machine (5,265,218 states in 217 s before the
+       rule SKIP_EMPTY_READS and its choice read_empty)
      - pass
 
 Both pass with the rule fixes below. Each wrong rule of the self-test is
@@ -244,7 +245,7 @@ run:
    * - ``bins.m``, COUNT_SIDE_TESTS false
      - the plan's cut count
      - x hit neither searched nor counted as dropped
-     - 325,549
+     - 327,646
    * - ``bins.m``, YOUNG_NUMBERING_ONLY false
      - the plan's filing rule
      - hit inside the late-hit window dropped
@@ -252,7 +253,7 @@ run:
    * - ``bins.m``, INVALIDATE_CACHE false
      - the cache is never invalidated
      - cache hit returns data of another bunch
-     - 2,404,136
+     - 2,414,293
    * - ``bins.m``, START_WAITS_FOR_X_HITS false
      - the search of ``c`` starts while an x hit of ``c`` is queued
      - bucket written after a search that reads it started
@@ -260,15 +261,15 @@ run:
    * - ``bins.m``, ABOVE_WAITS_FOR_CLOSE false
      - the work on ``c + 1`` does not wait for ``c + 1`` to close
      - bucket written after a search that reads it started
-     - 33,446
+     - 33,451
    * - ``bins.m``, ABOVE_WAITS_FOR_X_HITS false
      - the work on ``c + 1`` starts while an x hit of ``c + 1`` is queued
      - bucket written after a search that reads it started
-     - 62,046
+     - 62,446
    * - ``bins.m``, SEARCH_WAITS_FOR_ABOVE false
      - the search ends without waiting for the work on ``c + 1``
      - x hit neither searched nor counted as dropped
-     - 504,411
+     - 507,924
    * - ``bins.m``, QUEUED_COUNTS_AS_FILLED false
      - a u bucket counts as empty while its hits are queued or ``c + 1`` is open
      - u bucket written after its pair was tested or skipped
@@ -276,34 +277,33 @@ run:
    * - ``bins.m``, TEST_WAITS_FOR_U_HITS false
      - a pair is tested while a u hit of its bin is queued
      - u bucket written after its pair was tested or skipped
-     - 69,496
+     - 69,896
    * - ``bins.m``, TEST_WAITS_FOR_COPY false
      - a pair is tested while the array takes a write of its bin
      - cache hit misses a later write
-     - 84,788
+     - 85,224
    * - ``bins.m``, TEST_WAITS_FOR_CLOSE false
      - a pair of ``c + 1`` is tested before ``c + 1`` closes
      - u bucket written after its pair was tested or skipped
-     - 85,472
+     - 58,258
    * - ``bins.m``, COPY_WRITES_INTO_ENTRIES false
      - writes are not copied into the entries
      - cache hit misses a later write
-     - 84,720
+     - 85,148
    * - ``bins.m``, LAND_BELOW_FILL false
      - a read lands the bucket as it saw it, over later copies
      - cache hit misses a later write
-     - 84,801
+     - 85,243
    * - ``bins.m``, CLEAR_ON_ALLOCATE false
      - an entry keeps its old contents when it is taken
      - cache entry holds a hit that its bucket lacks
-     - 1,488,408
+     - 1,497,515
    * - ``bins.m``, SKIP_BY_FILL false
      - a bucket with no hit queued is skipped, whatever its fill
      - cache hit misses a later write
-     - 45,725
+     - 45,860
 
-The self-test takes about 270 s, 92 s of it in the INVALIDATE_CACHE copy and
-62 s in the CLEAR_ON_ALLOCATE copy. A search of ``c`` that starts only at
+The self-test took about 620 s beside a layout run, 273 s of it in the INVALIDATE_CACHE copy and 174 s in the CLEAR_ON_ALLOCATE copy. A search of ``c`` that starts only at
 distance LATE_WINDOW + 2, as its work on ``c + 1`` does, also passes with
 4,073,260 states. The earlier start gains a bunch for the search and is not
 needed for correctness.

@@ -43,8 +43,9 @@ const
   CLEAR_ON_ALLOCATE: true;
   SKIP_BY_FILL: true;              -- an empty bucket is told by its fill, not its queue
 
-  -- A bucket that holds no hit at its lookup is not read: its entry lands empty at once and
-  -- takes the later writes as copies.
+  -- A bucket that holds no hit at its lookup may go unread: its entry lands empty at once and
+  -- takes the later writes as copies. The RTL skips only buckets of the planner's bin and the
+  -- bins beside it, so an empty bucket may also be read (choice read_empty).
   SKIP_EMPTY_READS: true;
 
 -- TYPES
@@ -526,7 +527,7 @@ end;
 -- of it in the FIFO. It never skips while it holds a hit of a bin past its
 -- deadline. A read lands one to READ_CYCLES cycles after it.
 ruleset stall: boolean; victim: entry_index_t; event: 0..2;
-        x_read_first: boolean; u_write_waits: boolean; land: boolean do
+        x_read_first: boolean; u_write_waits: boolean; land: boolean; read_empty: boolean do
   rule "core cycle"
     (phase = 0 -> isundefined(x_transit.edges) | x_transit.edges <= 2)
     & (phase = 0 -> isundefined(u_transit.edges) | u_transit.edges <= 2)
@@ -537,6 +538,7 @@ ruleset stall: boolean; victim: entry_index_t; event: 0..2;
     & (x_read_first -> x_used > 0 & run = READING & !x_read)
     & (u_write_waits -> u_used > 0 & !u_urgent() & run != IDLE)
     & (land -> exists j: entry_index_t do cache[j].read = FLYING & cache[j].landing > 1 end)
+    & (read_empty -> allocating())
     & (event != 0 -> phase = 3 & since_rise > LATE_WINDOW)
     & (event = 2 -> e_small > LATE_WINDOW)
   ==>
@@ -594,7 +596,7 @@ ruleset stall: boolean; victim: entry_index_t; event: 0..2;
             if CLEAR_ON_ALLOCATE | isundefined(cache[victim].full) then
               cache[victim].full := false;
             end;
-            if SKIP_EMPTY_READS & (SKIP_BY_FILL ? !u_full[b] : !u_queued(b)) then
+            if SKIP_EMPTY_READS & !read_empty & (SKIP_BY_FILL ? !u_full[b] : !u_queued(b)) then
               cache[victim].read := LANDED;
             else
               cache[victim].read := QUEUED;

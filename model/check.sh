@@ -4,7 +4,7 @@ set -u
 verifier=$1
 log=$2
 expected=${3:-}
-limit=${MODEL_TIME:-600}
+limit=${MODEL_TIME:-1200}
 name=$(basename "$verifier")
 
 start=$(date +%s)
