@@ -1,8 +1,6 @@
 `timescale 1ns/1ps
 
-module sector_tb #(
-  parameter int SEARCH_WIDTH = 16
-);
+module sector_tb;
 
   // CLOCKS
   // clk_hit and clk_bx pass single pulses of clk_core, as the top makes them.
@@ -56,7 +54,7 @@ module sector_tb #(
   wire         stat_trip_drop;
   wire  [15:0] scan_out;
 
-  sector #(.SEARCH_WIDTH(SEARCH_WIDTH)) dut (
+  sector dut (
     .clk_core         (clk_core),
     .clk_hit          (clk_hit),
     .clk_bx           (clk_bx),
@@ -427,7 +425,6 @@ module sector_tb #(
   endtask
 
   task automatic test_lone();
-    $display("  SEARCH_WIDTH %0d", SEARCH_WIDTH);
     for (int late_window = 1; late_window <= 5; late_window++)
       lone_x_hits(late_window, late_window + LATENCY_ABOVE_WINDOW, 11);
   endtask
@@ -950,12 +947,14 @@ module sector_tb #(
   endtask
 
   // DRAWS THAT THE ACCESS ORDER DECIDES
-  // Draw 1 of seed 42 and draws 1 to 4 of seed 53 of spread_least, each within four accesses a
-  // bunch. With a v read (seed 42) or a u read (seed 53) for a job of the tester's search put
-  // behind the writes of c + 1, the design lost 8 and 5 triplets in them.
+  // Draw 1 of seed 42, draws 1 to 4 of seed 53 and draws 1 and 2 of seed 22 of spread_least,
+  // each within four accesses a bunch. With a v read (seed 42) or a u read (seed 53) for a job of
+  // the tester's search put behind the writes of c + 1, the design lost 8 and 5 triplets in
+  // them; with one bin's writes put first a bunch early at LATENCY 8 or 9 (the threshold of
+  // old bins one lower), it lost triplets in the draws of seed 22.
   task automatic test_spread_order();
-    int seeds[2] = '{42, 53};
-    int draws[2] = '{1, 4};
+    int seeds[3] = '{42, 53, 22};
+    int draws[3] = '{1, 4, 2};
     foreach (seeds[k]) begin
       void'($urandom(seeds[k]));
       for (int draw = 0; draw < draws[k]; draw++) begin
