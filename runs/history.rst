@@ -1,7 +1,7 @@
 Closure history
 ===============
 
-Wolfville-TM went from the first placement of its real RTL to the whole run of commit cee5508 in
+Wolfville-TM went from the first placement of its real RTL to the whole run of commit 01cd960 in
 the passes below, each with its own run record. ``runs/runs.csv`` lists every layout run with its
 slack.
 
@@ -40,13 +40,17 @@ a56df60            +0.117     +0.217     +0.110     67.2, 316.5   OPEN, OPEN   s
 07a2ebb            +0.039     +0.178     +0.112     67.8, 317.9   PASS, OPEN   clock_slew
 1be46c0            +0.039     +0.011     +0.142     67.8, 318.0   PASS, OPEN   clock_slew
 cee5508            +0.039     +0.044     +0.120     67.8, 318.8   PASS, OPEN   clock_slew
+be57bc2            +0.069     +0.179     +0.112     67.4, 318.1   PASS, FAIL   least_latency_search
+01cd960            +0.076     +0.125     +0.097     67.3, 316.8   FAIL, FAIL   least_latency_search
 ================== ========== ========== ========== ============= ============ ===============
 
 The freeze row is the sector at commit 33fba96 and the top at 85feb23. In the whole runs of
 07a2ebb and 1be46c0 project checks failed beside sign-off: the floorplan check (rows in the
 channels) in the first, flat timing (-0.011 ns) and the shift clock's spread (0.768 ns) in the
 second, and in cee5508 only the clock-path slew check, on four pins of the top's clock trunks
-(``runs/clock_slew.rst``).
+(``runs/clock_slew.rst``). The sector of 01cd960 failed its mutant check alone, and the top
+failed the check of the levels on that verdict; its project checks failed on the shift clock's
+spread and the clock-path slew (``runs/least_latency_search.rst``).
 
 First layouts
 -------------
@@ -209,3 +213,7 @@ Noticed along the way
 * Clock-path slew at every pin of the clock network, the check that now reads it, the sector's
   tree that meets the limit, the top's trunks that do not, the alignment of the sectors' clock
   pins and the whole runs of 07a2ebb, 1be46c0 and cee5508 are in ``runs/clock_slew.rst``.
+* Searches cut at the least LATENCY with the busiest sector's load: the tester taking ready jobs
+  in any order, empty buckets left unread, reads of later searches put behind the writes of
+  ``c + 1``, the sector bench as sign-off's extra bench, the notch fill at the GDS merge and the
+  whole runs of be57bc2 and 01cd960 are in ``runs/least_latency_search.rst``.

@@ -209,4 +209,22 @@ two hours.
   trunks (0.341 ns at ``clkbuf_leaf_62__00565_/A``, slow). Flat timing +0.062 ns setup,
   +0.112 ns hold; the top's ``clk_core`` insertion 3.604 ns against 3.285 in the run of cee5508.
 
-WHOLE_RUN_SECTION
+Whole run of 01cd960
+--------------------
+
+The same command on commit 01cd960 (RTL of 5c433e3 with the notch fill), in a clean clone, two
+hours and ten minutes with the model and bench runs of this record beside it.
+
+* Sector: SIGNOFF FAIL on its mutant check alone (25 of 30, survivors above); every other check
+  passed. Setup +0.076 ns, hold +0.124 ns (the ECO stage's one round took sign-off's extraction
+  from -0.011 to +0.076 ns), 67.3 mW, 50,744 cells after synthesis, utilization 54.9%.
+* Top: SIGNOFF FAIL on ``levels`` alone, which reads the sector's verdict, and OPEN on its
+  mutant check (24 of 30, the same six survivors); DRC clean, setup +0.125 ns, hold +0.097 ns,
+  316.8 mW, utilization 53.1%.
+* Project checks: flat timing +0.042 ns setup and +0.097 ns hold; crossing pairs 0.476 ns at the
+  slow corner; the shift clock's spread 0.759 ns against 0.7 (from ``u_bunch_counter`` at the
+  top to a register of sector 0), which fails; clock-path slew over 0.23 ns at six pins of the
+  top's trunks (0.350 ns at ``clkbuf_4_1_0__00565_/A``, slow), which fails; the sector's slowest
+  clock pin 0.213 ns; strips at most 52.1%; TopMetal2 and scan flush pass.
+* ``make pictures`` ran in the same clone; ``make handoff`` and ``make project-checks-selftest``
+  were not run.

@@ -89,3 +89,7 @@ clock_slew,sector,sign-off (whole run),0.039,0,0.131,0,0,1018622,1be46c0,clock_s
 clock_slew,matcher,sign-off (whole run; flat timing -0.011 ns and shift clock spread 0.768 ns failed),0.011,0,0.142,0,0,588758,1be46c0,clock_slew.rst
 clock_slew,sector,sign-off (whole run),0.039,0,0.131,0,0,1018622,cee5508,clock_slew.rst
 clock_slew,matcher,sign-off (whole run; four clock pins over the clock-path slew limit),0.044,0,0.120,0,0,587339,cee5508,clock_slew.rst
+least_latency_search,sector,sign-off (whole run; utilization 55.4% failed the project check),0.069,0,0.074,0,0,1026900,be57bc2,least_latency_search.rst
+least_latency_search,matcher,sign-off (whole run; one M3.b notch; crossing 0.752 ns and shift spread 0.772 ns failed),0.179,0,0.112,0,1,591310,be57bc2,least_latency_search.rst
+least_latency_search,sector,sign-off (whole run; mutants 25 of 30),0.076,0,0.124,0,0,1021700,01cd960,least_latency_search.rst
+least_latency_search,matcher,sign-off (whole run; levels failed on the sector; shift spread 0.759 ns failed),0.125,0,0.097,0,0,599530,01cd960,least_latency_search.rst
