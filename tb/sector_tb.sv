@@ -793,6 +793,28 @@ module sector_tb;
     return (mirror && plane != 0) ? 3 - plane : plane;
   endfunction
 
+  // Every expected triplet delivered, and no drop counted.
+  task automatic check_case(string name);
+    check_triplets(name);
+    if (search_drops + trip_drops + write_drops + bucket_full != 0)
+      fail($sformatf("%s: stat_search_drop %0d, stat_trip_drop %0d, write drops %0d, full buckets %0d, expected none",
+                     name, search_drops, trip_drops, write_drops, bucket_full));
+  endtask
+
+  // Queues one row of a case (edge that takes the word: internal bunch and core edge 0 or 2,
+  // plane, word, bin, strip, fine time), moved LATE_WINDOW - 1 bunches later. A word taken at core
+  // edge 2 of bunch I is driven in hit cycle 0 of I, one taken at the edge that starts I in hit
+  // cycle 1 of I - 1.
+  function automatic void queue_case_hit(int row[7], int late_window, bit mirror);
+    int at;
+    int cycle;
+    at = row[0] + late_window - 1 - ((row[1] == 0) ? 1 : 0);
+    cycle = (row[1] == 0) ? 1 : 0;
+    hit_queue[cycle_key(at, cycle)].push_back('{plane: mirrored(row[2], mirror), strip: row[5], bin: row[4],
+                                                fine: row[6], word: row[3]});
+    hits_sent++;
+  endfunction
+
   task automatic last_edges(int late_window, bit mirror = 0);
     string name;
     int latency;
@@ -801,19 +823,7 @@ module sector_tb;
     name = $sformatf("LATE_WINDOW %0d, LATENCY %0d%s", late_window, latency, mirror ? ", u and v planes swapped" : "");
     cfg_sector = 2'd3;
     start_run($sformatf("thirteen hits on the last edges of their window at %s", name), late_window, latency, 3, 3);
-    foreach (last_edge_hit[i]) begin
-      int at;
-      int cycle;
-      longint key;
-      // a word taken at core edge 2 of bunch I is driven in hit cycle 0 of I, one taken at
-      // the edge that starts I in hit cycle 1 of I - 1
-      at = last_edge_hit[i][0] + late_window - 1 - ((last_edge_hit[i][1] == 0) ? 1 : 0);
-      cycle = (last_edge_hit[i][1] == 0) ? 1 : 0;
-      key = cycle_key(at, cycle);
-      hit_queue[key].push_back('{plane: mirrored(last_edge_hit[i][2], mirror), strip: last_edge_hit[i][5],
-                                 bin: last_edge_hit[i][4], fine: last_edge_hit[i][6], word: last_edge_hit[i][3]});
-      hits_sent++;
-    end
+    foreach (last_edge_hit[i]) queue_case_hit(last_edge_hit[i], late_window, mirror);
     if (payload(1687, 1685, 1688, 13) != 32'hd2ffeb7f) fail("bench: the payload of the case is not 0xd2ffeb7f");
     value = mirror ? payload(1687, 1688, 1685, 13) : payload(1687, 1685, 1688, 13);
     expected.push_back(value);
@@ -825,10 +835,7 @@ module sector_tb;
       if (triplet_seen[i] == value && triplet_after[i] != 6)
         fail($sformatf("%s: triplet %h left after the end marker of bin %0d, expected between those of bins 6 and 7", name,
                        triplet_seen[i], triplet_after[i]));
-    check_triplets(name);
-    if (search_drops + trip_drops + write_drops + bucket_full != 0)
-      fail($sformatf("%s: stat_search_drop %0d, stat_trip_drop %0d, write drops %0d, full buckets %0d, expected none",
-                     name, search_drops, trip_drops, write_drops, bucket_full));
+    check_case(name);
   endtask
 
   task automatic test_last_edges();
@@ -887,17 +894,7 @@ module sector_tb;
     name = $sformatf("LATE_WINDOW %0d, LATENCY %0d%s", late_window, latency, mirror ? ", u and v planes swapped" : "");
     cfg_sector = 2'd3;
     start_run($sformatf("nineteen hits with writes that a search waits for at %s", name), late_window, latency, 3, 3);
-    foreach (waited_hit[i]) begin
-      int at;
-      int cycle;
-      longint key;
-      at = waited_hit[i][0] + late_window - 1 - ((waited_hit[i][1] == 0) ? 1 : 0);
-      cycle = (waited_hit[i][1] == 0) ? 1 : 0;
-      key = cycle_key(at, cycle);
-      hit_queue[key].push_back('{plane: mirrored(waited_hit[i][2], mirror), strip: waited_hit[i][5],
-                                 bin: waited_hit[i][4], fine: waited_hit[i][6], word: waited_hit[i][3]});
-      hits_sent++;
-    end
+    foreach (waited_hit[i]) queue_case_hit(waited_hit[i], late_window, mirror);
     foreach (waited_triplet[t]) begin
       logic [31:0] value;
       value = payload(waited_triplet[t][0], waited_triplet[t][1], waited_triplet[t][2], waited_triplet[t][3]);
@@ -916,10 +913,7 @@ module sector_tb;
         if (triplet_seen[i] == seen_value[t] && triplet_after[i] != waited_triplet[t][5] - 1)
           fail($sformatf("%s: triplet %h left after the end marker of bin %0d, expected between those of bins %0d and %0d",
                          name, triplet_seen[i], triplet_after[i], waited_triplet[t][5] - 1, waited_triplet[t][5]));
-    check_triplets(name);
-    if (search_drops + trip_drops + write_drops + bucket_full != 0)
-      fail($sformatf("%s: stat_search_drop %0d, stat_trip_drop %0d, write drops %0d, full buckets %0d, expected none",
-                     name, search_drops, trip_drops, write_drops, bucket_full));
+    check_case(name);
   endtask
 
   task automatic test_waited_writes();
