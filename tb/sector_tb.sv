@@ -273,6 +273,7 @@ module sector_tb;
     triplet_seen.delete();
     triplet_after.delete();
     expected.delete();
+    expected_search.delete();
     expected_count.delete();
     reports_checked = 0;
     markers = 0;
@@ -299,6 +300,7 @@ module sector_tb;
 
   // EXPECTED TRIPLETS
   logic [31:0] expected[$];
+  int          expected_search[$];  // search of each triplet that spread_expected adds, in its order
 
   function automatic int saturate(int value, int bits);
     int top;
@@ -602,6 +604,7 @@ module sector_tb;
                 residual = u_at[u_key][i] + v_at[v_key][j] - ((int'(cfg_scale_x) * x[k]) >> 8);
                 if (residual <= int'(cfg_tolerance) && residual >= -int'(cfg_tolerance)) begin
                   expected.push_back(payload(x[k], u_at[u_key][i], v_at[v_key][j], x_fine[k]));
+                  expected_search.push_back((u_side && v_side) ? side : x_bunch[k]);
                   expected_count[(u_side && v_side) ? side : x_bunch[k]]++;
                 end
               end
@@ -670,6 +673,7 @@ module sector_tb;
       u_at.delete();
       v_at.delete();
       expected.delete();
+      expected_search.delete();
       expected_count.delete();
       for (int k = 0; k < count; k++) begin
         int x_strip;
@@ -959,6 +963,168 @@ module sector_tb;
     end
   endtask
 
+  // A BURST OF CHANCE TRIPLETS AT THE LEAST LATENCY
+  // Seventy hits in sector 0 at LATE_WINDOW 2, LATENCY 7, TOLERANCE 6 and EDGE_WINDOW 0 (issue 48):
+  // one x hit a bunch in bins 3 to 18, alternating between positions 9 and 12, with u and v hits
+  // in bins 4 to 17, every hit inside its window. Over bins 3 to 18 they need 3.12 u and 3.00 v
+  // accesses a bunch and bring 77 triplets, 4.8 a bunch, 13 more than the east port sends in
+  // those 16 bunches. Every triplet must leave between the end markers of its search, with the
+  // counts of bins 4 to 17 and no drop counted. The search of 17 has six: 0x27600184, 0x27601182,
+  // 0x3100073a twice and 0x308002c2 twice, the last two the early x hit of bin 18 (strip 388, taken
+  // at 23.0, the last edge of its window) with v 389 and u 389 of bin 17. Rows as for the cases
+  // above; the edges are those of LATE_WINDOW 2 itself, so the rows are queued with no move (that
+  // of LATE_WINDOW 1).
+  localparam int BURST_HITS = 70;
+  localparam int burst_hit[BURST_HITS][7] = '{
+    '{ 6, 0, 0, 0,  3, 313, 26},
+    '{ 7, 0, 1, 0,  4, 318,  7},
+    '{ 7, 0, 1, 1,  4, 317,  7},
+    '{ 7, 0, 2, 0,  4, 311, 25},
+    '{ 8, 0, 0, 0,  5, 313,  5},
+    '{ 8, 0, 2, 1,  5, 406,  4},
+    '{ 8, 2, 0, 0,  4, 409, 18},
+    '{ 8, 2, 1, 0,  4, 403,  2},
+    '{ 8, 2, 1, 1,  5, 405, 19},
+    '{ 8, 2, 2, 0,  4, 412, 28},
+    '{ 8, 2, 2, 1,  4, 308, 12},
+    '{ 9, 0, 0, 1,  6, 408,  7},
+    '{ 9, 0, 1, 0,  5, 317, 14},
+    '{ 9, 0, 2, 1,  5, 398, 13},
+    '{ 9, 2, 2, 0,  5, 307,  6},
+    '{10, 0, 1, 0,  5, 414, 12},
+    '{10, 2, 1, 0,  6, 399, 25},
+    '{10, 2, 1, 1,  8, 402, 23},
+    '{10, 2, 2, 0,  8, 288,  0},
+    '{10, 2, 2, 1,  8, 392, 26},
+    '{11, 0, 0, 0,  8, 398, 28},
+    '{11, 0, 2, 0,  6, 414, 27},
+    '{12, 0, 0, 1,  7, 300, 26},
+    '{12, 0, 1, 0,  8, 315, 23},
+    '{12, 0, 1, 1,  9, 305, 12},
+    '{12, 0, 2, 0,  9, 395, 26},
+    '{12, 2, 2, 1,  9, 391,  2},
+    '{13, 0, 1, 0,  9, 406, 23},
+    '{13, 2, 1, 1,  9, 399, 22},
+    '{14, 0, 0, 0,  9, 313, 22},
+    '{14, 0, 1, 0, 10, 306, 18},
+    '{14, 0, 1, 1, 10, 301, 23},
+    '{14, 0, 2, 0, 10, 315, 23},
+    '{14, 2, 0, 1, 10, 396,  7},
+    '{14, 2, 2, 1, 10, 315,  2},
+    '{15, 0, 2, 0, 10, 384, 19},
+    '{15, 2, 1, 0, 13, 300, 23},
+    '{15, 2, 2, 0, 13, 390, 25},
+    '{16, 0, 0, 1, 11, 311, 10},
+    '{16, 0, 1, 0, 11, 303,  7},
+    '{16, 0, 1, 1, 13, 411, 10},
+    '{16, 0, 2, 0, 11, 318,  1},
+    '{16, 2, 0, 0, 13, 295,  5},
+    '{16, 2, 0, 1, 12, 399, 17},
+    '{16, 2, 1, 1, 12, 288, 13},
+    '{17, 0, 0, 1, 14, 390,  5},
+    '{17, 0, 1, 0, 12, 387, 16},
+    '{17, 0, 2, 0, 12, 413,  3},
+    '{17, 0, 2, 1, 12, 305, 20},
+    '{17, 2, 1, 0, 15, 319, 27},
+    '{17, 2, 2, 0, 13, 390, 25},
+    '{17, 2, 2, 1, 15, 299, 26},
+    '{18, 0, 1, 1, 13, 388, 29},
+    '{18, 0, 2, 0, 13, 293, 30},
+    '{18, 2, 0, 0, 15, 309, 20},
+    '{18, 2, 1, 0, 16, 390,  4},
+    '{18, 2, 2, 0, 16, 317,  1},
+    '{18, 2, 2, 1, 16, 397, 13},
+    '{19, 0, 0, 1, 16, 392, 28},
+    '{19, 0, 1, 0, 14, 392, 11},
+    '{19, 0, 2, 0, 14, 389, 27},
+    '{19, 2, 2, 0, 17, 389, 13},
+    '{20, 0, 1, 0, 16, 300,  8},
+    '{20, 0, 1, 1, 17, 389, 31},
+    '{20, 2, 0, 0, 17, 315,  6},
+    '{20, 2, 1, 0, 17, 389, 25},
+    '{20, 2, 1, 1, 17, 317,  9},
+    '{21, 0, 1, 0, 16, 314, 23},
+    '{21, 0, 2, 0, 16, 315, 20},
+    '{23, 0, 0, 0, 18, 388, 11}
+  };
+  localparam int burst_count[14] = '{10, 10, 2, 0, 6, 9, 7, 5, 3, 5, 4, 2, 8, 6};  // bins 4 to 17
+  localparam logic [31:0] burst_last_search[6] = '{
+    32'h27600184, 32'h27601182, 32'h3100073a, 32'h3100073a, 32'h308002c2, 32'h308002c2
+  };
+
+  task automatic burst_least();
+    string name;
+    int x[$];
+    int x_bunch[$];
+    int x_fine[$];
+    bit early[$];
+    int x_row[int];                 // row of the x hit of each bin
+    logic [31:0] of_last[$];
+    logic [31:0] named[$];
+    logic [31:0] left[$];
+    int          left_search[$];
+    name = "burst of chance triplets at LATE_WINDOW 2, LATENCY 7";
+    cfg_sector = 2'd0;
+    cfg_scale_x = 10'd512;
+    cfg_scale_y = 8'd16;
+    start_run("seventy hits, a burst of 77 triplets at LATE_WINDOW 2, LATENCY 7", 2, 7, 6, 0);
+    u_at.delete();
+    v_at.delete();
+    foreach (burst_hit[i]) begin
+      queue_case_hit(burst_hit[i], 1, 0);
+      case (burst_hit[i][2])
+        0: x_row[burst_hit[i][4]] = i;
+        1: u_at[bucket_of(burst_hit[i][4], burst_hit[i][5] / 32)].push_back(burst_hit[i][5]);
+        default: v_at[bucket_of(burst_hit[i][4], burst_hit[i][5] / 32)].push_back(burst_hit[i][5]);
+      endcase
+    end
+    foreach (x_row[bin]) begin
+      x.push_back(burst_hit[x_row[bin]][5]);
+      x_bunch.push_back(bin);
+      x_fine.push_back(burst_hit[x_row[bin]][6]);
+      early.push_back(burst_hit[x_row[bin]][6] < 16);
+    end
+    // the bench's model of the busiest sector's load gives the triplets, their searches and counts
+    if (x.size() != 16) fail($sformatf("bench: %0d x hits in the case, not 16", x.size()));
+    foreach (x_bunch[k]) if (x_bunch[k] != 3 + k) fail("bench: the x hits of the case are not one a bunch from bin 3");
+    void'(spread_expected(x, x_bunch, x_fine, early, '{9, 12}));
+    if (expected.size() != 77) fail($sformatf("bench: the model finds %0d triplets in the case, not 77", expected.size()));
+    foreach (burst_count[i])
+      if ((expected_count.exists(4 + i) ? expected_count[4 + i] : 0) != burst_count[i])
+        fail($sformatf("bench: the model counts %0d in bin %0d, not %0d", expected_count.exists(4 + i) ? expected_count[4 + i] : 0,
+                       4 + i, burst_count[i]));
+    foreach (expected[j]) if (expected_search[j] == 17) of_last.push_back(expected[j]);
+    of_last.sort();
+    foreach (burst_last_search[i]) named.push_back(burst_last_search[i]);
+    named.sort();
+    if (of_last != named) fail("bench: the model's search of 17 does not hold the six triplets of the case");
+    wait_bunches(cfg_latency + 28);
+    $display("  %0d triplets expected, %0d delivered, %0d end markers, last of bin %0d, count reports checked %0d, stat_search_drop %0d, stat_trip_drop %0d, write drops %0d, full buckets %0d",
+             expected.size(), triplet_seen.size(), markers, last_marker_bin, reports_checked, search_drops, trip_drops,
+             write_drops, bucket_full);
+    // Each delivered triplet is matched to one expected triplet of its value, one whose search's
+    // end marker it precedes and whose preceding bin's marker it follows where there is one.
+    left = expected;
+    left_search = expected_search;
+    foreach (triplet_seen[i]) begin
+      int where[$];
+      where = left.find_index(item) with (item == triplet_seen[i]);
+      if (where.size() == 0) continue;      // check_triplets reports it
+      foreach (where[j])
+        if ((left_search[where[j]] + 15) % 16 == triplet_after[i]) begin
+          where[0] = where[j];
+          break;
+        end
+      if ((left_search[where[0]] + 15) % 16 != triplet_after[i])
+        fail($sformatf("%s: triplet %h left after the end marker of bin %0d, expected between those of bins %0d and %0d", name,
+                       triplet_seen[i], triplet_after[i], (left_search[where[0]] + 15) % 16, left_search[where[0]] % 16));
+      left.delete(where[0]);
+      left_search.delete(where[0]);
+    end
+    foreach (left[j]) fail($sformatf("%s: triplet %h of the search of %0d not delivered", name, left[j], left_search[j]));
+    check_case(name);
+  endtask
+
   // MAIN
   initial begin
     int seed;
@@ -975,6 +1141,7 @@ module sector_tb;
       "waited_writes": test_waited_writes();
       "mirrored_cases": test_mirrored_cases();
       "spread_order": test_spread_order();
+      "burst_least": burst_least();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     if (bench_errors == 0) $display("BENCH PASS");
