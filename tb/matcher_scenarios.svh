@@ -2567,7 +2567,7 @@
   // quadrant with both buckets filled uses.
   function automatic int spread_triplets(int sector, int position[2], int x[$], int u[$], int v[$], int u_second[$],
                                          int v_second[$], bit early[$], output int u_writes, output int u_reads,
-                                         output int accesses);
+                                         output int accesses, output int v_accesses);
     int u_of[int][$];
     int v_of[int][$];
     bit u_read[longint];
@@ -2623,6 +2623,7 @@
         end
     end
     u_reads = u_read.size();
+    v_accesses = v_writes + v_read.size();
     accesses = (u_writes + u_reads > v_writes + v_read.size()) ? u_writes + u_reads : v_writes + v_read.size();
     return total;
   endfunction
@@ -2644,6 +2645,7 @@
     int u_writes;
     int u_reads;
     int accesses;
+    int v_accesses;
     int found;
     int missing;
     int frames;
@@ -2677,12 +2679,13 @@
         v_second.push_back(v_strip[1]);
         early.push_back($urandom_range(1, 0));
       end
-      drawn = spread_triplets(sector, position, x, u, v, u_second, v_second, early, u_writes, u_reads, accesses);
+      drawn = spread_triplets(sector, position, x, u, v, u_second, v_second, early, u_writes, u_reads, accesses,
+                              v_accesses);
       if (drawn <= 4 * count && (!within_rate || accesses <= 4 * count)) break;
     end
-    $display("  positions %0d and %0d, TOLERANCE %0d, %0d triplets drawn; the u array needs %0d writes and %0d reads, %0.2f accesses a bunch of its four; the busier of u and v %0.2f",
+    $display("  positions %0d and %0d, TOLERANCE %0d, %0d triplets drawn; the u array needs %0d writes and %0d reads, %0.2f accesses a bunch of its four; the v array %0.2f; the busier of u and v %0.2f",
              position[0], position[1], regs.tolerance, drawn, u_writes, u_reads, real'(u_writes + u_reads) / count,
-             real'(accesses) / count);
+             real'(v_accesses) / count, real'(accesses) / count);
     if (drawn > 4 * count) fail($sformatf("bench: no draw within four triplets a bunch (%0d in %0d bunches)", drawn, count));
     if (within_rate && accesses > 4 * count)
       fail($sformatf("bench: no draw within four accesses a bunch of each array (%0d in %0d bunches)", accesses, count));

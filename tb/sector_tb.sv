@@ -614,7 +614,11 @@ module sector_tb;
   endfunction
 
   // Accesses that the draw needs of the busier of the u and v arrays: every bucket write, and
-  // one read of every u (v) bucket that a quadrant with both buckets filled needs.
+  // one read of every u (v) bucket that a quadrant with both buckets filled needs. Those of each
+  // array are kept for the draw's report.
+  int spread_u_accesses;
+  int spread_v_accesses;
+
   function automatic int spread_accesses(int x_bunch[$], bit early[$], int position[2]);
     int writes[2];
     bit read_u[longint];
@@ -638,6 +642,8 @@ module sector_tb;
           end
         end
     end
+    spread_u_accesses = writes[0] + read_u.size();
+    spread_v_accesses = writes[1] + read_v.size();
     return (writes[0] + read_u.size() > writes[1] + read_v.size()) ? writes[0] + read_u.size() : writes[1] + read_v.size();
   endfunction
 
@@ -743,9 +749,9 @@ module sector_tb;
     end
 
     wait_bunches(count + late_window + latency + 12);
-    $display("  positions %0d and %0d, %0d x hits at TOLERANCE %0d, %0.2f accesses a bunch of the busier u or v array, %0d triplets expected, %0d delivered, stat_search_drop %0d, write drops %0d",
-             position[0], position[1], count, cfg_tolerance, real'(accesses) / count, expected.size(), triplet_seen.size(),
-             search_drops, write_drops);
+    $display("  positions %0d and %0d, %0d x hits at TOLERANCE %0d, %0.2f accesses a bunch of the busier u or v array (u %0.2f, v %0.2f), %0d triplets expected, %0d delivered, stat_search_drop %0d, write drops %0d",
+             position[0], position[1], count, cfg_tolerance, real'(accesses) / count, real'(spread_u_accesses) / count,
+             real'(spread_v_accesses) / count, expected.size(), triplet_seen.size(), search_drops, write_drops);
     check_triplets(name);
     if (search_drops != 0) fail($sformatf("%s: stat_search_drop counted %0d x hits, expected 0", name, search_drops));
     if (trip_drops != 0) fail($sformatf("%s: stat_trip_drop counted %0d triplets, expected 0", name, trip_drops));
