@@ -969,6 +969,26 @@ module sector_tb;
     end
   endtask
 
+  // DRAWS THAT A BURST OF CHANCE TRIPLETS DECIDES
+  // The draws of spread_least that lost triplets on the RTL of e8347da at seeds 1 to 70 (19 of
+  // 2,240, each within four accesses a bunch of each u and v array and four triplets a bunch over
+  // the draw, as spread_least draws them), each run with the draws of its seed before it: draw 14
+  // of seed 3, 20 of 6, 10 of 8, 4 of 11, 9 of 14, 0, 1 and 6 of 17, 28 of 21, 9 of 34, 1 of 36,
+  // 31 of 38, 7 of 50, 27 of 53, 11 of 57, 10 of 58, 2 of 60, 0 of 64 and 14 of 69 (issue 48).
+  task automatic test_spread_least_seeds();
+    int seeds[17] = '{3, 6, 8, 11, 14, 17, 21, 34, 36, 38, 50, 53, 57, 58, 60, 64, 69};
+    int draws[17] = '{15, 21, 11, 5, 10, 7, 29, 10, 2, 32, 8, 28, 12, 11, 3, 1, 15};
+    foreach (seeds[k]) begin
+      void'($urandom(seeds[k]));
+      for (int draw = 0; draw < draws[k]; draw++) begin
+        int late_window;
+        $display("seed %0d, draw %0d", seeds[k], draw);
+        late_window = $urandom_range(5, 1);
+        spread_draw(late_window, late_window + LATENCY_ABOVE_WINDOW, $urandom_range(3, 0), 58, 1);
+      end
+    end
+  endtask
+
   // A BURST OF CHANCE TRIPLETS AT THE LEAST LATENCY
   // Seventy hits in sector 0 at LATE_WINDOW 2, LATENCY 7, TOLERANCE 6 and EDGE_WINDOW 0 (issue 48):
   // one x hit a bunch in bins 3 to 18, alternating between positions 9 and 12, with u and v hits
@@ -1148,6 +1168,7 @@ module sector_tb;
       "mirrored_cases": test_mirrored_cases();
       "spread_order": test_spread_order();
       "burst_least": burst_least();
+      "spread_least_seeds": test_spread_least_seeds();
       default:   fail($sformatf("unknown test %s", test_name));
     endcase
     if (bench_errors == 0) $display("BENCH PASS");

@@ -17,7 +17,7 @@ TB_PLUSARGS_latency := +test=latency +pair_probe
 TB_PLUSARGS_lone_first_test := +test=lone_first_test +pair_probe
 TB_PLUSARGS_reset := +test=reset +handshake_probe
 SECTOR_TB_BUILD := $(BUILD)/tb-sector
-SECTOR_TB_RUNS := markers lone rated spread spread_edge last_edges spread_least waited_writes mirrored_cases spread_order burst_least
+SECTOR_TB_RUNS := markers lone rated spread spread_edge last_edges spread_least waited_writes mirrored_cases spread_order burst_least spread_least_seeds
 PERIOD_NS ?= 7.35
 TB_TIMEOUT ?= 120
 # The bench's scenarios compile into one C++ function of about 17 MB, which took 25 minutes at the
