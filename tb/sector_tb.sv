@@ -974,7 +974,7 @@ module sector_tb;
   // 2,240, each within four accesses a bunch of each u and v array and four triplets a bunch over
   // the draw, as spread_least draws them), each run with the draws of its seed before it: draw 14
   // of seed 3, 20 of 6, 10 of 8, 4 of 11, 9 of 14, 0, 1 and 6 of 17, 28 of 21, 9 of 34, 1 of 36,
-  // 31 of 38, 7 of 50, 27 of 53, 11 of 57, 10 of 58, 2 of 60, 0 of 64 and 14 of 69 (issue 48).
+  // 31 of 38, 7 of 50, 27 of 53, 11 of 57, 10 of 58, 2 of 60, 0 of 64 and 14 of 69.
   task automatic test_spread_least_seeds();
     int seeds[17] = '{3, 6, 8, 11, 14, 17, 21, 34, 36, 38, 50, 53, 57, 58, 60, 64, 69};
     int draws[17] = '{15, 21, 11, 5, 10, 7, 29, 10, 2, 32, 8, 28, 12, 11, 3, 1, 15};
@@ -990,7 +990,7 @@ module sector_tb;
   endtask
 
   // A BURST OF CHANCE TRIPLETS AT THE LEAST LATENCY
-  // Seventy hits in sector 0 at LATE_WINDOW 2, LATENCY 7, TOLERANCE 6 and EDGE_WINDOW 0 (issue 48):
+  // Seventy hits in sector 0 at LATE_WINDOW 2, LATENCY 7, TOLERANCE 6 and EDGE_WINDOW 0:
   // one x hit a bunch in bins 3 to 18, alternating between positions 9 and 12, with u and v hits
   // in bins 4 to 17, every hit inside its window. Over bins 3 to 18 they need 3.12 u and 3.00 v
   // accesses a bunch and bring 77 triplets, 4.8 a bunch, 13 more than the east port sends in

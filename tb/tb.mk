@@ -12,7 +12,7 @@ TB_RUNS += spread_default_latency spread_least_latency spread_edge_default_laten
 # The same at the least LATENCY and EDGE_WINDOW 0 to 3, every draw within four accesses a bunch of
 # each u and v array.
 TB_RUNS += spread_rate_least_latency
-# The draws of that run that lost triplets on the RTL of e8347da at seeds 1 to 10 (issue 48), each
+# The draws of that run that lost triplets on the RTL of e8347da at seeds 1 to 10, each
 # run with the draws of its seed before it: draw 10 of seed 5, 15 of 6, 12 of 7 and 13 of 10.
 TB_RUNS += spread_rate_seed5 spread_rate_seed6 spread_rate_seed7 spread_rate_seed10
 TB_PLUSARGS_random := +test=random +seed=1
