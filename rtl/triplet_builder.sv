@@ -327,16 +327,23 @@ module triplet_builder #(
     end
   end
 
-  // The pick takes a second pair only while the output FIFO held at most 10 of its 20 entries in
-  // the cycle before and no end marker waited. Four cycles of two entries each can be written
-  // before the pair reaches the FIFO, so the first triplet of the cycle always finds room and at
-  // most one triplet a cycle is dropped. With the port sending one entry a cycle, the FIFO then
-  // keeps up to 11 triplets of a burst above the port's rate before the pick slows down.
+  // SECOND PAIR
+  // The decision is registered, so the next pick reaches the FIFO four cycles on. It may take a
+  // second pair while the entries held, those in the three stages and this cycle's pick at its
+  // widest, less the entry that the port takes now, leave room for both triplets. While the port
+  // sends, one more entry is counted as gone before they arrive; if it stays, only the second
+  // triplet finds no room, so at most one triplet a cycle is dropped.
+  logic [5:0] committed;
+
+  assign committed = {1'b0, fifo_count} + 6'(pick_valid) + 6'(pick_has_pair[1]) + 6'(partial_valid)
+                     + 6'(partial_has_pair[1]) + 6'(product_valid) + 6'(product_has_pair[1]) + 6'd1
+                     + 6'(wide_pick) - 6'(ready_seen && !fifo_empty);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wide_pick <= 1'b0;
     end else begin
-      wide_pick <= (fifo_count <= 5'd10) && !markers_held;
+      wide_pick <= (committed <= (ready_seen ? 6'd18 : 6'd17)) && !markers_held;
     end
   end
 
