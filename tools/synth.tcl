@@ -68,7 +68,9 @@ read_rtl -top $arg(top) {*}$params {*}$files
 read_sdc -read_dir /opt/signoff $arg(sdc)
 
 # BUILD
-synthesize -stages $arg(stages)
+# The cells' area moves by about 0.4% between draws of the gate order, as much as the sector has
+# left under its utilization limit, so four draws are built and the best by the estimate is kept.
+synthesize -stages $arg(stages) -tries 4
 report_results > $arg(report)
 report_cell_usage >> $arg(report)
 write_netlist $arg(netlist)
