@@ -851,15 +851,16 @@ module pair_scheduler #(
 
   // A cut never waits for the builder, because a late cut holds up the cuts behind it until
   // a bin passes distance 14 uncut and is searched a full turn late. A held test of the bin
-  // was counted when it arrived, so it stays and carries the end marker. When the register
-  // holds the marker of an earlier search instead, the new marker is owed and enters the
-  // register as soon as it is free, ahead of any test.
+  // was counted when it arrived, so it stays and carries the end marker, and a test that is
+  // ready in the cycle of the cut enters the register with the marker in the same way. When
+  // the register holds the marker of an earlier search instead, the new marker is owed and
+  // enters the register as soon as it is free, ahead of any test.
   assign cut = deadline;
   assign cut_bin = tester_bin;
   assign held = hold && test_valid;
   assign owe = cut && ((owed != '0) || (held && test_marker));
   assign repay = !held && (owed != '0);
-  assign step = !hold && !deadline && test_ready && (owed == '0);
+  assign step = !hold && test_ready && (owed == '0);
   assign retire = step && (!any_task || last_task);
   // The search's last job may leave before others; the search closes with the test of its
   // one job left once the last job has been planned.
@@ -1141,7 +1142,8 @@ module pair_scheduler #(
     end
   end
 
-  // The amount is taken at the cut and added to the backlog a cycle later.
+  // The amount is taken at the cut and added to the backlog a cycle later. A job that the cut's
+  // own test finishes is not counted.
   logic       drop_pending;
   logic [6:0] drop_amount;
 
@@ -1161,7 +1163,8 @@ module pair_scheduler #(
     end else begin
       backlog <= backlog_next;
       drop_pending <= cut;
-      drop_amount <= x_count[tester_bin] - handled;
+      drop_amount <= x_count[tester_bin] - handled
+                     - ((retire && !empty[test_job] && !kind[test_job][1]) ? {4'd0, retired_hits} : 7'd0);
 
       if (close_search) begin
         handled <= '0;
