@@ -601,7 +601,9 @@ full turn of the bins later, outside every report. When the cut comes, the
 test register may hold one of two things that the builder has not yet taken:
 
 * A test of ``c``. It was counted when it arrived, so it stays and becomes the
-  last test of the search.
+  last test of the search. A test that is ready in the cycle of the cut enters
+  the register in the same way, with the end marker, and a job that it
+  finishes is not counted in ``stat_search_drop``.
 * The end marker of an earlier search. The end marker of ``c`` is then owed:
   a counter keeps it, and owed markers enter the test register in order as
   soon as it is free, ahead of any test. The tests in front of them (one being
@@ -638,7 +640,8 @@ which ``n`` reaches ``c + W + 1``, and its work on ``c + 1`` may start at the
 edge at which ``n`` reaches ``c + W + 2``. A lone late x hit's first pair test
 comes 5 core cycles after that edge. With the cut at ``n = c + W + 5``,
 the least LATENCY leaves every search 16 core cycles from its first jobs and
-12 from the start of its work on ``c + 1``.
+12 from the start of its work on ``c + 1``, and one more for a last test that
+is ready in the cycle of the cut.
 
 At the busiest sector's rate most of a search's tests are done before its
 work on ``c + 1`` may start. The search then ends once the pairs of ``c + 1``
@@ -693,9 +696,11 @@ this case, with strips anywhere in the position bins and every hit anywhere in
 its window; ``spread_least`` in the sector bench and ``spread_rate_least_latency``
 at the top draw it at the least LATENCY and EDGE_WINDOW 0 to 3, each draw within
 four accesses a bunch of each u and v array, and deliver every triplet at their
-default seeds. Near four accesses a bunch the arrays have no slot to spare: a
-burst of late hits of ``c + 1``, or a builder held by a burst of triplets above
-the east port's rate, can still cut a search at other seeds (``tb/pending``).
+default seeds, as do the draws of other seeds that ``spread_least_seeds`` and the
+``spread_rate_seed`` runs replay, but one. That draw brings 3.98 triplets a bunch
+over 58 bunches, at which the east port is busy in nearly every cycle, and its
+cut search waits behind the builder's full queue in about half of its last 22
+cycles, so it still loses triplets (``tb/pending``).
 At ``EDGE_WINDOW`` 8 half the u and v hits lie within eight strips of a bin edge
 and take two writes, so the same load needs 4.6 accesses a bunch, more than the
 array offers. The sector then drops hits at its write FIFOs and cuts searches;
@@ -740,14 +745,19 @@ deadline is still counted.
 
 A triplet is written into the FIFO only while at least one entry stays free
 behind it. Otherwise it is dropped and raises ``stat_trip_drop``, so that the
-end marker always has room. The builder takes a second pair in a cycle only
-while the FIFO held at most 10 entries in the cycle before and no end marker
-was waiting. Four pipeline cycles of two entries each can follow that
-decision, so the first triplet of a cycle always finds room, at most one
-triplet a cycle is dropped, and ``stat_trip_drop`` stays one bit. With the
-port sending one entry a cycle, the FIFO keeps up to 11 triplets of a burst
-above the port's rate before the builder slows to one pair a cycle. That rate
-still matches the port, and the builder never waits for the output.
+end marker always has room. The decision to take a second pair is registered,
+so the pick that it governs reaches the FIFO four cycles later. The builder
+takes the second pair only while no end marker waits and the entries already
+committed leave room for both triplets. Those are the entries held, the
+entries in the three pipeline stages, the pick of the current cycle counted at
+two, less the entry that the port takes in this cycle. While ``trip_ready`` is
+1, one more entry is counted as leaving before the pair arrives (18 committed
+at most, against 17 while it is 0). If that entry stays, only the second
+triplet of the cycle finds no room, so at most one triplet a cycle is dropped
+and ``stat_trip_drop`` stays one bit. With the port sending one entry a cycle,
+a burst above the port's rate fills the FIFO to 19 entries before the builder
+slows to one pair a cycle. That rate still matches the port, and the builder
+never waits for the output.
 
 The output port is registered on both sides: the top drives ``trip_ready``
 from a flop and the sector takes it into a flop at its port. ``trip_ready`` is

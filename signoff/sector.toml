@@ -19,13 +19,15 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 # none of them holds the busiest sector's load at the least LATENCY. The sector bench drives the
 # sector at its ports alone; these runs hold that load and the cases of hits on the last edges of
 # their window, whose outcome the order of the arrays' accesses decides (runs/least_latency_search.rst).
-# spread_order seeds its own draws; spread_least is left out, since under sign-off's simulator
-# seed it draws other hits than in make bench, and one such draw loses triplets (tb/pending).
+# spread_order seeds its own draws, and burst_least is a burst of chance triplets above the east
+# port's rate. spread_least is left out, since under sign-off's simulator seed it draws other hits
+# than in make bench, and one such draw loses triplets (tb/pending); so is spread_least_seeds,
+# whose draws at the arrays' four accesses a bunch still lose triplets (tb/pending).
 [[extra_bench]]
 top = "sector_tb"
 files = ["tb/sector_tb.sv"]
 plusargs = ["+test=markers", "+test=lone", "+test=rated", "+test=spread", "+test=last_edges",
-            "+test=waited_writes", "+test=mirrored_cases", "+test=spread_order"]
+            "+test=waited_writes", "+test=mirrored_cases", "+test=spread_order", "+test=burst_least"]
 
 # MODES
 [[mode]]
