@@ -265,6 +265,59 @@ proc report_clock_latencies {} {
     }
 }
 
+# A clock named in balance_lead is balanced to arrive that much before the others.
+proc lead_of {clock} {
+    if {[info exists ::balance_lead] && [dict exists $::balance_lead $clock]} {
+        return [dict get $::balance_lead $clock]
+    }
+    return 0.0
+}
+
+# Clock arrival at one pin at the slow corner, midway between early and late
+proc pin_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
+# EARLY REGISTERS
+# A level that names early_register_floor (a clock and a distance in ns) delays that clock's own
+# registers that arrive more than the distance before their aim, the latest of the balanced
+# clocks' mean arrival and lead less the clock's own lead. One leaf net at a time, balance
+# buffers go in front of their clock pins. Hardened blocks keep their pins. Returns the nets
+# whose loads moved behind a new buffer.
+proc floor_early_registers {estimate} {
+    set reference ""
+    foreach {clock root} $::balanced_roots {
+        set mean [expr {[lindex [clock_latency $clock slow] 1] + [lead_of $clock]}]
+        if {$reference eq "" || $mean > $reference} { set reference $mean }
+    }
+    set touched {}
+    foreach {clock distance} $::early_register_floor {
+        set target [expr {$reference - [lead_of $clock] - $distance}]
+        set by_net {}
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            if {[get_property [$pin instance] is_macro]} continue
+            dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+        }
+        set added 0
+        dict for {net pins} $by_net {
+            for {set step 0} {$step < 4} {incr step} {
+                set early [tcl::mathfunc::min {*}[lmap pin $pins { pin_arrival $pin }]]
+                if {$early >= $target} break
+                if {$step == 0} { lappend touched $net }
+                set buffer [insert_buffer -buffer_cell $::balance_buffer -load_pins $pins \
+                    -buffer_name early_clock_delay -net_name early_clock_delay]
+                set_dont_touch $buffer
+                incr added
+                if {$estimate} { estimate_parasitics -placement }
+            }
+        }
+        puts [format "Early registers of %s: aim %.3f ns, %d buffers added" $clock $target $added]
+    }
+    return $touched
+}
+
 # Worst and total negative slack of one path group in one scene, from its endpoints' slacks
 proc group_slacks {group delay {scene ""}} {
     set flags [expr {$scene eq "" ? {} : [list -scene $scene]}]

@@ -31,6 +31,21 @@ proc pin_location {pin} {
     list $x $y
 }
 
+# The point of a row, within reach of x and y, nearest to the point toward which it is sought
+proc nearest_row_point {x y toward_x toward_y reach} {
+    set best {}
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        if {max([$box xMin] - $x, 0, $x - [$box xMax]) > $reach} continue
+        if {max([$box yMin] - $y, 0, $y - [$box yMax]) > $reach} continue
+        set px [expr {min(max($toward_x, [$box xMin] + [dbu 5]), [$box xMax] - [dbu 5])}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distance [expr {abs($px - $toward_x) + abs($py - $toward_y)}]
+        if {![llength $best] || $distance < [lindex $best 0]} { set best [list $distance $px $py] }
+    }
+    lrange $best 1 2
+}
+
 # CLOCK TRUNKS
 # A level whose tree must cross a region without rows names the span beyond which a clock net is
 # a trunk, and the spacing that such a net is routed with (clock_trunk_rule: span in um, then
@@ -49,9 +64,55 @@ if {[info exists clock_trunk_rule]} {
         assign_ndr -ndr clock_trunk -net [$net getName]
         puts [format "Clock trunk %s: %.0f x %.0f um" [$net getName] [microns [$box dx]] [microns [$box dy]]]
         incr trunks
+
+        # The slew at the far end grows with the square of the wire, so each buffer that the trunk
+        # feeds moves to the rows' point nearest its driver. The tree builder had left one 74 um
+        # east and 140 um north of that point (0.364 ns against 0.266 ns at an aligned trunk).
+        lassign [pin_location $driver] driver_x driver_y
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set inst [$term getInst]
+            if {[[$inst getMaster] isBlock] || ![string match clkbuf* [$inst getName]]} continue
+            lassign [pin_location [get_pins [$inst getName]/[[$term getMTerm] getName]]] load_x load_y
+            set point [nearest_row_point $load_x $load_y $driver_x $driver_y [dbu 300]]
+            if {![llength $point]} continue
+            lassign $point x y
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+            $inst setPlacementStatus PLACED
+            puts [format "Clock trunk end %s: from %.1f, %.1f to %.1f, %.1f um" [$inst getName] \
+                [microns $load_x] [microns $load_y] [microns $x] [microns $y]]
+        }
     }
+    detailed_placement
 }
 puts "Clock trunks on the wide-spacing rule: $trunks"
+
+# CLOCK PORTS
+# The port's driver sees the wire to the tree's first buffer, which the tree builder had put
+# 0.9 mm away at the top (0.328 ns at its input). A level that sets clock_port_buffers moves that
+# buffer to the rows' point nearest the port.
+foreach port [get_ports -quiet *] {
+    if {![info exists clock_port_buffers]} break
+    if {[get_property $port direction] ne "input" || [get_property $port clocks] eq ""} continue
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
+    if {$net eq "NULL"} continue
+    set bterm [lindex [$net getBTerms] 0]
+    lassign [$bterm getFirstPinLocation] found port_x port_y
+    if {!$found} continue
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {![string match clkbuf* [$inst getName]]} continue
+        lassign [pin_location [get_pins [$inst getName]/[[$term getMTerm] getName]]] load_x load_y
+        set point [nearest_row_point $port_x $port_y $port_x $port_y [dbu 300]]
+        if {![llength $point]} continue
+        lassign $point x y
+        $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        puts [format "Clock port %s: %s from %.1f, %.1f to %.1f, %.1f um" [get_full_name $port] [$inst getName] \
+            [microns $load_x] [microns $load_y] [microns $x] [microns $y]]
+    }
+}
+detailed_placement
 
 # CLOCK SLEW
 # Each clock net with a pin over clock_slew_target on the placement's estimates has its driver
@@ -96,7 +157,15 @@ proc split_clock_nets {limit buffer} {
         }
         set x [expr {($driver_x + $sum_x / [llength $pins]) / 2}]
         set y [expr {($driver_y + $sum_y / [llength $pins]) / 2}]
-        if {![near_row $x $y]} continue
+        if {![near_row $x $y]} {
+            # Half way lies over the rowless span, so several far loads share one buffer at the rows'
+            # point nearest the driver instead, and only its input stays at the far end of the wire.
+            if {[llength $pins] < 2} continue
+            set point [nearest_row_point [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}] \
+                $driver_x $driver_y [dbu 300]]
+            if {![llength $point]} continue
+            lassign $point x y
+        }
         set cell [insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name clock_split -net_name clock_split]
         set inst [$block findInst [get_full_name [get_cells $cell]]]
         $inst setLocation $x $y
@@ -140,13 +209,6 @@ proc root_net {name} {
     get_full_name [get_nets -of_objects [get_pins $name]]
 }
 
-# A clock named in balance_lead is balanced to arrive that much before the others.
-proc lead_of {clock} {
-    if {[info exists ::balance_lead] && [dict exists $::balance_lead $clock]} {
-        return [dict get $::balance_lead $clock]
-    }
-    return 0.0
-}
 set latest 0.0
 foreach {clock root} $balanced_roots {
     set latency($clock) [lindex [clock_latency $clock slow] 1]
@@ -249,11 +311,6 @@ puts "Shift-mode branch buffers added: $shifted"
 # late_port_registers get buffers in front of their clock pins, one leaf net at a time, until they
 # arrive at least late_port_margin after the mean. Their outputs go straight to ports and keep
 # ample slack; their inputs' hold budgets bound the margin.
-proc pin_arrival {pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-    if {![regexp {\(\S+ \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} { return "" }
-    expr {($early + $late) / 2}
-}
 set delayed 0
 if {[info exists late_port_registers]} {
     foreach {clock pattern} $late_port_registers {
@@ -280,6 +337,14 @@ if {[info exists late_port_registers]} {
     estimate_parasitics -placement
 }
 puts "Port register clock buffers added: $delayed"
+
+# EARLY REGISTERS
+# The ECO stage checks the same floor again on the routed database.
+if {[info exists early_register_floor]} {
+    floor_early_registers 1
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # PARTITION CLOCK PINS
 # A partition's paths between its clocks are signed off with its clock pins arriving together.
@@ -314,6 +379,25 @@ if {[info exists partition_clock_pins]} {
             set_dont_touch $buffer
             incr partition_delayed
             estimate_parasitics -placement
+        }
+
+        # A level that names partition_pin_lead (a pin and the most it may arrive ahead of the
+        # first) delays a pin that the tree brought further ahead, since every register behind
+        # it widens the shift clock's spread over the chip by as much.
+        if {![info exists partition_pin_lead]} continue
+        foreach {other limit} $partition_pin_lead {
+            set other_pin [get_pins $inst/$other]
+            for {set count 0} {1} {incr count} {
+                set lead [expr {[clock_pin_arrival $first_pin $first] - [clock_pin_arrival $other_pin $other]}]
+                puts [format "Partition clock pin %s/%s: %.3f ns ahead of %s" $inst $other $lead $first]
+                if {$lead <= $limit} break
+                if {$count == 3} { stage_failed "three buffers in front of $inst/$other did not bring it within $limit ns of $first" }
+                set buffer [insert_buffer -buffer_cell $balance_buffer -load_pins $other_pin \
+                    -buffer_name partition_clock_delay -net_name partition_clock_delay]
+                set_dont_touch $buffer
+                incr partition_delayed
+                estimate_parasitics -placement
+            }
         }
     }
     detailed_placement

@@ -85,6 +85,40 @@ note [format "%-8s %-12s %9.3f %9.3f" before flow $own_setup $own_hold]
 lassign [correlated_slack before] setup hold
 note [format "%-8s %-12s %9.3f %9.3f" before sign-off $setup $hold]
 
+# EARLY REGISTERS
+# The tree stage balances the clocks and floors the early registers on the placement's estimates,
+# and routing moved a whole clock by up to 0.19 ns against the others (clk_bx at the top's
+# registers, 2.76 ns routed against 2.95 ns estimated, on a layout of the RTL of 1d01de5). A level that
+# names early_register_floor has the floor checked again here, on sign-off's extraction, and the
+# buffers that it adds are placed and routed as the repairs below are.
+source $level_dir/cts.tcl
+if {[info exists early_register_floor]} {
+    global_route -start_incremental
+    set touched [floor_early_registers 0]
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![string match early_clock_delay* [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+    }
+    foreach name $touched {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+    antenna_rounds
+    note "early registers: [llength $touched] leaf nets delayed"
+    lassign [own_slack] own_setup own_hold
+    note [format "%-8s %-12s %9.3f %9.3f" floor flow $own_setup $own_hold]
+    lassign [correlated_slack floor] setup hold
+    note [format "%-8s %-12s %9.3f %9.3f" floor sign-off $setup $hold]
+}
+
 # REPAIR
 # Only where the correlated slack is under the margin. Each round of the router's routed repair
 # aims at the margin plus the flow extraction's optimism on the database as it stands, and a round

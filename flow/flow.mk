@@ -66,7 +66,7 @@ $$(eval $$(call stage_rules,$(1),cts,8_cts,7_placed.odb,cts.tcl,flow/$(1)/cts.tc
 $$(eval $$(call stage_rules,$(1),global_route,9_global_route,8_cts.odb,global_route.tcl,flow/$(1)/route.tcl flow/$(1)/repair.tcl flow/$(1)/layers.tcl))
 $$(eval $$(call stage_rules,$(1),route,10_routed,9_global_route.odb,detail_route.tcl,flow/$(1)/layers.tcl flow/$(1)/repair.tcl $(ROUTED_REPAIR)))
 $$(eval $$(call stage_rules,$(1),shift,10_shift,10_routed.odb,shift_repair.tcl,constraints/$(1)_shift.sdc flow/$(1)/repair.tcl flow/$(1)/layers.tcl $(ROUTED_REPAIR)))
-$$(eval $$(call stage_rules,$(1),eco,10_eco,10_shift.odb,eco.tcl,flow/extract.tcl constraints/$(1)_func.sdc flow/$(1)/repair.tcl flow/$(1)/layers.tcl $(ROUTED_REPAIR)))
+$$(eval $$(call stage_rules,$(1),eco,10_eco,10_shift.odb,eco.tcl,flow/extract.tcl constraints/$(1)_func.sdc flow/$(1)/repair.tcl flow/$(1)/cts.tcl flow/$(1)/layers.tcl $(ROUTED_REPAIR)))
 $$(eval $$(call stage_rules,$(1),final,11_final,10_eco.odb,finish.tcl,flow/$(1)/layers.tcl))
 
 # GDS

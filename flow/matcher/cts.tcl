@@ -42,6 +42,16 @@ set shift_branches {u_clock_root/u_ring_mux/u_cell/A1 u_clock_root/u_ring_mux/u_
 set balance_lead {clk_hit 0.1 clk_bx 0.2}
 set partition_clock_pins {sector clk_core {clk_bx clk_hit}}
 
+# The shift clock passes all three gates, so its spread over the chip is that of clk_core with the
+# leads on top, and its earliest registers are those that the tree clocks furthest ahead
+# (u_bunch_counter at 2.880 ns for a spread of 0.759 ns in the whole run of 01cd960; the clock
+# root's and hit input's clk_hit registers and sector 1's clk_hit registers at 2.78 to 2.82 ns on
+# a later placement). The top's own clk_bx and clk_hit registers more than 0.03 ns ahead of their
+# clock's mean are delayed, as are a sector's divided pins that arrive ahead of its clk_core pin
+# by more than their lead and half a balance buffer.
+set early_register_floor {clk_bx 0.03 clk_hit 0.03}
+set partition_pin_lead {clk_hit 0.16 clk_bx 0.26}
+
 # trk_ready reaches the output registers with 35% of the period left, counted from the mean
 # arrival; the tree clocked them up to 0.6 ns before it. Much later, its hold budget of 0 ns
 # draws hold buffers onto the same path (0.4 ns did).
@@ -62,3 +72,7 @@ set clock_split_buffer sg13g2_buf_16
 # the channels plain. The wire's resistance, not the driver, sets the slew at the far end. Clock
 # nets longer than 1 mm are routed with six times the kit's spacing on Metal4 and Metal5.
 set clock_trunk_rule {1000.0 {Metal4:Metal5 *6}}
+
+# The clock ports sit on the west edge, up to 0.9 mm from where the tree builder put the first
+# buffer of each tree.
+set clock_port_buffers 1
