@@ -1105,8 +1105,9 @@ net with a pin over 0.20 ns on the placement's estimates has its driver made
 one size larger, with that driver's siblings of the same cell, so that the
 branches under one net stay balanced. At the top, a net whose driver is
 already a ``sg13g2_buf_16`` gets one more half way to its far loads, where a
-row lies there, and the ECO stage sizes again on sign-off's extraction, clock
-nets included.
+row lies there, and else one beside them at the rows' point nearest the driver,
+which takes several far loads onto one input. The ECO stage sizes again on
+sign-off's extraction, clock nets included.
 
 The top's trunks from the clock root in the west strip to the east strip cross
 the sector column in a channel, 2.3 mm of Metal5 with no row on the way, since
@@ -1114,8 +1115,11 @@ the channels stay plain. There the wire's resistance sets the slew at the far
 end, and no cell can stand on the way to split it. Such nets are routed with
 six times the kit's spacing on Metal4 and Metal5, which lowers their coupling;
 a wider wire would not help, since sign-off's extraction gives a Metal5 wire of
-six times the width the resistance of a narrow one. The trunks' far ends stay
-over the limit at all three corners, a known issue in the README.
+six times the width the resistance of a narrow one. The slew at the far end
+grows with the square of the wire, so each buffer that a trunk feeds is moved
+to the rows' point nearest the trunk's driver, and the first buffer behind each
+clock port to the rows' point nearest the port. The trunks' far ends stay over
+the limit, a known issue in the README.
 
 Both levels build their trees from buffers alone, to the same plan.
 
@@ -1173,10 +1177,17 @@ sector's pins arrive wherever its timing view and the skew bound put them. So
 after the balance each sector's pins are compared by mean arrival at the slow
 corner, on the placement's estimates, and where its ``clk_bx`` or ``clk_hit``
 pin arrives after its ``clk_core`` pin, the ``clk_core`` pin gets balance
-buffers in front of it until neither does. The shift clock reaches every
-register of both levels through the three gates, so the leads between the
-clocks and the spread of each tree add up in its skew, which the builder's
-bound of 0.1 ns at the top keeps under 0.7 ns.
+buffers in front of it until neither does, and where one arrives more than its
+lead and half a buffer ahead (0.16 ns for ``clk_hit``, 0.26 ns for
+``clk_bx``), that pin gets them. The shift clock reaches every register of
+both levels through the three gates, so the leads between the clocks and the
+spread of each tree add up in its skew. The top's own ``clk_bx`` and
+``clk_hit`` registers that arrive more than 0.03 ns ahead of their aim (the
+latest balanced clock's mean less the clock's lead) get balance buffers in
+front of their leaf nets, once on the placement's estimates and again in the
+ECO stage on sign-off's extraction, since routing moved a whole clock by up to
+0.19 ns against the estimates. With the builder's bound of 0.1 ns this keeps
+the spread under 0.7 ns.
 
 With inverters in its cell list the tree builder traded skew for slack in the
 sector, and built ``clk_core`` from 2,713 cells of two to five sinks each, most
