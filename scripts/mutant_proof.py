@@ -813,7 +813,7 @@ PROOFS = {
 
     # Survivors of the sector's draw
     'sector_epoch': {
-        'mutant': 'sector 26, rtl/pair_scheduler.sv:701 (604 in earlier draws), u_scheduler.epoch[12] stuck at 1',
+        'mutant': 'sector 30, rtl/pair_scheduler.sv:901 (26 at line 701 and 604 in earlier draws), u_scheduler.epoch[12] stuck at 1',
         'top': 'pair_scheduler',
         'files': ['rtl/pair_scheduler.sv'],
         'params': 'SEARCH_WIDTH=16,ENTRIES=8,JOBS=8',
