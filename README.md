@@ -148,7 +148,7 @@ needs rumur (Debian package `rumur`). CI runs `make test`.
 | `make project-checks-selftest` | each project check on the case in `tests/cases/` on which it must fail |
 | `make handoff`, `make handoff-selftest` | after `make signoff`: the top's views in `build/handoff` with a manifest and their check; the check on faulty copies |
 | `make scan-flush`, `make scan-flush-selftest` | every scan chain of both final netlists shifted in the simulator; the flush on faulty netlist copies |
-| `make bench`, `make bench-seeds`, `make bench-sim` | the twelve bench runs of sign-off's bench, `rated_default_latency`, `rated_least_latency`, `lone_frame`, `lone_first_test` and the five `spread` runs (the two at EDGE_WINDOW 8 fail, `tb/pending`), in Verilator with the pair-test and ring handshake probes, the sector bench's ten runs (its `spread_edge` run fails, `tb/pending`) and the check that the sector refuses `SEARCH_WIDTH` 8; the busy, reset, `rated_default_latency`, `rated_least_latency` and sector `rated` runs at seeds 1 to 10; the short four-state run, which also fails on the simulator's own error status |
+| `make bench`, `make bench-seeds`, `make bench-sim` | the twelve bench runs of sign-off's bench, `rated_default_latency`, `rated_least_latency`, `lone_frame`, `lone_first_test`, the five `spread` runs (the two at EDGE_WINDOW 8 fail, `tb/pending`) and the four `spread_rate_seed` replays, in Verilator with the pair-test and ring handshake probes, the sector bench's twelve runs (`spread_edge` and `spread_least_seeds` fail, `tb/pending`) and the check that the sector refuses `SEARCH_WIDTH` 8; the busy, reset, `rated_default_latency`, `rated_least_latency` and sector `rated` runs at seeds 1 to 10; the short four-state run, which also fails on the simulator's own error status |
 | `make bench-load` | the busiest sector's load measured by a probe in the sector: the arrays' slots, the tester's steps, the builder's picks and when each search ends (`runs/hits_in_window.rst`) |
 | `make bcr-gates` | the bcr run with `+frames` on the final netlists (`runs/bcr_frames.rst`) |
 | `make review-check` | every bench run, case, make target and pending row that the review table names exists |
