@@ -1,7 +1,7 @@
 Closure history
 ===============
 
-Wolfville-TM went from the first placement of its real RTL to the whole run of commit 01cd960 in
+Wolfville-TM went from the first placement of its real RTL to the whole run of commit 1c0ead0 in
 the passes below, each with its own run record. ``runs/runs.csv`` lists every layout run with its
 slack.
 
@@ -42,6 +42,7 @@ a56df60            +0.117     +0.217     +0.110     67.2, 316.5   OPEN, OPEN   s
 cee5508            +0.039     +0.044     +0.120     67.8, 318.8   PASS, OPEN   clock_slew
 be57bc2            +0.069     +0.179     +0.112     67.4, 318.1   PASS, FAIL   least_latency_search
 01cd960            +0.076     +0.125     +0.097     67.3, 316.8   FAIL, FAIL   least_latency_search
+1c0ead0            +0.009     +0.287     +0.088     67.5, 317.7   OPEN, OPEN   burst_search
 ================== ========== ========== ========== ============= ============ ===============
 
 The freeze row is the sector at commit 33fba96 and the top at 85feb23. In the whole runs of
@@ -50,7 +51,9 @@ channels) in the first, flat timing (-0.011 ns) and the shift clock's spread (0.
 second, and in cee5508 only the clock-path slew check, on four pins of the top's clock trunks
 (``runs/clock_slew.rst``). The sector of 01cd960 failed its mutant check alone, and the top
 failed the check of the levels on that verdict; its project checks failed on the shift clock's
-spread and the clock-path slew (``runs/least_latency_search.rst``).
+spread and the clock-path slew (``runs/least_latency_search.rst``). In 1c0ead0 both levels are
+open on their mutant checks under ``tool:`` rows, the top also on the sector's open verdict, and
+every project check passed but the clock-path slew, on three trunk pins (``runs/burst_search.rst``).
 
 First layouts
 -------------
@@ -217,3 +220,6 @@ Noticed along the way
   in any order, empty buckets left unread, reads of later searches put behind the writes of
   ``c + 1``, the sector bench as sign-off's extra bench, the notch fill at the GDS merge and the
   whole runs of be57bc2 and 01cd960 are in ``runs/least_latency_search.rst``.
+* A burst of chance triplets at the least LATENCY: the builder's room count, a test that enters
+  at its search's cut, four draws of synthesis, the clock tree's early-register floor, trunk ends
+  and port buffers, and the whole run of 1c0ead0 are in ``runs/burst_search.rst``.

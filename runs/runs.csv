@@ -93,3 +93,5 @@ least_latency_search,sector,sign-off (whole run; utilization 55.4% failed the pr
 least_latency_search,matcher,sign-off (whole run; one M3.b notch; crossing 0.752 ns and shift spread 0.772 ns failed),0.179,0,0.112,0,1,591310,be57bc2,least_latency_search.rst
 least_latency_search,sector,sign-off (whole run; mutants 25 of 30),0.076,0,0.124,0,0,1021700,01cd960,least_latency_search.rst
 least_latency_search,matcher,sign-off (whole run; levels failed on the sector; shift spread 0.759 ns failed),0.125,0,0.097,0,0,599530,01cd960,least_latency_search.rst
+burst_search,sector,sign-off (whole run; mutants 25 of 30 under a tool: row),0.009,0,0.138,0,0,1029090,1c0ead0,burst_search.rst
+burst_search,matcher,sign-off (whole run; levels open on the sector; three trunk pins over the clock slew limit),0.287,0,0.088,0,0,592336,1c0ead0,burst_search.rst
