@@ -17,107 +17,98 @@ the chip's owner are `doc/integration.rst`, and the run records are in `runs/`
 
 ## Status
 
-**The last whole run, of commit 01cd960, is not signed off. The sector's layout
-meets every check of sign-off but its mutant check as that commit configured
-it (25 of 30 against 26); the top fails only through that sector verdict and is
-open on its own mutant check under a `tool:` row. The shift clock's spread
-(0.759 ns) and six clock pins of the top's trunks are over their project limits.
-The busiest sector's load at the least LATENCY is carried at the default seeds
-of the runs that hold it; a few draws at other seeds still lose triplets.** One
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 01cd960 with an
-empty `build/` and environment gave SIGNOFF FAIL at `sector` (28 checks passed,
-mutants failed) and SIGNOFF FAIL at `matcher` (28 passed; `levels` failed on the
-sector's verdict; mutants open). The later commit 301edb3 adds the sector bench
-to the sector's sign-off as an extra bench: `signoff run signoff/sector.toml
---only bench,coverage,mutants` on the same RTL then passes its mutant check
-(26 of 30, 18 of 20). No whole sign-off of that configuration was run, so the
-sector is not signed off. The figures are from the whole run of 01cd960
+**The last whole run, of commit 1c0ead0, is not signed off: both levels are
+SIGNOFF OPEN on their mutant checks alone, each under a `tool:` row, and the
+top also on the sector's open verdict. Every project check passes but the
+clock-path slew at three pins of the top's trunks. The busiest sector's load at
+the least LATENCY is carried at the default seeds and in the replays of the
+draws that lost triplets before, but one (draw 11 of seed 57).** One `make
+signoff SIGNOFF_ARGS=--record` in a clean clone with an empty `build/` and
+environment gave SIGNOFF OPEN at `sector` (28 checks passed; mutants open) and
+SIGNOFF OPEN at `matcher` (28 passed; mutants and levels open). The run was
+started on 16e2ed3 and, after the sector's mutant check, completed on 1c0ead0,
+which adds only the sector's pending row; the layout stages were kept by their
+content stamps (`runs/burst_search.rst`). The figures are from that run
 (`runs/signoff.csv`, written by sign-off) unless a cell names another; the
-commits after it change the bench, the sign-off configuration, the bin model
-and documents, not the RTL, the constraints or the flow (`runs/least_latency_search.rst`).
+commits after it change documents and records only.
 
 | target | limit | sector | matcher (top) |
 |---|---|---|---|
-| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.076 ns | +0.125 ns |
-| hold and removal, every mode, fast and slow | >= 0 ns | +0.124 ns | +0.097 ns |
+| setup slack, func, slow 1.08 V 125 C, 5% OCV | >= 0 ns at 7.35 ns | +0.009 ns | +0.287 ns |
+| hold and removal, every mode, fast and slow | >= 0 ns | +0.138 ns | +0.088 ns |
 | slew, capacitance, fanout (sign-off) | Liberty and SDC limits | pass | pass |
-| clock-path slew, every pin of the clock network, both modes, each level alone and flat (project check) | <= 0.23 ns | 0.213 ns slow, 0.142 ns typ, 0.109 ns fast | **0.350 ns** slow, **0.291 ns** typ, **0.246 ns** fast at the trunks' far ends (known issues); every other pin under 0.23 ns |
-| flat timing across the hierarchy (project check) | >= 0 ns | | +0.042 ns setup, +0.097 ns hold |
-| clock spread, shift clock, slow (project check) | <= 0.7 ns | | **0.759 ns** (`clk_scan`, from the top's `u_bunch_counter` to a sector's registers) |
-| utilization (project check) | 52% sector, 54% top, 3 points either way | 54.9% | 53.1% |
-| routing use of the top's strips (project check) | <= 85% of track length | | 52.1% (Metal4, east strip) |
+| clock-path slew, every pin of the clock network, both modes, each level alone and flat (project check) | <= 0.23 ns | 0.183 ns slow, 0.128 ns typ, 0.100 ns fast | **0.318 ns** slow, **0.269 ns** typ, **0.232 ns** fast at three trunk ends (known issues); every other pin under 0.23 ns |
+| flat timing across the hierarchy (project check) | >= 0 ns | | +0.008 ns setup, +0.088 ns hold |
+| clock spread, shift clock, slow (project check) | <= 0.7 ns | | 0.629 ns (`clk_scan`) |
+| utilization (project check) | 52% sector, 54% top, 3 points either way | 54.8% | 53.2% |
+| routing use of the top's strips (project check) | <= 85% of track length | | 57.7% (Metal4, east strip) |
 | DRC, LVS, antennas (sign-off decks) | clean | clean | clean |
 | scan chains flushed in simulation (project check) | every chain | 16 of 16 | 73 of 73 |
 | TopMetal2 spacing, kit rule TM2.bR (project check) | clean | | clean |
-| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of an earlier pass) | 67.3 mW | 316.8 mW with the sectors |
-| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 50,744 | 22,983 |
+| power, workload run, typical corner | sector 67 mW, top 316 mW (targets of an earlier pass) | 67.5 mW | 317.7 mW with the sectors |
+| static IR drop (ideal supplies at each level's pins) | 1.5% per level | 0.038% | 0.062% |
+| cells after synthesis (planned 16,000 and 12,000; lock 90,000 and 44,000) | | 50,598 | 22,932 |
 | outline (lock goal on die area) | 1.9627 and 9.9578 mm2 | 2,317.92 x 846.72 um | 2,820.48 x 3,530.52 um |
 | triplets per bunch, workload run | >= 4.0 | | 4.000 |
 | coverage, lines and branches | >= 90% | pass | pass |
-| mutants caught, all and control | 26 of 30, 14 of 20 | **25**, 18 in the whole run; 26, 18 with the extra bench of 301edb3 (`--only` run) | **24** (`tool:` row) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | **25**, 18 (`tool:` row; 25 of 29 without the survivor that `make mutant-proofs` proves equal) | **24**, 17 (`tool:` row) |
 | gate-level runs | all pass | 24 of 24 | 24 of 24 |
 | lone-triplet latency | <= 12 core cycles after the pair test | | 9 core cycles after the pair test (latency run of `make bench`); the first pair test of a lone late x hit 5 core cycles after the edge that lets the search's work on `c + 1` start (`lone_first_test`) |
 | trigger frame | bunch `c` during internal bunch `c + LATENCY + 4` | | 4 bunches after LATENCY (`lone_frame` run of `make bench`) |
-| busiest sector's load at the least LATENCY, hits anywhere in their window, within four accesses a bunch (RTL of 5c433e3) | every triplet, no search cut | every draw of `spread_least` at the default seed, and the cases `last_edges`, `waited_writes`, `mirrored_cases`, `spread_order`; 19 of 2,240 draws at seeds 1 to 70 lose 1 to 6 triplets (`tb/pending`) | every draw of `spread_rate_least_latency` and `spread_least_latency` at the default seed; 3 of 432 draws at seeds 1 to 6 lose 1 to 4 (`tb/pending`) |
+| busiest sector's load at the least LATENCY, hits anywhere in their window, within four accesses a bunch and four triplets a bunch (RTL of 1d01de5) | every triplet, no search cut | `burst_least`, every draw of `spread_least` at the default seed and the cases `last_edges`, `waited_writes`, `mirrored_cases`, `spread_order`; **1 of 2,240 draws** at seeds 1 to 70 (`spread_least_seeds`, 3 triplets) and 5 of 7,360 at seeds 71 to 300 lose triplets (`tb/pending`) | every draw of `spread_rate_least_latency` at seeds 1 to 20 and of `spread_least_latency` at seeds 1 to 6; 1 of 80 draws of `spread_default_latency` at seeds 1 and 2 loses 3 (`tb/pending`) |
 | busiest sector's load at EDGE_WINDOW 8 | every triplet | **lost in 8 of 16 draws** (`spread_edge`) | **lost in 29 of 36 draws** |
 
 ### Clock domains
 
 Every clock of both modes, timed flat over the register and SRAM clock pins of
 both levels (`make clock-skew`, `make crossing-skew`), in the whole run of
-01cd960. Insertion is the latest arrival and skew the spread; the limits are
+1c0ead0. Insertion is the latest arrival and skew the spread; the limits are
 5.9 ns and 0.7 ns.
 
 | mode | clock | sinks | insertion slow / fast (ns) | skew slow / fast (ns) |
 |---|---|---|---|---|
-| func | `clk_core` | 36,798 (16 SRAMs) | 3.639 / 1.477 | 0.611 / 0.173 |
-| func | `clk_hit` | 723 | 3.367 / 1.468 | 0.383 / 0.183 |
-| func | `clk_bx` | 425 | 3.268 / 1.390 | 0.388 / 0.174 |
-| func | `clk_ring` | 229 | 0.856 / 0.358 | 0.013 / 0.008 |
-| shift | `clk_scan` | 38,175 (16 SRAMs) | 3.639 / 1.477 | **0.759** / 0.261 |
-| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 171,757 pairs | | 0.476 / 0.164 |
+| func | `clk_core` | 36,798 (16 SRAMs) | 3.444 / 1.465 | 0.578 / 0.175 |
+| func | `clk_hit` | 723 | 3.213 / 1.369 | 0.211 / 0.089 |
+| func | `clk_bx` | 425 | 3.089 / 1.355 | 0.274 / 0.154 |
+| func | `clk_ring` | 229 | 0.829 / 0.348 | 0.012 / 0.006 |
+| shift | `clk_scan` | 38,175 (16 SRAMs) | 3.444 / 1.465 | 0.629 / 0.264 |
+| func | crossing pairs, `clk_core` against `clk_hit` and `clk_bx` | 172,485 pairs | | 0.601 / 0.222 |
 
 ### Known issues
 
 Clock-path slew over the 0.23 ns limit of the constraints
 (`set_max_transition -clock_path`), read with the top alone under its own
 constraints (`make clock-slew-levels`) and flat, with the same pins and figures,
-in the whole run of 01cd960.
+in the whole run of 1c0ead0.
 
 | item | pins over | worst pins |
 |---|---|---|
-| `matcher:electrical:slew/func/slow_1p08V_125C` | 6 | `clkbuf_4_1_0__00565_/A` 0.350 ns, `clkbuf_leaf_7__00565_/A` 0.322 ns, `clkbuf_leaf_8__00565_/A` 0.321 ns, `clkbuf_5_0_0__00564_/A` 0.302 ns, `clkbuf_6_3_0__00564_/A` 0.298 ns, `clkbuf_3_2_0__00563_/A` 0.283 ns |
-| `matcher:electrical:slew/func/typ_1p20V_25C` | 6 | the same pins, 0.234 to 0.291 ns |
-| `matcher:electrical:slew/func/fast_1p32V_m40C` | 1 | `clkbuf_4_1_0__00565_/A` 0.246 ns |
-| `matcher:electrical:slew/shift/*` | 6, 6, 1 | as in func |
+| `matcher:electrical:slew/func/slow_1p08V_125C` | 3 | `clock_split9001/A` 0.318 ns, `clkbuf_6_2_0__00564_/A` 0.292 ns, `clkbuf_5_1_0__00565_/A` 0.292 ns |
+| `matcher:electrical:slew/func/typ_1p20V_25C` | 3 | the same pins, up to 0.269 ns |
+| `matcher:electrical:slew/func/fast_1p32V_m40C` | 1 | `clock_split9001/A` 0.232 ns |
+| `matcher:electrical:slew/shift/*` | 3, 3, 1 | as in func |
 
-These are the inputs of the east strip's tree buffers for `clk_bx` (`_00565_`),
-`clk_hit` (`_00564_`) and `clk_core` (`_00563_`), at the far end of about 2.3 mm
-of unbuffered Metal5 in the channel between sectors 1 and 2. The plan keeps the
-channels plain, so no cell can split that wire, and its resistance, not its
-driver, sets the slew. Islands of rows in the channels with repeaters met the
-limit (0.203 ns) in the whole run of 07a2ebb, but broke the plan's plain
-channels, so they were taken out: meeting the limit needs a change of the plan,
-such as repeater islands in the channels (`runs/clock_slew.rst`). Sign-off's
+These are the inputs of the east strip's first buffers of `clk_core`
+(`clock_split9001`), `clk_hit` (`_00564_`) and `clk_bx` (`_00565_`), at the
+far end of about 2.5 mm of unbuffered Metal5 in the channel between sectors 1
+and 2. The plan keeps the channels plain, so no cell can split that wire, and
+its resistance, not its driver, sets the slew. The flow moves each such buffer
+to the rows' point nearest the driver and puts several far loads behind one
+buffer, which brought the pins from six (0.350 ns, whole run of 01cd960) to
+three; meeting the limit needs a change of the plan, such as repeater islands
+in the channels (`runs/clock_slew.rst`, `runs/burst_search.rst`). Sign-off's
 own electrical check passes on both levels.
-
-The shift clock's spread over the whole chip, 0.759 ns at the slow corner
-against 0.7 ns, runs from the top's `u_bunch_counter` registers (2.880 ns) to
-registers inside sector 0 (3.639 ns). It was 0.639 ns in the run of cee5508 and
-0.772 ns in that of be57bc2; the top's tree places the sectors' clock pins
-within its skew bound of their views' latency, and the sectors' views changed
-with each sector layout. It was not worked on.
 
 ### Closed and open
 
-- Open: the least-LATENCY search cut (issue "a search is cut while the writes that its job waits for queue behind work for the next search"). The tester takes any ready job of its search (97def49); a bucket that is empty at its lookup is not read, and a read for a later search waits behind the writes of `c + 1` (be57bc2, 5c433e3). The sector bench's cases `last_edges`, `waited_writes`, `mirrored_cases` and `spread_order`, `spread_least` at its default seed and the top's `spread_rate_least_latency` and `spread_least_latency` at theirs deliver every triplet. At other seeds a few draws still lose triplets: 19 of 2,240 sector draws and 3 of 432 top draws, most behind a builder that holds the tester while it turns the pairs of earlier tests into triplets, the rest where the arrays have no slot to spare near four accesses a bunch (`runs/least_latency_search.rst`, `tb/pending`).
-- Open: the sector's sign-off. The whole run of 01cd960 failed its mutant check (25 of 30); with the sector bench as an extra bench (301edb3) the check passes in an `--only` run, but no whole run of that configuration was made.
+- Open: a burst of chance triplets at the least LATENCY (issue "through a burst of chance triplets the pair test waits behind the builder"). The builder takes a second pair whenever the entries committed to its output FIFO leave room (f6a8441), and a test that is ready in the cycle of its search's cut still enters with the end marker (1d01de5). `burst_least`, the replays `spread_rate_seed5`, `6`, `7` and `10` and 18 of the 19 draws of `spread_least_seeds` deliver every triplet; draw 11 of seed 57 (3.98 triplets a bunch) still loses 3, and 5 of 7,360 draws at seeds 71 to 300 lose 7 (`runs/burst_search.rst`, `tb/pending`).
+- Open: the sector's sign-off, on its mutant check alone (25 of 30 under a `tool:` row: sign-off keeps survivor 30, which `make mutant-proofs` proves equal, and four survivors are a miss of the bench, `tb/pending`).
 - Open: the busiest sector's load at EDGE_WINDOW 8, which needs 4.6 accesses a bunch of each u and v array against four (`tb/pending`).
 - Closed: the search deadline and trigger frame as the interface states them (`runs/stated_deadline.rst`), and nine of the ten RTL faults found against the specification (`runs/rtl_faults.rst`, `runs/search_rate.rst`).
-- Open: the top's mutant check, 24 of 30, the same six survivors in every whole run since 8ff4b55 (`tool:` row in `tb/pending`; `make mutant-proofs` stands in for two of them).
-- Open: the top's clock-path slew at the six trunk pins and the shift clock's spread (known issues above).
-- Open: power just over an earlier pass's own targets at the top (316.8 against 316 mW) and the sector (67.3 against 67 mW); sign-off's power check passes.
-- Open: small setup margins (+0.076 ns sector, +0.125 ns top, +0.042 ns flat).
+- Open: the top's mutant check, 24 of 30, the same six survivors in every whole run since 8ff4b55 (`tool:` row in `tb/pending`; `make mutant-proofs` stands in for two of them), and its check of the levels, open on the sector's verdict.
+- Open: the top's clock-path slew at three trunk pins (known issues above). Closed: the shift clock's spread (0.629 ns).
+- Open: power just over an earlier pass's own targets at the top (317.7 against 316 mW) and the sector (67.5 against 67 mW); sign-off's power check passes.
+- Open: small setup margins (+0.009 ns sector, +0.287 ns top, +0.008 ns flat, on a path inside sector 0).
 - Open: the 28 flops kept out of the scan chains, and scan capture, which has no constraints; the bench-model limits and the busy run's stimulus at seed 10, listed in `tb/pending`.
 
 ## Release
@@ -125,7 +116,7 @@ with each sector layout. It was not worked on.
 Release 1.0 is commit cdcabfd, **not signed off** (SIGNOFF OPEN at both levels,
 on the mutant check), with its figures and hand-off views in
 `runs/release_1_0.rst`; it stays buildable from that commit. No later release
-is named: the whole run of commit 01cd960 is not signed off, and `signoff run --release` was
+is named: the whole run of commit 1c0ead0 is not signed off, and `signoff run --release` was
 not run on it.
 
 ## Tools
